@@ -1,0 +1,210 @@
+############################
+Chroma sampler design review
+############################
+
+The architecture plan was reviewed against the requirements before any
+design work. Each finding below is a fault shown by a concrete failing
+case, and the plan was fixed for each. A second set of cases, and the
+change to a falling-edge macro clock that one of them led to, were worked
+through the plan as fixed. Bench runs are named by their plusargs. Where
+the run or run record does not exist yet, the entry names the one that
+will cover the case.
+
+
+=================
+1 First review
+=================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - Bank = {row[1:0], word[0]}, so the words of one chroma row fall in
+       only 2 banks. With one staging word per bank fed in row order, a
+       fill slot writes 2 words instead of 8. Supply falls to 66 M words/s
+       against 124 M for 8K60, and one bubble in 17 would be needed, which
+       gives 1.98 Gpixel/s.
+     - high
+     - A fill line is one 4-row by 8-texel block, one word for each bank,
+       sent as 8 consecutive beats. The stager holds the whole line and
+       writes it into all 16 macros in one bubble.
+     - ``+test=workload +seed=2`` (at least 2.03 Gpixel/s),
+       ``+test=slot_limit +seed=3``
+   * - DR2
+     - A synthesized count lacks the tree and repair buffers, so LANES = 2
+       can come in near 46,000 and LANES = 3 near 55,000 would be chosen.
+       Three lanes need a 96-bit result and a fourth coefficient macro,
+       and a third cosited pixel needs 5 columns, so every request splits
+       and nothing is gained.
+     - high
+     - LANES is 2 or 4. It is counted at 2 first, and 4 is taken only if
+       that count is below about 37,000.
+     - first synthesis run record, with the count and the choice
+   * - DR3
+     - A fill slot is a bubble, so a bank address register gated by its
+       stage valid keeps the previous request's address (0x15), and the
+       staged word meant for 0x26 overwrites a live word. Configuration
+       packets would likewise never load their data.
+     - medium
+     - Each gate opens when its registers are used. Pipeline data
+       registers open on a pixel or a packet, bank address registers on a
+       pixel or a staged line write.
+     - ``+test=fills +seed=4``, ``+test=config +seed=5``
+   * - DR4
+     - A line waits for the synchronizers, its staging slot and a bubble,
+       up to about 290 cycles in the worst queue. A request 40 cycles
+       after the last beat may read the old line, the new one or half of
+       each, and no port reports completion.
+     - medium
+     - With the line rule, the interface states the bubble after which a
+       line is in the store, counted from its last beat. A line is written
+       whole in one cycle, so no window sees half of it.
+     - ``+test=fills +seed=4``, read at the C4 bound and at C3, where
+       either line is accepted
+   * - DR5
+     - The core reset reaches ``clk_fill`` two or three fill edges later,
+       so 2 to 4 words (256 to 512 bits) are accepted after the core side
+       has reset. In the mirror case ``fill_ready`` opens before the
+       core's flush ends after a fill reset.
+     - high
+     - The flush is a request and acknowledge. ``fill_ready`` falls
+       first, the core side clears only after the fill side acknowledges,
+       and ``fill_ready`` rises only when both sides are out of reset. The
+       minimum reset lengths cover the round trip.
+     - ``+test=reset_core +seed=6``, ``+test=reset_fill +seed=7``,
+       ``+test=reset_both +seed=8``, ``+test=reset_sweep +seed=9``, with
+       the assertion that no transfer completes while the fill port is in
+       reset
+   * - DR6
+     - Reset clears the valid bits, which keeps every valid-gated clock
+       closed, so result lane enables, siting and matrix registers stay
+       unknown for 12 cycles or until written. A staging valid bit behind
+       its load gate survives a fill reset and writes a word from before
+       the reset.
+     - medium
+     - Gates open on reset where their registers need a reset value.
+       Valid bits, lane enables, the stager state and port registers are
+       not gated. The specification lists which registers reset and which
+       hold.
+     - four-state reset simulation, ``+test=reset_both +seed=8`` from a
+       random start state
+   * - DR7
+     - At SS the S7 multiplier had about 654 ps after the macro's derated
+       240 ps output, about 105 ps less than the vertical multiplier
+       stages, which were already short.
+     - medium
+     - The horizontal coefficient is read at S6 into a register, the
+       horizontal table is written at S6, and S7 only multiplies.
+     - placed timing at SS, with the worst paths of each filter stage in
+       the first placement run record
+   * - DR8
+     - An 8 um channel less 2 um halos on each side leaves 4 um of rows.
+       Its 227 flip-flops with reset logic, taps and hold buffers reach 65
+       to 69 % before growth and 70 to 90 % at routing.
+     - medium
+     - The staging lines move to the middle band beside each row bank. A
+       channel is 8 um with 1 um halos and holds only address, enable and
+       read-data registers, about 20 %.
+     - per-region density at the first placement, congestion map at
+       global route
+   * - DR9
+     - The vertical pass, horizontal passes and matrices put about two
+       thirds of the logic into the east 30 %, which starts at 63 to 71 %
+       against 35 to 43 % in the west.
+     - medium
+     - The first half of the vertical pass moves into the east end of the
+       middle band, and each region has a density budget (channels 20 %,
+       middle band 48 %, east 51 %).
+     - per-region density at the first placement, congestion map at
+       global route
+
+Three points were raised that were not shown as faults. The macros' own
+Liberty power adds to the stated macro power, so the IR analysis sees
+about 120 to 140 mW. Skew at gated port registers could exceed the 47 ps
+limit, so port registers are not gated. The hold margin of the early macro
+clock at FF was a third point, and the falling-edge macro clock removes
+it.
+
+
+=================
+2 Second review
+=================
+
+The cases of the second review and their outcomes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR10
+     - After a fill in an idle stream no pixel or fill slot opens the
+       gate again, so a gated write-enable register stays at 1 and the
+       macros rewrite the line in every later cycle.
+     - medium
+     - Held. The chip enable and write enable registers of every macro
+       are not gated and return to 0 in every cycle without an access.
+     - ``+test=fills +seed=4``, idle-stream case
+   * - DR11
+     - A core reset in mid-line discards the beats already sent, while the
+       L2 goes on with the line. Its remaining beats are then taken as the
+       start of a new line, and every later line boundary is shifted.
+     - high
+     - Held. The fill side counts the beats of each line, and a core
+       reset alone does not clear the count, so the rest of the
+       interrupted line is accepted and dropped. The fill reset clears
+       the count, and the L2 restarts at a line boundary after
+       ``rst_fill_n``.
+     - ``+test=reset_core +seed=6``, ``+test=reset_sweep +seed=9``
+   * - DR12
+     - With the planned early macro clock, the address registers load at
+       the edge that ends S1 and the macro samples them only at its next
+       early edge, so the texel read takes two cycles against the one
+       cycle that the requirements fix.
+     - high
+     - Held. The macros are clocked on the falling edge of ``clk_core``,
+       and each half of the cycle has its own budget.
+     - placed timing at SS with the worst macro paths in the first
+       placement run record, the bench's latency check in every run
+   * - DR13
+     - A fill reset alone clears the write pointer, so the core's copy
+       jumps and the core reads stale FIFO words as new ones.
+     - high
+     - Held. Only the flush clears the write pointer, and the flush stops
+       FIFO reads and staged writes at once.
+     - ``+test=reset_fill +seed=7``, ``+test=reset_sweep +seed=9``
+   * - DR14
+     - The tap scale was left open, and the usual seven fraction bits
+       cannot hold 1.0 in a signed 8-bit tap, so the pass-through kernel
+       cannot be loaded.
+     - medium
+     - Held. Taps have six fraction bits (64 = 1.0), and each pass divides
+       by 64 with rounding.
+     - ``+test=config +seed=5`` phase-0 pass-through, unit tests of the
+       reference model
+   * - DR15
+     - The falling-edge macro clock, reviewed as an architecture change.
+       Each half-cycle path loses the duty-cycle error of the source and
+       the tree, and hold at the macro pins moves to a half-cycle check.
+     - low
+     - No fault shown. With a 48 ps duty-cycle allowance the halves keep
+       343 ps into the macro and 158 ps out of it at SS, and hold keeps
+       about half a period at every corner, so no hold buffers are needed.
+     - placed timing at SS and FF, in the first placement run record
+
+One change made while the specification was written has not been reviewed
+yet. ``rst_core_n`` has its own synchronizer into ``clk_fill``, which
+drops ``fill_ready`` by the 3rd fill edge after the pin falls, because the
+path through ``core_flush`` alone can take 6 fill edges.

@@ -1,0 +1,129 @@
+#################################
+Chroma sampler integration notes
+#################################
+
+The chroma sampler is delivered to the texture unit as one hard block,
+``chroma_sampler``, closed flat on ASAP7 at 1.05 GHz. It takes requests
+from the tag unit and fills from the texture L2 on its west edge and
+returns RGB results to the return path on its east edge. Its ports and
+behaviour are given in the Chroma sampler interface and its implementation
+in the Chroma sampler specification.
+
+
+===========
+1 Hand-off
+===========
+
+The views below are handed off. None exists yet. Each is to be delivered
+by the layout flow, from the signed-off database.
+
+=====================  =====================================================
+View                   Content
+=====================  =====================================================
+GDS                    merged layout of the block
+LEF                    abstract with pins, obstructions and supply pins
+Liberty                timing model of the block at SS and FF
+Netlist                routed Verilog netlist with the macros as instances
+SPEF                   extracted parasitics of the routed block
+SDC                    constraints for the func and shift modes
+Macro placement        location and orientation of all 19 macros
+Pin orders             order of the pins on the west and east edges
+=====================  =====================================================
+
+The design is not signed off until the sign-off run passes on the
+rebanked store and the sustained workload shows the constant latency and
+at least 2.03 Gpixel/s.
+
+
+===================
+2 Outline and pins
+===================
+
+The outline is twice as wide, east to west, as it is tall. The first
+estimate is 242 x 121 um, and the final size comes from the floorplan.
+The block uses every layer up to M9, with signals up to M7 and power on
+M8 and M9, so the texture unit routes nothing over it. The supply pins are
+the M9 straps.
+
+The pin counts on each side are given below.
+
+=====  ====  ==============================================================
+Side   Pins  Ports
+=====  ====  ==============================================================
+West   259   clk_core, clk_fill, rst_core_n, rst_fill_n, req_valid,
+             req_data, fill_valid, fill_addr, fill_data, fill_ready,
+             scan_en, scan_in
+East   81    res_valid, res_data, scan_out
+=====  ====  ==============================================================
+
+The port budgets, the driver and the load assumed at each port are given
+in the Chroma sampler specification, section 6.2. The texture unit must
+meet them at the block's pins.
+
+
+=====================
+3 Clocks and resets
+=====================
+
+``clk_core`` runs at 1.05 GHz and ``clk_fill`` at 800 MHz, with no phase
+relation between them. Both run at 100 MHz in scan shift. Each enters at
+the middle of the west edge.
+
+``rst_core_n`` and ``rst_fill_n`` are active low and asynchronous at the
+pins, and each may be asserted alone. Each must be held low for at least
+16 cycles of its own clock, with both clocks running. Both must be
+asserted after power-up and after scan shift. The effects of each reset
+on the ports are given in the Chroma sampler interface, section 7.
+
+The block's static IR drop is held within 2 % of 0.7 V measured from its
+M9 pins. Any drop in the texture unit's grid above the block adds to
+that, so the texture unit's budget must leave room for it. The block is
+estimated at 120 to 140 mW at full rate.
+
+
+=================
+4 Tag unit duties
+=================
+
+The block has no backpressure on requests and reports no fill completion,
+so the tag unit and the L2 must keep the rules below.
+
+* Leave one store bubble in every 32 core cycles. An empty slot, a
+  reserved kind or a configuration packet serves as a fill slot, and each
+  can write one line.
+* Send a pair whose footprints do not share one 4x4 window as two
+  requests, each with one lane enabled, keeping each pixel in its lane.
+* Send fills by the line rule, 8 beats of one 4-row by 8-texel block in
+  any order, without interleaving lines.
+* Restart the L2 at a line boundary after ``rst_fill_n``.
+* Read a line only after the store bubble that writes it, counted from
+  the line's last beat by the bound in the Chroma sampler interface,
+  section 6.4.
+* Load the coefficient tables after power-up, before the first pixel
+  pair, because their contents are then unknown. They hold through any
+  reset.
+* After a core reset, write the configuration registers again if their
+  reset values are not wanted, start requests at the 3rd core edge after
+  the pin rises, and count lines in flight at the reset as lost.
+
+
+===========
+5 Latency
+===========
+
+A request sampled at rising edge n of ``clk_core`` is answered at the
+return path's edge n+12, for every request. The luma and blend neighbours
+are built around this constant. The limit is 16 core cycles, and the
+4 cycles between are kept as a reserve for the layout.
+
+
+========
+6 Scan
+========
+
+The block has 16 scan chains of at most 800 flip-flops, from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
+Chains 0 and 1 run on ``clk_fill`` and chains 2 to 15 on ``clk_core``.
+``scan_en`` is static in each mode and holds every macro's chip enable low
+during shift. The order of the flip-flops in each chain is to be
+delivered by the layout flow, with the netlist.

@@ -1,0 +1,301 @@
+# ----------------------------------------------------------------------
+# chroma_sampler.py  bit-exact reference model of the chroma sampler
+# ----------------------------------------------------------------------
+
+import re
+from collections import deque
+
+LANES          = 2
+ROWS           = 64
+COLUMNS        = 128
+WORDS_PER_ROW  = 32
+LANDING_CYCLES = 64
+
+KIND_PIXEL  = 1
+KIND_PACKET = 2
+
+TARGET_SITING     = 0
+TARGET_VERTICAL   = 1
+TARGET_HORIZONTAL = 2
+TARGET_MATRIX     = 3
+TARGET_OFFSETS    = 4
+
+# Used low bits of each request format, higher bits are ignored
+USED_WIDTH = {
+    "pixel":   55,
+    "siting":  9,
+    "table":   45,
+    "matrix":  60,
+    "offsets": 45,
+}
+
+BT2020_MATRIX = (
+    (2392,    0,  3448),
+    (2392, -385, -1336),
+    (2392, 4399,     0),
+)
+
+
+class UnknownState(Exception):
+    """A result depends on a store word, table entry or fill line not known yet."""
+
+
+class VectorError(Exception):
+    """A vector file record that cannot be parsed."""
+
+
+def field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def signed(value, width):
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def put(value, low, width, is_signed=False):
+    lowest, highest = (-(1 << (width - 1)), (1 << (width - 1)) - 1) if is_signed else (0, (1 << width) - 1)
+    if not lowest <= value <= highest:
+        raise ValueError(f"{value} does not fit a {width}-bit field")
+    return (value & ((1 << width) - 1)) << low
+
+
+def polyphase(taps, samples):
+    """Four-tap sum with taps of 6 fraction bits, rounded half up and clamped to 10 bits."""
+    total = sum(tap * sample for tap, sample in zip(taps, samples))
+    return min(max((total + 32) >> 6, 0), 1023)
+
+
+# -- Request encoders ---------------------------------------------------
+
+def pixel_request(row, column, vertical_phase, horizontal_phases, lumas, enables=(1, 1)):
+    return (KIND_PIXEL
+            | put(enables[0], 2, 1) | put(enables[1], 3, 1)
+            | put(lumas[0], 4, 10) | put(lumas[1], 14, 10)
+            | put(row, 24, 6) | put(column, 30, 7)
+            | put(vertical_phase, 37, 6)
+            | put(horizontal_phases[0], 43, 6) | put(horizontal_phases[1], 49, 6))
+
+
+def packet(target, payload=0):
+    return KIND_PACKET | put(target, 2, 3) | payload
+
+
+def siting_packet(vertical_set, horizontal_set):
+    return packet(TARGET_SITING, put(vertical_set, 5, 2) | put(horizontal_set, 7, 2))
+
+
+def table_packet(target, kernel_set, phase, taps):
+    payload = put(kernel_set, 11, 2) | put(phase, 5, 6)
+    for j, tap in enumerate(taps):
+        payload |= put(tap, 13 + 8 * j, 8, is_signed=True)
+    return packet(target, payload)
+
+
+def matrix_packet(row, coefficients, offset):
+    payload = put(row, 5, 2) | put(offset, 49, 11, is_signed=True)
+    for i, coefficient in enumerate(coefficients):
+        payload |= put(coefficient, 7 + 14 * i, 14, is_signed=True)
+    return packet(TARGET_MATRIX, payload)
+
+
+def offsets_packet(luma_offset, chroma_offset, clamp_low, clamp_high):
+    return packet(TARGET_OFFSETS, put(luma_offset, 5, 10) | put(chroma_offset, 15, 10)
+                  | put(clamp_low, 25, 10) | put(clamp_high, 35, 10))
+
+
+def fill_address(row, word):
+    return put(row, 5, 6) | put(word, 0, 5)
+
+
+def texel_word(texels, junk=0):
+    """128-bit P010 word of four (Cb, Cr) texels; junk fills the low 6 bits of every container."""
+    word = 0
+    for t, (cb, cr) in enumerate(texels):
+        word |= put(cb, 32 * t + 6, 10) | put(cr, 32 * t + 22, 10)
+    return word | (junk & int("003f" * 8, 16))
+
+
+# -- Block model ----------------------------------------------------------
+
+class ChromaSampler:
+    """Port-level model: requests and fill beats in, results in request order.
+
+    Store words and table entries start unknown (None) and a result that
+    depends on one raises UnknownState. A completed fill line lands in the
+    store at the next wait of LANDING_CYCLES or more.
+    """
+
+    def __init__(self):
+        self.store = [[None] * WORDS_PER_ROW for _ in range(ROWS)]
+        self.vertical_table = [None] * 256
+        self.horizontal_table = [None] * 256
+        self.staging = [None] * 8
+        self.beats = 0
+        self.lines = []
+        self.reset()
+
+    def reset(self):
+        """Core reset: configuration registers only; tables and store hold."""
+        self.vertical_set = 0
+        self.horizontal_set = 0
+        self.matrix = [list(row) for row in BT2020_MATRIX]
+        self.channel_offsets = [0, 0, 0]
+        self.luma_offset = 64
+        self.chroma_offset = 512
+        self.clamp_low = 0
+        self.clamp_high = 1023
+
+    # Fill path
+
+    def fill(self, address, data):
+        row, word = field(address, 5, 6), field(address, 0, 5)
+        bank = (row & 3) << 1 | (word & 1)
+        self.staging[bank] = data
+        self.beats += 1
+        if self.beats == 8:
+            self.beats = 0
+            self.lines.append(((row >> 2) << 4 | word >> 1, list(self.staging)))
+
+    def wait(self, cycles):
+        if cycles < LANDING_CYCLES:
+            return
+        for line_address, words in self.lines:
+            for bank, data in enumerate(words):
+                row = (line_address >> 4) * 4 + (bank >> 1)
+                word = (line_address & 15) * 2 + (bank & 1)
+                self.store[row][word] = data
+        self.lines.clear()
+
+    # Request path
+
+    def request(self, word):
+        """Return res_data of a pixel pair, or None for a packet or reserved kind."""
+        kind = field(word, 0, 2)
+        if kind == KIND_PACKET:
+            self.configure(word)
+            return None
+        if kind != KIND_PIXEL:
+            return None
+        if self.lines:
+            raise UnknownState("pixel request while a fill line may not have landed")
+        return self.pixel(word)
+
+    def configure(self, word):
+        target = field(word, 2, 3)
+
+        if target == TARGET_SITING:
+            self.vertical_set = field(word, 5, 2)
+            self.horizontal_set = field(word, 7, 2)
+
+        elif target in (TARGET_VERTICAL, TARGET_HORIZONTAL):
+            taps = tuple(signed(field(word, 13 + 8 * j, 8), 8) for j in range(4))
+            table = self.vertical_table if target == TARGET_VERTICAL else self.horizontal_table
+            table[field(word, 5, 8)] = taps
+
+        elif target == TARGET_MATRIX:
+            row = field(word, 5, 2)
+            if row < 3:
+                self.matrix[row] = [signed(field(word, 7 + 14 * i, 14), 14) for i in range(3)]
+                self.channel_offsets[row] = signed(field(word, 49, 11), 11)
+
+        elif target == TARGET_OFFSETS:
+            self.luma_offset = field(word, 5, 10)
+            self.chroma_offset = field(word, 15, 10)
+            self.clamp_low = field(word, 25, 10)
+            self.clamp_high = field(word, 35, 10)
+
+    def texel(self, row, column):
+        word = self.store[row % ROWS][(column % COLUMNS) >> 2]
+        if word is None:
+            raise UnknownState(f"texel at row {row % ROWS}, column {column % COLUMNS} never filled")
+        t = column & 3
+        return field(word, 32 * t + 6, 10), field(word, 32 * t + 22, 10)
+
+    def taps(self, table, kernel_set, phase):
+        entry = table[kernel_set << 6 | phase]
+        if entry is None:
+            raise UnknownState(f"table entry set {kernel_set}, phase {phase} never written")
+        return entry
+
+    def pixel(self, word):
+        enables = (field(word, 2, 1), field(word, 3, 1))
+        if not any(enables):
+            return 0
+        lumas = (field(word, 4, 10), field(word, 14, 10))
+        row, column = field(word, 24, 6), field(word, 30, 7)
+        vertical_phase = field(word, 37, 6)
+        horizontal_phases = (field(word, 43, 6), field(word, 49, 6))
+
+        # Vertical pass
+        vertical_taps = self.taps(self.vertical_table, self.vertical_set, vertical_phase)
+        window = [[self.texel(row + j, column + k) for k in range(4)] for j in range(4)]
+        columns = [[polyphase(vertical_taps, [window[j][k][component] for j in range(4)])
+                    for component in (0, 1)] for k in range(4)]
+
+        # Horizontal pass and matrix per lane
+        result = 0
+        for lane in range(LANES):
+            if not enables[lane]:
+                continue
+            horizontal_taps = self.taps(self.horizontal_table, self.horizontal_set, horizontal_phases[lane])
+            cb, cr = (polyphase(horizontal_taps, [columns[k][component] for k in range(4)])
+                      for component in (0, 1))
+            red, green, blue = self.convert(lumas[lane], cb, cr)
+            result |= (red | green << 10 | blue << 20 | 1 << 30) << (32 * lane)
+        return result
+
+    def convert(self, luma, cb, cr):
+        inputs = (luma - self.luma_offset, cb - self.chroma_offset, cr - self.chroma_offset)
+        channels = []
+        for coefficients, offset in zip(self.matrix, self.channel_offsets):
+            total = sum(c * x for c, x in zip(coefficients, inputs))
+            value = ((total + 1024) >> 11) + offset
+            if value < self.clamp_low:
+                value = self.clamp_low
+            elif value > self.clamp_high:
+                value = self.clamp_high
+            channels.append(value)
+        return channels
+
+
+# -- Vector file replay ---------------------------------------------------
+
+RECORD = re.compile(r"(?:F ([0-7][0-9a-f]{2}) ([0-9a-f]{32})|W (\d+)|R ([0-9a-f]{24})|E ([0-9a-f]{16}))",
+                    re.IGNORECASE)
+
+
+def replay(lines, model=None):
+    """Run vector records through a model; return (results checked, failure messages)."""
+    model = model or ChromaSampler()
+    pending = deque()
+    failures = []
+    checked = 0
+    for number, text in enumerate(lines, 1):
+        record = text.split("#", 1)[0].strip()
+        if not record:
+            continue
+        match = RECORD.fullmatch(record)
+        if not match:
+            raise VectorError(f"line {number}: cannot parse '{text.rstrip()}'")
+        address, data, cycles, request, expected = match.groups()
+
+        if address is not None:
+            model.fill(int(address, 16), int(data, 16))
+        elif cycles is not None:
+            model.wait(int(cycles))
+        elif request is not None:
+            result = model.request(int(request, 16))
+            if result is not None:
+                pending.append((number, result))
+        elif not pending:
+            failures.append(f"line {number}: expected result with no pixel request before it")
+        else:
+            request_line, result = pending.popleft()
+            checked += 1
+            if result != int(expected, 16):
+                failures.append(f"line {number}: request at line {request_line} gives {result:016x}, "
+                                f"file expects {expected.lower()}")
+
+    for request_line, _ in pending:
+        failures.append(f"line {request_line}: pixel request has no expected result")
+    return checked, failures
