@@ -1,19 +1,69 @@
 {
   "top": "chroma_sampler",
-  "files": [],
+  "files": [
+    "rtl/chroma_sampler_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/request_decoder.sv",
+    "rtl/config_registers.sv",
+    "rtl/fill_fifo.sv",
+    "rtl/fill_stager.sv",
+    "rtl/texel_store.sv",
+    "rtl/gather_crossbar.sv",
+    "rtl/coefficient_store.sv",
+    "rtl/vertical_filter.sv",
+    "rtl/horizontal_filter.sv",
+    "rtl/color_matrix.sv",
+    "rtl/chroma_sampler.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "clk_fill", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk_core",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "clk_fill",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fill_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fill_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/chroma_sampler.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_gpixels_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gpixels_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

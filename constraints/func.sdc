@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------
+# func.sdc  functional mode constraints of the chroma sampler
+# ----------------------------------------------------------------------
+# Times in ps, capacitance in fF.
+
+# Clocks ---------------------------------------------------------------
+
+create_clock -name clk_core -period  952 [get_ports clk_core]
+create_clock -name clk_fill -period 1250 [get_ports clk_fill]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_fill]
+set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode -----------------------------------------------------------------
+
+# Functional mode holds scan_en low, which closes every scan mux and
+# the test enable of every clock gate and macro chip enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads ----------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets ---------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+set core_edge [at_mean_arrival clk_core]
+set fill_edge [at_mean_arrival clk_fill]
+
+# request, west edge
+set_input_delay  {*}$core_edge -max 430 [get_ports req_*]
+set_input_delay  {*}$core_edge -min   0 [get_ports req_*]
+
+# fill, west edge
+set fill_inputs [get_ports {fill_valid fill_addr* fill_data*}]
+set_input_delay  {*}$fill_edge -max 625 $fill_inputs
+set_input_delay  {*}$fill_edge -min   0 $fill_inputs
+set_output_delay {*}$fill_edge -max 560 [get_ports fill_ready]
+set_output_delay {*}$fill_edge -min   0 [get_ports fill_ready]
+
+# result, east edge
+set_output_delay {*}$core_edge -max 380 [get_ports res_*]
+set_output_delay {*}$core_edge -min   0 [get_ports res_*]
+
+# scan, 40 % of the period of the chain's clock
+set fill_chains {0 1}
+set core_scan_in  [get_ports scan_en]
+set core_scan_out {}
+set fill_scan_in  {}
+set fill_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain in $fill_chains} {
+        lappend fill_scan_in  [get_ports "scan_in\[$chain\]"]
+        lappend fill_scan_out [get_ports "scan_out\[$chain\]"]
+    } else {
+        lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+        lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+    }
+}
+set core_scan_budget [expr {0.40 *  952}]
+set fill_scan_budget [expr {0.40 * 1250}]
+set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_in
+set_input_delay  {*}$core_edge -min 0                 $core_scan_in
+set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0                 $core_scan_out
+set_input_delay  {*}$fill_edge -max $fill_scan_budget $fill_scan_in
+set_input_delay  {*}$fill_edge -min 0                 $fill_scan_in
+set_output_delay {*}$fill_edge -max $fill_scan_budget $fill_scan_out
+set_output_delay {*}$fill_edge -min 0                 $fill_scan_out
+
+# Resets ---------------------------------------------------------------
+
+# The reset pins are asynchronous and reach only the first stage of
+# a reset_sync. Bound each to the period of its own domain's clock,
+# and drop hold, which has no meaning for an asynchronous input.
+# The zero input delay only gives the path a launching clock, without
+# which the timer lists the first stages as unconstrained endpoints.
+set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
+set_input_delay {*}$fill_edge 0 [get_ports rst_fill_n]
+set_max_delay  952 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_fill_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
+
+# Crossings ------------------------------------------------------------
+
+# clk_core and clk_fill are asynchronous. Every path between them is a
+# Gray pointer, a flush handshake bit or the core reset into a
+# sync_cell, or a fill FIFO word behind a synchronized pointer. Bound
+# each to the shorter period, so that pointer bits arrive within one
+# destination cycle of each other, and drop hold, which has no fixed
+# phase to check against.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
+
+# Derates --------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros come with a typical view only, so they carry twice
+# the derate of the standard cells at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]

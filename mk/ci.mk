@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# ci.mk  checks of every landing
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PLACED_DEF     ?= $(BUILD)/layout/3_place.def
+PLACED_NETLIST ?= $(BUILD)/layout/3_place.v
+CI_STEPS       := bench place equiv early floorplan
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+# Steps ----------------------------------------------------------------
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# The layout scripts stop on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply.
+ci-place:
+	$(MAKE) --no-print-directory place
+	test $(PLACED_DEF) -nt $(SYNTH_DIR)/$(TOP).v
+	test $(PLACED_NETLIST) -nt $(SYNTH_DIR)/$(TOP).v
+	tclsh scripts/kit_macros.tcl check $(PLACED_NETLIST) $(PLACED_DEF)
+
+# The steps after placement take its results as they are, so that a
+# failed placement is not run again.
+ci-equiv:
+	test -f $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory -o $(PLACED_NETLIST) equiv NETLIST=$(PLACED_NETLIST)
+
+ci-early:
+	test -f $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci-floorplan:
+	test -f $(PLACED_DEF)
+	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan
+
+# Summary --------------------------------------------------------------
+
+# Every step runs, also after a failure, so that one landing shows all
+# that is broken. A step whose input is missing fails.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); verdict=passed; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAILED; \
+	    fi; \
+	    echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------
+# synth.mk  run-time kit, synthesis and equivalence
+# ----------------------------------------------------------------------
+
+DESIGN       ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR      := $(BUILD)/kit
+SYNTH_DIR    := $(BUILD)/synth
+SYNTH_SDC    := constraints/func.sdc
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+
+.PHONY: kit equiv
+
+# Run-time macro set ---------------------------------------------------
+
+kit: $(KIT_DIR)/.done
+
+$(KIT_DIR)/.done: $(DESIGN) scripts/kit_macros.tcl
+	tclsh scripts/kit_macros.tcl kit $(PLATFORM_DIR) $(DESIGN) $(KIT_DIR)
+	touch $@
+
+# Synthesis ------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# A run writes into a folder of its own and replaces the last result
+# only once it has passed, so that a failed run leaves the layout its
+# netlist.
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT_DIR)/.done
+	rm -rf $(SYNTH_DIR).next
+	mkdir -p $(SYNTH_DIR).next
+	$(SYNTH_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(SYNTH_SDC) $(SYNTH_DIR).next $(THREADS) \
+	    > $(SYNTH_DIR).next/synth.log 2>&1 || { tail -20 $(SYNTH_DIR).next/synth.log; exit 1; }
+	grep -E '^(Note: \[FLOW-04[0-2]\]|synth:)' $(SYNTH_DIR).next/synth.log
+	tclsh scripts/kit_macros.tcl check $(SYNTH_DIR).next/$(TOP).v
+	rm -rf $(SYNTH_DIR)
+	mv $(SYNTH_DIR).next $(SYNTH_DIR)
+
+# Equivalence ----------------------------------------------------------
+
+# The netlist defaults to synthesis; give NETLIST= for a later one.
+NETLIST    ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR  ?= $(SYNTH_DIR)/equiv/$(basename $(notdir $(NETLIST)))
+
+equiv: $(NETLIST) $(KIT_DIR)/.done
+	tclsh scripts/kit_macros.tcl check $(NETLIST)
+	$(EQUIV_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(NETLIST) $(SYNTH_DIR)/stages \
+	    $(EQUIV_DIR) $(EQUIV_WALL_S) $(THREADS)
