@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------
+# common.tcl  libraries, constraints and checks shared by the stages
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+# Corners --------------------------------------------------------------
+
+# SS 0.63 V 100 C sets up; FF 0.77 V 25 C holds (clock tree onwards)
+set corner_libs(slow) {}
+set corner_libs(fast) {}
+foreach vt $vt_flavours {
+    foreach {corner tag} {slow SS fast FF} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [lsort [glob -nocomplain \
+                $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]]
+            if {[llength $found] == 0} {
+                fail "no $group ${vt}VT $tag library in $platform_dir"
+            }
+            lappend corner_libs($corner) [lindex $found 0]
+        }
+    }
+}
+
+# Find one file of the run-time macro set; the withdrawn 256x128 macro is never read.
+proc kit_file {name} {
+    set found [concat [glob -nocomplain $::kit_dir/$name] [glob -nocomplain $::kit_dir/*/$name]]
+    if {[llength $found] != 1} {
+        fail "expected one $name in $::kit_dir, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc read_libraries {corners} {
+    read_lef $::tech_lef
+    foreach vt $::vt_flavours {
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $::macro_masters {
+        read_lef [kit_file $master.lef]
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set libs [concat $::corner_libs($corner) \
+            [kit_file $::texel_master.lib] [kit_file $::coeff_master.lib]]
+        foreach lib $libs {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+# Read the function constraints; any warning fails the stage, since it
+# means a name that matches nothing or a line the timer could not take.
+proc read_constraints {} {
+    tee -variable sdc_log [list read_sdc $::func_sdc]
+    set warnings [regexp -all -line {^\[?WARNING|^Warning} $sdc_log]
+    if {$warnings > 0} {
+        fail "$::func_sdc gave $warnings warnings when read"
+    }
+    source $::platform_dir/setRC.tcl
+    # M8 and M9 carry no resistance in the platform, which stops grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Channel of each texel bank, between the pin edges of its lo and hi
+# macros, in database units.
+proc texel_channels {block} {
+    array set half {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::texel_master} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {g_bank\[([0-7])\][./]u_(lo|hi)[./]} $name -> bank part]} {
+            fail "texel macro $name is not a bank half"
+        }
+        set half($bank,$part) [$inst getBBox]
+    }
+    if {[array size half] != 16} {
+        fail "found [array size half] texel macros, expected 16"
+    }
+    set channels {}
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set west $half($bank,lo)
+        set east $half($bank,hi)
+        if {[$west xMax] > [$east xMin]} {
+            set west $half($bank,hi)
+            set east $half($bank,lo)
+        }
+        lappend channels [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    }
+    return $channels
+}
+
+# Role of a macro from its instance name: the lo or hi half of a texel
+# bank, or the vertical or a lane's horizontal coefficient table.
+proc macro_role {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {u_texel_store[./]g_bank\[[0-7]\][./]u_(lo|hi)[./]u_ram$} $name -> half]} {
+        return $half
+    }
+    if {[regexp {u_coefficient_store[./]u_vertical[./]u_ram$} $name]} {
+        return vertical
+    }
+    if {[regexp {u_coefficient_store[./]g_lane\[[01]\][./]u_horizontal[./]u_ram$} $name]} {
+        return lane
+    }
+    return unknown
+}
+
+# Every macro of the design's set, placed and fixed in its role's
+# orientation, inside the core, on the row sites in x and on the M4
+# tracks of its pins in y, and clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set site  [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+    set track [expr {round($::macro_track_step * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[lsearch -exact $::macro_masters [$master getName]] < 0} {
+            fail "macro $name is a [$master getName], outside the design's macro set"
+        }
+        set role [macro_role $name]
+        if {$role eq "unknown" || [$inst getOrient] ne $::macro_orientation($role)} {
+            fail "macro $name is [$inst getOrient], not as planned for its role ($role)"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name reaches outside the core"
+        }
+        if {([$box xMin] - [$core xMin]) % $site != 0 || [$box yMin] % $track != 0} {
+            fail "macro $name is off the site grid or off its pin tracks"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                fail "macros $name and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+    if {[llength $macros] != $::macro_count} {
+        fail "found [llength $macros] macros, planned $::macro_count"
+    }
+}
+
+# Every supply pin on its own supply net, and each supply one grid.
+proc check_supplies {} {
+    global_connect
+    set floating {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set wanted [expr {$type eq "POWER" ? $::supply_power : $::supply_ground}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $floating] > 0} {
+        fail "[llength $floating] supply pins are not on their supply, such as [lindex $floating 0]"
+    }
+    foreach net [list $::supply_power $::supply_ground] {
+        if {[catch {check_power_grid -net $net} message]} {
+            fail "supply $net is not one connected grid: $message"
+        }
+    }
+}
+
+proc open_stage {name corners} {
+    read_libraries $corners
+    read_db $::layout_dir/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db  $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+    puts "saved $::layout_dir/$name.odb"
+}
+
+set_thread_count $threads
+file mkdir $layout_dir/reports

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# place.tcl  scan swap, placement and scan stitching
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+open_stage 2_pdn slow
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan swap ------------------------------------------------------------
+
+source flow/scan_swap.tcl
+
+# Global placement -----------------------------------------------------
+
+# The channels are held to their budget while cells are spread. The
+# limits go before legalisation, which would take them as hard walls
+# and push the channel registers out.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set channel_limits {}
+foreach box [texel_channels [ord::get_db_block]] {
+    lassign $box x1 y1 x2 y2
+    lappend channel_limits [create_blockage \
+        -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+                      [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
+        -max_density $channel_max_density]
+}
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Scan stitching -------------------------------------------------------
+
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+foreach blockage $channel_limits {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Repair and legal placement -------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# Stage checks ---------------------------------------------------------
+
+set block [ord::get_db_block]
+check_macros
+check_supplies
+
+puts [check_scan_enable]
+
+# chains as built, for the shift simulation
+set chains [trace_chains $scan_chains]
+write_chain_files $chains [array get domain_of] $layout_dir/scan_chains.txt $layout_dir/scan_order.txt
+
+with_output_to_variable setup_log {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops
+}
+puts $setup_log
+if {[regexp -line {^Warning|^\[?WARNING} $setup_log]} {
+    fail "the constraints leave paths untimed"
+}
+with_output_to_variable unconstrained_log {
+    report_checks -unconstrained -path_delay max -format end -group_path_count 1000
+}
+if {[regexp -line {\(unconstrained\)|unconstrained$} $unconstrained_log]} {
+    puts $unconstrained_log
+    fail "some endpoints are unconstrained"
+}
+
+# Reports --------------------------------------------------------------
+
+set reports $layout_dir/reports
+report_design_area
+with_output_to_variable timing_log {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_checks -path_delay max -group_path_count 5 -format end
+}
+puts $timing_log
+set file [open $reports/place_timing.txt w]
+puts $file $timing_log
+close $file
+
+# Worst slack into each register group, by name without its indices;
+# the full path is kept for the groups of the data path.
+array set group_slack {}
+array set group_pin {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[]} group
+    regsub {\$.*$} $group {} group
+    set pin   [get_pins [$inst getName]/D]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+        continue
+    }
+    if {![info exists group_slack($group)] || $slack < $group_slack($group)} {
+        set group_slack($group) $slack
+        set group_pin($group)   $pin
+    }
+}
+set table [open $reports/place_stages.txt w]
+set paths [open $reports/place_paths.txt w]
+foreach group [lsort [array names group_slack]] {
+    puts $table [format "%-52s %9.1f ps" $group $group_slack($group)]
+    if {[regexp $data_path_units $group]} {
+        puts [format "%-52s worst slack %8.1f ps" $group $group_slack($group)]
+        with_output_to_variable path {
+            report_checks -path_delay max -to $group_pin($group) -fields {slew cap fanout} -digits 1
+        }
+        puts $paths "==== $group\n$path"
+    }
+}
+close $table
+close $paths
+source scripts/region_density.tcl
+
+# congestion of a trial global route
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
+puts "trial global route: [expr {$routable ? "routes clean" : "overflow, see $reports/place_congestion.rpt"}]"
+
+save_stage 3_place
+write_verilog $layout_dir/3_place.v

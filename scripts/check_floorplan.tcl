@@ -1,0 +1,274 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl  floorplan and scan targets of the placed layout
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/scan_trace.tcl
+
+# Count every miss and go on, so that one run shows all of them.
+set misses 0
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::misses
+}
+
+proc pass {message} {
+    puts "ok:   $message"
+}
+
+set def_file [setting DEF $layout_dir/3_place.def]
+read_libraries slow
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# Utilisation ----------------------------------------------------------
+
+set file [open $synth_area]
+set found [regexp -line {^std_cell_area_um2\s+([0-9.]+)} [read $file] -> cell_area]
+close $file
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+if {!$found} {
+    fail "$synth_area gives no std_cell_area_um2"
+} else {
+    set utilisation [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]] - $macro_area)}]
+    set limit [expr {100.0 * $target_utilisation}]
+    if {abs($utilisation - $limit) > $utilisation_tolerance} {
+        fail [format "utilisation at the floorplan %.1f %%, target %.0f +- %.0f" \
+            $utilisation $limit $utilisation_tolerance]
+    } else {
+        pass [format "utilisation at the floorplan %.1f %%" $utilisation]
+    }
+}
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $width_over_height) > 0.01} {
+    fail [format "die is %.3f times as wide as it is tall, planned %.1f" $aspect $width_over_height]
+} else {
+    pass [format "die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+}
+
+# Macros ---------------------------------------------------------------
+
+set before $misses
+check_macros
+if {$misses == $before} {
+    pass "$macro_count macros fixed, on grid, apart, inside the core and turned as planned"
+}
+
+# Keep-outs ------------------------------------------------------------
+
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                               [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+proc inside_keepout {box} {
+    foreach keepout $::keepouts {
+        lassign $keepout name x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            return $name
+        }
+    }
+    return ""
+}
+
+set intruders 0
+foreach row [$block getRows] {
+    set name [inside_keepout [$row getBBox]]
+    if {$name ne ""} {
+        fail "row [$row getName] reaches into the keep-out of $name"
+        incr intruders
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [inside_keepout [$inst getBBox]]
+    if {$name ne ""} {
+        fail "cell [$inst getName] lies in the keep-out of $name"
+        incr intruders
+    }
+}
+if {$intruders == 0} {
+    pass [format "no row or cell within %.1f um of a macro" $macro_halo]
+}
+
+set before $misses
+foreach channel [texel_channels $block] {
+    lassign $channel x1 y1 x2 y2
+    set width [um [expr {$x2 - $x1}]]
+    if {abs($width - $channel_width) > $site_width} {
+        fail [format "channel at x %.2f um is %.3f um wide, planned %.1f" [um $x1] $width $channel_width]
+    }
+}
+if {$misses == $before} {
+    pass [format "8 bank channels %.1f um wide" $channel_width]
+}
+
+# Pins -----------------------------------------------------------------
+
+set before $misses
+lassign [split $signal_layers -] low_layer high_layer
+set tech [$block getTech]
+set lowest  [[$tech findLayer $low_layer] getRoutingLevel]
+set highest [[$tech findLayer $high_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box  [$bterm getBBox]
+    set side [expr {[$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : "inside")}]
+    set want [expr {[regexp {^(res_|scan_out)} $name] ? "east" : "west"}]
+    if {$side ne $want} {
+        fail "pin $name is on the $side edge, planned $want"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {$level < $lowest || $level > $highest} {
+                fail "pin $name is on [[$shape getTechLayer] getName], outside $signal_layers"
+            }
+        }
+    }
+    if {$name in $scan_clocks} {
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {abs($y - [um [$die dy]] / 2.0) > $clock_pin_reach} {
+            fail [format "clock pin %s at y %.1f um is over %.0f um from the middle of the west edge" \
+                $name $y $clock_pin_reach]
+        }
+    }
+}
+if {$misses == $before} {
+    pass "inputs and fill_ready west, results and scan outputs east, clocks mid-edge, pins on $signal_layers"
+}
+
+# Layers ---------------------------------------------------------------
+
+set before $misses
+if {$signal_layers ne "M2-M7"} {
+    fail "signal layers are $signal_layers, planned M2-M7"
+}
+lassign [split $clock_layers -] clock_low clock_high
+if {[[$tech findLayer $clock_low] getRoutingLevel] < $lowest
+    || [[$tech findLayer $clock_high] getRoutingLevel] > $highest} {
+    fail "clock layers $clock_layers leave $signal_layers"
+}
+set strap_layers {}
+foreach {layer width spacing pitch offset} $grid_straps {
+    lappend strap_layers $layer
+}
+if {"M8" ni $strap_layers || "M9" ni $strap_layers || $supply_pin_layer ne "M9"} {
+    fail "the grid does not carry M8 and M9 straps with its pins on M9"
+}
+# signal wires of a routed layout, read from the DEF's NETS section
+set file [open $def_file]
+set text [read $file]
+close $file
+set nets_start [string first "\nNETS " $text]
+set nets_end   [string first "\nEND NETS" $text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+    set wrong [regexp -all {(ROUTED|NEW)\s+(M1|M8|M9)\s} [string range $text $nets_start $nets_end]]
+    if {$wrong > 0} {
+        fail "$wrong signal wire segments lie on M1, M8 or M9"
+    }
+}
+unset text
+if {$misses == $before} {
+    pass "signals on $signal_layers, supply straps on M8 and M9, supply pins on $supply_pin_layer"
+}
+
+# Scan chains ----------------------------------------------------------
+
+set before $misses
+array set domain_of [clock_domains $scan_clocks]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        lappend flops $inst
+    }
+}
+array set second_stage [synchronizer_stages $flops [array get domain_of]]
+set chains [trace_chains $scan_chains]
+array set chain_of {}
+set fill_count 0
+foreach chain $chains {
+    lassign $chain index members states out_polarity
+    set length [llength $members]
+    if {$length == 0 || $length > $scan_max_length} {
+        fail "chain $index holds $length flops, allowed 1 to $scan_max_length"
+        continue
+    }
+    set clock $domain_of([lindex $members 0])
+    if {$clock eq $scan_fill_clock} {
+        incr fill_count
+    }
+    foreach inst $members {
+        if {$domain_of($inst) ne $clock} {
+            fail "chain $index crosses from $clock to $domain_of($inst) at [$inst getName]"
+            break
+        }
+    }
+    foreach inst $members {
+        if {[info exists chain_of($inst)]} {
+            fail "[$inst getName] sits in chains $chain_of($inst) and $index"
+        }
+        set chain_of($inst) $index
+    }
+    if {[info exists second_stage([lindex $members end])]} {
+        fail "chain $index ends on the synchronizer first stage [[lindex $members end] getName]"
+    }
+}
+if {[array size chain_of] != [llength $flops]} {
+    fail "[llength $flops] scan flops, [array size chain_of] of them in a chain"
+}
+if {$fill_count != $scan_fill_chains} {
+    fail "$fill_count chains on $scan_fill_clock, planned $scan_fill_chains"
+}
+
+# the description for the shift simulation must match the netlist
+set file [open $layout_dir/scan_chains.txt]
+set listed [lrange [split [string trim [read $file]] \n] 1 end]
+close $file
+foreach line $listed chain $chains {
+    lassign $line index clock length polarity
+    if {$index ne [lindex $chain 0] || $length != [llength [lindex $chain 1]]
+        || $polarity ne [expr {[lindex $chain 3] ? "inverted" : "true"}]} {
+        fail "scan_chains.txt line '$index $clock $length $polarity' differs from the netlist"
+    }
+}
+set tree [check_scan_enable]
+if {$misses == $before} {
+    pass [string map {"scan enable tree:" "scan_en reaches"} $tree]
+    pass "$scan_chains chains of at most $scan_max_length flops, $scan_fill_chains on $scan_fill_clock, none crossing, none ending on a first stage"
+}
+
+# Regions --------------------------------------------------------------
+
+source scripts/region_density.tcl
+
+if {$misses > 0} {
+    puts "check_floorplan: $misses misses in $def_file"
+    exit 1
+}
+puts "check_floorplan: $def_file meets the floorplan and scan targets"

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# layout_picture.py  small picture of a placed or routed layout
+# ----------------------------------------------------------------------
+
+import glob
+import os
+
+import pya
+
+platform_dir = os.path.abspath(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
+kit_dir = globals().get("kit", "build/kit")
+
+lef_files = [os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")]
+for vt in ("R", "L", "SL"):
+    lef_files.append(os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
+for master in ("fakeram_256x64", "fakeram7_256x32"):
+    found = glob.glob(os.path.join(kit_dir, f"{master}.lef")) + glob.glob(os.path.join(kit_dir, "*", f"{master}.lef"))
+    if len(found) != 1:
+        raise SystemExit(f"FAIL: expected one {master}.lef in {kit_dir}")
+    lef_files.append(os.path.abspath(found[0]))
+
+# outline of every master, from its LEF
+sizes = {}
+for lef in lef_files:
+    master = None
+    with open(lef) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+
+# LEF paths are absolute, since the reader counts them from the DEF's folder
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(defin, options)
+top = layout.top_cell()
+
+# instance outlines and signal wires, copied into a flat picture
+picture = pya.Layout()
+picture.dbu = layout.dbu
+frame = picture.create_cell("picture")
+wire_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
+colours = {"die": 0x000000, "macros": 0x5a5a5a, "cells": 0x7fa7d9, "M2": 0x3a9e5f, "M3": 0xc9a227, "M4": 0x9b59b6,
+           "M5": 0xe67e22, "M6": 0x2e86c1, "M7": 0xc0392b}
+targets = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(colours)}
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name not in sizes or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    width_um, height_um = sizes[name]
+    outline = pya.Box(0, 0, round(width_um / layout.dbu), round(height_um / layout.dbu))
+    frame.shapes(targets["macros" if name.startswith("fakeram") else "cells"]).insert(outline.transformed(inst.trans))
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.name.split(".")[0] in wire_layers and info.name.endswith("NET"):
+        frame.shapes(targets[info.name.split(".")[0]]).insert(top.shapes(index))
+frame.shapes(targets["die"]).insert(top.bbox())
+
+view = pya.LayoutView()
+view.show_layout(picture, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.max_hier_levels = 1
+view.add_missing_layers()
+for props in view.each_layer():
+    name = picture.get_info(props.layer_index()).name
+    props.fill_color = 0xff000000 | colours[name]
+    props.frame_color = 0xffd0d0d0 if name == "macros" else 0xff000000 | colours[name]
+    props.dither_pattern = 0 if name in ("macros", "cells") else 1
+    props.width = 2 if name == "die" else 1
+
+view.zoom_box(frame.bbox().to_dtype(picture.dbu))
+view.save_image(png, int(width), int(int(width) / 2))
+print(f"wrote {png}")
