@@ -127,11 +127,10 @@ The findings of the first review are listed below.
        global route
 
 Three points were raised that were not shown as faults. The macros' own
-Liberty power adds to the stated macro power, so the IR analysis sees
-about 120 to 140 mW. Skew at gated port registers could exceed the 47 ps
-limit, so port registers are not gated. The hold margin of the early macro
-clock at FF was a third point, and the falling-edge macro clock removes
-it.
+Liberty power adds to the stated macro power, which DR21 takes up again.
+Skew at gated port registers could exceed the 47 ps limit, so port
+registers are not gated. The hold margin of the early macro clock at FF
+was a third point, and the falling-edge macro clock removes it.
 
 
 =================
@@ -204,7 +203,89 @@ The cases of the second review and their outcomes are listed below.
        about half a period at every corner, so no hold buffers are needed.
      - placed timing at SS and FF, in the first placement run record
 
-One change made while the specification was written has not been reviewed
-yet. ``rst_core_n`` has its own synchronizer into ``clk_fill``, which
-drops ``fill_ready`` by the 3rd fill edge after the pin falls, because the
-path through ``core_flush`` alone can take 6 fill edges.
+
+=============================
+3 Review of the plan as fixed
+=============================
+
+A further review worked cases through the plan with the fixes of the
+first two. Its findings are listed below. DR16 concerns the synchronizer
+that takes ``rst_core_n`` into ``clk_fill``, which was added while the
+specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR16
+     - A beat can transfer at the fill edge at which the FIFO write side
+       and the beat counter take their reset values, so the port accepts
+       a transfer while the logic behind it is in reset. After
+       ``rst_core_n`` falls, ``fill_ready`` can also stay 1 for some fill
+       edges after the core side is already in reset.
+     - medium
+     - ``fill_ready`` is cleared from the reset synchronizer outputs and is
+       0 at the 4th fill edge after either pin falls. Every other fill
+       register is reset one fill edge later, so a beat at the 1st to 3rd
+       fill edge is written by logic not yet in reset and then discarded
+       by the flush. Under a core reset the fill port counts as in reset
+       from the 4th fill edge. Earlier beats enter the FIFO, whose logic
+       is not in reset, and the flush discards them.
+     - ``+test=reset_fill +seed=7``, ``+test=reset_sweep +seed=9``
+   * - DR17
+     - The chip enable and write enable registers of the macros are scan
+       flip-flops. After scan shift they can hold 1, and when ``scan_en``
+       falls the store or a table is written with whatever the address and
+       write-data registers hold.
+     - low
+     - The interface states that the store and table contents are unknown
+       after scan shift, which is a test-mode sequence, and that both
+       resets are applied after it.
+     - the statement in the Chroma sampler interface, section 8 (no test)
+   * - DR18
+     - The Gray read pointer was bounded by one period of the receiving
+       clock (1.25 ns), but it can change every 0.952 ns. Bits of two
+       successive codes can then overlap at the synchronizer, which can
+       sample a pointer that was never sent.
+     - low
+     - Every crossing is bounded by 0.952 ns, the shorter period, in both
+       directions.
+     - sign-off crossing and timing checks
+   * - DR19
+     - On a centered surface the two pixels of a row pair sit at chroma
+       columns m - 0.25 and m + 0.25, and their 4-tap kernels need 5
+       columns. Every pair is split, so the rate on centered surfaces is
+       about half the cosited rate.
+     - low
+     - No change to the design. The rate is stated in the specification
+       and the integration notes, and sign-off judges the cosited 8K
+       workload only.
+     - the statements in the Chroma sampler specification, section 12,
+       and the integration notes (no test)
+   * - DR20
+     - The clock slew limit of 60 ps was stated at the typical corner,
+       while slew is largest at the slow corner, so the tree could exceed
+       60 ps there with no check failing.
+     - low
+     - The tree is built to 60 ps at the slow corner, and the limit holds
+       at every pin of the tree at every corner and mode.
+     - the project's clock slew script, at every corner and mode
+   * - DR21
+     - The stated macro powers (1.5 mW per ``fakeram_256x64`` and 1.0 mW
+       per ``fakeram7_256x32``) are added to the macros' Liberty power,
+       which may already include them, so the IR analysis may count them
+       twice.
+     - low
+     - No change. The locked sign-off limits add these figures to the
+       Liberty power, so the IR analysis uses the sum, which errs on the
+       high side.
+     - static IR drop at sign-off
+
+The block is built at LANES = 4, which the sizing rule of DR2 chose from
+the first synthesis count. The region budget for four lanes, which places
+both vertical passes in the middle band, has not been reviewed yet.

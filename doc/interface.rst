@@ -4,13 +4,14 @@ Chroma sampler interface
 
 The chroma sampler takes one request per core cycle from the tag unit and
 returns one result slot per request, a constant 12 core cycles later. A
-request is either a pixel pair, which reads a 4x4 chroma window from the
-texel store, filters it and converts two pixels to RGB, or a configuration
-packet, which writes the kernel tables, the siting, the matrix or the
-offsets and clamp. The request port has no backpressure. The texel store is
-written by line fills from the texture L2 on ``clk_fill``, which is
-asynchronous to ``clk_core``. Everything below is given for LANES = 2, the
-only value that is built.
+request is either a pixel request, which reads a 4x4 chroma window from
+the texel store, filters it for the two row pairs of a luma quad and
+converts up to four pixels to RGB, or a configuration packet, which writes
+the kernel tables, the siting, the matrix or the offsets and clamp. The
+request port has no backpressure. The texel store is written by line fills
+from the texture L2 on ``clk_fill``, which is asynchronous to
+``clk_core``. Everything below is given for LANES = 4, the only value that
+is built.
 
 
 =======
@@ -29,13 +30,13 @@ clk_fill      in   1                  fill clock, 800 MHz (1.25 ns)
 rst_core_n    in   1      async       core domain reset, active low
 rst_fill_n    in   1      async       fill domain reset, active low
 req_valid     in   1      clk_core    request valid, 0 is a bubble
-req_data      in   96     clk_core    request word (section 2)
+req_data      in   192    clk_core    request word (section 2)
 fill_valid    in   1      clk_fill    fill beat valid
 fill_addr     in   11     clk_fill    fill word address {row[5:0], word[4:0]}
 fill_data     in   128    clk_fill    fill word of four P010 CbCr texels (section 6.1)
 fill_ready    out  1      clk_fill    fill beat can be accepted
 res_valid     out  1      clk_core    result valid
-res_data      out  64     clk_core    result word (section 3)
+res_data      out  128    clk_core    result word (section 3)
 scan_en       in   1      static      scan shift enable
 scan_in       in   16     both        scan chain inputs (section 8)
 scan_out      out  16     both        scan chain outputs (section 8)
@@ -57,48 +58,68 @@ A request is sampled at every rising edge of ``clk_core`` at which
 Kind  Request               Result slot
 ====  ====================  ===================================
 0     reserved              no result, store bubble
-1     pixel pair            one result word
+1     pixel request         one result word
 2     configuration packet  no result, store bubble
 3     reserved              no result, store bubble
 ====  ====================  ===================================
 
 An edge at which ``req_valid`` is 0 is a bubble and behaves like a reserved
-kind. Any slot that is not a pixel pair is a store bubble, and store bubbles
-carry the fill writes into the texel store (section 6.4). Unused and
-reserved bits of every kind are ignored.
+kind. Any slot that is not a pixel request is a store bubble, and store
+bubbles carry the fill writes into the texel store (section 6.4). Unused
+and reserved bits of every kind are ignored.
 
 
-2.1 Pixel pair
---------------
+2.1 Pixel request
+-----------------
 
-A pixel pair carries two pixels of one luma row that share one 4x4 chroma
-window and one vertical phase. Its fields are given below.
+A pixel request carries the four pixels of a luma quad, which share one
+4x4 chroma window. Row pair 0 (lanes 0 and 1) is luma row y and row pair 1
+(lanes 2 and 3) is luma row y+1. Lanes 0 and 2 are luma column x and lanes
+1 and 3 column x+1. This order is a convention of the tag unit, and the
+block filters each lane as it is given. Each row pair has its own vertical
+phase and each lane its own horizontal phase.
 
-=======  =====  ===================  ========================================
-Bits     Width  Field                Description
-=======  =====  ===================  ========================================
-[1:0]    2      kind                 1
-[2]      1      lane 0 enable        1 = lane 0 carries a pixel
-[3]      1      lane 1 enable        1 = lane 1 carries a pixel
-[13:4]   10     luma lane 0          filtered luma of the pixel, unsigned
-[23:14]  10     luma lane 1          filtered luma of the pixel, unsigned
-[29:24]  6      window row r         top row of the window, 0 to 63
-[36:30]  7      window column c      left column of the window, 0 to 127
-[42:37]  6      vertical phase       common to both lanes
-[48:43]  6      horizontal phase 0   lane 0
-[54:49]  6      horizontal phase 1   lane 1
-[95:55]  41     reserved             ignored
-=======  =====  ===================  ========================================
+Bits [95:0] hold row pair 0 and bits [191:96] row pair 1 in the same
+layout, shifted by 96. The kind, the window row and the window column are
+taken from row pair 0 only, and their positions in row pair 1 are
+reserved. The fields are given below.
 
-A pixel pair with both lane enables at 0 is still a pixel pair. It reads
+=========  =====  ===================  ========================================
+Bits       Width  Field                Description
+=========  =====  ===================  ========================================
+[1:0]      2      kind                 1
+[2]        1      lane 0 enable        1 = lane 0 carries a pixel
+[3]        1      lane 1 enable        1 = lane 1 carries a pixel
+[13:4]     10     luma lane 0          filtered luma of the pixel, unsigned
+[23:14]    10     luma lane 1          filtered luma of the pixel, unsigned
+[29:24]    6      window row r         top row of the window, 0 to 63
+[36:30]    7      window column c      left column of the window, 0 to 127
+[42:37]    6      vertical phase 0     row pair 0, lanes 0 and 1
+[48:43]    6      horizontal phase 0   lane 0
+[54:49]    6      horizontal phase 1   lane 1
+[95:55]    41     reserved             ignored
+[97:96]    2      reserved             ignored
+[98]       1      lane 2 enable        1 = lane 2 carries a pixel
+[99]       1      lane 3 enable        1 = lane 3 carries a pixel
+[109:100]  10     luma lane 2          filtered luma of the pixel, unsigned
+[119:110]  10     luma lane 3          filtered luma of the pixel, unsigned
+[132:120]  13     reserved             ignored
+[138:133]  6      vertical phase 1     row pair 1, lanes 2 and 3
+[144:139]  6      horizontal phase 2   lane 2
+[150:145]  6      horizontal phase 3   lane 3
+[191:151]  41     reserved             ignored
+=========  =====  ===================  ========================================
+
+A pixel request with no lane enabled is still a pixel request. It reads
 the store, does not carry a fill write and gives a result slot with
-``res_valid`` = 1 and both lanes invalid.
+``res_valid`` = 1 and all lanes invalid.
 
 
 2.2 Configuration packets
 -------------------------
 
-A configuration packet has kind 2 and a target in bits [4:2]. The fields of
+A configuration packet has kind 2 and a target in bits [4:2]. It is held
+in ``req_data[95:0]``, and ``req_data[191:96]`` is ignored. The fields of
 each target are given below. Coefficients and offsets are two's complement
 where they are marked signed.
 
@@ -129,9 +150,11 @@ Target  Packet              Bits     Width  Field
 A table entry is addressed by {kernel set, phase}, bits [12:5] of the
 packet, and holds four taps. Taps are signed 8-bit values with 6 fraction
 bits, so 64 is 1.0 and the range is -2.0 to +1.984. Tap j is bits
-[13+8j +: 8] of the packet. A horizontal table packet writes the same
-entry in the table of every lane, so the lanes hold identical copies.
-Matrix coefficients have 11 fraction bits (2048 = 1.0).
+[13+8j +: 8] of the packet. A vertical table packet writes the same entry
+into the tables of both row pairs, and a horizontal table packet into the
+tables of all four lanes, so the copies stay identical. The siting, the
+matrix, the offsets and the clamp are common to all lanes. Matrix
+coefficients have 11 fraction bits (2048 = 1.0).
 
 
 ==============================
@@ -144,7 +167,7 @@ Matrix coefficients have 11 fraction bits (2048 = 1.0).
 A request sampled at rising edge n of ``clk_core`` is answered in the
 result register that loads at edge n+11, and the return path samples it at
 edge n+12. The latency is 12 core cycles for every request, in every
-traffic pattern, and results leave in request order. A pixel pair gives
+traffic pattern, and results leave in request order. A pixel request gives
 ``res_valid`` = 1 in its slot. Every other slot gives ``res_valid`` = 0 and
 ``res_data`` all 0.
 
@@ -152,7 +175,8 @@ traffic pattern, and results leave in request order. A pixel pair gives
 3.2 Result word
 ---------------
 
-Each lane l occupies ``res_data[32l+31:32l]`` with the fields below.
+Each lane l, 0 to 3, occupies ``res_data[32l+31:32l]`` with the fields
+below.
 
 =======  =====  ===============================================
 Bits     Width  Field
@@ -165,7 +189,7 @@ Bits     Width  Field
 =======  =====  ===============================================
 
 A lane that is not enabled reads all 0, bit 30 included. Lane positions
-are kept, so a pixel sent in lane 1 always returns in bits [63:32].
+are kept, so a pixel sent in lane 3 always returns in bits [127:96].
 
 
 ========================
@@ -203,20 +227,23 @@ clamp high            10     1023         4               S9
 The reset matrix is BT.2020 limited range at 10 bits. The coefficient
 tables are held in macros and are not reset. They are listed below.
 
-==================  ==========  ===============  ==============  =====
-Table               Entries     Entry            Packet          Stage
-==================  ==========  ===============  ==============  =====
-vertical            256         4 taps, 32 bit   1               S4
-horizontal, lane 0  256         4 taps, 32 bit   2               S6
-horizontal, lane 1  256         4 taps, 32 bit   2               S6
-==================  ==========  ===============  ==============  =====
+======================  ==========  ===============  ==============  =====
+Table                   Entries     Entry            Packet          Stage
+======================  ==========  ===============  ==============  =====
+vertical, row pair 0    256         4 taps, 32 bit   1               S4
+vertical, row pair 1    256         4 taps, 32 bit   1               S4
+horizontal, lane 0      256         4 taps, 32 bit   2               S6
+horizontal, lane 1      256         4 taps, 32 bit   2               S6
+horizontal, lane 2      256         4 taps, 32 bit   2               S6
+horizontal, lane 3      256         4 taps, 32 bit   2               S6
+======================  ==========  ===============  ==============  =====
 
-A table packet sampled at edge n writes its entry on the falling edge of
-``clk_core`` between n+3 and n+4 (vertical) or between n+5 and n+6
-(horizontal). The tables and the texel store hold their contents through
-every reset, and their contents after power-up are unknown. A request that
-reads an entry or a store location that was never written gives an
-unknown result.
+A table packet sampled at edge n writes its entry into every copy on the
+falling edge of ``clk_core`` between n+3 and n+4 (vertical) or between
+n+5 and n+6 (horizontal). The tables and the texel store hold their
+contents through every reset. Their contents are unknown after power-up
+and after scan shift (section 8). A request that reads an entry or a store
+location that was never written gives an unknown result.
 
 Every request sampled after a packet sees the new state, the request in
 the next cycle included, and every request sampled before it sees the old
@@ -231,19 +258,21 @@ The result of each enabled lane is defined below. Division is rounded
 down (an arithmetic shift right), and clamp(x, a, b) limits x to the range
 a to b.
 
-The window of a pixel pair at row r and column c holds 16 texels. Texel
-T[j][k], for j and k in 0 to 3, is the texel at row (r+j) mod 64 and
-column (c+k) mod 128, and it has a Cb and a Cr value of 10 bits. The taps
-are taken from the tables as::
+The window of a pixel request at row r and column c holds 16 texels.
+Texel T[j][k], for j and k in 0 to 3, is the texel at row (r+j) mod 64 and
+column (c+k) mod 128, and it has a Cb and a Cr value of 10 bits. Row pair
+p is 0 or 1, lane l is 0 to 3, and lane l belongs to row pair p = l / 2
+(rounded down). The taps are taken from the tables as::
 
-    vt[j]   = tap j of vertical table entry {vset, vertical phase}
+    vt_p[j] = tap j of row pair p vertical table entry {vset, vertical phase p}
     ht_l[k] = tap k of lane l horizontal table entry {hset, horizontal phase l}
 
-Cb and Cr are filtered alike. One vertical pass serves both lanes,
-and each lane has its own horizontal pass. Each sum runs over 0 to 3::
+Cb and Cr are filtered alike. Each row pair has its own vertical pass over
+the common window, and each lane has its own horizontal pass over the
+result of its row pair. Each sum runs over 0 to 3::
 
-    V[k] = clamp(floor((sum_j vt[j] * T[j][k] + 32) / 64), 0, 1023)
-    H_l  = clamp(floor((sum_k ht_l[k] * V[k] + 32) / 64), 0, 1023)
+    V_p[k] = clamp(floor((sum_j vt_p[j] * T[j][k] + 32) / 64), 0, 1023)
+    H_l    = clamp(floor((sum_k ht_l[k] * V_p[k] + 32) / 64), 0, 1023)
 
 The matrix of lane l works on signed differences. For each channel ch
 (R, G, B) with coefficients m[ch][0..2] for Y, Cb and Cr and output offset
@@ -365,7 +394,9 @@ the clock of the domain concerned. F1 is the first rising edge after the
 pin falls, F2 the next and so on, and F0, F-1 and so on are the edges
 before the fall. R1 is the first rising edge after the pin rises. The
 internal reset of a domain is asserted from its edge F2 to its edge R2, so
-registers take their reset values at F3 and run again from R3.
+the core registers and ``fill_ready`` take their reset values at F3 and
+run again from R3. Every other fill register takes its reset value one
+fill edge later, at F4, and runs again from R4.
 
 The minimum reset lengths are given below. Both clocks must run during any
 reset. A reset may start at any time, during the flush of an earlier one
@@ -438,12 +469,17 @@ whichever domain it belongs to.
 * ``fill_ready`` is 0 at the 4th fill edge after either pin falls (the
   register is cleared at the 3rd at the latest) and stays 0 until the flush
   is done. The fill port is in reset from that 4th edge until
-  ``fill_ready`` rises, and no transfer can complete in that window.
+  ``fill_ready`` rises, for a core reset as well, and no transfer can
+  complete in that window. No fill register is in reset while
+  ``fill_ready`` can still be 1.
 * ``fill_ready`` is 0 at every fill edge up to the 3rd after the later of
   the two pins rises. It has risen by the 16th fill edge after that rise,
   given the minimum reset lengths, so a beat offered at the 17th transfers.
 * Beats that transfer at the 1st to 3rd fill edges after a pin falls are
-  accepted at the port and count as beats of the line in progress.
+  accepted at the port and count as beats of the line in progress. They
+  are written into the FIFO by fill logic that is not in reset (a fill
+  reset reaches it at the 4th edge and a core reset not at all), and the
+  flush discards them with their line.
 * A line whose 8th beat transferred before ``fill_ready`` fell is written
   if the bubble that section 6.4 guarantees to write it was sampled before
   the pin fell. Otherwise it may be written or discarded, and the order is
@@ -474,9 +510,16 @@ shift   1        10 ns, 10 ns       scan shift
 
 In shift mode the registers form 16 scan chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and holds at most 800 flip-flops. Chains
-0 and 1 are clocked by ``clk_fill`` and chains 2 to 15 by ``clk_core``. The
-chip enable of every macro is held low while ``scan_en`` is 1, so shifting
-cannot read or write the store or the tables, and their contents are kept.
+0 and 1 are clocked by ``clk_fill`` and chains 2 to 15 by ``clk_core``.
+
+The chip enable of every macro is held low while ``scan_en`` is 1, so the
+shift itself cannot read or write the store or the tables. The chip enable
+and write enable registers are scan flip-flops, though, and can hold 1
+when ``scan_en`` falls, so the first cycle after shift may write the
+store or a table. The contents of the texel store and the tables are
+therefore unknown after scan shift, which is a test-mode sequence. Both
+resets are applied after shift (section 7.1), and the tables and the
+store must then be loaded again before they are read.
 
 The chains are stitched in layout. In the RTL ``scan_in`` is not read and
 ``scan_out`` is tied to 0, and ``scan_en`` must be 0 in RTL simulation.
@@ -517,18 +560,28 @@ below.
      - A read sampled in the cycle after the packet, or later, gets the new
        taps. A read sampled before the packet gets the old taps. A write
        and a read cannot be in one slot.
-   * - Both lanes reading the horizontal table
-     - Each lane reads its own copy, so two lanes can use different phases
-       in one request. A horizontal packet writes both copies in one
-       cycle, and both lanes then read the same taps from one entry.
-   * - Both lanes of a split pair
-     - The tag unit sends a pair whose footprints do not share one window
-       as two requests, each with one lane enabled. Each is answered in
-       its own slot, 12 cycles after it, in order, with the other lane all
-       0.
-   * - Pixel pair with no lane enabled
-     - It is a pixel pair. It reads the store, is not a store bubble, and
-       gives ``res_valid`` = 1 with ``res_data`` all 0.
+   * - Both row pairs of a quad
+     - Both row pairs filter the one window of the request, at the window
+       row and column of row pair 0, read in one cycle. Each row pair
+       reads its own vertical table at its own vertical phase. A vertical
+       table packet writes both tables in one cycle, so row pairs with the
+       same phase get the same taps. A row pair with neither lane enabled
+       still reads the window, and its lanes return 0.
+   * - Lanes with different phases
+     - Each lane reads its own horizontal table, so the four lanes can use
+       four different horizontal phases in one request, and the two row
+       pairs two different vertical phases. A horizontal table packet
+       writes all four tables in one cycle, so lanes with the same phase
+       get the same taps.
+   * - Lanes of a split quad
+     - The tag unit sends a quad whose footprints do not share one window
+       as more than one request. Each request enables only the lanes whose
+       pixels share its window, and every pixel keeps its lane. Each
+       request is answered in its own slot, 12 cycles after it, in order,
+       with the other lanes all 0.
+   * - Pixel request with no lane enabled
+     - It is a pixel request. It reads the store, is not a store bubble,
+       and gives ``res_valid`` = 1 with ``res_data`` all 0.
    * - Window at the row wrap
      - Rows are taken mod 64. The window at r = 62 reads rows 62, 63, 0
        and 1, with the same latency and result rules.
@@ -553,9 +606,10 @@ below.
        store (section 7.4).
    * - Fill beat during a reset
      - No beat transfers while the fill port is in reset. Beats that
-       transfer at the 1st to 3rd fill edges after a pin falls are
-       discarded with their line. If one of them completes its line, that
-       line may be written or discarded.
+       transfer at the 1st to 3rd fill edges after a pin falls are written
+       into the FIFO by logic that is not yet in reset and are discarded
+       with their line by the flush. If one of them completes its line,
+       that line may be written or discarded.
    * - Line that breaks the line rule
      - Every 8 transfers after a line boundary form one line, written at
        the in-bank address of its 8th beat. A bank that got two words keeps

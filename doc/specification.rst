@@ -3,12 +3,13 @@ Chroma sampler specification
 ############################
 
 The chroma sampler is the bicubic YUV 4:2:0 chroma-upsampling stage of one
-GPU texture unit. Each core cycle it takes one request for a row pair of a
-luma quad, reads a 4x4 chroma window from its texel store, filters Cb and
-Cr with four-tap polyphase kernels and converts each pixel to RGB with a
-programmable matrix. It is implemented flat on ASAP7 as the single level
-``chroma_sampler``. What is seen at its ports is given in the Chroma
-sampler interface, and this document gives the implementation.
+GPU texture unit. Each core cycle it takes one request for a luma quad,
+reads a 4x4 chroma window from its texel store, filters Cb and Cr with
+four-tap polyphase kernels for both row pairs of the quad and converts each
+of the four pixels to RGB with a programmable matrix. It is implemented
+flat on ASAP7 as the single level ``chroma_sampler``. What is seen at its
+ports is given in the Chroma sampler interface, and this document gives
+the implementation.
 
 
 =================
@@ -22,29 +23,32 @@ Item                       Value
 =========================  ==================================================
 Core clock                 clk_core, 1.05 GHz (0.952 ns)
 Fill clock                 clk_fill, 800 MHz (1.25 ns), asynchronous
-Lanes                      LANES = 2 (one row pair of one luma row)
+Lanes                      LANES = 4 (one luma quad, two row pairs)
 Latency                    12 core cycles, constant (limit 16)
-Throughput                 2 pixels per cycle, 2.035 Gpixel/s (section 12)
+Throughput                 4 pixels per cycle, 4.07 Gpixel/s peak (section 12)
 Texel store                8 banks, 16 fakeram_256x64, 8,192 texels
-Coefficient store          3 fakeram7_256x32
-Size                       about 50,000 instances (estimate), 19 macros
-Outline                    2:1, about 242 x 121 um (first estimate)
+Coefficient store          6 fakeram7_256x32
+Size                       about 60,000 instances (estimate), 22 macros
+Outline                    2:1, about 250 x 125 um (estimate, section 9.1)
 Modes                      func, shift
 =========================  ==================================================
 
 The pipeline never stalls. Every stage advances every cycle, and a stage
-without a pixel pair is a bubble. Fill writes into the texel store use
+without a pixel request is a bubble. Fill writes into the texel store use
 store bubbles and table writes into the coefficient store use the slot of
 their own packet, so neither store needs a second port.
 
-LANES may be 2 or 4. At 4 a request covers the whole luma quad, two row
-pairs sharing one window, each with its own vertical phase, vertical pass
-and vertical coefficient macro, and four horizontal lanes. The request and
-result ports then double to 192 and 128 bits, and the block needs 22
-macros. A value of 3 is not legal, because a third pixel on one row never
-fits a 4-column window. The first synthesis is counted at LANES = 2, and 4
-is taken only if that count falls below about 37,000 instances. The count
-and the choice are kept in the first synthesis run record.
+LANES is a package parameter and may be 2 or 4. At 2 a request is one row
+pair on one luma row. At 4 it is the whole luma quad, two row pairs sharing
+one window, each with its own vertical phase, vertical pass and vertical
+coefficient macro, and four horizontal lanes, each with its own horizontal
+coefficient macro and matrix. A value of 3 is not legal, because a third
+pixel on one row never fits a 4-column window. The first synthesis is
+counted at LANES = 2, and 4 is taken if that count falls below about
+37,000 instances, where four lanes come nearer the planned 50,000. The
+count came in well below that (section 13), so LANES = 4 is the value
+that is built. The RTL loops over ROW_PAIRS = LANES / 2 row pairs and
+LANES lanes.
 
 
 ========
@@ -54,17 +58,17 @@ and the choice are kept in the first synthesis run record.
 The units, their modules and their instances at the top are listed below.
 Each module is one file.
 
-==================  ===================  ===============================  ==============================================
+==================  ===================  ===============================  ==================================================
 Unit                Module               Instance                         Work
-==================  ===================  ===============================  ==============================================
+==================  ===================  ===============================  ==================================================
 Request decoder     request_decoder      u_request_decoder                input register, decode, store and table addresses
 Configuration       config_registers     u_config_registers               siting, matrix, offsets and clamp registers
 Fill FIFO           fill_fifo            u_fill_fifo                      8-word FIFO from clk_fill, flush handshake
 Fill stager         fill_stager          u_fill_stager                    one staged line and its address
 Texel store         texel_store          u_texel_store                    8 banks, address and read-data registers
 Gather crossbar     gather_crossbar      u_gather_crossbar                column select per row bank, 16 taps
-Coefficient store   coefficient_store    u_coefficient_store              vertical table, one horizontal table per lane
-Vertical pass       vertical_filter      u_vertical_filter                4 columns x (Cb, Cr) x 4 taps
+Coefficient store   coefficient_store    u_coefficient_store              vertical table per row pair, horizontal per lane
+Vertical pass       vertical_filter      g_pair[p].u_vertical_filter      4 columns x (Cb, Cr) x 4 taps per row pair
 Horizontal pass     horizontal_filter    g_lane[l].u_horizontal_filter    (Cb, Cr) x 4 taps per lane
 Matrix              color_matrix         g_lane[l].u_color_matrix         3x3 multiply, offsets, clamp per lane
 Reset sync          reset_sync           u_reset_core, u_reset_fill,      two-stage reset synchronizers
@@ -73,12 +77,14 @@ Wrappers            sram_256x64,                                          kit ma
                     sram_256x32,
                     clock_gate,
                     sync_cell
-Package             chroma_sampler_pkg                                    LANES and field widths
-==================  ===================  ===============================  ==============================================
+Package             chroma_sampler_pkg                                    LANES, ROW_PAIRS and field widths
+==================  ===================  ===============================  ==================================================
 
-The macros sit inside the wrappers as ``u_ram``. The texel store banks are
+Row pair p is 0 or 1 and lane l is 0 to 3. Lanes 0 and 1 belong to row
+pair 0, and lanes 2 and 3 to row pair 1. The macros sit inside the
+wrappers as ``u_ram``. The texel store banks are
 ``u_texel_store/g_bank[b].u_lo`` and ``.u_hi`` for b = {row bank, parity}
-= 0 to 7. The tables are ``u_coefficient_store/u_vertical`` and
+= 0 to 7. The tables are ``u_coefficient_store/g_pair[p].u_vertical`` and
 ``u_coefficient_store/g_lane[l].u_horizontal``. The flow scripts find the
 macros by these names.
 
@@ -92,31 +98,31 @@ floorplan. A request sampled at edge n loads the S0 register at n, and
 stage Sk ends with the edge n+k, so the result register loads at n+11 and
 the return path samples it at n+12.
 
-=====  ==============================================================  ==============================
+=====  ==============================================================  ==================================
 Stage  Work                                                            Placed in
-=====  ==============================================================  ==============================
+=====  ==============================================================  ==================================
 S0     request input register                                          west edge
 S1     decode, siting write, store and table addresses, fill slot      west end of the middle band
 S2     texel read or staged line write, falling-edge macro clock       bank channels
 S3     column select in each row bank                                  middle band beside each row bank
-S4     transport east, vertical coefficient read or table write        middle band
-S5     vertical products                                               middle band, east end
-S6     vertical sums, horizontal coefficient read or table write       east region
+S4     transport east, vertical coefficient reads or table writes      middle band
+S5     vertical products of both row pairs                             middle band, eastern half
+S6     vertical sums, horizontal coefficient reads or table writes     middle band, eastern half
 S7     horizontal products                                             east region
 S8     horizontal sums and rounding                                    east region
 S9     chroma and luma differences, matrix products, matrix write      east region
 S10    matrix sums, output offsets and clamp                           east region
 S11    result register                                                 east edge
-=====  ==============================================================  ==============================
+=====  ==============================================================  ==================================
 
 The latency is 12 core cycles. The limit is 16, and the 4 cycles between
 are a reserve for transport stages that placement may show are needed.
 Taking any of them changes the constant that the neighbouring luma and
 blend units are built around.
 
-A configuration packet travels down the pipeline like a pixel pair and
+A configuration packet travels down the pipeline like a pixel request and
 writes each piece of state at the stage that reads it. The siting
-registers are written at the end of S1, the vertical table at S4, the
+registers are written at the end of S1, the vertical tables at S4, the
 horizontal tables at S6, and the matrix, offsets and clamp at the end of
 S9. The matrix state is read only at S9 and S10. Every request before a
 packet therefore sees the old state and every request after it the new
@@ -125,7 +131,7 @@ arithmetic uses it.
 
 The critical stages are the multiplier stages S5, S7 and S9, each of
 which is followed by a stage for the sums, and the transport at S4 from
-the western row banks to the vertical pass, which must cover under
+the western row banks to the vertical passes, which must cover under
 120 um in one cycle.
 
 
@@ -143,14 +149,14 @@ Use                      Macro            Size (um)     Count  Instance
 =======================  ===============  ============  =====  ================================================
 Texel store, word[63:0]  fakeram_256x64   16.72 x 42.0  8      u_texel_store/g_bank[b].u_lo/u_ram
 Texel store, [127:64]    fakeram_256x64   16.72 x 42.0  8      u_texel_store/g_bank[b].u_hi/u_ram
-Vertical table           fakeram7_256x32  8.36 x 42.0   1      u_coefficient_store/u_vertical/u_ram
-Horizontal tables        fakeram7_256x32  8.36 x 42.0   2      u_coefficient_store/g_lane[l].u_horizontal/u_ram
+Vertical tables          fakeram7_256x32  8.36 x 42.0   2      u_coefficient_store/g_pair[p].u_vertical/u_ram
+Horizontal tables        fakeram7_256x32  8.36 x 42.0   4      u_coefficient_store/g_lane[l].u_horizontal/u_ram
 =======================  ===============  ============  =====  ================================================
 
-The count is 19 against the limit of 24, and 22 at LANES = 4. The
-macros' Liberty is typical only, so every macro figure in this document
-is an estimate. Timing derates the macros by 10 %, which gives a setup
-and hold of 55 ps and a clock-to-output of 240 ps.
+The count is 22 against the limit of 24. The macros' Liberty is typical
+only, so every macro figure in this document is an estimate. Timing
+derates the macros by 10 %, which gives a setup and hold of 55 ps and a
+clock-to-output of 240 ps.
 
 
 4.2 Rebanked texel store
@@ -179,16 +185,17 @@ The store is 64 rows by 128 columns of texels and wraps in both
 directions. Bank = {row[1:0], word[0]} and in-bank address =
 {row[5:2], word[4:1]}. A window at (r, c) reads rows r to r+3, one from
 each row bank, and words c[6:2] and c[6:2]+1, one from each parity. All 8
-banks are read for every pixel pair, at the in-bank address that each
-bank's row and word give.
+banks are read for every pixel request, at the in-bank address that each
+bank's row and word give. Both row pairs of a request filter the same
+window, so the store is read once for all four pixels.
 
 The gather crossbar is split by row bank to keep the 640 read bits local.
 Each row bank's four macros feed a column select beside them at S3, where
 tap k is texel (c+k) mod 4 of the parity that holds column c+k. Each
 texel bit then reaches at most 4 tap selectors. Rows leave the crossbar in
-bank order, not window order, so the four vertical taps are rotated by
-r[1:0] at the start of S5 to match. That moves 32 coefficient bits in
-place of 320 texel bits.
+bank order, not window order, so the four vertical taps of each row pair
+are rotated by r[1:0] at the start of S5 to match. That moves 64
+coefficient bits in place of 320 texel bits.
 
 
 4.4 Fill path
@@ -228,12 +235,12 @@ section 5. The datapath below implements it with the widths derived here.
 Rounding is an add of half the divisor followed by an arithmetic shift
 right.
 
-The vertical pass multiplies signed 8-bit taps by unsigned 10-bit texels.
+Each vertical pass multiplies signed 8-bit taps by unsigned 10-bit texels.
 With taps of -128 to 127 a product lies in -130,944 to 129,921 (18 bits
 signed), and a sum of four lies in -523,776 to 519,684. That fits 20 bits
 signed (-524,288 to 524,287) with the rounding constant of 32 added, so
-the accumulator is 20 bits. The horizontal pass has the same operand
-ranges, because V is clamped to 0 to 1023.
+the accumulator is 20 bits. Each horizontal pass has the same operand
+ranges, because V_p is clamped to 0 to 1023.
 
 The matrix takes differences of two unsigned 10-bit values, which lie in
 -1023 to 1023 (11 bits signed). A product with a 14-bit coefficient has a
@@ -245,20 +252,21 @@ before the clamp.
 
 The stages, their operations and their widths are listed below.
 
-=====  =========================================================  ==========================
-Stage  Operation                                                  Width
-=====  =========================================================  ==========================
-S5     p[j][k] = vt[j] * T[j][k], 32 products (4 col x 2 x 4)     8 x 10 bits to 18 signed
-S6     V[k] = clamp((sum_j p[j][k] + 32) >>> 6, 0, 1023)          20-bit sum, 10-bit result
-S7     q[k] = ht_l[k] * V[k], 8 products per lane                 8 x 10 bits to 18 signed
-S8     H_l = clamp((sum_k q[k] + 32) >>> 6, 0, 1023)              20-bit sum, 10-bit result
-S9     Yp, Bp, Rp, then m[ch][i] times each, 9 products per lane  14 x 11 bits to 24 signed
-S10    v = ((sum_i + 1024) >>> 11) + offset[ch], then clamp       26-bit sum, 10-bit result
-S11    lane fields, 0 for a lane that is not enabled              32 bits per lane
-=====  =========================================================  ==========================
+=====  ==================================================================  ==========================
+Stage  Operation                                                           Width
+=====  ==================================================================  ==========================
+S5     x_p[j][k] = vt_p[j] * T[j][k], 64 products (2 pairs x 4 x 2 x 4)    8 x 10 bits to 18 signed
+S6     V_p[k] = clamp((sum_j x_p[j][k] + 32) >>> 6, 0, 1023)               20-bit sum, 10-bit result
+S7     y_l[k] = ht_l[k] * V_p[k] with p = l / 2, 8 products per lane       8 x 10 bits to 18 signed
+S8     H_l = clamp((sum_k y_l[k] + 32) >>> 6, 0, 1023)                     20-bit sum, 10-bit result
+S9     Yp, Bp, Rp, then m[ch][i] times each, 9 products per lane           14 x 11 bits to 24 signed
+S10    v = ((sum_i + 1024) >>> 11) + offset[ch], then clamp                26-bit sum, 10-bit result
+S11    lane fields, 0 for a lane that is not enabled                       32 bits per lane
+=====  ==================================================================  ==========================
 
-The products may leave S5, S7 and S9 in carry-save form, with the final
-additions at the following stage.
+Lanes 0 and 1 take V_0 and lanes 2 and 3 take V_1. The products may leave
+S5, S7 and S9 in carry-save form, with the final additions at the
+following stage.
 
 
 =========================
@@ -278,22 +286,29 @@ clk_fill  1.25 ns (800 MHz)    10 ns          35 ps              8 ps
 ========  ===================  =============  =================  ================
 
 Setup is checked at SS (0.63 V, 100 C) with OCV, and hold at SS and FF.
-The two clocks are asynchronous and form separate clock groups. The only
-crossings are listed below, each through ``sync_cell`` or behind a
-synchronized pointer, with the timing exception and its reason.
+The two clocks are asynchronous and form separate clock groups. Every
+crossing between them is bounded by a maximum delay of the shorter
+period, in both directions. One period of the receiving clock would not
+do, because the read pointer would then get 1.25 ns into ``clk_fill``
+while it can change in every core cycle. The crossings and the reset pins
+are listed below with their exceptions. Each crossing passes through
+``sync_cell`` or is read behind a synchronized pointer.
 
-==========================  ========================  ==================================================
-Crossing                    Exception                 Reason
-==========================  ========================  ==================================================
-FIFO Gray pointers          max delay, one period     bits must arrive within one period of the
-                            of the receiving clock    receiving clock for the Gray code to hold
-FIFO entries to stager      max delay, one core       an entry is written with the pointer, which
-                            period                    takes two core edges to pass the synchronizer
-core_flush, fill_request,   max delay, one period     single bits through two-stage synchronizers
-fill_ack                    of the receiving clock
-rst_core_n, rst_fill_n      max delay, one period     asynchronous pins into two-stage synchronizers,
-                            of the receiving clock    kept short so the edge counts hold
-==========================  ========================  ==================================================
+==========================  ============  ================  ==================================================
+Path                        Direction     Max delay         Reason
+==========================  ============  ================  ==================================================
+FIFO Gray write pointer     fill to core  0.952 ns          all bits must arrive before the pointer can change
+                                                            again, so that one bit changes at a time
+FIFO Gray read pointer      core to fill  0.952 ns          as above
+FIFO entries to stager      fill to core  0.952 ns          an entry is written with the pointer, which
+                                                            takes two core edges to pass the synchronizer
+core_flush                  core to fill  0.952 ns          single bit through a two-stage synchronizer
+fill_request, fill_ack      fill to core  0.952 ns          single bits through two-stage synchronizers
+rst_core_n                  pin to both   0.952 ns          asynchronous pin into u_reset_core and
+                                                            u_reset_core_fill, kept short so the edge
+                                                            counts hold
+rst_fill_n                  pin to fill   1.25 ns           asynchronous pin into u_reset_fill, as above
+==========================  ============  ================  ==================================================
 
 
 6.2 Port timing
@@ -380,30 +395,44 @@ Each domain has its own active-low reset. ``rst_core_n`` is taken into
 ``u_reset_fill``, each a two-stage ``reset_sync``. ``rst_core_n`` also
 passes through ``u_reset_core_fill`` into ``clk_fill``, where it only holds
 ``fill_ready`` low and resets nothing. Every flip-flop uses a synchronous
-reset. The internal reset of a domain is asserted from the 2nd rising
-edge of its clock after the pin falls to the 2nd after it rises, so
-registers take their reset values at the 3rd edge.
+reset. The output of each synchronizer is asserted from the 2nd rising
+edge of its clock after the pin falls to the 2nd after it rises. The
+synchronizer stages feed nothing but the next stage.
 
-The registers that reset and those that hold are listed below.
+The core registers and ``fill_ready`` are reset straight from the
+synchronizer outputs, so they take their reset values at the 3rd edge and
+run again from the 3rd edge after the rise. Every other fill register is
+reset through one more flip-flop after ``u_reset_fill``. It takes its
+reset value at the 4th fill edge and runs again from the 4th fill edge
+after the rise. A beat that transfers at the 1st to 3rd fill edge after
+``rst_fill_n`` falls is therefore written into the FIFO and counted by
+logic that is not yet in reset, and the flush discards it. No fill
+register is in reset while ``fill_ready`` can still be 1. A core reset
+resets no fill register except ``fill_ready``, so the beats before
+``fill_ready`` falls enter the FIFO in the same way.
 
-===============================================  ======  ==========================
+The registers that reset and those that hold are listed below, with the
+edge after the pin falls at which each takes its reset value.
+
+===============================================  ======  ================================
 Registers                                        Domain  Through reset
-===============================================  ======  ==========================
-valid bits and lane enables of every stage       core    reset to 0
-res_valid, res_data                              core    reset to 0
-macro chip and write enables                     core    reset to 0
-stager word count, FIFO read pointer             core    reset to 0
-configuration registers                          core    reset values of interface
-core_flush                                       core    reset to 1
-fill_ready, fill_ack, drop flag, beat counter    fill    reset to 0
-fill_request                                     fill    reset to 1
-FIFO write pointer                               fill    held, cleared by flush
+===============================================  ======  ================================
+valid bits and lane enables of every stage       core    0 at the 3rd edge
+res_valid, res_data                              core    0 at the 3rd edge
+macro chip and write enables                     core    0 at the 3rd edge
+stager word count, FIFO read pointer             core    0 at the 3rd edge
+configuration registers                          core    interface values, 3rd edge
+core_flush                                       core    1 at the 3rd edge
+fill_ready                                       fill    0 at the 3rd edge, either reset
+fill_ack, drop flag, beat counter                fill    0 at the 4th edge
+fill_request                                     fill    1 at the 4th edge
+FIFO write pointer                               fill    held, cleared by the flush
 pipeline data, staging words                     core    held
 macro address and write-data registers           core    held
 FIFO entries                                     fill    held
 synchronizer flip-flops                          both    held
 tables and texel store                           macros  held
-===============================================  ======  ==========================
+===============================================  ======  ================================
 
 
 7.2 Flush
@@ -445,8 +474,8 @@ domain is taken through ``sync_cell``.
      - On seeing ``core_flush`` at 0 while not in reset, the fill side
        clears ``fill_ack``. ``fill_ready`` may rise at the same edge.
 
-``fill_ready`` is loaded with 1 only at an edge at which the fill domain
-is out of reset, ``u_reset_core_fill`` does not hold the core reset,
+``fill_ready`` is loaded with 1 only at an edge at which the fill registers
+are out of reset, ``u_reset_core_fill`` does not hold the core reset,
 ``fill_request`` is 0, ``core_flush`` is seen at 0, ``fill_ack`` is 0 or
 clears at that edge, and the FIFO will not be full. At every other edge it
 is loaded with 0.
@@ -454,7 +483,7 @@ is loaded with 0.
 The fill side counts every transfer of the current line mod 8. The fill
 reset clears the count, because the L2 is reset with the fill domain and
 restarts at a line boundary. A flush after a core reset alone keeps the
-count. No FIFO write is made while the fill domain is in reset. While the
+count. No FIFO write is made while the fill registers are in reset. While the
 drop flag is 1, beats are accepted and counted but not written into the
 FIFO. The flag clears with the 8th beat, so the rest of an interrupted
 line is dropped and the next line is written whole.
@@ -492,30 +521,31 @@ must see it before the reset ends, as counted below.
 ===========================================================  ==================
 Step                                                         Worst case
 ===========================================================  ==================
-fill synchronizer, fill_request = 1 at fill edge 3            3 x 1.25 = 3.75 ns
+fill synchronizer, fill_request = 1 at fill edge 4            4 x 1.25 = 5.00 ns
 core capture, 2nd stage, core_flush = 1                       3 x 0.952 = 2.86 ns
 fill capture and 2nd stage                                    2 x 1.25 = 2.50 ns
 resolution, one core and one fill edge                        2.20 ns
-Total                                                         11.31 ns
+Total                                                         12.56 ns
 ===========================================================  ==================
 
-That is 9.1 fill cycles, and the minimum is set at 16 fill cycles
+That is 10.0 fill cycles, and the minimum is set at 16 fill cycles
 (20 ns). Both clocks must run during any reset.
 
 The rise of ``fill_ready`` is bounded from the same steps. After a fill
 reset the fill side stops, clears the pointer and sets ``fill_ack`` at
-fill edges 3 to 5 after the rise. The core acts within 3 core edges and
-one of resolution (3.81 ns), which the fill side captures by fill edge 9.
-The second stage, the ``fill_ready`` register and one edge of resolution
-bring the rise to fill edge 12 at the latest. After a core reset alone
-the core acts by 3.81 ns after the rise, and the rise comes by fill
-edge 8. The interface bound of 16 fill edges after the later rise keeps a
-margin of 4 edges.
+fill edges 4 to 6 after the rise. The core acts within 3 core edges and
+one of resolution (3.81 ns), which the fill side captures by fill
+edge 10. The second stage, the ``fill_ready`` register and one edge of
+resolution bring the rise to fill edge 13 at the latest. After a core
+reset alone the core acts by 3.81 ns after the rise, and the rise comes
+by fill edge 8. The interface bound of 16 fill edges after the later rise
+keeps a margin of 3 edges.
 
-``fill_ready`` falls at the 3rd fill edge after either pin falls, driven
-by ``u_reset_fill`` or by ``u_reset_core_fill``. Through ``core_flush``
-alone it would take up to 6 fill edges after a core reset, which is why
-the core reset has its own synchronizer in the fill domain.
+``fill_ready`` loads 0 at the 3rd fill edge after either pin falls and is
+0 at the 4th, driven by ``u_reset_fill`` or by ``u_reset_core_fill``.
+Through ``core_flush`` alone it would take up to 6 fill edges after a core
+reset, which is why the core reset has its own synchronizer in the fill
+domain.
 
 
 =================================
@@ -524,14 +554,20 @@ the core reset has its own synchronizer in the fill domain.
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
 both clocks at 100 MHz). Constraints are written for each mode. In shift
-mode ``scan_en`` holds every macro's chip enable low, so shifting cannot
-write the store or the tables.
+mode ``scan_en`` holds every macro's chip enable low, so shifting itself
+cannot write the store or the tables. The chip enable and write enable
+registers are scan flip-flops, however, and can hold 1 when ``scan_en``
+falls, so the first functional edge may write the store or a table. Their
+contents are therefore unknown after scan shift, and both resets are
+applied after it (Chroma sampler interface, section 8).
 
 Full scan uses 16 chains of at most 800 flip-flops, and no chain crosses
-domains. About 7,500 flip-flops are expected (estimate), about 1,200 of
-them on ``clk_fill``. Chains 0 and 1 therefore serve ``clk_fill`` with
+domains. The plan expects about 7,500 flip-flops at LANES = 2. The second
+vertical pass, the two added lanes and the wider request and result add
+about 2,500 at LANES = 4, which gives about 10,000 (estimate), about 1,200
+of them on ``clk_fill``. Chains 0 and 1 therefore serve ``clk_fill`` with
 about 600 flip-flops each, and chains 2 to 15 serve ``clk_core`` with
-about 450 each.
+about 630 each.
 
 Flip-flops are swapped to SDFH cells after the floorplan and stitched by
 location after the first global placement. Chains start at ``scan_in`` on
@@ -543,15 +579,15 @@ Clock gates are ICG cells behind ``clock_gate``, with the test enable on
 and on reset where they need a reset value. The gated groups and their
 enables are given below.
 
-==================================  ===========================================
+==================================  ===============================================
 Registers                           Gate opens on
-==================================  ===========================================
-pipeline data, S1 to S10            a pixel pair or a packet in the stage before
-bank address registers              a pixel pair or a staged line write
-coefficient address and write data  a pixel pair or a table packet
+==================================  ===============================================
+pipeline data, S1 to S10            a pixel request or a packet in the stage before
+bank address registers              a pixel request or a staged line write
+coefficient address and write data  a pixel request or a table packet
 staging words                       the load of that word
 configuration registers             their write, and reset
-==================================  ===========================================
+==================================  ===============================================
 
 Valid bits, lane enables, macro chip and write enables, the stager count,
 pointers, flush state, the beat counter, the FIFO entries and every port
@@ -570,71 +606,86 @@ Utilization is defined as::
 
     utilization = standard-cell area / (core area - macro area)
 
-The macro area is 16 x 16.72 x 42.0 + 3 x 8.36 x 42.0 = 11,235.8 +
-1,053.4 = 12,289.2 um2. With about 7,500 um2 of standard cells at first
-synthesis (estimate) and a starting utilization of 46 %, the core area is
-7,500 / 0.46 + 12,289.2 = 28,593 um2, which is 239 x 120 um at 2:1. The
-first estimate rounds this up to a die of 242 x 121 um, which gives 44 %
-at the estimated cell area. The die is recomputed from the first
-synthesis, and the floorplan run record gives the figure used.
-Utilization is measured by the project's own script.
+The macro area at LANES = 4 is::
+
+    16 x 16.72 x 42.0 + 6 x 8.36 x 42.0 = 11,235.8 + 2,106.7 = 13,342.6 um2
+
+With about 7,500 um2 of standard cells at LANES = 4 (estimate, section 13)
+and a starting utilization of 46 %, the core area is 7,500 / 0.46 +
+13,342.6 = 29,647 um2. A 2:1 die with a core margin of 2.16 um on each
+side then measures about 250 x 125 um, with a core of about 245.7 x
+120.7 um. The die is recomputed in the same way from the cell area of
+the LANES = 4 synthesis, and the floorplan run record gives the figure
+used. Utilization is measured by the project's own script.
 
 
 9.2 Regions
 -----------
 
-The texel store occupies the western 69 % of the width in two rows of
-eight macros, flush with the north edge (row banks 0 and 1) and the south
-edge (row banks 2 and 3). Macros alternate R0 and MY, so the pin edges of
-each bank's two macros face one channel of 8 um. With a 1 um halo on each
-macro, 6 um of rows remain in each channel. A channel holds only its
-bank's address, chip enable, write enable and read-data registers. A row
-bank is 4 macros and 2 channels, and its column select and staging words
-sit in the middle band just below or above it. Routing crosses the macros
-on M5 to M7, since their obstructions stop at M4.
+The texel store occupies the western 165.8 um of the core (4 pairs of
+16.72 + 8 + 16.72 um) in two rows of eight macros, flush with the north
+edge (row banks 0 and 1) and the south edge (row banks 2 and 3). Macros
+alternate R0 and MY, so the pin edges of each bank's two macros face one
+channel of 8 um. With a 1 um halo on each macro, 6 um of rows remain in
+each channel. A channel holds only its bank's address, chip enable, write
+enable and read-data registers. A row bank is 4 macros and 2 channels,
+and its column select and staging words sit in the middle band just below
+or above it. Routing crosses the macros on M5 to M7, since their
+obstructions stop at M4.
 
-The middle band between the two macro rows is about 35 um tall. It
-carries the request decoder and the fill FIFO at its west end, the column
-selects and staging lines, and the first half of the vertical pass at its
-east end.
+The middle band between the two macro rows is about 34.7 um tall
+(120.7 um less two macro rows and their halos). It carries the request
+decoder and the fill FIFO at its west end and the column selects and
+staging words along its length. Both vertical passes fill its eastern
+half.
 
-The east 31 % holds the rest of the vertical pass, each lane's horizontal
-pass and matrix (lane 0 north, lane 1 south) and the result registers on
-the east edge. The vertical table macro sits on the north edge at the east
-end of the store, and the horizontal table macros on the north and south
-edges beside their lanes. Macro placement is a script that finds the
-macros by query.
+The east region holds the four horizontal passes and matrices (lanes 0
+and 1 north, lanes 2 and 3 south) and the result registers on the east
+edge. The vertical table macros sit at the east end of the store, the one
+of row pair 0 on the north edge and the one of row pair 1 on the south
+edge. The horizontal table macros of lanes 0 and 1 sit on the north edge
+and those of lanes 2 and 3 on the south edge, beside their lanes in the
+east region. Macro placement is a script that finds the macros by query.
 
-The regions are budgeted as below (estimates), so that no region starts
-far above the average density.
+The regions are budgeted as below (estimates at the die of section 9.1),
+so that no region starts far above the average density of 51 %. At
+LANES = 4 the east region holds twice the lane logic of LANES = 2. With
+only the first half of each vertical pass in the middle band, as planned
+for two lanes, the east would start near 71 % and the middle band near
+37 %, so both passes are placed whole in the middle band.
 
 ==============  ===============  =============  =======
 Region          Placeable area   Planned cells  Density
 ==============  ===============  =============  =======
 Channels (8)    2,000 um2        400 um2        20 %
-Middle band     5,800 um2        2,800 um2      48 %
-East            7,700 um2        3,900 um2      51 %
+Middle band     5,750 um2        3,300 um2      57 %
+East            7,000 um2        3,800 um2      54 %
 ==============  ===============  =============  =======
+
+The placeable area of the east region is what remains east of the store
+after the six table macros and their halos.
 
 
 9.3 Pins
 --------
 
-The pins are placed on the sides below, on M4 and M6.
+The pins are placed on M6 on the sides below, because the macros at the
+west edge block M1 to M4 there.
 
 =====  =====  ============================================================
 Side   Pins   Ports
 =====  =====  ============================================================
-West   259    clocks, resets, req_valid, req_data, fill ports, scan_en,
+West   355    clocks, resets, req_valid, req_data, fill ports, scan_en,
               scan_in
-East   81     res_valid, res_data, scan_out
+East   145    res_valid, res_data, scan_out
 =====  =====  ============================================================
 
 On the west edge the clocks and resets are at the middle, the request
 pins to the north of them and the fill pins to the south. On the east
-edge lane 0 of ``res_data`` is in the north half and lane 1 in the south
-half, beside their lanes. The pin order for both edges is written by the
-project.
+edge lanes 0 and 1 of ``res_data`` are in the north half and lanes 2 and 3
+in the south half, beside their lanes. The west edge gives each of its
+355 pins about 0.33 um, or five M6 tracks, within 3 um keep-outs at the
+corners. The pin order for both edges is written by the project.
 
 
 ==============
@@ -649,9 +700,16 @@ Static IR drop must stay within 2 % of 0.7 V, which is 14 mV per rail, at
 the typical corner. The block is flat, so it takes the whole limit. At
 full rate 1.5 mW per ``fakeram_256x64`` and 1.0 mW per ``fakeram7_256x32``
 are added to the macros' own Liberty power of about 2.8 mW each, so the
-macros draw about 16 x 4.3 + 3 x 3.8 = 80 mW (estimate). The logic is
-estimated at 40 to 60 mW until the sustained workload is simulated, so the
-IR analysis sees about 120 to 140 mW.
+macros draw about 16 x 4.3 + 6 x 3.8 = 92 mW (estimate). The Liberty
+figure may already include part of the added power. The locked sign-off
+limits add the two all the same, so the IR analysis uses the sum, which
+errs on the high side.
+
+The plan estimated the logic at 40 to 60 mW at LANES = 2. The vertical
+pass, the horizontal passes and the matrices make up about two thirds of
+that logic and are doubled at LANES = 4, which gives about 65 to 100 mW
+until the sustained workload is simulated. The IR analysis therefore sees
+about 160 to 190 mW.
 
 
 ===================
@@ -663,11 +721,14 @@ trunk east along the middle band, with branches north and south into the
 bank channels and the east region, and is balanced to every flip-flop and
 to every macro clock pin behind its wrapper inverter. ``clk_fill`` drives
 only the FIFO write side, the fill-side flush logic and its synchronizers
-at the west end.
+at the west end. Port registers are not gated (section 6.2).
 
-Port registers are not gated and stay within 47 ps of the mean arrival of
-their clock. Clock slew at the register pins stays within 60 ps at the
-typical corner.
+Clock slew must stay within 60 ps at every pin of both trees (buffers,
+clock gates, wrapper inverters and clock pins), at every corner and in
+both modes. Slew is largest at the slow corner, so the tree is built to
+meet the limit there. The project's clock slew script reads the slew at
+every such pin of the final layout, at every corner and mode, and fails
+where one is over.
 
 
 ==============
@@ -675,42 +736,60 @@ typical corner.
 ==============
 
 The sustained workload is a cosited 8K surface with one store bubble in
-every 32 core cycles and fill lines at the demand rate. It gives::
+every 32 core cycles and fill lines at the demand rate. Its peak rate is::
 
-    2 pixels x 31/32 / 0.952 ns = 2.035 Gpixel/s
+    4 pixels x 31/32 / 0.952 ns = 4.07 Gpixel/s
 
-against the target of 2.03 and the 8K60 active rate of 1.99 Gpixel/s.
+The workload must show at least 2.03 Gpixel/s, above the 8K60 active
+rate of 1.99 Gpixel/s. The peak also covers 8K120 (3.98 Gpixel/s).
 
 The fill supply and demand are::
 
-    supply = 8 words / (32 x 0.952 ns)       = 263 M words/s
-    demand = 3840 x 2160 x 60 / 4 texels     = 124 M words/s
+    supply = 8 words / (32 x 0.952 ns)               = 263 M words/s
+    demand = 3840 x 2160 x 60 / 4 texels             = 124 M words/s at 8K60
 
 One line per 32 cycles therefore covers the 8K60 chroma stream with a
-factor of 2.1.
+factor of 2.1, and the 8K120 stream (249 M words/s) with a factor of 1.06.
+
+These rates hold for cosited surfaces, on which the two pixels of a row
+pair sit at chroma columns m and m + 0.5 and share one 4-column window.
+On a surface centered horizontally they sit at m - 0.25 and m + 0.25, and
+their 4-tap kernels need columns m - 2 to m + 2, which is 5 columns. The
+tag unit then splits every pair, and the rate is about half the cosited
+rate. Centered vertical siting splits the two row pairs of a quad in the
+same way, so a surface centered in both directions runs at about a
+quarter. Sign-off judges the cosited 8K workload only.
 
 
 ===========
 13 Budgets
 ===========
 
-The instance estimate at LANES = 2 is given below. All figures are
-estimates until the first synthesis.
+The first synthesis at LANES = 2 counted 30,036 cells with 4,085 um2 of
+standard cells (first synthesis run record). That is below the threshold
+of about 37,000 in the sizing rule of section 1, so the block is built at
+LANES = 4.
 
-===============================================  =============
-Unit                                             Instances
-===============================================  =============
-Request decoder and configuration                2,500
-Fill FIFO and staging (about 2,200 flip-flops)   5,500
-Texel store registers and gather crossbar        5,000
-Vertical pass                                    12,000
-Horizontal pass, 2 lanes                         7,000
-Matrix, 2 lanes                                  11,000
-Pipeline, result, clock gates, resets            3,000
-Tree, repair and hold buffers                    4,000
-Total                                            about 50,000
-===============================================  =============
+The parts of the block that LANES sets are listed below.
+
+====================================================  =========  =========
+Part                                                  LANES = 2  LANES = 4
+====================================================  =========  =========
+Request word                                          96 bits    192 bits
+Result word                                           64 bits    128 bits
+Vertical passes and vertical tables                   1          2
+Horizontal passes, matrices and horizontal tables     2          4
+Macros                                                19         22
+Pins, west and east                                   259, 81    355, 145
+====================================================  =========  =========
+
+The plan puts LANES = 4 at about 25,000 instances more than LANES = 2.
+Added to the first synthesis count, this gives about 55,000 cells, and at
+the 0.136 um2 per cell of the first synthesis about 7,500 um2 of standard
+cells. Tree, repair and hold buffers add about 5,000 instances in layout,
+which brings the block to about 60,000. These figures are estimates until
+the synthesis at LANES = 4.
 
 SLVT cells are held to at most 32 % of all cells and LVT is unrestricted.
-The vertical pass's multipliers are the densest logic and the main user
-of the SLVT share.
+The multipliers of the vertical passes are the densest logic and the main
+user of the SLVT share.

@@ -5,7 +5,11 @@
 import re
 from collections import deque
 
-LANES          = 2
+LANES          = 4
+ROW_PAIRS      = LANES // 2
+PAIR_BITS      = 96
+REQUEST_BITS   = PAIR_BITS * ROW_PAIRS
+RESULT_BITS    = 32 * LANES
 ROWS           = 64
 COLUMNS        = 128
 WORDS_PER_ROW  = 32
@@ -20,20 +24,25 @@ TARGET_HORIZONTAL = 2
 TARGET_MATRIX     = 3
 TARGET_OFFSETS    = 4
 
-# Used low bits of each request format, higher bits are ignored
-USED_WIDTH = {
-    "pixel":   55,
-    "siting":  9,
-    "table":   45,
-    "matrix":  60,
-    "offsets": 45,
-}
-
 BT2020_MATRIX = (
     (2392,    0,  3448),
     (2392, -385, -1336),
     (2392, 4399,     0),
 )
+
+
+def span(high, low):
+    return ((1 << (high - low + 1)) - 1) << low
+
+
+# Request bits that every format ignores
+IGNORED_BITS = {
+    "pixel":   span(95, 55) | span(97, 96) | span(132, 120) | span(191, 151),
+    "siting":  span(191, 9),
+    "table":   span(191, 45),
+    "matrix":  span(191, 60),
+    "offsets": span(191, 45),
+}
 
 
 class UnknownState(Exception):
@@ -65,15 +74,42 @@ def polyphase(taps, samples):
     return min(max((total + 32) >> 6, 0), 1023)
 
 
+# -- Pixel request fields ---------------------------------------------------
+
+def pair_of(lane):
+    return lane // 2
+
+
+def enable_bit(lane):
+    return PAIR_BITS * pair_of(lane) + 2 + lane % 2
+
+
+def luma_low(lane):
+    return PAIR_BITS * pair_of(lane) + 4 + 10 * (lane % 2)
+
+
+def horizontal_phase_low(lane):
+    return PAIR_BITS * pair_of(lane) + 43 + 6 * (lane % 2)
+
+
+def vertical_phase_low(pair):
+    return PAIR_BITS * pair + 37
+
+
 # -- Request encoders ---------------------------------------------------
 
-def pixel_request(row, column, vertical_phase, horizontal_phases, lumas, enables=(1, 1)):
-    return (KIND_PIXEL
-            | put(enables[0], 2, 1) | put(enables[1], 3, 1)
-            | put(lumas[0], 4, 10) | put(lumas[1], 14, 10)
-            | put(row, 24, 6) | put(column, 30, 7)
-            | put(vertical_phase, 37, 6)
-            | put(horizontal_phases[0], 43, 6) | put(horizontal_phases[1], 49, 6))
+def pixel_request(row, column, vertical_phases, horizontal_phases, lumas, enables=(1,) * LANES):
+    """Pixel quad; per-pair and per-lane fields are given in pair and lane order."""
+    if len(vertical_phases) != ROW_PAIRS or not len(horizontal_phases) == len(lumas) == len(enables) == LANES:
+        raise ValueError(f"a pixel request takes {ROW_PAIRS} vertical phases and {LANES} of every lane field")
+    word = KIND_PIXEL | put(row, 24, 6) | put(column, 30, 7)
+    for pair in range(ROW_PAIRS):
+        word |= put(vertical_phases[pair], vertical_phase_low(pair), 6)
+    for lane in range(LANES):
+        word |= (put(enables[lane], enable_bit(lane), 1)
+                 | put(lumas[lane], luma_low(lane), 10)
+                 | put(horizontal_phases[lane], horizontal_phase_low(lane), 6))
+    return word
 
 
 def packet(target, payload=0):
@@ -122,13 +158,15 @@ class ChromaSampler:
 
     Store words and table entries start unknown (None) and a result that
     depends on one raises UnknownState. A completed fill line lands in the
-    store at the next wait of LANDING_CYCLES or more.
+    store at the next wait of LANDING_CYCLES or more. Every row pair has a
+    vertical table and every lane a horizontal table of its own, and a
+    table packet writes all copies of its kind.
     """
 
     def __init__(self):
         self.store = [[None] * WORDS_PER_ROW for _ in range(ROWS)]
-        self.vertical_table = [None] * 256
-        self.horizontal_table = [None] * 256
+        self.vertical_tables = [[None] * 256 for _ in range(ROW_PAIRS)]
+        self.horizontal_tables = [[None] * 256 for _ in range(LANES)]
         self.staging = [None] * 8
         self.beats = 0
         self.lines = []
@@ -169,7 +207,7 @@ class ChromaSampler:
     # Request path
 
     def request(self, word):
-        """Return res_data of a pixel pair, or None for a packet or reserved kind."""
+        """Return res_data of a pixel quad, or None for a packet or reserved kind."""
         kind = field(word, 0, 2)
         if kind == KIND_PACKET:
             self.configure(word)
@@ -189,8 +227,9 @@ class ChromaSampler:
 
         elif target in (TARGET_VERTICAL, TARGET_HORIZONTAL):
             taps = tuple(signed(field(word, 13 + 8 * j, 8), 8) for j in range(4))
-            table = self.vertical_table if target == TARGET_VERTICAL else self.horizontal_table
-            table[field(word, 5, 8)] = taps
+            tables = self.vertical_tables if target == TARGET_VERTICAL else self.horizontal_tables
+            for table in tables:
+                table[field(word, 5, 8)] = taps
 
         elif target == TARGET_MATRIX:
             row = field(word, 5, 2)
@@ -218,29 +257,32 @@ class ChromaSampler:
         return entry
 
     def pixel(self, word):
-        enables = (field(word, 2, 1), field(word, 3, 1))
+        enables = [field(word, enable_bit(lane), 1) for lane in range(LANES)]
         if not any(enables):
             return 0
-        lumas = (field(word, 4, 10), field(word, 14, 10))
         row, column = field(word, 24, 6), field(word, 30, 7)
-        vertical_phase = field(word, 37, 6)
-        horizontal_phases = (field(word, 43, 6), field(word, 49, 6))
-
-        # Vertical pass
-        vertical_taps = self.taps(self.vertical_table, self.vertical_set, vertical_phase)
         window = [[self.texel(row + j, column + k) for k in range(4)] for j in range(4)]
-        columns = [[polyphase(vertical_taps, [window[j][k][component] for j in range(4)])
-                    for component in (0, 1)] for k in range(4)]
+
+        # Vertical pass per row pair
+        columns = [None] * ROW_PAIRS
+        for pair in range(ROW_PAIRS):
+            if not enables[2 * pair] and not enables[2 * pair + 1]:
+                continue
+            vertical_phase = field(word, vertical_phase_low(pair), 6)
+            vertical_taps = self.taps(self.vertical_tables[pair], self.vertical_set, vertical_phase)
+            columns[pair] = [[polyphase(vertical_taps, [window[j][k][component] for j in range(4)])
+                              for component in (0, 1)] for k in range(4)]
 
         # Horizontal pass and matrix per lane
         result = 0
         for lane in range(LANES):
             if not enables[lane]:
                 continue
-            horizontal_taps = self.taps(self.horizontal_table, self.horizontal_set, horizontal_phases[lane])
-            cb, cr = (polyphase(horizontal_taps, [columns[k][component] for k in range(4)])
+            horizontal_phase = field(word, horizontal_phase_low(lane), 6)
+            horizontal_taps = self.taps(self.horizontal_tables[lane], self.horizontal_set, horizontal_phase)
+            cb, cr = (polyphase(horizontal_taps, [columns[pair_of(lane)][k][component] for k in range(4)])
                       for component in (0, 1))
-            red, green, blue = self.convert(lumas[lane], cb, cr)
+            red, green, blue = self.convert(field(word, luma_low(lane), 10), cb, cr)
             result |= (red | green << 10 | blue << 20 | 1 << 30) << (32 * lane)
         return result
 
@@ -260,7 +302,11 @@ class ChromaSampler:
 
 # -- Vector file replay ---------------------------------------------------
 
-RECORD = re.compile(r"(?:F ([0-7][0-9a-f]{2}) ([0-9a-f]{32})|W (\d+)|R ([0-9a-f]{24})|E ([0-9a-f]{16}))",
+REQUEST_DIGITS = REQUEST_BITS // 4
+RESULT_DIGITS  = RESULT_BITS // 4
+
+RECORD = re.compile(rf"(?:F ([0-7][0-9a-f]{{2}}) ([0-9a-f]{{32}})|W (\d+)"
+                    rf"|R ([0-9a-f]{{{REQUEST_DIGITS}}})|E ([0-9a-f]{{{RESULT_DIGITS}}}))",
                     re.IGNORECASE)
 
 
@@ -293,8 +339,8 @@ def replay(lines, model=None):
             request_line, result = pending.popleft()
             checked += 1
             if result != int(expected, 16):
-                failures.append(f"line {number}: request at line {request_line} gives {result:016x}, "
-                                f"file expects {expected.lower()}")
+                failures.append(f"line {number}: request at line {request_line} gives "
+                                f"{result:0{RESULT_DIGITS}x}, file expects {expected.lower()}")
 
     for request_line, _ in pending:
         failures.append(f"line {request_line}: pixel request has no expected result")

@@ -3,6 +3,14 @@
 # make_vectors.py  directed vector files from the reference model
 # ----------------------------------------------------------------------
 
+"""Cosited 8K quads follow the convention of the tag unit. Row pair 0 is
+luma row y and row pair 1 is luma row y + 1. Lanes 0 and 2 are luma column
+x and lanes 1 and 3 are luma column x + 1. For even x and y the chroma of
+luma (x, y) lies exactly on texel (y / 2, x / 2), so the quad reads the
+window at row y / 2 - 1 and column x / 2 - 1. Row pair 0 and lanes 0 and 2
+then use phase 0, and row pair 1 and lanes 1 and 3 use phase 32.
+"""
+
 import argparse
 import random
 import sys
@@ -10,9 +18,10 @@ from fractions import Fraction
 from pathlib import Path
 
 from chroma_sampler import (
-    BT2020_MATRIX, LANDING_CYCLES, TARGET_HORIZONTAL, TARGET_VERTICAL, USED_WIDTH,
-    ChromaSampler, fill_address, matrix_packet, offsets_packet, pixel_request,
-    replay, siting_packet, table_packet, texel_word,
+    BT2020_MATRIX, IGNORED_BITS, LANDING_CYCLES, LANES, REQUEST_BITS, REQUEST_DIGITS, RESULT_DIGITS,
+    ROW_PAIRS, TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, enable_bit, field, fill_address,
+    horizontal_phase_low, matrix_packet, offsets_packet, pixel_request, replay, siting_packet,
+    table_packet, texel_word, vertical_phase_low,
 )
 
 GENERATOR = "model/make_vectors.py"
@@ -25,6 +34,7 @@ BT709_MATRIX = (
 )
 
 CENTERED_DELAY = 16
+ALL_LANES      = (1,) * LANES
 
 
 # -- Kernel tables --------------------------------------------------------
@@ -76,6 +86,10 @@ def bilinear_taps(phase):
 
 
 def standard_sets():
+    """Kernel sets 0 to 3: Catmull-Rom cosited, Catmull-Rom centered, cubic B-spline, bilinear.
+
+    The same four sets are loaded into the vertical and the horizontal tables.
+    """
     return [
         [kernel_taps(catmull_rom, p) for p in range(64)],
         [kernel_taps(catmull_rom, p, CENTERED_DELAY) for p in range(64)],
@@ -97,13 +111,13 @@ class VectorFile:
         self.records.append(f"# {text}")
 
     def junk(self, used):
-        return self.rng.getrandbits(96 - USED_WIDTH[used]) << USED_WIDTH[used] if self.filler else 0
+        return self.rng.getrandbits(REQUEST_BITS) & IGNORED_BITS[used] if self.filler else 0
 
     def send(self, word):
         result = self.model.request(word)
-        self.records.append(f"R {word:024x}")
+        self.records.append(f"R {word:0{REQUEST_DIGITS}x}")
         if result is not None:
-            self.records.append(f"E {result:016x}")
+            self.records.append(f"E {result:0{RESULT_DIGITS}x}")
 
     def line(self, line_address, word_at):
         """Eight beats of one line in random order, then a wait for it to land."""
@@ -132,26 +146,25 @@ class VectorFile:
                     self.send(table_packet(target, kernel_set, phase, taps) | self.junk("table"))
 
     def enables(self):
-        draw = self.rng.random()
-        if draw < 0.08:
-            return (1, 0)
-        if draw < 0.16:
-            return (0, 1)
-        if draw < 0.20:
-            return (0, 0)
-        return (1, 1)
+        if self.rng.random() < 0.7:
+            return ALL_LANES
+        pattern = self.rng.randrange(1 << LANES)
+        return tuple(pattern >> lane & 1 for lane in range(LANES))
 
-    def pixel(self, row=None, column=None, vertical_phase=None, horizontal_phases=None,
-              lumas=None, enables=None):
+    def pixel(self, row=None, column=None, vertical_phases=None, horizontal_phases=None,
+              lumas=None, enables=None, junk=None):
         rng = self.rng
         word = pixel_request(
             rng.randrange(64) if row is None else row % 64,
             rng.randrange(128) if column is None else column % 128,
-            rng.randrange(64) if vertical_phase is None else vertical_phase,
-            horizontal_phases or (rng.randrange(64), rng.randrange(64)),
-            lumas or (rng.randrange(1024), rng.randrange(1024)),
+            vertical_phases or tuple(rng.randrange(64) for _ in range(ROW_PAIRS)),
+            horizontal_phases or tuple(rng.randrange(64) for _ in range(LANES)),
+            lumas or tuple(rng.randrange(1024) for _ in range(LANES)),
             enables or self.enables())
-        self.send(word | self.junk("pixel"))
+        self.send(word | (self.junk("pixel") if junk is None else junk))
+
+    def cosited_quad(self, x, y, lumas=None, enables=ALL_LANES):
+        self.pixel(y // 2 - 1, x // 2 - 1, (0, 32), (0, 32, 0, 32), lumas, enables)
 
     def text(self):
         return "\n".join(self.records) + "\n"
@@ -159,6 +172,10 @@ class VectorFile:
 
 def random_word(rng):
     return lambda row, word: rng.getrandbits(128)
+
+
+def random_phases(rng, count):
+    return tuple(rng.randrange(64) for _ in range(count))
 
 
 WRAP_CORNERS = [(63, 127), (62, 126), (61, 125), (63, 0), (0, 127), (60, 124),
@@ -193,6 +210,13 @@ def basic(seed):
     for row, column in WRAP_CORNERS:
         vectors.pixel(row, column)
 
+    # Cosited 8K quads
+    vectors.send(siting_packet(0, 0))
+    for y in (0, 42, 126):
+        vectors.comment(f"cosited quads on luma rows {y} and {y + 1}, across the store wrap")
+        for x in range(240, 288, 2):
+            vectors.cosited_quad(x % 256, y)
+
     vectors.comment("lines rewritten between pixels and read back")
     for _ in range(8):
         line_address = rng.randrange(256)
@@ -210,6 +234,27 @@ def random_taps(rng):
     outer = [rng.randint(-24, 8) for _ in range(2)]
     inner = rng.randint(0, 96)
     return (outer[0], inner, max(-128, min(127, 64 - inner - sum(outer))), outer[1])
+
+
+def rewrite_read(rng, case, target, phase):
+    """Fields of a pixel that reads the rewritten entry in one row pair or lane.
+
+    The copy under test moves over every pair and lane in turn, and every
+    other case reads the entry in all copies at once.
+    """
+    everywhere = case % 4 >= 2
+    if target == TARGET_VERTICAL:
+        pair = case // 2 % ROW_PAIRS
+        phases = [phase if everywhere else rng.randrange(64) for _ in range(ROW_PAIRS)]
+        phases[pair] = phase
+        enables = ALL_LANES if everywhere else tuple(int(lane // 2 == pair) for lane in range(LANES))
+        return dict(vertical_phases=tuple(phases), enables=enables)
+
+    lane = case // 2 % LANES
+    phases = [phase if everywhere else rng.randrange(64) for _ in range(LANES)]
+    phases[lane] = phase
+    enables = ALL_LANES if everywhere else tuple(int(other == lane) for other in range(LANES))
+    return dict(horizontal_phases=tuple(phases), enables=enables)
 
 
 def config(seed):
@@ -280,20 +325,16 @@ def config(seed):
         vectors.pixel()
 
     # Table rewrites
-    vectors.comment("table entry read, rewritten and read again")
-    for case in range(12):
+    vectors.comment("table entry read, rewritten and read again in every row pair and lane")
+    for case in range(16):
         target = TARGET_VERTICAL if case % 2 == 0 else TARGET_HORIZONTAL
         kernel_set, phase = rng.randrange(4), rng.randrange(64)
-        lane = rng.randrange(2)
         vertical_set, horizontal_set = rng.randrange(4), rng.randrange(4)
         if target == TARGET_VERTICAL:
             vertical_set = kernel_set
-            read = dict(vertical_phase=phase)
         else:
             horizontal_set = kernel_set
-            phases = [rng.randrange(64), rng.randrange(64)]
-            phases[lane] = phase
-            read = dict(horizontal_phases=tuple(phases), enables=(1, 1) if case % 4 == 1 else (1 - lane, lane))
+        read = rewrite_read(rng, case, target, phase)
         vectors.send(siting_packet(vertical_set, horizontal_set) | vectors.junk("siting"))
         row, column = rng.randrange(64), rng.randrange(128)
         vectors.pixel(row, column, **read)
@@ -317,22 +358,34 @@ def config(seed):
         3: matrix_packet(0, (8191, 8191, 8191), 1023),
         4: offsets_packet(1023, 0, 1023, 0),
     }
+    phase_zero = dict(vertical_phases=(0,) * ROW_PAIRS, horizontal_phases=(0,) * LANES)
 
     # A word shaped like a live packet shows any write by its effect on the next pixel
-    words = list(shaped.values()) + [pixel_request(5, 9, 0, (0, 0), (512, 512))]
+    words = list(shaped.values()) + [pixel_request(5, 9, (0,) * ROW_PAIRS, (0,) * LANES, (512,) * LANES)]
     for word in words:
         for kind in (0, 3):
             vectors.send((word & ~3) | kind | vectors.junk("matrix"))
-            vectors.pixel(vertical_phase=0, horizontal_phases=(0, 0))
+            vectors.pixel(**phase_zero)
     for target in (5, 6, 7):
         for alias in (target & 3, 4):
             vectors.send((shaped[alias] & ~(7 << 2)) | target << 2 | vectors.junk("matrix"))
-            vectors.pixel(vertical_phase=0, horizontal_phases=(0, 0))
+            vectors.pixel(**phase_zero)
+
+    vectors.comment("row pair 1 of a packet holds a live packet, which is ignored")
+    for word in shaped.values():
+        vectors.send(siting_packet(0, 0) | word << 96)
+        vectors.pixel(**phase_zero)
 
     # Lane enables
-    vectors.comment("split pairs and pairs with no lane enabled")
-    for enables in [(1, 0), (0, 1), (0, 0)] * 4:
-        vectors.pixel(enables=enables)
+    vectors.comment("split quads and quads with no lane enabled")
+    patterns = list(range(1 << LANES)) * 2
+    rng.shuffle(patterns)
+    for pattern in patterns:
+        vectors.pixel(enables=tuple(pattern >> lane & 1 for lane in range(LANES)))
+
+    vectors.comment("ignored bits of pixel quads all set")
+    for _ in range(6):
+        vectors.pixel(junk=IGNORED_BITS["pixel"])
 
     # Phase 0
     vectors.comment("phase 0 passes texel (1, 1) of the window")
@@ -341,9 +394,9 @@ def config(seed):
     constant = (rng.randrange(1024), rng.randrange(1024))
     vectors.line(0x55, lambda row, word: texel_word([constant] * 4, rng.getrandbits(128)))
     for column in range(40, 45):
-        vectors.pixel(20, column, 0, (0, 0), enables=(1, 1))
+        vectors.pixel(20, column, enables=ALL_LANES, **phase_zero)
     for _ in range(6):
-        vectors.pixel(vertical_phase=0, horizontal_phases=(0, 0), enables=(1, 1))
+        vectors.pixel(enables=ALL_LANES, **phase_zero)
 
     return vectors
 
@@ -388,12 +441,12 @@ def extremes(seed):
     vectors.comment("store: full scale, zero, checkerboard and mixed regions, junk in low container bits")
     vectors.fill_store(extreme_word(rng))
 
-    def region_pixel(**fields):
+    def region_pixel():
         region = rng.randrange(4)
-        lumas = tuple(rng.choice((0, 1023, rng.randrange(1024))) for _ in range(2))
-        phases = [rng.choice((0, 63, rng.randrange(64))) for _ in range(3)]
+        lumas = tuple(rng.choice((0, 1023, rng.randrange(1024))) for _ in range(LANES))
+        phases = [rng.choice((0, 63, rng.randrange(64))) for _ in range(ROW_PAIRS + LANES)]
         vectors.pixel(region * 16 + rng.randrange(13), rng.randrange(128),
-                      phases[0], tuple(phases[1:]), lumas, **fields)
+                      tuple(phases[:ROW_PAIRS]), tuple(phases[ROW_PAIRS:]), lumas)
 
     vectors.comment("Catmull-Rom over extreme texels")
     for _ in range(32):
@@ -429,6 +482,25 @@ def extremes(seed):
     return vectors
 
 
+# -- Coverage -------------------------------------------------------------
+
+def coverage(text):
+    """Counts of what the pixel quads of one vector file exercise."""
+    quads = [int(line[2:], 16) for line in text.splitlines() if line.startswith("R ")]
+    quads = [word for word in quads if field(word, 0, 2) == 1]
+    enables = [tuple(field(word, enable_bit(lane), 1) for lane in range(LANES)) for word in quads]
+    vertical = [{field(word, vertical_phase_low(pair), 6) for pair in range(ROW_PAIRS)} for word in quads]
+    horizontal = [{field(word, horizontal_phase_low(lane), 6) for lane in range(LANES)} for word in quads]
+    return {
+        "quads":           len(quads),
+        "lanes":           [sum(pattern[lane] for pattern in enables) for lane in range(LANES)],
+        "patterns":        len(set(enables)),
+        "split":           sum(0 < sum(pattern) < LANES for pattern in enables),
+        "vertical_split":  sum(len(phases) == ROW_PAIRS for phases in vertical),
+        "horizontal_four": sum(len(phases) == LANES for phases in horizontal),
+    }
+
+
 # -- Main -----------------------------------------------------------------
 
 FILES = [
@@ -450,7 +522,11 @@ def main():
         if failures:
             sys.exit(f"{name}: model replay disagrees with itself: {failures[0]}")
         (arguments.out / name).write_text(text)
-        print(f"{name:14} {len(text):7} bytes  {checked:4} results")
+        counts = coverage(text)
+        lanes = " ".join(str(count) for count in counts["lanes"])
+        print(f"{name:14} {len(text):7} bytes  {checked:4} results  lanes {lanes}  "
+              f"{counts['patterns']:2} enable patterns  {counts['split']:3} split  "
+              f"{counts['vertical_split']:3} two vertical phases  {counts['horizontal_four']:3} four horizontal phases")
 
 
 if __name__ == "__main__":

@@ -9,12 +9,14 @@ import pytest
 import chroma_sampler as cs
 import make_vectors as mv
 from chroma_sampler import (
-    TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, UnknownState, VectorError, field,
-    fill_address, matrix_packet, offsets_packet, packet, pixel_request, replay, siting_packet,
-    table_packet, texel_word,
+    IGNORED_BITS, LANES, ROW_PAIRS, TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, UnknownState,
+    VectorError, field, fill_address, horizontal_phase_low, luma_low, matrix_packet, offsets_packet,
+    packet, pixel_request, replay, siting_packet, span, table_packet, texel_word, vertical_phase_low,
 )
 
-PASS = (0, 64, 0, 0)
+PASS      = (0, 64, 0, 0)
+ALL_LANES = (1,) * LANES
+LANE_MASK = 0xFFFFFFFF
 
 
 # -- Helpers --------------------------------------------------------------
@@ -24,8 +26,12 @@ def select(j):
 
 
 def lane(result, index):
-    word = result >> (32 * index) & 0xFFFFFFFF
+    word = result >> (32 * index) & LANE_MASK
     return field(word, 0, 10), field(word, 10, 10), field(word, 20, 10), field(word, 30, 1)
+
+
+def lanes(result):
+    return [lane(result, index) for index in range(LANES)]
 
 
 def send_line(model, line_address, word_at, order=range(8)):
@@ -64,8 +70,17 @@ def probe(texel_at=position, vertical=PASS, horizontal=PASS):
     return model
 
 
-def pixel(model, row=0, column=0, phases=(0, 0, 0), lumas=(0, 0), enables=(1, 1)):
-    return model.request(pixel_request(row, column, phases[0], phases[1:], lumas, enables))
+def pixel(model, row=0, column=0, vertical=(0,) * ROW_PAIRS, horizontal=(0,) * LANES,
+          lumas=(0,) * LANES, enables=ALL_LANES):
+    return model.request(pixel_request(row, column, vertical, horizontal, lumas, enables))
+
+
+def enables_of(pattern):
+    return tuple(pattern >> index & 1 for index in range(LANES))
+
+
+def lane_mask(enables):
+    return sum(LANE_MASK << (32 * index) for index, enable in enumerate(enables) if enable)
 
 
 # -- Filters ----------------------------------------------------------------
@@ -77,7 +92,7 @@ def test_phase_zero_passes_constant_chroma():
     model.request(offsets_packet(64, 512, 0, 1023))
 
     # 2392 * 876 = 2095392 gives 1023, 2392 * 438 = 1047696 gives 512
-    assert pixel(model, 7, 9, lumas=(940, 502)) == 0x60080200_7FFFFFFF
+    assert pixel(model, 7, 9, lumas=(940, 502, 502, 940)) == 0x7FFFFFFF_60080200_60080200_7FFFFFFF
 
 
 def test_constant_chroma_unchanged_at_every_phase():
@@ -87,12 +102,13 @@ def test_constant_chroma_unchanged_at_every_phase():
         load(model, TARGET_VERTICAL, 0, phase, sets[0][phase])
         load(model, TARGET_HORIZONTAL, 0, phase, sets[1][phase])
     for phase in range(64):
-        assert lane(pixel(model, 30, 60, (phase, phase, 63 - phase)), 1) == (301, 777, 0, 1)
+        result = pixel(model, 30, 60, (phase, 63 - phase), (63 - phase, phase, (phase + 17) % 64, 0))
+        assert lanes(result) == [(301, 777, 0, 1)] * LANES
 
 
 def test_phase_zero_picks_texel_one_one():
     model = probe()
-    assert lane(pixel(model, 10, 20), 0) == (11 << 4 | 5, 21, 0, 1)
+    assert lanes(pixel(model, 10, 20)) == [(11 << 4 | 5, 21, 0, 1)] * LANES
 
 
 @pytest.mark.parametrize("row, column, j, k, texel_row, texel_column", [
@@ -106,8 +122,8 @@ def test_phase_zero_picks_texel_one_one():
 ])
 def test_window_wraps_rows_and_columns(row, column, j, k, texel_row, texel_column):
     model = probe(vertical=select(j), horizontal=select(k))
-    red, green, _, valid = lane(pixel(model, row, column), 0)
-    assert (red >> 4, red & 15, green, valid) == (texel_row, texel_column & 15, texel_column, 1)
+    for red, green, _, valid in lanes(pixel(model, row, column)):
+        assert (red >> 4, red & 15, green, valid) == (texel_row, texel_column & 15, texel_column, 1)
 
 
 def test_polyphase_rounding_and_clamp():
@@ -124,15 +140,65 @@ def test_polyphase_rounding_and_clamp():
 def test_vertical_pass_clamps_before_horizontal():
     # 127 * 1023 clamps to 1023, then 32 * 1023 + 32 = 32768 gives 512 (1015 if unclamped)
     model = probe(lambda row, column: (1023, 0), vertical=(0, 127, 0, 0), horizontal=(0, 32, 0, 0))
-    assert lane(pixel(model), 0) == (512, 0, 0, 1)
+    assert lanes(pixel(model)) == [(512, 0, 0, 1)] * LANES
+
+
+def test_vertical_phase_per_row_pair():
+    model = probe()
+    load(model, TARGET_VERTICAL, 0, 9, select(3))
+    load(model, TARGET_VERTICAL, 0, 40, select(0))
+
+    # Pair 0 reads window row 1 (row 13), pair 1 row 3 (row 15)
+    result = pixel(model, 12, 50, (0, 9))
+    assert lanes(result) == [(13 << 4 | 3, 51, 0, 1)] * 2 + [(15 << 4 | 3, 51, 0, 1)] * 2
+
+    # Swapped: pair 0 reads row 0 (row 12), pair 1 row 1 (row 13)
+    result = pixel(model, 12, 50, (40, 0))
+    assert lanes(result) == [(12 << 4 | 3, 51, 0, 1)] * 2 + [(13 << 4 | 3, 51, 0, 1)] * 2
 
 
 def test_horizontal_phase_per_lane():
     model = probe()
     load(model, TARGET_HORIZONTAL, 0, 5, select(3))
-    result = pixel(model, 0, 40, (0, 0, 5))
-    assert lane(result, 0) == (1 << 4 | 9, 41, 0, 1)
-    assert lane(result, 1) == (1 << 4 | 11, 43, 0, 1)
+    load(model, TARGET_HORIZONTAL, 0, 6, select(0))
+    load(model, TARGET_HORIZONTAL, 0, 7, select(2))
+
+    # Lanes 0 to 3 read window columns 2, 3, 0 and 1 (columns 42, 43, 40 and 41)
+    result = pixel(model, 0, 40, (0, 0), (7, 5, 6, 0))
+    assert lanes(result) == [(1 << 4 | 10, 42, 0, 1), (1 << 4 | 11, 43, 0, 1),
+                             (1 << 4 | 8, 40, 0, 1), (1 << 4 | 9, 41, 0, 1)]
+
+
+def test_row_pairs_and_lanes_combine_phases():
+    model = probe()
+    load(model, TARGET_VERTICAL, 0, 33, select(2))
+    load(model, TARGET_HORIZONTAL, 0, 17, select(3))
+
+    # Lane 3 takes row 2 from pair 1 and column 3 of its own, lane 0 neither
+    result = pixel(model, 30, 100, (0, 33), (0, 17, 0, 17), (1, 2, 3, 4))
+    assert lanes(result) == [(31 << 4 | 5, 101, 1, 1), (31 << 4 | 7, 103, 2, 1),
+                             (32 << 4 | 5, 101, 3, 1), (32 << 4 | 7, 103, 4, 1)]
+
+
+def test_cosited_quad_convention():
+    # Cb = 8 x column and Cr = 8 x row, bilinear in both passes
+    model = probe(lambda row, column: (8 * column, 8 * row))
+    for phase in range(64):
+        load(model, TARGET_VERTICAL, 0, phase, mv.bilinear_taps(phase))
+        load(model, TARGET_HORIZONTAL, 0, phase, mv.bilinear_taps(phase))
+    vectors = mv.VectorFile(0)
+    vectors.model = model
+
+    vectors.cosited_quad(40, 20, (5, 6, 7, 8))
+    request, result = (int(line[2:], 16) for line in vectors.records[-2:])
+    assert (field(request, 24, 6), field(request, 30, 7)) == (9, 19)
+    assert lanes(result) == [(160, 80, 5, 1), (164, 80, 6, 1), (160, 84, 7, 1), (164, 84, 8, 1)]
+
+    # Luma (0, 0) wraps the window to row 63, column 127
+    vectors.cosited_quad(0, 0, (1, 1, 1, 1))
+    request, result = (int(line[2:], 16) for line in vectors.records[-2:])
+    assert (field(request, 24, 6), field(request, 30, 7)) == (63, 127)
+    assert lanes(result) == [(0, 0, 1, 1), (4, 0, 1, 1), (0, 4, 1, 1), (4, 4, 1, 1)]
 
 
 # -- Matrix, offsets and clamp -------------------------------------------
@@ -144,7 +210,7 @@ def test_bt2020_hand_values():
     model.request(offsets_packet(64, 512, 0, 1023))
 
     # Y' 438, Cb' 88, Cr' -112: R 662544, G 1164472, B 1435832 after the 1024 bias
-    assert lane(pixel(model, lumas=(502, 502)), 0) == (323, 568, 701, 1)
+    assert lanes(pixel(model, lumas=(502,) * LANES)) == [(323, 568, 701, 1)] * LANES
 
 
 @pytest.mark.parametrize("coefficient, luma, expected", [
@@ -159,7 +225,7 @@ def test_matrix_rounds_by_arithmetic_shift(coefficient, luma, expected):
     model = probe()
     model.request(offsets_packet(1, 0, 0, 1023))
     model.request(matrix_packet(0, (coefficient, 0, 0), 100))
-    assert lane(pixel(model, lumas=(luma, luma)), 0)[0] == expected
+    assert [red for red, _, _, _ in lanes(pixel(model, lumas=(luma,) * LANES))] == [expected] * LANES
 
 
 def test_channel_offset_is_signed():
@@ -168,7 +234,7 @@ def test_channel_offset_is_signed():
     model.request(matrix_packet(1, (0, 2048, 0), 1023))
     assert lane(pixel(model), 0)[:2] == (0, 1023)
     model.request(matrix_packet(0, (0, 2048, 0), -200))
-    assert lane(pixel(model), 0)[0] == 500
+    assert lane(pixel(model), 3)[0] == 500
 
 
 @pytest.mark.parametrize("low, high, chroma, expected", [
@@ -184,32 +250,78 @@ def test_channel_offset_is_signed():
 def test_clamp_window(low, high, chroma, expected):
     model = probe(lambda row, column: (chroma, chroma))
     model.request(offsets_packet(0, 0, low, high))
-    assert lane(pixel(model), 0)[0] == expected
+    assert [red for red, _, _, _ in lanes(pixel(model))] == [expected] * LANES
 
 
-def test_luma_and_chroma_offsets():
+def test_luma_and_chroma_offsets_per_lane():
     model = probe(lambda row, column: (600, 300))
     model.request(offsets_packet(100, 250, 0, 1023))
-    assert lane(pixel(model, lumas=(400, 0)), 0) == (350, 50, 300, 1)
+    assert lanes(pixel(model, lumas=(400, 0, 700, 123))) == [
+        (350, 50, 300, 1), (350, 50, 0, 1), (350, 50, 600, 1), (350, 50, 23, 1)]
 
 
 # -- Requests and packets ---------------------------------------------------
 
-def test_split_pairs_and_no_lane():
-    model = probe()
-    both = pixel(model, 3, 4, (0, 0, 0), (11, 22))
-    assert pixel(model, 3, 4, (0, 0, 0), (11, 22), (1, 0)) == both & 0xFFFFFFFF
-    assert pixel(model, 3, 4, (0, 0, 0), (11, 22), (0, 1)) == both & 0xFFFFFFFF_00000000
-    assert pixel(model, 3, 4, (0, 0, 0), (11, 22), (0, 0)) == 0
-    assert lane(both, 0)[2:] == (11, 1) and lane(both, 1)[2:] == (22, 1)
+def test_request_field_positions():
+    word = pixel_request(33, 99, (11, 22), (41, 42, 43, 44), (1001, 1002, 1003, 1004), (1, 0, 0, 1))
+    assert [field(word, 2 + 96 * (i // 2) + i % 2, 1) for i in range(LANES)] == [1, 0, 0, 1]
+    assert (field(word, 100, 10), field(word, 110, 10)) == (1003, 1004)
+    assert (field(word, 133, 6), field(word, 139, 6), field(word, 145, 6)) == (22, 43, 44)
+    assert [field(word, luma_low(i), 10) for i in range(LANES)] == [1001, 1002, 1003, 1004]
+    assert [field(word, horizontal_phase_low(i), 6) for i in range(LANES)] == [41, 42, 43, 44]
+    assert [field(word, vertical_phase_low(p), 6) for p in range(ROW_PAIRS)] == [11, 22]
+    assert word & IGNORED_BITS["pixel"] == 0 and word >> 151 == 0
 
 
-def test_unused_request_bits_ignored():
+@pytest.mark.parametrize("pattern", range(1 << LANES))
+def test_split_quads(pattern):
     model = probe()
-    word = pixel_request(9, 70, 0, (0, 0), (5, 6))
-    assert model.request(word | ((1 << 96) - 1) >> 55 << 55) == model.request(word)
-    model.request(siting_packet(1, 2) | ((1 << 96) - 1) >> 9 << 9)
+    enables = enables_of(pattern)
+    full = pixel(model, 3, 4, (0, 0), (0, 0, 0, 0), (11, 22, 33, 44))
+    assert pixel(model, 3, 4, (0, 0), (0, 0, 0, 0), (11, 22, 33, 44), enables) == full & lane_mask(enables)
+    assert [luma for _, _, luma, _ in lanes(full)] == [11, 22, 33, 44]
+
+
+def test_disabled_pair_needs_no_vertical_entry():
+    model = probe()
+    model.vertical_tables[1][1] = None
+    model.horizontal_tables[3][2] = None
+
+    assert lane(pixel(model, 4, 4, (0, 1), (0, 0, 0, 2), enables=(1, 1, 0, 0)), 1)[3] == 1
+    with pytest.raises(UnknownState):
+        pixel(model, 4, 4, (0, 1), enables=(0, 0, 1, 0))
+    assert lane(pixel(model, 4, 4, (0, 0), (0, 0, 0, 2), enables=(1, 1, 1, 0)), 2)[3] == 1
+    with pytest.raises(UnknownState):
+        pixel(model, 4, 4, (0, 0), (0, 0, 0, 2), enables=(0, 0, 0, 1))
+
+
+@pytest.mark.parametrize("high, low", [(95, 55), (97, 96), (132, 120), (191, 151)])
+def test_ignored_pixel_bits(high, low):
+    model = probe()
+    word = pixel_request(9, 70, (0, 0), (0, 0, 0, 0), (5, 6, 7, 8))
+    reference = model.request(word)
+    assert model.request(word | span(high, low)) == reference
+    assert model.request(word | span(high, low) & int("5" * 48, 16)) == reference
+
+
+def test_row_pair_one_kind_row_and_column_ignored():
+    model = probe()
+    word = pixel_request(9, 70, (0, 0), (0, 0, 0, 0), (5, 6, 7, 8))
+    reference = model.request(word)
+    for upper in (2 << 96, 3 << 96, 63 << 120, 127 << 126, 17 << 120 | 88 << 126):
+        assert model.request(word | upper) == reference
+    assert model.request(word & ~3 | 1 << 96) is None
+
+
+def test_packet_ignores_row_pair_one():
+    model = probe()
+    reference = pixel(model, 4, 4)
+    word = siting_packet(1, 2) | IGNORED_BITS["siting"]
+    model.request(word)
     assert (model.vertical_set, model.horizontal_set) == (1, 2)
+    model.request(siting_packet(0, 0) | table_packet(TARGET_VERTICAL, 0, 0, select(3)) << 96)
+    model.request(siting_packet(0, 0) | matrix_packet(0, (8191, 0, 0), 1023) << 96)
+    assert pixel(model, 4, 4) == reference
 
 
 def test_packets_change_later_requests_only():
@@ -218,19 +330,22 @@ def test_packets_change_later_requests_only():
     before = pixel(model, 8, 8)
     assert model.request(siting_packet(2, 0)) is None
     after = pixel(model, 8, 8)
-    assert lane(before, 0)[0] >> 4 == 9 and lane(after, 0)[0] >> 4 == 11
+    assert [red >> 4 for red, _, _, _ in lanes(before)] == [9] * LANES
+    assert [red >> 4 for red, _, _, _ in lanes(after)] == [11] * LANES
 
 
-def test_table_address_and_tap_layout():
+def test_table_packet_writes_every_copy():
     model = ChromaSampler()
     word = table_packet(TARGET_VERTICAL, 3, 17, (-128, 127, -1, 64))
     assert field(word, 5, 8) == 3 << 6 | 17
     assert field(word, 13, 8) == 0x80 and field(word, 21, 8) == 0x7F and field(word, 29, 8) == 0xFF
     model.request(word)
     model.request(table_packet(TARGET_HORIZONTAL, 1, 63, (1, 2, 3, 4)))
-    assert model.vertical_table[3 << 6 | 17] == (-128, 127, -1, 64)
-    assert model.horizontal_table[1 << 6 | 63] == (1, 2, 3, 4)
-    assert model.vertical_table[1 << 6 | 63] is None
+    assert len(model.vertical_tables) == ROW_PAIRS and len(model.horizontal_tables) == LANES
+    assert all(table[3 << 6 | 17] == (-128, 127, -1, 64) for table in model.vertical_tables)
+    assert all(table[1 << 6 | 63] == (1, 2, 3, 4) for table in model.horizontal_tables)
+    assert all(table[1 << 6 | 63] is None for table in model.vertical_tables)
+    assert all(table[3 << 6 | 17] is None for table in model.horizontal_tables)
 
 
 @pytest.mark.parametrize("kind", [0, 3])
@@ -239,23 +354,24 @@ def test_reserved_kinds_are_bubbles(kind):
     reference = pixel(model, 4, 4)
     for word in (table_packet(TARGET_VERTICAL, 0, 0, select(3)), siting_packet(3, 3),
                  matrix_packet(0, (8191, 8191, 8191), 1023), offsets_packet(1023, 0, 1023, 0),
-                 pixel_request(4, 4, 0, (0, 0), (1, 1))):
+                 pixel_request(4, 4, (0, 0), (0, 0, 0, 0), (1, 1, 1, 1))):
         assert model.request(word & ~3 | kind) is None
     assert pixel(model, 4, 4) == reference
+
+
+def configuration(model):
+    return ([list(table) for table in model.vertical_tables], [list(table) for table in model.horizontal_tables],
+            [list(row) for row in model.matrix], list(model.channel_offsets), model.vertical_set,
+            model.horizontal_set, model.luma_offset, model.chroma_offset, model.clamp_low, model.clamp_high)
 
 
 @pytest.mark.parametrize("target", [5, 6, 7])
 def test_reserved_targets_have_no_effect(target):
     model = probe()
     reference = pixel(model, 4, 4)
-    def state():
-        return (list(model.vertical_table), list(model.horizontal_table), [list(row) for row in model.matrix],
-                list(model.channel_offsets), model.vertical_set, model.horizontal_set,
-                model.luma_offset, model.chroma_offset, model.clamp_low, model.clamp_high)
-
-    before = state()
-    assert model.request(packet(target, (1 << 96) - 1 >> 5 << 5)) is None
-    assert state() == before
+    before = configuration(model)
+    assert model.request(packet(target, (1 << cs.REQUEST_BITS) - 1 >> 5 << 5)) is None
+    assert configuration(model) == before
     assert pixel(model, 4, 4) == reference
 
 
@@ -273,7 +389,7 @@ def test_reset_restores_configuration_and_keeps_tables():
     assert (model.vertical_set, model.horizontal_set) == (0, 0)
     assert model.matrix == [list(row) for row in cs.BT2020_MATRIX]
     assert (model.luma_offset, model.chroma_offset, model.clamp_low, model.clamp_high) == (64, 512, 0, 1023)
-    assert model.vertical_table[3 << 6] == PASS
+    assert model.vertical_tables[1][3 << 6] == PASS and model.horizontal_tables[3][3 << 6] == PASS
     assert model.store[0][0] is not None
 
 
@@ -325,7 +441,7 @@ def test_broken_line_rule():
 
 def test_unknown_state_is_never_guessed():
     model = ChromaSampler()
-    assert pixel(model, enables=(0, 0)) == 0
+    assert pixel(model, enables=(0, 0, 0, 0)) == 0
     with pytest.raises(UnknownState):
         pixel(model)
     fill_store(model, position)
@@ -333,14 +449,22 @@ def test_unknown_state_is_never_guessed():
         pixel(model)
     load(model, TARGET_VERTICAL, 0, 0, PASS)
     load(model, TARGET_HORIZONTAL, 0, 0, PASS)
-    assert lane(pixel(model, enables=(1, 0)), 0)[3] == 1
+    assert lane(pixel(model, enables=(1, 0, 0, 0)), 0)[3] == 1
     with pytest.raises(UnknownState):
-        pixel(model, phases=(0, 0, 1))
+        pixel(model, horizontal=(0, 0, 0, 1))
+    with pytest.raises(UnknownState):
+        pixel(model, vertical=(0, 1), enables=(0, 0, 0, 1))
 
 
 def test_encoders_reject_values_out_of_range():
     with pytest.raises(ValueError):
-        pixel_request(64, 0, 0, (0, 0), (0, 0))
+        pixel_request(64, 0, (0, 0), (0, 0, 0, 0), (0, 0, 0, 0))
+    with pytest.raises(ValueError):
+        pixel_request(0, 0, (0, 0), (0, 0, 0, 64), (0, 0, 0, 0))
+    with pytest.raises(ValueError):
+        pixel_request(0, 0, (0, 0), (0, 0), (0, 0), (1, 1))
+    with pytest.raises(TypeError):
+        pixel_request(0, 0, 0, (0, 0), (0, 0))
     with pytest.raises(ValueError):
         table_packet(TARGET_VERTICAL, 0, 0, (128, 0, 0, 0))
     with pytest.raises(ValueError):
@@ -391,6 +515,8 @@ def test_vector_file_replays(name):
     checked, failures = replay(lines)
     assert failures == []
     assert checked == sum(line.startswith("E ") for line in lines) >= 150
+    assert all(len(line) == 50 for line in lines if line.startswith("R "))
+    assert all(len(line) == 34 for line in lines if line.startswith("E "))
 
 
 @pytest.mark.parametrize("name", FILES)
@@ -411,12 +537,16 @@ def test_replay_fails_on_bad_files():
     lines = records("basic.vec")
     first = next(i for i, line in enumerate(lines) if line.startswith("E "))
     changed = list(lines)
-    changed[first] = "E " + format(int(lines[first][2:], 16) ^ 1 << 40, "016x")
+    changed[first] = "E " + format(int(lines[first][2:], 16) ^ 1 << 100, "032x")
     assert len(replay(changed)[1]) == 1
     assert any("no expected result" in text for text in replay(lines[:first] + lines[first + 1:])[1])
     assert "no pixel request" in replay(lines[:first + 1] + [lines[first]] + lines[first + 1:])[1][0]
     with pytest.raises(VectorError):
         replay(lines[:5] + ["R 12345"])
+    with pytest.raises(VectorError):
+        replay(lines[:5] + ["R " + "0" * 23 + "1"])
+    with pytest.raises(VectorError):
+        replay(lines[:first] + ["E " + lines[first][-16:]])
     with pytest.raises(UnknownState):
         replay(lines[:first - 1] + ["F 000 " + "0" * 32] * 8 + ["W 10", lines[first - 1]])
 
@@ -434,16 +564,23 @@ def test_vector_contents():
     pixels = [w for w in basic if field(w, 0, 2) == 1]
     sitings = {(field(w, 5, 2), field(w, 7, 2)) for w in basic if field(w, 0, 5) == 2}
     assert len(sitings) == 16
-    assert {field(w, 2, 2) for w in pixels} == {0, 1, 2, 3}
     assert any(field(w, 24, 6) >= 61 and field(w, 30, 7) >= 125 for w in pixels)
     assert len(fills("basic.vec")) > 2048
+    cosited = [w for w in pixels if [field(w, vertical_phase_low(p), 6) for p in range(ROW_PAIRS)] == [0, 32]
+               and [field(w, horizontal_phase_low(i), 6) for i in range(LANES)] == [0, 32, 0, 32]]
+    assert len(cosited) >= 64 and any(field(w, 30, 7) == 127 for w in cosited)
 
     config = requests("config.vec")
     packets = [w for w in config if field(w, 0, 2) == 2]
+    quads = [w for w in config if field(w, 0, 2) == 1]
     assert {field(w, 0, 2) for w in config} == {0, 1, 2, 3}
     assert {field(w, 2, 3) for w in packets} == set(range(8))
     assert any(field(w, 2, 3) == 3 and field(w, 5, 2) == 3 for w in packets)
     assert any(field(w, 2, 3) == 4 and field(w, 25, 10) > field(w, 35, 10) for w in packets)
+    assert any(field(w, 96, 2) == 2 for w in packets)
+    for high, low in [(95, 55), (97, 96), (132, 120), (191, 151)]:
+        assert any(w & span(high, low) == span(high, low) for w in quads)
+        assert sum(w & span(high, low) != 0 for w in quads) > len(quads) // 2
 
     extremes = requests("extremes.vec")
     taps = {cs.signed(field(w, 13 + 8 * j, 8), 8) for w in extremes if field(w, 0, 5) in (6, 10) for j in range(4)}
@@ -453,6 +590,16 @@ def test_vector_contents():
     assert 0x003F in containers and 0xFFC0 in containers
     assert any(c >> 6 == 0 and c & 0x3F for c in containers)
     assert any(c >> 6 == 1023 and c & 0x3F for c in containers)
+
+
+@pytest.mark.parametrize("name", FILES)
+def test_vector_coverage_of_lanes(name):
+    counts = mv.coverage((CASES / name).read_text())
+    assert counts["patterns"] == 1 << LANES
+    assert min(counts["lanes"]) >= 100
+    assert counts["split"] >= 40
+    assert counts["vertical_split"] >= counts["quads"] // 2
+    assert counts["horizontal_four"] >= 40
 
 
 # -- Sensitivity of the vector files ---------------------------------------------
@@ -488,12 +635,55 @@ class VerticalTapsNotRotated(ChromaSampler):
     def taps(self, table, kernel_set, phase):
         taps = super().taps(table, kernel_set, phase)
         rotation = self.window_row & 3
-        return taps[rotation:] + taps[:rotation] if table is self.vertical_table else taps
+        vertical = any(table is copy for copy in self.vertical_tables)
+        return taps[rotation:] + taps[:rotation] if vertical else taps
 
 
-class SharedPhase(ChromaSampler):
+def copy_field(word, source, target, width):
+    return word & ~(((1 << width) - 1) << target) | field(word, source, width) << target
+
+
+class SharedVerticalPhase(ChromaSampler):
     def pixel(self, word):
-        return super().pixel(word & ~(63 << 49) | field(word, 43, 6) << 49)
+        return super().pixel(copy_field(word, vertical_phase_low(0), vertical_phase_low(1), 6))
+
+
+class SharedHorizontalPhase(ChromaSampler):
+    def pixel(self, word):
+        word = copy_field(word, horizontal_phase_low(0), horizontal_phase_low(1), 6)
+        return super().pixel(copy_field(word, horizontal_phase_low(2), horizontal_phase_low(3), 6))
+
+
+class PairOneLumaFromPairZero(ChromaSampler):
+    def pixel(self, word):
+        word = copy_field(word, luma_low(0), luma_low(2), 10)
+        return super().pixel(copy_field(word, luma_low(1), luma_low(3), 10))
+
+
+class PairOneWindowFromUpperBits(ChromaSampler):
+    def pixel(self, word):
+        lower = word & ~span(99, 98)
+        upper = word & ~span(3, 2) & ~span(36, 24) | field(word, 120, 13) << 24
+        return super().pixel(lower) | super().pixel(upper)
+
+
+class UpperPacketDecoded(ChromaSampler):
+    def configure(self, word):
+        super().configure(word)
+        if field(word, 96, 2) == cs.KIND_PACKET:
+            super().configure(word >> 96)
+
+
+class RewriteMissesCopies(ChromaSampler):
+    def configure(self, word):
+        address = field(word, 5, 8)
+        target = field(word, 2, 3)
+        kept = {TARGET_VERTICAL: self.vertical_tables, TARGET_HORIZONTAL: self.horizontal_tables}.get(target)
+        old = [table[address] for table in kept[1:]] if kept else []
+        super().configure(word)
+        if kept and old[0] is not None:
+            for table, entry in zip(kept[1:], old):
+                table[address] = entry
 
 
 class MatrixTruncates(ChromaSampler):
@@ -508,14 +698,20 @@ class ClampHighWins(ChromaSampler):
 
 
 @pytest.mark.parametrize("mutant, name", [
-    (ReservedKindThree,      "config.vec"),
-    (TwoBitTarget,           "config.vec"),
-    (LowContainerBits,       "basic.vec"),
-    (LowContainerBits,       "extremes.vec"),
-    (VerticalTapsNotRotated, "basic.vec"),
-    (SharedPhase,            "basic.vec"),
-    (MatrixTruncates,        "basic.vec"),
-    (ClampHighWins,          "config.vec"),
+    (ReservedKindThree,          "config.vec"),
+    (TwoBitTarget,               "config.vec"),
+    (LowContainerBits,           "basic.vec"),
+    (LowContainerBits,           "extremes.vec"),
+    (VerticalTapsNotRotated,     "basic.vec"),
+    (SharedVerticalPhase,        "basic.vec"),
+    (SharedVerticalPhase,        "extremes.vec"),
+    (SharedHorizontalPhase,      "basic.vec"),
+    (PairOneLumaFromPairZero,    "basic.vec"),
+    (PairOneWindowFromUpperBits, "config.vec"),
+    (UpperPacketDecoded,         "config.vec"),
+    (RewriteMissesCopies,        "config.vec"),
+    (MatrixTruncates,            "basic.vec"),
+    (ClampHighWins,              "config.vec"),
 ])
 def test_vector_files_catch_model_faults(mutant, name):
     assert replay(records(name), mutant())[1]

@@ -38,7 +38,9 @@ figure, and the die is recomputed from that synthesis in the floorplan
 run record.
 
 The layout estimate of the synthesis missed the 0.952 ns clock by 9 to
-28 ps in the multiplier stages (S5, S7, S9). Those stages are split again
-in the four-lane RTL before the first placement.
+28 ps in the multiplier stages (S5, S7, S9). In the four-lane RTL each multiply
+is restructured within its two stages (partial products compressed in
+the first, the carry-propagate add fused with the tap sum in the second),
+so the latency stays at 12 cycles.
 
 Not run here: placement, equivalence and gate-level simulation.
