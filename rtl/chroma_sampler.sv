@@ -65,14 +65,14 @@ module chroma_sampler
   logic [10:0]                      pixel_valid;
   logic [8:0]                       packet_valid;
   logic [LANES-1:0]                 lane_enable;
-  payload_t                         request;
-  payload_t                         payload_s2;
-  payload_t                         payload_s4;
-  payload_t                         payload_s8;
+  pair_fields_t                     request;
+  pair_fields_t                     payload_s2;
+  pair_fields_t                     payload_s4;
+  pair_fields_t                     payload_s8;
   logic [BANKS-1:0][7:0]            bank_address;
   logic                             line_write;
   logic [2:0]                       column_low;
-  logic [7:0]                       vertical_address;
+  logic [ROW_PAIRS-1:0][7:0]        vertical_address;
   logic [1:0]                       row_low;
   logic [LANES-1:0][7:0]            horizontal_address;
   logic [LANES-1:0][TEXEL_BITS-1:0] luma;
@@ -85,8 +85,8 @@ module chroma_sampler
   logic                             horizontal_write;
   logic [7:0]                       horizontal_write_address;
   logic [31:0]                      horizontal_write_taps;
-  logic [2:0][2:0][MATRIX_BITS-1:0] matrix;
-  logic [2:0][OFFSET_BITS-1:0]      channel_offset;
+  coefficient_t [2:0][2:0]          matrix;
+  logic [2:0][BIAS_BITS-1:0]        channel_bias;
   logic [TEXEL_BITS-1:0]            luma_offset_next;
   logic [TEXEL_BITS-1:0]            chroma_offset_next;
   logic [TEXEL_BITS-1:0]            clamp_low;
@@ -140,7 +140,7 @@ module chroma_sampler
     .horizontal_write_address (horizontal_write_address),
     .horizontal_write_taps    (horizontal_write_taps),
     .matrix                   (matrix),
-    .channel_offset           (channel_offset),
+    .channel_bias             (channel_bias),
     .luma_offset_next         (luma_offset_next),
     .chroma_offset_next       (chroma_offset_next),
     .clamp_low                (clamp_low),
@@ -214,6 +214,7 @@ module chroma_sampler
     .clk        (clk_core),
     .scan_en    (scan_en),
     .capture    (pixel_valid[2]),
+    .transport  (pixel_valid[3]),
     .column_low (column_low),
     .texels     (texels),
     .window     (window)
@@ -223,8 +224,8 @@ module chroma_sampler
   // Coefficient store
   // ------------------------------------------------------------------
 
-  logic [ROW_BANKS-1:0][TAP_BITS-1:0] vertical_taps;
-  logic [LANES-1:0][31:0]           horizontal_taps;
+  logic [ROW_PAIRS-1:0][3:0][1:0][ROW_BANKS-1:0][TAP_BITS-1:0] vertical_taps;
+  tap_digits_t [LANES-1:0][TAPS-1:0]                            horizontal_taps;
 
   coefficient_store u_coefficient_store (
     .clk                      (clk_core),
@@ -251,18 +252,19 @@ module chroma_sampler
   // Filters and matrix
   // ------------------------------------------------------------------
 
-  texel_t [3:0]                     column;
+  texel_t [ROW_PAIRS-1:0][3:0] column;
 
-  vertical_filter u_vertical_filter (
-    .clk            (clk_core),
-    .scan_en        (scan_en),
-    .transport_load (pixel_valid[3]),
-    .product_load   (pixel_valid[4]),
-    .sum_load       (pixel_valid[5]),
-    .window         (window),
-    .taps           (vertical_taps),
-    .column         (column)
-  );
+  for (genvar p = 0; p < ROW_PAIRS; p++) begin : g_pair
+    vertical_filter u_vertical_filter (
+      .clk          (clk_core),
+      .scan_en      (scan_en),
+      .product_load (pixel_valid[4]),
+      .sum_load     (pixel_valid[5]),
+      .window       (window),
+      .taps         (vertical_taps[p]),
+      .column       (column[p])
+    );
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [1:0][CENTERED_BITS-1:0] chroma;
@@ -272,7 +274,7 @@ module chroma_sampler
       .scan_en       (scan_en),
       .product_load  (pixel_valid[6]),
       .sum_load      (pixel_valid[7]),
-      .column        (column),
+      .column        (column[l/2]),
       .taps          (horizontal_taps[l]),
       .chroma_offset (chroma_offset_next),
       .centered      (chroma)
@@ -290,7 +292,7 @@ module chroma_sampler
       .luma           (luma[l]),
       .chroma         (chroma),
       .matrix         (matrix),
-      .channel_offset (channel_offset),
+      .channel_bias   (channel_bias),
       .luma_offset    (luma_offset_next),
       .clamp_low      (clamp_low),
       .clamp_high     (clamp_high),

@@ -5,30 +5,39 @@
 module color_matrix
   import chroma_sampler_pkg::*;
 (
-  input  logic                                  clk,
-  input  logic                                  rst,
-  input  logic                                  scan_en,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
 
-  input  logic                                  luma_load,
-  input  logic                                  product_load,
-  input  logic                                  sum_load,
-  input  logic                                  result_valid,
-  input  logic                                  lane_enable,
+  input  logic                          luma_load,
+  input  logic                          product_load,
+  input  logic                          sum_load,
+  input  logic                          result_valid,
+  input  logic                          lane_enable,
 
-  input  logic [TEXEL_BITS-1:0]                 luma,
-  input  logic [1:0][CENTERED_BITS-1:0]         chroma,
+  input  logic [TEXEL_BITS-1:0]         luma,
+  input  logic [1:0][CENTERED_BITS-1:0] chroma,
 
-  input  logic [2:0][2:0][MATRIX_BITS-1:0]      matrix,
-  input  logic [2:0][OFFSET_BITS-1:0]           channel_offset,
-  input  logic [TEXEL_BITS-1:0]                 luma_offset,
-  input  logic [TEXEL_BITS-1:0]                 clamp_low,
-  input  logic [TEXEL_BITS-1:0]                 clamp_high,
+  input  coefficient_t [2:0][2:0]       matrix,
+  input  logic [2:0][BIAS_BITS-1:0]     channel_bias,
+  input  logic [TEXEL_BITS-1:0]         luma_offset,
+  input  logic [TEXEL_BITS-1:0]         clamp_low,
+  input  logic [TEXEL_BITS-1:0]         clamp_high,
 
-  output logic [31:0]                           result
+  output logic [31:0]                   result
 );
 
-  logic [2:0][2:0][MATRIX_PRODUCT-1:0] product;
-  logic [2:0][TEXEL_BITS-1:0]          channel;
+  // One row per digit of each coefficient, with the lowest and highest digits in one word, and
+  // the bias of the channel
+  localparam int WORDS     = 3 * (MATRIX_DIGITS - 1) + 1;
+  localparam int LAYERS    = layers_to_pair(WORDS);
+
+  // Bits of the last carry word below this one are always zero and are not held
+  localparam int CARRY_LOW = 2;
+
+  logic [2:0][MATRIX_SUM-1:0]           sum;
+  logic [2:0][MATRIX_SUM-1:CARRY_LOW]   carry;
+  logic [2:0][TEXEL_BITS-1:0]           channel;
 
   logic                     luma_clk;
   logic                     product_clk;
@@ -65,48 +74,101 @@ module color_matrix
   end
 
   // ------------------------------------------------------------------
-  // S9 products
+  // S9 products into carry-save form
   // ------------------------------------------------------------------
 
-  logic [2:0][CENTERED_BITS-1:0] centered;
+  logic [2:0][MATRIX_ROW_BITS-1:0] centered;
 
-  assign centered = {chroma[1], chroma[0], luma_centered};
+  assign centered[0] = MATRIX_ROW_BITS'($signed(luma_centered));
+  assign centered[1] = MATRIX_ROW_BITS'($signed(chroma[0]));
+  assign centered[2] = MATRIX_ROW_BITS'($signed(chroma[1]));
 
-  for (genvar ch = 0; ch < 3; ch++) begin : g_product_row
+  for (genvar ch = 0; ch < 3; ch++) begin : g_channel
+    logic [2:0][MATRIX_DIGITS-1:0][MATRIX_SUM-1:0] rows;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LAYERS:0][WORDS-1:0][MATRIX_SUM-1:0]    layer;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Digit k of each coefficient selects 0, x or 2x, inverted when negative. The sign bit of the
+    // row is inverted in place of a sign extension. The carry-in of negative digits and the
+    // bias of the inverted sign bits are in the channel bias.
     for (genvar i = 0; i < 3; i++) begin : g_term
-      logic signed [MATRIX_PRODUCT-1:0] term;
+      for (genvar k = 0; k < MATRIX_DIGITS; k++) begin : g_digit
+        digit_t                     digit;
+        logic [MATRIX_ROW_BITS-1:0] selected;
+        logic [MATRIX_ROW_BITS-1:0] row;
 
-      assign term = $signed(matrix[ch][i]) * $signed(centered[i]);
-
-      always_ff @(posedge product_clk) begin
-        product[ch][i] <= term;
+        assign digit      = matrix[ch][i][k];
+        assign selected   = ({MATRIX_ROW_BITS{digit.one}} & centered[i])
+                          | ({MATRIX_ROW_BITS{digit.two}} & {centered[i][MATRIX_ROW_BITS-2:0], 1'b0});
+        assign row        = selected ^ {MATRIX_ROW_BITS{digit.negative}};
+        assign rows[i][k] = MATRIX_SUM'({~row[MATRIX_ROW_BITS-1], row[MATRIX_ROW_BITS-2:0]}) << (2 * k);
       end
+
+      // The lowest and highest rows do not overlap
+      assign layer[0][i] = rows[i][0] | rows[i][MATRIX_DIGITS-1];
+
+      for (genvar k = 1; k < MATRIX_DIGITS - 1; k++) begin : g_word
+        assign layer[0][3*k+i] = rows[i][k];
+      end
+    end
+
+    // The bias is held as its distance from 2^25, which the top bit restores
+    assign layer[0][WORDS-1] = MATRIX_SUM'($signed(channel_bias[ch])) ^ (MATRIX_SUM'(1) << (MATRIX_SUM - 1));
+
+    // Layers of 3:2 counters
+    for (genvar n = 0; n < LAYERS; n++) begin : g_layer
+      localparam int COUNTERS = words_after(WORDS, n) / 3;
+
+      for (genvar g = 0; g < COUNTERS; g++) begin : g_counter
+        logic [MATRIX_SUM-1:0] a;
+        logic [MATRIX_SUM-1:0] b;
+        logic [MATRIX_SUM-1:0] c;
+
+        assign a                 = layer[n][3*g];
+        assign b                 = layer[n][3*g+1];
+        assign c                 = layer[n][3*g+2];
+        assign layer[n+1][2*g]   = a ^ b ^ c;
+        assign layer[n+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar w = 3 * COUNTERS; w < WORDS; w++) begin : g_pass
+        assign layer[n+1][w-COUNTERS] = layer[n][w];
+      end
+
+      for (genvar w = WORDS - COUNTERS; w < WORDS; w++) begin : g_spare
+        assign layer[n+1][w] = '0;
+      end
+    end
+
+    always_comb begin
+      assert final (layer[LAYERS][1][CARRY_LOW-1:0] == '0);
+    end
+
+    always_ff @(posedge product_clk) begin
+      sum[ch]   <= layer[LAYERS][0];
+      carry[ch] <= layer[LAYERS][1][MATRIX_SUM-1:CARRY_LOW];
     end
   end
 
   // ------------------------------------------------------------------
-  // S10 sums, output offset and clamp
+  // S10 carry-propagate add, output offset and clamp
   // ------------------------------------------------------------------
 
-  logic signed [MATRIX_SUM-12:0] low_bound;
-  logic signed [MATRIX_SUM-12:0] high_bound;
+  logic signed [MATRIX_SUM-MATRIX_POINT-1:0] low_bound;
+  logic signed [MATRIX_SUM-MATRIX_POINT-1:0] high_bound;
 
-  assign low_bound  = {6'd0, clamp_low};
-  assign high_bound = {6'd0, clamp_high};
+  assign low_bound  = (MATRIX_SUM-MATRIX_POINT)'(clamp_low);
+  assign high_bound = (MATRIX_SUM-MATRIX_POINT)'(clamp_high);
 
   for (genvar ch = 0; ch < 3; ch++) begin : g_sum
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [MATRIX_SUM-1:0]  total;
+    logic [MATRIX_SUM-1:0]                     total;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [MATRIX_SUM-12:0] value;
+    logic signed [MATRIX_SUM-MATRIX_POINT-1:0] value;
 
-    // The output offset joins the sum above the rounding point, which equals adding it after the shift
-    assign total = MATRIX_SUM'($signed(product[ch][0]))
-                 + MATRIX_SUM'($signed(product[ch][1]))
-                 + MATRIX_SUM'($signed(product[ch][2]))
-                 + MATRIX_SUM'($signed({channel_offset[ch], 11'd0}))
-                 + MATRIX_SUM'(1024);
-    assign value = total[MATRIX_SUM-1:11];
+    assign total = sum[ch] + {carry[ch], CARRY_LOW'(0)};
+    assign value = total[MATRIX_SUM-1:MATRIX_POINT];
 
     always_ff @(posedge sum_clk) begin
       if (value < low_bound) begin

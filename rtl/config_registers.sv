@@ -11,10 +11,10 @@ module config_registers
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]                            packet_valid,
-  input  payload_t                              request,
-  input  payload_t                              payload_s2,
-  input  payload_t                              payload_s4,
-  input  payload_t                              payload_s8,
+  input  pair_fields_t                          request,
+  input  pair_fields_t                          payload_s2,
+  input  pair_fields_t                          payload_s4,
+  input  pair_fields_t                          payload_s8,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [1:0]                            vertical_set,
@@ -27,8 +27,8 @@ module config_registers
   output logic [7:0]                            horizontal_write_address,
   output logic [31:0]                           horizontal_write_taps,
 
-  output logic [2:0][2:0][MATRIX_BITS-1:0]      matrix,
-  output logic [2:0][OFFSET_BITS-1:0]           channel_offset,
+  output coefficient_t [2:0][2:0]               matrix,
+  output logic [2:0][BIAS_BITS-1:0]             channel_bias,
   output logic [TEXEL_BITS-1:0]                 luma_offset_next,
   output logic [TEXEL_BITS-1:0]                 chroma_offset_next,
   output logic [TEXEL_BITS-1:0]                 clamp_low,
@@ -36,10 +36,10 @@ module config_registers
 );
 
   // BT.2020 limited range, 10 bit, rows R, G, B
-  localparam logic signed [MATRIX_BITS-1:0] MATRIX_RESET [3][3] = '{
-    '{14'sd2392,      14'sd0,     14'sd3448},
-    '{14'sd2392,   -14'sd385,  -14'sd1336},
-    '{14'sd2392,   14'sd4399,     14'sd0}
+  localparam logic [2:0][2:0][MATRIX_BITS-1:0] MATRIX_RESET = '{
+    0: '{0: 14'sd2392, 1:     14'sd0, 2:  14'sd3448},
+    1: '{0: 14'sd2392, 1:  -14'sd385, 2: -14'sd1336},
+    2: '{0: 14'sd2392, 1:  14'sd4399, 2:     14'sd0}
   };
 
   localparam logic [TEXEL_BITS-1:0] LUMA_OFFSET_RESET   = 10'd64;
@@ -85,11 +85,18 @@ module config_registers
 
   assign matrix_write = packet_valid[8] && payload_s8[4:2] == TARGET_MATRIX;
 
+  // Coefficients are held as radix-4 digits, so that the lanes' products start without an encoder.
+  // The output offset is held within the bias of the channel's sum.
   for (genvar ch = 0; ch < 3; ch++) begin : g_channel
-    logic                         row_write;
-    logic                         row_clk;
-    logic [2:0][MATRIX_BITS-1:0]  coefficient;
-    logic [OFFSET_BITS-1:0]       offset;
+    localparam coefficient_t [2:0] RESET_DIGITS = {encode_coefficient(MATRIX_RESET[ch][2]),
+                                                   encode_coefficient(MATRIX_RESET[ch][1]),
+                                                   encode_coefficient(MATRIX_RESET[ch][0])};
+
+    logic                 row_write;
+    logic                 row_clk;
+    coefficient_t [2:0]   coefficient;
+    coefficient_t [2:0]   coefficient_next;
+    logic [BIAS_BITS-1:0] bias;
 
     assign row_write = matrix_write && payload_s8[6:5] == 2'(ch);
 
@@ -100,22 +107,22 @@ module config_registers
       .gated_clk (row_clk)
     );
 
+    assign coefficient_next[0] = encode_coefficient(payload_s8[20:7]);
+    assign coefficient_next[1] = encode_coefficient(payload_s8[34:21]);
+    assign coefficient_next[2] = encode_coefficient(payload_s8[48:35]);
+
     always_ff @(posedge row_clk) begin
       if (rst) begin
-        coefficient[0] <= MATRIX_RESET[ch][0];
-        coefficient[1] <= MATRIX_RESET[ch][1];
-        coefficient[2] <= MATRIX_RESET[ch][2];
-        offset         <= '0;
+        coefficient <= RESET_DIGITS;
+        bias        <= matrix_bias(RESET_DIGITS, '0);
       end else begin
-        coefficient[0] <= payload_s8[20:7];
-        coefficient[1] <= payload_s8[34:21];
-        coefficient[2] <= payload_s8[48:35];
-        offset         <= payload_s8[59:49];
+        coefficient <= coefficient_next;
+        bias        <= matrix_bias(coefficient_next, payload_s8[59:49]);
       end
     end
 
-    assign matrix[ch]         = coefficient;
-    assign channel_offset[ch] = offset;
+    assign matrix[ch]       = coefficient;
+    assign channel_bias[ch] = bias;
   end
 
   // ------------------------------------------------------------------

@@ -143,15 +143,32 @@ module fill_fifo
     assign entry[e] = held;
   end
 
+  // ---- ready ----
+  // fill_ready is cleared straight from the reset synchronizers. The rest of the fill side is
+  // reset one edge later, so that a beat taken while fill_ready was still 1 is stored and counted
+  // by logic that is not yet in reset, and is then dropped by the flush.
+  logic fill_reset;
+
+  always_ff @(posedge clk_fill) begin
+    fill_reset <= rst_fill;
+  end
+
+  always_ff @(posedge clk_fill) begin
+    if (rst_fill || core_in_reset) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= ~fill_request & ~flush_seen & ~fill_stop & ~fill_ack & ~full_next;
+    end
+  end
+
   // ---- flush and beat count ----
   // The acknowledge waits on a flag, not on the pointer, because the pointer is unknown until the first flush
   always_ff @(posedge clk_fill) begin
-    if (rst_fill) begin
+    if (fill_reset) begin
       fill_request <= 1'b1;
       fill_stop    <= 1'b0;
       fill_cleared <= 1'b0;
       fill_ack     <= 1'b0;
-      fill_ready   <= 1'b0;
       beat_count   <= '0;
       drop_line    <= 1'b0;
     end else begin
@@ -159,7 +176,6 @@ module fill_fifo
       fill_stop    <= flush_seen;
       fill_cleared <= flush_seen & fill_stop;
       fill_ack     <= flush_seen & (fill_ack | fill_cleared);
-      fill_ready   <= ~core_in_reset & ~fill_request & ~flush_seen & ~fill_stop & ~fill_ack & ~full_next;
 
       if (accept) begin
         beat_count <= beat_count + 3'd1;

@@ -9,11 +9,18 @@ module gather_crossbar
   input  logic                                  scan_en,
 
   input  logic                                  capture,
+  input  logic                                  transport,
   input  logic [2:0]                            column_low,
   input  texel_t [BANKS-1:0][3:0]               texels,
 
   output texel_t [ROW_BANKS-1:0][3:0]           window
 );
+
+  texel_t [ROW_BANKS-1:0][3:0] selected_window;
+
+  // ------------------------------------------------------------------
+  // S3 column select
+  // ------------------------------------------------------------------
 
   for (genvar rb = 0; rb < ROW_BANKS; rb++) begin : g_row_bank
     texel_t [7:0] row_texels;
@@ -39,7 +46,25 @@ module gather_crossbar
       held <= selected;
     end
 
-    assign window[rb] = held;
+    assign selected_window[rb] = held;
+  end
+
+  // ------------------------------------------------------------------
+  // S4 transport east
+  // ------------------------------------------------------------------
+
+  // One copy feeds the vertical passes of both row pairs
+  logic transport_clk;
+
+  clock_gate u_transport_gate (
+    .clk       (clk),
+    .enable    (transport),
+    .scan_en   (scan_en),
+    .gated_clk (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    window <= selected_window;
   end
 
 endmodule

@@ -5,20 +5,33 @@
 module horizontal_filter
   import chroma_sampler_pkg::*;
 (
-  input  logic                                  clk,
-  input  logic                                  scan_en,
+  input  logic                          clk,
+  input  logic                          scan_en,
 
-  input  logic                                  product_load,
-  input  logic                                  sum_load,
+  input  logic                          product_load,
+  input  logic                          sum_load,
 
-  input  texel_t [3:0]                          column,
-  input  logic [3:0][TAP_BITS-1:0]              taps,
-  input  logic [TEXEL_BITS-1:0]                 chroma_offset,
+  input  texel_t [3:0]                  column,
+  input  tap_digits_t [TAPS-1:0]        taps,
+  input  logic [TEXEL_BITS-1:0]         chroma_offset,
 
-  output logic [1:0][CENTERED_BITS-1:0]         centered
+  output logic [1:0][CENTERED_BITS-1:0] centered
 );
 
-  logic [3:0][1:0][PRODUCT_BITS-1:0] product;
+  // A row per digit of each tap, the count of negative top digits, the constant
+  localparam int WORDS      = TAPS * TAP_DIGITS + 2;
+  localparam int LAYERS     = layers_to_pair(WORDS);
+  localparam int ROW_BITS   = TEXEL_BITS + 2;
+
+  // Rounding, less the bias of the rows with an inverted sign bit
+  localparam int ROW_BIASES = TAPS * (1 << (ROW_BITS - 1)) * ((4 ** TAP_DIGITS - 1) / 3);
+  localparam logic [SUM_BITS-1:0] CONSTANT = SUM_BITS'(32 - ROW_BIASES);
+
+  // Bits of the last carry word below this one are always zero and are not held
+  localparam int CARRY_LOW  = 4;
+
+  logic [1:0][SUM_BITS-1:0]         sum;
+  logic [1:0][SUM_BITS-1:CARRY_LOW] carry;
 
   logic product_clk;
   logic sum_clk;
@@ -38,23 +51,92 @@ module horizontal_filter
   );
 
   // ------------------------------------------------------------------
-  // S7 products
+  // S7 products into carry-save form
   // ------------------------------------------------------------------
 
-  for (genvar k = 0; k < 4; k++) begin : g_column
-    for (genvar comp = 0; comp < 2; comp++) begin : g_component
-      logic signed [PRODUCT_BITS-1:0] term;
+  // The taps arrive as radix-4 digits. Negative top digits have no free place for their
+  // carry-in below another row and are counted instead.
+  logic [2:0] top_negatives;
 
-      assign term = $signed(taps[k]) * $signed({1'b0, column[k][comp]});
+  always_comb begin
+    top_negatives = '0;
+    for (int k = 0; k < TAPS; k++) begin
+      top_negatives = top_negatives + 3'(taps[k][TAP_DIGITS-1].negative);
+    end
+  end
 
-      always_ff @(posedge product_clk) begin
-        product[k][comp] <= term;
+  for (genvar comp = 0; comp < 2; comp++) begin : g_component
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LAYERS:0][WORDS-1:0][SUM_BITS-1:0] layer;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Digit d selects 0, V or 2V, inverted when negative. The sign bit of the row is inverted
+    // in place of a sign extension, and the carry-in of a negative digit rides in the free bits
+    // below the next row.
+    for (genvar d = 0; d < TAP_DIGITS; d++) begin : g_digit
+      for (genvar k = 0; k < TAPS; k++) begin : g_row
+        digit_t              digit;
+        logic [TEXEL_BITS:0] value;
+        logic [ROW_BITS-2:0] selected;
+        logic [SUM_BITS-1:0] carry_in;
+
+        assign digit    = taps[k][d];
+        assign value    = {1'b0, column[k][comp]};
+        assign selected = ({(ROW_BITS-1){digit.one}} & value)
+                        | ({(ROW_BITS-1){digit.two}} & {value[TEXEL_BITS-1:0], 1'b0});
+
+        if (d == 0) begin : g_first
+          assign carry_in = '0;
+        end else begin : g_next
+          assign carry_in = SUM_BITS'(taps[k][d-1].negative) << (2 * d - 2);
+        end
+
+        assign layer[0][TAPS*d+k] =
+          (SUM_BITS'({~digit.negative, selected ^ {(ROW_BITS-1){digit.negative}}}) << (2 * d))
+          | carry_in;
       end
+    end
+
+    assign layer[0][WORDS-2] = SUM_BITS'(top_negatives) << (2 * TAP_DIGITS - 2);
+    assign layer[0][WORDS-1] = CONSTANT;
+
+    // Layers of 3:2 counters
+    for (genvar n = 0; n < LAYERS; n++) begin : g_layer
+      localparam int COUNTERS = words_after(WORDS, n) / 3;
+
+      for (genvar g = 0; g < COUNTERS; g++) begin : g_counter
+        logic [SUM_BITS-1:0] a;
+        logic [SUM_BITS-1:0] b;
+        logic [SUM_BITS-1:0] c;
+
+        assign a                 = layer[n][3*g];
+        assign b                 = layer[n][3*g+1];
+        assign c                 = layer[n][3*g+2];
+        assign layer[n+1][2*g]   = a ^ b ^ c;
+        assign layer[n+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar w = 3 * COUNTERS; w < WORDS; w++) begin : g_pass
+        assign layer[n+1][w-COUNTERS] = layer[n][w];
+      end
+
+      for (genvar w = WORDS - COUNTERS; w < WORDS; w++) begin : g_spare
+        assign layer[n+1][w] = '0;
+      end
+    end
+
+    always_comb begin
+      assert final (layer[LAYERS][1][CARRY_LOW-1:0] == '0);
+    end
+
+    always_ff @(posedge product_clk) begin
+      sum[comp]   <= layer[LAYERS][0];
+      carry[comp] <= layer[LAYERS][1][SUM_BITS-1:CARRY_LOW];
     end
   end
 
   // ------------------------------------------------------------------
-  // S8 sums, rounding, clamp and chroma offset
+  // S8 carry-propagate add, rounding, clamp and chroma offset
   // ------------------------------------------------------------------
 
   logic [CENTERED_BITS-1:0] low_limit;
@@ -66,21 +148,14 @@ module horizontal_filter
   // A second sum takes 64 times the chroma offset off before rounding. The clamp then picks a
   // centered value, and no subtraction follows it.
   for (genvar comp = 0; comp < 2; comp++) begin : g_sum
-    logic signed [SUM_BITS-1:0]  total;
+    logic [SUM_BITS-1:0]   total;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [TEXEL_BITS+6:0]       shifted;
+    logic [TEXEL_BITS+6:0] shifted;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign total   = SUM_BITS'($signed(product[0][comp]))
-                   + SUM_BITS'($signed(product[1][comp]))
-                   + SUM_BITS'($signed(product[2][comp]))
-                   + SUM_BITS'($signed(product[3][comp]))
-                   + SUM_BITS'(32);
-    assign shifted = (TEXEL_BITS+7)'(product[0][comp])
-                   + (TEXEL_BITS+7)'(product[1][comp])
-                   + (TEXEL_BITS+7)'(product[2][comp])
-                   + (TEXEL_BITS+7)'(product[3][comp])
-                   + (TEXEL_BITS+7)'(32)
+    assign total   = sum[comp] + {carry[comp], CARRY_LOW'(0)};
+    assign shifted = (TEXEL_BITS+7)'(sum[comp])
+                   + (TEXEL_BITS+7)'({carry[comp], CARRY_LOW'(0)})
                    - {chroma_offset, 6'd0};
 
     always_ff @(posedge sum_clk) begin

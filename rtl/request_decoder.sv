@@ -24,15 +24,15 @@ module request_decoder
   output logic [LANES-1:0]             lane_enable,
   output logic                         res_valid,
 
-  output payload_t                     request,
-  output payload_t                     payload_s2,
-  output payload_t                     payload_s4,
-  output payload_t                     payload_s8,
+  output pair_fields_t                 request,
+  output pair_fields_t                 payload_s2,
+  output pair_fields_t                 payload_s4,
+  output pair_fields_t                 payload_s8,
 
   output logic [BANKS-1:0][7:0]        bank_address,
   output logic                         line_write,
   output logic [2:0]                   column_low,
-  output logic [7:0]                   vertical_address,
+  output logic [ROW_PAIRS-1:0][7:0]    vertical_address,
   output logic [1:0]                   row_low,
   output logic [LANES-1:0][7:0]        horizontal_address,
   output logic [LANES-1:0][9:0]        luma
@@ -49,8 +49,10 @@ module request_decoder
   // ------------------------------------------------------------------
 
   // Port register: it loads every cycle, without a clock gate, to keep its clock skew low
-  always_ff @(posedge clk) begin
-    payload[0] <= req_data[59:2];
+  for (genvar p = 0; p < ROW_PAIRS; p++) begin : g_pair_input
+    always_ff @(posedge clk) begin
+      payload[0][p] <= req_data[PAIR_BITS*p+2 +: $bits(pair_fields_t)];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -65,7 +67,7 @@ module request_decoder
     end
   end
 
-  assign request = payload[0];
+  assign request = payload[0][0];
 
   // ------------------------------------------------------------------
   // S1 bank addresses and fill slot
@@ -75,8 +77,8 @@ module request_decoder
   logic [4:0] first_word;
   logic [3:0] even_word_high;
 
-  assign row            = payload[0][29:24];
-  assign first_word     = payload[0][36:32];
+  assign row            = payload[0][0][29:24];
+  assign first_word     = payload[0][0][36:32];
   assign even_word_high = first_word[4:1] + 4'(first_word[0]);
 
   // Row bank rb holds window row (rb - r) mod 4, and the window wraps at row 64
@@ -134,11 +136,17 @@ module request_decoder
   end
 
   // Lane enables
+  logic [LANES-1:0] request_enable;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_enable
+    assign request_enable[l] = payload[0][l/2][2 + l%2];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_stage <= '0;
     end else begin
-      enable_stage[1]     <= pixel_valid[0] ? payload[0][2 +: LANES] : '0;
+      enable_stage[1]     <= pixel_valid[0] ? request_enable : '0;
       enable_stage[10:2]  <= enable_stage[9:1];
     end
   end
@@ -149,17 +157,20 @@ module request_decoder
   // Stage fields
   // ------------------------------------------------------------------
 
-  assign payload_s2       = payload[2];
-  assign payload_s4       = payload[4];
-  assign payload_s8       = payload[8];
+  assign payload_s2 = payload[2][0];
+  assign payload_s4 = payload[4][0];
+  assign payload_s8 = payload[8][0];
 
-  assign column_low       = payload[2][32:30];
-  assign vertical_address = {vertical_set_stage[2], payload[2][42:37]};
-  assign row_low          = payload[3][25:24];
+  assign column_low = payload[2][0][32:30];
+  assign row_low    = payload[2][0][25:24];
+
+  for (genvar p = 0; p < ROW_PAIRS; p++) begin : g_pair
+    assign vertical_address[p] = {vertical_set_stage[2], payload[2][p][42:37]};
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign horizontal_address[l] = {horizontal_set_stage[4], payload[4][43+6*l +: 6]};
-    assign luma[l]               = payload[7][4+10*l +: 10];
+    assign horizontal_address[l] = {horizontal_set_stage[4], payload[4][l/2][43+6*(l%2) +: 6]};
+    assign luma[l]               = payload[7][l/2][4+10*(l%2) +: 10];
   end
 
 endmodule
