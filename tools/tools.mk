@@ -20,7 +20,19 @@ EQUIV_RUN      = tclsh $(EQUIV_SCRIPT) $(SYNTH) $(EQUIV)
 PNR           := laypnr
 PNR_RUN        = $(PNR) -threads $(THREADS) -exit
 PICTURE_RUN   := klayout -zz -r
+STREAM_RUN    := klayout -zz -r
+
+# Settings of laypnr's own, handed to every layout stage. Its repairs
+# cure crosstalk on macro inputs and wires over the macros, which no
+# limit of this block asks for, so the cures are turned off.
+PNR_SETUP     := set_signoff_parts -noise_cures 0
+# Hold repair pads the ends that miss the margin and leaves the rest.
+PNR_HOLD_ARGS := -hold_missed_only
 
 # Simulation -----------------------------------------------------------
 
-SIM           := poppy
+# The checks fill in {top} and {files}. Netlists run at zero delay,
+# without the specify blocks of the cell models.
+SIM              := poppy
+SIM_RTL_RUN      = $(SIM) sim --threads $(THREADS) --top {top} {files}
+SIM_NETLIST_RUN  = $(SIM) sim --threads $(THREADS) -nospecify --top {top} {files}
