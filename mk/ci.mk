@@ -2,17 +2,23 @@
 # ci.mk  checks of every landing
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-PLACED_DEF     ?= $(BUILD)/layout/3_place.def
-PLACED_NETLIST ?= $(BUILD)/layout/3_place.v
-CI_STEPS       := bench place equiv early floorplan
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+PLACED_DEF      ?= $(BUILD)/layout/3_place.def
+PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
+CI_SIGNOFF_ONLY := lock,design,bench
+CI_STEPS        := model signoff place equiv early floorplan simulation
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 # Steps ----------------------------------------------------------------
 
-ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+ci-model:
+	$(MAKE) --no-print-directory model-test
+
+# A folder of its own keeps the last full sign-off run and its
+# extraction, which the clock tree check reads.
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/$(TOP).ci
 
 # The layout scripts stop on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
@@ -35,6 +41,13 @@ ci-early:
 ci-floorplan:
 	test -f $(PLACED_DEF)
 	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan
+
+# The chains are stitched at placement, so the shift and reset runs of
+# the sign-off checks serve on the placed netlist too.
+ci-simulation:
+	test -f $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state \
+	    FINAL_NETLIST=$(PLACED_NETLIST) CHECKS_DIR=$(BUILD)/checks/placed
 
 # Summary --------------------------------------------------------------
 

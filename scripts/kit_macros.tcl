@@ -106,11 +106,16 @@ switch -- $command {
     }
     check {
         if {[llength $argv] < 2} { fail "usage: check NETLIST_OR_DEF .." }
-        set clean 1
-        foreach path [lrange $argv 1 end] {
-            if {![check_netlist $path]} { set clean 0 }
+        set paths [lrange $argv 1 end]
+        set dirty {}
+        foreach path $paths {
+            if {![check_netlist $path]} { lappend dirty [file tail $path] }
         }
-        if {!$clean} { fail "the withdrawn macro $withdrawn is still instantiated" }
+        if {[llength $dirty]} {
+            puts "withdrawn_macro: FAIL, $withdrawn is instantiated in [join $dirty {, }]"
+            exit 1
+        }
+        puts "withdrawn_macro: pass, no $withdrawn in [join [lmap path $paths { file tail $path }] {, }]"
     }
     default {
         fail "usage: kit_macros.tcl kit|check .."

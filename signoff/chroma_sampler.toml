@@ -52,7 +52,25 @@ names  = ["req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_d
           "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]",
           "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]",
           "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]"]
-reason = "request bits above the last field of any kind are reserved and ignored (Chroma sampler interface, section 2)"
+reason = "row pair 0 bits above the last field of any request kind are reserved and ignored (Chroma sampler interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[96]", "req_data[97]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]",
+          "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]", "req_data[128]", "req_data[129]",
+          "req_data[130]", "req_data[131]", "req_data[132]"]
+reason = "row pair 1 has no kind, window row or column of its own: those are taken from row pair 0 (Chroma sampler interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[151]", "req_data[152]", "req_data[153]", "req_data[154]", "req_data[155]", "req_data[156]",
+          "req_data[157]", "req_data[158]", "req_data[159]", "req_data[160]", "req_data[161]", "req_data[162]",
+          "req_data[163]", "req_data[164]", "req_data[165]", "req_data[166]", "req_data[167]", "req_data[168]",
+          "req_data[169]", "req_data[170]", "req_data[171]", "req_data[172]", "req_data[173]", "req_data[174]",
+          "req_data[175]", "req_data[176]", "req_data[177]", "req_data[178]", "req_data[179]", "req_data[180]",
+          "req_data[181]", "req_data[182]", "req_data[183]", "req_data[184]", "req_data[185]", "req_data[186]",
+          "req_data[187]", "req_data[188]", "req_data[189]", "req_data[190]", "req_data[191]"]
+reason = "row pair 1 bits above its last horizontal phase are reserved and ignored (Chroma sampler interface, section 2)"
 
 # Scan -----------------------------------------------------------------
 
@@ -61,6 +79,42 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Power ----------------------------------------------------------------
+
+# The block is fed from flip-chip bumps on its M9 straps: VDD and VSS
+# alternate on a checkerboard centred on the die, each rail every 50 um,
+# and each 16 um bump pad feeds the straps of its rail that it covers.
+# scripts/power_sources.py writes these points from the layout's DEF.
+[power]
+workload = "test=workload,seed=2"
+corner   = "TT"
+sources.VDD = [
+    ["M9", 16.910, 35.750], ["M9", 16.910, 85.750], ["M9", 22.310, 35.750],
+    ["M9", 22.310, 85.750], ["M9", 27.710, 35.750], ["M9", 27.710, 85.750],
+    ["M9", 65.510, 35.750], ["M9", 65.510, 85.750], ["M9", 70.910, 35.750],
+    ["M9", 70.910, 85.750], ["M9", 76.310, 35.750], ["M9", 76.310, 85.750],
+    ["M9", 114.110, 35.750], ["M9", 114.110, 85.750], ["M9", 119.510, 35.750],
+    ["M9", 119.510, 85.750], ["M9", 124.910, 35.750], ["M9", 124.910, 85.750],
+    ["M9", 168.110, 35.750], ["M9", 168.110, 85.750], ["M9", 173.510, 35.750],
+    ["M9", 173.510, 85.750], ["M9", 178.910, 35.750], ["M9", 178.910, 85.750],
+    ["M9", 216.710, 35.750], ["M9", 216.710, 85.750], ["M9", 222.110, 35.750],
+    ["M9", 222.110, 85.750], ["M9", 227.510, 35.750], ["M9", 227.510, 85.750],
+]
+sources.VSS = [
+    ["M9", 41.310, 10.750], ["M9", 41.310, 60.750], ["M9", 41.310, 110.750],
+    ["M9", 46.710, 10.750], ["M9", 46.710, 60.750], ["M9", 46.710, 110.750],
+    ["M9", 52.110, 10.750], ["M9", 52.110, 60.750], ["M9", 52.110, 110.750],
+    ["M9", 89.910, 10.750], ["M9", 89.910, 60.750], ["M9", 89.910, 110.750],
+    ["M9", 95.310, 10.750], ["M9", 95.310, 60.750], ["M9", 95.310, 110.750],
+    ["M9", 100.710, 10.750], ["M9", 100.710, 60.750], ["M9", 100.710, 110.750],
+    ["M9", 138.510, 10.750], ["M9", 138.510, 60.750], ["M9", 138.510, 110.750],
+    ["M9", 143.910, 10.750], ["M9", 143.910, 60.750], ["M9", 143.910, 110.750],
+    ["M9", 149.310, 10.750], ["M9", 149.310, 60.750], ["M9", 149.310, 110.750],
+    ["M9", 192.510, 10.750], ["M9", 192.510, 60.750], ["M9", 192.510, 110.750],
+    ["M9", 197.910, 10.750], ["M9", 197.910, 60.750], ["M9", 197.910, 110.750],
+    ["M9", 203.310, 10.750], ["M9", 203.310, 60.750], ["M9", 203.310, 110.750],
+]
 
 # Macros ---------------------------------------------------------------
 

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------
+# checks.mk  sign-off run and the project's own checks
+# ----------------------------------------------------------------------
+
+CHECKS_DIR        := $(BUILD)/checks
+FINAL_DEF         ?= $(BUILD)/layout/final.def
+FINAL_NETLIST     ?= $(BUILD)/layout/final.v
+SCAN_CHAINS       ?= $(BUILD)/layout/scan_chains.txt
+SIGNOFF_DIR       := $(BUILD)/signoff/$(TOP)
+SIGNOFF_QUICK_DIR := $(BUILD)/signoff/$(TOP).quick
+CELL_MODELS       := $(CHECKS_DIR)/cells/models.f
+KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
+MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)
+STA_RUN           := openroad -threads 1 -exit -no_init
+CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state
+
+.PHONY: signoff-quick power-sources $(addprefix check-,$(CHECKS))
+
+# Sign-off -------------------------------------------------------------
+
+# The own checks run also after a failed sign-off, so that one run
+# shows every miss; the target fails if either did.
+signoff:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_QUICK_DIR) -j $(THREADS)
+
+# Own checks -----------------------------------------------------------
+
+# Each check prints one verdict line, 'NAME: pass, ...' or 'NAME: FAIL,
+# ...'. A check that stops without one fails.
+checks:
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/verdicts.txt; passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	    log=$(CHECKS_DIR)/$$check.log; \
+	    $(MAKE) --no-print-directory check-$$check > $$log 2>&1; status=$$?; \
+	    verdict=$$(grep -E "^$$check: (pass|FAIL), " $$log | tail -1); \
+	    if [ -z "$$verdict" ]; then \
+	        verdict="$$check: FAIL, no verdict; see $$log"; \
+	    elif [ $$status -ne 0 ] && [ "$${verdict#$$check: pass}" != "$$verdict" ]; then \
+	        verdict="$$check: FAIL, exit status $$status after a pass; see $$log"; \
+	    fi; \
+	    case "$$verdict" in \
+	        "$$check: pass, "*) passed=$$((passed + 1)) ;; \
+	        *) failed=$$((failed + 1)) ;; \
+	    esac; \
+	    echo "$$verdict" | tee -a $(CHECKS_DIR)/verdicts.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(PLATFORM_DIR) $(dir $@)
+
+check-clock_tree: kit
+	python3 scripts/check_clock_tree.py --def $(FINAL_DEF) \
+	    --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
+	    --spef-dir $(SIGNOFF_DIR)/parasitics --spef-dir $(SIGNOFF_QUICK_DIR)/parasitics --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
+	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) -- $(STA_RUN)
+
+check-slvt:
+	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS))
+
+check-utilisation: kit
+	CHECK_SYNTH_AREA=$(SYNTH_DIR)/area.txt CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_FINAL_DEF=$(FINAL_DEF) \
+	    LAYOUT_DIR=$(CHECKS_DIR)/utilisation KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(STA_RUN) scripts/check_utilisation.tcl
+
+check-withdrawn_macro:
+	tclsh scripts/kit_macros.tcl check $(FINAL_NETLIST) $(FINAL_DEF)
+
+check-scan_shift: $(CELL_MODELS) kit
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/scan_shift '$(SIM_NETLIST_RUN)'
+
+check-reset_four_state: $(CELL_MODELS) kit
+	python3 scripts/reset_four_state.py --design $(DESIGN) --netlist $(FINAL_NETLIST) \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state \
+	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
+
+# Bump feed points of the sign-off configuration, from the final layout
+power-sources:
+	python3 scripts/power_sources.py $(FINAL_DEF)
