@@ -44,7 +44,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "chroma_sampler_tb",
+    "files": [
+      "tb/chroma_sampler_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/basic.vec",
+      "tests/cases/config.vec",
+      "tests/cases/extremes.vec"
+    ],
+    "seconds": 4,
+    "plusargs": [
+      "+test=traffic +seed=1",
+      "+test=workload +seed=2",
+      "+test=slot_limit +seed=3",
+      "+test=fills +seed=4",
+      "+test=config +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_fill +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=vectors +vectors=tests/cases/basic.vec",
+      "+test=vectors +vectors=tests/cases/config.vec",
+      "+test=vectors +vectors=tests/cases/extremes.vec"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/chroma_sampler.py",
   "macros": [
