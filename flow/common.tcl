@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-# common.tcl  libraries, constraints and checks shared by the stages
+# common.tcl  libraries, constraints and checks of every stage
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/scan_trace.tcl
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -46,6 +47,10 @@ proc read_libraries {corners} {
     }
     if {[llength $corners] > 1} {
         define_corners {*}$corners
+        # The FF views of the RVT XOR and XNOR cells carry a non-unate arc
+        # beside the two unate ones of the SS views; the timer drops it and
+        # times both unate arcs at every corner.
+        suppress_message STA 1122
     }
     foreach corner $corners {
         set libs [concat $::corner_libs($corner) \
@@ -69,6 +74,11 @@ proc read_constraints {} {
         fail "$::func_sdc gave $warnings warnings when read"
     }
     source $::platform_dir/setRC.tcl
+    # The platform estimates clock wires at M2's resistance; the trunks
+    # run on M5, which has about a third of it.
+    set_wire_rc -clock -layer $::clock_wire_layer
+    # The clock nets keep to the tree's slew aim, under the sign-off bar.
+    set_max_transition $::clock_slew_aim -clock_path [all_clocks]
     # M8 and M9 carry no resistance in the platform, which stops grid analysis
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
@@ -105,29 +115,30 @@ proc texel_channels {block} {
 }
 
 # Role of a macro from its instance name: the lo or hi half of a texel
-# bank, or the vertical or a lane's horizontal coefficient table.
+# bank, a row pair's vertical or a lane's horizontal coefficient table.
 proc macro_role {name} {
     set name [string map {\\ {}} $name]
     if {[regexp {u_texel_store[./]g_bank\[[0-7]\][./]u_(lo|hi)[./]u_ram$} $name -> half]} {
         return $half
     }
-    if {[regexp {u_coefficient_store[./]u_vertical[./]u_ram$} $name]} {
+    if {[regexp {u_coefficient_store[./]g_pair\[[01]\][./]u_vertical[./]u_ram$} $name]} {
         return vertical
     }
-    if {[regexp {u_coefficient_store[./]g_lane\[[01]\][./]u_horizontal[./]u_ram$} $name]} {
-        return lane
+    if {[regexp {u_coefficient_store[./]g_lane\[([0-3])\][./]u_horizontal[./]u_ram$} $name -> lane]} {
+        return lane$lane
     }
     return unknown
 }
 
 # Every macro of the design's set, placed and fixed in its role's
 # orientation, inside the core, on the row sites in x and on the M4
-# tracks of its pins in y, and clear of every other macro.
+# tracks of its pins in y, and at least the macro gap from every other.
 proc check_macros {} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set site  [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
     set track [expr {round($::macro_track_step * [$block getDbUnitsPerMicron])}]
+    set gap   [expr {round($::macro_gap * [$block getDbUnitsPerMicron])}]
     set macros {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -155,9 +166,9 @@ proc check_macros {} {
         }
         foreach other $macros {
             set other_box [$other getBBox]
-            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
-                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-                fail "macros $name and [$other getName] overlap"
+            if {[$box xMin] < [$other_box xMax] + $gap && [$other_box xMin] < [$box xMax] + $gap \
+                && [$box yMin] < [$other_box yMax] + $gap && [$other_box yMin] < [$box yMax] + $gap} {
+                fail "macros $name and [$other getName] overlap or stand closer than $::macro_gap um"
             }
         }
         lappend macros $inst
@@ -194,16 +205,47 @@ proc check_supplies {} {
     }
 }
 
+# Slew, load and fanout repair. The functional mode holds scan_en by
+# case analysis, which hides its buffer tree from the repair, and
+# sign-off reads the slews on that tree too; the case is lifted for it.
+proc repair_limits {} {
+    set port [get_ports $::scan_enable_port]
+    unset_case_analysis $port
+    repair_design
+    set_case_analysis 0 $port
+}
+
+proc routing_adjustments {} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    foreach {layer share} $::routing_adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+
 proc open_stage {name corners} {
     read_libraries $corners
     read_db $::layout_dir/$name.odb
     read_constraints
+    eval $::router_setup
 }
 
 proc save_stage {name} {
     write_db  $::layout_dir/$name.odb
     write_def $::layout_dir/$name.def
     puts "saved $::layout_dir/$name.odb"
+}
+
+# The finished layout for sign-off; the netlist leaves out the cells
+# that have no logic. The chain files are traced again, since hold
+# repair has put buffers into the shift paths.
+proc write_final_views {} {
+    write_db  $::layout_dir/final.odb
+    write_def $::layout_dir/final.def
+    write_verilog -remove_cells [concat $::fill_cells $::tap_master] $::layout_dir/final.v
+
+    puts [check_scan_enable]
+    write_chain_files [trace_chains $::scan_chains] [clock_domains $::scan_clocks] \
+        $::layout_dir/scan_chains.txt $::layout_dir/scan_order.txt
 }
 
 set_thread_count $threads

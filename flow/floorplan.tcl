@@ -47,12 +47,12 @@ foreach inst [$block getInsts] {
             set texel($bank,$half) $inst
         }
         fakeram7_256x32 {
-            if {[regexp {u_coefficient_store[./]u_vertical[./]u_ram$} $name]} {
-                set coeff(vertical) $inst
-            } elseif {[regexp {u_coefficient_store[./]g_lane\[([01])\][./]u_horizontal[./]u_ram$} $name -> lane]} {
+            if {[regexp {u_coefficient_store[./]g_pair\[([01])\][./]u_vertical[./]u_ram$} $name -> pair]} {
+                set coeff(vertical$pair) $inst
+            } elseif {[regexp {u_coefficient_store[./]g_lane\[([0-3])\][./]u_horizontal[./]u_ram$} $name -> lane]} {
                 set coeff(lane$lane) $inst
             } else {
-                fail "coefficient macro $name is not the vertical or a horizontal table"
+                fail "coefficient macro $name is not a vertical or a horizontal table"
             }
         }
         default {
@@ -60,8 +60,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[array size texel] != 16 || [array size coeff] != 3} {
-    fail "found [array size texel] texel and [array size coeff] coefficient macros, expected 16 and 3"
+if {[array size texel] != 16 || [array size coeff] != 6} {
+    fail "found [array size texel] texel and [array size coeff] coefficient macros, expected 16 and 6"
 }
 
 # Die from the synthesized cell area -----------------------------------
@@ -122,8 +122,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # 2 and 3 the south row, west to east in bank order.
 set texel_width   [um [[$texel(0,lo) getMaster] getWidth]]
 set texel_height  [um [[$texel(0,lo) getMaster] getHeight]]
-set coeff_width   [um [[$coeff(vertical) getMaster] getWidth]]
-set coeff_height  [um [[$coeff(vertical) getMaster] getHeight]]
+set coeff_width   [um [[$coeff(vertical0) getMaster] getWidth]]
+set coeff_height  [um [[$coeff(vertical0) getMaster] getHeight]]
 
 set north_y [grid_down [expr {$core_uy - $texel_height}] $macro_track_step 0.0]
 set south_y $core_ly
@@ -145,32 +145,38 @@ foreach row $store_rows {
         put_macro $texel($bank,lo) $lo_x $y $macro_orientation(lo)
         put_macro $texel($bank,hi) $hi_x $y $macro_orientation(hi)
         lappend macro_plan $texel($bank,lo) $texel($bank,hi)
-        set x [grid_up [expr {$hi_x + $texel_width}] $site_width $core_lx]
+        set x [grid_up [expr {$hi_x + $texel_width + $macro_gap}] $site_width $core_lx]
     }
 }
 set store_east $x
 
 # Coefficient store ----------------------------------------------------
 
-# The vertical table closes the north row and faces the lane 0 table
-# across a channel; the lane 1 table sits below it on the south edge.
+# Each row closes with its row pair's vertical table, which faces the
+# first of its two lane tables across a channel; the second lane table
+# stands back to back with the first and faces the lane logic further
+# east. Row pair 0 and lanes 0 and 1 are north, row pair 1 and lanes 2
+# and 3 south.
 set vertical_x $store_east
 set lane_x     [grid_up [expr {$vertical_x + $coeff_width + $channel_width}] $site_width $core_lx]
-set lane_north_y [grid_down [expr {$core_uy - $coeff_height}] $macro_track_step 0.0]
-put_macro $coeff(vertical) $vertical_x $lane_north_y $macro_orientation(vertical)
-put_macro $coeff(lane0)    $lane_x     $lane_north_y $macro_orientation(lane)
-put_macro $coeff(lane1)    $lane_x     $south_y      $macro_orientation(lane)
-lappend macro_plan $coeff(vertical) $coeff(lane0) $coeff(lane1)
-set east_x [expr {$lane_x + $coeff_width}]
+set outer_x    [grid_up [expr {$lane_x + $coeff_width + $macro_gap}] $site_width $core_lx]
+set coeff_north_y [grid_down [expr {$core_uy - $coeff_height}] $macro_track_step 0.0]
+foreach {pair y lane outer} [list 0 $coeff_north_y 0 1 1 $south_y 2 3] {
+    put_macro $coeff(vertical$pair) $vertical_x $y $macro_orientation(vertical)
+    put_macro $coeff(lane$lane)     $lane_x     $y $macro_orientation(lane$lane)
+    put_macro $coeff(lane$outer)    $outer_x    $y $macro_orientation(lane$outer)
+    lappend macro_plan $coeff(vertical$pair) $coeff(lane$lane) $coeff(lane$outer)
+}
+set east_x [expr {$outer_x + $coeff_width}]
 
 check_macros
 
 # Pins -----------------------------------------------------------------
 
 # West edge, south to north: fill port, clk_fill at the middle, then
-# clk_core and the request port. East edge: lane 0 results north of
-# res_valid, lane 1 south. Each scan_in and scan_out sits at the height
-# of the band of flops that its chain is stitched through.
+# clk_core and the request port. East edge: lanes 0 and 1 north of
+# res_valid, lanes 2 and 3 south. Each scan_in and scan_out sits at
+# the height of the band of flops that its chain is stitched through.
 proc bus {name width} {
     set bits {}
     for {set i 0} {$i < $width} {incr i} {
@@ -180,9 +186,9 @@ proc bus {name width} {
 }
 
 set west_south [concat clk_fill rst_fill_n fill_valid fill_ready [bus fill_addr 11] [bus fill_data 128]]
-set west_north [concat clk_core rst_core_n req_valid [bus req_data 96] $scan_enable_port]
-set east_north [concat res_valid [bus res_data 32]]
-set east_south [lrange [bus res_data 64] 32 end]
+set west_north [concat clk_core rst_core_n req_valid [bus req_data 192] $scan_enable_port]
+set east_north [concat res_valid [bus res_data 64]]
+set east_south [lrange [bus res_data 128] 64 end]
 
 set pin_low   $pin_edge_keepout
 set pin_high  [expr {$die_height - $pin_edge_keepout}]

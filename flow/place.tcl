@@ -3,8 +3,12 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/figures.tcl
 open_stage 2_pdn slow
-set_dont_use $dont_use
+# Placement buffers with the LVT and SLVT cells alone: its slew repair
+# took the weakest RVT buffers for the filter sums' wide operand nets,
+# which cost them up to 90 ps. Hold repair later may use RVT delays.
+set_dont_use [concat $dont_use $placement_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Scan swap ------------------------------------------------------------
@@ -31,6 +35,15 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Scan stitching -------------------------------------------------------
 
 source flow/scan_stitch.tcl
+
+# Port buffers ---------------------------------------------------------
+
+# Every port that switches gets a buffer of its own, the scan ports of
+# the new chains too; scan_en, held by case analysis here, gets its
+# buffer tree from the limit repair.
+buffer_ports
+
+# chains and port buffers placed
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 foreach blockage $channel_limits {
     odb::dbBlockage_destroy $blockage
@@ -39,7 +52,7 @@ foreach blockage $channel_limits {
 # Repair and legal placement -------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 improve_placement
 check_placement
@@ -122,10 +135,16 @@ close $table
 close $paths
 source scripts/region_density.tcl
 
-# congestion of a trial global route
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
-puts "trial global route: [expr {$routable ? "routes clean" : "overflow, see $reports/place_congestion.rpt"}]"
-
 save_stage 3_place
 write_verilog $layout_dir/3_place.v
+
+# Trial global route -----------------------------------------------------
+
+# After the database is saved, so that the clock tree starts without
+# these guides.
+routing_adjustments
+tee -variable route_log [list global_route -verbose -allow_congestion \
+    -congestion_report_file $reports/place_congestion.rpt]
+set overflow [route_overflow $route_log]
+puts "trial global route: [dict get $overflow overflow] tracks over the derated capacity,\
+    [dict get $overflow edges_short] edges short of tracks, see $reports/place_congestion.rpt"

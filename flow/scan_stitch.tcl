@@ -5,8 +5,6 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-source flow/scan_trace.tcl
-
 # Clock domains --------------------------------------------------------
 
 array set domain_of [clock_domains $scan_clocks]

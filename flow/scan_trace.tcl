@@ -37,7 +37,7 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set master_name [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master_name]} {
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
             return [list inst $inst]
         }
         set net [[$inst findITerm A] getNet]
@@ -142,10 +142,10 @@ proc loads_through_buffers {net} {
             }
             set inst [$iterm getInst]
             set master_name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master_name]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {
-                    lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $master_name]}]]
+                    lappend queue [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
                 }
             } else {
                 lappend loads [list $iterm $inverted]
@@ -255,8 +255,8 @@ proc check_scan_enable {} {
             }
             set inst [$iterm getInst]
             set master_name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master_name]} {
-                set flip [string match INV* $master_name]
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
+                set flip [regexp {^(INV|CKINV)} $master_name]
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]
             } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SE"} {
                 incr reached

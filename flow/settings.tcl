@@ -19,6 +19,11 @@ set func_sdc      [setting LAYOUT_SDC     constraints/func.sdc]
 set kit_dir       [setting KIT_DIR        build/kit]
 set layout_dir    [setting LAYOUT_DIR     build/layout]
 set threads       [setting THREADS        4]
+set route_threads [setting ROUTE_THREADS  8]
+
+# commands and options of the router's own, from the tool settings
+set router_setup     [setting ROUTER_SETUP     {}]
+set router_hold_args [setting ROUTER_HOLD_ARGS {}]
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavours   {R L SL}
@@ -37,10 +42,13 @@ set core_margin            2.16
 set row_height             0.270
 set site_width             0.054
 set macro_halo             1.0
-set macro_count            19
+set macro_count            22
 # macro pins sit on M4 tracks of this pitch
 set macro_track_step       0.048
 set channel_width          8.0
+# Macros that stand back to back keep this gap: their M1 to M4
+# obstructions count as wide metal, which needs 0.072 um of spacing.
+set macro_gap              0.108
 set store_rows             {north south}
 set pairs_per_row          4
 
@@ -48,7 +56,10 @@ set pairs_per_row          4
 set macro_orientation(lo)       MY
 set macro_orientation(hi)       R0
 set macro_orientation(vertical) MY
-set macro_orientation(lane)     R0
+set macro_orientation(lane0)    R0
+set macro_orientation(lane1)    MY
+set macro_orientation(lane2)    R0
+set macro_orientation(lane3)    MY
 
 # Pins -----------------------------------------------------------------
 
@@ -66,9 +77,12 @@ set tap_distance        25
 
 set supply_power        VDD
 set supply_ground       VSS
-# The macros draw about 80 mW and the logic 40 to 60 mW on 0.02 mm2, so
-# the straps are dense on every layer: M5 at half the stock pitch, and
-# M8 and M9, which carry no signals, nearly solid.
+# The macros draw about 80 mW and the logic 60 to 100 mW on 0.03 mm2,
+# so M8 and M9, which carry no signals, are nearly solid, and M5 runs at
+# half the stock pitch. The M1 and M2 rails between the M5 straps take
+# most of the drop: at the stock pitch it read 2.2 % at SS, at half of
+# it 1.4 %. Each M5 strap drops a via stack to every rail, which costs
+# horizontal tracks on M2 and M4 beside it.
 #                       layer width  spacing pitch  offset
 set grid_straps {
                         M5    0.120  0.072   2.700  1.200
@@ -87,7 +101,14 @@ set cut_pitch(M8_M9)    0.114
 
 set signal_layers       M2-M7
 set clock_layers        M4-M7
-set routing_adjustment  0.25
+# Share of each layer's tracks that global routing holds back for the
+# detailed router. M2 to M4 carry the pin access and the grid's via
+# stacks; M5 to M7 cross the macros with the straps as their only
+# obstacles.
+set routing_adjustment {
+                        M2-M4  0.25
+                        M5-M7  0.15
+}
 
 # Scan -----------------------------------------------------------------
 
@@ -114,11 +135,13 @@ set scan_column_width   10.0
 
 # Placement ------------------------------------------------------------
 
-# The rows left free by the channel limits hold the scan netlist at
-# about 0.73, so no lower target can be met.
-set place_density       0.76
+# The scan netlist fills the rows outside the channels to about 0.60 on
+# average; 0.66 leaves the placer room to spread where the filters
+# crowd.
+set place_density       0.66
 set channel_max_density 30
 set place_seed          1
+set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
 
 # planned density of each region, percent
 set planned_density(channels)     20
@@ -127,3 +150,42 @@ set planned_density(east)         51
 
 # units whose worst path into each register group is reported
 set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_horizontal_filter|u_color_matrix}
+
+# Clock tree -----------------------------------------------------------
+
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set macro_clock_inverter INVx4_ASAP7_75t_L
+# ps; the sign-off bar of 60 ps is at TT. The tree is built to it at SS
+# with room for what routed wires add.
+set clock_max_slew       60
+set clock_slew_aim       50
+set clock_max_skew       40
+# ps from the clock's mean arrival at the slow corner
+set port_register_window 47
+
+# Timing repair --------------------------------------------------------
+
+# ps; hold is held at SS and FF, setup at SS. The hold margin stays
+# small: over 2,000 shift paths sit within 10 ps of their bar, and the
+# routed database gets its own hold repair.
+set setup_margin         10
+set hold_margin          5
+
+# Finishing ------------------------------------------------------------
+
+# each VT's own fillers, so that a gap takes the implant of its
+# neighbours
+set fill_cells {
+                        FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+}
+
+# ECO ------------------------------------------------------------------
+
+# ps on extracted wires. Sign-off's own extraction read the fill port's
+# hold paths about 2 ps worse than the flow's, so hold keeps 5 in hand.
+set eco_setup_margin     0
+set eco_hold_margin      5

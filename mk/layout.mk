@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------
-# layout.mk  floorplan, power grid, placement and their checks
+# layout.mk  layout stages from floorplan to ECO, and their checks
 # ----------------------------------------------------------------------
 
 LAYOUT_DIR    := $(BUILD)/layout
-LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 SCAN_SCRIPTS  := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
-LAYOUT_ENV     = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(BUILD)/kit THREADS=$(THREADS)
+FIGURES       := flow/figures.tcl flow/scan_trace.tcl
+ROUTE_THREADS ?= 8
+LAYOUT_ENV     = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(BUILD)/kit THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+                 ROUTER_SETUP='$(PNR_SETUP)' ROUTER_HOLD_ARGS='$(PNR_HOLD_ARGS)'
 
 # A stage that fails keeps its log and loses its database.
 define run_stage
@@ -14,13 +17,18 @@ define run_stage
 	    || { grep -E '^(FAIL|Error)' $(LAYOUT_DIR)/$(2).log; tail -5 $(LAYOUT_DIR)/$(2).log; rm -f $(3); exit 1; }
 endef
 
-.PHONY: pdn check-floorplan layout-picture
+.PHONY: pdn eco layout check-floorplan layout-picture
 
 # Stages ---------------------------------------------------------------
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
 place:     $(LAYOUT_DIR)/3_place.odb
+cts:       $(LAYOUT_DIR)/4_cts.odb
+route:     $(LAYOUT_DIR)/5_route.odb
+finish:    $(LAYOUT_DIR)/6_finish.odb
+eco:       $(LAYOUT_DIR)/7_eco.odb
+layout:    eco
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/floorplan.tcl,floorplan,$@)
@@ -36,6 +44,37 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS
 
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(LAYOUT_COMMON)
+	$(call run_stage,flow/cts.tcl,cts,$@)
+	grep -E '^(macro clock|figure)' $(LAYOUT_DIR)/cts.log
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) $(LAYOUT_COMMON)
+	$(call run_stage,flow/route.tcl,route,$@)
+	grep -E '^figure' $(LAYOUT_DIR)/route.log
+
+# Finishing and the ECO both leave final.odb, final.def and final.v;
+# each streams them to GDS and draws the picture, or loses its database.
+define final_views
+	$(STREAM_RUN) scripts/stream_gds.py -rd defin=$(LAYOUT_DIR)/final.def \
+	    -rd gds=$(LAYOUT_DIR)/final.gds -rd kit=$(BUILD)/kit || { rm -f $(1); exit 1; }
+	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$(LAYOUT_DIR)/final.def \
+	    -rd png=$(LAYOUT_DIR)/layout.png -rd width=800 -rd kit=$(BUILD)/kit || { rm -f $(1); exit 1; }
+endef
+
+$(LAYOUT_DIR)/6_finish.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl scripts/stream_gds.py \
+                            scripts/layout_picture.py $(FIGURES) $(LAYOUT_COMMON)
+	$(call run_stage,flow/finish.tcl,finish,$@)
+	grep -E '^figure' $(LAYOUT_DIR)/finish.log
+	$(call final_views,$@)
+
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_finish.odb flow/eco.tcl scripts/stream_gds.py \
+                         scripts/layout_picture.py $(FIGURES) $(LAYOUT_COMMON)
+	$(call run_stage,flow/eco.tcl,eco,$@)
+	grep -E '^(eco|figure)' $(LAYOUT_DIR)/eco.log
+	$(call final_views,$@)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb
+
 # Checks ---------------------------------------------------------------
 
 check-floorplan: $(LAYOUT_DIR)/3_place.def
@@ -44,7 +83,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def
 
 # Picture --------------------------------------------------------------
 
-LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/3_place.def
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd png=$(LAYOUT_DIR)/layout.png \

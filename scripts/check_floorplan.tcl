@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-source flow/scan_trace.tcl
 
 # Count every miss and go on, so that one run shows all of them.
 set misses 0

@@ -35,6 +35,8 @@ for lef in lef_files:
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+# supply straps apart from the signal wires, which alone are drawn
+options.lefdef_config.special_routing_suffix = ".SUPPLY"
 layout = pya.Layout()
 layout.read(defin, options)
 top = layout.top_cell()
@@ -44,7 +46,7 @@ picture = pya.Layout()
 picture.dbu = layout.dbu
 frame = picture.create_cell("picture")
 wire_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
-colours = {"die": 0x000000, "macros": 0x5a5a5a, "cells": 0x7fa7d9, "M2": 0x3a9e5f, "M3": 0xc9a227, "M4": 0x9b59b6,
+colours = {"macros": 0x5a5a5a, "cells": 0x7fa7d9, "M2": 0x3a9e5f, "M3": 0xc9a227, "M4": 0x9b59b6,
            "M5": 0xe67e22, "M6": 0x2e86c1, "M7": 0xc0392b}
 targets = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(colours)}
 for inst in top.each_inst():
@@ -56,9 +58,8 @@ for inst in top.each_inst():
     frame.shapes(targets["macros" if name.startswith("fakeram") else "cells"]).insert(outline.transformed(inst.trans))
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.name.split(".")[0] in wire_layers and info.name.endswith("NET"):
-        frame.shapes(targets[info.name.split(".")[0]]).insert(top.shapes(index))
-frame.shapes(targets["die"]).insert(top.bbox())
+    if info.name in wire_layers:
+        frame.shapes(targets[info.name]).insert(top.shapes(index))
 
 view = pya.LayoutView()
 view.show_layout(picture, False)
@@ -67,13 +68,17 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.max_hier_levels = 1
-view.add_missing_layers()
-for props in view.each_layer():
-    name = picture.get_info(props.layer_index()).name
+
+# last in the list is drawn on top: upper metals over lower ones, all
+# wires over the cells and macros, each metal showing those below it
+for name in ("macros", "cells", "M2", "M3", "M4", "M5", "M6", "M7"):
+    props = pya.LayerPropertiesNode()
+    props.source = f"{list(colours).index(name)}/0"
     props.fill_color = 0xff000000 | colours[name]
     props.frame_color = 0xffd0d0d0 if name == "macros" else 0xff000000 | colours[name]
-    props.dither_pattern = 0 if name in ("macros", "cells") else 1
-    props.width = 2 if name == "die" else 1
+    props.dither_pattern = 0
+    props.transparent = name in wire_layers
+    view.insert_layer(view.end_layers(), props)
 
 view.zoom_box(frame.bbox().to_dtype(picture.dbu))
 view.save_image(png, int(width), int(int(width) / 2))

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------
+# cts.tcl  clock trees and timing repair of the chroma sampler
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/figures.tcl
+open_stage 3_place {slow fast}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Macro clock inverters ------------------------------------------------
+
+# Every macro samples on the falling edge of clk_core through its
+# wrapper's inverter, and synthesis merged the wrappers' inverters into
+# one cell. Each macro gets a copy of its own beside its clock pin, so
+# that the tree reaches it with one short leaf, balanced with the
+# registers from the same root.
+set merged {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match INV* [[$driver getMaster] getName]]} {
+        fail "the clock pin of [$inst getName] is not driven by an inverter"
+    }
+    lappend merged $driver
+    lappend macro_pins $pin
+}
+set merged [lsort -unique $merged]
+set clock_net [[[lindex $merged 0] findITerm A] getNet]
+if {[$clock_net getName] ne $scan_core_clock} {
+    fail "the macro clock inverters are fed by [$clock_net getName], not $scan_core_clock"
+}
+
+set inverter_master [[ord::get_db] findMaster $macro_clock_inverter]
+set index 0
+foreach pin $macro_pins {
+    set macro [$pin getInst]
+    set inverter [odb::dbInst_create $block $inverter_master "macro_clock_inverter_$index"]
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $clock_net
+    [$inverter findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+
+    # beside the pin, on the channel side of the macro's pin edge
+    set pin_box [$pin getBBox]
+    set macro_box [$macro getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - round(($macro_halo + 1.0) * $dbu)}]
+    } else {
+        set x [expr {[$macro_box xMax] + round($macro_halo * $dbu)}]
+    }
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    incr index
+}
+foreach inverter $merged {
+    set output_net [[$inverter findITerm Y] getNet]
+    odb::dbInst_destroy $inverter
+    if {[llength [$output_net getITerms]] == 0} {
+        odb::dbNet_destroy $output_net
+    }
+}
+global_connect
+detailed_placement
+puts "macro clock inverters: $index, one for each macro"
+
+# Clock trees ----------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list      $clock_buffers \
+    -root_buf      $clock_root_buffer \
+    -max_skew      $clock_max_skew \
+    -max_sink_slew $clock_slew_aim
+report_cts -out_file $layout_dir/reports/cts.txt
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival.
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+write_figures cts_tree [concat [timing_figures] [clock_figures]]
+
+# Timing repair --------------------------------------------------------
+
+# Setup repair keeps each cell's threshold voltage: with swaps allowed,
+# its sizing pass traded slack on paths that met for leakage and left
+# the filter sums 40 ps short. The timer keeps the SI checks with
+# scan_en held low, so the hold repair also covers the shift paths.
+repair_limits
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_timing -hold  -hold_margin  $hold_margin {*}$router_hold_args
+detailed_placement
+check_placement
+
+# Stage checks ---------------------------------------------------------
+
+check_macros
+check_supplies
+estimate_parasitics -placement
+
+set figures [concat [limit_figures] [timing_figures] [clock_figures]]
+write_figures cts $figures
+report_clock_skew > $layout_dir/reports/cts_skew.txt
+write_timing_reports cts
+
+check_clock_figures $figures
+
+save_stage 4_cts
