@@ -45,9 +45,10 @@ technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
-# LEF geometry for every cell: the macros, whose LEF names a layout that
-# the kit does not have, would else come out empty.
-options.lefdef_config.macro_resolution_mode = 1
+# The macros stay empty cells. The kit has no layout of them, and their
+# LEF pins are 24 nm squares on M4, under the layer's minimum width, so
+# drawing the LEF would put rule faults into the GDS.
+options.lefdef_config.macro_resolution_mode = 0
 
 layout = pya.Layout()
 layout.read(defin, options)
@@ -70,8 +71,7 @@ for path in lef_files:
             if len(words) >= 2 and words[0] == "MACRO":
                 lef_cells.add(words[1])
 
-# Each standard cell takes the layout of its GDS; the macros keep the
-# pins and outline of their LEF, since the kit has no layout of them.
+# Each standard cell takes the layout of its GDS
 missing = []
 replaced = 0
 for cell in list(layout.each_cell()):
@@ -88,4 +88,4 @@ if missing:
     fail(f"{len(missing)} cells have no layout, such as {missing[0]}")
 
 layout.write(gds)
-print(f"wrote {gds}: {replaced} cell layouts, macros {', '.join(macro_masters)} as LEF abstracts")
+print(f"wrote {gds}: {replaced} cell layouts, macros {', '.join(macro_masters)} as empty cells")
