@@ -614,4 +614,7 @@ below.
      - Every 8 transfers after a line boundary form one line, written at
        the in-bank address of its 8th beat. A bank that got two words keeps
        the later one. A bank that got none writes whatever its staging
-       word held, which is unknown after power-up.
+       word held, which is unknown after power-up. A flush discards the
+       staged line but does not change the staging words, so after a
+       reset a bank's staging word is the last word that moved into it
+       from the FIFO before the flush began.

@@ -255,6 +255,7 @@ module chroma_sampler_tb;
   bit           fill_abandon     = 1'b0;
   int           fill_gap_percent = 0;
   int           fill_transfers   = 0;
+  int           fill_beat_limit  = 8;
 
   // resets
   bit    core_low          = 1'b1;
@@ -750,6 +751,20 @@ module chroma_sampler_tb;
       line_data[id][i] = line_word[id][order[i]];
     end
     line_ready[id] = 1'b1;
+  endfunction
+
+  // puts the beat of a bank at a given place
+  function automatic void move_bank(int id, int bank, int place);
+    for (int i = 0; i < 8; i++)
+      if (address_bank(line_addr[id][i]) == bank) begin
+        logic [10:0]  address = line_addr[id][i];
+        logic [127:0] data    = line_data[id][i];
+        line_addr[id][i]     = line_addr[id][place];
+        line_data[id][i]     = line_data[id][place];
+        line_addr[id][place] = address;
+        line_data[id][place] = data;
+        return;
+      end
   endfunction
 
   function automatic void send_line(int id);
@@ -1419,7 +1434,7 @@ module chroma_sampler_tb;
       fill_hold = 1'b0;
 
     // next beat, with random gaps and an occasional withdrawn beat
-    idle = fill_startup || fill_hold;
+    idle = fill_startup || fill_hold || (fill_line >= 0 && fill_beat >= fill_beat_limit);
     if (!idle && !vector_mode && fill_line < 0 && fill_queue.size() > 0) begin
       fill_line = fill_queue.pop_front();
       fill_beat = 0;
@@ -2092,6 +2107,52 @@ module chroma_sampler_tb;
     cycles(50);
   endtask
 
+  // A fill reset cuts a line after its first three beats have reached the
+  // stager, in the banks of beats 3 to 5 of the line before it. The L2
+  // holds the line around the fall, so no beat is in flight and the flush
+  // moves no word into the stager. A broken line after the reset writes
+  // the banks it misses from the staging words of the cut beats.
+  task automatic staged_beats_at_reset();
+    int previous;
+    int cut;
+    int broken;
+    wait_fills();
+    previous = new_line(pick_line_block());
+    send_line(previous);
+    wait_fills();
+
+    cut = new_line(pick_line_block());
+    prepare_line(cut);
+    for (int i = 0; i < 3; i++)
+      move_bank(cut, address_bank(line_addr[previous][3 + i]), i);
+    fill_beat_limit = 3;
+    send_line(cut);
+    wait_fill_beats(cut, 3);
+    cycles(20);
+    fill_quiet();
+    resets_fall(1'b0, 1'b1);
+    // staging words the flush leaves
+    for (int i = 0; i < 3; i++)
+      stage_word[address_bank(line_addr[cut][i])] = line_data[cut][i];
+    stage_known = 1'b1;
+    hold_fill_reset(RESET_CYCLES);
+    wait_ready();
+    fill_beat_limit = 8;
+
+    // no word for the banks of the cut beats
+    broken = new_line(pick_line_block());
+    prepare_line(broken);
+    for (int i = 0; i < 3; i++)
+      move_bank(broken, address_bank(line_addr[previous][3 + i]), i);
+    for (int i = 0; i < 3; i++)
+      line_addr[broken][i] = line_addr[broken][3 + i];
+    send_line(broken);
+    wait_fills();
+    verify_block(line_block[broken]);
+    verify_block(line_block[previous]);
+    cycles(30);
+  endtask
+
   task automatic test_reset_fill();
     int first;
     int second;
@@ -2105,6 +2166,7 @@ module chroma_sampler_tb;
       interrupted_line(1, $urandom_range(1, 7), trial < 3 ? RESET_CYCLES : RESET_CYCLES + $urandom_range(1, 30), first, second);
       after_reset(first, second);
     end
+    staged_beats_at_reset();
     cycles(50);
   endtask
 
