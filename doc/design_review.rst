@@ -8,7 +8,7 @@ case, and the plan was fixed for each. A second set of cases, and the
 change to a falling-edge macro clock that one of them led to, were worked
 through the plan as fixed. Bench runs are named by their plusargs. Where
 the run or run record does not exist yet, the entry names the one that
-will cover the case.
+will cover the case. Run records are in the runs folder, named by number.
 
 
 =================
@@ -47,7 +47,7 @@ The findings of the first review are listed below.
      - high
      - LANES is 2 or 4. It is counted at 2 first, and 4 is taken only if
        that count is below about 37,000.
-     - first synthesis run record, with the count and the choice
+     - run 001, with the count (30,036 cells) and the choice
    * - DR3
      - A fill slot is a bubble, so a bank address register gated by its
        stage valid keeps the previous request's address (0x15), and the
@@ -103,8 +103,8 @@ The findings of the first review are listed below.
      - medium
      - The horizontal coefficient is read at S6 into a register, the
        horizontal table is written at S6, and S7 only multiplies.
-     - placed timing at SS, with the worst paths of each filter stage in
-       the first placement run record
+     - placed timing at SS with the worst path of each filter stage in
+       run 002, and sign-off slack at every corner in run 005
    * - DR8
      - An 8 um channel less 2 um halos on each side leaves 4 um of rows.
        Its 227 flip-flops with reset logic, taps and hold buffers reach 65
@@ -113,8 +113,9 @@ The findings of the first review are listed below.
      - The staging lines move to the middle band beside each row bank. A
        channel is 8 um with 1 um halos and holds only address, enable and
        read-data registers, about 20 %.
-     - per-region density at the first placement, congestion map at
-       global route
+     - per-region density in runs 002 and 003 (channels 23.5 % at the
+       final layout, against 20 %), global route without overflow in run
+       003
    * - DR9
      - The vertical pass, horizontal passes and matrices put about two
        thirds of the logic into the east 30 %, which starts at 63 to 71 %
@@ -123,8 +124,10 @@ The findings of the first review are listed below.
      - The first half of the vertical pass moves into the east end of the
        middle band, and each region has a density budget (channels 20 %,
        middle band 48 %, east 51 %).
-     - per-region density at the first placement, congestion map at
-       global route
+     - per-region density in run 003. The east region no longer stands
+       out (66.1 % against 65.9 % in the middle band at placement), but both are above
+       their budgets because the cells grew 19 % after synthesis. Listed
+       as open in the pending list (region_density).
 
 Three points were raised that were not shown as faults. The macros' own
 Liberty power adds to the stated macro power, which DR21 takes up again.
@@ -175,8 +178,8 @@ The cases of the second review and their outcomes are listed below.
      - high
      - Held. The macros are clocked on the falling edge of ``clk_core``,
        and each half of the cycle has its own budget.
-     - placed timing at SS with the worst macro paths in the first
-       placement run record, the bench's latency check in every run
+     - sign-off slack at SS and FF of the half-cycle macro paths in run
+       005, the bench's latency check in every run
    * - DR13
      - A fill reset alone clears the write pointer, so the core's copy
        jumps and the core reads stale FIFO words as new ones.
@@ -201,7 +204,8 @@ The cases of the second review and their outcomes are listed below.
      - No fault shown. With a 48 ps duty-cycle allowance the halves keep
        343 ps into the macro and 158 ps out of it at SS, and hold keeps
        about half a period at every corner, so no hold buffers are needed.
-     - placed timing at SS and FF, in the first placement run record
+     - sign-off slack at SS, TT and FF in run 005 (setup +39.6 ps, hold
+       +2.4 ps at worst, no hold buffer needed at the macro pins)
 
 
 =============================

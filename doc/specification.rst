@@ -28,10 +28,14 @@ Latency                    12 core cycles, constant (limit 16)
 Throughput                 4 pixels per cycle, 4.07 Gpixel/s peak (section 12)
 Texel store                8 banks, 16 fakeram_256x64, 8,192 texels
 Coefficient store          6 fakeram7_256x32
-Size                       about 60,000 instances (estimate), 22 macros
-Outline                    2:1, about 250 x 125 um (estimate, section 9.1)
+Size                       43,934 cells at synthesis, 51,672 placed (run 005)
+Outline                    2:1, 244.08 x 122.04 um (section 9.1)
 Modes                      func, shift
 =========================  ==================================================
+
+The RTL is frozen at commit 01a02c7. A later change of the RTL needs a
+reason from a report, a review finding or a failing test, and is recorded
+in the runs.
 
 The pipeline never stalls. Every stage advances every cycle, and a stage
 without a pixel request is a bubble. Fill writes into the texel store use
@@ -615,8 +619,21 @@ and a starting utilization of 46 %, the core area is 7,500 / 0.46 +
 13,342.6 = 29,647 um2. A 2:1 die with a core margin of 2.16 um on each
 side then measures about 250 x 125 um, with a core of about 245.7 x
 120.7 um. The die is recomputed in the same way from the cell area of
-the LANES = 4 synthesis, and the floorplan run record gives the figure
-used. Utilization is measured by the project's own script.
+the frozen RTL's synthesis, as below. Utilization is measured by the
+project's own script.
+
+The frozen RTL (commit 01a02c7) synthesizes to 6,807.6 um2 of standard
+cells. At 46 % the core must hold::
+
+    6,807.6 / 0.46 + 13,342.6 = 14,799.0 + 13,342.6 = 28,141.6 um2
+
+The core is built from whole rows of 0.27 um, and its width is twice its
+height plus the two margins, so that the die is exactly 2:1. The row
+count nearest 46 % is 436, which gives::
+
+    core  = 239.76 x 117.72 um = 28,224.5 um2
+    die   = 244.08 x 122.04 um = 29,787.5 um2 (west to east x north to south)
+    utilization = 6,807.6 / (28,224.5 - 13,342.6) = 45.7 %
 
 
 9.2 Regions

@@ -20,7 +20,7 @@ CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift rese
 
 # The own checks run also after a failed sign-off, so that one run
 # shows every miss; the target fails if either did.
-signoff:
+signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 PLACED_DEF      ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
-CI_SIGNOFF_ONLY := lock,design,bench
+CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 CI_STEPS        := model signoff place equiv early floorplan simulation
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))

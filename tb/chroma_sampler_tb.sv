@@ -1377,7 +1377,10 @@ module chroma_sampler_tb;
         ready_fell = 1'b1;
       end
     end else if (fill_ready === 1'b0) begin
-      ready_fell = 1'b1;
+      // Before the 4th edge the port may still show the state it held
+      // when the pin fell, or a random one at power-up.
+      if (episode_edges >= READY_FALL)
+        ready_fell = 1'b1;
     end else if (episode_edges >= READY_FALL) begin
       fail("fill_ready is unknown during a reset");
     end

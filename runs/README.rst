@@ -1,0 +1,28 @@
+.. ----------------------------------------------------------------------
+.. README.rst  table of the runs of the chroma sampler
+.. ----------------------------------------------------------------------
+
+####
+Runs
+####
+
+Each run that decided something has a record in this folder. The table
+below gives the figures of every run: the stage that the run reached,
+setup WNS and TNS at SS, the worst hold slack (SS and FF), global route
+overflow, DRC count after detailed routing, and standard-cell area. Runs
+001 to 003 give the router's own figures. Runs 004 and later give the
+sign-off command's figures, from its own extraction.
+
+====  =================================  ===========  ===========  ==========  =========  ======  ==============
+Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    Overflow   DRC     Area, um2
+====  =================================  ===========  ===========  ==========  =========  ======  ==============
+001   synthesis, two lanes               (estimate)   -            -           -          -       4,085
+002   placement, two lanes               -2.0         -2.0         -           0          -       4,175 (synth)
+003   GDS, four lanes                    +41.4        0            +8.7/+5.1   0          0       8,177
+004   sign-off, run 003 layout           +49.9        0            +0.9        -          176     8,242
+005   sign-off, empty macro cells        +39.6        0            +12.4/+2.4  0          0       8,185
+====  =================================  ===========  ===========  ==========  =========  ======  ==============
+
+Run 004's DRC count is the sign-off deck's markers in two M4 rules at
+the macro pins, counted in the windows that the deck sampled. Hold in run
+004 is the worst over every corner.
