@@ -36,3 +36,11 @@ PNR_HOLD_ARGS := -hold_missed_only
 SIM              := poppy
 SIM_RTL_RUN      = $(SIM) sim --threads $(THREADS) --top {top} {files}
 SIM_NETLIST_RUN  = $(SIM) sim --threads $(THREADS) -nospecify --top {top} {files}
+
+# Views ----------------------------------------------------------------
+
+# The router writes the views and reads its abstract back. The timing
+# views and the GDS are read back by tools of their own, as the
+# texture unit would read them.
+TIMER_RUN      = sta -no_init -no_splash -threads $(THREADS) -exit
+GDS_READ_RUN  := klayout -zz -r
