@@ -15,21 +15,27 @@ Chroma sampler specification.
 1 Hand-off
 ===========
 
-The views below are handed off. None exists yet. Each is to be delivered
-by the layout flow, from the signed-off database.
+The views below are handed off. ``make views`` builds them from the
+final database into ``build/views`` and reads each one back.
 
-=====================  =====================================================
-View                   Content
-=====================  =====================================================
-GDS                    merged layout of the block
-LEF                    abstract with pins, obstructions and supply pins
-Liberty                timing model of the block at SS and FF
-Netlist                routed Verilog netlist with the macros as instances
-SPEF                   extracted parasitics of the routed block
-SDC                    constraints for the func and shift modes
-Macro placement        location and orientation of all 22 macros
-Pin orders             order of the pins on the west and east edges
-=====================  =====================================================
+=====================  ===============================  =====================================================
+View                   File                             Content
+=====================  ===============================  =====================================================
+GDS                    ``chroma_sampler.gds``           merged layout, macros as empty cells of their LEF names
+LEF                    ``chroma_sampler.lef``           abstract with pins, obstructions and supply pins
+Liberty                ``chroma_sampler_{ss,tt,ff}``    timing model of the block at each corner, func mode
+Netlist                ``chroma_sampler.v``             routed Verilog netlist with the macros as instances
+SPEF                   ``chroma_sampler_{ss,tt,ff}``    extracted parasitics of the routed block
+SDC                    ``chroma_sampler.sdc``           the functional constraints as the layout holds them
+Macro placement        ``macros.txt``                   instance, master, location and orientation of all 22
+Pin orders             ``pins.txt``                     pin, side, layer and location, 355 west and 145 east
+=====================  ===============================  =====================================================
+
+The timing models cover the functional mode only. The shift-mode SDC is
+``constraints/shift.sdc`` of the repository, and the order of the flops
+in each chain is written by the layout flow to
+``build/layout/scan_order.txt``. The three SPEF files come from one set
+of RC rules, because the kit has one.
 
 The design is not signed off until the sign-off run passes on the
 rebanked store and the sustained workload shows the constant latency and
@@ -140,5 +146,5 @@ during shift. The macro enable registers are themselves in the chains, so
 the texel store and the tables can be written when ``scan_en`` falls, and
 their contents are unknown after shift. Both resets must be applied after
 shift, and the tables and the store loaded again (Chroma sampler
-interface, section 8). The order of the flip-flops in each chain is to be
-delivered by the layout flow, with the netlist.
+interface, section 8). The order of the flip-flops in each chain is
+written by the layout flow to ``build/layout/scan_order.txt``.

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# views.sdc  functional constraints for the block's timing models
+# ----------------------------------------------------------------------
+# Times in ps.
+
+# The timing models are written from this file rather than func.sdc,
+# because a model writer may count the clock ports' driving cell into
+# every arc. It repeats the clocks, mode, exceptions and derates of
+# func.sdc without drivers, loads and port budgets, which a model
+# leaves to the texture unit.
+
+# Clocks ---------------------------------------------------------------
+
+create_clock -name clk_core -period  952 [get_ports clk_core]
+create_clock -name clk_fill -period 1250 [get_ports clk_fill]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_fill]
+set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
+
+set_propagated_clock [all_clocks]
+
+# Mode -----------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+
+# Resets ---------------------------------------------------------------
+
+set_max_delay  952 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_fill_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
+
+# Crossings ------------------------------------------------------------
+
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
+
+# Derates --------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# SRAM macros, typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
