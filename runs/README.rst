@@ -21,6 +21,7 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 003   GDS, four lanes                    +41.4        0            +8.7/+5.1   0          0       8,177
 004   sign-off, run 003 layout           +49.9        0            +0.9        -          176     8,242
 005   sign-off, empty macro cells        +39.6        0            +12.4/+2.4  0          0       8,185
+006   sign-off, clean checkout, PASS     +39.6        0            +12.4/+2.4  0          0       8,185
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at

@@ -15,20 +15,19 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ## Status
 
-Sign-off run 005 (runs/005-signoff-four-lanes.rst) ran every check of
-the sign-off command in both modes at SS, TT and FF on the layout of the
-flow at commit 8faf067. 27 checks passed and gate-level simulation of the
-synthesized netlist failed on a testbench check that judged
-``fill_ready`` before reset had acted at power-up. The testbench was
-corrected, and ``--only bench,gatesim`` then passed 24 of 24 runs. A
-whole run on one commit that gives SIGNOFF PASS has not been recorded
-yet, so the block is **not signed off**. The RTL is frozen at commit
-01a02c7 (see the specification, section 1).
+**Signed off.** `make signoff` in a fresh clone of commit a6c2d83
+rebuilt synthesis and the whole layout and gave `SIGNOFF PASS
+chroma_sampler: 29 passed` (five checks not applicable), and the
+project's own checks passed 6 of 6 (run 006,
+[runs/006-signoff-pass.rst](runs/006-signoff-pass.rst)). The figures
+below come from that run. Later commits add the hand-off views and
+documents and change neither the RTL nor the layout. The RTL is frozen at
+commit 01a02c7.
 
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 005, unless the row names another source.
+run 006.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -53,18 +52,18 @@ run 005, unless the row names another source.
 
 ## Closed and open
 
-Closed, with the run that shows it:
+Closed:
 
-- Specification, interface, design review (DR1 to DR21) and reference model.
-- Full RTL at four lanes (43,934 cells at synthesis), chosen by the plan's sizing rule (run 001).
-- Testbench of 12 runs from the interface document, passing on RTL and on both netlists.
-- Flow from synthesis to GDS and an ECO stage, with every sign-off check passing in run 005 except the gate-level runs fixed after it.
+- Specification, interface, design review (DR1 to DR21) and bit-exact reference model.
+- RTL at four lanes (43,934 cells at synthesis), chosen by the plan's sizing rule (run 001), frozen.
+- Testbench of 12 runs written from the interface, passing on the RTL and on both netlists from random starts; coverage 100 %, every drawn mutant caught.
+- Flow from synthesis to GDS with an ECO stage, sign-off PASS (run 006), hand-off views (`make views`).
 
 Open:
 
-- A whole sign-off run on one commit with SIGNOFF PASS.
-- Region density against the plan's budget (pending row region_density): middle band 67.7 % and east 69.0 % at the final layout against 48 % and 51 %.
-- Hold at FF has 2.4 ps of margin. It passes, but a small change of the layout can take it.
+- Region density against the plan's budget (pending row `region_density`): middle band 67.7 % and east 69.0 % at the final layout against 48 % and 51 %. The regions are balanced, but the cells grow 19 % after synthesis, and the budget would need a start near 36 % utilization against the specification's 46 %.
+- Hold at FF has 2.4 ps of margin. It passes, but a small change of the layout can take it, so ECOs must keep the flow's 5 ps hold margin.
+- The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
 
 ## Building and checking
 
