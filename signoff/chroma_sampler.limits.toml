@@ -87,3 +87,9 @@ min = 2.03
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline at RTL freeze, 244.08 x 122.04 um at 46 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29600
+max = 29800
