@@ -45,9 +45,12 @@ foreach lib [lsort [glob [real $kit]/*.lib]] {
     lappend libraries $lib
 }
 
+# Files of a design description are taken relative to its folder, so
+# that a frozen copy extracted elsewhere is proved against its own RTL.
 set design [read_file $design_json]
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> body]} { fail "$design_json has no list of files" }
-set sources [lmap file [regexp -all -inline {[^\s",]+} $body] { real $file }]
+set root [file dirname $design_json]
+set sources [lmap file [regexp -all -inline {[^\s",]+} $body] { real [file join $root $file] }]
 if {![llength $sources]} { fail "$design_json lists no RTL files" }
 
 set text [read_file $netlist]
@@ -156,5 +159,5 @@ set meaning [dict get {
     5 "the checker could not run"
 } [expr {$code <= 5 ? $code : 5}]]
 if {$code == 5} { puts stderr $message }
-puts "equiv: $netlist against the RTL: $meaning (exit $code)"
+puts "equiv: $netlist against the RTL of $design_json: $meaning (exit $code)"
 exit [expr {$code == 0 ? 0 : 1}]

@@ -29,6 +29,10 @@ PNR_SETUP     := set_signoff_parts -noise_cures 0
 # Hold repair pads the ends that miss the margin and leaves the rest.
 PNR_HOLD_ARGS := -hold_missed_only
 
+# The project's own checks time the final layout with the router's
+# timer, one thread a case, as the layout stages do.
+CHECK_TIMER_RUN = $(PNR) -threads 1 -exit
+
 # Simulation -----------------------------------------------------------
 
 # The checks fill in {top} and {files}. Netlists run at zero delay,
