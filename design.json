@@ -14,6 +14,7 @@
     "rtl/texel_store.sv",
     "rtl/gather_crossbar.sv",
     "rtl/coefficient_store.sv",
+    "rtl/tap_sum.sv",
     "rtl/vertical_filter.sv",
     "rtl/horizontal_filter.sv",
     "rtl/color_matrix.sv",

@@ -9,7 +9,7 @@ SYNTH_DIR    := $(BUILD)/synth
 SYNTH_SDC    := constraints/func.sdc
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
-.PHONY: kit equiv
+.PHONY: kit equiv equiv-frozen
 
 # Run-time macro set ---------------------------------------------------
 
@@ -46,3 +46,23 @@ equiv: $(NETLIST) $(KIT_DIR)/.done
 	tclsh scripts/kit_macros.tcl check $(NETLIST)
 	$(EQUIV_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(NETLIST) $(SYNTH_DIR)/stages \
 	    $(EQUIV_DIR) $(EQUIV_WALL_S) $(THREADS)
+
+# Equivalence with the frozen RTL --------------------------------------
+
+# A change of RTL after the freeze must leave the function as it was.
+# The netlist of the changed RTL is proved against that RTL first, and
+# then against the RTL of the frozen commit, which git extracts with its
+# design description.
+FROZEN_COMMIT    := 01a02c7
+FROZEN_DIR       ?= $(BUILD)/frozen/$(FROZEN_COMMIT)
+FROZEN_EQUIV_DIR ?= $(SYNTH_DIR)/equiv/frozen-$(notdir $(FROZEN_DIR))
+
+$(FROZEN_DIR)/.done:
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) rtl design.json | tar -x -C $(FROZEN_DIR)
+	touch $@
+
+equiv-frozen: equiv $(FROZEN_DIR)/.done
+	$(EQUIV_RUN) $(FROZEN_DIR)/design.json $(PLATFORM_DIR) $(KIT_DIR) $(NETLIST) $(SYNTH_DIR)/stages \
+	    $(FROZEN_EQUIV_DIR) $(EQUIV_WALL_S) $(THREADS)

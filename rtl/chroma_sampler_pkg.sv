@@ -130,6 +130,9 @@ package chroma_sampler_pkg;
   // Carry-save trees
   // ------------------------------------------------------------------
 
+  // Bits of a tap sum's carry word below this one are always zero and are not held
+  localparam int SUM_CARRY_LOW = 4;
+
   // Words left after the given number of layers of 3:2 counters
   function automatic int words_after(input int words, input int layers);
     int count;
