@@ -12,6 +12,15 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_fill]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
+# Paths between the rising and the falling edge of clk_core, which are
+# the paths into and out of the macros, carry a duty-cycle allowance of
+# 48 ps, 5 % of the period, for the source and the tree on top of the
+# plain uncertainty.
+set_clock_uncertainty -setup 78 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup 78 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -hold  56 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -hold  56 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -97,6 +97,96 @@ read_constraints
 estimate_parasitics -placement
 write_figures cts_tree [concat [timing_figures] [clock_figures]]
 
+# Macro clock lead -----------------------------------------------------
+
+# The read half of a macro path has far less room than the write half,
+# so every macro is clocked ahead of the registers. Its inverter is moved
+# up the tree, a buffer at a time, until the macro's clock pin leads the
+# registers' mean arrival by the set amount, or until the move would
+# take the slew of the net over the tree's aim even with the net's
+# driver sized up. A buffer left without loads is removed.
+proc macro_clock_pin {inverter} {
+    foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    fail "macro clock inverter [$inverter getName] drives no macro"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# worst slew, ps, at the pins of a net
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+set register_mean [dict get [clock_figures] ${scan_core_clock}_latency_mean]
+set inverters {}
+foreach inst [$block getInsts] {
+    if {[string match macro_clock_inverter_* [$inst getName]]} {
+        lappend inverters $inst
+    }
+}
+set moves 0
+foreach inverter $inverters {
+    set pin [macro_clock_pin $inverter]
+    for {set step 0} {$step < $macro_clock_steps} {incr step} {
+        set arrival [clock_arrival [get_pins $pin] slow $scan_core_clock]
+        if {$arrival eq ""} {
+            fail "no clock arrival at $pin"
+        }
+        if {$register_mean - $arrival >= $macro_clock_lead} {
+            break
+        }
+        set net    [[$inverter findITerm A] getNet]
+        set buffer [net_driver $net]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            break
+        }
+        set upper [[$buffer findITerm A] getNet]
+        [$inverter findITerm A] disconnect
+        [$inverter findITerm A] connect $upper
+        estimate_parasitics -placement
+        # a driver of the upper net too weak for the added wire is sized up
+        set upper_driver [net_driver $upper]
+        set upper_master [$upper_driver getMaster]
+        if {[net_slew $upper] > $clock_slew_aim && [$upper_master getName] ne $clock_root_buffer} {
+            $upper_driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+            estimate_parasitics -placement
+        }
+        if {[net_slew $upper] > $clock_slew_aim} {
+            $upper_driver swapMaster $upper_master
+            [$inverter findITerm A] disconnect
+            [$inverter findITerm A] connect $net
+            estimate_parasitics -placement
+            break
+        }
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        incr moves
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "macro clock lead: $moves moves, register mean [format %.1f $register_mean] ps"
+
 # Timing repair --------------------------------------------------------
 
 # Setup repair keeps each cell's threshold voltage: with swaps allowed,

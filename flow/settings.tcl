@@ -164,6 +164,10 @@ set clock_slew_aim       50
 set clock_max_skew       40
 # ps from the clock's mean arrival at the slow corner
 set port_register_window 47
+# ps by which every macro's clock pin leads the registers' mean arrival
+# at the slow corner, and the most buffers its inverter may move up
+set macro_clock_lead     40
+set macro_clock_steps    3
 
 # Timing repair --------------------------------------------------------
 
