@@ -64,7 +64,7 @@ if {[array size texel] != 16 || [array size coeff] != 6} {
     fail "found [array size texel] texel and [array size coeff] coefficient macros, expected 16 and 6"
 }
 
-# Die from the synthesized cell area -----------------------------------
+# Cell area of the netlist ---------------------------------------------
 
 set file [open $synth_area]
 set found [regexp -line {^std_cell_area_um2\s+([0-9.]+)} [read $file] -> cell_area]
@@ -76,27 +76,14 @@ if {abs($cell_area - $netlist_area) > 0.005 * $cell_area} {
     fail [format "synthesis reports %.1f um2 of cells, the netlist holds %.1f" $cell_area $netlist_area]
 }
 
-# The core of a 2:1 die is twice its height and two margins wide. The
-# row count that comes nearest the target utilisation sets both.
-set best_rows 0
-set best_error 1.0
-for {set rows 200} {$rows <= 1200} {incr rows 2} {
-    set core_height [expr {$rows * $row_height}]
-    set core_width  [expr {2.0 * $core_height + 2.0 * $core_margin}]
-    set free_area   [expr {$core_width * $core_height - $macro_area}]
-    if {$free_area <= 0} {
-        continue
-    }
-    set error [expr {abs($cell_area / $free_area - $target_utilisation)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set best_rows  $rows
-    }
+# The outline was fixed at RTL freeze and is what the texture unit
+# reserves, so it is set, not derived. A netlist that no longer fits it
+# at the target utilisation stops here.
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$die_width - 2.0 * $core_margin}]
+if {abs($die_height - ($core_height + 2.0 * $core_margin)) > 1e-6 || abs($die_width - 2.0 * $die_height) > 1e-6} {
+    fail "the outline $die_width x $die_height um does not hold $core_rows rows with 2:1 sides"
 }
-set core_height [expr {$best_rows * $row_height}]
-set core_width  [expr {2.0 * $core_height + 2.0 * $core_margin}]
-set die_height  [expr {$core_height + 2.0 * $core_margin}]
-set die_width   [expr {2.0 * $die_height}]
 set core_lx     $core_margin
 set core_ly     $core_margin
 set core_ux     [expr {$core_lx + $core_width}]
@@ -106,8 +93,12 @@ set utilisation [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "standard cells   %10.1f um2" $cell_area]
 puts [format "macros           %10.1f um2" $macro_area]
 puts [format "die              %6.2f x %6.2f um" $die_width $die_height]
-puts [format "core             %6.2f x %6.2f um, %d rows" $core_width $core_height $best_rows]
+puts [format "core             %6.2f x %6.2f um, %d rows" $core_width $core_height $core_rows]
 puts [format "utilisation      %6.1f %%" [expr {100.0 * $utilisation}]]
+if {abs(100.0 * ($utilisation - $target_utilisation)) > $utilisation_tolerance} {
+    fail [format "utilisation %.1f %% on the fixed outline, target %.0f +- %.1f %%" \
+        [expr {100.0 * $utilisation}] [expr {100.0 * $target_utilisation}] $utilisation_tolerance]
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

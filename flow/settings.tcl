@@ -34,12 +34,20 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan ------------------------------------------------------------
 
-# utilisation = standard-cell area / (core area - macro area)
-set target_utilisation     0.46
-set utilisation_tolerance  2.0
+# Outline fixed at RTL freeze: 436 rows bring the frozen netlist's
+# 6,807.6 um2 nearest 46 % on a 2:1 die. um, west to east by south to
+# north.
+set die_width              244.08
+set die_height             122.04
 set width_over_height      2.0
+set core_rows              436
 set core_margin            2.16
 set row_height             0.270
+
+# utilisation = standard-cell area / (core area - macro area), in
+# percent; a netlist outside the tolerance stops the floorplan
+set target_utilisation     0.46
+set utilisation_tolerance  2.0
 set site_width             0.054
 set macro_halo             1.0
 set macro_count            22

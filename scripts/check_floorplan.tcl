@@ -56,8 +56,11 @@ if {!$found} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $width_over_height) > 0.01} {
     fail [format "die is %.3f times as wide as it is tall, planned %.1f" $aspect $width_over_height]
+} elseif {abs([um [$die dx]] - $die_width) > 0.001 || abs([um [$die dy]] - $die_height) > 0.001} {
+    fail [format "die %.2f x %.2f um, the fixed outline is %.2f x %.2f" \
+        [um [$die dx]] [um [$die dy]] $die_width $die_height]
 } else {
-    pass [format "die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+    pass [format "die %.2f x %.2f um, the fixed outline" [um [$die dx]] [um [$die dy]]]
 }
 
 # Macros ---------------------------------------------------------------
