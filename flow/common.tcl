@@ -215,6 +215,15 @@ proc repair_limits {} {
     set_case_analysis 0 $port
 }
 
+# Parasitics of the routed wires, with the cut resistances set first.
+proc extract_routed {} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::via_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+}
+
 proc routing_adjustments {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     foreach {layer share} $::routing_adjustment {

@@ -30,7 +30,7 @@ write_final_views
 
 # Routed timing --------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed
 set figures [concat [list drc_markers $markers] [limit_figures] [timing_figures] [clock_figures]]
 write_figures finish $figures
 write_timing_reports finish

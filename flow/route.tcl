@@ -27,7 +27,8 @@ check_placement
 # The repaired netlist is routed afresh. Detailed routing starts only
 # where no gcell edge needs more tracks than it has; the few edges over
 # the derated capacity are kept in the figures and the congestion report.
-tee -variable route_log [list global_route -verbose -congestion_report_file $reports/route_congestion.rpt]
+tee -variable route_log [list global_route -verbose -congestion_report_file $reports/route_congestion.rpt \
+    -guide_file $layout_dir/route.guide]
 set overflow [route_overflow $route_log]
 estimate_parasitics -global_routing
 write_figures route_global [concat $overflow [timing_figures] [clock_figures]]
@@ -63,7 +64,7 @@ save_stage 5_route
 
 # Routed timing --------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed
 set figures [concat [list router_violations $violations] [limit_figures] [timing_figures] [clock_figures]]
 write_figures route $figures
 write_timing_reports route

@@ -105,6 +105,15 @@ set cut_pitch(M6_M7)    0.078
 set cut_pitch(M7_M8)    0.078
 set cut_pitch(M8_M9)    0.114
 
+# Extraction -----------------------------------------------------------
+
+# ohm per cut, from the platform's RC settings. The technology LEF gives
+# the cuts none, and sign-off extracts with these.
+set via_resistance {
+                        V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8
+                        V6  8.2  V7  8.2  V8  6.3  V9  6.3
+}
+
 # Routing layers -------------------------------------------------------
 
 set signal_layers       M2-M7
@@ -179,11 +188,11 @@ set macro_clock_steps    3
 
 # Timing repair --------------------------------------------------------
 
-# ps; hold is held at SS and FF, setup at SS. The hold margin stays
-# small: over 2,000 shift paths sit within 10 ps of their bar, and the
-# routed database gets its own hold repair.
+# ps; hold is held at SS and FF, setup at SS. About 1,800 shift paths
+# end within 10 ps of their hold bar at FF, so hold is repaired with
+# room for the routed wires, which the routed database then checks.
 set setup_margin         10
-set hold_margin          5
+set hold_margin          8
 
 # Finishing ------------------------------------------------------------
 
@@ -197,7 +206,11 @@ set fill_cells {
 
 # ECO ------------------------------------------------------------------
 
-# ps on extracted wires. Sign-off's own extraction read the fill port's
-# hold paths about 2 ps worse than the flow's, so hold keeps 5 in hand.
+# ps on extracted wires, with the cut resistances of sign-off's own
+# extraction. Hold is repaired to the margin and must then stand at the
+# floor or above at SS and FF; a metal-only change after release must
+# not be able to take the last few picoseconds of the shift paths.
 set eco_setup_margin     0
-set eco_hold_margin      5
+set eco_hold_margin      8
+set eco_hold_floor       6
+set eco_rounds           3
