@@ -160,10 +160,13 @@ set channel_max_density 30
 set place_seed          1
 set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
 
-# planned density of each region, percent
-set planned_density(channels)     20
-set planned_density(middle_band)  48
-set planned_density(east)         51
+# Density budget of each region at the final layout, percent, from the
+# placed area at the 46 % start. The channels hold only their banks'
+# registers. The middle band and the east share the rest, 68 % on
+# average, and may differ by 2 points either way.
+set planned_density(channels)     25
+set planned_density(middle_band)  70
+set planned_density(east)         70
 
 # units whose worst path into each register group is reported
 set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_horizontal_filter|u_color_matrix}

@@ -48,9 +48,15 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(LAY
 	$(call run_stage,flow/cts.tcl,cts,$@)
 	grep -E '^(macro clock|figure)' $(LAYOUT_DIR)/cts.log
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) $(LAYOUT_COMMON)
+# Track usage by layer and region comes from the guides of the last
+# global route, with a small picture of it.
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) scripts/route_usage.py $(LAYOUT_COMMON)
 	$(call run_stage,flow/route.tcl,route,$@)
 	grep -E '^figure' $(LAYOUT_DIR)/route.log
+	python3 scripts/route_usage.py --guide $(LAYOUT_DIR)/route.guide --def $(LAYOUT_DIR)/5_route.def \
+	    --platform $(PLATFORM_DIR) --kit $(BUILD)/kit --router-log $(LAYOUT_DIR)/route.log \
+	    --out $(LAYOUT_DIR)/reports/route_usage.txt --png $(LAYOUT_DIR)/reports/route_usage.png \
+	    || { rm -f $@; exit 1; }
 
 # Finishing and the ECO both leave final.odb, final.def and final.v;
 # each streams them to GDS and draws the picture, or loses its database.

@@ -79,10 +79,9 @@ foreach {stage def_file} $layouts {
 
     # Regions ----------------------------------------------------------
 
-    # The region densities are figures against the plan, with no bar of
-    # their own. region_density.tcl runs at this level, sets its own
-    # variables and writes its table into the layout folder, here one
-    # for each stage.
+    # Each region must keep to its density budget. region_density.tcl
+    # runs at this level, sets its own variables and writes its table
+    # into the layout folder, here one for each stage.
     set layout_dir $out/$stage
     file mkdir $layout_dir/reports
     source scripts/region_density.tcl
@@ -97,6 +96,11 @@ foreach {stage def_file} $layouts {
     close $channel
     if {[dict size $density] != 3} {
         fail "the $stage region table gives [dict size $density] of 3 regions"
+    }
+    dict for {region value} $density {
+        if {$value > $planned_density($region)} {
+            lappend misses [format "%s %s at %.1f %%, budget %.0f %%" $stage $region $value $planned_density($region)]
+        }
     }
 
     lappend figures [format "%s %.1f %% (%.0f of %.0f um2; %s)" $stage $utilisation $logic_area $free_area \

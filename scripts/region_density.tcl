@@ -52,7 +52,7 @@ foreach row [$block getRows] {
 }
 
 set report [open $layout_dir/reports/region_density.txt w]
-set line [format "%-12s %12s %12s %9s %9s" region row_um2 cell_um2 density planned]
+set line [format "%-12s %12s %12s %9s %9s" region row_um2 cell_um2 density budget]
 puts $line
 puts $report $line
 set total_cells 0.0
