@@ -11,18 +11,21 @@ SIGNOFF_QUICK_DIR := $(BUILD)/signoff/$(TOP).quick
 CELL_MODELS       := $(CHECKS_DIR)/cells/models.f
 KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
 MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)
-STA_RUN           := openroad -threads 1 -exit -no_init
 CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state
 
-.PHONY: signoff-quick power-sources $(addprefix check-,$(CHECKS))
+.PHONY: signoff-quick power-sources paths $(addprefix check-,$(CHECKS))
 
 # Sign-off -------------------------------------------------------------
 
 # The own checks run also after a failed sign-off, so that one run
-# shows every miss; the target fails if either did.
-signoff: layout
+# shows every miss; the target fails if either did. RECORD=1 writes the
+# run's figures into runs/signoff.csv, and RELEASE=1 applies the release
+# bars.
+SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+
+signoff: layout views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -60,7 +63,7 @@ check-clock_tree: kit
 	python3 scripts/check_clock_tree.py --def $(FINAL_DEF) \
 	    --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 	    --spef-dir $(SIGNOFF_DIR)/parasitics --spef-dir $(SIGNOFF_QUICK_DIR)/parasitics --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) -- $(STA_RUN)
+	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) -- $(CHECK_TIMER_RUN)
 
 check-slvt:
 	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS))
@@ -68,7 +71,7 @@ check-slvt:
 check-utilisation: kit
 	CHECK_SYNTH_AREA=$(SYNTH_DIR)/area.txt CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_FINAL_DEF=$(FINAL_DEF) \
 	    LAYOUT_DIR=$(CHECKS_DIR)/utilisation KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(STA_RUN) scripts/check_utilisation.tcl
+	    $(CHECK_TIMER_RUN) scripts/check_utilisation.tcl
 
 check-withdrawn_macro:
 	tclsh scripts/kit_macros.tcl check $(FINAL_NETLIST) $(FINAL_DEF)
@@ -81,6 +84,24 @@ check-reset_four_state: $(CELL_MODELS) kit
 	python3 scripts/reset_four_state.py --design $(DESIGN) --netlist $(FINAL_NETLIST) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state \
 	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
+
+# Paths ----------------------------------------------------------------
+
+# Worst paths of each class for the run record, on sign-off's own
+# parasitics, in both modes at SS and FF.
+PATHS_DIR   := $(CHECKS_DIR)/paths
+PATH_CASES  := func_SS func_FF shift_SS shift_FF
+
+paths: $(addprefix $(PATHS_DIR)/,$(addsuffix .txt,$(PATH_CASES)))
+
+$(PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/report_paths.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(PATHS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) REPORT_DEF=$(FINAL_DEF) \
+	    REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef \
+	    REPORT_CORNER=$(lastword $(subst _, ,$*)) REPORT_MODE=$(firstword $(subst _, ,$*)) \
+	    REPORT_SDC=constraints/$(firstword $(subst _, ,$*)).sdc REPORT_OUT=$@ \
+	    $(CHECK_TIMER_RUN) scripts/report_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/$*.log; rm -f $@; exit 1; }
 
 # Bump feed points of the sign-off configuration, from the final layout
 power-sources:
