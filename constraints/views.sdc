@@ -18,6 +18,14 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_fill]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
+# Paths between the rising and the falling edge of clk_core carry a
+# duty-cycle allowance of 48 ps, 5 % of the period, on top of the
+# plain uncertainty.
+set_clock_uncertainty -setup 78 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup 78 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -hold  56 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -hold  56 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+
 set_propagated_clock [all_clocks]
 
 # Mode -----------------------------------------------------------------

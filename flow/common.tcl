@@ -216,11 +216,15 @@ proc repair_limits {} {
 }
 
 # Parasitics of the routed wires, with the cut resistances set first.
-proc extract_routed {} {
+proc set_cut_resistances {} {
     set tech [ord::get_db_tech]
     foreach {layer ohms} $::via_resistance {
         [$tech findLayer $layer] setResistance $ohms
     }
+}
+
+proc extract_routed {} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 }
 

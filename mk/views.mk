@@ -2,14 +2,26 @@
 # views.mk  hand-off views of the finished layout
 # ----------------------------------------------------------------------
 
-VIEWS_DIR      := $(BUILD)/views
-VIEW_CORNERS   := ss tt ff
-VIEWS_ENV       = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
-VIEWS_SCRIPTS  := flow/views.tcl flow/settings.tcl flow/common.tcl scripts/check_views.tcl
-FINISHED       := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
-ABSTRACT_VIEWS := $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP).sdc macros.txt pins.txt)
-TIMING_VIEWS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS          := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(ABSTRACT_VIEWS) $(TIMING_VIEWS)
+VIEWS_DIR       := $(BUILD)/views
+COMMITTED_DIR   := views
+VIEW_CORNERS    := ss tt ff
+VIEW_MODES      := func shift
+VIEWS_ENV        = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
+VIEWS_SCRIPTS   := flow/views.tcl flow/settings.tcl flow/common.tcl flow/scan_trace.tcl scripts/check_views.tcl
+FINISHED        := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
+ABSTRACT_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
+MODE_SDC        := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),\
+                       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+PARASITICS      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS           := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(ABSTRACT_VIEWS) $(MODE_SDC) \
+                   $(TIMING_MODELS) $(PARASITICS)
+
+# The small text views are committed, so that the integrator gets them
+# with the repository. GDS, netlist and parasitics stay in the build.
+COMMITTED_VIEWS := $(notdir $(ABSTRACT_VIEWS) $(MODE_SDC) $(TIMING_MODELS))
+
+.PHONY: views-commit
 
 # One session writes the views and a fresh one reads them back. A
 # session that fails either way leaves none of its views behind.
@@ -30,21 +42,39 @@ endef
 views: $(VIEWS)
 	@ls -l $(VIEWS)
 
+views-commit: $(VIEWS)
+	mkdir -p $(COMMITTED_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
+	@ls -l $(addprefix $(COMMITTED_DIR)/,$(COMMITTED_VIEWS))
+
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds scripts/check_gds.py
 	mkdir -p $(VIEWS_DIR)/logs
 	cp $< $@
-	cmp $< $@ && $(GDS_READ_RUN) scripts/check_gds.py -rd gds=$@ -rd top=$(TOP) > $(VIEWS_DIR)/logs/gds_check.log 2>&1 \
-	    || { cat $(VIEWS_DIR)/logs/gds_check.log; rm -f $@; exit 1; }
+	cmp $< $@ && $(GDS_READ_RUN) scripts/check_gds.py -rd gds=$@ -rd defin=$(LAYOUT_DIR)/final.def -rd top=$(TOP) \
+	    > $(VIEWS_DIR)/logs/gds_check.log 2>&1 || { cat $(VIEWS_DIR)/logs/gds_check.log; rm -f $@; exit 1; }
 	grep -h '^views:' $(VIEWS_DIR)/logs/gds_check.log
 
-# The netlist is read back with each corner's parasitics.
+# The netlist is read back in each timing session.
 $(VIEWS_DIR)/$(TOP).v: $(FINISHED)
 	mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final.v $@
 
-$(ABSTRACT_VIEWS) &: $(FINISHED) $(VIEWS_SCRIPTS) constraints/func.sdc
+# Abstract, macro placement, pin order and scan chains
+$(ABSTRACT_VIEWS) &: $(FINISHED) $(VIEWS_SCRIPTS)
 	$(call view_session,abstract,$(ABSTRACT_VIEWS),$(PNR_RUN))
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINISHED) $(VIEWS_SCRIPTS) constraints/views.sdc \
-                                                      $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/pins.txt
-	$(call view_session,$*,$(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef,$(TIMER_RUN))
+# Constraints of each mode, as the final database holds them
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINISHED) $(VIEWS_SCRIPTS) constraints/%.sdc $(ABSTRACT_VIEWS)
+	$(call view_session,$*,$@,$(PNR_RUN))
+
+# Timing models, one session for each mode and corner. The functional
+# session of a corner also writes its parasitics, which the shift
+# session reads.
+$(VIEWS_DIR)/$(TOP)_func_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINISHED) $(VIEWS_SCRIPTS) constraints/views.sdc \
+                                                           $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc \
+                                                           $(ABSTRACT_VIEWS)
+	$(call view_session,func_$*,$(VIEWS_DIR)/$(TOP)_func_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef,$(TIMER_RUN))
+
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(FINISHED) $(VIEWS_SCRIPTS) constraints/views_shift.sdc \
+                                 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_shift.sdc $(ABSTRACT_VIEWS)
+	$(call view_session,shift_$*,$@,$(TIMER_RUN))

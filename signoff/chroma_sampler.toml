@@ -123,3 +123,25 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Hand-off views -------------------------------------------------------
+
+# make views builds them into build/views, and make views-commit copies
+# the small text views into views/. GDS, netlist and parasitics are not
+# committed.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+# macro placement, pin order and scan chains
+[[rebuilt]]
+committed = "views/*.txt"
+built     = "build/views/*.txt"
