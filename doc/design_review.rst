@@ -292,4 +292,103 @@ specification was written.
 
 The block is built at LANES = 4, which the sizing rule of DR2 chose from
 the first synthesis count. The region budget for four lanes, which places
-both vertical passes in the middle band, has not been reviewed yet.
+both vertical passes in the middle band, was reviewed with the first full
+pass (DR24).
+
+
+===================================
+3 Review of the first full pass
+===================================
+
+The documents, constraints, flow scripts, run records and layout picture
+of the first signed-off pass (run 006) were reviewed without running the
+flow. Each finding was then fixed at its cause and shown with a run, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR22
+     - The half-cycle macro paths were signed off with the plain 30 ps
+       and 8 ps uncertainty, although section 6.3 of the specification
+       applies a 48 ps duty-cycle allowance to every path between a rising
+       and a falling edge of ``clk_core``. Timed with the allowance, the
+       read paths of the vertical tables of run 006 miss by up to 13.3 ps
+       at SS (``g_pair[1].u_vertical.u_ram/rd_out[5]`` to
+       ``g_pair[1].held[37]``), where sign-off had passed them at +34.7 ps.
+     - high
+     - The allowance is clock uncertainty between the two edges of
+       ``clk_core`` in the constraints of both modes and in the view
+       constraints. The vertical table's read adds a rotation select and
+       a fan-out to eight copies, so the flow now clocks the macros about
+       40 ps ahead of the registers by moving each wrapper inverter up the
+       tree, and takes the lead from the write half.
+     - sign-off slack, run 007 (the 10 worst half-cycle paths before and
+       after are in its record)
+   * - DR23
+     - The floorplan derived the die from the synthesized cell area on
+       every run. With the duty-cycle constraints the same RTL synthesizes
+       to 6,805.1 um2 instead of 6,807.6 um2, and a larger change or an ECO
+       that grows the netlist would move the outline that the texture unit
+       reserves.
+     - medium
+     - The die (244.08 x 122.04 um) and its 436 rows are settings of the
+       floorplan. The floorplan stops when the netlist's utilization on it
+       lies outside 46 % +- 2 points, and the floorplan check holds the
+       placed die to it.
+     - sign-off goal ``die_area_um2``, ``make ci`` (floorplan check)
+   * - DR24
+     - The region density budget disagreed with itself: 57 % and 54 % in
+       the specification, 48 % and 51 % in the flow's settings and in the
+       pending list. All of them rested on synthesized area, while scan,
+       the tree and repair add about 20 %, so run 006's 67.7 % and 69.0 %
+       read as misses that no layout at the 46 % start could avoid.
+     - medium
+     - One budget, derived from the placed area in section 9.2 of the
+       specification (channels 25 %, middle band and east 70 %), held by
+       the settings and by the utilization script at the placed and the
+       final layout. The route stage reports global-route track usage by
+       layer over the regions, with a picture.
+     - ``make checks`` (utilisation), route stage usage report, run 007
+   * - DR25
+     - Hold at FF had 2.4 ps of sign-off margin, with 1,795 hold endpoints
+       within 10 ps at FF, most of them shift paths. A metal-only change
+       after release could take that.
+     - medium
+     - Hold is repaired to 8 ps at the clock tree and global route. The
+       routed ECO extracts with the cut resistances that sign-off uses,
+       repairs to 8 ps and repeats until hold stands at 6 ps or more at SS
+       and FF. The flow still reads the port paths about 2 ps kinder than
+       sign-off, because each picks its own reference register for the
+       mean clock arrival, which the 6 ps floor covers.
+     - sign-off slack at FF, run 007
+   * - DR26
+     - The run records gave WNS and TNS but none of the paths behind them.
+     - low
+     - ``make paths`` lists, from sign-off's own parasitics, the worst
+       paths of each class in both modes at SS and FF. Run 007's record
+       carries them.
+     - run 007
+   * - DR27
+     - The own checks called the open timer by name outside the tool
+       settings.
+     - low
+     - They run the router's timer through a variable of the tool
+       settings. On run 006's layout the clock tree check gave the same
+       figures with it (44.5 ps worst slew, port registers within 13.1 ps).
+     - ``make checks``
+   * - DR28
+     - The horizontal and vertical passes repeated about 48 lines of
+       carry-save tap-sum logic.
+     - low
+     - One module, ``tap_sum``, serves both. It is an RTL change after
+       the freeze, so ``make equiv-frozen`` proves the new netlist against
+       the new RTL and against the RTL of the freeze commit (01a02c7);
+       both pass, and a copy with a wrong rounding constant fails.
+     - ``make equiv-frozen``, sign-off bench, coverage and mutants

@@ -74,6 +74,7 @@ Gather crossbar     gather_crossbar      u_gather_crossbar                column
 Coefficient store   coefficient_store    u_coefficient_store              vertical table per row pair, horizontal per lane
 Vertical pass       vertical_filter      g_pair[p].u_vertical_filter      4 columns x (Cb, Cr) x 4 taps per row pair
 Horizontal pass     horizontal_filter    g_lane[l].u_horizontal_filter    (Cb, Cr) x 4 taps per lane
+Tap sum             tap_sum              u_tap_sum in each pass           four products into a sum and carry pair
 Matrix              color_matrix         g_lane[l].u_color_matrix         3x3 multiply, offsets, clamp per lane
 Reset sync          reset_sync           u_reset_core, u_reset_fill,      two-stage reset synchronizers
                                          u_reset_core_fill
@@ -365,18 +366,30 @@ Left                                343 ps                      158 ps
 Left for                            register output and wire    wire and register setup
 ==================================  ==========================  ==========================
 
+The constraints of both modes apply the allowance as clock uncertainty
+between the two edges of ``clk_core``: 78 ps for setup and 56 ps for
+hold in the functional mode, which is the plain figure plus 48 ps. In
+the shift mode the allowance is 500 ps, 5 % of its 10 ns period.
+
 The address, enable and read-data registers of each texel macro sit in
 its channel at the pin edge, so their wires are a few micrometres long.
 The staging words reach the write-data pins from the middle band within
-the first half. The inverter delay is part of the macro's clock latency
-and is balanced by the tree like any other sink.
+the first half.
+
+The read half leaves far less room than the write half, and a vertical
+table's read adds a rotation select (two cell levels) and a fan-out to
+eight copies of each tap. The macros are therefore clocked ahead of the
+registers. The flow moves each macro's clock inverter up the tree until
+its clock pin leads the registers' mean arrival by 40 ps at SS, as long
+as the slew of the tree stays within its aim. The lead is taken from the
+write half, which keeps more than 60 ps of slack.
 
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
 the rising edge half a period before the macro's falling edge. Either
 check keeps a margin of about half a period less the macro hold, the
-duty-cycle allowance and the hold uncertainty (476 - 55 - 48 - 8 =
-365 ps before any cell delay), at SS and at FF alike. No hold buffers are
+duty-cycle allowance, the hold uncertainty and the clock lead (476 - 55 -
+48 - 8 - 40 = 325 ps before any cell delay), at SS and at FF alike. No hold buffers are
 needed at the macro pins. These margins rest on the typical-only macro
 Liberty and are estimates until placed timing at SS and FF.
 
@@ -618,9 +631,8 @@ With about 7,500 um2 of standard cells at LANES = 4 (estimate, section 13)
 and a starting utilization of 46 %, the core area is 7,500 / 0.46 +
 13,342.6 = 29,647 um2. A 2:1 die with a core margin of 2.16 um on each
 side then measures about 250 x 125 um, with a core of about 245.7 x
-120.7 um. The die is recomputed in the same way from the cell area of
-the frozen RTL's synthesis, as below. Utilization is measured by the
-project's own script.
+120.7 um. At RTL freeze the die was computed in the same way from the
+cell area of the frozen RTL's synthesis, as below, and fixed.
 
 The frozen RTL (commit 01a02c7) synthesizes to 6,807.6 um2 of standard
 cells. At 46 % the core must hold::
@@ -634,6 +646,13 @@ count nearest 46 % is 436, which gives::
     core  = 239.76 x 117.72 um = 28,224.5 um2
     die   = 244.08 x 122.04 um = 29,787.5 um2 (west to east x north to south)
     utilization = 6,807.6 / (28,224.5 - 13,342.6) = 45.7 %
+
+This outline is what the texture unit reserves, so it is a setting of the
+floorplan (die, core margin and row count), not a result of synthesis. A
+synthesis or ECO can't move it. The floorplan stops when the netlist's
+utilization on this outline lies outside 46 % +- 2 points, and the
+project's utilization script holds the placed and final layouts to the
+same band and to the fixed die.
 
 
 9.2 Regions
@@ -664,23 +683,36 @@ edge. The horizontal table macros of lanes 0 and 1 sit on the north edge
 and those of lanes 2 and 3 on the south edge, beside their lanes in the
 east region. Macro placement is a script that finds the macros by query.
 
-The regions are budgeted as below (estimates at the die of section 9.1),
-so that no region starts far above the average density of 51 %. At
-LANES = 4 the east region holds twice the lane logic of LANES = 2. With
-only the first half of each vertical pass in the middle band, as planned
-for two lanes, the east would start near 71 % and the middle band near
-37 %, so both passes are placed whole in the middle band.
+At LANES = 4 the east region holds twice the lane logic of LANES = 2.
+With only the first half of each vertical pass in the middle band, as
+planned for two lanes, the east would hold about 70 % of the logic
+outside the channels, so both passes are placed whole in the middle
+band.
 
-==============  ===============  =============  =======
-Region          Placeable area   Planned cells  Density
-==============  ===============  =============  =======
-Channels (8)    2,000 um2        400 um2        20 %
-Middle band     5,750 um2        3,300 um2      57 %
-East            7,000 um2        3,800 um2      54 %
-==============  ===============  =============  =======
+The density of each region is budgeted from the placed area, because the
+layout adds about 20 % to the synthesized cells: the scan flip-flops are
+larger than the plain ones, and the clock tree, repair and hold buffers
+come on top (run 006, 6,807.6 um2 synthesized and 8,185 um2 at the final
+layout, with 139 um2 of tap cells besides). At the 46 % start this gives
+about 8,320 um2 on 13,462 um2 of rows, or 62 % on average. The regions
+share it as below.
 
-The placeable area of the east region is what remains east of the store
-after the six table macros and their halos.
+==============  =========  ==============  ======  ======================================================
+Region          Rows       Placed cells    Budget  Reason
+==============  =========  ==============  ======  ======================================================
+Channels (8)    1,996 um2  about 470 um2   25 %    only the banks' address, enable and read-data
+                                                   registers, their clock gates and buffers
+Middle band     5,262 um2  about 3,600 um2 70 %    the rest, 7,850 um2 on 11,466 um2 of rows, is 68 %;
+                                                   2 points on top for the placer's balance
+East            6,205 um2  about 4,250 um2 70 %    as the middle band
+==============  =========  ==============  ======  ======================================================
+
+Rows are the placement rows of each region, outside the macros and their
+halos. The budget is a setting of the flow, and the project's utilization
+script fails where a region of the placed or the final layout is above
+it. The crossbar is wire-bound, so routing is judged by the global
+route's track usage by layer over the regions, which the route stage
+reports with a picture.
 
 
 9.3 Pins
@@ -735,10 +767,12 @@ about 160 to 190 mW.
 
 Each clock enters at the middle of the west edge. ``clk_core`` runs a
 trunk east along the middle band, with branches north and south into the
-bank channels and the east region, and is balanced to every flip-flop and
-to every macro clock pin behind its wrapper inverter. ``clk_fill`` drives
-only the FIFO write side, the fill-side flush logic and its synchronizers
-at the west end. Port registers are not gated (section 6.2).
+bank channels and the east region, and is balanced to every flip-flop.
+Every macro clock pin, behind its wrapper inverter, is then hung higher
+on the tree, so that it leads the flip-flops by about 40 ps (section
+6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
+logic and its synchronizers at the west end. Port registers are not
+gated (section 6.2).
 
 Clock slew must stay within 60 ps at every pin of both trees (buffers,
 clock gates, wrapper inverters and clock pins), at every corner and in
