@@ -22,8 +22,15 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 004   sign-off, run 003 layout           +49.9        0            +0.9        -          176     8,242
 005   sign-off, empty macro cells        +39.6        0            +12.4/+2.4  0          0       8,185
 006   sign-off, clean checkout, PASS     +39.6        0            +12.4/+2.4  0          0       8,185
+007   sign-off, duty-cycle allowance,    +31.8        0            +16.9/+5.5  10/0       0       8,213
+      clean checkout, PASS
+008   power and IR, centred feed points  -            -            -           -          -       8,213
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
 the macro pins, counted in the windows that the deck sampled. Hold in run
-004 is the worst over every corner.
+004 is the worst over every corner. Run 007 times the half-cycle macro
+paths with the duty-cycle allowance, which earlier runs left out; its
+overflow is the tracks over the derated capacity and the gcell edges
+short of tracks at the last global route. Run 008 ran only the power and
+IR checks, on run 007's layout, and read 1.56 % of static drop.

@@ -90,30 +90,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "test=workload,seed=2"
 corner   = "TT"
 sources.VDD = [
-    ["M9", 16.910, 35.750], ["M9", 16.910, 85.750], ["M9", 22.310, 35.750],
-    ["M9", 22.310, 85.750], ["M9", 27.710, 35.750], ["M9", 27.710, 85.750],
-    ["M9", 65.510, 35.750], ["M9", 65.510, 85.750], ["M9", 70.910, 35.750],
-    ["M9", 70.910, 85.750], ["M9", 76.310, 35.750], ["M9", 76.310, 85.750],
-    ["M9", 114.110, 35.750], ["M9", 114.110, 85.750], ["M9", 119.510, 35.750],
-    ["M9", 119.510, 85.750], ["M9", 124.910, 35.750], ["M9", 124.910, 85.750],
-    ["M9", 168.110, 35.750], ["M9", 168.110, 85.750], ["M9", 173.510, 35.750],
-    ["M9", 173.510, 85.750], ["M9", 178.910, 35.750], ["M9", 178.910, 85.750],
-    ["M9", 216.710, 35.750], ["M9", 216.710, 85.750], ["M9", 222.110, 35.750],
-    ["M9", 222.110, 85.750], ["M9", 227.510, 35.750], ["M9", 227.510, 85.750],
+    ["M9", 16.910, 36.020], ["M9", 16.910, 86.020], ["M9", 22.310, 36.020],
+    ["M9", 22.310, 86.020], ["M9", 27.710, 36.020], ["M9", 27.710, 86.020],
+    ["M9", 65.510, 36.020], ["M9", 65.510, 86.020], ["M9", 70.910, 36.020],
+    ["M9", 70.910, 86.020], ["M9", 76.310, 36.020], ["M9", 76.310, 86.020],
+    ["M9", 114.110, 36.020], ["M9", 114.110, 86.020], ["M9", 119.510, 36.020],
+    ["M9", 119.510, 86.020], ["M9", 124.910, 36.020], ["M9", 124.910, 86.020],
+    ["M9", 168.110, 36.020], ["M9", 168.110, 86.020], ["M9", 173.510, 36.020],
+    ["M9", 173.510, 86.020], ["M9", 178.910, 36.020], ["M9", 178.910, 86.020],
+    ["M9", 216.710, 36.020], ["M9", 216.710, 86.020], ["M9", 222.110, 36.020],
+    ["M9", 222.110, 86.020], ["M9", 227.510, 36.020], ["M9", 227.510, 86.020],
 ]
 sources.VSS = [
-    ["M9", 41.310, 10.750], ["M9", 41.310, 60.750], ["M9", 41.310, 110.750],
-    ["M9", 46.710, 10.750], ["M9", 46.710, 60.750], ["M9", 46.710, 110.750],
-    ["M9", 52.110, 10.750], ["M9", 52.110, 60.750], ["M9", 52.110, 110.750],
-    ["M9", 89.910, 10.750], ["M9", 89.910, 60.750], ["M9", 89.910, 110.750],
-    ["M9", 95.310, 10.750], ["M9", 95.310, 60.750], ["M9", 95.310, 110.750],
-    ["M9", 100.710, 10.750], ["M9", 100.710, 60.750], ["M9", 100.710, 110.750],
-    ["M9", 138.510, 10.750], ["M9", 138.510, 60.750], ["M9", 138.510, 110.750],
-    ["M9", 143.910, 10.750], ["M9", 143.910, 60.750], ["M9", 143.910, 110.750],
-    ["M9", 149.310, 10.750], ["M9", 149.310, 60.750], ["M9", 149.310, 110.750],
-    ["M9", 192.510, 10.750], ["M9", 192.510, 60.750], ["M9", 192.510, 110.750],
-    ["M9", 197.910, 10.750], ["M9", 197.910, 60.750], ["M9", 197.910, 110.750],
-    ["M9", 203.310, 10.750], ["M9", 203.310, 60.750], ["M9", 203.310, 110.750],
+    ["M9", 41.310, 11.020], ["M9", 41.310, 61.020], ["M9", 41.310, 111.020],
+    ["M9", 46.710, 11.020], ["M9", 46.710, 61.020], ["M9", 46.710, 111.020],
+    ["M9", 52.110, 11.020], ["M9", 52.110, 61.020], ["M9", 52.110, 111.020],
+    ["M9", 89.910, 11.020], ["M9", 89.910, 61.020], ["M9", 89.910, 111.020],
+    ["M9", 95.310, 11.020], ["M9", 95.310, 61.020], ["M9", 95.310, 111.020],
+    ["M9", 100.710, 11.020], ["M9", 100.710, 61.020], ["M9", 100.710, 111.020],
+    ["M9", 143.910, 11.020], ["M9", 143.910, 61.020], ["M9", 143.910, 111.020],
+    ["M9", 149.310, 11.020], ["M9", 149.310, 61.020], ["M9", 149.310, 111.020],
+    ["M9", 154.710, 11.020], ["M9", 154.710, 61.020], ["M9", 154.710, 111.020],
+    ["M9", 192.510, 11.020], ["M9", 192.510, 61.020], ["M9", 192.510, 111.020],
+    ["M9", 197.910, 11.020], ["M9", 197.910, 61.020], ["M9", 197.910, 111.020],
+    ["M9", 203.310, 11.020], ["M9", 203.310, 61.020], ["M9", 203.310, 111.020],
 ]
 
 # Macros ---------------------------------------------------------------
