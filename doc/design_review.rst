@@ -91,8 +91,8 @@ The findings of the first review are listed below.
        the reset.
      - medium
      - Gates open on reset where their registers need a reset value.
-       Valid bits, lane enables, the stager state and port registers are
-       not gated. The specification lists which registers reset and which
+       Valid bits, lane enables, the stager state and the request and
+       result port registers are not gated. The specification lists which registers reset and which
        hold.
      - four-state reset simulation, ``+test=reset_both +seed=8`` from a
        random start state
@@ -131,8 +131,9 @@ The findings of the first review are listed below.
 
 Three points were raised that were not shown as faults. The macros' own
 Liberty power adds to the stated macro power, which DR21 takes up again.
-Skew at gated port registers could exceed the 47 ps limit, so port
-registers are not gated. The hold margin of the early macro clock at FF
+Skew at gated port registers could exceed the 47 ps limit, so the
+request and result registers are not gated, and the gated FIFO entries
+are held to the same limit (DR29). The hold margin of the early macro clock at FF
 was a third point, and the falling-edge macro clock removes it.
 
 
@@ -297,7 +298,7 @@ pass (DR24).
 
 
 ===================================
-3 Review of the first full pass
+4 Review of the first full pass
 ===================================
 
 The documents, constraints, flow scripts, run records and layout picture
@@ -364,9 +365,10 @@ listed below.
      - Hold is repaired to 8 ps at the clock tree and global route. The
        routed ECO extracts with the cut resistances that sign-off uses,
        repairs to 8 ps and repeats until hold stands at 6 ps or more at SS
-       and FF. The flow still reads the port paths about 2 ps kinder than
-       sign-off, because each picks its own reference register for the
-       mean clock arrival, which the 6 ps floor covers.
+       and FF. The flow still reads the port paths about 2 to 3 ps kinder
+       than sign-off, because each picks its own reference register for
+       the mean clock arrival. Run 007 read 8.1 ps in the flow and 5.5 ps
+       at sign-off.
      - sign-off slack at FF, run 007
    * - DR26
      - The run records gave WNS and TNS but none of the paths behind them.
@@ -392,3 +394,14 @@ listed below.
        the new RTL and against the RTL of the freeze commit (01a02c7);
        both pass, and a copy with a wrong rounding constant fails.
      - ``make equiv-frozen``, sign-off bench, coverage and mutants
+   * - DR29
+     - The specification stated that every port register is ungated, but
+       the fill FIFO's entries, which register ``fill_valid``,
+       ``fill_addr`` and ``fill_data``, are gated one entry at a time
+       (1,128 registers behind 8 gates), so the statement and the RTL
+       disagreed.
+     - low
+     - The specification now states the gating. The bar that matters is
+       the 47 ps window of the port registers around the mean clock
+       arrival, which the gated entries keep (3.9 ps at SS in run 007, by the flow's figures).
+     - ``make checks`` (clock_tree) at every corner and mode

@@ -334,8 +334,11 @@ fill_ready                         clk_fill  output 560 ps       655 ps
 scan_en, scan_in, scan_out         both      40 % of the period
 =================================  ========  ==================  ===============
 
-Every port register is ungated and stays within 47 ps (5 % of the period)
-of the mean arrival of its clock.
+Every port register stays within 47 ps (5 % of the period) of the mean
+arrival of its clock. The request and result registers are not gated.
+The fill FIFO entries, which register the fill port, are gated one
+entry at a time, and the fill tree balances their gates with the other
+fill registers.
 
 
 6.3 Falling-edge macro clock
@@ -607,8 +610,9 @@ configuration registers             their write, and reset
 ==================================  ===============================================
 
 Valid bits, lane enables, macro chip and write enables, the stager count,
-pointers, flush state, the beat counter, the FIFO entries and every port
-register are not gated.
+pointers, flush state, the beat counter and the request and result port
+registers are not gated. Each FIFO entry is gated by its write (section
+6.2).
 
 
 =============
@@ -697,15 +701,15 @@ layout, with 139 um2 of tap cells besides). At the 46 % start this gives
 about 8,320 um2 on 13,462 um2 of rows, or 62 % on average. The regions
 share it as below.
 
-==============  =========  ==============  ======  ======================================================
-Region          Rows       Placed cells    Budget  Reason
-==============  =========  ==============  ======  ======================================================
-Channels (8)    1,996 um2  about 470 um2   25 %    only the banks' address, enable and read-data
-                                                   registers, their clock gates and buffers
-Middle band     5,262 um2  about 3,600 um2 70 %    the rest, 7,850 um2 on 11,466 um2 of rows, is 68 %;
-                                                   2 points on top for the placer's balance
-East            6,205 um2  about 4,250 um2 70 %    as the middle band
-==============  =========  ==============  ======  ======================================================
+==============  =========  ================  ======  ======================================================
+Region          Rows       Placed cells      Budget  Reason
+==============  =========  ================  ======  ======================================================
+Channels (8)    1,996 um2  about 470 um2     25 %    only the banks' address, enable and read-data
+                                                     registers, their clock gates and buffers
+Middle band     5,262 um2  about 3,600 um2   70 %    the rest, 7,850 um2 on 11,466 um2 of rows, is 68 %;
+                                                     2 points on top for the placer's balance
+East            6,205 um2  about 4,250 um2   70 %    as the middle band
+==============  =========  ================  ======  ======================================================
 
 Rows are the placement rows of each region, outside the macros and their
 halos. The budget is a setting of the flow, and the project's utilization
@@ -771,8 +775,8 @@ bank channels and the east region, and is balanced to every flip-flop.
 Every macro clock pin, behind its wrapper inverter, is then hung higher
 on the tree, so that it leads the flip-flops by about 40 ps (section
 6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
-logic and its synchronizers at the west end. Port registers are not
-gated (section 6.2).
+logic and its synchronizers at the west end. The request and result port
+registers are not gated (section 6.2).
 
 Clock slew must stay within 60 ps at every pin of both trees (buffers,
 clock gates, wrapper inverters and clock pins), at every corner and in

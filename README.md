@@ -13,40 +13,51 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
-## Status
+## Release 1.0
 
-**Signed off.** `make signoff` in a fresh clone of commit a6c2d83
-rebuilt synthesis and the whole layout and gave `SIGNOFF PASS
-chroma_sampler: 29 passed` (five checks not applicable), and the
-project's own checks passed 6 of 6 (run 006,
-[runs/006-signoff-pass.rst](runs/006-signoff-pass.rst)). The figures
-below come from that run. Later commits add the hand-off views and
-documents and change neither the RTL nor the layout. The RTL is frozen at
-commit 01a02c7.
+Release 1.0 is the closure of the first full pass: the duty-cycle
+allowance on every half-cycle macro path, the outline fixed at RTL freeze,
+hold held to at least 5 ps at FF, one region budget from the placed area,
+and the hand-off views in both modes. Its sign-off run is `make signoff
+RELEASE=1` in a clean checkout of the release commit (run 009). The
+figures below come from run 007, `make signoff RECORD=1` in a clean
+checkout of commit 5c60893, which gave `SIGNOFF PASS chroma_sampler: 29
+passed` (frozen, antenna, levels, faults and record not applicable) and
+the project's own checks 6 of 6
+([runs/007-closure.rst](runs/007-closure.rst)). Later commits change
+neither the RTL nor the layout.
+
+The job of the block is done by these results: sign-off passes on the
+rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
+left, and the sustained run on cosited 8K surfaces (`+test=workload`)
+shows the constant latency of 12 core cycles on every result at
+4.07 Gpixel/s, against the 2.03 Gpixel/s that 8K60 needs.
 
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 006.
+run 007.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), 30 ps uncertainty | +39.6 ps slack | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), 30 ps uncertainty | +31.8 ps slack | sign-off slack |
+| Half-cycle macro paths | 48 ps duty-cycle allowance on top | +31.8 ps (worst path of the block) | sign-off slack |
 | Fill clock | 800 MHz (1.25 ns), 35 ps uncertainty | met | sign-off slack |
-| Scan shift, both clocks | 100 MHz | +439 ps slack at SS | sign-off slack, shift mode |
-| Hold at SS and FF | 8 ps uncertainty | +12.4 ps (SS), +2.4 ps (FF) | sign-off slack |
+| Scan shift, both clocks | 100 MHz | +445 ps slack at SS | sign-off slack, shift mode |
+| Hold at SS and FF | 8 ps uncertainty | +16.9 ps (SS), +5.5 ps (FF) | sign-off slack |
 | Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
-| Port registers from the mean arrival | 47 ps | 13.1 ps | make checks (clock_tree) |
-| Clock slew | 60 ps | 27.9 ps (TT), 44.5 ps (SS) | sign-off clocks, make checks |
+| Port registers from the mean arrival | 47 ps | 15.3 ps | make checks (clock_tree) |
+| Clock slew | 60 ps | 29.0 ps (TT, register pins), 49.4 ps (SS, every tree pin) | sign-off clocks, make checks |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
 | Scan | 16 chains of at most 800 flops | 16 chains of 456 to 580 | make checks (scan_shift) |
 | Starting utilization | 46 % | 45.7 % | floorplan, make checks |
-| Outline | 2:1 | 244.08 x 122.04 um | sign-off placement |
+| Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
+| Region density, final layout | channels 25 %, middle band and east 70 % | 23.4 %, 68.5 %, 69.0 % | make checks (utilisation) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
-| SLVT share | at most 32 % of cells | 6.0 % | make checks (slvt) |
-| Static IR drop per rail | 2 % | 1.54 % (10.8 mV) at 120.1 mW | sign-off ir, power |
+| SLVT share | at most 32 % of cells | 8.0 % | make checks (slvt) |
+| Static IR drop per rail | 2 % | 1.56 % (10.9 mV) at 120.3 mW (run 008, centred feed points) | sign-off ir, power |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 | Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
 
@@ -54,16 +65,28 @@ run 006.
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR21) and bit-exact reference model.
-- RTL at four lanes (43,934 cells at synthesis), chosen by the plan's sizing rule (run 001), frozen.
+- Specification, interface, design review (DR1 to DR28) and bit-exact reference model.
+- RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
 - Testbench of 12 runs written from the interface, passing on the RTL and on both netlists from random starts; coverage 100 %, every drawn mutant caught.
-- Flow from synthesis to GDS with an ECO stage, sign-off PASS (run 006), hand-off views (`make views`).
+- Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007).
+- Hand-off views in both modes, committed in `views/` and held equal to a rebuild by sign-off.
 
 Open:
 
-- Region density against the plan's budget (pending row `region_density`): middle band 67.7 % and east 69.0 % at the final layout against 48 % and 51 %. The regions are balanced, but the cells grow 19 % after synthesis, and the budget would need a start near 36 % utilization against the specification's 46 %.
-- Hold at FF has 2.4 ps of margin. It passes, but a small change of the layout can take it, so ECOs must keep the flow's 5 ps hold margin.
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
+- The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
+- Hold at FF has 5.5 ps of sign-off margin; the flow reads the port paths about 2 ps kinder than sign-off, so its ECO holds 6 ps.
+- The release run (run 009) is recorded once it has run.
+
+## Hand-off views
+
+`make views` builds the views from the final layout into `build/views`
+and reads each one back: GDS, LEF, the routed netlist, SPEF at SS, TT
+and FF, Liberty models of the func and shift modes at SS, TT and FF, the
+SDC of each mode as the layout holds it, macro placement, pin order and
+scan chain order. `make views-commit` copies the small text views into
+[views/](views), where they are committed; GDS, netlist and SPEF are
+built only. The [integration notes](doc/integration.rst) describe them.
 
 ## Building and checking
 
@@ -79,8 +102,11 @@ failed`.
 |---|---|
 | `make synth` | synthesis at SS into `build/synth` (run-time kit without `fakeram_256x128`) |
 | `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout` |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, macro placement and pin orders |
-| `make signoff` | rebuilds what changed, runs the sign-off command, then `make checks` |
+| `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
+| `make views-commit` | copies the small text views into `views/` |
+| `make signoff` | rebuilds what changed and the views, runs the sign-off command, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars |
+| `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
+| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit |
 | `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
@@ -97,4 +123,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
+- [doc/release_notes.rst](doc/release_notes.rst): what release 1.0 contains, its sign-off and its known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
