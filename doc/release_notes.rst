@@ -48,7 +48,9 @@ layout with its ECO and the views, runs the sign-off command with its
 release bars, and then the project's own checks. The run and its verdict
 lines are recorded in the run records as run 009. Its layout is the same
 as that of run 007, the recorded sign-off of the closure work, and its
-power feed points are those of run 008.
+power feed points are those of run 008. Run 009, on commit f023eaa, gave
+SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and faults
+not applicable), and the project's own checks passed 6 of 6.
 
 The main figures of runs 007 and 008 are given below.
 

@@ -15,17 +15,18 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ## Release 1.0
 
-Release 1.0 is the closure of the first full pass: the duty-cycle
-allowance on every half-cycle macro path, the outline fixed at RTL freeze,
-hold held to at least 5 ps at FF, one region budget from the placed area,
-and the hand-off views in both modes. Its sign-off run is `make signoff
-RELEASE=1` in a clean checkout of the release commit (run 009). The
-figures below come from run 007, `make signoff RECORD=1` in a clean
-checkout of commit 5c60893, which gave `SIGNOFF PASS chroma_sampler: 29
-passed` (frozen, antenna, levels, faults and record not applicable) and
-the project's own checks 6 of 6
-([runs/007-closure.rst](runs/007-closure.rst)). Later commits change
-neither the RTL nor the layout.
+**Signed off.** Release 1.0 is commit f023eaa. `make signoff RELEASE=1`
+in a clean checkout of it rebuilt synthesis, the layout and the views,
+and gave `SIGNOFF PASS chroma_sampler: 30 passed` with the release bars
+(frozen, antenna, levels and faults not applicable), and the project's
+own checks passed 6 of 6 (run 009,
+[runs/009-release.rst](runs/009-release.rst)). The figures below come
+from that run. The release closes the first full pass: the duty-cycle
+allowance on every half-cycle macro path, the outline fixed at RTL
+freeze, hold held to at least 5 ps at FF, one region budget from the
+placed area, and the hand-off views in both modes (run 007,
+[runs/007-closure.rst](runs/007-closure.rst), with its paths before and
+after). Later commits change neither the RTL nor the layout.
 
 The job of the block is done by these results: sign-off passes on the
 rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
@@ -36,7 +37,7 @@ shows the constant latency of 12 core cycles on every result at
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 007.
+run 009, the release run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -57,7 +58,7 @@ run 007.
 | Region density, final layout | channels 25 %, middle band and east 70 % | 23.4 %, 68.5 %, 69.0 % | make checks (utilisation) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
 | SLVT share | at most 32 % of cells | 8.0 % | make checks (slvt) |
-| Static IR drop per rail | 2 % | 1.56 % (10.9 mV) at 120.3 mW (run 008, centred feed points) | sign-off ir, power |
+| Static IR drop per rail | 2 % | 1.56 % (10.9 mV) at 120.3 mW | sign-off ir, power |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 | Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
 
@@ -68,7 +69,7 @@ Closed:
 - Specification, interface, design review (DR1 to DR28) and bit-exact reference model.
 - RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
 - Testbench of 12 runs written from the interface, passing on the RTL and on both netlists from random starts; coverage 100 %, every drawn mutant caught.
-- Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007).
+- Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007), and with the release bars (run 009).
 - Hand-off views in both modes, committed in `views/` and held equal to a rebuild by sign-off.
 
 Open:
@@ -76,7 +77,6 @@ Open:
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
 - Hold at FF has 5.5 ps of sign-off margin; the flow reads the port paths about 2 ps kinder than sign-off, so its ECO holds 6 ps.
-- The release run (run 009) is recorded once it has run.
 
 ## Hand-off views
 
