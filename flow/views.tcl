@@ -8,26 +8,9 @@ set session   [setting VIEW_SESSION abstract]
 set clock_tree_built 1
 file mkdir $views_dir
 
-# Sessions: abstract, one per mode for its constraints, and one per mode
-# and corner for the timing model.
-set mode_sdc(func)    $func_sdc
-set mode_sdc(shift)   [setting SHIFT_SDC       constraints/shift.sdc]
+source flow/view_sessions.tcl
 set model_sdc(func)   [setting VIEWS_SDC       constraints/views.sdc]
 set model_sdc(shift)  [setting VIEWS_SHIFT_SDC constraints/views_shift.sdc]
-set corner_name(ss)   SS
-set corner_name(tt)   TT
-set corner_name(ff)   FF
-
-if {[regexp {^(func|shift)_(ss|tt|ff)$} $session -> mode corner]} {
-    set kind timing
-} elseif {$session in {func shift}} {
-    set kind constraints
-    set mode $session
-} elseif {$session eq "abstract"} {
-    set kind abstract
-} else {
-    fail "view session $session is none of abstract, func, shift and {func,shift}_{ss,tt,ff}"
-}
 
 # Constraints, failing on any warning as the layout stages do
 proc read_view_constraints {sdc} {

@@ -94,7 +94,7 @@ PATH_CASES  := func_SS func_FF shift_SS shift_FF
 
 paths: $(addprefix $(PATHS_DIR)/,$(addsuffix .txt,$(PATH_CASES)))
 
-$(PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/report_paths.tcl constraints/func.sdc constraints/shift.sdc
+$(PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/report_paths.tcl scripts/corner_layout.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(PATHS_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) REPORT_DEF=$(FINAL_DEF) \
 	    REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/$(lastword $(subst _, ,$*)).spef \

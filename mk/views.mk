@@ -7,7 +7,7 @@ COMMITTED_DIR   := views
 VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
 VIEWS_ENV        = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
-VIEWS_SCRIPTS   := flow/views.tcl flow/settings.tcl flow/common.tcl flow/scan_trace.tcl scripts/check_views.tcl
+VIEWS_SCRIPTS   := flow/views.tcl flow/view_sessions.tcl flow/settings.tcl flow/common.tcl flow/scan_trace.tcl scripts/check_views.tcl
 FINISHED        := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
 ABSTRACT_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
 MODE_SDC        := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)

@@ -11,22 +11,7 @@ proc fail {message} {
     exit 1
 }
 
-set mode_sdc(func)   $func_sdc
-set mode_sdc(shift)  [setting SHIFT_SDC constraints/shift.sdc]
-set corner_name(ss)  SS
-set corner_name(tt)  TT
-set corner_name(ff)  FF
-
-if {[regexp {^(func|shift)_(ss|tt|ff)$} $session -> mode corner]} {
-    set kind timing
-} elseif {$session in {func shift}} {
-    set kind constraints
-    set mode $session
-} elseif {$session eq "abstract"} {
-    set kind abstract
-} else {
-    fail "view session $session is none of abstract, func, shift and {func,shift}_{ss,tt,ff}"
-}
+source flow/view_sessions.tcl
 
 proc check_file {path} {
     if {![file isfile $path] || [file size $path] == 0} {
