@@ -125,9 +125,10 @@ The findings of the first review are listed below.
        middle band, and each region has a density budget (channels 20 %,
        middle band 48 %, east 51 %).
      - per-region density in run 003. The east region no longer stands
-       out (66.1 % against 65.9 % in the middle band at placement), but both are above
-       their budgets because the cells grew 19 % after synthesis. Listed
-       as open in the pending list (region_density).
+       out (66.1 % against 65.9 % in the middle band at placement). These
+       budgets rested on synthesized area and were replaced by the
+       placed-area budget of DR24, which run 007 meets (68.5 % and 69.0 %
+       against 70 %).
 
 Three points were raised that were not shown as faults. The macros' own
 Liberty power adds to the stated macro power, which DR21 takes up again.
@@ -206,7 +207,9 @@ The cases of the second review and their outcomes are listed below.
        343 ps into the macro and 158 ps out of it at SS, and hold keeps
        about half a period at every corner, so no hold buffers are needed.
      - sign-off slack at SS, TT and FF in run 005 (setup +39.6 ps, hold
-       +2.4 ps at worst, no hold buffer needed at the macro pins)
+       +2.4 ps at worst, no hold buffer needed at the macro pins). The
+       allowance was missing from the constraints then (DR22); with it in,
+       run 007 gave setup +31.8 ps and hold +5.5 ps at worst
 
 
 =============================

@@ -28,7 +28,7 @@ Latency                    12 core cycles, constant (limit 16)
 Throughput                 4 pixels per cycle, 4.07 Gpixel/s peak (section 12)
 Texel store                8 banks, 16 fakeram_256x64, 8,192 texels
 Coefficient store          6 fakeram7_256x32
-Size                       43,934 cells at synthesis, 51,672 placed (run 005)
+Size                       43,913 cells at synthesis, 52,631 placed (run 007)
 Outline                    2:1, 244.08 x 122.04 um (section 9.1)
 Modes                      func, shift
 =========================  ==================================================
@@ -365,8 +365,9 @@ Duty-cycle allowance                -48 ps                      -48 ps
 Setup uncertainty                   -30 ps                      -30 ps
 Macro setup (derated)               -55 ps
 Macro clock-to-output (derated)                                 -240 ps
-Left                                343 ps                      158 ps
-Left for                            register output and wire    wire and register setup
+Macro clock lead                    -40 ps                      +40 ps
+Left                                303 ps                      198 ps
+Left for                            register output and wire    wire, select and setup
 ==================================  ==========================  ==========================
 
 The constraints of both modes apply the allowance as clock uncertainty
@@ -382,7 +383,7 @@ the first half.
 The read half leaves far less room than the write half, and a vertical
 table's read adds a rotation select (two cell levels) and a fan-out to
 eight copies of each tap. The macros are therefore clocked ahead of the
-registers. The flow moves each macro's clock inverter up the tree until
+registers, which the table counts as the macro clock lead. The flow moves each macro's clock inverter up the tree until
 its clock pin leads the registers' mean arrival by 40 ps at SS, as long
 as the slew of the tree stays within its aim. The lead is taken from the
 write half, which keeps more than 60 ps of slack.
@@ -762,7 +763,8 @@ The plan estimated the logic at 40 to 60 mW at LANES = 2. The vertical
 pass, the horizontal passes and the matrices make up about two thirds of
 that logic and are doubled at LANES = 4, which gives about 65 to 100 mW
 until the sustained workload is simulated. The IR analysis therefore sees
-about 160 to 190 mW.
+about 160 to 190 mW. The sustained workload measured 120.3 mW at TT, of
+which 95.1 mW is in the macros (run 007, estimate).
 
 
 ===================
