@@ -26,6 +26,7 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       clean checkout, PASS
 008   power and IR, centred feed points  -            -            -           -          -       8,213
 009   release 1.0, clean checkout, PASS  +31.8        0            +16.9/+5.5  10/0       0       8,213
+010   release bars after clean-up, PASS  +31.8        0            +16.9/+5.5  10/0       0       8,213
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -35,4 +36,5 @@ paths with the duty-cycle allowance, which earlier runs left out; its
 overflow is the tracks over the derated capacity and the gcell edges
 short of tracks at the last global route. Run 008 ran only the power and
 IR checks, on run 007's layout, and read 1.56 % of static drop. Run 009
-is the release run with the release bars.
+is the release run with the release bars, and run 010 repeats it after
+a clean-up of shared script code.

@@ -26,7 +26,11 @@ allowance on every half-cycle macro path, the outline fixed at RTL
 freeze, hold held to at least 5 ps at FF, one region budget from the
 placed area, and the hand-off views in both modes (run 007,
 [runs/007-closure.rst](runs/007-closure.rst), with its paths before and
-after). Later commits change neither the RTL nor the layout.
+after). Later commits change neither the RTL nor the layout. Commit
+e95ddf0 moves two pieces of script code that the checks and the views
+shared into files of their own, and `make signoff RELEASE=1` passed on it
+again with the same figures (run 010,
+[runs/010-release-recheck.rst](runs/010-release-recheck.rst)).
 
 The job of the block is done by these results: sign-off passes on the
 rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
