@@ -32,6 +32,8 @@ PNR_HOLD_ARGS := -hold_missed_only
 # The project's own checks time the final layout with the router's
 # timer, one thread a case, as the layout stages do.
 CHECK_TIMER_RUN = $(PNR) -threads 1 -exit
+# The drop breakdown runs the router's grid analysis, one thread a case.
+GRID_RUN        = $(PNR) -threads 1 -exit
 
 # Simulation -----------------------------------------------------------
 
