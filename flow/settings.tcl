@@ -100,6 +100,8 @@ set grid_straps {
                         M9    1.600  1.000   5.400  1.350
 }
 set supply_pin_layer    M9
+# supply at the power corner (TT), for the drop analysis
+set supply_volts        0.70
 # via arrays at the default spacing break the cut rules above M6
 set cut_pitch(M6_M7)    0.078
 set cut_pitch(M7_M8)    0.078
@@ -217,3 +219,12 @@ set eco_setup_margin     0
 set eco_hold_margin      8
 set eco_hold_floor       6
 set eco_rounds           3
+
+# Trials ---------------------------------------------------------------
+
+# A trial layout or drop analysis may read settings of its own after
+# these, from the file that LAYOUT_TRIAL names; builds of record leave
+# it unset.
+if {[setting LAYOUT_TRIAL {}] ne ""} {
+    source $::env(LAYOUT_TRIAL)
+}

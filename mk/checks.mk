@@ -106,3 +106,23 @@ $(PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/report_paths.tcl scripts/corner_layout.
 # Bump feed points of the sign-off configuration, from the final layout
 power-sources:
 	python3 scripts/power_sources.py $(FINAL_DEF)
+
+# Drop analysis --------------------------------------------------------
+
+# The drop at the worst macro and logic pins of each rail by layer and
+# via level, from the router's grid analysis of the final layout with
+# sign-off's instance power, and the currents, worst pins and a drop map
+# of each rail from sign-off's drop files.
+IR_DIR    := $(BUILD)/ir
+IR_POWER  ?= $(SIGNOFF_DIR)/power/instances.tsv
+IR_FILES  ?= $(SIGNOFF_DIR)/ir
+
+.PHONY: ir-layers ir-report
+
+ir-layers: $(BUILD)/layout/final.odb
+	python3 scripts/ir_breakdown.py layers --config $(SIGNOFF_CONFIG) --db $< --power $(IR_POWER) \
+	    --out $(IR_DIR)/layers --jobs $(THREADS) -- env KIT_DIR=$(KIT_DIR) $(GRID_RUN)
+
+ir-report:
+	python3 scripts/ir_breakdown.py report --config $(SIGNOFF_CONFIG) --ir $(IR_FILES) --power $(IR_POWER) \
+	    --def $(FINAL_DEF) --kit $(KIT_DIR) --png-prefix $(IR_DIR)/drop_ --out $(IR_DIR)/report.txt
