@@ -82,8 +82,25 @@ puts "macro clock inverters: $index, one for each macro"
 
 # Clock trees ----------------------------------------------------------
 
+# The read half of a macro path has far less room than the write half,
+# so every macro is clocked ahead of the registers. The tree builder
+# takes a latency set on a clock pin as skew to build, so each macro's
+# clock pin first asks for a part of the lead, which every macro then
+# gets wherever its branch lies.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_pins "[$inst getName]/clk"
+    }
+}
+if {[llength $macro_clock_pins] != $macro_count} {
+    fail "found [llength $macro_clock_pins] macro clock pins, expected $macro_count"
+}
+set_clock_latency -$macro_clock_skew [get_pins $macro_clock_pins]
+
 estimate_parasitics -placement
-clock_tree_synthesis \
+clock_tree_synthesis -latency_as_skew \
     -buf_list      $clock_buffers \
     -root_buf      $clock_root_buffer \
     -max_skew      $clock_max_skew \
@@ -99,12 +116,12 @@ write_figures cts_tree [concat [timing_figures] [clock_figures]]
 
 # Macro clock lead -----------------------------------------------------
 
-# The read half of a macro path has far less room than the write half,
-# so every macro is clocked ahead of the registers. Its inverter is moved
-# up the tree, a buffer at a time, until the macro's clock pin leads the
-# registers' mean arrival by the set amount, or until the move would
-# take the slew of the net over the tree's aim even with the net's
-# driver sized up. A buffer left without loads is removed.
+# The rest of the lead comes from moving each macro's inverter up the
+# tree, a buffer at a time, until its clock pin leads the registers'
+# mean arrival by the set amount, or until the move would take the slew
+# of the net over the tree's aim even with the net's driver sized up,
+# one size past the tree's largest buffer at most. A buffer left
+# without loads is removed.
 proc macro_clock_pin {inverter} {
     foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -165,8 +182,9 @@ foreach inverter $inverters {
         # a driver of the upper net too weak for the added wire is sized up
         set upper_driver [net_driver $upper]
         set upper_master [$upper_driver getMaster]
-        if {[net_slew $upper] > $clock_slew_aim && [$upper_master getName] ne $clock_root_buffer} {
-            $upper_driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+        foreach size [list $clock_root_buffer $clock_buffer_largest] {
+            if {[net_slew $upper] <= $clock_slew_aim} { break }
+            $upper_driver swapMaster [[ord::get_db] findMaster $size]
             estimate_parasitics -placement
         }
         if {[net_slew $upper] > $clock_slew_aim} {
@@ -186,6 +204,10 @@ foreach inverter $inverters {
 detailed_placement
 estimate_parasitics -placement
 puts "macro clock lead: $moves moves, register mean [format %.1f $register_mean] ps"
+foreach pin $macro_clock_pins {
+    set lead [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
+    puts [format "macro clock lead: %-52s %6.1f ps" [string map {\\ {}} $pin] $lead]
+}
 
 # Timing repair --------------------------------------------------------
 

@@ -36,6 +36,32 @@ if {!$limits_short && !$setup_short && !$hold_short} {
 # the touched nets again and extracts anew. Rerouting takes a little of
 # the hold margin back, so a round that leaves hold under its floor is
 # followed by another.
+# repair_design leaves clock nets alone. A tree net whose slew passes
+# the aim gets its driver one size up in the clock buffer list, and the
+# largest buffer takes the next size of the library.
+proc repair_clock_slews {} {
+    set sizes [concat $::clock_buffers $::clock_buffer_largest]
+    set resized 0
+    foreach inst [$::block getInsts] {
+        set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {![string match clkbuf_* [$inst getName]] || $at < 0 || $at == [llength $sizes] - 1} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst > $::clock_slew_aim} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+            incr resized
+        }
+    }
+    puts "eco: $resized clock buffers one size up for slew"
+}
+
 proc eco_round {round limits_short setup_short hold_short} {
     global block reports
     array set was {}
@@ -46,6 +72,7 @@ proc eco_round {round limits_short setup_short hold_short} {
     remove_fillers
     global_route -start_incremental
     if {$limits_short} {
+        repair_clock_slews
         repair_limits
     }
     if {$setup_short} {

@@ -85,19 +85,23 @@ set tap_distance        25
 
 set supply_power        VDD
 set supply_ground       VSS
-# The macros draw about 80 mW and the logic 60 to 100 mW on 0.03 mm2,
-# so M8 and M9, which carry no signals, are nearly solid, and M5 runs at
-# half the stock pitch. The M1 and M2 rails between the M5 straps take
-# most of the drop: at the stock pitch it read 2.2 % at SS, at half of
-# it 1.4 %. Each M5 strap drops a via stack to every rail, which costs
-# horizontal tracks on M2 and M4 beside it.
+# The grid follows the bump plan of the integration notes, VDD and VSS
+# pads alternating every 25 um. M8 and M9 carry no signals and take
+# straps just under the 0.5 um at which their spacing rises to 0.5 um,
+# alternating VDD and VSS at 1.11 um, so that 45 pairs span the 50 um
+# of a rail's bump pitch: a strap of each rail runs under every pad row
+# and column of that rail, and each pad feeds 15 straps of its rail
+# where its own M8 strap lies beneath. M7 straps take the widest width
+# of the layer's table at 2.7 um, since signals use under a fifth of
+# its tracks. M5 and M6 keep the release 1.0 straps, which the logic's
+# routing crosses.
 #                       layer width  spacing pitch  offset
 set grid_straps {
                         M5    0.120  0.072   2.700  1.200
                         M6    0.288  0.096   5.400  1.500
-                        M7    0.288  0.160   5.400  2.700
-                        M8    1.600  1.000   5.400  1.350
-                        M9    1.600  1.000   5.400  1.350
+                        M7    0.544  0.160   2.700  1.350
+                        M8    0.496  0.059   1.110  1.082
+                        M9    0.496  0.059   1.110  0.436
 }
 set supply_pin_layer    M9
 # supply at the power corner (TT), for the drop analysis
@@ -178,6 +182,8 @@ set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_hor
 set clock_wire_layer     M5
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer    BUFx12_ASAP7_75t_L
+# the next size, for clock nets that the ECO finds over the slew aim
+set clock_buffer_largest BUFx16f_ASAP7_75t_L
 set macro_clock_inverter INVx4_ASAP7_75t_L
 # ps; the sign-off bar of 60 ps is at TT. The tree is built to it at SS
 # with room for what routed wires add.
@@ -187,8 +193,11 @@ set clock_max_skew       40
 # ps from the clock's mean arrival at the slow corner
 set port_register_window 47
 # ps by which every macro's clock pin leads the registers' mean arrival
-# at the slow corner, and the most buffers its inverter may move up
+# at the slow corner, the part of it that the tree builds as skew (none
+# here, so the tree balances the macro pins with the registers), and
+# the most buffers that a macro's inverter may then move up
 set macro_clock_lead     40
+set macro_clock_skew     0
 set macro_clock_steps    3
 
 # Timing repair --------------------------------------------------------
