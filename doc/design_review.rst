@@ -408,3 +408,104 @@ listed below.
        the 47 ps window of the port registers around the mean clock
        arrival, which the gated entries keep (3.9 ps at SS in run 007, by the flow's figures).
      - ``make checks`` (clock_tree) at every corner and mode
+
+
+=====================================
+5 Review of the release 1.1 grid
+=====================================
+
+The grid of release 1.1 changes the power plan, so it was reviewed
+against the requirements by a reviewer who had no part in it, from the
+specification's section 10, the grid scripts and settings, the layout of
+run 011 and sign-off's drop files. The reviewer worked the macro
+currents, the tracks given up, the via and spacing rules above M6, the
+alignment of the feed points and the drop budget through the plan. The
+rules, the via arrays, the alignment (worst strap 0.219 um off its pad
+column, against a half width of 0.248 um) and the drop figures cleared.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR30
+     - The plan said the logic keeps its M2 to M6 tracks at no cost, but
+       the vertical wiring that leaves M7 raised the router's usage of M3
+       from 32.2 to 35.4 % and of M5 from 13.3 to 16.2 %. Grid F2, turned
+       down for taking M3 and M5 tracks, raised M3 by 2.7 and M5 by 0.9
+       points in its trial layout, so the stated reason for the choice
+       did not hold. The column-select figures of M4 and M6 were quoted
+       as 61 and 53 % where the report gives 60.0 and 51.2 %.
+     - medium
+     - The specification (10.3) and run 011 now give the moved demand
+       and compare both grids on the router's usage. The M7 grid is kept
+       for the lower ``VSS`` drop and for the unchanged via stacks to
+       the rails, and the quoted figures are corrected. The layout routes
+       with 7 tracks over the derated capacity and no gcell edge short.
+     - run 011 (route usage), runs 012 and 013 (routing, slack)
+   * - DR31
+     - No current density is judged. A table macro takes 5.65 mA through
+       330 cuts between M4 and M5 and 24 vias between M5 and M6, and
+       sign-off's current file gives 115 uA on the worst M4 to M5 cut and
+       342 uA on the worst M5 to M6 cut. The crossings of the M5 straps
+       with the M4 bars would hold 2 x 2 cuts where the grid places 1 x 2.
+     - low
+     - None in release 1.1. The kit gives no current limit, the path is
+       that of release 1.0, and V4 and V5 hold at most 6 % of the worst
+       drop. The
+       specification (10.4), the run record and the release notes state
+       the figures and that the density is not judged.
+     - run 011, section 5 (not checked)
+   * - DR32
+     - The settings said that the default via arrays break the cut rules
+       above M6, but the V6 and V7 pitches equal the LEF's defaults and
+       the default V8 array meets the LEF's spacing.
+     - low
+     - The pitches stay, and the comment now names the rules they serve:
+       the DRC deck's wider V6 spacing and the sign-off command's notes
+       on V8. The deck and LVS pass on the layout.
+     - runs 012 and 013 (drc, lvs)
+   * - DR33
+     - The 45 pairs span 49.95 um, so the straps drift 0.05 um west of
+       the pads in every 50 um, and the westmost fed strap of the pad at
+       x = 222.04 um lies 0.259 of its 0.496 um under the pad while its
+       whole feed square is fed.
+     - low
+     - None in release 1.1: one strap in 15 of a pad, and the rule
+       feeds the straps whose centre lies under the pad. The
+       specification (10.2, 10.3) states the rule and the overhang. A
+       pair pitch of 1.1111 um would remove the drift.
+     - specification 10.3
+   * - DR34
+     - Section 10.2 gave the pad rows but not the pad columns, on which
+       the alignment and the feed points depend, and called the 25 um
+       offset the distance between the rails, while the nearest pads of
+       the two rails are 35.4 um apart.
+     - low
+     - Section 10.2 gives both column sets and the offset in x and y.
+     - specification 10.2
+   * - DR35
+     - Section 10.1 gave 2.8 mW of Liberty power per macro and 92 mW in
+       all where the power table gives 2.96 mW and 95.1 mW. Section 10.4
+       said M8 and M9 take about half of the drop where the breakdown
+       gives 66 % at the worst ``VSS`` macro, and put that macro 35 um
+       from its pad column where its centre lies 36.5 um away.
+     - low
+     - The figures are corrected from the power table and the
+       breakdown.
+     - run 011 (drop.txt, layers.txt)
+   * - DR36
+     - The 1.0 % and 1.0 % split with the texture unit had no stated
+       basis, and the integrator got no current to check its share with.
+     - low
+     - The specification (10.1) and the integration notes (7.3) state
+       that the split is equal because no estimate of the texture unit's
+       grid is given, and give 17.2 mA per ``VDD`` pad and 14.3 mA per
+       ``VSS`` pad, so the texture unit's 7 mV allows about 0.41 and
+       0.49 ohm to each pad.
+     - integration notes 7.3

@@ -7,8 +7,8 @@ The chroma sampler is delivered to the texture unit as one hard block,
 each request carries one luma quad. Requests from the tag unit and fills
 from the texture L2 enter on its west edge, and RGB results leave on its
 east edge to the return path. The sign-off command gave SIGNOFF PASS on
-the present layout in run 007, and every figure below comes from that run
-unless another source is named. Ports and behaviour are given in the
+the present layout of release 1.1 in run 012, and every figure below
+comes from that run unless another source is named. Ports and behaviour are given in the
 Chroma sampler interface, and the implementation in the Chroma sampler
 specification.
 
@@ -69,14 +69,14 @@ parasitics under the name of each corner.
 The die is 244.08 x 122.04 um (29,787.5 um2), twice as wide east to west
 as it is tall, with a core of 239.76 x 117.72 um inside a margin of
 2.16 um. The outline was fixed at RTL freeze and is a setting of the
-floorplan, so no later synthesis or ECO moves it. The LEF of run 007 has
+floorplan, so no later synthesis or ECO moves it. The LEF of run 012 has
 this size.
 
 
 2.2 Layers and keep-out
 -----------------------
 
-Signals are routed on M2 to M7 (run 007 has no signal wire on M1, M8 or
+Signals are routed on M2 to M7 (run 012 has no signal wire on M1, M8 or
 M9), and M8 and M9 carry power only. Every signal pin is on M6. The LEF
 closes M1 to M9 over the whole outline, so the texture unit routes
 nothing over the block and connects to it only at the pins on the west
@@ -87,7 +87,7 @@ and east edges and at the M9 supply straps (section 7).
 --------
 
 The 355 west pins and 145 east pins are grouped as listed below, each
-group in order from south to north (run 007, ``pins.txt``). The y range
+group in order from south to north (run 012, ``pins.txt``). The y range
 is that of the pin centres, which lie 0.035 um inside the edge. The scan pins sit between
 the data pins along each edge, and ``scan_in[i]`` lies within 0.9 um of
 the height of ``scan_out[i]``.
@@ -125,7 +125,7 @@ The location of every pin is in ``pins.txt``.
 
 The 22 macros are placed as listed below, in the north row and then the
 south row, each from west to east. The location is the lower-left corner
-of the macro in die coordinates (run 007, ``macros.txt``). A
+of the macro in die coordinates (run 012, ``macros.txt``). A
 ``fakeram_256x64`` measures 16.72 x 42.0 um and a ``fakeram7_256x32``
 8.36 x 42.0 um.
 
@@ -187,33 +187,32 @@ each half must last at least 4.5 ns.
 ---------------
 
 Both clocks enter at the middle of the west edge. The insertion delay
-from each clock pin to the register clock pins is given below, from
-sign-off's timing of run 007 with the assumed driver at the pin. The mean
-is the reference of the port budgets (section 4.3).
+from each clock pin to the register clock pins is given below, from the
+project's clock tree check on sign-off's parasitics of run 012. The mean
+is the reference of the port budgets (section 4.3), and sign-off reads
+the same means.
 
 ========  ======  ============  ==================  ========
 Clock     Corner  Mean, ps      Range, ps           Skew, ps
 ========  ======  ============  ==================  ========
-clk_core  SS      306.0         293.4 to 330.7      37.3
-clk_core  TT      224.1         214.5 to 240.8      26.3
-clk_core  FF      177.5         168.9 to 189.7      20.8
-clk_fill  SS      140.2         138.1 to 143.5      5.5
-clk_fill  TT      100.6         98.7 to 104.3       5.6
-clk_fill  FF      78.2          76.4 to 82.0        5.6
+clk_core  SS      295.1         282.3 to 310.4      28.1
+clk_core  TT      216.6         205.5 to 231.5      26.0
+clk_core  FF      172.0         162.0 to 187.4      25.4
+clk_fill  SS      140.9         137.8 to 144.5      6.7
+clk_fill  TT      101.0         98.4 to 105.2       6.8
+clk_fill  FF      78.5          75.9 to 82.7        6.8
 ========  ======  ============  ==================  ========
 
-The flow's own extraction of run 007 gives 305.2 ps mean and 37.9 ps
-skew for ``clk_core`` at SS, and 141.0 ps and 6.0 ps for ``clk_fill``.
-At sign-off of run 007 the port registers lie within 16.7 ps of the
-mean of ``clk_core`` and within 3.4 ps of the mean of ``clk_fill`` at SS,
-against a limit of 5 % of each period. The worst clock slew of run 007 is
-29.0 ps at TT at sign-off and 49.4 ps at SS in the project's clock tree
+At sign-off of run 012 the port registers lie within 15.3 ps of the
+mean of ``clk_core`` and within 3.5 ps of the mean of ``clk_fill`` at SS,
+against a limit of 5 % of each period. The worst clock slew of run 012 is
+28.4 ps at TT at sign-off and 49.0 ps at SS in the project's clock tree
 check, against 60 ps.
 
 The macro clock pins are hung higher on the ``clk_core`` tree than the
-registers, so that the macros are clocked about 40 ps ahead of them. In
-run 007 they arrive at 239.1 to 283.4 ps at SS (flow figures), which is
-22 to 66 ps ahead of the registers' mean. The lead is taken from the
+registers, so that the macros are clocked ahead of them. In run 012 they
+arrive at 220.3 to 280.5 ps at SS (flow figures), which is 17 to 77 ps
+ahead of the registers' mean. The lead is taken from the
 half-cycle write paths into the macros and gives the read paths out of
 them more room.
 
@@ -240,8 +239,8 @@ every port, shift mode             either    40 % of 10 ns
 Because the budgets are counted from the mean arrival, the block's
 insertion delay is part of the texture unit's clock tree. The registers
 of the tag unit, the L2 and the return path that face these ports must be
-clocked at the block's mean arrival (306.0 ps after the ``clk_core`` pin
-and 140.2 ps after the ``clk_fill`` pin at SS). A difference in one
+clocked at the block's mean arrival (295.2 ps after the ``clk_core`` pin
+and 140.9 ps after the ``clk_fill`` pin at SS). A difference in one
 direction shortens the budget, and in the other it is taken from hold.
 The minimum delay of 0 means that an input must not change before the
 mean arrival, and the fill inputs have the smallest hold margin of the
@@ -251,24 +250,26 @@ block (section 4.4).
 4.4 Timing results
 ------------------
 
-The worst slacks of run 007 at sign-off, with extracted parasitics and
+The worst slacks of run 012 at sign-off, with extracted parasitics and
 5 % OCV, are listed below.
 
 =====  ======  ==============  ==============
 Mode   Corner  Setup, ps       Hold, ps
 =====  ======  ==============  ==============
-func   SS      +31.8 estimate  +16.9
-func   TT      +63.6           +12.0
-func   FF      +78.9           +5.5
-shift  SS      +445.1          +16.9
-shift  TT      +607.0          +12.0
-shift  FF      +698.2          +5.5
+func   SS      +57.3 estimate  +9.1
+func   TT      +85.1           +10.6
+func   FF      +98.1           +6.7
+shift  SS      +455.7          +9.1
+shift  TT      +607.3          +10.6
+shift  FF      +691.6          +6.7
 =====  ======  ==============  ==============
 
 The worst setup path at SS is a read of a vertical coefficient table,
 from the macro to its read-data register, so that figure is an estimate
-(section 8). The worst hold path at FF runs from ``fill_data[10]`` to a
-fill FIFO entry.
+(section 8). The worst hold path at FF is a shift path, from a request
+decoder stage register to the scan input of a coefficient store
+register (6.6 ps on the router's timing of sign-off's parasitics, ``make
+paths``).
 
 
 ==================================
@@ -303,7 +304,7 @@ so the tag unit and the L2 must keep the rules below.
 
 A request sampled at rising edge n of ``clk_core`` is answered at the
 return path's edge n+12, for every request. The limit is 16 core cycles.
-The bench of run 007 measured 12 cycles on every result and a sustained
+The bench of run 012 measured 12 cycles on every result and a sustained
 4.07 Gpixel/s on the cosited 8K workload, against the 2.03 Gpixel/s
 required. Centered siting halves the rate in each direction in which it
 applies, because the tag unit must then split the quad (Chroma sampler
@@ -365,7 +366,7 @@ shift   1        10 ns, 10 ns       scan shift
 
 The block has 16 chains, stitched in layout, with 7,553 flip-flops in
 all. Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]``
-on the east edge and never crosses a clock domain. The chains of run 007
+on the east edge and never crosses a clock domain. The chains of run 012
 are listed below. Polarity tells whether a bit shifted in leaves at
 ``scan_out`` as sent (true) or inverted.
 
@@ -393,7 +394,7 @@ Chain    Clock     Length  Polarity
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
 chain. Both clocks shift at 100 MHz, and the project's scan shift
-simulation of run 007 shifted every chain of the netlist at that rate.
+simulation of run 012 shifted every chain of the netlist at that rate.
 
 While ``scan_en`` is 1 every macro's chip enable is held low, so the
 shift itself cannot read or write the store or the tables. The chip
@@ -412,16 +413,23 @@ sampler interface, section 8).
 7.1 Supply pins and feed points
 -------------------------------
 
-The supply pins are ``VDD`` and ``VSS``, each a set of M9 straps 1.6 um
+The supply pins are ``VDD`` and ``VSS``, each a set of M9 straps 0.496 um
 wide that run north to south from y = 2.151 um to 119.889 um. The straps
-of each rail repeat every 5.4 um, with 44 straps of ``VDD`` and 45 of
-``VSS``.
+alternate between the rails every 0.555 um, from x = 2.596 um (``VSS``)
+to 241.801 um (``VDD``), with 216 straps of each rail. Below them the
+grid has M8 straps of the same width and pitch running west to east,
+0.544 um M7 straps every 2.7 um for each rail, and the release 1.0 straps
+on M5 and M6 (specification, section 10).
 
 The IR figures assume flip-chip bumps on the M9 straps. ``VDD`` and
 ``VSS`` bumps alternate on a checkerboard centred on the die, with a pad
 of 16 um every 50 um in both directions for each rail, and each pad feeds
-the straps of its rail that it covers. That gives 10 ``VDD`` pads with 30
-feed points and 12 ``VSS`` pads with 36 feed points, taken as ideal
+the straps of its rail that it covers, at the pad's centre row. The
+``VDD`` pads lie at x = 22.04 + 50 k um and y = 36.02 and 86.02 um, and
+the ``VSS`` pads at x = 47.04 + 50 k um and y = 11.02, 61.02 and
+111.02 um. Every pad row and column has a strap of its own rail within
+0.22 um of its centre on M8 and M9. That gives 10 ``VDD`` pads with 150
+feed points and 12 ``VSS`` pads with 180 feed points, taken as ideal
 supplies. A top that feeds the block in another way must repeat the
 analysis with its own feed points.
 
@@ -429,7 +437,7 @@ analysis with its own feed points.
 7.2 Power
 ---------
 
-The power of run 007 is listed below. It was measured at TT on the
+The power of run 012 is listed below. It was measured at TT on the
 activity of the sustained cosited 8K workload in the functional mode, at
 the 0.70 V supply of the sign-off power and IR analysis.
 
@@ -437,13 +445,13 @@ the 0.70 V supply of the sign-off power and IR analysis.
 Part            Power, mW   Note
 ==============  ==========  ====================
 Macros          95.1        estimate (section 8)
-Combinational   11.9
+Combinational   12.0
 Sequential      8.5
-Clock           4.8
-Total           120.3       estimate (section 8)
+Clock           4.7
+Total           120.2       estimate (section 8)
 ==============  ==========  ====================
 
-At 0.70 V the block draws 120.3 / 0.70 = 171.8 mA. Glitch power is left
+At 0.70 V the block draws 120.2 / 0.70 = 171.8 mA. Glitch power is left
 out, because the activity comes from a simulation without cell delays.
 
 
@@ -453,20 +461,25 @@ out, because the activity comes from a simulation without cell delays.
 The limit of the specification is a static IR drop of 2 % of 0.7 V,
 14 mV, per rail. It is shared between the block and the texture unit,
 because the drop in the texture unit's grid and bumps adds to the drop
-inside the block. The block's own drop in run 008 (run 007's layout, on
-the feed points of section 7.1), from the feed points to its cells, is
-given below with the share left to the texture unit.
+inside the block. The block keeps its own drop, from the feed points of
+section 7.1 to its cells, within 1.0 % on each rail, and leaves 1.0 % to
+the texture unit. The block's drop in run 012 is given below with the
+share left to the texture unit.
 
-====  ====================  ================================================  ===============
-Rail  Block drop, estimate  Worst at                                          Left to the top
-====  ====================  ================================================  ===============
-VDD   1.56 %, 10.9 mV       u_coefficient_store.g_lane[2].u_horizontal.u_ram  0.44 %, 3.1 mV
-VSS   1.44 %, 10.1 mV       u_texel_store.g_bank[4].u_lo.u_ram                0.56 %, 3.9 mV
-====  ====================  ================================================  ===============
+====  ====================  ==============================================  ===============
+Rail  Block drop, estimate  Worst at                                        Left to the top
+====  ====================  ==============================================  ===============
+VDD   0.84 %, 5.9 mV        macro_clock_inverter_0, north edge at x = 183   1.16 %, 8.1 mV
+VSS   0.88 %, 6.1 mV        u_texel_store.g_bank[4].u_lo.u_ram, west end    1.12 %, 7.9 mV
+====  ====================  ==============================================  ===============
 
-The texture unit must keep its own static drop up to the feed points
-within the share left to it on each rail. Both block figures rest on the
-estimated macro power.
+The split is equal, because no estimate of the texture unit's grid is
+given. The texture unit must keep its own static drop up to the feed
+points within 1.0 % (7 mV) on each rail; the table shows what the block
+leaves at present. At the workload's 171.8 mA per rail a ``VDD`` pad
+carries 17.2 mA and a ``VSS`` pad 14.3 mA, so 7 mV allows about 0.41 ohm
+from the supply to each ``VDD`` pad and 0.49 ohm to each ``VSS`` pad. Both block figures rest on the estimated macro power. Release
+1.0 read 1.56 % and 1.44 % on the same bump plan.
 
 
 ===========
@@ -479,8 +492,8 @@ that of the standard cells. The figures below therefore rest on
 estimates.
 
 * Every path into or out of a macro, and with it the half-cycle budgets,
-  the hold margins at the macro pins and the worst setup slack of run 007
-  (+31.8 ps at SS).
+  the hold margins at the macro pins and the worst setup slack of run 012
+  (+57.3 ps at SS).
 * The macro arcs inside the Liberty models.
 * The macro power, which is the Liberty figure plus the stated 1.5 mW per
   ``fakeram_256x64`` and 1.0 mW per ``fakeram7_256x32``. The Liberty figure

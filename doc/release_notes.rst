@@ -2,15 +2,98 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.1 keeps the block's own static IR drop within 1.0 % of the
+supply on each rail, so that the texture unit has the other 1.0 % of the
+specification's 2 % for its grid and bumps. Release 1.0 left it 0.44 %
+on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
+and bump plan are those of release 1.0.
+
+
+====================
+1 Release 1.1
+====================
+
+1.1 Changes
+-----------
+
+The changes are listed below. Run 011 records the breakdown of the
+release 1.0 drop, the grids tried and the layout, and the specification's
+section 10 derives the grid.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Power grid           M8 and M9 straps of 0.496 um alternating between the rails every
+                     0.555 um, a strap of each rail under every pad row and column of its
+                     rail; M7 straps of 0.544 um every 2.7 um; M5 and M6 as before
+Feed points          the same bump plan written on the new straps: 150 ``VDD`` and 180
+                     ``VSS`` points in place of 30 and 36
+Sign-off             the block's share of the drop, 1.0 %, is a goal of the configuration
+Clock tree           the macro clock lead sizes the upper net's driver up to BUFx16f
+ECO                  a clock net that routing takes over the slew aim gets its driver one
+                     size up
+Drop analysis        the router's analysis fed at the bump points, and a breakdown of the
+                     drop by level, macro and region with a map of each rail
+                     (``make ir-layers``, ``make ir-report``)
+Views                LEF (new M9 straps), Liberty and SDC written again from the new layout
+Documents            specification sections 6.3, 10 and 11, integration notes, design
+                     review (DR30 onwards)
+===================  =====================================================================
+
+1.2 Sign-off
+------------
+
+Release 1.1 is signed off by ``make signoff RELEASE=1`` in a clean
+checkout of the release commit (run 013), after ``make signoff
+RECORD=1`` recorded its figures (run 012). The main figures are given
+below against release 1.0.
+
+==================================  =====================  ==================  ==================
+Figure                              Target                 Release 1.0         Release 1.1
+==================================  =====================  ==================  ==================
+Setup slack at SS, func             0 ps or more           +31.8 ps            +57.3 ps
+Hold slack at SS and FF             0 ps or more           +16.9 ps, +5.5 ps   +9.1 ps, +6.7 ps
+Static IR drop, VDD                 1.0 % (block's share)  1.56 %, 10.9 mV     0.84 %, 5.9 mV
+Static IR drop, VSS                 1.0 % (block's share)  1.44 %, 10.1 mV     0.88 %, 6.1 mV
+Power at TT, workload               (none)                 120.3 mW            120.2 mW
+Cell area                           regions 25/70/70 %     8,213 um2           8,218 um2
+Middle band and east density        70 %                   68.5 %, 69.0 %      68.5 %, 69.1 %
+Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4.07 Gpixel/s
+Latency, request to result          constant, at most 16   12 cycles           12 cycles
+==================================  =====================  ==================  ==================
+
+1.3 Known limits
+----------------
+
+The limits of release 1.0 below still hold, but for hold at FF, which
+now has 6.7 ps of sign-off margin, and the region densities, which stand
+at 68.5 % and 69.1 %. In addition:
+
+- The drop figures rest on the estimated macro power and on the bump
+  plan of the integration notes. A top that feeds the block in another
+  way must repeat the analysis.
+- No current density is judged, because the kit gives no limit. The
+  largest wire current on M9 fell from 6.8 mA to 1.3 mA (run 011).
+- M7 gives up 41 % of its tracks to the straps, and the router moves
+  about 2 points of the logic's vertical wiring from M7 to M3 and M5.
+- A macro whose clock lead stops at the tree's slew aim keeps less than
+  40 ps of lead. On this layout the leads are 14 to 75 ps, and the worst
+  read path holds 57.3 ps of slack at SS.
+
+
+====================
+2 Release 1.0
+====================
+
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
 unit. It is the four-lane block closed flat on ASAP7 at 1.05 GHz, on the
 memory release without the 256x128 macro, with the duty-cycle allowance
-of the half-cycle macro paths and the outline fixed at RTL freeze.
+of the half-cycle macro paths and the outline fixed at RTL freeze. It is
+commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
+rebuilds and signs it off again.
 
-
-==================
-1 Release contents
-==================
+2.1 Release contents
+--------------------
 
 The release holds the items below.
 
@@ -33,14 +116,13 @@ Documents        specification, interface, design review (DR1 to DR28), integrat
 ===============  ===========================================================================
 
 The committed views are rebuilt by ``make views`` and held equal to the
-rebuild by the sign-off command. The integration notes give the outline,
-pins, macro placement, clocks, resets, scan and power of the released
-layout.
+rebuild by the sign-off command. The integration notes now describe the
+layout of release 1.1; the outline, pins and macro placement are the same
+as in release 1.0.
 
 
-============
-2 Sign-off
-============
+2.2 Sign-off
+------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
 checkout of the release commit. The make target rebuilds synthesis, the
@@ -68,9 +150,8 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-==============
-3 Known limits
-==============
+2.3 Known limits
+----------------
 
 The limits below are known at release, each with its reason.
 

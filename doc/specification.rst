@@ -383,17 +383,22 @@ the first half.
 The read half leaves far less room than the write half, and a vertical
 table's read adds a rotation select (two cell levels) and a fan-out to
 eight copies of each tap. The macros are therefore clocked ahead of the
-registers, which the table counts as the macro clock lead. The flow moves each macro's clock inverter up the tree until
-its clock pin leads the registers' mean arrival by 40 ps at SS, as long
-as the slew of the tree stays within its aim. The lead is taken from the
-write half, which keeps more than 60 ps of slack.
+registers, which the table counts as the macro clock lead. The flow
+moves each macro's clock inverter up the tree until its clock pin leads
+the registers' mean arrival by 40 ps at SS, as long as the slew of the
+tree stays within its aim with the upper net's driver sized up to
+BUFx16f. Where a move stops at the aim, a macro keeps less lead. On the
+release 1.1 layout the leads are 14 to 75 ps (run 011), and the worst
+read path still holds 54.7 ps of slack at SS on the flow's reading. The
+lead is taken from the write half, which keeps more than 60 ps of slack.
 
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
 the rising edge half a period before the macro's falling edge. Either
 check keeps a margin of about half a period less the macro hold, the
 duty-cycle allowance, the hold uncertainty and the clock lead (476 - 55 -
-48 - 8 - 40 = 325 ps before any cell delay), at SS and at FF alike. No hold buffers are
+48 - 8 - 75 = 290 ps before any cell delay at the largest lead), at SS
+and at FF alike. No hold buffers are
 needed at the macro pins. These margins rest on the typical-only macro
 Liberty and are estimates until placed timing at SS and FF.
 
@@ -746,25 +751,138 @@ corners. The pin order for both edges is written by the project.
 10 Power grid
 ==============
 
-M1 and M2 carry the rails. Straps run on M5 (also over the macros, to
-their M4 pins), M6 and M7, and wide straps on M8 and M9. The block's
-supply pins are the M9 straps. Signals use M2 to M7.
+10.1 Drop budget
+----------------
 
 Static IR drop must stay within 2 % of 0.7 V, which is 14 mV per rail, at
-the typical corner. The block is flat, so it takes the whole limit. At
-full rate 1.5 mW per ``fakeram_256x64`` and 1.0 mW per ``fakeram7_256x32``
-are added to the macros' own Liberty power of about 2.8 mW each, so the
-macros draw about 16 x 4.3 + 6 x 3.8 = 92 mW (estimate). The Liberty
-figure may already include part of the added power. The locked sign-off
-limits add the two all the same, so the IR analysis uses the sum, which
-errs on the high side.
+the typical corner. The drop of the texture unit's grid and bumps, from
+its supply to the block's feed points, adds to the block's own drop from
+the feed points to its cells, so the limit is shared between the two. No
+estimate of the texture unit's grid is given, so the limit is split
+equally: the block keeps to 1.0 % (7 mV) on each rail and leaves 1.0 %
+to the texture unit. At the workload's 172 mA per rail a ``VDD`` pad
+carries 17.2 mA and a ``VSS`` pad 14.3 mA, so the texture unit's share
+allows about 0.41 ohm from its supply to each ``VDD`` pad and 0.49 ohm to
+each ``VSS`` pad. The block's share is a goal of the sign-off
+configuration, on the highest drop of either rail.
 
-The plan estimated the logic at 40 to 60 mW at LANES = 2. The vertical
-pass, the horizontal passes and the matrices make up about two thirds of
-that logic and are doubled at LANES = 4, which gives about 65 to 100 mW
-until the sustained workload is simulated. The IR analysis therefore sees
-about 160 to 190 mW. The sustained workload measured 120.3 mW at TT, of
-which 95.1 mW is in the macros (run 007, estimate).
+At full rate 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+``fakeram7_256x32`` are added to the macros' own Liberty power of
+2.96 mW each on the workload, so the macros draw 16 x 4.46 + 6 x 3.96 =
+95.1 mW (estimate). The Liberty figure may already include part of the added
+power. The locked sign-off limits add the two all the same, so the IR
+analysis uses the sum, which errs on the high side. The sustained
+workload measured 120.2 mW at TT, of which 95.1 mW is in the macros,
+which gives 172 mA per rail (run 011, estimate).
+
+The current density differs by region, as listed below (run 011). The
+macros draw four times the current per area of the logic.
+
+==============  =========  ===========  ========
+Region          Area, um2  Current, mA  mA/mm2
+==============  =========  ===========  ========
+Macros          13,343     135.9        10,180
+Middle band     5,600      14.9         2,660
+East            8,660      18.7         2,160
+Channels        2,692      2.3          860
+==============  =========  ===========  ========
+
+10.2 Feed points
+----------------
+
+The block is fed from flip-chip bumps on its M9 straps. ``VDD`` and
+``VSS`` pads of 16 um alternate on a checkerboard centred on the die,
+every 50 um for each rail, with the rows and columns of the two rails
+offset by 25 um in x and y. The 10 ``VDD`` pads lie at x = 22.04 + 50 k
+and y = 36.02 and 86.02 um, and the 12 ``VSS`` pads at x = 47.04 + 50 k
+and y = 11.02, 61.02 and 111.02 um. Each pad feeds the M9 straps of its
+rail whose centre lies under it, at the pad's centre row, each point
+over a square of the strap's width. The bump plan is the texture unit's
+and stays as it is.
+
+10.3 Straps
+-----------
+
+M1 and M2 carry the rails. Straps run on M5 (also over the macros, to
+their M4 supply bars), M6, M7, M8 and M9. The block's supply pins are the
+M9 straps. Signals use M2 to M7. The straps are listed below.
+
+=====  =========  ==============  ==========  ===========================
+Layer  Width, um  Pair pitch, um  Direction   Set by
+=====  =========  ==============  ==========  ===========================
+M5     0.120      2.70            vertical    logic tracks, macro bars
+M6     0.288      5.40            horizontal  logic tracks
+M7     0.544      2.70            vertical    widest of the layer's table
+M8     0.496      1.11            horizontal  spacing rule for wide metal
+M9     0.496      1.11            vertical    spacing rule for wide metal
+=====  =========  ==============  ==========  ===========================
+
+The release 1.0 grid had 1.6 um straps on M8 and M9 every 5.4 um and
+0.288 um M7 straps every 5.4 um. It read 1.56 % on ``VDD`` and 1.44 % on
+``VSS`` (run 008). The breakdown of that drop (run 011) gave two causes.
+First, M8 and M9 took 55 % of the drop at the worst ``VDD`` macro and
+67 % at the worst ``VSS`` macro. With each rail's straps covering 30 % of
+either layer, the current spreads out from a pad through about 1.35 ohm
+per square in each direction. Second, the ``VDD`` feed points of the
+southern pad row fell between two ``VDD`` M8 straps, so their current
+first ran 2.5 um along a 1.6 um M9 strap, while the northern row sat on
+one. The southern half of the die read 3 to 4 mV more than the northern
+half.
+
+M8 and M9 carry no signals, so they take the most metal that their
+spacing rules allow. Straps under 0.5 um wide need 0.04 um of spacing,
+and wider straps 0.5 um or more, so straps of 0.496 um alternate between
+the rails at 0.555 um, and each rail covers 45 % of the layer. The pair
+pitch is chosen so that 45 pairs span a rail's 50 um bump pitch (1.11 um,
+so 49.95 um), which puts the 25 um between the rails at 22.5 pairs: a
+strap of each rail runs under every pad row and column of that rail,
+within 0.22 um of its centre. Each pad then feeds 15 straps of its rail,
+and each feed point has its own rail's M8 strap beneath it. The pairs
+span 49.95 um, not 50, so the straps drift 0.05 um west of the pads in
+every 50 um, and the westmost fed strap of a pad lies 0.26 to 0.46 um of
+its 0.496 um under the pad.
+
+M7 takes the widest strap of its width table, 0.544 um, at half the
+release 1.0 pitch. Signals used 11 % of M7's tracks in the core, against
+60 % of M4 and 51 % of M6 in the column selects, so M7 gives up 41 % of
+its tracks to the straps (the router's resource, run 011). The logic
+regions keep every track of M2 to M6, but the vertical wiring that moves
+off M7 raises the router's usage of M3 from 32.2 to 35.4 % and of M5
+from 13.3 to 16.2 %, and M2, M4 and M6 stay within 0.4 points. A
+0.216 um M5 strap (grid F2 of run 011) raised M3's usage by about as
+much (2.7 points in its trial layout) and M5's by 0.9 points. The M7
+grid was taken for the lower drop on ``VSS``, the harder rail (0.89
+against 0.91 % on the release 1.0 placement), and because it leaves the
+via stacks from M5 to the rails as they were. M5 and M6 keep the release
+1.0 straps.
+
+10.4 Result
+-----------
+
+The drop of the grid at the workload's power is listed below (run 011,
+sign-off's analysis, estimate).
+
+====  ====================  ====================  ====================================
+Rail  Release 1.0           Now                   Worst at
+====  ====================  ====================  ====================================
+VDD   1.56 %, 10.9 mV       0.84 %, 5.9 mV        macro clock inverter at the north edge
+VSS   1.44 %, 10.1 mV       0.88 %, 6.1 mV        u_texel_store.g_bank[4].u_lo.u_ram
+====  ====================  ====================  ====================================
+
+M8 and M9 still take 51 % of the drop at the worst ``VDD`` macro and
+66 % at the worst ``VSS`` macro. The worst ``VSS`` macro lies at the west
+end, its centre 36.5 um from the nearest ``VSS`` pad column, and the
+worst ``VDD`` pins lie in the rows at the north and south edges, 34 um
+from the ``VDD`` pad rows.
+
+The kit gives no current-density limit, so none is judged. The macros'
+current enters through their M4 supply bars and the M5 straps that cross
+them: a texel macro takes 6.37 mA through about 660 cuts between M4 and
+M5 (9.7 uA each on average) and a table macro 5.65 mA through 330 cuts
+(17.1 uA), and sign-off's current file gives at most 115 uA per cut
+there and 342 uA per cut between M5 and M6, where a table macro has 24
+vias. The solver loads each macro along its centre, so these peaks are
+high. The largest M9 wire current fell from 6.8 to 1.3 mA.
 
 
 ===================
@@ -775,8 +893,8 @@ Each clock enters at the middle of the west edge. ``clk_core`` runs a
 trunk east along the middle band, with branches north and south into the
 bank channels and the east region, and is balanced to every flip-flop.
 Every macro clock pin, behind its wrapper inverter, is then hung higher
-on the tree, so that it leads the flip-flops by about 40 ps (section
-6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
+on the tree, so that it leads the flip-flops by up to 40 ps or a step
+more (section 6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
 logic and its synchronizers at the west end. The request and result port
 registers are not gated (section 6.2).
 

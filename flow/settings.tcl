@@ -92,8 +92,8 @@ set supply_ground       VSS
 # of a rail's bump pitch: a strap of each rail runs under every pad row
 # and column of that rail, and each pad feeds 15 straps of its rail
 # where its own M8 strap lies beneath. M7 straps take the widest width
-# of the layer's table at 2.7 um, since signals use under a fifth of
-# its tracks. M5 and M6 keep the release 1.0 straps, which the logic's
+# of the layer's table at 2.7 um, since signals used 11 % of its tracks
+# in the core. M5 and M6 keep the release 1.0 straps, which the logic's
 # routing crosses.
 #                       layer width  spacing pitch  offset
 set grid_straps {
@@ -106,7 +106,9 @@ set grid_straps {
 set supply_pin_layer    M9
 # supply at the power corner (TT), for the drop analysis
 set supply_volts        0.70
-# via arrays at the default spacing break the cut rules above M6
+# The DRC deck wants more cut spacing above M6 than the technology LEF
+# states (0.045 um on V6), and the sign-off command's notes on grids
+# above M6 give 0.114 um for V8, so the cuts above M6 take these pitches.
 set cut_pitch(M6_M7)    0.078
 set cut_pitch(M7_M8)    0.078
 set cut_pitch(M8_M9)    0.114

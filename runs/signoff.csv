@@ -1,16 +1,16 @@
 name,figure,value
 chroma_sampler,bench_gpixels_per_s,4.07
 chroma_sampler,bench_latency_cycles,12
-chroma_sampler,cell_area_um2,8212.99
+chroma_sampler,cell_area_um2,8218.35
 chroma_sampler,core_area_um2,28224.5
 chroma_sampler,die_area_um2,29787.5
 chroma_sampler,excepted_endpoints,4224
 chroma_sampler,exceptions,16
-chroma_sampler,hold_slack_ns,0.005509
+chroma_sampler,hold_slack_ns,0.0067
 chroma_sampler,max_delays_ns,2.202
 chroma_sampler,period_ns,0.952
-chroma_sampler,power_mw,120.285
-chroma_sampler,setup_slack_ns,0.031843
+chroma_sampler,power_mw,120.238
+chroma_sampler,setup_slack_ns,0.057321
 chroma_sampler,synth_cells,43913
 chroma_sampler,timed_endpoints,33528
-chroma_sampler,wire_length_um,436607
+chroma_sampler,wire_length_um,437658
