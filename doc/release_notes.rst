@@ -43,9 +43,11 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
 1.2 Sign-off
 ------------
 
-Release 1.1 is signed off by ``make signoff RELEASE=1`` in a clean
-checkout of the release commit (run 013), after ``make signoff
-RECORD=1`` recorded its figures (run 012). The main figures are given
+Release 1.1 is commit a5a092f. It is signed off by ``make signoff
+RELEASE=1`` in a clean checkout of the release commit (run 013), after
+``make signoff RECORD=1`` recorded its figures on commit 6ab65e6, whose
+RTL, scripts and settings differ from it in comments only (run 012). The later commits of
+the release change documents and records only. The main figures are given
 below against release 1.0.
 
 ==================================  =====================  ==================  ==================
@@ -79,6 +81,13 @@ at 68.5 % and 69.1 %. In addition:
 - A macro whose clock lead stops at the tree's slew aim keeps less than
   40 ps of lead. On this layout the leads are 14 to 75 ps, and the worst
   read path holds 57.3 ps of slack at SS.
+- The M8 and M9 straps drift 0.05 um west of the bump pads in every
+  50 um, so the westmost fed strap of a pad lies partly outside it (at
+  worst 0.26 of its 0.496 um under the pad) and is fed over its whole
+  square (DR33).
+- The crossings of the M5 straps with the macros' M4 bars carry 1 x 2
+  cuts where 2 x 2 would fit, and a table macro reaches M6 through 24
+  vias (DR31). No limit is broken, because the kit gives none.
 
 
 ====================

@@ -2,9 +2,9 @@
 .. 011-grid.rst  drop breakdown and the grid of release 1.1
 .. ----------------------------------------------------------------------
 
-##################################################
+###################################################
 Run 011: drop breakdown and the grid of release 1.1
-##################################################
+###################################################
 
 Release 1.0 reads a static drop of 1.56 % on ``VDD`` and 1.44 % on
 ``VSS`` (run 008), which leaves the texture unit 0.44 % and 0.56 % of the
@@ -74,18 +74,18 @@ from the bump plan, and sign-off's drop analysis run on it alone
 (``--only ir``, with the release 1.0 power). The router's figures came
 first, in seconds each, and steered the choice.
 
-======================================================  ============  ============  ==============
-Grid                                                    VDD, sign-off VSS, sign-off Router VDD/VSS
-======================================================  ============  ============  ==============
-Release 1.0 (drawn again)                               1.56 %        1.44 %        9.66/8.57 mV
-A: M8 1.6 um, pitch 5.556 um, rows on their own straps  1.10 %        1.51 %        9.74/8.83 mV
-C: M8 and M9 0.496 um at 1.11 um, rows and columns      0.92 %        0.99 %        7.91/7.21 mV
+========================================================  ==============  ==============  ===============
+Grid                                                      VDD, sign-off   VSS, sign-off   Router VDD/VSS
+========================================================  ==============  ==============  ===============
+Release 1.0 (drawn again)                                 1.56 %          1.44 %          9.66/8.57 mV
+A: M8 1.6 um, pitch 5.556 um, rows on their own straps    1.10 %          1.51 %          9.74/8.83 mV
+C: M8 and M9 0.496 um at 1.11 um, rows and columns        0.92 %          0.99 %          7.91/7.21 mV
    on their own straps
-E: C and M7 0.544 um at 5.4 um                          0.89 %        0.97 %        7.50/6.96 mV
-F2: E and M5 0.216 um, three-column via stacks          0.78 %        0.91 %        6.91/6.41 mV
-G2: E and M5 0.312 um, three-column via stacks          0.77 %        0.91 %        6.65/6.44 mV
-H7: C and M7 0.544 um at 2.7 um (chosen)                0.81 %        0.89 %        6.77/6.58 mV
-======================================================  ============  ============  ==============
+E: C and M7 0.544 um at 5.4 um                            0.89 %          0.97 %          7.50/6.96 mV
+F2: E and M5 0.216 um, three-column via stacks            0.78 %          0.91 %          6.91/6.41 mV
+G2: E and M5 0.312 um, three-column via stacks            0.77 %          0.91 %          6.65/6.44 mV
+H7: C and M7 0.544 um at 2.7 um (chosen)                  0.81 %          0.89 %          6.77/6.58 mV
+========================================================  ==============  ==============  ===============
 
 Other grids were judged on the router's figures alone: M8 and M9 at
 0.496 um without the alignment to the pad rows (7.78/7.19 mV), 2.0 um

@@ -31,6 +31,7 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       of release 1.1, working build
 012   sign-off, grid of release 1.1,     +57.3        0            +9.1/+6.7   7/0        0       8,218
       clean checkout, PASS
+013   release 1.1, clean checkout, PASS  +57.3        0            +9.1/+6.7   7/0        0       8,218
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -42,8 +43,9 @@ short of tracks at the last global route. Run 008 ran only the power and
 IR checks, on run 007's layout, and read 1.56 % of static drop. Run 009
 is the release run with the release bars, and run 010 repeats it after
 a clean-up of shared script code.
+
 Run 011 broke the drop of release 1.0 down and tried grids on its
 placement with sign-off's drop analysis alone, then laid out the chosen
 grid and ran the whole sign-off on it in the working build, where only
-the record check failed, on the new setup figure. Run 012 is the
-recorded run of release 1.1.
+the record check failed, on the new setup figure. Runs 012 and 013 are
+the recorded and the release runs of release 1.1.

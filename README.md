@@ -13,24 +13,31 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-**Signed off.** Release 1.0 is commit f023eaa. `make signoff RELEASE=1`
+**Signed off.** Release 1.1 is commit a5a092f. `make signoff RELEASE=1`
 in a clean checkout of it rebuilt synthesis, the layout and the views,
 and gave `SIGNOFF PASS chroma_sampler: 30 passed` with the release bars
-(frozen, antenna, levels and faults not applicable), and the project's
-own checks passed 6 of 6 (run 009,
-[runs/009-release.rst](runs/009-release.rst)). The figures below come
-from that run. The release closes the first full pass: the duty-cycle
-allowance on every half-cycle macro path, the outline fixed at RTL
-freeze, hold held to at least 5 ps at FF, one region budget from the
-placed area, and the hand-off views in both modes (run 007,
-[runs/007-closure.rst](runs/007-closure.rst), with its paths before and
-after). Later commits change neither the RTL nor the layout. Commit
-e95ddf0 moves two pieces of script code that the checks and the views
-shared into files of their own, and `make signoff RELEASE=1` passed on it
-again with the same figures (run 010,
-[runs/010-release-recheck.rst](runs/010-release-recheck.rst)).
+and the block's own IR goal of 1.0 % per rail (frozen, antenna, levels
+and faults not applicable), and the project's own checks passed 6 of 6
+(run 013, [runs/013-release.rst](runs/013-release.rst)). The figures
+below come from that run, which repeats the recorded run 012 of commit
+6ab65e6 ([runs/012-record.rst](runs/012-record.rst)).
+
+Release 1.1 keeps the block's static drop within 1.0 % on each rail, so
+that the texture unit has the other 1.0 % of the 2 % limit. The drop of
+release 1.0 (1.56 % and 1.44 %) was broken down by level, macro and
+region: M8 and M9 took most of it, and half of the `VDD` feed points lay
+between two `VDD` M8 straps. The grid now has 0.496 um M8 and M9 straps
+with a strap of each rail under every bump row and column of its rail,
+and wider M7 straps; the drop is 0.84 % on `VDD` and 0.88 % on `VSS`
+(run 011, [runs/011-grid.rst](runs/011-grid.rst), with drop maps before
+and after). RTL, outline, macros, pins and bump plan are unchanged.
+
+Release 1.0 is commit f023eaa (run 009,
+[runs/009-release.rst](runs/009-release.rst)); `git checkout f023eaa &&
+make signoff RELEASE=1` in a clean checkout rebuilds and signs it off
+again.
 
 The job of the block is done by these results: sign-off passes on the
 rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
@@ -41,28 +48,29 @@ shows the constant latency of 12 core cycles on every result at
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 009, the release run.
+run 013, the release run of release 1.1.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), 30 ps uncertainty | +31.8 ps slack | sign-off slack |
-| Half-cycle macro paths | 48 ps duty-cycle allowance on top | +31.8 ps (worst path of the block) | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), 30 ps uncertainty | +57.3 ps slack | sign-off slack |
+| Half-cycle macro paths | 48 ps duty-cycle allowance on top | +57.3 ps (worst path of the block) | sign-off slack |
 | Fill clock | 800 MHz (1.25 ns), 35 ps uncertainty | met | sign-off slack |
-| Scan shift, both clocks | 100 MHz | +445 ps slack at SS | sign-off slack, shift mode |
-| Hold at SS and FF | 8 ps uncertainty | +16.9 ps (SS), +5.5 ps (FF) | sign-off slack |
+| Scan shift, both clocks | 100 MHz | +456 ps slack at SS | sign-off slack, shift mode |
+| Hold at SS and FF | 8 ps uncertainty | +9.1 ps (SS), +6.7 ps (FF) | sign-off slack |
 | Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
-| Port registers from the mean arrival | 47 ps | 15.3 ps | make checks (clock_tree) |
-| Clock slew | 60 ps | 29.0 ps (TT, register pins), 49.4 ps (SS, every tree pin) | sign-off clocks, make checks |
+| Port registers from the mean arrival | 47 ps | 15.4 ps | make checks (clock_tree) |
+| Clock slew | 60 ps | 28.4 ps (TT, register pins), 49.0 ps (SS, every tree pin) | sign-off clocks, make checks |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
 | Scan | 16 chains of at most 800 flops | 16 chains of 456 to 580 | make checks (scan_shift) |
 | Starting utilization | 46 % | 45.7 % | floorplan, make checks |
 | Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
-| Region density, final layout | channels 25 %, middle band and east 70 % | 23.4 %, 68.5 %, 69.0 % | make checks (utilisation) |
+| Region density, final layout | channels 25 %, middle band and east 70 % | 23.3 %, 68.5 %, 69.1 % | make checks (utilisation) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
-| SLVT share | at most 32 % of cells | 8.0 % | make checks (slvt) |
-| Static IR drop per rail | 2 % | 1.56 % (10.9 mV) at 120.3 mW | sign-off ir, power |
+| SLVT share | at most 32 % of cells | 7.7 % | make checks (slvt) |
+| Static IR drop per rail | 2 % | 0.84 % VDD (5.9 mV), 0.88 % VSS (6.1 mV) at 120.2 mW | sign-off ir, power |
+| Block's own share of the drop | 1.0 % per rail | 0.88 % (worst rail) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 | Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
 
@@ -70,17 +78,19 @@ run 009, the release run.
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR28) and bit-exact reference model.
+- Specification, interface, design review (DR1 to DR36) and bit-exact reference model.
 - RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
 - Testbench of 12 runs written from the interface, passing on the RTL and on both netlists from random starts; coverage 100 %, every drawn mutant caught.
-- Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007), and with the release bars (run 009).
+- Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007), with the release bars (runs 009 and 013), and with the block's own IR goal of 1.0 % (runs 012 and 013).
 - Hand-off views in both modes, committed in `views/` and held equal to a rebuild by sign-off.
 
 Open:
 
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
-- Hold at FF has 5.5 ps of sign-off margin; the flow reads the port paths about 2 ps kinder than sign-off, so its ECO holds 6 ps.
+- No current density is judged on the grid, because the kit gives no limit; the macro path from M4 to M6 keeps the cuts of release 1.0 (DR31).
+- The M8 and M9 straps drift 0.05 um west of the bump pads in every 50 um, so the westmost fed strap of a pad lies partly outside it (DR33).
+- The router's own drop analysis reads up to 1.1 mV above sign-off's on this grid; sign-off's figures are the signed-off ones.
 
 ## Hand-off views
 
@@ -110,6 +120,7 @@ failed`.
 | `make views-commit` | copies the small text views into `views/` |
 | `make signoff` | rebuilds what changed and the views, runs the sign-off command, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
+| `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
 | `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit |
 | `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
@@ -127,5 +138,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what release 1.0 contains, its sign-off and its known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.1 and 1.0 contain, their sign-off and their known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
