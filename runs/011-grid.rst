@@ -179,6 +179,15 @@ Run 011                54.1        60.2        17.9        5.1
 4 Drop of the chosen grid
 =========================
 
+The feed points of the sign-off configuration changed with the grid:
+the points of release 1.0 lie on no M9 strap of the new grid, so
+``make power-sources`` wrote them again from the final DEF by the same
+rule and the same bump plan (16 um pads, 50 um per rail, 25 um offset
+between the rails). Each pad now feeds the 15 straps of its rail whose
+centre lies under it, 150 points on ``VDD`` and 180 on ``VSS`` in place
+of 30 and 36. The pads themselves, which the texture unit places, did
+not move.
+
 Sign-off's analysis of the chosen layout reads 5.87 mV (0.84 %) on
 ``VDD`` and 6.14 mV (0.88 %) on ``VSS`` (``runs/011/drop.txt``,
 ``runs/011/drop_VDD.png`` and ``runs/011/drop_VSS.png``). The worst
