@@ -25,7 +25,7 @@ launched at the rising edge of the clock given. ``fill_ready``,
 ============  ===  =====  ==========  ==================================================
 Port          Dir  Width  Clock       Description
 ============  ===  =====  ==========  ==================================================
-clk_core      in   1                  core clock, 1.05 GHz (0.952 ns)
+clk_core      in   1                  core clock, 1.05 GHz (0.952 ns), 1.2 GHz grade 0.832 ns
 clk_fill      in   1                  fill clock, 800 MHz (1.25 ns)
 rst_core_n    in   1      async       core domain reset, active low
 rst_fill_n    in   1      async       fill domain reset, active low
@@ -402,12 +402,12 @@ The minimum reset lengths are given below. Both clocks must run during any
 reset. A reset may start at any time, during the flush of an earlier one
 included.
 
-==========  ====================  =========================
-Pin         Minimum low time      At the nominal period
-==========  ====================  =========================
-rst_core_n  16 clk_core cycles    15.232 ns
-rst_fill_n  16 clk_fill cycles    20.0 ns
-==========  ====================  =========================
+==========  ====================  ===========  ===========
+Pin         Minimum low time      At 1.05 GHz  At 1.2 GHz
+==========  ====================  ===========  ===========
+rst_core_n  17 clk_core cycles    16.184 ns    14.144 ns
+rst_fill_n  16 clk_fill cycles    20.0 ns      20.0 ns
+==========  ====================  ===========  ===========
 
 Both pins must be asserted after power-up and after scan shift, because
 every register is unknown until then.
@@ -501,12 +501,12 @@ visibility bound of section 6.4 holds for the first line.
 
 The block has two modes, selected by ``scan_en`` as shown below.
 
-======  =======  =================  ================================
-Mode    scan_en  Clocks             Use
-======  =======  =================  ================================
-func    0        0.952 ns, 1.25 ns  normal operation
-shift   1        10 ns, 10 ns       scan shift
-======  =======  =================  ================================
+======  =======  ===========================  ================================
+Mode    scan_en  Clocks                       Use
+======  =======  ===========================  ================================
+func    0        0.952 or 0.832 ns, 1.25 ns   normal operation
+shift   1        10 ns, 10 ns                 scan shift
+======  =======  ===========================  ================================
 
 In shift mode the registers form 16 scan chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and holds at most 800 flip-flops. Chains

@@ -524,48 +524,54 @@ resolution at each crossing. Every valid bit resets at the 3rd edge, so
 the pipeline clear takes no cycle beyond the synchronizer.
 
 For ``rst_core_n`` the round trip runs from the fall to the core seeing
-``fill_ack``, as counted below.
+``fill_ack``, as counted below at the periods of both grades.
 
-===========================================================  ==================
-Step                                                         Worst case
-===========================================================  ==================
-core synchronizer and clear, core_flush = 1 at core edge 3    3 x 0.952 = 2.86 ns
-fill capture, 2nd stage, stop, pointer clear, fill_ack        5 x 1.25 = 6.25 ns
-core capture, 2nd stage, ready to act                         3 x 0.952 = 2.86 ns
-resolution, one fill and one core edge                        2.20 ns
-Total                                                         14.16 ns
-===========================================================  ==================
+=========================================================  ============  ============
+Step                                                       At 0.952 ns   At 0.832 ns
+=========================================================  ============  ============
+core synchronizer and clear, core_flush = 1 at core edge 3  2.86 ns       2.50 ns
+fill capture, 2nd stage, stop, pointer clear, fill_ack      6.25 ns       6.25 ns
+core capture, 2nd stage, ready to act                       2.86 ns       2.50 ns
+resolution, one fill and one core edge                      2.20 ns       2.08 ns
+Total                                                       14.16 ns      13.32 ns
+=========================================================  ============  ============
 
-That is 14.9 core cycles, and the minimum is set at 16 core cycles
-(15.23 ns). When a reset of that length ends, the fill side has already
-acknowledged and the core completes the flush at the 3rd edge after the
-rise.
+The core steps take 3 core cycles each and the fill step 5 fill cycles.
+At 0.952 ns the total is 14.9 core cycles, and at 0.832 ns it is 16.01,
+so 16 core cycles (13.31 ns) no longer cover it in the 1.2 GHz grade.
+The minimum is therefore 17 core cycles in both grades, which is
+16.18 ns at 0.952 ns and 14.14 ns at 0.832 ns. When a reset of that
+length ends, the fill side has already acknowledged and the core
+completes the flush at the 3rd edge after the rise.
 
 For ``rst_fill_n`` the core must have set ``core_flush`` and the fill side
 must see it before the reset ends, as counted below.
 
-===========================================================  ==================
-Step                                                         Worst case
-===========================================================  ==================
-fill synchronizer, fill_request = 1 at fill edge 4            4 x 1.25 = 5.00 ns
-core capture, 2nd stage, core_flush = 1                       3 x 0.952 = 2.86 ns
-fill capture and 2nd stage                                    2 x 1.25 = 2.50 ns
-resolution, one core and one fill edge                        2.20 ns
-Total                                                         12.56 ns
-===========================================================  ==================
+=========================================================  ============  ============
+Step                                                       At 0.952 ns   At 0.832 ns
+=========================================================  ============  ============
+fill synchronizer, fill_request = 1 at fill edge 4          5.00 ns       5.00 ns
+core capture, 2nd stage, core_flush = 1                     2.86 ns       2.50 ns
+fill capture and 2nd stage                                  2.50 ns       2.50 ns
+resolution, one core and one fill edge                      2.20 ns       2.08 ns
+Total                                                       12.56 ns      12.08 ns
+=========================================================  ============  ============
 
-That is 10.0 fill cycles, and the minimum is set at 16 fill cycles
-(20 ns). Both clocks must run during any reset.
+That is 10.0 and 9.7 fill cycles, and the minimum stays at 16 fill
+cycles (20 ns) in both grades. Both clocks must run during any reset.
+The testbench holds every reset at these minimums, or longer where a run
+says so, at the period of each grade.
 
 The rise of ``fill_ready`` is bounded from the same steps. After a fill
 reset the fill side stops, clears the pointer and sets ``fill_ack`` at
 fill edges 4 to 6 after the rise. The core acts within 3 core edges and
-one of resolution (3.81 ns), which the fill side captures by fill
-edge 10. The second stage, the ``fill_ready`` register and one edge of
-resolution bring the rise to fill edge 13 at the latest. After a core
-reset alone the core acts by 3.81 ns after the rise, and the rise comes
-by fill edge 8. The interface bound of 16 fill edges after the later rise
-keeps a margin of 3 edges.
+one of resolution (3.81 ns at 0.952 ns, 3.33 ns at 0.832 ns), which the
+fill side captures by fill edge 10. The second stage, the
+``fill_ready`` register and one edge of resolution bring the rise to
+fill edge 13 at the latest. After a core reset alone the core acts by
+3.81 ns after the rise (3.33 ns at 0.832 ns), and the rise comes by fill
+edge 8. The interface bound of 16 fill edges after the later rise keeps
+a margin of 3 edges in both grades.
 
 ``fill_ready`` loads 0 at the 3rd fill edge after either pin falls and is
 0 at the 4th, driven by ``u_reset_fill`` or by ``u_reset_core_fill``.

@@ -18,7 +18,8 @@ module chroma_sampler_tb;
   localparam int          RING         = 64;
   localparam int          MAX_LINES    = 4096;
   localparam int          REFILL_GAP   = 9;
-  localparam int          RESET_CYCLES = 16;
+  localparam int          CORE_RESET   = 17;
+  localparam int          FILL_RESET   = 16;
   localparam int          READY_FALL   = 4;
   localparam int          READY_RISE   = 16;
   localparam int          MAX_ERRORS   = 20;
@@ -120,6 +121,10 @@ module chroma_sampler_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.952;
+    if (!core_period_on_grid()) begin
+      fail($sformatf("core period %0.4f ns has a half period that is not a whole picosecond", core_period));
+      finish_run();
+    end
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
@@ -134,6 +139,14 @@ module chroma_sampler_tb;
       #(FILL_PERIOD / 2.0);
     end
   end
+
+  // Fill edges fall on odd multiples of 5 time steps, so the core half
+  // period must be a whole number of picoseconds to keep the edges apart.
+  function automatic bit core_period_on_grid();
+    real    half  = core_period * 500.0;
+    longint whole = longint'(half);
+    return half - real'(whole) < 1.0e-6 && real'(whole) - half < 1.0e-6;
+  endfunction
 
   // $realtime is copied to a variable first: used inside an expression the
   // simulator rounds it to whole nanoseconds.
@@ -1276,14 +1289,14 @@ module chroma_sampler_tb;
     if (on_clock_edge())
       fail("bench changes a reset pin on a clock edge");
     if (core) begin
-      if (now_ns() - core_fall_time < RESET_CYCLES * core_period - 0.001)
+      if (now_ns() - core_fall_time < CORE_RESET * core_period - 0.001)
         fail("core reset shorter than its minimum");
       rst_core_n     = 1'b1;
       core_low       = 1'b0;
       core_rise_edge = core_edge + 1;
     end
     if (fill) begin
-      if (now_ns() - fill_fall_time < RESET_CYCLES * FILL_PERIOD - 0.001)
+      if (now_ns() - fill_fall_time < FILL_RESET * FILL_PERIOD - 0.001)
         fail("fill reset shorter than its minimum");
       rst_fill_n = 1'b1;
       fill_low   = 1'b0;
@@ -1583,7 +1596,7 @@ module chroma_sampler_tb;
   task automatic start_up();
     background = BACKGROUND_STARTUP;
     start_fill_sequence(SEQUENCE_STARTUP, 0);
-    repeat (RESET_CYCLES + 1) @(posedge clk_core);
+    repeat (CORE_RESET + 1) @(posedge clk_core);
     #(core_period / 4.0);
     resets_rise(1'b1, 1'b0);
     wait_fill_sequence();
@@ -1639,7 +1652,7 @@ module chroma_sampler_tb;
   always begin
     wait (fill_sequence_busy);
     if (fill_sequence_kind == SEQUENCE_STARTUP) begin
-      repeat (RESET_CYCLES + 1) @(posedge clk_fill);
+      repeat (FILL_RESET + 1) @(posedge clk_fill);
       #(FILL_SETTLE);
       resets_rise(1'b0, 1'b1);
     end else begin
@@ -1664,6 +1677,11 @@ module chroma_sampler_tb;
     wait (!fill_sequence_busy);
   endtask
 
+  // core cycles that last at least the given time
+  function automatic int core_cycles_over(real time_ns);
+    return int'($ceil(time_ns / core_period));
+  endfunction
+
   task automatic both_reset(int core_count, int fill_count);
     resets_fall(1'b1, 1'b1);
     start_fill_sequence(SEQUENCE_HOLD, fill_count);
@@ -1671,8 +1689,9 @@ module chroma_sampler_tb;
     wait_fill_sequence();
   endtask
 
-  // kind 0 core, 1 fill, 2 both, starting after the given beat of a line
-  task automatic interrupted_line(int kind, int beats, int hold, output int first, output int second);
+  // kind 0 core, 1 fill, 2 both, starting after the given beat of a line,
+  // each pin held for its minimum plus the given cycles of its clock
+  task automatic interrupted_line(int kind, int beats, int extra, output int first, output int second);
     first  = new_line(pick_line_block());
     second = new_line(pick_line_block());
     send_line(first);
@@ -1680,14 +1699,14 @@ module chroma_sampler_tb;
     wait_fill_beats(first, beats);
     if (kind == 0) begin
       resets_fall(1'b1, 1'b0);
-      hold_core_reset(hold);
+      hold_core_reset(CORE_RESET + extra);
     end
     if (kind == 1) begin
       resets_fall(1'b0, 1'b1);
-      hold_fill_reset(hold);
+      hold_fill_reset(FILL_RESET + extra);
     end
     if (kind == 2)
-      both_reset(hold, hold);
+      both_reset(CORE_RESET + extra, FILL_RESET + extra);
   endtask
 
   // Undecided lines are read and settled, then a new line is sent, and the
@@ -2079,7 +2098,7 @@ module chroma_sampler_tb;
     repeat (5) @(posedge clk_core);
     #(core_period / 4.0);
     resets_fall(1'b1, 1'b0);
-    hold_core_reset(RESET_CYCLES);
+    hold_core_reset(CORE_RESET);
     wait_ready();
     for (int i = 0; i < 16; i++) begin
       int         block      = pick_known_block();
@@ -2098,12 +2117,12 @@ module chroma_sampler_tb;
     non_default_configuration();
     core_quiet();
     resets_fall(1'b1, 1'b0);
-    hold_core_reset(RESET_CYCLES);
+    hold_core_reset(CORE_RESET);
     wait_ready();
     cycles(40);
     for (int trial = 0; trial < long_trials; trial++) begin
       non_default_configuration();
-      interrupted_line(0, $urandom_range(1, 7), trial < 3 ? RESET_CYCLES : RESET_CYCLES + $urandom_range(1, 30), first, second);
+      interrupted_line(0, $urandom_range(1, 7), trial < 3 ? 0 : $urandom_range(1, 30), first, second);
       after_reset(first, second);
     end
     table_writes_at_reset();
@@ -2138,7 +2157,7 @@ module chroma_sampler_tb;
     for (int i = 0; i < 3; i++)
       stage_word[address_bank(line_addr[cut][i])] = line_data[cut][i];
     stage_known = 1'b1;
-    hold_fill_reset(RESET_CYCLES);
+    hold_fill_reset(FILL_RESET);
     wait_ready();
     fill_beat_limit = 8;
 
@@ -2162,11 +2181,11 @@ module chroma_sampler_tb;
     reset_traffic();
     fill_quiet();
     resets_fall(1'b0, 1'b1);
-    hold_fill_reset(RESET_CYCLES);
+    hold_fill_reset(FILL_RESET);
     wait_ready();
     cycles(40);
     for (int trial = 0; trial < long_trials; trial++) begin
-      interrupted_line(1, $urandom_range(1, 7), trial < 3 ? RESET_CYCLES : RESET_CYCLES + $urandom_range(1, 30), first, second);
+      interrupted_line(1, $urandom_range(1, 7), trial < 3 ? 0 : $urandom_range(1, 30), first, second);
       after_reset(first, second);
     end
     staged_beats_at_reset();
@@ -2179,11 +2198,11 @@ module chroma_sampler_tb;
     reset_traffic();
     non_default_configuration();
     core_quiet();
-    both_reset(RESET_CYCLES, RESET_CYCLES);
+    both_reset(CORE_RESET, FILL_RESET);
     wait_ready();
     cycles(40);
     for (int trial = 0; trial < short_trials; trial++) begin
-      interrupted_line(2, $urandom_range(1, 7), RESET_CYCLES, first, second);
+      interrupted_line(2, $urandom_range(1, 7), 0, first, second);
       after_reset(first, second);
     end
 
@@ -2193,8 +2212,8 @@ module chroma_sampler_tb;
     wait_fill_beats(first, 3);
     core_quiet();
     resets_fall(1'b1, 1'b0);
-    start_fill_sequence(SEQUENCE_LATE_FALL, RESET_CYCLES, 4.1);
-    hold_core_reset(RESET_CYCLES + 12);
+    start_fill_sequence(SEQUENCE_LATE_FALL, FILL_RESET, 4.1);
+    hold_core_reset(core_cycles_over(4.1 + FILL_RESET * FILL_PERIOD + 3.0));
     wait_fill_sequence();
     after_reset(first, first);
 
@@ -2203,11 +2222,11 @@ module chroma_sampler_tb;
     send_line(first);
     wait_fill_beats(first, 5);
     resets_fall(1'b0, 1'b1);
-    hold_fill_reset(RESET_CYCLES);
+    hold_fill_reset(FILL_RESET);
     repeat (3) @(posedge clk_fill);
     #(FILL_SETTLE);
     resets_fall(1'b1, 1'b0);
-    hold_core_reset(RESET_CYCLES);
+    hold_core_reset(CORE_RESET);
     after_reset(first, first);
     cycles(50);
   endtask
@@ -2220,7 +2239,7 @@ module chroma_sampler_tb;
     for (int step = 0; step < 27; step++)
       plan.push_back(step);
     foreach (plan[i]) begin
-      interrupted_line(plan[i] / 9, plan[i] % 9, RESET_CYCLES, first, second);
+      interrupted_line(plan[i] / 9, plan[i] % 9, 0, first, second);
       after_reset(first, second);
     end
     cycles(50);
