@@ -6,6 +6,35 @@ TOP      := chroma_sampler
 BUILD    := build
 THREADS  ?= 4
 
+# Speed grades ---------------------------------------------------------
+
+# GRADE picks the configuration that sign-off, the views, the paths and
+# the own checks judge: 1050 (1.05 GHz, the released one) or 1200. One
+# layout serves both, built at the constraints of LAYOUT_GRADE.
+GRADES       := 1050 1200
+GRADE        ?= 1050
+LAYOUT_GRADE ?= 1050
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+
+core_period_ps.1050 := 952
+core_period_ps.1200 := 832
+reset_bound_ps.1050 := 1250
+reset_bound_ps.1200 := 832
+grade_name.1050     := $(TOP)
+grade_name.1200     := $(TOP)_1200
+
+GRADE_NAME     := $(grade_name.$(GRADE))
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+
+# The constraints read these; synthesis and layout get the values of
+# LAYOUT_GRADE.
+export CORE_PERIOD_PS      := $(core_period_ps.$(GRADE))
+export FILL_RESET_BOUND_PS := $(reset_bound_ps.$(GRADE))
+LAYOUT_PERIODS := CORE_PERIOD_PS=$(core_period_ps.$(LAYOUT_GRADE)) FILL_RESET_BOUND_PS=$(reset_bound_ps.$(LAYOUT_GRADE))
+
 .PHONY: all ci synth floorplan place cts route finish views signoff checks clean
 
 all: finish

@@ -5,8 +5,13 @@
 
 # Clocks ---------------------------------------------------------------
 
-create_clock -name clk_core -period  952 [get_ports clk_core]
-create_clock -name clk_fill -period 1250 [get_ports clk_fill]
+# The speed grade gives the core period, 952 ps at 1.05 GHz and 832 ps at
+# 1.2 GHz, and the bound of rst_fill_n (see Resets).
+set core_period $::env(CORE_PERIOD_PS)
+set fill_period 1250
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fill -period $fill_period [get_ports clk_fill]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_fill]
@@ -14,12 +19,13 @@ set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core, which are
 # the paths into and out of the macros, carry a duty-cycle allowance of
-# 48 ps, 5 % of the period, for the source and the tree on top of the
-# plain uncertainty.
-set_clock_uncertainty -setup 78 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -setup 78 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
-set_clock_uncertainty -hold  56 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -hold  56 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+# 48 ps for the source and the tree on top of the plain uncertainty. It
+# is 5 % of the period at 1.05 GHz and is kept at 1.2 GHz.
+set duty_allowance 48
+set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -hold  [expr { 8 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -hold  [expr { 8 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -73,8 +79,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         lappend core_scan_out [get_ports "scan_out\[$chain\]"]
     }
 }
-set core_scan_budget [expr {0.40 *  952}]
-set fill_scan_budget [expr {0.40 * 1250}]
+set core_scan_budget [expr {0.40 * $core_period}]
+set fill_scan_budget [expr {0.40 * $fill_period}]
 set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_in
 set_input_delay  {*}$core_edge -min 0                 $core_scan_in
 set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_out
@@ -86,15 +92,20 @@ set_output_delay {*}$fill_edge -min 0                 $fill_scan_out
 
 # Resets ---------------------------------------------------------------
 
-# The reset pins are asynchronous and reach only the first stage of
-# a reset_sync. Bound each to the period of its own domain's clock,
-# and drop hold, which has no meaning for an asynchronous input.
-# The zero input delay only gives the path a launching clock, without
-# which the timer lists the first stages as unconstrained endpoints.
+# The reset pins are asynchronous and reach only the first stage of a
+# reset_sync. rst_core_n reaches both domains and is bounded by the
+# shorter period. rst_fill_n reaches the fill domain alone and is bounded
+# by FILL_RESET_BOUND_PS, its own period at 1.05 GHz and the shorter
+# period at 1.2 GHz. Hold is dropped, because it has no meaning for an
+# asynchronous input. The zero input delay only gives the path a
+# launching clock, without which the timer lists the first stages as
+# unconstrained endpoints.
+set crossing_bound   [expr {min($core_period, $fill_period)}]
+set fill_reset_bound $::env(FILL_RESET_BOUND_PS)
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
 set_input_delay {*}$fill_edge 0 [get_ports rst_fill_n]
-set_max_delay  952 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_fill_n]
+set_max_delay $crossing_bound   -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $fill_reset_bound -ignore_clock_latency -from [get_ports rst_fill_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
 
 # Crossings ------------------------------------------------------------
@@ -105,8 +116,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
 # each to the shorter period, so that pointer bits arrive within one
 # destination cycle of each other, and drop hold, which has no fixed
 # phase to check against.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 

@@ -88,15 +88,17 @@ set_output_delay {*}$fill_edge -min 0       $fill_scan_out
 # Resets ---------------------------------------------------------------
 
 # The reset pins are asynchronous and reach only the first stage of
-# a reset_sync. Keep the functional bound of its own domain's period,
-# since the wires are the same in both modes, and drop hold, which has no
-# meaning for an asynchronous input. The zero input delay only gives the
-# path a launching clock, without which the timer lists the first stages
-# as unconstrained endpoints.
+# a reset_sync. Keep the functional bounds of the speed grade, since the
+# wires are the same in both modes, and drop hold, which has no meaning
+# for an asynchronous input. The zero input delay only gives the path a
+# launching clock, without which the timer lists the first stages as
+# unconstrained endpoints.
+set crossing_bound   [expr {min($::env(CORE_PERIOD_PS), 1250)}]
+set fill_reset_bound $::env(FILL_RESET_BOUND_PS)
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
 set_input_delay {*}$fill_edge 0 [get_ports rst_fill_n]
-set_max_delay  952 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_fill_n]
+set_max_delay $crossing_bound   -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $fill_reset_bound -ignore_clock_latency -from [get_ports rst_fill_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
 
 # Crossings ------------------------------------------------------------
@@ -107,8 +109,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
 # functional bound of the shorter period, since the wires are the same
 # in both modes, and drop hold, which has no fixed phase to check
 # against.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 

@@ -11,20 +11,24 @@
 
 # Clocks ---------------------------------------------------------------
 
-create_clock -name clk_core -period  952 [get_ports clk_core]
-create_clock -name clk_fill -period 1250 [get_ports clk_fill]
+# core period of the speed grade, as in func.sdc
+set core_period $::env(CORE_PERIOD_PS)
+set fill_period 1250
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fill -period $fill_period [get_ports clk_fill]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_fill]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core carry a
-# duty-cycle allowance of 48 ps, 5 % of the period, on top of the
-# plain uncertainty.
-set_clock_uncertainty -setup 78 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -setup 78 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
-set_clock_uncertainty -hold  56 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -hold  56 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+# duty-cycle allowance of 48 ps on top of the plain uncertainty.
+set duty_allowance 48
+set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -hold  [expr { 8 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -hold  [expr { 8 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
 
 set_propagated_clock [all_clocks]
 
@@ -34,14 +38,16 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Resets ---------------------------------------------------------------
 
-set_max_delay  952 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_fill_n]
+set crossing_bound   [expr {min($core_period, $fill_period)}]
+set fill_reset_bound $::env(FILL_RESET_BOUND_PS)
+set_max_delay $crossing_bound   -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $fill_reset_bound -ignore_clock_latency -from [get_ports rst_fill_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
 
 # Crossings ------------------------------------------------------------
 
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 

@@ -33,14 +33,17 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Resets ---------------------------------------------------------------
 
-set_max_delay  952 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_fill_n]
+# functional bounds of the speed grade, as in shift.sdc
+set crossing_bound   [expr {min($::env(CORE_PERIOD_PS), 1250)}]
+set fill_reset_bound $::env(FILL_RESET_BOUND_PS)
+set_max_delay $crossing_bound   -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $fill_reset_bound -ignore_clock_latency -from [get_ports rst_fill_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fill_n}]
 
 # Crossings ------------------------------------------------------------
 
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill]
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 

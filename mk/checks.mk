@@ -2,12 +2,12 @@
 # checks.mk  sign-off run and the project's own checks
 # ----------------------------------------------------------------------
 
-CHECKS_DIR        := $(BUILD)/checks
+CHECKS_DIR        ?= $(BUILD)/checks$(if $(filter-out 1050,$(GRADE)),/$(GRADE))
 FINAL_DEF         ?= $(BUILD)/layout/final.def
 FINAL_NETLIST     ?= $(BUILD)/layout/final.v
 SCAN_CHAINS       ?= $(BUILD)/layout/scan_chains.txt
-SIGNOFF_DIR       := $(BUILD)/signoff/$(TOP)
-SIGNOFF_QUICK_DIR := $(BUILD)/signoff/$(TOP).quick
+SIGNOFF_DIR       := $(BUILD)/signoff/$(GRADE_NAME)
+SIGNOFF_QUICK_DIR := $(BUILD)/signoff/$(GRADE_NAME).quick
 CELL_MODELS       := $(CHECKS_DIR)/cells/models.f
 KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
 MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)

@@ -2,11 +2,12 @@
 # ci.mk  checks of every landing
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG  := signoff/$(TOP).toml
+CI_CONFIG       := signoff/$(TOP).toml
+GRADE_CONFIG    := signoff/$(TOP)_1200.toml
 PLACED_DEF      ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS        := model signoff place equiv early floorplan simulation
+CI_STEPS        := model signoff grade place equiv early floorplan simulation
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -18,7 +19,11 @@ ci-model:
 # A folder of its own keeps the last full sign-off run and its
 # extraction, which the clock tree check reads.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/$(TOP).ci
+	signoff run $(CI_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/$(TOP).ci
+
+# The 1.2 GHz grade runs the same RTL and bench at its own core period.
+ci-grade:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_1200.ci
 
 # The layout scripts stop on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
@@ -36,7 +41,7 @@ ci-equiv:
 
 ci-early:
 	test -f $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(CI_CONFIG) --early $(PLACED_DEF)
 
 ci-floorplan:
 	test -f $(PLACED_DEF)

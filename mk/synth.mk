@@ -29,7 +29,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT_DIR)/.done
 	rm -rf $(SYNTH_DIR).next
 	mkdir -p $(SYNTH_DIR).next
-	$(SYNTH_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(SYNTH_SDC) $(SYNTH_DIR).next $(THREADS) \
+	$(LAYOUT_PERIODS) $(SYNTH_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(SYNTH_SDC) $(SYNTH_DIR).next $(THREADS) \
 	    > $(SYNTH_DIR).next/synth.log 2>&1 || { tail -20 $(SYNTH_DIR).next/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[0-2]\]|synth:)' $(SYNTH_DIR).next/synth.log
 	tclsh scripts/kit_macros.tcl check $(SYNTH_DIR).next/$(TOP).v

@@ -2,8 +2,11 @@
 # views.mk  hand-off views of the finished layout
 # ----------------------------------------------------------------------
 
-VIEWS_DIR       := $(BUILD)/views
-COMMITTED_DIR   := views
+# The 1.2 GHz grade has constraints and timing models of its own, in a
+# folder of their own. Both grades share the rest.
+GRADE_FOLDER    := $(if $(filter-out 1050,$(GRADE)),/$(GRADE))
+VIEWS_DIR       := $(BUILD)/views$(GRADE_FOLDER)
+COMMITTED_DIR   := views$(GRADE_FOLDER)
 VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
 VIEWS_ENV        = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
@@ -19,7 +22,7 @@ VIEWS           := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(ABSTRACT_VIEW
 
 # The small text views are committed, so that the integrator gets them
 # with the repository. GDS, netlist and parasitics stay in the build.
-COMMITTED_VIEWS := $(notdir $(ABSTRACT_VIEWS) $(MODE_SDC) $(TIMING_MODELS))
+COMMITTED_VIEWS := $(notdir $(if $(GRADE_FOLDER),,$(ABSTRACT_VIEWS)) $(MODE_SDC) $(TIMING_MODELS))
 
 .PHONY: views-commit
 

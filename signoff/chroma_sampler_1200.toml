@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# chroma_sampler_1200.toml  sign-off configuration of the 1.2 GHz speed grade
+# ----------------------------------------------------------------------
+
+include = ["signoff/chroma_sampler_1200.limits.toml", "signoff/chroma_sampler_common.toml"]
+design  = "designs/chroma_sampler_1200.json"
+
+# Modes ----------------------------------------------------------------
+
+# The constraints take the core period and the bound of rst_fill_n, in
+# ps, from these variables.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "832", FILL_RESET_BOUND_PS = "832" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "832", FILL_RESET_BOUND_PS = "832" }
+
+# Hand-off views -------------------------------------------------------
+
+# constraints and timing models of this grade
+[[rebuilt]]
+committed = "views/1200/*.lib"
+built     = "build/views/1200/*.lib"
+
+[[rebuilt]]
+committed = "views/1200/*.sdc"
+built     = "build/views/1200/*.sdc"
