@@ -204,6 +204,75 @@ foreach clock $clocks {
     }
 }
 
+# Duty-cycle distortion ------------------------------------------------
+
+# The tree's own distortion at a clk_core sink is the latency of the
+# source's falling edge less that of its rising edge, each taken midway
+# between early and late. Behind an inverting tree the rising pin edge
+# comes from the falling source edge. Each sink and the spread are
+# written for the derivation of the duty-cycle allowance.
+proc mid_arrival {pin edge} {
+    set early [get_property $pin arrival_min_$edge]
+    set late  [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 || abs($late) > 1e9} {
+        fail "no $edge arrival at [get_full_name $pin] in mode $::mode"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set duty(macro) {}
+set duty(flop)  {}
+set duty_lines  {}
+dict for {name record} $sinks {
+    lassign $record clock inverted is_macro
+    if {$clock ne "clk_core"} {
+        continue
+    }
+    set pin  [sta_pin $name]
+    set rise [mid_arrival $pin rise]
+    set fall [mid_arrival $pin fall]
+    if {$inverted} {
+        lassign [list $fall $rise] rise fall
+    }
+    set distortion [expr {$fall - $period(clk_core) / 2.0 - $rise}]
+    set kind [expr {$is_macro ? "macro" : "flop"}]
+    lappend duty($kind) $distortion
+
+    # A macro's own clock inverter is the one odd stage of its tree, so
+    # its share is reported apart: the distortion at the macro less that
+    # at the inverter's input.
+    set own -
+    if {$is_macro} {
+        set driver [[[$block findInst [lindex [split $name /] 0]] findITerm clk] getNet]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+                set input [sta_pin "[[$iterm getInst] getName]/A"]
+                set own [format %.1f [expr {$distortion - ([mid_arrival $input fall] - $period(clk_core) / 2.0 - [mid_arrival $input rise])}]]
+                lappend duty(inverter) $own
+            }
+        }
+        if {$own eq "-"} {
+            fail "no clock inverter drives $name"
+        }
+    }
+    lappend duty_lines [format "%-6s %8.1f %8.1f %8.1f %8s  %s" $kind $rise [expr {$fall - $period(clk_core) / 2.0}] $distortion $own $name]
+}
+foreach kind {macro flop inverter} {
+    if {![llength $duty($kind)]} {
+        fail "no clk_core $kind for the duty-cycle distortion"
+    }
+    dict set figures clk_core_duty_${kind}_min_ps  [format %.1f [tcl::mathfunc::min {*}$duty($kind)]]
+    dict set figures clk_core_duty_${kind}_max_ps  [format %.1f [tcl::mathfunc::max {*}$duty($kind)]]
+    dict set figures clk_core_duty_${kind}_mean_ps [format %.1f [mean $duty($kind)]]
+}
+set duty_file [open "[file rootname $out]_duty.txt" w]
+puts $duty_file "# $mode $corner, clk_core latency of the rising and falling source edge and their difference, ps"
+puts $duty_file [format "%-6s %8s %8s %8s %8s  %s" kind rise fall fall-rise inverter pin]
+foreach line [lsort -real -index 3 $duty_lines] {
+    puts $duty_file $line
+}
+close $duty_file
+
 # Port registers -------------------------------------------------------
 
 # Clock gate enables are endpoints too, but no port register.

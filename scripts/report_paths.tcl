@@ -75,6 +75,47 @@ if {![llength $macros]} {
     fail "no macro in the layout"
 }
 
+# Worst slack, total negative slack and failing endpoints of a class,
+# from one path an endpoint.
+set summary {}
+proc summarize {class paths} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0.0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    if {$worst eq ""} {
+        return
+    }
+    lappend ::summary [format "%-26s %8.1f %10.1f %8d %8d" $class $worst $total $failing [llength $paths]]
+}
+
+# The paths of each group of endpoints, keyed by a pattern on the
+# endpoint's name.
+proc split_by_group {paths groups} {
+    set split [dict create]
+    foreach path $paths {
+        set end [get_full_name [get_property $path endpoint]]
+        set key other
+        foreach {name pattern} $groups {
+            if {[regexp $pattern $end]} {
+                set key $name
+                break
+            }
+        }
+        dict lappend split $key $path
+    }
+    return $split
+}
+
 set lines {}
 set limit 50000
 
@@ -98,37 +139,54 @@ set stages {
     outputs        {^res_|^fill_ready|^scan_out}
 }
 lappend lines {*}[worst_by_group setup $setup_paths $stages]
+set by_stage [split_by_group $setup_paths $stages]
+foreach {name pattern} [concat $stages {other .}] {
+    if {[dict exists $by_stage $name]} {
+        summarize "setup $name" [dict get $by_stage $name]
+    }
+}
 
 # Half-cycle macro paths -----------------------------------------------
 
 # into the macros, launched at a rising edge and captured at the fall
-lappend lines {*}[path_lines "setup into macro" [find_timing_paths -path_delay max -to $macro_pins \
-    -group_path_count $count -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]]
+set into_macro [find_timing_paths -path_delay max -to $macro_pins \
+    -group_path_count $limit -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]
+lappend lines {*}[path_lines "setup into macro" [lrange $into_macro 0 [expr {$count - 1}]]]
+summarize "setup into macro" $into_macro
 # out of the macros, launched at the fall and captured at a rising edge
-lappend lines {*}[path_lines "setup from macro" [find_timing_paths -path_delay max -through $macro_data \
-    -group_path_count $count -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]]
+set from_macro [find_timing_paths -path_delay max -through $macro_data \
+    -group_path_count $limit -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]
+lappend lines {*}[path_lines "setup from macro" [lrange $from_macro 0 [expr {$count - 1}]]]
+summarize "setup from macro" $from_macro
 
 # Crossings and port paths ---------------------------------------------
 
 foreach {from to} {clk_fill clk_core clk_core clk_fill} {
-    lappend lines {*}[path_lines "crossing $from" [find_timing_paths -path_delay max \
-        -from [get_clocks $from] -to [get_clocks $to] -group_path_count 3 -endpoint_path_count 1 \
-        -slack_max 1e9 -sort_by_slack]]
+    set paths [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count $limit -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]
+    lappend lines {*}[path_lines "crossing $from" [lrange $paths 0 2]]
+    summarize "crossing $from" $paths
 }
 foreach {class ports} {
     "port req"        {req_*}
     "port fill"       {fill_valid fill_addr* fill_data*}
+    "reset pins"      {rst_core_n rst_fill_n}
 } {
-    lappend lines {*}[path_lines $class [find_timing_paths -path_delay max -from [get_ports $ports] \
-        -group_path_count 3 -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]]
+    set paths [find_timing_paths -path_delay max -from [get_ports $ports] \
+        -group_path_count $limit -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]
+    lappend lines {*}[path_lines $class [lrange $paths 0 2]]
+    summarize $class $paths
 }
 foreach {class ports} {
     "port res"        {res_*}
     "port fill_ready" {fill_ready}
 } {
-    lappend lines {*}[path_lines $class [find_timing_paths -path_delay max -to [get_ports $ports] \
-        -group_path_count 3 -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]]
+    set paths [find_timing_paths -path_delay max -to [get_ports $ports] \
+        -group_path_count $limit -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack]
+    lappend lines {*}[path_lines $class [lrange $paths 0 2]]
+    summarize $class $paths
 }
+summarize "setup all" $setup_paths
 
 # Hold -----------------------------------------------------------------
 
@@ -144,6 +202,7 @@ foreach pin $macro_pins {
     dict set macro_inputs [get_full_name $pin] 1
 }
 set taken [dict create shift 0 macro 0 functional 0]
+set hold_classes [dict create shift {} macro {} functional {}]
 foreach path $hold_paths {
     set end [get_property $path endpoint]
     set end_name [get_full_name $end]
@@ -154,11 +213,16 @@ foreach path $hold_paths {
     } else {
         set class functional
     }
+    dict lappend hold_classes $class $path
     if {[dict get $taken $class] < 20} {
         dict incr taken $class
         lappend lines {*}[path_lines "hold $class" [list $path]]
     }
 }
+foreach class {functional macro shift} {
+    summarize "hold $class" [dict get $hold_classes $class]
+}
+summarize "hold all" $hold_paths
 set near 0
 foreach path $hold_paths {
     if {[get_property $path slack] < 10.0} {
@@ -171,6 +235,11 @@ foreach path $hold_paths {
 file mkdir [file dirname $out]
 set file [open $out w]
 puts $file "# Generated by make paths. Mode $mode, corner $corner, parasitics [file tail $spef_file], slack in ps."
+puts $file [format "%-26s %8s %10s %8s %8s" class worst tns failing ends]
+foreach line $summary {
+    puts $file $line
+}
+puts $file ""
 foreach line $lines {
     puts $file $line
 }
