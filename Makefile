@@ -28,6 +28,8 @@ grade_name.1200     := $(TOP)_1200
 
 GRADE_NAME     := $(grade_name.$(GRADE))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+# results of the 1.2 GHz grade go into folders of their own
+GRADE_FOLDER   := $(if $(filter-out 1050,$(GRADE)),/$(GRADE))
 
 # The constraints read these; synthesis and layout get the values of
 # LAYOUT_GRADE.

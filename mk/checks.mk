@@ -2,7 +2,7 @@
 # checks.mk  sign-off run and the project's own checks
 # ----------------------------------------------------------------------
 
-CHECKS_DIR        ?= $(BUILD)/checks$(if $(filter-out 1050,$(GRADE)),/$(GRADE))
+CHECKS_DIR        ?= $(BUILD)/checks$(GRADE_FOLDER)
 FINAL_DEF         ?= $(BUILD)/layout/final.def
 FINAL_NETLIST     ?= $(BUILD)/layout/final.v
 SCAN_CHAINS       ?= $(BUILD)/layout/scan_chains.txt
@@ -113,7 +113,7 @@ power-sources:
 # via level, from the router's grid analysis of the final layout with
 # sign-off's instance power, and the currents, worst pins and a drop map
 # of each rail from sign-off's drop files.
-IR_DIR    := $(BUILD)/ir
+IR_DIR    := $(BUILD)/ir$(GRADE_FOLDER)
 IR_POWER  ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_FILES  ?= $(SIGNOFF_DIR)/ir
 
@@ -124,5 +124,6 @@ ir-layers: $(BUILD)/layout/final.odb
 	    --out $(IR_DIR)/layers --jobs $(THREADS) -- env KIT_DIR=$(KIT_DIR) $(GRID_RUN)
 
 ir-report:
+	mkdir -p $(IR_DIR)
 	python3 scripts/ir_breakdown.py report --config $(SIGNOFF_CONFIG) --ir $(IR_FILES) --power $(IR_POWER) \
 	    --def $(FINAL_DEF) --kit $(KIT_DIR) --png-prefix $(IR_DIR)/drop_ --out $(IR_DIR)/report.txt

@@ -2,9 +2,8 @@
 # views.mk  hand-off views of the finished layout
 # ----------------------------------------------------------------------
 
-# The 1.2 GHz grade has constraints and timing models of its own, in a
-# folder of their own. Both grades share the rest.
-GRADE_FOLDER    := $(if $(filter-out 1050,$(GRADE)),/$(GRADE))
+# The 1.2 GHz grade has constraints and timing models of its own. Both
+# grades share the rest.
 VIEWS_DIR       := $(BUILD)/views$(GRADE_FOLDER)
 COMMITTED_DIR   := views$(GRADE_FOLDER)
 VIEW_CORNERS    := ss tt ff

@@ -11,8 +11,10 @@ set corner     $::env(CHECK_CORNER)
 set mode       $::env(CHECK_MODE)
 set out        $::env(CHECK_OUT)
 
+# Port registers stay within 5 % of the functional core period of the
+# grade, in both modes and for both clocks.
 set slew_limit_ps        60.0
-set port_offset_limit_ps 47.0
+set port_offset_limit_ps [expr {0.05 * $::env(CORE_PERIOD_PS)}]
 set clocks               {clk_core clk_fill}
 set port_inputs          {req_* fill_valid fill_addr* fill_data*}
 set port_outputs         {res_* fill_ready}

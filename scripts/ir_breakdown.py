@@ -33,9 +33,9 @@ def read_config(path):
     path = pathlib.Path(path)
     config = tomllib.loads(path.read_text())
     power = dict(config.get("power", {}))
-    include = config.get("include")
-    if include:
-        included = read_config(include)
+    include = config.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        included = read_config(name)
         for key, value in included.items():
             if key in power and isinstance(value, dict):
                 merged = dict(value)
