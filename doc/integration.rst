@@ -167,12 +167,17 @@ u_coefficient_store.g_lane[3].u_horizontal.u_ram    fakeram7_256x32  193.320  2.
 The clocks are listed below. They have no phase relation, and both run
 at 100 MHz in scan shift.
 
-========  ==================  =============  =================  ================
-Clock     Period, func        Period, shift  Setup uncertainty  Hold uncertainty
-========  ==================  =============  =================  ================
-clk_core  0.952 ns, 1.05 GHz  10 ns          30 ps              8 ps
-clk_fill  1.25 ns, 800 MHz    10 ns          35 ps              8 ps
-========  ==================  =============  =================  ================
+========  ========================  =============  =================  ================
+Clock     Period, func              Period, shift  Setup uncertainty  Hold uncertainty
+========  ========================  =============  =================  ================
+clk_core  0.952 ns, 1.05 GHz        10 ns          30 ps              8 ps
+          0.832 ns, 1.2 GHz grade
+clk_fill  1.25 ns, 800 MHz          10 ns          35 ps              8 ps
+========  ========================  =============  =================  ================
+
+The 1.2 GHz grade is not signed off yet. Its constraints and timing
+models are in ``views/1200`` and its baseline on the release 1.1 layout
+is run 014.
 
 Every macro is clocked on the falling edge of ``clk_core``, so the paths
 into and out of the macros are half-cycle paths. They are timed with a
@@ -324,12 +329,12 @@ Their minimum lengths are given below. They cover the synchronizers, the
 pipeline clear and the flush of the fill path (Chroma sampler
 specification, section 7.3).
 
-==========  ====================  =====================
-Pin         Minimum low time      At the nominal period
-==========  ====================  =====================
-rst_core_n  16 clk_core cycles    15.232 ns
-rst_fill_n  16 clk_fill cycles    20.0 ns
-==========  ====================  =====================
+==========  ====================  ===========  ===========
+Pin         Minimum low time      At 1.05 GHz  At 1.2 GHz
+==========  ====================  ===========  ===========
+rst_core_n  17 clk_core cycles    16.184 ns    14.144 ns
+rst_fill_n  16 clk_fill cycles    20.0 ns      20.0 ns
+==========  ====================  ===========  ===========
 
 Both clocks must run during any reset. No order between the two pins is
 required, and each may be asserted alone, together with the other or
@@ -475,11 +480,26 @@ VSS   0.88 %, 6.1 mV        u_texel_store.g_bank[4].u_lo.u_ram, west end    1.12
 
 The split is equal, because no estimate of the texture unit's grid is
 given. The texture unit must keep its own static drop up to the feed
-points within 1.0 % (7 mV) on each rail; the table shows what the block
-leaves at present. At the workload's 171.8 mA per rail a ``VDD`` pad
-carries 17.2 mA and a ``VSS`` pad 14.3 mA, so 7 mV allows about 0.41 ohm
-from the supply to each ``VDD`` pad and 0.49 ohm to each ``VSS`` pad. Both block figures rest on the estimated macro power. Release
-1.0 read 1.56 % and 1.44 % on the same bump plan.
+points within 1.0 % (7 mV) on each rail, and the table shows what the
+block leaves at present. The current per pad and the resistance that 7 mV
+allows from the supply to each pad are given below for both grades.
+Release 1.0 read 1.56 % and 1.44 % on the same bump plan.
+
+===============================  ==============  ==============
+Figure                           1.05 GHz        1.2 GHz grade
+===============================  ==============  ==============
+Power at TT                      120.2 mW        136.7 mW
+Current per rail                 171.8 mA        195.3 mA
+Current per VDD pad (10 pads)    17.2 mA         19.5 mA
+Current per VSS pad (12 pads)    14.3 mA         16.3 mA
+Resistance per VDD pad           0.41 ohm        0.36 ohm
+Resistance per VSS pad           0.49 ohm        0.43 ohm
+Block drop, VDD and VSS          0.84, 0.88 %    0.96, 1.00 %
+===============================  ==============  ==============
+
+The 1.2 GHz figures come from the grade's power and drop analysis on the
+release 1.1 layout (run 014), which is not signed off at that grade. All
+figures rest on the estimated macro power.
 
 
 ===========

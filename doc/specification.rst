@@ -18,10 +18,10 @@ the implementation.
 
 The main figures of the block are given below.
 
-=========================  ==================================================
+=========================  =========================================================
 Item                       Value
-=========================  ==================================================
-Core clock                 clk_core, 1.05 GHz (0.952 ns)
+=========================  =========================================================
+Core clock                 clk_core, 1.05 GHz (0.952 ns); grade 1.2 GHz (0.832 ns)
 Fill clock                 clk_fill, 800 MHz (1.25 ns), asynchronous
 Lanes                      LANES = 4 (one luma quad, two row pairs)
 Latency                    12 core cycles, constant (limit 16)
@@ -31,7 +31,7 @@ Coefficient store          6 fakeram7_256x32
 Size                       43,913 cells at synthesis, 52,631 placed (run 007)
 Outline                    2:1, 244.08 x 122.04 um (section 9.1)
 Modes                      func, shift
-=========================  ==================================================
+=========================  =========================================================
 
 The RTL is frozen at commit 01a02c7. A later change of the RTL needs a
 reason from a report, a review finding or a failing test, and is recorded
@@ -283,12 +283,13 @@ following stage.
 
 The clocks are defined as below. The SDC clock names equal the port names.
 
-========  ===================  =============  =================  ================
-Clock     Period, func         Period, shift  Setup uncertainty  Hold uncertainty
-========  ===================  =============  =================  ================
-clk_core  0.952 ns (1.05 GHz)  10 ns          30 ps              8 ps
-clk_fill  1.25 ns (800 MHz)    10 ns          35 ps              8 ps
-========  ===================  =============  =================  ================
+========  ========================  =============  =================  ================
+Clock     Period, func              Period, shift  Setup uncertainty  Hold uncertainty
+========  ========================  =============  =================  ================
+clk_core  0.952 ns (1.05 GHz)       10 ns          30 ps              8 ps
+          0.832 ns (1.2 GHz grade)
+clk_fill  1.25 ns (800 MHz)         10 ns          35 ps              8 ps
+========  ========================  =============  =================  ================
 
 Setup is checked at SS (0.63 V, 100 C) with OCV, and hold at SS and FF.
 The two clocks are asynchronous and form separate clock groups. Every
@@ -299,21 +300,30 @@ while it can change in every core cycle. The crossings and the reset pins
 are listed below with their exceptions. Each crossing passes through
 ``sync_cell`` or is read behind a synchronized pointer.
 
-==========================  ============  ================  ==================================================
-Path                        Direction     Max delay         Reason
-==========================  ============  ================  ==================================================
-FIFO Gray write pointer     fill to core  0.952 ns          all bits must arrive before the pointer can change
-                                                            again, so that one bit changes at a time
-FIFO Gray read pointer      core to fill  0.952 ns          as above
-FIFO entries to stager      fill to core  0.952 ns          an entry is written with the pointer, which
-                                                            takes two core edges to pass the synchronizer
-core_flush                  core to fill  0.952 ns          single bit through a two-stage synchronizer
-fill_request, fill_ack      fill to core  0.952 ns          single bits through two-stage synchronizers
-rst_core_n                  pin to both   0.952 ns          asynchronous pin into u_reset_core and
-                                                            u_reset_core_fill, kept short so the edge
-                                                            counts hold
-rst_fill_n                  pin to fill   1.25 ns           asynchronous pin into u_reset_fill, as above
-==========================  ============  ================  ==================================================
+==========================  ============  ========  ========  ==================================================
+Path                        Direction     1.05 GHz  1.2 GHz   Reason
+==========================  ============  ========  ========  ==================================================
+FIFO Gray write pointer     fill to core  0.952 ns  0.832 ns  all bits must arrive before the pointer can change
+                                                              again, so that one bit changes at a time
+FIFO Gray read pointer      core to fill  0.952 ns  0.832 ns  as above
+FIFO entries to stager      fill to core  0.952 ns  0.832 ns  an entry is written with the pointer, which
+                                                              takes two core edges to pass the synchronizer
+core_flush                  core to fill  0.952 ns  0.832 ns  single bit through a two-stage synchronizer
+fill_request, fill_ack      fill to core  0.952 ns  0.832 ns  single bits through two-stage synchronizers
+rst_core_n                  pin to both   0.952 ns  0.832 ns  asynchronous pin into u_reset_core and
+                                                              u_reset_core_fill, kept short so the edge
+                                                              counts hold
+rst_fill_n                  pin to fill   1.25 ns   0.832 ns  asynchronous pin into u_reset_fill, as above
+==========================  ============  ========  ========  ==================================================
+
+The 1.2 GHz grade bounds ``rst_fill_n`` by the shorter period as well,
+so that every path that leaves a clock or a reset pin of the block has
+one bound in that grade. The wires are the same in both modes, so the
+shift constraints keep the functional bounds of their grade. The
+constraints take the core period and the bound of ``rst_fill_n`` from
+the variables of each mode in the sign-off configuration
+(``CORE_PERIOD_PS`` and ``FILL_RESET_BOUND_PS``), which make sets from
+the grade for the flow and the project's own checks.
 
 
 6.2 Port timing
@@ -324,18 +334,22 @@ arrival at the port registers, with a minimum delay of 0. Every input is
 driven by ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF. The last
 column is what remains for the path inside the block at SS.
 
-=================================  ========  ==================  ===============
-Ports                              Clock     Budget              Inside
-=================================  ========  ==================  ===============
-req_valid, req_data                clk_core  input 430 ps        492 ps
-res_valid, res_data                clk_core  output 380 ps       542 ps
-fill_valid, fill_addr, fill_data   clk_fill  input 625 ps        590 ps
-fill_ready                         clk_fill  output 560 ps       655 ps
+=================================  ========  ==================  ===============  ===============
+Ports                              Clock     Budget              Inside, 1.05     Inside, 1.2 GHz
+=================================  ========  ==================  ===============  ===============
+req_valid, req_data                clk_core  input 430 ps        492 ps           372 ps
+res_valid, res_data                clk_core  output 380 ps       542 ps           422 ps
+fill_valid, fill_addr, fill_data   clk_fill  input 625 ps        590 ps           590 ps
+fill_ready                         clk_fill  output 560 ps       655 ps           655 ps
 scan_en, scan_in, scan_out         both      40 % of the period
-=================================  ========  ==================  ===============
+=================================  ========  ==================  ===============  ===============
 
-Every port register stays within 47 ps (5 % of the period) of the mean
-arrival of its clock. The request and result registers are not gated.
+The budgets stay in picoseconds in the 1.2 GHz grade, so the request and
+result paths lose the whole 120 ps of the shorter period inside the
+block.
+
+Every port register stays within 5 % of the core period (47 ps at
+0.952 ns, 41.6 ps at 0.832 ns) of the mean arrival of its clock. The request and result registers are not gated.
 The fill FIFO entries, which register the fill port, are gated one
 entry at a time, and the fill tree balances their gates with the other
 fill registers.
@@ -353,27 +367,65 @@ The texel read is therefore one cycle (S2), from the bank address register
 through the macro to the read-data register. The coefficient reads work
 the same way at S4 and S6.
 
-Each half of the cycle has its own budget, derived below at SS. The
-duty-cycle allowance covers the source and the tree (5 % of the period)
-and is applied to every path between a rising and a falling edge.
+Each half of the cycle has its own budget, derived below at SS for both
+grades. The duty-cycle allowance is applied to every path between a
+rising and a falling edge and is derived below the table. Into the macro
+the budget is left for the register output and the wire, and out of the
+macro for the wire, the select and the register setup.
 
-==================================  ==========================  ==========================
-Term                                Rise to fall, into macro    Fall to rise, out of macro
-==================================  ==========================  ==========================
-Half period                         476 ps                      476 ps
-Duty-cycle allowance                -48 ps                      -48 ps
-Setup uncertainty                   -30 ps                      -30 ps
-Macro setup (derated)               -55 ps
-Macro clock-to-output (derated)                                 -240 ps
-Macro clock lead                    -40 ps                      +40 ps
-Left                                303 ps                      198 ps
-Left for                            register output and wire    wire, select and setup
-==================================  ==========================  ==========================
+===============================  ============  ============  ============  ============
+Term                             Into macro    Out of macro  Into macro    Out of macro
+                                 at 0.952 ns   at 0.952 ns   at 0.832 ns   at 0.832 ns
+===============================  ============  ============  ============  ============
+Half period                      476 ps        476 ps        416 ps        416 ps
+Duty-cycle allowance             -48 ps        -48 ps        -48 ps        -48 ps
+Setup uncertainty                -30 ps        -30 ps        -30 ps        -30 ps
+Macro setup (derated)            -55 ps                      -55 ps
+Macro clock-to-output (derated)                -240 ps                     -240 ps
+Macro clock lead                 -40 ps        +40 ps        -40 ps        +40 ps
+Left                             303 ps        198 ps        243 ps        138 ps
+===============================  ============  ============  ============  ============
 
 The constraints of both modes apply the allowance as clock uncertainty
 between the two edges of ``clk_core``: 78 ps for setup and 56 ps for
-hold in the functional mode, which is the plain figure plus 48 ps. In
-the shift mode the allowance is 500 ps, 5 % of its 10 ns period.
+hold in the functional mode, which is the plain figure plus 48 ps, in
+both grades. In the shift mode the allowance is 500 ps, 5 % of its 10 ns
+period.
+
+The allowance has a part for the source and a part for the tree. The
+source's part is the duty-cycle error of the clock at the pin, 5 % of
+the period, which is 47.6 ps at 0.952 ns and 41.6 ps at 0.832 ns. The
+tree's part does not scale with the period. The tree's own distortion at
+a sink is the latency of the falling source edge less that of the rising
+edge, and the clock tree check writes it for every ``clk_core`` sink.
+On the release 1.1 layout it is listed below (run 014).
+
+======  ================  ================  ==========================
+Corner  Macro clock pins  Flip-flops        Macro wrapper inverter
+======  ================  ================  ==========================
+SS      16.1 to 21.3 ps   11.0 to 25.6 ps   2.3 to 4.3 ps
+TT      10.3 to 12.7 ps   7.6 to 12.9 ps    1.4 to 3.6 ps
+FF      6.5 to 8.9 ps     4.4 to 7.7 ps     1.1 to 3.3 ps
+======  ================  ================  ==========================
+
+The falling edge arrives later at every sink. The timer propagates each
+edge through the tree with its own delays, so this distortion is inside
+every half-cycle slack at each corner, where it adds 16 to 21 ps to the
+write half and takes them from the read half. The allowance must cover
+only what the timer does not see, which is a change of the distortion
+under a skew between the N and P devices, a corner that the kit does not
+model. Both edges pass one rising and one falling stage in every buffer,
+so such a skew cancels within each buffer to first order. The one odd
+stage is the wrapper inverter of each macro, whose share of the
+distortion is at most 4.3 ps at SS. The tree's part is taken as that
+share (estimate).
+
+The allowance is therefore 41.6 + 4.3 = 45.9 ps at 0.832 ns, and the
+1.2 GHz grade keeps 48 ps. At 0.952 ns the same derivation gives 47.6 +
+4.3 = 51.9 ps, 3.9 ps above the 48 ps of release 1.1. No path of
+release 1.1 has less than 57.3 ps of setup slack at SS (run 013), so
+release 1.1 holds the larger allowance, and its configuration is left as
+released.
 
 The address, enable and read-data registers of each texel macro sit in
 its channel at the pin edge, so their wires are a few micrometres long.
@@ -526,15 +578,15 @@ the pipeline clear takes no cycle beyond the synchronizer.
 For ``rst_core_n`` the round trip runs from the fall to the core seeing
 ``fill_ack``, as counted below at the periods of both grades.
 
-=========================================================  ============  ============
-Step                                                       At 0.952 ns   At 0.832 ns
-=========================================================  ============  ============
+==========================================================  ============  ============
+Step                                                        At 0.952 ns   At 0.832 ns
+==========================================================  ============  ============
 core synchronizer and clear, core_flush = 1 at core edge 3  2.86 ns       2.50 ns
 fill capture, 2nd stage, stop, pointer clear, fill_ack      6.25 ns       6.25 ns
 core capture, 2nd stage, ready to act                       2.86 ns       2.50 ns
 resolution, one fill and one core edge                      2.20 ns       2.08 ns
 Total                                                       14.16 ns      13.32 ns
-=========================================================  ============  ============
+==========================================================  ============  ============
 
 The core steps take 3 core cycles each and the fill step 5 fill cycles.
 At 0.952 ns the total is 14.9 core cycles, and at 0.832 ns it is 16.01,
@@ -547,15 +599,15 @@ completes the flush at the 3rd edge after the rise.
 For ``rst_fill_n`` the core must have set ``core_flush`` and the fill side
 must see it before the reset ends, as counted below.
 
-=========================================================  ============  ============
-Step                                                       At 0.952 ns   At 0.832 ns
-=========================================================  ============  ============
+==========================================================  ============  ============
+Step                                                        At 0.952 ns   At 0.832 ns
+==========================================================  ============  ============
 fill synchronizer, fill_request = 1 at fill edge 4          5.00 ns       5.00 ns
 core capture, 2nd stage, core_flush = 1                     2.86 ns       2.50 ns
 fill capture and 2nd stage                                  2.50 ns       2.50 ns
 resolution, one core and one fill edge                      2.20 ns       2.08 ns
 Total                                                       12.56 ns      12.08 ns
-=========================================================  ============  ============
+==========================================================  ============  ============
 
 That is 10.0 and 9.7 fill cycles, and the minimum stays at 16 fill
 cycles (20 ns) in both grades. Both clocks must run during any reset.
@@ -922,7 +974,9 @@ every 32 core cycles and fill lines at the demand rate. Its peak rate is::
     4 pixels x 31/32 / 0.952 ns = 4.07 Gpixel/s
 
 The workload must show at least 2.03 Gpixel/s, above the 8K60 active
-rate of 1.99 Gpixel/s. The peak also covers 8K120 (3.98 Gpixel/s).
+rate of 1.99 Gpixel/s. The peak also covers 8K120 (3.98 Gpixel/s). In
+the 1.2 GHz grade the same workload peaks at 4 x 31/32 / 0.832 ns =
+4.66 Gpixel/s.
 
 The fill supply and demand are::
 
@@ -931,6 +985,7 @@ The fill supply and demand are::
 
 One line per 32 cycles therefore covers the 8K60 chroma stream with a
 factor of 2.1, and the 8K120 stream (249 M words/s) with a factor of 1.06.
+At 0.832 ns the supply is 300 M words/s.
 
 These rates hold for cosited surfaces, on which the two pixels of a row
 pair sit at chroma columns m and m + 0.5 and share one 4-column window.
@@ -974,3 +1029,136 @@ the synthesis at LANES = 4.
 SLVT cells are held to at most 32 % of all cells and LVT is unrestricted.
 The multipliers of the vertical passes are the densest logic and the main
 user of the SLVT share.
+
+
+==========================
+14 Speed grade of 1.2 GHz
+==========================
+
+14.1 Configuration
+------------------
+
+The same block is to be closed at 1.2 GHz, with one layout that signs off
+in both grades. The 1.05 GHz grade keeps every target above. The 1.2 GHz
+grade differs from it only in the functional period of ``clk_core``, at
+most 0.833 ns in its locked limits, and in the stated macro power,
+scaled with the clock to 1.72 mW per ``fakeram_256x64`` and 1.15 mW per
+``fakeram7_256x32``. The fill clock, scan shift, uncertainties, port
+budgets in picoseconds, outline, layers, SLVT share and drop limit are
+unchanged. The files of each grade are listed below.
+
+==============  ================================  ==================================
+Item            1.05 GHz                          1.2 GHz
+==============  ================================  ==================================
+Configuration   signoff/chroma_sampler.toml       signoff/chroma_sampler_1200.toml
+Design file     design.json                       designs/chroma_sampler_1200.json
+clk_core        0.952 ns                          0.832 ns
+rst_fill_n      1.25 ns                           0.832 ns
+Views           views/                            views/1200/ (constraints, Liberty)
+make            ``make signoff``                  ``make signoff GRADE=1200``
+==============  ================================  ==================================
+
+Both configurations include the settings they share (crossings,
+allowances, scan insertion, feed points, the drop goal of 1.0 %, macros
+and the abstract views). Both name the same RTL, bench, plusargs and
+vector files. The grade runs at 0.832 ns and not at its limit of
+0.833 ns, because the testbench keeps the core and fill edges apart only
+when the core half period is a whole picosecond. At 0.833 ns the half
+period is 416.5 ps, and core edges would meet fill edges from 257.8 ns
+on, every 520.6 ns, where the two clock processes run in the
+simulator's order. The testbench stops with a failure on such a period.
+At 0.832 ns the workload measures 4.657 Gpixel/s with a latency of 12
+cycles (run 014).
+
+The layout is built at the constraints of one grade, set by
+``LAYOUT_GRADE`` (1.05 GHz until the grade is closed), and signed off in
+both.
+
+14.2 Release 1.1 at 1.2 GHz
+---------------------------
+
+The grade's sign-off timing on the release 1.1 layout misses setup at SS
+by 43.9 ps, with 819 of 16,629 endpoints failing and a total negative
+slack of 12.14 ns (run 014). Hold, clock slew, port-register offsets,
+crossings, reset pins and the shift mode pass. The classes of paths are
+listed below, from the worst path of each endpoint on sign-off's
+parasitics (``make paths GRADE=1200``, the router's timer, which reads
+up to 5 ps apart from sign-off).
+
+========================================  =========  ==========  ==============  ==============
+Class at SS                               At 0.952   At 0.832    TNS at 0.832    Failing ends
+========================================  =========  ==========  ==============  ==============
+Vertical pass, S5 and S6                  78.2 ps    -41.8 ps    -6,524 ps       434 of 1,348
+Lanes, S7 and S8                          77.6 ps    -42.4 ps    -2,720 ps       168 of 696
+Matrix, S9 and S10                        71.4 ps    -48.6 ps    -3,715 ps       235 of 1,744
+Coefficient reads (out of macro)          53.0 ps    -7.0 ps     -12.5 ps        2 of 2,198
+Texel address and data (into macro)       87.4 ps    27.4 ps     0               0
+Fill side                                 146.5 ps   26.5 ps     0               0
+Decode and request port                   190.7 ps   70.7 ps     0               0
+Result port                               313.4 ps   193.4 ps    0               0
+Crossings and reset pins                  455.3 ps   335.3 ps    0               0
+========================================  =========  ==========  ==============  ==============
+
+Every full-cycle path loses the 120 ps of the shorter period, and every
+half-cycle path 60 ps. The plan's estimates hold: the multiplier stages
+about 45 ps short, the vertical table reads about -7 ps and the texel
+address paths about 27 ps. The worst path of the matrix is the carry
+chain of its final sum (nine ``MAJx2`` cells in LVT after the product
+compression), and those of the vertical pass and the lanes are alike.
+Only the two vertical table macros miss on their read half (-7.0 and
++0.1 ps), while their write half holds 76.1 and 86.2 ps.
+
+14.3 Closure plan
+-----------------
+
+The levers are taken in the order below, each for the classes it
+serves. The middle band and the east region stand at 68.5 % and 69.1 %
+of their 70 % budget, which leaves about 79 um2 and 56 um2 of cells, so
+the levers that add no area come first.
+
+==================================  ========================================  ======================================
+Lever                               Classes                                   Area
+==================================  ========================================  ======================================
+SLVT swaps on the failing cones     vertical pass, lanes, matrix (837 ends)   none: the Vt flavors share footprints;
+(7.7 % used of the 32 % cap)                                                  leakage and drop rise
+Larger clock lead at the two        coefficient reads of the vertical         none; the write half keeps more
+vertical table macros               tables                                    than 60 ps with 20 ps moved
+Stage registers placed along the    transport into the vertical pass and      none
+west-to-east flow                   the lanes
+Sizing                              what remains                              within the 1-point room of each region
+==================================  ========================================  ======================================
+
+An SLVT cell is about a fifth faster than its LVT twin at SS, so the 45 ps
+of a multiplier stage needs SLVT on most cells of its failing paths. The
+lead at the vertical tables is moved within the 60 ps slew limit of the
+tree. An RTL change needs its reason from a path report, keeps the
+latency of 12 cycles and leaves the testbench untouched. Hold, clock
+slew, port-register offsets and scan do not depend on the period and
+are held as at release 1.1.
+
+14.4 Power and drop
+-------------------
+
+At 0.832 ns the workload's power at TT is 136.7 mW (run 014), against
+120.2 mW at 0.952 ns (run 013), as listed below by group.
+
+=====================  ============  ============
+Group                  0.952 ns      0.832 ns
+=====================  ============  ============
+Macros                 95.1 mW       108.5 mW
+Combinational          12.0 mW       13.4 mW
+Sequential             8.5 mW        9.6 mW
+Clock                  4.7 mW        5.3 mW
+Total                  120.2 mW      136.7 mW
+=====================  ============  ============
+
+The grid of release 1.1 gives 0.96 % (6.70 mV) on ``VDD`` and 0.997 %
+(6.98 mV) on ``VSS`` at this power (run 014), within the block's share of
+1.0 % with 0.02 mV to spare on ``VSS``. SLVT swaps add leakage and every
+added cell adds current, so the drop must be found again before the
+grade is closed. The macro path from the M4 supply bars to M6, which
+keeps the cuts of release 1.0 (design review DR31), is the first place
+to look. At 195 mA per rail a ``VDD`` pad carries 19.5 mA and a ``VSS``
+pad 16.3 mA, so at an equal split the texture unit may spend about
+0.36 ohm from its supply to each ``VDD`` pad and 0.43 ohm to each ``VSS``
+pad in this grade, against 0.41 and 0.49 ohm at 1.05 GHz.

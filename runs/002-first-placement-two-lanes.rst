@@ -17,19 +17,19 @@ at 212.76 x 106.38 um (core 208.44 x 102.06 um). Timing met the bar of
 the placement stage (WNS no worse than -48 ps on clk_core) by a wide
 margin. The worst slack by stage is given below.
 
-=====================  ==========
-Stage                  Slack, ps
-=====================  ==========
-S2 texel read          +164
-S3 column select       +202
-S5 vertical products   +20.4
-S6 vertical sums       -2.0
-S7 horizontal products +2.8
-S8 horizontal sums     +20.0
-S9 matrix products     +20.9
-S10 matrix sums        +26.5
-S11 result             +224
-=====================  ==========
+======================  ==========
+Stage                   Slack, ps
+======================  ==========
+S2 texel read           +164
+S3 column select        +202
+S5 vertical products    +20.4
+S6 vertical sums        -2.0
+S7 horizontal products  +2.8
+S8 horizontal sums      +20.0
+S9 matrix products      +20.9
+S10 matrix sums         +26.5
+S11 result              +224
+======================  ==========
 
 WNS and TNS were both -2.0 ps. The region densities missed the plan's
 budget, as given below.

@@ -2,9 +2,9 @@
 .. 004-first-signoff.rst  first sign-off of a routed layout
 .. ----------------------------------------------------------------------
 
-###########################################
+############################################
 Run 004: first sign-off of the routed layout
-###########################################
+############################################
 
 The sign-off command ran on a copy of the run 003 layout, with the logic,
 timing, layout and deck groups (the function group ran on its own, below).

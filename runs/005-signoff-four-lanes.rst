@@ -2,9 +2,9 @@
 .. 005-signoff-four-lanes.rst  whole sign-off of the four-lane layout
 .. ----------------------------------------------------------------------
 
-#####################################################
+######################################################
 Run 005: whole sign-off of the four-lane routed layout
-#####################################################
+######################################################
 
 The four-lane RTL of commit 01a02c7 was synthesized again (43,934 cells,
 6,807.6 um2 of standard cells, 7,553 flip-flops, 2.5 % SLVT) and taken
