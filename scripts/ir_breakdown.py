@@ -304,6 +304,54 @@ def current_by_level(path):
     return cuts, largest
 
 
+def current_by_pad(path, points, reach=0.5):
+    """Current that each pad feeds. Each feed point is taken at the M9 node
+    of its strap nearest to it, and all current at that node flows out of
+    it, so the magnitudes of its segments add up to the point's current."""
+    nodes = collections.defaultdict(set)
+    at_node = collections.Counter()
+    with open(path) as handle:
+        rows = csv.reader(handle)
+        header = next(rows, None)
+        if header is None or header[-1] != "Current":
+            fail(f"{path} is not a current file")
+        for row in rows:
+            if len(row) != 7:
+                fail(f"{path}: unparsed line {row}")
+            amps = abs(float(row[6]))
+            for layer, x, y in ((row[0], row[1], row[2]), (row[3], row[4], row[5])):
+                if layer == "M9":
+                    node = (round(float(x), 3), round(float(y), 3))
+                    nodes[node[0]].add(node[1])
+                    at_node[node] += amps
+    pads = collections.Counter()
+    for pad, x, y in points:
+        column = nodes.get(round(x, 3))
+        if not column:
+            fail(f"{path}: no M9 node on the strap of the feed point ({x}, {y})")
+        nearest = min(column, key=lambda value: abs(value - y))
+        if abs(nearest - y) > reach:
+            fail(f"{path}: the nearest M9 node to the feed point ({x}, {y}) lies {abs(nearest - y):.3f} um away")
+        pads[pad] += at_node[(round(x, 3), nearest)]
+    return pads
+
+
+def pads_of(points, gap=5.0):
+    """Feed points of one rail grouped into pads: points on one row within
+    the gap of each other belong to one pad, named by its centre."""
+    grouped = []
+    for y in sorted({y for _, _, y in points}):
+        row = sorted(x for _, x, yy in points if yy == y)
+        start = 0
+        for index in range(1, len(row) + 1):
+            if index == len(row) or row[index] - row[index - 1] > gap:
+                members = row[start:index]
+                name = f"({(members[0] + members[-1]) / 2:.2f}, {y:.2f})"
+                grouped += [(name, x, y) for x in members]
+                start = index
+    return grouped
+
+
 def region_of(x, y, regions):
     for name in ("macros", "channels", "middle_band", "east"):
         if route_usage.inside_any(x, y, regions[name]):
@@ -399,6 +447,21 @@ def report(args):
                      key=lambda item: int(item[0].split('-')[0][1:]))))
         lines.append(f"{net} largest: " + ", ".join(f"{layer} {amps * 1e3:.2f} mA" for layer, amps in
                                                    sorted(largest.items(), key=lambda item: int(item[0][1:]))))
+    lines.append("")
+
+    lines.append("Current fed by each pad (from the current files, at the feed points):")
+    for net in NETS:
+        rail = [(x, y) for name, layer, x, y in feed_points(power) if name == net]
+        grouped = pads_of([(net, x, y) for x, y in rail])
+        pads = current_by_pad(ir / f"{net}.current.csv", grouped)
+        idle = [name for name, amps in pads.items() if amps <= 0]
+        if idle:
+            fail(f"{net}: no current at the pads {', '.join(idle)}")
+        total = sum(pads.values())
+        worst = max(pads, key=pads.get)
+        lines.append(f"{net}: {len(pads)} pads, {total * 1e3:.1f} mA in all, mean {total / len(pads) * 1e3:.2f} mA, "
+                     f"most {pads[worst] * 1e3:.2f} mA at {worst}, least {min(pads.values()) * 1e3:.2f} mA")
+        lines.append(f"{net} by pad: " + ", ".join(f"{name} {amps * 1e3:.2f}" for name, amps in sorted(pads.items())))
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.out).write_text(text)
     print(text, end="")
