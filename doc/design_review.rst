@@ -509,3 +509,145 @@ The findings are listed below.
        ``VSS`` pad, so the texture unit's 7 mV allows about 0.41 and
        0.49 ohm to each pad.
      - integration notes 7.3
+
+
+=====================================
+6 Review of the 1.2 GHz speed grade
+=====================================
+
+The grade's section of the specification (14, with the changed parts of
+6.1 to 6.3, 7.3 and 12) was worked through by a reviewer who had no part
+in it, with the requirements alone. The cases of the grade and the
+review's findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR37
+     - Core reset minimum at 0.832 ns: the flush round trip of a core
+       reset takes 3 x 0.832 + 6.25 + 3 x 0.832 + 2.08 = 13.32 ns, and
+       16 core cycles last 13.31 ns.
+     - high
+     - The minimum is 17 core cycles in both grades (16.18 and
+       14.14 ns), in the specification (7.3), the interface (7.1) and the
+       integration notes, and the testbench holds every reset at it. The
+       fill minimum stays 16 fill cycles (12.08 ns needed at 0.832 ns).
+       A bench copy at 16 cycles still passes, because the shortfall
+       needs each synchronizer's extra edge of resolution, which the
+       simulation never takes.
+     - every reset run at 0.832 and 0.952 ns (run 014); the 16-cycle
+       case is not testable
+   * - DR38
+     - Bench clocks at 0.833 ns: the core half period is 416.5 ps, and
+       core edges meet fill edges from 257.8 ns on, every 520.6 ns, where
+       the two clock processes run in the simulator's order.
+     - high
+     - The grade's design file runs at 0.832 ns, within its limit of
+       0.833 ns, and the bench stops with BENCH FAIL on a core half
+       period that is not a whole picosecond.
+     - run 014 (all 12 runs fail at 0.833 ns, pass at 0.832 ns)
+   * - DR39
+     - Crossing and reset-pin bounds at the shorter period: at 0.952 ns
+       the Gray read pointer, which can change every core cycle, would
+       get 0.952 ns in the grade, and ``rst_fill_n`` 1.25 ns.
+     - medium
+     - The constraints of both modes take the core period and the bound
+       of ``rst_fill_n`` from the grade's variables, so every crossing and
+       both reset pins are bounded by 0.832 ns in the grade.
+     - run 014 (sign-off constrained, sdc and slack at 0.832 ns: 335 ps
+       or more on every such path)
+   * - DR40
+     - Vertical table read at 0.832 ns with the 48 ps allowance held:
+       the read half of ``g_pair[0].u_vertical`` misses by 7.0 ps, while
+       its write half keeps 76.1 ps. The allowance derived from the
+       source's 5 % and the tree's measured part is 45.9 ps, so 48 ps
+       holds.
+     - medium
+     - A closure lever: 10 to 15 ps more clock lead at the two vertical
+       tables, within the 60 ps slew limit (specification 14.3).
+     - run 014 (paths); open until the grade is closed
+   * - DR41
+     - Drop at 1.2 GHz: 136.7 mW gives 0.96 % on ``VDD`` and 0.997 % on
+       ``VSS``, 0.02 mV under the block's 1.0 % share. A rise of 0.3 %
+       in current (0.4 mW) takes it over, and sizing within the region
+       room alone adds about 0.46 mW (estimate), before the leakage of
+       the SLVT swaps.
+     - medium
+     - More cuts on the macro path from the M4 bars to M6 (DR31) are
+       now the first closure lever, with a drop of 0.95 % or less to
+       reach before the swaps, and the drop is read after every lever.
+     - run 014 (drop_1200.txt); open until the grade is closed
+   * - DR42
+     - Section 14.1 gave both grades the same plusargs, and the core
+       period is a plusarg, so one grade seemed to run at the other's
+       period.
+     - low
+     - None in the design: sign-off adds each design file's own period
+       to every run (4.657 Gpixel/s at 0.832 ns, 4.07 at 0.952 ns).
+       Section 14.1 now says so.
+     - run 014 (bench of both configurations)
+   * - DR43
+     - The port-register window stayed 47 ps, while 5 % of 0.832 ns is
+       41.6 ps, so a register at 42 to 47 ps would pass the own check and
+       fail the grade's rule.
+     - medium
+     - The clock tree check takes 5 % of the grade's core period, and
+       specification 6.2 and 14.3 state both figures. The registers lie
+       within 15.4 ps.
+     - make checks GRADE=1200 (run 014); the check fails with a 10 ps
+       window
+   * - DR44
+     - A reset pin path of 0.3 ns, within its bound, with the rise
+       0.1 ns before R1 is taken at R2, so the core runs from R4 and the
+       request at R3 is lost. The bound was said to keep the edge counts.
+     - medium
+     - The counts hold only for a pin driven from a register of its
+       domain whose path fits the period. The interface (7.1) now says
+       so and that any other change may move every count by one edge,
+       and specification 6.1 gives the bound that reason. No RTL change:
+       an asynchronous pin can always be taken one edge late.
+     - interface 7.1; the testbench times the pins at zero delay and
+       cannot show the slip
+   * - DR45
+     - Section 14.3 said the write half keeps more than 60 ps with 20 ps
+       of lead moved, but 76.1 - 20 = 56.1 ps.
+     - low
+     - 10 to 15 ps are moved, which closes the read half and leaves the
+       write half above 60 ps; the flow's lead aim is raised for those
+       two macros.
+     - specification 14.3
+   * - DR46
+     - The layout was to stay built at the 1.05 GHz constraints until the
+       grade closed, but at 1.05 GHz no path fails, so no repair, swap or
+       sizing would act and the grade could not close.
+     - medium
+     - The closure builds at the 1.2 GHz constraints (``LAYOUT_GRADE``),
+       which bound every path at least as tightly, and signs off in both
+       grades.
+     - specification 14.1
+   * - DR47
+     - The resistance left to the texture unit was 7 mV over the mean
+       pad current, but the pads are unequally loaded. The current files
+       give 20.9 mA at the most loaded ``VDD`` pad (mean 17.2 mA) and
+       16.7 mA at the most loaded ``VSS`` pad (mean 14.3 mA) at 1.05 GHz.
+     - medium
+     - The drop report gives the current of every pad, and the
+       specification (10.1, 14.4) and integration notes (7.3) give the
+       resistance for the most loaded pad: 0.33 and 0.42 ohm at
+       1.05 GHz, 0.29 and 0.37 ohm at 1.2 GHz, in place of 0.41 and
+       0.49 ohm.
+     - run 014 (drop_1050.txt, drop_1200.txt)
+   * - DR48
+     - By the allowance's derivation (source 5 % plus the tree's 4.3 ps)
+       release 1.1 needs 51.9 ps at 0.952 ns, 3.9 ps above its 48 ps.
+     - low
+     - None in release 1.1: no path has less than 57.3 ps at SS, so it
+       holds the larger allowance. The tree's part is an estimate,
+       because the kit has no skewed corner.
+     - run 013 (slack), run 014 (distortion)

@@ -485,19 +485,26 @@ block leaves at present. The current per pad and the resistance that 7 mV
 allows from the supply to each pad are given below for both grades.
 Release 1.0 read 1.56 % and 1.44 % on the same bump plan.
 
-===============================  ==============  ==============
-Figure                           1.05 GHz        1.2 GHz grade
-===============================  ==============  ==============
-Power at TT                      120.2 mW        136.7 mW
-Current per rail                 171.8 mA        195.3 mA
-Current per VDD pad (10 pads)    17.2 mA         19.5 mA
-Current per VSS pad (12 pads)    14.3 mA         16.3 mA
-Resistance per VDD pad           0.41 ohm        0.36 ohm
-Resistance per VSS pad           0.49 ohm        0.43 ohm
-Block drop, VDD and VSS          0.84, 0.88 %    0.96, 1.00 %
-===============================  ==============  ==============
+====================================  ==============  ==============
+Figure                                1.05 GHz        1.2 GHz grade
+====================================  ==============  ==============
+Power at TT                           120.2 mW        136.7 mW
+Current per rail                      171.8 mA        195.3 mA
+Mean current per VDD pad (10 pads)    17.2 mA         19.5 mA
+Mean current per VSS pad (12 pads)    14.3 mA         16.3 mA
+Most loaded VDD pad (x 172, y 86 um)  20.9 mA         23.8 mA
+Most loaded VSS pad (x 47, y 11 um)   16.7 mA         19.0 mA
+Resistance per VDD pad                0.33 ohm        0.29 ohm
+Resistance per VSS pad                0.42 ohm        0.37 ohm
+Block drop, VDD and VSS               0.84, 0.88 %    0.96, 1.00 %
+====================================  ==============  ==============
 
-The 1.2 GHz figures come from the grade's power and drop analysis on the
+The pads do not carry equal currents, because the macros draw about four
+times the current per area of the logic. The current of each pad comes
+from the current files of the drop analysis (``make ir-report``), and
+the resistance is 7 mV over the current of the most loaded pad of each
+rail. The current of every pad is in run 014's drop reports. The
+1.2 GHz figures come from the grade's power and drop analysis on the
 release 1.1 layout (run 014), which is not signed off at that grade. All
 figures rest on the estimated macro power.
 

@@ -398,6 +398,17 @@ the core registers and ``fill_ready`` take their reset values at F3 and
 run again from R3. Every other fill register takes its reset value one
 fill edge later, at F4, and runs again from R4.
 
+The pins are asynchronous, so these counts hold only where the change
+reaches the synchronizer before the edge called F1 or R1. The block
+bounds the path from each pin to its synchronizer by at most one period
+of that synchronizer's clock (specification section 6.1). A pin that is
+driven from a register of the same domain at the edge before F1 or R1
+therefore keeps the counts, as long as the texture unit's part of the
+path fits in the rest of that period. A pin that changes at any other
+time may be taken one edge later, and every count after the change then
+moves by one edge. The request at R3 is then ignored and the one at R4
+is the first accepted.
+
 The minimum reset lengths are given below. Both clocks must run during any
 reset. A reset may start at any time, during the flush of an earlier one
 included.

@@ -9,6 +9,12 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0.
 
 
+After release 1.1 the core reset minimum became 17 core cycles (16 still
+covers 1.05 GHz, but not 1.2 GHz), and a 1.2 GHz speed grade was set up
+beside the released configuration, which is unchanged. The grade is not
+released (run 014).
+
+
 ====================
 1 Release 1.1
 ====================

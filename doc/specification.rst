@@ -311,8 +311,9 @@ FIFO entries to stager      fill to core  0.952 ns  0.832 ns  an entry is writte
 core_flush                  core to fill  0.952 ns  0.832 ns  single bit through a two-stage synchronizer
 fill_request, fill_ack      fill to core  0.952 ns  0.832 ns  single bits through two-stage synchronizers
 rst_core_n                  pin to both   0.952 ns  0.832 ns  asynchronous pin into u_reset_core and
-                                                              u_reset_core_fill, kept short so the edge
-                                                              counts hold
+                                                              u_reset_core_fill, kept within one period so
+                                                              a pin driven from a register of the domain
+                                                              meets the next edge
 rst_fill_n                  pin to fill   1.25 ns   0.832 ns  asynchronous pin into u_reset_fill, as above
 ==========================  ============  ========  ========  ==================================================
 
@@ -819,10 +820,14 @@ the feed points to its cells, so the limit is shared between the two. No
 estimate of the texture unit's grid is given, so the limit is split
 equally: the block keeps to 1.0 % (7 mV) on each rail and leaves 1.0 %
 to the texture unit. At the workload's 172 mA per rail a ``VDD`` pad
-carries 17.2 mA and a ``VSS`` pad 14.3 mA, so the texture unit's share
-allows about 0.41 ohm from its supply to each ``VDD`` pad and 0.49 ohm to
-each ``VSS`` pad. The block's share is a goal of the sign-off
-configuration, on the highest drop of either rail.
+carries 17.2 mA and a ``VSS`` pad 14.3 mA on average, but the pads do
+not share the current equally. The current files of the drop analysis
+give 20.9 mA at the most loaded ``VDD`` pad (x = 172, y = 86 um, where
+the store meets the east region) and 16.7 mA at the most loaded ``VSS`` pad (x = 47,
+y = 11 um, over the texel store), so the texture unit's share allows
+about 0.33 ohm from its supply to each ``VDD`` pad and 0.42 ohm to each
+``VSS`` pad (run 014, ``make ir-report``). The block's share is a goal
+of the sign-off configuration, on the highest drop of either rail.
 
 At full rate 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
 ``fakeram7_256x32`` are added to the macros' own Liberty power of
@@ -1061,7 +1066,9 @@ make            ``make signoff``                  ``make signoff GRADE=1200``
 Both configurations include the settings they share (crossings,
 allowances, scan insertion, feed points, the drop goal of 1.0 %, macros
 and the abstract views). Both name the same RTL, bench, plusargs and
-vector files. The grade runs at 0.832 ns and not at its limit of
+vector files, and sign-off adds the core period of each design file to
+every run, so each grade's runs, reset lengths and activity are at its
+own period. The grade runs at 0.832 ns and not at its limit of
 0.833 ns, because the testbench keeps the core and fill edges apart only
 when the core half period is a whole picosecond. At 0.833 ns the half
 period is 416.5 ps, and core edges would meet fill edges from 257.8 ns
@@ -1071,8 +1078,10 @@ At 0.832 ns the workload measures 4.657 Gpixel/s with a latency of 12
 cycles (run 014).
 
 The layout is built at the constraints of one grade, set by
-``LAYOUT_GRADE`` (1.05 GHz until the grade is closed), and signed off in
-both.
+``LAYOUT_GRADE``, and signed off in both. Release 1.1 was built at
+1.05 GHz. The closure builds at 1.2 GHz, because those constraints bound
+every path at least as tightly as the 1.05 GHz ones and at 1.05 GHz no
+path fails, so no repair would act.
 
 14.2 Release 1.1 at 1.2 GHz
 ---------------------------
@@ -1102,11 +1111,16 @@ Crossings and reset pins                  455.3 ps   335.3 ps    0              
 Every full-cycle path loses the 120 ps of the shorter period, and every
 half-cycle path 60 ps. The plan's estimates hold: the multiplier stages
 about 45 ps short, the vertical table reads about -7 ps and the texel
-address paths about 27 ps. The worst path of the matrix is the carry
-chain of its final sum (nine ``MAJx2`` cells in LVT after the product
-compression), and those of the vertical pass and the lanes are alike.
-Only the two vertical table macros miss on their read half (-7.0 and
-+0.1 ps), while their write half holds 76.1 and 86.2 ps.
+address paths about 27 ps. The worst paths of the matrix and the lanes
+end in ripple carry chains of their final sums (nine ``MAJx2`` cells and
+thirteen full-adder carries, nearly all LVT). The worst path of the
+vertical pass starts at a coefficient register whose output takes 114 ps
+into its fan-out, and goes through the product compression. On each of
+them the launching clock arrives 30 to 40 ps after the capturing one
+under the 5 % derate, of which the common part of the tree returns 10 to
+21 ps. Of the macros, only the vertical table of row pair 0 misses on
+its read half (-7.0 ps), and that of row pair 1 keeps +0.1 ps, while
+their write halves hold 76.1 and 86.2 ps.
 
 14.3 Closure plan
 -----------------
@@ -1117,24 +1131,33 @@ of their 70 % budget, which leaves about 79 um2 and 56 um2 of cells, so
 the levers that add no area come first.
 
 ==================================  ========================================  ======================================
-Lever                               Classes                                   Area
+Lever                               Classes                                   Area and drop
 ==================================  ========================================  ======================================
+More cuts on the macro path from    drop on ``VSS`` (0.997 % of 1.0 %)        none; the drop must reach 0.95 % or
+the M4 supply bars to M6                                                      less before the swaps
 SLVT swaps on the failing cones     vertical pass, lanes, matrix (837 ends)   none: the Vt flavors share footprints;
 (7.7 % used of the 32 % cap)                                                  leakage and drop rise
-Larger clock lead at the two        coefficient reads of the vertical         none; the write half keeps more
-vertical table macros               tables                                    than 60 ps with 20 ps moved
+Larger clock lead at the two        coefficient reads of the vertical         none; 10 to 15 ps moved leaves the
+vertical table macros               tables                                    write half above 60 ps
 Stage registers placed along the    transport into the vertical pass and      none
 west-to-east flow                   the lanes
 Sizing                              what remains                              within the 1-point room of each region
 ==================================  ========================================  ======================================
 
-An SLVT cell is about a fifth faster than its LVT twin at SS, so the 45 ps
-of a multiplier stage needs SLVT on most cells of its failing paths. The
+The drop is read again after each lever, since every one of them but
+the first adds current, and 0.3 % more current (0.4 mW) would take
+``VSS`` over the share.
+
+An SLVT cell is about a fifth faster than its LVT twin at SS, so the
+45 ps of a multiplier stage needs SLVT on most cells of its failing
+paths. The carry chains gain most, and the loaded coefficient registers
+need their fan-out split by sizing or a buffer as well. The
 lead at the vertical tables is moved within the 60 ps slew limit of the
-tree. An RTL change needs its reason from a path report, keeps the
+tree, and the flow's lead aim of 40 ps is raised for those two macros. An RTL change needs its reason from a path report, keeps the
 latency of 12 cycles and leaves the testbench untouched. Hold, clock
-slew, port-register offsets and scan do not depend on the period and
-are held as at release 1.1.
+slew and scan do not depend on the period and are held as at release
+1.1. The port-register offsets do not change with the period either,
+but their limit falls to 41.6 ps, against 15.4 ps at release 1.1.
 
 14.4 Power and drop
 -------------------
@@ -1158,7 +1181,8 @@ The grid of release 1.1 gives 0.96 % (6.70 mV) on ``VDD`` and 0.997 %
 added cell adds current, so the drop must be found again before the
 grade is closed. The macro path from the M4 supply bars to M6, which
 keeps the cuts of release 1.0 (design review DR31), is the first place
-to look. At 195 mA per rail a ``VDD`` pad carries 19.5 mA and a ``VSS``
-pad 16.3 mA, so at an equal split the texture unit may spend about
-0.36 ohm from its supply to each ``VDD`` pad and 0.43 ohm to each ``VSS``
-pad in this grade, against 0.41 and 0.49 ohm at 1.05 GHz.
+to look. At 195 mA per rail the most loaded ``VDD`` pad carries 23.8 mA
+and the most loaded ``VSS`` pad 19.0 mA, so at an equal split the
+texture unit may spend about 0.29 ohm from its supply to each ``VDD``
+pad and 0.37 ohm to each ``VSS`` pad in this grade, against 0.33 and
+0.42 ohm at 1.05 GHz (run 014).

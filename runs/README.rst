@@ -32,6 +32,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 012   sign-off, grid of release 1.1,     +57.3        0            +9.1/+6.7   7/0        0       8,218
       clean checkout, PASS
 013   release 1.1, clean checkout, PASS  +57.3        0            +9.1/+6.7   7/0        0       8,218
+014   1.2 GHz grade on release 1.1,      -43.9        -12,140      +9.1/+6.7   7/0        0       8,218
+      timing, power and drop only
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -49,3 +51,7 @@ placement with sign-off's drop analysis alone, then laid out the chosen
 grid and ran the whole sign-off on it in the working build, where only
 the record check failed, on the new setup figure. Runs 012 and 013 are
 the recorded and the release runs of release 1.1.
+
+Run 014 read the release 1.1 layout, unchanged, against the 1.2 GHz
+speed grade at 0.832 ns. Its WNS and TNS are the grade's, and the other
+columns are those of release 1.1.

@@ -45,6 +45,32 @@ left, and the sustained run on cosited 8K surfaces (`+test=workload`)
 shows the constant latency of 12 core cycles on every result at
 4.07 Gpixel/s, against the 2.03 Gpixel/s that 8K60 needs.
 
+## Speed grade of 1.2 GHz
+
+**Not signed off; set up, not closed.** The same block is next to be
+closed at 1.2 GHz, with one layout that signs off in both grades.
+`signoff/chroma_sampler_1200.toml` includes the grade's locked limits
+(clk_core at most 0.833 ns, macro power scaled to 1.72 and 1.15 mW) and
+runs the same RTL and testbench at 0.832 ns, the nearest period on which
+the testbench keeps the core and fill clock edges apart. `make signoff
+GRADE=1200` runs it; the grade's constraints and timing models are in
+[views/1200](views/1200). The core reset minimum became 17 core cycles
+in both grades, because the flush round trip takes 13.32 ns at 0.832 ns.
+
+Read on the unchanged release 1.1 layout (run 014,
+[runs/014-grade-baseline.rst](runs/014-grade-baseline.rst), scripts of
+commit 79b4daf), the grade misses setup at SS by 43.9 ps, with 819
+endpoints failing and 12.14 ns of total negative slack. The misses are
+the multiplier stages of the vertical pass, the lanes and the matrix
+(-41.8 to -48.6 ps on the router's reading) and the read of the two
+vertical tables (-7.0 ps). Everything else passes: hold (+9.1 ps SS,
++6.7 ps FF), clock slew, port registers, crossings and reset pins,
+shift mode, and all 12 testbench runs (4.657 Gpixel/s, latency 12).
+Power is 136.7 mW and the drop 0.96 % on `VDD` and 1.00 % on `VSS`, at
+the block's 1.0 % share. The closure plan (SLVT swaps first, a larger
+clock lead at the two vertical tables, register placement, sizing) is
+in specification section 14.
+
 ## Targets and results
 
 The targets of the specification are given below with the results of
@@ -58,7 +84,7 @@ run 013, the release run of release 1.1.
 | Scan shift, both clocks | 100 MHz | +456 ps slack at SS | sign-off slack, shift mode |
 | Hold at SS and FF | 8 ps uncertainty | +9.1 ps (SS), +6.7 ps (FF) | sign-off slack |
 | Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
-| Port registers from the mean arrival | 47 ps | 15.4 ps | make checks (clock_tree) |
+| Port registers from the mean arrival | 5 % of the core period (47.6 ps) | 15.4 ps | make checks (clock_tree) |
 | Clock slew | 60 ps | 28.4 ps (TT, register pins), 49.0 ps (SS, every tree pin) | sign-off clocks, make checks |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 Gpixel/s (4 lanes) | testbench workload run |
@@ -83,9 +109,13 @@ Closed:
 - Testbench of 12 runs written from the interface, passing on the RTL and on both netlists from random starts; coverage 100 %, every drawn mutant caught.
 - Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007), with the release bars (runs 009 and 013), and with the block's own IR goal of 1.0 % (runs 012 and 013).
 - Hand-off views in both modes, committed in `views/` and held equal to a rebuild by sign-off.
+- Speed grade of 1.2 GHz set up: configuration, design file, constraints by grade, views in `views/1200`, core reset minimum of 17 cycles, the testbench's clock grid check, and the grade's reading of release 1.1 with a closure plan (run 014).
 
 Open:
 
+- The 1.2 GHz grade is not closed: setup misses by 43.9 ps at SS on the release 1.1 layout (run 014), and its drop on `VSS` is at the 1.0 % share with no room for the SLVT swaps that the closure plan needs first.
+- The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns (a 0.01 ns shortfall that needs each synchronizer's extra edge of resolution); the 17-cycle minimum rests on the count of specification section 7.3.
+- The tree's part of the duty-cycle allowance (4.3 ps, the macro wrapper inverter's share of the measured distortion) is an estimate, since the kit has no skewed corner; by the same count release 1.1's 48 ps is 3.9 ps short at 1.05 GHz, which its 57.3 ps of slack covers.
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
 - No current density is judged on the grid, because the kit gives no limit; the macro path from M4 to M6 keeps the cuts of release 1.0 (DR31).
@@ -106,7 +136,8 @@ built only. The [integration notes](doc/integration.rst) describe them.
 
 The test command, which CI runs, is `make ci`. It runs the model's unit
 tests, the sign-off command on the sources (lock, design, testbench,
-coverage and mutants), the flow through placement, equivalence of the
+coverage and mutants, and lock, design and testbench of the 1.2 GHz
+grade), the flow through placement, equivalence of the
 placed netlist to the RTL, the early sign-off on the placed DEF, the
 floorplan and scan target check, and the scan shift and reset
 simulations on the placed netlist. It ends with one line `N passed, M
@@ -118,7 +149,7 @@ failed`.
 | `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout` |
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
-| `make signoff` | rebuilds what changed and the views, runs the sign-off command, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars |
+| `make signoff` | rebuilds what changed and the views, runs the sign-off command, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
 | `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit |
