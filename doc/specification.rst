@@ -1151,13 +1151,14 @@ the first adds current, and 0.3 % more current (0.4 mW) would take
 An SLVT cell is about a fifth faster than its LVT twin at SS, so the
 45 ps of a multiplier stage needs SLVT on most cells of its failing
 paths. The carry chains gain most, and the loaded coefficient registers
-need their fan-out split by sizing or a buffer as well. The
-lead at the vertical tables is moved within the 60 ps slew limit of the
-tree, and the flow's lead aim of 40 ps is raised for those two macros. An RTL change needs its reason from a path report, keeps the
-latency of 12 cycles and leaves the testbench untouched. Hold, clock
-slew and scan do not depend on the period and are held as at release
-1.1. The port-register offsets do not change with the period either,
-but their limit falls to 41.6 ps, against 15.4 ps at release 1.1.
+need their fan-out split by sizing or a buffer as well. The lead at the
+vertical tables is moved within the 60 ps slew limit of the tree, and
+the flow's lead aim of 40 ps is raised for those two macros. An RTL
+change needs its reason from a path report, keeps the latency of 12
+cycles and leaves the testbench untouched. Hold, clock slew and scan do
+not depend on the period and are held as at release 1.1. The
+port-register offsets do not change with the period either, but their
+limit falls to 41.6 ps, against 15.4 ps at release 1.1.
 
 14.4 Power and drop
 -------------------
