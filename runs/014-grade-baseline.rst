@@ -214,11 +214,32 @@ The levers, in order, and the classes they take:
   56 um2 of the east region (68.5 % and 69.1 % against 70 %).
 
 
-7 Not run
-=========
+7 Whole sign-off of both configurations
+=======================================
 
-The whole sign-off of the grade was not run: the layout is release
-1.1's, whose DRC, LVS, antenna, grid and routing checks passed in run
-013. Coverage and mutants of the changed bench run in CI on the 1.05 GHz
-configuration only, since both grades use the same RTL and bench. The
-bench at 16 core cycles could not show the reset hazard (section 1).
+Both configurations were then run whole in the working build, on the
+same layout, with commit 4772290. The 1.05 GHz configuration passed as
+release 1.1 did, with the changed bench and the shared settings file::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS chroma_sampler: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The 1.2 GHz configuration failed on setup at SS alone, and on its record,
+which had no row yet::
+
+    FAIL  slack        35 of 36 items passed
+    ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for chroma_sampler_1200
+    SIGNOFF FAIL chroma_sampler_1200 (not signed off): 28 passed; failed: slack, record
+
+A second whole run with ``--record`` wrote the grade's 15 figures into
+``runs/signoff.csv`` (setup -0.043861 ns, power 136.71 mW, max delays
+0.832 ns), and the setup miss now stands in ``signoff/pending`` with its
+figure, so a whole run of the grade ends SIGNOFF OPEN until the grade is
+closed. Coverage and mutants of the changed bench passed in both runs
+and in CI. The bench at 16 core cycles could not show the reset hazard
+(section 1).

@@ -67,7 +67,10 @@ vertical tables (-7.0 ps). Everything else passes: hold (+9.1 ps SS,
 +6.7 ps FF), clock slew, port registers, crossings and reset pins,
 shift mode, and all 12 testbench runs (4.657 Gpixel/s, latency 12).
 Power is 136.7 mW and the drop 0.96 % on `VDD` and 1.00 % on `VSS`, at
-the block's 1.0 % share. The closure plan (SLVT swaps first, a larger
+the block's 1.0 % share. A whole sign-off of the grade fails on that
+setup miss alone, which stands in `signoff/pending`, so it ends SIGNOFF
+OPEN; the 1.05 GHz configuration at the same commit still gives SIGNOFF
+PASS on the same layout (run 014). The closure plan (SLVT swaps first, a larger
 clock lead at the two vertical tables, register placement, sizing) is
 in specification section 14.
 
