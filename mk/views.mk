@@ -44,6 +44,15 @@ endef
 views: $(VIEWS)
 	@ls -l $(VIEWS)
 
+# The abstract views are the same in both grades, and every
+# configuration reads them from the folder of the 1.05 GHz grade.
+ifneq ($(GRADE_FOLDER),)
+.PHONY: shared-abstract
+views: shared-abstract
+shared-abstract:
+	$(MAKE) --no-print-directory GRADE=1050 $(addprefix $(BUILD)/views/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
+endif
+
 views-commit: $(VIEWS)
 	mkdir -p $(COMMITTED_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
