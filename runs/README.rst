@@ -34,6 +34,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 013   release 1.1, clean checkout, PASS  +57.3        0            +9.1/+6.7   7/0        0       8,218
 014   1.2 GHz grade on release 1.1,      -43.9        -12,140      +9.1/+6.7   7/0        0       8,218
       timing, power and drop only
+015   both grades, clean checkout:       +57.3        0            +9.1/+6.7   7/0        0       8,218
+      1.05 GHz PASS, 1.2 GHz OPEN        -43.9        -12,140
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -54,4 +56,6 @@ the recorded and the release runs of release 1.1.
 
 Run 014 read the release 1.1 layout, unchanged, against the 1.2 GHz
 speed grade at 0.832 ns. Its WNS and TNS are the grade's, and the other
-columns are those of release 1.1.
+columns are those of release 1.1. Run 015 ran the whole sign-off of both
+grades from a clean checkout on that layout, and its two lines give the
+1.05 GHz and the 1.2 GHz figures.

@@ -70,7 +70,9 @@ Power is 136.7 mW and the drop 0.96 % on `VDD` and 1.00 % on `VSS`, at
 the block's 1.0 % share. A whole sign-off of the grade fails on that
 setup miss alone, which stands in `signoff/pending`, so it ends SIGNOFF
 OPEN; the 1.05 GHz configuration at the same commit still gives SIGNOFF
-PASS on the same layout (run 014). The closure plan (SLVT swaps first, a larger
+PASS on the same layout. Both were run whole from a clean checkout of
+commit 89f8f41 (run 015, [runs/015-both-grades.rst](runs/015-both-grades.rst)),
+with the project's own checks passing 6 of 6 in each grade. The closure plan (SLVT swaps first, a larger
 clock lead at the two vertical tables, register placement, sizing) is
 in specification section 14.
 
