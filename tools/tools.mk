@@ -28,6 +28,11 @@ STREAM_RUN    := klayout -zz -r
 PNR_SETUP     := set_signoff_parts -noise_cures 0
 # Hold repair pads the ends that miss the margin and leaves the rest.
 PNR_HOLD_ARGS := -hold_missed_only
+# Setup repair on global routes and in the ECO changes the cells of
+# failing paths alone, a few at a time; by default it sizes every cell
+# for slack and area, which at 1.2 GHz took the middle band and the east
+# over their budgets.
+PNR_SETUP_ARGS := -few_cells
 
 # The project's own checks time the final layout with the router's
 # timer, one thread a case, as the layout stages do.
