@@ -23,6 +23,11 @@ core_period_ps.1050 := 952
 core_period_ps.1200 := 832
 reset_bound_ps.1050 := 1250
 reset_bound_ps.1200 := 832
+# duty-cycle allowance of the paths between the edges of clk_core,
+# specification section 6.3: 5 % of the period plus the tree's part,
+# 51.9 ps at 952 ps; the 1.2 GHz grade keeps 48 ps over its 45.9 ps
+duty_allowance_ps.1050 := 52
+duty_allowance_ps.1200 := 48
 grade_name.1050     := $(TOP)
 grade_name.1200     := $(TOP)_1200
 
@@ -35,7 +40,9 @@ GRADE_FOLDER   := $(if $(filter-out 1050,$(GRADE)),/$(GRADE))
 # LAYOUT_GRADE.
 export CORE_PERIOD_PS      := $(core_period_ps.$(GRADE))
 export FILL_RESET_BOUND_PS := $(reset_bound_ps.$(GRADE))
-LAYOUT_PERIODS := CORE_PERIOD_PS=$(core_period_ps.$(LAYOUT_GRADE)) FILL_RESET_BOUND_PS=$(reset_bound_ps.$(LAYOUT_GRADE))
+export DUTY_ALLOWANCE_PS   := $(duty_allowance_ps.$(GRADE))
+LAYOUT_PERIODS := CORE_PERIOD_PS=$(core_period_ps.$(LAYOUT_GRADE)) FILL_RESET_BOUND_PS=$(reset_bound_ps.$(LAYOUT_GRADE)) \
+                  DUTY_ALLOWANCE_PS=$(duty_allowance_ps.$(LAYOUT_GRADE))
 
 .PHONY: all ci synth floorplan place cts route finish views signoff checks clean
 

@@ -18,10 +18,11 @@ set_clock_uncertainty -setup 35 [get_clocks clk_fill]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core, which are
-# the paths into and out of the macros, carry a duty-cycle allowance of
-# 48 ps for the source and the tree on top of the plain uncertainty. It
-# is 5 % of the period at 1.05 GHz and is kept at 1.2 GHz.
-set duty_allowance 48
+# the paths into and out of the macros, carry a duty-cycle allowance for
+# the source and the tree on top of the plain uncertainty. The speed
+# grade gives it: the source's 5 % of the period plus the tree's 4.3 ps,
+# 52 ps at 1.05 GHz (51.9 derived); 48 ps at 1.2 GHz (45.9 derived).
+set duty_allowance $::env(DUTY_ALLOWANCE_PS)
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
 set_clock_uncertainty -hold  [expr { 8 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]

@@ -14,12 +14,12 @@ set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core, which are
 # the paths into and out of the macros, carry a duty-cycle allowance of
-# 500 ps, 5 % of the period, for the source and the tree on top of the
-# plain uncertainty.
-set_clock_uncertainty -setup 530 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -setup 530 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
-set_clock_uncertainty -hold  508 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -hold  508 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+# 505 ps, the source's 5 % of the period plus the tree's 4.3 ps rounded
+# up, on top of the plain uncertainty.
+set_clock_uncertainty -setup 535 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup 535 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -hold  513 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -hold  513 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

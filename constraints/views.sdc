@@ -22,9 +22,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_fill]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
-# Paths between the rising and the falling edge of clk_core carry a
-# duty-cycle allowance of 48 ps on top of the plain uncertainty.
-set duty_allowance 48
+# Paths between the rising and the falling edge of clk_core carry the
+# speed grade's duty-cycle allowance on top of the plain uncertainty, as
+# in func.sdc: 52 ps at 1.05 GHz, 48 ps at 1.2 GHz.
+set duty_allowance $::env(DUTY_ALLOWANCE_PS)
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
 set_clock_uncertainty -hold  [expr { 8 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]

@@ -18,12 +18,12 @@ set_clock_uncertainty -setup 35 [get_clocks clk_fill]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core carry a
-# duty-cycle allowance of 500 ps, 5 % of the period, on top of the
-# plain uncertainty.
-set_clock_uncertainty -setup 530 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -setup 530 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
-set_clock_uncertainty -hold  508 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
-set_clock_uncertainty -hold  508 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+# duty-cycle allowance of 505 ps, as in shift.sdc, on top of the plain
+# uncertainty.
+set_clock_uncertainty -setup 535 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -setup 535 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
+set_clock_uncertainty -hold  513 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
+set_clock_uncertainty -hold  513 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]
 
 set_propagated_clock [all_clocks]
 

@@ -7,12 +7,13 @@ design  = "designs/chroma_sampler_1200.json"
 
 # Modes ----------------------------------------------------------------
 
-# The constraints take the core period and the bound of rst_fill_n, in
-# ps, from these variables.
+# The constraints take the core period, the bound of rst_fill_n and,
+# in the functional mode, the duty-cycle allowance, in ps, from these
+# variables.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "832", FILL_RESET_BOUND_PS = "832" }
+vars = { CORE_PERIOD_PS = "832", FILL_RESET_BOUND_PS = "832", DUTY_ALLOWANCE_PS = "48" }
 
 [[mode]]
 name = "shift"
