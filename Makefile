@@ -9,11 +9,11 @@ THREADS  ?= 4
 # Speed grades ---------------------------------------------------------
 
 # GRADE picks the configuration that sign-off, the views, the paths and
-# the own checks judge: 1050 (1.05 GHz, the released one) or 1200. One
-# layout serves both, built at the constraints of LAYOUT_GRADE.
+# the own checks judge: 1050 (1.05 GHz) or 1200. One layout serves both,
+# built at the constraints of LAYOUT_GRADE, the faster grade.
 GRADES       := 1050 1200
 GRADE        ?= 1050
-LAYOUT_GRADE ?= 1050
+LAYOUT_GRADE ?= 1200
 
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES))

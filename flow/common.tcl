@@ -215,6 +215,96 @@ proc repair_limits {} {
     set_case_analysis 0 $port
 }
 
+# Threshold swaps. LVT and RVT cells on the paths that end under a
+# margin at SS take their SLVT twin, worst paths first, while the SLVT
+# share stays under its cap. The flavours share footprint and pins, so
+# placement and routed wires stay as they are; only the timing and the
+# leakage change. The paths are found again after each round, since a
+# swap moves the worst path.
+proc slvt_counts {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+            continue
+        }
+        incr cells
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+    return [list $slvt $cells]
+}
+
+proc slvt_share {} {
+    lassign [slvt_counts] slvt cells
+    return [expr {100.0 * $slvt / $cells}]
+}
+
+proc swap_failing_paths {margin cap} {
+    set swapped 0
+    lassign [slvt_counts] slvt cells
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin]
+    foreach path $paths {
+        # the cells that drive the path, and the register at its end,
+        # whose setup time is shorter in SLVT
+        set points [get_property $path points]
+        set last [get_property [lindex $points end] pin]
+        foreach point $points {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" && $pin ne $last} {
+                continue
+            }
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+                continue
+            }
+            set twin_master [[ord::get_db] findMaster $twin]
+            if {$twin_master eq "NULL"} {
+                continue
+            }
+            if {100.0 * ($slvt + $swapped + 1) / $cells > $cap} {
+                return $swapped
+            }
+            replace_cell [$inst getName] $twin
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+proc swap_to_margin {stage margin} {
+    set swaps 0
+    for {set round 1} {$round <= $::swap_rounds} {incr round} {
+        set count [swap_failing_paths $margin $::slvt_cap]
+        incr swaps $count
+        puts [format "%s: swap round %d, %d cells to SLVT, setup %.1f ps at SS, SLVT %.1f %%" \
+            $stage $round $count [worst_slack -max -corner slow] [slvt_share]]
+        if {$count == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# Hold repair may take the kit's delay cells, which the platform bars
+# along with its weak cells; each gives a scan shift path about as much
+# delay as two of the smallest buffers in less area.
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin {*}$::router_hold_args
+    set_dont_use $::hold_cells
+}
+
 # Parasitics of the routed wires, with the cut resistances set first.
 proc set_cut_resistances {} {
     set tech [ord::get_db_tech]

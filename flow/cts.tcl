@@ -201,6 +201,103 @@ foreach inverter $inverters {
         incr moves
     }
 }
+# A whole step up the tree moves a clock pin by a leaf stage, about
+# 50 ps at SS, which is more than a vertical table's write half can
+# give. A macro still short of its aim hangs its inverter on one of the
+# two nets above its driver instead, through a buffer of its own, of
+# the net, spot and size that bring its lead nearest the aim without
+# taking either net over the slew aim.
+proc macro_lead_aim {pin} {
+    if {[macro_role [[$pin getInst] getName]] eq "vertical"} {
+        return $::macro_clock_lead_vertical
+    }
+    return $::macro_clock_lead
+}
+
+set lead_buffers 0
+foreach inverter $inverters {
+    set pin  [macro_clock_pin $inverter]
+    set aim  [macro_lead_aim [[$block findInst [lindex [split $pin /] 0]] findITerm clk]]
+    set lead [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
+    set net  [[$inverter findITerm A] getNet]
+    if {$lead >= $aim} {
+        continue
+    }
+
+    # the nets above, each with the spot where its branch leaves it
+    set taps {}
+    set driver [net_driver $net]
+    for {set level 0} {$level < 2} {incr level} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        lappend taps [list $upper [$driver getLocation]]
+        set driver [net_driver $upper]
+    }
+    if {![llength $taps]} {
+        continue
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_lead_buffers 0]] \
+        "macro_clock_lead_buffer_$lead_buffers"]
+    set branch [odb::dbNet_create $block "macro_clock_lead_$lead_buffers"]
+    $branch setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $branch
+    [$inverter findITerm A] disconnect
+    [$inverter findITerm A] connect $branch
+
+    # the buffer stands at the tap, halfway to the inverter or beside it
+    lassign [$inverter getLocation] inverter_x inverter_y
+    set best ""
+    foreach tap $taps {
+        lassign $tap upper location
+        lassign $location tap_x tap_y
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper
+        foreach share {0.0 0.5 1.0} {
+            set spot [list [expr {round($tap_x + $share * ($inverter_x - $tap_x))}] \
+                           [expr {round($tap_y + $share * ($inverter_y - $tap_y))}]]
+            $buffer setLocation {*}$spot
+            foreach size $macro_lead_buffers {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                if {[net_slew $upper] > $clock_slew_aim || [net_slew $branch] > $clock_slew_aim} {
+                    continue
+                }
+                set trial [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
+                if {$best eq "" || abs($trial - $aim) < abs([lindex $best 3] - $aim)} {
+                    set best [list $upper $spot $size $trial]
+                }
+            }
+        }
+    }
+    if {$best eq "" || abs([lindex $best 3] - $aim) >= abs($lead - $aim)} {
+        [$inverter findITerm A] disconnect
+        [$inverter findITerm A] connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch
+        estimate_parasitics -placement
+        continue
+    }
+    lassign $best upper spot size trial
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    $buffer setLocation {*}$spot
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    if {[llength [$net getITerms]] == 1} {
+        set unused [net_driver $net]
+        odb::dbInst_destroy $unused
+        odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    puts [format "macro clock lead: %s from %.1f to %.1f ps by %s on %s" [string map {\\ {}} $pin] \
+        $lead $trial $size [$upper getName]]
+    incr lead_buffers
+}
+puts "macro clock lead: $lead_buffers lead buffers"
+
 detailed_placement
 estimate_parasitics -placement
 puts "macro clock lead: $moves moves, register mean [format %.1f $register_mean] ps"
@@ -211,13 +308,16 @@ foreach pin $macro_clock_pins {
 
 # Timing repair --------------------------------------------------------
 
-# Setup repair keeps each cell's threshold voltage: with swaps allowed,
-# its sizing pass traded slack on paths that met for leakage and left
-# the filter sums 40 ps short. The timer keeps the SI checks with
-# scan_en held low, so the hold repair also covers the shift paths.
+# The failing paths take SLVT first, and the repair then changes only
+# the cells of paths still short. The repair keeps each cell's threshold
+# voltage: with swaps allowed, its sizing pass traded slack on paths that
+# met for leakage and left the filter sums 40 ps short. The timer keeps
+# the SI checks with scan_en held low, so the hold repair also covers
+# the shift paths.
 repair_limits
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -hold  -hold_margin  $hold_margin {*}$router_hold_args
+swap_to_margin cts $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_vt_swap {*}$router_setup_args
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -19,12 +19,136 @@ write_figures eco_before $before
 set limits_short [expr {[dict get $before slew_misses] + [dict get $before capacitance_misses] > 0}]
 set setup_short  [expr {[dict get $before setup_wns_slow] < $eco_setup_margin}]
 set hold_short   [expr {min([dict get $before hold_worst_slow], [dict get $before hold_worst_fast]) < $eco_hold_floor}]
+set region_report eco_region_density.txt
 
-if {!$limits_short && !$setup_short && !$hold_short} {
-    puts "eco: limits, setup and hold met, nothing to change"
+# Region budgets -------------------------------------------------------
+
+# A region that the repairs took over its budget gives area back. Its
+# gates with one output, outside the clock tree, the hold cells and the
+# port buffers, take the next smaller cell of their function, those with
+# the most setup slack first, as long as their output keeps the recovery
+# margin and no pin goes over its slew or load limit.
+proc region_over {} {
+    global regions region_rows region_cells planned_density
+    uplevel #0 {source scripts/region_density.tcl}
+    set over {}
+    foreach {region boxes} $regions {
+        set limit [expr {($planned_density($region) - $::region_recovery_room) / 100.0 * $region_rows($region)}]
+        if {$region_cells($region) > $limit} {
+            lappend over $region [expr {$region_cells($region) - $limit}]
+        }
+    }
+    return $over
+}
+
+# the next smaller cell of the same function and threshold voltage
+proc smaller_master {master} {
+    if {![regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master -> function flavour]} {
+        return ""
+    }
+    if {![info exists ::cell_family($function$flavour)]} {
+        return ""
+    }
+    set family $::cell_family($function$flavour)
+    set at [lsearch -exact -index 0 $family $master]
+    if {$at <= 0} {
+        return ""
+    }
+    return [lindex $family [expr {$at - 1}] 0]
+}
+
+proc dont_use_master {name} {
+    foreach pattern $::dont_use {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# cells by function and flavour, smallest first
+array set cell_family {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $name -> function flavour] && ![dont_use_master $name]} {
+            lappend cell_family($function$flavour) [list $name [$master getWidth]]
+        }
+    }
+}
+foreach key [array names cell_family] {
+    set cell_family($key) [lsort -integer -index 1 $cell_family($key)]
+}
+
+proc recover_region_area {over} {
+    global regions
+    set dbu [$::block getDbUnitsPerMicron]
+    set resized 0
+    foreach {region excess} $over {
+        set boxes [dict get $regions $region]
+        set candidates {}
+        foreach inst [$::block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(clkbuf|macro_clock|hold|input|output)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
+                    || [smaller_master $master] eq "" || [llength [get_pins $name/Y]] != 1} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach area $boxes {
+                if {$x >= [lindex $area 0] && $x < [lindex $area 2] && $y >= [lindex $area 1] && $y < [lindex $area 3]} {
+                    set slack [get_property [get_pins $name/Y] slack_max]
+                    # constant nets, such as the scan enable tree in this mode, have no slack
+                    if {[string is double -strict $slack] && $slack > $::region_recovery_margin && $slack < 1e4} {
+                        lappend candidates [list $inst $slack]
+                    }
+                    break
+                }
+            }
+        }
+        set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+            if {$excess <= 0} {
+                break
+            }
+            set inst [lindex $candidate 0]
+            set master [$inst getMaster]
+            set smaller [[ord::get_db] findMaster [smaller_master [$master getName]]]
+            $inst swapMaster $smaller
+            set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+            if {$slack < $::region_recovery_margin \
+                    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $misses} {
+                $inst swapMaster $master
+                continue
+            }
+            set excess [expr {$excess - double([$master getWidth] - [$smaller getWidth]) * [$master getHeight]}]
+            incr resized
+        }
+        puts [format "eco: %s %s, %.1f um2 over its budget after the recovery" $region \
+            [expr {$excess > 0 ? "stays" : "is back"}] [expr {max(0.0, $excess) / $dbu / $dbu}]]
+    }
+    puts "eco: $resized cells one size down for region area"
+}
+
+# Threshold swaps ------------------------------------------------------
+
+set swaps 0
+if {$setup_short || [dict get $before setup_wns_slow] < $eco_swap_margin} {
+    set swaps [swap_to_margin eco $eco_swap_margin]
+    set before [concat [limit_figures] [timing_figures]]
+    write_figures eco_swapped [concat [list slvt_swaps $swaps slvt_pct [slvt_share]] $before]
+    set setup_short  [expr {[dict get $before setup_wns_slow] < $eco_setup_margin}]
+    set hold_short   [expr {min([dict get $before hold_worst_slow], [dict get $before hold_worst_fast]) < $eco_hold_floor}]
+}
+
+set region_short [llength [region_over]]
+if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
+    puts "eco: limits, setup, hold and region budgets met, nothing to change"
     save_stage 7_eco
     write_final_views
-    set figures [concat [list cells_changed 0] $before [clock_figures]]
+    set figures [concat [list cells_changed 0 slvt_swaps $swaps slvt_pct [slvt_share]] $before [clock_figures]]
     write_figures eco $figures
     check_clock_figures $figures
     exit
@@ -38,9 +162,9 @@ if {!$limits_short && !$setup_short && !$hold_short} {
 # followed by another.
 # repair_design leaves clock nets alone. A tree net whose slew passes
 # the aim gets its driver one size up in the clock buffer list, and the
-# largest buffer takes the next size of the library.
+# largest buffer takes the next two sizes of the library.
 proc repair_clock_slews {} {
-    set sizes [concat $::clock_buffers $::clock_buffer_largest]
+    set sizes [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]
     set resized 0
     foreach inst [$::block getInsts] {
         set at [lsearch -exact $sizes [[$inst getMaster] getName]]
@@ -60,6 +184,30 @@ proc repair_clock_slews {} {
         }
     }
     puts "eco: $resized clock buffers one size up for slew"
+
+    # The walk hangs a macro's clock inverter on an upper net, which can
+    # leave its input over the aim behind the largest buffer, so such an
+    # inverter also takes the next smaller size, whose input loads the
+    # net less.
+    set smaller 0
+    foreach inst [$::block getInsts] {
+        if {![string match macro_clock_inverter_* [$inst getName]]} {
+            continue
+        }
+        set slew [get_property [get_pins "[$inst getName]/A"] slew_max]
+        if {![string is double -strict $slew] || $slew <= $::clock_slew_aim} {
+            continue
+        }
+        if {![regexp {^INVx([0-9]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavour]} {
+            continue
+        }
+        set at [lsearch -exact $::inverter_sizes $size]
+        if {$at > 0} {
+            $inst swapMaster [[ord::get_db] findMaster INVx[lindex $::inverter_sizes [expr {$at - 1}]]$flavour]
+            incr smaller
+        }
+    }
+    puts "eco: $smaller macro clock inverters one size down for slew"
 }
 
 proc eco_round {round limits_short setup_short hold_short} {
@@ -71,15 +219,19 @@ proc eco_round {round limits_short setup_short hold_short} {
 
     remove_fillers
     global_route -start_incremental
+    set over [region_over]
+    if {[llength $over]} {
+        recover_region_area $over
+    }
     if {$limits_short} {
         repair_clock_slews
         repair_limits
     }
     if {$setup_short} {
-        repair_timing -setup -setup_margin $::eco_setup_margin -skip_vt_swap
+        repair_timing -setup -setup_margin $::eco_setup_margin -skip_vt_swap {*}$::router_setup_args
     }
     if {$hold_short} {
-        repair_timing -hold -hold_margin $::eco_hold_margin {*}$::router_hold_args
+        repair_hold $::eco_hold_margin
     }
     detailed_placement
     check_placement
@@ -134,7 +286,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set limits_short [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] > 0}]
     set setup_short  [expr {[dict get $figures setup_wns_slow] < $eco_setup_margin}]
     set hold_short   [expr {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor}]
-    if {!$limits_short && !$setup_short && !$hold_short} {
+    set region_short [llength [region_over]]
+    if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
         break
     }
 }
@@ -151,7 +304,8 @@ write_final_views
 # Timing after the ECO -------------------------------------------------
 
 extract_routed
-set figures [concat [list router_violations $violations drc_markers $markers cells_changed $changed] \
+set figures [concat [list router_violations $violations drc_markers $markers cells_changed $changed \
+    slvt_swaps $swaps slvt_pct [slvt_share]] \
     [limit_figures] [timing_figures] [clock_figures]]
 write_figures eco $figures
 write_timing_reports eco

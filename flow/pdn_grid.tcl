@@ -13,7 +13,7 @@ proc connect_options {layers} {
 }
 
 proc build_grid {} {
-    global supply_power supply_ground supply_pin_layer grid_straps cut_pitch
+    global supply_power supply_ground supply_pin_layer grid_straps band_straps cut_pitch
     global macro_masters macro_halo
 
     add_global_connection -net $supply_power  -pin_pattern {^VDD$} -power
@@ -28,6 +28,24 @@ proc build_grid {} {
     foreach {layer width spacing pitch offset} $grid_straps {
         add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
             -pitch $pitch -offset $offset
+    }
+
+    # Straps of one rail over a band: those of the lattice whose centres
+    # fall within it
+    set tech  [ord::get_db_tech]
+    set core  [[ord::get_db_block] getCoreArea]
+    set units [$tech getDbUnitsPerMicron]
+    foreach {layer width pitch offset net from to} $band_straps {
+        if {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"} {
+            set origin [expr {[$core yMin] / double($units)}]
+        } else {
+            set origin [expr {[$core xMin] / double($units)}]
+        }
+        set first [expr {int(ceil(($from - $origin - $offset) / $pitch - 1e-6))}]
+        set last  [expr {int(floor(($to - $origin - $offset) / $pitch + 1e-6))}]
+        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+            -offset [expr {$offset + $first * $pitch}] -number_of_straps [expr {$last - $first + 1}] \
+            -nets $net
     }
 
     foreach layers {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}} {

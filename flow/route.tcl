@@ -18,9 +18,13 @@ write_figures route_first [concat [route_overflow $route_log] [timing_figures]]
 
 # Repair on global routes ----------------------------------------------
 
+# The paths that the wires took under the margin get SLVT first, and
+# the repair then changes only the cells of paths still short, since
+# its sizing of every cell cost the regions more area than they hold.
 repair_limits
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -hold  -hold_margin  $hold_margin {*}$router_hold_args
+swap_to_margin route $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap {*}$router_setup_args
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

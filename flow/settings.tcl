@@ -24,6 +24,7 @@ set route_threads [setting ROUTE_THREADS  8]
 # commands and options of the router's own, from the tool settings
 set router_setup     [setting ROUTER_SETUP     {}]
 set router_hold_args [setting ROUTER_HOLD_ARGS {}]
+set router_setup_args [setting ROUTER_SETUP_ARGS {}]
 
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavours   {R L SL}
@@ -31,6 +32,8 @@ set texel_master  fakeram_256x64
 set coeff_master  fakeram7_256x32
 set macro_masters [list $texel_master $coeff_master]
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# delay cells, for hold repair alone
+set hold_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Floorplan ------------------------------------------------------------
 
@@ -102,6 +105,21 @@ set grid_straps {
                         M7    0.544  0.160   2.700  1.350
                         M8    0.496  0.059   1.110  1.082
                         M9    0.496  0.059   1.110  0.436
+}
+# Each rail lies far from its pads in one area, where these straps are
+# added. VSS has no pad column west of x = 47 um, so the current of the
+# western texel macros runs about 36 um east along M8: the texel rows
+# take a VSS strap on M6 between each pair, where signals use 8 to 19 %
+# of M6, and the middle band keeps its M6 tracks. The coefficient macros
+# draw the densest current, 34 um from the VDD pad rows: they take a VDD
+# strap on M7 between each pair, where signals use 5 to 8 % of M7. Each
+# line gives a lattice as above and the band, in um, that holds the
+# centres of its straps.
+#                       layer width  pitch  offset net  from     to
+set band_straps {
+                        M6    0.288  5.400  4.200  VSS    2.16   44.16
+                        M6    0.288  5.400  4.200  VSS   77.86  119.86
+                        M7    0.288  2.700  3.052  VDD  160.00  205.00
 }
 set supply_pin_layer    M9
 # supply at the power corner (TT), for the drop analysis
@@ -184,21 +202,32 @@ set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_hor
 set clock_wire_layer     M5
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer    BUFx12_ASAP7_75t_L
-# the next size, for clock nets that the ECO finds over the slew aim
+# the next size, for clock nets that the ECO finds over the slew aim,
+# and one more that only the ECO takes on a routed net
 set clock_buffer_largest BUFx16f_ASAP7_75t_L
+set clock_buffer_routed  BUFx24_ASAP7_75t_L
 set macro_clock_inverter INVx4_ASAP7_75t_L
+# inverter sizes of the library, for the ECO's slew repair
+set inverter_sizes       {1 2 3 4 5 6 8 11 13}
 # ps; the sign-off bar of 60 ps is at TT. The tree is built to it at SS
 # with room for what routed wires add.
 set clock_max_slew       60
 set clock_slew_aim       50
 set clock_max_skew       40
-# ps from the clock's mean arrival at the slow corner
-set port_register_window 47
+# ps from the clock's mean arrival at the slow corner: 5 % of the core
+# period of the grade that the layout is built for, 47 ps at 952 ps and
+# 41 ps at 832 ps
+set port_register_window [expr {int(floor(0.05 * [setting CORE_PERIOD_PS 952]))}]
 # ps by which every macro's clock pin leads the registers' mean arrival
 # at the slow corner, the part of it that the tree builds as skew (none
 # here, so the tree balances the macro pins with the registers), and
 # the most buffers that a macro's inverter may then move up
 set macro_clock_lead     40
+# The vertical tables' reads add a rotation select and a fan-out to
+# eight copies of each tap, so they aim 15 ps further. A macro short of
+# its aim after the walk may take one of these buffers on a net above.
+set macro_clock_lead_vertical 55
+set macro_lead_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set macro_clock_skew     0
 set macro_clock_steps    3
 
@@ -209,6 +238,18 @@ set macro_clock_steps    3
 # room for the routed wires, which the routed database then checks.
 set setup_margin         10
 set hold_margin          8
+# After the clock tree the repair aims at zero, and the swaps and the
+# repair on global routes give the margin. The repair's own sizing of
+# every cell grew the area with the margin it was given and took the
+# middle band and the east over their budgets at 1.2 GHz.
+set cts_setup_margin     0
+
+# Cells on paths under the setup margin take SLVT before the repair
+# sizes or buffers them, so that the grade's timing costs the regions
+# no area. The SLVT share stays under this cap, percent of cells; the
+# limit is 32 %.
+set swap_rounds          4
+set slvt_cap             30
 
 # Finishing ------------------------------------------------------------
 
@@ -230,6 +271,12 @@ set eco_setup_margin     0
 set eco_hold_margin      8
 set eco_hold_floor       6
 set eco_rounds           3
+# LVT and RVT cells on paths under this margin at SS take SLVT, ps
+set eco_swap_margin      12
+# A region over its budget less this room, in points, gives area back
+# from cells whose output keeps this setup slack, ps
+set region_recovery_room   0.1
+set region_recovery_margin 20
 
 # Trials ---------------------------------------------------------------
 

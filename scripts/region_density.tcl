@@ -51,7 +51,10 @@ foreach row [$block getRows] {
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-set report [open $layout_dir/reports/region_density.txt w]
+if {![info exists region_report]} {
+    set region_report region_density.txt
+}
+set report [open $layout_dir/reports/$region_report w]
 set line [format "%-12s %12s %12s %9s %9s" region row_um2 cell_um2 density budget]
 puts $line
 puts $report $line
@@ -79,6 +82,8 @@ foreach {region boxes} $regions {
             }
         }
     }
+    set region_rows($region)  $row_area
+    set region_cells($region) $cell_area
     set total_cells [expr {$total_cells + $cell_area}]
     set total_rows  [expr {$total_rows + $row_area}]
     set line [format "%-12s %12.1f %12.1f %8.1f%% %8.1f%%" $region \
