@@ -379,19 +379,21 @@ Term                             Into macro    Out of macro  Into macro    Out o
                                  at 0.952 ns   at 0.952 ns   at 0.832 ns   at 0.832 ns
 ===============================  ============  ============  ============  ============
 Half period                      476 ps        476 ps        416 ps        416 ps
-Duty-cycle allowance             -48 ps        -48 ps        -48 ps        -48 ps
+Duty-cycle allowance             -52 ps        -52 ps        -48 ps        -48 ps
 Setup uncertainty                -30 ps        -30 ps        -30 ps        -30 ps
 Macro setup (derated)            -55 ps                      -55 ps
 Macro clock-to-output (derated)                -240 ps                     -240 ps
 Macro clock lead                 -40 ps        +40 ps        -40 ps        +40 ps
-Left                             303 ps        198 ps        243 ps        138 ps
+Left                             299 ps        194 ps        243 ps        138 ps
 ===============================  ============  ============  ============  ============
 
 The constraints of both modes apply the allowance as clock uncertainty
-between the two edges of ``clk_core``: 78 ps for setup and 56 ps for
-hold in the functional mode, which is the plain figure plus 48 ps, in
-both grades. In the shift mode the allowance is 500 ps, 5 % of its 10 ns
-period.
+between the two edges of ``clk_core``, on top of the plain figures. In
+the functional mode the grade sets it through the mode variable
+``DUTY_ALLOWANCE_PS``: 52 ps at 1.05 GHz (82 ps for setup, 60 ps for
+hold) and 48 ps at 1.2 GHz (78 and 56 ps). In the shift mode it is
+505 ps at the 10 ns period, 5 % of the period plus the tree's part
+rounded up.
 
 The allowance has a part for the source and a part for the tree. The
 source's part is the duty-cycle error of the clock at the pin, 5 % of
@@ -423,9 +425,9 @@ share (estimate).
 
 The allowance is therefore 41.6 + 4.3 = 45.9 ps at 0.832 ns, and the
 1.2 GHz grade keeps 48 ps. At 0.952 ns the same derivation gives 47.6 +
-4.3 = 51.9 ps, 3.9 ps above the 48 ps of release 1.1. No path of
-release 1.1 has less than 57.3 ps of setup slack at SS (run 013), so
-release 1.1 holds the larger allowance, and its configuration is left as
+4.3 = 51.9 ps, which the 1.05 GHz constraints take as 52 ps from
+release 1.2 on. Release 1.1 held 48 ps, 3.9 ps short, which its 57.3 ps
+of setup slack at SS covers (run 013); its configuration is left as
 released.
 
 The address, enable and read-data registers of each texel macro sit in
@@ -440,17 +442,19 @@ registers, which the table counts as the macro clock lead. The flow
 moves each macro's clock inverter up the tree until its clock pin leads
 the registers' mean arrival by 40 ps at SS, as long as the slew of the
 tree stays within its aim with the upper net's driver sized up to
-BUFx16f. Where a move stops at the aim, a macro keeps less lead. On the
-release 1.1 layout the leads are 14 to 75 ps (run 011), and the worst
-read path still holds 54.7 ps of slack at SS on the flow's reading. The
-lead is taken from the write half, which keeps more than 60 ps of slack.
+BUFx16f. One step up the tree moves a pin by a leaf stage, about 50 ps
+at SS. A macro still short of its aim after these moves, and each
+vertical table short of its own aim of 55 ps, hangs its inverter on one
+of the two nets above its driver through a buffer of its own (BUFx2 to
+BUFx6f), with the net, position and size that bring the lead nearest
+the aim within the slew aim. The lead is taken from the write half.
 
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
 the rising edge half a period before the macro's falling edge. Either
 check keeps a margin of about half a period less the macro hold, the
 duty-cycle allowance, the hold uncertainty and the clock lead (476 - 55 -
-48 - 8 - 75 = 290 ps before any cell delay at the largest lead), at SS
+52 - 8 - 75 = 286 ps before any cell delay at the largest lead), at SS
 and at FF alike. No hold buffers are
 needed at the macro pins. These margins rest on the typical-only macro
 Liberty and are estimates until placed timing at SS and FF.
