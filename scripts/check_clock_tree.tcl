@@ -58,13 +58,15 @@ if {$spef_file ne ""} {
 # Walk each clock from its port through buffers, inverters and clock
 # gates to the clock pins of flops and macros. Every cell on the way
 # must be one of these, so that an odd cell in a clock path fails here.
+# The kit's clock inverters (CKINVDC) count as inverters: the repair may
+# size a macro's clock inverter to one.
 proc cell_role {master} {
     set name [$master getName]
     if {[$master isBlock]} { return sink }
     if {[string match ICG* $name]} { return gate }
     if {[$master isSequential]} { return sink }
     if {[regexp {^(BUF|HB)} $name]} { return buffer }
-    if {[regexp {^INV} $name]} { return inverter }
+    if {[regexp {^(INV|CKINV)} $name]} { return inverter }
     return other
 }
 
@@ -247,7 +249,7 @@ dict for {name record} $sinks {
     if {$is_macro} {
         set driver [[[$block findInst [lindex [split $name /] 0]] findITerm clk] getNet]
         foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [regexp {^(INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
                 set input [sta_pin "[[$iterm getInst] getName]/A"]
                 set own [format %.1f [expr {$distortion - ([mid_arrival $input fall] - $period(clk_core) / 2.0 - [mid_arrival $input rise])}]]
                 lappend duty(inverter) $own
