@@ -18,6 +18,9 @@ LAYOUT_GRADE ?= 1200
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES))
 endif
+ifeq ($(filter $(LAYOUT_GRADE),$(GRADES)),)
+$(error LAYOUT_GRADE must be one of $(GRADES))
+endif
 
 core_period_ps.1050 := 952
 core_period_ps.1200 := 832

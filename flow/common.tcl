@@ -264,8 +264,11 @@ proc swap_failing_paths {margin cap} {
             if {$inst eq "NULL"} {
                 continue
             }
+            # clock gates and the cells that hold repair put in keep their
+            # threshold voltage, since their delay is what they are for
             set master [[$inst getMaster] getName]
-            if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+            if {[regexp {^(ICG|HB)} $master] || [string match hold* [$inst getName]]
+                    || ![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
                 continue
             }
             set twin_master [[ord::get_db] findMaster $twin]

@@ -139,6 +139,7 @@ if {$setup_short || [dict get $before setup_wns_slow] < $eco_swap_margin} {
     set swaps [swap_to_margin eco $eco_swap_margin]
     set before [concat [limit_figures] [timing_figures]]
     write_figures eco_swapped [concat [list slvt_swaps $swaps slvt_pct [slvt_share]] $before]
+    set limits_short [expr {[dict get $before slew_misses] + [dict get $before capacitance_misses] > 0}]
     set setup_short  [expr {[dict get $before setup_wns_slow] < $eco_setup_margin}]
     set hold_short   [expr {min([dict get $before hold_worst_slow], [dict get $before hold_worst_fast]) < $eco_hold_floor}]
 }
@@ -150,6 +151,7 @@ if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
     write_final_views
     set figures [concat [list cells_changed 0 slvt_swaps $swaps slvt_pct [slvt_share]] $before [clock_figures]]
     write_figures eco $figures
+    write_timing_reports eco
     check_clock_figures $figures
     exit
 }

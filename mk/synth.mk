@@ -23,10 +23,22 @@ $(KIT_DIR)/.done: $(DESIGN) scripts/kit_macros.tcl
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
+# The grade that the layout is built for is kept in a stamp that
+# changes only with it, so that a change of LAYOUT_GRADE reruns
+# synthesis and every stage after it.
+GRADE_STAMP := $(BUILD)/layout_grade.txt
+
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(BUILD)
+	@echo '$(LAYOUT_PERIODS)' | cmp -s - $@ || echo '$(LAYOUT_PERIODS)' > $@
+
+.PHONY: FORCE
+FORCE:
+
 # A run writes into a folder of its own and replaces the last result
 # only once it has passed, so that a failed run leaves the layout its
 # netlist.
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT_DIR)/.done
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT_DIR)/.done $(GRADE_STAMP)
 	rm -rf $(SYNTH_DIR).next
 	mkdir -p $(SYNTH_DIR).next
 	$(LAYOUT_PERIODS) $(SYNTH_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(SYNTH_SDC) $(SYNTH_DIR).next $(THREADS) \
