@@ -28,8 +28,8 @@ reset_bound_ps.1050 := 1250
 reset_bound_ps.1200 := 832
 # duty-cycle allowance of the paths between the edges of clk_core,
 # specification section 6.3: 5 % of the period plus the tree's part,
-# 51.9 ps at 952 ps; the 1.2 GHz grade keeps 48 ps over its 45.9 ps
-duty_allowance_ps.1050 := 52
+# 52.2 ps at 952 ps; the 1.2 GHz grade keeps 48 ps over its 46.2 ps
+duty_allowance_ps.1050 := 53
 duty_allowance_ps.1200 := 48
 grade_name.1050     := $(TOP)
 grade_name.1200     := $(TOP)_1200

@@ -20,8 +20,8 @@ set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 # Paths between the rising and the falling edge of clk_core, which are
 # the paths into and out of the macros, carry a duty-cycle allowance for
 # the source and the tree on top of the plain uncertainty. The speed
-# grade gives it: the source's 5 % of the period plus the tree's 4.3 ps,
-# 52 ps at 1.05 GHz (51.9 derived); 48 ps at 1.2 GHz (45.9 derived).
+# grade gives it: the source's 5 % of the period plus the tree's 4.6 ps,
+# 53 ps at 1.05 GHz (52.2 derived); 48 ps at 1.2 GHz (46.2 derived).
 set duty_allowance $::env(DUTY_ALLOWANCE_PS)
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]

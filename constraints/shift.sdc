@@ -14,7 +14,7 @@ set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core, which are
 # the paths into and out of the macros, carry a duty-cycle allowance of
-# 505 ps, the source's 5 % of the period plus the tree's 4.3 ps rounded
+# 505 ps, the source's 5 % of the period plus the tree's 4.6 ps rounded
 # up, on top of the plain uncertainty.
 set_clock_uncertainty -setup 535 -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
 set_clock_uncertainty -setup 535 -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]

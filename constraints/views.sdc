@@ -24,7 +24,7 @@ set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_fill}]
 
 # Paths between the rising and the falling edge of clk_core carry the
 # speed grade's duty-cycle allowance on top of the plain uncertainty, as
-# in func.sdc: 52 ps at 1.05 GHz, 48 ps at 1.2 GHz.
+# in func.sdc: 53 ps at 1.05 GHz, 48 ps at 1.2 GHz.
 set duty_allowance $::env(DUTY_ALLOWANCE_PS)
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -rise_from [get_clocks clk_core] -fall_to [get_clocks clk_core]
 set_clock_uncertainty -setup [expr {30 + $duty_allowance}] -fall_from [get_clocks clk_core] -rise_to [get_clocks clk_core]

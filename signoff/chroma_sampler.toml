@@ -13,7 +13,7 @@ design  = "design.json"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "952", FILL_RESET_BOUND_PS = "1250", DUTY_ALLOWANCE_PS = "52" }
+vars = { CORE_PERIOD_PS = "952", FILL_RESET_BOUND_PS = "1250", DUTY_ALLOWANCE_PS = "53" }
 
 [[mode]]
 name = "shift"

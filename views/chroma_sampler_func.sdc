@@ -15,10 +15,10 @@ create_clock -name clk_fill -period 1250.0000 [get_ports {clk_fill}]
 set_clock_uncertainty -setup 35.0000 clk_fill
 set_clock_uncertainty -hold 8.0000 clk_fill
 set_propagated_clock [get_clocks {clk_fill}]
-set_clock_uncertainty -rise_from [get_clocks {clk_core}] -fall_to [get_clocks {clk_core}]  -hold 60.0000
-set_clock_uncertainty -rise_from [get_clocks {clk_core}] -fall_to [get_clocks {clk_core}]  -setup 82.0000
-set_clock_uncertainty -fall_from [get_clocks {clk_core}] -rise_to [get_clocks {clk_core}]  -hold 60.0000
-set_clock_uncertainty -fall_from [get_clocks {clk_core}] -rise_to [get_clocks {clk_core}]  -setup 82.0000
+set_clock_uncertainty -rise_from [get_clocks {clk_core}] -fall_to [get_clocks {clk_core}]  -hold 61.0000
+set_clock_uncertainty -rise_from [get_clocks {clk_core}] -fall_to [get_clocks {clk_core}]  -setup 83.0000
+set_clock_uncertainty -fall_from [get_clocks {clk_core}] -rise_to [get_clocks {clk_core}]  -hold 61.0000
+set_clock_uncertainty -fall_from [get_clocks {clk_core}] -rise_to [get_clocks {clk_core}]  -setup 83.0000
 set_input_delay 0.0000 -clock [get_clocks {clk_fill}] -min -add_delay -reference_pin [get_pins {u_fill_fifo.g_entry[4].held[105]$_DFF_P_/CLK}] [get_ports {fill_addr[0]}]
 set_input_delay 625.0000 -clock [get_clocks {clk_fill}] -max -add_delay -reference_pin [get_pins {u_fill_fifo.g_entry[4].held[105]$_DFF_P_/CLK}] [get_ports {fill_addr[0]}]
 set_input_delay 0.0000 -clock [get_clocks {clk_fill}] -min -add_delay -reference_pin [get_pins {u_fill_fifo.g_entry[4].held[105]$_DFF_P_/CLK}] [get_ports {fill_addr[10]}]
