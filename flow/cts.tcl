@@ -309,11 +309,12 @@ foreach pin $macro_clock_pins {
 # Timing repair --------------------------------------------------------
 
 # The failing paths take SLVT first, and the repair then changes only
-# the cells of paths still short. The repair keeps each cell's threshold
-# voltage: with swaps allowed, its sizing pass traded slack on paths that
-# met for leakage and left the filter sums 40 ps short. The timer keeps
-# the SI checks with scan_en held low, so the hold repair also covers
-# the shift paths.
+# the cells of paths still short. The repair is told to keep threshold
+# voltages: with swaps allowed, its sizing pass traded slack on paths
+# that met for leakage and left the filter sums 40 ps short. It still
+# sizes the macro clock inverters into SLVT cells of other sizes. The
+# timer keeps the SI checks with scan_en held low, so the hold repair
+# also covers the shift paths.
 repair_limits
 swap_to_margin cts $cts_setup_margin
 repair_timing -setup -setup_margin $cts_setup_margin -skip_vt_swap {*}$router_setup_args
