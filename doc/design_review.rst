@@ -570,8 +570,10 @@ review's findings are listed below.
        holds.
      - medium
      - A closure lever: 10 to 15 ps more clock lead at the two vertical
-       tables, within the 60 ps slew limit (specification 14.3).
-     - run 014 (paths); open until the grade is closed
+       tables, within the 60 ps slew limit (specification 14.3). Release
+       1.2 gives them a 55 ps aim and a lead buffer where the walk stops
+       short; row pair 0 reads +31.3 ps at 0.832 ns (see DR49).
+     - run 014 (paths); closed by run 016 (paths_1200_func_SS.txt)
    * - DR41
      - Drop at 1.2 GHz: 136.7 mW gives 0.96 % on ``VDD`` and 0.997 % on
        ``VSS``, 0.02 mV under the block's 1.0 % share. A rise of 0.3 %
@@ -582,7 +584,14 @@ review's findings are listed below.
      - More cuts on the macro path from the M4 bars to M6 (DR31) are
        now the first closure lever, with a drop of 0.95 % or less to
        reach before the swaps, and the drop is read after every lever.
-     - run 014 (drop_1200.txt); open until the grade is closed
+       The breakdown named M8 (49 % at the worst ``VSS`` macro), not the
+       cuts, so release 1.2 adds ``VSS`` M6 straps over the texel rows
+       and ``VDD`` M7 straps over the coefficient macros: 0.91 % and
+       0.90 % on release 1.1's placement. The final layout reads 0.98 %
+       on ``VDD`` and 0.90 % on ``VSS``, within 1.0 %; 0.95 % is not met
+       on ``VDD``.
+     - run 014 (drop_1200.txt); run 016 (drop_1200.txt); 1.0 % met,
+       0.95 % open on ``VDD``
    * - DR42
      - Section 14.1 gave both grades the same plusargs, and the core
        period is a plusarg, so one grade seemed to run at the other's
@@ -620,8 +629,9 @@ review's findings are listed below.
      - low
      - 10 to 15 ps are moved, which closes the read half and leaves the
        write half above 60 ps; the flow's lead aim is raised for those
-       two macros.
-     - specification 14.3
+       two macros. On the release 1.2 layout the write half of row pair
+       0 keeps 34.7 ps, below 60 ps (DR49).
+     - specification 14.3; run 016
    * - DR46
      - The layout was to stay built at the 1.05 GHz constraints until the
        grade closed, but at 1.05 GHz no path fails, so no repair, swap or
@@ -649,5 +659,170 @@ review's findings are listed below.
      - low
      - None in release 1.1: no path has less than 57.3 ps at SS, so it
        holds the larger allowance. The tree's part is an estimate,
-       because the kit has no skewed corner.
+       because the kit has no skewed corner. Release 1.2 takes the
+       derived allowance at 1.05 GHz (DR52).
      - run 013 (slack), run 014 (distortion)
+
+
+=======================================
+7 Review of the 1.2 GHz closure
+=======================================
+
+The changed constraints, flow, check scripts and release documents of
+release 1.2 were read by a reviewer who had no part in the closure, who
+worked the cases below on the kept layout with sign-off's parasitics.
+The findings are listed with their fixes. A fix that would change the
+layout was not made in release 1.2, because the layout meets every
+limit and a change would need the whole closure again; such findings
+stay open and are listed as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR49
+     - The macro clock lead is measured against the mean of all
+       registers. Row pair 0's read-data registers take the clock at
+       287.5 ps, behind their capture gate, and the macro's falling edge
+       arrives at 272.8 ps, so its 64 ps of lead gives the read about
+       15 ps (plus 16.5 ps of common-path pessimism removal), while the
+       write registers arrive at 328 to 342 ps and the write half pays
+       90 ps (row pair 1: 105 ps). The lead code never checks a write
+       half, and it may choose a lead above the aim.
+     - medium
+     - Documented in specification 6.3 and 14.3, with the claim that the
+       read needed the whole lead corrected. The flow is left as it is
+       in release 1.2: every macro half keeps 19.7 ps or more at
+       0.832 ns. Measuring the aim against a macro's own registers and
+       checking the write half are open.
+     - run 016 (paths_1200_func_SS.txt, macro halves); open
+   * - DR50
+     - The threshold swaps take every LVT or RVT driver of a path under
+       the margin and the endpoint's cell, so a clock-gating check's ICG
+       or a hold cell of the kit (HB*, RVT) could become SLVT, which
+       changes a gated branch's insertion delay after the tree or takes
+       away the delay that hold repair put in.
+     - medium
+     - The swaps skip ICG and HB cells and every cell that hold repair
+       put in. On the release 1.2 layout no such cell had been swapped
+       (91 ICGx1 and 2,939 HB cells, all RVT), so the layout is
+       unchanged.
+     - run 018 (the layout rebuilt with the fix, byte for byte)
+   * - DR51
+     - The ECO's region recovery takes the next narrower cell of a
+       family sorted by width, and cells of equal width (BUFx4f and
+       BUFx5, INVx11 and INVx12 of the CKINVDC family) or a stronger
+       cell (XOR2x1 down to the narrower XOR2x2) count as one size
+       down; in round 2, 100 resizes gave back about 0.3 um2.
+     - low
+     - Open: taking a strictly narrower cell alone changes the layout,
+       so it waits for the next layout change. The channels end at
+       24.9 %, within their budget.
+     - run 016 (eco.log); open
+   * - DR52
+     - The tree's part of the allowance was measured on release 1.1
+       (4.3 ps). On the release 1.2 layout the wrapper inverter's share
+       is 4.6 ps at SS, so 47.6 + 4.6 = 52.2 ps at 0.952 ns against the
+       52 ps first configured.
+     - low
+     - The 1.05 GHz constraints take 53 ps; specification 6.3 gives both
+       layouts' distortion. At 0.832 ns 46.2 ps stays under 48 ps, and
+       in the shift mode 504.6 ps under 505 ps.
+     - run 017 (clock tree check, duty figures); runs 017 and 018
+       (sign-off at 53 ps)
+   * - DR53
+     - The repair after the tree sizes the macro clock inverters from
+       INVx4 to INVx13 SLVT, and one to CKINVDCx14, after the walk and
+       the lead buffers have set the leads. The ECO's inverter step
+       matches INVx cells alone, and the clock slew at SS reaches 51.7 ps
+       at a macro clock inverter, over the flow's 50 ps aim and under
+       the 60 ps limit.
+     - low
+     - The clock tree check now counts the kit's clock inverters
+       (CKINVDC) as inverters; it had failed on this layout in all six
+       cases. Fixing the inverters' size before the walk changes the
+       layout and is open.
+     - run 017 (clock tree check failed, then passed 6 of 6 with the
+       fix); open for the sizing
+   * - DR54
+     - Lead buffer code: when the tap is two nets up, only the first
+       driver is removed if its net keeps nothing else, so a chain could
+       be left without loads; the trial spots are not legal and
+       legalization moved cells up to 16 um (row pair 0 from 63.6 to
+       69.2 ps of lead); the slews are judged before legalization, and
+       one lead buffer's input reached 54.3 ps after the tree.
+     - low
+     - None in release 1.2: the layout has no clock net without loads
+       (the 398 nets without a load are synthesis nets), and the routed
+       clock slews are within 51.7 ps at SS and within 60 ps at every
+       corner. Open for the code.
+     - run 017 (clock tree check); open
+   * - DR55
+     - Figures of the drafts disagreed with the records: the half-cycle
+       paths have 56 ps, not over 60 ps, more at 1.05 GHz; 8 lead
+       buffers, not 7; the row called texel address held the vertical
+       table's write enable; the channels gave back 4.9 um2, not 3.
+     - low
+     - Corrected in specification 14.1 and 14.3.
+     - specification 14
+   * - DR56
+     - The budget table of section 6.3 took 55 ps of macro setup, but
+       the derate scales delays and not checks, and the timer takes
+       50 ps.
+     - low
+     - The table takes 50 ps; the hold margins keep 55 ps as a safe
+       bound, and section 4.1 says so.
+     - specification 4.1 and 6.3
+   * - DR57
+     - ``LAYOUT_GRADE`` was not checked, so ``make layout
+       LAYOUT_GRADE=1100`` failed deep in the constraints, and a
+       synthesis of another layout grade was reused after the default
+       changed.
+     - low
+     - make checks ``LAYOUT_GRADE`` like ``GRADE``, and synthesis depends
+       on a stamp that changes only with the layout grade's values.
+     - ``make -n layout LAYOUT_GRADE=1100`` stops at once
+   * - DR58
+     - The swaps put SLVT scan flops in place, which the flow's own
+       don't-use list (SDF*) names, so the logs hold about 500 warnings
+       that bury others.
+     - low
+     - None: the swap is meant, since the scan flops' twins have the same
+       footprint. The warnings are left.
+     - cts.log, route.log
+   * - DR59
+     - The release drafts of the README and the release notes stated a
+       sign-off before it had run, with placeholders for its figures.
+     - medium
+     - Every figure was filled from run 017 before the release commit,
+       the placeholders are gone, and the release documents state the
+       release run only once it has run.
+     - run 017; the release documents
+   * - DR60
+     - The table of runs had no row for run 016.
+     - low
+     - Rows for runs 016 and 017 added.
+     - table of runs
+   * - DR61
+     - The ECO's early exit after the swaps judged slew and load misses
+       from before the swaps and wrote no timing report.
+     - low
+     - It takes the swapped database's misses and writes its reports.
+       The release 1.2 layout did not take that exit, so it is
+       unchanged.
+     - run 018 (the layout rebuilt with the fix)
+   * - DR62
+     - The integration notes gave the texture unit release 1.1's 48 ps
+       allowance and 428 ps half cycle, 500 ps in the shift mode, and
+       said the 1.2 GHz grade was not signed off.
+     - medium
+     - Rewritten for release 1.2 and both grades: each half of
+       ``clk_core`` must last at least 428.4 ps at 0.952 ns and 374.4 ps
+       at 0.832 ns (the source's 5 % of the period), and the figures are
+       those of run 017.
+     - integration notes

@@ -3,12 +3,14 @@ Chroma sampler integration notes
 #################################
 
 The chroma sampler is delivered to the texture unit as one hard block,
-``chroma_sampler``, closed flat on ASAP7 at 1.05 GHz with four lanes, so
-each request carries one luma quad. Requests from the tag unit and fills
-from the texture L2 enter on its west edge, and RGB results leave on its
-east edge to the return path. The sign-off command gave SIGNOFF PASS on
-the present layout of release 1.1 in run 012, and every figure below
-comes from that run unless another source is named. Ports and behaviour are given in the
+``chroma_sampler``, closed flat on ASAP7 with four lanes, so each request
+carries one luma quad. Requests from the tag unit and fills from the
+texture L2 enter on its west edge, and RGB results leave on its east edge
+to the return path. Release 1.2 has one layout, built at the 1.2 GHz
+constraints, which is signed off in two speed grades, 1.05 GHz
+(``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). The sign-off command
+gave SIGNOFF PASS at both grades in run 017. Every figure below comes from run 017
+unless another source is named. Ports and behaviour are given in the
 Chroma sampler interface, and the implementation in the Chroma sampler
 specification.
 
@@ -20,8 +22,11 @@ specification.
 The views are listed below. ``make views`` builds every one of them from
 the final layout into ``build/views`` and reads each back. ``make
 views-commit`` copies the small text views into ``views/`` of the
-repository, and the sign-off configuration holds the committed copies
-equal to a rebuild.
+repository, and the sign-off configuration of each grade holds the
+committed copies equal to a rebuild. The Liberty and SDC views are
+written for each grade, into ``views/`` for 1.05 GHz and into
+``views/1200/`` for 1.2 GHz. The other views serve both grades, because
+the layout is the same.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -29,11 +34,11 @@ View             Files                                             Content      
 GDS              ``chroma_sampler.gds``                            merged layout, macros as empty cells of their masters  built
 LEF              ``chroma_sampler.lef``                            abstract with signal pins, M9 supply straps and        committed
                                                                    obstructions on every layer
-Liberty          ``chroma_sampler_{func,shift}_{ss,tt,ff}.lib``    timing model of each mode at each corner               committed
+Liberty          ``chroma_sampler_{func,shift}_{ss,tt,ff}.lib``    timing model of each mode at each corner, per grade    committed
 Netlist          ``chroma_sampler.v``                              routed Verilog netlist, macros as instances            built
 SPEF             ``chroma_sampler_{ss,tt,ff}.spef``                parasitics of the routed block                         built
 SDC              ``chroma_sampler_{func,shift}.sdc``               constraints of each mode as the final layout holds     committed
-                                                                   them, port budgets included
+                                                                   them, port budgets included, per grade
 Macro placement  ``macros.txt``                                    instance, master, location and orientation of all 22   committed
 Pin order        ``pins.txt``                                      pin, edge, layer and location of all 500 signal pins   committed
 Scan chains      ``scan_chains.txt``                               clock, length and polarity of each of the 16 chains,   committed
@@ -69,28 +74,31 @@ parasitics under the name of each corner.
 The die is 244.08 x 122.04 um (29,787.5 um2), twice as wide east to west
 as it is tall, with a core of 239.76 x 117.72 um inside a margin of
 2.16 um. The outline was fixed at RTL freeze and is a setting of the
-floorplan, so no later synthesis or ECO moves it. The LEF of run 012 has
-this size.
+floorplan, so no later synthesis or ECO moves it. It is unchanged since
+release 1.0, and the LEF of run 017 has this size.
 
 
 2.2 Layers and keep-out
 -----------------------
 
-Signals are routed on M2 to M7 (run 012 has no signal wire on M1, M8 or
+Signals are routed on M2 to M7 (run 017 has no signal wire on M1, M8 or
 M9), and M8 and M9 carry power only. Every signal pin is on M6. The LEF
 closes M1 to M9 over the whole outline, so the texture unit routes
 nothing over the block and connects to it only at the pins on the west
-and east edges and at the M9 supply straps (section 7).
+and east edges and at the M9 supply straps (section 7). The LEF is
+unchanged since release 1.1, and the straps that release 1.2 adds on M6
+and M7 lie under its obstructions.
 
 
 2.3 Pins
 --------
 
 The 355 west pins and 145 east pins are grouped as listed below, each
-group in order from south to north (run 012, ``pins.txt``). The y range
-is that of the pin centres, which lie 0.035 um inside the edge. The scan pins sit between
-the data pins along each edge, and ``scan_in[i]`` lies within 0.9 um of
-the height of ``scan_out[i]``.
+group in order from south to north (``pins.txt``, unchanged since
+release 1.0). The y range is that of the pin centres, which lie 0.035 um
+inside the edge. The scan pins sit between the data pins along each
+edge, and ``scan_in[i]`` lies within 0.9 um of the height of
+``scan_out[i]``.
 
 =====  =====================================  =====  =====  ===================
 Edge   Ports, south to north                  Pins   Layer  y, um
@@ -125,9 +133,9 @@ The location of every pin is in ``pins.txt``.
 
 The 22 macros are placed as listed below, in the north row and then the
 south row, each from west to east. The location is the lower-left corner
-of the macro in die coordinates (run 012, ``macros.txt``). A
-``fakeram_256x64`` measures 16.72 x 42.0 um and a ``fakeram7_256x32``
-8.36 x 42.0 um.
+of the macro in die coordinates (``macros.txt``, unchanged since release
+1.0). A ``fakeram_256x64`` measures 16.72 x 42.0 um and a
+``fakeram7_256x32`` 8.36 x 42.0 um.
 
 ==================================================  ===============  =======  ======  ===========
 Instance                                            Master           x, um    y, um   Orientation
@@ -175,17 +183,28 @@ clk_core  0.952 ns, 1.05 GHz        10 ns          30 ps              8 ps
 clk_fill  1.25 ns, 800 MHz          10 ns          35 ps              8 ps
 ========  ========================  =============  =================  ================
 
-The 1.2 GHz grade is not signed off yet. Its constraints and timing
-models are in ``views/1200`` and its baseline on the release 1.1 layout
-is run 014.
+The two grades differ in the functional period of ``clk_core``. Both
+are signed off on the same layout, each with its own constraints and
+timing models (section 1).
 
 Every macro is clocked on the falling edge of ``clk_core``, so the paths
 into and out of the macros are half-cycle paths. They are timed with a
-duty-cycle allowance of 48 ps, 5 % of the period, which assumes that each
-half of ``clk_core`` lasts at least 476 - 48 = 428 ps. The clock that the
-texture unit delivers to the ``clk_core`` pin must therefore keep its
-duty cycle within 45 to 55 %. In shift mode the allowance is 500 ps, and
-each half must last at least 4.5 ns.
+duty-cycle allowance that has a part for the clock source and a part for
+the block's own tree (Chroma sampler specification, section 6.3). The
+source's part is 5 % of the period, and the rest of the allowance is the
+tree's part. The allowances and the shortest half of ``clk_core`` that
+the texture unit must deliver at the pin are listed below.
+
+=============  ========  =========  =============  ======================
+Grade or mode  Period    Allowance  Source's part  Shortest half at pin
+=============  ========  =========  =============  ======================
+1.05 GHz       0.952 ns  53 ps      47.6 ps        476 - 47.6 = 428.4 ps
+1.2 GHz        0.832 ns  48 ps      41.6 ps        416 - 41.6 = 374.4 ps
+shift          10 ns     505 ps     500 ps         5 - 0.5 = 4.5 ns
+=============  ========  =========  =============  ======================
+
+The clock at the ``clk_core`` pin must therefore keep its duty cycle
+within 45 to 55 % in both grades and in shift mode.
 
 
 4.2 Clock trees
@@ -193,31 +212,36 @@ each half must last at least 4.5 ns.
 
 Both clocks enter at the middle of the west edge. The insertion delay
 from each clock pin to the register clock pins is given below, from the
-project's clock tree check on sign-off's parasitics of run 012. The mean
-is the reference of the port budgets (section 4.3), and sign-off reads
-the same means.
+project's clock tree check on sign-off's parasitics of run 017. The tree
+is the same in both grades, and the check gives the same figures in
+each. The mean is the reference of the port budgets (section 4.3), and
+sign-off reads the same means to within 0.1 ps.
 
 ========  ======  ============  ==================  ========
 Clock     Corner  Mean, ps      Range, ps           Skew, ps
 ========  ======  ============  ==================  ========
-clk_core  SS      295.1         282.3 to 310.4      28.1
-clk_core  TT      216.6         205.5 to 231.5      26.0
-clk_core  FF      172.0         162.0 to 187.4      25.4
-clk_fill  SS      140.9         137.8 to 144.5      6.7
-clk_fill  TT      101.0         98.4 to 105.2       6.8
-clk_fill  FF      78.5          75.9 to 82.7        6.8
+clk_core  SS      310.5         300.4 to 334.9      34.5
+clk_core  TT      226.7         218.0 to 246.7      28.7
+clk_core  FF      178.9         170.5 to 197.1      26.6
+clk_fill  SS      140.5         136.8 to 144.9      8.1
+clk_fill  TT      101.1         97.4 to 105.0       7.6
+clk_fill  FF      78.7          75.1 to 82.9        7.8
 ========  ======  ============  ==================  ========
 
-At sign-off of run 012 the port registers lie within 15.3 ps of the
-mean of ``clk_core`` and within 3.5 ps of the mean of ``clk_fill`` at SS,
-against a limit of 5 % of each period. The worst clock slew of run 012 is
-28.4 ps at TT at sign-off and 49.0 ps at SS in the project's clock tree
-check, against 60 ps.
+The port registers must lie within 5 % of the period of their clock from
+its mean, which is 47.6 ps for ``clk_core`` at 1.05 GHz, 41.6 ps at
+1.2 GHz and 62.5 ps for ``clk_fill``. At sign-off of run 017 they lie
+within 15.5 ps of the mean of ``clk_core`` and within 4.5 ps of the mean
+of ``clk_fill`` at SS, and within 17.6 ps of ``clk_core`` at FF. The
+worst clock slew is 28.2 ps at TT at sign-off and 51.7 ps at SS in the
+project's clock tree check, against 60 ps.
 
 The macro clock pins are hung higher on the ``clk_core`` tree than the
-registers, so that the macros are clocked ahead of them. In run 012 they
-arrive at 220.3 to 280.5 ps at SS (flow figures), which is 17 to 77 ps
-ahead of the registers' mean. The lead is taken from the
+registers, so that the macros are clocked ahead of them. A macro that
+stays short of its aim on the tree takes a lead buffer of its own, and
+eight macros have one in run 017. A rising edge at the ``clk_core`` pin
+reaches the macro clock pins after 234.9 to 294.6 ps at SS, which is 16
+to 76 ps ahead of the registers' mean. The lead is taken from the
 half-cycle write paths into the macros and gives the read paths out of
 them more room.
 
@@ -227,8 +251,9 @@ them more room.
 
 The port budgets are listed below. Each is the delay outside the block,
 counted from the mean arrival of the clock at the block's port registers,
-with a minimum delay of 0. The constraints assume that every input is
-driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+with a minimum delay of 0. The budgets are the same in picoseconds in
+both grades. The constraints assume that every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
 =================================  ========  ==================
 Ports                              Clock     Budget
@@ -244,37 +269,52 @@ every port, shift mode             either    40 % of 10 ns
 Because the budgets are counted from the mean arrival, the block's
 insertion delay is part of the texture unit's clock tree. The registers
 of the tag unit, the L2 and the return path that face these ports must be
-clocked at the block's mean arrival (295.2 ps after the ``clk_core`` pin
-and 140.9 ps after the ``clk_fill`` pin at SS). A difference in one
-direction shortens the budget, and in the other it is taken from hold.
-The minimum delay of 0 means that an input must not change before the
-mean arrival, and the fill inputs have the smallest hold margin of the
-block (section 4.4).
+clocked at the block's mean arrival (310.6 ps after the ``clk_core`` pin
+and 140.5 ps after the ``clk_fill`` pin at SS, in both grades). A
+difference in one direction shortens the budget, and in the other it is
+taken from hold. The minimum delay of 0 means that an input must not
+change before the mean arrival, and the request and fill inputs have the
+smallest hold margins of the block (section 4.4).
 
 
 4.4 Timing results
 ------------------
 
-The worst slacks of run 012 at sign-off, with extracted parasitics and
-5 % OCV, are listed below.
+The worst slacks of run 017 at sign-off, with extracted parasitics and
+5 % OCV, are listed below for both grades. A figure whose worst path
+touches a macro is an estimate (section 8).
 
-=====  ======  ==============  ==============
-Mode   Corner  Setup, ps       Hold, ps
-=====  ======  ==============  ==============
-func   SS      +57.3 estimate  +9.1
-func   TT      +85.1           +10.6
-func   FF      +98.1           +6.7
-shift  SS      +455.7          +9.1
-shift  TT      +607.3          +10.6
-shift  FF      +691.6          +6.7
-=====  ======  ==============  ==============
+=====  ======  ===================  ==============  ===================  ==============
+Mode   Corner  Setup, 1.05 GHz      Hold, 1.05 GHz  Setup, 1.2 GHz       Hold, 1.2 GHz
+=====  ======  ===================  ==============  ===================  ==============
+func   SS      +77.8 ps, estimate   +15.0 ps        +18.1 ps             +15.0 ps
+func   TT      +91.0 ps, estimate   +10.7 ps        +36.0 ps, estimate   +10.7 ps
+func   FF      +98.8 ps, estimate   +4.8 ps         +43.8 ps, estimate   +4.8 ps
+shift  SS      +465.3 ps            +15.0 ps        +345.3 ps            +15.0 ps
+shift  TT      +614.7 ps            +10.7 ps        +494.7 ps            +10.7 ps
+shift  FF      +699.8 ps            +4.8 ps         +579.8 ps            +4.8 ps
+=====  ======  ===================  ==============  ===================  ==============
 
-The worst setup path at SS is a read of a vertical coefficient table,
-from the macro to its read-data register, so that figure is an estimate
-(section 8). The worst hold path at FF is a shift path, from a request
-decoder stage register to the scan input of a coefficient store
-register (6.6 ps on the router's timing of sign-off's parasitics, ``make
-paths``).
+At 1.05 GHz every worst functional setup path is a read of a horizontal
+coefficient table, from the macro to its read-data register. At 1.2 GHz
+the worst path at SS runs from a coefficient register of lane 2 into the
+sums of its horizontal filter, and at TT and FF it is the same table read
+as at 1.05 GHz. In shift mode the worst setup path is a crossing from the
+fill FIFO to the stager, which keeps the bound of its grade's core period.
+The worst hold path at SS is a shift path, from a request decoder
+register to the scan input of a decoder stage register. At FF it is the
+request input ``req_data[99]`` to its port register.
+
+The worst slacks at the ports are listed below.
+
+==================================  ==============  ==============
+Ports and check                     1.05 GHz        1.2 GHz
+==================================  ==============  ==============
+res_data, setup at SS               +405.3 ps       +285.3 ps
+req_data, hold at FF                +4.8 ps         +4.8 ps
+fill_data, hold at FF               +5.9 ps         +5.9 ps
+scan_out, hold at FF                +35.6 ps        +35.6 ps
+==================================  ==============  ==============
 
 
 ==================================
@@ -308,12 +348,14 @@ so the tag unit and the L2 must keep the rules below.
 --------------------------
 
 A request sampled at rising edge n of ``clk_core`` is answered at the
-return path's edge n+12, for every request. The limit is 16 core cycles.
-The bench of run 012 measured 12 cycles on every result and a sustained
-4.07 Gpixel/s on the cosited 8K workload, against the 2.03 Gpixel/s
-required. Centered siting halves the rate in each direction in which it
-applies, because the tag unit must then split the quad (Chroma sampler
-specification, section 12). Sign-off judges the cosited workload only.
+return path's edge n+12, for every request, in both grades. The limit is
+16 core cycles. The bench of run 017 measured 12 cycles on every result
+in both grades, and a sustained 4.07 Gpixel/s at 1.05 GHz and
+4.657 Gpixel/s at 1.2 GHz on the cosited 8K workload, against the
+2.03 Gpixel/s required. Centered siting halves the rate in each
+direction in which it applies, because the tag unit must then split the
+quad (Chroma sampler specification, section 12). Sign-off judges the
+cosited workload only.
 
 
 ============================
@@ -347,9 +389,10 @@ later pin rises. The effects of each reset on the ports are given in the
 Chroma sampler interface, section 7.
 
 Each reset pin is timed to the first synchronizer stage with a maximum
-delay of one period of its own domain's clock, and is not checked for
-hold, so the reset network of the texture unit needs no timing to the
-block's clocks.
+delay and is not checked for hold, so the reset network of the texture
+unit needs no timing to the block's clocks. The bound is one period of
+the pin's own domain at 1.05 GHz (0.952 ns for ``rst_core_n`` and
+1.25 ns for ``rst_fill_n``) and 0.832 ns for both pins at 1.2 GHz.
 
 
 6.2 Modes
@@ -358,12 +401,12 @@ block's clocks.
 The modes are selected by ``scan_en``, which is static in each mode, as
 listed below.
 
-======  =======  =================  ================
-Mode    scan_en  Clocks             Use
-======  =======  =================  ================
-func    0        0.952 ns, 1.25 ns  normal operation
-shift   1        10 ns, 10 ns       scan shift
-======  =======  =================  ================
+======  =======  ===========================  ================
+Mode    scan_en  Clocks, clk_core, clk_fill   Use
+======  =======  ===========================  ================
+func    0        0.952 or 0.832 ns, 1.25 ns   normal operation
+shift   1        10 ns, 10 ns                 scan shift
+======  =======  ===========================  ================
 
 
 6.3 Scan
@@ -371,9 +414,10 @@ shift   1        10 ns, 10 ns       scan shift
 
 The block has 16 chains, stitched in layout, with 7,553 flip-flops in
 all. Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]``
-on the east edge and never crosses a clock domain. The chains of run 012
-are listed below. Polarity tells whether a bit shifted in leaves at
-``scan_out`` as sent (true) or inverted.
+on the east edge and never crosses a clock domain. The chains of run 017
+are listed below. Chains 8 and 9 differ from release 1.1, because the
+chains are stitched on the new layout. Polarity tells whether a bit
+shifted in leaves at ``scan_out`` as sent (true) or inverted.
 
 =======  ========  ======  ========
 Chain    Clock     Length  Polarity
@@ -386,8 +430,8 @@ Chain    Clock     Length  Polarity
 5        clk_core  456     true
 6        clk_core  457     inverted
 7        clk_core  457     inverted
-8        clk_core  464     true
-9        clk_core  456     true
+8        clk_core  457     inverted
+9        clk_core  463     inverted
 10       clk_core  457     inverted
 11       clk_core  457     inverted
 12       clk_core  456     true
@@ -399,7 +443,8 @@ Chain    Clock     Length  Polarity
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
 chain. Both clocks shift at 100 MHz, and the project's scan shift
-simulation of run 012 shifted every chain of the netlist at that rate.
+simulation of run 017 shifted every chain of the netlist at that rate,
+with the length and polarity of each.
 
 While ``scan_en`` is 1 every macro's chip enable is held low, so the
 shift itself cannot read or write the store or the tables. The chip
@@ -424,7 +469,10 @@ alternate between the rails every 0.555 um, from x = 2.596 um (``VSS``)
 to 241.801 um (``VDD``), with 216 straps of each rail. Below them the
 grid has M8 straps of the same width and pitch running west to east,
 0.544 um M7 straps every 2.7 um for each rail, and the release 1.0 straps
-on M5 and M6 (specification, section 10).
+on M5 and M6. Release 1.2 adds 0.288 um ``VSS`` straps on M6 between the
+core's M6 straps over the two texel rows, and 0.288 um ``VDD`` straps on
+M7 between the M7 straps over the coefficient macros (x = 160 to 205 um).
+The grid is derived in the Chroma sampler specification, section 10.
 
 The IR figures assume flip-chip bumps on the M9 straps. ``VDD`` and
 ``VSS`` bumps alternate on a checkerboard centred on the die, with a pad
@@ -432,32 +480,35 @@ of 16 um every 50 um in both directions for each rail, and each pad feeds
 the straps of its rail that it covers, at the pad's centre row. The
 ``VDD`` pads lie at x = 22.04 + 50 k um and y = 36.02 and 86.02 um, and
 the ``VSS`` pads at x = 47.04 + 50 k um and y = 11.02, 61.02 and
-111.02 um. Every pad row and column has a strap of its own rail within
-0.22 um of its centre on M8 and M9. That gives 10 ``VDD`` pads with 150
-feed points and 12 ``VSS`` pads with 180 feed points, taken as ideal
-supplies. A top that feeds the block in another way must repeat the
-analysis with its own feed points.
+111.02 um. The bump plan is unchanged since release 1.0. Every pad row
+and column has a strap of its own rail within 0.22 um of its centre on
+M8 and M9. That gives 10 ``VDD`` pads with 150 feed points and 12
+``VSS`` pads with 180 feed points, taken as ideal supplies. A top that
+feeds the block in another way must repeat the analysis with its own
+feed points.
 
 
 7.2 Power
 ---------
 
-The power of run 012 is listed below. It was measured at TT on the
-activity of the sustained cosited 8K workload in the functional mode, at
-the 0.70 V supply of the sign-off power and IR analysis.
+The power of run 017 is listed below for both grades. It was measured at
+TT on the activity of the sustained cosited 8K workload in the functional
+mode, at the period of each grade and at the 0.70 V supply of the
+sign-off power and IR analysis.
 
-==============  ==========  ====================
-Part            Power, mW   Note
-==============  ==========  ====================
-Macros          95.1        estimate (section 8)
-Combinational   12.0
-Sequential      8.5
-Clock           4.7
-Total           120.2       estimate (section 8)
-==============  ==========  ====================
+==============  ==============  =============  ====================
+Part            1.05 GHz, mW    1.2 GHz, mW    Note
+==============  ==============  =============  ====================
+Macros          95.1            108.5          estimate (section 8)
+Combinational   12.4            13.9
+Sequential      8.7             9.7
+Clock           4.5             5.1
+Total           120.7           137.2          estimate (section 8)
+==============  ==============  =============  ====================
 
-At 0.70 V the block draws 120.2 / 0.70 = 171.8 mA. Glitch power is left
-out, because the activity comes from a simulation without cell delays.
+At 0.70 V the block draws 172.4 mA at 1.05 GHz and 196.0 mA at 1.2 GHz.
+Leakage is 3.0 mW of the total in both grades. Glitch power is left out,
+because the activity comes from a simulation without cell delays.
 
 
 7.3 IR drop
@@ -468,45 +519,44 @@ The limit of the specification is a static IR drop of 2 % of 0.7 V,
 because the drop in the texture unit's grid and bumps adds to the drop
 inside the block. The block keeps its own drop, from the feed points of
 section 7.1 to its cells, within 1.0 % on each rail, and leaves 1.0 % to
-the texture unit. The block's drop in run 012 is given below with the
-share left to the texture unit.
+the texture unit. The block's drop in run 017 is given below for both
+grades with the share left to the texture unit. The worst pins are the
+same in both grades.
 
-====  ====================  ==============================================  ===============
-Rail  Block drop, estimate  Worst at                                        Left to the top
-====  ====================  ==============================================  ===============
-VDD   0.84 %, 5.9 mV        macro_clock_inverter_0, north edge at x = 183   1.16 %, 8.1 mV
-VSS   0.88 %, 6.1 mV        u_texel_store.g_bank[4].u_lo.u_ram, west end    1.12 %, 7.9 mV
-====  ====================  ==============================================  ===============
+====  ================  ================  ================  ================  =============================================
+Rail  Block, 1.05 GHz   Left to the top   Block, 1.2 GHz    Left to the top   Worst at
+====  ================  ================  ================  ================  =============================================
+VDD   0.86 %, 6.02 mV   1.14 %, 7.98 mV   0.98 %, 6.86 mV   1.02 %, 7.14 mV   macro_clock_inverter_0, north edge at x = 183
+VSS   0.79 %, 5.54 mV   1.21 %, 8.46 mV   0.90 %, 6.29 mV   1.10 %, 7.71 mV   u_texel_store.g_bank[4].u_lo.u_ram, west end
+====  ================  ================  ================  ================  =============================================
 
-The split is equal, because no estimate of the texture unit's grid is
-given. The texture unit must keep its own static drop up to the feed
-points within 1.0 % (7 mV) on each rail, and the table shows what the
-block leaves at present. The current per pad and the resistance that 7 mV
-allows from the supply to each pad are given below for both grades.
-Release 1.0 read 1.56 % and 1.44 % on the same bump plan.
+The block's figures are estimates (section 8). The split is equal,
+because no estimate of the texture unit's grid is given. The texture
+unit must keep its own static drop up to the feed points within 1.0 %
+(7 mV) on each rail in the grade that it runs, and the table shows what
+the block leaves. Release 1.0 read 1.56 % and 1.44 % on the same bump
+plan. The current per pad and the resistance that 7 mV allows from the
+supply to each pad are given below for both grades.
 
 ====================================  ==============  ==============
-Figure                                1.05 GHz        1.2 GHz grade
+Figure                                1.05 GHz        1.2 GHz
 ====================================  ==============  ==============
-Power at TT                           120.2 mW        136.7 mW
-Current per rail                      171.8 mA        195.3 mA
-Mean current per VDD pad (10 pads)    17.2 mA         19.5 mA
-Mean current per VSS pad (12 pads)    14.3 mA         16.3 mA
-Most loaded VDD pad (x 172, y 86 um)  20.9 mA         23.8 mA
-Most loaded VSS pad (x 47, y 11 um)   16.7 mA         19.0 mA
+Power at TT                           120.7 mW        137.2 mW
+Current per rail                      172.4 mA        196.0 mA
+Mean current per VDD pad (10 pads)    17.2 mA         19.6 mA
+Mean current per VSS pad (12 pads)    14.4 mA         16.3 mA
+Most loaded VDD pad (x 172, y 86 um)  21.5 mA         24.5 mA
+Most loaded VSS pad (x 47, y 11 um)   17.2 mA         19.6 mA
 Resistance per VDD pad                0.33 ohm        0.29 ohm
-Resistance per VSS pad                0.42 ohm        0.37 ohm
-Block drop, VDD and VSS               0.84, 0.88 %    0.96, 1.00 %
+Resistance per VSS pad                0.41 ohm        0.36 ohm
 ====================================  ==============  ==============
 
 The pads do not carry equal currents, because the macros draw about four
 times the current per area of the logic. The current of each pad comes
-from the current files of the drop analysis (``make ir-report``), and
-the resistance is 7 mV over the current of the most loaded pad of each
-rail. The current of every pad is in run 014's drop reports. The
-1.2 GHz figures come from the grade's power and drop analysis on the
-release 1.1 layout (run 014), which is not signed off at that grade. All
-figures rest on the estimated macro power.
+from the current files of run 017's drop analysis of each grade (``make
+ir-report``), and the resistance is 7 mV over the current of the most
+loaded pad of each rail. A texture unit that runs both grades must meet
+the 1.2 GHz figures. All figures rest on the estimated macro power.
 
 
 ===========
@@ -519,10 +569,11 @@ that of the standard cells. The figures below therefore rest on
 estimates.
 
 * Every path into or out of a macro, and with it the half-cycle budgets,
-  the hold margins at the macro pins and the worst setup slack of run 012
-  (+57.3 ps at SS).
+  the hold margins at the macro pins and the worst setup slack at every
+  corner at 1.05 GHz (+77.8 ps at SS) and at TT and FF at 1.2 GHz.
 * The macro arcs inside the Liberty models.
 * The macro power, which is the Liberty figure plus the stated 1.5 mW per
-  ``fakeram_256x64`` and 1.0 mW per ``fakeram7_256x32``. The Liberty figure
-  may already hold part of the stated power, so the sum errs on the high
-  side. The total power and both IR drop figures follow from it.
+  ``fakeram_256x64`` and 1.0 mW per ``fakeram7_256x32`` at 1.05 GHz, and
+  1.72 and 1.15 mW at 1.2 GHz. The Liberty figure may already hold part
+  of the stated power, so the sum errs on the high side. The total power,
+  the drop on both rails and the resistance per pad follow from it.

@@ -2,24 +2,123 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.2 closes the 1.2 GHz speed grade: one layout, built at
+0.832 ns, signs off at 1.2 GHz and at 1.05 GHz, each grade in its own
+sign-off configuration. The RTL, testbench, outline, macro placement,
+pins, bump plan and latency are those of release 1.1. Release 1.1 stays
+the release built at 1.05 GHz.
+
+
+====================
+1 Release 1.2
+====================
+
+1.1 Changes
+-----------
+
+The changes are listed below. Run 016 records the trial layouts and the
+kept one, and specification sections 6.3 and 14 derive them.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Layout grade         synthesis and layout at the 1.2 GHz constraints (``LAYOUT_GRADE``
+                     1200); the 1.05 GHz grade is signed off on the same layout
+Duty-cycle           53 ps at 1.05 GHz (52.2 ps derived; release 1.1 held 48 ps), 48 ps at
+allowance            1.2 GHz (46.2 ps derived), from the mode variable
+                     ``DUTY_ALLOWANCE_PS``; 505 ps in the shift mode
+Threshold swaps      LVT and RVT cells of paths under the margin take SLVT ahead of each
+                     repair (after the tree, on global routes, in the ECO), under a 30 %
+                     cap; SLVT is 25.4 % of cells, against 7.7 %
+Repair               the router's setup repair changes failing paths alone; hold repair
+                     may use the kit's delay cells
+Macro clock lead     a macro short of its aim hangs its clock inverter on a net above
+                     through a buffer of its own; the vertical tables aim at 55 ps
+Power grid           ``VSS`` M6 straps between the core's M6 straps over the texel rows,
+                     ``VDD`` M7 straps between the M7 straps over the coefficient macros
+ECO                  a region over its budget gives area back by sizing down; clock nets
+                     over the slew aim may take BUFx24
+Open items           one list, ``tb/pending``, since the testbench is locked; it is empty
+Views                every view of both grades written again from the new layout
+Documents            specification sections 6.3, 10, 11 and 14, integration notes, design
+                     review (DR49 to DR62), run records 016 to 018
+===================  =====================================================================
+
+1.2 Sign-off
+------------
+
+Release 1.2 is the commit that adds the recorded figures of run 017 to
+``runs/signoff.csv``. It is signed off by ``make signoff RELEASE=1`` and
+``make signoff RELEASE=1 GRADE=1200`` in a clean checkout of the release
+commit with an empty build folder (run 018), after both configurations
+recorded their figures with ``--record`` (run 017). The main figures of
+run 017 are given below against release 1.1.
+
+==================================  ==================  ==================  ==================
+Figure                              Release 1.1         Release 1.2,        Release 1.2,
+                                    (1.05 GHz)          1.05 GHz            1.2 GHz
+==================================  ==================  ==================  ==================
+Setup slack at SS, func             +57.3 ps            +77.8 ps            +18.1 ps
+Hold slack at SS and FF             +9.1 ps, +6.7 ps    +15.0 ps, +4.8 ps   +15.0 ps, +4.8 ps
+Static IR drop, VDD / VSS           0.84 % / 0.88 %     0.86 % / 0.79 %     0.98 % / 0.90 %
+Power at TT, workload               120.2 mW            120.7 mW            137.2 mW
+Cell area, cells                    8,218 um2, 52,650   8,319 um2, 52,919   same layout
+Regions (channels, middle, east)    23.3 / 68.5 / 69.1  24.9 / 69.9 / 69.0  same layout
+SLVT share                          7.7 %               25.4 %              same layout
+Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.657 Gpixel/s
+Latency, request to result          12 cycles           12 cycles           12 cycles
+==================================  ==================  ==================  ==================
+
+At 1.05 GHz the layout has more setup slack than release 1.1, because
+swaps and repair at 0.832 ns leave more slack at 0.952 ns, and the
+larger duty-cycle allowance costs the half-cycle paths 5 ps there. Hold
+at FF is lower in both grades, since it does not depend on the period:
+the two worst FF hold paths are set by clock skew, a fill port register
+whose clock arrives 23 ps after the mean and a register pair whose
+clocks lie 37 ps apart. The drop at 1.05 GHz is lower than at 1.2 GHz
+with the power.
+
+1.3 Known limits
+----------------
+
+The limits of release 1.1 below still hold, but for the macro clock
+leads, which now aim at 40 and 55 ps. In addition:
+
+- The ``VDD`` drop at 1.2 GHz is 0.98 %, within the block's share of
+  1.0 % with 0.02 points to spare; the 0.95 % that the closure plan asked
+  of the grid is met on ``VSS`` only. The worst pin is a macro clock
+  inverter at the north edge.
+- The write half of row pair 0's vertical table keeps 34.7 ps at
+  0.832 ns, below the 60 ps that the closure plan meant to keep. The
+  lead of 64 ps is measured against the mean of all registers, so it
+  gives the read about 15 ps and costs the write about 90 ps (DR49).
+- Review findings that need a layout change stay open: the region
+  recovery's choice of equal-width cells (DR51), the macro clock
+  inverters' sizing after the leads are set (DR53) and the lead buffer
+  code's gaps (DR54).
+- Hold at FF has 4.8 ps of sign-off margin at the request and fill
+  ports, against 6.7 ps at release 1.1.
+- The channels stand at 24.9 % of their 25 % budget after the ECO's
+  sizing; an ECO that adds cells near the texel banks must be checked
+  against it.
+- Release 1.1's rebuild command (``git checkout a5a092f && make signoff
+  RELEASE=1``) now ends in a failed lock check, because today's lock
+  holds the 1.2 GHz grade's limits and the changed testbench, which that
+  commit lacks or predates (section 2.2).
+
+
+====================
+2 Release 1.1
+====================
+
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
 supply on each rail, so that the texture unit has the other 1.0 % of the
 specification's 2 % for its grid and bumps. Release 1.0 left it 0.44 %
 on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
-and bump plan are those of release 1.0.
+and bump plan are those of release 1.0. After release 1.1 the core reset
+minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-
-After release 1.1 the core reset minimum became 17 core cycles (16 still
-covers 1.05 GHz, but not 1.2 GHz), and a 1.2 GHz speed grade was set up
-beside the released configuration, which is unchanged. The grade is not
-released (run 014).
-
-
-====================
-1 Release 1.1
-====================
-
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -46,7 +145,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -55,6 +154,13 @@ RELEASE=1`` in a clean checkout of the release commit (run 013), after
 RTL, scripts and settings differ from it in comments only (run 012). The later commits of
 the release change documents and records only. The main figures are given
 below against release 1.0.
+
+Against the lock of release 1.2, ``signoff run --only lock`` in a clean
+checkout of a5a092f fails: 2 of the 7 locked files are missing or
+changed there, the 1.2 GHz grade's limits (added later) and the
+testbench (17-cycle core reset). Its rebuild command therefore ends in
+SIGNOFF FAIL on that check today; release 1.1's figures stand as run 013
+recorded them.
 
 ==================================  =====================  ==================  ==================
 Figure                              Target                 Release 1.0         Release 1.1
@@ -70,7 +176,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -97,7 +203,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-2 Release 1.0
+3 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -107,7 +213,7 @@ of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
 rebuilds and signs it off again.
 
-2.1 Release contents
+3.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -136,7 +242,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -165,7 +271,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.

@@ -160,8 +160,10 @@ Horizontal tables        fakeram7_256x32  8.36 x 42.0   4      u_coefficient_sto
 
 The count is 22 against the limit of 24. The macros' Liberty is typical
 only, so every macro figure in this document is an estimate. Timing
-derates the macros by 10 %, which gives a setup and hold of 55 ps and a
-clock-to-output of 240 ps.
+derates the macros' cell delays by 10 %, which gives a clock-to-output
+of 240 ps. The derate does not reach the setup and hold checks, which
+the timer takes at 50 ps; the hold margins below take 55 ps, the
+typical figure plus 10 %, to stay on the safe side.
 
 
 4.2 Rebanked texel store
@@ -379,18 +381,18 @@ Term                             Into macro    Out of macro  Into macro    Out o
                                  at 0.952 ns   at 0.952 ns   at 0.832 ns   at 0.832 ns
 ===============================  ============  ============  ============  ============
 Half period                      476 ps        476 ps        416 ps        416 ps
-Duty-cycle allowance             -52 ps        -52 ps        -48 ps        -48 ps
+Duty-cycle allowance             -53 ps        -53 ps        -48 ps        -48 ps
 Setup uncertainty                -30 ps        -30 ps        -30 ps        -30 ps
-Macro setup (derated)            -55 ps                      -55 ps
+Macro setup                      -50 ps                      -50 ps
 Macro clock-to-output (derated)                -240 ps                     -240 ps
 Macro clock lead                 -40 ps        +40 ps        -40 ps        +40 ps
-Left                             299 ps        194 ps        243 ps        138 ps
+Left                             303 ps        193 ps        248 ps        138 ps
 ===============================  ============  ============  ============  ============
 
 The constraints of both modes apply the allowance as clock uncertainty
 between the two edges of ``clk_core``, on top of the plain figures. In
 the functional mode the grade sets it through the mode variable
-``DUTY_ALLOWANCE_PS``: 52 ps at 1.05 GHz (82 ps for setup, 60 ps for
+``DUTY_ALLOWANCE_PS``: 53 ps at 1.05 GHz (83 ps for setup, 61 ps for
 hold) and 48 ps at 1.2 GHz (78 and 56 ps). In the shift mode it is
 505 ps at the 10 ns period, 5 % of the period plus the tree's part
 rounded up.
@@ -401,34 +403,37 @@ the period, which is 47.6 ps at 0.952 ns and 41.6 ps at 0.832 ns. The
 tree's part does not scale with the period. The tree's own distortion at
 a sink is the latency of the falling source edge less that of the rising
 edge, and the clock tree check writes it for every ``clk_core`` sink.
-On the release 1.1 layout it is listed below (run 014).
+It is listed below on the release 1.1 layout (run 014) and on the
+release 1.2 layout (run 017).
 
-======  ================  ================  ==========================
-Corner  Macro clock pins  Flip-flops        Macro wrapper inverter
-======  ================  ================  ==========================
-SS      16.1 to 21.3 ps   11.0 to 25.6 ps   2.3 to 4.3 ps
-TT      10.3 to 12.7 ps   7.6 to 12.9 ps    1.4 to 3.6 ps
-FF      6.5 to 8.9 ps     4.4 to 7.7 ps     1.1 to 3.3 ps
-======  ================  ================  ==========================
+======  ================  ================  ================  ================  ================  ================
+Corner  Macro clock pins  Flip-flops        Wrapper inverter  Macro clock pins  Flip-flops        Wrapper inverter
+        (release 1.1)     (release 1.1)     (release 1.1)     (release 1.2)     (release 1.2)     (release 1.2)
+======  ================  ================  ================  ================  ================  ================
+SS      16.1 to 21.3 ps   11.0 to 25.6 ps   2.3 to 4.3 ps     11.9 to 20.2 ps   9.8 to 22.7 ps    2.2 to 4.6 ps
+TT      10.3 to 12.7 ps   7.6 to 12.9 ps    1.4 to 3.6 ps     8.8 to 12.3 ps    6.8 to 11.7 ps    1.4 to 4.0 ps
+FF      6.5 to 8.9 ps     4.4 to 7.7 ps     1.1 to 3.3 ps     6.0 to 9.0 ps     4.5 to 8.1 ps     1.0 to 3.7 ps
+======  ================  ================  ================  ================  ================  ================
 
 The falling edge arrives later at every sink. The timer propagates each
 edge through the tree with its own delays, so this distortion is inside
-every half-cycle slack at each corner, where it adds 16 to 21 ps to the
-write half and takes them from the read half. The allowance must cover
+every half-cycle slack at each corner, where it adds 12 to 20 ps on
+release 1.2 (16 to 21 ps on release 1.1) to the write half and takes
+them from the read half. The allowance must cover
 only what the timer does not see, which is a change of the distortion
 under a skew between the N and P devices, a corner that the kit does not
 model. Both edges pass one rising and one falling stage in every buffer,
 so such a skew cancels within each buffer to first order. The one odd
 stage is the wrapper inverter of each macro, whose share of the
-distortion is at most 4.3 ps at SS. The tree's part is taken as that
-share (estimate).
+distortion is at most 4.3 ps at SS on release 1.1 and 4.6 ps on release
+1.2. The tree's part is taken as that share (estimate).
 
-The allowance is therefore 41.6 + 4.3 = 45.9 ps at 0.832 ns, and the
-1.2 GHz grade keeps 48 ps. At 0.952 ns the same derivation gives 47.6 +
-4.3 = 51.9 ps, which the 1.05 GHz constraints take as 52 ps from
-release 1.2 on. Release 1.1 held 48 ps, 3.9 ps short, which its 57.3 ps
-of setup slack at SS covers (run 013); its configuration is left as
-released.
+On release 1.2 the allowance is therefore 41.6 + 4.6 = 46.2 ps at
+0.832 ns, and the 1.2 GHz grade keeps 48 ps. At 0.952 ns the same
+derivation gives 47.6 + 4.6 = 52.2 ps, which the 1.05 GHz constraints
+take as 53 ps from release 1.2 on. Release 1.1 held 48 ps, 3.9 ps short
+by its own layout's 4.3 ps, which its 57.3 ps of setup slack at SS
+covers (run 013); its configuration is left as released.
 
 The address, enable and read-data registers of each texel macro sit in
 its channel at the pin edge, so their wires are a few micrometres long.
@@ -449,12 +454,21 @@ of the two nets above its driver through a buffer of its own (BUFx2 to
 BUFx6f), with the net, position and size that bring the lead nearest
 the aim within the slew aim. The lead is taken from the write half.
 
+The lead is measured against the mean arrival of all registers, not
+against a macro's own registers. The read-data registers of the
+vertical tables sit behind their capture gate and take the clock about
+20 ps before the mean, and the write registers about 20 to 35 ps after
+it. On release 1.2 at 0.832 ns the read of row pair 0 therefore gains
+only about 15 ps of its 64 ps of lead, and 16 ps of common-path
+pessimism removal, while its write half pays about 90 ps. The flow does
+not check a write half when it moves a lead (design review DR49).
+
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
 the rising edge half a period before the macro's falling edge. Either
 check keeps a margin of about half a period less the macro hold, the
 duty-cycle allowance, the hold uncertainty and the clock lead (476 - 55 -
-52 - 8 - 75 = 286 ps before any cell delay at the largest lead), at SS
+53 - 8 - 75 = 285 ps before any cell delay at the largest lead), at SS
 and at FF alike. No hold buffers are
 needed at the macro pins. These margins rest on the typical-only macro
 Liberty and are estimates until placed timing at SS and FF.
@@ -923,18 +937,33 @@ against 0.91 % on the release 1.0 placement), and because it leaves the
 via stacks from M5 to the rails as they were. M5 and M6 keep the release
 1.0 straps.
 
+From release 1.2 two bands add straps where a rail lies far from its
+pads, as listed below. Each strap stands halfway between two straps of
+the core grid of its layer (section 14.4).
+
+=====  ====  =========  =========  =====================================
+Layer  Rail  Width, um  Pitch, um  Band
+=====  ====  =========  =========  =====================================
+M6     VSS   0.288      5.40       the two texel rows (y = 2.16 to 44.16
+                                   and 77.86 to 119.86 um)
+M7     VDD   0.288      2.70       the coefficient macros (x = 160 to
+                                   205 um)
+=====  ====  =========  =========  =====================================
+
 10.4 Result
 -----------
 
-The drop of the grid at the workload's power is listed below (run 011,
-sign-off's analysis, estimate).
+The drop of the grid at the workload's power is listed below
+(sign-off's analysis, estimate): release 1.0 and release 1.1 at
+1.05 GHz (run 011), and release 1.2 at both grades (run 017).
 
-====  ====================  ====================  ====================================
-Rail  Release 1.0           Now                   Worst at
-====  ====================  ====================  ====================================
-VDD   1.56 %, 10.9 mV       0.84 %, 5.9 mV        macro clock inverter at the north edge
-VSS   1.44 %, 10.1 mV       0.88 %, 6.1 mV        u_texel_store.g_bank[4].u_lo.u_ram
-====  ====================  ====================  ====================================
+====  ================  ================  ==================  ================  ====================================
+Rail  Release 1.0       Release 1.1       Release 1.2,        Release 1.2,      Worst at, release 1.2 at 1.2 GHz
+                                          1.05 GHz            1.2 GHz
+====  ================  ================  ==================  ================  ====================================
+VDD   1.56 %, 10.9 mV   0.84 %, 5.9 mV    0.86 %, 6.02 mV     0.98 %, 6.86 mV   macro clock inverter at the north edge
+VSS   1.44 %, 10.1 mV   0.88 %, 6.1 mV    0.79 %, 5.54 mV     0.90 %, 6.29 mV   u_texel_store.g_bank[4].u_lo.u_ram
+====  ================  ================  ==================  ================  ====================================
 
 M8 and M9 still take 51 % of the drop at the worst ``VDD`` macro and
 66 % at the worst ``VSS`` macro. The worst ``VSS`` macro lies at the west
@@ -960,8 +989,8 @@ Each clock enters at the middle of the west edge. ``clk_core`` runs a
 trunk east along the middle band, with branches north and south into the
 bank channels and the east region, and is balanced to every flip-flop.
 Every macro clock pin, behind its wrapper inverter, is then hung higher
-on the tree, so that it leads the flip-flops by up to 40 ps or a step
-more (section 6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
+on the tree, or through a lead buffer of its own, so that it leads the
+flip-flops by about 40 ps, 55 ps at the vertical tables (section 6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
 logic and its synchronizers at the west end. The request and result port
 registers are not gated (section 6.2).
 
@@ -1083,9 +1112,11 @@ cycles (run 014).
 
 The layout is built at the constraints of one grade, set by
 ``LAYOUT_GRADE``, and signed off in both. Release 1.1 was built at
-1.05 GHz. The closure builds at 1.2 GHz, because those constraints bound
-every path at least as tightly as the 1.05 GHz ones and at 1.05 GHz no
-path fails, so no repair would act.
+1.05 GHz. From release 1.2 the layout, synthesis included, is built at
+1.2 GHz, because those constraints bound every path at least as tightly
+as the 1.05 GHz ones, except the duty-cycle allowance, which is 5 ps
+larger at 1.05 GHz on half-cycle paths that have 60 ps more time
+there.
 
 14.2 Release 1.1 at 1.2 GHz
 ---------------------------
@@ -1126,68 +1157,95 @@ under the 5 % derate, of which the common part of the tree returns 10 to
 its read half (-7.0 ps), and that of row pair 1 keeps +0.1 ps, while
 their write halves hold 76.1 and 86.2 ps.
 
-14.3 Closure plan
------------------
+14.3 Closure
+------------
 
-The levers are taken in the order below, each for the classes it
-serves. The middle band and the east region stand at 68.5 % and 69.1 %
-of their 70 % budget, which leaves about 79 um2 and 56 um2 of cells, so
-the levers that add no area come first.
+The grade was closed on a new layout built at 0.832 ns, with the outline,
+macro placement, pins, bump plan, regions and latency unchanged and no
+change of RTL (run 016). Synthesis at the grade gave 44,652 cells and
+6,880.8 um2 with 13.7 % SLVT, against 43,913 cells and 6,805.1 um2 at
+0.952 ns, and placement gave the same region use as release 1.1. The
+levers that closed it are listed below in the order in which the flow
+applies them.
 
-==================================  ========================================  ======================================
-Lever                               Classes                                   Area and drop
-==================================  ========================================  ======================================
-More cuts on the macro path from    drop on ``VSS`` (0.997 % of 1.0 %)        none; the drop must reach 0.95 % or
-the M4 supply bars to M6                                                      less before the swaps
-SLVT swaps on the failing cones     vertical pass, lanes, matrix (837 ends)   none: the Vt flavors share footprints;
-(7.7 % used of the 32 % cap)                                                  leakage and drop rise
-Larger clock lead at the two        coefficient reads of the vertical         none; 10 to 15 ps moved leaves the
-vertical table macros               tables                                    write half above 60 ps
-Stage registers placed along the    transport into the vertical pass and      none
-west-to-east flow                   the lanes
-Sizing                              what remains                              within the 1-point room of each region
-==================================  ========================================  ======================================
+=================================  =========================================  ================================
+Lever                              Classes                                    Area and drop
+=================================  =========================================  ================================
+``VSS`` M6 straps over the texel   drop on both rails                         M6 tracks over the texel rows,
+rows, ``VDD`` M7 straps over the                                              M7 tracks over the coefficient
+coefficient macros                                                            macros
+SLVT swaps on every path under     vertical pass, lanes, matrix, reads        none; SLVT 25.4 % of cells
+the margin, ahead of each repair
+Clock lead buffers, 55 ps aim at   reads of the vertical tables               8 buffers; taken from the write
+the vertical tables                                                           halves
+Repair of failing paths alone,     what the swaps leave                       about 20 um2
+and delay cells for hold
+Sizing down in the ECO in a        channels back under 25 %                   -4.9 um2 in the channels
+region over its budget
+=================================  =========================================  ================================
 
-The drop is read again after each lever, since every one of them but
-the first adds current, and 0.3 % more current (0.4 mW) would take
-``VSS`` over the share.
+An SLVT cell is about a fifth faster than its LVT twin at SS and has the
+same footprint, so the swaps close most of each multiplier stage at no
+area. The router's repair that sizes every cell for slack and area
+together, as at release 1.1, took the middle band or the east over 70 %
+in four of six layouts (8,277 to 8,465 um2), so it now changes failing
+paths alone. The vertical table of row pair 0 stopped at a lead of
+37 ps on the slew aim, one leaf stage (about 50 ps) short of the next
+step up the tree, and its read half had 3.8 ps in a trial layout. A
+buffer of its own on the net two levels up gave it 64 ps of lead on the
+registers' mean, so its read half keeps 31.3 ps and its write half
+34.7 ps, below the 60 ps that the plan meant to keep. The lead is
+measured against the mean of all registers, and the table's own
+registers lie far from it (section 6.3).
+The stage registers were not moved and no register was duplicated,
+since the classes met without it.
 
-An SLVT cell is about a fifth faster than its LVT twin at SS, so the
-45 ps of a multiplier stage needs SLVT on most cells of its failing
-paths. The carry chains gain most, and the loaded coefficient registers
-need their fan-out split by sizing or a buffer as well. The lead at the
-vertical tables is moved within the 60 ps slew limit of the tree, and
-the flow's lead aim of 40 ps is raised for those two macros. An RTL
-change needs its reason from a path report, keeps the latency of 12
-cycles and leaves the testbench untouched. Hold, clock slew and scan do
-not depend on the period and are held as at release 1.1. The
-port-register offsets do not change with the period either, but their
-limit falls to 41.6 ps, against 15.4 ps at release 1.1.
+The results at SS at 0.832 ns on sign-off's parasitics are listed below
+(``make paths GRADE=1200``, router's timer), against release 1.1.
+
+========================================  ===============  ===============
+Class at SS                               Release 1.1      Release 1.2
+========================================  ===============  ===============
+Vertical pass, S5 and S6                  -41.8 ps         +35.8 ps
+Lanes, S7 and S8                          -42.4 ps         +18.0 ps
+Matrix, S9 and S10                        -48.6 ps         +25.5 ps
+Coefficient reads (out of macro)          -7.0 ps          +19.7 ps
+Into the macros                           +27.4 ps         +34.7 ps
+Hold, all, at FF                          +6.6 ps          +5.9 ps
+========================================  ===============  ===============
+
+Sign-off reads +18.1 ps of setup at SS and +4.8 ps of hold at FF at
+0.832 ns, and +77.8 ps and +4.8 ps at 0.952 ns. The standard cells take
+8,319 um2 in 52,919 cells, and the regions 24.9, 69.9 and 69.0 % of
+their rows against 25, 70 and 70 %.
 
 14.4 Power and drop
 -------------------
 
-At 0.832 ns the workload's power at TT is 136.7 mW (run 014), against
-120.2 mW at 0.952 ns (run 013), as listed below by group.
+At 0.832 ns the workload's power at TT is 137.2 mW on the release 1.2
+layout, against 136.7 mW on release 1.1 (run 014); leakage is 3.0 mW of
+it at TT, so the SLVT share of 25.4 % adds little. The grid of release
+1.1 gave 0.96 % (6.70 mV) on ``VDD`` and 0.997 % (6.98 mV) on ``VSS`` at
+this power.
 
-=====================  ============  ============
-Group                  0.952 ns      0.832 ns
-=====================  ============  ============
-Macros                 95.1 mW       108.5 mW
-Combinational          12.0 mW       13.4 mW
-Sequential             8.5 mW        9.6 mW
-Clock                  4.7 mW        5.3 mW
-Total                  120.2 mW      136.7 mW
-=====================  ============  ============
+The drop breakdown put 49 % of the worst ``VSS`` macro's drop on M8:
+``VSS`` has no pad column west of x = 47 um, and the current of the
+western texel macros runs east along M8. More cuts from the M4 bars to
+M6, the first lever of the plan, could take at most 5 % of it. The grid
+therefore adds a ``VSS`` M6 strap of 0.288 um between each pair of the
+core's M6 straps over the two texel rows, and a ``VDD`` M7 strap of
+0.288 um between each pair of M7 straps over the coefficient macros
+(x = 160 to 205 um), 34 um from the ``VDD`` pad rows. Both lie where
+signals use less than a fifth of the layer's tracks. On release 1.1's
+placement they gave 0.91 % and 0.90 %.
 
-The grid of release 1.1 gives 0.96 % (6.70 mV) on ``VDD`` and 0.997 %
-(6.98 mV) on ``VSS`` at this power (run 014), within the block's share of
-1.0 % with 0.02 mV to spare on ``VSS``. SLVT swaps add leakage and every
-added cell adds current, so the drop must be found again before the
-grade is closed. The macro path from the M4 supply bars to M6, which
-keeps the cuts of release 1.0 (design review DR31), is the first place
-to look. At 195 mA per rail the most loaded ``VDD`` pad carries 23.8 mA
-and the most loaded ``VSS`` pad 19.0 mA, so at an equal split the
-texture unit may spend about 0.29 ohm from its supply to each ``VDD``
-pad and 0.37 ohm to each ``VSS`` pad in this grade, against 0.33 and
-0.42 ohm at 1.05 GHz (run 014).
+On the release 1.2 layout the drop is 0.98 % (6.86 mV) on ``VDD`` and
+0.90 % (6.29 mV) on ``VSS`` (run 016), within the block's share of
+1.0 %. The worst ``VDD`` pin is the clock inverter of lane 0's
+horizontal table at the north edge, where M9, M7 and the M1 and M2
+rails carry most of the drop. The 0.95 % that the plan asked of the grid
+before the swaps is met on ``VSS`` and not on ``VDD``. At 196 mA per rail
+the most loaded ``VDD`` pad carries 24.5 mA and the most loaded ``VSS``
+pad 19.6 mA, so at an equal split the texture unit may spend about
+0.29 ohm from its supply to each ``VDD`` pad and 0.36 ohm to each
+``VSS`` pad in this grade.

@@ -156,8 +156,12 @@ Hold, all (FF)         +6.6                        +5.9
 The vertical tables' halves are 34.7 ps (write) and 31.3 ps (read) for
 row pair 0, and 48.2 and 32.5 ps for row pair 1. The write half of row
 pair 0 is below the 60 ps that the closure plan wanted to keep, because
-the lead of 64 ps that its read needed came from it. At 1.05 GHz on the
-same layout the classes hold 75.7 ps or more at SS.
+its lead of 64 ps came from it. The lead is measured against the mean
+of all registers: the table's read-data registers take the clock about
+20 ps before the mean and its write registers up to 35 ps after it, so
+the read gained about 15 ps of that lead, and its write half paid about
+90 ps (design review DR49). At 1.05 GHz on the same layout the classes
+hold 75.7 ps or more at SS.
 
 =========================  ==================  ==================
 Figure                     Release 1.1         This layout

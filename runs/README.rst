@@ -36,6 +36,10 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       timing, power and drop only
 015   both grades, clean checkout:       +57.3        0            +9.1/+6.7   7/0        0       8,218
       1.05 GHz PASS, 1.2 GHz OPEN        -43.9        -12,140
+016   layout at 1.2 GHz, timing, power   +78.8        0            +15.0/+4.8  92/0       0       8,319
+      and drop, working build            +18.1        0
+017   recorded runs of both grades,      +77.8        0            +15.0/+4.8  92/0       0       8,319
+      clean checkouts, PASS              +18.1        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -59,3 +63,11 @@ speed grade at 0.832 ns. Its WNS and TNS are the grade's, and the other
 columns are those of release 1.1. Run 015 ran the whole sign-off of both
 grades from a clean checkout on that layout, and its two lines give the
 1.05 GHz and the 1.2 GHz figures.
+
+Run 016 closed the 1.2 GHz grade on a new layout built at its
+constraints, after thirteen trial layouts, and read its timing, power
+and drop in the working build; its two lines give the 1.05 GHz and the
+1.2 GHz figures (the 1.05 GHz line at the 52 ps allowance first
+configured). Run 017 is the recorded run of release 1.2, with both
+grades on the same layout; its two lines give the 1.05 GHz figures at
+53 ps and the 1.2 GHz figures.

@@ -1,31 +1,31 @@
 name,figure,value
 chroma_sampler,bench_gpixels_per_s,4.07
 chroma_sampler,bench_latency_cycles,12
-chroma_sampler,cell_area_um2,8218.35
+chroma_sampler,cell_area_um2,8318.59
 chroma_sampler,core_area_um2,28224.5
 chroma_sampler,die_area_um2,29787.5
 chroma_sampler,excepted_endpoints,4224
 chroma_sampler,exceptions,16
-chroma_sampler,hold_slack_ns,0.0067
+chroma_sampler,hold_slack_ns,0.004755
 chroma_sampler,max_delays_ns,2.202
 chroma_sampler,period_ns,0.952
-chroma_sampler,power_mw,120.238
-chroma_sampler,setup_slack_ns,0.057321
-chroma_sampler,synth_cells,43913
+chroma_sampler,power_mw,120.661
+chroma_sampler,setup_slack_ns,0.077798
+chroma_sampler,synth_cells,44652
 chroma_sampler,timed_endpoints,33528
-chroma_sampler,wire_length_um,437658
+chroma_sampler,wire_length_um,451213
 chroma_sampler_1200,bench_gpixels_per_s,4.657
 chroma_sampler_1200,bench_latency_cycles,12
-chroma_sampler_1200,cell_area_um2,8218.35
+chroma_sampler_1200,cell_area_um2,8318.59
 chroma_sampler_1200,core_area_um2,28224.5
 chroma_sampler_1200,die_area_um2,29787.5
 chroma_sampler_1200,excepted_endpoints,4224
 chroma_sampler_1200,exceptions,16
-chroma_sampler_1200,hold_slack_ns,0.0067
+chroma_sampler_1200,hold_slack_ns,0.004755
 chroma_sampler_1200,max_delays_ns,0.832
 chroma_sampler_1200,period_ns,0.832
-chroma_sampler_1200,power_mw,136.712
-chroma_sampler_1200,setup_slack_ns,-0.043861
-chroma_sampler_1200,synth_cells,43913
+chroma_sampler_1200,power_mw,137.181
+chroma_sampler_1200,setup_slack_ns,0.018052
+chroma_sampler_1200,synth_cells,44652
 chroma_sampler_1200,timed_endpoints,33528
-chroma_sampler_1200,wire_length_um,437658
+chroma_sampler_1200,wire_length_um,451213

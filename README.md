@@ -7,101 +7,100 @@ texels, filters Cb and Cr with four-tap polyphase kernels (one vertical
 pass for each row pair, one horizontal pass for each of the four lanes),
 and converts each pixel to 10-bit RGB with a programmable matrix. Results
 leave a constant 12 core cycles after their request. The block is flat
-on ASAP7 at 1.05 GHz, with 22 SRAM macros on a memory release that has
+on ASAP7 at 1.05 GHz and, as a second speed grade, at 1.2 GHz, with 22
+SRAM macros on a memory release that has
 withdrawn the 256x128 macro: the store is rebanked onto sixteen
 `fakeram_256x64`, and six `fakeram7_256x32` hold the kernel tables.
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-**Signed off.** Release 1.1 is commit a5a092f. `make signoff RELEASE=1`
-in a clean checkout of it rebuilt synthesis, the layout and the views,
-and gave `SIGNOFF PASS chroma_sampler: 30 passed` with the release bars
-and the block's own IR goal of 1.0 % per rail (frozen, antenna, levels
-and faults not applicable), and the project's own checks passed 6 of 6
-(run 013, [runs/013-release.rst](runs/013-release.rst)). The figures
-below come from that run, which repeats the recorded run 012 of commit
-6ab65e6 ([runs/012-record.rst](runs/012-record.rst)).
+**Signed off in both grades in the recorded runs; the release run is
+next.** One layout, built at the 1.2 GHz constraints (0.832 ns), signs
+off at 1.2 GHz and at 1.05 GHz. In clean checkouts with an empty build
+folder, `make signoff GRADE=1200 RECORD=1` (commit 359b770) gave
+`SIGNOFF PASS chroma_sampler_1200: 29 passed` and `make signoff RECORD=1`
+(commit aa5249a) gave `SIGNOFF PASS chroma_sampler: 29 passed` (frozen,
+antenna, levels, faults and the record itself not applicable), each with
+the block's drop goal of 1.0 % per rail, and the project's own checks
+passed 6 of 6 in each grade (run 017,
+[runs/017-record.rst](runs/017-record.rst)). Release 1.2 is the commit
+that adds these recorded figures to `runs/signoff.csv`, and run 018 is
+`make signoff RELEASE=1` and `make signoff RELEASE=1 GRADE=1200` in a
+clean checkout of it. The figures below come from run 017.
 
-Release 1.1 keeps the block's static drop within 1.0 % on each rail, so
-that the texture unit has the other 1.0 % of the 2 % limit. The drop of
-release 1.0 (1.56 % and 1.44 %) was broken down by level, macro and
-region: M8 and M9 took most of it, and half of the `VDD` feed points lay
-between two `VDD` M8 straps. The grid now has 0.496 um M8 and M9 straps
-with a strap of each rail under every bump row and column of its rail,
-and wider M7 straps; the drop is 0.84 % on `VDD` and 0.88 % on `VSS`
-(run 011, [runs/011-grid.rst](runs/011-grid.rst), with drop maps before
-and after). RTL, outline, macros, pins and bump plan are unchanged.
+| Figure | Release 1.1 (1.05 GHz) | Release 1.2 at 1.05 GHz | Release 1.2 at 1.2 GHz |
+|---|---|---|---|
+| Setup slack at SS | +57.3 ps | +77.8 ps | +18.1 ps |
+| Hold slack at SS and FF | +9.1 ps, +6.7 ps | +15.0 ps, +4.8 ps | +15.0 ps, +4.8 ps |
+| Static drop, VDD / VSS | 0.84 % / 0.88 % | 0.86 % / 0.79 % | 0.98 % / 0.90 % |
+| Power at TT, workload | 120.2 mW | 120.7 mW | 137.2 mW |
+| Cells, cell area | 52,650, 8,218 um2 | 52,919, 8,319 um2 | same layout |
+| Regions (channels, middle band, east) | 23.3 / 68.5 / 69.1 % | 24.9 / 69.9 / 69.0 % | same layout |
+| SLVT share | 7.7 % | 25.4 % | same layout |
+| Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
 
-Release 1.0 is commit f023eaa (run 009,
-[runs/009-release.rst](runs/009-release.rst)); `git checkout f023eaa &&
-make signoff RELEASE=1` in a clean checkout rebuilds and signs it off
-again.
+The grade was closed without a change of RTL, testbench, outline, macro
+placement, pins or bump plan (run 016,
+[runs/016-grade-closure.rst](runs/016-grade-closure.rst)). Synthesis and
+layout run at the grade's constraints, and SLVT swaps on the failing
+paths come ahead of every repair, so the multiplier stages close at no
+area; the router's repair changes failing paths alone, since its sizing
+of every cell took the regions over their budgets. The vertical table of
+row pair 0 takes a clock lead buffer of its own (64 ps of lead), and the
+grid adds `VSS` M6 straps over the texel rows and `VDD` M7 straps over
+the coefficient macros. The duty-cycle allowance is now 53 ps at
+1.05 GHz, as specification 6.3 derives from this layout's tree, and
+stays 48 ps at 1.2 GHz. The
+worst paths by class, the trial layouts and the drop breakdown are in
+run 016.
+
+Release 1.1 is commit a5a092f (run 013,
+[runs/013-release.rst](runs/013-release.rst)) and release 1.0 is commit
+f023eaa (run 009, [runs/009-release.rst](runs/009-release.rst)). `git
+checkout a5a092f && make signoff RELEASE=1` (or f023eaa) in a clean
+checkout rebuilds them. Against today's lock, which now holds the
+1.2 GHz grade's limits and the changed testbench, `signoff run
+signoff/chroma_sampler.toml --only lock` at a5a092f fails: `2 of 7
+locked files are missing or changed: signoff/chroma_sampler_1200.limits.toml,
+tb/chroma_sampler_tb.sv`. A whole sign-off of release 1.1 therefore ends
+in SIGNOFF FAIL on the lock check today; its figures stand as run 013
+recorded them.
 
 The job of the block is done by these results: sign-off passes on the
 rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
 left, and the sustained run on cosited 8K surfaces (`+test=workload`)
 shows the constant latency of 12 core cycles on every result at
-4.07 Gpixel/s, against the 2.03 Gpixel/s that 8K60 needs.
-
-## Speed grade of 1.2 GHz
-
-**Not signed off; set up, not closed.** The same block is next to be
-closed at 1.2 GHz, with one layout that signs off in both grades.
-`signoff/chroma_sampler_1200.toml` includes the grade's locked limits
-(clk_core at most 0.833 ns, macro power scaled to 1.72 and 1.15 mW) and
-runs the same RTL and testbench at 0.832 ns, the nearest period on which
-the testbench keeps the core and fill clock edges apart. `make signoff
-GRADE=1200` runs it; the grade's constraints and timing models are in
-[views/1200](views/1200). The core reset minimum became 17 core cycles
-in both grades, because the flush round trip takes 13.32 ns at 0.832 ns.
-
-Read on the unchanged release 1.1 layout (run 014,
-[runs/014-grade-baseline.rst](runs/014-grade-baseline.rst), scripts of
-commit 79b4daf), the grade misses setup at SS by 43.9 ps, with 819
-endpoints failing and 12.14 ns of total negative slack. The misses are
-the multiplier stages of the vertical pass, the lanes and the matrix
-(-41.8 to -48.6 ps on the router's reading) and the read of the two
-vertical tables (-7.0 ps). Everything else passes: hold (+9.1 ps SS,
-+6.7 ps FF), clock slew, port registers, crossings and reset pins,
-shift mode, and all 12 testbench runs (4.657 Gpixel/s, latency 12).
-Power is 136.7 mW and the drop 0.96 % on `VDD` and 1.00 % on `VSS`, at
-the block's 1.0 % share. A whole sign-off of the grade fails on that
-setup miss alone, which stands in `signoff/pending`, so it ends SIGNOFF
-OPEN; the 1.05 GHz configuration at the same commit still gives SIGNOFF
-PASS on the same layout. Both were run whole from a clean checkout of
-commit 89f8f41 (run 015, [runs/015-both-grades.rst](runs/015-both-grades.rst)),
-with the project's own checks passing 6 of 6 in each grade. The closure plan (SLVT swaps first, a larger
-clock lead at the two vertical tables, register placement, sizing) is
-in specification section 14.
+4.07 Gpixel/s at 1.05 GHz and 4.657 Gpixel/s at 1.2 GHz, against the
+2.03 Gpixel/s that 8K60 needs.
 
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 013, the release run of release 1.1.
+run 017, the recorded runs of release 1.2, in both grades.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), 30 ps uncertainty | +57.3 ps slack | sign-off slack |
-| Half-cycle macro paths | 48 ps duty-cycle allowance on top | +57.3 ps (worst path of the block) | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns) and 1.2 GHz (0.832 ns), 30 ps uncertainty | +77.8 ps and +18.1 ps | sign-off slack |
+| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz) on top | within the figures above | sign-off slack |
 | Fill clock | 800 MHz (1.25 ns), 35 ps uncertainty | met | sign-off slack |
-| Scan shift, both clocks | 100 MHz | +456 ps slack at SS | sign-off slack, shift mode |
-| Hold at SS and FF | 8 ps uncertainty | +9.1 ps (SS), +6.7 ps (FF) | sign-off slack |
+| Scan shift, both clocks | 100 MHz | +465 ps (1.05 GHz) and +345 ps (1.2 GHz) of setup at SS | sign-off slack, shift mode |
+| Hold at SS and FF | 8 ps uncertainty | +15.0 ps (SS), +4.8 ps (FF), both grades | sign-off slack |
 | Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
-| Port registers from the mean arrival | 5 % of the core period (47.6 ps) | 15.4 ps | make checks (clock_tree) |
-| Clock slew | 60 ps | 28.4 ps (TT, register pins), 49.0 ps (SS, every tree pin) | sign-off clocks, make checks |
+| Port registers from the mean arrival | 5 % of the core period (47.6 ps, 41.6 ps) | 17.6 ps | make checks (clock_tree) |
+| Clock slew | 60 ps | 28.2 ps (TT, register pins), 51.7 ps (SS, every tree pin) | sign-off clocks, make checks |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
-| Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 Gpixel/s (4 lanes) | testbench workload run |
+| Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 and 4.657 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
 | Scan | 16 chains of at most 800 flops | 16 chains of 456 to 580 | make checks (scan_shift) |
-| Starting utilization | 46 % | 45.7 % | floorplan, make checks |
+| Starting utilization | 46 % | 46.2 % | floorplan, make checks |
 | Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
-| Region density, final layout | channels 25 %, middle band and east 70 % | 23.3 %, 68.5 %, 69.1 % | make checks (utilisation) |
+| Region density, final layout | channels 25 %, middle band and east 70 % | 24.9 %, 69.9 %, 69.0 % | make checks (utilisation) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
-| SLVT share | at most 32 % of cells | 7.7 % | make checks (slvt) |
-| Static IR drop per rail | 2 % | 0.84 % VDD (5.9 mV), 0.88 % VSS (6.1 mV) at 120.2 mW | sign-off ir, power |
-| Block's own share of the drop | 1.0 % per rail | 0.88 % (worst rail) | sign-off goals |
+| SLVT share | at most 32 % of cells | 25.4 % | make checks (slvt) |
+| Static IR drop per rail | 2 % | 0.86 % / 0.79 % at 1.05 GHz, 0.98 % / 0.90 % at 1.2 GHz | sign-off ir, power |
+| Block's own share of the drop | 1.0 % per rail | 0.98 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 | Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
 
@@ -109,23 +108,28 @@ run 013, the release run of release 1.1.
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR36) and bit-exact reference model.
+- Specification, interface, design review (DR1 to DR62) and bit-exact reference model.
 - RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
-- Testbench of 12 runs written from the interface, passing on the RTL and on both netlists from random starts; coverage 100 %, every drawn mutant caught.
-- Flow from synthesis to GDS with the routed ECO, sign-off PASS with the duty-cycle allowance and the outline goal (run 007), with the release bars (runs 009 and 013), and with the block's own IR goal of 1.0 % (runs 012 and 013).
-- Hand-off views in both modes, committed in `views/` and held equal to a rebuild by sign-off.
-- Speed grade of 1.2 GHz set up: configuration, design file, constraints by grade, views in `views/1200`, core reset minimum of 17 cycles, the testbench's clock grid check, and the grade's reading of release 1.1 with a closure plan (run 014).
+- Testbench of 12 runs written from the interface, locked since release 1.2, passing on the RTL and on both netlists from random starts at both periods; coverage 100 %, every drawn mutant caught.
+- Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the block's drop goal of 1.0 % (run 017); the release run with the release bars is run 018.
+- The 1.2 GHz speed grade: closed on release 1.2 (run 016), and `tb/pending`, the one list of open items, is empty.
+- Hand-off views of both grades, committed in `views/` and `views/1200/` and held equal to a rebuild by sign-off.
 
-Open:
+Open or weak:
 
-- The 1.2 GHz grade is not closed: setup misses by 43.9 ps at SS on the release 1.1 layout (run 014), and its drop on `VSS` is at the 1.0 % share with no room for the SLVT swaps that the closure plan needs first.
+- The `VDD` drop at 1.2 GHz is 0.98 %, within the block's 1.0 % share with 0.02 points to spare; the 0.95 % that the closure plan asked of the grid before the swaps holds on `VSS` (0.90 %) and not on `VDD`, whose worst pin is a macro clock inverter at the north edge (run 016).
+- The write half of row pair 0's vertical table keeps 34.7 ps at 0.832 ns, below the 60 ps that the closure plan meant to keep. Its 64 ps of clock lead is measured against the mean of all registers, gives the read about 15 ps and costs the write about 90 ps, and the flow does not check a write half when it moves a lead (DR49).
+- Hold at FF has 4.8 ps of sign-off margin at the request and fill ports (release 1.1: 6.7 ps); the flow reads those port paths 1 to 2 ps kinder than sign-off.
+- The channels stand at 24.9 % of their 25 % budget, which the ECO's sizing reached; the middle band stands at 69.9 %.
 - The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns (a 0.01 ns shortfall that needs each synchronizer's extra edge of resolution); the 17-cycle minimum rests on the count of specification section 7.3.
-- The tree's part of the duty-cycle allowance (4.3 ps, the macro wrapper inverter's share of the measured distortion) is an estimate, since the kit has no skewed corner; by the same count release 1.1's 48 ps is 3.9 ps short at 1.05 GHz, which its 57.3 ps of slack covers.
+- The tree's part of the duty-cycle allowance (4.6 ps on this layout, the macro wrapper inverter's share of the measured distortion) is an estimate, since the kit has no skewed corner.
+- Open review findings that need a layout change: the ECO's region recovery counts cells of equal width as one size down (DR51), the repair sizes the macro clock inverters after the leads are set (DR53), and the lead buffer code has gaps that this layout does not show (DR54).
+- Reset-pin edge counts can slip by one edge for a pin that is not driven from a register of its domain (interface 7.1); the zero-delay testbench cannot show it.
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
 - No current density is judged on the grid, because the kit gives no limit; the macro path from M4 to M6 keeps the cuts of release 1.0 (DR31).
 - The M8 and M9 straps drift 0.05 um west of the bump pads in every 50 um, so the westmost fed strap of a pad lies partly outside it (DR33).
-- The router's own drop analysis reads up to 1.1 mV above sign-off's on this grid; sign-off's figures are the signed-off ones.
+- Release 1.1's rebuild command now fails the lock check against today's lock (section Release 1.2).
 
 ## Hand-off views
 
@@ -151,7 +155,7 @@ failed`.
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis at SS into `build/synth` (run-time kit without `fakeram_256x128`) |
-| `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout` |
+| `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout`, at the constraints of `LAYOUT_GRADE` (1200 by default) |
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
 | `make signoff` | rebuilds what changed and the views, runs the sign-off command, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
@@ -174,5 +178,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.1 and 1.0 contain, their sign-off and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
