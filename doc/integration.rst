@@ -9,7 +9,8 @@ texture L2 enter on its west edge, and RGB results leave on its east edge
 to the return path. Release 1.2 has one layout, built at the 1.2 GHz
 constraints, which is signed off in two speed grades, 1.05 GHz
 (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). The sign-off command
-gave SIGNOFF PASS at both grades in run 017. Every figure below comes from run 017
+gave SIGNOFF PASS at both grades in run 017, and the release run 018
+rebuilt the identical layout and passed again. Every figure below comes from run 017
 unless another source is named. Ports and behaviour are given in the
 Chroma sampler interface, and the implementation in the Chroma sampler
 specification.

@@ -47,12 +47,16 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
 1.2 Sign-off
 ------------
 
-Release 1.2 is the commit that adds the recorded figures of run 017 to
-``runs/signoff.csv``. It is signed off by ``make signoff RELEASE=1`` and
+Release 1.2 is commit 9632c0c, the commit that adds the recorded
+figures of run 017 to ``runs/signoff.csv``. It is signed off by ``make signoff RELEASE=1`` and
 ``make signoff RELEASE=1 GRADE=1200`` in a clean checkout of the release
 commit with an empty build folder (run 018), after both configurations
-recorded their figures with ``--record`` (run 017). The main figures of
-run 017 are given below against release 1.1.
+recorded their figures with ``--record`` (run 017). Run 018 gave
+SIGNOFF PASS with 30 checks passed in each grade (frozen, antenna, levels
+and faults not applicable), the own checks passed 6 of 6 in each, and the
+layout and views rebuilt byte for byte. Later commits change documents
+and records only. The main figures are given below against release
+1.1.
 
 ==================================  ==================  ==================  ==================
 Figure                              Release 1.1         Release 1.2,        Release 1.2,
@@ -75,7 +79,10 @@ larger duty-cycle allowance costs the half-cycle paths 5 ps there. Hold
 at FF is lower in both grades, since it does not depend on the period:
 the two worst FF hold paths are set by clock skew, a fill port register
 whose clock arrives 23 ps after the mean and a register pair whose
-clocks lie 37 ps apart. The drop at 1.05 GHz is lower than at 1.2 GHz
+clocks lie 37 ps apart. At 1.05 GHz the drop is 0.86 % on ``VDD``,
+0.02 points above release 1.1, with 0.4 mW more power and the worst pin
+at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
+points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
 1.3 Known limits

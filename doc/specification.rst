@@ -840,11 +840,13 @@ equally: the block keeps to 1.0 % (7 mV) on each rail and leaves 1.0 %
 to the texture unit. At the workload's 172 mA per rail a ``VDD`` pad
 carries 17.2 mA and a ``VSS`` pad 14.3 mA on average, but the pads do
 not share the current equally. The current files of the drop analysis
-give 20.9 mA at the most loaded ``VDD`` pad (x = 172, y = 86 um, where
-the store meets the east region) and 16.7 mA at the most loaded ``VSS`` pad (x = 47,
-y = 11 um, over the texel store), so the texture unit's share allows
-about 0.33 ohm from its supply to each ``VDD`` pad and 0.42 ohm to each
-``VSS`` pad (run 014, ``make ir-report``). The block's share is a goal
+gave 20.9 mA at the most loaded ``VDD`` pad (x = 172, y = 86 um, where
+the store meets the east region) and 16.7 mA at the most loaded ``VSS``
+pad (x = 47, y = 11 um, over the texel store) on release 1.1 (run 014,
+``make ir-report``), and 21.5 mA and 17.2 mA at the same pads on release
+1.2 (run 017). The texture unit's share therefore allows about 0.33 ohm
+from its supply to each ``VDD`` pad and 0.41 ohm to each ``VSS`` pad at
+1.05 GHz (section 14.4 gives the 1.2 GHz figures). The block's share is a goal
 of the sign-off configuration, on the highest drop of either rail.
 
 At full rate 1.5 mW per ``fakeram_256x64`` and 1.0 mW per

@@ -40,6 +40,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       and drop, working build            +18.1        0
 017   recorded runs of both grades,      +77.8        0            +15.0/+4.8  92/0       0       8,319
       clean checkouts, PASS              +18.1        0
+018   release 1.2, both grades, clean    +77.8        0            +15.0/+4.8  92/0       0       8,319
+      checkout, PASS                     +18.1        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -70,4 +72,5 @@ and drop in the working build; its two lines give the 1.05 GHz and the
 1.2 GHz figures (the 1.05 GHz line at the 52 ps allowance first
 configured). Run 017 is the recorded run of release 1.2, with both
 grades on the same layout; its two lines give the 1.05 GHz figures at
-53 ps and the 1.2 GHz figures.
+53 ps and the 1.2 GHz figures. Run 018 is the release run of release
+1.2 in both grades.

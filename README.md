@@ -16,19 +16,20 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ## Release 1.2
 
-**Signed off in both grades in the recorded runs; the release run is
-next.** One layout, built at the 1.2 GHz constraints (0.832 ns), signs
-off at 1.2 GHz and at 1.05 GHz. In clean checkouts with an empty build
-folder, `make signoff GRADE=1200 RECORD=1` (commit 359b770) gave
-`SIGNOFF PASS chroma_sampler_1200: 29 passed` and `make signoff RECORD=1`
-(commit aa5249a) gave `SIGNOFF PASS chroma_sampler: 29 passed` (frozen,
-antenna, levels, faults and the record itself not applicable), each with
-the block's drop goal of 1.0 % per rail, and the project's own checks
-passed 6 of 6 in each grade (run 017,
-[runs/017-record.rst](runs/017-record.rst)). Release 1.2 is the commit
-that adds these recorded figures to `runs/signoff.csv`, and run 018 is
-`make signoff RELEASE=1` and `make signoff RELEASE=1 GRADE=1200` in a
-clean checkout of it. The figures below come from run 017.
+**Signed off in both grades.** Release 1.2 is commit 9632c0c. One
+layout, built at the 1.2 GHz constraints (0.832 ns), signs off at
+1.2 GHz and at 1.05 GHz: in a clean checkout of the release commit with
+an empty build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
+chroma_sampler: 30 passed` and `make signoff RELEASE=1 GRADE=1200` gave
+`SIGNOFF PASS chroma_sampler_1200: 30 passed` (frozen, antenna, levels
+and faults not applicable), each with the release bars, the block's drop
+goal of 1.0 % per rail and the record of run 017, and the project's own
+checks passed 6 of 6 in each grade (run 018,
+[runs/018-release.rst](runs/018-release.rst)). The layout and every view
+rebuilt byte for byte. Both configurations had recorded their figures
+with `--record` in clean checkouts of commits 359b770 (1.2 GHz) and
+aa5249a (1.05 GHz) (run 017, [runs/017-record.rst](runs/017-record.rst)).
+The figures below come from run 018, which equal run 017's.
 
 | Figure | Release 1.1 (1.05 GHz) | Release 1.2 at 1.05 GHz | Release 1.2 at 1.2 GHz |
 |---|---|---|---|
@@ -78,7 +79,7 @@ shows the constant latency of 12 core cycles on every result at
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 017, the recorded runs of release 1.2, in both grades.
+run 018, the release run of release 1.2, in both grades.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -111,7 +112,7 @@ Closed:
 - Specification, interface, design review (DR1 to DR62) and bit-exact reference model.
 - RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
 - Testbench of 12 runs written from the interface, locked since release 1.2, passing on the RTL and on both netlists from random starts at both periods; coverage 100 %, every drawn mutant caught.
-- Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the block's drop goal of 1.0 % (run 017); the release run with the release bars is run 018.
+- Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % (runs 017 and 018).
 - The 1.2 GHz speed grade: closed on release 1.2 (run 016), and `tb/pending`, the one list of open items, is empty.
 - Hand-off views of both grades, committed in `views/` and `views/1200/` and held equal to a rebuild by sign-off.
 
