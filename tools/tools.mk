@@ -15,6 +15,11 @@ EQUIV_SCRIPT  := tools/equiv.tcl
 EQUIV_WALL_S  := 1200
 EQUIV_RUN      = tclsh $(EQUIV_SCRIPT) $(SYNTH) $(EQUIV)
 
+# A netlist against another, at scan_en = 0, with listed output bits
+# left out of the comparison.
+EQUIV_NETLISTS_SCRIPT := tools/equiv_netlists.tcl
+EQUIV_NETLISTS_RUN     = tclsh $(EQUIV_NETLISTS_SCRIPT) $(EQUIV)
+
 # Layout ---------------------------------------------------------------
 
 PNR           := laypnr
