@@ -4,13 +4,24 @@
 
 # The 1.2 GHz grade has constraints and timing models of its own. Both
 # grades share the rest.
-VIEWS_DIR       := $(BUILD)/views$(GRADE_FOLDER)
-COMMITTED_DIR   := views$(GRADE_FOLDER)
+# The ECO layout's views go into folders of their own; BASE=1 gives
+# those of release 1.2.
+ifeq ($(BASE),1)
+VIEW_LAYOUT_DIR := $(LAYOUT_DIR)
+VIEW_FOLDER     :=
+FINISHED        := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
+else
+VIEW_LAYOUT_DIR := $(ECO_LAYOUT)
+VIEW_FOLDER     := /eco1
+FINISHED        := $(ECO_LAYOUT)/8_eco1.odb $(ECO_LAYOUT)/final.gds
+endif
+VIEWS_BASE      := $(BUILD)$(VIEW_FOLDER)/views
+VIEWS_DIR       := $(VIEWS_BASE)$(GRADE_FOLDER)
+COMMITTED_DIR   := views$(VIEW_FOLDER)$(GRADE_FOLDER)
 VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
-VIEWS_ENV        = LAYOUT_DIR=$(LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
+VIEWS_ENV        = LAYOUT_DIR=$(VIEW_LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
 VIEWS_SCRIPTS   := flow/views.tcl flow/view_sessions.tcl flow/settings.tcl flow/common.tcl flow/scan_trace.tcl scripts/check_views.tcl
-FINISHED        := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
 ABSTRACT_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
 MODE_SDC        := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),\
@@ -50,7 +61,7 @@ ifneq ($(GRADE_FOLDER),)
 .PHONY: shared-abstract
 views: shared-abstract
 shared-abstract:
-	$(MAKE) --no-print-directory GRADE=1050 $(addprefix $(BUILD)/views/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
+	$(MAKE) --no-print-directory GRADE=1050 $(addprefix $(VIEWS_BASE)/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
 endif
 
 views-commit: $(VIEWS)
@@ -58,17 +69,17 @@ views-commit: $(VIEWS)
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
 	@ls -l $(addprefix $(COMMITTED_DIR)/,$(COMMITTED_VIEWS))
 
-$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds scripts/check_gds.py
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_LAYOUT_DIR)/final.gds scripts/check_gds.py
 	mkdir -p $(VIEWS_DIR)/logs
 	cp $< $@
-	cmp $< $@ && $(GDS_READ_RUN) scripts/check_gds.py -rd gds=$@ -rd defin=$(LAYOUT_DIR)/final.def -rd top=$(TOP) \
+	cmp $< $@ && $(GDS_READ_RUN) scripts/check_gds.py -rd gds=$@ -rd defin=$(VIEW_LAYOUT_DIR)/final.def -rd top=$(TOP) \
 	    > $(VIEWS_DIR)/logs/gds_check.log 2>&1 || { cat $(VIEWS_DIR)/logs/gds_check.log; rm -f $@; exit 1; }
 	grep -h '^views:' $(VIEWS_DIR)/logs/gds_check.log
 
 # The netlist is read back in each timing session.
 $(VIEWS_DIR)/$(TOP).v: $(FINISHED)
 	mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/final.v $@
+	cp $(VIEW_LAYOUT_DIR)/final.v $@
 
 # Abstract, macro placement, pin order and scan chains
 $(ABSTRACT_VIEWS) &: $(FINISHED) $(VIEWS_SCRIPTS)
