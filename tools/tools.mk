@@ -7,6 +7,8 @@
 SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+# lines of the log that give the slack estimate and the summary
+SYNTH_SUMMARY := ^(Note: \[FLOW-04[0-2]\]|synth:)
 
 # Equivalence ----------------------------------------------------------
 
