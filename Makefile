@@ -51,6 +51,7 @@ GRADE_NAME     := $(grade_name.$(GRADE))
 else
 GRADE_NAME     := $(TOP)_eco1$(if $(GRADE_FOLDER),_$(GRADE))
 FINAL_DEF      := $(BUILD)/eco1/layout/final.def
+FINAL_ODB      := $(BUILD)/eco1/layout/final.odb
 FINAL_NETLIST  := $(BUILD)/eco1/layout/final.v
 SCAN_CHAINS    := $(BUILD)/eco1/layout/scan_chains.txt
 CHECKS_DIR     := $(BUILD)/eco1/checks$(GRADE_FOLDER)

@@ -35,8 +35,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set layout_dir $eco_dir
-file mkdir $layout_dir/reports
 set reports $layout_dir/reports
+file delete -force $reports
+file mkdir $reports
 
 proc plain {name} {
     return [string map {\\ {}} $name]

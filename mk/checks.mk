@@ -90,8 +90,8 @@ check-reset_four_state: $(CELL_MODELS) kit
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state \
 	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
 
-check-eco_taps: $(ECO_TAPS_DIR)/taps.tsv
-	cat $(ECO_TAPS_DIR)/verdict.txt
+check-eco_taps: eco-taps
+	cat $(ECO_DIR)/taps/verdict.txt
 
 check-equiv_base:
 	@if $(MAKE) --no-print-directory equiv-base; then \
@@ -134,7 +134,9 @@ IR_FILES  ?= $(SIGNOFF_DIR)/ir
 
 .PHONY: ir-layers ir-report
 
-ir-layers: $(BUILD)/layout/final.odb
+FINAL_ODB ?= $(BUILD)/layout/final.odb
+
+ir-layers: $(FINAL_ODB)
 	python3 scripts/ir_breakdown.py layers --config $(SIGNOFF_CONFIG) --db $< --power $(IR_POWER) \
 	    --out $(IR_DIR)/layers --jobs $(THREADS) -- env KIT_DIR=$(KIT_DIR) $(GRID_RUN)
 

@@ -26,10 +26,12 @@ ci-grade:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_1200.ci
 
 # The ECO's configurations run their bench on the patched copies in
-# both grades.
+# both grades, with coverage and mutants at 1.05 GHz, and the patched
+# model its own tests.
 ci-eco:
 	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco1.ci
+	$(MAKE) --no-print-directory model-test MODEL_DIR=$(ECO_SRC)/model
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_eco1.ci
 	signoff run signoff/$(TOP)_eco1_1200.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco1_1200.ci
 
 # The layout scripts stop on an unconstrained endpoint, a constraint

@@ -29,7 +29,6 @@ $(ECO_SRC)/.done: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model
 # register; it is not laid out.
 ECO_DESIGN    := designs/chroma_sampler_eco1.json
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco-synth
 
@@ -42,7 +41,7 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SRC)/.done $(ECO_DESIGN) constraints/func.sdc $
 	mkdir -p $(ECO_SYNTH_DIR).next
 	$(LAYOUT_PERIODS) $(SYNTH_RUN) $(ECO_DESIGN) $(PLATFORM_DIR) $(KIT_DIR) constraints/func.sdc $(ECO_SYNTH_DIR).next $(THREADS) \
 	    > $(ECO_SYNTH_DIR).next/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR).next/synth.log; exit 1; }
-	grep -E '^(Note: \[FLOW-04[0-2]\]|synth:)' $(ECO_SYNTH_DIR).next/synth.log
+	grep -E '$(SYNTH_SUMMARY)' $(ECO_SYNTH_DIR).next/synth.log
 	tclsh scripts/kit_macros.tcl check $(ECO_SYNTH_DIR).next/$(TOP).v
 	rm -rf $(ECO_SYNTH_DIR)
 	mv $(ECO_SYNTH_DIR).next $(ECO_SYNTH_DIR)
@@ -65,6 +64,10 @@ $(ECO_DIR)/base.md5: $(BUILD)/layout/final.def
 	mv $@.next $@
 
 # Tap proof ------------------------------------------------------------
+
+# Files that other stages leave beside their own results
+$(BUILD)/layout/final.v: $(BUILD)/layout/7_eco.odb
+$(BUILD)/synth/registers.tsv: $(BUILD)/synth/$(TOP).v
 
 # Each net that the ECO taps is proved equal to its RTL compare, or to
 # the complement, on the routed netlist of release 1.2.

@@ -43,7 +43,7 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT
 	mkdir -p $(SYNTH_DIR).next
 	$(LAYOUT_PERIODS) $(SYNTH_RUN) $(DESIGN) $(PLATFORM_DIR) $(KIT_DIR) $(SYNTH_SDC) $(SYNTH_DIR).next $(THREADS) \
 	    > $(SYNTH_DIR).next/synth.log 2>&1 || { tail -20 $(SYNTH_DIR).next/synth.log; exit 1; }
-	grep -E '^(Note: \[FLOW-04[0-2]\]|synth:)' $(SYNTH_DIR).next/synth.log
+	grep -E '$(SYNTH_SUMMARY)' $(SYNTH_DIR).next/synth.log
 	tclsh scripts/kit_macros.tcl check $(SYNTH_DIR).next/$(TOP).v
 	rm -rf $(SYNTH_DIR)
 	mv $(SYNTH_DIR).next $(SYNTH_DIR)

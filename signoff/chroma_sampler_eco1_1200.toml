@@ -30,3 +30,10 @@ built     = "build/eco1/views/1200/*.lib"
 [[rebuilt]]
 committed = "views/eco1/1200/*.sdc"
 built     = "build/eco1/views/1200/*.sdc"
+
+# ECO target ------------------------------------------------------------
+
+# The ECO must leave setup at SS at least 10 ps at 0.832 ns.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010

@@ -214,8 +214,8 @@ name = "fakeram7_256x32"
 
 # Hand-off views -------------------------------------------------------
 
-# make views ECO=1 builds them into build/eco1/views, and make
-# views-commit ECO=1 copies the small text views into views/eco1/.
+# make views builds them into build/eco1/views, and make views-commit
+# copies the small text views into views/eco1/.
 [[rebuilt]]
 committed = "views/eco1/*.lef"
 built     = "build/eco1/views/*.lef"
