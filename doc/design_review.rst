@@ -826,3 +826,178 @@ stay open and are listed as such.
        at 0.832 ns (the source's 5 % of the period), and the figures are
        those of run 017.
      - integration notes
+
+
+=======================================
+8 Review of functional ECO 1
+=======================================
+
+The plan of functional ECO 1 was reviewed before the ECO by a reviewer
+who had no part in it and read only the requirements and the plan. That
+plan held a lane's flag in one register; the per-channel registers of
+specification section 15.3 came after it, when the layout showed the
+single register could not meet setup, and are covered by the second
+review below. The reviewer worked the flag through bubbles,
+packets, disabled lanes, reset and power-up, a value exactly on a bound,
+and clamp low above clamp high, and found the plan right in each. The
+findings, with the fix made in the plan and the run that covers each,
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A flag register inserted between flops A and B of a chain gives B
+       its scan input from the flag, so with scan enable at 1 the next
+       state of B differs from release 1.2 and the chain's scan output
+       comes one shift later. A proof at every output but the flag bits
+       fails on the longer chains.
+     - low
+     - The proof against release 1.2 runs in the functional mode with
+       scan_en held at 0, with the SI pins cut in both netlists, and
+       says so. The eight longer chains are listed (specification
+       15.3), and the shift mode is covered by the scan shift
+       simulation of every chain at its new length.
+     - make equiv-base (run 019) and the scan shift check (runs 020
+       and 021)
+   * - E2
+     - The rows of release 1.2 are filled, so new cells find room only
+       where fillers are removed, which breaks a goal of "only the four
+       ties removed"; keeping the fillers forces moves, which breaks "no
+       start cell moved".
+     - low
+     - Fillers are removed only at the sites that new cells take, and
+       the rows are filled again with fillers of new names. Sign-off's
+       frozen check counts no filler, and an exception that matches no
+       change fails, so the fillers are not among the exceptions; the
+       four ties are. The goals bound cells added, removed, moved and
+       resized and nets rerouted.
+     - frozen check and goals of both ECO configurations (run 019 at
+       1.05 GHz, runs 020 and 021 in both grades)
+   * - E3
+     - At v equal to a bound both mux inputs carry the same value, so
+       synthesis may merge a strict compare into a non-strict one, and
+       no net then equals it.
+     - medium
+     - Each tapped net is proved equal to its RTL compare before the
+       ECO. On release 1.2 no net equals v > clamp high in any lane,
+       but every channel's clip (either compare) has one, as the
+       complement of its pass select; the ECO taps those 12 nets, so
+       no comparator is built.
+     - make eco-taps, sign-off's equivalence with the patched RTL, and
+       the matrix paths before and after (run 019)
+   * - E4
+     - The leaf clock nets of the channel registers and the tapped
+       nets are among the touched nets; ripped up and routed anew, both
+       the clock arrival at the channel registers and the S10 paths
+       can shift.
+     - low
+     - Touched nets are extended from their routed wires and timed
+       again. Seven untouched nets beside new cells were also moved by
+       the router; every other net keeps its wires.
+     - sign-off of both ECO configurations and the paths before and
+       after (run 019)
+
+The ECO as built (its patches, ECO stage, make rules, configurations and
+documents) was then read by a second reviewer with no part in it, who
+worked cases on the ECO layout and netlists. The reviewer simulated the
+ECO netlist's flag cone for a value one below clamp low, on each bound,
+one above clamp high, negative and large values and clamp low above
+clamp high, and found the flag and colour of the RTL in each. A stale
+flag is impossible, because S11 loads a non-zero word only a cycle after
+the sum gate's enable. The scan shift simulation passed at the new
+lengths and failed with release 1.2's chain file, the four-state check
+passed on the ECO netlist, and the routed nets, frozen figures and goals
+matched the records. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR63
+     - The own check of the tap proof named the proof's folder through a
+       variable that make had not read yet, so ``make check-eco_taps``
+       stopped on a rule for ``/taps.tsv`` and every ECO ``make checks``
+       would fail.
+     - high
+     - The check depends on ``eco-taps``; it was run and seen to pass,
+       and to fail on a copy of the netlist in which the gate of lane 0
+       channel 1's pass select was an OR3 in place of an AND3 (the
+       channel inputs no longer match the RTL).
+     - runs 020 and 021
+   * - DR64
+     - CI ran only lock, design and bench of the ECO configurations, so
+       a bench patch that stopped checking a compare, or a broken model
+       patch, would pass.
+     - medium
+     - CI also runs coverage and mutants of the 1.05 GHz ECO
+       configuration and the patched model's tests.
+     - CI
+   * - DR65
+     - The integration notes gave release 1.2's scan chains; six chains
+       change polarity at ``scan_out`` in release 1.3 and eight change
+       length.
+     - medium
+     - The notes list both releases' chains; specification 15.3 gives
+       the polarity changes.
+     - integration notes
+   * - DR66
+     - The ECO's own target of +10 ps of setup at SS at 0.832 ns was no
+       goal, so a rebuild at +5 ps would pass.
+     - low
+     - A goal on ``setup_slack_func_SS_ns`` of at least 0.010 ns in the
+       1.2 GHz ECO configuration.
+     - runs 020 and 021
+   * - DR67
+     - The records named runs 019 to 021 for the scan shift simulation
+       and the frozen check of both grades, which run 019 did not make.
+     - low
+     - The references name the runs that make them.
+     - runs 020 and 021
+   * - DR68
+     - The per-channel registers came after the plan's review, and the
+       review record did not say so.
+     - low
+     - Said in the opening of this section, and this review covers the
+       form as built.
+     - this section
+   * - DR69
+     - The tap proof and the proof against release 1.2 read files that
+       other stages leave without a rule of their own, so a parallel make
+       from a clean build could stop.
+     - low
+     - Rules without a recipe tie them to the stages that write them.
+     - runs 020 and 021
+   * - DR70
+     - ``make ir-layers`` read the release 1.2 database with the ECO's
+       instance power.
+     - low
+     - The database follows ``BASE``.
+     - none needed: no drop breakdown of the ECO was asked
+   * - DR71
+     - A run record quoted the equivalence checker's verdict line, and
+       the make rules held a pattern of the synthesis log, outside the
+       tools folder; one make variable was never used.
+     - low
+     - The record paraphrases the verdict, the pattern is a variable of
+       the tools' make include, and the variable is gone.
+     - tools folder
+   * - DR72
+     - Document slips: a drop difference of 0.02 points written as 1.02,
+       the channel spread as 30 to 93 um, a make variable that does not
+       exist, a statement given twice, and stale reports of an earlier
+       ECO script left in the ECO's report folder.
+     - low
+     - Corrected; the ECO stage clears its report folder first.
+     - documents, runs 020 and 021

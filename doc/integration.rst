@@ -6,14 +6,50 @@ The chroma sampler is delivered to the texture unit as one hard block,
 ``chroma_sampler``, closed flat on ASAP7 with four lanes, so each request
 carries one luma quad. Requests from the tag unit and fills from the
 texture L2 enter on its west edge, and RGB results leave on its east edge
-to the return path. Release 1.2 has one layout, built at the 1.2 GHz
-constraints, which is signed off in two speed grades, 1.05 GHz
-(``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). The sign-off command
-gave SIGNOFF PASS at both grades in run 017, and the release run 018
-rebuilt the identical layout and passed again. Every figure below comes from run 017
-unless another source is named. Ports and behaviour are given in the
-Chroma sampler interface, and the implementation in the Chroma sampler
-specification.
+to the return path. Release 1.3 is release 1.2 with functional ECO 1,
+which puts the clip flag into bit 31 of each lane's result word. Its
+layout is the release 1.2 layout, built at the 1.2 GHz constraints, with
+the ECO's cells added, and it is signed off in two speed grades,
+1.05 GHz (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). Section 0
+lists what changed for the texture unit in release 1.3. Every other
+figure below comes from run 017 of release 1.2 unless another source is
+named, and the ECO moves none of them by more than the changes listed
+in section 0. Ports and behaviour are given in the Chroma sampler
+interface, and the implementation in the Chroma sampler specification.
+
+
+==================
+0 Release 1.3
+==================
+
+The changes that the texture unit sees are listed below (run 019).
+
+======================  =========================================================================
+Item                    Release 1.3
+======================  =========================================================================
+Result bit 31           clip flag of the lane: 1 when the clamp limited R, G or B of the pixel,
+                        0 otherwise, and 0 in a disabled lane or a slot without a pixel request
+                        (interface section 3.2); 0 in every earlier release
+Ports, pins, outline    unchanged, as are the macro placement, the bump plan and the pin order
+Latency, rate           unchanged: 12 cycles, 4.07 and 4.657 Gpixel/s
+Views                   ``views/eco1`` (abstract, macros, pins, scan chains, and the 1.05 GHz
+                        constraints and models) and ``views/eco1/1200``; the models now time
+                        ``res_data[32l+31]`` from ``clk_core`` like the other result bits
+Scan chains             chains 2, 8, 11, 13 and 15 are one flop longer, 3 and 14 two, and 4
+                        three (457 to 460 flops, 7,565 in all); the polarity at ``scan_out``
+                        is now inverted on chain 2 and true on 4, 8, 11, 13 and 15
+                        (section 6.3); the order is in ``views/eco1/scan_chains.txt``
+Timing at sign-off      setup at SS +77.8 ps (1.05 GHz) and +18.1 ps (1.2 GHz), hold +15.0 ps at
+                        SS and +5.1 ps at FF in both grades
+Power, drop             120.7 mW and 137.2 mW at TT; drop 0.86 / 0.79 % and 0.98 / 0.90 % on
+                        ``VDD`` / ``VSS``, as in release 1.2, so the resistance per pad of
+                        section 7 stands
+======================  =========================================================================
+
+The flag is registered in the same result word as its pixel and follows
+the clamp registers as the colour does, so the texture unit needs no
+change of timing or ordering to use it. A texture unit that ignored bit
+31 because it read 0 must mask it now.
 
 
 ===========
@@ -21,13 +57,15 @@ specification.
 ===========
 
 The views are listed below. ``make views`` builds every one of them from
-the final layout into ``build/views`` and reads each back. ``make
-views-commit`` copies the small text views into ``views/`` of the
-repository, and the sign-off configuration of each grade holds the
-committed copies equal to a rebuild. The Liberty and SDC views are
-written for each grade, into ``views/`` for 1.05 GHz and into
-``views/1200/`` for 1.2 GHz. The other views serve both grades, because
-the layout is the same.
+the final layout of release 1.3 into ``build/eco1/views`` and reads each
+back. ``make views-commit`` copies the small text views into
+``views/eco1/`` of the repository, and the sign-off configuration of each
+grade holds the committed copies equal to a rebuild. The Liberty and SDC
+views are written for each grade, into ``views/eco1/`` for 1.05 GHz and
+into ``views/eco1/1200/`` for 1.2 GHz. The other views serve both grades,
+because the layout is the same. With ``BASE=1`` the same commands build
+and commit the views of release 1.2, in ``build/views`` and ``views/``
+(``views/1200/``).
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -413,39 +451,41 @@ shift   1        10 ns, 10 ns                 scan shift
 6.3 Scan
 --------
 
-The block has 16 chains, stitched in layout, with 7,553 flip-flops in
-all. Chain i runs from ``scan_in[i]`` on the west edge to ``scan_out[i]``
-on the east edge and never crosses a clock domain. The chains of run 017
-are listed below. Chains 8 and 9 differ from release 1.1, because the
-chains are stitched on the new layout. Polarity tells whether a bit
-shifted in leaves at ``scan_out`` as sent (true) or inverted.
+The block has 16 chains, stitched in layout, with 7,565 flip-flops in
+all in release 1.3 (7,553 in release 1.2). Chain i runs from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge and
+never crosses a clock domain. The chains of both releases are listed
+below. The clip registers of release 1.3 lengthen eight chains.
+Polarity tells whether a bit shifted in leaves at ``scan_out`` as sent
+(true) or inverted.
 
-=======  ========  ======  ========
-Chain    Clock     Length  Polarity
-=======  ========  ======  ========
-0        clk_fill  572     true
-1        clk_fill  580     true
-2        clk_core  456     true
-3        clk_core  457     inverted
-4        clk_core  457     inverted
-5        clk_core  456     true
-6        clk_core  457     inverted
-7        clk_core  457     inverted
-8        clk_core  457     inverted
-9        clk_core  463     inverted
-10       clk_core  457     inverted
-11       clk_core  457     inverted
-12       clk_core  456     true
-13       clk_core  457     inverted
-14       clk_core  457     inverted
-15       clk_core  457     inverted
-=======  ========  ======  ========
+=======  ========  ===========  =============  ===========  =============
+Chain    Clock     Length, 1.2  Polarity, 1.2  Length, 1.3  Polarity, 1.3
+=======  ========  ===========  =============  ===========  =============
+0        clk_fill  572          true           572          true
+1        clk_fill  580          true           580          true
+2        clk_core  456          true           457          inverted
+3        clk_core  457          inverted       459          inverted
+4        clk_core  457          inverted       460          true
+5        clk_core  456          true           456          true
+6        clk_core  457          inverted       457          inverted
+7        clk_core  457          inverted       457          inverted
+8        clk_core  457          inverted       458          true
+9        clk_core  463          inverted       463          inverted
+10       clk_core  457          inverted       457          inverted
+11       clk_core  457          inverted       458          true
+12       clk_core  456          true           456          true
+13       clk_core  457          inverted       458          true
+14       clk_core  457          inverted       459          inverted
+15       clk_core  457          inverted       458          true
+=======  ========  ===========  =============  ===========  =============
 
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
 chain. Both clocks shift at 100 MHz, and the project's scan shift
-simulation of run 017 shifted every chain of the netlist at that rate,
-with the length and polarity of each.
+simulation shifted every chain of the netlist at that rate, with the
+length and polarity of each (run 017 for release 1.2, runs 020 and 021
+for release 1.3).
 
 While ``scan_en`` is 1 every macro's chip enable is held low, so the
 shift itself cannot read or write the store or the tables. The chip

@@ -185,11 +185,22 @@ Bits     Width  Field
 [19:10]  10     G
 [29:20]  10     B
 [30]     1      lane valid, equal to the lane enable
-[31]     1      0
+[31]     1      clip flag
 =======  =====  ===============================================
 
-A lane that is not enabled reads all 0, bit 30 included. Lane positions
-are kept, so a pixel sent in lane 3 always returns in bits [127:96].
+A lane that is not enabled reads all 0, bits 30 and 31 included. Lane
+positions are kept, so a pixel sent in lane 3 always returns in bits
+[127:96].
+
+From release 1.3 bit 31 of an enabled lane is 1 when the clamp limited at
+least one of R, G and B of the pixel, that is when v < clamp low or
+v > clamp high for some channel in the formula of section 5, and 0
+otherwise. A value v equal to a bound is not limited. With clamp low above
+clamp high every v is limited, so every enabled lane reads 1. The flag
+leaves in the same result word as its pixel, and it follows the
+offsets-and-clamp packet exactly as the colour does (section 4): a
+request sampled after the packet takes the new bounds for both. The flag
+has no enable bit. In releases 1.0 to 1.2 bit 31 reads 0.
 
 
 ========================

@@ -2,18 +2,111 @@
 Chroma sampler release notes
 ##############################
 
-Release 1.2 closes the 1.2 GHz speed grade: one layout, built at
-0.832 ns, signs off at 1.2 GHz and at 1.05 GHz, each grade in its own
-sign-off configuration. The RTL, testbench, outline, macro placement,
-pins, bump plan and latency are those of release 1.1. Release 1.1 stays
-the release built at 1.05 GHz.
+Release 1.3 is release 1.2 with functional ECO 1: bit 31 of each enabled
+lane's result word carries the clip flag. The change was made on the
+routed release 1.2 database, which make rebuilds byte for byte, and the
+ECO layout signs off at 1.05 GHz and at 1.2 GHz. Ports, pins, outline,
+macro placement, bump plan and latency are those of release 1.2.
 
 
 ====================
-1 Release 1.2
+1 Release 1.3
 ====================
 
 1.1 Changes
+-----------
+
+The changes are listed below. Specification section 15 derives them and
+run 019 records the ECO.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Result bit 31        1 when the clamp limited R, G or B of the pixel (v < clamp low or
+                     v > clamp high), 0 otherwise; 0 in a disabled lane and in a slot
+                     without a pixel request (interface section 3.2)
+RTL                  ``eco/eco1/rtl.patch``: one clip register per channel in S10, their
+                     OR ANDed with the lane enable into result bit 31 in S11
+Model, testbench     ``eco/eco1/model.patch`` and ``bench.patch``: the flag in both
+                     references, the directed file clip.vec, a count of flagged pixels in
+                     every run; twelve runs as before
+Layout               ECO on the routed release 1.2 database: 36 cells added (12 clip
+                     registers, 12 inverters, 4 NAND3, 4 AND2, 4 delay cells), 4 ties
+                     removed, no cell moved or resized, 96 nets rerouted
+Taps                 the 12 pass selects of the channel clamps, proved the complement of
+                     each channel's clip; no comparator added
+Scan                 12 clip registers stitched into eight clk_core chains, now 457 to
+                     460 flops long
+Sign-off             ``signoff/chroma_sampler_eco1.toml`` and
+                     ``chroma_sampler_eco1_1200.toml`` with a ``[frozen]`` table against
+                     release 1.2 and goals on the ECO's changes; ``make signoff`` judges
+                     them, ``BASE=1`` the release 1.2 configurations
+Own checks           the tap proof and the proof against release 1.2 at scan_en 0 join
+                     the six checks
+Views                every view of both grades from the ECO layout, in ``views/eco1``
+                     and ``views/eco1/1200``; res_data[32l+31] now has an arc from
+                     ``clk_core``; release 1.2's views stay in ``views``
+Documents            interface 3.2, specification 15, integration notes, design review
+                     (E1 to E4 and the review of the ECO), run records 019 to 021
+===================  =====================================================================
+
+1.2 Sign-off
+------------
+
+Release 1.3 is signed off by ``make signoff RELEASE=1`` and ``make
+signoff RELEASE=1 GRADE=1200`` in a clean checkout with an empty build
+folder, which build release 1.2, check its DEF against run 018's, make
+the ECO and judge the ECO configurations (run 021), after both ECO
+configurations recorded their figures with ``--record`` (run 020). The
+main figures are given below against release 1.2, from run 019.
+
+==================================  ==================  ==================  ==================  ==================
+Figure                              Release 1.2,        Release 1.3,        Release 1.2,        Release 1.3,
+                                    1.05 GHz            1.05 GHz            1.2 GHz             1.2 GHz
+==================================  ==================  ==================  ==================  ==================
+Setup slack at SS, func             +77.8 ps            +77.8 ps            +18.1 ps            +18.1 ps
+Hold slack at SS and FF             +15.0 ps, +4.8 ps   +15.0 ps, +5.1 ps   +15.0 ps, +4.8 ps   +15.0 ps, +5.1 ps
+Static IR drop, VDD / VSS           0.86 % / 0.79 %     0.86 % / 0.79 %     0.98 % / 0.90 %     0.98 % / 0.90 %
+Power at TT, workload               120.7 mW            120.7 mW            137.2 mW            137.2 mW
+Cell area, cells                    8,318.6 um2,        8,324.5 um2,        same layout         same layout
+                                    52,919              52,951
+Regions (channels, middle, east)    24.9 / 69.9 / 69.0  24.9 / 69.9 / 69.1  same layout         same layout
+SLVT share                          25.4 %              25.4 %              same layout         same layout
+Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.657 Gpixel/s      4.657 Gpixel/s
+Latency, request to result          12 cycles           12 cycles           12 cycles           12 cycles
+==================================  ==================  ==================  ==================  ==================
+
+The worst setup into the channel registers at 0.832 ns moved by at most
+1.2 ps in any lane, and the clip registers keep +51.6 ps or more at SS.
+Hold at FF rose 0.3 ps with the incremental route.
+
+1.3 Known limits
+----------------
+
+The limits of release 1.2 below still hold. In addition:
+
+- The plan held a lane's flag in one register; the layout could not
+  meet setup that way (up to -45.7 ps at 0.832 ns), so the flag is held
+  per channel, in 12 registers instead of 4 (specification 15.3).
+- No net of release 1.2 equals v > clamp high; the ECO taps each
+  channel's pass select instead, which adds one inverter input to each
+  of these critical selects (about 1 ps).
+- Seven untouched nets beside the new cells were moved by the router;
+  every other untouched net keeps its wires.
+- The proof against release 1.2 covers the functional mode with the SI
+  pins cut; the shift mode rests on the scan shift simulation.
+- Two mutants of logic outside the ECO survive in draws of other seeds
+  than the configured one (a staged line written during the flush after
+  a reset, which the interface leaves free, and one bit of the fill
+  FIFO's read pointer synchronizer); the configured draw catches every
+  mutant.
+
+
+====================
+2 Release 1.2
+====================
+
+2.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -44,7 +137,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -85,7 +178,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -111,11 +204,11 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 2.2).
+  commit lacks or predates (section 3.2).
 
 
 ====================
-2 Release 1.1
+3 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -125,7 +218,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -152,7 +245,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -183,7 +276,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -210,7 +303,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-3 Release 1.0
+4 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -220,7 +313,7 @@ of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
 rebuilds and signs it off again.
 
-3.1 Release contents
+4.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -249,7 +342,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -278,7 +371,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.

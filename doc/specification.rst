@@ -1251,3 +1251,186 @@ the most loaded ``VDD`` pad carries 24.5 mA and the most loaded ``VSS``
 pad 19.6 mA, so at an equal split the texture unit may spend about
 0.29 ohm from its supply to each ``VDD`` pad and 0.36 ohm to each
 ``VSS`` pad in this grade.
+
+
+==========================
+15 Functional ECO 1
+==========================
+
+15.1 Change
+-----------
+
+Release 1.3 is release 1.2 with functional ECO 1, the clip flag in result
+bit 31 (Chroma sampler interface, section 3.2). The texture unit's display
+path counts, for HDR tone-mapping statistics, the pixels whose colour the
+clamp limited. The change came after the layout was closed, so it is made
+on the routed release 1.2 database and not by a new layout. Release 1.2's
+RTL, testbench, vectors, constraints, flow scripts, configurations and
+views stay as they are, and make rebuilds its routed database as the
+start of the ECO. The rebuilt final DEF must equal run 018's (md5
+02364cd0...), or the ECO stops. The files of the ECO are listed below.
+
+==============  ======================================  ========================================
+Item            1.05 GHz                                1.2 GHz
+==============  ======================================  ========================================
+Configuration   signoff/chroma_sampler_eco1.toml        signoff/chroma_sampler_eco1_1200.toml
+Design file     designs/chroma_sampler_eco1.json        designs/chroma_sampler_eco1_1200.json
+Views           views/eco1/                             views/eco1/1200/ (constraints, Liberty)
+make            ``make signoff``                        ``make signoff GRADE=1200``
+==============  ======================================  ========================================
+
+The RTL, model and testbench changes are the patches eco/eco1/rtl.patch,
+model.patch and bench.patch. make applies them to copies in
+build/eco1/src, where the patched model writes the vector files, among
+them the new clip.vec. Both ECO configurations include the locked limits
+of their grade, compare the ECO netlist with the patched RTL and with its
+resynthesized netlist, and hold the layout to the start database in a
+``[frozen]`` table. ``make signoff BASE=1`` judges the release 1.2
+configurations.
+
+15.2 Taps
+---------
+
+The clamp of S10 selects each channel register's value with the strict
+compares v < clamp low and v > clamp high. At a value equal to a bound
+both choices give the same value, so synthesis need not have kept a net
+equal to each compare. Before the ECO, every net in the fan-in of each
+lane's channel registers is screened against the compares of the RTL by
+simulation over 4,096 patterns from the sum, carry and clamp registers,
+near the bounds among them, and each net that matches is proved equal to
+the compare, or to its complement, by an SMT solver (scripts/eco_taps.py,
+make eco-taps). The proof is seen to fail on a wrong net, with a
+counterexample (run 019). The result on the routed release 1.2 netlist
+is listed below.
+
+=====================================  ======================================================
+Compare of channel ch                  Proved nets on release 1.2
+=====================================  ======================================================
+v < clamp low                          1 to 3 in every channel of every lane, the first of
+                                       them a mux select of the channel register
+v > clamp high                         none in any lane
+v < clamp low or v > clamp high        one in every channel of every lane, as its
+                                       complement: the select that passes v (fanout 10
+                                       or 11, 9 or 10 mux cells)
+=====================================  ======================================================
+
+Synthesis built the select of clamp high as (v > clamp high) and not
+(v < clamp low), which differs from the compare only when clamp low is
+above clamp high. No comparator of its own is therefore needed: each
+channel's clip is the inverse of its pass select, which is proved for
+all 12 channels. Each select gains one inverter input as load.
+
+15.3 Implementation
+-------------------
+
+The plan held the OR of a lane's six compares in one flag register in
+S10. The three channels of a lane are spread over 60 to 93 um along the
+east edge, each beside its result pins, and their selects settle 40 to 60 ps
+before the capture edge at 0.832 ns. A first ECO with one register per
+lane, fed by a NAND3 at the mean position of the three selects, missed
+setup at SS on three lanes (run 019), as listed below.
+
+====  ===========================  ==================================
+Lane  Setup into the flag, SS      Spread of the lane's selects in y
+====  ===========================  ==================================
+0     -1.5 ps                      32.8 to 93.3 um
+1     -2.1 ps                      23.9 to 109.8 um
+2     +14.8 ps                     16.6 to 90.6 um
+3     -45.7 ps                     13.1 to 106.5 um
+====  ===========================  ==================================
+
+The ECO therefore holds the clip of each channel in a register of its
+own beside its select, and S11 takes the OR of the three registers, which
+has a whole cycle to cross the lane. The ports see the same function,
+and the RTL patch says the same. The cells are listed below.
+
+=============  =====  =========================================================
+Cell           Count  Use and place
+=============  =====  =========================================================
+INVx1          12     clip of a channel from its pass select, beside the
+                      select's driver
+SDFHx1         12     clip register ``g_lane[l].u_color_matrix.clip_flag[ch]``,
+                      beside the inverter
+NAND3x1        4      OR of a lane's three clips from the registers' QN,
+                      beside result[31]
+AND2x2         4      clip AND the enable of bit 30, into D of result[31]
+HB1xp67        4      delay cells on new scan hops that missed the hold margin
+TIELOx1        -4     ties on D of result[31], removed
+=============  =====  =========================================================
+
+The 36 new cells take 5.9 um2. Each takes the run of abutting filler
+cells nearest its aim in the east 40 um of the core. Only the fillers
+under it are removed (228), and the rows are filled again after routing
+with fillers of new names (34). No other cell moves or changes size. The
+east region rises from 69.0 % to 69.1 % of its 6,205 um2, and 53 um2 stay
+below its 70 % budget.
+
+Each clip register joins the leaf clock net of its channel's registers
+nearest to it, so 12 leaf nets gain one sink and the tree's cells stay
+in place. Each is stitched into the clk_core chain whose hop it
+lengthens least, and the flop after it takes its scan input from the
+clip register. Eight chains grow, to 457 to 460 flops: chains 2, 8, 11,
+13 and 15 by one flop, 3 and 14 by two and 4 by three. The polarity at
+``scan_out`` changes on the chains that gain an odd number of flops: 2
+becomes inverted, and 4, 8, 11, 13 and 15 become true. Four new scan
+hops missed the 8 ps hold margin at FF on the first route and took one
+delay cell each.
+
+15.4 Routing
+------------
+
+The nets that the edits touch, the 12 selects, the leaf clock nets, the
+scan enable nets and the enable of bit 30 among them, are routed
+incrementally: the router extends their routed wires to the new pins
+and reroutes only near them. Sign-off counts 96 nets rerouted against
+release 1.2: 36 new, 4 removed and 56 changed. Of the changed nets, 17
+keep every old segment and most others lose a few segments where a
+branch now joins. Seven of the 56 were not touched by the edits: the router
+moved them beside the new cells to clear room. Every other untouched net
+keeps its wires (run 019).
+
+15.5 Results
+------------
+
+The ECO layout's figures at sign-off are listed below beside release
+1.2's (run 019 for the ECO, run 018 for release 1.2).
+
+===========================  ==================  ==================  ==================  ==================
+Figure                       1.2, 1.05 GHz       ECO 1, 1.05 GHz     1.2, 1.2 GHz        ECO 1, 1.2 GHz
+===========================  ==================  ==================  ==================  ==================
+Setup at SS                  +77.8 ps            +77.8 ps            +18.1 ps            +18.1 ps
+Hold at SS, FF               +15.0, +4.8 ps      +15.0, +5.1 ps      +15.0, +4.8 ps      +15.0, +5.1 ps
+Power at TT                  120.7 mW            120.7 mW            137.2 mW            137.2 mW
+Drop VDD, VSS                0.86, 0.79 %        0.86, 0.79 %        0.98, 0.90 %        0.98, 0.90 %
+Cells, cell area             52,919, 8,318.6     52,951, 8,324.5     52,919, 8,318.6     52,951, 8,324.5
+===========================  ==================  ==================  ==================  ==================
+
+On the flow's extraction at 0.832 ns the worst setup through the 12
+selects fell from +21.0 ps to +20.1 ps, by the inverter's load, the clip
+registers' D inputs hold +44 ps or more at SS, and D of result[31]
++256 ps or more. The matrix class keeps +25.5 ps at SS at 0.832 ns on
+sign-off's parasitics (run 019).
+
+15.6 Verification
+-----------------
+
+The patched testbench computes bit 31 in its own reference and checks
+it in every run. In every lane it drives each channel to clamp low - 1,
+clamp low, clamp high and clamp high + 1, disables lanes, sends a pixel
+request in the cycle after an offsets-and-clamp packet, sets clamp low
+above clamp high, and sends a request in the first cycle after a core
+reset in mid-traffic. Every run compares its count of flagged pixels
+with its reference's, and the workload prints it. Coverage stays at
+100 % of lines and branches, and every mutant of the default draw is
+caught. Mutants on the new logic came with the draws of seeds 1 to 3
+and were caught.
+
+Sign-off proves the ECO netlist equal to the patched RTL and to its
+resynthesis. A proof of the project's own (make equiv-base) shows the
+ECO netlist equal to the release 1.2 netlist at every output but
+res_data bits 31, 63, 95 and 127, in the functional mode with scan_en
+held at 0. The SI pins are cut from both netlists for it, because the
+longer chains change them; the shift mode is covered by the scan shift
+simulation through every chain at its new length (runs 020 and 021).
+The proof is seen to fail on a copy with res_data[30] inverted
+(run 019).

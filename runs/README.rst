@@ -42,6 +42,9 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       clean checkouts, PASS              +18.1        0
 018   release 1.2, both grades, clean    +77.8        0            +15.0/+4.8  92/0       0       8,319
       checkout, PASS                     +18.1        0
+019   functional ECO 1 on release 1.2,   +77.8        0            +15.0/+5.1  -          0       8,325
+      layout, logic and timing, working  +18.1        0
+      build
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -74,3 +77,9 @@ configured). Run 017 is the recorded run of release 1.2, with both
 grades on the same layout; its two lines give the 1.05 GHz figures at
 53 ps and the 1.2 GHz figures. Run 018 is the release run of release
 1.2 in both grades.
+
+Run 019 made functional ECO 1 on the routed release 1.2 database and
+read the ECO layout with sign-off's layout, logic and timing groups in
+both grades in the working build; its two lines give the 1.05 GHz and
+the 1.2 GHz figures. The ECO routed incrementally, so it has no global
+route overflow of its own.
