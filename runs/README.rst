@@ -45,6 +45,9 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 019   functional ECO 1 on release 1.2,   +77.8        0            +15.0/+5.1  -          0       8,325
       layout, logic and timing, working  +18.1        0
       build
+020   recorded runs of both ECO          +77.8        0            +15.0/+5.1  -          0       8,325
+      configurations, working build,     +18.1        0
+      PASS
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -83,3 +86,4 @@ read the ECO layout with sign-off's layout, logic and timing groups in
 both grades in the working build; its two lines give the 1.05 GHz and
 the 1.2 GHz figures. The ECO routed incrementally, so it has no global
 route overflow of its own.
+Run 020 is the recorded run of both ECO configurations.

@@ -29,3 +29,35 @@ chroma_sampler_1200,setup_slack_ns,0.018052
 chroma_sampler_1200,synth_cells,44652
 chroma_sampler_1200,timed_endpoints,33528
 chroma_sampler_1200,wire_length_um,451213
+chroma_sampler_eco1,bench_clipped_pixels,17139
+chroma_sampler_eco1,bench_gpixels_per_s,4.07
+chroma_sampler_eco1,bench_latency_cycles,12
+chroma_sampler_eco1,cell_area_um2,8324.54
+chroma_sampler_eco1,core_area_um2,28224.5
+chroma_sampler_eco1,die_area_um2,29787.5
+chroma_sampler_eco1,excepted_endpoints,4224
+chroma_sampler_eco1,exceptions,16
+chroma_sampler_eco1,hold_slack_ns,0.005139
+chroma_sampler_eco1,max_delays_ns,2.202
+chroma_sampler_eco1,period_ns,0.952
+chroma_sampler_eco1,power_mw,120.705
+chroma_sampler_eco1,setup_slack_ns,0.077798
+chroma_sampler_eco1,synth_cells,43934
+chroma_sampler_eco1,timed_endpoints,33584
+chroma_sampler_eco1,wire_length_um,451825
+chroma_sampler_eco1_1200,bench_clipped_pixels,17404
+chroma_sampler_eco1_1200,bench_gpixels_per_s,4.657
+chroma_sampler_eco1_1200,bench_latency_cycles,12
+chroma_sampler_eco1_1200,cell_area_um2,8324.54
+chroma_sampler_eco1_1200,core_area_um2,28224.5
+chroma_sampler_eco1_1200,die_area_um2,29787.5
+chroma_sampler_eco1_1200,excepted_endpoints,4224
+chroma_sampler_eco1_1200,exceptions,16
+chroma_sampler_eco1_1200,hold_slack_ns,0.005139
+chroma_sampler_eco1_1200,max_delays_ns,0.832
+chroma_sampler_eco1_1200,period_ns,0.832
+chroma_sampler_eco1_1200,power_mw,137.23
+chroma_sampler_eco1_1200,setup_slack_ns,0.018052
+chroma_sampler_eco1_1200,synth_cells,43934
+chroma_sampler_eco1_1200,timed_endpoints,33584
+chroma_sampler_eco1_1200,wire_length_um,451825

@@ -6,7 +6,9 @@ luma quad, reads a 4x4 chroma window from its texel store of 8,192 P010
 texels, filters Cb and Cr with four-tap polyphase kernels (one vertical
 pass for each row pair, one horizontal pass for each of the four lanes),
 and converts each pixel to 10-bit RGB with a programmable matrix. Results
-leave a constant 12 core cycles after their request. The block is flat
+leave a constant 12 core cycles after their request, and from release 1.3
+bit 31 of each lane's result flags a pixel whose colour the clamp
+limited. The block is flat
 on ASAP7 at 1.05 GHz and, as a second speed grade, at 1.2 GHz, with 22
 SRAM macros on a memory release that has
 withdrawn the 256x128 macro: the store is rebanked onto sixteen
@@ -14,55 +16,75 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with functional ECO 1, the clip flag in
+result bit 31 (interface section 3.2, specification section 15). The
+change was made as an ECO on the routed release 1.2 database, which
+make rebuilds from release 1.2's unchanged RTL, bench, constraints and
+flow and checks against run 018's DEF (md5 02364cd0...). The RTL, model
+and bench changes are patches in [eco/eco1](eco/eco1) that make applies
+to copies in the build. `make signoff` and `make signoff GRADE=1200`
+build release 1.2 and the ECO and judge the ECO configurations
+`signoff/chroma_sampler_eco1.toml` and `signoff/chroma_sampler_eco1_1200.toml`;
+`BASE=1` judges the release 1.2 configurations instead.
+
+**Status: recorded, release run pending.** In the working build, `make
+signoff RECORD=1` gave `SIGNOFF PASS chroma_sampler_eco1: 30 passed` and
+`make signoff RECORD=1 GRADE=1200` gave `SIGNOFF PASS
+chroma_sampler_eco1_1200: 30 passed` (antenna, levels and faults not
+applicable), with the frozen check, the goals and the function group,
+and the own checks passed 8 of 8 at 1.2 GHz and 7 of 8 at 1.05 GHz,
+where the tap proof's check had a make fault fixed before the 1.2 GHz
+run (run 020, [runs/020-eco1-record.rst](runs/020-eco1-record.rst)). The
+release run from a clean checkout follows as run 021.
+
+The figures below come from run 019 ([runs/019-eco1.rst](runs/019-eco1.rst)),
+beside release 1.2's of run 018.
+
+| Figure | Release 1.2 at 1.05 GHz | Release 1.3 at 1.05 GHz | Release 1.2 at 1.2 GHz | Release 1.3 at 1.2 GHz |
+|---|---|---|---|---|
+| Setup slack at SS | +77.8 ps | +77.8 ps | +18.1 ps | +18.1 ps |
+| Hold slack at SS and FF | +15.0 ps, +4.8 ps | +15.0 ps, +5.1 ps | +15.0 ps, +4.8 ps | +15.0 ps, +5.1 ps |
+| Static drop, VDD / VSS | 0.86 % / 0.79 % | 0.86 % / 0.79 % | 0.98 % / 0.90 % | 0.98 % / 0.90 % |
+| Power at TT, workload | 120.7 mW | 120.7 mW | 137.2 mW | 137.2 mW |
+| Cells, cell area | 52,919, 8,318.6 um2 | 52,951, 8,324.5 um2 | same layout | same layout |
+| Regions (channels, middle band, east) | 24.9 / 69.9 / 69.0 % | 24.9 / 69.9 / 69.1 % | same layout | same layout |
+| Scan chains | 456 to 580 flops | 456 to 580 flops (eight chains longer) | same layout | same layout |
+| Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
+
+The ECO added 36 cells and removed the four ties that held bit 31 low;
+no other cell moved or changed size, and sign-off's frozen check found
+the ports, pins, pin order, outline and placement of release 1.2 intact.
+No net of release 1.2 equals the compare v > clamp high, so the ECO taps
+each channel's pass select, which `make eco-taps` proves the complement
+of that channel's clip. The plan's single flag register per lane missed
+setup by up to 45.7 ps, because a lane's three channels lie up to 93 um
+apart along the east edge; each channel therefore has a clip register of
+its own beside its select, and result bit 31 takes their OR in the next
+stage. The added cells are marked in
+[runs/019/eco1_cells.png](runs/019/eco1_cells.png).
+
 ## Release 1.2
 
-**Signed off in both grades.** Release 1.2 is commit 9632c0c. One
-layout, built at the 1.2 GHz constraints (0.832 ns), signs off at
-1.2 GHz and at 1.05 GHz: in a clean checkout of the release commit with
-an empty build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
-chroma_sampler: 30 passed` and `make signoff RELEASE=1 GRADE=1200` gave
-`SIGNOFF PASS chroma_sampler_1200: 30 passed` (frozen, antenna, levels
-and faults not applicable), each with the release bars, the block's drop
-goal of 1.0 % per rail and the record of run 017, and the project's own
-checks passed 6 of 6 in each grade (run 018,
-[runs/018-release.rst](runs/018-release.rst)). The layout and every view
-rebuilt byte for byte. Both configurations had recorded their figures
-with `--record` in clean checkouts of commits 359b770 (1.2 GHz) and
-aa5249a (1.05 GHz) (run 017, [runs/017-record.rst](runs/017-record.rst)).
-The figures below come from run 018, which equal run 017's.
-
-| Figure | Release 1.1 (1.05 GHz) | Release 1.2 at 1.05 GHz | Release 1.2 at 1.2 GHz |
-|---|---|---|---|
-| Setup slack at SS | +57.3 ps | +77.8 ps | +18.1 ps |
-| Hold slack at SS and FF | +9.1 ps, +6.7 ps | +15.0 ps, +4.8 ps | +15.0 ps, +4.8 ps |
-| Static drop, VDD / VSS | 0.84 % / 0.88 % | 0.86 % / 0.79 % | 0.98 % / 0.90 % |
-| Power at TT, workload | 120.2 mW | 120.7 mW | 137.2 mW |
-| Cells, cell area | 52,650, 8,218 um2 | 52,919, 8,319 um2 | same layout |
-| Regions (channels, middle band, east) | 23.3 / 68.5 / 69.1 % | 24.9 / 69.9 / 69.0 % | same layout |
-| SLVT share | 7.7 % | 25.4 % | same layout |
-| Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
-
-The grade was closed without a change of RTL, testbench, outline, macro
-placement, pins or bump plan (run 016,
-[runs/016-grade-closure.rst](runs/016-grade-closure.rst)). Synthesis and
-layout run at the grade's constraints, and SLVT swaps on the failing
-paths come ahead of every repair, so the multiplier stages close at no
-area; the router's repair changes failing paths alone, since its sizing
-of every cell took the regions over their budgets. The vertical table of
-row pair 0 takes a clock lead buffer of its own (64 ps of lead), and the
-grid adds `VSS` M6 straps over the texel rows and `VDD` M7 straps over
-the coefficient macros. The duty-cycle allowance is now 53 ps at
-1.05 GHz, as specification 6.3 derives from this layout's tree, and
-stays 48 ps at 1.2 GHz. The
-worst paths by class, the trial layouts and the drop breakdown are in
-run 016.
+Release 1.2 is commit 9632c0c, signed off in both grades: in a clean
+checkout of the release commit with an empty build folder, `make signoff
+RELEASE=1` gave `SIGNOFF PASS chroma_sampler: 30 passed` and `make
+signoff RELEASE=1 GRADE=1200` gave `SIGNOFF PASS chroma_sampler_1200: 30
+passed`, and the own checks passed 6 of 6 in each grade (run 018,
+[runs/018-release.rst](runs/018-release.rst)). One layout, built at the
+1.2 GHz constraints, serves both grades (run 016,
+[runs/016-grade-closure.rst](runs/016-grade-closure.rst)). `git checkout
+9632c0c && make signoff RELEASE=1` (and `GRADE=1200`) in a clean checkout
+rebuilds it, and at today's commit `make signoff BASE=1 RELEASE=1` judges
+the same layout with the release 1.2 configurations.
 
 Release 1.1 is commit a5a092f (run 013,
 [runs/013-release.rst](runs/013-release.rst)) and release 1.0 is commit
 f023eaa (run 009, [runs/009-release.rst](runs/009-release.rst)). `git
 checkout a5a092f && make signoff RELEASE=1` (or f023eaa) in a clean
-checkout rebuilds them. Against today's lock, which now holds the
-1.2 GHz grade's limits and the changed testbench, `signoff run
+checkout rebuilds them. Against today's lock, which holds the 1.2 GHz
+grade's limits and the changed testbench, `signoff run
 signoff/chroma_sampler.toml --only lock` at a5a092f fails: `2 of 7
 locked files are missing or changed: signoff/chroma_sampler_1200.limits.toml,
 tb/chroma_sampler_tb.sv`. A whole sign-off of release 1.1 therefore ends
@@ -79,7 +101,8 @@ shows the constant latency of 12 core cycles on every result at
 ## Targets and results
 
 The targets of the specification are given below with the results of
-run 018, the release run of release 1.2, in both grades.
+release 1.3's ECO layout in both grades (run 019), which equal release
+1.2's (run 018) but where noted.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -87,44 +110,52 @@ run 018, the release run of release 1.2, in both grades.
 | Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz) on top | within the figures above | sign-off slack |
 | Fill clock | 800 MHz (1.25 ns), 35 ps uncertainty | met | sign-off slack |
 | Scan shift, both clocks | 100 MHz | +465 ps (1.05 GHz) and +345 ps (1.2 GHz) of setup at SS | sign-off slack, shift mode |
-| Hold at SS and FF | 8 ps uncertainty | +15.0 ps (SS), +4.8 ps (FF), both grades | sign-off slack |
+| Hold at SS and FF | 8 ps uncertainty | +15.0 ps (SS), +5.1 ps (FF), both grades (release 1.2: +4.8 ps at FF) | sign-off slack |
 | Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
 | Port registers from the mean arrival | 5 % of the core period (47.6 ps, 41.6 ps) | 17.6 ps | make checks (clock_tree) |
 | Clock slew | 60 ps | 28.2 ps (TT, register pins), 51.7 ps (SS, every tree pin) | sign-off clocks, make checks |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 and 4.657 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
-| Scan | 16 chains of at most 800 flops | 16 chains of 456 to 580 | make checks (scan_shift) |
+| Scan | 16 chains of at most 800 flops | 16 chains of 456 to 580 (eight of them one to three flops longer than in release 1.2) | make checks (scan_shift) |
 | Starting utilization | 46 % | 46.2 % | floorplan, make checks |
 | Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
-| Region density, final layout | channels 25 %, middle band and east 70 % | 24.9 %, 69.9 %, 69.0 % | make checks (utilisation) |
+| Region density, final layout | channels 25 %, middle band and east 70 % | 24.9 %, 69.9 %, 69.1 % (release 1.2: 69.0 % east) | make checks (utilisation) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
 | SLVT share | at most 32 % of cells | 25.4 % | make checks (slvt) |
 | Static IR drop per rail | 2 % | 0.86 % / 0.79 % at 1.05 GHz, 0.98 % / 0.90 % at 1.2 GHz | sign-off ir, power |
 | Block's own share of the drop | 1.0 % per rail | 0.98 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20, on the patched RTL too | sign-off coverage, mutants |
+| Result bit 31 (release 1.3) | clip flag, same word as its pixel, no other bit changed | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; proved against release 1.2 at every other output | patched testbench, make checks (eco_taps, equiv_base) |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR62) and bit-exact reference model.
+- Specification, interface, design review (DR1 to DR62, E1 to E4 and the review of ECO 1) and bit-exact reference model.
 - RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
 - Testbench of 12 runs written from the interface, locked since release 1.2, passing on the RTL and on both netlists from random starts at both periods; coverage 100 %, every drawn mutant caught.
 - Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % (runs 017 and 018).
-- The 1.2 GHz speed grade: closed on release 1.2 (run 016), and `tb/pending`, the one list of open items, is empty.
-- Hand-off views of both grades, committed in `views/` and `views/1200/` and held equal to a rebuild by sign-off.
+- The 1.2 GHz speed grade: closed on release 1.2 (run 016).
+- Functional ECO 1 on the routed release 1.2 layout: patches, tap proof, ECO stage, configurations with a `[frozen]` table and goals, proof against release 1.2, views of both grades in `views/eco1` and `views/eco1/1200` (run 019).
+- Hand-off views of release 1.2 in `views/` and `views/1200/`, held equal to a rebuild by sign-off.
 
 Open or weak:
 
+- Release 1.3's run from a clean checkout with an empty build folder (run 021) has not been made at this commit.
+- The clip flag is held in one register per channel (12), not one per lane as the plan had it: with one register a lane's selects, up to 93 um apart, missed setup by up to 45.7 ps (run 019, specification 15.3).
+- No net of release 1.2 equals v > clamp high, so the ECO taps the channels' pass selects, the critical mux selects of S10, each of which gains one inverter input (about 1 ps).
+- Seven nets that the ECO did not touch were moved by the router beside the new cells; every other untouched net keeps its wires (run 019).
+- The proof against release 1.2 (`make equiv-base`) covers the functional mode with the SI pins cut; the shift mode rests on the scan shift simulation through every chain.
+- Draws of mutants at other seeds than the configured one left two survivors in logic outside the ECO: a staged line written during the flush after a reset, which the interface leaves free, and one bit of the fill FIFO's read pointer synchronizer, which the fills run's capacity check does not reach; the configured draw catches every mutant.
 - The `VDD` drop at 1.2 GHz is 0.98 %, within the block's 1.0 % share with 0.02 points to spare; the 0.95 % that the closure plan asked of the grid before the swaps holds on `VSS` (0.90 %) and not on `VDD`, whose worst pin is a macro clock inverter at the north edge (run 016).
 - The write half of row pair 0's vertical table keeps 34.7 ps at 0.832 ns, below the 60 ps that the closure plan meant to keep. Its 64 ps of clock lead is measured against the mean of all registers, gives the read about 15 ps and costs the write about 90 ps, and the flow does not check a write half when it moves a lead (DR49).
-- Hold at FF has 4.8 ps of sign-off margin at the request and fill ports (release 1.1: 6.7 ps); the flow reads those port paths 1 to 2 ps kinder than sign-off.
-- The channels stand at 24.9 % of their 25 % budget, which the ECO's sizing reached; the middle band stands at 69.9 %.
+- Hold at FF has 5.1 ps of sign-off margin at the request and fill ports (release 1.2: 4.8 ps, release 1.1: 6.7 ps); the flow reads those port paths 1 to 2 ps kinder than sign-off.
+- The channels stand at 24.9 % of their 25 % budget, which the ECO's sizing reached; the middle band stands at 69.9 % and the east at 69.1 %.
 - The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns (a 0.01 ns shortfall that needs each synchronizer's extra edge of resolution); the 17-cycle minimum rests on the count of specification section 7.3.
 - The tree's part of the duty-cycle allowance (4.6 ps on this layout, the macro wrapper inverter's share of the measured distortion) is an estimate, since the kit has no skewed corner.
-- Open review findings that need a layout change: the ECO's region recovery counts cells of equal width as one size down (DR51), the repair sizes the macro clock inverters after the leads are set (DR53), and the lead buffer code has gaps that this layout does not show (DR54).
+- Open review findings that need a layout change: the region recovery counts cells of equal width as one size down (DR51), the repair sizes the macro clock inverters after the leads are set (DR53), and the lead buffer code has gaps that this layout does not show (DR54).
 - Reset-pin edge counts can slip by one edge for a pin that is not driven from a register of its domain (interface 7.1); the zero-delay testbench cannot show it.
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
@@ -134,12 +165,12 @@ Open or weak:
 
 ## Hand-off views
 
-`make views` builds the views from the final layout into `build/views`
-and reads each one back: GDS, LEF, the routed netlist, SPEF at SS, TT
+`make views` builds the views from the final layout into `build/eco1/views`
+(release 1.3; `BASE=1`: `build/views`, release 1.2) and reads each one back: GDS, LEF, the routed netlist, SPEF at SS, TT
 and FF, Liberty models of the func and shift modes at SS, TT and FF, the
 SDC of each mode as the layout holds it, macro placement, pin order and
 scan chain order. `make views-commit` copies the small text views into
-[views/](views), where they are committed; GDS, netlist and SPEF are
+[views/eco1/](views/eco1) (release 1.3) or [views/](views) (`BASE=1`), where they are committed; GDS, netlist and SPEF are
 built only. The [integration notes](doc/integration.rst) describe them.
 
 ## Building and checking
@@ -147,7 +178,7 @@ built only. The [integration notes](doc/integration.rst) describe them.
 The test command, which CI runs, is `make ci`. It runs the model's unit
 tests, the sign-off command on the sources (lock, design, testbench,
 coverage and mutants, and lock, design and testbench of the 1.2 GHz
-grade), the flow through placement, equivalence of the
+grade and of both ECO configurations on the patched copies), the flow through placement, equivalence of the
 placed netlist to the RTL, the early sign-off on the placed DEF, the
 floorplan and scan target check, and the scan shift and reset
 simulations on the placed netlist. It ends with one line `N passed, M
@@ -159,11 +190,14 @@ failed`.
 | `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout`, at the constraints of `LAYOUT_GRADE` (1200 by default) |
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
-| `make signoff` | rebuilds what changed and the views, runs the sign-off command, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
+| `make eco-sources`, `make eco-synth` | patched copies of the RTL, model and testbench in `build/eco1/src` with the vectors of the patched model, and synthesis of the patched RTL |
+| `make eco-taps`, `make eco1` | the proof of the tapped nets on the release 1.2 netlist, and the ECO stage on the routed release 1.2 database into `build/eco1/layout` |
+| `make equiv-base`, `make eco-paths` | the proof of the ECO netlist against release 1.2 at `scan_en` 0, and the worst S10 and S11 paths before and after the ECO |
+| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the ECO configuration, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout; `BASE=1` judges release 1.2 |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
 | `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit |
-| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset |
+| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, and for the ECO the tap proof and the proof against release 1.2 |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
 The machine's `signoff` command is the project's sign-off, and only its
@@ -179,5 +213,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
