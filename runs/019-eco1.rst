@@ -186,10 +186,45 @@ taken from its neighbour and with a flop's SE tied high. A copy with no
 bit left out failed on the four result[31] registers alone.
 
 
-7 Not checked here
+7 Testbench, model and mutants
+==============================
+
+The patched bench and model ran with output folders of their own while
+the patches were written. ``signoff run ... --only design,bench`` passed
+16 of 16 items in both grades (4.07 and 4.657 Gpixel/s, latency 12,
+17,139 and 17,404 flagged pixels), and ``--only coverage,mutants`` at
+1.05 GHz gave 234 of 234 lines and 63 of 63 branches, and 30 of 30 and
+20 of 20 mutants caught. The patched model's tests passed 139 of 139.
+The configured draw put no mutant on the new lines, so draws of other
+seeds were run; those that fell on the new logic are listed below, and
+each was caught.
+
+====  ===========================================================  ==============
+Seed  Mutant                                                       Caught by
+====  ===========================================================  ==============
+1     lane 0 ``clip_flag[1]`` inverted in the OR of result bit 31  reset_both
+1     lane 1 ``below[1]`` stuck at 0 in the channel's clip         reset_both
+2     ``high_bound[9]`` stuck at 1 in ``value > high_bound``       config
+3     lane 1 ``clip_flag[0]`` inverted                             reset_both
+====  ===========================================================  ==============
+
+The same draws left two survivors in logic that the ECO does not touch,
+at seeds 1 and 2: a staged line written during the flush after a reset,
+which the interface leaves free to be written or discarded, and bit 3
+of the fill FIFO's read pointer synchronizer stuck at 1, which shows
+only if the FIFO fills while the read pointer is in its lower half. The
+bench's checks were not changed for them.
+
+The patched bench failed on the release 1.2 RTL, 0 of 12 runs passing,
+each failure on bit 31 alone (res_data ``4003c400...`` where
+``c003c400...`` was expected), and the locked bench failed on the
+patched RTL in the same way.
+
+
+8 Not checked here
 ==================
 
-The bench, coverage and mutants ran in configurations of their own
-during the patch work, not in this run. The views were not yet built,
+The bench, coverage and mutants ran with output folders of their own
+(section 7), not in this run. The views were not yet built,
 so the rebuilt check did not run, and the record has no rows of the ECO
 configurations yet. Both come in the recorded run 020.
