@@ -1001,3 +1001,15 @@ matched the records. The findings are listed below.
      - low
      - Corrected; the ECO stage clears its report folder first.
      - documents, runs 020 and 021
+   * - DR73
+     - Draws of mutants at other seeds left bit 3 of the fill FIFO's
+       read pointer synchronizer stuck at 1 uncaught: the fills run
+       checked the FIFO's capacity once, with the read pointer in one
+       half of its range.
+     - low
+     - The patched bench checks the capacity twice, 24 beats apart, so
+       once in each half. The locked bench of release 1.2 keeps the
+       single check. A staged line written during the flush after a
+       reset also survived (seed 1); the interface leaves that line free
+       to be written or discarded, so no test is made.
+     - mutant draw of seed 2 with the patched bench (run 019)

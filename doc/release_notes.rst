@@ -99,11 +99,12 @@ The limits of release 1.2 below still hold. In addition:
   every other untouched net keeps its wires.
 - The proof against release 1.2 covers the functional mode with the SI
   pins cut; the shift mode rests on the scan shift simulation.
-- Two mutants of logic outside the ECO survive in draws of other seeds
-  than the configured one (a staged line written during the flush after
-  a reset, which the interface leaves free, and one bit of the fill
-  FIFO's read pointer synchronizer); the configured draw catches every
-  mutant.
+- One mutant of logic outside the ECO survives in a draw of another
+  seed than the configured one: a staged line written during the flush
+  after a reset, which the interface leaves free. The patched bench
+  checks the fill FIFO's capacity twice, so that a fault in one bit of
+  its read pointer synchronizer is caught (DR73); the locked bench of
+  release 1.2 does not.
 
 
 ====================

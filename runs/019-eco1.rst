@@ -212,8 +212,14 @@ The same draws left two survivors in logic that the ECO does not touch,
 at seeds 1 and 2: a staged line written during the flush after a reset,
 which the interface leaves free to be written or discarded, and bit 3
 of the fill FIFO's read pointer synchronizer stuck at 1, which shows
-only if the FIFO fills while the read pointer is in its lower half. The
-bench's checks were not changed for them.
+only if the FIFO fills while the read pointer is in its other half. For
+the second, the patched bench's capacity check of the fills run now
+runs twice, 24 beats apart, so that the FIFO fills once with the read
+pointer in each half; the draw of seed 2 then caught every mutant, the
+synchronizer bit by the fills run, and the configured draw, coverage
+and the bench of both grades passed again. The first has no test, since
+either outcome meets the interface. The locked bench of release 1.2
+keeps the single capacity check.
 
 The patched bench failed on the release 1.2 RTL, 0 of 12 runs passing,
 each failure on bit 31 alone (res_data ``4003c400...`` where

@@ -154,7 +154,53 @@
      if (latency_min != LATENCY || latency_max != LATENCY)
        fail($sformatf("latency %0d to %0d cycles", latency_min, latency_max));
      $display("FIGURE latency_cycles %0d", latency_max);
-@@ -2074,6 +2113,42 @@
+@@ -1935,23 +1974,28 @@
+       end_stream(ids[0], "in an alternating stream");
+     end
+ 
+-    // FIFO and stager capacity with no store bubble
+-    wait_fills();
+-    pixels_only = 1'b1;
+-    cycles(40);
+-    transfers_before = fill_transfers;
+-    for (int block = 56; block < 59; block++)
+-      send_line(new_line(block));
+-    cycles(200);
+-    if (fill_transfers - transfers_before != 16)
+-      fail($sformatf("%0d beats accepted with no store bubble, expected 16", fill_transfers - transfers_before));
+-    if (fill_ready !== 1'b0)
+-      fail("fill_ready is 1 with the FIFO and the stager full");
+-    pixels_only = 1'b0;
+-    wait_fills();
+-    for (int block = 56; block < 59; block++)
+-      verify_block(block);
+-    cycles(60);
++    // FIFO and stager capacity with no store bubble. The 24 beats of a
++    // round move the FIFO pointers by half their range, so the second
++    // round fills the FIFO with the read pointer in the other half.
++    for (int round = 0; round < 2; round++) begin
++      wait_fills();
++      pixels_only = 1'b1;
++      cycles(40);
++      transfers_before = fill_transfers;
++      for (int block = 56; block < 59; block++)
++        send_line(new_line(block));
++      cycles(200);
++      if (fill_transfers - transfers_before != 16)
++        fail($sformatf("%0d beats accepted with no store bubble in round %0d, expected 16",
++                       fill_transfers - transfers_before, round));
++      if (fill_ready !== 1'b0)
++        fail("fill_ready is 1 with the FIFO and the stager full");
++      pixels_only = 1'b0;
++      wait_fills();
++      for (int block = 56; block < 59; block++)
++        verify_block(block);
++      cycles(60);
++    end
+ 
+     // two waiting lines to one block: the later wins
+     pixels_only = 1'b1;
+@@ -2074,6 +2118,42 @@
      wait_requests();
      cycles(LATENCY + 2);
  
@@ -197,7 +243,7 @@
      // clamp low above clamp high
      background = BACKGROUND_RANDOM;
      push(offsets_packet(64, 512, 800, 300));
-@@ -2110,6 +2185,61 @@
+@@ -2110,6 +2190,61 @@
      cycles(30);
    endtask
  
@@ -259,7 +305,7 @@
    task automatic test_reset_core();
      int first;
      int second;
-@@ -2120,6 +2250,7 @@
+@@ -2120,6 +2255,7 @@
      hold_core_reset(CORE_RESET);
      wait_ready();
      cycles(40);
@@ -267,7 +313,7 @@
      for (int trial = 0; trial < long_trials; trial++) begin
        non_default_configuration();
        interrupted_line(0, $urandom_range(1, 7), trial < 3 ? 0 : $urandom_range(1, 30), first, second);
-@@ -2250,13 +2381,31 @@
+@@ -2250,13 +2386,31 @@
    // ----------------------------------------------------------------------
  
    task automatic test_vectors();
@@ -300,7 +346,7 @@
      int                      fields;
      int                      count;
      int                      wait_count;
-@@ -2271,10 +2420,6 @@
+@@ -2271,10 +2425,6 @@
      logic [127:0]            all_data [$];
      item_t                   slot;
  
@@ -311,7 +357,7 @@
      file = $fopen(path, "r");
      if (file == 0) begin
        fail($sformatf("cannot open %s", path));
-@@ -2314,8 +2459,8 @@
+@@ -2314,8 +2464,8 @@
          fail($sformatf("%s line %0d is not understood: %s", path, number, text));
      end
      $fclose(file);
@@ -322,7 +368,7 @@
      if (kinds.size() == 0)
        fail($sformatf("%s holds no vectors", path));
  
-@@ -2347,9 +2492,6 @@
+@@ -2347,9 +2497,6 @@
          push(slot);
        end
      end

@@ -29,18 +29,19 @@ build release 1.2 and the ECO and judge the ECO configurations
 `signoff/chroma_sampler_eco1.toml` and `signoff/chroma_sampler_eco1_1200.toml`;
 `BASE=1` judges the release 1.2 configurations instead.
 
-**Signed off in both grades.** Release 1.3 is commit 8cd47a6, the commit
-that adds the recorded figures of run 020. In a fresh clone of it with an
-empty build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
-chroma_sampler_eco1: 31 passed` and `make signoff RELEASE=1 GRADE=1200`
-gave `SIGNOFF PASS chroma_sampler_eco1_1200: 31 passed` (antenna, levels
-and faults not applicable), each with the release bars, the record of
-run 020, the frozen check against release 1.2 and the ECO's goals, and
-the project's own checks passed 8 of 8 in each grade, the tap proof and
-the proof against release 1.2 among them (run 021,
+**Signed off in both grades at commit 8cd47a6; the release run of the
+commit that improves the ECO bench follows as run 022.** In a fresh clone
+of 8cd47a6 with an empty build folder, `make signoff RELEASE=1` gave
+`SIGNOFF PASS chroma_sampler_eco1: 31 passed` and `make signoff RELEASE=1
+GRADE=1200` gave `SIGNOFF PASS chroma_sampler_eco1_1200: 31 passed`
+(antenna, levels and faults not applicable), each with the release bars,
+the record of run 020, the frozen check against release 1.2 and the
+ECO's goals, and the project's own checks passed 8 of 8 in each grade,
+the tap proof and the proof against release 1.2 among them (run 021,
 [runs/021-release.rst](runs/021-release.rst)). Release 1.2's layout and
 the ECO layout rebuilt byte for byte, and every view equal to the
-committed one. Later commits change documents and records only.
+committed one. The next commit repeats the patched bench's capacity
+check of the fill FIFO (DR73), which changes no layout or view.
 
 The figures below come from run 021, which equal those of runs 019
 ([runs/019-eco1.rst](runs/019-eco1.rst)) and 020, beside release 1.2's
@@ -153,7 +154,7 @@ Open or weak:
 - No net of release 1.2 equals v > clamp high, so the ECO taps the channels' pass selects, the critical mux selects of S10, each of which gains one inverter input (about 1 ps).
 - Seven nets that the ECO did not touch were moved by the router beside the new cells; every other untouched net keeps its wires (run 019).
 - The proof against release 1.2 (`make equiv-base`) covers the functional mode with the SI pins cut; the shift mode rests on the scan shift simulation through every chain.
-- Draws of mutants at other seeds than the configured one left two survivors in logic outside the ECO: a staged line written during the flush after a reset, which the interface leaves free, and one bit of the fill FIFO's read pointer synchronizer, which the fills run's capacity check does not reach; the configured draw catches every mutant.
+- A draw of mutants at another seed than the configured one leaves one survivor outside the ECO, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded. A second, one bit of the fill FIFO's read pointer synchronizer, is caught by the patched bench's repeated capacity check (DR73); the locked bench of release 1.2 keeps the single check and would miss it.
 - The `VDD` drop at 1.2 GHz is 0.98 %, within the block's 1.0 % share with 0.02 points to spare; the 0.95 % that the closure plan asked of the grid before the swaps holds on `VSS` (0.90 %) and not on `VDD`, whose worst pin is a macro clock inverter at the north edge (run 016).
 - The write half of row pair 0's vertical table keeps 34.7 ps at 0.832 ns, below the 60 ps that the closure plan meant to keep. Its 64 ps of clock lead is measured against the mean of all registers, gives the read about 15 ps and costs the write about 90 ps, and the flow does not check a write half when it moves a lead (DR49).
 - Hold at FF has 5.1 ps of sign-off margin at the request and fill ports (release 1.2: 4.8 ps, release 1.1: 6.7 ps); the flow reads those port paths 1 to 2 ps kinder than sign-off.
