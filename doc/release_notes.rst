@@ -53,16 +53,18 @@ Documents            interface 3.2, specification 15, integration notes, design 
 1.2 Sign-off
 ------------
 
-Release 1.3 is commit 8cd47a6, the commit that adds the recorded
-figures of run 020 to ``runs/signoff.csv``. It is signed off by ``make
-signoff RELEASE=1`` and ``make signoff RELEASE=1 GRADE=1200`` in a clean
-checkout with an empty build folder, which build release 1.2, check its
-DEF against run 018's, make the ECO and judge the ECO configurations.
-Run 021 gave SIGNOFF PASS with 31 checks passed in each grade (antenna,
-levels and faults not applicable), with the frozen check and the ECO's
-goals, and the own checks passed 8 of 8 in each; both layouts and every
-view rebuilt byte for byte. Later commits change documents and records
-only. The main figures are given below against release 1.2.
+Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
+RELEASE=1`` and ``make signoff RELEASE=1 GRADE=1200`` in a clean checkout
+with an empty build folder, which build release 1.2, check its DEF
+against run 018's, make the ECO and judge the ECO configurations. Run
+022 gave SIGNOFF PASS with 31 checks passed in each grade (antenna,
+levels and faults not applicable), with the record of run 020, the
+frozen check and the ECO's goals, and the own checks passed 8 of 8 in
+each; both layouts and every view rebuilt byte for byte. Commit
+8cd47a6, which adds the recorded figures of run 020, passed the same way
+in run 021; f32b6d2 then made the patched bench check the fill FIFO's
+capacity in both halves of its pointer range (DR73). Later commits
+change documents and records only. The main figures are given below against release 1.2.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.2,        Release 1.3,        Release 1.2,        Release 1.3,

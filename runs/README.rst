@@ -50,6 +50,9 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       PASS
 021   release 1.3, both grades, clean    +77.8        0            +15.0/+5.1  -          0       8,325
       checkout, PASS                     +18.1        0
+022   release 1.3 with the repeated      +77.8        0            +15.0/+5.1  -          0       8,325
+      capacity check, both grades,       +18.1        0
+      clean checkout, PASS
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -88,5 +91,6 @@ read the ECO layout with sign-off's layout, logic and timing groups in
 both grades in the working build; its two lines give the 1.05 GHz and
 the 1.2 GHz figures. The ECO routed incrementally, so it has no global
 route overflow of its own.
-Run 020 is the recorded run of both ECO configurations, and run 021 the
-release run of release 1.3 in both grades.
+Run 020 is the recorded run of both ECO configurations, and runs 021 and
+022 the release runs of release 1.3 in both grades, before and after the
+patched bench's repeated capacity check.

@@ -29,22 +29,22 @@ build release 1.2 and the ECO and judge the ECO configurations
 `signoff/chroma_sampler_eco1.toml` and `signoff/chroma_sampler_eco1_1200.toml`;
 `BASE=1` judges the release 1.2 configurations instead.
 
-**Signed off in both grades at commit 8cd47a6; the release run of the
-commit that improves the ECO bench follows as run 022.** In a fresh clone
-of 8cd47a6 with an empty build folder, `make signoff RELEASE=1` gave
-`SIGNOFF PASS chroma_sampler_eco1: 31 passed` and `make signoff RELEASE=1
-GRADE=1200` gave `SIGNOFF PASS chroma_sampler_eco1_1200: 31 passed`
-(antenna, levels and faults not applicable), each with the release bars,
-the record of run 020, the frozen check against release 1.2 and the
-ECO's goals, and the project's own checks passed 8 of 8 in each grade,
-the tap proof and the proof against release 1.2 among them (run 021,
-[runs/021-release.rst](runs/021-release.rst)). Release 1.2's layout and
-the ECO layout rebuilt byte for byte, and every view equal to the
-committed one. The next commit repeats the patched bench's capacity
-check of the fill FIFO (DR73), which changes no layout or view.
+**Signed off in both grades.** Release 1.3 is commit f32b6d2. In a
+fresh clone of it with an empty build folder, `make signoff RELEASE=1`
+gave `SIGNOFF PASS chroma_sampler_eco1: 31 passed` and `make signoff
+RELEASE=1 GRADE=1200` gave `SIGNOFF PASS chroma_sampler_eco1_1200: 31
+passed` (antenna, levels and faults not applicable), each with the
+release bars, the record of run 020, the frozen check against release
+1.2 and the ECO's goals, and the project's own checks passed 8 of 8 in
+each grade, the tap proof and the proof against release 1.2 among them
+(run 022, [runs/022-release.rst](runs/022-release.rst)). Release 1.2's
+layout and the ECO layout rebuilt byte for byte, and every view equal to
+the committed one. Commit 8cd47a6, whose patched bench checked the fill
+FIFO's capacity once, had passed the same way (run 021). Later commits
+change documents and records only.
 
-The figures below come from run 021, which equal those of runs 019
-([runs/019-eco1.rst](runs/019-eco1.rst)) and 020, beside release 1.2's
+The figures below come from run 022, which equal those of runs 019
+([runs/019-eco1.rst](runs/019-eco1.rst)) to 021, beside release 1.2's
 of run 018.
 
 | Figure | Release 1.2 at 1.05 GHz | Release 1.3 at 1.05 GHz | Release 1.2 at 1.2 GHz | Release 1.3 at 1.2 GHz |
@@ -81,10 +81,11 @@ passed`, and the own checks passed 6 of 6 in each grade (run 018,
 1.2 GHz constraints, serves both grades (run 016,
 [runs/016-grade-closure.rst](runs/016-grade-closure.rst)). `git checkout
 9632c0c && make signoff RELEASE=1` (and `GRADE=1200`) in a clean checkout
-rebuilds it. At commit 8cd47a6, `make signoff BASE=1` judged the same
-layout with the release 1.2 configuration at 1.05 GHz and gave `SIGNOFF
-PASS chroma_sampler: 30 passed`, record 17 of 17, own checks 6 of 6
-(run 021); the 1.2 GHz base configuration was not run at that commit.
+rebuilds it. With today's files, `make signoff BASE=1` and `make signoff
+BASE=1 GRADE=1200` judged the same layout with the release 1.2
+configurations and gave `SIGNOFF PASS chroma_sampler: 30 passed` and
+`SIGNOFF PASS chroma_sampler_1200: 30 passed`, records 17 of 17 and own
+checks 6 of 6, without the release bars (runs 021 and 022).
 
 Release 1.1 is commit a5a092f (run 013,
 [runs/013-release.rst](runs/013-release.rst)) and release 1.0 is commit
@@ -108,7 +109,7 @@ shows the constant latency of 12 core cycles on every result at
 ## Targets and results
 
 The targets of the specification are given below with the results of
-release 1.3's ECO layout in both grades (run 021), which equal release
+release 1.3's ECO layout in both grades (run 022), which equal release
 1.2's (run 018) but where noted.
 
 | Target | Specification | Result | Source |
@@ -145,7 +146,7 @@ Closed:
 - Testbench of 12 runs written from the interface, locked since release 1.2, passing on the RTL and on both netlists from random starts at both periods; coverage 100 %, every drawn mutant caught.
 - Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % (runs 017 and 018).
 - The 1.2 GHz speed grade: closed on release 1.2 (run 016).
-- Functional ECO 1 on the routed release 1.2 layout: patches, tap proof, ECO stage, configurations with a `[frozen]` table and goals, proof against release 1.2, views of both grades in `views/eco1` and `views/eco1/1200`, signed off in both grades from a clean checkout (runs 019 to 021). `tb/pending`, the one list of open items, is empty.
+- Functional ECO 1 on the routed release 1.2 layout: patches, tap proof, ECO stage, configurations with a `[frozen]` table and goals, proof against release 1.2, views of both grades in `views/eco1` and `views/eco1/1200`, signed off in both grades from a clean checkout (runs 019 to 022). `tb/pending`, the one list of open items, is empty.
 - Hand-off views of release 1.2 in `views/` and `views/1200/`, held equal to a rebuild by sign-off.
 
 Open or weak:
