@@ -37,26 +37,7 @@ grade_name.1200     := $(TOP)_1200
 # results of the 1.2 GHz grade go into folders of their own
 GRADE_FOLDER   := $(if $(filter-out 1050,$(GRADE)),/$(GRADE))
 
-# Release 1.3 is the release 1.2 layout with functional ECO 1. Sign-off,
-# the views, the paths and the own checks judge the ECO layout; BASE=1
-# makes them judge release 1.2.
-BASE ?= 0
-
-ifeq ($(filter $(BASE),0 1),)
-$(error BASE must be 0 or 1)
-endif
-
-ifeq ($(BASE),1)
 GRADE_NAME     := $(grade_name.$(GRADE))
-else
-GRADE_NAME     := $(TOP)_eco1$(if $(GRADE_FOLDER),_$(GRADE))
-FINAL_DEF      := $(BUILD)/eco1/layout/final.def
-FINAL_ODB      := $(BUILD)/eco1/layout/final.odb
-FINAL_NETLIST  := $(BUILD)/eco1/layout/final.v
-SCAN_CHAINS    := $(BUILD)/eco1/layout/scan_chains.txt
-CHECKS_DIR     := $(BUILD)/eco1/checks$(GRADE_FOLDER)
-CHECK_DESIGN   := designs/chroma_sampler_eco1.json
-endif
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 
 # The constraints read these; synthesis and layout get the values of

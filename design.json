@@ -54,7 +54,8 @@
     "data": [
       "tests/cases/basic.vec",
       "tests/cases/config.vec",
-      "tests/cases/extremes.vec"
+      "tests/cases/extremes.vec",
+      "tests/cases/clip.vec"
     ],
     "seconds": 4,
     "plusargs": [
@@ -68,7 +69,7 @@
       "+test=reset_both +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=vectors +vectors=tests/cases/basic.vec",
-      "+test=vectors +vectors=tests/cases/config.vec",
+      "+test=vectors +vectors=tests/cases/config.vec +more_vectors=tests/cases/clip.vec",
       "+test=vectors +vectors=tests/cases/extremes.vec"
     ]
   },

@@ -13,10 +13,6 @@ KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(o
 MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)
 CHECK_DESIGN      ?= $(DESIGN)
 CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state
-# the ECO's own proofs, of its taps and of its function against release 1.2
-ifneq ($(BASE),1)
-CHECKS            += eco_taps equiv_base
-endif
 
 .PHONY: signoff-quick power-sources paths $(addprefix check-,$(CHECKS))
 
@@ -28,7 +24,7 @@ endif
 # bars.
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
-signoff: $(if $(filter 1,$(BASE)),layout,eco1 eco-synth eco-sources) views
+signoff: layout views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -89,16 +85,6 @@ check-reset_four_state: $(CELL_MODELS) kit
 	python3 scripts/reset_four_state.py --design $(CHECK_DESIGN) --netlist $(FINAL_NETLIST) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state \
 	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
-
-check-eco_taps: eco-taps
-	cat $(ECO_DIR)/taps/verdict.txt
-
-check-equiv_base:
-	@if $(MAKE) --no-print-directory equiv-base; then \
-	    echo "equiv_base: pass, the ECO netlist equals release 1.2 at every output but $(ECO_FLAG_BITS), with scan_en at 0"; \
-	else \
-	    echo "equiv_base: FAIL, the ECO netlist is not proved equal to release 1.2 outside the flag bits"; exit 1; \
-	fi
 
 # Paths ----------------------------------------------------------------
 

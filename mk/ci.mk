@@ -7,7 +7,7 @@ GRADE_CONFIG    := signoff/$(TOP)_1200.toml
 PLACED_DEF      ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS        := model signoff grade eco place equiv early floorplan simulation
+CI_STEPS        := model signoff grade place equiv early floorplan simulation
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -24,15 +24,6 @@ ci-signoff:
 # The 1.2 GHz grade runs the same RTL and bench at its own core period.
 ci-grade:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_1200.ci
-
-# The ECO's configurations run their bench on the patched copies in
-# both grades, with coverage and mutants at 1.05 GHz, and the patched
-# model its own tests.
-ci-eco:
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory model-test MODEL_DIR=$(ECO_SRC)/model
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_eco1.ci
-	signoff run signoff/$(TOP)_eco1_1200.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco1_1200.ci
 
 # The layout scripts stop on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
@@ -60,7 +51,7 @@ ci-floorplan:
 # the sign-off checks serve on the placed netlist too.
 ci-simulation:
 	test -f $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state BASE=1 \
+	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state \
 	    FINAL_NETLIST=$(PLACED_NETLIST) CHECKS_DIR=$(BUILD)/checks/placed
 
 # Summary --------------------------------------------------------------

@@ -282,22 +282,33 @@ class ChromaSampler:
             horizontal_taps = self.taps(self.horizontal_tables[lane], self.horizontal_set, horizontal_phase)
             cb, cr = (polyphase(horizontal_taps, [columns[pair_of(lane)][k][component] for k in range(4)])
                       for component in (0, 1))
-            red, green, blue = self.convert(field(word, luma_low(lane), 10), cb, cr)
-            result |= (red | green << 10 | blue << 20 | 1 << 30) << (32 * lane)
+            (red, green, blue), clipped = self.convert(field(word, luma_low(lane), 10), cb, cr)
+            result |= (red | green << 10 | blue << 20 | 1 << 30 | clipped << 31) << (32 * lane)
         return result
 
-    def convert(self, luma, cb, cr):
+    def matrix_values(self, luma, cb, cr):
+        """Values of R, G and B before the clamp."""
         inputs = (luma - self.luma_offset, cb - self.chroma_offset, cr - self.chroma_offset)
+        return [((sum(c * x for c, x in zip(coefficients, inputs)) + 1024) >> 11) + offset
+                for coefficients, offset in zip(self.matrix, self.channel_offsets)]
+
+    def convert(self, luma, cb, cr):
+        """Clamped R, G and B, and 1 if the clamp limited any of them.
+
+        A value exactly on a bound is not limited. With clamp low above
+        clamp high every value is limited by one bound or the other.
+        """
         channels = []
-        for coefficients, offset in zip(self.matrix, self.channel_offsets):
-            total = sum(c * x for c, x in zip(coefficients, inputs))
-            value = ((total + 1024) >> 11) + offset
+        clipped = 0
+        for value in self.matrix_values(luma, cb, cr):
             if value < self.clamp_low:
                 value = self.clamp_low
+                clipped = 1
             elif value > self.clamp_high:
                 value = self.clamp_high
+                clipped = 1
             channels.append(value)
-        return channels
+        return channels, clipped
 
 
 # -- Vector file replay ---------------------------------------------------

@@ -482,6 +482,177 @@ def extremes(seed):
     return vectors
 
 
+# -- clip.vec -------------------------------------------------------------
+
+# Matrix rows, channel offsets, luma offset, chroma offset, clamp low and
+# clamp high. The luma coefficient of every row is positive, so each
+# channel rises with luma.
+CLIP_CONFIGURATIONS = [
+    (BT2020_MATRIX, (0, 0, 0), 64, 512, 0, 1023),
+    (BT2020_MATRIX, (0, 0, 0), 64, 512, 64, 940),
+    (BT709_MATRIX, (6, -9, 3), 64, 512, 150, 800),
+    (((2392, 410, 3100), (2100, -700, -1500), (2600, 4000, -350)), (-40, 25, 70), 30, 480, 301, 722),
+]
+
+INVERTED_WINDOWS = [(1023, 0), (501, 500), (700, 300)]
+
+
+def selector_taps(phase):
+    """Phase p weighs window texel p mod 4 alone, so a lane picks its texel by phase."""
+    return tuple(64 if j == phase % 4 else 0 for j in range(4))
+
+
+def first_luma(predicate):
+    """Smallest luma from 0 to 1023 for which a rising predicate holds, or 1024."""
+    low, high = 0, 1024
+    while low < high:
+        middle = (low + high) // 2
+        if predicate(middle):
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def lumas_within(model, cb, cr, bounds):
+    """Lumas that put every channel value within its (low, high) bounds."""
+    first, last = 0, 1023
+    for channel, (low, high) in enumerate(bounds):
+        first = max(first, first_luma(lambda luma: model.matrix_values(luma, cb, cr)[channel] >= low))
+        last = min(last, first_luma(lambda luma: model.matrix_values(luma, cb, cr)[channel] > high) - 1)
+    return range(first, last + 1)
+
+
+def clip_pixel(vectors, enables, lane=None, channel=None, target=None):
+    """Fields of a pixel quad under the model's present clamp.
+
+    With a lane given, that lane puts the channel exactly on target with its
+    other channels inside the clamp, and every other enabled lane stays
+    inside. Every disabled lane, and with no lane given every lane, carries
+    a luma that the clamp limits. Each lane picks its window texel through
+    the selector taps.
+    """
+    model, rng = vectors.model, vectors.rng
+    inside = [(model.clamp_low, model.clamp_high)] * 3
+    wanted = list(inside)
+    if lane is not None:
+        wanted[channel] = (target, target)
+    order = [other for other in range(LANES) if other != lane]
+    if lane is not None:
+        order.insert(0, lane)
+
+    for _ in range(2000):
+        row, column = rng.randrange(64), rng.randrange(128)
+        window_rows = [rng.randrange(4) for _ in range(ROW_PAIRS)]
+        window_columns = [0] * LANES
+        lumas = [0] * LANES
+        for index in order:
+            columns = list(range(4))
+            rng.shuffle(columns)
+            for k in columns:
+                cb, cr = model.texel(row + window_rows[index // 2], column + k)
+                if index == lane:
+                    choices = lumas_within(model, cb, cr, wanted)
+                elif lane is not None and enables[index]:
+                    choices = lumas_within(model, cb, cr, inside)
+                else:
+                    tries = [rng.randrange(1024) for _ in range(16)]
+                    choices = [luma for luma in tries if model.convert(luma, cb, cr)[1]]
+                if choices:
+                    window_columns[index], lumas[index] = k, rng.choice(choices)
+                    break
+            else:
+                break
+        else:
+            return dict(row=row, column=column,
+                        vertical_phases=tuple(j + 4 * rng.randrange(16) for j in window_rows),
+                        horizontal_phases=tuple(k + 4 * rng.randrange(16) for k in window_columns),
+                        lumas=tuple(lumas), enables=enables)
+    raise RuntimeError(f"no pixel puts channel {channel} of lane {lane} on {target}")
+
+
+def clip_values(model, fields):
+    """Values before the clamp of every channel of every lane of a clip.vec quad."""
+    values = []
+    for lane in range(LANES):
+        row = fields["row"] + fields["vertical_phases"][lane // 2] % 4
+        column = fields["column"] + fields["horizontal_phases"][lane] % 4
+        values += model.matrix_values(fields["lumas"][lane], *model.texel(row, column))
+    return values
+
+
+def clip_configure(vectors, configuration):
+    rows, offsets, luma_offset, chroma_offset, low, high = configuration
+    for row, (coefficients, offset) in enumerate(zip(rows, offsets)):
+        vectors.send(matrix_packet(row, coefficients, offset) | vectors.junk("matrix"))
+    vectors.send(offsets_packet(luma_offset, chroma_offset, low, high) | vectors.junk("offsets"))
+
+
+def clip(seed):
+    vectors = VectorFile(seed, filler=True)
+    rng = vectors.rng
+    model = vectors.model
+
+    # The file writes every table entry, register and store word that it
+    # reads, so it can follow another file in one run.
+    vectors.comment("kernel set 0: phase p weighs window texel p mod 4 alone")
+    vectors.load_tables([[selector_taps(phase) for phase in range(64)]])
+
+    vectors.comment("random fill of the whole store")
+    vectors.fill_store(random_word(rng))
+    vectors.send(siting_packet(0, 0) | vectors.junk("siting"))
+
+    # Values on and next to both bounds
+    for configuration in CLIP_CONFIGURATIONS:
+        rows, offsets, luma_offset, chroma_offset, low, high = configuration
+        listed = ", ".join(" ".join(str(c) for c in row) for row in rows)
+        vectors.comment(f"matrix {listed}, offsets {offsets[0]} {offsets[1]} {offsets[2]}, luma offset "
+                        f"{luma_offset}, chroma offset {chroma_offset}, clamp {low} to {high}")
+        vectors.comment(f"every channel of every lane at {low - 1}, {low}, {high} and {high + 1}")
+        clip_configure(vectors, configuration)
+        cases = [(lane, channel, target) for lane in range(LANES) for channel in range(3)
+                 for target in (low - 1, low, high, high + 1)]
+        rng.shuffle(cases)
+        for lane, channel, target in cases:
+            enables = list(vectors.enables())
+            enables[lane] = 1
+            vectors.pixel(**clip_pixel(vectors, tuple(enables), lane, channel, target))
+
+    # A lane that holds the lowest or the highest value of its quad sees
+    # the bound move onto it and past it in the slot after the packet.
+    configuration = CLIP_CONFIGURATIONS[1]
+    _, _, luma_offset, chroma_offset, low, high = configuration
+    vectors.comment("offsets and clamp packet with a pixel in the next slot, bounds on and past the quad's extremes")
+    clip_configure(vectors, configuration)
+    for trial in range(2 * LANES):
+        lane = trial % LANES
+        fields = clip_pixel(vectors, ALL_LANES, lane, rng.randrange(3), low if trial < LANES else high)
+        values = clip_values(model, fields)
+        lowest, highest = min(values), max(values)
+        vectors.pixel(**fields)
+        for bounds in ((lowest + 1, highest), (lowest, highest), (lowest, highest - 1),
+                       (lowest + 1, highest - 1), (low, high)):
+            vectors.send(offsets_packet(luma_offset, chroma_offset, *bounds) | vectors.junk("offsets"))
+            vectors.pixel(**fields)
+
+    # Clamp low above clamp high
+    for inverted_low, inverted_high in INVERTED_WINDOWS:
+        vectors.comment(f"clamp low {inverted_low} above clamp high {inverted_high}, every enabled lane limited")
+        vectors.send(offsets_packet(luma_offset, chroma_offset, inverted_low, inverted_high) | vectors.junk("offsets"))
+        for _ in range(8):
+            vectors.pixel()
+
+    # Disabled lanes
+    vectors.comment("every enable pattern twice, with the inputs of every lane limited by the clamp")
+    vectors.send(offsets_packet(luma_offset, chroma_offset, low, high) | vectors.junk("offsets"))
+    patterns = list(range(1 << LANES)) * 2
+    rng.shuffle(patterns)
+    for pattern in patterns:
+        vectors.pixel(**clip_pixel(vectors, tuple(pattern >> lane & 1 for lane in range(LANES))))
+
+    return vectors
+
+
 # -- Coverage -------------------------------------------------------------
 
 def coverage(text):
@@ -507,6 +678,7 @@ FILES = [
     ("basic.vec",    basic,    1),
     ("config.vec",   config,   2),
     ("extremes.vec", extremes, 3),
+    ("clip.vec",     clip,     4),
 ]
 
 

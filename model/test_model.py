@@ -9,9 +9,10 @@ import pytest
 import chroma_sampler as cs
 import make_vectors as mv
 from chroma_sampler import (
-    IGNORED_BITS, LANES, ROW_PAIRS, TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, UnknownState,
-    VectorError, field, fill_address, horizontal_phase_low, luma_low, matrix_packet, offsets_packet,
-    packet, pixel_request, replay, siting_packet, span, table_packet, texel_word, vertical_phase_low,
+    IGNORED_BITS, LANES, ROW_PAIRS, TARGET_HORIZONTAL, TARGET_OFFSETS, TARGET_VERTICAL, ChromaSampler,
+    UnknownState, VectorError, enable_bit, field, fill_address, horizontal_phase_low, luma_low,
+    matrix_packet, offsets_packet, packet, pixel_request, replay, siting_packet, span, table_packet,
+    texel_word, vertical_phase_low,
 )
 
 PASS      = (0, 64, 0, 0)
@@ -32,6 +33,10 @@ def lane(result, index):
 
 def lanes(result):
     return [lane(result, index) for index in range(LANES)]
+
+
+def flags(result):
+    return [field(result, 32 * index + 31, 1) for index in range(LANES)]
 
 
 def send_line(model, line_address, word_at, order=range(8)):
@@ -258,6 +263,67 @@ def test_luma_and_chroma_offsets_per_lane():
     model.request(offsets_packet(100, 250, 0, 1023))
     assert lanes(pixel(model, lumas=(400, 0, 700, 123))) == [
         (350, 50, 300, 1), (350, 50, 0, 1), (350, 50, 600, 1), (350, 50, 23, 1)]
+
+
+# -- Clip flag ----------------------------------------------------------------
+
+@pytest.mark.parametrize("channel", range(3))
+@pytest.mark.parametrize("value, expected", [(99, 1), (100, 0), (900, 0), (901, 1)])
+def test_clip_flag_at_the_bounds(channel, value, expected):
+    inputs = [500, 500, 500]
+    inputs[channel] = value
+    model = probe(lambda row, column: (inputs[0], inputs[1]))
+    model.request(offsets_packet(0, 0, 100, 900))
+    result = pixel(model, lumas=(inputs[2],) * LANES)
+    assert flags(result) == [expected] * LANES
+    assert [lane(result, index)[channel] for index in range(LANES)] == [min(max(value, 100), 900)] * LANES
+
+
+def test_clip_flag_with_the_reset_configuration():
+    # With chroma 512 every channel is (2392 * (luma - 64) + 1024) >> 11: -1 at luma 63, 1024 at 941
+    model = probe(lambda row, column: (512, 512))
+    model.reset()
+    result = pixel(model, lumas=(63, 64, 940, 941))
+    assert flags(result) == [1, 0, 0, 1]
+    assert lanes(result) == [(0, 0, 0, 1), (0, 0, 0, 1), (1023, 1023, 1023, 1), (1023, 1023, 1023, 1)]
+
+
+@pytest.mark.parametrize("low, high", [(1023, 0), (501, 500), (800, 200)])
+def test_inverted_clamp_flags_every_enabled_lane(low, high):
+    model = probe()
+    model.request(offsets_packet(0, 0, low, high))
+    for pattern in range(1 << LANES):
+        enables = enables_of(pattern)
+        assert flags(pixel(model, 5, 9, lumas=(0, 300, 700, 1023), enables=enables)) == list(enables)
+
+
+def test_disabled_lanes_read_zero_with_limited_inputs():
+    model = probe(lambda row, column: (1000, 20))
+    model.request(offsets_packet(0, 0, 100, 900))
+    full = pixel(model, lumas=(1023, 0, 50, 950))
+    assert flags(full) == [1] * LANES
+    for pattern in range(1 << LANES):
+        enables = enables_of(pattern)
+        assert pixel(model, lumas=(1023, 0, 50, 950), enables=enables) == full & lane_mask(enables)
+
+
+def test_clip_flag_takes_the_bounds_of_the_packet_before_it():
+    model = probe(lambda row, column: (300, 600))
+    before = pixel(model, lumas=(200,) * LANES)
+    model.request(offsets_packet(0, 0, 301, 1023))
+    after = pixel(model, lumas=(200,) * LANES)
+    assert flags(before) == [0] * LANES and flags(after) == [1] * LANES
+    assert lanes(after) == [(301, 600, 301, 1)] * LANES
+    model.request(offsets_packet(0, 0, 200, 600))
+    assert flags(pixel(model, lumas=(200,) * LANES)) == [0] * LANES
+
+
+def test_core_reset_restores_the_bounds_of_the_flag():
+    model = probe(lambda row, column: (512, 512))
+    model.request(offsets_packet(64, 512, 1023, 0))
+    assert flags(pixel(model, lumas=(500,) * LANES)) == [1] * LANES
+    model.reset()
+    assert flags(pixel(model, lumas=(500, 63, 941, 64))) == [0, 1, 1, 0]
 
 
 # -- Requests and packets ---------------------------------------------------
@@ -602,6 +668,82 @@ def test_vector_coverage_of_lanes(name):
     assert counts["horizontal_four"] >= 40
 
 
+# -- Clip vectors -----------------------------------------------------------------
+
+class ValueRecorder(ChromaSampler):
+    """Keeps the clamp, the values before it of every enabled lane and the result of every quad."""
+
+    def __init__(self):
+        super().__init__()
+        self.quads = []
+
+    def pixel(self, word):
+        self.values = []
+        result = super().pixel(word)
+        enabled = [index for index in range(LANES) if field(word, enable_bit(index), 1)]
+        self.quads.append((self.clamp_low, self.clamp_high, dict(zip(enabled, self.values)), result))
+        return result
+
+    def convert(self, luma, cb, cr):
+        self.values.append(self.matrix_values(luma, cb, cr))
+        return super().convert(luma, cb, cr)
+
+
+def recorded_quads(name):
+    recorder = ValueRecorder()
+    assert replay(records(name), recorder)[1] == []
+    return recorder.quads
+
+
+def test_clip_vectors_put_every_channel_on_and_next_to_each_bound():
+    found = set()
+    for low, high, values, _ in recorded_quads("clip.vec"):
+        for index, lane_values in values.items():
+            for channel, value in enumerate(lane_values):
+                others = lane_values[:channel] + lane_values[channel + 1:]
+                if all(low <= other <= high for other in others):
+                    found.add((low, high, index, channel, value))
+    for *_, low, high in mv.CLIP_CONFIGURATIONS:
+        for index in range(LANES):
+            for channel in range(3):
+                for value in (low - 1, low, high, high + 1):
+                    assert (low, high, index, channel, value) in found
+
+
+def test_clip_vectors_move_the_bounds_in_the_slot_before_a_pixel():
+    entries = []
+    for line in records("clip.vec"):
+        if line.startswith("R "):
+            entries.append([int(line[2:], 16), None])
+        elif line.startswith("E "):
+            entries[-1][1] = int(line[2:], 16)
+    offsets_kind = TARGET_OFFSETS << 2 | cs.KIND_PACKET
+    changed = set()
+    for (before, old), (word, _), (after, new) in zip(entries, entries[1:], entries[2:]):
+        if field(word, 0, 5) != offsets_kind or old is None or new is None:
+            continue
+        if before & ~IGNORED_BITS["pixel"] != after & ~IGNORED_BITS["pixel"]:
+            continue
+        for index in range(LANES):
+            if flags(old)[index] != flags(new)[index] and lane(old, index)[:3] != lane(new, index)[:3]:
+                changed.add(index)
+    assert changed == set(range(LANES))
+
+
+def test_clip_vectors_flag_every_enabled_lane_of_inverted_windows():
+    inverted = [(low, high, values, result) for low, high, values, result in recorded_quads("clip.vec") if low > high]
+    assert {(low, high) for low, high, _, _ in inverted} == set(mv.INVERTED_WINDOWS)
+    assert sum(len(values) for _, _, values, _ in inverted) >= 40
+    for _, _, values, result in inverted:
+        assert flags(result) == [int(index in values) for index in range(LANES)]
+
+
+def test_clip_vectors_follow_another_file():
+    model = ChromaSampler()
+    assert replay(records("config.vec"), model)[1] == []
+    assert replay(records("clip.vec"), model)[1] == []
+
+
 # -- Sensitivity of the vector files ---------------------------------------------
 
 def matrix_sums(model, luma, cb, cr, bias):
@@ -688,13 +830,90 @@ class RewriteMissesCopies(ChromaSampler):
 
 class MatrixTruncates(ChromaSampler):
     def convert(self, luma, cb, cr):
-        return [self.clamp_low if v < self.clamp_low else min(v, self.clamp_high)
-                for v in matrix_sums(self, luma, cb, cr, 0)]
+        return ([self.clamp_low if v < self.clamp_low else min(v, self.clamp_high)
+                 for v in matrix_sums(self, luma, cb, cr, 0)], super().convert(luma, cb, cr)[1])
 
 
 class ClampHighWins(ChromaSampler):
     def convert(self, luma, cb, cr):
-        return [min(max(v, self.clamp_low), self.clamp_high) for v in matrix_sums(self, luma, cb, cr, 1024)]
+        return ([min(max(v, self.clamp_low), self.clamp_high) for v in matrix_sums(self, luma, cb, cr, 1024)],
+                super().convert(luma, cb, cr)[1])
+
+
+def outside(values, low, high):
+    return int(any(value < low or value > high for value in values))
+
+
+class FlagAtBounds(ChromaSampler):
+    def convert(self, luma, cb, cr):
+        values = self.matrix_values(luma, cb, cr)
+        return (super().convert(luma, cb, cr)[0],
+                int(any(value <= self.clamp_low or value >= self.clamp_high for value in values)))
+
+
+class FlagBelowOnly(ChromaSampler):
+    def convert(self, luma, cb, cr):
+        values = self.matrix_values(luma, cb, cr)
+        return super().convert(luma, cb, cr)[0], int(any(value < self.clamp_low for value in values))
+
+
+class FlagAboveOnly(ChromaSampler):
+    def convert(self, luma, cb, cr):
+        values = self.matrix_values(luma, cb, cr)
+        return super().convert(luma, cb, cr)[0], int(any(value > self.clamp_high for value in values))
+
+
+def flag_without(channel):
+    class FlagWithoutChannel(ChromaSampler):
+        def convert(self, luma, cb, cr):
+            values = self.matrix_values(luma, cb, cr)
+            del values[channel]
+            return super().convert(luma, cb, cr)[0], outside(values, self.clamp_low, self.clamp_high)
+    return FlagWithoutChannel
+
+
+class FlagFromClampedChannels(ChromaSampler):
+    def convert(self, luma, cb, cr):
+        channels, _ = super().convert(luma, cb, cr)
+        return channels, int(any(value in (self.clamp_low, self.clamp_high) for value in channels))
+
+
+class FlagClearedWhenInverted(ChromaSampler):
+    def convert(self, luma, cb, cr):
+        channels, clipped = super().convert(luma, cb, cr)
+        return channels, clipped if self.clamp_low <= self.clamp_high else 0
+
+
+class FlagLagsPacket(ChromaSampler):
+    def __init__(self):
+        super().__init__()
+        self.previous = (self.clamp_low, self.clamp_high)
+
+    def configure(self, word):
+        if field(word, 2, 3) == TARGET_OFFSETS:
+            self.previous = (self.clamp_low, self.clamp_high)
+        super().configure(word)
+
+    def convert(self, luma, cb, cr):
+        return super().convert(luma, cb, cr)[0], outside(self.matrix_values(luma, cb, cr), *self.previous)
+
+
+FLAG_BITS = sum(1 << (32 * index + 31) for index in range(LANES))
+
+
+class FlagOnDisabledLanes(ChromaSampler):
+    def pixel(self, word):
+        result = super().pixel(word)
+        return result | super().pixel(word | sum(1 << enable_bit(index) for index in range(LANES))) & FLAG_BITS
+
+
+class FlagSwapsLanesOfPair(ChromaSampler):
+    def pixel(self, word):
+        result = super().pixel(word)
+        for low in (0, 64):
+            swapped = (result >> (low + 31) ^ result >> (low + 63)) & 1
+            result ^= swapped << (low + 31) | swapped << (low + 63)
+        return result
 
 
 @pytest.mark.parametrize("mutant, name", [
@@ -712,6 +931,17 @@ class ClampHighWins(ChromaSampler):
     (RewriteMissesCopies,        "config.vec"),
     (MatrixTruncates,            "basic.vec"),
     (ClampHighWins,              "config.vec"),
+    (FlagAtBounds,               "clip.vec"),
+    (FlagBelowOnly,              "clip.vec"),
+    (FlagAboveOnly,              "clip.vec"),
+    (flag_without(0),            "clip.vec"),
+    (flag_without(1),            "clip.vec"),
+    (flag_without(2),            "clip.vec"),
+    (FlagFromClampedChannels,    "clip.vec"),
+    (FlagClearedWhenInverted,    "clip.vec"),
+    (FlagLagsPacket,             "clip.vec"),
+    (FlagOnDisabledLanes,        "clip.vec"),
+    (FlagSwapsLanesOfPair,       "clip.vec"),
 ])
 def test_vector_files_catch_model_faults(mutant, name):
     assert replay(records(name), mutant())[1]
