@@ -47,23 +47,71 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set core_edge [at_mean_arrival clk_core]
-set fill_edge [at_mean_arrival clk_fill]
+# Sign-off reads each corner alone and counts the budgets from the
+# register nearest that corner's mean arrival. The layout flow times
+# the slow and the fast corner in one session and names them in
+# port_corners. There the budgets count from the register nearest the
+# slow corner's mean, and the minimum delays also from the one nearest
+# the fast corner's, so that the flow reads port hold at both corners
+# at least as tightly as sign-off does.
+proc nearest_register {clock corner} {
+    set mean [mean_clock_arrival $clock $corner]
+    set best ""
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) " $text -> early late]
+                || ![string is double -strict $early] || ![string is double -strict $late]} {
+            continue
+        }
+        set offset [expr {abs(($early + $late) / 2.0 - $mean)}]
+        set name   [get_full_name $pin]
+        if {$best eq "" || $offset < [lindex $best 0] || ($offset == [lindex $best 0] && $name < [lindex $best 1])} {
+            set best [list $offset $name $pin]
+        }
+    }
+    if {$best eq ""} {
+        error "nearest_register: no register of $clock has an arrival at the $corner corner"
+    }
+    return [list -clock $clock -reference_pin [lindex $best 2]]
+}
+
+array unset ::port_edge
+array unset ::port_hold_edge
+foreach {domain clock} {core clk_core fill clk_fill} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && [info exists ::port_corners]} {
+        set ::port_edge($domain)      [nearest_register $clock [dict get $::port_corners setup]]
+        set ::port_hold_edge($domain) [nearest_register $clock [dict get $::port_corners hold]]
+    } else {
+        set ::port_edge($domain) [at_mean_arrival $clock]
+    }
+}
+set core_edge $::port_edge(core)
+set fill_edge $::port_edge(fill)
+
+proc min_delay {command domain ports} {
+    $command {*}$::port_edge($domain) -min 0 $ports
+    if {[info exists ::port_hold_edge($domain)] && $::port_hold_edge($domain) ne $::port_edge($domain)} {
+        $command {*}$::port_hold_edge($domain) -min 0 -add_delay $ports
+    }
+}
 
 # request, west edge
 set_input_delay  {*}$core_edge -max 430 [get_ports req_*]
-set_input_delay  {*}$core_edge -min   0 [get_ports req_*]
+min_delay set_input_delay core [get_ports req_*]
 
 # fill, west edge
 set fill_inputs [get_ports {fill_valid fill_addr* fill_data*}]
 set_input_delay  {*}$fill_edge -max 625 $fill_inputs
-set_input_delay  {*}$fill_edge -min   0 $fill_inputs
+min_delay set_input_delay fill $fill_inputs
 set_output_delay {*}$fill_edge -max 560 [get_ports fill_ready]
-set_output_delay {*}$fill_edge -min   0 [get_ports fill_ready]
+min_delay set_output_delay fill [get_ports fill_ready]
 
 # result, east edge
 set_output_delay {*}$core_edge -max 380 [get_ports res_*]
-set_output_delay {*}$core_edge -min   0 [get_ports res_*]
+min_delay set_output_delay core [get_ports res_*]
 
 # scan, 40 % of the period of the chain's clock
 set fill_chains {0 1}
@@ -83,13 +131,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set core_scan_budget [expr {0.40 * $core_period}]
 set fill_scan_budget [expr {0.40 * $fill_period}]
 set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_in
-set_input_delay  {*}$core_edge -min 0                 $core_scan_in
+min_delay set_input_delay core $core_scan_in
 set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_out
-set_output_delay {*}$core_edge -min 0                 $core_scan_out
+min_delay set_output_delay core $core_scan_out
 set_input_delay  {*}$fill_edge -max $fill_scan_budget $fill_scan_in
-set_input_delay  {*}$fill_edge -min 0                 $fill_scan_in
+min_delay set_input_delay fill $fill_scan_in
 set_output_delay {*}$fill_edge -max $fill_scan_budget $fill_scan_out
-set_output_delay {*}$fill_edge -min 0                 $fill_scan_out
+min_delay set_output_delay fill $fill_scan_out
 
 # Resets ---------------------------------------------------------------
 

@@ -46,6 +46,9 @@ proc read_libraries {corners} {
         read_lef [kit_file $master.lef]
     }
     if {[llength $corners] > 1} {
+        # port delays of the functional constraints, by the corner that
+        # sign-off reads each side at
+        set ::port_corners {setup slow hold fast}
         define_corners {*}$corners
         # The FF views of the RVT XOR and XNOR cells carry a non-unate arc
         # beside the two unate ones of the SS views; the timer drops it and

@@ -41,7 +41,10 @@ proc region_over {} {
     return $over
 }
 
-# the next smaller cell of the same function and threshold voltage
+# The widest cell of the same function and threshold voltage that is
+# strictly narrower. Cells of equal width (BUFx4f and BUFx5) give no
+# area back, and a narrower cell may be the stronger one of its family
+# (XOR2x2 beside XOR2x1), which still counts as a size down.
 proc smaller_master {master} {
     if {![regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master -> function flavour]} {
         return ""
@@ -51,10 +54,17 @@ proc smaller_master {master} {
     }
     set family $::cell_family($function$flavour)
     set at [lsearch -exact -index 0 $family $master]
-    if {$at <= 0} {
+    if {$at < 0} {
         return ""
     }
-    return [lindex $family [expr {$at - 1}] 0]
+    set width [lindex $family $at 1]
+    set smaller ""
+    foreach entry $family {
+        if {[lindex $entry 1] < $width} {
+            set smaller [lindex $entry 0]
+        }
+    }
+    return $smaller
 }
 
 proc dont_use_master {name} {

@@ -64,8 +64,10 @@ equiv: $(NETLIST) $(KIT_DIR)/.done
 # A change of RTL after the freeze must leave the function as it was.
 # The netlist of the changed RTL is proved against that RTL first, and
 # then against the RTL of the frozen commit, which git extracts with its
-# design description.
-FROZEN_COMMIT    := 01a02c7
+# design description. The function was frozen at 01a02c7 and changed
+# once since, by the clip flag of release 1.3, which 6d9dfe0 folded into
+# the sources.
+FROZEN_COMMIT    := 6d9dfe0
 FROZEN_DIR       ?= $(BUILD)/frozen/$(FROZEN_COMMIT)
 FROZEN_EQUIV_DIR ?= $(SYNTH_DIR)/equiv/frozen-$(notdir $(FROZEN_DIR))
 
