@@ -35,7 +35,9 @@ Modes                      func, shift
 
 The RTL is frozen at commit 01a02c7. A later change of the RTL needs a
 reason from a report, a review finding or a failing test, and is recorded
-in the runs.
+in the runs. The one such change of function is the clip flag of
+release 1.3 in result bit 31 (section 5), made first as an ECO
+(section 15) and then folded into the sources (run 023).
 
 The pipeline never stalls. Every stage advances every cycle, and a stage
 without a pixel request is a bubble. Fill writes into the texel store use
@@ -116,8 +118,8 @@ S6     vertical sums, horizontal coefficient reads or table writes     middle ba
 S7     horizontal products                                             east region
 S8     horizontal sums and rounding                                    east region
 S9     chroma and luma differences, matrix products, matrix write      east region
-S10    matrix sums, output offsets and clamp                           east region
-S11    result register                                                 east edge
+S10    matrix sums, output offsets, clamp and clip of each channel     east region
+S11    result register with the clip flag of each lane                 east edge
 =====  ==============================================================  ==================================
 
 The latency is 12 core cycles. The limit is 16, and the 4 cycles between
@@ -268,12 +270,39 @@ S7     y_l[k] = ht_l[k] * V_p[k] with p = l / 2, 8 products per lane       8 x 1
 S8     H_l = clamp((sum_k y_l[k] + 32) >>> 6, 0, 1023)                     20-bit sum, 10-bit result
 S9     Yp, Bp, Rp, then m[ch][i] times each, 9 products per lane           14 x 11 bits to 24 signed
 S10    v = ((sum_i + 1024) >>> 11) + offset[ch], then clamp                26-bit sum, 10-bit result
-S11    lane fields, 0 for a lane that is not enabled                       32 bits per lane
+S10    clip[ch] = (v < clamp low) or (v > clamp high)                      1 bit per channel
+S11    lane fields, flag = clip[0] or clip[1] or clip[2], 0 for a lane     32 bits per lane
+       that is not enabled
 =====  ==================================================================  ==========================
 
 Lanes 0 and 1 take V_0 and lanes 2 and 3 take V_1. The products may leave
 S5, S7 and S9 in carry-save form, with the final additions at the
 following stage.
+
+The clip flag of each lane is taken from the two strict compares that
+select the channel register's value in S10. It can't be rebuilt in S11
+from the registered channel, because a value equal to a bound is not
+limited and yet gives the same channel value as one beyond it. Each
+channel ch (0 R, 1 G, 2 B) holds the OR of its two compares in a clip
+register of its own beside its channel register, and S11 loads result
+bit 31 with the OR of the lane's three clip registers under the same
+condition as bit 30, a pixel request with the lane enabled. A lane that
+is not enabled and a slot without a pixel request therefore read 0 in
+bit 31. The three channels of a lane lie up to 93 um apart along the
+east edge, so the OR is left to S11, which has a whole cycle to cross
+the lane (section 15.3). The registers of the flag are listed below.
+
+==========================================  =====  =====  =================================  =================
+Register                                    Count  Stage  Clock                              Reset
+==========================================  =====  =====  =================================  =================
+``g_lane[l].u_color_matrix.clip_flag[ch]``  12     S10    sum gate of the matrix, with the   held
+                                                          channel registers
+``g_lane[l].u_color_matrix.result[31]``     4      S11    ``clk_core``, not gated            0 at the 3rd edge
+==========================================  =====  =====  =================================  =================
+
+The clip registers are not reset. S11 reads them only for the pixel
+request that loaded them in the cycle before, so a value held through a
+reset never reaches a port.
 
 
 =========================
@@ -525,6 +554,7 @@ fill_ack, drop flag, beat counter                fill    0 at the 4th edge
 fill_request                                     fill    1 at the 4th edge
 FIFO write pointer                               fill    held, cleared by the flush
 pipeline data, staging words                     core    held
+clip registers of each matrix                    core    held
 macro address and write-data registers           core    held
 FIFO entries                                     fill    held
 synchronizer flip-flops                          both    held
@@ -690,6 +720,7 @@ bank address registers              a pixel request or a staged line write
 coefficient address and write data  a pixel request or a table packet
 staging words                       the load of that word
 configuration registers             their write, and reset
+matrix channel and clip registers   a pixel request in S10, not a packet (sum gate)
 ==================================  ===============================================
 
 Valid bits, lane enables, macro chip and write enables, the stager count,
@@ -1257,78 +1288,63 @@ pad 19.6 mA, so at an equal split the texture unit may spend about
 15 Functional ECO 1
 ==========================
 
+Release 1.3 (commit f32b6d2) is release 1.2 with the clip flag in result
+bit 31 (Chroma sampler interface, section 3.2), which the texture unit's
+display path counts for HDR tone-mapping statistics. The request came
+after release 1.2's layout was closed. That layout had no spare cells
+and its rows were filled, so the flag was made as an ECO of every layer
+on the routed release 1.2 database. This section records how release
+1.3 was built. From revision B the flag is part of the sources and is
+synthesized with the rest of the matrix (section 5).
+
 15.1 Change
 -----------
 
-Release 1.3 is release 1.2 with functional ECO 1, the clip flag in result
-bit 31 (Chroma sampler interface, section 3.2). The texture unit's display
-path counts, for HDR tone-mapping statistics, the pixels whose colour the
-clamp limited. The change came after the layout was closed, so it is made
-on the routed release 1.2 database and not by a new layout. Release 1.2's
-RTL, testbench, vectors, constraints, flow scripts, configurations and
-views stay as they are, and make rebuilds its routed database as the
-start of the ECO. The rebuilt final DEF must equal run 018's (md5
-02364cd0...), or the ECO stops. The files of the ECO are listed below.
+Release 1.2's RTL, testbench, vectors, constraints and flow stayed as
+they were, and make rebuilt its routed database as the start of the
+ECO, which stopped unless the final DEF equalled run 018's (md5
+02364cd0...). The RTL, model and testbench changes were patches that
+make applied to copies in the build, where the patched model wrote the
+vector files, the new clip.vec among them. The ECO had a sign-off
+configuration of its own in each grade, with the locked limits of the
+grade, a ``[frozen]`` table against the start database and goals on the
+ECO's changes, and its views were kept apart from release 1.2's.
 
-==============  ======================================  ========================================
-Item            1.05 GHz                                1.2 GHz
-==============  ======================================  ========================================
-Configuration   signoff/chroma_sampler_eco1.toml        signoff/chroma_sampler_eco1_1200.toml
-Design file     designs/chroma_sampler_eco1.json        designs/chroma_sampler_eco1_1200.json
-Views           views/eco1/                             views/eco1/1200/ (constraints, Liberty)
-make            ``make signoff``                        ``make signoff GRADE=1200``
-==============  ======================================  ========================================
-
-The RTL, model and testbench changes are the patches eco/eco1/rtl.patch,
-model.patch and bench.patch. make applies them to copies in
-build/eco1/src, where the patched model writes the vector files, among
-them the new clip.vec. Both ECO configurations include the locked limits
-of their grade, compare the ECO netlist with the patched RTL and with its
-resynthesized netlist, and hold the layout to the start database in a
-``[frozen]`` table. ``make signoff BASE=1`` judges the release 1.2
-configurations.
+The fold applied the patches to the sources, whose RTL, model,
+testbench and vector files now equal release 1.3's patched copies (run
+023). The patches, the ECO stage, the tap proof and the ECO
+configurations are gone, and ``views/`` holds release 1.3's views until
+revision B is laid out. Release 1.3 is rebuilt from its own commit.
 
 15.2 Taps
 ---------
 
-The clamp of S10 selects each channel register's value with the strict
-compares v < clamp low and v > clamp high. At a value equal to a bound
-both choices give the same value, so synthesis need not have kept a net
-equal to each compare. Before the ECO, every net in the fan-in of each
-lane's channel registers is screened against the compares of the RTL by
-simulation over 4,096 patterns from the sum, carry and clamp registers,
-near the bounds among them, and each net that matches is proved equal to
-the compare, or to its complement, by an SMT solver (scripts/eco_taps.py,
-make eco-taps). The proof is seen to fail on a wrong net, with a
-counterexample (run 019). The result on the routed release 1.2 netlist
-is listed below.
+At a value equal to a bound both choices of the clamp give the same
+value, so synthesis need not have kept a net equal to either strict
+compare of S10. Each net that the ECO tapped was therefore first proved
+equal to its RTL compare, or to its complement, by simulation over
+4,096 patterns and a solver's proof on the routed release 1.2 netlist
+(run 019). No net equalled v > clamp high in any lane, because
+synthesis had built the select of clamp high as (v > clamp high) and
+not (v < clamp low). The select that passes v was proved the complement
+of the channel's clip in all 12 channels, so the ECO took each clip
+from an inverter on that select and built no comparator. Each select
+gained one inverter input as load.
 
-=====================================  ======================================================
-Compare of channel ch                  Proved nets on release 1.2
-=====================================  ======================================================
-v < clamp low                          1 to 3 in every channel of every lane, the first of
-                                       them a mux select of the channel register
-v > clamp high                         none in any lane
-v < clamp low or v > clamp high        one in every channel of every lane, as its
-                                       complement: the select that passes v (fanout 10
-                                       or 11, 9 or 10 mux cells)
-=====================================  ======================================================
-
-Synthesis built the select of clamp high as (v > clamp high) and not
-(v < clamp low), which differs from the compare only when clamp low is
-above clamp high. No comparator of its own is therefore needed: each
-channel's clip is the inverse of its pass select, which is proved for
-all 12 channels. Each select gains one inverter input as load.
+From revision B synthesis builds the compares and the clip logic from
+the folded RTL, so no tap proof is needed. The equivalence of the final
+netlist with the folded RTL is sign-off's equivalence check.
 
 15.3 Implementation
 -------------------
 
-The plan held the OR of a lane's six compares in one flag register in
-S10. The three channels of a lane are spread over 60 to 93 um along the
-east edge, each beside its result pins, and their selects settle 40 to 60 ps
-before the capture edge at 0.832 ns. A first ECO with one register per
-lane, fed by a NAND3 at the mean position of the three selects, missed
-setup at SS on three lanes (run 019), as listed below.
+The plan of the ECO held the OR of a lane's six compares in one flag
+register per lane in S10. The three channels of a lane are spread over
+60 to 93 um along the east edge, each beside its result pins, and their
+selects settle 40 to 60 ps before the capture edge at 0.832 ns. A first
+ECO with one register per lane, fed by a NAND3 at the mean position of
+the three selects, missed setup at SS on three lanes (run 019), as
+listed below.
 
 ====  ===========================  ==================================
 Lane  Setup into the flag, SS      Spread of the lane's selects in y
@@ -1339,10 +1355,10 @@ Lane  Setup into the flag, SS      Spread of the lane's selects in y
 3     -45.7 ps                     13.1 to 106.5 um
 ====  ===========================  ==================================
 
-The ECO therefore holds the clip of each channel in a register of its
-own beside its select, and S11 takes the OR of the three registers, which
-has a whole cycle to cross the lane. The ports see the same function,
-and the RTL patch says the same. The cells are listed below.
+Release 1.3 therefore holds the clip of each channel in a register of
+its own beside its select, and S11 takes the OR of the three registers.
+The folded RTL has the same form (section 5). The cells that the ECO
+added to release 1.2 are listed below.
 
 =============  =====  =========================================================
 Cell           Count  Use and place
@@ -1358,41 +1374,21 @@ HB1xp67        4      delay cells on new scan hops that missed the hold margin
 TIELOx1        -4     ties on D of result[31], removed
 =============  =====  =========================================================
 
-The 36 new cells take 5.9 um2. Each takes the run of abutting filler
-cells nearest its aim in the east 40 um of the core. Only the fillers
-under it are removed (228), and the rows are filled again after routing
-with fillers of new names (34). No other cell moves or changes size. The
-east region rises from 69.0 % to 69.1 % of its 6,205 um2, and 53 um2 stay
-below its 70 % budget.
+The 36 new cells take 5.9 um2 on sites freed from fillers in the east
+40 um of the core, and no other cell moved or changed size. The east
+region rose from 69.0 % to 69.1 % of its rows. Each clip register joined
+the leaf clock net of its channel's registers nearest to it, and was
+stitched into the ``clk_core`` chain whose hop it lengthened least.
+Eight chains grew, to 457 to 460 flops: chains 2, 8, 11, 13 and 15 by
+one flop, 3 and 14 by two and 4 by three. The polarity at ``scan_out``
+changed on the chains that gained an odd number of flops: 2 became
+inverted, and 4, 8, 11, 13 and 15 became true. Revision B stitches its
+chains anew.
 
-Each clip register joins the leaf clock net of its channel's registers
-nearest to it, so 12 leaf nets gain one sink and the tree's cells stay
-in place. Each is stitched into the clk_core chain whose hop it
-lengthens least, and the flop after it takes its scan input from the
-clip register. Eight chains grow, to 457 to 460 flops: chains 2, 8, 11,
-13 and 15 by one flop, 3 and 14 by two and 4 by three. The polarity at
-``scan_out`` changes on the chains that gain an odd number of flops: 2
-becomes inverted, and 4, 8, 11, 13 and 15 become true. Four new scan
-hops missed the 8 ps hold margin at FF on the first route and took one
-delay cell each.
+15.4 Results and verification
+-----------------------------
 
-15.4 Routing
-------------
-
-The nets that the edits touch, the 12 selects, the leaf clock nets, the
-scan enable nets and the enable of bit 30 among them, are routed
-incrementally: the router extends their routed wires to the new pins
-and reroutes only near them. Sign-off counts 96 nets rerouted against
-release 1.2: 36 new, 4 removed and 56 changed. Of the changed nets, 17
-keep every old segment and most others lose a few segments where a
-branch now joins. Seven of the 56 were not touched by the edits: the router
-moved them beside the new cells to clear room. Every other untouched net
-keeps its wires (run 019).
-
-15.5 Results
-------------
-
-The ECO layout's figures at sign-off are listed below beside release
+Release 1.3's figures at sign-off are listed below beside release
 1.2's (run 019 for the ECO, run 018 for release 1.2).
 
 ===========================  ==================  ==================  ==================  ==================
@@ -1405,32 +1401,24 @@ Drop VDD, VSS                0.86, 0.79 %        0.86, 0.79 %        0.98, 0.90 
 Cells, cell area             52,919, 8,318.6     52,951, 8,324.5     52,919, 8,318.6     52,951, 8,324.5
 ===========================  ==================  ==================  ==================  ==================
 
-On the flow's extraction at 0.832 ns the worst setup through the 12
-selects fell from +21.0 ps to +20.1 ps, by the inverter's load, the clip
-registers' D inputs hold +44 ps or more at SS, and D of result[31]
-+256 ps or more. The matrix class keeps +25.5 ps at SS at 0.832 ns on
-sign-off's parasitics (run 019).
+The router extended the touched nets from their routed wires, and
+sign-off counted 96 nets rerouted against release 1.2 (36 new, 4
+removed, 56 changed). Seven of the changed nets had not been touched
+by the edits and were moved beside the new cells (run 019). On the
+flow's extraction at 0.832 ns the worst setup through the 12 selects
+fell from +21.0 ps to +20.1 ps, and the matrix class kept +25.5 ps at
+SS on sign-off's parasitics.
 
-15.6 Verification
------------------
-
-The patched testbench computes bit 31 in its own reference and checks
-it in every run. In every lane it drives each channel to clamp low - 1,
-clamp low, clamp high and clamp high + 1, disables lanes, sends a pixel
-request in the cycle after an offsets-and-clamp packet, sets clamp low
-above clamp high, and sends a request in the first cycle after a core
-reset in mid-traffic. Every run compares its count of flagged pixels
-with its reference's, and the workload prints it. Coverage stays at
-100 % of lines and branches, and every mutant of the default draw is
-caught. Mutants on the new logic came with the draws of seeds 1 to 3
-and were caught.
-
-Sign-off proves the ECO netlist equal to the patched RTL and to its
-resynthesis. A proof of the project's own (make equiv-base) shows the
-ECO netlist equal to the release 1.2 netlist at every output but
-res_data bits 31, 63, 95 and 127, in the functional mode with scan_en
-held at 0. The SI pins are cut from both netlists for it, because the
-longer chains change them; the shift mode is covered by the scan shift
-simulation through every chain at its new length (runs 020 and 021).
-The proof is seen to fail on a copy with res_data[30] inverted
-(run 019).
+The patched testbench computes bit 31 in its own reference and checks it
+in every run. It drives every channel of every lane to clamp low - 1,
+clamp low, clamp high and clamp high + 1, and it covers disabled lanes,
+a pixel request in the cycle after an offsets-and-clamp packet, clamp
+low above clamp high, and a request in the first cycle after a core
+reset in mid-traffic. The head's testbench is that testbench. Sign-off
+proved the ECO netlist equal to the patched RTL and to its resynthesis,
+and a proof of the project's own showed it equal to the release 1.2
+netlist at every output but res_data bits 31, 63, 95 and 127, in the
+functional mode with scan_en at 0 and the SI pins cut (runs 019 to 021).
+The shift mode was covered by the scan shift simulation through every
+chain at its new length. The proof of a netlist against a reference
+netlist stays in the make rules for a later ECO.
