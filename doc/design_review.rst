@@ -1013,3 +1013,108 @@ matched the records. The findings are listed below.
        reset also survived (seed 1); the interface leaves that line free
        to be written or discarded, so no test is made.
      - mutant draw of seed 2 with the patched bench (run 019)
+
+
+=======================================
+9 Review of revision B
+=======================================
+
+The plan of revision B is a new layout of release 1.3's function with
+spare cells in the base layers, which also takes the layout findings
+that releases 1.2 and 1.3 left open. It was reviewed by a reviewer who
+had no part in it and read only the requirements and the plan. The
+reviewer recomputed the area of the spare clusters, the region
+densities, the reach of the spares on their grid, the SLVT share and
+the effect of the lock, and worked a later metal-only ECO through the
+spare cells. Five faults were shown, and the plan was fixed for each.
+Revision B is in progress. Only the fold, which B5 concerns, is done,
+and the other findings are listed with the check that is to cover
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - A spare cluster takes 1.71 um2. The middle band stands at 69.9 %
+       of its 5,262 um2 of rows, 5.3 um2 under its 70 % budget, and 16
+       band clusters add 27.3 um2, which gives 70.42 %. A coarser grid
+       of 25 um still gives 70.22 %, and its Manhattan reach of about
+       25 um misses the plan's reach limit of 15 um. The 20 um grid meets
+       15 um only along a straight line.
+     - high
+     - Open, in progress. The band must recover at least 0.6 points with
+       strictly narrower cells before the spare grid is fixed, measured
+       on the final layout of a trial without spares, because the band
+       grows from 66.9 % at placement to 69.9 % at the end in release
+       1.3. The reach is the Manhattan distance, about 20 um on the
+       20 um grid, and the 25 um grid is dropped. After three failed
+       recoveries the band takes one row of clusters with a stated
+       reach of about 25 um. No budget rises.
+     - planned: the utilization check on the placed and final layouts,
+       the reach figures of the floorplan check, and the run record of
+       the recovery
+   * - B2
+     - A channel has 6 um of rows along 42 um of macro edge, so about
+       two thirds of its registers lie 15 to 42 um from a band cluster
+       at its mouth. A metal-only fix of a texel address path at the
+       die-edge end would detour about 85 um, more than the path's
+       27 ps allow, and a floorplan check that counts only the band and
+       the east would still pass.
+     - medium
+     - Open, in progress. A channel is to get a minimal set (BUFx4f, INVx2
+       and TIELO, 0.22 um2) at its die-edge end only where channel
+       recovery makes room within its 25 % budget. Otherwise the
+       channels are stated as not served, and a change of a bank's
+       registers stays an ECO of every layer. The floorplan check
+       reports the channels' reach as well.
+     - planned: the floorplan check and the specification's section on
+       the spare cells
+   * - B3
+     - Spares made after global placement and marked dont_touch include
+       72 SDFHx1. A dont_touch flip-flop stops the tree builder, and the
+       scan stitcher, which finds SDFH cells by query, would take the
+       spares into the chains. A check of existence and connections
+       alone would miss a spare that was resized or changed in
+       threshold.
+     - medium
+     - Open, in progress. Spare gates are to be made after global
+       placement with dont_touch, and spare flip-flops only after the
+       tree and the chains. The stitcher, the tree builder, the size-down, the
+       repair and the removal of buffers without loads skip
+       ``spare_*`` by name. The check after each stage covers count,
+       cell type, threshold flavour, location and connections.
+     - planned: the flow's spare check after each stage, seen to fail
+       once on a changed spare, and the scan chain counts
+   * - B4
+     - The west end of the band holds ``clk_fill`` and ``clk_core``
+       registers side by side. A later core register built from the
+       westernmost cluster's flip-flop would take a ``clk_fill`` leaf by
+       a rule of the nearest leaf and a ``clk_fill`` chain by a rule of
+       the nearest chain, and within ``clk_core`` the nearest leaf may
+       sit behind a gate with an unrelated enable.
+     - low
+     - Open, in progress. A spare flip-flop is to take its clock from a leaf
+       of its own domain whose gate opens whenever it must load, or
+       from an ungated leaf with the enable built from spare gates, and
+       to join a chain of its own domain.
+     - planned: the crossing check and the scan shift simulation of the
+       next metal-only ECO
+   * - B5
+     - The ECO 1 plan held one flag register per lane, while release
+       1.3 as built holds one per channel, and the fold must equal
+       release 1.3's patched RTL exactly. A specification body written
+       from the plan would list four flag registers that the RTL does
+       not have.
+     - low
+     - Done by the fold. The specification's body is written from the
+       folded RTL, with 12 clip registers in S10 and the OR in S11
+       (sections 5, 7.1 and 8), and section 15 records how release 1.3
+       was built.
+     - run 023 (file comparison with release 1.3's patched copies);
+       later, sign-off's equivalence on the revision B netlist
