@@ -32,13 +32,14 @@ Result bit 31           clip flag of the lane: 1 when the clamp limited R, G or 
                         (interface section 3.2); 0 in every earlier release
 Ports, pins, outline    unchanged, as are the macro placement, the bump plan and the pin order
 Latency, rate           unchanged: 12 cycles, 4.07 and 4.657 Gpixel/s
-Views                   ``views/eco1`` (abstract, macros, pins, scan chains, and the 1.05 GHz
-                        constraints and models) and ``views/eco1/1200``; the models now time
+Views                   ``views`` (abstract, macros, pins, scan chains, and the 1.05 GHz
+                        constraints and models) and ``views/1200``, which were ``views/eco1``
+                        and ``views/eco1/1200`` at the release commit; the models now time
                         ``res_data[32l+31]`` from ``clk_core`` like the other result bits
 Scan chains             chains 2, 8, 11, 13 and 15 are one flop longer, 3 and 14 two, and 4
                         three (457 to 460 flops, 7,565 in all); the polarity at ``scan_out``
                         is now inverted on chain 2 and true on 4, 8, 11, 13 and 15
-                        (section 6.3); the order is in ``views/eco1/scan_chains.txt``
+                        (section 6.3); the order is in ``views/scan_chains.txt``
 Timing at sign-off      setup at SS +77.8 ps (1.05 GHz) and +18.1 ps (1.2 GHz), hold +15.0 ps at
                         SS and +5.1 ps at FF in both grades
 Power, drop             120.7 mW and 137.2 mW at TT; drop 0.86 / 0.79 % and 0.98 / 0.90 % on
@@ -51,21 +52,27 @@ the clamp registers as the colour does, so the texture unit needs no
 change of timing or ordering to use it. A texture unit that ignored bit
 31 because it read 0 must mask it now.
 
+From the next release, revision B (release 1.4, in progress), the flag
+is synthesized from the sources with the rest of the matrix instead of
+being added to a routed layout. The interface stays that of release 1.3
+(Chroma sampler interface, section 3.2), so bit 31 keeps its meaning
+and timing. The scan chains of section 6.3 are release 1.3's, and
+revision B will stitch its own.
+
 
 ===========
 1 Hand-off
 ===========
 
 The views are listed below. ``make views`` builds every one of them from
-the final layout of release 1.3 into ``build/eco1/views`` and reads each
-back. ``make views-commit`` copies the small text views into
-``views/eco1/`` of the repository, and the sign-off configuration of each
-grade holds the committed copies equal to a rebuild. The Liberty and SDC
-views are written for each grade, into ``views/eco1/`` for 1.05 GHz and
-into ``views/eco1/1200/`` for 1.2 GHz. The other views serve both grades,
-because the layout is the same. With ``BASE=1`` the same commands build
-and commit the views of release 1.2, in ``build/views`` and ``views/``
-(``views/1200/``).
+the final layout into ``build/views`` and reads each back. ``make
+views-commit`` copies the small text views into ``views/`` of the
+repository, and the sign-off configuration of each grade holds the
+committed copies equal to a rebuild. The Liberty and SDC views are
+written for each grade, into ``views/`` for 1.05 GHz and into
+``views/1200/`` for 1.2 GHz. The other views serve both grades, because
+the layout is the same. The committed views are those of release 1.3,
+built from its commit, until revision B is laid out.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
