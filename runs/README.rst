@@ -53,6 +53,9 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 022   release 1.3 with the repeated      +77.8        0            +15.0/+5.1  -          0       8,325
       capacity check, both grades,       +18.1        0
       clean checkout, PASS
+023   ECO 1 folded into the sources,     -            -            -           47/0       -       6,870 (synth)
+      bench and placement, working
+      build
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -94,3 +97,11 @@ route overflow of its own.
 Run 020 is the recorded run of both ECO configurations, and runs 021 and
 022 the release runs of release 1.3 in both grades, before and after the
 patched bench's repeated capacity check.
+
+Run 023 checked the fold of ECO 1 into the sources: the file comparison
+with release 1.3's patched copies, the lock check of the release
+commits, the testbench, coverage and mutants on the folded sources, and
+a synthesis and placement of the folded RTL at the 1.2 GHz
+constraints. Its overflow is that of the trial global route after
+placement and its area is synthesis's. No later stage and no sign-off
+of a folded layout was run.
