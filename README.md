@@ -16,18 +16,30 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
+## Status
+
+The head folds functional ECO 1 into the sources: the RTL, model,
+testbench and vectors carry release 1.3's clip flag and equal release
+1.3's patched copies (run 023, [runs/023-fold.rst](runs/023-fold.rst)).
+Revision B (release 1.4), a new layout with spare cells, is in progress,
+so the head is not signed off. The signed-off release is 1.3, commit
+f32b6d2, and the figures in this README are release 1.3's from its
+release run 022 unless another run is named. `views/` and `views/1200/`
+hold release 1.3's views until revision B is laid out.
+
 ## Release 1.3
 
 Release 1.3 is release 1.2 with functional ECO 1, the clip flag in
 result bit 31 (interface section 3.2, specification section 15). The
 change was made as an ECO on the routed release 1.2 database, which
-make rebuilds from release 1.2's unchanged RTL, bench, constraints and
-flow and checks against run 018's DEF (md5 02364cd0...). The RTL, model
-and bench changes are patches in [eco/eco1](eco/eco1) that make applies
-to copies in the build. `make signoff` and `make signoff GRADE=1200`
-build release 1.2 and the ECO and judge the ECO configurations
-`signoff/chroma_sampler_eco1.toml` and `signoff/chroma_sampler_eco1_1200.toml`;
-`BASE=1` judges the release 1.2 configurations instead.
+make rebuilt from release 1.2's unchanged RTL, bench, constraints and
+flow and checked against run 018's DEF (md5 02364cd0...). At the release
+commit the RTL, model and bench changes were patches in `eco/eco1` that
+make applied to copies in the build, and `make signoff` and `make
+signoff GRADE=1200` judged the ECO configurations
+`signoff/chroma_sampler_eco1.toml` and
+`signoff/chroma_sampler_eco1_1200.toml`. The fold removed these from the
+head.
 
 **Signed off in both grades.** Release 1.3 is commit f32b6d2. In a
 fresh clone of it with an empty build folder, `make signoff RELEASE=1`
@@ -40,12 +52,22 @@ each grade, the tap proof and the proof against release 1.2 among them
 (run 022, [runs/022-release.rst](runs/022-release.rst)). Release 1.2's
 layout and the ECO layout rebuilt byte for byte, and every view equal to
 the committed one. Commit 8cd47a6, whose patched bench checked the fill
-FIFO's capacity once, had passed the same way (run 021). Later commits
-change documents and records only.
+FIFO's capacity once, had passed the same way (run 021).
 
-The figures below come from run 022, which equal those of runs 019
-([runs/019-eco1.rst](runs/019-eco1.rst)) to 021, beside release 1.2's
-of run 018.
+`git checkout f32b6d2`, then `make signoff RELEASE=1` and `make signoff
+RELEASE=1 GRADE=1200` in a clean checkout, rebuild release 1.3. Against
+today's lock, which holds the folded testbench and vectors, `signoff run
+signoff/chroma_sampler.toml --only lock` at f32b6d2 fails with
+`FAIL  lock  2 of 3 items passed` and
+`fail files: 5 of 8 locked files are missing or changed: tb/chroma_sampler_tb.sv, tests/cases/basic.vec, tests/cases/clip.vec, tests/cases/config.vec, tests/cases/extremes.vec`,
+and the ECO configuration gives `1 of 2 items passed` with the same
+files (run 023). A whole sign-off of release 1.3 therefore ends in
+SIGNOFF FAIL on the lock check today, and its figures stand as run 022
+recorded them.
+
+The figures below come from run 022 at commit f32b6d2, which equal those
+of runs 019 ([runs/019-eco1.rst](runs/019-eco1.rst)) to 021, beside
+release 1.2's of run 018.
 
 | Figure | Release 1.2 at 1.05 GHz | Release 1.3 at 1.05 GHz | Release 1.2 at 1.2 GHz | Release 1.3 at 1.2 GHz |
 |---|---|---|---|---|
@@ -58,16 +80,17 @@ of run 018.
 | Scan chains | 456 to 580 flops | 456 to 580 flops (eight chains longer) | same layout | same layout |
 | Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
 
-The ECO added 36 cells and removed the four ties that held bit 31 low;
-no other cell moved or changed size, and sign-off's frozen check found
+The ECO added 36 cells and removed the four ties that held bit 31 low.
+No other cell moved or changed size, and sign-off's frozen check found
 the ports, pins, pin order, outline and placement of release 1.2 intact.
-No net of release 1.2 equals the compare v > clamp high, so the ECO taps
-each channel's pass select, which `make eco-taps` proves the complement
-of that channel's clip. The plan's single flag register per lane missed
-setup by up to 45.7 ps, because a lane's three channels lie up to 93 um
-apart along the east edge; each channel therefore has a clip register of
-its own beside its select, and result bit 31 takes their OR in the next
-stage. The added cells are marked in
+No net of release 1.2 equals the compare v > clamp high, so the ECO
+tapped each channel's pass select, which the tap proof of release 1.3
+showed to be the complement of that channel's clip. The plan's single
+flag register per lane missed setup by up to 45.7 ps, because a lane's
+three channels lie up to 93 um apart along the east edge. Each channel
+therefore has a clip register of its own beside its select, and result
+bit 31 takes their OR in the next stage. The folded RTL has the same
+form. The added cells are marked in
 [runs/019/eco1_cells.png](runs/019/eco1_cells.png).
 
 ## Release 1.2
@@ -81,22 +104,24 @@ passed`, and the own checks passed 6 of 6 in each grade (run 018,
 1.2 GHz constraints, serves both grades (run 016,
 [runs/016-grade-closure.rst](runs/016-grade-closure.rst)). `git checkout
 9632c0c && make signoff RELEASE=1` (and `GRADE=1200`) in a clean checkout
-rebuilds it. With today's files, `make signoff BASE=1` and `make signoff
+rebuilds it. At release 1.3, `make signoff BASE=1` and `make signoff
 BASE=1 GRADE=1200` judged the same layout with the release 1.2
 configurations and gave `SIGNOFF PASS chroma_sampler: 30 passed` and
 `SIGNOFF PASS chroma_sampler_1200: 30 passed`, records 17 of 17 and own
-checks 6 of 6, without the release bars (runs 021 and 022).
+checks 6 of 6, without the release bars (runs 021 and 022). Against
+today's lock the lock check at 9632c0c fails on the same five files as
+at f32b6d2 (run 023).
 
 Release 1.1 is commit a5a092f (run 013,
 [runs/013-release.rst](runs/013-release.rst)) and release 1.0 is commit
 f023eaa (run 009, [runs/009-release.rst](runs/009-release.rst)). `git
 checkout a5a092f && make signoff RELEASE=1` (or f023eaa) in a clean
 checkout rebuilds them. Against today's lock, which holds the 1.2 GHz
-grade's limits and the changed testbench, `signoff run
-signoff/chroma_sampler.toml --only lock` at a5a092f fails: `2 of 7
-locked files are missing or changed: signoff/chroma_sampler_1200.limits.toml,
-tb/chroma_sampler_tb.sv`. A whole sign-off of release 1.1 therefore ends
-in SIGNOFF FAIL on the lock check today; its figures stand as run 013
+grade's limits and the folded testbench and vectors, `signoff run
+signoff/chroma_sampler.toml --only lock` at a5a092f fails:
+`6 of 8 locked files are missing or changed: signoff/chroma_sampler_1200.limits.toml, tb/chroma_sampler_tb.sv, tests/cases/basic.vec, tests/cases/clip.vec, tests/cases/config.vec and 1 more`
+(run 023). A whole sign-off of release 1.1 therefore ends in
+SIGNOFF FAIL on the lock check today, and its figures stand as run 013
 recorded them.
 
 The job of the block is done by these results: sign-off passes on the
@@ -104,13 +129,15 @@ rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
 left, and the sustained run on cosited 8K surfaces (`+test=workload`)
 shows the constant latency of 12 core cycles on every result at
 4.07 Gpixel/s at 1.05 GHz and 4.657 Gpixel/s at 1.2 GHz, against the
-2.03 Gpixel/s that 8K60 needs.
+2.03 Gpixel/s that 8K60 needs. The folded sources give the same rates
+and latency in the testbench (run 023).
 
 ## Targets and results
 
 The targets of the specification are given below with the results of
-release 1.3's ECO layout in both grades (run 022), which equal release
-1.2's (run 018) but where noted.
+release 1.3's ECO layout in both grades (run 022, commit f32b6d2), which
+equal release 1.2's (run 018) but where noted. The head has no layout
+of its own that has been signed off.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -134,28 +161,30 @@ release 1.3's ECO layout in both grades (run 022), which equal release
 | Static IR drop per rail | 2 % | 0.86 % / 0.79 % at 1.05 GHz, 0.98 % / 0.90 % at 1.2 GHz | sign-off ir, power |
 | Block's own share of the drop | 1.0 % per rail | 0.98 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20, on the patched RTL too | sign-off coverage, mutants |
-| Result bit 31 (release 1.3) | clip flag, same word as its pixel, no other bit changed | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; proved against release 1.2 at every other output | patched testbench, make checks (eco_taps, equiv_base) |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20, on the patched RTL too and on the folded sources (run 023) | sign-off coverage, mutants |
+| Result bit 31 (release 1.3) | clip flag, same word as its pixel, no other bit changed | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; proved against release 1.2 at every other output | release 1.3's patched testbench and own checks (eco_taps, equiv_base) |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR62, E1 to E4 and the review of ECO 1) and bit-exact reference model.
-- RTL at four lanes, frozen at commit 01a02c7; the shared tap sum after the freeze is proved equal to it (`make equiv-frozen`).
-- Testbench of 12 runs written from the interface, locked since release 1.2, passing on the RTL and on both netlists from random starts at both periods; coverage 100 %, every drawn mutant caught.
+- Specification, interface, design review (DR1 to DR73, E1 to E4, and B5 of the review of revision B) and bit-exact reference model.
+- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in (run 023). At release 1.2 the shared tap sum after the freeze was proved equal to the freeze (`make equiv-frozen`).
+- Testbench of 12 runs written from the interface, release 1.3's bench, now in the sources and locked. It passes on the folded RTL at both periods with coverage 100 % and every drawn mutant caught (run 023), and passed on release 1.3's RTL and netlists from random starts (run 022).
 - Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % (runs 017 and 018).
 - The 1.2 GHz speed grade: closed on release 1.2 (run 016).
-- Functional ECO 1 on the routed release 1.2 layout: patches, tap proof, ECO stage, configurations with a `[frozen]` table and goals, proof against release 1.2, views of both grades in `views/eco1` and `views/eco1/1200`, signed off in both grades from a clean checkout (runs 019 to 022). `tb/pending`, the one list of open items, is empty.
-- Hand-off views of release 1.2 in `views/` and `views/1200/`, held equal to a rebuild by sign-off.
+- Functional ECO 1 on the routed release 1.2 layout, signed off in both grades from a clean checkout of f32b6d2 (runs 019 to 022), and folded into the sources, which equal release 1.3's patched copies file for file (run 023). `tb/pending`, the one list of open items, is empty.
+- Hand-off views of release 1.3 in `views/` and `views/1200/`, as built and signed off at f32b6d2.
 
 Open or weak:
 
-- The clip flag is held in one register per channel (12), not one per lane as the plan had it: with one register a lane's selects, up to 93 um apart, missed setup by up to 45.7 ps (run 019, specification 15.3).
-- No net of release 1.2 equals v > clamp high, so the ECO taps the channels' pass selects, the critical mux selects of S10, each of which gains one inverter input (about 1 ps).
+- Revision B (release 1.4), a new layout with spare cells, is in progress. The head is not signed off: of the folded sources only the testbench, coverage and mutants and a synthesis and placement have run (run 023), and findings B1 to B4 of the review of revision B are open.
+- The releases rebuilt from their commits fail the lock check against today's lock, 1.3 and 1.2 on the testbench and four vector files and 1.1 on six files (sections Release 1.3 and Release 1.2). Their figures stand as their release runs recorded them.
+- `make equiv-frozen` was not run after the fold. The RTL of the freeze commit has no clip flag, so its proof against the freeze would differ at the four flag bits.
+- No net of release 1.2 equals v > clamp high, so release 1.3's ECO taps the channels' pass selects, the critical mux selects of S10, each of which gains one inverter input (about 1 ps).
 - Seven nets that the ECO did not touch were moved by the router beside the new cells; every other untouched net keeps its wires (run 019).
-- The proof against release 1.2 (`make equiv-base`) covers the functional mode with the SI pins cut; the shift mode rests on the scan shift simulation through every chain.
-- A draw of mutants at another seed than the configured one leaves one survivor outside the ECO, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded. A second, one bit of the fill FIFO's read pointer synchronizer, is caught by the patched bench's repeated capacity check (DR73); the locked bench of release 1.2 keeps the single check and would miss it.
+- Release 1.3's proof against release 1.2 (`make equiv-base` at f32b6d2, kept at the head as `make equiv-reference`) covers the functional mode with the SI pins cut; the shift mode rests on the scan shift simulation through every chain.
+- A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded. A second, one bit of the fill FIFO's read pointer synchronizer, is caught by the bench's repeated capacity check (DR73), which release 1.2's bench lacks.
 - The `VDD` drop at 1.2 GHz is 0.98 %, within the block's 1.0 % share with 0.02 points to spare; the 0.95 % that the closure plan asked of the grid before the swaps holds on `VSS` (0.90 %) and not on `VDD`, whose worst pin is a macro clock inverter at the north edge (run 016).
 - The write half of row pair 0's vertical table keeps 34.7 ps at 0.832 ns, below the 60 ps that the closure plan meant to keep. Its 64 ps of clock lead is measured against the mean of all registers, gives the read about 15 ps and costs the write about 90 ps, and the flow does not check a write half when it moves a lead (DR49).
 - Hold at FF has 5.1 ps of sign-off margin at the request and fill ports (release 1.2: 4.8 ps, release 1.1: 6.7 ps); the flow reads those port paths 1 to 2 ps kinder than sign-off.
@@ -168,24 +197,25 @@ Open or weak:
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
 - No current density is judged on the grid, because the kit gives no limit; the macro path from M4 to M6 keeps the cuts of release 1.0 (DR31).
 - The M8 and M9 straps drift 0.05 um west of the bump pads in every 50 um, so the westmost fed strap of a pad lies partly outside it (DR33).
-- Release 1.1's rebuild command now fails the lock check against today's lock (section Release 1.2).
 
 ## Hand-off views
 
-`make views` builds the views from the final layout into `build/eco1/views`
-(release 1.3; `BASE=1`: `build/views`, release 1.2) and reads each one back: GDS, LEF, the routed netlist, SPEF at SS, TT
+`make views` builds the views from the final layout into `build/views`
+and reads each one back: GDS, LEF, the routed netlist, SPEF at SS, TT
 and FF, Liberty models of the func and shift modes at SS, TT and FF, the
 SDC of each mode as the layout holds it, macro placement, pin order and
 scan chain order. `make views-commit` copies the small text views into
-[views/eco1/](views/eco1) (release 1.3) or [views/](views) (`BASE=1`), where they are committed; GDS, netlist and SPEF are
-built only. The [integration notes](doc/integration.rst) describe them.
+[views/](views) and [views/1200/](views/1200), where they are committed;
+GDS, netlist and SPEF are built only. The committed views are release
+1.3's until revision B is laid out. The
+[integration notes](doc/integration.rst) describe them.
 
 ## Building and checking
 
 The test command, which CI runs, is `make ci`. It runs the model's unit
 tests, the sign-off command on the sources (lock, design, testbench,
 coverage and mutants, and lock, design and testbench of the 1.2 GHz
-grade and of both ECO configurations on the patched copies), the flow through placement, equivalence of the
+grade), the flow through placement, equivalence of the
 placed netlist to the RTL, the early sign-off on the placed DEF, the
 floorplan and scan target check, and the scan shift and reset
 simulations on the placed netlist. It ends with one line `N passed, M
@@ -197,14 +227,12 @@ failed`.
 | `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout`, at the constraints of `LAYOUT_GRADE` (1200 by default) |
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
-| `make eco-sources`, `make eco-synth` | patched copies of the RTL, model and testbench in `build/eco1/src` with the vectors of the patched model, and synthesis of the patched RTL |
-| `make eco-taps`, `make eco1` | the proof of the tapped nets on the release 1.2 netlist, and the ECO stage on the routed release 1.2 database into `build/eco1/layout` |
-| `make equiv-base`, `make eco-paths` | the proof of the ECO netlist against release 1.2 at `scan_en` 0, and the worst S10 and S11 paths before and after the ECO |
-| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the ECO configuration, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout; `BASE=1` judges release 1.2 |
+| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the configuration of the grade, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
-| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit |
-| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, and for the ECO the tap proof and the proof against release 1.2 |
+| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit, which has no clip flag |
+| `make equiv-reference`, `make lane-paths` | for a later ECO: the proof of a netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics |
+| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
 The machine's `signoff` command is the project's sign-off, and only its
