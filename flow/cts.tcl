@@ -77,6 +77,102 @@ foreach inverter $merged {
     }
 }
 global_connect
+
+# Inverter size from the macro pin load
+#
+# Each inverter takes the smallest size whose output slew at SS, for an
+# input slew at the tree's aim, stays within its own aim at the macro
+# pin. The size is set before the tree and the leads, and the repair
+# may not change it later, since a larger inverter loads the net above
+# it and moves the lead that was set on it.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc table_values {text} {
+    return [lmap row [regexp -all -inline {"[^"]*"} $text] {split [string trim $row {" }] ,}]
+}
+
+proc interpolate {x points values} {
+    set last [expr {[llength $points] - 1}]
+    set i 1
+    while {$i < $last && $x > [lindex $points $i]} {
+        incr i
+    }
+    set x0 [lindex $points [expr {$i - 1}]]
+    set x1 [lindex $points $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+}
+
+proc output_slew {master slew load} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        fail "no threshold flavour in $master"
+    }
+    set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+    if {![info exists ::inverter_library($vt)]} {
+        set file [lsearch -inline -glob $::corner_libs(slow) *_INVBUF_${vt}_SS_*]
+        if {$file eq ""} {
+            fail "no INVBUF ${vt} SS library for $master"
+        }
+        set channel [open $file rb]
+        set data [read $channel]
+        close $channel
+        if {[string match *.gz $file]} {
+            set data [zlib gunzip $data]
+        }
+        set ::inverter_library($vt) $data
+    }
+    set text $::inverter_library($vt)
+    set start [string first "cell ($master)" $text]
+    if {$start < 0} {
+        fail "$master is not in the ${vt} SS library"
+    }
+    set end [string first "\n  cell (" $text [expr {$start + 1}]]
+    set cell [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set worst 0.0
+    foreach table {rise_transition fall_transition} {
+        set pattern [string map [list @ $table] {@ \(\w+\) \{\s*index_1 \(("[^"]+")\);\s*index_2 \(("[^"]+")\);\s*values \(([^;]*)\);}]
+        if {![regexp $pattern $cell -> slews loads rows]} {
+            fail "no $table table in $master"
+        }
+        set slews [lindex [table_values $slews] 0]
+        set loads [lindex [table_values $loads] 0]
+        set column [lmap row [table_values $rows] {interpolate $load $loads $row}]
+        set worst [expr {max($worst, [interpolate $slew $slews $column])}]
+    }
+    return $worst
+}
+
+estimate_parasitics -placement
+regexp {^INVx[0-9]+(_ASAP7_75t_.*)$} $macro_clock_inverter -> inverter_flavour
+set inverter_masters [dict create]
+foreach pin $macro_pins {
+    set net      [$pin getNet]
+    set inverter [net_driver $net]
+    set load     [get_property [get_nets [$net getName]] capacitance]
+    set chosen   ""
+    foreach size $inverter_sizes {
+        set master INVx$size$inverter_flavour
+        if {[output_slew $master $clock_slew_aim $load] <= $macro_clock_inverter_slew} {
+            set chosen $master
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        fail "no inverter drives [format %.1f $load] fF at [[$pin getInst] getName] within $macro_clock_inverter_slew ps"
+    }
+    $inverter swapMaster [[ord::get_db] findMaster $chosen]
+    dict set inverter_masters [$inverter getName] $chosen
+    puts [format "macro clock inverters: %s %s for %.1f fF, %.1f ps" [$inverter getName] $chosen $load \
+        [output_slew $chosen $clock_slew_aim $load]]
+}
 detailed_placement
 puts "macro clock inverters: $index, one for each macro"
 
@@ -106,6 +202,19 @@ clock_tree_synthesis -latency_as_skew \
     -max_skew      $clock_max_skew \
     -max_sink_slew $clock_slew_aim
 report_cts -out_file $layout_dir/reports/cts.txt
+
+# The tree builder sizes the macro clock inverters for its own leaf
+# slew, which loads the nets above them more, so they take back the
+# size chosen from their macro pin.
+set resized 0
+dict for {name master} $inverter_masters {
+    set inverter [$block findInst $name]
+    if {[[$inverter getMaster] getName] ne $master} {
+        $inverter swapMaster [[ord::get_db] findMaster $master]
+        incr resized
+    }
+}
+puts "macro clock inverters: $resized sized back after the tree"
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival.
@@ -117,11 +226,12 @@ write_figures cts_tree [concat [timing_figures] [clock_figures]]
 # Macro clock lead -----------------------------------------------------
 
 # The rest of the lead comes from moving each macro's inverter up the
-# tree, a buffer at a time, until its clock pin leads the registers'
-# mean arrival by the set amount, or until the move would take the slew
-# of the net over the tree's aim even with the net's driver sized up,
-# one size past the tree's largest buffer at most. A buffer left
-# without loads is removed.
+# tree, or from a buffer of its own on a net above. The lead is counted
+# from the registers that capture the macro's read data, and every
+# change is judged on both halves of the macro's paths at SS: the read
+# half must reach the setup margin and the write half its own floor,
+# and within those the lead comes nearest the aim. Where no choice
+# meets both, the one with the most slack on the worse half is taken.
 proc macro_clock_pin {inverter} {
     foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -129,15 +239,6 @@ proc macro_clock_pin {inverter} {
         }
     }
     fail "macro clock inverter [$inverter getName] drives no macro"
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 # worst slew, ps, at the pins of a net
@@ -152,24 +253,173 @@ proc net_slew {net} {
     return $worst
 }
 
-set register_mean [dict get [clock_figures] ${scan_core_clock}_latency_mean]
+# A buffer whose net has lost its last load goes, and so does every
+# buffer above it that is left with nothing to drive.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+                || [string match spare_* [$driver getName]]} {
+            return
+        }
+        set upper [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+# Pins of each macro: its clock, its inputs (the write half) and its
+# outputs (the read half), and the clock pins of its read registers.
+set macro_paths [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name    [$inst getName]
+    set cell    [get_cells $name]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs  {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_full_name $pin] ne [get_full_name [get_pins $name/clk]]} {
+            lappend inputs $pin
+        }
+    }
+    set readers {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {[llength $clock] == 1} {
+            lappend readers $clock
+        }
+    }
+    if {![llength $inputs] || ![llength $readers]} {
+        fail "macro $name has no write pins or no read registers"
+    }
+    dict set macro_paths $name [list [get_pins $name/clk] $inputs $outputs $readers]
+}
+
+proc macro_lead {macro} {
+    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
+    set arrivals {}
+    foreach pin $readers {
+        set arrival [clock_arrival $pin slow $::scan_core_clock]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrival [clock_arrival $clock slow $::scan_core_clock]
+    if {![llength $arrivals] || $arrival eq ""} {
+        fail "no clock arrival at $macro or its read registers"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $arrival}]
+}
+
+# lead on the read registers, write and read half slack, ps at SS
+proc macro_judge {macro} {
+    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
+    set write [find_timing_paths -path_delay max -corner slow -to $inputs]
+    set read  [find_timing_paths -path_delay max -corner slow -through $outputs]
+    if {![llength $write] || ![llength $read]} {
+        fail "no timed write or read path at $macro"
+    }
+    return [list [macro_lead $macro] [get_property [lindex $write 0] slack] [get_property [lindex $read 0] slack]]
+}
+
+proc macro_aim {macro} {
+    if {[macro_role $macro] eq "vertical"} {
+        return [list $::macro_clock_lead_vertical $::macro_write_floor_vertical]
+    }
+    return [list $::macro_clock_lead $::macro_write_floor]
+}
+
+# 1 if the judged figures a are a better choice than b
+proc lead_better {a b macro} {
+    lassign [macro_aim $macro] aim floor
+    set ranks {}
+    foreach judged [list $a $b] {
+        lassign $judged lead write read
+        if {$write >= $floor && $read >= $::setup_margin} {
+            lappend ranks [list 0 [expr {abs($lead - $aim)}]]
+        } else {
+            lappend ranks [list 1 [expr {-min($write, $read)}]]
+        }
+    }
+    lassign $ranks first second
+    if {[lindex $first 0] != [lindex $second 0]} {
+        return [expr {[lindex $first 0] < [lindex $second 0]}]
+    }
+    return [expr {[lindex $first 1] < [lindex $second 1] - 0.1}]
+}
+
+proc lead_line {macro judged} {
+    lassign $judged lead write read
+    return [format "lead %.1f ps, write %.1f ps, read %.1f ps" $lead $write $read]
+}
+
+# Macro halves to SLVT
+#
+# The write half of a macro is launched by scan flops that also drive
+# the chain, and the swaps of the repair never reach it while it meets
+# the margin. Cells on either half under its target take their SLVT
+# twin before the leads are chosen, so that the lead is not bought from
+# a write half that the flavour alone would give back.
+estimate_parasitics -placement
+set half_swaps 0
+lassign [slvt_counts] slvt_cells all_cells
+dict for {macro pins} $macro_paths {
+    lassign $pins clock inputs outputs readers
+    lassign [macro_aim $macro] aim floor
+    set paths [concat \
+        [find_timing_paths -path_delay max -corner slow -to $inputs -slack_max $floor \
+             -group_path_count 1000 -endpoint_path_count 1] \
+        [find_timing_paths -path_delay max -corner slow -through $outputs -slack_max $setup_margin \
+             -group_path_count 1000 -endpoint_path_count 1]]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set inst [db_inst [get_full_name $cell]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(ICG|HB)} $master] || [string match hold* [$inst getName]]
+                    || ![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]
+                    || [[ord::get_db] findMaster $twin] eq "NULL"} {
+                continue
+            }
+            if {100.0 * ($slvt_cells + $half_swaps + 1) / $all_cells > $slvt_cap} {
+                break
+            }
+            replace_cell [$inst getName] $twin
+            incr half_swaps
+        }
+    }
+}
+puts "macro clock lead: $half_swaps cells of the macro halves to SLVT"
+
 set inverters {}
 foreach inst [$block getInsts] {
     if {[string match macro_clock_inverter_* [$inst getName]]} {
         lappend inverters $inst
     }
 }
+
+# Walk up the tree
+#
+# A step moves the inverter to the net above its buffer, with that
+# net's driver sized up for the added wire if the slew needs it, one
+# size past the tree's largest buffer at most.
 set moves 0
 foreach inverter $inverters {
-    set pin [macro_clock_pin $inverter]
-    for {set step 0} {$step < $macro_clock_steps} {incr step} {
-        set arrival [clock_arrival [get_pins $pin] slow $scan_core_clock]
-        if {$arrival eq ""} {
-            fail "no clock arrival at $pin"
-        }
-        if {$register_mean - $arrival >= $macro_clock_lead} {
-            break
-        }
+    set pin    [macro_clock_pin $inverter]
+    set macro  [lindex [split $pin /] 0]
+    set aim    [lindex [macro_aim $macro] 0]
+    estimate_parasitics -placement
+    set judged [macro_judge $macro]
+    for {set step 0} {$step < $macro_clock_steps && [lindex $judged 0] < $aim} {incr step} {
         set net    [[$inverter findITerm A] getNet]
         set buffer [net_driver $net]
         if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
@@ -179,7 +429,6 @@ foreach inverter $inverters {
         [$inverter findITerm A] disconnect
         [$inverter findITerm A] connect $upper
         estimate_parasitics -placement
-        # a driver of the upper net too weak for the added wire is sized up
         set upper_driver [net_driver $upper]
         set upper_master [$upper_driver getMaster]
         foreach size [list $clock_root_buffer $clock_buffer_largest] {
@@ -187,44 +436,122 @@ foreach inverter $inverters {
             $upper_driver swapMaster [[ord::get_db] findMaster $size]
             estimate_parasitics -placement
         }
-        if {[net_slew $upper] > $clock_slew_aim} {
+        set trial ""
+        if {[net_slew $upper] <= $clock_slew_aim} {
+            set trial [macro_judge $macro]
+        }
+        if {$trial eq "" || ![lead_better $trial $judged $macro]} {
             $upper_driver swapMaster $upper_master
             [$inverter findITerm A] disconnect
             [$inverter findITerm A] connect $net
             estimate_parasitics -placement
             break
         }
-        if {[llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-        }
+        remove_unloaded $net
+        set judged $trial
         incr moves
     }
 }
+
+# Lead buffers
+#
 # A whole step up the tree moves a clock pin by a leaf stage, about
 # 50 ps at SS, which is more than a vertical table's write half can
-# give. A macro still short of its aim hangs its inverter on one of the
-# two nets above its driver instead, through a buffer of its own, of
-# the net, spot and size that bring its lead nearest the aim without
-# taking either net over the slew aim.
-proc macro_lead_aim {pin} {
-    if {[macro_role [[$pin getInst] getName]] eq "vertical"} {
-        return $::macro_clock_lead_vertical
+# give. A macro whose walk left it short hangs its inverter on one of
+# the two nets above its driver instead, through a buffer of its own.
+# Each trial stands on a free legal site near the tap, halfway to the
+# inverter or beside it, so that its slews and lead are those that the
+# layout keeps.
+set row_step  [expr {round($row_height * $dbu)}]
+set row_cells [dict create]
+set row_base  ""
+foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    dict set row_cells $y {}
+    if {$row_base eq "" || $y < $row_base} {
+        set row_base $y
     }
-    return $::macro_clock_lead
+}
+proc take_rows {box} {
+    set first [expr {($::row_base + ([$box yMin] - $::row_base) / $::row_step * $::row_step)}]
+    for {set y $first} {$y < [$box yMax]} {incr y $::row_step} {
+        if {$y + $::row_step > [$box yMin] && [dict exists $::row_cells $y]} {
+            dict lappend ::row_cells $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        take_rows [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        take_rows [$blockage getBBox]
+    }
+}
+
+# the free site nearest a spot for a cell of the given width, as
+# {x y orientation}, from the rows within a few row heights
+proc free_site {x y width} {
+    set best ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set distance_y [expr {abs([$box yMin] - $y)}]
+        if {$distance_y > 6 * $::row_step || ($best ne "" && $distance_y >= [lindex $best 3])} {
+            continue
+        }
+        set site  [[$row getSite] getWidth]
+        set taken [dict get $::row_cells [$box yMin]]
+        set first [expr {round(double($x - [$box xMin]) / $site)}]
+        for {set offset 0} {$offset < 400} {incr offset} {
+            if {$best ne "" && $offset * $site + $distance_y >= [lindex $best 3]} {
+                break
+            }
+            set found 0
+            foreach index [list [expr {$first + $offset}] [expr {$first - $offset}]] {
+                set left  [expr {[$box xMin] + $index * $site}]
+                set right [expr {$left + $width}]
+                if {$left < [$box xMin] || $right > [$box xMax]} {
+                    continue
+                }
+                set free 1
+                foreach span $taken {
+                    if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $left [$box yMin] [$row getOrient] [expr {abs($left - $x) + $distance_y}]]
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        fail "no free site near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+    }
+    return [lrange $best 0 2]
 }
 
 set lead_buffers 0
+set widest [[[ord::get_db] findMaster [lindex $macro_lead_buffers end]] getWidth]
 foreach inverter $inverters {
-    set pin  [macro_clock_pin $inverter]
-    set aim  [macro_lead_aim [[$block findInst [lindex [split $pin /] 0]] findITerm clk]]
-    set lead [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
-    set net  [[$inverter findITerm A] getNet]
-    if {$lead >= $aim} {
+    set pin    [macro_clock_pin $inverter]
+    set macro  [lindex [split $pin /] 0]
+    set net    [[$inverter findITerm A] getNet]
+    estimate_parasitics -placement
+    set judged [macro_judge $macro]
+    lassign [macro_aim $macro] aim floor
+    if {[lindex $judged 0] >= $aim && [lindex $judged 1] >= $floor && [lindex $judged 2] >= $setup_margin} {
         continue
     }
 
-    # the nets above, each with the spot where its branch leaves it
     set taps {}
     set driver [net_driver $net]
     for {set level 0} {$level < 2} {incr level} {
@@ -243,12 +570,10 @@ foreach inverter $inverters {
         "macro_clock_lead_buffer_$lead_buffers"]
     set branch [odb::dbNet_create $block "macro_clock_lead_$lead_buffers"]
     $branch setSigType CLOCK
-    $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $branch
     [$inverter findITerm A] disconnect
     [$inverter findITerm A] connect $branch
 
-    # the buffer stands at the tap, halfway to the inverter or beside it
     lassign [$inverter getLocation] inverter_x inverter_y
     set best ""
     foreach tap $taps {
@@ -257,23 +582,25 @@ foreach inverter $inverters {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $upper
         foreach share {0.0 0.5 1.0} {
-            set spot [list [expr {round($tap_x + $share * ($inverter_x - $tap_x))}] \
-                           [expr {round($tap_y + $share * ($inverter_y - $tap_y))}]]
-            $buffer setLocation {*}$spot
+            set site [free_site [expr {round($tap_x + $share * ($inverter_x - $tap_x))}] \
+                                [expr {round($tap_y + $share * ($inverter_y - $tap_y))}] $widest]
+            $buffer setOrient [lindex $site 2]
+            $buffer setLocation {*}[lrange $site 0 1]
+            $buffer setPlacementStatus PLACED
             foreach size $macro_lead_buffers {
                 $buffer swapMaster [[ord::get_db] findMaster $size]
                 estimate_parasitics -placement
                 if {[net_slew $upper] > $clock_slew_aim || [net_slew $branch] > $clock_slew_aim} {
                     continue
                 }
-                set trial [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
-                if {$best eq "" || abs($trial - $aim) < abs([lindex $best 3] - $aim)} {
-                    set best [list $upper $spot $size $trial]
+                set trial [macro_judge $macro]
+                if {$best eq "" || [lead_better $trial [lindex $best 3] $macro]} {
+                    set best [list $upper $site $size $trial]
                 }
             }
         }
     }
-    if {$best eq "" || abs([lindex $best 3] - $aim) >= abs($lead - $aim)} {
+    if {$best eq "" || ![lead_better [lindex $best 3] $judged $macro]} {
         [$inverter findITerm A] disconnect
         [$inverter findITerm A] connect $net
         odb::dbInst_destroy $buffer
@@ -281,29 +608,54 @@ foreach inverter $inverters {
         estimate_parasitics -placement
         continue
     }
-    lassign $best upper spot size trial
+    lassign $best upper site size trial
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $upper
-    $buffer setLocation {*}$spot
+    $buffer setOrient [lindex $site 2]
+    $buffer setLocation {*}[lrange $site 0 1]
     $buffer swapMaster [[ord::get_db] findMaster $size]
-    if {[llength [$net getITerms]] == 1} {
-        set unused [net_driver $net]
-        odb::dbInst_destroy $unused
-        odb::dbNet_destroy $net
-    }
+    take_rows [$buffer getBBox]
+    remove_unloaded $net
     estimate_parasitics -placement
-    puts [format "macro clock lead: %s from %.1f to %.1f ps by %s on %s" [string map {\\ {}} $pin] \
-        $lead $trial $size [$upper getName]]
+    puts [format "macro clock lead: %s from %s to %s by %s on %s" [string map {\\ {}} $pin] \
+        [lead_line $macro $judged] [lead_line $macro $trial] $size [$upper getName]]
     incr lead_buffers
 }
 puts "macro clock lead: $lead_buffers lead buffers"
 
+# The leads are set, so the inverters keep their size from here on.
+set_dont_touch [get_cells macro_clock_inverter_*]
+
+# Leads after legalization
+set lead_sites [dict create]
+foreach inst [$block getInsts] {
+    if {[string match macro_clock_lead_buffer_* [$inst getName]]} {
+        dict set lead_sites [$inst getName] [$inst getLocation]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
+dict for {name location} $lead_sites {
+    set buffer [$block findInst $name]
+    if {[$buffer getLocation] ne $location} {
+        fail "legalization moved $name from a site that was free"
+    }
+    foreach iterm [list [$buffer findITerm A] [$buffer findITerm Y]] {
+        if {[net_slew [$iterm getNet]] > $clock_slew_aim} {
+            fail [format "the net at %s/%s has %.1f ps of slew, over the aim" $name \
+                [[$iterm getMTerm] getName] [net_slew [$iterm getNet]]]
+        }
+    }
+}
+
+set register_mean [dict get [clock_figures] ${scan_core_clock}_latency_mean]
 puts "macro clock lead: $moves moves, register mean [format %.1f $register_mean] ps"
-foreach pin $macro_clock_pins {
-    set lead [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
-    puts [format "macro clock lead: %-52s %6.1f ps" [string map {\\ {}} $pin] $lead]
+foreach inverter $inverters {
+    set pin   [macro_clock_pin $inverter]
+    set macro [lindex [split $pin /] 0]
+    set mean_lead [expr {$register_mean - [clock_arrival [get_pins $pin] slow $scan_core_clock]}]
+    puts [format "macro clock lead: %-52s %s, on the mean %.1f ps, %s" [string map {\\ {}} $pin] \
+        [lead_line $macro [macro_judge $macro]] $mean_lead [[$inverter getMaster] getName]]
 }
 
 # Timing repair --------------------------------------------------------
@@ -311,8 +663,7 @@ foreach pin $macro_clock_pins {
 # The failing paths take SLVT first, and the repair then changes only
 # the cells of paths still short. The repair is told to keep threshold
 # voltages: with swaps allowed, its sizing pass traded slack on paths
-# that met for leakage and left the filter sums 40 ps short. It still
-# sizes the macro clock inverters into SLVT cells of other sizes. The
+# that met for leakage and left the filter sums 40 ps short. The
 # timer keeps the SI checks with scan_en held low, so the hold repair
 # also covers the shift paths.
 repair_limits

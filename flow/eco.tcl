@@ -164,13 +164,29 @@ if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
 # followed by another.
 # repair_design leaves clock nets alone. A tree net whose slew passes
 # the aim gets its driver one size up in the clock buffer list, and the
-# largest buffer takes the next two sizes of the library.
+# largest buffer takes the next two sizes of the library. The macro
+# clock inverters keep the size that their leads were set with, so a
+# lead buffer over the aim at an inverter's input is sized up instead,
+# past its own list into the tree's.
 proc repair_clock_slews {} {
-    set sizes [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]
+    set tree_sizes [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]
+    set lead_sizes $::macro_lead_buffers
+    foreach size $tree_sizes {
+        if {$size ni $lead_sizes} {
+            lappend lead_sizes $size
+        }
+    }
     set resized 0
     foreach inst [$::block getInsts] {
+        if {[string match clkbuf_* [$inst getName]]} {
+            set sizes $tree_sizes
+        } elseif {[string match macro_clock_lead_buffer_* [$inst getName]]} {
+            set sizes $lead_sizes
+        } else {
+            continue
+        }
         set at [lsearch -exact $sizes [[$inst getMaster] getName]]
-        if {![string match clkbuf_* [$inst getName]] || $at < 0 || $at == [llength $sizes] - 1} {
+        if {$at < 0 || $at == [llength $sizes] - 1} {
             continue
         }
         set worst 0.0
@@ -185,31 +201,7 @@ proc repair_clock_slews {} {
             incr resized
         }
     }
-    puts "eco: $resized clock buffers one size up for slew"
-
-    # The walk hangs a macro's clock inverter on an upper net, which can
-    # leave its input over the aim behind the largest buffer, so such an
-    # inverter also takes the next smaller size, whose input loads the
-    # net less.
-    set smaller 0
-    foreach inst [$::block getInsts] {
-        if {![string match macro_clock_inverter_* [$inst getName]]} {
-            continue
-        }
-        set slew [get_property [get_pins "[$inst getName]/A"] slew_max]
-        if {![string is double -strict $slew] || $slew <= $::clock_slew_aim} {
-            continue
-        }
-        if {![regexp {^INVx([0-9]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavour]} {
-            continue
-        }
-        set at [lsearch -exact $::inverter_sizes $size]
-        if {$at > 0} {
-            $inst swapMaster [[ord::get_db] findMaster INVx[lindex $::inverter_sizes [expr {$at - 1}]]$flavour]
-            incr smaller
-        }
-    }
-    puts "eco: $smaller macro clock inverters one size down for slew"
+    puts "eco: $resized clock and lead buffers one size up for slew"
 }
 
 proc eco_round {round limits_short setup_short hold_short} {

@@ -207,8 +207,11 @@ set clock_root_buffer    BUFx12_ASAP7_75t_L
 set clock_buffer_largest BUFx16f_ASAP7_75t_L
 set clock_buffer_routed  BUFx24_ASAP7_75t_L
 set macro_clock_inverter INVx4_ASAP7_75t_L
-# inverter sizes of the library, for the ECO's slew repair
+# Inverter sizes of the library. Each macro's inverter takes the
+# smallest one whose output slew at SS, for an input at the slew aim,
+# is within this many ps at the macro pin (25 fF there gives INVx11).
 set inverter_sizes       {1 2 3 4 5 6 8 11 13}
+set macro_clock_inverter_slew 45
 # ps; the sign-off bar of 60 ps is at TT. The tree is built to it at SS
 # with room for what routed wires add.
 set clock_max_slew       60
@@ -218,15 +221,20 @@ set clock_max_skew       40
 # period of the grade that the layout is built for, 47 ps at 952 ps and
 # 41 ps at 832 ps
 set port_register_window [expr {int(floor(0.05 * [setting CORE_PERIOD_PS 952]))}]
-# ps by which every macro's clock pin leads the registers' mean arrival
-# at the slow corner, the part of it that the tree builds as skew (none
-# here, so the tree balances the macro pins with the registers), and
-# the most buffers that a macro's inverter may then move up
+# ps by which every macro's clock pin leads the mean arrival of its own
+# read registers at the slow corner, the part of it that the tree
+# builds as skew (none here, so the tree balances the macro pins with
+# the registers), and the most buffers that a macro's inverter may then
+# move up
 set macro_clock_lead     40
 # The vertical tables' reads add a rotation select and a fan-out to
 # eight copies of each tap, so they aim 15 ps further. A macro short of
 # its aim after the walk may take one of these buffers on a net above.
 set macro_clock_lead_vertical 55
+# ps of setup slack at SS that the write half of a macro keeps while its
+# lead is set; the read half is held to the setup margin
+set macro_write_floor          10
+set macro_write_floor_vertical 60
 set macro_lead_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set macro_clock_skew     0
 set macro_clock_steps    3
