@@ -302,6 +302,51 @@ proc swap_to_margin {stage margin} {
     return $swaps
 }
 
+# repair_design leaves clock nets alone. A tree net whose slew passes
+# the aim gets its driver one size up: a tree buffer in the list given,
+# a lead buffer in its own list and then the tree's, a clock gate in its
+# library's sizes, since the smallest gate can drive a wide gated
+# tree's first buffer. The macro clock inverters keep the size that
+# their leads were set with. One pass; returns the number resized.
+proc repair_clock_slews {aim tree_sizes} {
+    set lead_sizes $::macro_lead_buffers
+    foreach size $tree_sizes {
+        if {$size ni $lead_sizes} {
+            lappend lead_sizes $size
+        }
+    }
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output Y
+        if {[string match clkbuf_* [$inst getName]]} {
+            set sizes $tree_sizes
+        } elseif {[string match macro_clock_lead_buffer_* [$inst getName]]} {
+            set sizes $lead_sizes
+        } elseif {[regexp {^ICGx[0-9]+(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
+            set sizes [lmap size {1 2 3 4 5} {string cat ICGx$size $flavour}]
+            set output GCLK
+        } else {
+            continue
+        }
+        set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$at < 0 || $at == [llength $sizes] - 1} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst > $aim} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+            incr resized
+        }
+    }
+    return $resized
+}
+
 # Hold repair may take the kit's delay cells, which the platform bars
 # along with its weak cells; each gives a scan shift path about as much
 # delay as two of the smallest buffers in less area.

@@ -221,6 +221,24 @@ detailed_placement
 set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Tree slews with room for routing
+
+# On the routed layout the first net of a wide gated tree read 14 ps
+# over its placement estimate, where most tree nets read 5 or 6 ps
+# over, so the tree is held to a tighter aim here, before the leads are
+# set and the repair balances the paths around them.
+set resized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set count [repair_clock_slews $clock_slew_tree_aim [concat $clock_buffers $clock_buffer_largest]]
+    if {$count == 0} {
+        break
+    }
+    incr resized $count
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "clock tree: $resized tree buffers and clock gates one size up for the $clock_slew_tree_aim ps aim"
 write_figures cts_tree [concat [timing_figures] [clock_figures]]
 
 # Macro clock lead -----------------------------------------------------

@@ -172,48 +172,6 @@ if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
 # the touched nets again and extracts anew. Rerouting takes a little of
 # the hold margin back, so a round that leaves hold under its floor is
 # followed by another.
-# repair_design leaves clock nets alone. A tree net whose slew passes
-# the aim gets its driver one size up in the clock buffer list, and the
-# largest buffer takes the next two sizes of the library. The macro
-# clock inverters keep the size that their leads were set with, so a
-# lead buffer over the aim at an inverter's input is sized up instead,
-# past its own list into the tree's.
-proc repair_clock_slews {} {
-    set tree_sizes [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]
-    set lead_sizes $::macro_lead_buffers
-    foreach size $tree_sizes {
-        if {$size ni $lead_sizes} {
-            lappend lead_sizes $size
-        }
-    }
-    set resized 0
-    foreach inst [$::block getInsts] {
-        if {[string match clkbuf_* [$inst getName]]} {
-            set sizes $tree_sizes
-        } elseif {[string match macro_clock_lead_buffer_* [$inst getName]]} {
-            set sizes $lead_sizes
-        } else {
-            continue
-        }
-        set at [lsearch -exact $sizes [[$inst getMaster] getName]]
-        if {$at < 0 || $at == [llength $sizes] - 1} {
-            continue
-        }
-        set worst 0.0
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-            if {[string is double -strict $slew]} {
-                set worst [expr {max($worst, $slew)}]
-            }
-        }
-        if {$worst > $::clock_slew_aim} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
-            incr resized
-        }
-    }
-    puts "eco: $resized clock and lead buffers one size up for slew"
-}
-
 proc eco_round {round limits_short setup_short hold_short} {
     global block reports
     array set was {}
@@ -227,14 +185,19 @@ proc eco_round {round limits_short setup_short hold_short} {
     if {[llength $over]} {
         recover_region_area $over
     }
+    # A resized clock cell moves the arrivals of its branch, so setup and
+    # hold are repaired again in the same round.
+    set clock_cells 0
     if {$limits_short} {
-        repair_clock_slews
+        set clock_cells [repair_clock_slews $::clock_slew_aim \
+            [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]]
+        puts "eco: $clock_cells clock buffers, lead buffers and clock gates one size up for slew"
         repair_limits
     }
-    if {$setup_short} {
+    if {$setup_short || $clock_cells} {
         repair_timing -setup -setup_margin $::eco_setup_margin -skip_vt_swap {*}$::router_setup_args
     }
-    if {$hold_short} {
+    if {$hold_short || $clock_cells} {
         repair_hold $::eco_hold_margin
     }
     detailed_placement

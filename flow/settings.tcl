@@ -216,6 +216,8 @@ set macro_clock_inverter_slew 45
 # with room for what routed wires add.
 set clock_max_slew       60
 set clock_slew_aim       50
+# aim of the tree nets before routing, at the placement estimate
+set clock_slew_tree_aim  40
 set clock_max_skew       40
 # ps from the clock's mean arrival at the slow corner: 5 % of the core
 # period of the grade that the layout is built for, 47 ps at 952 ps and
