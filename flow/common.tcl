@@ -114,6 +114,32 @@ proc texel_channels {block} {
     return $channels
 }
 
+# Boxes of the floorplan's regions, from the placed texel macros: the
+# bank channels, the middle band between the macro rows west of the
+# store's east edge, and the east region beyond it, in database units.
+proc floorplan_regions {block} {
+    set core [$block getCoreArea]
+    set store_east [$core xMin]
+    set north_low  [$core yMax]
+    set south_high [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::texel_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        set store_east [expr {max($store_east, [$box xMax])}]
+        if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+            set north_low [expr {min($north_low, [$box yMin])}]
+        } else {
+            set south_high [expr {max($south_high, [$box yMax])}]
+        }
+    }
+    return [list \
+        channels    [texel_channels $block] \
+        middle_band [list [list [$core xMin] $south_high $store_east $north_low]] \
+        east        [list [list $store_east [$core yMin] [$core xMax] [$core yMax]]]]
+}
+
 # Role of a macro from its instance name: the lo or hi half of a texel
 # bank, a row pair's vertical or a lane's horizontal coefficient table.
 proc macro_role {name} {

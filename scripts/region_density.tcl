@@ -12,30 +12,10 @@ if {[ord::get_db_block] eq "NULL"} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 
 # Regions from the placed macros ---------------------------------------
 
-set store_east [$core xMin]
-set north_low  [$core yMax]
-set south_high [$core yMin]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $texel_master} {
-        continue
-    }
-    set box [$inst getBBox]
-    set store_east [expr {max($store_east, [$box xMax])}]
-    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
-        set north_low [expr {min($north_low, [$box yMin])}]
-    } else {
-        set south_high [expr {max($south_high, [$box yMax])}]
-    }
-}
-
-set regions [list \
-    channels    [texel_channels $block] \
-    middle_band [list [list [$core xMin] $south_high $store_east $north_low]] \
-    east        [list [list $store_east [$core yMin] [$core xMax] [$core yMax]]]]
+set regions [floorplan_regions $block]
 
 # Row area and cell area by region -------------------------------------
 
