@@ -290,10 +290,11 @@ proc swap_failing_paths {margin cap} {
             if {$inst eq "NULL"} {
                 continue
             }
-            # clock gates and the cells that hold repair put in keep their
-            # threshold voltage, since their delay is what they are for
+            # Clock gates and the cells that hold repair put in keep their
+            # threshold voltage, since their delay is what they are for.
+            # Spares keep theirs for a metal-only change.
             set master [[$inst getMaster] getName]
-            if {[regexp {^(ICG|HB)} $master] || [string match hold* [$inst getName]]
+            if {[regexp {^(ICG|HB)} $master] || [regexp {^(hold|spare_)} [$inst getName]]
                     || ![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
                 continue
             }

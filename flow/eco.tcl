@@ -90,7 +90,7 @@ proc recover_region_area {over} {
         foreach inst [$::block getInsts] {
             set name [$inst getName]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(clkbuf|macro_clock|hold|input|output)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
+            if {[regexp {^(clkbuf|macro_clock|hold|input|output|spare_)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
                     || [smaller_master $master] eq "" || [llength [get_pins $name/Y]] != 1} {
                 continue
             }

@@ -26,6 +26,9 @@ set swapped 0
 set left_plain {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {![info exists scan_twin($master_name)]} {
         if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name] && ![string match SDFH* $master_name]} {
             lappend left_plain "[$inst getName] ($master_name)"

@@ -6,8 +6,9 @@ proc passes_clock {master_name} {
     return [regexp {^(BUF|INV|HB|ICG|CKINV)} $master_name]
 }
 
+# Spare flip-flops are in no chain and on no clock or scan enable.
 proc is_scan_flop {inst} {
-    return [string match SDFH* [[$inst getMaster] getName]]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc port_net {name} {
