@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/figures.tcl
+source flow/spares.tcl
 open_stage 3_place {slow fast}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -306,6 +307,12 @@ foreach pin $macro_clock_pins {
     puts [format "macro clock lead: %-52s %6.1f ps" [string map {\\ {}} $pin] $lead]
 }
 
+# Spare flip-flops -----------------------------------------------------
+
+check_spares spare_gates
+puts "spare flip-flops: [create_spares $spare_flops] in [llength [spare_grid $block]] clusters"
+write_spare_record
+
 # Timing repair --------------------------------------------------------
 
 # The failing paths take SLVT first, and the repair then changes only
@@ -334,5 +341,7 @@ report_clock_skew > $layout_dir/reports/cts_skew.txt
 write_timing_reports cts
 
 check_clock_figures $figures
+report_spare_ties
+check_spares {spare_gates spare_flops}
 
 save_stage 4_cts

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/figures.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 open_stage 6_finish {slow fast}
 set_dont_use $dont_use
@@ -147,6 +148,7 @@ if {$setup_short || [dict get $before setup_wns_slow] < $eco_swap_margin} {
 set region_short [llength [region_over]]
 if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
     puts "eco: limits, setup, hold and region budgets met, nothing to change"
+    check_spares {spare_gates spare_flops}
     save_stage 7_eco
     write_final_views
     set figures [concat [list cells_changed 0 slvt_swaps $swaps slvt_pct [slvt_share]] $before [clock_figures]]
@@ -300,6 +302,7 @@ check_macros
 check_supplies
 set markers [drc_markers $reports/eco_check_drc.rpt]
 
+check_spares {spare_gates spare_flops}
 save_stage 7_eco
 write_final_views
 

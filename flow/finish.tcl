@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/figures.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 open_stage 5_route {slow fast}
 set reports $layout_dir/reports
@@ -25,6 +26,7 @@ set markers [drc_markers $reports/finish_drc.rpt]
 
 # Final views ----------------------------------------------------------
 
+check_spares {spare_gates spare_flops}
 save_stage 6_finish
 write_final_views
 

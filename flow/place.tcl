@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/figures.tcl
+source flow/spares.tcl
 open_stage 2_pdn slow
 # Placement buffers with the LVT and SLVT cells alone: its slew repair
 # took the weakest RVT buffers for the filter sums' wide operand nets,
@@ -56,6 +57,17 @@ repair_limits
 detailed_placement
 improve_placement
 check_placement
+
+# Spare gates ----------------------------------------------------------
+
+set region_report region_density_before_spares.txt
+puts "region density before the spare gates"
+source scripts/region_density.tcl
+unset region_report
+
+puts "spare gates: [create_spares $spare_gates] in [llength [spare_grid [ord::get_db_block]]] clusters"
+check_placement
+write_spare_record
 
 # Stage checks ---------------------------------------------------------
 
@@ -134,6 +146,7 @@ foreach group [lsort [array names group_slack]] {
 close $table
 close $paths
 source scripts/region_density.tcl
+check_spares spare_gates
 
 save_stage 3_place
 write_verilog $layout_dir/3_place.v

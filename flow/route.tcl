@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/figures.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 open_stage 4_cts {slow fast}
 set_dont_use $dont_use
@@ -64,6 +65,7 @@ set violations [detailed_route_num_drvs]
 
 # The router's patches go with extraction, so the database is written
 # first.
+check_spares {spare_gates spare_flops}
 save_stage 5_route
 
 # Routed timing --------------------------------------------------------

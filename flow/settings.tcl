@@ -197,6 +197,37 @@ set planned_density(east)         70
 # units whose worst path into each register group is reported
 set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_horizontal_filter|u_color_matrix}
 
+# Spare cells ----------------------------------------------------------
+
+# Clusters of LVT spares, on a grid over the middle band and the east
+# region. Each region takes as many columns as the step fits into its
+# width, and the rows below: the band's two rows stand 16.8 um apart,
+# the east's five 23.5 um on 18.4 um columns.
+set spare_grid_step         20.0
+set spare_rows(middle_band) 2
+set spare_rows(east)        5
+# um, Manhattan, from a register of the band or the east to the nearest
+# cluster's centre. The far corner of an east grid cell lies 21.0 um
+# from its cluster.
+set spare_reach_limit       21.0
+# Every input of a cluster is tied to its TIELO. The gates are placed
+# after legalisation, the flip-flops only after the clock tree.
+#                           master                  count  kind
+set spare_gates {
+                            NAND2x1_ASAP7_75t_L     2      nand2
+                            NOR2x1_ASAP7_75t_L      2      nor2
+                            AOI22xp5_ASAP7_75t_L    1      aoi22
+                            OAI22xp5_ASAP7_75t_L    1      oai22
+                            XOR2xp5_ASAP7_75t_L     1      xor2
+                            INVx2_ASAP7_75t_L       2      inv
+                            BUFx4f_ASAP7_75t_L      1      buf
+                            TIELOx1_ASAP7_75t_L     1      tielo
+                            TIEHIx1_ASAP7_75t_L     1      tiehi
+}
+set spare_flops {
+                            SDFHx1_ASAP7_75t_L      2      sdfh
+}
+
 # Clock tree -----------------------------------------------------------
 
 set clock_wire_layer     M5

@@ -6,6 +6,7 @@ LAYOUT_DIR    := $(BUILD)/layout
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 SCAN_SCRIPTS  := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
 FIGURES       := flow/figures.tcl flow/scan_trace.tcl
+SPARES        := flow/spares.tcl
 ROUTE_THREADS ?= 8
 LAYOUT_ENV     = $(LAYOUT_PERIODS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_AREA=$(BUILD)/synth/area.txt LAYOUT_TRIAL=$(LAYOUT_TRIAL) KIT_DIR=$(BUILD)/kit THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
                  ROUTER_SETUP='$(PNR_SETUP)' ROUTER_HOLD_ARGS='$(PNR_HOLD_ARGS)' ROUTER_SETUP_ARGS='$(PNR_SETUP_ARGS)'
@@ -36,21 +37,21 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYO
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/pdn.tcl,pdn,$@)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) \
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(SPARES) \
                            scripts/region_density.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/place.tcl,place,$@)
-	grep -E '^(scan |trial |.* worst slack |tns |wns |region |channels |middle_band |east |all )' \
+	grep -E '^(scan |trial |.* worst slack |tns |wns |region |channels |middle_band |east |all |spare)' \
 	    $(LAYOUT_DIR)/place.log
 
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
 	$(call run_stage,flow/cts.tcl,cts,$@)
-	grep -E '^(macro clock|figure)' $(LAYOUT_DIR)/cts.log
+	grep -E '^(macro clock|figure|spare)' $(LAYOUT_DIR)/cts.log
 
 # Track usage by layer and region comes from the guides of the last
 # global route, with a small picture of it.
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) scripts/route_usage.py $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) $(SPARES) scripts/route_usage.py $(LAYOUT_COMMON)
 	$(call run_stage,flow/route.tcl,route,$@)
 	grep -E '^figure' $(LAYOUT_DIR)/route.log
 	python3 scripts/route_usage.py --guide $(LAYOUT_DIR)/route.guide --def $(LAYOUT_DIR)/5_route.def \
@@ -68,13 +69,13 @@ define final_views
 endef
 
 $(LAYOUT_DIR)/6_finish.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl scripts/stream_gds.py \
-                            scripts/layout_picture.py $(FIGURES) $(LAYOUT_COMMON)
+                            scripts/layout_picture.py $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
 	$(call run_stage,flow/finish.tcl,finish,$@)
 	grep -E '^figure' $(LAYOUT_DIR)/finish.log
 	$(call final_views,$@)
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_finish.odb flow/eco.tcl scripts/stream_gds.py \
-                         scripts/layout_picture.py $(FIGURES) $(LAYOUT_COMMON)
+                         scripts/layout_picture.py $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
 	$(call run_stage,flow/eco.tcl,eco,$@)
 	grep -E '^(eco|figure)' $(LAYOUT_DIR)/eco.log
 	$(call final_views,$@)
