@@ -12,7 +12,7 @@ CELL_MODELS       := $(CHECKS_DIR)/cells/models.f
 KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
 MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)
 CHECK_DESIGN      ?= $(DESIGN)
-CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state
+CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state floorplan
 
 .PHONY: signoff-quick power-sources paths $(addprefix check-,$(CHECKS))
 
@@ -36,7 +36,9 @@ signoff-quick:
 # Own checks -----------------------------------------------------------
 
 # Each check prints one verdict line, 'NAME: pass, ...' or 'NAME: FAIL,
-# ...'. A check that stops without one fails.
+# ...'. A check that stops without one fails. The floorplan check
+# judges the final layout here and the placed one in CI.
+checks: export FLOORPLAN_DEF = $(FINAL_DEF)
 checks:
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/verdicts.txt; passed=0; failed=0; \
 	for check in $(CHECKS); do \

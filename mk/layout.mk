@@ -84,9 +84,13 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb
 
 # Checks ---------------------------------------------------------------
 
-check-floorplan: $(LAYOUT_DIR)/3_place.def
-	$(LAYOUT_ENV) DEF=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL|check_floorplan|Error)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+# The placed layout by default; the own checks give the final one.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
+FLOORPLAN_LOG  = $(LAYOUT_DIR)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DEF))).log
+
+check-floorplan: $(FLOORPLAN_DEF)
+	$(LAYOUT_ENV) DEF=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|floorplan|spares|Error)' $(FLOORPLAN_LOG); exit $$status
 
 # Picture --------------------------------------------------------------
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/spares.tcl
 
 # Count every miss and go on, so that one run shows all of them.
 set misses 0
@@ -265,12 +266,112 @@ if {$misses == $before} {
     pass "$scan_chains chains of at most $scan_max_length flops, $scan_fill_chains on $scan_fill_clock, none crossing, none ending on a first stage"
 }
 
+# Spare cells ----------------------------------------------------------
+
+# A cluster stands at the centre of its cells' bounding box. The reach
+# of a register is the Manhattan distance to the nearest cluster.
+set before $misses
+array set cluster_box {}
+array set cluster_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[be][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[info exists cluster_box($cluster)]} {
+        lassign $cluster_box($cluster) x1 y1 x2 y2
+        set cluster_box($cluster) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                                        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+        set cluster_box($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    incr cluster_cells($cluster)
+}
+set planned [lmap point [spare_grid $block] {lindex $point 0}]
+set sizes [lsort -unique [lmap cluster [array names cluster_cells] {set cluster_cells($cluster)}]]
+set gates [llength [spare_members spare $spare_gates]]
+set whole [expr {$gates + [llength [spare_members spare $spare_flops]]}]
+if {[lsort [array names cluster_box]] ne [lsort $planned]} {
+    fail "[array size cluster_box] spare clusters, the grid plans [llength $planned]"
+}
+if {[llength $sizes] != 1 || [lindex $sizes 0] ni [list $gates $whole]} {
+    fail "spare clusters hold {$sizes} cells, planned $gates gates or $whole cells with the flip-flops"
+}
+set centres {}
+foreach cluster [array names cluster_box] {
+    lassign $cluster_box($cluster) x1 y1 x2 y2
+    lappend centres [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+
+proc inside_boxes {x y boxes} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set regions [floorplan_regions $block]
+array set reach {}
+array set farthest {}
+foreach region {middle_band east channels} {
+    set reach($region) 0.0
+    set farthest($region) ""
+}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst] || ![llength $centres]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach region {middle_band east channels} {
+        if {![inside_boxes $x $y [dict get $regions $region]]} {
+            continue
+        }
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $reach($region)} {
+            set reach($region) $nearest
+            set farthest($region) [$inst getName]
+        }
+        break
+    }
+}
+foreach region {middle_band east channels} {
+    set reach($region) [expr {$reach($region) / $dbu}]
+    puts [format "spares: reach %-11s %6.1f um, farthest register %s" $region $reach($region) \
+        [string map {\\ {}} $farthest($region)]]
+}
+foreach region {middle_band east} {
+    if {$reach($region) > $spare_reach_limit} {
+        fail [format "a register of the %s lies %.1f um from the nearest spare cluster, over %.1f um" \
+            [string map {_ " "} $region] $reach($region) $spare_reach_limit]
+    }
+}
+set spare_figure [format "%d spare clusters of %s cells, reach %.1f um in the band and %.1f um in the east\
+    (limit %.1f), %.1f um in the channels, which are not served" [array size cluster_box] [join $sizes /] \
+    $reach(middle_band) $reach(east) $spare_reach_limit $reach(channels)]
+if {$misses == $before} {
+    pass $spare_figure
+}
+
 # Regions --------------------------------------------------------------
 
+set region_report check_floorplan_[file rootname [file tail $def_file]]_regions.txt
 source scripts/region_density.tcl
 
+# Verdict --------------------------------------------------------------
+
 if {$misses > 0} {
-    puts "check_floorplan: $misses misses in $def_file"
+    puts "floorplan: FAIL, $misses misses in $def_file; $spare_figure"
     exit 1
 }
-puts "check_floorplan: $def_file meets the floorplan and scan targets"
+puts "floorplan: pass, $def_file meets the floorplan and scan targets; $spare_figure"
