@@ -13,7 +13,7 @@ VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
 VIEWS_ENV        = LAYOUT_DIR=$(VIEW_LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
 VIEWS_SCRIPTS   := flow/views.tcl flow/view_sessions.tcl flow/settings.tcl flow/common.tcl flow/scan_trace.tcl scripts/check_views.tcl
-ABSTRACT_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
+ABSTRACT_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(TOP).lef macros.txt pins.txt scan_chains.txt spares.txt)
 MODE_SDC        := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),\
                        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
@@ -52,7 +52,7 @@ ifneq ($(GRADE_FOLDER),)
 .PHONY: shared-abstract
 views: shared-abstract
 shared-abstract:
-	$(MAKE) --no-print-directory GRADE=1050 $(addprefix $(VIEWS_BASE)/,$(TOP).lef macros.txt pins.txt scan_chains.txt)
+	$(MAKE) --no-print-directory GRADE=1050 $(addprefix $(VIEWS_BASE)/,$(TOP).lef macros.txt pins.txt scan_chains.txt spares.txt)
 endif
 
 views-commit: $(VIEWS)

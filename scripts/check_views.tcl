@@ -296,6 +296,31 @@ if {$kind eq "abstract"} {
             fail "chain $chain ends $out_state at scan_out, not [dict get $entry scan_out]"
         }
     }
+    # spare cells
+    set db_spares {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            dict set db_spares [$inst getName] \
+                [list [[$inst getMaster] getName] [microns $x $dbu] [microns $y $dbu] [$inst getOrient]]
+        }
+    }
+    set spares {}
+    foreach line [table_lines $views_dir/spares.txt] {
+        if {![regexp {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)$} $line -> name cell x y orient]} {
+            fail "spares.txt has a line that is no spare cell: $line"
+        }
+        if {![dict exists $db_spares $name] || [list $cell $x $y $orient] ne [dict get $db_spares $name]} {
+            set found [expr {[dict exists $db_spares $name] ? [dict get $db_spares $name] : "no such cell"}]
+            fail "spares.txt has $name as $cell at $x $y $orient, the database {$found}"
+        }
+        lappend spares $name
+    }
+    if {[llength [lsort -unique $spares]] != [dict size $db_spares] || [dict size $db_spares] == 0} {
+        fail "spares.txt lists [llength [lsort -unique $spares]] spare cells and the database\
+            holds [dict size $db_spares]"
+    }
+
     set file [open $layout_dir/scan_chains.txt]
     foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
         if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s} $line -> chain clock length] || ![dict exists $chain_table $chain]
@@ -307,8 +332,8 @@ if {$kind eq "abstract"} {
 
     puts "views: $design.lef reads back as a [join $size { x }] um block with $signals signal\
         and [llength $supplies] supply pins, every routing layer closed"
-    puts "views: pins.txt, macros.txt and scan_chains.txt match the database: [llength $pin_lines] pins,\
-        [llength $listed] macros, $scan_chains chains of $scan_flops flops"
+    puts "views: pins.txt, macros.txt, spares.txt and scan_chains.txt match the database: [llength $pin_lines] pins,\
+        [llength $listed] macros, [llength $spares] spare cells, $scan_chains chains of $scan_flops flops"
     exit
 }
 
@@ -459,7 +484,8 @@ set ports [lsort [lmap port [get_ports *] {get_name $port}]]
 if {$ports ne $pin_names} {
     fail "$design.v has [llength $ports] ports that are not the [llength $pin_names] of pins.txt"
 }
-set netlist_flops  [llength [get_cells -quiet -filter {ref_name =~ SDFH*} *]]
+# spare flip-flops are no scan flops
+set netlist_flops  [llength [get_cells -quiet -filter {ref_name =~ SDFH* && name !~ spare_*} *]]
 set netlist_macros [llength [get_cells -quiet -filter {ref_name =~ fakeram*} *]]
 if {$netlist_flops != $scan_flops || $netlist_macros != $macro_count} {
     fail "$design.v holds $netlist_flops scan flops and $netlist_macros macros, the views\
