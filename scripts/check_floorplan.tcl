@@ -184,17 +184,22 @@ foreach {layer width spacing pitch offset} $grid_straps {
 if {"M8" ni $strap_layers || "M9" ni $strap_layers || $supply_pin_layer ne "M9"} {
     fail "the grid does not carry M8 and M9 straps with its pins on M9"
 }
-# signal wires of a routed layout, read from the DEF's NETS section
+# Signal wires of a routed layout, read from the DEF's NETS section. A
+# via from a pin is written on M1 with one point, so only segments of
+# two points count there, and any cut above M7.
 set file [open $def_file]
 set text [read $file]
 close $file
 set nets_start [string first "\nNETS " $text]
 set nets_end   [string first "\nEND NETS" $text]
 if {$nets_start >= 0 && $nets_end > $nets_start} {
-    set wrong [regexp -all {(ROUTED|NEW)\s+(M1|M8|M9)\s} [string range $text $nets_start $nets_end]]
+    set nets [string range $text $nets_start $nets_end]
+    set wrong [regexp -all {(ROUTED|NEW)\s+(M1|M8|M9)\s+\(\s*\S+\s+\S+\s*\)\s+\(} $nets]
+    incr wrong [regexp -all {\sVIA(78|89)\M} $nets]
     if {$wrong > 0} {
-        fail "$wrong signal wire segments lie on M1, M8 or M9"
+        fail "$wrong signal wire segments or cuts lie on M1, M8 or M9"
     }
+    unset nets
 }
 unset text
 if {$misses == $before} {
