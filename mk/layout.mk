@@ -18,7 +18,7 @@ define run_stage
 	    || { grep -E '^(FAIL|Error)' $(LAYOUT_DIR)/$(2).log; tail -5 $(LAYOUT_DIR)/$(2).log; rm -f $(3); exit 1; }
 endef
 
-.PHONY: pdn eco layout check-floorplan layout-picture
+.PHONY: pdn eco layout check-floorplan layout-picture spare-picture
 
 # Stages ---------------------------------------------------------------
 
@@ -99,3 +99,8 @@ LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd png=$(LAYOUT_DIR)/layout.png \
 	    -rd width=800 -rd kit=$(BUILD)/kit
+
+# spare clusters framed on the layout
+spare-picture: $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/spares.txt
+	$(PICTURE_RUN) scripts/spare_picture.py -rd defin=$< -rd spares=$(LAYOUT_DIR)/spares.txt \
+	    -rd png=$(LAYOUT_DIR)/spares.png -rd width=1200 -rd kit=$(BUILD)/kit

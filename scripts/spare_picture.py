@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------
+# spare_picture.py  layout picture with the spare clusters framed
+# ----------------------------------------------------------------------
+
+import glob
+import os
+import re
+
+import pya
+
+platform_dir = os.path.abspath(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
+kit_dir = globals().get("kit", "build/kit")
+
+lef_files = [os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")]
+for vt in ("R", "L", "SL"):
+    lef_files.append(os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
+for master in ("fakeram_256x64", "fakeram7_256x32"):
+    found = glob.glob(os.path.join(kit_dir, f"{master}.lef")) + glob.glob(os.path.join(kit_dir, "*", f"{master}.lef"))
+    if len(found) != 1:
+        raise SystemExit(f"FAIL: expected one {master}.lef in {kit_dir}")
+    lef_files.append(os.path.abspath(found[0]))
+
+sizes = {}
+for lef in lef_files:
+    master = None
+    with open(lef) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+
+# Spares by cluster, from the layout's record
+listed = {}
+with open(spares) as text:
+    for line in text:
+        if line.startswith("#") or not line.strip():
+            continue
+        name = line.split()[0]
+        match = re.match(r"(spare_[be]\d+_\d+)_", name)
+        if not match:
+            raise SystemExit(f"FAIL: {spares} lists {name}, which names no cluster")
+        listed[name] = match.group(1)
+if not listed:
+    raise SystemExit(f"FAIL: {spares} lists no spare cells")
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.special_routing_suffix = ".SUPPLY"
+options.lefdef_config.instance_property_name = "name"
+layout = pya.Layout()
+layout.read(defin, options)
+top = layout.top_cell()
+
+picture = pya.Layout()
+picture.dbu = layout.dbu
+frame = picture.create_cell("picture")
+colours = {"macros": 0x5a5a5a, "cells": 0xb8cde8, "spares": 0xd62728, "clusters": 0xd62728}
+targets = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(colours)}
+
+# A cluster spans a few um, about three pixels at this scale, so each
+# gets an open frame 2 um outside its cells.
+clusters = {}
+found = set()
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name not in sizes or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    width_um, height_um = sizes[name]
+    outline = pya.Box(0, 0, round(width_um / layout.dbu), round(height_um / layout.dbu)).transformed(inst.trans)
+    instance_name = (inst.property("name") or "").replace("\\", "")
+    if instance_name in listed:
+        found.add(instance_name)
+        cluster = listed[instance_name]
+        clusters[cluster] = clusters.get(cluster, pya.Box()) + outline
+        frame.shapes(targets["spares"]).insert(outline)
+    else:
+        frame.shapes(targets["macros" if name.startswith("fakeram") else "cells"]).insert(outline)
+missing = set(listed) - found
+if missing:
+    raise SystemExit(f"FAIL: {len(missing)} spares are not in {defin}, such as {sorted(missing)[0]}")
+
+margin = round(2.0 / layout.dbu)
+line = round(0.6 / layout.dbu)
+for box in clusters.values():
+    outer = pya.Region(box.enlarged(margin + line, margin + line))
+    frame.shapes(targets["clusters"]).insert(outer - pya.Region(box.enlarged(margin, margin)))
+
+view = pya.LayoutView()
+view.show_layout(picture, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.max_hier_levels = 1
+for name in colours:
+    props = pya.LayerPropertiesNode()
+    props.source = f"{list(colours).index(name)}/0"
+    props.fill_color = 0xff000000 | colours[name]
+    props.frame_color = 0xffd0d0d0 if name == "macros" else 0xff000000 | colours[name]
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+
+view.zoom_box(frame.bbox().to_dtype(picture.dbu))
+view.save_image(png, int(width), int(int(width) / 2))
+print(f"wrote {png}, {len(clusters)} spare clusters of {len(found)} cells framed")
