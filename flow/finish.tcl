@@ -36,6 +36,7 @@ extract_routed
 set figures [concat [list drc_markers $markers] [limit_figures] [timing_figures] [clock_figures]]
 write_figures finish $figures
 write_timing_reports finish
+report_spare_ties
 
 if {$markers > 0} {
     fail "$markers design rule markers on the finished layout, see $reports/finish_drc.rpt"

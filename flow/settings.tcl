@@ -206,10 +206,11 @@ set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_hor
 set spare_grid_step         20.0
 set spare_rows(middle_band) 2
 set spare_rows(east)        5
-# um, Manhattan, from a register of the band or the east to the nearest
-# cluster's centre. The far corner of an east grid cell lies 21.0 um
-# from its cluster.
-set spare_reach_limit       21.0
+# um, Manhattan, from a register of the band or the east to the centre
+# of the nearest cluster. The far corner of an east grid cell lies
+# 21.0 um from its grid point, and a cluster's cells pack within about
+# 1 um of that point.
+set spare_reach_limit       22.0
 # Every input of a cluster is tied to its TIELO. The gates are placed
 # after legalisation, the flip-flops only after the clock tree.
 #                           master                  count  kind

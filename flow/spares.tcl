@@ -445,8 +445,6 @@ proc report_spare_ties {} {
     }
     lassign $heaviest name load loads
     set slew [get_property [lindex [get_pins -of_objects [get_nets $name] -filter "direction == input"] 0] slew_max]
-    if {![string is double -strict $slew]} {
-        set slew none
-    }
+    set slew [expr {[string is double -strict $slew] ? [format %.1f $slew] : "none"}]
     puts [format "spare tie nets: heaviest %s, %s fF on %d inputs, slew %s ps" $name $load $loads $slew]
 }
