@@ -520,9 +520,36 @@ set sdc $views_dir/${design}_$mode.sdc
 check_stamp $sdc
 read_quietly read_sdc $sdc
 with_output_to_variable text {check_setup -verbose -no_input_delay -no_output_delay -no_clock -multiple_clock}
-if {[string trim $text] ne ""} {
+
+# The spare flip-flops have their clock pins tied low, so they are the
+# only unclocked registers that may be listed.
+set groups {}
+foreach line [split [string trim $text] \n] {
+    if {[regexp {^\s+(\S+)$} $line -> pin] && [llength $groups]} {
+        lset groups end 1 [concat [lindex $groups end 1] [list $pin]]
+    } elseif {$line ne ""} {
+        lappend groups [list $line {}]
+    }
+}
+set left {}
+set spare_clocks 0
+foreach group $groups {
+    lassign $group heading pins
+    if {[string match "*unclocked register/latch pin*" $heading]} {
+        set others [lsearch -all -inline -not -regexp $pins {^spare_[be][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
+        incr spare_clocks [expr {[llength $pins] - [llength $others]}]
+        if {![llength $others]} {
+            continue
+        }
+        set pins $others
+    }
+    lappend left "$heading [join $pins { }]"
+}
+set spare_flops [llength [get_cells -quiet -filter {ref_name =~ SDFH* && name =~ spare_*} *]]
+if {[llength $left] || $spare_clocks != $spare_flops} {
     puts $text
-    fail "[file tail $sdc] leaves ports or registers without a clock or delay"
+    fail "[file tail $sdc] leaves ports or registers without a clock or delay, or clocks\
+        [expr {$spare_flops - $spare_clocks}] of the $spare_flops spare flip-flops"
 }
 
 puts "views: $library.lib reads back with [llength $model_pins] pins and $arc_counts arcs"
