@@ -91,17 +91,20 @@ proc spare_tie_net_name {cluster} {
 
 # Free sites -----------------------------------------------------------
 
-# Free intervals of every row, {x1 x2} in database units by row, outside
-# placed cells, hard blockages and the macros with their halos.
+# Free intervals of the rows outside placed cells, hard blockages and
+# the macros with their halos, each as {y orientation x1 x2 origin
+# site_width} of its row in database units.
 proc spare_free_rows {block} {
     set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
     array set taken {}
     set rows {}
+    set base ""
     foreach row [$block getRows] {
         set box [$row getBBox]
         lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] \
             [[$row getSite] getWidth]]
         set taken([$box yMin]) {}
+        set base [expr {$base eq "" ? [$box yMin] : min($base, [$box yMin])}]
     }
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -123,7 +126,7 @@ proc spare_free_rows {block} {
     }
     foreach box $boxes {
         lassign $box x1 y1 x2 y2
-        set first [expr {$y1 - (($y1 % $height) + $height) % $height}]
+        set first [expr {$y1 - ((($y1 - $base) % $height) + $height) % $height}]
         for {set y $first} {$y < $y2} {incr y $height} {
             if {[info exists taken($y)]} {
                 lappend taken($y) [list $x1 $x2]
