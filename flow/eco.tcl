@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/figures.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 open_stage 6_finish {slow fast}
 set_dont_use $dont_use
@@ -100,7 +101,7 @@ proc recover_region_area {over} {
         foreach inst [$::block getInsts] {
             set name [$inst getName]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(clkbuf|macro_clock|hold|input|output)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
+            if {[regexp {^(clkbuf|macro_clock|hold|input|output|spare_)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
                     || [smaller_master $master] eq "" || [llength [get_pins $name/Y]] != 1} {
                 continue
             }
@@ -157,6 +158,7 @@ if {$setup_short || [dict get $before setup_wns_slow] < $eco_swap_margin} {
 set region_short [llength [region_over]]
 if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
     puts "eco: limits, setup, hold and region budgets met, nothing to change"
+    check_spares {spare_gates spare_flops}
     save_stage 7_eco
     write_final_views
     set figures [concat [list cells_changed 0 slvt_swaps $swaps slvt_pct [slvt_share]] $before [clock_figures]]
@@ -265,6 +267,7 @@ check_macros
 check_supplies
 set markers [drc_markers $reports/eco_check_drc.rpt]
 
+check_spares {spare_gates spare_flops}
 save_stage 7_eco
 write_final_views
 

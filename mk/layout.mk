@@ -6,6 +6,7 @@ LAYOUT_DIR    := $(BUILD)/layout
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 SCAN_SCRIPTS  := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
 FIGURES       := flow/figures.tcl flow/scan_trace.tcl
+SPARES        := flow/spares.tcl
 ROUTE_THREADS ?= 8
 LAYOUT_ENV     = $(LAYOUT_PERIODS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_AREA=$(BUILD)/synth/area.txt LAYOUT_TRIAL=$(LAYOUT_TRIAL) KIT_DIR=$(BUILD)/kit THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
                  ROUTER_SETUP='$(PNR_SETUP)' ROUTER_HOLD_ARGS='$(PNR_HOLD_ARGS)' ROUTER_SETUP_ARGS='$(PNR_SETUP_ARGS)'
@@ -17,7 +18,7 @@ define run_stage
 	    || { grep -E '^(FAIL|Error)' $(LAYOUT_DIR)/$(2).log; tail -5 $(LAYOUT_DIR)/$(2).log; rm -f $(3); exit 1; }
 endef
 
-.PHONY: pdn eco layout check-floorplan layout-picture
+.PHONY: pdn eco layout check-floorplan layout-picture spare-picture
 
 # Stages ---------------------------------------------------------------
 
@@ -36,21 +37,21 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYO
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/pdn.tcl,pdn,$@)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) \
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(SPARES) \
                            scripts/region_density.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/place.tcl,place,$@)
-	grep -E '^(scan |trial |.* worst slack |tns |wns |region |channels |middle_band |east |all )' \
+	grep -E '^(scan |trial |.* worst slack |tns |wns |region |channels |middle_band |east |all |spare)' \
 	    $(LAYOUT_DIR)/place.log
 
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
 	$(call run_stage,flow/cts.tcl,cts,$@)
-	grep -E '^(macro clock|figure)' $(LAYOUT_DIR)/cts.log
+	grep -E '^(macro clock|figure|spare)' $(LAYOUT_DIR)/cts.log
 
 # Track usage by layer and region comes from the guides of the last
 # global route, with a small picture of it.
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) scripts/route_usage.py $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FIGURES) $(SPARES) scripts/route_usage.py $(LAYOUT_COMMON)
 	$(call run_stage,flow/route.tcl,route,$@)
 	grep -E '^figure' $(LAYOUT_DIR)/route.log
 	python3 scripts/route_usage.py --guide $(LAYOUT_DIR)/route.guide --def $(LAYOUT_DIR)/5_route.def \
@@ -68,13 +69,13 @@ define final_views
 endef
 
 $(LAYOUT_DIR)/6_finish.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl scripts/stream_gds.py \
-                            scripts/layout_picture.py $(FIGURES) $(LAYOUT_COMMON)
+                            scripts/layout_picture.py $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
 	$(call run_stage,flow/finish.tcl,finish,$@)
 	grep -E '^figure' $(LAYOUT_DIR)/finish.log
 	$(call final_views,$@)
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_finish.odb flow/eco.tcl scripts/stream_gds.py \
-                         scripts/layout_picture.py $(FIGURES) $(LAYOUT_COMMON)
+                         scripts/layout_picture.py $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
 	$(call run_stage,flow/eco.tcl,eco,$@)
 	grep -E '^(eco|figure)' $(LAYOUT_DIR)/eco.log
 	$(call final_views,$@)
@@ -83,9 +84,15 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb
 
 # Checks ---------------------------------------------------------------
 
-check-floorplan: $(LAYOUT_DIR)/3_place.def
-	$(LAYOUT_ENV) DEF=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL|check_floorplan|Error)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+# The placed layout by default, which is made if it is out of date. The
+# own checks give the final one, which they take as it is, as the other
+# checks do.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
+FLOORPLAN_LOG  = $(LAYOUT_DIR)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DEF))).log
+
+check-floorplan: $(filter $(LAYOUT_DIR)/3_place.def,$(FLOORPLAN_DEF))
+	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|floorplan|spares|Error)' $(FLOORPLAN_LOG); exit $$status
 
 # Picture --------------------------------------------------------------
 
@@ -94,3 +101,8 @@ LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd png=$(LAYOUT_DIR)/layout.png \
 	    -rd width=800 -rd kit=$(BUILD)/kit
+
+# spare clusters framed on the layout
+spare-picture: $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/spares.txt
+	$(PICTURE_RUN) scripts/spare_picture.py -rd defin=$< -rd spares=$(LAYOUT_DIR)/spares.txt \
+	    -rd png=$(LAYOUT_DIR)/spares.png -rd width=1200 -rd kit=$(BUILD)/kit
