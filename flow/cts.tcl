@@ -680,7 +680,7 @@ foreach inverter $inverters {
 # Spare flip-flops -----------------------------------------------------
 
 check_spares spare_gates
-puts "spare flip-flops: [create_spares $spare_flops] in [llength [spare_grid $block]] clusters"
+puts "spare flip-flops: [create_spares spare_flops] in [llength [spare_grid $block]] clusters"
 write_spare_record
 
 # Timing repair --------------------------------------------------------

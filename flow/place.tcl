@@ -65,7 +65,7 @@ puts "region density before the spare gates"
 source scripts/region_density.tcl
 unset region_report
 
-puts "spare gates: [create_spares $spare_gates] in [llength [spare_grid [ord::get_db_block]]] clusters"
+puts "spare gates: [create_spares spare_gates] in [llength [spare_grid [ord::get_db_block]]] clusters"
 check_placement
 write_spare_record
 

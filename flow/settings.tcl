@@ -228,6 +228,17 @@ set spare_gates {
 set spare_flops {
                             SDFHx1_ASAP7_75t_L      2      sdfh
 }
+# A texel channel holds only its bank's registers, 42 um along the macro
+# edge, and its die-edge end lies some 40 um from the band's clusters.
+# Each channel takes a small set there, in the room that its budget
+# leaves, and no flip-flop.
+set spare_channel_gates {
+                            INVx2_ASAP7_75t_L       1      inv
+                            BUFx4f_ASAP7_75t_L      1      buf
+                            TIELOx1_ASAP7_75t_L     1      tielo
+}
+# um inside the die-edge end of a channel for its set
+set spare_channel_inset     1.5
 
 # Clock tree -----------------------------------------------------------
 

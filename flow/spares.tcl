@@ -7,8 +7,9 @@ set spare_record $layout_dir/spares.txt
 # Grid -----------------------------------------------------------------
 
 # Clusters as {name x y}, the grid point in database units. A name
-# gives the region (b for the middle band, e for the east), the row
-# from the south and the column from the west, such as spare_b1_03.
+# gives the region (b for the middle band, e for the east, c for the
+# channels), the row from the south and the column from the west, such
+# as spare_b1_03; a channel's set is row 1 and its bank's column.
 # A point on a macro or its halo moves to the nearest edge outside
 # them, so that its cluster is not split around the macro.
 proc spare_grid {block} {
@@ -37,7 +38,32 @@ proc spare_grid {block} {
             }
         }
     }
+
+    # channel sets at the die-edge end
+    set core  [$block getCoreArea]
+    set inset [expr {round($::spare_channel_inset * $dbu)}]
+    set bank 0
+    foreach channel [texel_channels $block] {
+        lassign $channel x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        if {$y1 + $y2 > [$core yMin] + [$core yMax]} {
+            set y [expr {$y2 - $inset}]
+        } else {
+            set y [expr {$y1 + $inset}]
+        }
+        incr bank
+        lappend grid [list [format "spare_c1_%02d" $bank] $x $y]
+    }
     return $grid
+}
+
+# The cells of a cluster's kind of table (spare_gates or spare_flops):
+# a channel set has its own gates and no flip-flop.
+proc spare_table {cluster kind} {
+    if {[string match spare_c* $cluster]} {
+        return [expr {$kind eq "spare_gates" ? $::spare_channel_gates : {}}]
+    }
+    return [set ::$kind]
 }
 
 proc spare_inside {keepouts x y} {
@@ -217,10 +243,10 @@ proc spare_nearby {free y reach} {
 
 # Creation -------------------------------------------------------------
 
-# Create a table's cells in every cluster, with each input on the
+# Create the cells of a kind in every cluster, with each input on the
 # cluster's tie net, and place them FIRM on free sites near its grid
 # point. The gates bring the TIELO and its net; the flip-flops join it.
-proc create_spares {table} {
+proc create_spares {kind} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set dbu   [$block getDbUnitsPerMicron]
@@ -237,7 +263,7 @@ proc create_spares {table} {
         $net setDoNotTouch 0
 
         set cells {}
-        foreach member [spare_members $cluster $table] {
+        foreach member [spare_members $cluster [spare_table $cluster $kind]] {
             lassign $member name master_name
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} {
@@ -257,6 +283,10 @@ proc create_spares {table} {
                 }
             }
             lappend cells [list $inst $master]
+        }
+        if {![llength $cells]} {
+            $net setDoNotTouch 1
+            continue
         }
 
         set nearby [spare_nearby $free $y $reach]
@@ -345,7 +375,7 @@ proc check_spares {tables} {
     foreach point [spare_grid $block] {
         set cluster [lindex $point 0]
         foreach table $tables {
-            foreach member [spare_members $cluster [set ::$table]] {
+            foreach member [spare_members $cluster [spare_table $cluster $table]] {
                 dict set expected [lindex $member 0] [list $cluster [lindex $member 1]]
             }
         }

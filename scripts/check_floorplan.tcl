@@ -274,12 +274,13 @@ if {$misses == $before} {
 # Spare cells ----------------------------------------------------------
 
 # A cluster stands at the centre of its cells' bounding box. The reach
-# of a register is the Manhattan distance to the nearest cluster.
+# of a register is the Manhattan distance to the nearest cluster, a
+# channel's small set counting only for the channels' own reach.
 set before $misses
 array set cluster_box {}
 array set cluster_cells {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_[be][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+    if {![regexp {^(spare_[bec][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
         continue
     }
     set box [$inst getBBox]
@@ -293,19 +294,29 @@ foreach inst [$block getInsts] {
     incr cluster_cells($cluster)
 }
 set planned [lmap point [spare_grid $block] {lindex $point 0}]
-set sizes [lsort -unique [lmap cluster [array names cluster_cells] {set cluster_cells($cluster)}]]
-set gates [llength [spare_members spare $spare_gates]]
-set whole [expr {$gates + [llength [spare_members spare $spare_flops]]}]
 if {[lsort [array names cluster_box]] ne [lsort $planned]} {
     fail "[array size cluster_box] spare clusters, the grid plans [llength $planned]"
 }
-if {[llength $sizes] != 1 || [lindex $sizes 0] ni [list $gates $whole]} {
-    fail "spare clusters hold {$sizes} cells, planned $gates gates or $whole cells with the flip-flops"
+foreach {kind letters} {cluster {b e} channel_set c} {
+    set clusters [lsearch -all -inline -regexp [array names cluster_cells] "^spare_\[[join $letters {}]\]"]
+    set sizes [lsort -unique [lmap cluster $clusters {set cluster_cells($cluster)}]]
+    set probe [lindex $clusters 0]
+    set gates [llength [spare_members $probe [spare_table $probe spare_gates]]]
+    set whole [expr {$gates + [llength [spare_members $probe [spare_table $probe spare_flops]]]}]
+    if {[llength $sizes] != 1 || [lindex $sizes 0] ni [list $gates $whole]} {
+        fail "spare ${kind}s hold {$sizes} cells, planned $gates gates or $whole cells with the flip-flops"
+    }
 }
 set centres {}
+set set_centres {}
 foreach cluster [array names cluster_box] {
     lassign $cluster_box($cluster) x1 y1 x2 y2
-    lappend centres [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    set centre [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    if {[string match spare_c* $cluster]} {
+        lappend set_centres $centre
+    } else {
+        lappend centres $centre
+    }
 }
 
 proc inside_boxes {x y boxes} {
@@ -337,7 +348,7 @@ foreach inst [$block getInsts] {
             continue
         }
         set nearest ""
-        foreach centre $centres {
+        foreach centre [expr {$region eq "channels" ? [concat $centres $set_centres] : $centres}] {
             set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
             if {$nearest eq "" || $distance < $nearest} {
                 set nearest $distance

@@ -536,7 +536,7 @@ set spare_clocks 0
 foreach group $groups {
     lassign $group heading pins
     if {[string match "*unclocked register/latch pin*" $heading]} {
-        set others [lsearch -all -inline -not -regexp $pins {^spare_[be][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
+        set others [lsearch -all -inline -not -regexp $pins {^spare_[bec][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
         incr spare_clocks [expr {[llength $pins] - [llength $others]}]
         if {![llength $others]} {
             continue

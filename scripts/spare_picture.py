@@ -38,7 +38,7 @@ with open(spares) as text:
         if line.startswith("#") or not line.strip():
             continue
         name = line.split()[0]
-        match = re.match(r"(spare_[be]\d+_\d+)_", name)
+        match = re.match(r"(spare_[bec]\d+_\d+)_", name)
         if not match:
             raise SystemExit(f"FAIL: {spares} lists {name}, which names no cluster")
         listed[name] = match.group(1)
