@@ -91,20 +91,21 @@ set supply_ground       VSS
 # The grid follows the bump plan of the integration notes, VDD and VSS
 # pads alternating every 25 um. M8 and M9 carry no signals and take
 # straps just under the 0.5 um at which their spacing rises to 0.5 um,
-# alternating VDD and VSS at 1.11 um, so that 45 pairs span the 50 um
-# of a rail's bump pitch: a strap of each rail runs under every pad row
-# and column of that rail, and each pad feeds 15 straps of its rail
-# where its own M8 strap lies beneath. M7 straps take the widest width
-# of the layer's table at 2.7 um, since signals used 11 % of its tracks
-# in the core. M5 and M6 keep the release 1.0 straps, which the logic's
-# routing crosses.
+# alternating VDD and VSS. The pair pitch of 1.111 um puts 45 pairs in
+# 49.995 um, so a strap of each rail stays within 0.01 um of every pad
+# row and column of its rail across the die. Each pad then feeds the 15
+# straps of its rail whose centres it covers, each at least 0.46 um of
+# its width under the pad, with its own M8 strap beneath. M7 straps take
+# the widest width of the layer's table at 2.7 um, since signals used
+# 11 % of its tracks in the core. M5 and M6 keep the release 1.0
+# straps, which the logic's routing crosses.
 #                       layer width  spacing pitch  offset
 set grid_straps {
                         M5    0.120  0.072   2.700  1.200
                         M6    0.288  0.096   5.400  1.500
                         M7    0.544  0.160   2.700  1.350
-                        M8    0.496  0.059   1.110  1.082
-                        M9    0.496  0.059   1.110  0.436
+                        M8    0.496  0.059   1.111  1.088
+                        M9    0.496  0.059   1.111  0.448
 }
 # Each rail lies far from its pads in one area, where these straps are
 # added. VSS has no pad column west of x = 47 um, so the current of the

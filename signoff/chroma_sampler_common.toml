@@ -81,118 +81,118 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "test=workload,seed=2"
 corner   = "TT"
 sources.VDD = [
-    ["M9", 14.251, 36.020], ["M9", 14.251, 86.020], ["M9", 15.361, 36.020],
-    ["M9", 15.361, 86.020], ["M9", 16.471, 36.020], ["M9", 16.471, 86.020],
-    ["M9", 17.581, 36.020], ["M9", 17.581, 86.020], ["M9", 18.691, 36.020],
-    ["M9", 18.691, 86.020], ["M9", 19.801, 36.020], ["M9", 19.801, 86.020],
-    ["M9", 20.911, 36.020], ["M9", 20.911, 86.020], ["M9", 22.021, 36.020],
-    ["M9", 22.021, 86.020], ["M9", 23.131, 36.020], ["M9", 23.131, 86.020],
-    ["M9", 24.241, 36.020], ["M9", 24.241, 86.020], ["M9", 25.351, 36.020],
-    ["M9", 25.351, 86.020], ["M9", 26.461, 36.020], ["M9", 26.461, 86.020],
-    ["M9", 27.571, 36.020], ["M9", 27.571, 86.020], ["M9", 28.681, 36.020],
-    ["M9", 28.681, 86.020], ["M9", 29.791, 36.020], ["M9", 29.791, 86.020],
-    ["M9", 64.201, 36.020], ["M9", 64.201, 86.020], ["M9", 65.311, 36.020],
-    ["M9", 65.311, 86.020], ["M9", 66.421, 36.020], ["M9", 66.421, 86.020],
-    ["M9", 67.531, 36.020], ["M9", 67.531, 86.020], ["M9", 68.641, 36.020],
-    ["M9", 68.641, 86.020], ["M9", 69.751, 36.020], ["M9", 69.751, 86.020],
-    ["M9", 70.861, 36.020], ["M9", 70.861, 86.020], ["M9", 71.971, 36.020],
-    ["M9", 71.971, 86.020], ["M9", 73.081, 36.020], ["M9", 73.081, 86.020],
-    ["M9", 74.191, 36.020], ["M9", 74.191, 86.020], ["M9", 75.301, 36.020],
-    ["M9", 75.301, 86.020], ["M9", 76.411, 36.020], ["M9", 76.411, 86.020],
-    ["M9", 77.521, 36.020], ["M9", 77.521, 86.020], ["M9", 78.631, 36.020],
-    ["M9", 78.631, 86.020], ["M9", 79.741, 36.020], ["M9", 79.741, 86.020],
-    ["M9", 114.151, 36.020], ["M9", 114.151, 86.020], ["M9", 115.261, 36.020],
-    ["M9", 115.261, 86.020], ["M9", 116.371, 36.020], ["M9", 116.371, 86.020],
-    ["M9", 117.481, 36.020], ["M9", 117.481, 86.020], ["M9", 118.591, 36.020],
-    ["M9", 118.591, 86.020], ["M9", 119.701, 36.020], ["M9", 119.701, 86.020],
-    ["M9", 120.811, 36.020], ["M9", 120.811, 86.020], ["M9", 121.921, 36.020],
-    ["M9", 121.921, 86.020], ["M9", 123.031, 36.020], ["M9", 123.031, 86.020],
-    ["M9", 124.141, 36.020], ["M9", 124.141, 86.020], ["M9", 125.251, 36.020],
-    ["M9", 125.251, 86.020], ["M9", 126.361, 36.020], ["M9", 126.361, 86.020],
-    ["M9", 127.471, 36.020], ["M9", 127.471, 86.020], ["M9", 128.581, 36.020],
-    ["M9", 128.581, 86.020], ["M9", 129.691, 36.020], ["M9", 129.691, 86.020],
-    ["M9", 164.101, 36.020], ["M9", 164.101, 86.020], ["M9", 165.211, 36.020],
-    ["M9", 165.211, 86.020], ["M9", 166.321, 36.020], ["M9", 166.321, 86.020],
-    ["M9", 167.431, 36.020], ["M9", 167.431, 86.020], ["M9", 168.541, 36.020],
-    ["M9", 168.541, 86.020], ["M9", 169.651, 36.020], ["M9", 169.651, 86.020],
-    ["M9", 170.761, 36.020], ["M9", 170.761, 86.020], ["M9", 171.871, 36.020],
-    ["M9", 171.871, 86.020], ["M9", 172.981, 36.020], ["M9", 172.981, 86.020],
-    ["M9", 174.091, 36.020], ["M9", 174.091, 86.020], ["M9", 175.201, 36.020],
-    ["M9", 175.201, 86.020], ["M9", 176.311, 36.020], ["M9", 176.311, 86.020],
-    ["M9", 177.421, 36.020], ["M9", 177.421, 86.020], ["M9", 178.531, 36.020],
-    ["M9", 178.531, 86.020], ["M9", 179.641, 36.020], ["M9", 179.641, 86.020],
-    ["M9", 214.051, 36.020], ["M9", 214.051, 86.020], ["M9", 215.161, 36.020],
-    ["M9", 215.161, 86.020], ["M9", 216.271, 36.020], ["M9", 216.271, 86.020],
-    ["M9", 217.381, 36.020], ["M9", 217.381, 86.020], ["M9", 218.491, 36.020],
-    ["M9", 218.491, 86.020], ["M9", 219.601, 36.020], ["M9", 219.601, 86.020],
-    ["M9", 220.711, 36.020], ["M9", 220.711, 86.020], ["M9", 221.821, 36.020],
-    ["M9", 221.821, 86.020], ["M9", 222.931, 36.020], ["M9", 222.931, 86.020],
-    ["M9", 224.041, 36.020], ["M9", 224.041, 86.020], ["M9", 225.151, 36.020],
-    ["M9", 225.151, 86.020], ["M9", 226.261, 36.020], ["M9", 226.261, 86.020],
-    ["M9", 227.371, 36.020], ["M9", 227.371, 86.020], ["M9", 228.481, 36.020],
-    ["M9", 228.481, 86.020], ["M9", 229.591, 36.020], ["M9", 229.591, 86.020],
+    ["M9", 14.273, 36.020], ["M9", 14.273, 86.020], ["M9", 15.384, 36.020],
+    ["M9", 15.384, 86.020], ["M9", 16.495, 36.020], ["M9", 16.495, 86.020],
+    ["M9", 17.606, 36.020], ["M9", 17.606, 86.020], ["M9", 18.717, 36.020],
+    ["M9", 18.717, 86.020], ["M9", 19.828, 36.020], ["M9", 19.828, 86.020],
+    ["M9", 20.939, 36.020], ["M9", 20.939, 86.020], ["M9", 22.050, 36.020],
+    ["M9", 22.050, 86.020], ["M9", 23.161, 36.020], ["M9", 23.161, 86.020],
+    ["M9", 24.272, 36.020], ["M9", 24.272, 86.020], ["M9", 25.383, 36.020],
+    ["M9", 25.383, 86.020], ["M9", 26.494, 36.020], ["M9", 26.494, 86.020],
+    ["M9", 27.605, 36.020], ["M9", 27.605, 86.020], ["M9", 28.716, 36.020],
+    ["M9", 28.716, 86.020], ["M9", 29.827, 36.020], ["M9", 29.827, 86.020],
+    ["M9", 64.268, 36.020], ["M9", 64.268, 86.020], ["M9", 65.379, 36.020],
+    ["M9", 65.379, 86.020], ["M9", 66.490, 36.020], ["M9", 66.490, 86.020],
+    ["M9", 67.601, 36.020], ["M9", 67.601, 86.020], ["M9", 68.712, 36.020],
+    ["M9", 68.712, 86.020], ["M9", 69.823, 36.020], ["M9", 69.823, 86.020],
+    ["M9", 70.934, 36.020], ["M9", 70.934, 86.020], ["M9", 72.045, 36.020],
+    ["M9", 72.045, 86.020], ["M9", 73.156, 36.020], ["M9", 73.156, 86.020],
+    ["M9", 74.267, 36.020], ["M9", 74.267, 86.020], ["M9", 75.378, 36.020],
+    ["M9", 75.378, 86.020], ["M9", 76.489, 36.020], ["M9", 76.489, 86.020],
+    ["M9", 77.600, 36.020], ["M9", 77.600, 86.020], ["M9", 78.711, 36.020],
+    ["M9", 78.711, 86.020], ["M9", 79.822, 36.020], ["M9", 79.822, 86.020],
+    ["M9", 114.263, 36.020], ["M9", 114.263, 86.020], ["M9", 115.374, 36.020],
+    ["M9", 115.374, 86.020], ["M9", 116.485, 36.020], ["M9", 116.485, 86.020],
+    ["M9", 117.596, 36.020], ["M9", 117.596, 86.020], ["M9", 118.707, 36.020],
+    ["M9", 118.707, 86.020], ["M9", 119.818, 36.020], ["M9", 119.818, 86.020],
+    ["M9", 120.929, 36.020], ["M9", 120.929, 86.020], ["M9", 122.040, 36.020],
+    ["M9", 122.040, 86.020], ["M9", 123.151, 36.020], ["M9", 123.151, 86.020],
+    ["M9", 124.262, 36.020], ["M9", 124.262, 86.020], ["M9", 125.373, 36.020],
+    ["M9", 125.373, 86.020], ["M9", 126.484, 36.020], ["M9", 126.484, 86.020],
+    ["M9", 127.595, 36.020], ["M9", 127.595, 86.020], ["M9", 128.706, 36.020],
+    ["M9", 128.706, 86.020], ["M9", 129.817, 36.020], ["M9", 129.817, 86.020],
+    ["M9", 164.258, 36.020], ["M9", 164.258, 86.020], ["M9", 165.369, 36.020],
+    ["M9", 165.369, 86.020], ["M9", 166.480, 36.020], ["M9", 166.480, 86.020],
+    ["M9", 167.591, 36.020], ["M9", 167.591, 86.020], ["M9", 168.702, 36.020],
+    ["M9", 168.702, 86.020], ["M9", 169.813, 36.020], ["M9", 169.813, 86.020],
+    ["M9", 170.924, 36.020], ["M9", 170.924, 86.020], ["M9", 172.035, 36.020],
+    ["M9", 172.035, 86.020], ["M9", 173.146, 36.020], ["M9", 173.146, 86.020],
+    ["M9", 174.257, 36.020], ["M9", 174.257, 86.020], ["M9", 175.368, 36.020],
+    ["M9", 175.368, 86.020], ["M9", 176.479, 36.020], ["M9", 176.479, 86.020],
+    ["M9", 177.590, 36.020], ["M9", 177.590, 86.020], ["M9", 178.701, 36.020],
+    ["M9", 178.701, 86.020], ["M9", 179.812, 36.020], ["M9", 179.812, 86.020],
+    ["M9", 214.253, 36.020], ["M9", 214.253, 86.020], ["M9", 215.364, 36.020],
+    ["M9", 215.364, 86.020], ["M9", 216.475, 36.020], ["M9", 216.475, 86.020],
+    ["M9", 217.586, 36.020], ["M9", 217.586, 86.020], ["M9", 218.697, 36.020],
+    ["M9", 218.697, 86.020], ["M9", 219.808, 36.020], ["M9", 219.808, 86.020],
+    ["M9", 220.919, 36.020], ["M9", 220.919, 86.020], ["M9", 222.030, 36.020],
+    ["M9", 222.030, 86.020], ["M9", 223.141, 36.020], ["M9", 223.141, 86.020],
+    ["M9", 224.252, 36.020], ["M9", 224.252, 86.020], ["M9", 225.363, 36.020],
+    ["M9", 225.363, 86.020], ["M9", 226.474, 36.020], ["M9", 226.474, 86.020],
+    ["M9", 227.585, 36.020], ["M9", 227.585, 86.020], ["M9", 228.696, 36.020],
+    ["M9", 228.696, 86.020], ["M9", 229.807, 36.020], ["M9", 229.807, 86.020],
 ]
 sources.VSS = [
-    ["M9", 39.226, 11.020], ["M9", 39.226, 61.020], ["M9", 39.226, 111.020],
-    ["M9", 40.336, 11.020], ["M9", 40.336, 61.020], ["M9", 40.336, 111.020],
-    ["M9", 41.446, 11.020], ["M9", 41.446, 61.020], ["M9", 41.446, 111.020],
-    ["M9", 42.556, 11.020], ["M9", 42.556, 61.020], ["M9", 42.556, 111.020],
-    ["M9", 43.666, 11.020], ["M9", 43.666, 61.020], ["M9", 43.666, 111.020],
-    ["M9", 44.776, 11.020], ["M9", 44.776, 61.020], ["M9", 44.776, 111.020],
-    ["M9", 45.886, 11.020], ["M9", 45.886, 61.020], ["M9", 45.886, 111.020],
-    ["M9", 46.996, 11.020], ["M9", 46.996, 61.020], ["M9", 46.996, 111.020],
-    ["M9", 48.106, 11.020], ["M9", 48.106, 61.020], ["M9", 48.106, 111.020],
-    ["M9", 49.216, 11.020], ["M9", 49.216, 61.020], ["M9", 49.216, 111.020],
-    ["M9", 50.326, 11.020], ["M9", 50.326, 61.020], ["M9", 50.326, 111.020],
-    ["M9", 51.436, 11.020], ["M9", 51.436, 61.020], ["M9", 51.436, 111.020],
-    ["M9", 52.546, 11.020], ["M9", 52.546, 61.020], ["M9", 52.546, 111.020],
-    ["M9", 53.656, 11.020], ["M9", 53.656, 61.020], ["M9", 53.656, 111.020],
-    ["M9", 54.766, 11.020], ["M9", 54.766, 61.020], ["M9", 54.766, 111.020],
-    ["M9", 89.176, 11.020], ["M9", 89.176, 61.020], ["M9", 89.176, 111.020],
-    ["M9", 90.286, 11.020], ["M9", 90.286, 61.020], ["M9", 90.286, 111.020],
-    ["M9", 91.396, 11.020], ["M9", 91.396, 61.020], ["M9", 91.396, 111.020],
-    ["M9", 92.506, 11.020], ["M9", 92.506, 61.020], ["M9", 92.506, 111.020],
-    ["M9", 93.616, 11.020], ["M9", 93.616, 61.020], ["M9", 93.616, 111.020],
-    ["M9", 94.726, 11.020], ["M9", 94.726, 61.020], ["M9", 94.726, 111.020],
-    ["M9", 95.836, 11.020], ["M9", 95.836, 61.020], ["M9", 95.836, 111.020],
-    ["M9", 96.946, 11.020], ["M9", 96.946, 61.020], ["M9", 96.946, 111.020],
-    ["M9", 98.056, 11.020], ["M9", 98.056, 61.020], ["M9", 98.056, 111.020],
-    ["M9", 99.166, 11.020], ["M9", 99.166, 61.020], ["M9", 99.166, 111.020],
-    ["M9", 100.276, 11.020], ["M9", 100.276, 61.020], ["M9", 100.276, 111.020],
-    ["M9", 101.386, 11.020], ["M9", 101.386, 61.020], ["M9", 101.386, 111.020],
-    ["M9", 102.496, 11.020], ["M9", 102.496, 61.020], ["M9", 102.496, 111.020],
-    ["M9", 103.606, 11.020], ["M9", 103.606, 61.020], ["M9", 103.606, 111.020],
-    ["M9", 104.716, 11.020], ["M9", 104.716, 61.020], ["M9", 104.716, 111.020],
-    ["M9", 139.126, 11.020], ["M9", 139.126, 61.020], ["M9", 139.126, 111.020],
-    ["M9", 140.236, 11.020], ["M9", 140.236, 61.020], ["M9", 140.236, 111.020],
-    ["M9", 141.346, 11.020], ["M9", 141.346, 61.020], ["M9", 141.346, 111.020],
-    ["M9", 142.456, 11.020], ["M9", 142.456, 61.020], ["M9", 142.456, 111.020],
-    ["M9", 143.566, 11.020], ["M9", 143.566, 61.020], ["M9", 143.566, 111.020],
-    ["M9", 144.676, 11.020], ["M9", 144.676, 61.020], ["M9", 144.676, 111.020],
-    ["M9", 145.786, 11.020], ["M9", 145.786, 61.020], ["M9", 145.786, 111.020],
-    ["M9", 146.896, 11.020], ["M9", 146.896, 61.020], ["M9", 146.896, 111.020],
-    ["M9", 148.006, 11.020], ["M9", 148.006, 61.020], ["M9", 148.006, 111.020],
-    ["M9", 149.116, 11.020], ["M9", 149.116, 61.020], ["M9", 149.116, 111.020],
-    ["M9", 150.226, 11.020], ["M9", 150.226, 61.020], ["M9", 150.226, 111.020],
-    ["M9", 151.336, 11.020], ["M9", 151.336, 61.020], ["M9", 151.336, 111.020],
-    ["M9", 152.446, 11.020], ["M9", 152.446, 61.020], ["M9", 152.446, 111.020],
-    ["M9", 153.556, 11.020], ["M9", 153.556, 61.020], ["M9", 153.556, 111.020],
-    ["M9", 154.666, 11.020], ["M9", 154.666, 61.020], ["M9", 154.666, 111.020],
-    ["M9", 189.076, 11.020], ["M9", 189.076, 61.020], ["M9", 189.076, 111.020],
-    ["M9", 190.186, 11.020], ["M9", 190.186, 61.020], ["M9", 190.186, 111.020],
-    ["M9", 191.296, 11.020], ["M9", 191.296, 61.020], ["M9", 191.296, 111.020],
-    ["M9", 192.406, 11.020], ["M9", 192.406, 61.020], ["M9", 192.406, 111.020],
-    ["M9", 193.516, 11.020], ["M9", 193.516, 61.020], ["M9", 193.516, 111.020],
-    ["M9", 194.626, 11.020], ["M9", 194.626, 61.020], ["M9", 194.626, 111.020],
-    ["M9", 195.736, 11.020], ["M9", 195.736, 61.020], ["M9", 195.736, 111.020],
-    ["M9", 196.846, 11.020], ["M9", 196.846, 61.020], ["M9", 196.846, 111.020],
-    ["M9", 197.956, 11.020], ["M9", 197.956, 61.020], ["M9", 197.956, 111.020],
-    ["M9", 199.066, 11.020], ["M9", 199.066, 61.020], ["M9", 199.066, 111.020],
-    ["M9", 200.176, 11.020], ["M9", 200.176, 61.020], ["M9", 200.176, 111.020],
-    ["M9", 201.286, 11.020], ["M9", 201.286, 61.020], ["M9", 201.286, 111.020],
-    ["M9", 202.396, 11.020], ["M9", 202.396, 61.020], ["M9", 202.396, 111.020],
-    ["M9", 203.506, 11.020], ["M9", 203.506, 61.020], ["M9", 203.506, 111.020],
-    ["M9", 204.616, 11.020], ["M9", 204.616, 61.020], ["M9", 204.616, 111.020],
+    ["M9", 39.271, 11.020], ["M9", 39.271, 61.020], ["M9", 39.271, 111.020],
+    ["M9", 40.382, 11.020], ["M9", 40.382, 61.020], ["M9", 40.382, 111.020],
+    ["M9", 41.493, 11.020], ["M9", 41.493, 61.020], ["M9", 41.493, 111.020],
+    ["M9", 42.604, 11.020], ["M9", 42.604, 61.020], ["M9", 42.604, 111.020],
+    ["M9", 43.715, 11.020], ["M9", 43.715, 61.020], ["M9", 43.715, 111.020],
+    ["M9", 44.826, 11.020], ["M9", 44.826, 61.020], ["M9", 44.826, 111.020],
+    ["M9", 45.937, 11.020], ["M9", 45.937, 61.020], ["M9", 45.937, 111.020],
+    ["M9", 47.048, 11.020], ["M9", 47.048, 61.020], ["M9", 47.048, 111.020],
+    ["M9", 48.159, 11.020], ["M9", 48.159, 61.020], ["M9", 48.159, 111.020],
+    ["M9", 49.270, 11.020], ["M9", 49.270, 61.020], ["M9", 49.270, 111.020],
+    ["M9", 50.381, 11.020], ["M9", 50.381, 61.020], ["M9", 50.381, 111.020],
+    ["M9", 51.492, 11.020], ["M9", 51.492, 61.020], ["M9", 51.492, 111.020],
+    ["M9", 52.603, 11.020], ["M9", 52.603, 61.020], ["M9", 52.603, 111.020],
+    ["M9", 53.714, 11.020], ["M9", 53.714, 61.020], ["M9", 53.714, 111.020],
+    ["M9", 54.825, 11.020], ["M9", 54.825, 61.020], ["M9", 54.825, 111.020],
+    ["M9", 89.266, 11.020], ["M9", 89.266, 61.020], ["M9", 89.266, 111.020],
+    ["M9", 90.377, 11.020], ["M9", 90.377, 61.020], ["M9", 90.377, 111.020],
+    ["M9", 91.488, 11.020], ["M9", 91.488, 61.020], ["M9", 91.488, 111.020],
+    ["M9", 92.599, 11.020], ["M9", 92.599, 61.020], ["M9", 92.599, 111.020],
+    ["M9", 93.710, 11.020], ["M9", 93.710, 61.020], ["M9", 93.710, 111.020],
+    ["M9", 94.821, 11.020], ["M9", 94.821, 61.020], ["M9", 94.821, 111.020],
+    ["M9", 95.932, 11.020], ["M9", 95.932, 61.020], ["M9", 95.932, 111.020],
+    ["M9", 97.043, 11.020], ["M9", 97.043, 61.020], ["M9", 97.043, 111.020],
+    ["M9", 98.154, 11.020], ["M9", 98.154, 61.020], ["M9", 98.154, 111.020],
+    ["M9", 99.265, 11.020], ["M9", 99.265, 61.020], ["M9", 99.265, 111.020],
+    ["M9", 100.376, 11.020], ["M9", 100.376, 61.020], ["M9", 100.376, 111.020],
+    ["M9", 101.487, 11.020], ["M9", 101.487, 61.020], ["M9", 101.487, 111.020],
+    ["M9", 102.598, 11.020], ["M9", 102.598, 61.020], ["M9", 102.598, 111.020],
+    ["M9", 103.709, 11.020], ["M9", 103.709, 61.020], ["M9", 103.709, 111.020],
+    ["M9", 104.820, 11.020], ["M9", 104.820, 61.020], ["M9", 104.820, 111.020],
+    ["M9", 139.261, 11.020], ["M9", 139.261, 61.020], ["M9", 139.261, 111.020],
+    ["M9", 140.372, 11.020], ["M9", 140.372, 61.020], ["M9", 140.372, 111.020],
+    ["M9", 141.483, 11.020], ["M9", 141.483, 61.020], ["M9", 141.483, 111.020],
+    ["M9", 142.594, 11.020], ["M9", 142.594, 61.020], ["M9", 142.594, 111.020],
+    ["M9", 143.705, 11.020], ["M9", 143.705, 61.020], ["M9", 143.705, 111.020],
+    ["M9", 144.816, 11.020], ["M9", 144.816, 61.020], ["M9", 144.816, 111.020],
+    ["M9", 145.927, 11.020], ["M9", 145.927, 61.020], ["M9", 145.927, 111.020],
+    ["M9", 147.038, 11.020], ["M9", 147.038, 61.020], ["M9", 147.038, 111.020],
+    ["M9", 148.149, 11.020], ["M9", 148.149, 61.020], ["M9", 148.149, 111.020],
+    ["M9", 149.260, 11.020], ["M9", 149.260, 61.020], ["M9", 149.260, 111.020],
+    ["M9", 150.371, 11.020], ["M9", 150.371, 61.020], ["M9", 150.371, 111.020],
+    ["M9", 151.482, 11.020], ["M9", 151.482, 61.020], ["M9", 151.482, 111.020],
+    ["M9", 152.593, 11.020], ["M9", 152.593, 61.020], ["M9", 152.593, 111.020],
+    ["M9", 153.704, 11.020], ["M9", 153.704, 61.020], ["M9", 153.704, 111.020],
+    ["M9", 154.815, 11.020], ["M9", 154.815, 61.020], ["M9", 154.815, 111.020],
+    ["M9", 189.256, 11.020], ["M9", 189.256, 61.020], ["M9", 189.256, 111.020],
+    ["M9", 190.367, 11.020], ["M9", 190.367, 61.020], ["M9", 190.367, 111.020],
+    ["M9", 191.478, 11.020], ["M9", 191.478, 61.020], ["M9", 191.478, 111.020],
+    ["M9", 192.589, 11.020], ["M9", 192.589, 61.020], ["M9", 192.589, 111.020],
+    ["M9", 193.700, 11.020], ["M9", 193.700, 61.020], ["M9", 193.700, 111.020],
+    ["M9", 194.811, 11.020], ["M9", 194.811, 61.020], ["M9", 194.811, 111.020],
+    ["M9", 195.922, 11.020], ["M9", 195.922, 61.020], ["M9", 195.922, 111.020],
+    ["M9", 197.033, 11.020], ["M9", 197.033, 61.020], ["M9", 197.033, 111.020],
+    ["M9", 198.144, 11.020], ["M9", 198.144, 61.020], ["M9", 198.144, 111.020],
+    ["M9", 199.255, 11.020], ["M9", 199.255, 61.020], ["M9", 199.255, 111.020],
+    ["M9", 200.366, 11.020], ["M9", 200.366, 61.020], ["M9", 200.366, 111.020],
+    ["M9", 201.477, 11.020], ["M9", 201.477, 61.020], ["M9", 201.477, 111.020],
+    ["M9", 202.588, 11.020], ["M9", 202.588, 61.020], ["M9", 202.588, 111.020],
+    ["M9", 203.699, 11.020], ["M9", 203.699, 61.020], ["M9", 203.699, 111.020],
+    ["M9", 204.810, 11.020], ["M9", 204.810, 61.020], ["M9", 204.810, 111.020],
 ]
 
 # The specification's 2 % of static drop per rail is shared with the
