@@ -132,6 +132,19 @@ set cut_pitch(M6_M7)    0.078
 set cut_pitch(M7_M8)    0.078
 set cut_pitch(M8_M9)    0.114
 
+# Vias from the M5 straps to the macros' M4 bars: 2 x 2 V4 cuts at the
+# deck's 0.034 um spacing, with M4 enclosing them by 0.011 um along the
+# bar and M5 by 0.011 um along the strap. um.
+set bar_via {
+                        name             VIA45_BAR_2x2
+                        rows             2
+                        columns          2
+                        cut              {0.024 0.024}
+                        spacing          {0.034 0.034}
+                        bottom_enclosure {0.011 0.000}
+                        top_enclosure    {0.019 0.011}
+}
+
 # Extraction -----------------------------------------------------------
 
 # ohm per cut, from the platform's RC settings. The technology LEF gives
