@@ -113,14 +113,19 @@ set grid_straps {
 # take a VSS strap on M6 between each pair, where signals use 8 to 19 %
 # of M6, and the middle band keeps its M6 tracks. The coefficient macros
 # draw the densest current, 34 um from the VDD pad rows: they take a VDD
-# strap on M7 between each pair, where signals use 5 to 8 % of M7. Each
-# line gives a lattice as above and the band, in um, that holds the
-# centres of its straps.
+# strap on M7 between each pair, where signals use 5 to 8 % of M7.
+# The last core M6 strap of VDD lies 2.17 um below the top VDD rail, so
+# the cells of the top rows, 34 um from the VDD pad rows, drew their
+# current along M5 from it. One VDD strap on M6 at y = 119.18 um feeds
+# those rows from M7 directly, and the VSS strap at the edge keeps its
+# spacing. Each line gives a lattice as above and the band, in um, that
+# holds the centres of its straps.
 #                       layer width  pitch  offset net  from     to
 set band_straps {
                         M6    0.288  5.400  4.200  VSS    2.16   44.16
                         M6    0.288  5.400  4.200  VSS   77.86  119.86
                         M7    0.288  2.700  3.052  VDD  160.00  205.00
+                        M6    0.288  5.400  3.620  VDD  119.00  119.50
 }
 set supply_pin_layer    M9
 # supply at the power corner (TT), for the drop analysis
@@ -131,7 +136,6 @@ set supply_volts        0.70
 set cut_pitch(M6_M7)    0.078
 set cut_pitch(M7_M8)    0.078
 set cut_pitch(M8_M9)    0.114
-
 # Vias from the M5 straps to the macros' M4 bars: 2 x 2 V4 cuts at the
 # deck's 0.034 um spacing, with M4 enclosing them by 0.011 um along the
 # bar and M5 by 0.011 um along the strap. um.
