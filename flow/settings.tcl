@@ -91,20 +91,21 @@ set supply_ground       VSS
 # The grid follows the bump plan of the integration notes, VDD and VSS
 # pads alternating every 25 um. M8 and M9 carry no signals and take
 # straps just under the 0.5 um at which their spacing rises to 0.5 um,
-# alternating VDD and VSS at 1.11 um, so that 45 pairs span the 50 um
-# of a rail's bump pitch: a strap of each rail runs under every pad row
-# and column of that rail, and each pad feeds 15 straps of its rail
-# where its own M8 strap lies beneath. M7 straps take the widest width
-# of the layer's table at 2.7 um, since signals used 11 % of its tracks
-# in the core. M5 and M6 keep the release 1.0 straps, which the logic's
-# routing crosses.
+# alternating VDD and VSS. The pair pitch of 1.111 um puts 45 pairs in
+# 49.995 um, so a strap of each rail stays within 0.01 um of every pad
+# row and column of its rail across the die. Each pad then feeds the 15
+# straps of its rail whose centres it covers, each at least 0.46 um of
+# its width under the pad, with its own M8 strap beneath. M7 straps take
+# the widest width of the layer's table at 2.7 um, since signals used
+# 11 % of its tracks in the core. M5 and M6 keep the release 1.0
+# straps, which the logic's routing crosses.
 #                       layer width  spacing pitch  offset
 set grid_straps {
                         M5    0.120  0.072   2.700  1.200
                         M6    0.288  0.096   5.400  1.500
                         M7    0.544  0.160   2.700  1.350
-                        M8    0.496  0.059   1.110  1.082
-                        M9    0.496  0.059   1.110  0.436
+                        M8    0.496  0.059   1.111  1.088
+                        M9    0.496  0.059   1.111  0.448
 }
 # Each rail lies far from its pads in one area, where these straps are
 # added. VSS has no pad column west of x = 47 um, so the current of the
@@ -112,14 +113,19 @@ set grid_straps {
 # take a VSS strap on M6 between each pair, where signals use 8 to 19 %
 # of M6, and the middle band keeps its M6 tracks. The coefficient macros
 # draw the densest current, 34 um from the VDD pad rows: they take a VDD
-# strap on M7 between each pair, where signals use 5 to 8 % of M7. Each
-# line gives a lattice as above and the band, in um, that holds the
-# centres of its straps.
+# strap on M7 between each pair, where signals use 5 to 8 % of M7.
+# The last core M6 strap of VDD lies 2.17 um below the top VDD rail, so
+# the cells of the top rows, 34 um from the VDD pad rows, drew their
+# current along M5 from it. One VDD strap on M6 at y = 119.18 um feeds
+# those rows from M7 directly, and the VSS strap at the edge keeps its
+# spacing. Each line gives a lattice as above and the band, in um, that
+# holds the centres of its straps.
 #                       layer width  pitch  offset net  from     to
 set band_straps {
                         M6    0.288  5.400  4.200  VSS    2.16   44.16
                         M6    0.288  5.400  4.200  VSS   77.86  119.86
                         M7    0.288  2.700  3.052  VDD  160.00  205.00
+                        M6    0.288  5.400  3.620  VDD  119.00  119.50
 }
 set supply_pin_layer    M9
 # supply at the power corner (TT), for the drop analysis
@@ -130,6 +136,18 @@ set supply_volts        0.70
 set cut_pitch(M6_M7)    0.078
 set cut_pitch(M7_M8)    0.078
 set cut_pitch(M8_M9)    0.114
+# Vias from the M5 straps to the macros' M4 bars: 2 x 2 V4 cuts at the
+# deck's 0.034 um spacing, with M4 enclosing them by 0.011 um along the
+# bar and M5 by 0.011 um along the strap. um.
+set bar_via {
+                        name             VIA45_BAR_2x2
+                        rows             2
+                        columns          2
+                        cut              {0.024 0.024}
+                        spacing          {0.034 0.034}
+                        bottom_enclosure {0.011 0.000}
+                        top_enclosure    {0.019 0.011}
+}
 
 # Extraction -----------------------------------------------------------
 
