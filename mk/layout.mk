@@ -34,7 +34,7 @@ layout:    eco
 $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/floorplan.tcl,floorplan,$@)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/pdn.tcl,pdn,$@)
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(SPARES) \
