@@ -104,5 +104,5 @@ layout-picture: $(LAYOUT_PICTURE_DEF)
 
 # spare clusters framed on the layout
 spare-picture: $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/spares.txt
-	$(PICTURE_RUN) scripts/spare_picture.py -rd defin=$< -rd spares=$(LAYOUT_DIR)/spares.txt \
+	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd spares=$(LAYOUT_DIR)/spares.txt \
 	    -rd png=$(LAYOUT_DIR)/spares.png -rd width=1200 -rd kit=$(BUILD)/kit

@@ -4,6 +4,7 @@
 
 import glob
 import os
+import re
 
 import pya
 
@@ -31,12 +32,30 @@ for lef in lef_files:
             elif master and len(words) >= 4 and words[0] == "SIZE":
                 sizes[master] = (float(words[1]), float(words[3]))
 
+# With a spare record given, the picture shows the spare cells and a
+# frame around each cluster instead of the wires.
+spares = globals().get("spares", "")
+listed = {}
+if spares:
+    with open(spares) as text:
+        for line in text:
+            if line.startswith("#") or not line.strip():
+                continue
+            name = line.split()[0]
+            match = re.match(r"(spare_[bec]\d+_\d+)_", name)
+            if not match:
+                raise SystemExit(f"FAIL: {spares} lists {name}, which names no cluster")
+            listed[name] = match.group(1)
+    if not listed:
+        raise SystemExit(f"FAIL: {spares} lists no spare cells")
+
 # LEF paths are absolute, since the reader counts them from the DEF's folder
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 # supply straps apart from the signal wires, which alone are drawn
 options.lefdef_config.special_routing_suffix = ".SUPPLY"
+options.lefdef_config.instance_property_name = "name"
 layout = pya.Layout()
 layout.read(defin, options)
 top = layout.top_cell()
@@ -45,21 +64,45 @@ top = layout.top_cell()
 picture = pya.Layout()
 picture.dbu = layout.dbu
 frame = picture.create_cell("picture")
-wire_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
-colours = {"macros": 0x5a5a5a, "cells": 0x7fa7d9, "M2": 0x3a9e5f, "M3": 0xc9a227, "M4": 0x9b59b6,
-           "M5": 0xe67e22, "M6": 0x2e86c1, "M7": 0xc0392b}
+if listed:
+    wire_layers = ()
+    colours = {"macros": 0x5a5a5a, "cells": 0xb8cde8, "spares": 0xd62728, "clusters": 0xd62728}
+else:
+    wire_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
+    colours = {"macros": 0x5a5a5a, "cells": 0x7fa7d9, "M2": 0x3a9e5f, "M3": 0xc9a227, "M4": 0x9b59b6,
+               "M5": 0xe67e22, "M6": 0x2e86c1, "M7": 0xc0392b}
 targets = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(colours)}
+clusters = {}
+found = set()
 for inst in top.each_inst():
     name = inst.cell.name
     if name not in sizes or name.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     width_um, height_um = sizes[name]
-    outline = pya.Box(0, 0, round(width_um / layout.dbu), round(height_um / layout.dbu))
-    frame.shapes(targets["macros" if name.startswith("fakeram") else "cells"]).insert(outline.transformed(inst.trans))
+    outline = pya.Box(0, 0, round(width_um / layout.dbu), round(height_um / layout.dbu)).transformed(inst.trans)
+    instance_name = (inst.property("name") or "").replace("\\", "")
+    if instance_name in listed:
+        found.add(instance_name)
+        cluster = listed[instance_name]
+        clusters[cluster] = clusters.get(cluster, pya.Box()) + outline
+        frame.shapes(targets["spares"]).insert(outline)
+    else:
+        frame.shapes(targets["macros" if name.startswith("fakeram") else "cells"]).insert(outline)
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name in wire_layers:
         frame.shapes(targets[info.name]).insert(top.shapes(index))
+
+missing = set(listed) - found
+if missing:
+    raise SystemExit(f"FAIL: {len(missing)} spares are not in {defin}, such as {sorted(missing)[0]}")
+# A cluster spans a few um, about three pixels at this scale, so each
+# gets an open frame 2 um outside its cells.
+margin = round(2.0 / layout.dbu)
+line = round(0.6 / layout.dbu)
+for box in clusters.values():
+    outer = pya.Region(box.enlarged(margin + line, margin + line))
+    frame.shapes(targets["clusters"]).insert(outer - pya.Region(box.enlarged(margin, margin)))
 
 view = pya.LayoutView()
 view.show_layout(picture, False)
@@ -71,7 +114,7 @@ view.max_hier_levels = 1
 
 # last in the list is drawn on top: upper metals over lower ones, all
 # wires over the cells and macros, each metal showing those below it
-for name in ("macros", "cells", "M2", "M3", "M4", "M5", "M6", "M7"):
+for name in colours:
     props = pya.LayerPropertiesNode()
     props.source = f"{list(colours).index(name)}/0"
     props.fill_color = 0xff000000 | colours[name]
@@ -82,4 +125,4 @@ for name in ("macros", "cells", "M2", "M3", "M4", "M5", "M6", "M7"):
 
 view.zoom_box(frame.bbox().to_dtype(picture.dbu))
 view.save_image(png, int(width), int(int(width) / 2))
-print(f"wrote {png}")
+print(f"wrote {png}" + (f", {len(clusters)} spare clusters of {len(found)} cells framed" if listed else ""))
