@@ -31,6 +31,7 @@ Coefficient store          6 fakeram7_256x32
 Size                       43,913 cells at synthesis, 52,631 placed (run 007)
 Outline                    2:1, 244.08 x 122.04 um (section 9.1)
 Modes                      func, shift
+Spare cells                528 LVT cells in 44 clusters (section 16)
 =========================  =========================================================
 
 The RTL is frozen at commit 01a02c7. A later change of the RTL needs a
@@ -361,10 +362,10 @@ the grade for the flow and the project's own checks.
 6.2 Port timing
 ---------------
 
-The port budgets are given below. They are counted from the mean clock
-arrival at the port registers, with a minimum delay of 0. Every input is
-driven by ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF. The last
-column is what remains for the path inside the block at SS.
+The port budgets are given below. Each is counted from the mean clock
+arrival at the block's registers, with a minimum delay of 0. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF.
+The last column is what remains for the path inside the block at SS.
 
 =================================  ========  ==================  ===============  ===============
 Ports                              Clock     Budget              Inside, 1.05     Inside, 1.2 GHz
@@ -379,6 +380,28 @@ scan_en, scan_in, scan_out         both      40 % of the period
 The budgets stay in picoseconds in the 1.2 GHz grade, so the request and
 result paths lose the whole 120 ps of the shorter period inside the
 block.
+
+The mean arrival is taken at one register of the clock, the one whose
+arrival lies nearest the mean of all the clock's registers at the
+corner timed. Sign-off times each corner in a session of its own and so
+takes a reference register at each corner. The layout flow times SS and
+FF in one session, and the functional constraints then set every port
+delay from two registers, as listed below. Before the clock tree is
+built the clocks are ideal and the budgets count from the clock edge.
+
+=========================  ==================================================
+Delay                      Reference register in the flow's session
+=========================  ==================================================
+Maximum (setup)            the one nearest the mean at SS
+Minimum of 0 (hold)        the one nearest the mean at SS, and with
+                           ``-add_delay`` the one nearest the mean at FF
+=========================  ==================================================
+
+The timer takes the tighter of the two minimum delays, so port hold at
+FF reads at least as tightly in the flow as in sign-off's session of FF
+alone, and port setup at SS reads as in sign-off's session of SS. Until
+revision B one register served both corners, and the flow could read
+port hold a few picoseconds kinder than sign-off (run 024).
 
 Every port register stays within 5 % of the core period (47 ps at
 0.952 ns, 41.6 ps at 0.832 ns) of the mean arrival of its clock. The request and result registers are not gated.
@@ -472,33 +495,63 @@ the first half.
 The read half leaves far less room than the write half, and a vertical
 table's read adds a rotation select (two cell levels) and a fan-out to
 eight copies of each tap. The macros are therefore clocked ahead of the
-registers, which the table counts as the macro clock lead. The flow
-moves each macro's clock inverter up the tree until its clock pin leads
-the registers' mean arrival by 40 ps at SS, as long as the slew of the
-tree stays within its aim with the upper net's driver sized up to
-BUFx16f. One step up the tree moves a pin by a leaf stage, about 50 ps
-at SS. A macro still short of its aim after these moves, and each
-vertical table short of its own aim of 55 ps, hangs its inverter on one
-of the two nets above its driver through a buffer of its own (BUFx2 to
-BUFx6f), with the net, position and size that bring the lead nearest
-the aim within the slew aim. The lead is taken from the write half.
+registers that capture their read data, which the table counts as the
+macro clock lead. The lead of a macro is the mean clock arrival at its
+own read registers less the arrival at its clock pin, at SS.
 
-The lead is measured against the mean arrival of all registers, not
-against a macro's own registers. The read-data registers of the
-vertical tables sit behind their capture gate and take the clock about
-20 ps before the mean, and the write registers about 20 to 35 ps after
-it. On release 1.2 at 0.832 ns the read of row pair 0 therefore gains
-only about 15 ps of its 64 ps of lead, and 16 ps of common-path
-pessimism removal, while its write half pays about 90 ps. The flow does
-not check a write half when it moves a lead (design review DR49).
+The lead is set after the clock tree, in two steps. First each macro's
+clock inverter moves up the tree, one buffer at a time and at most three
+times, with the upper net's driver sized up to BUFx16f where the slew
+aim needs it. A macro still short of its aim after the walk then hangs
+its inverter on one of the two nets above its driver through a buffer
+of its own (BUFx2 to BUFx6f), placed on a free legal site at the tap,
+beside the inverter or halfway between. Every step and every trial
+buffer is timed on both halves of the macro's paths at SS. A choice is
+acceptable when the write half keeps its floor and the read half the
+setup margin of 10 ps, and among acceptable choices the lead nearest the
+aim is taken. Where no choice is acceptable, the one with the most slack
+on the worse half is taken. Before the leads are chosen, the LVT and RVT
+cells of either half under its target take their SLVT twin, so that no
+lead is bought from a write half that a threshold swap would give back.
+The aims and floors are listed below.
+
+==========================  ========  ===========  ===========
+Macros                      Lead aim  Write floor  Read margin
+==========================  ========  ===========  ===========
+Vertical tables             55 ps     60 ps        10 ps
+Texel and horizontal        40 ps     10 ps        10 ps
+==========================  ========  ===========  ===========
+
+A vertical table's read half needs about 20 ps of lead from its own
+path. The worst read of row pair 1 before revision B (run 024) counts
+as follows at 0.832 ns::
+
+    416 - 78 - 239.8 - 99.1 - 19.2 + 9.7 = -10.4 ps
+
+These are the half period, the setup uncertainty with the duty-cycle
+allowance (48 + 30 ps), the derated macro clock-to-output, the rotation
+select and the fan-out to eight copies (an AO221x2 of 57.7 ps at 63 ps
+of slew among them), the register setup and the common-path pessimism
+removal, before any clock skew. The read reaches the 10 ps margin with
+about 20 ps of lead.
+
+The write half of a vertical table stays short of its 60 ps floor. The
+lead is chosen at the clock tree on placement estimates, before the
+repair, and there the two halves of row pair 0 sum to about 43 ps, where
+they sum to about 73 ps on the routed layout (run 024). No lead then
+meets both the floor and the read margin, so the rule balances the two
+halves at the estimate, and each gains on the routed layout. The
+routed halves of both tables are read at sign-off (design review DR49).
+Until revision B the lead was measured against the mean of all
+registers, and no write half was timed when a lead was set.
 
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
 the rising edge half a period before the macro's falling edge. Either
 check keeps a margin of about half a period less the macro hold, the
 duty-cycle allowance, the hold uncertainty and the clock lead (476 - 55 -
-53 - 8 - 75 = 285 ps before any cell delay at the largest lead), at SS
-and at FF alike. No hold buffers are
+53 - 8 - 100 = 260 ps before any cell delay at a lead of 100 ps, above
+the largest of run 024), at SS and at FF alike. No hold buffers are
 needed at the macro pins. These margins rest on the typical-only macro
 Liberty and are estimates until placed timing at SS and FF.
 
@@ -705,7 +758,8 @@ about 630 each.
 Flip-flops are swapped to SDFH cells after the floorplan and stitched by
 location after the first global placement. Chains start at ``scan_in`` on
 the west edge and end at ``scan_out`` on the east edge. All flip-flops
-are clocked on the rising edge, so no chain mixes edges.
+are clocked on the rising edge, so no chain mixes edges. The spare
+flip-flops of section 16 are on no chain and no clock.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
 ``scan_en``. Each gate opens in every cycle in which its registers load,
@@ -832,6 +886,37 @@ it. The crossbar is wire-bound, so routing is judged by the global
 route's track usage by layer over the regions, which the route stage
 reports with a picture.
 
+The budgets count every cell of the region, the spare cells of section
+16 included. The spares take the area below, from the cluster of
+1.706 um2 and the channel set of 0.219 um2.
+
+==============  =================  =========  ======
+Region          Spares             Area, um2  Points
+==============  =================  =========  ======
+Channels (8)    8 channel sets     1.8        0.09
+Middle band     16 clusters        27.3       0.52
+East            20 clusters        34.1       0.55
+==============  =================  =========  ======
+
+A region grows after placement through the tree, the repair and the
+hold cells (in release 1.3 the middle band rose from 66.9 % placed to
+69.9 % at the end), so the room is recovered in the ECO on the routed
+layout. A region above its budget less 0.1 points gives area back, its
+spares counted. Its gates with one output, outside the clock tree, the
+macro clock cells, the hold cells, the port buffers and the spares, and
+other than flip-flops and clock gates, take the widest strictly
+narrower cell of the same function and threshold voltage, those with
+the most setup slack first. A change stands only if the output keeps
+20 ps of setup slack and no pin goes over its slew or load limit. A
+cell of the same width (BUFx4f beside BUFx5) is no size down.
+
+Before the spare grid was fixed, a trial layout without spares aimed
+the middle band at 69.3 %, the budget less the 0.6 points of room that
+its clusters need with some margin. It ended at 69.3 % (3,646.3 of
+5,261.6 um2 of rows) on the final layout with the first attempt, so
+the band takes two rows of clusters (run 024). The channels ended that
+trial at 24.7 %, which left room for their sets.
+
 
 9.3 Pins
 --------
@@ -927,8 +1012,8 @@ Layer  Width, um  Pair pitch, um  Direction   Set by
 M5     0.120      2.70            vertical    logic tracks, macro bars
 M6     0.288      5.40            horizontal  logic tracks
 M7     0.544      2.70            vertical    widest of the layer's table
-M8     0.496      1.11            horizontal  spacing rule for wide metal
-M9     0.496      1.11            vertical    spacing rule for wide metal
+M8     0.496      1.111           horizontal  spacing rule for wide metal
+M9     0.496      1.111           vertical    spacing rule for wide metal
 =====  =========  ==============  ==========  ===========================
 
 The release 1.0 grid had 1.6 um straps on M8 and M9 every 5.4 um and
@@ -946,15 +1031,18 @@ half.
 M8 and M9 carry no signals, so they take the most metal that their
 spacing rules allow. Straps under 0.5 um wide need 0.04 um of spacing,
 and wider straps 0.5 um or more, so straps of 0.496 um alternate between
-the rails at 0.555 um, and each rail covers 45 % of the layer. The pair
-pitch is chosen so that 45 pairs span a rail's 50 um bump pitch (1.11 um,
-so 49.95 um), which puts the 25 um between the rails at 22.5 pairs: a
-strap of each rail runs under every pad row and column of that rail,
-within 0.22 um of its centre. Each pad then feeds 15 straps of its rail,
-and each feed point has its own rail's M8 strap beneath it. The pairs
-span 49.95 um, not 50, so the straps drift 0.05 um west of the pads in
-every 50 um, and the westmost fed strap of a pad lies 0.26 to 0.46 um of
-its 0.496 um under the pad.
+the rails at about 0.556 um, and each rail covers 45 % of the layer. The
+pair pitch is chosen so that 45 pairs span a rail's 50 um bump pitch,
+which puts the 25 um between the rails at 22.5 pairs. On the 0.001 um
+grid the pitch is 1.111 um, and 45 pairs span 49.995 um, so a strap of
+each rail stays within 0.010 um of the centre of every pad row and
+column of that rail across the die. Each pad feeds 15 straps of its
+rail (150 feed points on ``VDD`` and 180 on ``VSS``), each of which lies
+0.461 to 0.471 um of its 0.496 um under the pad, and each feed point has
+its own rail's M8 strap beneath it. Up to release 1.3 the pitch was
+1.11 um, the straps drifted 0.05 um west of the pads in every 50 um, and
+the westmost fed strap of a pad could lie as little as 0.259 um under it
+(design review DR33).
 
 M7 takes the widest strap of its width table, 0.544 um, at half the
 release 1.0 pitch. Signals used 11 % of M7's tracks in the core, against
@@ -981,7 +1069,30 @@ M6     VSS   0.288      5.40       the two texel rows (y = 2.16 to 44.16
                                    and 77.86 to 119.86 um)
 M7     VDD   0.288      2.70       the coefficient macros (x = 160 to
                                    205 um)
+M6     VDD   0.288      one strap  the north edge (y = 119.18 um), full
+                                   width, from revision B
 =====  ====  =========  =========  =====================================
+
+The north ``VDD`` strap serves the top row of cells. The last core M6
+strap of ``VDD`` lies at y = 117.44 um, 2.17 um below the top ``VDD``
+rail (the gap at the south edge is 1.61 um). The macro clock inverters
+at the north ends of the macro channels draw about 30 uA each there,
+and their current ran up M5 and through the via stacks from M2 to M5
+and about 1.5 um of rails. At ``macro_clock_inverter_0`` (183.2,
+119.6 um) the router's breakdown gave 0.64 mV on M5, 1.56 mV on the
+rails, 0.78 mV in the stacks and about 4.1 mV on M7 to M9. The strap
+feeds those rows from M7 directly. A matching strap at the south edge
+gave nothing at the worst pin and was left out (run 024).
+
+The macros take their current through their M4 supply bars, which the
+M5 straps cross. The grid generator keeps a via's M5 enclosure inside
+the crossing of the 0.12 um strap with the 0.096 um bar and places one
+row of two V4 cuts there, although the crossing holds two rows. From
+revision B every V4 via inside a macro is replaced by a 2 x 2 array of
+0.024 um cuts at 0.034 um spacing (the deck asks 0.033 um), with M4
+enclosing the cuts by 0.011 um along the bar and M5 by 0.011 um along
+the strap. The grid stage replaces 12,870 vias on the revision B
+layout and fails if it replaces none (design review DR31).
 
 10.4 Result
 -----------
@@ -1004,6 +1115,25 @@ end, its centre 36.5 um from the nearest ``VSS`` pad column, and the
 worst ``VDD`` pins lie in the rows at the north and south edges, 34 um
 from the ``VDD`` pad rows.
 
+The grid of revision B was tried with sign-off's drop analysis at
+1.2 GHz in the working build of run 024, as listed below (``VDD`` /
+``VSS``). The release figures of revision B come from its release run
+(run 026).
+
+==========================  ==================  ==========================
+Grid                        Drop                Layout
+==========================  ==================  ==========================
+Release 1.3's grid          0.90 / 0.90 %       the fold's layout
+With the north M6 strap     0.84 / 0.88 %       a trial layout
+Revision B grid             0.83 / 0.88 %       its own layout, 137.66 mW
+                            (5.83 / 6.17 mV)
+==========================  ==================  ==========================
+
+Release 1.3's 0.98 % on ``VDD`` did not reproduce on the folded
+sources, where the same grid read 0.90 %. The router's own drop
+analysis reads about 1.6 mV more than sign-off's at the worst ``VDD``
+pin and serves only to compare grids.
+
 The kit gives no current-density limit, so none is judged. The macros'
 current enters through their M4 supply bars and the M5 straps that cross
 them: a texel macro takes 6.37 mA through about 660 cuts between M4 and
@@ -1011,7 +1141,9 @@ M5 (9.7 uA each on average) and a table macro 5.65 mA through 330 cuts
 (17.1 uA), and sign-off's current file gives at most 115 uA per cut
 there and 342 uA per cut between M5 and M6, where a table macro has 24
 vias. The solver loads each macro along its centre, so these peaks are
-high. The largest M9 wire current fell from 6.8 to 1.3 mA.
+high. The largest M9 wire current fell from 6.8 to 1.3 mA. These cut
+counts are those of release 1.1, and the 2 x 2 arrays of revision B
+double the cuts between M4 and M5.
 
 
 ===================
@@ -1022,10 +1154,32 @@ Each clock enters at the middle of the west edge. ``clk_core`` runs a
 trunk east along the middle band, with branches north and south into the
 bank channels and the east region, and is balanced to every flip-flop.
 Every macro clock pin, behind its wrapper inverter, is then hung higher
-on the tree, or through a lead buffer of its own, so that it leads the
-flip-flops by about 40 ps, 55 ps at the vertical tables (section 6.3). ``clk_fill`` drives only the FIFO write side, the fill-side flush
-logic and its synchronizers at the west end. The request and result port
-registers are not gated (section 6.2).
+on the tree, or through a lead buffer of its own, so that it leads its
+own read registers by about 40 ps, 55 ps at the vertical tables
+(section 6.3). ``clk_fill`` drives only the FIFO write side, the
+fill-side flush logic and its synchronizers at the west end. The request
+and result port registers are not gated (section 6.2).
+
+Synthesis merges the wrappers' inverters, so the flow gives each macro
+an inverter of its own beside its clock pin. Each takes the smallest LVT
+size whose output slew at SS, for an input at the 50 ps aim and the
+load of its macro pin (25 fF), is within 45 ps, which is INVx11 on every
+macro. The size is set before the tree. The tree builder resizes the
+inverters for its own leaf slew, so the flow sets them back after it,
+and they are dont_touch once the leads are set, because a larger
+inverter loads the net above it and moves the lead. Where an inverter's
+input is over the slew aim, the ECO sizes up the lead buffer that feeds
+it.
+
+The tree is built to a slew aim of 50 ps at SS at every sink, under the
+limit of 60 ps. Routed wires add about 5 ps to most tree nets and up to
+14 ps to the first net of a wide gated tree, so every tree net is then
+held to 40 ps at the placement estimate, its driver sized up where it
+is over, before the leads are set. The slew repair of the tree stage
+and of the ECO sizes tree buffers, lead buffers and clock gates
+(ICGx1 to ICGx5). A clock cell that the repair resizes moves the
+arrivals of its branch, so an ECO round that resizes one repairs setup
+and hold again in the same round (design review DR75).
 
 Clock slew must stay within 60 ps at every pin of both trees (buffers,
 clock gates, wrapper inverters and clock pins), at every corner and in
@@ -1227,9 +1381,12 @@ paths alone. The vertical table of row pair 0 stopped at a lead of
 step up the tree, and its read half had 3.8 ps in a trial layout. A
 buffer of its own on the net two levels up gave it 64 ps of lead on the
 registers' mean, so its read half keeps 31.3 ps and its write half
-34.7 ps, below the 60 ps that the plan meant to keep. The lead is
-measured against the mean of all registers, and the table's own
-registers lie far from it (section 6.3).
+34.7 ps, below the 60 ps that the plan meant to keep. In release 1.2
+the lead was measured against the mean of all registers, from which the
+table's own registers lie far, and the write half was not timed. From
+revision B each lead is measured on the macro's own read registers and
+judged on both halves, with a write floor of 60 ps at the vertical
+tables and 10 ps at the other macros (section 6.3).
 The stage registers were not moved and no register was duplicated,
 since the classes met without it.
 
@@ -1313,8 +1470,9 @@ ECO's changes, and its views were kept apart from release 1.2's.
 The fold applied the patches to the sources, whose RTL, model,
 testbench and vector files now equal release 1.3's patched copies (run
 023). The patches, the ECO stage, the tap proof and the ECO
-configurations are gone, and ``views/`` holds release 1.3's views until
-revision B is laid out. Release 1.3 is rebuilt from its own commit.
+configurations are gone, and ``views/`` holds the views of the
+revision B candidate layout (run 024). Release 1.3 is rebuilt from its
+own commit.
 
 15.2 Taps
 ---------
@@ -1422,3 +1580,161 @@ functional mode with scan_en at 0 and the SI pins cut (runs 019 to 021).
 The shift mode was covered by the scan shift simulation through every
 chain at its new length. The proof of a netlist against a reference
 netlist stays in the make rules for a later ECO.
+
+
+================
+16 Spare cells
+================
+
+From revision B the base layers hold spare cells, so that a later change
+of function or timing can be made in the metal and via layers alone.
+The spares are LVT. A metal-only change cannot change a cell's
+threshold, so the spares must be fast enough for a late fix as they
+stand, and LVT keeps them out of the SLVT share.
+
+16.1 Kit
+--------
+
+A cluster contains the 14 cells below, 6.318 um of row and 1.706 um2.
+
+=====================  =====  ====================================
+Cell                   Count  Name of the cell in the cluster
+=====================  =====  ====================================
+SDFHx1_ASAP7_75t_L     2      ``sdfh_0``, ``sdfh_1``
+NAND2x1_ASAP7_75t_L    2      ``nand2_0``, ``nand2_1``
+NOR2x1_ASAP7_75t_L     2      ``nor2_0``, ``nor2_1``
+AOI22xp5_ASAP7_75t_L   1      ``aoi22_0``
+OAI22xp5_ASAP7_75t_L   1      ``oai22_0``
+XOR2xp5_ASAP7_75t_L    1      ``xor2_0``
+INVx2_ASAP7_75t_L      2      ``inv_0``, ``inv_1``
+BUFx4f_ASAP7_75t_L     1      ``buf_0``
+TIELOx1_ASAP7_75t_L    1      ``tielo_0``
+TIEHIx1_ASAP7_75t_L    1      ``tiehi_0``
+=====================  =====  ====================================
+
+A channel set contains one INVx2, one BUFx4f and one TIELOx1 of the same
+flavour (0.219 um2) and no flip-flop.
+
+16.2 Grid and names
+-------------------
+
+The clusters stand on a grid over the middle band and the east region,
+with a step of about 20 um, and the channel sets at the die-edge end of
+each texel channel, as listed below. Each region takes as many columns
+as the step fits into its width. A grid point that falls on a macro or
+its halo moves to the nearest edge outside them, so that no cluster is
+split around a macro.
+
+=============  ========================  ======================================  ======  =====
+Region         Rows                      Columns                                 Groups  Cells
+=============  ========================  ======================================  ======  =====
+Middle band    2, 16.8 um apart          8, about 20.8 um apart                  16      224
+East           5, 23.5 um apart          4, 18.4 um apart; column 2 moves to     20      280
+                                         the lane macros' east edge (202.7 um)
+                                         in the rows beside them
+Channels       1, 1.5 um inside the      1 per channel, at its centre line       8       24
+               die-edge end
+Total                                                                            44      528
+=============  ========================  ======================================  ======  =====
+
+A cluster is named ``spare_`` with its region (``b`` for the middle
+band, ``e`` for the east, ``c`` for the channels), its row counted from
+the south and its column from the west, such as ``spare_b1_03``. A
+channel set has row 1 and the column of its bank, ``spare_c1_01`` to
+``spare_c1_04`` for banks 0 to 3 at the north edge and ``spare_c1_05``
+to ``spare_c1_08`` for banks 4 to 7 at the south edge. A cell takes the
+cluster's name and its own from the table of section 16.1, such as
+``spare_e3_02_sdfh_1``. The place of every spare is listed in the
+hand-off view ``spares.txt``.
+
+16.3 Ties
+---------
+
+Every input of a spare, the D, SI, SE and CLK pins of the flip-flops
+included, is on its cluster's TIELO, whose net is named after the
+cluster (``spare_b1_03_tie_low``). Every output is open but the TIELO's.
+The TIEHI is itself a spare, for a change that needs a constant 1. A
+TIELO drives 29 inputs in a cluster and 2 in a channel set. Its Liberty
+states no capacitance limit and no arc, and the constraints set none,
+so the load of the heaviest tie net is reported for the record at the
+clock tree and on the routed layout.
+
+16.4 Placement
+--------------
+
+The spare gates are created at placement, after legalization, on free
+sites found by query (the rows less the placed cells, the hard
+blockages and the macros with their halos). The cells of a cluster are
+packed widest first, each on the free site nearest its grid point. Each
+spare is FIRM and dont_touch, and so is its tie net.
+
+A dont_touch flip-flop stops the tree builder, so the spare flip-flops
+are created only after the clock tree and the macro clock leads are
+set, before the repair, on free sites of their clusters in the same
+way. They are on no clock net and in no chain, so neither the tree nor
+the chain lengths change. Every step that would take a spare skips
+``spare_*`` by name: the scan swap, the scan stitcher, the threshold
+swaps, the region size-down and the removal of lead buffers without
+loads. The router's repair leaves the spares because they are
+dont_touch. The view read-back accepts exactly the spare flip-flops'
+clock pins as unclocked.
+
+16.5 Check
+----------
+
+The layout writes a record of the spares when it places them (name,
+cell, place, orientation, status and the net of every pin). After each
+later stage the flow compares the layout with the record and with the
+grid, and fails on any difference. It checks the count, the cell type
+with its threshold flavour, the location and orientation, FIRM and
+dont_touch, every input on its cluster's tie net, every output open but
+the TIELO's, and no other pin on a tie net.
+
+16.6 Reach
+----------
+
+The reach of a register is the Manhattan distance from its centre to
+the centre of the nearest cluster, where a cluster's centre is that of
+its cells' bounding box. The reach of the middle band and the east
+counts the clusters alone. The reach of the channels counts the
+clusters and the channel sets. The project's floorplan check reports the
+cluster count, the cells of each cluster and the largest reach of each
+region on the placed layout in CI and on the final layout among the
+project's own checks. It fails where a cluster is missing or short of
+cells, or where a register of the middle band or the east lies more
+than 22 um from a cluster. That limit is the far corner of an east grid
+cell, 21.0 um from its grid point, plus about 1 um for the packing of
+the cluster around its point. The channels have no limit. The reach
+figures of the final layout are given in the run record of the layout
+and in the release notes.
+
+16.7 Room
+---------
+
+The region budgets of section 9.2 count every spare. The band's 16
+clusters take 0.52 points of its rows, so the band first recovered the
+room in a trial without spares (section 9.2), and the ECO's recovery on
+the final layout aims at the budget less 0.1 points with the spares in
+place.
+
+16.8 Use in a later ECO
+-----------------------
+
+A metal-only ECO connects a spare's inputs to the new logic and cuts
+them from the tie net. A spare flip-flop used as a register follows the
+rules below.
+
+* Its clock comes from a leaf net of its own domain whose clock gate
+  opens whenever the register must load, or from an ungated leaf of
+  that domain, with the load enable built from spare gates.
+* It joins a chain of its own domain, with SE on ``scan_en``, and the
+  chain's length and polarity are stated again.
+* The nearest leaf or chain is not always the right one. The west end
+  of the middle band holds ``clk_fill`` registers (the fill FIFO and its
+  synchronizers) beside ``clk_core`` ones, and within ``clk_core`` the
+  nearest leaf may sit behind a gate with an unrelated enable.
+
+The channel sets hold no flip-flop, so a change to a bank's registers
+can use only their gates, and a new register in a channel stays an ECO
+of every layer, as ECO 1 was. The ECO's crossing check and scan shift
+simulation cover the rules above.
