@@ -455,12 +455,14 @@ The findings are listed below.
        342 uA on the worst M5 to M6 cut. The crossings of the M5 straps
        with the M4 bars would hold 2 x 2 cuts where the grid places 1 x 2.
      - low
-     - None in release 1.1. The kit gives no current limit, the path is
-       that of release 1.0, and V4 and V5 hold at most 6 % of the worst
-       drop. The
-       specification (10.4), the run record and the release notes state
-       the figures and that the density is not judged.
-     - run 011, section 5 (not checked)
+     - None in release 1.1, where V4 and V5 held at most 6 % of the
+       worst drop. Fixed in revision B: every V4 via from an M5 strap to
+       a macro's M4 bar (12,870) takes a 2 x 2 array at 0.034 um cut
+       spacing in place of the generator's 1 x 2, and the grid stage
+       fails if it replaces none (specification 10.3). The density is
+       still not judged, because the kit gives no limit.
+     - run 024 (grid stage); DRC, LVS and drop at sign-off in runs 025
+       and 026
    * - DR32
      - The settings said that the default via arrays break the cut rules
        above M6, but the V6 and V7 pitches equal the LEF's defaults and
@@ -476,11 +478,13 @@ The findings are listed below.
        x = 222.04 um lies 0.259 of its 0.496 um under the pad while its
        whole feed square is fed.
      - low
-     - None in release 1.1: one strap in 15 of a pad, and the rule
-       feeds the straps whose centre lies under the pad. The
-       specification (10.2, 10.3) states the rule and the overhang. A
-       pair pitch of 1.1111 um would remove the drift.
-     - specification 10.3
+     - None in release 1.1, where it touched one strap in 15 of a pad.
+       Fixed in revision B: the pair pitch is 1.111 um, 45 pairs span
+       49.995 um, every pad row and column keeps a strap of its rail
+       within 0.010 um of its centre, and each fed strap lies 0.461 to
+       0.471 um under its pad. The feed points are written again by the
+       same rule (150 and 180).
+     - run 024 (grid trials); drop at sign-off in runs 025 and 026
    * - DR34
      - Section 10.2 gave the pad rows but not the pad columns, on which
        the alignment and the feed points depend, and called the 25 um
@@ -695,12 +699,21 @@ stay open and are listed as such.
        90 ps (row pair 1: 105 ps). The lead code never checks a write
        half, and it may choose a lead above the aim.
      - medium
-     - Documented in specification 6.3 and 14.3, with the claim that the
-       read needed the whole lead corrected. The flow is left as it is
-       in release 1.2: every macro half keeps 19.7 ps or more at
-       0.832 ns. Measuring the aim against a macro's own registers and
-       checking the write half are open.
-     - run 016 (paths_1200_func_SS.txt, macro halves); open
+     - Left in release 1.2, where every macro half kept 19.7 ps or more
+       at 0.832 ns. Partly fixed in revision B: the lead is measured on
+       the macro's own read registers, and every walk step and trial
+       buffer is timed on both halves at SS, with a write floor of
+       60 ps at the vertical tables and 10 ps elsewhere and the read
+       half at the 10 ps margin; where no lead meets both, the worse
+       half is made as large as it can be. At the tree's placement
+       estimates the two halves of row pair 0 sum to about 43 ps
+       (73 ps routed), so the write halves of both vertical tables stay
+       below 60 ps (candidate, at the estimate: row pair 0 5.1 / -0.9 ps,
+       row pair 1 30.4 / 37.6 ps write / read). The read half needs
+       about 20 ps of lead from its own path (specification 6.3). Open
+       for the 60 ps floor.
+     - run 024 (clock tree stage); routed halves at sign-off in run
+       025; open
    * - DR50
      - The threshold swaps take every LVT or RVT driver of a path under
        the margin and the endpoint's cell, so a clock-gating check's ICG
@@ -720,10 +733,12 @@ stay open and are listed as such.
        cell (XOR2x1 down to the narrower XOR2x2) count as one size
        down; in round 2, 100 resizes gave back about 0.3 um2.
      - low
-     - Open: taking a strictly narrower cell alone changes the layout,
-       so it waits for the next layout change. The channels end at
-       24.9 %, within their budget.
-     - run 016 (eco.log); open
+     - Left in release 1.2, whose channels ended at 24.9 %. Fixed in
+       revision B: the recovery takes the widest strictly narrower cell
+       of the same function and threshold voltage, and a cell of equal
+       width is no size down.
+     - run 024 (recovery trials t1 and t3); region budgets at sign-off
+       in runs 025 and 026
    * - DR52
      - The tree's part of the allowance was measured on release 1.1
        (4.3 ps). On the release 1.2 layout the wrapper inverter's share
@@ -743,12 +758,16 @@ stay open and are listed as such.
        at a macro clock inverter, over the flow's 50 ps aim and under
        the 60 ps limit.
      - low
-     - The clock tree check now counts the kit's clock inverters
-       (CKINVDC) as inverters; it had failed on this layout in all six
-       cases. Fixing the inverters' size before the walk changes the
-       layout and is open.
-     - run 017 (clock tree check failed, then passed 6 of 6 with the
-       fix); open for the sizing
+     - The clock tree check counts the kit's clock inverters (CKINVDC)
+       as inverters from release 1.2. Fixed in revision B: each inverter
+       takes the smallest LVT size whose slew at SS meets 45 ps at its
+       pin load (INVx11 on all 22) before the tree, is set back after
+       the tree builder has resized it, and is dont_touch once the
+       leads are set; the ECO sizes the lead buffer that feeds an
+       inverter instead. The candidate's worst clock slew at SS is
+       49.4 ps, at ``macro_clock_inverter_0/A``, on the flow's reading.
+     - run 017 (clock tree check); run 024 (22 inverters set back,
+       worst slew); clock slew at sign-off in run 025
    * - DR54
      - Lead buffer code: when the tap is two nets up, only the first
        driver is removed if its net keeps nothing else, so a chain could
@@ -757,11 +776,13 @@ stay open and are listed as such.
        69.2 ps of lead); the slews are judged before legalization, and
        one lead buffer's input reached 54.3 ps after the tree.
      - low
-     - None in release 1.2: the layout has no clock net without loads
-       (the 398 nets without a load are synthesis nets), and the routed
-       clock slews are within 51.7 ps at SS and within 60 ps at every
-       corner. Open for the code.
-     - run 017 (clock tree check); open
+     - None in release 1.2, whose layout had no clock net without loads.
+       Fixed in revision B: a buffer chain left without loads is removed
+       whole (``spare_*`` skipped), trial buffers stand on free legal
+       sites found by query, and the stage fails if legalization moves
+       a lead buffer or leaves a slew at its pins over 50 ps.
+     - run 024 (17 lead buffers on the candidate, none moved); clock
+       slew at sign-off in run 025
    * - DR55
      - Figures of the drafts disagreed with the records: the half-cycle
        paths have 56 ps, not over 60 ps, more at 1.05 GHz; 8 lead
@@ -1027,9 +1048,10 @@ reviewer recomputed the area of the spare clusters, the region
 densities, the reach of the spares on their grid, the SLVT share and
 the effect of the lock, and worked a later metal-only ECO through the
 spare cells. Five faults were shown, and the plan was fixed for each.
-Revision B is in progress. Only the fold, which B5 concerns, is done,
-and the other findings are listed with the check that is to cover
-them.
+The fold (run 023) and the layout of revision B (run 024) carry every
+fix. The sign-off of the candidate layout is run 025 and the release
+run is run 026, and the rows name them where they are to give the
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -1048,17 +1070,18 @@ them.
        25 um misses the plan's reach limit of 15 um. The 20 um grid meets
        15 um only along a straight line.
      - high
-     - Open, in progress. The band must recover at least 0.6 points with
-       strictly narrower cells before the spare grid is fixed, measured
-       on the final layout of a trial without spares, because the band
-       grows from 66.9 % at placement to 69.9 % at the end in release
-       1.3. The reach is the Manhattan distance, about 20 um on the
-       20 um grid, and the 25 um grid is dropped. After three failed
-       recoveries the band takes one row of clusters with a stated
-       reach of about 25 um. No budget rises.
-     - planned: the utilization check on the placed and final layouts,
-       the reach figures of the floorplan check, and the run record of
-       the recovery
+     - Fixed. The band recovers with strictly narrower cells, measured
+       on the final layout of a trial without spares aimed at 69.3 %,
+       because the band grows from 66.9 % at placement to 69.9 % at the
+       end in release 1.3. The first attempt ended at 69.3 % (3,646.3 of
+       5,261.6 um2), so the band keeps two rows of clusters, and the
+       fallback of one row was not needed. With the spares the ECO aims
+       at the budget less 0.1 points, and the candidate ends at 69.9 %.
+       The reach is the Manhattan distance to a cluster's centre, held
+       to 22 um by the floorplan check. No budget rises.
+     - run 024 (recovery trial t3); the utilization check and the
+       floorplan check's reach on the placed and final layouts in runs
+       025 and 026
    * - B2
      - A channel has 6 um of rows along 42 um of macro edge, so about
        two thirds of its registers lie 15 to 42 um from a band cluster
@@ -1067,14 +1090,16 @@ them.
        27 ps allow, and a floorplan check that counts only the band and
        the east would still pass.
      - medium
-     - Open, in progress. A channel is to get a minimal set (BUFx4f, INVx2
-       and TIELO, 0.22 um2) at its die-edge end only where channel
-       recovery makes room within its 25 % budget. Otherwise the
-       channels are stated as not served, and a change of a bank's
-       registers stays an ECO of every layer. The floorplan check
-       reports the channels' reach as well.
-     - planned: the floorplan check and the specification's section on
-       the spare cells
+     - Fixed. The channels ended the trial without spares at 24.7 %,
+       which left room, so each channel takes a set of INVx2, BUFx4f and
+       TIELOx1 (0.219 um2) 1.5 um inside its die-edge end
+       (``spare_c1_01`` to ``spare_c1_08``), and the candidate's
+       channels end at 24.7 %. A set holds no flip-flop, so a new
+       register in a channel stays an ECO of every layer. The floorplan
+       check reports the channels' reach, counting the sets and the
+       clusters, and the figure of the final layout comes from it.
+     - the floorplan check in runs 025 and 026; specification 16.2 and
+       16.8
    * - B3
      - Spares made after global placement and marked dont_touch include
        72 SDFHx1. A dont_touch flip-flop stops the tree builder, and the
@@ -1083,14 +1108,19 @@ them.
        alone would miss a spare that was resized or changed in
        threshold.
      - medium
-     - Open, in progress. Spare gates are to be made after global
-       placement with dont_touch, and spare flip-flops only after the
-       tree and the chains. The stitcher, the tree builder, the size-down, the
-       repair and the removal of buffers without loads skip
-       ``spare_*`` by name. The check after each stage covers count,
-       cell type, threshold flavour, location and connections.
-     - planned: the flow's spare check after each stage, seen to fail
-       once on a changed spare, and the scan chain counts
+     - Fixed. Spare gates are made at placement after legalization,
+       FIRM and dont_touch, and spare flip-flops only after the tree and
+       the leads, so the tree builder never meets them. The scan swap,
+       the stitcher, the threshold swaps, the size-down and the removal
+       of lead buffers without loads skip ``spare_*`` by name, and the
+       router's repair leaves them as dont_touch. The check after each
+       stage covers count, cell type with flavour, location,
+       orientation, status and connections. It failed with 2
+       differences on a spare flip-flop swapped to RVT and with 1 on a
+       spare gate moved one site.
+     - run 024 (the two probes; 528 spares as recorded after every
+       stage; 7,565 flops in the chains, as in release 1.3); the check
+       in runs 025 and 026
    * - B4
      - The west end of the band holds ``clk_fill`` and ``clk_core``
        registers side by side. A later core register built from the
@@ -1099,10 +1129,11 @@ them.
        the nearest chain, and within ``clk_core`` the nearest leaf may
        sit behind a gate with an unrelated enable.
      - low
-     - Open, in progress. A spare flip-flop is to take its clock from a leaf
+     - Fixed in the rule. A spare flip-flop takes its clock from a leaf
        of its own domain whose gate opens whenever it must load, or
        from an ungated leaf with the enable built from spare gates, and
-       to join a chain of its own domain.
+       joins a chain of its own domain (specification 16.8, integration
+       notes).
      - planned: the crossing check and the scan shift simulation of the
        next metal-only ECO
    * - B5
@@ -1118,3 +1149,53 @@ them.
        was built.
      - run 023 (file comparison with release 1.3's patched copies);
        later, sign-off's equivalence on the revision B netlist
+
+The layout work of revision B showed two more faults, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR74
+     - Sign-off times each corner in a session of its own and counts the
+       port budgets from the register nearest that corner's mean
+       arrival. The flow times SS and FF in one session, where one
+       reference register served both corners, so its port hold at FF
+       did not read as sign-off's does: on the fold's layout the request
+       port read 10.6 ps in the flow and 10.0 ps in a session of FF
+       alone. A layout could meet the flow's hold floor and miss it at
+       sign-off.
+     - medium
+     - In a session that names both corners, the maximum delays count
+       from the register nearest the mean at SS, and the minimum delays
+       from it and, added, from the register nearest the mean at FF
+       (specification 6.2). On layout t1 request and fill port hold at
+       FF read 8.1 and 7.8 ps both in the flow and in a session of FF
+       alone, the result outputs 16.0 ps in the flow against 22.7 ps,
+       and port setup at SS as in a session of SS alone.
+     - run 024 (layout t1); hold at FF at sign-off in run 025
+   * - DR75
+     - On layout t2 the first net of the gated tree behind
+       ``g_pair[1].u_vertical_filter.u_sum_gate`` (6 leaves over 26 um)
+       read 57.6 ps at SS after routing, 14 ps over its placement
+       estimate of 43.2 ps, where most tree nets read 5 to 6 ps over.
+       The ECO sized its buffer to BUFx16f, which loaded the ICGx1 over
+       the aim (58.8 ps), and stopped with pins over their slew limits.
+       With the clock gates sizable, each round changed clock cells
+       without a repair of setup and hold behind them: hold at FF fell
+       from 7.5 to 6.3 to 3.7 ps and setup from 15.6 to 8.6 to 0.2 ps.
+     - medium
+     - After the tree every tree net is held to 40 ps at the placement
+       estimate, its driver a size up where it is over, before the
+       leads are set (22 tree buffers and clock gates on the
+       candidate). The slew repair sizes clock gates, and an ECO round
+       that resizes a clock cell repairs setup and hold in the same
+       round (specification 11).
+     - run 024 (t3: no slew miss, worst clock slew 47.9 ps; candidate
+       t5: no slew miss, 49.4 ps, setup +13.3 ps, hold 7.1 / 7.4 ps on
+       the flow's reading); clock slew at sign-off in run 025
