@@ -10,19 +10,63 @@ to the return path. Release 1.3 is release 1.2 with functional ECO 1,
 which puts the clip flag into bit 31 of each lane's result word. Its
 layout is the release 1.2 layout, built at the 1.2 GHz constraints, with
 the ECO's cells added, and it is signed off in two speed grades,
-1.05 GHz (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). Section 0
-lists what changed for the texture unit in release 1.3. Every other
-figure below comes from run 017 of release 1.2 unless another source is
-named, and the ECO moves none of them by more than the changes listed
-in section 0. Ports and behaviour are given in the Chroma sampler
-interface, and the implementation in the Chroma sampler specification.
+1.05 GHz (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). Release
+1.4, revision B, is a new layout of release 1.3's function with spare
+cells in the base layers, and its sign-off is in progress. Section 0
+lists what changes for the texture unit in releases 1.4 and 1.3. Every
+other figure below comes from run 017 of release 1.2 unless another
+source is named, and the ECO moves none of them by more than the
+changes listed in section 0.2. Ports and behaviour are given in the
+Chroma sampler interface, and the implementation in the Chroma sampler
+specification.
 
 
-==================
-0 Release 1.3
-==================
+===================
+0 Release changes
+===================
 
-The changes that the texture unit sees are listed below (run 019).
+0.1 Release 1.4
+---------------
+
+Release 1.4 keeps the ports, pins, pin order, outline, macro placement,
+bump plan, port budgets, latency and function of release 1.3, bit 31
+included (Chroma sampler interface, section 3.2). It is a new layout of
+that function, built at the 1.2 GHz constraints and signed off in both
+grades. The changes that the texture unit sees are listed below. The
+layout figures are those of the candidate layout (run 024), whose views
+are committed. Timing, power and drop of release 1.4 come from its
+sign-off (runs 025 and 026) and are given in the release notes when
+those runs have been made.
+
+======================  =========================================================================
+Item                    Release 1.4
+======================  =========================================================================
+Ports, pins, timing     unchanged from release 1.3: the same ports, pin order and locations,
+budgets, function       budgets and latency, so the texture unit changes nothing of its own
+Scan chains             stitched anew on the new layout, 16 chains of 457 to 580 flops, 7,565
+                        in all (section 6.3); the order and polarity are in
+                        ``views/scan_chains.txt``, which a test program must take from this
+                        release
+Spare cells             528 LVT spares in 44 clusters over the middle band, the east region
+                        and the channel ends, for later metal-only changes; the list is in
+                        ``views/spares.txt`` (section 0.3)
+Supply straps           M8 and M9 pairs at 1.111 um in place of 1.11 um, under the same bump
+                        pads and with the same 150 ``VDD`` and 180 ``VSS`` feed points
+                        (section 7.1); the LEF shows the new straps
+Views                   every view rebuilt from the revision B layout, for both grades, with
+                        the spare list added (section 1)
+======================  =========================================================================
+
+The port budgets are counted as before, from the mean clock arrival at
+the block's registers (section 4.3). The layout flow now reads port
+hold at FF as sign-off does, which changes no budget.
+
+
+0.2 Release 1.3
+---------------
+
+The changes that the texture unit saw in release 1.3 are listed below
+(run 019).
 
 ======================  =========================================================================
 Item                    Release 1.3
@@ -52,12 +96,39 @@ the clamp registers as the colour does, so the texture unit needs no
 change of timing or ordering to use it. A texture unit that ignored bit
 31 because it read 0 must mask it now.
 
-From the next release, revision B (release 1.4, in progress), the flag
-is synthesized from the sources with the rest of the matrix instead of
-being added to a routed layout. The interface stays that of release 1.3
-(Chroma sampler interface, section 3.2), so bit 31 keeps its meaning
-and timing. The scan chains of section 6.3 are release 1.3's, and
-revision B will stitch its own.
+From release 1.4 the flag is synthesized from the sources with the
+rest of the matrix instead of being added to a routed layout, and bit 31
+keeps its meaning and timing.
+
+
+0.3 Spare cells and later changes
+---------------------------------
+
+The spares let a later change of function or timing be made in the
+metal and via layers alone, on release 1.4's base layers. A cluster
+holds two SDFHx1 flip-flops, two NAND2x1, two NOR2x1, an AOI22xp5, an
+OAI22xp5, an XOR2xp5, two INVx2, a BUFx4f, a TIELOx1 and a TIEHIx1, all
+LVT, with every input on the cluster's TIELO and every output open. The
+clusters stand on a grid of about 20 um, two rows along the middle band
+and five in the east region. Each texel channel has a set of one INVx2,
+one BUFx4f and one TIELOx1 at its die-edge end (Chroma sampler
+specification, section 16).
+
+A later metal-only ECO that uses a spare flip-flop as a register must
+follow the rules below.
+
+* Its clock comes from a leaf net of its own domain whose clock gate
+  opens whenever it must load, or from an ungated leaf of that domain
+  with the load enable built from spare gates.
+* It joins a scan chain of its own domain, and the chain's new length
+  and polarity are given with the ECO.
+* The west end of the middle band holds ``clk_fill`` and ``clk_core``
+  registers side by side, so the nearest leaf or chain is not always of
+  the right domain.
+
+The channel sets hold no flip-flop. A change to a bank's registers can
+use only their gates, so a new register in a channel stays an ECO of
+every layer, as ECO 1 was.
 
 
 ===========
@@ -71,8 +142,9 @@ repository, and the sign-off configuration of each grade holds the
 committed copies equal to a rebuild. The Liberty and SDC views are
 written for each grade, into ``views/`` for 1.05 GHz and into
 ``views/1200/`` for 1.2 GHz. The other views serve both grades, because
-the layout is the same. The committed views are those of release 1.3,
-built from its commit, until revision B is laid out.
+the layout is the same. The committed views are those of the revision
+B candidate layout (run 024). Release 1.3's views are rebuilt from its
+commit.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -89,6 +161,8 @@ Macro placement  ``macros.txt``                                    instance, mas
 Pin order        ``pins.txt``                                      pin, edge, layer and location of all 500 signal pins   committed
 Scan chains      ``scan_chains.txt``                               clock, length and polarity of each of the 16 chains,   committed
                                                                    and every flip-flop in shift order
+Spare cells      ``spares.txt``                                    instance, cell, location and orientation of every      committed
+                                                                   spare cell, from release 1.4
 ===============  ================================================  =====================================================  =========
 
 Each Liberty model is written in a session of its own with one corner
@@ -461,8 +535,8 @@ shift   1        10 ns, 10 ns                 scan shift
 The block has 16 chains, stitched in layout, with 7,565 flip-flops in
 all in release 1.3 (7,553 in release 1.2). Chain i runs from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge and
-never crosses a clock domain. The chains of both releases are listed
-below. The clip registers of release 1.3 lengthen eight chains.
+never crosses a clock domain. The chains of releases 1.2 and 1.3 are
+listed below. The clip registers of release 1.3 lengthen eight chains.
 Polarity tells whether a bit shifted in leaves at ``scan_out`` as sent
 (true) or inverted.
 
@@ -486,6 +560,27 @@ Chain    Clock     Length, 1.2  Polarity, 1.2  Length, 1.3  Polarity, 1.3
 14       clk_core  457          inverted       459          inverted
 15       clk_core  457          inverted       458          true
 =======  ========  ===========  =============  ===========  =============
+
+Release 1.4 stitches its chains anew on its own layout, with the same
+7,565 flip-flops, and the spare flip-flops are in no chain. The chains
+of the candidate layout (run 024, the committed ``scan_chains.txt``)
+are listed below.
+
+=======  ========  ======  ========
+Chains   Clock     Length  Polarity
+=======  ========  ======  ========
+0        clk_fill  572     true
+1        clk_fill  580     true
+2, 4     clk_core  457     inverted
+3, 5     clk_core  458     true
+6        clk_core  457     inverted
+7        clk_core  458     true
+8        clk_core  460     true
+9        clk_core  462     true
+10, 12   clk_core  458     true
+11, 13   clk_core  457     inverted
+14, 15   clk_core  458     true
+=======  ========  ======  ========
 
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
@@ -512,9 +607,13 @@ sampler interface, section 8).
 -------------------------------
 
 The supply pins are ``VDD`` and ``VSS``, each a set of M9 straps 0.496 um
-wide that run north to south from y = 2.151 um to 119.889 um. The straps
-alternate between the rails every 0.555 um, from x = 2.596 um (``VSS``)
-to 241.801 um (``VDD``), with 216 straps of each rail. Below them the
+wide that run north to south from y = 2.151 um to 119.889 um. In
+release 1.3 the straps alternate between the rails every 0.555 um, from
+x = 2.596 um (``VSS``) to 241.801 um (``VDD``), with 216 straps of each
+rail. From release 1.4 the pair pitch is 1.111 um, with 216 ``VSS``
+straps centred at x = 2.608 + 1.111 k um (up to 241.473 um) and 215
+``VDD`` straps at x = 3.163 + 1.111 k um (up to 240.917 um) in the
+candidate's LEF (run 024). Below them the
 grid has M8 straps of the same width and pitch running west to east,
 0.544 um M7 straps every 2.7 um for each rail, and the release 1.0 straps
 on M5 and M6. Release 1.2 adds 0.288 um ``VSS`` straps on M6 between the
@@ -530,7 +629,7 @@ the straps of its rail that it covers, at the pad's centre row. The
 the ``VSS`` pads at x = 47.04 + 50 k um and y = 11.02, 61.02 and
 111.02 um. The bump plan is unchanged since release 1.0. Every pad row
 and column has a strap of its own rail within 0.22 um of its centre on
-M8 and M9. That gives 10 ``VDD`` pads with 150 feed points and 12
+M8 and M9 in release 1.3, and within 0.010 um from release 1.4. That gives 10 ``VDD`` pads with 150 feed points and 12
 ``VSS`` pads with 180 feed points, taken as ideal supplies. A top that
 feeds the block in another way must repeat the analysis with its own
 feed points.
