@@ -31,8 +31,8 @@ specification.
 Release 1.4 keeps the ports, pins, pin order, outline, macro placement,
 bump plan, port budgets, latency and function of release 1.3, bit 31
 included (Chroma sampler interface, section 3.2). It is a new layout of
-that function, built at the 1.2 GHz constraints and signed off in both
-grades. The changes that the texture unit sees are listed below. The
+that function, built at the 1.2 GHz constraints, and it is to be
+signed off in both grades. The changes that the texture unit sees are listed below. The
 layout figures are those of the candidate layout (run 024), whose views
 are committed. Timing, power and drop of release 1.4 come from its
 sign-off (runs 025 and 026) and are given in the release notes when
