@@ -329,44 +329,64 @@ proc swap_to_margin {stage margin} {
     return $swaps
 }
 
-# repair_design leaves clock nets alone. A tree net whose slew passes
-# the aim gets its driver one size up: a tree buffer in the list given,
-# a lead buffer in its own list and then the tree's, a clock gate in its
-# library's sizes, since the smallest gate can drive a wide gated
-# tree's first buffer. The macro clock inverters keep the size that
-# their leads were set with. One pass; returns the number resized.
-proc repair_clock_slews {aim tree_sizes} {
+# Drivers of the clock tree as {inst sizes output}: a tree buffer takes
+# the sizes given, a lead buffer its own list and then the tree's, a
+# clock gate its library's sizes, since the smallest gate can drive a
+# wide gated tree's first buffer. The macro clock inverters keep the
+# size that their leads were set with.
+proc clock_tree_drivers {tree_sizes} {
     set lead_sizes $::macro_lead_buffers
     foreach size $tree_sizes {
         if {$size ni $lead_sizes} {
             lappend lead_sizes $size
         }
     }
-    set resized 0
+    set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set output Y
         if {[string match clkbuf_* [$inst getName]]} {
-            set sizes $tree_sizes
+            lappend drivers [list $inst $tree_sizes Y]
         } elseif {[string match macro_clock_lead_buffer_* [$inst getName]]} {
-            set sizes $lead_sizes
+            lappend drivers [list $inst $lead_sizes Y]
         } elseif {[regexp {^ICGx[0-9]+(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
-            set sizes [lmap size {1 2 3 4 5} {string cat ICGx$size $flavour}]
-            set output GCLK
-        } else {
-            continue
+            lappend drivers [list $inst [lmap size {1 2 3 4 5} {string cat ICGx$size $flavour}] GCLK]
         }
+    }
+    return $drivers
+}
+
+# worst slew, ps, at the pins of a driver's output net
+proc output_net_slew {inst output} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+proc worst_tree_slew {} {
+    set worst 0.0
+    foreach driver [clock_tree_drivers {}] {
+        lassign $driver inst sizes output
+        set worst [expr {max($worst, [output_net_slew $inst $output])}]
+    }
+    return $worst
+}
+
+# repair_design leaves clock nets alone. A tree net whose slew passes
+# the aim gets its driver one size up. One pass; returns the number
+# resized.
+proc repair_clock_slews {aim tree_sizes} {
+    set resized 0
+    foreach driver [clock_tree_drivers $tree_sizes] {
+        lassign $driver inst sizes output
         set at [lsearch -exact $sizes [[$inst getMaster] getName]]
         if {$at < 0 || $at == [llength $sizes] - 1} {
             continue
         }
-        set worst 0.0
-        foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-            if {[string is double -strict $slew]} {
-                set worst [expr {max($worst, $slew)}]
-            }
-        }
-        if {$worst > $aim} {
+        if {[output_net_slew $inst $output] > $aim} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
             incr resized
         }

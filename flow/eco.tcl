@@ -15,9 +15,16 @@ set block [ord::get_db_block]
 # Routed timing --------------------------------------------------------
 
 extract_routed
+
+# Slew or load misses, or a clock tree pin over the ECO's own slew aim.
+proc limits_short {figures} {
+    return [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] > 0
+                  || [worst_tree_slew] > $::eco_clock_slew_aim}]
+}
+
 set before [concat [limit_figures] [timing_figures]]
 write_figures eco_before $before
-set limits_short [expr {[dict get $before slew_misses] + [dict get $before capacitance_misses] > 0}]
+set limits_short [limits_short $before]
 set setup_short  [expr {[dict get $before setup_wns_slow] < $eco_setup_margin}]
 set hold_short   [expr {min([dict get $before hold_worst_slow], [dict get $before hold_worst_fast]) < $eco_hold_floor}]
 set region_report eco_region_density.txt
@@ -150,7 +157,7 @@ if {$setup_short || [dict get $before setup_wns_slow] < $eco_swap_margin} {
     set swaps [swap_to_margin eco $eco_swap_margin]
     set before [concat [limit_figures] [timing_figures]]
     write_figures eco_swapped [concat [list slvt_swaps $swaps slvt_pct [slvt_share]] $before]
-    set limits_short [expr {[dict get $before slew_misses] + [dict get $before capacitance_misses] > 0}]
+    set limits_short [limits_short $before]
     set setup_short  [expr {[dict get $before setup_wns_slow] < $eco_setup_margin}]
     set hold_short   [expr {min([dict get $before hold_worst_slow], [dict get $before hold_worst_fast]) < $eco_hold_floor}]
 }
@@ -191,7 +198,7 @@ proc eco_round {round limits_short setup_short hold_short} {
     # hold are repaired again in the same round.
     set clock_cells 0
     if {$limits_short} {
-        set clock_cells [repair_clock_slews $::clock_slew_aim \
+        set clock_cells [repair_clock_slews $::eco_clock_slew_aim \
             [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]]
         puts "eco: $clock_cells clock buffers, lead buffers and clock gates one size up for slew"
         repair_limits
@@ -252,7 +259,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr changed [eco_round $round $limits_short $setup_short $hold_short]
     set figures [concat [limit_figures] [timing_figures]]
     write_figures eco_round$round $figures
-    set limits_short [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] > 0}]
+    set limits_short [limits_short $figures]
     set setup_short  [expr {[dict get $figures setup_wns_slow] < $eco_setup_margin}]
     set hold_short   [expr {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor}]
     set region_short [llength [region_over]]

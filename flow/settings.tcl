@@ -342,6 +342,10 @@ set eco_setup_margin     0
 set eco_hold_margin      8
 set eco_hold_floor       6
 set eco_rounds           3
+# Sign-off's extraction read the worst clock tree pin 4.5 ps over the
+# flow's own (53.9 against 49.4 ps at SS), so the ECO holds the tree
+# under the 50 ps aim with that room.
+set eco_clock_slew_aim   45
 # LVT and RVT cells on paths under this margin at SS take SLVT, ps
 set eco_swap_margin      12
 # A region over its budget less this room, in points, gives area back

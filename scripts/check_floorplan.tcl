@@ -297,9 +297,11 @@ set planned [lmap point [spare_grid $block] {lindex $point 0}]
 if {[lsort [array names cluster_box]] ne [lsort $planned]} {
     fail "[array size cluster_box] spare clusters, the grid plans [llength $planned]"
 }
+array set kind_sizes {}
 foreach {kind letters} {cluster {b e} channel_set c} {
     set clusters [lsearch -all -inline -regexp [array names cluster_cells] "^spare_\[[join $letters {}]\]"]
     set sizes [lsort -unique [lmap cluster $clusters {set cluster_cells($cluster)}]]
+    set kind_sizes($kind) [list [llength $clusters] [join $sizes /]]
     set probe [lindex $clusters 0]
     set gates [llength [spare_members $probe [spare_table $probe spare_gates]]]
     set whole [expr {$gates + [llength [spare_members $probe [spare_table $probe spare_flops]]]}]
@@ -372,9 +374,9 @@ foreach region {middle_band east} {
             [string map {_ " "} $region] $reach($region) $spare_reach_limit]
     }
 }
-set spare_figure [format "%d spare clusters of %s cells, reach %.1f um in the band and %.1f um in the east\
-    (limit %.1f), %.1f um in the channels, which are not served" [array size cluster_box] [join $sizes /] \
-    $reach(middle_band) $reach(east) $spare_reach_limit $reach(channels)]
+set spare_figure [format "%d spare clusters of %s cells and %d channel sets of %s, reach %.1f um in the band\
+    and %.1f um in the east (limit %.1f), %.1f um in the channels with their sets" {*}$kind_sizes(cluster) \
+    {*}$kind_sizes(channel_set) $reach(middle_band) $reach(east) $spare_reach_limit $reach(channels)]
 if {$misses == $before} {
     pass $spare_figure
 }
