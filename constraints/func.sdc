@@ -53,7 +53,10 @@ source /opt/signoff/sdc.tcl
 # port_corners. There the budgets count from the register nearest the
 # slow corner's mean, and the minimum delays also from the one nearest
 # the fast corner's, so that the flow reads port hold at both corners
-# at least as tightly as sign-off does.
+# at least as tightly as sign-off does. The router's timer keeps both
+# minimum delays of a clock edge; a plain OpenSTA session keeps only the
+# last reference pin of an edge, which is why the second delay is added
+# in the flow's two-corner sessions alone.
 proc nearest_register {clock corner} {
     set mean [mean_clock_arrival $clock $corner]
     set best ""

@@ -1130,12 +1130,12 @@ figures.
        sit behind a gate with an unrelated enable.
      - low
      - Fixed in the rule. A spare flip-flop takes its clock from a leaf
-       of its own domain whose gate opens whenever it must load, or
-       from an ungated leaf with the enable built from spare gates, and
-       joins a chain of its own domain (specification 16.8, integration
-       notes).
-     - planned: the crossing check and the scan shift simulation of the
-       next metal-only ECO
+       of its own domain whose gate opens exactly when it must load, or
+       from another leaf of its domain with a hold mux of spare gates,
+       and joins a chain of its own domain (specification 16.8,
+       integration notes).
+     - planned: the equivalence check, the crossing check and the scan
+       shift simulation of the next metal-only ECO
    * - B5
      - The ECO 1 plan held one flag register per lane, while release
        1.3 as built holds one per channel, and the fold must equal

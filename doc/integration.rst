@@ -118,8 +118,9 @@ A later metal-only ECO that uses a spare flip-flop as a register must
 follow the rules below.
 
 * Its clock comes from a leaf net of its own domain whose clock gate
-  opens whenever it must load, or from an ungated leaf of that domain
-  with the load enable built from spare gates.
+  opens exactly in the cycles in which it must load, or from another
+  leaf of that domain with a hold mux of spare gates that loads it only
+  when its enable is asserted.
 * It joins a scan chain of its own domain, and the chain's new length
   and polarity are given with the ECO.
 * The west end of the middle band holds ``clk_fill`` and ``clk_core``

@@ -1725,8 +1725,12 @@ them from the tie net. A spare flip-flop used as a register follows the
 rules below.
 
 * Its clock comes from a leaf net of its own domain whose clock gate
-  opens whenever the register must load, or from an ungated leaf of
-  that domain, with the load enable built from spare gates.
+  opens exactly in the cycles in which the register must load. Where no
+  such leaf lies near, it takes an ungated leaf of that domain, or any
+  leaf of its domain, and a hold mux built from spare gates (AOI22 and
+  INV, with QN fed back) loads it only when its enable is asserted. A
+  leaf whose gate opens more often (a lane's stage gate opens on every
+  valid row pair) would load the register in cycles where it must hold.
 * It joins a chain of its own domain, with SE on ``scan_en``, and the
   chain's length and polarity are stated again.
 * The nearest leaf or chain is not always the right one. The west end
@@ -1736,5 +1740,6 @@ rules below.
 
 The channel sets hold no flip-flop, so a change to a bank's registers
 can use only their gates, and a new register in a channel stays an ECO
-of every layer, as ECO 1 was. The ECO's crossing check and scan shift
-simulation cover the rules above.
+of every layer, as ECO 1 was. The ECO's equivalence check with its
+patched RTL covers the load rule, and its crossing check and scan shift
+simulation cover the domain and chain rules.

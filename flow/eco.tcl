@@ -297,4 +297,18 @@ if {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] > 0
 if {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor} {
     fail "hold stays under the floor of $eco_hold_floor ps after $eco_rounds rounds"
 }
+
+# The last round's hold cells and clock sizes come after its size-down,
+# so the budgets are judged again here.
+source scripts/region_density.tcl
+foreach {region boxes} $regions {
+    set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
+    if {$density > $planned_density($region)} {
+        fail [format "the %s ends at %.2f %%, over its budget of %s %%" $region $density $planned_density($region)]
+    }
+}
+set tree_slew [worst_tree_slew]
+if {$tree_slew > $eco_clock_slew_aim} {
+    puts [format "eco: worst clock tree pin %.1f ps at SS, over the ECO's aim of %s ps" $tree_slew $eco_clock_slew_aim]
+}
 check_clock_figures $figures

@@ -39,6 +39,7 @@ signoff-quick:
 # ...'. A check that stops without one fails. The floorplan check
 # judges the final layout here and the placed one in CI.
 checks: export FLOORPLAN_DEF = $(FINAL_DEF)
+checks: export FLOORPLAN_STAGE = final
 checks:
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/verdicts.txt; passed=0; failed=0; \
 	for check in $(CHECKS); do \

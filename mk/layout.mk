@@ -88,10 +88,12 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb
 # own checks give the final one, which they take as it is, as the other
 # checks do.
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
+# placed: spare gates alone; final: the spare flip-flops too
+FLOORPLAN_STAGE ?= placed
 FLOORPLAN_LOG  = $(LAYOUT_DIR)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DEF))).log
 
 check-floorplan: $(filter $(LAYOUT_DIR)/3_place.def,$(FLOORPLAN_DEF))
-	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|floorplan|spares|Error)' $(FLOORPLAN_LOG); exit $$status
 
 # Picture --------------------------------------------------------------

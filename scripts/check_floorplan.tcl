@@ -17,6 +17,10 @@ proc pass {message} {
 }
 
 set def_file [setting DEF $layout_dir/3_place.def]
+set floorplan_stage [setting FLOORPLAN_STAGE placed]
+if {$floorplan_stage ni {placed final}} {
+    fail "FLOORPLAN_STAGE is $floorplan_stage, not placed or final"
+}
 read_libraries slow
 read_def $def_file
 
@@ -305,8 +309,9 @@ foreach {kind letters} {cluster {b e} channel_set c} {
     set probe [lindex $clusters 0]
     set gates [llength [spare_members $probe [spare_table $probe spare_gates]]]
     set whole [expr {$gates + [llength [spare_members $probe [spare_table $probe spare_flops]]]}]
-    if {[llength $sizes] != 1 || [lindex $sizes 0] ni [list $gates $whole]} {
-        fail "spare ${kind}s hold {$sizes} cells, planned $gates gates or $whole cells with the flip-flops"
+    set planned_cells [expr {$floorplan_stage eq "final" ? $whole : $gates}]
+    if {$sizes ne $planned_cells} {
+        fail "spare ${kind}s hold {$sizes} cells, planned $planned_cells on the $floorplan_stage layout"
     }
 }
 set centres {}
