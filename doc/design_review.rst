@@ -764,10 +764,14 @@ stay open and are listed as such.
        pin load (INVx11 on all 22) before the tree, is set back after
        the tree builder has resized it, and is dont_touch once the
        leads are set; the ECO sizes the lead buffer that feeds an
-       inverter instead. The candidate's worst clock slew at SS is
-       49.4 ps, at ``macro_clock_inverter_0/A``, on the flow's reading.
-     - run 017 (clock tree check); run 024 (22 inverters set back,
-       worst slew); clock slew at sign-off in run 025
+       inverter instead. The inverters' part is fixed. The slew is
+       open: on sign-off's parasitics the worst tree pin at SS reads
+       51.7 ps, at ``clkbuf_leaf_0__008837_/A``, behind a BUFx24 that is
+       already the largest size, where the flow reads 44.4 ps; the
+       60 ps limit holds at every corner.
+     - run 017 (clock tree check); run 024 (22 inverters set back);
+       run 025 (clock tree check on sign-off's parasitics); open for
+       the 50 ps aim
    * - DR54
      - Lead buffer code: when the tap is two nets up, only the first
        driver is removed if its net keeps nothing else, so a chain could
@@ -1199,3 +1203,67 @@ The layout work of revision B showed two more faults, listed below.
      - run 024 (t3: no slew miss, worst clock slew 47.9 ps; candidate
        t5: no slew miss, 49.4 ps, setup +13.3 ps, hold 7.1 / 7.4 ps on
        the flow's reading); clock slew at sign-off in run 025
+   * - DR76
+     - The README said that ``views/`` held release 1.3's views after
+       they had been replaced by those of the revision B candidate,
+       which was not signed off, and listed DR51, DR53 and DR54 as
+       open.
+     - medium
+     - The README gives the views of the head as release 1.4's and
+       release 1.3's views at f32b6d2, and lists the findings as they
+       stand.
+     - README
+   * - DR77
+     - The second minimum delay of a port, from another reference pin
+       of the same clock edge, relies on the router's timer keeping
+       both delays. A plain OpenSTA session keeps only the last
+       reference pin of an edge, so the same lines would count the
+       maximum delay from the fast corner's register there.
+     - low
+     - The second delay is added only where the flow names its two
+       corners, and the constraints say why. Sign-off and the views read
+       one corner and get one reference pin, as before.
+     - run 024 (port reading on t1); run 025 (sign-off's port hold)
+   * - DR78
+     - The rule for a spare flip-flop in a later ECO allowed any leaf
+       whose gate opens whenever the register must load. A lane's stage
+       gate opens on every valid row pair, so a register on it would
+       load in cycles where it must hold.
+     - low
+     - The gate must open exactly when the register loads, or the
+       register takes a hold mux of spare gates on another leaf of its
+       domain; the next ECO's equivalence check covers the load rule
+       (specification 16.8, integration notes).
+     - planned: the equivalence check of the next metal-only ECO
+   * - DR79
+     - The floorplan check accepted clusters of 12 cells (gates alone)
+       or 14 on any layout, so a final layout without its spare
+       flip-flops passed.
+     - low
+     - The check takes the layout's stage: 12 cells on the placed
+       layout, 14 on the final one. A copy of the final DEF without the
+       72 spare flip-flops failed with ``spare clusters hold {12}
+       cells, planned 14 on the final layout``.
+     - run 025 (probe and the final check)
+   * - DR80
+     - The ECO judged the region budgets before each round's repairs,
+       and the last round's hold cells and clock sizes come after its
+       size-down, so the stage could end with a region over its budget
+       and leave it to the utilization check.
+     - low
+     - The ECO judges the budgets again after its last round and fails
+       on a region over its budget. With the band's budget set to
+       69.5 % and no cell allowed to shrink, the stage failed with
+       ``the middle_band ends at 70.15 %, over its budget of 69.5 %``.
+     - run 025 (probe)
+   * - DR81
+     - The ECO's clock slew aim of 45 ps can be missed without a word
+       where a driver is already at its largest size, and a lead buffer
+       that the ECO sizes up moves the lead that the tree stage set,
+       which nothing checks again.
+     - low
+     - The ECO reports a tree pin left over its aim. On the release
+       layout the flow reads 44.4 ps, within it. A re-check of the
+       leads after a lead buffer is resized is open; the sign-off
+       slack of the macro halves covers the result.
+     - run 025 (sign-off slack); open for the re-check

@@ -8,9 +8,12 @@ Run 024: layout work of revision B
 
 Revision B is a new layout of release 1.3's function, from the folded
 sources of run 023, with spare cells in the base layers and the open
-layout findings fixed. This run built five layouts in the working build,
-t1 to t5, each at the 1.2 GHz constraints from the same synthesis, and
-t5 is the candidate whose views are committed (1517da9). Every timing,
+layout findings fixed. This run built seven layouts in the working
+build, t1 to t7, each at the 1.2 GHz constraints from the same
+synthesis. t5 was the first candidate (views in 1517da9), and t6, whose
+ECO holds the clock tree under a tighter slew aim after t5's sign-off,
+is the candidate of record; t7 rebuilt it after the review's fixes with
+the same final DEF. Every timing,
 slew and area figure below is the layout flow's own, on its routed
 extraction at SS and FF, unless sign-off is named. Sign-off of the
 candidate is run 025.
@@ -37,6 +40,8 @@ t4      spares merged      spare clusters and channel sets, grid of    +9.9 ps  
                            release 1.3
 t5      ba7556d and later  spares, channel sets, grid, clock, port     +13.3 ps  7.1 / 7.4    70.1 to 69.9 %   candidate
                            hold and recovery together
+t6      4f9073a            the ECO holds the tree under 45 ps          +13.4 ps  14.3 / 7.5   70.1 to 69.9 %   of record
+t7      15e7825            checks and reports only                     +13.4 ps  14.3 / 7.5   70.1 to 69.9 %   same DEF
 ======  =================  ==========================================  ========  ===========  ===============  =============
 
 The worst setup path of t1 was the read of row pair 1's vertical table,
@@ -284,7 +289,26 @@ Drop, VDD / VSS               0.98 / 0.90 %                   run 026
 ============================  ==============================  ====================
 
 
-8 Failed and not run
+8 The tree against sign-off's extraction
+========================================
+
+Sign-off of t5 at 1.2 GHz (a run of ``make signoff GRADE=1200`` in the
+working build, not recorded) passed every group but the record, with
+setup +12.6 ps and hold +6.4 / +5.9 ps at SS / FF. On sign-off's
+parasitics the clock tree check read the worst tree pin at 53.9 ps at
+SS, the input of ``macro_clock_lead_buffer_7``, where the flow had read
+49.4 ps. From 4f9073a the ECO counts a tree pin over 45 ps as a miss and
+sizes its driver up in a round that also repairs setup and hold. The
+ECO of t6 sized 5 and then 2 clock cells and ended at 44.4 ps on the
+flow's reading, with setup +13.4 ps and hold 14.3 / 7.5 ps. Sign-off of
+t6 is run 025.
+
+Layout t7 rebuilt the layout from synthesis after the review's fixes
+(15e7825), which change the constraints' comments, checks and reports
+only. Its final DEF has the md5 of t6, bfd443ac.
+
+
+9 Failed and not run
 ====================
 
 The ECO of t2 failed on the tree slew (section 4), and t1 missed setup
