@@ -710,10 +710,14 @@ stay open and are listed as such.
        (73 ps routed), so the write halves of both vertical tables stay
        below 60 ps (candidate, at the estimate: row pair 0 5.1 / -0.9 ps,
        row pair 1 30.4 / 37.6 ps write / read). The read half needs
-       about 20 ps of lead from its own path (specification 6.3). Open
-       for the 60 ps floor.
-     - run 024 (clock tree stage); routed halves at sign-off in run
-       025; open
+       about 20 ps of lead from its own path (specification 6.3). On
+       sign-off's parasitics at 0.832 ns the halves read 18.0 / 13.6 ps
+       (row pair 0) and 41.8 / 36.3 ps (row pair 1), write / read,
+       against 34.7 / 31.3 ps for row pair 0 in release 1.3, so row
+       pair 0 lost on both halves with the new placement. Open for the
+       60 ps floor.
+     - run 024 (clock tree stage); run 025 (``make paths``, macro
+       halves); open
    * - DR50
      - The threshold swaps take every LVT or RVT driver of a path under
        the margin and the endpoint's cell, so a clock-gating check's ICG

@@ -2,18 +2,128 @@
 Chroma sampler release notes
 ##############################
 
-Release 1.3 is release 1.2 with functional ECO 1: bit 31 of each enabled
-lane's result word carries the clip flag. The change was made on the
-routed release 1.2 database, which make rebuilds byte for byte, and the
-ECO layout signs off at 1.05 GHz and at 1.2 GHz. Ports, pins, outline,
-macro placement, bump plan and latency are those of release 1.2.
+Release 1.4 is revision B: a new layout of release 1.3's function, with
+ECO 1's clip flag folded into the sources and spare cells placed in the
+base layers, so that the next change can be made in the metal and via
+layers alone. It also fixes the layout findings that releases 1.2 and
+1.3 left open. Ports, pins, pin order, outline, macro placement, bump
+plan, pipeline, latency and function are those of release 1.3, and one
+layout signs off at 1.05 GHz and at 1.2 GHz.
 
 
 ====================
-1 Release 1.3
+1 Release 1.4
 ====================
 
 1.1 Changes
+-----------
+
+The changes are listed below. Specification sections 6, 9, 10, 11 and
+16 derive them, and runs 023 and 024 record the fold and the layout
+work.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Sources              ECO 1's RTL, model and testbench patches applied to ``rtl/``,
+                     ``model/`` and ``tb/``; the model writes the four vector files into
+                     ``tests/cases/`` (clip.vec new). They equal release 1.3's patched
+                     copies and the locked bench and vectors (run 023). ECO 1's patches,
+                     stage, tap proof, configurations and views are gone from the head
+Spare cells          36 clusters of 14 LVT cells (2 SDFHx1, 2 NAND2x1, 2 NOR2x1,
+                     AOI22xp5, OAI22xp5, XOR2xp5, 2 INVx2, BUFx4f, TIELOx1, TIEHIx1) on
+                     a 20 um grid, 16 in the middle band and 20 in the east, and a set
+                     of INVx2, BUFx4f and TIELOx1 at the die-edge end of each texel
+                     channel; 528 cells, every input on its cluster's TIELO, outputs
+                     open, checked after every stage (``views/spares.txt``)
+Region recovery      strictly narrower cells only (DR51); the budgets count the spares
+Macro clock lead     measured on each macro's own read registers, both halves timed at
+                     every step (DR49); inverters fixed at INVx11 LVT before the tree
+                     (DR53); lead buffers on legal sites, unloaded chains removed whole
+                     (DR54)
+Clock tree           tree nets held to 40 ps at the placement estimate before the
+                     leads; the slew repair also sizes clock gates; the ECO holds the
+                     tree under 45 ps and repairs setup and hold in a round that
+                     changes a clock cell (DR75)
+Port budgets         the flow's two-corner sessions read port hold at both corners at
+                     least as tightly as sign-off (DR74)
+Power grid           M8 and M9 pairs at 1.111 um, under the bump pads (DR33); 2 x 2
+                     cuts where the M5 straps cross the macros' M4 bars (DR31); a VDD
+                     M6 strap along the north edge
+Scan                 16 chains of 457 to 580 flops in a new order
+                     (``views/scan_chains.txt``); no spare in a chain
+Views                every view of both grades rebuilt in ``views/`` and
+                     ``views/1200/``, with the spare list
+===================  =====================================================================
+
+1.2 Sign-off
+------------
+
+The layout was recorded in both grades in the working build of 15e7825
+(run 025), where ``make signoff RECORD=1 GRADE=1200`` and ``make
+signoff RECORD=1`` gave SIGNOFF PASS with 29 checks passed in each
+(frozen, antenna, levels and faults not applicable) and the own checks
+passed 7 of 7 in each. The main figures are given below against those
+of release 1.3.
+
+==================================  ==================  ==================  ==================  ==================
+Figure                              Release 1.3,        Release 1.4,        Release 1.3,        Release 1.4,
+                                    1.05 GHz            1.05 GHz            1.2 GHz             1.2 GHz
+==================================  ==================  ==================  ==================  ==================
+Setup slack at SS, func             +77.8 ps            +70.5 ps            +18.1 ps            +15.5 ps
+Hold slack at SS and FF             +15.0 ps, +5.1 ps   +10.3 ps, +6.4 ps   +15.0 ps, +5.1 ps   +10.3 ps, +6.4 ps
+Static IR drop, VDD / VSS           0.86 % / 0.79 %     0.73 % / 0.78 %     0.98 % / 0.90 %     0.84 % / 0.88 %
+Power at TT, workload               120.7 mW            120.8 mW            137.2 mW            137.3 mW
+Cell area, cells                    8,324.5 um2,        8,333.1 um2,        same layout         same layout
+                                    52,951              53,066
+Spare cells                         none                528                 same layout         same layout
+Regions (channels, middle, east)    24.9 / 69.9 / 69.1  24.7 / 69.9 / 69.3  same layout         same layout
+SLVT share                          25.4 %              28.3 %              same layout         same layout
+Worst clock slew at SS              51.7 ps             51.7 ps             same layout         same layout
+Spare reach, band / east            none                18.9 / 21.5 um      same layout         same layout
+Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.657 Gpixel/s      4.657 Gpixel/s
+Latency, request to result          12 cycles           12 cycles           12 cycles           12 cycles
+==================================  ==================  ==================  ==================  ==================
+
+The worst setup path of both grades is the read of row pair 0's
+vertical table. The worst hold path at FF is a shift path; the request
+and fill port paths keep more than the 5.1 ps of release 1.3. The
+spares add about 0.3 uW of leakage at TT.
+
+1.3 Known limits
+----------------
+
+The limits of release 1.3 below still hold where they concern the
+layout's method (typical-only macro views, no current density, the
+model writer's dropped exceptions, the untestable 16-cycle reset hazard,
+the reset-pin edge counts and the estimated tree part of the duty-cycle
+allowance). In addition:
+
+- The worst clock tree pin reads 51.7 ps at SS on sign-off's
+  parasitics, behind a BUFx24 that is already the largest size, 1.7 ps
+  over the flow's 50 ps aim and within the 60 ps limit (DR53).
+- The write halves of the vertical tables keep less than the 60 ps
+  that the plan asked: 18.0 ps (row pair 0) and 41.8 ps (row pair 1) at
+  0.832 ns, with 13.6 and 36.3 ps on the read halves. The lead is chosen
+  on placement estimates, where the two halves of a table are too short
+  to give 60 ps to the write, and the read half needs about 20 ps of
+  lead (DR49). Row pair 0 keeps less on both halves than in release 1.3
+  (34.7 and 31.3 ps).
+- The east region's spare reach is 21.5 um against the plan's "about
+  20 um" and the check's limit of 22 um; four east clusters stand in the
+  narrow channels between coefficient macros.
+- The channel sets hold no flip-flop, so a new register in a texel
+  channel stays an ECO of every layer.
+- A lead buffer that the ECO sizes up moves the lead that the tree
+  stage set, and the leads are not checked again; sign-off's slack of
+  the macro halves covers the result (DR81).
+
+
+====================
+2 Release 1.3
+====================
+
+2.1 Changes
 -----------
 
 The changes are listed below. Specification section 15 derives them and
@@ -50,7 +160,7 @@ Documents            interface 3.2, specification 15, integration notes, design 
                      (E1 to E4 and the review of the ECO), run records 019 to 021
 ===================  =====================================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
@@ -86,7 +196,7 @@ The worst setup into the channel registers at 0.832 ns moved by at most
 1.2 ps in any lane, and the clip registers keep +51.6 ps or more at SS.
 Hold at FF rose 0.3 ps with the incremental route.
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
@@ -110,10 +220,10 @@ The limits of release 1.2 below still hold. In addition:
 
 
 ====================
-2 Release 1.2
+3 Release 1.2
 ====================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -144,7 +254,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -185,7 +295,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -215,7 +325,7 @@ leads, which now aim at 40 and 55 ps. In addition:
 
 
 ====================
-3 Release 1.1
+4 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -225,7 +335,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -252,7 +362,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -283,7 +393,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -310,7 +420,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-4 Release 1.0
+5 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -320,7 +430,7 @@ of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
 rebuilds and signs it off again.
 
-4.1 Release contents
+5.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -349,7 +459,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -378,7 +488,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.

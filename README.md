@@ -13,19 +13,61 @@ on ASAP7 at 1.05 GHz and, as a second speed grade, at 1.2 GHz, with 22
 SRAM macros on a memory release that has
 withdrawn the 256x128 macro: the store is rebanked onto sixteen
 `fakeram_256x64`, and six `fakeram7_256x32` hold the kernel tables.
+From release 1.4 the base layers hold 528 spare cells for later
+metal-only changes.
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
 ## Status
 
-The head folds functional ECO 1 into the sources: the RTL, model,
-testbench and vectors carry release 1.3's clip flag and equal release
-1.3's patched copies (run 023, [runs/023-fold.rst](runs/023-fold.rst)).
-Revision B (release 1.4), a new layout with spare cells, is in progress,
-so the head is not signed off. The signed-off release is 1.3, commit
-f32b6d2, and the figures in this README are release 1.3's from its
-release run 022 unless another run is named. `views/` and `views/1200/`
-hold release 1.3's views until revision B is laid out.
+Release 1.4 (revision B) is a new layout of release 1.3's function with
+ECO 1 folded into the sources, spare cells in the base layers and the
+open layout findings of releases 1.2 and 1.3 worked. Its layout signs
+off in both grades: the working build of commit 15e7825 gave `SIGNOFF
+PASS chroma_sampler: 29 passed` and `SIGNOFF PASS chroma_sampler_1200:
+29 passed`, with the own checks 7 of 7 in each, and recorded its
+figures in commit 53f68aa (run 025,
+[runs/025-revision-b-record.rst](runs/025-revision-b-record.rst)). The
+release run from a clean checkout is run 026. The figures in this
+README are run 025's unless another run is named. `views/` and
+`views/1200/` hold release 1.4's views. Release 1.3 (commit f32b6d2)
+stays rebuildable from its commit.
+
+## Release 1.4
+
+The RTL, model, testbench and vectors are release 1.3's patched copies,
+now in the sources (run 023, [runs/023-fold.rst](runs/023-fold.rst)).
+The layout, built at the 1.2 GHz constraints, places 36 clusters of 14
+LVT spare cells on a 20 um grid over the middle band and the east, and
+a set of three at the die-edge end of each texel channel, with every
+input tied low and every output open; a flow check follows them through
+every stage (specification section 16, run 024,
+[runs/024-revision-b.rst](runs/024-revision-b.rst)). The macro clock
+leads are set on each macro's own read registers with both halves
+timed, the macro clock inverters are fixed before the tree, the tree is
+held to a tighter slew before routing, the flow reads port hold as
+sign-off does, the region recovery counts only strictly narrower cells,
+and the grid keeps its M8 and M9 straps under the pads and takes 2 x 2
+cuts on the macros' M4 bars and a VDD strap along the north edge. The
+clusters are framed in [runs/025/spares.png](runs/025/spares.png).
+
+| Figure | Release 1.3 at 1.05 GHz | Release 1.4 at 1.05 GHz | Release 1.3 at 1.2 GHz | Release 1.4 at 1.2 GHz |
+|---|---|---|---|---|
+| Setup slack at SS | +77.8 ps | +70.5 ps | +18.1 ps | +15.5 ps |
+| Hold slack at SS and FF | +15.0 ps, +5.1 ps | +10.3 ps, +6.4 ps | +15.0 ps, +5.1 ps | +10.3 ps, +6.4 ps |
+| Static drop, VDD / VSS | 0.86 % / 0.79 % | 0.73 % / 0.78 % | 0.98 % / 0.90 % | 0.84 % / 0.88 % |
+| Power at TT, workload | 120.7 mW | 120.8 mW | 137.2 mW | 137.3 mW |
+| Cells, cell area | 52,951, 8,324.5 um2 | 53,066, 8,333.1 um2 (528 spares) | same layout | same layout |
+| Regions (channels, middle band, east) | 24.9 / 69.9 / 69.1 % | 24.7 / 69.9 / 69.3 % | same layout | same layout |
+| Spare reach, band / east / channels | none | 18.9 / 21.5 / 30.1 um | same layout | same layout |
+| Worst clock slew at SS, every tree pin | 51.7 ps | 51.7 ps | same layout | same layout |
+| Scan chains | 456 to 580 flops | 457 to 580 flops, new order | same layout | same layout |
+| Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
+
+Setup at 1.2 GHz keeps +15.5 ps against the release bar of +10 ps, on
+the read of row pair 0's vertical table. A later metal-only ECO uses the
+spares by the rules of specification section 16.8 and the integration
+notes.
 
 ## Release 1.3
 
@@ -135,80 +177,75 @@ and latency in the testbench (run 023).
 ## Targets and results
 
 The targets of the specification are given below with the results of
-release 1.3's ECO layout in both grades (run 022, commit f32b6d2), which
-equal release 1.2's (run 018) but where noted. The head has no layout
-of its own that has been signed off.
+release 1.4's layout in both grades (run 025, commit 15e7825, recorded
+in 53f68aa).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns) and 1.2 GHz (0.832 ns), 30 ps uncertainty | +77.8 ps and +18.1 ps | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns) and 1.2 GHz (0.832 ns), 30 ps uncertainty | +70.5 ps and +15.5 ps | sign-off slack |
 | Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz) on top | within the figures above | sign-off slack |
 | Fill clock | 800 MHz (1.25 ns), 35 ps uncertainty | met | sign-off slack |
-| Scan shift, both clocks | 100 MHz | +465 ps (1.05 GHz) and +345 ps (1.2 GHz) of setup at SS | sign-off slack, shift mode |
-| Hold at SS and FF | 8 ps uncertainty | +15.0 ps (SS), +5.1 ps (FF), both grades (release 1.2: +4.8 ps at FF) | sign-off slack |
+| Scan shift, both clocks | 100 MHz | +431 ps (1.05 GHz) and +311 ps (1.2 GHz) of setup at SS | sign-off slack, shift mode |
+| Hold at SS and FF | 8 ps uncertainty | +10.3 ps (SS), +6.4 ps (FF), both grades | sign-off slack |
 | Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
-| Port registers from the mean arrival | 5 % of the core period (47.6 ps, 41.6 ps) | 17.6 ps | make checks (clock_tree) |
-| Clock slew | 60 ps | 28.2 ps (TT, register pins), 51.7 ps (SS, every tree pin) | sign-off clocks, make checks |
+| Port registers from the mean arrival | 5 % of the core period (47.6 ps, 41.6 ps) | 18.3 ps | make checks (clock_tree) |
+| Clock slew | 60 ps | 30.3 ps (TT, register pins), 51.7 ps (SS, every tree pin) | sign-off clocks, make checks |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 and 4.657 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
-| Scan | 16 chains of at most 800 flops | 16 chains of 456 to 580 (eight of them one to three flops longer than in release 1.2) | make checks (scan_shift) |
+| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580, no spare in a chain | make checks (scan_shift, floorplan) |
 | Starting utilization | 46 % | 46.2 % | floorplan, make checks |
 | Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
-| Region density, final layout | channels 25 %, middle band and east 70 % | 24.9 %, 69.9 %, 69.1 % (release 1.2: 69.0 % east) | make checks (utilisation) |
+| Region density, final layout | channels 25 %, middle band and east 70 %, spares counted | 24.7 %, 69.9 %, 69.3 % | make checks (utilisation) |
+| Spare cells | clusters within about 20 um of the band's and the east's registers | 44 clusters and sets, 528 cells; reach 18.9 um (band), 21.5 um (east), 30.1 um (channels) | make checks (floorplan) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
-| SLVT share | at most 32 % of cells | 25.4 % | make checks (slvt) |
-| Static IR drop per rail | 2 % | 0.86 % / 0.79 % at 1.05 GHz, 0.98 % / 0.90 % at 1.2 GHz | sign-off ir, power |
-| Block's own share of the drop | 1.0 % per rail | 0.98 % (worst rail, 1.2 GHz) | sign-off goals |
+| SLVT share | at most 32 % of cells | 28.3 % | make checks (slvt) |
+| Static IR drop per rail | 2 % | 0.73 % / 0.78 % at 1.05 GHz, 0.84 % / 0.88 % at 1.2 GHz | sign-off ir, power |
+| Block's own share of the drop | 1.0 % per rail | 0.88 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20, on the patched RTL too and on the folded sources (run 023) | sign-off coverage, mutants |
-| Result bit 31 (release 1.3) | clip flag, same word as its pixel, no other bit changed | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; proved against release 1.2 at every other output | release 1.3's patched testbench and own checks (eco_taps, equiv_base) |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
+| Result bit 31 | clip flag, same word as its pixel | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset | testbench |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR73, E1 to E4, and B5 of the review of revision B) and bit-exact reference model.
-- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in (run 023). At release 1.2 the shared tap sum after the freeze was proved equal to the freeze (`make equiv-frozen`).
-- Testbench of 12 runs written from the interface, release 1.3's bench, now in the sources and locked. It passes on the folded RTL at both periods with coverage 100 % and every drawn mutant caught (run 023), and passed on release 1.3's RTL and netlists from random starts (run 022).
-- Flow from synthesis to GDS with the routed ECO, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % (runs 017 and 018).
-- The 1.2 GHz speed grade: closed on release 1.2 (run 016).
-- Functional ECO 1 on the routed release 1.2 layout, signed off in both grades from a clean checkout of f32b6d2 (runs 019 to 022), and folded into the sources, which equal release 1.3's patched copies file for file (run 023). `tb/pending`, the one list of open items, is empty.
-- Hand-off views of release 1.3 in `views/` and `views/1200/`, as built and signed off at f32b6d2.
+- Specification, interface, design review (DR1 to DR81, E1 to E4 and B1 to B5) and bit-exact reference model.
+- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023); `make equiv-frozen` compares with the RTL of the fold.
+- Testbench of 12 runs written from the interface, release 1.3's bench, in the sources and locked; on the folded RTL and netlists it passes at both periods with coverage 100 % and every drawn mutant caught (runs 023 and 025).
+- Revision B's layout with spare cells, built at the 1.2 GHz constraints, signed off in both grades with the block's drop goal of 1.0 % (run 025), from the working build; the release run from a clean checkout is run 026.
+- Findings closed in revision B: the region recovery takes strictly narrower cells (DR51), the macro clock inverters are fixed before the tree (DR53, the inverters' part), the lead buffer code (DR54), the M8 and M9 drift (DR33), the 2 x 2 cuts on the macros' M4 bars (DR31), the `VDD` drop within the 0.95 % aim (0.84 %), and the flow's port hold reading (DR74); hold at FF keeps 6.4 ps.
+- Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, listed in `views/spares.txt`.
+- Hand-off views of release 1.4 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
 
 Open or weak:
 
-- Revision B (release 1.4), a new layout with spare cells, is in progress. The head is not signed off: of the folded sources only the testbench, coverage and mutants and a synthesis and placement have run (run 023), and findings B1 to B4 of the review of revision B are open.
-- The releases rebuilt from their commits fail the lock check against today's lock, 1.3 and 1.2 on the testbench and four vector files and 1.1 on six files (sections Release 1.3 and Release 1.2). Their figures stand as their release runs recorded them.
-- `make equiv-frozen` was not run after the fold. The RTL of the freeze commit has no clip flag, so its proof against the freeze would differ at the four flag bits.
-- No net of release 1.2 equals v > clamp high, so release 1.3's ECO taps the channels' pass selects, the critical mux selects of S10, each of which gains one inverter input (about 1 ps).
-- Seven nets that the ECO did not touch were moved by the router beside the new cells; every other untouched net keeps its wires (run 019).
-- Release 1.3's proof against release 1.2 (`make equiv-base` at f32b6d2, kept at the head as `make equiv-reference`) covers the functional mode with the SI pins cut; the shift mode rests on the scan shift simulation through every chain.
-- A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded. A second, one bit of the fill FIFO's read pointer synchronizer, is caught by the bench's repeated capacity check (DR73), which release 1.2's bench lacks.
-- The `VDD` drop at 1.2 GHz is 0.98 %, within the block's 1.0 % share with 0.02 points to spare; the 0.95 % that the closure plan asked of the grid before the swaps holds on `VSS` (0.90 %) and not on `VDD`, whose worst pin is a macro clock inverter at the north edge (run 016).
-- The write half of row pair 0's vertical table keeps 34.7 ps at 0.832 ns, below the 60 ps that the closure plan meant to keep. Its 64 ps of clock lead is measured against the mean of all registers, gives the read about 15 ps and costs the write about 90 ps, and the flow does not check a write half when it moves a lead (DR49).
-- Hold at FF has 5.1 ps of sign-off margin at the request and fill ports (release 1.2: 4.8 ps, release 1.1: 6.7 ps); the flow reads those port paths 1 to 2 ps kinder than sign-off.
-- The channels stand at 24.9 % of their 25 % budget, which the ECO's sizing reached; the middle band stands at 69.9 % and the east at 69.1 %.
-- The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns (a 0.01 ns shortfall that needs each synchronizer's extra edge of resolution); the 17-cycle minimum rests on the count of specification section 7.3.
-- The tree's part of the duty-cycle allowance (4.6 ps on this layout, the macro wrapper inverter's share of the measured distortion) is an estimate, since the kit has no skewed corner.
-- Open review findings that need a layout change: the region recovery counts cells of equal width as one size down (DR51), the repair sizes the macro clock inverters after the leads are set (DR53), and the lead buffer code has gaps that this layout does not show (DR54).
+- The worst clock tree pin reads 51.7 ps at SS on sign-off's parasitics, behind a BUFx24 at its largest size, 1.7 ps over the flow's 50 ps aim; the 60 ps limit holds at every corner (DR53).
+- The write halves of the vertical tables keep 18.0 ps (row pair 0) and 41.8 ps (row pair 1) at 0.832 ns, below the plan's 60 ps; row pair 0's halves sum to 31.6 ps, less than release 1.3's 66 ps, and its read half keeps 13.6 ps on the path report (DR49).
+- Setup at 1.2 GHz is +15.5 ps, 2.6 ps below release 1.3's, and hold at SS +10.3 ps, 4.7 ps below.
+- The east region's spare reach is 21.5 um against the plan's "about 20 um" (the check's limit is 22 um); the channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer.
+- A lead buffer that the ECO sizes up moves its macro's lead, which is not checked again; sign-off's slack covers the result (DR81).
+- The releases rebuilt from their commits fail the lock check against today's lock: 1.3 and 1.2 on the testbench and four vector files, 1.1 on six files. Their figures stand as their release runs recorded them.
+- A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded.
+- The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns; the 17-cycle minimum rests on the count of specification section 7.3.
+- The tree's part of the duty-cycle allowance is an estimate, since the kit has no skewed corner.
 - Reset-pin edge counts can slip by one edge for a pin that is not driven from a register of its domain (interface 7.1); the zero-delay testbench cannot show it.
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers.
-- The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops, so the crossings are bounded inside the block only.
-- No current density is judged on the grid, because the kit gives no limit; the macro path from M4 to M6 keeps the cuts of release 1.0 (DR31).
-- The M8 and M9 straps drift 0.05 um west of the bump pads in every 50 um, so the westmost fed strap of a pad lies partly outside it (DR33).
+- The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops.
+- No current density is judged on the grid, because the kit gives no limit.
 
 ## Hand-off views
 
 `make views` builds the views from the final layout into `build/views`
 and reads each one back: GDS, LEF, the routed netlist, SPEF at SS, TT
 and FF, Liberty models of the func and shift modes at SS, TT and FF, the
-SDC of each mode as the layout holds it, macro placement, pin order and
-scan chain order. `make views-commit` copies the small text views into
-[views/](views) and [views/1200/](views/1200), where they are committed;
-GDS, netlist and SPEF are built only. The committed views are release
-1.3's until revision B is laid out. The
-[integration notes](doc/integration.rst) describe them.
+SDC of each mode as the layout holds it, macro placement, pin order,
+scan chain order and the spare cell list. `make views-commit` copies the
+small text views into [views/](views) and [views/1200/](views/1200),
+where they are committed; GDS, netlist and SPEF are built only. The
+committed views are release 1.4's, and release 1.3's are those of
+commit f32b6d2. The [integration notes](doc/integration.rst) describe
+them.
 
 ## Building and checking
 
@@ -232,7 +269,8 @@ failed`.
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
 | `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit, which has no clip flag |
 | `make equiv-reference`, `make lane-paths` | for a later ECO: the proof of a netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics |
-| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset |
+| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, and the floorplan and scan targets with the spare clusters on the final layout |
+| `make spare-picture` | the final layout with the spare clusters framed |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
 The machine's `signoff` command is the project's sign-off, and only its
@@ -248,5 +286,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.4, 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
