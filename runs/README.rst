@@ -56,9 +56,11 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
 023   ECO 1 folded into the sources,     -            -            -           47/0       -       6,870 (synth)
       bench and placement, working
       build
-024   revision B layouts t1 to t5,       +13.3        0            +7.1/+7.4   88/0       0       8,331
+024   revision B layouts t1 to t7,       +13.3        0            +7.1/+7.4   88/0       0       8,331
       candidate t5, flow's figures,
       working build
+025   revision B recorded, both          +70.5        0            +10.3/+6.4  88/0       0       8,333
+      grades, working build, PASS        +15.5        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -109,10 +111,12 @@ constraints. Its overflow is that of the trial global route after
 placement and its area is synthesis's. No later stage and no sign-off
 of a folded layout was run.
 
-Run 024 built the five layouts of revision B in the working build, with
-the spare cells, the clock tree and grid changes, the port hold reading
-and the band's recovery. Its line gives the candidate layout t5 on the
-flow's own extraction at 0.832 ns: setup and hold at SS and FF, the
-last global route's overflow and the router's DRC count. No sign-off of
-the candidate is in it. Its sign-off is run 025, and the release run of
-revision B is run 026.
+Run 024 built the seven layouts of revision B in the working build,
+with the spare cells, the clock tree and grid changes, the port hold
+reading and the band's recovery. Its line gives the candidate layout t5
+on the flow's own extraction at 0.832 ns: setup and hold at SS and FF,
+the last global route's overflow and the router's DRC count. Run 025
+signed off and recorded layout t7 (the final DEF of t6) in both grades,
+with sign-off's figures, 1.05 GHz on the first line and 1.2 GHz on the
+second; its overflow is the last global route's of t6. The release run
+of revision B is run 026.
