@@ -31,12 +31,10 @@ specification.
 Release 1.4 keeps the ports, pins, pin order, outline, macro placement,
 bump plan, port budgets, latency and function of release 1.3, bit 31
 included (Chroma sampler interface, section 3.2). It is a new layout of
-that function, built at the 1.2 GHz constraints, and it is to be
-signed off in both grades. The changes that the texture unit sees are listed below. The
-layout figures are those of the candidate layout (run 024), whose views
-are committed. Timing, power and drop of release 1.4 come from its
-sign-off (runs 025 and 026) and are given in the release notes when
-those runs have been made.
+that function, built at the 1.2 GHz constraints, and it signs off in
+both grades (run 025, with the release run from a clean checkout in run
+026). The changes that the texture unit sees are listed below. Timing,
+power and drop of release 1.4 are given in the release notes.
 
 ======================  =========================================================================
 Item                    Release 1.4
@@ -143,9 +141,8 @@ repository, and the sign-off configuration of each grade holds the
 committed copies equal to a rebuild. The Liberty and SDC views are
 written for each grade, into ``views/`` for 1.05 GHz and into
 ``views/1200/`` for 1.2 GHz. The other views serve both grades, because
-the layout is the same. The committed views are those of the revision
-B candidate layout (run 024). Release 1.3's views are rebuilt from its
-commit.
+the layout is the same. The committed views are release 1.4's (the
+layout of run 025). Release 1.3's views are rebuilt from its commit.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -564,8 +561,7 @@ Chain    Clock     Length, 1.2  Polarity, 1.2  Length, 1.3  Polarity, 1.3
 
 Release 1.4 stitches its chains anew on its own layout, with the same
 7,565 flip-flops, and the spare flip-flops are in no chain. The chains
-of the candidate layout (run 024, the committed ``scan_chains.txt``)
-are listed below.
+of release 1.4 (the committed ``scan_chains.txt``) are listed below.
 
 =======  ========  ======  ========
 Chains   Clock     Length  Polarity
@@ -613,8 +609,8 @@ release 1.3 the straps alternate between the rails every 0.555 um, from
 x = 2.596 um (``VSS``) to 241.801 um (``VDD``), with 216 straps of each
 rail. From release 1.4 the pair pitch is 1.111 um, with 216 ``VSS``
 straps centred at x = 2.608 + 1.111 k um (up to 241.473 um) and 215
-``VDD`` straps at x = 3.163 + 1.111 k um (up to 240.917 um) in the
-candidate's LEF (run 024). Below them the
+``VDD`` straps at x = 3.163 + 1.111 k um (up to 240.917 um) in release
+1.4's LEF. Below them the
 grid has M8 straps of the same width and pitch running west to east,
 0.544 um M7 straps every 2.7 um for each rail, and the release 1.0 straps
 on M5 and M6. Release 1.2 adds 0.288 um ``VSS`` straps on M6 between the

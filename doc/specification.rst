@@ -1117,8 +1117,8 @@ from the ``VDD`` pad rows.
 
 The grid of revision B was tried with sign-off's drop analysis at
 1.2 GHz in the working build of run 024, as listed below (``VDD`` /
-``VSS``). The release figures of revision B come from its release run
-(run 026).
+``VSS``). Revision B's own layout reads 0.84 % / 0.88 % at 1.2 GHz and
+0.73 % / 0.78 % at 1.05 GHz at sign-off (run 025).
 
 ==========================  ==================  ==========================
 Grid                        Drop                Layout
@@ -1470,9 +1470,8 @@ ECO's changes, and its views were kept apart from release 1.2's.
 The fold applied the patches to the sources, whose RTL, model,
 testbench and vector files now equal release 1.3's patched copies (run
 023). The patches, the ECO stage, the tap proof and the ECO
-configurations are gone, and ``views/`` holds the views of the
-revision B candidate layout (run 024). Release 1.3 is rebuilt from its
-own commit.
+configurations are gone, and ``views/`` holds release 1.4's views (run
+025). Release 1.3 is rebuilt from its own commit.
 
 15.2 Taps
 ---------
