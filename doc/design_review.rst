@@ -1057,9 +1057,9 @@ densities, the reach of the spares on their grid, the SLVT share and
 the effect of the lock, and worked a later metal-only ECO through the
 spare cells. Five faults were shown, and the plan was fixed for each.
 The fold (run 023) and the layout of revision B (run 024) carry every
-fix. The sign-off of the candidate layout is run 025 and the release
-run is run 026, and the rows name them where they are to give the
-figures.
+fix. The layout was signed off and recorded in run 025 and released
+from a clean checkout in run 026, and the rows name them where they
+give the figures.
 
 .. list-table::
    :header-rows: 1

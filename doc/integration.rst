@@ -12,7 +12,7 @@ layout is the release 1.2 layout, built at the 1.2 GHz constraints, with
 the ECO's cells added, and it is signed off in two speed grades,
 1.05 GHz (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). Release
 1.4, revision B, is a new layout of release 1.3's function with spare
-cells in the base layers, and its sign-off is in progress. Section 0
+cells in the base layers, signed off in both grades (run 026). Section 0
 lists what changes for the texture unit in releases 1.4 and 1.3. Every
 other figure below comes from run 017 of release 1.2 unless another
 source is named, and the ECO moves none of them by more than the

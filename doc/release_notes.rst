@@ -59,11 +59,15 @@ Views                every view of both grades rebuilt in ``views/`` and
 1.2 Sign-off
 ------------
 
-The layout was recorded in both grades in the working build of 15e7825
-(run 025), where ``make signoff RECORD=1 GRADE=1200`` and ``make
-signoff RECORD=1`` gave SIGNOFF PASS with 29 checks passed in each
-(frozen, antenna, levels and faults not applicable) and the own checks
-passed 7 of 7 in each. The main figures are given below against those
+Release 1.4 is commit 53f68aa. It is signed off by ``make signoff
+RELEASE=1`` and ``make signoff RELEASE=1 GRADE=1200`` in a clean checkout
+with an empty build folder: run 026 gave SIGNOFF PASS with 30 checks
+passed in each grade (frozen, antenna, levels and faults not
+applicable), with the record of run 025, every view rebuilt equal, and
+the own checks passed 7 of 7 in each; the final DEF rebuilt with run
+025's md5 (bfd443ac...). Run 025 recorded the layout in both grades in
+the working build of 15e7825. Later commits change documents and
+records only. The main figures are given below against those
 of release 1.3.
 
 ==================================  ==================  ==================  ==================  ==================

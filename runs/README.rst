@@ -61,6 +61,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       working build
 025   revision B recorded, both          +70.5        0            +10.3/+6.4  88/0       0       8,333
       grades, working build, PASS        +15.5        0
+026   release 1.4, both grades, clean    +70.5        0            +10.3/+6.4  88/0       0       8,333
+      checkout, PASS                     +15.5        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at

@@ -22,16 +22,18 @@ metal-only changes.
 
 Release 1.4 (revision B) is a new layout of release 1.3's function with
 ECO 1 folded into the sources, spare cells in the base layers and the
-open layout findings of releases 1.2 and 1.3 worked. Its layout signs
-off in both grades: the working build of commit 15e7825 gave `SIGNOFF
-PASS chroma_sampler: 29 passed` and `SIGNOFF PASS chroma_sampler_1200:
-29 passed`, with the own checks 7 of 7 in each, and recorded its
-figures in commit 53f68aa (run 025,
-[runs/025-revision-b-record.rst](runs/025-revision-b-record.rst)). The
-release run from a clean checkout is run 026. The figures in this
-README are run 025's unless another run is named. `views/` and
-`views/1200/` hold release 1.4's views. Release 1.3 (commit f32b6d2)
-stays rebuildable from its commit.
+open layout findings of releases 1.2 and 1.3 worked. **Release 1.4 is
+commit 53f68aa, signed off in both grades.** In a clean checkout of it
+with an empty build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
+chroma_sampler: 30 passed` and `make signoff RELEASE=1 GRADE=1200` gave
+`SIGNOFF PASS chroma_sampler_1200: 30 passed` (frozen, antenna, levels
+and faults not applicable), with the record of run 025, every view
+rebuilt equal and the own checks 7 of 7 in each grade (run 026,
+[runs/026-release.rst](runs/026-release.rst)). The figures in this
+README are run 025's
+([runs/025-revision-b-record.rst](runs/025-revision-b-record.rst)),
+which run 026 repeated. `views/` and `views/1200/` hold release 1.4's
+views. Release 1.3 (commit f32b6d2) stays rebuildable from its commit.
 
 ## Release 1.4
 
@@ -213,7 +215,7 @@ Closed:
 - Specification, interface, design review (DR1 to DR81, E1 to E4 and B1 to B5) and bit-exact reference model.
 - RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023); `make equiv-frozen` compares with the RTL of the fold.
 - Testbench of 12 runs written from the interface, release 1.3's bench, in the sources and locked; on the folded RTL and netlists it passes at both periods with coverage 100 % and every drawn mutant caught (runs 023 and 025).
-- Revision B's layout with spare cells, built at the 1.2 GHz constraints, signed off in both grades with the block's drop goal of 1.0 % (run 025), from the working build; the release run from a clean checkout is run 026.
+- Revision B's layout with spare cells, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % from a clean checkout of 53f68aa (run 026), recorded in run 025.
 - Findings closed in revision B: the region recovery takes strictly narrower cells (DR51), the macro clock inverters are fixed before the tree (DR53, the inverters' part), the lead buffer code (DR54), the M8 and M9 drift (DR33), the 2 x 2 cuts on the macros' M4 bars (DR31), the `VDD` drop within the 0.95 % aim (0.84 %), and the flow's port hold reading (DR74); hold at FF keeps 6.4 ps.
 - Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, listed in `views/spares.txt`.
 - Hand-off views of release 1.4 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
