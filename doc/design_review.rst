@@ -1059,7 +1059,11 @@ spare cells. Five faults were shown, and the plan was fixed for each.
 The fold (run 023) and the layout of revision B (run 024) carry every
 fix. The layout was signed off and recorded in run 025 and released
 from a clean checkout in run 026, and the rows name them where they
-give the figures.
+give the figures. The revision as built, its spare script, flow
+changes, recovery and documents, was then read by a second reviewer
+with no part in it, who worked cases on the candidate layout, its
+sign-off reports and a two-register timing case; DR76 to DR81 are its
+findings.
 
 .. list-table::
    :header-rows: 1
