@@ -1,6 +1,28 @@
 # ----------------------------------------------------------------------
-# eco.mk  proofs and path lists for a change to a routed layout
+# eco.mk  metal-only ECO 2 and the proofs of a routed change
 # ----------------------------------------------------------------------
+
+# ECO 2 --------------------------------------------------------------
+
+# ECO 2 masks the clip flag from the spare cells of release 1.4's routed
+# layout. The base keeps its RTL, bench, model and vectors; the ECO's
+# copies are patched in the build, and the patched model writes the
+# vectors that the patched bench reads.
+ECO2_DIR     := $(BUILD)/eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+
+.PHONY: eco2-sources
+
+eco2-sources: $(ECO2_SRC)/.done
+
+$(ECO2_SRC)/.done: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/tests/cases
+	cp -r rtl tb model $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	cd $(ECO2_SRC) && $(MODEL_PYTHON) model/make_vectors.py
+	touch $@
 
 # A later ECO compares its netlist with the netlist that it starts from,
 # in the functional mode with scan_en at 0 and the scan outputs left
