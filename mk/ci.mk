@@ -45,13 +45,13 @@ ci-early:
 
 ci-floorplan:
 	test -f $(PLACED_DEF)
-	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan
+	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan BASE=1
 
 # The chains are stitched at placement, so the shift and reset runs of
 # the sign-off checks serve on the placed netlist too.
 ci-simulation:
 	test -f $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state \
+	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state BASE=1 \
 	    FINAL_NETLIST=$(PLACED_NETLIST) CHECKS_DIR=$(BUILD)/checks/placed
 
 # Summary --------------------------------------------------------------

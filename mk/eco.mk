@@ -55,3 +55,66 @@ $(LANE_PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/eco_paths.tcl scripts/corner_layou
 	    REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef REPORT_CORNER=$* REPORT_SDC=constraints/func.sdc \
 	    REPORT_OUT=$@ $(CHECK_TIMER_RUN) scripts/eco_paths.tcl > $(LANE_PATHS_DIR)/$*.log 2>&1 \
 	    || { tail -5 $(LANE_PATHS_DIR)/$*.log; rm -f $@; exit 1; }
+
+# Synthesis of the patched RTL --------------------------------------------
+
+# Sign-off compares the ECO netlist with this netlist register by
+# register; it is not laid out. synth.mk is read after this file, so
+# its folder names are written out.
+ECO2_DESIGN    := designs/chroma_sampler_eco2.json
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+
+.PHONY: eco2-synth
+
+eco2-synth: $(ECO2_SYNTH_DIR)/$(TOP).v
+
+$(ECO2_SYNTH_DIR)/$(TOP).v: $(ECO2_SRC)/.done $(ECO2_DESIGN) constraints/func.sdc $(SYNTH_SCRIPT) $(BUILD)/kit/.done \
+                            $(BUILD)/layout_grade.txt
+	rm -rf $(ECO2_SYNTH_DIR).next
+	mkdir -p $(ECO2_SYNTH_DIR).next
+	$(LAYOUT_PERIODS) $(SYNTH_RUN) $(ECO2_DESIGN) $(PLATFORM_DIR) $(KIT_DIR) constraints/func.sdc $(ECO2_SYNTH_DIR).next \
+	    $(THREADS) > $(ECO2_SYNTH_DIR).next/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH_DIR).next/synth.log; exit 1; }
+	grep -E '$(SYNTH_SUMMARY)' $(ECO2_SYNTH_DIR).next/synth.log
+	tclsh scripts/kit_macros.tcl check $(ECO2_SYNTH_DIR).next/$(TOP).v
+	rm -rf $(ECO2_SYNTH_DIR)
+	mv $(ECO2_SYNTH_DIR).next $(ECO2_SYNTH_DIR)
+
+# Start database of ECO 2 -------------------------------------------------
+
+# The ECO starts from the rebuilt release 1.4 layout, which must be run
+# 025's byte for byte.
+ECO2_BASE_MD5 := bfd443acb0d00431294804d728eb7725
+
+.PHONY: eco2-base eco2
+
+eco2-base: $(ECO2_DIR)/base.md5
+
+$(ECO2_DIR)/base.md5: $(BUILD)/layout/final.def
+	mkdir -p $(ECO2_DIR)
+	md5sum $< | cut -d' ' -f1 > $@.next
+	test "$$(cat $@.next)" = "$(ECO2_BASE_MD5)" \
+	    || { echo "$< is not the release 1.4 layout: md5 $$(cat $@.next), expected $(ECO2_BASE_MD5)"; rm -f $@.next; exit 1; }
+	mv $@.next $@
+
+# ECO 2 stage ------------------------------------------------------------
+
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+
+eco2: $(ECO2_LAYOUT)/8_eco2.odb
+
+# layout.mk is read after this file, so its lists are written out
+$(ECO2_LAYOUT)/8_eco2.odb: $(BUILD)/layout/7_eco.odb $(ECO2_DIR)/base.md5 flow/eco2.tcl flow/figures.tcl \
+                           flow/scan_trace.tcl flow/spares.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc \
+                           scripts/stream_gds.py
+	mkdir -p $(ECO2_LAYOUT)
+	$(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO2_LAYOUT) $(PNR_RUN) flow/eco2.tcl > $(ECO2_LAYOUT)/eco2.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(ECO2_LAYOUT)/eco2.log; tail -5 $(ECO2_LAYOUT)/eco2.log; rm -f $@; exit 1; }
+	grep -E '^(eco2|figure|spares)' $(ECO2_LAYOUT)/eco2.log
+	python3 scripts/net_changes.py --start $(BUILD)/layout/final.def --eco $(ECO2_LAYOUT)/final.def \
+	    --edits $(ECO2_LAYOUT)/reports/eco2_edits.txt --out $(ECO2_LAYOUT)/reports/eco2_net_changes.txt \
+	    || { rm -f $@; exit 1; }
+	$(STREAM_RUN) scripts/stream_gds.py -rd defin=$(ECO2_LAYOUT)/final.def \
+	    -rd gds=$(ECO2_LAYOUT)/final.gds -rd kit=$(BUILD)/kit || { rm -f $@; exit 1; }
+
+$(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/spares_used.txt: \
+    $(ECO2_LAYOUT)/8_eco2.odb

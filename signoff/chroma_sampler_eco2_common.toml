@@ -254,4 +254,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 50
