@@ -7,10 +7,10 @@ returns one result slot per request, a constant 12 core cycles later. A
 request is either a pixel request, which reads a 4x4 chroma window from
 the texel store, filters it for the two row pairs of a luma quad and
 converts up to four pixels to RGB, or a configuration packet, which writes
-the kernel tables, the siting, the matrix or the offsets and clamp. The
-request port has no backpressure. The texel store is written by line fills
-from the texture L2 on ``clk_fill``, which is asynchronous to
-``clk_core``. Everything below is given for LANES = 4, the only value that
+the kernel tables, the siting, the matrix, the offsets and clamp or, from
+release 1.5, the clip flag mask. The request port has no backpressure.
+The texel store is written by line fills from the texture L2 on
+``clk_fill``, which is asynchronous to ``clk_core``. Everything below is given for LANES = 4, the only value that
 is built.
 
 
@@ -144,7 +144,9 @@ Target  Packet              Bits     Width  Field
 4       offsets and clamp   [24:15]  10     chroma offset, unsigned
 4       offsets and clamp   [34:25]  10     clamp low, unsigned
 4       offsets and clamp   [44:35]  10     clamp high, unsigned
-5 to 7  reserved                            no effect
+5       clip control        [5]      1      clip flag mask, 1 = bit 31 of every lane
+                                            reads 0 (section 3.2)
+6, 7    reserved                            no effect
 ======  ==================  =======  =====  =========================================
 
 A table entry is addressed by {kernel set, phase}, bits [12:5] of the
@@ -155,6 +157,11 @@ into the tables of both row pairs, and a horizontal table packet into the
 tables of all four lanes, so the copies stay identical. The siting, the
 matrix, the offsets and the clamp are common to all lanes. Matrix
 coefficients have 11 fraction bits (2048 = 1.0).
+
+The clip control packet (target 5) exists from release 1.5. Its bits
+[95:6] are ignored. Up to release 1.4 target 5 is reserved, so a clip
+control packet sent to release 1.4 or earlier has no effect and bit 31
+keeps the clip flag.
 
 
 ==============================
@@ -199,8 +206,19 @@ otherwise. A value v equal to a bound is not limited. With clamp low above
 clamp high every v is limited, so every enabled lane reads 1. The flag
 leaves in the same result word as its pixel, and it follows the
 offsets-and-clamp packet exactly as the colour does (section 4): a
-request sampled after the packet takes the new bounds for both. The flag
-has no enable bit. In releases 1.0 to 1.2 bit 31 reads 0.
+request sampled after the packet takes the new bounds for both. In
+releases 1.0 to 1.2 bit 31 reads 0.
+
+From release 1.5 the clip flag mask (section 4) can hold the flag at 0.
+Bit 31 of an enabled lane is then::
+
+    bit 31 = (v < clamp low or v > clamp high for some channel) and not clip mask
+
+With the mask at 0, bit 31 is as in releases 1.3 and 1.4. With the mask
+at 1, bit 31 of every enabled lane reads 0, and bits 0 to 30 do not
+change. A lane that is not enabled and a slot without a pixel request
+read all 0 whatever the mask. Section 4 gives the mask's timing against
+requests. Up to release 1.4 the flag has no mask.
 
 
 ========================
@@ -210,7 +228,8 @@ has no enable bit. In releases 1.0 to 1.2 bit 31 reads 0.
 The configuration registers are listed below with their reset values. All
 of them are reset by the core reset. A packet sampled at edge n writes a
 register at the edge that ends the stage given (siting at n+1, matrix,
-offsets and clamp at n+9).
+offsets, clamp and clip mask at n+9). The clip mask exists from release
+1.5.
 
 ====================  =====  ===========  ==============  =====
 Register              Width  Reset value  Packet          Stage
@@ -233,6 +252,7 @@ luma offset           10     64           4               S9
 chroma offset         10     512          4               S9
 clamp low             10     0            4               S9
 clamp high            10     1023         4               S9
+clip mask             1      0            5 clip control  S9
 ====================  =====  ===========  ==============  =====
 
 The reset matrix is BT.2020 limited range at 10 bits. The coefficient
@@ -259,6 +279,12 @@ location that was never written gives an unknown result.
 Every request sampled after a packet sees the new state, the request in
 the next cycle included, and every request sampled before it sees the old
 state. Packets need no drain and stall nothing.
+
+This holds for the clip mask in the same way as for the clamp, although
+bit 31 loads one edge after the clamp acts. For a clip control packet
+sampled at edge n, the request sampled at n-1 returns bit 31 under the
+old mask, and the request sampled at n+1 under the new mask, both in
+every enabled lane.
 
 
 =================
@@ -613,9 +639,13 @@ below.
    * - Reserved kinds 0 and 3
      - Treated as a bubble. No result, no state change, and the slot is a
        store bubble.
-   * - Reserved targets 5 to 7, matrix row 3
+   * - Clip control packet and pixels in flight
+     - As for any packet (section 4), bit 31 included, although bit 31
+       loads one edge after the clamp acts. Of two clip control packets,
+       the later one wins.
+   * - Reserved targets 6 and 7, matrix row 3
      - The packet changes nothing and gives no result. The slot is a store
-       bubble.
+       bubble. Up to release 1.4 target 5 is reserved in the same way.
    * - Request during a core reset
      - Ignored from F1 to R2 (section 7.2). Requests in flight at F3 give
        no result.
