@@ -12,11 +12,13 @@ layout is the release 1.2 layout, built at the 1.2 GHz constraints, with
 the ECO's cells added, and it is signed off in two speed grades,
 1.05 GHz (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). Release
 1.4, revision B, is a new layout of release 1.3's function with spare
-cells in the base layers, signed off in both grades (run 026). Section 0
-lists what changes for the texture unit in releases 1.4 and 1.3. Every
-other figure below comes from run 017 of release 1.2 unless another
-source is named, and the ECO moves none of them by more than the
-changes listed in section 0.2. Ports and behaviour are given in the
+cells in the base layers, signed off in both grades (run 026). Release
+1.5 is release 1.4 with metal-only ECO 2, which adds a clip flag mask
+set by a new configuration packet and changes only the metal and via
+layers. Section 0 lists what changes for the texture unit in releases
+1.5, 1.4 and 1.3. Every other figure below comes from run 017 of
+release 1.2 unless another source is named, and ECO 1 moves none of
+them by more than the changes listed in section 0.3. Ports and behaviour are given in the
 Chroma sampler interface, and the implementation in the Chroma sampler
 specification.
 
@@ -25,7 +27,49 @@ specification.
 0 Release changes
 ===================
 
-0.1 Release 1.4
+0.1 Release 1.5
+---------------
+
+Release 1.5 is release 1.4 with metal-only ECO 2, made from release
+1.4's spare cells. Every cell of release 1.4 stays in place at its
+size, and only wires and vias change, so the ports, pins, pin order,
+outline, macro placement, bump plan, port budgets, pipeline and latency
+are those of release 1.4. The changes that the texture unit sees are
+listed below. Figures marked as trial come from a trial of the ECO, and
+run 027 gives the final ones. Timing, power and drop of release 1.5 are
+given in the release notes.
+
+======================  =========================================================================
+Item                    Release 1.5
+======================  =========================================================================
+Clip control packet     packet target 5, reserved up to release 1.4, writes the clip flag mask
+                        from request bit 5 and ignores bits [95:6]; targets 6 and 7 stay
+                        reserved (Chroma sampler interface, sections 2.2 and 4)
+Result bit 31           as in release 1.4 with the mask at 0; 0 in every lane with the mask
+                        at 1, with bits 0 to 30 unchanged (interface section 3.2)
+Mask timing             written at the end of S9, as the clamp is, so a request sampled after
+                        the packet, the next one included, sees the new mask, and one sampled
+                        before it the old mask; cleared to 0 by the core reset
+Ports, pins, timing     unchanged from release 1.4: the same ports, pin order and locations,
+budgets, latency        port budgets and latency of 12 cycles
+Scan chains             the two new registers lengthen two ``clk_core`` chains by one flop
+                        each and reverse their polarity at ``scan_out`` (section 6.3); the
+                        order and polarity are in ``views/eco2/scan_chains.txt``, which a test
+                        program must take from this release
+Spare cells             19 of the 528 spares used (17 gates and 2 flip-flops) and 509 left in
+                        the trial (section 0.4)
+Views                   every view rebuilt from the ECO layout, in ``views/eco2/`` and
+                        ``views/eco2/1200/``
+======================  =========================================================================
+
+The mask is 0 after every core reset, so a tag unit that never sends a
+clip control packet sees release 1.4's behaviour, bit 31 included. A
+clip control packet sent to release 1.4 or an earlier release has no
+effect, and bit 31 there keeps the unmasked flag. The packet is a store
+bubble, as every configuration packet is.
+
+
+0.2 Release 1.4
 ---------------
 
 Release 1.4 keeps the ports, pins, pin order, outline, macro placement,
@@ -47,7 +91,7 @@ Scan chains             stitched anew on the new layout, 16 chains of 457 to 580
                         release
 Spare cells             528 LVT spares in 44 clusters over the middle band, the east region
                         and the channel ends, for later metal-only changes; the list is in
-                        ``views/spares.txt`` (section 0.3)
+                        ``views/spares.txt`` (section 0.4)
 Supply straps           M8 and M9 pairs at 1.111 um in place of 1.11 um, under the same bump
                         pads and with the same 150 ``VDD`` and 180 ``VSS`` feed points
                         (section 7.1); the LEF shows the new straps
@@ -60,7 +104,7 @@ the block's registers (section 4.3). The layout flow now reads port
 hold at FF as sign-off does, which changes no budget.
 
 
-0.2 Release 1.3
+0.3 Release 1.3
 ---------------
 
 The changes that the texture unit saw in release 1.3 are listed below
@@ -99,7 +143,7 @@ rest of the matrix instead of being added to a routed layout, and bit 31
 keeps its meaning and timing.
 
 
-0.3 Spare cells and later changes
+0.4 Spare cells and later changes
 ---------------------------------
 
 The spares let a later change of function or timing be made in the
@@ -129,6 +173,14 @@ The channel sets hold no flip-flop. A change to a bank's registers can
 use only their gates, so a new register in a channel stays an ECO of
 every layer, as ECO 1 was.
 
+ECO 2 uses 19 spares in six clusters of the east region, 2 SDFHx1, 6
+NAND2x1, 2 NOR2x1, 1 AOI22xp5, 7 INVx2 and 1 BUFx4f, and leaves 509
+(trial figures, Chroma sampler specification, section 16.9). The ECO's
+record of the spares that it uses lists each with its connections, and
+a later change takes its spares from those that the record does not
+name. The cluster beside the S8 payload register (``spare_e3_03``) has
+no NAND2, NOR2, INV or AOI22 left.
+
 
 ===========
 1 Hand-off
@@ -142,7 +194,9 @@ committed copies equal to a rebuild. The Liberty and SDC views are
 written for each grade, into ``views/`` for 1.05 GHz and into
 ``views/1200/`` for 1.2 GHz. The other views serve both grades, because
 the layout is the same. The committed views are release 1.4's (the
-layout of run 025). Release 1.3's views are rebuilt from its commit.
+layout of run 025). Release 1.5's views go to ``views/eco2/`` and
+``views/eco2/1200/`` (section 0.1). Release 1.3's views are rebuilt
+from its commit.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -579,12 +633,30 @@ Chains   Clock     Length  Polarity
 14, 15   clk_core  458     true
 =======  ========  ======  ========
 
+Release 1.5 adds the two registers of ECO 2, the clip flag mask and
+its copy, to two ``clk_core`` chains. Each chain grows by one flop, and
+its polarity at ``scan_out`` is reversed, because the spare flip-flop
+drives the next flop's scan input from its inverting output. The
+chains that the trial changed are listed below, and every other chain
+is as in release 1.4. Run 027 and ``views/eco2/scan_chains.txt`` give
+the final chains.
+
+=======  ========  ===========  =============  ===================  =====================
+Chain    Clock     Length, 1.4  Polarity, 1.4  Length, 1.5 (trial)  Polarity, 1.5 (trial)
+=======  ========  ===========  =============  ===================  =====================
+6        clk_core  457          inverted       458                  true
+8        clk_core  460          true           461                  inverted
+=======  ========  ===========  =============  ===================  =====================
+
+In the trial the chains hold 7,567 flip-flops.
+
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
 chain. Both clocks shift at 100 MHz, and the project's scan shift
 simulation shifted every chain of the netlist at that rate, with the
 length and polarity of each (run 017 for release 1.2, runs 020 and 021
-for release 1.3).
+for release 1.3). For release 1.5 it runs on the ECO netlist at the new
+lengths in run 027.
 
 While ``scan_en`` is 1 every macro's chip enable is held low, so the
 shift itself cannot read or write the store or the tables. The chip
