@@ -2,6 +2,133 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.5 is release 1.4 with metal-only ECO 2, a mask for the clip
+flag of result bit 31. Packet target 5, reserved up to release 1.4,
+becomes the clip control packet, whose bit 5 holds bit 31 of every lane
+at 0. The change is made from release 1.4's spare cells in the metal and
+via layers alone, so every cell, the ports, pins, pin order, outline,
+macro placement, bump plan, pipeline and latency stay as they are.
+Release 1.5 is not yet signed off, and its figures stand as ``TBD`` until
+run 027 measures them.
+
+
+====================
+1 Release 1.5
+====================
+
+1.1 Changes
+-----------
+
+The changes are listed below. Specification sections 16.9 and 17 derive
+them.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Function             packet target 5 becomes the clip control packet, whose request bit 5
+                     is the clip flag mask and whose bits [95:6] are ignored, with
+                     targets 6 and 7 still reserved, and bit 31 of each enabled lane is
+                     the clip flag AND NOT the mask, with bits 0 to 30 unchanged
+                     (interface sections 2.2, 3.2 and 4)
+Mask register        ``clip_mask`` in ``config_registers``, written at the end of S9 from
+                     the S8 payload register as the clamp is, 0 after the core reset, on
+                     an ungated ``clk_core`` leaf with a hold mux of spare gates
+Copy for S11         ``clip_mask_s11`` loads the mask at every edge, so that bit 31, which
+                     loads one edge after the clamp acts, sees the mask of its request's
+                     S10, in place of 12 masked clip registers on the matrix class's
+                     critical paths in S10
+RTL                  ``eco/eco2/rtl.patch``, applied by make to a copy in the build; the
+                     sources of release 1.4 stay as they are
+Layout               metal-only ECO on the routed release 1.4 database, with spares
+                     connected and cut from their ties and the touched nets routed
+                     incrementally, and with no cell added, removed, moved or resized, no
+                     repair and no antenna diodes
+Scan                 the mask and its copy each join a ``clk_core`` chain, which grows by
+                     one flop and reverses its polarity at ``scan_out`` (chains 8 and 6
+                     in the trial)
+Spare cells          the ECO's record of the spares used, taken by the spare check, the
+                     chain trace, the views' read-back and the floorplan check
+Sign-off             ``signoff/chroma_sampler_eco2.toml`` and
+                     ``chroma_sampler_eco2_1200.toml``, with the locked limits of each
+                     grade, a ``[frozen]`` table against release 1.4 (base layers, ports,
+                     pins, pin order, outline) and goals of no cell added, removed, moved
+                     or resized and at most 80 nets rerouted
+Views                every view of both grades from the ECO layout, in ``views/eco2`` and
+                     ``views/eco2/1200``
+Documents            interface 2.2, 3.2, 4 and 9, specification 1, 8, 16 and 17,
+                     integration notes 0.1, 0.4 and 6.3
+===================  =====================================================================
+
+1.2 Figures
+-----------
+
+The figures of release 1.5 are listed below against those of run 025
+for release 1.4. Each figure that run 027 has not yet measured stands
+as ``TBD``.
+
+==================================  ==================  ==================  ==================  ==================
+Figure                              Release 1.4,        Release 1.5,        Release 1.4,        Release 1.5,
+                                    1.05 GHz            1.05 GHz            1.2 GHz             1.2 GHz
+==================================  ==================  ==================  ==================  ==================
+Setup slack at SS, func             +70.5 ps            ``TBD``             +15.5 ps            ``TBD``
+Hold slack at SS and FF             +10.3 ps, +6.4 ps   ``TBD``, ``TBD``    +10.3 ps, +6.4 ps   ``TBD``, ``TBD``
+Static IR drop, VDD / VSS           0.73 % / 0.78 %     ``TBD`` / ``TBD``   0.84 % / 0.88 %     ``TBD`` / ``TBD``
+Power at TT, workload               120.8 mW            ``TBD``             137.3 mW            ``TBD``
+Cell area, cells                    8,333.1 um2,        ``TBD``, ``TBD``    same layout         same layout
+                                    53,066
+Spare cells used, left              none, 528           ``TBD``, ``TBD``    same layout         same layout
+Scan chains                         457 to 580 flops,   ``TBD``             same layout         same layout
+                                    7,565 in all
+Worst clock slew at SS              51.7 ps             ``TBD``             same layout         same layout
+Nets rerouted against release 1.4   new layout          ``TBD``             same layout         same layout
+DRC, LVS                            no judged marker,   ``TBD``, ``TBD``    no judged marker,   ``TBD``, ``TBD``
+                                    pass                                    pass
+Sustained cosited 8K rate           4.07 Gpixel/s       ``TBD``             4.657 Gpixel/s      ``TBD``
+Latency, request to result          12 cycles           ``TBD``             12 cycles           ``TBD``
+==================================  ==================  ==================  ==================  ==================
+
+The bars are release 1.4's in both grades: setup at SS at least +10 ps
+at 0.832 ns, hold at SS and FF in both modes, drop within the 1.0 %
+goal per rail, clock slew within 60 ps and chains within 800, with
+every other figure kept or its change explained. The goals expect the
+cells and cell area of release 1.4.
+
+The figures of a trial of the ECO stage at 0.832 ns are given here as a
+guide and are not release figures. The new paths kept at least
++172.6 ps of setup at SS (into result bit 31 of lane 3) and +17.1 ps of
+hold at FF (into the copy's D). The router changed the wires of 43 nets against the start,
+22 touched by the edits, 19 new and 2 moved beside new wires without an
+edit, against the goal of 80. The trial used 19 spares (17 gates and 2
+flip-flops) and left 509. Chain 8 grew to 461 flops with its polarity
+inverted and chain 6 to 458 with its polarity true, 7,567 flip-flops
+in all.
+
+1.3 Open items
+--------------
+
+The items below are open. The known limits of release 1.4 still hold.
+
+- The final run of the ECO stage (run 027), which measures every ``TBD``
+  figure above and lists the moved nets with their causes.
+- The model, testbench and vector patches. The testbench must cover the
+  mask at 0 and 1 on clipped pixels, requests in the cycles before and
+  after a clip control packet, back-to-back clip control packets,
+  random bits [95:6] in target 5, disabled lanes, a core reset in
+  mid-traffic with the mask at 1, and its reserved target case on
+  targets 6 and 7.
+- The use of the record of used spares by the spare check, the chain
+  trace, the views' read-back and the floorplan check, with the rebuild
+  of release 1.4 and its views unchanged byte for byte.
+- Sign-off in both grades, the proof of the ECO netlist against release
+  1.4's at ``scan_en`` 0 outside ``res_data`` bits 31, 63, 95 and 127,
+  the scan shift simulation at the new chain lengths, and the views of
+  release 1.5.
+
+
+====================
+2 Release 1.4
+====================
+
 Release 1.4 is revision B: a new layout of release 1.3's function, with
 ECO 1's clip flag folded into the sources and spare cells placed in the
 base layers, so that the next change can be made in the metal and via
@@ -10,12 +137,7 @@ layers alone. It also fixes the layout findings that releases 1.2 and
 plan, pipeline, latency and function are those of release 1.3, and one
 layout signs off at 1.05 GHz and at 1.2 GHz.
 
-
-====================
-1 Release 1.4
-====================
-
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6, 9, 10, 11 and
@@ -56,7 +178,7 @@ Views                every view of both grades rebuilt in ``views/`` and
                      ``views/1200/``, with the spare list
 ===================  =====================================================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.4 is commit 53f68aa. It is signed off by ``make signoff
@@ -94,7 +216,7 @@ vertical table. The worst hold path at FF is a shift path; the request
 and fill port paths keep more than the 5.1 ps of release 1.3. The
 spares add about 0.3 uW of leakage at TT.
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 The limits of release 1.3 below still hold where they concern the
@@ -124,10 +246,10 @@ allowance). In addition:
 
 
 ====================
-2 Release 1.3
+3 Release 1.3
 ====================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Specification section 15 derives them and
@@ -164,7 +286,7 @@ Documents            interface 3.2, specification 15, integration notes, design 
                      (E1 to E4 and the review of the ECO), run records 019 to 021
 ===================  =====================================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
@@ -200,7 +322,7 @@ The worst setup into the channel registers at 0.832 ns moved by at most
 1.2 ps in any lane, and the clip registers keep +51.6 ps or more at SS.
 Hold at FF rose 0.3 ps with the incremental route.
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
@@ -224,10 +346,10 @@ The limits of release 1.2 below still hold. In addition:
 
 
 ====================
-3 Release 1.2
+4 Release 1.2
 ====================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -258,7 +380,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -299,7 +421,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -325,11 +447,11 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 3.2).
+  commit lacks or predates (section 4.2).
 
 
 ====================
-4 Release 1.1
+5 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -339,7 +461,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -366,7 +488,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -397,7 +519,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -424,7 +546,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-5 Release 1.0
+6 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -434,7 +556,7 @@ of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
 rebuilds and signs it off again.
 
-5.1 Release contents
+6.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -463,7 +585,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -492,7 +614,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.
