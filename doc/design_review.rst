@@ -1275,3 +1275,128 @@ The layout work of revision B showed two more faults, listed below.
        leads after a lead buffer is resized is open; the sign-off
        slack of the macro halves covers the result.
      - run 025 (sign-off slack); open for the re-check
+
+=======================================
+10 Review of metal-only ECO 2
+=======================================
+
+The plan of metal-only ECO 2 (specification section 17), the clip flag
+mask on release 1.4's routed database, was reviewed by a reviewer who
+had no part in it and read the requirements, the plan and, for facts,
+the RTL, interface, specification, views and run records. The reviewer
+worked the packet and request timing cycle by cycle for a mask in S10
+and for a mask in S11 through a one-cycle copy (both exact), back-to-back
+packets and a core reset in mid-traffic, and checked the frozen keys
+against the sign-off command's frozen check and the spare kit and reach
+against the cells needed. Three faults were shown, and the plan carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The ECO stitches a spare flip-flop into chain 13 between flops A
+       and B. The chain trace of the views and of the floorplan check
+       rejects every ``spare_*`` instance as a scan flop by name, so it
+       stops with chain 13 ending short of scan_out[13], the chain view
+       is not written and the scan shift simulation has no input. The
+       views' read-back fails because one of the 72 spare flip-flops is
+       clocked.
+     - medium
+     - The ECO writes a record of the spares that it uses
+       (``spares_used.txt``). The chain trace, the views and their
+       read-back, the floorplan check, the per-stage spare check and the
+       four-state reset check take it, so that a used spare flip-flop
+       counts as a scan flop with its clock and every unused spare keeps
+       release 1.4's rules. Without a record every output is as before,
+       and the release 1.4 rebuild gives run 025's DEF and views.
+     - run 027 (ECO layout, views, floorplan check, scan shift of
+       every chain, spare check probe); run 028 (release 1.4 rebuilt
+       to run 025's DEF)
+   * - M2
+     - The plan first made bit 45 of the offsets and clamp packet the
+       mask, relying on reserved bits being written as 0. The interface
+       says only that reserved bits are ignored, and the bench and the
+       vector writer fill them at random (24 of 49 offsets packets in
+       the clip vectors have bit 45 set). The clip case with clamp low
+       above clamp high would then read 0 in every lane, and a tag unit
+       built to release 1.4 could lose the clip count the same way.
+     - medium
+     - The mask is bit 5 of packet target 5, reserved and without
+       effect until release 1.4, so no sender built to release 1.4 has
+       a reason to send it. Targets 6 and 7 stay reserved, the bench's
+       reserved target case moves to them, and a new case covers
+       target 5. The decode of target 5 at S9 is built from spare gates,
+       and the mask register takes a hold mux on an ungated leaf.
+     - run 027 (patched bench, equivalence with the patched RTL, proof
+       against release 1.4 outside bit 31)
+   * - M3
+     - In ECO 1 the router moved seven nets that the edits had not
+       touched, beside the new cells, and the frozen table keeps no
+       wiring layer, so a claim that every other wire is kept would go
+       unchecked.
+     - low
+     - Untouched nets keep their wires unless the router moves them.
+       The ECO lists every net whose wires differ from the start with
+       its status (touched, new or moved) and, for a moved net, the
+       touched net whose new wires lie nearest, and the nets_rerouted
+       goal counts them all.
+     - run 027 (net change list; frozen check's nets_rerouted)
+
+Release 1.4's worst setup path was diagnosed during the ECO, without a
+layout change. It needs a new layout and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR82
+     - Row pair 0's vertical table keeps 18.0 ps on its write half and
+       13.6 ps on its read half at 0.832 ns at SS in release 1.4, 31.6 ps
+       together, against 34.7 and 31.3 ps (66.0 ps) in release 1.3. The
+       macro clock arrives 24 to 25 ps earlier, which moves slack from
+       the write half to the read half and adds 1.5 ps to the sum; the
+       write enable register lies 6 um nearer ``we_in`` and its path is
+       7.4 ps faster. The loss is in two places. In release 1.3 the lead
+       buffer tapped ``clknet_4_1__f_clk_core``, which also feeds the
+       write enable register and the 256 held read registers. In release
+       1.4 it taps ``clknet_leaf_2_clk_core`` on the
+       ``clkbuf_2_3__f_clk_core`` branch, while those registers hang on
+       ``clkbuf_2_2__f_clk_core``, so the common clock path ends at
+       ``clkbuf_1_0_0_clk_core`` (82 ps) in place of
+       ``clkbuf_4_1__f_clk_core`` (177 ps), and the common-path
+       pessimism removal falls from 16.5 to 7.7 ps on each half
+       (17.6 ps). Placement also spreads the eight held copies of each
+       rotation select over x = 77 to 160 um, against 148 to 173 um in
+       release 1.3. The worst select (``_085817_``, AO221x2) drives
+       44.3 um and 14.5 fF unbuffered at 70 ps of slew, where release
+       1.3's was 13.6 um behind a BUFx6f, and the read half loses
+       19.8 ps there (12.4 ps of delay, 7.4 ps of register setup). The
+       read data net itself costs 2.0 ps, and the registers' earlier
+       clock 4.7 ps.
+     - medium
+     - For the next layout. The lead code also tries taps on the nets
+       from the lowest net common to the table's write enable and read
+       registers (``clknet_3_1__f_clk_core`` in release 1.4) down to the
+       macro's own branch, each trial judged on both halves at SS. The
+       held copies of each select are placed within about 15 um of it,
+       as in release 1.3, or a select net whose loads span more than
+       15 um takes a buffer before the leads are set. From release 1.3's
+       figures and the 15 compact select nets of release 1.4, which keep
+       35.7 to 44.1 ps, the two changes should give back about 17 ps
+       and about 20 ps (estimates, no trial layout). A place for the
+       write enable register beside ``we_in`` is the lever left for the
+       60 ps write floor (DR49).
+     - run 027 (path reports of releases 1.3 and 1.4 on sign-off's SS
+       parasitics, ``runs/027/vertical_table``); open
