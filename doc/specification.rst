@@ -1675,8 +1675,8 @@ the chain lengths change. Every step that would take a spare skips
 ``spare_*`` by name: the scan swap, the scan stitcher, the threshold
 swaps, the region size-down and the removal of lead buffers without
 loads. The router's repair leaves the spares because they are
-dont_touch. The view read-back accepts exactly the spare flip-flops'
-clock pins as unclocked.
+dont_touch. The view read-back accepts exactly the clock pins of the
+spare flip-flops that no ECO has used as unclocked.
 
 16.5 Check
 ----------
@@ -1688,6 +1688,21 @@ grid, and fails on any difference. It checks the count, the cell type
 with its threshold flavour, the location and orientation, FIRM and
 dont_touch, every input on its cluster's tie net, every output open but
 the TIELO's, and no other pin on a tie net.
+
+A metal-only ECO writes a second record, of the spares that it uses.
+Each line holds the instance, its use (one word of lower-case letters,
+digits and underscores) and every pin as ``pin=net``, sorted as in the
+first record, with ``-`` for an open pin. The flow's scripts read it
+from the variable ``SPARE_USE_RECORD``, and without it no spare is used.
+A used spare keeps the cell, place, orientation, status and dont_touch
+of the first record, has exactly the connections of the second and no
+pin on a tie net. A used spare flip-flop counts as a scan flop, so the
+chain trace, the scan enable check, the views and their read-back take
+it with its clock. Every other spare keeps the rules above, so a spare
+that has changed without a line in the record fails, as does a line
+that names no spare. The TIELO of a cluster cannot be used, because the
+cluster's other spares stay on its net. The hand-off view ``spares.txt``
+then ends each line with the use, or ``left``.
 
 16.6 Reach
 ----------
@@ -1706,6 +1721,12 @@ cell, 21.0 um from its grid point, plus about 1 um for the packing of
 the cluster around its point. The channels have no limit. The reach
 figures of the final layout are given in the run record of the layout
 and in the release notes.
+
+After an ECO the reach counts the spares that are left. A cluster then
+stands at the centre of the cells that it has left and counts while it
+has one, and the 22 um limit applies as before. The check also reports
+the reach to the nearest flip-flop left, without a limit, and the
+spares used and left.
 
 16.7 Room
 ---------

@@ -6,9 +6,14 @@ proc passes_clock {master_name} {
     return [regexp {^(BUF|INV|HB|ICG|CKINV)} $master_name]
 }
 
-# Spare flip-flops are in no chain and on no clock or scan enable.
+# Spare flip-flops are in no chain and on no clock or scan enable until
+# an ECO uses them, as its spare use record lists.
 proc is_scan_flop {inst} {
-    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set name [$inst getName]
+    return [expr {![string match spare_* $name] || [dict exists [spare_uses] $name]}]
 }
 
 proc port_net {name} {

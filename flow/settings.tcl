@@ -257,6 +257,9 @@ set spare_channel_gates {
 }
 # um inside the die-edge end of a channel for its set
 set spare_channel_inset     1.5
+# Record of the spares that a metal-only ECO has used, one line each:
+# instance, use and every pin as pin=net. Without it no spare is used.
+set spare_use_record        [setting SPARE_USE_RECORD ""]
 
 # Clock tree -----------------------------------------------------------
 

@@ -344,12 +344,73 @@ proc write_spare_record {} {
     close $file
 }
 
+# Use record -----------------------------------------------------------
+
+# Spares that a metal-only ECO has used, from its record: a dict of
+# instance -> {use pins}, with pins as the record's pin=net words. An
+# empty path gives an empty dict.
+proc read_spare_uses {path} {
+    set uses {}
+    if {$path eq ""} {
+        return $uses
+    }
+    if {![file isfile $path]} {
+        fail "no spare use record $path"
+        return $uses
+    }
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $line]
+        set name  [lindex $words 0]
+        set use   [lindex $words 1]
+        set pins  [lrange $words 2 end]
+        set malformed [lsearch -all -inline -not -regexp $pins {^[^=]+=[^=]+$}]
+        if {![regexp {^[a-z0-9_]+$} $use] || $use eq "left" || ![llength $pins] || [llength $malformed]} {
+            fail "$path line $number is not 'instance use pin=net ...': $line"
+            continue
+        }
+        if {$pins ne [lsort $pins]} {
+            fail "$path line $number lists the pins of $name out of order"
+            continue
+        }
+        if {[dict exists $uses $name]} {
+            fail "$path lists $name twice"
+            continue
+        }
+        dict set uses $name [list $use $pins]
+    }
+    return $uses
+}
+
+# The record that SPARE_USE_RECORD names. The ECO writes it while it
+# runs, so a file that has changed is read again.
+proc spare_uses {} {
+    set path  $::spare_use_record
+    set stamp [list $path]
+    if {$path ne "" && [file isfile $path]} {
+        lappend stamp [file mtime $path] [file size $path]
+    }
+    if {![info exists ::spare_uses_read] || [lindex $::spare_uses_read 0] ne $stamp} {
+        set ::spare_uses_read [list $stamp [read_spare_uses $path]]
+    }
+    return [lindex $::spare_uses_read 1]
+}
+
 # Check ----------------------------------------------------------------
 
 # The spares must stand exactly as recorded, the flip-flops included
 # from the clock tree on (tables: spare_gates, or spare_gates and
 # spare_flops), dont_touch, each input on its cluster's tie net alone,
 # every output open but the TIELO's, and nothing else on the tie nets.
+# A spare that the use record lists keeps its recorded cell, place and
+# status, and has exactly the record's connections and no tie net.
 proc check_spares {tables} {
     set block [ord::get_db_block]
     set misses {}
@@ -369,11 +430,14 @@ proc check_spares {tables} {
     foreach line [spare_lines $block] {
         dict set present [lindex $line 0] $line
     }
+    set uses [read_spare_uses $::spare_use_record]
 
     # expected cells, from the grid
     set expected {}
+    set tie_nets {}
     foreach point [spare_grid $block] {
         set cluster [lindex $point 0]
+        lappend tie_nets [spare_tie_net_name $cluster]
         foreach table $tables {
             foreach member [spare_members $cluster [spare_table $cluster $table]] {
                 dict set expected [lindex $member 0] [list $cluster [lindex $member 1]]
@@ -384,6 +448,11 @@ proc check_spares {tables} {
         lappend misses "[dict size $present] spares in the layout and [dict size $recorded] recorded,\
             planned [dict size $expected]"
     }
+    dict for {name use} $uses {
+        if {![dict exists $expected $name]} {
+            lappend misses "the use record lists $name, which is no planned spare"
+        }
+    }
 
     dict for {name plan} $expected {
         lassign $plan cluster master
@@ -392,8 +461,24 @@ proc check_spares {tables} {
             continue
         }
         set line [dict get $present $name]
-        if {![dict exists $recorded $name] || [dict get $recorded $name] ne $line} {
-            set was [expr {[dict exists $recorded $name] ? [dict get $recorded $name] : "no record"}]
+        set used [dict exists $uses $name]
+        set was [expr {[dict exists $recorded $name] ? [dict get $recorded $name] : "no record"}]
+        if {$used} {
+            # cell, place, orientation and status from the record, pins from the use record
+            lassign [dict get $uses $name] use pins
+            set fields [regexp -all -inline {\S+} $line]
+            set base   [regexp -all -inline {\S+} $was]
+            if {[lrange $fields 1 5] ne [lrange $base 1 5]} {
+                lappend misses "$name, used as $use, stands as '[lrange $fields 1 5]' where the record has\
+                    '[lrange $base 1 5]'"
+            }
+            if {[lrange $fields 6 end] ne $pins} {
+                lappend misses "$name, used as $use, has '[lrange $fields 6 end]' where the use record has '$pins'"
+            }
+            if {[string match *_tielo_* $name]} {
+                lappend misses "$name is the tie cell of its cluster, which no ECO may use"
+            }
+        } elseif {![dict exists $recorded $name] || $was ne $line} {
             lappend misses "$name differs from its record: '$line' where the record has '$was'"
         }
         set inst [$block findInst $name]
@@ -414,6 +499,12 @@ proc check_spares {tables} {
             if {[$mterm getSigType] in {POWER GROUND}} {
                 continue
             }
+            if {$used} {
+                if {$net_name in $tie_nets} {
+                    lappend misses "$name/[$mterm getName] is on the tie net $net_name, though $name is used"
+                }
+                continue
+            }
             set wanted [expr {[$mterm getIoType] eq "INPUT" || [string match *_tielo_* $name] ? $tie : "-"}]
             if {$net_name ne $wanted} {
                 lappend misses "$name/[$mterm getName] is on $net_name, planned $wanted"
@@ -426,7 +517,7 @@ proc check_spares {tables} {
         }
     }
 
-    # tie nets hold their cluster's inputs and TIELO alone
+    # tie nets hold their cluster's unused inputs and TIELO alone
     foreach point [spare_grid $block] {
         set cluster [lindex $point 0]
         set net [$block findNet [spare_tie_net_name $cluster]]
@@ -441,8 +532,11 @@ proc check_spares {tables} {
             lappend misses "[$net getName] reaches a port"
         }
         foreach iterm [$net getITerms] {
-            if {![string match ${cluster}_* [[$iterm getInst] getName]]} {
-                lappend misses "[$net getName] reaches [[$iterm getInst] getName], outside its cluster"
+            set load [[$iterm getInst] getName]
+            if {![string match ${cluster}_* $load]} {
+                lappend misses "[$net getName] reaches $load, outside its cluster"
+            } elseif {[dict exists $uses $load]} {
+                lappend misses "[$net getName] reaches $load/[[$iterm getMTerm] getName], though the use record lists $load"
             }
         }
     }
@@ -453,7 +547,19 @@ proc check_spares {tables} {
     if {[llength $misses] > 0} {
         fail "[llength $misses] differences between the spares and their record"
     }
-    puts "spares: [dict size $present] spares in [llength [spare_grid $block]] clusters as recorded"
+    if {$::spare_use_record eq ""} {
+        puts "spares: [dict size $present] spares in [llength [spare_grid $block]] clusters as recorded"
+        return
+    }
+    set kinds {}
+    foreach name [dict keys $uses] {
+        regexp {_([a-z0-9]+)_[0-9]+$} $name -> kind
+        dict incr kinds $kind
+    }
+    set counts [join [lmap {kind count} [lsort -stride 2 -index 0 $kinds] {format "%d %s" $count $kind}] ", "]
+    puts "spares: [dict size $present] spares in [llength [spare_grid $block]] clusters as recorded,\
+        [dict size $uses] used as [file tail $::spare_use_record] lists ([expr {$counts eq "" ? "none" : $counts}])\
+        and [expr {[dict size $present] - [dict size $uses]}] left"
 }
 
 # Tie net loads --------------------------------------------------------

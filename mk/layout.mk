@@ -90,21 +90,28 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_place.def
 # placed: spare gates alone; final: the spare flip-flops too
 FLOORPLAN_STAGE ?= placed
+# The record of the spares that a metal-only ECO used, for the checks,
+# views and pictures of its layout; the release's own layout has none.
+SPARE_USE_RECORD ?=
 FLOORPLAN_LOG  = $(LAYOUT_DIR)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DEF))).log
 
 check-floorplan: $(filter $(LAYOUT_DIR)/3_place.def,$(FLOORPLAN_DEF))
-	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) SPARE_USE_RECORD=$(SPARE_USE_RECORD) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|floorplan|spares|Error)' $(FLOORPLAN_LOG); exit $$status
 
 # Picture --------------------------------------------------------------
 
 LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 
+# With a spare use record, each used spare is marked.
+PICTURE_USED = $(if $(SPARE_USE_RECORD),-rd used=$(SPARE_USE_RECORD))
+
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd png=$(LAYOUT_DIR)/layout.png \
-	    -rd width=800 -rd kit=$(BUILD)/kit
+	    -rd width=800 -rd kit=$(BUILD)/kit $(PICTURE_USED)
 
 # spare clusters framed on the layout
 spare-picture: $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/spares.txt
 	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd spares=$(LAYOUT_DIR)/spares.txt \
-	    -rd png=$(LAYOUT_DIR)/spares.png -rd width=1200 -rd kit=$(BUILD)/kit
+	    -rd png=$(LAYOUT_DIR)/spares.png -rd width=1200 -rd kit=$(BUILD)/kit $(PICTURE_USED)

@@ -279,27 +279,47 @@ if {$misses == $before} {
 
 # A cluster stands at the centre of its cells' bounding box. The reach
 # of a register is the Manhattan distance to the nearest cluster, a
-# channel's small set counting only for the channels' own reach.
+# channel's small set counting only for the channels' own reach. After
+# an ECO only the spares left count: a cluster stands at the centre of
+# the cells it has left and counts while it has one, and the reach to
+# the nearest flip-flop left is given beside it, without a limit.
 set before $misses
-array set cluster_box {}
+set uses [spare_uses]
+set spare_names {}
+array set cluster_found {}
 array set cluster_cells {}
+array set left_box {}
+set left_flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_[bec][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
         continue
     }
-    set box [$inst getBBox]
-    if {[info exists cluster_box($cluster)]} {
-        lassign $cluster_box($cluster) x1 y1 x2 y2
-        set cluster_box($cluster) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-                                        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-    } else {
-        set cluster_box($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    lappend spare_names [$inst getName]
     incr cluster_cells($cluster)
+    set cluster_found($cluster) {}
+    if {[dict exists $uses [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[info exists left_box($cluster)]} {
+        lassign $left_box($cluster) x1 y1 x2 y2
+        set left_box($cluster) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                                     [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+        set left_box($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend left_flops [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+}
+foreach name [dict keys $uses] {
+    if {$name ni $spare_names} {
+        fail "the spare use record lists $name, which $def_file lacks"
+    }
 }
 set planned [lmap point [spare_grid $block] {lindex $point 0}]
-if {[lsort [array names cluster_box]] ne [lsort $planned]} {
-    fail "[array size cluster_box] spare clusters, the grid plans [llength $planned]"
+if {[lsort [array names cluster_found]] ne [lsort $planned]} {
+    fail "[array size cluster_found] spare clusters, the grid plans [llength $planned]"
 }
 array set kind_sizes {}
 foreach {kind letters} {cluster {b e} channel_set c} {
@@ -316,8 +336,8 @@ foreach {kind letters} {cluster {b e} channel_set c} {
 }
 set centres {}
 set set_centres {}
-foreach cluster [array names cluster_box] {
-    lassign $cluster_box($cluster) x1 y1 x2 y2
+foreach cluster [array names left_box] {
+    lassign $left_box($cluster) x1 y1 x2 y2
     set centre [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
     if {[string match spare_c* $cluster]} {
         lappend set_centres $centre
@@ -342,6 +362,8 @@ array set farthest {}
 foreach region {middle_band east channels} {
     set reach($region) 0.0
     set farthest($region) ""
+    set flop_reach($region) 0.0
+    set flop_farthest($region) ""
 }
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst] || ![llength $centres]} {
@@ -365,6 +387,19 @@ foreach inst [$block getInsts] {
             set reach($region) $nearest
             set farthest($region) [$inst getName]
         }
+        if {$spare_use_record ne "" && $region ne "channels"} {
+            set nearest ""
+            foreach centre $left_flops {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest ne "" && $nearest > $flop_reach($region)} {
+                set flop_reach($region) $nearest
+                set flop_farthest($region) [$inst getName]
+            }
+        }
         break
     }
 }
@@ -382,6 +417,21 @@ foreach region {middle_band east} {
 set spare_figure [format "%d spare clusters of %s cells and %d channel sets of %s, reach %.1f um in the band\
     and %.1f um in the east (limit %.1f), %.1f um in the channels with their sets" {*}$kind_sizes(cluster) \
     {*}$kind_sizes(channel_set) $reach(middle_band) $reach(east) $spare_reach_limit $reach(channels)]
+if {$spare_use_record ne ""} {
+    foreach region {middle_band east} {
+        set flop_reach($region) [expr {$flop_reach($region) / $dbu}]
+        puts [format "spares: flip-flop reach %-11s %6.1f um, farthest register %s" $region $flop_reach($region) \
+            [string map {\\ {}} $flop_farthest($region)]]
+    }
+    set used_flops [llength [lsearch -all -regexp [dict keys $uses] {_sdfh_[0-9]+$}]]
+    set left_cells [expr {[llength $spare_names] - [dict size $uses]}]
+    puts [format "spares: %d used and %d left, %d of the %d flip-flops used, %d of %d clusters and sets with a cell left" \
+        [dict size $uses] $left_cells $used_flops [expr {$used_flops + [llength $left_flops]}] \
+        [array size left_box] [array size cluster_found]]
+    set spare_figure [format "%s; the reach counts the %d spares left of %d, and a flip-flop left lies within\
+        %.1f um in the band and %.1f um in the east" $spare_figure $left_cells [llength $spare_names] \
+        $flop_reach(middle_band) $flop_reach(east)]
+}
 if {$misses == $before} {
     pass $spare_figure
 }

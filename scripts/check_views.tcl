@@ -12,6 +12,8 @@ proc fail {message} {
 }
 
 source flow/view_sessions.tcl
+source flow/spares.tcl
+set spare_use [read_spare_uses $spare_use_record]
 
 proc check_file {path} {
     if {![file isfile $path] || [file size $path] == 0} {
@@ -305,20 +307,39 @@ if {$kind eq "abstract"} {
                 [list [[$inst getMaster] getName] [microns $x $dbu] [microns $y $dbu] [$inst getOrient]]
         }
     }
+    # After an ECO each line ends with the use of its record, or 'left'.
     set spares {}
+    set used_spares 0
+    set pattern {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)$}
+    if {$spare_use_record ne ""} {
+        set pattern {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)\s+([a-z0-9_]+)$}
+    }
     foreach line [table_lines $views_dir/spares.txt] {
-        if {![regexp {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)$} $line -> name cell x y orient]} {
+        if {![regexp $pattern $line -> name cell x y orient use]} {
             fail "spares.txt has a line that is no spare cell: $line"
+        }
+        if {$use eq ""} {
+            set use left
         }
         if {![dict exists $db_spares $name] || [list $cell $x $y $orient] ne [dict get $db_spares $name]} {
             set found [expr {[dict exists $db_spares $name] ? [dict get $db_spares $name] : "no such cell"}]
             fail "spares.txt has $name as $cell at $x $y $orient, the database {$found}"
+        }
+        set recorded [expr {[dict exists $spare_use $name] ? [lindex [dict get $spare_use $name] 0] : "left"}]
+        if {$use ne $recorded} {
+            fail "spares.txt gives $name the use $use, the spare use record $recorded"
+        }
+        if {$use ne "left"} {
+            incr used_spares
         }
         lappend spares $name
     }
     if {[llength [lsort -unique $spares]] != [dict size $db_spares] || [dict size $db_spares] == 0} {
         fail "spares.txt lists [llength [lsort -unique $spares]] spare cells and the database\
             holds [dict size $db_spares]"
+    }
+    if {$used_spares != [dict size $spare_use]} {
+        fail "spares.txt lists $used_spares used spares, the spare use record [dict size $spare_use]"
     }
 
     set file [open $layout_dir/scan_chains.txt]
@@ -332,8 +353,12 @@ if {$kind eq "abstract"} {
 
     puts "views: $design.lef reads back as a [join $size { x }] um block with $signals signal\
         and [llength $supplies] supply pins, every routing layer closed"
+    set spare_count "[llength $spares] spare cells"
+    if {$spare_use_record ne ""} {
+        set spare_count "[llength $spares] spare cells ($used_spares used)"
+    }
     puts "views: pins.txt, macros.txt, spares.txt and scan_chains.txt match the database: [llength $pin_lines] pins,\
-        [llength $listed] macros, [llength $spares] spare cells, $scan_chains chains of $scan_flops flops"
+        [llength $listed] macros, $spare_count, $scan_chains chains of $scan_flops flops"
     exit
 }
 
@@ -484,8 +509,20 @@ set ports [lsort [lmap port [get_ports *] {get_name $port}]]
 if {$ports ne $pin_names} {
     fail "$design.v has [llength $ports] ports that are not the [llength $pin_names] of pins.txt"
 }
-# spare flip-flops are no scan flops
-set netlist_flops  [llength [get_cells -quiet -filter {ref_name =~ SDFH* && name !~ spare_*} *]]
+# Spare flip-flops are no scan flops, but for those that an ECO used.
+dict for {name use} $spare_use {
+    if {![llength [get_cells -quiet $name]]} {
+        fail "the spare use record lists $name, which $design.v lacks"
+    }
+}
+set used_flops {}
+foreach flop [get_cells -quiet -filter {ref_name =~ SDFH* && name =~ spare_*} *] {
+    if {[dict exists $spare_use [get_name $flop]]} {
+        lappend used_flops [get_name $flop]
+    }
+}
+set netlist_flops  [expr {[llength [get_cells -quiet -filter {ref_name =~ SDFH* && name !~ spare_*} *]] \
+                          + [llength $used_flops]}]
 set netlist_macros [llength [get_cells -quiet -filter {ref_name =~ fakeram*} *]]
 if {$netlist_flops != $scan_flops || $netlist_macros != $macro_count} {
     fail "$design.v holds $netlist_flops scan flops and $netlist_macros macros, the views\
@@ -522,7 +559,8 @@ read_quietly read_sdc $sdc
 with_output_to_variable text {check_setup -verbose -no_input_delay -no_output_delay -no_clock -multiple_clock}
 
 # The spare flip-flops have their clock pins tied low, so they are the
-# only unclocked registers that may be listed.
+# only unclocked registers that may be listed. A spare flip-flop that
+# an ECO used must be clocked.
 set groups {}
 foreach line [split [string trim $text] \n] {
     if {[regexp {^\s+(\S+)$} $line -> pin] && [llength $groups]} {
@@ -536,8 +574,14 @@ set spare_clocks 0
 foreach group $groups {
     lassign $group heading pins
     if {[string match "*unclocked register/latch pin*" $heading]} {
-        set others [lsearch -all -inline -not -regexp $pins {^spare_[bec][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
-        incr spare_clocks [expr {[llength $pins] - [llength $others]}]
+        set others {}
+        foreach pin $pins {
+            if {[regexp {^(spare_[bec][0-9]+_[0-9]+_sdfh_[0-9]+)/CLK$} $pin -> flop] && ![dict exists $spare_use $flop]} {
+                incr spare_clocks
+            } else {
+                lappend others $pin
+            }
+        }
         if {![llength $others]} {
             continue
         }
@@ -545,16 +589,19 @@ foreach group $groups {
     }
     lappend left "$heading [join $pins { }]"
 }
-set spare_flops [llength [get_cells -quiet -filter {ref_name =~ SDFH* && name =~ spare_*} *]]
+set spare_flops [expr {[llength [get_cells -quiet -filter {ref_name =~ SDFH* && name =~ spare_*} *]] \
+                        - [llength $used_flops]}]
+set unused [expr {$spare_use_record eq "" ? "" : "unused "}]
 if {[llength $left] || $spare_clocks != $spare_flops} {
     puts $text
     fail "[file tail $sdc] leaves ports or registers without a clock or delay, or clocks\
-        [expr {$spare_flops - $spare_clocks}] of the $spare_flops spare flip-flops"
+        [expr {$spare_flops - $spare_clocks}] of the $spare_flops ${unused}spare flip-flops"
 }
 
 puts "views: $library.lib reads back with [llength $model_pins] pins and $arc_counts arcs"
+set used_figure [expr {$spare_use_record eq "" ? "" : " (used spares: [llength $used_flops])"}]
 puts "views: $design.v and [file tail $sdc] read back, [llength [get_cells *]] cells,\
-    $netlist_flops scan flops, $netlist_macros macros"
+    $netlist_flops scan flops$used_figure, $netlist_macros macros"
 if {$mode eq "func"} {
     puts "views: ${design}_$corner.spef reads back, $dangling drivers without loads left out"
 }
