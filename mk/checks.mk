@@ -84,9 +84,15 @@ check-scan_shift: $(CELL_MODELS) kit
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/scan_shift '$(SIM_NETLIST_RUN)'
 
+# The netlist's registers that must also be known after reset: those
+# named in RESET_REGISTERS, and the flip-flops of a spare use record.
+RESET_REGISTERS ?=
+RESET_REGISTER_ARGS = $(addprefix --register ,$(RESET_REGISTERS)) \
+                      $(if $(SPARE_USE_RECORD),--spare-use-record $(SPARE_USE_RECORD))
+
 check-reset_four_state: $(CELL_MODELS) kit
 	python3 scripts/reset_four_state.py --design $(CHECK_DESIGN) --netlist $(FINAL_NETLIST) \
-	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state $(RESET_REGISTER_ARGS) \
 	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
 
 # Paths ----------------------------------------------------------------

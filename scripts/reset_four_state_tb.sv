@@ -54,8 +54,14 @@ module reset_four_state_tb;
     join
   end
 
+  // Registers inside the design that must be known once both resets
+  // have ended. The check writes this module for each run, with no
+  // register for the RTL.
+  reset_four_state_registers registers ();
+
   int samples = 0;
   int unknown = 0;
+  int register_unknown = 0;
 
   task automatic sample(string phase);
     samples++;
@@ -64,6 +70,8 @@ module reset_four_state_tb;
         $display("%s at %t: res_valid %b fill_ready %b res_data %h", phase, $realtime, res_valid, fill_ready, res_data);
       unknown++;
     end
+    if (phase == "after reset" && $isunknown(registers.state))
+      register_unknown++;
   endtask
 
   // The outputs are judged from the fourth fill edge of the reset, by
@@ -79,6 +87,8 @@ module reset_four_state_tb;
       sample("after reset");
     end
     $display("RESET samples %0d unknown %0d res_valid %b fill_ready %b", samples, unknown, res_valid, fill_ready);
+    registers.report();
+    $display("RESET registers %0d unknown in %0d samples", registers.COUNT, register_unknown);
     $finish;
   end
 endmodule
