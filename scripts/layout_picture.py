@@ -5,8 +5,17 @@
 import glob
 import os
 import re
+import sys
 
 import pya
+
+
+# The script runner takes a SystemExit with a message as a clean exit,
+# so a miss is printed and ends with status 1.
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
 
 platform_dir = os.path.abspath(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
 kit_dir = globals().get("kit", "build/kit")
@@ -17,7 +26,7 @@ for vt in ("R", "L", "SL"):
 for master in ("fakeram_256x64", "fakeram7_256x32"):
     found = glob.glob(os.path.join(kit_dir, f"{master}.lef")) + glob.glob(os.path.join(kit_dir, "*", f"{master}.lef"))
     if len(found) != 1:
-        raise SystemExit(f"FAIL: expected one {master}.lef in {kit_dir}")
+        fail(f"expected one {master}.lef in {kit_dir}")
     lef_files.append(os.path.abspath(found[0]))
 
 # outline of every master, from its LEF
@@ -44,10 +53,26 @@ if spares:
             name = line.split()[0]
             match = re.match(r"(spare_[bec]\d+_\d+)_", name)
             if not match:
-                raise SystemExit(f"FAIL: {spares} lists {name}, which names no cluster")
+                fail(f"{spares} lists {name}, which names no cluster")
             listed[name] = match.group(1)
     if not listed:
-        raise SystemExit(f"FAIL: {spares} lists no spare cells")
+        fail(f"{spares} lists no spare cells")
+
+# With a spare use record given as used, a ring marks each spare that
+# the ECO used.
+used_record = globals().get("used", "")
+uses = {}
+if used_record:
+    with open(used_record) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 3 or not re.match(r"spare_[bec]\d+_\d+_[a-z0-9]+_\d+$", words[0]):
+                fail(f"{used_record} has a line that is no used spare: {line.strip()}")
+            uses[words[0]] = words[1]
+    if not uses:
+        fail(f"{used_record} lists no used spare")
 
 # LEF paths are absolute, since the reader counts them from the DEF's folder
 options = pya.LoadLayoutOptions()
@@ -71,9 +96,12 @@ else:
     wire_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
     colours = {"macros": 0x5a5a5a, "cells": 0x7fa7d9, "M2": 0x3a9e5f, "M3": 0xc9a227, "M4": 0x9b59b6,
                "M5": 0xe67e22, "M6": 0x2e86c1, "M7": 0xc0392b}
+if uses:
+    colours["used"] = 0x39ff14
 targets = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(colours)}
 clusters = {}
 found = set()
+used_boxes = {}
 for inst in top.each_inst():
     name = inst.cell.name
     if name not in sizes or name.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -81,6 +109,8 @@ for inst in top.each_inst():
     width_um, height_um = sizes[name]
     outline = pya.Box(0, 0, round(width_um / layout.dbu), round(height_um / layout.dbu)).transformed(inst.trans)
     instance_name = (inst.property("name") or "").replace("\\", "")
+    if instance_name in uses:
+        used_boxes[instance_name] = outline
     if instance_name in listed:
         found.add(instance_name)
         cluster = listed[instance_name]
@@ -95,7 +125,7 @@ for index in layout.layer_indexes():
 
 missing = set(listed) - found
 if missing:
-    raise SystemExit(f"FAIL: {len(missing)} spares are not in {defin}, such as {sorted(missing)[0]}")
+    fail(f"{len(missing)} spares are not in {defin}, such as {sorted(missing)[0]}")
 # A cluster spans a few um, about three pixels at this scale, so each
 # gets an open frame 2 um outside its cells.
 margin = round(2.0 / layout.dbu)
@@ -103,6 +133,18 @@ line = round(0.6 / layout.dbu)
 for box in clusters.values():
     outer = pya.Region(box.enlarged(margin + line, margin + line))
     frame.shapes(targets["clusters"]).insert(outer - pya.Region(box.enlarged(margin, margin)))
+
+missing = set(uses) - set(used_boxes)
+if missing:
+    fail(f"{len(missing)} used spares are not in {defin}, such as {sorted(missing)[0]}")
+# A used cell is filled, with a ring 3 um outside it that stays visible
+# at the width of the layout picture.
+ring = round(3.0 / layout.dbu)
+ring_line = round(1.0 / layout.dbu)
+for box in used_boxes.values():
+    frame.shapes(targets["used"]).insert(box)
+    outer = pya.Region(box.enlarged(ring + ring_line, ring + ring_line))
+    frame.shapes(targets["used"]).insert(outer - pya.Region(box.enlarged(ring, ring)))
 
 view = pya.LayoutView()
 view.show_layout(picture, False)
@@ -125,4 +167,5 @@ for name in colours:
 
 view.zoom_box(frame.bbox().to_dtype(picture.dbu))
 view.save_image(png, int(width), int(int(width) / 2))
-print(f"wrote {png}" + (f", {len(clusters)} spare clusters of {len(found)} cells framed" if listed else ""))
+print(f"wrote {png}" + (f", {len(clusters)} spare clusters of {len(found)} cells framed" if listed else "")
+      + (f", {len(used_boxes)} used spares marked" if uses else ""))
