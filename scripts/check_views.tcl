@@ -592,6 +592,11 @@ foreach group $groups {
 set spare_flops [expr {[llength [get_cells -quiet -filter {ref_name =~ SDFH* && name =~ spare_*} *]] \
                         - [llength $used_flops]}]
 set unused [expr {$spare_use_record eq "" ? "" : "unused "}]
+set unclocked_used [lsearch -all -inline -regexp [concat {*}$left] {^spare_[bec][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
+if {[llength $unclocked_used]} {
+    puts $text
+    fail "[file tail $sdc] leaves the used spare flip-flops' pins {$unclocked_used} without a clock"
+}
 if {[llength $left] || $spare_clocks != $spare_flops} {
     puts $text
     fail "[file tail $sdc] leaves ports or registers without a clock or delay, or clocks\
