@@ -118,3 +118,11 @@ $(ECO2_LAYOUT)/8_eco2.odb: $(BUILD)/layout/7_eco.odb $(ECO2_DIR)/base.md5 flow/e
 
 $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/spares_used.txt: \
     $(ECO2_LAYOUT)/8_eco2.odb
+
+# Picture of the ECO layout with the spare clusters framed and the used
+# spares marked
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/spares_used.txt
+	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd spares=$(BUILD)/layout/spares.txt \
+	    -rd used=$(ECO2_LAYOUT)/spares_used.txt -rd png=$(ECO2_LAYOUT)/spares_used.png -rd width=1200 -rd kit=$(BUILD)/kit
