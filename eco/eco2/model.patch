@@ -58,7 +58,7 @@ index ad1cbfa..ab83131 100644
  
      def matrix_values(self, luma, cb, cr):
 diff --git a/model/make_vectors.py b/model/make_vectors.py
-index 2842158..53fdb0d 100644
+index 2842158..10c517b 100644
 --- a/model/make_vectors.py
 +++ b/model/make_vectors.py
 @@ -19,9 +19,9 @@ from pathlib import Path
@@ -70,7 +70,7 @@ index 2842158..53fdb0d 100644
 -    table_packet, texel_word, vertical_phase_low,
 +    ROW_PAIRS, TARGET_CLIP, TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, clip_packet, enable_bit,
 +    field, fill_address, horizontal_phase_low, matrix_packet, offsets_packet, pixel_request, replay,
-+    siting_packet, table_packet, texel_word, vertical_phase_low,
++    signed, siting_packet, table_packet, texel_word, vertical_phase_low,
  )
  
  GENERATOR = "model/make_vectors.py"
@@ -103,11 +103,12 @@ index 2842158..53fdb0d 100644
  
      # Values on and next to both bounds
      for configuration in CLIP_CONFIGURATIONS:
-@@ -650,9 +659,106 @@ def clip(seed):
+@@ -650,9 +659,169 @@ def clip(seed):
      for pattern in patterns:
          vectors.pixel(**clip_pixel(vectors, tuple(pattern >> lane & 1 for lane in range(LANES))))
  
 +    clip_mask_cases(vectors, configuration)
++    matrix_digit_cases(vectors)
      return vectors
  
  
@@ -207,11 +208,73 @@ index 2842158..53fdb0d 100644
 +    mask(0)
 +
 +
++# The matrix takes each coefficient as seven radix-4 Booth digits, digit k
++# read from coefficient bits 2k+1, 2k and 2k-1 (bit -1 is 0).
++MATRIX_DIGITS = 7
++CENTER        = 512
++SUM_BOUND     = 2048 * 480
++
++
++def digit_coefficient(digit, pattern):
++    """14-bit coefficient whose digit reads the three bits of pattern, every other bit 0."""
++    value = pattern << (2 * digit - 1) if digit else pattern >> 1
++    return signed(value & 0x3FFF, 14)
++
++
++def digit_patterns(digit):
++    return range(2, 8, 2) if digit == 0 else range(1, 8)
++
++
++def term_pixel(vectors, term, bound):
++    """Quad whose every lane holds input term (luma, Cb or Cr) within bound of the centre."""
++    model, rng = vectors.model, vectors.rng
++    if term == 0:
++        lumas = tuple(CENTER + rng.randint(-bound, bound) for _ in range(LANES))
++        return dict(lumas=lumas, enables=ALL_LANES)
++    for _ in range(2000):
++        row, column = rng.randrange(64), rng.randrange(128)
++        window_rows = [rng.randrange(4) for _ in range(ROW_PAIRS)]
++        window_columns = []
++        for lane in range(LANES):
++            columns = [k for k in range(4)
++                       if abs(model.texel(row + window_rows[lane // 2], column + k)[term - 1] - CENTER) <= bound]
++            if not columns:
++                break
++            window_columns.append(rng.choice(columns))
++        else:
++            return dict(row=row, column=column,
++                        vertical_phases=tuple(j + 4 * rng.randrange(16) for j in window_rows),
++                        horizontal_phases=tuple(k + 4 * rng.randrange(16) for k in window_columns),
++                        enables=ALL_LANES)
++    raise RuntimeError(f"no window holds input {term} within {bound} of {CENTER} in every lane")
++
++
++def matrix_digit_cases(vectors):
++    """Every digit pattern of every coefficient in all three rows at once.
++
++    A row holds one coefficient, and the input that it weighs stays small
++    enough for the channel to stay inside the clamp, so a fault in one
++    digit moves the result.
++    """
++    vectors.comment("every Booth digit pattern of every matrix coefficient, channel values inside the clamp")
++    vectors.send(offsets_packet(CENTER, CENTER, 0, 1023) | vectors.junk("offsets"))
++    for term in range(3):
++        for digit in range(MATRIX_DIGITS):
++            for pattern in digit_patterns(digit):
++                coefficient = digit_coefficient(digit, pattern)
++                for row in range(3):
++                    coefficients = [0, 0, 0]
++                    coefficients[term] = coefficient
++                    vectors.send(matrix_packet(row, coefficients, CENTER) | vectors.junk("matrix"))
++                bound = min(CENTER - 1, SUM_BOUND // abs(coefficient))
++                vectors.pixel(**term_pixel(vectors, term, bound))
++
++
  # -- Coverage -------------------------------------------------------------
  
  def coverage(text):
 diff --git a/model/test_model.py b/model/test_model.py
-index af4156d..dfa3db6 100644
+index af4156d..884ca92 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -9,15 +9,16 @@ import pytest
@@ -480,7 +543,42 @@ index af4156d..dfa3db6 100644
  def test_clip_vectors_follow_another_file():
      model = ChromaSampler()
      assert replay(records("config.vec"), model)[1] == []
-@@ -898,15 +1045,82 @@ class FlagLagsPacket(ChromaSampler):
+@@ -834,6 +981,34 @@ class MatrixTruncates(ChromaSampler):
+                  for v in matrix_sums(self, luma, cb, cr, 0)], super().convert(luma, cb, cr)[1])
+ 
+ 
++def booth_product(coefficient, x, faulty_digit=None):
++    """Coefficient times x as the matrix forms it, from radix-4 Booth digits.
++
++    The faulty digit, when it reads 110, selects x | 2x in place of x.
++    """
++    bits = (coefficient & 0x3FFF) << 1
++    total = 0
++    for k in range(mv.MATRIX_DIGITS):
++        digit = bits >> 2 * k & 7
++        one = (digit ^ digit >> 1) & 1
++        two = digit in (3, 4) or (k == faulty_digit and digit == 6)
++        selected = (x if one else 0) | (2 * x if two else 0)
++        total += (-selected if digit >> 2 else selected) << 2 * k
++    return total
++
++
++def booth_fault(row, term, digit):
++    class BoothDigitFault(ChromaSampler):
++        def matrix_values(self, luma, cb, cr):
++            values = super().matrix_values(luma, cb, cr)
++            inputs = (luma - self.luma_offset, cb - self.chroma_offset, cr - self.chroma_offset)
++            total = sum(booth_product(c, x, digit if i == term else None)
++                        for i, (c, x) in enumerate(zip(self.matrix[row], inputs)))
++            values[row] = ((total + 1024) >> 11) + self.channel_offsets[row]
++            return values
++    return BoothDigitFault
++
++
+ class ClampHighWins(ChromaSampler):
+     def convert(self, luma, cb, cr):
+         return ([min(max(v, self.clamp_low), self.clamp_high) for v in matrix_sums(self, luma, cb, cr, 1024)],
+@@ -898,15 +1073,82 @@ class FlagLagsPacket(ChromaSampler):
          return super().convert(luma, cb, cr)[0], outside(self.matrix_values(luma, cb, cr), *self.previous)
  
  
@@ -566,7 +664,7 @@ index af4156d..dfa3db6 100644
  class FlagSwapsLanesOfPair(ChromaSampler):
      def pixel(self, word):
          result = super().pixel(word)
-@@ -942,6 +1156,22 @@ class FlagSwapsLanesOfPair(ChromaSampler):
+@@ -942,10 +1184,46 @@ class FlagSwapsLanesOfPair(ChromaSampler):
      (FlagLagsPacket,             "clip.vec"),
      (FlagOnDisabledLanes,        "clip.vec"),
      (FlagSwapsLanesOfPair,       "clip.vec"),
@@ -589,3 +687,27 @@ index af4156d..dfa3db6 100644
  ])
  def test_vector_files_catch_model_faults(mutant, name):
      assert replay(records(name), mutant())[1]
+ 
+ 
++def test_booth_product_is_exact():
++    for coefficient in (-8192, -4097, -1336, -1, 0, 1, 6, 2392, 4399, 8191):
++        for x in (-1023, -342, -1, 0, 1, 341, 1023):
++            assert booth_product(coefficient, x) == coefficient * x
++
++
++def test_digit_coefficients_cover_every_pattern():
++    for digit in range(mv.MATRIX_DIGITS):
++        patterns = {field((mv.digit_coefficient(digit, pattern) & 0x3FFF) << 1, 2 * digit, 3)
++                    for pattern in mv.digit_patterns(digit)}
++        assert patterns == {pattern for pattern in range(1, 8) if digit or pattern % 2 == 0}
++
++
++@pytest.mark.parametrize("row", range(3))
++@pytest.mark.parametrize("term", range(3))
++@pytest.mark.parametrize("digit", range(1, mv.MATRIX_DIGITS))
++def test_clip_vectors_catch_a_digit_that_selects_x_and_2x(row, term, digit):
++    assert replay(records("clip.vec"), booth_fault(row, term, digit)())[1]
++
++
+ def test_clamp_priority_matters_only_for_inverted_windows():
+     assert replay(records("basic.vec"), ClampHighWins())[1] == []
