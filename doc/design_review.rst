@@ -1400,3 +1400,73 @@ layout change. It needs a new layout and stays open.
        60 ps write floor (DR49).
      - run 027 (path reports of releases 1.3 and 1.4 on sign-off's SS
        parasitics, ``runs/027/vertical_table``); open
+
+The ECO as built, its stage script, make rules, patches, sign-off
+configurations, record handling and documents, was then read by a
+second reviewer with no part in it, who worked the packet timing, the
+gate-level function of every used spare, the clocks, the scan stitches
+and the checks on bad records against the trial layout's results.
+DR83 to DR87 are its findings, all fixed before the recorded run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR83
+     - The configuration bounds nets_rerouted at 50, and specification
+       17.9 and the release notes said 80. A final run that rerouted
+       60 nets would pass by the documents and fail at sign-off.
+     - low
+     - The documents give the configuration's 50 (the implementation's
+       figure is 43).
+     - run 027 (frozen check against its goal)
+   * - DR84
+     - The spare check accepted a used spare with an input left open
+       (``pin=-`` in the record). A later ECO that uses an OAI22 as an
+       OAI21 with B2 open passes the spare check, and equivalence,
+       which reads an undriven input as 0, while B2 floats on silicon.
+     - low
+     - A used spare's input must be on a net; only outputs may be
+       open (specification 16.5). The ECO database with B2 of
+       ``spare_e3_03_aoi22_0`` cut and the record written to match
+       failed with ``spare_e3_03_aoi22_0/B2 is an open input, though
+       spare_e3_03_aoi22_0 is used``.
+     - run 027 (probe)
+   * - DR85
+     - After an ECO the floorplan check counted each cluster's TIELO as
+       a spare left, and no ECO may use it, so a cluster whose every
+       usable cell was taken still counted for the reach, and the 22 um
+       limit could not fail there.
+     - low
+     - With a record the TIELO does not keep a cluster (specification
+       16.6 and 17.8 now agree). A record naming all 13 usable cells of
+       ``spare_e3_03`` gave ``43 of 44 clusters and sets with a cell
+       left``.
+     - run 027 (probe)
+   * - DR86
+     - With the default BASE=0 the ECO's record reached make targets
+       that read release 1.4's own layout: ``make check-floorplan`` on
+       the placed layout failed on a recorded spare flip-flop that the
+       placed DEF lacks, and ``make layout-picture`` marked the ECO's
+       spares on release 1.4's picture.
+     - low
+     - The record applies only to a DEF outside release 1.4's layout
+       folder. The same work showed that the floorplan check read
+       release 1.4's chain file for the ECO layout, and wrote its log
+       over release 1.4's; both now follow the DEF's folder, and the
+       check passes on the ECO layout.
+     - run 027 (floorplan check on the ECO and on the placed layout)
+   * - DR87
+     - Specification 17.1's register table gave the copy's reset as
+       "held", while the copy has no reset and follows the mask one
+       edge later; a verifier would expect a copy set to 1 before
+       reset to stay 1.
+     - low
+     - The table says that the copy has no reset and is 0 one edge
+       after the mask.
+     - four-state reset check with the used spare flip-flops (run 027)

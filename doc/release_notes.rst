@@ -52,7 +52,7 @@ Sign-off             ``signoff/chroma_sampler_eco2.toml`` and
                      ``chroma_sampler_eco2_1200.toml``, with the locked limits of each
                      grade, a ``[frozen]`` table against release 1.4 (base layers, ports,
                      pins, pin order, outline) and goals of no cell added, removed, moved
-                     or resized and at most 80 nets rerouted
+                     or resized and at most 50 nets rerouted
 Views                every view of both grades from the ECO layout, in ``views/eco2`` and
                      ``views/eco2/1200``
 Documents            interface 2.2, 3.2, 4 and 9, specification 1, 8, 16 and 17,

@@ -1697,7 +1697,8 @@ those spares alone (section 17.8).
 A metal-only ECO writes a second record, of the spares that it uses.
 Each line holds the instance, its use (one word of lower-case letters,
 digits and underscores) and every pin as ``pin=net``, sorted as in the
-first record, with ``-`` for an open pin. The flow's scripts read it
+first record, with ``-`` for an open output. An input of a used spare
+is never left open, since it would float. The flow's scripts read it
 from the variable ``SPARE_USE_RECORD``, and without it no spare is used.
 A used spare keeps the cell, place, orientation, status and dont_touch
 of the first record, has exactly the connections of the second and no
@@ -1729,7 +1730,8 @@ and in the release notes.
 
 After an ECO the reach counts the spares that are left. A cluster then
 stands at the centre of the cells that it has left and counts while it
-has one, and the 22 um limit applies as before. The check also reports
+has one that an ECO may use, so that its TIELO alone does not keep it,
+and the 22 um limit applies as before. The check also reports
 the reach to the nearest flip-flop left, without a limit, and the
 spares used and left.
 
@@ -1851,7 +1853,8 @@ Register                                 Loads                  Clock           
 =======================================  =====================  ==========================  ===================
 ``u_config_registers.clip_mask``         at the end of S9 of a  ungated ``clk_core`` leaf,  0 at the 3rd edge
                                          clip control packet    hold mux of spare gates
-``u_config_registers.clip_mask_s11``     at every edge          ungated ``clk_core`` leaf   held
+``u_config_registers.clip_mask_s11``     at every edge          ungated ``clk_core`` leaf   none, 0 one edge
+                                                                                            after the mask
 =======================================  =====================  ==========================  ===================
 
 The copy is not reset. It follows the mask one edge later, so it is 0
@@ -2200,7 +2203,8 @@ and the checks below take the ECO's record beside it.
   accepts as unclocked only the clock pins of the unused ones (70 in
   the trial).
 * The floorplan check counts the used spares in their clusters, which
-  keep 14 cells each, and reports the reach as before.
+  keep 14 cells each, and reports the reach over the spares that are
+  left (section 16.6).
 
 A layout without the record, such as the rebuild of release 1.4, runs
 every check as release 1.4 did, so that rebuild and its views stay byte
@@ -2216,7 +2220,7 @@ The ECO has its own sign-off configurations,
 locked limits as release 1.4's configurations of their grade. Their
 ``[frozen]`` table compares the ECO layout with the rebuilt start and
 keeps base_layers, ports, pins, pin_order and outline. The goals allow
-no cell added, removed, moved or resized and at most 80 nets rerouted,
+no cell added, removed, moved or resized and at most 50 nets rerouted,
 the moved nets among them, and the 1.2 GHz configuration asks at least
 +10 ps of setup at SS. Equivalence compares the ECO netlist with the
 patched RTL. The project's proof of the ECO netlist against release

@@ -503,6 +503,10 @@ proc check_spares {tables} {
                 if {$net_name in $tie_nets} {
                     lappend misses "$name/[$mterm getName] is on the tie net $net_name, though $name is used"
                 }
+                # an open input of a used cell floats
+                if {$net_name eq "-" && [$mterm getIoType] eq "INPUT"} {
+                    lappend misses "$name/[$mterm getName] is an open input, though $name is used"
+                }
                 continue
             }
             set wanted [expr {[$mterm getIoType] eq "INPUT" || [string match *_tielo_* $name] ? $tie : "-"}]

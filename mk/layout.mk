@@ -93,10 +93,13 @@ FLOORPLAN_STAGE ?= placed
 # The record of the spares that a metal-only ECO used, for the checks,
 # views and pictures of its layout; the release's own layout has none.
 SPARE_USE_RECORD ?=
-FLOORPLAN_LOG  = $(LAYOUT_DIR)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DEF))).log
+FLOORPLAN_LOG  = $(dir $(FLOORPLAN_DEF))check_floorplan_$(basename $(notdir $(FLOORPLAN_DEF))).log
+
+# The record applies to a layout outside this folder, an ECO's, alone.
+FLOORPLAN_RECORD = $(if $(filter $(LAYOUT_DIR)/%,$(FLOORPLAN_DEF)),,$(SPARE_USE_RECORD))
 
 check-floorplan: $(filter $(LAYOUT_DIR)/3_place.def,$(FLOORPLAN_DEF))
-	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) SPARE_USE_RECORD=$(SPARE_USE_RECORD) \
+	$(LAYOUT_ENV) DEF=$(FLOORPLAN_DEF) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) SPARE_USE_RECORD=$(FLOORPLAN_RECORD) \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|floorplan|spares|Error)' $(FLOORPLAN_LOG); exit $$status
 
@@ -104,8 +107,8 @@ check-floorplan: $(filter $(LAYOUT_DIR)/3_place.def,$(FLOORPLAN_DEF))
 
 LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 
-# With a spare use record, each used spare is marked.
-PICTURE_USED = $(if $(SPARE_USE_RECORD),-rd used=$(SPARE_USE_RECORD))
+# With a spare use record, each used spare of an ECO's layout is marked.
+PICTURE_USED = $(if $(filter $(LAYOUT_DIR)/%,$(LAYOUT_PICTURE_DEF)),,$(if $(SPARE_USE_RECORD),-rd used=$(SPARE_USE_RECORD)))
 
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	$(PICTURE_RUN) scripts/layout_picture.py -rd defin=$< -rd png=$(LAYOUT_DIR)/layout.png \

@@ -258,8 +258,9 @@ if {$fill_count != $scan_fill_chains} {
     fail "$fill_count chains on $scan_fill_clock, planned $scan_fill_chains"
 }
 
-# the description for the shift simulation must match the netlist
-set file [open $layout_dir/scan_chains.txt]
+# the description for the shift simulation, beside the layout, must
+# match the netlist
+set file [open [file join [file dirname $def_file] scan_chains.txt]]
 set listed [lrange [split [string trim [read $file]] \n] 1 end]
 close $file
 foreach line $listed chain $chains {
@@ -281,8 +282,9 @@ if {$misses == $before} {
 # of a register is the Manhattan distance to the nearest cluster, a
 # channel's small set counting only for the channels' own reach. After
 # an ECO only the spares left count: a cluster stands at the centre of
-# the cells it has left and counts while it has one, and the reach to
-# the nearest flip-flop left is given beside it, without a limit.
+# the cells it has left and counts while it has one that an ECO may use,
+# so its tie cell alone does not keep it, and the reach to the nearest
+# flip-flop left is given beside it, without a limit.
 set before $misses
 set uses [spare_uses]
 set spare_names {}
@@ -298,6 +300,9 @@ foreach inst [$block getInsts] {
     incr cluster_cells($cluster)
     set cluster_found($cluster) {}
     if {[dict exists $uses [$inst getName]]} {
+        continue
+    }
+    if {[dict size $uses] > 0 && [string match *_tielo_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
