@@ -103,9 +103,11 @@ check-reset_four_state: $(CELL_MODELS) kit
 # bit 31 of each lane is the same function.
 ECO2_FLAG_BITS := res_data[31] res_data[63] res_data[95] res_data[127]
 
+# It takes both netlists as they are, as the other checks do, in a
+# folder of the grade's own.
 check-equiv_base:
-	@if $(MAKE) --no-print-directory equiv-reference REFERENCE_NETLIST=$(BUILD)/layout/final.v \
-	        ECO_NETLIST=$(FINAL_NETLIST) ECO_CHANGED_BITS='$(ECO2_FLAG_BITS)' ECO_DIR=$(ECO2_DIR); then \
+	@if $(MAKE) --no-print-directory -o $(FINAL_NETLIST) equiv-reference REFERENCE_NETLIST=$(BUILD)/layout/final.v \
+	        ECO_NETLIST=$(FINAL_NETLIST) ECO_CHANGED_BITS='$(ECO2_FLAG_BITS)' ECO_DIR=$(CHECKS_DIR); then \
 	    echo "equiv_base: pass, the ECO netlist equals release 1.4 at every output but $(ECO2_FLAG_BITS), with scan_en at 0"; \
 	else \
 	    echo "equiv_base: FAIL, the ECO netlist is not proved equal to release 1.4 outside bit 31 of each lane"; exit 1; \
