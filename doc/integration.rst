@@ -35,9 +35,8 @@ Release 1.5 is release 1.4 with metal-only ECO 2, made from release
 size, and only wires and vias change, so the ports, pins, pin order,
 outline, macro placement, bump plan, port budgets, pipeline and latency
 are those of release 1.4. The changes that the texture unit sees are
-listed below. Figures marked as trial come from a trial of the ECO, and
-run 027 gives the final ones. Timing, power and drop of release 1.5 are
-given in the release notes.
+listed below, with the figures of run 027. Timing, power and drop of
+release 1.5, which are release 1.4's, are given in the release notes.
 
 ======================  =========================================================================
 Item                    Release 1.5
@@ -56,8 +55,8 @@ Scan chains             the two new registers lengthen two ``clk_core`` chains b
                         each and reverse their polarity at ``scan_out`` (section 6.3); the
                         order and polarity are in ``views/eco2/scan_chains.txt``, which a test
                         program must take from this release
-Spare cells             19 of the 528 spares used (17 gates and 2 flip-flops) and 509 left in
-                        the trial (section 0.4)
+Spare cells             19 of the 528 spares used (17 gates and 2 flip-flops) and 509 left
+                        (section 0.4)
 Views                   every view rebuilt from the ECO layout, in ``views/eco2/`` and
                         ``views/eco2/1200/``
 ======================  =========================================================================
@@ -175,7 +174,7 @@ every layer, as ECO 1 was.
 
 ECO 2 uses 19 spares in six clusters of the east region, 2 SDFHx1, 6
 NAND2x1, 2 NOR2x1, 1 AOI22xp5, 7 INVx2 and 1 BUFx4f, and leaves 509
-(trial figures, Chroma sampler specification, section 16.9). The ECO's
+(Chroma sampler specification, section 16.9). The ECO's
 record of the spares that it uses lists each with its connections, and
 a later change takes its spares from those that the record does not
 name. The cluster beside the S8 payload register (``spare_e3_03``) has
@@ -637,18 +636,18 @@ Release 1.5 adds the two registers of ECO 2, the clip flag mask and
 its copy, to two ``clk_core`` chains. Each chain grows by one flop, and
 its polarity at ``scan_out`` is reversed, because the spare flip-flop
 drives the next flop's scan input from its inverting output. The
-chains that the trial changed are listed below, and every other chain
-is as in release 1.4. Run 027 and ``views/eco2/scan_chains.txt`` give
-the final chains.
+chains that the ECO changed are listed below, and every other chain is
+as in release 1.4. ``views/eco2/scan_chains.txt`` gives every chain's
+order and polarity.
 
-=======  ========  ===========  =============  ===================  =====================
-Chain    Clock     Length, 1.4  Polarity, 1.4  Length, 1.5 (trial)  Polarity, 1.5 (trial)
-=======  ========  ===========  =============  ===================  =====================
-6        clk_core  457          inverted       458                  true
-8        clk_core  460          true           461                  inverted
-=======  ========  ===========  =============  ===================  =====================
+=======  ========  ===========  =============  ===========  =============
+Chain    Clock     Length, 1.4  Polarity, 1.4  Length, 1.5  Polarity, 1.5
+=======  ========  ===========  =============  ===========  =============
+6        clk_core  457          inverted       458          true
+8        clk_core  460          true           461          inverted
+=======  ========  ===========  =============  ===========  =============
 
-In the trial the chains hold 7,567 flip-flops.
+The chains hold 7,567 flip-flops in release 1.5.
 
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per

@@ -8,8 +8,8 @@ becomes the clip control packet, whose bit 5 holds bit 31 of every lane
 at 0. The change is made from release 1.4's spare cells in the metal and
 via layers alone, so every cell, the ports, pins, pin order, outline,
 macro placement, bump plan, pipeline and latency stay as they are.
-Release 1.5 is not yet signed off, and its figures stand as ``TBD`` until
-run 027 measures them.
+Release 1.5 signs off in both grades (run 027, recorded, and run 028
+from a clean checkout).
 
 
 ====================
@@ -44,8 +44,7 @@ Layout               metal-only ECO on the routed release 1.4 database, with spa
                      incrementally, and with no cell added, removed, moved or resized, no
                      repair and no antenna diodes
 Scan                 the mask and its copy each join a ``clk_core`` chain, which grows by
-                     one flop and reverses its polarity at ``scan_out`` (chains 8 and 6
-                     in the trial)
+                     one flop and reverses its polarity at ``scan_out`` (chains 8 and 6)
 Spare cells          the ECO's record of the spares used, taken by the spare check, the
                      chain trace, the views' read-back and the floorplan check
 Sign-off             ``signoff/chroma_sampler_eco2.toml`` and
@@ -62,67 +61,62 @@ Documents            interface 2.2, 3.2, 4 and 9, specification 1, 8, 16 and 17,
 1.2 Figures
 -----------
 
-The figures of release 1.5 are listed below against those of run 025
-for release 1.4. Each figure that run 027 has not yet measured stands
-as ``TBD``.
+The figures of release 1.5 (run 027) are listed below against those of
+run 025 for release 1.4.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.4,        Release 1.5,        Release 1.4,        Release 1.5,
                                     1.05 GHz            1.05 GHz            1.2 GHz             1.2 GHz
 ==================================  ==================  ==================  ==================  ==================
-Setup slack at SS, func             +70.5 ps            ``TBD``             +15.5 ps            ``TBD``
-Hold slack at SS and FF             +10.3 ps, +6.4 ps   ``TBD``, ``TBD``    +10.3 ps, +6.4 ps   ``TBD``, ``TBD``
-Static IR drop, VDD / VSS           0.73 % / 0.78 %     ``TBD`` / ``TBD``   0.84 % / 0.88 %     ``TBD`` / ``TBD``
-Power at TT, workload               120.8 mW            ``TBD``             137.3 mW            ``TBD``
-Cell area, cells                    8,333.1 um2,        ``TBD``, ``TBD``    same layout         same layout
-                                    53,066
-Spare cells used, left              none, 528           ``TBD``, ``TBD``    same layout         same layout
-Scan chains                         457 to 580 flops,   ``TBD``             same layout         same layout
-                                    7,565 in all
-Worst clock slew at SS              51.7 ps             ``TBD``             same layout         same layout
-Nets rerouted against release 1.4   new layout          ``TBD``             same layout         same layout
-DRC, LVS                            no judged marker,   ``TBD``, ``TBD``    no judged marker,   ``TBD``, ``TBD``
-                                    pass                                    pass
-Sustained cosited 8K rate           4.07 Gpixel/s       ``TBD``             4.657 Gpixel/s      ``TBD``
-Latency, request to result          12 cycles           ``TBD``             12 cycles           ``TBD``
+Setup slack at SS, func             +70.5 ps            +70.5 ps            +15.5 ps            +15.5 ps
+Hold slack at SS and FF             +10.3 ps, +6.4 ps   +10.3 ps, +6.4 ps   +10.3 ps, +6.4 ps   +10.3 ps, +6.4 ps
+Static IR drop, VDD / VSS           0.73 % / 0.78 %     0.73 % / 0.78 %     0.84 % / 0.88 %     0.84 % / 0.88 %
+Power at TT, workload               120.8 mW            120.8 mW            137.3 mW            137.3 mW
+Cell area, cells                    8,333.1 um2,        8,333.1 um2,        same layout         same layout
+                                    53,066              53,066
+Spare cells used, left              none, 528           19, 509             same layout         same layout
+Scan chains                         457 to 580 flops,   457 to 580 flops,   same layout         same layout
+                                    7,565 in all        7,567 in all
+Worst clock slew at SS              51.7 ps             51.7 ps             same layout         same layout
+Nets rerouted against release 1.4   new layout          43                  same layout         same layout
+DRC, LVS                            no judged marker,   no judged marker,   no judged marker,   no judged marker,
+                                    pass                pass                pass                pass
+Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.657 Gpixel/s      4.657 Gpixel/s
+Latency, request to result          12 cycles           12 cycles           12 cycles           12 cycles
 ==================================  ==================  ==================  ==================  ==================
 
 The bars are release 1.4's in both grades: setup at SS at least +10 ps
 at 0.832 ns, hold at SS and FF in both modes, drop within the 1.0 %
 goal per rail, clock slew within 60 ps and chains within 800, with
-every other figure kept or its change explained. The goals expect the
-cells and cell area of release 1.4.
-
-The figures of a trial of the ECO stage at 0.832 ns are given here as a
-guide and are not release figures. The new paths kept at least
-+172.6 ps of setup at SS (into result bit 31 of lane 3) and +17.1 ps of
-hold at FF (into the copy's D). The router changed the wires of 43 nets against the start,
-22 touched by the edits, 19 new and 2 moved beside new wires without an
-edit, against the goal of 80. The trial used 19 spares (17 gates and 2
-flip-flops) and left 509. Chain 8 grew to 461 flops with its polarity
-inverted and chain 6 to 458 with its polarity true, 7,567 flip-flops
-in all.
+every other figure kept or its change explained. No figure of the table
+changed. The new paths keep at least +172.6 ps of setup at SS (into
+result bit 31 of lane 3) and +17.1 ps of hold at FF (into the copy's D)
+on the stage's extraction. The router changed the wires of 43 nets
+against the start, 22 touched by the edits, 19 new and 2 moved beside
+new wires without an edit, against the goal of 50. Chain 8 grew to 461
+flops with its polarity inverted and chain 6 to 458 with its polarity
+true. Result bit 31's worst setup at SS on sign-off's parasitics fell
+from 234.1 to 186.7 ps, since its reset path now passes the lane's two
+new gates, and its worst hold at FF rose from 29.2 to 49.8 ps.
 
 1.3 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 still hold.
 
-- The final run of the ECO stage (run 027), which measures every ``TBD``
-  figure above and lists the moved nets with their causes.
-- The model, testbench and vector patches. The testbench must cover the
-  mask at 0 and 1 on clipped pixels, requests in the cycles before and
-  after a clip control packet, back-to-back clip control packets,
-  random bits [95:6] in target 5, disabled lanes, a core reset in
-  mid-traffic with the mask at 1, and its reserved target case on
-  targets 6 and 7.
-- The use of the record of used spares by the spare check, the chain
-  trace, the views' read-back and the floorplan check, with the rebuild
-  of release 1.4 and its views unchanged byte for byte.
-- Sign-off in both grades, the proof of the ECO netlist against release
-  1.4's at ``scan_en`` 0 outside ``res_data`` bits 31, 63, 95 and 127,
-  the scan shift simulation at the new chain lengths, and the views of
-  release 1.5.
+- Row pair 0's vertical table keeps 31.6 ps for its two halves at
+  0.832 ns, against 66 ps in release 1.3 (design review DR82). The fix
+  needs a new layout, which a metal-only ECO cannot give.
+- The clip flag mask has no bench run of its own, since sign-off takes
+  at most 12 runs; its cases are in the config and reset_core runs and
+  in the vectors. A clip control packet in flight when the core reset
+  starts is covered by random traffic only. Where the mask acts inside
+  the pipeline cannot be seen at the ports and rests on the equivalence
+  with the patched RTL.
+- Release 1.5 is made on release 1.4's layout, so release 1.4's open
+  layout items stand: the worst clock tree pin at 51.7 ps against the
+  flow's 50 ps aim, the vertical tables' write halves under 60 ps, the
+  east spare reach of 21.5 um, and no flip-flop in the channel sets.
 
 
 ====================

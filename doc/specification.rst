@@ -1776,12 +1776,11 @@ with two spare flip-flops on ungated leaves (section 17.5).
 ------------------
 
 ECO 2 uses 19 spares in six east clusters, 17 gates and 2 flip-flops,
-and leaves 509 of the 528 (trial figures, section 17.4, which run 027
-replaces). The spares of each cell placed, used and left are listed
+and leaves 509 of the 528 (run 027, section 17.4). The spares of each cell placed, used and left are listed
 below.
 
 ====================  ======  ========================  ======================
-Cell                  Placed  Used by ECO 2 (trial)     Left after ECO 2
+Cell                  Placed  Used by ECO 2             Left after ECO 2
 ====================  ======  ========================  ======================
 SDFHx1_ASAP7_75t_L    72      2                         70
 NAND2x1_ASAP7_75t_L   72      6                         66
@@ -1818,9 +1817,8 @@ as they are, and make rebuilds its routed database (run 025's final
 DEF, md5 bfd443ac...) as the start of the ECO. The RTL change is
 ``eco/eco2/rtl.patch``, which make applies to a copy in the build. The
 sections above describe release 1.4, and this section gives what ECO 2
-changes. Figures marked as trial come from a trial of the ECO stage
-at 0.832 ns. Run 027 is the record of the ECO and gives the final
-figures.
+changes. Its figures are those of run 027, the record of the ECO, at
+0.832 ns.
 
 17.1 Function
 -------------
@@ -1912,7 +1910,6 @@ Item                  S10, at the clip registers                      S11, with 
 Gates on data paths   12 pairs, one per channel                       4 pairs (NAND2 and INV), one per lane
 Paths changed         S10 compares into the clip registers, the       D of result bit 31, 172.6 to 229.9 ps of
                       critical paths of the matrix class              setup at 0.832 ns at SS after the change
-                                                                      (trial)
 Place                 spread over 93 um of the east edge, beside      the cluster nearest each lane's result
                       each channel's select                           register
 Spare flip-flops      1, the mask                                     2, the mask and the copy
@@ -1960,7 +1957,7 @@ Net                                                       Driver and meaning
 ``net10862``, ``_000229_``                                scan inputs that the new registers take over (section 17.6)
 ========================================================  ============================================================
 
-The spares that the trial used are listed below from the ECO's record
+The spares that the ECO uses are listed below from the ECO's record
 (section 17.8), with the nets of their pins. New nets carry the prefix
 ``eco2_``, which is left out here.
 
@@ -2074,7 +2071,7 @@ The spares that the trial used are listed below from the ECO's record
 Every cell is LVT and keeps the place, orientation and status of
 release 1.4. The clusters' grid points are (214.3, 61.0 um) for
 ``spare_e3_03`` and x = 232.7 um at y = 13.9, 37.5, 61.0, 84.6 and
-108.1 um for ``spare_e1_04`` to ``spare_e5_04``. The trial used 19 of
+108.1 um for ``spare_e1_04`` to ``spare_e5_04``. The ECO uses 19 of
 the 528 spares, 17 gates and 2 flip-flops, and left 509 (section 16.9).
 
 17.5 Clocks
@@ -2105,7 +2102,7 @@ taken first, so that the new hop into that flop has no clock skew to
 hold against. The register takes the scan input and scan enable nets of
 the flop after it, and that flop takes the register's QN, because a
 spare flip-flop used here drives QN alone. The extra inversion flips
-the polarity at the chain's ``scan_out``. The stitches of the trial are
+the polarity at the chain's ``scan_out``. The stitches are
 listed below, with positions counted from ``scan_in`` from 0, as in
 ``scan_chains.txt``.
 
@@ -2118,11 +2115,11 @@ Chain  Register            Position  Between                                    
                                      ``g_lane[2].u_color_matrix.result[9]``, the last flop
 =====  ==================  ========  =====================================================  ============  ===================  ======
 
-In the trial the chains hold 7,567 flip-flops, two more than release
-1.4, and every chain stays within 800. Run 027 and the release's
-``views/eco2/scan_chains.txt`` give the final chains, their lengths,
-order and polarity, and the scan shift simulation shifts every chain of
-the ECO netlist at its new length.
+The chains hold 7,567 flip-flops, two more than release 1.4, and every
+chain stays within 800. The release's ``views/eco2/scan_chains.txt``
+gives every chain's length, order and polarity, and the scan shift
+simulation shifts every chain of the ECO netlist at its new length
+(run 027).
 
 17.7 Method
 -----------
@@ -2152,7 +2149,7 @@ fix can use only further spares or layer changes. Every new path must
 keep 10 ps of setup at SS and 8 ps of hold at SS and FF on the stage's
 extraction. A setup miss fails the stage. A hold miss takes a spare
 BUFx4f of the cluster nearest its pin as a delay, and the touched nets
-are routed again, for up to three rounds. The trial needed no delay.
+are routed again, for up to three rounds. The ECO needed no delay.
 Its new paths are listed below at 0.832 ns.
 
 ======================================================  ============  ==========  ==========
@@ -2170,7 +2167,7 @@ Endpoint                                                Setup, SS     Hold, SS  
 ``g_lane[2].u_color_matrix.result[9]/SI``                             +66.6 ps    +29.2 ps
 ======================================================  ============  ==========  ==========
 
-The trial changed the wires of 43 signal nets against the start: 22
+The ECO changed the wires of 43 signal nets against the start: 22
 touched by the edits, 19 new, none removed, and 2 that the router moved
 without an edit. The moved nets are listed below with their cause.
 
@@ -2200,8 +2197,7 @@ and the checks below take the ECO's record beside it.
   spare flip-flop as a scan flop, so the chains that the new registers
   join reach their ``scan_out`` through them.
 * The views' read-back takes a used spare flip-flop as clocked, and
-  accepts as unclocked only the clock pins of the unused ones (70 in
-  the trial).
+  accepts as unclocked only the clock pins of the unused ones (70).
 * The floorplan check counts the used spares in their clusters, which
   keep 14 cells each, and reports the reach over the spares that are
   left (section 16.6).
@@ -2233,18 +2229,15 @@ of release 1.5 go to ``views/eco2/`` and ``views/eco2/1200/``.
 17.10 Open items
 ----------------
 
-The items below are open until run 027.
+Run 027 closed the items that this section left open: the stage's
+final run and its moved nets, the model, testbench and vector patches,
+the use of the record by the checks, sign-off of both grades, the proof
+against release 1.4, the scan shift simulation and the views of release
+1.5. The items below stay open.
 
-* The stage's final run, its figures and its list of moved nets, which
-  replace every trial figure of this section and of section 16.9.
-* The model, testbench and vector patches. The testbench must cover the
-  mask at 0 and at 1 on clipped pixels, a request in the cycle before
-  and in the cycle after a clip control packet, two clip control
-  packets back to back, random bits [95:6] in target 5, disabled lanes
-  and slots without a pixel request, and a core reset in mid-traffic
-  with the mask at 1 followed by a request in the first cycle after it.
-  Its case of a reserved target moves to targets 6 and 7.
-* The use of the record by the spare check, the chain trace, the views'
-  read-back and the floorplan check (section 17.8).
-* Sign-off of both grades, the proof against release 1.4, the scan
-  shift simulation and the views of release 1.5.
+* Row pair 0's vertical table keeps 31.6 ps for its two halves at
+  0.832 ns (design review DR82); its fix needs a new layout.
+* The mask has no bench run of its own, a clip control packet in flight
+  at the start of a core reset is covered by random traffic only, and
+  where the mask acts inside the pipeline rests on the equivalence with
+  the patched RTL.

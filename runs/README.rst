@@ -63,6 +63,11 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       grades, working build, PASS        +15.5        0
 026   release 1.4, both grades, clean    +70.5        0            +10.3/+6.4  88/0       0       8,333
       checkout, PASS                     +15.5        0
+027   metal-only ECO 2 on release 1.4,   +70.5        0            +10.3/+6.4  -          0       8,333
+      recorded, both grades, working     +15.5        0
+      build, PASS
+028   release 1.5, both grades, clean    +70.5        0            +10.3/+6.4  -          0       8,333
+      checkout, PASS                     +15.5        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -122,3 +127,10 @@ signed off and recorded layout t7 (the final DEF of t6) in both grades,
 with sign-off's figures, 1.05 GHz on the first line and 1.2 GHz on the
 second; its overflow is the last global route's of t6. The release run
 of revision B is run 026.
+
+Run 027 made metal-only ECO 2 from the spare cells of the routed
+release 1.4 database and recorded both ECO configurations; it also
+holds the diagnosis of row pair 0's vertical table from the path reports
+of releases 1.3 and 1.4. The ECO routed incrementally, so it has no
+global route overflow of its own. Run 028 is the release run of release
+1.5 in both grades.

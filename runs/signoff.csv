@@ -63,3 +63,35 @@ chroma_sampler_eco1_1200,setup_slack_ns,0.018052
 chroma_sampler_eco1_1200,synth_cells,43934
 chroma_sampler_eco1_1200,timed_endpoints,33584
 chroma_sampler_eco1_1200,wire_length_um,451825
+chroma_sampler_eco2,bench_clipped_pixels,17139
+chroma_sampler_eco2,bench_gpixels_per_s,4.07
+chroma_sampler_eco2,bench_latency_cycles,12
+chroma_sampler_eco2,cell_area_um2,8333.08
+chroma_sampler_eco2,core_area_um2,28224.5
+chroma_sampler_eco2,die_area_um2,29787.5
+chroma_sampler_eco2,excepted_endpoints,4224
+chroma_sampler_eco2,exceptions,16
+chroma_sampler_eco2,hold_slack_ns,0.006362
+chroma_sampler_eco2,max_delays_ns,2.202
+chroma_sampler_eco2,period_ns,0.952
+chroma_sampler_eco2,power_mw,120.772
+chroma_sampler_eco2,setup_slack_ns,0.07047
+chroma_sampler_eco2,synth_cells,44540
+chroma_sampler_eco2,timed_endpoints,33592
+chroma_sampler_eco2,wire_length_um,446287
+chroma_sampler_eco2_1200,bench_clipped_pixels,17404
+chroma_sampler_eco2_1200,bench_gpixels_per_s,4.657
+chroma_sampler_eco2_1200,bench_latency_cycles,12
+chroma_sampler_eco2_1200,cell_area_um2,8333.08
+chroma_sampler_eco2_1200,core_area_um2,28224.5
+chroma_sampler_eco2_1200,die_area_um2,29787.5
+chroma_sampler_eco2_1200,excepted_endpoints,4224
+chroma_sampler_eco2_1200,exceptions,16
+chroma_sampler_eco2_1200,hold_slack_ns,0.006362
+chroma_sampler_eco2_1200,max_delays_ns,0.832
+chroma_sampler_eco2_1200,period_ns,0.832
+chroma_sampler_eco2_1200,power_mw,137.3
+chroma_sampler_eco2_1200,setup_slack_ns,0.01547
+chroma_sampler_eco2_1200,synth_cells,44540
+chroma_sampler_eco2_1200,timed_endpoints,33592
+chroma_sampler_eco2_1200,wire_length_um,446287

@@ -14,30 +14,69 @@ SRAM macros on a memory release that has
 withdrawn the 256x128 macro: the store is rebanked onto sixteen
 `fakeram_256x64`, and six `fakeram7_256x32` hold the kernel tables.
 From release 1.4 the base layers hold 528 spare cells for later
-metal-only changes.
+metal-only changes, and release 1.5 uses 19 of them for a clip flag
+mask that a clip control packet sets.
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
 ## Status
 
-Release 1.4 (revision B) is a new layout of release 1.3's function with
-ECO 1 folded into the sources, spare cells in the base layers and the
-open layout findings of releases 1.2 and 1.3 worked. **Release 1.4 is
-commit 53f68aa, signed off in both grades.** In a clean checkout of it
-with an empty build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
-chroma_sampler: 30 passed` and `make signoff RELEASE=1 GRADE=1200` gave
-`SIGNOFF PASS chroma_sampler_1200: 30 passed` (frozen, antenna, levels
-and faults not applicable), with the record of run 025, every view
-rebuilt equal and the own checks 7 of 7 in each grade (run 026,
-[runs/026-release.rst](runs/026-release.rst)). The figures in this
-README are run 025's
-([runs/025-revision-b-record.rst](runs/025-revision-b-record.rst)),
-which run 026 repeated. `views/` and `views/1200/` hold release 1.4's
-views. Release 1.3 (commit f32b6d2) stays rebuildable from its commit.
+Release 1.5 is release 1.4 with metal-only ECO 2: packet target 5,
+reserved until release 1.4, becomes the clip control packet, whose bit
+5 masks result bit 31 in every lane. The ECO is a scripted stage on the
+rebuilt release 1.4 database that wires 19 spare cells, two of them
+spare flip-flops, and changes only metal and via layers: no cell is
+added, removed, moved or resized. **Release 1.5 signs off in both
+grades.** Run 027 gave `SIGNOFF PASS chroma_sampler_eco2: 30 passed` and
+`SIGNOFF PASS chroma_sampler_eco2_1200: 30 passed` (antenna, levels and
+faults not applicable) with `--record`, and the own checks 8 of 8 in
+each grade; the release run from a clean checkout is run 028. The figures in this README are run 027's
+([runs/027-eco2.rst](runs/027-eco2.rst)), recorded in the working build
+of commit f2dc759. `views/eco2/` and `views/eco2/1200/` hold
+release 1.5's views, `views/` and `views/1200/` release 1.4's. Release
+1.4 (commit 53f68aa) is rebuilt by make as the ECO's start, and `make
+signoff BASE=1` judges it.
+
+## Release 1.5
+
+The mask register is written at the end of S9 from the S8 payload
+register, as the offsets and the clamp are, and reset to 0 by the core
+reset. A copy delayed by one cycle gives result bit 31, which loads in
+S11, the mask that its request saw in S10, so the mask follows its
+packet exactly as the clamp does. With the mask at 0 bit 31 is release
+1.4's; with it at 1 bit 31 of every lane reads 0 and bits 0 to 30 do not
+change (interface sections 2.2, 3.2 and 4, specification section 17).
+The decode and the mask register use the spare cluster beside the
+payload register, the copy the cluster at the centre of the four
+lanes' result registers, and each lane a NAND2 and an inverter of the
+cluster beside its result register. Both new registers are on ungated
+`clk_core` leaves and joined chains 8 (now 461 flops) and 6 (458). The
+router moved two nets that the edits did not touch, beside a new wire;
+sign-off counts 43 nets rerouted. The used spares are marked on the
+layout in [runs/027/spares_used.png](runs/027/spares_used.png).
+
+| Figure | Release 1.4 at 1.05 GHz | Release 1.5 at 1.05 GHz | Release 1.4 at 1.2 GHz | Release 1.5 at 1.2 GHz |
+|---|---|---|---|---|
+| Setup slack at SS | +70.5 ps | +70.5 ps | +15.5 ps | +15.5 ps |
+| Hold slack at SS and FF | +10.3 ps, +6.4 ps | +10.3 ps, +6.4 ps | +10.3 ps, +6.4 ps | +10.3 ps, +6.4 ps |
+| Static drop, worse rail | 0.78 % | 0.78 % | 0.88 % | 0.88 % |
+| Power at TT, workload | 120.8 mW | 120.8 mW | 137.3 mW | 137.3 mW |
+| Cells, cell area | 53,066, 8,333.1 um2 | 53,066, 8,333.1 um2, 19 of 528 spares used | same layout | same layout |
+| Scan chains | 457 to 580 flops | 457 to 580 flops, chains 6 and 8 one flop longer | same layout | same layout |
+| Nets rerouted against release 1.4 | - | 43 (22 touched, 19 new, 2 moved) | same layout | same layout |
+| Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
+
+The RTL, bench, model and vector changes are patches in `eco/eco2/`
+that make applies to copies in the build; release 1.4's sources stay as
+they are. Sign-off compares the ECO netlist with the patched RTL, and
+`make check-equiv_base` proves it equal to release 1.4's at every
+output but bit 31 of each lane, with scan_en at 0.
 
 ## Release 1.4
 
-The RTL, model, testbench and vectors are release 1.3's patched copies,
+Release 1.4 is commit 53f68aa, signed off in both grades from a clean
+checkout (run 026, [runs/026-release.rst](runs/026-release.rst)), with
+run 025's figures. The RTL, model, testbench and vectors are release 1.3's patched copies,
 now in the sources (run 023, [runs/023-fold.rst](runs/023-fold.rst)).
 The layout, built at the 1.2 GHz constraints, places 36 clusters of 14
 LVT spare cells on a 20 um grid over the middle band and the east, and
@@ -179,8 +218,9 @@ and latency in the testbench (run 023).
 ## Targets and results
 
 The targets of the specification are given below with the results of
-release 1.4's layout in both grades (run 025, commit 15e7825, recorded
-in 53f68aa).
+release 1.5's layout in both grades (run 027, recorded in the working
+build of commit f2dc759). Release 1.4's results are the same
+except where a row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -195,32 +235,38 @@ in 53f68aa).
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 and 4.657 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
-| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580, no spare in a chain | make checks (scan_shift, floorplan) |
+| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580; chains 6 and 8 hold the two used spare flip-flops (458 and 461) | make checks (scan_shift, floorplan) |
 | Starting utilization | 46 % | 46.2 % | floorplan, make checks |
 | Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
 | Region density, final layout | channels 25 %, middle band and east 70 %, spares counted | 24.7 %, 69.9 %, 69.3 % | make checks (utilisation) |
-| Spare cells | clusters within about 20 um of the band's and the east's registers | 44 clusters and sets, 528 cells; reach 18.9 um (band), 21.5 um (east), 30.1 um (channels) | make checks (floorplan) |
+| Spare cells | clusters within about 20 um of the band's and the east's registers | 44 clusters and sets, 528 cells, 19 used by ECO 2 and 509 left; reach over those left 18.9 um (band), 21.5 um (east), 30.1 um (channels) | make checks (floorplan) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
+| Metal-only change | no cell of the base layers added, removed, moved or resized; nets rerouted bounded | 0, 0, 0, 0; 43 nets rerouted (goal 50) | sign-off frozen, goals |
 | SLVT share | at most 32 % of cells | 28.3 % | make checks (slvt) |
 | Static IR drop per rail | 2 % | 0.73 % / 0.78 % at 1.05 GHz, 0.84 % / 0.88 % at 1.2 GHz | sign-off ir, power |
 | Block's own share of the drop | 1.0 % per rail | 0.88 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 | sign-off coverage, mutants |
-| Result bit 31 | clip flag, same word as its pixel | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset | testbench |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (patched RTL) | sign-off coverage, mutants |
+| Result bit 31 | clip flag, same word as its pixel, masked by the clip control packet from release 1.5 | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; the mask set and cleared next to a pixel, beside offsets packets, with every enable pattern and across a core reset | testbench |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR81, E1 to E4 and B1 to B5) and bit-exact reference model.
+- Specification, interface, design review (DR1 to DR87, E1 to E4, B1 to B5 and M1 to M3; DR82 open) and bit-exact reference model.
+- Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, with the record of used spares taken by the spare check, the chain trace, the views and their read-back, the floorplan check and the four-state reset check; signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
+- ECO 2's patched bench on the patched RTL and on the ECO netlists in both grades, coverage 100 % and every drawn mutant caught; the proof against release 1.4 outside bit 31 of each lane, seen to fail on a copy with bit 30 changed.
 - RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023); `make equiv-frozen` compares with the RTL of the fold.
 - Testbench of 12 runs written from the interface, release 1.3's bench, in the sources and locked; on the folded RTL and netlists it passes at both periods with coverage 100 % and every drawn mutant caught (runs 023 and 025).
 - Revision B's layout with spare cells, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % from a clean checkout of 53f68aa (run 026), recorded in run 025.
 - Findings closed in revision B: the region recovery takes strictly narrower cells (DR51), the macro clock inverters are fixed before the tree (DR53, the inverters' part), the lead buffer code (DR54), the M8 and M9 drift (DR33), the 2 x 2 cuts on the macros' M4 bars (DR31), the `VDD` drop within the 0.95 % aim (0.84 %), and the flow's port hold reading (DR74); hold at FF keeps 6.4 ps.
 - Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, listed in `views/spares.txt`.
-- Hand-off views of release 1.4 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
+- Hand-off views of release 1.5 in `views/eco2/` and `views/eco2/1200/`, of release 1.4 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
 
 Open or weak:
+
+- Row pair 0's vertical table keeps 31.6 ps for its two halves at 0.832 ns, against 66 ps in release 1.3: the lead buffer taps another branch of the tree than the table's registers (17.6 ps of pessimism removal lost) and the held copies of each select spread over 83 um (19.8 ps); the fix needs a new layout (DR82).
+- The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only, and where the mask acts inside the pipeline is not seen at the ports, so it rests on the equivalence with the patched RTL.
 
 - The worst clock tree pin reads 51.7 ps at SS on sign-off's parasitics, behind a BUFx24 at its largest size, 1.7 ps over the flow's 50 ps aim; the 60 ps limit holds at every corner (DR53).
 - The write halves of the vertical tables keep 18.0 ps (row pair 0) and 41.8 ps (row pair 1) at 0.832 ns, below the plan's 60 ps; row pair 0's halves sum to 31.6 ps, less than release 1.3's 66 ps, and its read half keeps 13.6 ps on the path report (DR49).
@@ -244,9 +290,12 @@ and FF, Liberty models of the func and shift modes at SS, TT and FF, the
 SDC of each mode as the layout holds it, macro placement, pin order,
 scan chain order and the spare cell list. `make views-commit` copies the
 small text views into [views/](views) and [views/1200/](views/1200),
-where they are committed; GDS, netlist and SPEF are built only. The
-committed views are release 1.4's, and release 1.3's are those of
-commit f32b6d2. The [integration notes](doc/integration.rst) describe
+where they are committed; GDS, netlist and SPEF are built only. `make views` builds release 1.5's views, from the ECO 2 layout, into
+`build/eco2/views`, and `views-commit` copies them into
+[views/eco2/](views/eco2) and [views/eco2/1200/](views/eco2/1200);
+with `BASE=1` both work on release 1.4's layout and `views/`. The
+ECO's `spares.txt` names each spare's use, or `left`. Release 1.3's
+views are those of commit f32b6d2. The [integration notes](doc/integration.rst) describe
 them.
 
 ## Building and checking
@@ -254,7 +303,8 @@ them.
 The test command, which CI runs, is `make ci`. It runs the model's unit
 tests, the sign-off command on the sources (lock, design, testbench,
 coverage and mutants, and lock, design and testbench of the 1.2 GHz
-grade), the flow through placement, equivalence of the
+grade, and design, testbench, coverage and mutants of ECO 2's patched
+sources), the flow through placement, equivalence of the
 placed netlist to the RTL, the early sign-off on the placed DEF, the
 floorplan and scan target check, and the scan shift and reset
 simulations on the placed netlist. It ends with one line `N passed, M
@@ -264,14 +314,15 @@ failed`.
 |---|---|
 | `make synth` | synthesis at SS into `build/synth` (run-time kit without `fakeram_256x128`) |
 | `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout`, at the constraints of `LAYOUT_GRADE` (1200 by default) |
+| `make eco2` | metal-only ECO 2 on the rebuilt release 1.4 layout into `build/eco2/layout`, after checking that layout's DEF against run 025's md5; `make eco2-sources` patches copies of the RTL, bench and model, `make eco2-synth` synthesizes the patched RTL for sign-off's equivalence, `make eco2-picture` marks the used spares |
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
-| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the configuration of the grade, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
+| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the ECO 2 configuration of the grade, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout; `BASE=1` judges release 1.4's layout with its own configurations |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
 | `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit, which has no clip flag |
 | `make equiv-reference`, `make lane-paths` | for a later ECO: the proof of a netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics |
-| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, and the floorplan and scan targets with the spare clusters on the final layout |
+| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, the floorplan and scan targets with the spare clusters on the final layout, and for ECO 2 the proof against release 1.4 outside bit 31 of each lane |
 | `make spare-picture` | the final layout with the spare clusters framed |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
@@ -288,5 +339,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.4, 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
