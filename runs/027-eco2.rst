@@ -160,6 +160,9 @@ and those of the ECO layout in ``lane_paths_*_eco2_*.txt``.
   flip-flop left within 19.4 and 21.3 um. A record that names all 13
   usable cells of ``spare_e3_03`` gave ``43 of 44 clusters and sets with
   a cell left`` (DR85).
+- Sign-off's crossing check passed 5 of 5 items, and its list of
+  8,534 crossings (``crossings/crossings.tsv`` of the sign-off folder)
+  names neither new register, so both are in ``clk_core`` alone.
 - The four-state reset run found both used spare flip-flops known after
   reset (``registers at the end: spare_e3_03_sdfh_0 1,
   spare_e3_04_sdfh_0 1``, QN of a register at 0).
