@@ -8,8 +8,11 @@ becomes the clip control packet, whose bit 5 holds bit 31 of every lane
 at 0. The change is made from release 1.4's spare cells in the metal and
 via layers alone, so every cell, the ports, pins, pin order, outline,
 macro placement, bump plan, pipeline and latency stay as they are.
-Release 1.5 signs off in both grades (run 027, recorded, and run 028
-from a clean checkout).
+Release 1.5 is commit 4ca04ff. It signs off in both grades: run 027
+recorded both ECO configurations, and in run 028 a clean checkout gave
+``SIGNOFF PASS chroma_sampler_eco2: 31 passed`` and ``SIGNOFF PASS
+chroma_sampler_eco2_1200: 31 passed``, with the own checks 8 of 8 in
+each grade.
 
 
 ====================

@@ -26,16 +26,21 @@ reserved until release 1.4, becomes the clip control packet, whose bit
 5 masks result bit 31 in every lane. The ECO is a scripted stage on the
 rebuilt release 1.4 database that wires 19 spare cells, two of them
 spare flip-flops, and changes only metal and via layers: no cell is
-added, removed, moved or resized. **Release 1.5 signs off in both
-grades.** Run 027 gave `SIGNOFF PASS chroma_sampler_eco2: 30 passed` and
-`SIGNOFF PASS chroma_sampler_eco2_1200: 30 passed` (antenna, levels and
-faults not applicable) with `--record`, and the own checks 8 of 8 in
-each grade; the release run from a clean checkout is run 028. The figures in this README are run 027's
+added, removed, moved or resized. **Release 1.5 is commit 4ca04ff,
+signed off in both grades.** In a clean checkout of it with an empty
+build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
+chroma_sampler_eco2: 31 passed` and `make signoff RELEASE=1 GRADE=1200`
+gave `SIGNOFF PASS chroma_sampler_eco2_1200: 31 passed` (antenna,
+levels and faults not applicable), with the record of run 027, every
+view rebuilt equal, release 1.4's DEF rebuilt to run 025's md5 and the
+own checks 8 of 8 in each grade (run 028,
+[runs/028-release.rst](runs/028-release.rst)). The figures in this README are run 027's
 ([runs/027-eco2.rst](runs/027-eco2.rst)), recorded in the working build
 of commit f2dc759. `views/eco2/` and `views/eco2/1200/` hold
 release 1.5's views, `views/` and `views/1200/` release 1.4's. Release
 1.4 (commit 53f68aa) is rebuilt by make as the ECO's start, and `make
-signoff BASE=1` judges it.
+signoff BASE=1` judges it; with release 1.5's scripts it still gives
+SIGNOFF PASS in both grades (run 028).
 
 ## Release 1.5
 
