@@ -37,26 +37,7 @@ grade_name.1200     := $(TOP)_1200
 # results of the 1.2 GHz grade go into folders of their own
 GRADE_FOLDER   := $(if $(filter-out 1050,$(GRADE)),/$(GRADE))
 
-# Release 1.5 is the release 1.4 layout with metal-only ECO 2. Sign-off,
-# the views, the paths and the own checks judge the ECO layout; BASE=1
-# makes them judge release 1.4.
-BASE ?= 0
-
-ifeq ($(filter $(BASE),0 1),)
-$(error BASE must be 0 or 1)
-endif
-
-ifeq ($(BASE),1)
-GRADE_NAME       := $(grade_name.$(GRADE))
-else
-GRADE_NAME       := $(TOP)_eco2$(if $(GRADE_FOLDER),_$(GRADE))
-FINAL_DEF        := $(BUILD)/eco2/layout/final.def
-FINAL_NETLIST    := $(BUILD)/eco2/layout/final.v
-SCAN_CHAINS      := $(BUILD)/eco2/layout/scan_chains.txt
-CHECKS_DIR       := $(BUILD)/eco2/checks$(GRADE_FOLDER)
-CHECK_DESIGN     := designs/chroma_sampler_eco2.json
-SPARE_USE_RECORD := $(BUILD)/eco2/layout/spares_used.txt
-endif
+GRADE_NAME     := $(grade_name.$(GRADE))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 
 # The constraints read these; synthesis and layout get the values of

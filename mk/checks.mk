@@ -13,10 +13,6 @@ KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(o
 MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)
 CHECK_DESIGN      ?= $(DESIGN)
 CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state floorplan
-# ECO 2's proof of its function against release 1.4
-ifneq ($(BASE),1)
-CHECKS            += equiv_base
-endif
 
 .PHONY: signoff-quick power-sources paths $(addprefix check-,$(CHECKS))
 
@@ -28,7 +24,7 @@ endif
 # bars.
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
-signoff: $(if $(filter 1,$(BASE)),layout,eco2 eco2-synth eco2-sources) views
+signoff: layout views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -98,20 +94,6 @@ check-reset_four_state: $(CELL_MODELS) kit
 	python3 scripts/reset_four_state.py --design $(CHECK_DESIGN) --netlist $(FINAL_NETLIST) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state $(RESET_REGISTER_ARGS) \
 	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
-
-# The ECO 2 netlist against release 1.4's at scan_en 0: every output but
-# bit 31 of each lane is the same function.
-ECO2_FLAG_BITS := res_data[31] res_data[63] res_data[95] res_data[127]
-
-# It takes both netlists as they are, as the other checks do, in a
-# folder of the grade's own.
-check-equiv_base:
-	@if $(MAKE) --no-print-directory -o $(FINAL_NETLIST) equiv-reference REFERENCE_NETLIST=$(BUILD)/layout/final.v \
-	        ECO_NETLIST=$(FINAL_NETLIST) ECO_CHANGED_BITS='$(ECO2_FLAG_BITS)' ECO_DIR=$(CHECKS_DIR); then \
-	    echo "equiv_base: pass, the ECO netlist equals release 1.4 at every output but $(ECO2_FLAG_BITS), with scan_en at 0"; \
-	else \
-	    echo "equiv_base: FAIL, the ECO netlist is not proved equal to release 1.4 outside bit 31 of each lane"; exit 1; \
-	fi
 
 # Paths ----------------------------------------------------------------
 

@@ -7,9 +7,7 @@ GRADE_CONFIG    := signoff/$(TOP)_1200.toml
 PLACED_DEF      ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
 CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
-ECO2_CONFIG     := signoff/$(TOP)_eco2.toml
-CI_ECO2_ONLY    := design,bench,coverage,mutants
-CI_STEPS        := model signoff grade eco2 place equiv early floorplan simulation
+CI_STEPS        := model signoff grade place equiv early floorplan simulation
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -26,11 +24,6 @@ ci-signoff:
 # The 1.2 GHz grade runs the same RTL and bench at its own core period.
 ci-grade:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_1200.ci
-
-# ECO 2's patched bench on its patched RTL, with coverage and mutants
-ci-eco2:
-	$(MAKE) --no-print-directory eco2-sources
-	signoff run $(ECO2_CONFIG) --only $(CI_ECO2_ONLY) --out $(BUILD)/signoff/$(TOP)_eco2.ci
 
 # The layout scripts stop on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
@@ -52,13 +45,13 @@ ci-early:
 
 ci-floorplan:
 	test -f $(PLACED_DEF)
-	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan BASE=1
+	$(MAKE) --no-print-directory -o $(PLACED_DEF) check-floorplan
 
 # The chains are stitched at placement, so the shift and reset runs of
 # the sign-off checks serve on the placed netlist too.
 ci-simulation:
 	test -f $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state BASE=1 \
+	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state \
 	    FINAL_NETLIST=$(PLACED_NETLIST) CHECKS_DIR=$(BUILD)/checks/placed
 
 # Summary --------------------------------------------------------------

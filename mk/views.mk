@@ -3,20 +3,12 @@
 # ----------------------------------------------------------------------
 
 # The 1.2 GHz grade has constraints and timing models of its own. Both
-# grades share the rest. The ECO 2 layout's views go into folders of
-# their own; BASE=1 gives those of release 1.4.
-ifeq ($(BASE),1)
+# grades share the rest.
 VIEW_LAYOUT_DIR := $(LAYOUT_DIR)
-VIEW_FOLDER     :=
 FINISHED        := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
-else
-VIEW_LAYOUT_DIR := $(ECO2_LAYOUT)
-VIEW_FOLDER     := /eco2
-FINISHED        := $(ECO2_LAYOUT)/8_eco2.odb $(ECO2_LAYOUT)/final.gds
-endif
-VIEWS_BASE      := $(BUILD)$(VIEW_FOLDER)/views
+VIEWS_BASE      := $(BUILD)/views
 VIEWS_DIR       := $(VIEWS_BASE)$(GRADE_FOLDER)
-COMMITTED_DIR   := views$(VIEW_FOLDER)$(GRADE_FOLDER)
+COMMITTED_DIR   := views$(GRADE_FOLDER)
 VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
 VIEWS_ENV        = LAYOUT_DIR=$(VIEW_LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \

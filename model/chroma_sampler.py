@@ -23,6 +23,7 @@ TARGET_VERTICAL   = 1
 TARGET_HORIZONTAL = 2
 TARGET_MATRIX     = 3
 TARGET_OFFSETS    = 4
+TARGET_CLIP       = 5
 
 BT2020_MATRIX = (
     (2392,    0,  3448),
@@ -42,6 +43,7 @@ IGNORED_BITS = {
     "table":   span(191, 45),
     "matrix":  span(191, 60),
     "offsets": span(191, 45),
+    "clip":    span(191, 6),
 }
 
 
@@ -139,6 +141,10 @@ def offsets_packet(luma_offset, chroma_offset, clamp_low, clamp_high):
                   | put(clamp_low, 25, 10) | put(clamp_high, 35, 10))
 
 
+def clip_packet(mask):
+    return packet(TARGET_CLIP, put(mask, 5, 1))
+
+
 def fill_address(row, word):
     return put(row, 5, 6) | put(word, 0, 5)
 
@@ -182,6 +188,7 @@ class ChromaSampler:
         self.chroma_offset = 512
         self.clamp_low = 0
         self.clamp_high = 1023
+        self.clip_mask = 0
 
     # Fill path
 
@@ -243,6 +250,9 @@ class ChromaSampler:
             self.clamp_low = field(word, 25, 10)
             self.clamp_high = field(word, 35, 10)
 
+        elif target == TARGET_CLIP:
+            self.clip_mask = field(word, 5, 1)
+
     def texel(self, row, column):
         word = self.store[row % ROWS][(column % COLUMNS) >> 2]
         if word is None:
@@ -283,7 +293,8 @@ class ChromaSampler:
             cb, cr = (polyphase(horizontal_taps, [columns[pair_of(lane)][k][component] for k in range(4)])
                       for component in (0, 1))
             (red, green, blue), clipped = self.convert(field(word, luma_low(lane), 10), cb, cr)
-            result |= (red | green << 10 | blue << 20 | 1 << 30 | clipped << 31) << (32 * lane)
+            flag = 0 if self.clip_mask else clipped
+            result |= (red | green << 10 | blue << 20 | 1 << 30 | flag << 31) << (32 * lane)
         return result
 
     def matrix_values(self, luma, cb, cr):

@@ -19,9 +19,9 @@ from pathlib import Path
 
 from chroma_sampler import (
     BT2020_MATRIX, IGNORED_BITS, LANDING_CYCLES, LANES, REQUEST_BITS, REQUEST_DIGITS, RESULT_DIGITS,
-    ROW_PAIRS, TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, enable_bit, field, fill_address,
-    horizontal_phase_low, matrix_packet, offsets_packet, pixel_request, replay, siting_packet,
-    table_packet, texel_word, vertical_phase_low,
+    ROW_PAIRS, TARGET_CLIP, TARGET_HORIZONTAL, TARGET_VERTICAL, ChromaSampler, clip_packet, enable_bit,
+    field, fill_address, horizontal_phase_low, matrix_packet, offsets_packet, pixel_request, replay,
+    signed, siting_packet, table_packet, texel_word, vertical_phase_low,
 )
 
 GENERATOR = "model/make_vectors.py"
@@ -366,10 +366,18 @@ def config(seed):
         for kind in (0, 3):
             vectors.send((word & ~3) | kind | vectors.junk("matrix"))
             vectors.pixel(**phase_zero)
-    for target in (5, 6, 7):
+    for target in (6, 7):
         for alias in (target & 3, 4):
             vectors.send((shaped[alias] & ~(7 << 2)) | target << 2 | vectors.junk("matrix"))
             vectors.pixel(**phase_zero)
+
+    # Bit 5 of the shaped words is 1 for siting and offsets and 0 for the others
+    vectors.comment("clip control packets shaped like live packets write the mask alone")
+    for word in shaped.values():
+        vectors.send((word & ~(7 << 2)) | TARGET_CLIP << 2 | vectors.junk("clip"))
+        vectors.pixel(**phase_zero)
+        vectors.pixel(**phase_zero)
+    vectors.send(clip_packet(0) | vectors.junk("clip"))
 
     vectors.comment("row pair 1 of a packet holds a live packet, which is ignored")
     for word in shaped.values():
@@ -601,6 +609,7 @@ def clip(seed):
     vectors.comment("random fill of the whole store")
     vectors.fill_store(random_word(rng))
     vectors.send(siting_packet(0, 0) | vectors.junk("siting"))
+    vectors.send(clip_packet(0) | vectors.junk("clip"))
 
     # Values on and next to both bounds
     for configuration in CLIP_CONFIGURATIONS:
@@ -650,7 +659,167 @@ def clip(seed):
     for pattern in patterns:
         vectors.pixel(**clip_pixel(vectors, tuple(pattern >> lane & 1 for lane in range(LANES))))
 
+    clip_mask_cases(vectors, configuration)
+    matrix_digit_cases(vectors)
     return vectors
+
+
+def clip_mask_cases(vectors, configuration):
+    rng = vectors.rng
+    _, _, luma_offset, chroma_offset, low, high = configuration
+
+    def offsets(bounds):
+        vectors.send(offsets_packet(luma_offset, chroma_offset, *bounds) | vectors.junk("offsets"))
+
+    def mask(value):
+        vectors.send(clip_packet(value) | vectors.junk("clip"))
+
+    def limited(enables=ALL_LANES):
+        return clip_pixel(vectors, enables)
+
+    def on_bound(enables=ALL_LANES):
+        lane = rng.randrange(LANES)
+        enables = list(enables)
+        enables[lane] = 1
+        return clip_pixel(vectors, tuple(enables), lane, rng.randrange(3), rng.choice((low - 1, high + 1)))
+
+    vectors.comment("clip flag mask set and cleared in the slots next to a pixel")
+    offsets((low, high))
+    for trial in range(2 * LANES):
+        fields = limited() if trial % 2 == 0 else on_bound(vectors.enables())
+        vectors.pixel(**fields)
+        for value in (1, 1, 0, 0):
+            mask(value)
+            vectors.pixel(**fields)
+
+    vectors.comment("two clip control packets back to back, the second one holds")
+    for first, second in ((1, 0), (0, 1), (1, 1), (0, 0)):
+        fields = limited(vectors.enables())
+        mask(first)
+        mask(second)
+        vectors.pixel(**fields)
+    mask(0)
+
+    vectors.comment("clip control and offsets packets back to back in both orders")
+    for trial in range(LANES):
+        fields = on_bound()
+        values = clip_values(vectors.model, fields)
+        narrow = (min(values) + 1, max(values) - 1)
+        vectors.pixel(**fields)
+        mask(1)
+        offsets(narrow)
+        vectors.pixel(**fields)
+        offsets((low, high))
+        mask(0)
+        vectors.pixel(**fields)
+        offsets(narrow)
+        mask(1)
+        vectors.pixel(**fields)
+        mask(0)
+        offsets((low, high))
+        vectors.pixel(**fields)
+
+    for inverted_low, inverted_high in INVERTED_WINDOWS:
+        vectors.comment(f"clamp low {inverted_low} above clamp high {inverted_high} with the mask set, then cleared")
+        offsets((inverted_low, inverted_high))
+        for value in (1, 0):
+            mask(value)
+            for _ in range(4):
+                vectors.pixel()
+    offsets((low, high))
+
+    vectors.comment("every enable pattern with the mask set and the inputs of every lane limited")
+    mask(1)
+    patterns = list(range(1 << LANES))
+    rng.shuffle(patterns)
+    for pattern in patterns:
+        vectors.pixel(**limited(tuple(pattern >> lane & 1 for lane in range(LANES))))
+
+    # Bit 5 is vset bit 0, phase bit 0, matrix row bit 0 and luma offset
+    # bit 0 in targets 0 to 4. Each packet rewrites what the file holds, or
+    # is put back before the next pixel.
+    vectors.comment("packets of targets 0 to 4 with bit 5 opposite to the mask leave the mask alone")
+    rows, channel_offsets = configuration[:2]
+    for value in (0, 1):
+        bit = 1 - value
+        phase = 2 * rng.randrange(32) + bit
+        mask(value)
+        vectors.send(siting_packet(bit, 0) | vectors.junk("siting"))
+        vectors.send(siting_packet(0, 0) | vectors.junk("siting"))
+        for target in (TARGET_VERTICAL, TARGET_HORIZONTAL):
+            vectors.send(table_packet(target, 0, phase, selector_taps(phase)) | vectors.junk("table"))
+        for row in (1, 3) if bit else (0, 2):
+            if row == 3:
+                vectors.send(matrix_packet(row, (8191, -8192, 8191), -1024) | vectors.junk("matrix"))
+            else:
+                vectors.send(matrix_packet(row, rows[row], channel_offsets[row]) | vectors.junk("matrix"))
+        vectors.send(offsets_packet(luma_offset + bit, chroma_offset, low, high) | vectors.junk("offsets"))
+        for _ in range(4):
+            vectors.pixel(**limited(vectors.enables()))
+        offsets((low, high))
+    mask(0)
+
+
+# The matrix takes each coefficient as seven radix-4 Booth digits, digit k
+# read from coefficient bits 2k+1, 2k and 2k-1 (bit -1 is 0).
+MATRIX_DIGITS = 7
+CENTER        = 512
+SUM_BOUND     = 2048 * 480
+
+
+def digit_coefficient(digit, pattern):
+    """14-bit coefficient whose digit reads the three bits of pattern, every other bit 0."""
+    value = pattern << (2 * digit - 1) if digit else pattern >> 1
+    return signed(value & 0x3FFF, 14)
+
+
+def digit_patterns(digit):
+    return range(2, 8, 2) if digit == 0 else range(1, 8)
+
+
+def term_pixel(vectors, term, bound):
+    """Quad whose every lane holds input term (luma, Cb or Cr) within bound of the centre."""
+    model, rng = vectors.model, vectors.rng
+    if term == 0:
+        lumas = tuple(CENTER + rng.randint(-bound, bound) for _ in range(LANES))
+        return dict(lumas=lumas, enables=ALL_LANES)
+    for _ in range(2000):
+        row, column = rng.randrange(64), rng.randrange(128)
+        window_rows = [rng.randrange(4) for _ in range(ROW_PAIRS)]
+        window_columns = []
+        for lane in range(LANES):
+            columns = [k for k in range(4)
+                       if abs(model.texel(row + window_rows[lane // 2], column + k)[term - 1] - CENTER) <= bound]
+            if not columns:
+                break
+            window_columns.append(rng.choice(columns))
+        else:
+            return dict(row=row, column=column,
+                        vertical_phases=tuple(j + 4 * rng.randrange(16) for j in window_rows),
+                        horizontal_phases=tuple(k + 4 * rng.randrange(16) for k in window_columns),
+                        enables=ALL_LANES)
+    raise RuntimeError(f"no window holds input {term} within {bound} of {CENTER} in every lane")
+
+
+def matrix_digit_cases(vectors):
+    """Every digit pattern of every coefficient in all three rows at once.
+
+    A row holds one coefficient, and the input that it weighs stays small
+    enough for the channel to stay inside the clamp, so a fault in one
+    digit moves the result.
+    """
+    vectors.comment("every Booth digit pattern of every matrix coefficient, channel values inside the clamp")
+    vectors.send(offsets_packet(CENTER, CENTER, 0, 1023) | vectors.junk("offsets"))
+    for term in range(3):
+        for digit in range(MATRIX_DIGITS):
+            for pattern in digit_patterns(digit):
+                coefficient = digit_coefficient(digit, pattern)
+                for row in range(3):
+                    coefficients = [0, 0, 0]
+                    coefficients[term] = coefficient
+                    vectors.send(matrix_packet(row, coefficients, CENTER) | vectors.junk("matrix"))
+                bound = min(CENTER - 1, SUM_BOUND // abs(coefficient))
+                vectors.pixel(**term_pixel(vectors, term, bound))
 
 
 # -- Coverage -------------------------------------------------------------

@@ -91,6 +91,7 @@ module chroma_sampler
   logic [TEXEL_BITS-1:0]            chroma_offset_next;
   logic [TEXEL_BITS-1:0]            clamp_low;
   logic [TEXEL_BITS-1:0]            clamp_high;
+  logic                             clip_mask_s11;
 
   logic                             line_ready;
   logic                             core_flush;
@@ -144,7 +145,8 @@ module chroma_sampler
     .luma_offset_next         (luma_offset_next),
     .chroma_offset_next       (chroma_offset_next),
     .clamp_low                (clamp_low),
-    .clamp_high               (clamp_high)
+    .clamp_high               (clamp_high),
+    .clip_mask_s11            (clip_mask_s11)
   );
 
   // ------------------------------------------------------------------
@@ -296,6 +298,7 @@ module chroma_sampler
       .luma_offset    (luma_offset_next),
       .clamp_low      (clamp_low),
       .clamp_high     (clamp_high),
+      .clip_mask      (clip_mask_s11),
       .result         (res_data[32*l +: 32])
     );
   end

@@ -48,6 +48,7 @@ package chroma_sampler_pkg;
   localparam logic [2:0] TARGET_HORIZONTAL = 3'd2;
   localparam logic [2:0] TARGET_MATRIX     = 3'd3;
   localparam logic [2:0] TARGET_OFFSETS    = 3'd4;
+  localparam logic [2:0] TARGET_CLIP       = 3'd5;
 
   // Request bits carried down the pipeline, kept at their positions in each row pair
   typedef logic [59:2]                  pair_fields_t;

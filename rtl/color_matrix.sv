@@ -23,6 +23,7 @@ module color_matrix
   input  logic [TEXEL_BITS-1:0]         luma_offset,
   input  logic [TEXEL_BITS-1:0]         clamp_low,
   input  logic [TEXEL_BITS-1:0]         clamp_high,
+  input  logic                          clip_mask,
 
   output logic [31:0]                   result
 );
@@ -200,7 +201,7 @@ module color_matrix
     if (rst) begin
       result <= '0;
     end else if (result_valid && lane_enable) begin
-      result <= {|clip_flag, 1'b1, channel[2], channel[1], channel[0]};
+      result <= {|clip_flag & ~clip_mask, 1'b1, channel[2], channel[1], channel[0]};
     end else begin
       result <= '0;
     end

@@ -32,7 +32,8 @@ module config_registers
   output logic [TEXEL_BITS-1:0]                 luma_offset_next,
   output logic [TEXEL_BITS-1:0]                 chroma_offset_next,
   output logic [TEXEL_BITS-1:0]                 clamp_low,
-  output logic [TEXEL_BITS-1:0]                 clamp_high
+  output logic [TEXEL_BITS-1:0]                 clamp_high,
+  output logic                                  clip_mask_s11
 );
 
   // BT.2020 limited range, 10 bit, rows R, G, B
@@ -161,5 +162,30 @@ module config_registers
   // while it is at S9
   assign luma_offset_next   = offsets_write ? payload_s8[14:5]  : luma_offset;
   assign chroma_offset_next = offsets_write ? payload_s8[24:15] : chroma_offset;
+
+  // ------------------------------------------------------------------
+  // Clip flag mask, written at S9
+  // ------------------------------------------------------------------
+
+  logic clip_write;
+  logic clip_mask;
+
+  assign clip_write = packet_valid[8] && payload_s8[4:2] == TARGET_CLIP;
+
+  // No clock gate opens on a clip control packet alone, so the mask
+  // holds its value through its own enable on the free-running clock.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_mask <= 1'b0;
+    end else if (clip_write) begin
+      clip_mask <= payload_s8[5];
+    end
+  end
+
+  // Result bit 31 loads in S11, one stage after the clamp acts. The copy
+  // gives S11 the mask that its request saw in S10.
+  always_ff @(posedge clk) begin
+    clip_mask_s11 <= clip_mask;
+  end
 
 endmodule
