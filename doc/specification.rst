@@ -36,11 +36,12 @@ Spare cells                528 LVT cells in 44 clusters (section 16)
 
 The RTL is frozen at commit 01a02c7. A later change of the RTL needs a
 reason from a report, a review finding or a failing test, and is recorded
-in the runs. Two changes of function have been made since. The clip
-flag of release 1.3 in result bit 31 (section 5) was made first as an
-ECO (section 15) and then folded into the sources (run 023). The clip
-flag mask of release 1.5 is a metal-only ECO on release 1.4, whose RTL
-change stays a patch (section 17).
+in the runs. Two changes of function have been made since, each first
+as an ECO on a routed release and then folded into the sources. The
+clip flag of release 1.3 in result bit 31 (section 5) was made as an ECO
+of every layer (section 15) and folded in run 023. The clip flag mask of
+release 1.5 (section 5) was made as a metal-only ECO on release 1.4
+(section 17) and folded in run 029.
 
 The pipeline never stalls. Every stage advances every cycle, and a stage
 without a pixel request is a bubble. Fill writes into the texel store use
@@ -71,7 +72,7 @@ Each module is one file.
 Unit                Module               Instance                         Work
 ==================  ===================  ===============================  ==================================================
 Request decoder     request_decoder      u_request_decoder                input register, decode, store and table addresses
-Configuration       config_registers     u_config_registers               siting, matrix, offsets and clamp registers
+Configuration       config_registers     u_config_registers               siting, matrix, offsets, clamp and clip mask
 Fill FIFO           fill_fifo            u_fill_fifo                      8-word FIFO from clk_fill, flush handshake
 Fill stager         fill_stager          u_fill_stager                    one staged line and its address
 Texel store         texel_store          u_texel_store                    8 banks, address and read-data registers
@@ -122,7 +123,7 @@ S7     horizontal products                                             east regi
 S8     horizontal sums and rounding                                    east region
 S9     chroma and luma differences, matrix products, matrix write      east region
 S10    matrix sums, output offsets, clamp and clip of each channel     east region
-S11    result register with the clip flag of each lane                 east edge
+S11    result register with the masked clip flag of each lane          east edge
 =====  ==============================================================  ==================================
 
 The latency is 12 core cycles. The limit is 16, and the 4 cycles between
@@ -133,10 +134,12 @@ blend units are built around.
 A configuration packet travels down the pipeline like a pixel request and
 writes each piece of state at the stage that reads it. The siting
 registers are written at the end of S1, the vertical tables at S4, the
-horizontal tables at S6, and the matrix, offsets and clamp at the end of
-S9. The matrix state is read only at S9 and S10. Every request before a
-packet therefore sees the old state and every request after it the new
-state, with no drain. Every macro read is registered before any
+horizontal tables at S6, and the matrix, offsets, clamp and clip flag
+mask at the end of S9. The matrix state is read only at S9 and S10. The
+mask is read at S11 through a copy that follows it one edge later, so it
+reaches the same requests as the clamp (section 5). Every request
+before a packet therefore sees the old state and every request after it
+the new state, with no drain. Every macro read is registered before any
 arithmetic uses it.
 
 The critical stages are the multiplier stages S5, S7 and S9, each of
@@ -274,8 +277,8 @@ S8     H_l = clamp((sum_k y_l[k] + 32) >>> 6, 0, 1023)                     20-bi
 S9     Yp, Bp, Rp, then m[ch][i] times each, 9 products per lane           14 x 11 bits to 24 signed
 S10    v = ((sum_i + 1024) >>> 11) + offset[ch], then clamp                26-bit sum, 10-bit result
 S10    clip[ch] = (v < clamp low) or (v > clamp high)                      1 bit per channel
-S11    lane fields, flag = clip[0] or clip[1] or clip[2], 0 for a lane     32 bits per lane
-       that is not enabled
+S11    lane fields, flag = (clip[0] or clip[1] or clip[2]) and not mask,   32 bits per lane
+       0 for a lane that is not enabled
 =====  ==================================================================  ==========================
 
 Lanes 0 and 1 take V_0 and lanes 2 and 3 take V_1. The products may leave
@@ -306,6 +309,62 @@ Register                                    Count  Stage  Clock                 
 The clip registers are not reset. S11 reads them only for the pixel
 request that loaded them in the cycle before, so a value held through a
 reset never reaches a port.
+
+The clip flag mask holds bit 31 of every lane at 0 while it is 1, for
+surfaces whose clipped pixels the display path does not count. It is
+written by the clip control packet, target 5, from request bit 5
+(Chroma sampler interface, sections 2.2 and 4). The mask is a
+configuration register, ``clip_mask`` in ``config_registers``, written
+at the end of S9 from the S8 payload register when ``packet_valid[8]``
+is set and bits [4:2] are 5, as the offsets and the clamp are written.
+A copy, ``clip_mask_s11``, loads the mask at every edge, and S11 loads
+result bit 31 with the OR of the lane's three clip registers ANDed with
+the complement of the copy. With the mask at 0, bit 31 is the clip flag
+above. With it at 1, bit 31 of every lane reads 0, and bits 0 to 30 do
+not change. The registers of the mask are listed below.
+
+========================================  ==================================  ========================  =================
+Register                                  Loads                               Clock                     Reset
+========================================  ==================================  ========================  =================
+``u_config_registers.clip_mask``          at the end of S9 of a clip control  ``clk_core``, not gated,  0 at the 3rd edge
+                                          packet                              with a load enable
+``u_config_registers.clip_mask_s11``      at every edge                       ``clk_core``, not gated   none, 0 one edge
+                                                                                                        after the mask
+========================================  ==================================  ========================  =================
+
+No clock gate opens on a clip control packet alone, so the mask holds
+its value through its own load enable on the ungated clock. The copy is
+not reset. It is 0 from the 4th edge after the pin falls, and bit 31
+reads it only for a pixel request, the first of which reaches S11
+eleven edges after the reset ends.
+
+The copy is needed because the clamp acts in a request's S10 while bit
+31 loads at the end of S11. For a clip control packet sampled at edge
+n the mask loads at n+9, the edge at which an offsets-and-clamp packet
+writes the clamp. A request sampled at edge m uses the clamp between
+edges m+9 and m+10 and loads bit 31 at m+11, and between m+10 and m+11
+the copy holds the mask of m+9 to m+10. Bit 31 of every request
+therefore sees the mask that was in place while its own clamp acted,
+as traced below for the two requests next to the packet.
+
+==================  ====================  ===============  ====================  =========
+Request sampled at  S10, clamp and clip   Bit 31 loads at  Copy holds the mask   Mask seen
+                    registers                              of edges
+==================  ====================  ===============  ====================  =========
+n-1                 n+8 to n+9            n+10             n+8 to n+9            old
+n+1                 n+10 to n+11          n+12             n+10 to n+11          new
+==================  ====================  ===============  ====================  =========
+
+Without the copy, the request sampled at n-1 would load bit 31 at n+10
+from the mask written at n+9, one request early. A second clip control
+packet in the next cycle writes the mask at n+10, and the later packet
+wins, as for every configuration register. A packet that reaches S9
+before the core reset's 3rd edge is written and then cleared, and one
+in flight at that edge is lost with the valid bits (Chroma sampler
+interface, section 7.2). The testbench checks bit 31 under the mask in
+its config and reset_core runs and in the clip and config vectors. A
+clip control packet in flight when a core reset starts is covered by
+random traffic only.
 
 
 =========================
@@ -602,7 +661,8 @@ valid bits and lane enables of every stage       core    0 at the 3rd edge
 res_valid, res_data                              core    0 at the 3rd edge
 macro chip and write enables                     core    0 at the 3rd edge
 stager word count, FIFO read pointer             core    0 at the 3rd edge
-configuration registers                          core    interface values, 3rd edge
+configuration registers, clip flag mask          core    interface values, 3rd edge
+copy of the clip flag mask                       core    not reset, 0 at the 4th edge
 core_flush                                       core    1 at the 3rd edge
 fill_ready                                       fill    0 at the 3rd edge, either reset
 fill_ack, drop flag, beat counter                fill    0 at the 4th edge
@@ -760,9 +820,9 @@ about 630 each.
 Flip-flops are swapped to SDFH cells after the floorplan and stitched by
 location after the first global placement. Chains start at ``scan_in`` on
 the west edge and end at ``scan_out`` on the east edge. All flip-flops
-are clocked on the rising edge, so no chain mixes edges. The spare
-flip-flops of section 16 are on no chain and no clock, except the two
-that ECO 2 uses as registers in release 1.5 (section 17.6).
+are clocked on the rising edge, so no chain mixes edges. The clip flag
+mask and its copy are stitched like every other ``clk_core`` flip-flop.
+The spare flip-flops of section 16 are on no chain and no clock.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on
 ``scan_en``. Each gate opens in every cycle in which its registers load,
@@ -776,14 +836,16 @@ pipeline data, S1 to S10            a pixel request or a packet in the stage bef
 bank address registers              a pixel request or a staged line write
 coefficient address and write data  a pixel request or a table packet
 staging words                       the load of that word
-configuration registers             their write, and reset
+siting, matrix, offsets and clamp   their write, and reset
 matrix channel and clip registers   a pixel request in S10, not a packet (sum gate)
 ==================================  ===============================================
 
 Valid bits, lane enables, macro chip and write enables, the stager count,
-pointers, flush state, the beat counter and the request and result port
-registers are not gated. Each FIFO entry is gated by its write (section
-6.2).
+pointers, flush state, the beat counter, the clip flag mask and its copy,
+and the request and result port registers are not gated. The mask loads
+through its own enable, because no gate opens on a clip control packet
+alone, and its copy loads at every edge (section 5). Each FIFO entry is
+gated by its write (section 6.2).
 
 
 =============
