@@ -1535,8 +1535,8 @@ ECO's changes, and its views were kept apart from release 1.2's.
 The fold applied the patches to the sources, whose RTL, model,
 testbench and vector files now equal release 1.3's patched copies (run
 023). The patches, the ECO stage, the tap proof and the ECO
-configurations are gone, and ``views/`` holds release 1.4's views (run
-025). Release 1.3 is rebuilt from its own commit.
+configurations are gone, and release 1.3 is rebuilt from its own
+commit.
 
 15.2 Taps
 ---------
@@ -1741,7 +1741,7 @@ the chain lengths change. Every step that would take a spare skips
 swaps, the region size-down and the removal of lead buffers without
 loads. The router's repair leaves the spares because they are
 dont_touch. The view read-back accepts exactly the clock pins of the
-spare flip-flops that no ECO uses as unclocked (section 17.8).
+spare flip-flops that no ECO uses as unclocked (section 16.5).
 
 16.5 Check
 ----------
@@ -1752,9 +1752,7 @@ later stage the flow compares the layout with the record and with the
 grid, and fails on any difference. It checks the count, the cell type
 with its threshold flavour, the location and orientation, FIRM and
 dont_touch, every input on its cluster's tie net, every output open but
-the TIELO's, and no other pin on a tie net. An ECO's record of the
-spares that it uses changes the connections that the check expects for
-those spares alone (section 17.8).
+the TIELO's, and no other pin on a tie net.
 
 A metal-only ECO writes a second record, of the spares that it uses.
 Each line holds the instance, its use (one word of lower-case letters,
@@ -1771,6 +1769,15 @@ that has changed without a line in the record fails, as does a line
 that names no spare. The TIELO of a cluster cannot be used, because the
 cluster's other spares stay on its net. The hand-off view ``spares.txt``
 then ends each line with the use, or ``left``.
+
+The record applies only to the layout of a metal-only ECO. The
+floorplan check and the layout picture take it only for a DEF outside
+the layout folder of the base, so that a record set for an ECO does not
+reach the layout that the ECO starts from (design review DR86). The moved nets of an ECO
+are listed from its layout, its start and its list of edited nets
+(``make net-changes``), and its netlist is proved against the start's
+netlist at ``scan_en`` 0 outside the bits that it is meant to change
+(``make equiv-reference``).
 
 16.6 Reach
 ----------
@@ -1831,36 +1838,21 @@ The channel sets hold no flip-flop, so a change to a bank's registers
 can use only their gates, and a new register in a channel stays an ECO
 of every layer, as ECO 1 was. The ECO's equivalence check with its
 patched RTL covers the load rule, and its crossing check and scan shift
-simulation cover the domain and chain rules. ECO 2 follows these rules
-with two spare flip-flops on ungated leaves (section 17.5).
+simulation cover the domain and chain rules. ECO 2 of release 1.5
+followed these rules with two spare flip-flops on ungated leaves
+(section 17).
 
 16.9 Spares in use
 ------------------
 
-ECO 2 uses 19 spares in six east clusters, 17 gates and 2 flip-flops,
-and leaves 509 of the 528 (run 027, section 17.4). The spares of each cell placed, used and left are listed
-below.
-
-====================  ======  ========================  ======================
-Cell                  Placed  Used by ECO 2             Left after ECO 2
-====================  ======  ========================  ======================
-SDFHx1_ASAP7_75t_L    72      2                         70
-NAND2x1_ASAP7_75t_L   72      6                         66
-NOR2x1_ASAP7_75t_L    72      2                         70
-AOI22xp5_ASAP7_75t_L  36      1                         35
-OAI22xp5_ASAP7_75t_L  36      0                         36
-XOR2xp5_ASAP7_75t_L   36      0                         36
-INVx2_ASAP7_75t_L     80      7                         73
-BUFx4f_ASAP7_75t_L    44      1                         43
-TIELOx1_ASAP7_75t_L   44      0                         44
-TIEHIx1_ASAP7_75t_L   36      0                         36
-Total                 528     19                        509
-====================  ======  ========================  ======================
-
-The TIELO of each cluster still ties the inputs of its unused spares.
-``spare_e3_03``, beside the S8 payload register, has no NAND2, NOR2,
-INV or AOI22 left, so a later change there takes them from the
-clusters around it.
+The release in the sources uses no spare. The clip flag mask of ECO 2
+is part of the RTL (section 5) and is built by synthesis from ordinary
+cells, and no spare use record is set, so every check expects all 528
+spares on their ties. A spare use record applies only to the layout of
+a metal-only ECO. Release 1.5 used 19 spares for the mask and left 509
+(section 17), and its ``spares.txt`` names each spare's use or
+``left``. Revision C places the grid of sections 16.1 and 16.2 again
+with every spare unused.
 
 
 
