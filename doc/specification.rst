@@ -1860,438 +1860,117 @@ with every spare unused.
 17 Metal-only ECO 2
 =====================
 
-Release 1.5 is release 1.4 with metal-only ECO 2, which adds a mask for
-the clip flag of result bit 31. The display path that counts clipped
-pixels finds that with a limited-range clamp (64 to 940) most dark and
-bright pixels of ordinary video are flagged, and some surfaces need
-bit 31 held at 0. The change is made in the metal and via layers alone,
-from the spare cells of section 16. Release 1.4 (commit 53f68aa) is the
-frozen base. Its sources, testbench, vectors, constraints and flow stay
-as they are, and make rebuilds its routed database (run 025's final
-DEF, md5 bfd443ac...) as the start of the ECO. The RTL change is
-``eco/eco2/rtl.patch``, which make applies to a copy in the build. The
-sections above describe release 1.4, and this section gives what ECO 2
-changes. Its figures are those of run 027, the record of the ECO, at
-0.832 ns.
+Release 1.5 (commit 4ca04ff) is release 1.4 with metal-only ECO 2, which
+added the clip flag mask of section 5. The display path that counts
+clipped pixels found that with a limited-range clamp (64 to 940) most
+dark and bright pixels of ordinary video are flagged, and some surfaces
+need bit 31 held at 0. The request came after release 1.4's layout was
+closed, so the mask was made in the metal and via layers alone, from
+the spare cells of section 16. This section records how release 1.5 was
+built. Its figures are those of run 027 at 0.832 ns, and the release
+run is run 028.
 
-17.1 Function
+17.1 Change
+-----------
+
+Packet target 5, reserved and without effect up to release 1.4, became
+the clip control packet. A reserved bit of an existing packet was not
+taken for the mask, because the interface lets a sender fill reserved
+bits freely (the project's own testbench and vectors put random values
+there), so a tag unit built to release 1.4 could have set it by
+accident (design review M2).
+
+Release 1.4's sources, testbench, vectors, constraints and flow stayed
+as they were, and make rebuilt its routed database as the start of the
+ECO, which stopped unless the final DEF equalled run 025's (md5
+bfd443ac...). The RTL, model and testbench changes were patches in
+``eco/eco2`` that make applied to copies in the build, where the
+patched model wrote the vector files. The ECO had a sign-off
+configuration of its own in each grade, ``chroma_sampler_eco2`` and
+``chroma_sampler_eco2_1200``, with the locked limits of the grade and a
+``[frozen]`` table against the start that kept the base layers, ports,
+pins, pin order and outline. Its goals allowed no cell added, removed,
+moved or resized and at most 50 nets rerouted. Its views went to
+``views/eco2/`` and ``views/eco2/1200/``.
+
+17.2 Implementation
+-------------------
+
+The mask could act in S10, on the D inputs of the 12 clip registers, or
+in S11 through a copy one cycle later. Both forms are exact. The S11
+form was taken, because it put 4 pairs of gates on the D inputs of
+result bit 31, which kept 172.6 ps of setup or more at SS, instead of
+12 pairs on the compares of S10, the critical paths of the matrix
+class, at the price of one more flip-flop. The RTL patch had the same
+form as the ECO netlist, register for register, and the folded RTL
+keeps it.
+
+The ECO used 19 spares in six east clusters and left 509, as listed
+below.
+
+====================  ======  ====  ====
+Cell                  Placed  Used  Left
+====================  ======  ====  ====
+SDFHx1_ASAP7_75t_L    72      2     70
+NAND2x1_ASAP7_75t_L   72      6     66
+NOR2x1_ASAP7_75t_L    72      2     70
+AOI22xp5_ASAP7_75t_L  36      1     35
+INVx2_ASAP7_75t_L     80      7     73
+BUFx4f_ASAP7_75t_L    44      1     43
+Other cells           152     0     152
+Total                 528     19    509
+====================  ======  ====  ====
+
+The decode of target 5 from the S8 payload register and
+``packet_valid[8]``, the hold mux and the mask register were taken from
+``spare_e3_03``, the cluster beside the payload register. The copy and
+a BUFx4f that drove it down the east edge were taken from
+``spare_e3_04``, and each lane's NAND2 and INV from the cluster nearest
+its result register. No clock gate opened on a clip control packet
+alone, so by the load rule of section 16.8 (design review DR78) the
+mask register took the ungated leaf of ``packet_valid[8]`` with a hold
+mux of spare gates, and the copy the ungated leaf nearest its cluster.
+The mask register joined chain 8 (460 to 461 flops) and the copy chain
+6 (457 to 458). Each drove the next flop's scan input from QN, so both
+chains reversed their polarity at ``scan_out``, and the chains held
+7,567 flip-flops. The used spares and their nets are listed in run 027
+and in release 1.5's ``spares.txt``.
+
+The ECO stage connected the spares, cut their inputs from the tie nets,
+stitched the two flip-flops, wrote the record of the spares used and
+routed the touched nets incrementally. It added, removed, moved and
+resized no cell, fill included, so neither the repair nor the router's
+antenna diodes ran. The new paths kept at least 172.6 ps of setup at
+SS and 17.1 ps of hold at FF, so no spare was needed as a delay.
+Sign-off counted 43 nets rerouted: 22 touched by the edits, 19 new and
+2 that the router moved beside a new wire.
+
+17.3 Sign-off
 -------------
 
-Packet target 5, reserved and without effect up to release 1.4, becomes
-the clip control packet. Request bit 5 of the packet is the clip flag
-mask, and bits [95:6] are ignored. Targets 6 and 7 stay reserved. A
-reserved bit of an existing packet was not taken for the mask, because
-the interface lets a sender fill reserved bits freely (the project's
-own testbench and vectors put random values there), so a tag unit built
-to release 1.4 could set it by accident. Such a tag unit has no reason
-to send a packet without effect.
+Equivalence compared the ECO netlist with the patched RTL, and a proof
+of the project's own showed it equal to release 1.4's netlist at every
+output but ``res_data`` bits 31, 63, 95 and 127, in the functional mode
+with ``scan_en`` at 0. The scan shift simulation shifted every chain of
+the ECO netlist at its new length. Both grades gave SIGNOFF PASS with
+the release bars from a clean checkout of 4ca04ff, with no cell of the
+base layers changed (run 028).
 
-The mask is a configuration register, ``clip_mask`` in
-``config_registers``. It is written at the end of S9 from the S8 payload
-register, as the offsets and the clamp are, and the core reset clears it
-to 0 at the 3rd edge. A copy, ``clip_mask_s11``, loads the mask at every
-edge. For a pixel request with the lane enabled, result bit 31 of the
-lane becomes::
-
-    bit 31 = (clip[0] or clip[1] or clip[2]) and not clip_mask_s11
-
-With the mask at 0, bit 31 is exactly that of release 1.4. With the mask
-at 1, bit 31 of every lane reads 0, and bits 0 to 30 do not change. A
-lane that is not enabled and a slot without a pixel request read all 0,
-as before. The registers that ECO 2 adds are listed below.
-
-=======================================  =====================  ==========================  ===================
-Register                                 Loads                  Clock                       Reset
-=======================================  =====================  ==========================  ===================
-``u_config_registers.clip_mask``         at the end of S9 of a  ungated ``clk_core`` leaf,  0 at the 3rd edge
-                                         clip control packet    hold mux of spare gates
-``u_config_registers.clip_mask_s11``     at every edge          ungated ``clk_core`` leaf   none, 0 one edge
-                                                                                            after the mask
-=======================================  =====================  ==========================  ===================
-
-The copy is not reset. It follows the mask one edge later, so it is 0
-from the 4th edge after the pin falls, and bit 31 reads it only for a
-pixel request, the first of which reaches S11 eleven edges after the
-reset ends.
-
-17.2 Timing
------------
-
-A clip control packet sampled at edge n is held in the S8 payload
-register, with ``packet_valid[8]`` set, from edge n+8, and the mask
-loads request bit 5 at edge n+9, the edge at which an offsets-and-clamp
-packet writes the clamp. A request sampled at edge m uses the clamp in
-its S10, between edges m+9 and m+10, and loads result bit 31 at edge
-m+11. Between m+10 and m+11 the copy holds the value that the mask held
-between m+9 and m+10, so bit 31 of every request sees the mask that was
-in place while its own clamp acted.
-
-The mask therefore follows its packet exactly as the clamp does. Every
-request sampled after the packet sees the new mask, the one in the next
-cycle included, and every request sampled before it sees the old one,
-the one in the cycle before included. The two requests next to a packet
-sampled at edge n are traced below.
-
-==================  ====================  ===============  ====================  =========
-Request sampled at  S10, clamp and clip   Bit 31 loads at  Copy holds the mask   Mask seen
-                    registers                              of edges
-==================  ====================  ===============  ====================  =========
-n-1                 n+8 to n+9            n+10             n+8 to n+9            old
-n+1                 n+10 to n+11          n+12             n+10 to n+11          new
-==================  ====================  ===============  ====================  =========
-
-Without the copy, bit 31 of the request sampled at n-1 would load at
-n+10 from a mask written at n+9, and would see the new mask one request
-early. A second clip control packet in the next cycle writes the mask
-at n+10, and the later packet wins, as for every configuration
-register. A packet that reaches S9 before the core reset's 3rd edge is
-written and then cleared, and one in flight at that edge is lost with
-the valid bits (interface section 7.2).
-
-17.3 Choice of S11 with a copy
-------------------------------
-
-The mask can act in S10, on the D inputs of the 12 clip registers,
-where the mask register is already aligned with the clamp, or in S11
-through the one-cycle copy. Both forms are exact. The S11 form was
-chosen, because it puts 4 pairs of gates, a third of the S10 form's 12,
-on paths with slack, at the price of one more flip-flop. The two forms
-are compared below.
-
-====================  ==============================================  ==============================================
-Item                  S10, at the clip registers                      S11, with a copy
-====================  ==============================================  ==============================================
-Gates on data paths   12 pairs, one per channel                       4 pairs (NAND2 and INV), one per lane
-Paths changed         S10 compares into the clip registers, the       D of result bit 31, 172.6 to 229.9 ps of
-                      critical paths of the matrix class              setup at 0.832 ns at SS after the change
-Place                 spread over 93 um of the east edge, beside      the cluster nearest each lane's result
-                      each channel's select                           register
-Spare flip-flops      1, the mask                                     2, the mask and the copy
-====================  ==============================================  ==============================================
-
-The decode and the mask register sit in ``spare_e3_03``, the cluster
-beside the S8 payload register and ``packet_valid[8]``. The copy sits in
-``spare_e3_04``, the cluster at the centre of the four lanes' result
-registers, and each lane's pair of gates in the cluster nearest its
-result register. The RTL patch takes the same form as the ECO netlist,
-register for register, so the equivalence of the two needs no
-retiming.
-
-17.4 Cells
-----------
-
-The S8 payload register drives only QN, so the decode takes the
-complements of ``packet_valid[8]`` and request bits 2 to 5. A NOR2 and a
-NAND2 decode a packet with bit 2 at 1 and bit 3 at 0, and a NOR2 adds
-bit 4, which gives the write of target 5. The AOI22 of the hold mux
-passes request bit 5 on that write and the mask register's own value,
-from its QN, otherwise. A NAND2 with the low-active core reset and an
-INV then give the register's D, so the reset clears it. An INV beside
-the copy turns the mask register's QN into the copy's D, and a BUFx4f
-drives the copy's QN down the east edge to the four lanes. Each lane's
-NAND2 takes the D net that result bit 31 had in release 1.4 and the
-copy's QN, and an INV drives the new D.
-
-The start nets that the edits tap are listed below. Their names are
-those of release 1.4's routed netlist.
-
-========================================================  ============================================================
-Net                                                       Driver and meaning
-========================================================  ============================================================
-``_007423_``                                              QN of ``u_request_decoder.packet_valid[8]``
-``_000845_``, ``_000846_``, ``_000847_``, ``_000848_``    QN of ``u_request_decoder.g_stage[8].held[0]`` to ``[3]``,
-                                                          request bits 2 to 5 in S9
-``net6022``                                               low-active core reset, the tap of the reset tree nearest
-                                                          ``spare_e3_03``
-``_010377_``, ``_010411_``, ``_010445_``, ``_010479_``    D of ``g_lane[l].u_color_matrix.result[31]``, lanes 0 to 3,
-                                                          in release 1.4
-``clknet_leaf_73_clk_core``                               ungated leaf of ``packet_valid[8]``, clock of the mask
-``clknet_leaf_69_clk_core``                               nearest ungated leaf to ``spare_e3_04``, clock of the copy
-``net371``, ``net391``                                    ``scan_en`` at the flops after the new registers
-``net10862``, ``_000229_``                                scan inputs that the new registers take over (section 17.6)
-========================================================  ============================================================
-
-The spares that the ECO uses are listed below from the ECO's record
-(section 17.8), with the nets of their pins. New nets carry the prefix
-``eco2_``, which is left out here.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 18 34 14
-
-   * - Spare
-     - Cell
-     - Use
-     - Inputs
-     - Output
-   * - ``spare_e3_03_nor2_0``
-     - NOR2x1
-     - packet_odd
-     - ``_007423_``, ``_000845_``
-     - valid_odd
-   * - ``spare_e3_03_nand2_0``
-     - NAND2x1
-     - target_five_n
-     - valid_odd, ``_000846_``
-     - clip_write_high_n
-   * - ``spare_e3_03_nor2_1``
-     - NOR2x1
-     - clip_write
-     - clip_write_high_n, ``_000847_``
-     - clip_write
-   * - ``spare_e3_03_inv_0``
-     - INVx2
-     - clip_write_n
-     - clip_write
-     - clip_write_n
-   * - ``spare_e3_03_aoi22_0``
-     - AOI22xp5
-     - clip_mask_hold
-     - A1 clip_write, A2 ``_000848_``, B1 clip_write_n, B2 clip_mask_n
-     - clip_mask_hold
-   * - ``spare_e3_03_nand2_1``
-     - NAND2x1
-     - clip_mask_reset
-     - clip_mask_hold, ``net6022``
-     - clip_mask_next_n
-   * - ``spare_e3_03_inv_1``
-     - INVx2
-     - clip_mask_next
-     - clip_mask_next_n
-     - clip_mask_next
-   * - ``spare_e3_03_sdfh_0``
-     - SDFHx1
-     - clip_mask_register
-     - D clip_mask_next, CLK ``clknet_leaf_73_clk_core``, SE ``net371``,
-       SI ``net10862``
-     - QN clip_mask_n
-   * - ``spare_e3_04_inv_0``
-     - INVx2
-     - clip_mask
-     - clip_mask_n
-     - clip_mask
-   * - ``spare_e3_04_sdfh_0``
-     - SDFHx1
-     - clip_mask_copy
-     - D clip_mask, CLK ``clknet_leaf_69_clk_core``, SE ``net391``,
-       SI ``_000229_``
-     - QN clip_mask_s11_n
-   * - ``spare_e3_04_buf_0``
-     - BUFx4f
-     - clip_mask_copy_east
-     - clip_mask_s11_n
-     - clip_mask_s11_east_n
-   * - ``spare_e4_04_nand2_0``
-     - NAND2x1
-     - lane0_flag_n
-     - ``_010377_``, clip_mask_s11_east_n
-     - lane0_flag_n
-   * - ``spare_e4_04_inv_0``
-     - INVx2
-     - lane0_flag
-     - lane0_flag_n
-     - lane0_flag, D of lane 0's result[31]
-   * - ``spare_e5_04_nand2_0``
-     - NAND2x1
-     - lane1_flag_n
-     - ``_010411_``, clip_mask_s11_east_n
-     - lane1_flag_n
-   * - ``spare_e5_04_inv_0``
-     - INVx2
-     - lane1_flag
-     - lane1_flag_n
-     - lane1_flag, D of lane 1's result[31]
-   * - ``spare_e2_04_nand2_0``
-     - NAND2x1
-     - lane2_flag_n
-     - ``_010445_``, clip_mask_s11_east_n
-     - lane2_flag_n
-   * - ``spare_e2_04_inv_0``
-     - INVx2
-     - lane2_flag
-     - lane2_flag_n
-     - lane2_flag, D of lane 2's result[31]
-   * - ``spare_e1_04_nand2_0``
-     - NAND2x1
-     - lane3_flag_n
-     - ``_010479_``, clip_mask_s11_east_n
-     - lane3_flag_n
-   * - ``spare_e1_04_inv_0``
-     - INVx2
-     - lane3_flag
-     - lane3_flag_n
-     - lane3_flag, D of lane 3's result[31]
-
-Every cell is LVT and keeps the place, orientation and status of
-release 1.4. The clusters' grid points are (214.3, 61.0 um) for
-``spare_e3_03`` and x = 232.7 um at y = 13.9, 37.5, 61.0, 84.6 and
-108.1 um for ``spare_e1_04`` to ``spare_e5_04``. The ECO uses 19 of
-the 528 spares, 17 gates and 2 flip-flops, and left 509 (section 16.9).
-
-17.5 Clocks
------------
-
-Both new registers are clocked by ungated ``clk_core`` leaves, each of
-which gains one sink, and the tree's cells stay as they are. The stage
-takes a leaf as ungated when the ``clk_core`` port reaches its driver
-through buffers alone.
-
-No clock gate of the block opens exactly on a clip control packet. The
-gate of the configuration registers opens on their own writes, and a
-lane's stage gate on every valid row pair, so by the load rule of
-section 16.8 (design review DR78) the mask register takes an ungated
-leaf and holds through its hold mux. It takes the leaf of
-``packet_valid[8]``, which lies beside its cluster. The copy must load
-at every edge, which no gated leaf does, so it takes the ungated leaf
-nearest its cluster among those that clock flip-flops alone. The
-added loads are covered by sign-off's clock slew, skew and port-register
-figures on the ECO layout.
-
-17.6 Scan
+17.4 Fold
 ---------
 
-Each new register joins the ``clk_core`` chain hop that it lengthens
-least, and a hop whose next flop is on the register's own clock leaf is
-taken first, so that the new hop into that flop has no clock skew to
-hold against. The register takes the scan input and scan enable nets of
-the flop after it, and that flop takes the register's QN, because a
-spare flip-flop used here drives QN alone. The extra inversion flips
-the polarity at the chain's ``scan_out``. The stitches are
-listed below, with positions counted from ``scan_in`` from 0, as in
-``scan_chains.txt``.
+Revision C (release 1.6) is a new layout of release 1.5's function, so
+ECO 2's patches were applied to the sources, whose RTL, model,
+testbench and vector files now equal release 1.5's patched copies (run
+029). Synthesis builds the mask and its copy as ordinary registers, and
+sign-off's equivalence compares the final netlist with the folded RTL.
+The patches, the ECO stage, its configurations and the proof against
+release 1.4 are gone, and release 1.5 is rebuilt from its own commit.
+``views/`` and ``views/1200/`` hold release 1.5's views until revision
+C is laid out. The spare use record, the listing of moved nets and the
+proof of a netlist against a reference netlist stay for the next
+metal-only ECO (section 16.5).
 
-=====  ==================  ========  =====================================================  ============  ===================  ======
-Chain  Register            Position  Between                                                Length        Polarity             Detour
-=====  ==================  ========  =====================================================  ============  ===================  ======
-8      ``clip_mask``       380       ``u_config_registers.clamp_low[1]`` and                460 to 461    true to inverted     4.1 um
-                                     ``u_request_decoder.enable_stage[20]``
-6      ``clip_mask_s11``   456       ``g_lane[3].u_color_matrix.channel[10]`` and           457 to 458    inverted to true     14.0 um
-                                     ``g_lane[2].u_color_matrix.result[9]``, the last flop
-=====  ==================  ========  =====================================================  ============  ===================  ======
-
-The chains hold 7,567 flip-flops, two more than release 1.4, and every
-chain stays within 800. The release's ``views/eco2/scan_chains.txt``
-gives every chain's length, order and polarity, and the scan shift
-simulation shifts every chain of the ECO netlist at its new length
-(run 027).
-
-17.7 Method
------------
-
-The ECO is a stage script on the rebuilt release 1.4 database. Its steps
-are listed below.
-
-* It checks the spares as release 1.4 left them.
-* It connects the chosen spares. Every input of a used spare leaves its
-  cluster's tie net for the net of its use, and its output drives a new
-  net. The spares and tie nets are dont_touch, so the mark is lifted for
-  each edit alone.
-* It stitches the two flip-flops into their chains (section 17.6),
-  writes the record of the spares used and checks the spares against it.
-* It routes the touched nets incrementally. The global router extends
-  their routes and the detailed router mends their wires, and every
-  other net keeps its wires unless the router has to move it.
-* It extracts the routed wires and times every new path at SS and FF.
-* It checks placement, macros, supplies, routing violations and rule
-  markers, the spares, slew and load, and the clock figures, and
-  compares every start cell with the start database.
-
-The stage adds, removes, moves and resizes no cell, fill included, and
-fails if the comparison finds one. Neither the repair's sizing and
-buffering nor the router's antenna diodes run, so a timing or antenna
-fix can use only further spares or layer changes. Every new path must
-keep 10 ps of setup at SS and 8 ps of hold at SS and FF on the stage's
-extraction. A setup miss fails the stage. A hold miss takes a spare
-BUFx4f of the cluster nearest its pin as a delay, and the touched nets
-are routed again, for up to three rounds. The ECO needed no delay.
-Its new paths are listed below at 0.832 ns.
-
-======================================================  ============  ==========  ==========
-Endpoint                                                Setup, SS     Hold, SS    Hold, FF
-======================================================  ============  ==========  ==========
-``spare_e3_03_sdfh_0/D`` (mask)                         +414.1 ps     +71.8 ps    +29.4 ps
-``spare_e3_03_sdfh_0/SI``                                             +62.9 ps    +25.5 ps
-``spare_e3_04_sdfh_0/D`` (copy)                         +643.8 ps     +56.4 ps    +17.1 ps
-``spare_e3_04_sdfh_0/SI``                                             +50.5 ps    +20.1 ps
-``g_lane[0].u_color_matrix.result[31]/D``               +229.9 ps     +151.2 ps   +72.1 ps
-``g_lane[1].u_color_matrix.result[31]/D``               +189.3 ps     +156.2 ps   +74.8 ps
-``g_lane[2].u_color_matrix.result[31]/D``               +211.6 ps     +110.2 ps   +50.9 ps
-``g_lane[3].u_color_matrix.result[31]/D``               +172.6 ps     +139.8 ps   +65.3 ps
-``u_request_decoder.enable_stage[20]/SI``                             +70.6 ps    +30.2 ps
-``g_lane[2].u_color_matrix.result[9]/SI``                             +66.6 ps    +29.2 ps
-======================================================  ============  ==========  ==========
-
-The ECO changed the wires of 43 signal nets against the start: 22
-touched by the edits, 19 new, none removed, and 2 that the router moved
-without an edit. The moved nets are listed below with their cause.
-
-==============  =========================================================
-Net             Cause
-==============  =========================================================
-``_019561_``    moved 0.05 um beside the new wires of ``eco2_clip_mask_n``
-``net8825``     moved 0.08 um beside the new wires of ``eco2_clip_mask_n``
-==============  =========================================================
-
-Run 027 lists the moved nets of the final layout with their causes.
-
-17.8 Record of the spares used
-------------------------------
-
-The stage writes a record of the spares that it uses,
-``spares_used.txt`` in its layout folder. Each line holds the instance,
-its use and the net of every pin. Release 1.4's record stays the
-reference for the place, cell, orientation and status of every spare,
-and the checks below take the ECO's record beside it.
-
-* The spare check of section 16.5 expects the record's nets on every pin
-  of a used spare, and release 1.4's ties on every other spare. It
-  still checks the count, cell, threshold flavour, place, orientation
-  and status of all 528, and fails on any other difference.
-* The chain trace of the views and of the floorplan check counts a used
-  spare flip-flop as a scan flop, so the chains that the new registers
-  join reach their ``scan_out`` through them.
-* The views' read-back takes a used spare flip-flop as clocked, and
-  accepts as unclocked only the clock pins of the unused ones (70).
-* The floorplan check counts the used spares in their clusters, which
-  keep 14 cells each, and reports the reach over the spares that are
-  left (section 16.6).
-
-A layout without the record, such as the rebuild of release 1.4, runs
-every check as release 1.4 did, so that rebuild and its views stay byte
-for byte as they were. The record is the list of the spares used, and
-the spares left are those of ``spares.txt`` that it does not name.
-
-17.9 Sign-off
--------------
-
-The ECO has its own sign-off configurations,
-``signoff/chroma_sampler_eco2.toml`` and
-``signoff/chroma_sampler_eco2_1200.toml``, which include the same
-locked limits as release 1.4's configurations of their grade. Their
-``[frozen]`` table compares the ECO layout with the rebuilt start and
-keeps base_layers, ports, pins, pin_order and outline. The goals allow
-no cell added, removed, moved or resized and at most 50 nets rerouted,
-the moved nets among them, and the 1.2 GHz configuration asks at least
-+10 ps of setup at SS. Equivalence compares the ECO netlist with the
-patched RTL. The project's proof of the ECO netlist against release
-1.4's, in the functional mode with ``scan_en`` at 0, must show every
-output equal but ``res_data`` bits 31, 63, 95 and 127. The scan shift
-simulation covers the shift mode at the new chain lengths. The targets
-are release 1.4's in both grades with the release bars, and the views
-of release 1.5 go to ``views/eco2/`` and ``views/eco2/1200/``.
-
-17.10 Open items
-----------------
-
-Run 027 closed the items that this section left open: the stage's
-final run and its moved nets, the model, testbench and vector patches,
-the use of the record by the checks, sign-off of both grades, the proof
-against release 1.4, the scan shift simulation and the views of release
-1.5. The items below stay open.
-
-* Row pair 0's vertical table keeps 31.6 ps for its two halves at
-  0.832 ns (design review DR82); its fix needs a new layout.
-* The mask has no bench run of its own, a clip control packet in flight
-  at the start of a core reset is covered by random traffic only, and
-  where the mask acts inside the pipeline rests on the equivalence with
-  the patched RTL.
+Row pair 0's vertical table keeps 31.6 ps for its two halves at
+0.832 ns in release 1.5 (design review DR82), and its fix waits for the
+layout of revision C.
