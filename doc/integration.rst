@@ -15,7 +15,10 @@ the ECO's cells added, and it is signed off in two speed grades,
 cells in the base layers, signed off in both grades (run 026). Release
 1.5 is release 1.4 with metal-only ECO 2, which adds a clip flag mask
 set by a new configuration packet and changes only the metal and via
-layers. Section 0 lists what changes for the texture unit in releases
+layers. The sources now carry release 1.5's function with the mask
+folded in (run 029), and revision C (release 1.6), a new layout of that
+function, is in progress. Until it is laid out the committed views are
+release 1.5's. Section 0 lists what changes for the texture unit in releases
 1.5, 1.4 and 1.3. Every other figure below comes from run 017 of
 release 1.2 unless another source is named, and ECO 1 moves none of
 them by more than the changes listed in section 0.3. Ports and behaviour are given in the
@@ -53,12 +56,13 @@ Ports, pins, timing     unchanged from release 1.4: the same ports, pin order an
 budgets, latency        port budgets and latency of 12 cycles
 Scan chains             the two new registers lengthen two ``clk_core`` chains by one flop
                         each and reverse their polarity at ``scan_out`` (section 6.3); the
-                        order and polarity are in ``views/eco2/scan_chains.txt``, which a test
+                        order and polarity are in ``views/scan_chains.txt``, which a test
                         program must take from this release
 Spare cells             19 of the 528 spares used (17 gates and 2 flip-flops) and 509 left
                         (section 0.4)
-Views                   every view rebuilt from the ECO layout, in ``views/eco2/`` and
-                        ``views/eco2/1200/``
+Views                   every view rebuilt from the ECO layout, in ``views/`` and
+                        ``views/1200/``, which were ``views/eco2/`` and ``views/eco2/1200/``
+                        at the release commit
 ======================  =========================================================================
 
 The mask is 0 after every core reset, so a tag unit that never sends a
@@ -66,6 +70,12 @@ clip control packet sees release 1.4's behaviour, bit 31 included. A
 clip control packet sent to release 1.4 or an earlier release has no
 effect, and bit 31 there keeps the unmasked flag. The packet is a store
 bubble, as every configuration packet is.
+
+From revision C the mask and its copy are synthesized from the sources
+as ordinary registers instead of being wired from spare cells. The
+interface stays that of release 1.5, so the clip control packet and bit
+31 keep their meaning and timing. Revision C will stitch its own scan
+chains and leave every spare unused.
 
 
 0.2 Release 1.4
@@ -85,12 +95,12 @@ Item                    Release 1.4
 Ports, pins, timing     unchanged from release 1.3: the same ports, pin order and locations,
 budgets, function       budgets and latency, so the texture unit changes nothing of its own
 Scan chains             stitched anew on the new layout, 16 chains of 457 to 580 flops, 7,565
-                        in all (section 6.3); the order and polarity are in
-                        ``views/scan_chains.txt``, which a test program must take from this
-                        release
+                        in all (section 6.3); the order and polarity are in release 1.4's
+                        ``scan_chains.txt`` (commit 53f68aa), which a test program must take
+                        from this release
 Spare cells             528 LVT spares in 44 clusters over the middle band, the east region
                         and the channel ends, for later metal-only changes; the list is in
-                        ``views/spares.txt`` (section 0.4)
+                        ``spares.txt`` (section 0.4)
 Supply straps           M8 and M9 pairs at 1.111 um in place of 1.11 um, under the same bump
                         pads and with the same 150 ``VDD`` and 180 ``VSS`` feed points
                         (section 7.1); the LEF shows the new straps
@@ -117,14 +127,14 @@ Result bit 31           clip flag of the lane: 1 when the clamp limited R, G or 
                         (interface section 3.2); 0 in every earlier release
 Ports, pins, outline    unchanged, as are the macro placement, the bump plan and the pin order
 Latency, rate           unchanged: 12 cycles, 4.07 and 4.657 Gpixel/s
-Views                   ``views`` (abstract, macros, pins, scan chains, and the 1.05 GHz
-                        constraints and models) and ``views/1200``, which were ``views/eco1``
-                        and ``views/eco1/1200`` at the release commit; the models now time
+Views                   ``views/eco1`` (abstract, macros, pins, scan chains, and the 1.05 GHz
+                        constraints and models) and ``views/eco1/1200`` at the release
+                        commit f32b6d2; the models now time
                         ``res_data[32l+31]`` from ``clk_core`` like the other result bits
 Scan chains             chains 2, 8, 11, 13 and 15 are one flop longer, 3 and 14 two, and 4
                         three (457 to 460 flops, 7,565 in all); the polarity at ``scan_out``
                         is now inverted on chain 2 and true on 4, 8, 11, 13 and 15
-                        (section 6.3); the order is in ``views/scan_chains.txt``
+                        (section 6.3); the order is in release 1.3's ``scan_chains.txt``
 Timing at sign-off      setup at SS +77.8 ps (1.05 GHz) and +18.1 ps (1.2 GHz), hold +15.0 ps at
                         SS and +5.1 ps at FF in both grades
 Power, drop             120.7 mW and 137.2 mW at TT; drop 0.86 / 0.79 % and 0.98 / 0.90 % on
@@ -172,13 +182,14 @@ The channel sets hold no flip-flop. A change to a bank's registers can
 use only their gates, so a new register in a channel stays an ECO of
 every layer, as ECO 1 was.
 
-ECO 2 uses 19 spares in six clusters of the east region, 2 SDFHx1, 6
-NAND2x1, 2 NOR2x1, 1 AOI22xp5, 7 INVx2 and 1 BUFx4f, and leaves 509
-(Chroma sampler specification, section 16.9). The ECO's
-record of the spares that it uses lists each with its connections, and
-a later change takes its spares from those that the record does not
-name. The cluster beside the S8 payload register (``spare_e3_03``) has
-no NAND2, NOR2, INV or AOI22 left.
+ECO 2 of release 1.5 used 19 spares in six clusters of the east region,
+2 SDFHx1, 6 NAND2x1, 2 NOR2x1, 1 AOI22xp5, 7 INVx2 and 1 BUFx4f, and
+left 509 (Chroma sampler specification, section 17). A later change on
+release 1.5's layout takes its spares from those that its
+``spares.txt`` marks ``left``, and there the cluster beside the S8
+payload register (``spare_e3_03``) has no NAND2, NOR2, INV or AOI22
+left. The sources use no spare, and revision C places the spares again
+with all 528 unused.
 
 
 ===========
@@ -192,10 +203,11 @@ repository, and the sign-off configuration of each grade holds the
 committed copies equal to a rebuild. The Liberty and SDC views are
 written for each grade, into ``views/`` for 1.05 GHz and into
 ``views/1200/`` for 1.2 GHz. The other views serve both grades, because
-the layout is the same. The committed views are release 1.4's (the
-layout of run 025). Release 1.5's views go to ``views/eco2/`` and
-``views/eco2/1200/`` (section 0.1). Release 1.3's views are rebuilt
-from its commit.
+the layout is the same. The committed views are release 1.5's (the ECO
+layout of run 027), which were in ``views/eco2/`` and
+``views/eco2/1200/`` at the release commit, and they stay until
+revision C is laid out. The views of releases 1.4 and 1.3 are rebuilt
+from their commits.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -212,8 +224,8 @@ Macro placement  ``macros.txt``                                    instance, mas
 Pin order        ``pins.txt``                                      pin, edge, layer and location of all 500 signal pins   committed
 Scan chains      ``scan_chains.txt``                               clock, length and polarity of each of the 16 chains,   committed
                                                                    and every flip-flop in shift order
-Spare cells      ``spares.txt``                                    instance, cell, location and orientation of every      committed
-                                                                   spare cell, from release 1.4
+Spare cells      ``spares.txt``                                    instance, cell, location, orientation and use of       committed
+                                                                   every spare cell, ``left`` for an unused one
 ===============  ================================================  =====================================================  =========
 
 Each Liberty model is written in a session of its own with one corner
@@ -637,7 +649,7 @@ its copy, to two ``clk_core`` chains. Each chain grows by one flop, and
 its polarity at ``scan_out`` is reversed, because the spare flip-flop
 drives the next flop's scan input from its inverting output. The
 chains that the ECO changed are listed below, and every other chain is
-as in release 1.4. ``views/eco2/scan_chains.txt`` gives every chain's
+as in release 1.4. ``views/scan_chains.txt`` gives every chain's
 order and polarity.
 
 =======  ========  ===========  =============  ===========  =============
@@ -654,8 +666,8 @@ polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
 chain. Both clocks shift at 100 MHz, and the project's scan shift
 simulation shifted every chain of the netlist at that rate, with the
 length and polarity of each (run 017 for release 1.2, runs 020 and 021
-for release 1.3). For release 1.5 it runs on the ECO netlist at the new
-lengths in run 027.
+for release 1.3). For release 1.5 it ran on the ECO netlist at the new
+lengths (run 027). Revision C will stitch its chains anew.
 
 While ``scan_en`` is 1 every macro's chip enable is held low, so the
 shift itself cannot read or write the store or the tables. The chip
