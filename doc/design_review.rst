@@ -1470,3 +1470,87 @@ DR83 to DR87 are its findings, all fixed before the recorded run.
      - The table says that the copy has no reset and is 0 one edge
        after the mask.
      - four-state reset check with the used spare flip-flops (run 027)
+
+=======================================
+11 Review of revision C
+=======================================
+
+The plan of revision C folds ECO 2 into the sources and takes the
+layout findings DR49, DR53, DR81 and DR82 into a new layout of release
+1.5's function. It was reviewed by a reviewer who had no part in it and
+read the requirements, the plan and, for facts, the specification, this
+review, the run records of releases 1.4 and 1.5, the lead code, the
+layout settings, the make files and the sign-off configurations. The
+reviewer worked the fold and the lock, the chain of equivalences from
+the ECO netlist to the folded RTL, the +20 ps setup goal against run
+025's path classes and macro halves, the +60 ps goal at 0.952 ns, the
+leakage swaps against hold and the middle band's room for select
+buffers, and found them sound. Three faults were shown, and the plan
+now carries each fix. None is built or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Release 1.4's worst tree pin, 51.7 ps at SS on sign-off's
+       parasitics, is ``clkbuf_leaf_0__008837_/A``, a leaf buffer's
+       input on the first net of a gated tree. A BUFx24 root that
+       already spans the whole gated group drives that net, so a
+       smaller leaf cluster size would only hang more leaf buffer
+       inputs on it. The flow read 44.4 ps at the pin, inside its 45 ps
+       aim, so no repair acted, and routing adds up to 14 ps on such
+       nets (DR75). Moving the vertical tables' lead taps higher on the
+       tree makes more such inputs.
+     - medium
+     - Open. The first net of each gated tree gets a bound on its span
+       and fanout, and where one root cannot meet the aim, a level of
+       two or more buffers at the centroids of their leaves. After
+       routing the flow holds every tree net to 50 ps less its measured
+       gap to sign-off, and the project's clock tree check holds every
+       tree pin to 50 ps at SS on sign-off's parasitics.
+     - to come: the clock tree check on sign-off's parasitics of
+       revision C's final layout in both grades, and the flow's tree
+       report before and after routing
+   * - C2
+     - The lead code accepts a choice with the write half at its floor
+       and the read half at 10 ps, judged on placement estimates. Lane
+       3's table ended at 63.2 / 19.7 ps (write / read) in run 025,
+       under the revision's 20 ps, and row pair 1's vertical table
+       moved from 30.4 / 37.6 ps at the estimate to 41.8 / 36.3 ps
+       routed. A 60 ps write aim on row pair 1's routed sum of 78.1 ps
+       leaves 18.1 ps to the read, and a DR81 re-check held to the
+       60 ps floor would undo every upsize of row pair 0's lead buffer,
+       whose write half stays under 60 ps by design.
+     - medium
+     - Open. For all 22 macros a lead is accepted only where each half
+       keeps 20 ps plus a routing allowance, about 25 ps at the
+       estimate. The 60 ps write aim of the vertical tables ranks after
+       that, and the DR81 re-check judges against 20 ps.
+     - to come: both halves of every macro on sign-off's parasitics at
+       0.832 ns (``make paths``), against 20 ps each and 66 ps for the
+       sum of row pair 0's vertical table
+   * - C3
+     - The plan timed the halves again only after a lead buffer was
+       resized. The post-route slew repair also resizes tree buffers
+       and clock gates, such as ``u_capture_gate`` and
+       ``clkbuf_0__008821_`` in front of row pair 0's 256 read
+       registers. In release 1.4's trials such rounds took setup from
+       15.6 to 8.6 to 0.2 ps and hold at FF from 7.5 to 3.7 ps, and the
+       repair of the same round restores setup only to its margin of
+       0 ps.
+     - medium
+     - Open. After any clock cell change on a macro's clock path or on
+       the branches of its registers, both halves are timed again
+       against 20 ps at SS and hold at FF against 5 ps, and the change
+       is undone, or the lead set again, where either fails. The
+       post-route repair's setup margin is the goal plus the measured
+       gap between the flow's and sign-off's readings.
+     - to come: the flow's record of every clock cell change after the
+       leads, with the halves before and after, and sign-off's slack in
+       both grades
