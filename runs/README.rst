@@ -68,6 +68,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       build, PASS
 028   release 1.5, both grades, clean    +70.5        0            +10.3/+6.4  -          0       8,333
       checkout, PASS                     +15.5        0
+029   ECO 2 folded into the sources,     -            -            -           -          -       -
+      bench only, working build
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -134,3 +136,9 @@ holds the diagnosis of row pair 0's vertical table from the path reports
 of releases 1.3 and 1.4. The ECO routed incrementally, so it has no
 global route overflow of its own. Run 028 is the release run of release
 1.5 in both grades.
+
+Run 029 checked the fold of ECO 2 into the sources: the file comparison
+with release 1.5's patched copies, the lock check of release 1.5's
+commit, and the testbench, coverage and mutants on the folded sources
+in both grades. It made no synthesis or layout, so it has no figures
+of its own in the table.
