@@ -149,5 +149,6 @@ simulation) and the model's tests were not run in this run. The kept
 ECO rules (the spare use record, ``make net-changes`` and ``make
 equiv-reference``) were not run on the folded tree, and their probes
 on bad inputs are left to a later run. ``make equiv-frozen`` was not
-run, because the RTL of the freeze commit has neither the clip flag nor
-the mask.
+run. It still proves a netlist against the RTL of 6d9dfe0, the fold of
+ECO 1, which has no clip flag mask, so against the folded RTL it would
+differ on a clip control packet.
