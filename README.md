@@ -14,35 +14,35 @@ SRAM macros on a memory release that has
 withdrawn the 256x128 macro: the store is rebanked onto sixteen
 `fakeram_256x64`, and six `fakeram7_256x32` hold the kernel tables.
 From release 1.4 the base layers hold 528 spare cells for later
-metal-only changes, and release 1.5 uses 19 of them for a clip flag
-mask that a clip control packet sets.
+metal-only changes. Release 1.5 used 19 of them for a clip flag mask
+that a clip control packet sets, and the sources now carry the mask as
+ordinary logic.
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
 ## Status
 
-Release 1.5 is release 1.4 with metal-only ECO 2: packet target 5,
-reserved until release 1.4, becomes the clip control packet, whose bit
-5 masks result bit 31 in every lane. The ECO is a scripted stage on the
-rebuilt release 1.4 database that wires 19 spare cells, two of them
-spare flip-flops, and changes only metal and via layers: no cell is
-added, removed, moved or resized. **Release 1.5 is commit 4ca04ff,
-signed off in both grades.** In a clean checkout of it with an empty
-build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
-chroma_sampler_eco2: 31 passed` and `make signoff RELEASE=1 GRADE=1200`
-gave `SIGNOFF PASS chroma_sampler_eco2_1200: 31 passed` (antenna,
-levels and faults not applicable), with the record of run 027, every
-view rebuilt equal, release 1.4's DEF rebuilt to run 025's md5 and the
-own checks 8 of 8 in each grade (run 028,
-[runs/028-release.rst](runs/028-release.rst)). The figures in this README are run 027's
-([runs/027-eco2.rst](runs/027-eco2.rst)), recorded in the working build
-of commit f2dc759. `views/eco2/` and `views/eco2/1200/` hold
-release 1.5's views, `views/` and `views/1200/` release 1.4's. Release
-1.4 (commit 53f68aa) is rebuilt by make as the ECO's start, and `make
-signoff BASE=1` judges it; with release 1.5's scripts it still gives
-SIGNOFF PASS in both grades (run 028).
+ECO 2 is folded into the sources: the RTL, model, testbench and vectors
+carry release 1.5's clip flag mask and equal release 1.5's patched
+copies file for file (run 029, [runs/029-fold.rst](runs/029-fold.rst)).
+Revision C (release 1.6), a new layout of release 1.5's function that
+also takes the layout findings DR49, DR53, DR81 and DR82, is in
+progress, so the head is not signed off. **The signed-off release is
+1.5, commit 4ca04ff.** The figures in this README are release 1.5's,
+recorded in run 027 ([runs/027-eco2.rst](runs/027-eco2.rst)) in the
+working build of commit f2dc759 and repeated by its release run 028
+from a clean checkout of 4ca04ff, unless another run is named.
+`views/` and `views/1200/` hold release 1.5's views until revision C
+is laid out.
 
 ## Release 1.5
+
+Release 1.5 (commit 4ca04ff) is release 1.4 with metal-only ECO 2:
+packet target 5, reserved until release 1.4, becomes the clip control
+packet, whose bit 5 masks result bit 31 in every lane. The ECO was a
+scripted stage on the rebuilt release 1.4 database that wired 19 spare
+cells, two of them spare flip-flops, and changed only metal and via
+layers, so no cell was added, removed, moved or resized.
 
 The mask register is written at the end of S9 from the S8 payload
 register, as the offsets and the clamp are, and reset to 0 by the core
@@ -50,15 +50,16 @@ reset. A copy delayed by one cycle gives result bit 31, which loads in
 S11, the mask that its request saw in S10, so the mask follows its
 packet exactly as the clamp does. With the mask at 0 bit 31 is release
 1.4's; with it at 1 bit 31 of every lane reads 0 and bits 0 to 30 do not
-change (interface sections 2.2, 3.2 and 4, specification section 17).
-The decode and the mask register use the spare cluster beside the
-payload register, the copy the cluster at the centre of the four
-lanes' result registers, and each lane a NAND2 and an inverter of the
-cluster beside its result register. Both new registers are on ungated
-`clk_core` leaves and joined chains 8 (now 461 flops) and 6 (458). The
-router moved two nets that the edits did not touch, beside a new wire;
-sign-off counts 43 nets rerouted. The used spares are marked on the
-layout in [runs/027/spares_used.png](runs/027/spares_used.png).
+change (interface sections 2.2, 3.2 and 4, specification sections 5
+and 17). In release 1.5 the decode and the mask register use the spare cluster
+beside the payload register, the copy the cluster at the centre of the
+four lanes' result registers, and each lane a NAND2 and an inverter of
+the cluster beside its result register. Both new registers are on
+ungated `clk_core` leaves and joined chains 8 (now 461 flops) and 6
+(458). The router moved two nets that the edits did not touch, beside
+a new wire, and sign-off counts 43 nets rerouted. The used spares are
+marked on the layout in
+[runs/027/spares_used.png](runs/027/spares_used.png).
 
 | Figure | Release 1.4 at 1.05 GHz | Release 1.5 at 1.05 GHz | Release 1.4 at 1.2 GHz | Release 1.5 at 1.2 GHz |
 |---|---|---|---|---|
@@ -71,18 +72,46 @@ layout in [runs/027/spares_used.png](runs/027/spares_used.png).
 | Nets rerouted against release 1.4 | - | 43 (22 touched, 19 new, 2 moved) | same layout | same layout |
 | Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
 
-The RTL, bench, model and vector changes are patches in `eco/eco2/`
-that make applies to copies in the build; release 1.4's sources stay as
-they are. Sign-off compares the ECO netlist with the patched RTL, and
-`make check-equiv_base` proves it equal to release 1.4's at every
-output but bit 31 of each lane, with scan_en at 0.
+At the release commit the RTL, bench, model and vector changes were
+patches in `eco/eco2/` that make applied to copies in the build, and
+release 1.4's sources stayed as they were. `make signoff` judged the
+ECO configurations `signoff/chroma_sampler_eco2.toml` and
+`signoff/chroma_sampler_eco2_1200.toml`, which compared the ECO netlist
+with the patched RTL, and `make check-equiv_base` proved it equal to
+release 1.4's at every output but bit 31 of each lane, with scan_en at
+0. The fold removed these from the head (run 029).
+
+**Signed off in both grades.** In a clean checkout of 4ca04ff with an
+empty build folder, `make signoff RELEASE=1` gave `SIGNOFF PASS
+chroma_sampler_eco2: 31 passed` and `make signoff RELEASE=1 GRADE=1200`
+gave `SIGNOFF PASS chroma_sampler_eco2_1200: 31 passed` (antenna,
+levels and faults not applicable), with the record of run 027, every
+view rebuilt equal, release 1.4's DEF rebuilt to run 025's md5 and the
+own checks 8 of 8 in each grade (run 028,
+[runs/028-release.rst](runs/028-release.rst)).
+
+`git checkout 4ca04ff`, then `make signoff RELEASE=1` and `make signoff
+RELEASE=1 GRADE=1200` in a clean checkout, rebuild release 1.5, and
+`BASE=1` there gives release 1.4 (with release 1.5's scripts it gave
+SIGNOFF PASS in both grades, run 028). Against today's lock, which
+holds the folded testbench and vectors, `signoff run
+signoff/chroma_sampler_eco2.toml --only lock` at 4ca04ff fails with
+`FAIL  lock  1 of 2 items passed` and
+`fail files: 3 of 8 locked files are missing or changed: tb/chroma_sampler_tb.sv, tests/cases/clip.vec, tests/cases/config.vec`,
+and release 1.4's configuration there (`signoff/chroma_sampler.toml`)
+gives `FAIL  lock  2 of 3 items passed` with the same files (run 029).
+A whole sign-off of release 1.5 therefore ends in SIGNOFF FAIL on the
+lock check today, and its figures stand as runs 027 and 028 recorded
+them.
 
 ## Release 1.4
 
 Release 1.4 is commit 53f68aa, signed off in both grades from a clean
 checkout (run 026, [runs/026-release.rst](runs/026-release.rst)), with
-run 025's figures. The RTL, model, testbench and vectors are release 1.3's patched copies,
-now in the sources (run 023, [runs/023-fold.rst](runs/023-fold.rst)).
+run 025's figures, and is rebuilt from that commit or with `BASE=1` at
+4ca04ff. Its RTL, model, testbench and vectors are release 1.3's patched
+copies, folded into the sources in run 023
+([runs/023-fold.rst](runs/023-fold.rst)).
 The layout, built at the 1.2 GHz constraints, places 36 clusters of 14
 LVT spare cells on a 20 um grid over the middle band and the east, and
 a set of three at the die-edge end of each texel channel, with every
@@ -217,15 +246,16 @@ rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
 left, and the sustained run on cosited 8K surfaces (`+test=workload`)
 shows the constant latency of 12 core cycles on every result at
 4.07 Gpixel/s at 1.05 GHz and 4.657 Gpixel/s at 1.2 GHz, against the
-2.03 Gpixel/s that 8K60 needs. The folded sources give the same rates
-and latency in the testbench (run 023).
+2.03 Gpixel/s that 8K60 needs. The sources with both ECOs folded in
+give the same rates and latency in the testbench (runs 023 and 029).
 
 ## Targets and results
 
 The targets of the specification are given below with the results of
 release 1.5's layout in both grades (run 027, recorded in the working
-build of commit f2dc759). Release 1.4's results are the same
-except where a row says otherwise.
+build of commit f2dc759, and repeated by run 028 at 4ca04ff). Release
+1.4's results are the same except where a row says otherwise. The head
+has no layout of its own that has been signed off.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -251,34 +281,38 @@ except where a row says otherwise.
 | Static IR drop per rail | 2 % | 0.73 % / 0.78 % at 1.05 GHz, 0.84 % / 0.88 % at 1.2 GHz | sign-off ir, power |
 | Block's own share of the drop | 1.0 % per rail | 0.88 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (patched RTL) | sign-off coverage, mutants |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (patched RTL, and the folded sources in run 029) | sign-off coverage, mutants |
 | Result bit 31 | clip flag, same word as its pixel, masked by the clip control packet from release 1.5 | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; the mask set and cleared next to a pixel, beside offsets packets, with every enable pattern and across a core reset | testbench |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR87, E1 to E4, B1 to B5 and M1 to M3; DR82 open) and bit-exact reference model.
+- Specification, interface, design review (DR1 to DR87, E1 to E4, B1 to B5 and M1 to M3; DR82 open) and bit-exact reference model. The specification's body describes the clip flag mask from the folded RTL, and its section 17 records how release 1.5 was built.
 - Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, with the record of used spares taken by the spare check, the chain trace, the views and their read-back, the floorplan check and the four-state reset check; signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
-- ECO 2's patched bench on the patched RTL and on the ECO netlists in both grades, coverage 100 % and every drawn mutant caught; the proof against release 1.4 outside bit 31 of each lane, seen to fail on a copy with bit 30 changed.
-- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023); `make equiv-frozen` compares with the RTL of the fold.
-- Testbench of 12 runs written from the interface, release 1.3's bench, in the sources and locked; on the folded RTL and netlists it passes at both periods with coverage 100 % and every drawn mutant caught (runs 023 and 025).
+- At release 1.5, ECO 2's patched bench on the patched RTL and on the ECO netlists in both grades, coverage 100 % and every drawn mutant caught; the proof against release 1.4 outside bit 31 of each lane, seen to fail on a copy with bit 30 changed.
+- The fold of ECO 2 (commits 17dd9ad and 40b2e90): `rtl`, `tb`, `model` and `tests/cases` equal the copies that `make eco2-sources` patches at 4ca04ff, the testbench and the four vector files equal the locked ones, and release 1.5's views are in `views/` and `views/1200/` (run 029).
+- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023) and release 1.5's clip flag mask at 17dd9ad (run 029).
+- Testbench of 12 runs written from the interface, release 1.5's patched bench, in the sources and locked; on the folded RTL it passes at both periods, with coverage 100 % and every drawn mutant caught at 1.05 GHz (run 029).
 - Revision B's layout with spare cells, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % from a clean checkout of 53f68aa (run 026), recorded in run 025.
 - Findings closed in revision B: the region recovery takes strictly narrower cells (DR51), the macro clock inverters are fixed before the tree (DR53, the inverters' part), the lead buffer code (DR54), the M8 and M9 drift (DR33), the 2 x 2 cuts on the macros' M4 bars (DR31), the `VDD` drop within the 0.95 % aim (0.84 %), and the flow's port hold reading (DR74); hold at FF keeps 6.4 ps.
-- Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, listed in `views/spares.txt`.
-- Hand-off views of release 1.5 in `views/eco2/` and `views/eco2/1200/`, of release 1.4 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
+- Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, listed with release 1.5's uses in `views/spares.txt`.
+- Hand-off views of release 1.5 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
 
 Open or weak:
 
+- Revision C (release 1.6) is in progress, and the head is not signed off. Of the folded sources only the testbench, coverage and mutants have run (run 029); no synthesis, layout, equivalence or gate simulation of the folded RTL is recorded, and findings C1 to C3 of the review of revision C are open.
+- The committed views are release 1.5's, from the ECO 2 layout; a layout of the folded sources gets views of its own only with revision C.
+- The rules kept for the next metal-only ECO (the spare use record, `make net-changes`, `make equiv-reference`) have not been run on the folded tree; their probes on bad inputs are left to a later run.
+- `make equiv-frozen` still proves against the RTL of 6d9dfe0, which has no clip flag mask, and was not run after the fold.
 - Row pair 0's vertical table keeps 31.6 ps for its two halves at 0.832 ns, against 66 ps in release 1.3: the lead buffer taps another branch of the tree than the table's registers (17.6 ps of pessimism removal lost) and the held copies of each select spread over 83 um (19.8 ps); the fix needs a new layout (DR82).
-- The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only, and where the mask acts inside the pipeline is not seen at the ports, so it rests on the equivalence with the patched RTL.
-
+- The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only, and where the mask acts inside the pipeline is not seen at the ports, so in release 1.5 it rests on the equivalence of the ECO netlist with the patched RTL.
 - The worst clock tree pin reads 51.7 ps at SS on sign-off's parasitics, behind a BUFx24 at its largest size, 1.7 ps over the flow's 50 ps aim; the 60 ps limit holds at every corner (DR53).
 - The write halves of the vertical tables keep 18.0 ps (row pair 0) and 41.8 ps (row pair 1) at 0.832 ns, below the plan's 60 ps; row pair 0's halves sum to 31.6 ps, less than release 1.3's 66 ps, and its read half keeps 13.6 ps on the path report (DR49).
 - Setup at 1.2 GHz is +15.5 ps, 2.6 ps below release 1.3's, and hold at SS +10.3 ps, 4.7 ps below.
 - The east region's spare reach is 21.5 um against the plan's "about 20 um" (the check's limit is 22 um); the channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer.
 - A lead buffer that the ECO sizes up moves its macro's lead, which is not checked again; sign-off's slack covers the result (DR81).
-- The releases rebuilt from their commits fail the lock check against today's lock: 1.3 and 1.2 on the testbench and four vector files, 1.1 on six files. Their figures stand as their release runs recorded them.
+- The releases rebuilt from their commits fail the lock check against today's lock: 1.5 on the testbench, clip.vec and config.vec (run 029), and 1.3 and 1.2 on the testbench and four vector files, 1.1 on six files (run 023). Their figures stand as their release runs recorded them.
 - A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded.
 - The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns; the 17-cycle minimum rests on the count of specification section 7.3.
 - The tree's part of the duty-cycle allowance is an estimate, since the kit has no skewed corner.
@@ -295,21 +329,20 @@ and FF, Liberty models of the func and shift modes at SS, TT and FF, the
 SDC of each mode as the layout holds it, macro placement, pin order,
 scan chain order and the spare cell list. `make views-commit` copies the
 small text views into [views/](views) and [views/1200/](views/1200),
-where they are committed; GDS, netlist and SPEF are built only. `make views` builds release 1.5's views, from the ECO 2 layout, into
-`build/eco2/views`, and `views-commit` copies them into
-[views/eco2/](views/eco2) and [views/eco2/1200/](views/eco2/1200);
-with `BASE=1` both work on release 1.4's layout and `views/`. The
-ECO's `spares.txt` names each spare's use, or `left`. Release 1.3's
-views are those of commit f32b6d2. The [integration notes](doc/integration.rst) describe
-them.
+where they are committed; GDS, netlist and SPEF are built only. The
+committed views are release 1.5's, which were in `views/eco2/` and
+`views/eco2/1200/` at 4ca04ff, and they stay until revision C is laid
+out. Their `spares.txt` names each spare's use in ECO 2, or `left`.
+Release 1.4's views are those of commit 53f68aa, and release 1.3's
+those of f32b6d2. The [integration notes](doc/integration.rst)
+describe them.
 
 ## Building and checking
 
 The test command, which CI runs, is `make ci`. It runs the model's unit
 tests, the sign-off command on the sources (lock, design, testbench,
 coverage and mutants, and lock, design and testbench of the 1.2 GHz
-grade, and design, testbench, coverage and mutants of ECO 2's patched
-sources), the flow through placement, equivalence of the
+grade), the flow through placement, equivalence of the
 placed netlist to the RTL, the early sign-off on the placed DEF, the
 floorplan and scan target check, and the scan shift and reset
 simulations on the placed netlist. It ends with one line `N passed, M
@@ -319,15 +352,14 @@ failed`.
 |---|---|
 | `make synth` | synthesis at SS into `build/synth` (run-time kit without `fakeram_256x128`) |
 | `make layout` | floorplan, power grid, placement with scan, clock tree, routing, finishing and ECO into `build/layout`, at the constraints of `LAYOUT_GRADE` (1200 by default) |
-| `make eco2` | metal-only ECO 2 on the rebuilt release 1.4 layout into `build/eco2/layout`, after checking that layout's DEF against run 025's md5; `make eco2-sources` patches copies of the RTL, bench and model, `make eco2-synth` synthesizes the patched RTL for sign-off's equivalence, `make eco2-picture` marks the used spares |
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
-| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the ECO 2 configuration of the grade, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout; `BASE=1` judges release 1.4's layout with its own configurations |
+| `make signoff` | rebuilds what changed and the views, runs the sign-off command on the configuration of the grade, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
-| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of the freeze commit, which has no clip flag |
-| `make equiv-reference`, `make lane-paths` | for a later ECO: the proof of a netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics |
-| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, the floorplan and scan targets with the spare clusters on the final layout, and for ECO 2 the proof against release 1.4 outside bit 31 of each lane |
+| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of commit 6d9dfe0, the fold of ECO 1, which has the clip flag and no mask |
+| `make equiv-reference`, `make net-changes`, `make lane-paths` | for a later metal-only ECO: the proof of its netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, the nets whose wires it changed, by cause, from `NET_CHANGES_ECO` and `NET_CHANGES_EDITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics; the ECO names its record of used spares in `SPARE_USE_RECORD` |
+| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, and the floorplan and scan targets with the spare clusters on the final layout |
 | `make spare-picture` | the final layout with the spare clusters framed |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
