@@ -1773,11 +1773,11 @@ then ends each line with the use, or ``left``.
 The record applies only to the layout of a metal-only ECO. The
 floorplan check and the layout picture take it only for a DEF outside
 the layout folder of the base, so that a record set for an ECO does not
-reach the layout that the ECO starts from (design review DR86). The moved nets of an ECO
-are listed from its layout, its start and its list of edited nets
-(``make net-changes``), and its netlist is proved against the start's
-netlist at ``scan_en`` 0 outside the bits that it is meant to change
-(``make equiv-reference``).
+reach the layout that the ECO starts from (design review DR86). The
+moved nets of an ECO are listed from its layout, its start and its list
+of edited nets (``make net-changes``), and its netlist is proved
+against the start's netlist at ``scan_en`` 0 outside the bits that it
+is meant to change (``make equiv-reference``).
 
 16.6 Reach
 ----------
