@@ -836,16 +836,17 @@ pipeline data, S1 to S10            a pixel request or a packet in the stage bef
 bank address registers              a pixel request or a staged line write
 coefficient address and write data  a pixel request or a table packet
 staging words                       the load of that word
-siting, matrix, offsets and clamp   their write, and reset
+matrix rows, offsets and clamp      their write, and reset
 matrix channel and clip registers   a pixel request in S10, not a packet (sum gate)
 ==================================  ===============================================
 
 Valid bits, lane enables, macro chip and write enables, the stager count,
-pointers, flush state, the beat counter, the clip flag mask and its copy,
-and the request and result port registers are not gated. The mask loads
-through its own enable, because no gate opens on a clip control packet
-alone, and its copy loads at every edge (section 5). Each FIFO entry is
-gated by its write (section 6.2).
+pointers, flush state, the beat counter, the siting registers, the clip
+flag mask and its copy, and the request and result port registers are
+not gated. The siting registers and the mask load through their own
+enables. No gate opens on a clip control packet alone, so the mask
+shares none, and its copy loads at every edge (section 5). Each FIFO
+entry is gated by its write (section 6.2).
 
 
 =============
