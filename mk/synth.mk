@@ -65,9 +65,10 @@ equiv: $(NETLIST) $(KIT_DIR)/.done
 # The netlist of the changed RTL is proved against that RTL first, and
 # then against the RTL of the frozen commit, which git extracts with its
 # design description. The function was frozen at 01a02c7 and changed
-# once since, by the clip flag of release 1.3, which 6d9dfe0 folded into
-# the sources.
-FROZEN_COMMIT    := 6d9dfe0
+# twice since, by the clip flag of release 1.3, which 6d9dfe0 folded
+# into the sources, and by its mask in release 1.5, which 17dd9ad
+# folded.
+FROZEN_COMMIT    := 17dd9ad
 FROZEN_DIR       ?= $(BUILD)/frozen/$(FROZEN_COMMIT)
 FROZEN_EQUIV_DIR ?= $(SYNTH_DIR)/equiv/frozen-$(notdir $(FROZEN_DIR))
 
