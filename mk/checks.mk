@@ -12,7 +12,7 @@ CELL_MODELS       := $(CHECKS_DIR)/cells/models.f
 KIT_MACROS         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
 MACRO_MODELS       = $(foreach macro,$(KIT_MACROS),--macro $(KIT_DIR)/$(macro).v)
 CHECK_DESIGN      ?= $(DESIGN)
-CHECKS            := clock_tree slvt utilisation withdrawn_macro scan_shift reset_four_state floorplan
+CHECKS            := clock_tree slvt macro_halves utilisation withdrawn_macro scan_shift reset_four_state floorplan
 
 .PHONY: signoff-quick power-sources paths $(addprefix check-,$(CHECKS))
 
@@ -69,8 +69,28 @@ check-clock_tree: kit
 	    --spef-dir $(SIGNOFF_DIR)/parasitics --spef-dir $(SIGNOFF_QUICK_DIR)/parasitics --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
 	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) -- $(CHECK_TIMER_RUN)
 
+# Both halves of every macro at 0.832 ns at SS on sign-off's parasitics,
+# whichever grade is judged, and the sum of row pair 0's vertical table
+# at release 1.3's figure at least.
+MACRO_HALF_FLOOR_PS ?= 20
+MACRO_HALF_SUMS     ?= u_coefficient_store.g_pair[0].u_vertical.u_ram=66
+MACRO_HALVES_DIR    := $(CHECKS_DIR)/macro_halves
+
+check-macro_halves: kit
+	@mkdir -p $(MACRO_HALVES_DIR)
+	@$(LAYOUT_PERIODS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) REPORT_DEF=$(FINAL_DEF) \
+	    REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef REPORT_CORNER=SS REPORT_MODE=func \
+	    REPORT_SDC=constraints/func.sdc REPORT_OUT=$(MACRO_HALVES_DIR)/func_SS_832.txt \
+	    $(CHECK_TIMER_RUN) scripts/report_paths.tcl > $(MACRO_HALVES_DIR)/report.log 2>&1 \
+	    || { echo "macro_halves: FAIL, the path report stopped; see $(MACRO_HALVES_DIR)/report.log"; exit 1; }
+	python3 scripts/check_macro_halves.py $(MACRO_HALVES_DIR)/func_SS_832.txt --floor $(MACRO_HALF_FLOOR_PS) \
+	    $(addprefix --sum ,$(MACRO_HALF_SUMS))
+
+# Revision C keeps the SLVT share below release 1.4's 28.3 %.
+SLVT_GOAL_PCT ?= 28.3
+
 check-slvt:
-	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS))
+	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS)) --goal-pct $(SLVT_GOAL_PCT)
 
 check-utilisation: kit
 	CHECK_SYNTH_AREA=$(SYNTH_DIR)/area.txt CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_FINAL_DEF=$(FINAL_DEF) \

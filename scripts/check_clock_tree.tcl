@@ -14,6 +14,9 @@ set out        $::env(CHECK_OUT)
 # Port registers stay within 5 % of the functional core period of the
 # grade, in both modes and for both clocks.
 set slew_limit_ps        60.0
+# At SS every pin of the tree, and every sink, is held to the aim that
+# the layout is built to.
+set slew_aim_ps          50.0
 set port_offset_limit_ps [expr {0.05 * $::env(CORE_PERIOD_PS)}]
 set clocks               {clk_core clk_fill}
 set port_inputs          {req_* fill_valid fill_addr* fill_data*}
@@ -142,6 +145,7 @@ puts $report [format "%-6s %-9s %10s %10s  %s" kind clock slew_ps offset_ps pin]
 set worst_slew     0.0
 set worst_slew_pin ""
 set slew_misses    0
+set aim_misses     0
 foreach name [concat $tree_pins [dict keys $sinks]] {
     set slew [get_property [sta_pin $name] slew_max]
     if {$slew eq "" || ![string is double $slew]} {
@@ -154,6 +158,9 @@ foreach name [concat $tree_pins [dict keys $sinks]] {
     if {$slew > $slew_limit_ps} {
         incr slew_misses
         puts $report [format "%-6s %-9s %10.1f %10s  %s" slew - $slew - $name]
+    } elseif {$corner eq "SS" && $slew > $slew_aim_ps} {
+        incr aim_misses
+        puts $report [format "%-6s %-9s %10.1f %10s  %s" aim - $slew - $name]
     }
 }
 
@@ -326,7 +333,8 @@ dict set figures port_misses          $offset_misses
 puts "figures [join [lmap {key value} $figures { string cat $key = $value }]]"
 puts "parasitics $parasitics"
 puts "worst slew at $worst_slew_pin, worst port register $worst_offset_pin"
-if {$slew_misses || $offset_misses} {
-    fail "$slew_misses pins over $slew_limit_ps ps of slew, $offset_misses port registers over $port_offset_limit_ps ps from the mean"
+if {$slew_misses || $offset_misses || $aim_misses} {
+    fail "$slew_misses pins over $slew_limit_ps ps of slew, $aim_misses more over the aim of $slew_aim_ps ps at SS,\
+        $offset_misses port registers over $port_offset_limit_ps ps from the mean"
 }
 puts [format "clock_tree %s %s: pass, worst slew %.1f ps, port registers within %.1f ps" $mode $corner $worst_slew $worst_offset]

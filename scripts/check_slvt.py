@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--top", default="chroma_sampler")
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--limit-pct", type=float, default=32.0)
+    parser.add_argument("--goal-pct", type=float, default=None,
+                        help="the share must stay strictly below this")
     args = parser.parse_args()
 
     path = pathlib.Path(args.netlist)
@@ -64,8 +66,10 @@ def main():
     if not cells:
         fail(f"{path} holds no standard cell")
     share = 100.0 * counts["SL"] / cells
-    verdict = "pass" if share <= args.limit_pct else "FAIL"
-    line = (f"slvt: {verdict}, {share:.1f} % SLVT of {cells} standard cells (limit {args.limit_pct:.0f} %); "
+    passed = share <= args.limit_pct and (args.goal_pct is None or share < args.goal_pct)
+    verdict = "pass" if passed else "FAIL"
+    goal = f", goal below {args.goal_pct} %" if args.goal_pct is not None else ""
+    line = (f"slvt: {verdict}, {share:.2f} % SLVT of {cells} standard cells (limit {args.limit_pct:.0f} %{goal}); "
             f"LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}, "
             f"{macros} macros and {physical} tap, fill and decap cells not counted")
     print(line)

@@ -30,3 +30,18 @@ built     = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "build/views/*.sdc"
+
+# Goals of revision C --------------------------------------------------
+
+# setup at SS at 0.952 ns, and hold at FF in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.060
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005

@@ -30,3 +30,18 @@ built     = "build/views/1200/*.lib"
 [[rebuilt]]
 committed = "views/1200/*.sdc"
 built     = "build/views/1200/*.sdc"
+
+# Goals of revision C --------------------------------------------------
+
+# setup at SS at 0.832 ns, and hold at FF in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
