@@ -334,6 +334,30 @@ proc spare_lines {block} {
     return [lsort $lines]
 }
 
+# A spare that no ECO has used is wired as placed: its inputs, and a
+# tie cell's output, on its cluster's tie net, and every other output
+# open. The pins that are not, as pin=net.
+proc spare_wiring_misses {inst} {
+    if {![regexp {^(spare_[bec][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+        return [list "[$inst getName] belongs to no cluster"]
+    }
+    set tie [spare_tie_net_name $cluster]
+    set misses {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        set wanted [expr {[$mterm getIoType] eq "INPUT" || [string match *_tielo_* [$inst getName]] ? $tie : "-"}]
+        if {$net_name ne $wanted} {
+            lappend misses "[$mterm getName]=$net_name"
+        }
+    }
+    return $misses
+}
+
 proc write_spare_record {} {
     set file [open $::spare_record w]
     puts $file "# $::design spare cells, written by the layout when it places them."
@@ -426,6 +450,16 @@ proc check_spares {tables} {
         }
     }
     close $file
+    # Before the flip-flops are placed, a record left by a later stage
+    # that failed still lists them; only the gates are compared then.
+    if {"spare_flops" ni $tables} {
+        set flop_masters [lmap {master count kind} $::spare_flops {set master}]
+        dict for {name line} $recorded {
+            if {[lindex $line 1] in $flop_masters} {
+                dict unset recorded $name
+            }
+        }
+    }
     set present {}
     foreach line [spare_lines $block] {
         dict set present [lindex $line 0] $line

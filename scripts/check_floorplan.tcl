@@ -302,6 +302,11 @@ foreach inst [$block getInsts] {
     if {[dict exists $uses [$inst getName]]} {
         continue
     }
+    # a spare that the use record leaves out must still be wired as placed
+    set wiring [spare_wiring_misses $inst]
+    if {[llength $wiring]} {
+        fail "[$inst getName] has [join $wiring {, }], though no use of it is recorded"
+    }
     if {[dict size $uses] > 0 && [string match *_tielo_* [$inst getName]]} {
         continue
     }
