@@ -207,7 +207,35 @@ wall time in case 16, far below the budget of 1200 s. Case 16 ended with
     Verdict: NOT-EQUIVALENT (exit 1)
     equiv_netlists: PROBE/equiv/final_res30_inverted.v against REL14/final.v: not equivalent (exit 1)
 
-1.6 Not run
+1.6 Fix and second run
+----------------------
+
+Cases 6 and 19 showed that the floorplan check and the abstract views
+took the use record's list of used spares as given. From commit c73f458
+both also require every spare that the record leaves out to be wired
+as placed, its inputs (and a tie cell's output) on its cluster's tie
+net and every other output open, as the spare check already did. On
+that commit, with the same inputs:
+
+====  ==========================  ======================================  ========  ===============================
+Case  Tool                        Input                                   Expected  Seen
+====  ==========================  ======================================  ========  ===============================
+4b    ``make check-floorplan``    ECO 2 DEF with its record               pass      pass
+6b    ``make check-floorplan``    record without the used gate            fail      fail, 1 miss
+18b   abstract views              ECO 2 layout with its record            pass      pass, LEF, spares and chains
+                                                                                        equal the committed views
+19b   abstract views              record of case 6                        fail      fail
+====  ==========================  ======================================  ========  ===============================
+
+Case 6b printed::
+
+    FAIL: spare_e3_03_nor2_1 has A=eco2_clip_write_high_n, B=_000847_, Y=eco2_clip_write, though no use of it is recorded
+
+and case 19b::
+
+    FAIL: spare_e3_03_nor2_1 has A=eco2_clip_write_high_n, B=_000847_, Y=eco2_clip_write, though the use record leaves it out
+
+1.7 Not run
 -----------
 
 Of the views, only the abstract session was run. The sessions of the

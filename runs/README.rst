@@ -70,6 +70,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       checkout, PASS                     +15.5        0
 029   ECO 2 folded into the sources,     -            -            -           -          -       -
       bench only, working build
+030   tools of the next metal-only ECO   -            -            -           -          -       -
+      on release 1.5's files
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -141,4 +143,6 @@ Run 029 checked the fold of ECO 2 into the sources: the file comparison
 with release 1.5's patched copies, the lock check of release 1.5's
 commit, and the testbench, coverage and mutants on the folded sources
 in both grades. It made no synthesis or layout, so it has no figures
-of its own in the table.
+of its own in the table. Run 030 fed the spare use record, the moved-net
+listing and the proof against a reference netlist with release 1.5's
+files and with bad copies; it also has no figures of its own.
