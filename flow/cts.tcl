@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/figures.tcl
 source flow/spares.tcl
+source flow/macros.tcl
 open_stage 3_place {slow fast}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -86,14 +87,6 @@ global_connect
 # pin. The size is set before the tree and the leads, and the repair
 # may not change it later, since a larger inverter loads the net above
 # it and moves the lead that was set on it.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 
 proc table_values {text} {
     return [lmap row [regexp -all -inline {"[^"]*"} $text] {split [string trim $row {" }] ,}]
@@ -242,138 +235,97 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "clock tree: $resized tree buffers and clock gates one size up for the $clock_slew_tree_aim ps aim"
 write_figures cts_tree [concat [timing_figures] [clock_figures]]
 
+# Far tree loads -------------------------------------------------------
+
+# A branch net of a gated tree, below its root, whose loads lie far
+# from its driver reads well over its placement estimate once routed,
+# and a larger driver does not help a wire that long (release 1.4's
+# worst tree pin, 51.7 ps, sat on such a net behind a BUFx24). Its far
+# loads get a driver of their own, a sibling of the net's driver on the
+# net above, placed halfway from that net's driver to their centroid,
+# so that they keep the same number of stages and the long wire is cut
+# in two.
+proc gated_branch {inst} {
+    foreach net [lrange [clock_chain [$inst findITerm A]] 0 end] {
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![gated_branch $inst]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    set far {}
+    set near 0
+    set branch_net 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+            set branch_net 0
+            break
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_tree_split_reach * $dbu} {
+            lappend far [list $iterm $x $y]
+        } else {
+            incr near
+        }
+    }
+    set parent [[$inst findITerm A] getNet]
+    set parent_driver [net_driver $parent]
+    if {!$branch_net || ![llength $far] || !$near || $parent_driver eq ""
+            || ![string match clkbuf_* [$parent_driver getName]]} {
+        continue
+    }
+    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    lassign [$parent_driver getLocation] parent_x parent_y
+    set sibling [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$splits"]
+    set branch [odb::dbNet_create $block "clknet_split_$splits"]
+    $branch setSigType CLOCK
+    [$sibling findITerm A] connect $parent
+    [$sibling findITerm Y] connect $branch
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    $sibling setLocation [expr {round(($parent_x + $far_x) / 2.0)}] [expr {round(($parent_y + $far_y) / 2.0)}]
+    $sibling setPlacementStatus PLACED
+    puts [format "clock tree: %s gives %d of its loads, %.1f um away, to clkbuf_split_%d" [$inst getName] \
+        [llength $far] [expr {(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / double($dbu)}] $splits]
+    incr splits
+}
+if {$splits} {
+    detailed_placement
+    estimate_parasitics -placement
+    for {set pass 0} {$pass < 3} {incr pass} {
+        if {[repair_clock_slews $clock_slew_tree_aim [concat $clock_buffers $clock_buffer_largest]] == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+puts "clock tree: $splits far load groups of gated trees on drivers of their own"
+
 # Macro clock lead -----------------------------------------------------
 
 # The rest of the lead comes from moving each macro's inverter up the
 # tree, or from a buffer of its own on a net above. The lead is counted
 # from the registers that capture the macro's read data, and every
-# change is judged on both halves of the macro's paths at SS: the read
-# half must reach the setup margin and the write half its own floor,
-# and within those the lead comes nearest the aim. Where no choice
-# meets both, the one with the most slack on the worse half is taken.
-proc macro_clock_pin {inverter} {
-    foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    fail "macro clock inverter [$inverter getName] drives no macro"
-}
+# change is judged on both halves of the macro's paths at SS.
+set macro_paths [find_macro_paths]
 
-# worst slew, ps, at the pins of a net
-proc net_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-        if {[string is double -strict $slew]} {
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    return $worst
-}
-
-# A buffer whose net has lost its last load goes, and so does every
-# buffer above it that is left with nothing to drive.
-proc remove_unloaded {net} {
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-                || [string match spare_* [$driver getName]]} {
-            return
-        }
-        set upper [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $upper
-    }
-}
-
-# Pins of each macro: its clock, its inputs (the write half) and its
-# outputs (the read half), and the clock pins of its read registers.
-set macro_paths [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set name    [$inst getName]
-    set cell    [get_cells $name]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set inputs  {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_full_name $pin] ne [get_full_name [get_pins $name/clk]]} {
-            lappend inputs $pin
-        }
-    }
-    set readers {}
-    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-        set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-        if {[llength $clock] == 1} {
-            lappend readers $clock
-        }
-    }
-    if {![llength $inputs] || ![llength $readers]} {
-        fail "macro $name has no write pins or no read registers"
-    }
-    dict set macro_paths $name [list [get_pins $name/clk] $inputs $outputs $readers]
-}
-
-proc macro_lead {macro} {
-    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
-    set arrivals {}
-    foreach pin $readers {
-        set arrival [clock_arrival $pin slow $::scan_core_clock]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    set arrival [clock_arrival $clock slow $::scan_core_clock]
-    if {![llength $arrivals] || $arrival eq ""} {
-        fail "no clock arrival at $macro or its read registers"
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $arrival}]
-}
-
-# lead on the read registers, write and read half slack, ps at SS
-proc macro_judge {macro} {
-    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
-    set write [find_timing_paths -path_delay max -corner slow -to $inputs]
-    set read  [find_timing_paths -path_delay max -corner slow -through $outputs]
-    if {![llength $write] || ![llength $read]} {
-        fail "no timed write or read path at $macro"
-    }
-    return [list [macro_lead $macro] [get_property [lindex $write 0] slack] [get_property [lindex $read 0] slack]]
-}
-
-proc macro_aim {macro} {
-    if {[macro_role $macro] eq "vertical"} {
-        return [list $::macro_clock_lead_vertical $::macro_write_floor_vertical]
-    }
-    return [list $::macro_clock_lead $::macro_write_floor]
-}
-
-# 1 if the judged figures a are a better choice than b
-proc lead_better {a b macro} {
-    lassign [macro_aim $macro] aim floor
-    set ranks {}
-    foreach judged [list $a $b] {
-        lassign $judged lead write read
-        if {$write >= $floor && $read >= $::setup_margin} {
-            lappend ranks [list 0 [expr {abs($lead - $aim)}]]
-        } else {
-            lappend ranks [list 1 [expr {-min($write, $read)}]]
-        }
-    }
-    lassign $ranks first second
-    if {[lindex $first 0] != [lindex $second 0]} {
-        return [expr {[lindex $first 0] < [lindex $second 0]}]
-    }
-    return [expr {[lindex $first 1] < [lindex $second 1] - 0.1}]
-}
-
-proc lead_line {macro judged} {
-    lassign $judged lead write read
-    return [format "lead %.1f ps, write %.1f ps, read %.1f ps" $lead $write $read]
-}
 
 # Macro halves to SLVT
 #
@@ -388,10 +340,11 @@ lassign [slvt_counts] slvt_cells all_cells
 dict for {macro pins} $macro_paths {
     lassign $pins clock inputs outputs readers
     lassign [macro_aim $macro] aim floor
+    set accept [expr {$macro_half_floor + $macro_half_allowance}]
     set paths [concat \
-        [find_timing_paths -path_delay max -corner slow -to $inputs -slack_max $floor \
+        [find_timing_paths -path_delay max -corner slow -to $inputs -slack_max [expr {max($floor, $accept)}] \
              -group_path_count 1000 -endpoint_path_count 1] \
-        [find_timing_paths -path_delay max -corner slow -through $outputs -slack_max $setup_margin \
+        [find_timing_paths -path_delay max -corner slow -through $outputs -slack_max $accept \
              -group_path_count 1000 -endpoint_path_count 1]]
     foreach path $paths {
         foreach point [get_property $path points] {
@@ -419,12 +372,84 @@ dict for {macro pins} $macro_paths {
 }
 puts "macro clock lead: $half_swaps cells of the macro halves to SLVT"
 
-set inverters {}
-foreach inst [$block getInsts] {
-    if {[string match macro_clock_inverter_* [$inst getName]]} {
-        lappend inverters $inst
+# Write registers on late branches
+#
+# The sum of a macro's two halves is the clock arrival of its read
+# registers less that of the register that launches its worst write, so
+# a write register on a late branch costs both halves whatever the
+# lead. Such a register takes its clock from a net higher up its own
+# chain, above no clock gate that it did not already sit behind, one
+# net at a time, while its own input paths keep the accepted slack and
+# the write half gains.
+proc write_slack {macro} {
+    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
+    return [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $inputs] 0] slack]
+}
+
+proc input_slack {register} {
+    set paths [find_timing_paths -path_delay max -corner slow \
+        -to [get_pins -quiet [get_full_name [get_cells -of_objects $register]]/D]]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+set accept [expr {$macro_half_floor + $macro_half_allowance}]
+set write_moves 0
+dict for {macro pins} $macro_paths {
+    lassign $pins clock inputs outputs readers
+    set moved {}
+    for {set turn 0} {$turn < $write_register_turns} {incr turn} {
+        set register [macro_write_register $macro]
+        set name [get_full_name $register]
+        if {$name in $moved} {
+            break
+        }
+        lappend moved $name
+        set iterm [db_iterm $register]
+        set chain [clock_chain $iterm]
+        set home [lindex $chain 0]
+        set common [common_clock_net [concat [list $register] $readers]]
+        set upper {}
+        foreach net [lrange $chain 1 end] {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+                break
+            }
+            lappend upper $net
+            if {[$net getName] eq $common} {
+                break
+            }
+        }
+        set write [write_slack $macro]
+        set start $write
+        set best $home
+        foreach net $upper {
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            if {[net_slew $net] > $clock_slew_aim - $lead_slew_room || [input_slack $register] < $accept} {
+                break
+            }
+            set trial [write_slack $macro]
+            if {$trial > $write + 1.0} {
+                set write $trial
+                set best $net
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        estimate_parasitics -placement
+        if {$best eq $home} {
+            break
+        }
+        remove_unloaded $home
+        incr write_moves
+        puts [format "macro clock lead: %s takes its clock from %s for %s, write %.1f to %.1f ps" \
+            [string map {\\ {}} $name] [$best getName] [string map {\\ {}} $macro] $start $write]
     }
 }
+puts "macro clock lead: $write_moves write registers moved up their clock chains"
+
+set inverters [macro_inverters]
 
 # Walk up the tree
 #
@@ -450,13 +475,14 @@ foreach inverter $inverters {
         estimate_parasitics -placement
         set upper_driver [net_driver $upper]
         set upper_master [$upper_driver getMaster]
+        set limit $clock_slew_aim
         foreach size [list $clock_root_buffer $clock_buffer_largest] {
-            if {[net_slew $upper] <= $clock_slew_aim} { break }
+            if {[net_slew $upper] <= $limit} { break }
             $upper_driver swapMaster [[ord::get_db] findMaster $size]
             estimate_parasitics -placement
         }
         set trial ""
-        if {[net_slew $upper] <= $clock_slew_aim} {
+        if {[net_slew $upper] <= $limit} {
             set trial [macro_judge $macro]
         }
         if {$trial eq "" || ![lead_better $trial $judged $macro]} {
@@ -558,6 +584,60 @@ proc free_site {x y width} {
     return [lrange $best 0 2]
 }
 
+# Tap nets of a lead buffer: the two nets above the inverter's driver,
+# and every ungated net from the lowest one common to the macro's worst
+# write register and its read registers down to those registers, so
+# that the lead keeps the common path of both halves. A net behind a
+# clock gate would gate the macro's clock.
+proc lead_taps {macro inverter} {
+    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
+    set taps [dict create]
+    set driver [net_driver [[$inverter findITerm A] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        dict set taps [$upper getName] $upper
+        set driver [net_driver $upper]
+    }
+    set registers [concat [list [macro_write_register $macro]] $readers]
+    set common [common_clock_net $registers]
+    foreach pin $registers {
+        foreach net [ungated_chain [clock_chain [db_iterm $pin]]] {
+            set driver [net_driver $net]
+            if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+                dict set taps [$net getName] $net
+            }
+            if {[$net getName] eq $common} {
+                break
+            }
+        }
+    }
+    return [dict values $taps]
+}
+
+# one trial of a lead buffer: tap, site and size, or "" where a slew
+# passes the aim less the room left for legalization
+proc lead_trial {macro buffer branch upper tap_location inverter share size} {
+    lassign [$inverter getLocation] inverter_x inverter_y
+    lassign $tap_location tap_x tap_y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    set site [free_site [expr {round($tap_x + $share * ($inverter_x - $tap_x))}] \
+                        [expr {round($tap_y + $share * ($inverter_y - $tap_y))}] $::widest]
+    $buffer setOrient [lindex $site 2]
+    $buffer setLocation {*}[lrange $site 0 1]
+    $buffer setPlacementStatus PLACED
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set limit [expr {$::clock_slew_aim - $::lead_slew_room}]
+    if {[net_slew $upper] > $limit || [net_slew $branch] > $limit} {
+        return ""
+    }
+    return [list $upper $site $size [macro_judge $macro]]
+}
+
 set lead_buffers 0
 set widest [[[ord::get_db] findMaster [lindex $macro_lead_buffers end]] getWidth]
 foreach inverter $inverters {
@@ -566,21 +646,10 @@ foreach inverter $inverters {
     set net    [[$inverter findITerm A] getNet]
     estimate_parasitics -placement
     set judged [macro_judge $macro]
-    lassign [macro_aim $macro] aim floor
-    if {[lindex $judged 0] >= $aim && [lindex $judged 1] >= $floor && [lindex $judged 2] >= $setup_margin} {
+    if {[lindex [lead_rank $judged $macro] 0] == 0} {
         continue
     }
-
-    set taps {}
-    set driver [net_driver $net]
-    for {set level 0} {$level < 2} {incr level} {
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set upper [[$driver findITerm A] getNet]
-        lappend taps [list $upper [$driver getLocation]]
-        set driver [net_driver $upper]
-    }
+    set taps [lead_taps $macro $inverter]
     if {![llength $taps]} {
         continue
     }
@@ -593,28 +662,32 @@ foreach inverter $inverters {
     [$inverter findITerm A] disconnect
     [$inverter findITerm A] connect $branch
 
-    lassign [$inverter getLocation] inverter_x inverter_y
+    # every tap beside the inverter at a middle size first, then every
+    # site and size on the three best taps
+    set screened {}
+    foreach upper $taps {
+        set location [[net_driver $upper] getLocation]
+        set trial [lead_trial $macro $buffer $branch $upper $location $inverter 1.0 [lindex $macro_lead_buffers 1]]
+        if {$trial ne ""} {
+            lappend screened [list $upper $location [lead_rank [lindex $trial 3] $macro]]
+        }
+    }
+    set screened [lsort -command {apply {{a b} {
+        set first [lindex $a 2]
+        set second [lindex $b 2]
+        if {[lindex $first 0] != [lindex $second 0]} {
+            return [expr {[lindex $first 0] - [lindex $second 0]}]
+        }
+        return [expr {[lindex $first 1] < [lindex $second 1] ? -1 : 1}]
+    }}} $screened]
     set best ""
-    foreach tap $taps {
-        lassign $tap upper location
-        lassign $location tap_x tap_y
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
+    foreach entry [lrange $screened 0 2] {
+        lassign $entry upper location
         foreach share {0.0 0.5 1.0} {
-            set site [free_site [expr {round($tap_x + $share * ($inverter_x - $tap_x))}] \
-                                [expr {round($tap_y + $share * ($inverter_y - $tap_y))}] $widest]
-            $buffer setOrient [lindex $site 2]
-            $buffer setLocation {*}[lrange $site 0 1]
-            $buffer setPlacementStatus PLACED
             foreach size $macro_lead_buffers {
-                $buffer swapMaster [[ord::get_db] findMaster $size]
-                estimate_parasitics -placement
-                if {[net_slew $upper] > $clock_slew_aim || [net_slew $branch] > $clock_slew_aim} {
-                    continue
-                }
-                set trial [macro_judge $macro]
-                if {$best eq "" || [lead_better $trial [lindex $best 3] $macro]} {
-                    set best [list $upper $site $size $trial]
+                set trial [lead_trial $macro $buffer $branch $upper $location $inverter $share $size]
+                if {$trial ne "" && ($best eq "" || [lead_better [lindex $trial 3] [lindex $best 3] $macro])} {
+                    set best $trial
                 }
             }
         }

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/figures.tcl
 source flow/spares.tcl
+source flow/macros.tcl
 open_stage 2_pdn slow
 # Placement buffers with the LVT and SLVT cells alone: its slew repair
 # took the weakest RVT buffers for the filter sums' wide operand nets,
@@ -56,6 +57,39 @@ estimate_parasitics -placement
 repair_limits
 detailed_placement
 improve_placement
+
+# Read copies of the vertical tables -----------------------------------
+
+# Each rotation select of a vertical table drives eight held copies,
+# which the placer spreads along the filter that reads them. The read
+# half has a half period less the duty-cycle allowance, where the
+# copies' own loads have a whole period, so a copy farther than the
+# reach from its select gate is placed beside the gate.
+set block [ord::get_db_block]
+set moved_copies 0
+dict for {macro pins} [find_macro_paths] {
+    if {[macro_role $macro] ne "vertical"} {
+        continue
+    }
+    lassign $pins clock inputs outputs readers
+    set copies [lmap pin $readers {db_inst [get_full_name [get_cells -of_objects $pin]]}]
+    foreach copy $copies {
+        set net [[$copy findITerm D] getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || $driver in $copies} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$copy getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $select_reach * $dbu} {
+            $copy setLocation $driver_x $driver_y
+            incr moved_copies
+        }
+    }
+}
+detailed_placement
+improve_placement
+puts "read copies: $moved_copies held copies of the vertical tables placed beside their select gates"
 check_placement
 
 # Spare gates ----------------------------------------------------------

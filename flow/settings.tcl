@@ -282,6 +282,11 @@ set clock_max_slew       60
 set clock_slew_aim       50
 # aim of the tree nets before routing, at the placement estimate
 set clock_slew_tree_aim  40
+# um from its driver beyond which a load of a gated tree's branch net
+# takes a driver of its own. The routed wires of such nets read up to
+# 14 ps over the estimate, and sign-off's extraction about 7 ps over the
+# flow's.
+set clock_tree_split_reach 30.0
 set clock_max_skew       40
 # ps from the clock's mean arrival at the slow corner: 5 % of the core
 # period of the grade that the layout is built for, 47 ps at 952 ps and
@@ -297,10 +302,32 @@ set macro_clock_lead     40
 # eight copies of each tap, so they aim 15 ps further. A macro short of
 # its aim after the walk may take one of these buffers on a net above.
 set macro_clock_lead_vertical 55
-# ps of setup slack at SS that the write half of a macro keeps while its
-# lead is set; the read half is held to the setup margin
+# ps of setup slack at SS that each half of every macro keeps after
+# routing, and the allowance over it that a lead is chosen with at the
+# placement estimate, since routed halves move by several ps (one read
+# half moved 6.6 ps in a trial). The write floor of the vertical tables
+# is an aim that ranks after both; the other macros' write floor only
+# names their entry.
+set macro_half_floor           20
+set macro_half_allowance       5
 set macro_write_floor          10
 set macro_write_floor_vertical 60
+# ps under the slew aim that a lead trial or a write register trial
+# keeps at the estimate. Routed nets read 5 to 14 ps over it, which the
+# ECO's slew repair takes; a tap held to the tree's own aim of 40 ps
+# found no lead for row pair 0's vertical table.
+set lead_slew_room             3
+# write registers of a macro, worst first, that may move up their
+# clock chains; more than one took row pair 0's write half far past
+# what its lead could share with the read half
+set write_register_turns       1
+# ps of hold slack at FF at the macro pins after a clock cell change;
+# the registers below a changed cell are repaired for hold in the same
+# round and held to the ECO's hold floor
+set macro_hold_floor           5
+# um from its select gate beyond which a held copy of a vertical
+# table's read data is placed beside the gate
+set select_reach               15.0
 set macro_lead_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set macro_clock_skew     0
 set macro_clock_steps    3
@@ -310,7 +337,9 @@ set macro_clock_steps    3
 # ps; hold is held at SS and FF, setup at SS. About 1,800 shift paths
 # end within 10 ps of their hold bar at FF, so hold is repaired with
 # room for the routed wires, which the routed database then checks.
-set setup_margin         10
+# Setup on global routes is repaired to 15 ps, so that the routed paths
+# start the ECO near its margin.
+set setup_margin         15
 set hold_margin          8
 # After the clock tree the repair aims at zero, and the swaps and the
 # repair on global routes give the margin. The repair's own sizing of
@@ -338,19 +367,28 @@ set fill_cells {
 # ECO ------------------------------------------------------------------
 
 # ps on extracted wires, with the cut resistances of sign-off's own
-# extraction. Hold is repaired to the margin and must then stand at the
-# floor or above at SS and FF; a metal-only change after release must
-# not be able to take the last few picoseconds of the shift paths.
-set eco_setup_margin     0
+# extraction. The setup margin is the goal of 20 ps at SS plus the
+# 2.6 ps by which the path report on sign-off's parasitics read a trial
+# layout's worst macro read half below the flow (19.7 against 22.3 ps). Hold is repaired to the margin and must then stand
+# at the floor or above at SS and FF; a metal-only change after release
+# must not be able to take the last few picoseconds of the shift paths.
+set eco_setup_margin     23
 set eco_hold_margin      8
 set eco_hold_floor       6
 set eco_rounds           3
-# Sign-off's extraction read the worst clock tree pin 4.5 ps over the
-# flow's own (53.9 against 49.4 ps at SS), so the ECO holds the tree
-# under the 50 ps aim with that room.
-set eco_clock_slew_aim   45
-# LVT and RVT cells on paths under this margin at SS take SLVT, ps
-set eco_swap_margin      12
+# Sign-off's extraction read release 1.4's worst clock tree pin 7.3 ps
+# over the flow's own (51.7 against 44.4 ps at SS), so the ECO holds
+# every tree net to the 50 ps aim less that gap.
+set eco_clock_slew_aim   42.5
+# LVT and RVT cells on paths under this margin at SS take SLVT, ps,
+# before each round of the ECO; the leakage recovery takes back those
+# that the paths do not need.
+set eco_swap_margin      25
+# SLVT cells whose pins keep this much setup slack over the margin are
+# tried in LVT after the last repair, in batches of this many cells
+set leakage_slack_room     5
+set leakage_batch          1500
+set leakage_smallest_batch 12
 # A region over its budget less this room, in points, gives area back
 # from cells whose output keeps this setup slack, ps
 set region_recovery_room   0.1

@@ -7,6 +7,7 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 SCAN_SCRIPTS  := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
 FIGURES       := flow/figures.tcl flow/scan_trace.tcl
 SPARES        := flow/spares.tcl
+MACROS        := flow/macros.tcl
 ROUTE_THREADS ?= 8
 LAYOUT_ENV     = $(LAYOUT_PERIODS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_AREA=$(BUILD)/synth/area.txt LAYOUT_TRIAL=$(LAYOUT_TRIAL) KIT_DIR=$(BUILD)/kit THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
                  ROUTER_SETUP='$(PNR_SETUP)' ROUTER_HOLD_ARGS='$(PNR_HOLD_ARGS)' ROUTER_SETUP_ARGS='$(PNR_SETUP_ARGS)'
@@ -37,7 +38,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYO
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/pdn.tcl,pdn,$@)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(SPARES) \
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(SPARES) $(MACROS) \
                            scripts/region_density.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/place.tcl,place,$@)
 	grep -E '^(scan |trial |.* worst slack |tns |wns |region |channels |middle_band |east |all |spare)' \
@@ -45,7 +46,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS
 
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(SPARES) $(MACROS) $(LAYOUT_COMMON)
 	$(call run_stage,flow/cts.tcl,cts,$@)
 	grep -E '^(macro clock|figure|spare)' $(LAYOUT_DIR)/cts.log
 
@@ -75,7 +76,7 @@ $(LAYOUT_DIR)/6_finish.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl scripts/st
 	$(call final_views,$@)
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_finish.odb flow/eco.tcl scripts/stream_gds.py \
-                         scripts/layout_picture.py $(FIGURES) $(SPARES) $(LAYOUT_COMMON)
+                         scripts/layout_picture.py $(FIGURES) $(SPARES) $(MACROS) $(LAYOUT_COMMON)
 	$(call run_stage,flow/eco.tcl,eco,$@)
 	grep -E '^(eco|figure)' $(LAYOUT_DIR)/eco.log
 	$(call final_views,$@)
