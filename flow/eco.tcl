@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/figures.tcl
 source flow/spares.tcl
+source flow/macros.tcl
 set clock_tree_built 1
 open_stage 6_finish {slow fast}
 set_dont_use $dont_use
@@ -150,6 +151,294 @@ proc recover_region_area {over} {
     puts "eco: $resized cells one size down for region area"
 }
 
+# Clock cell changes after the leads ------------------------------------
+
+# A clock cell resized for slew moves the arrivals of the macros behind
+# it. Where a half of such a macro then ends under its floor at SS, or
+# its hold under the floor at FF, and worse than before, the resize is
+# undone, unless its net would then be over the tree's slew aim. Every
+# change goes into the record with the halves before, with the change
+# and as kept.
+set macro_paths [find_macro_paths]
+set clock_change_record $reports/clock_cell_changes.txt
+set channel [open $clock_change_record w]
+puts $channel [format "%-6s %-36s %-22s %-22s %-14s %-48s %s" round cell from to result macro \
+    "write / read / hold ps: before -> with the change -> kept"]
+close $channel
+
+proc macro_state {} {
+    set state [dict create]
+    dict for {macro pins} $::macro_paths {
+        lassign [macro_judge $macro] lead write read
+        dict set state $macro [list $write $read [macro_hold $macro]]
+    }
+    return $state
+}
+
+proc clock_masters {} {
+    set masters [dict create]
+    foreach driver [clock_tree_drivers {}] {
+        set inst [lindex $driver 0]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc check_clock_changes {round masters before} {
+    set changes [dict create]
+    dict for {name master} $masters {
+        set now [[[$::block findInst $name] getMaster] getName]
+        if {$now ne $master} {
+            dict set changes $name [list $master $now]
+        }
+    }
+    set behind [dict create]
+    dict for {macro pins} $::macro_paths {
+        set cells [macro_clock_cells $macro]
+        foreach name [dict keys $changes] {
+            if {$name in $cells} {
+                dict lappend behind $name $macro
+            }
+        }
+    }
+    set trial [macro_state]
+    set result [dict create]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set after [expr {$pass == 0 ? $trial : [macro_state]}]
+        set failing {}
+        dict for {name macros} $behind {
+            if {[dict exists $result $name]} {
+                continue
+            }
+            foreach macro $macros {
+                lassign [dict get $before $macro] write read hold
+                lassign [dict get $after $macro] write_now read_now hold_now
+                if {($write_now < $::macro_half_floor && $write_now < $write - 0.5)
+                        || ($read_now < $::macro_half_floor && $read_now < $read - 0.5)
+                        || ($hold_now < $::macro_hold_floor && $hold_now < $hold - 0.5)} {
+                    lappend failing $name
+                    break
+                }
+            }
+        }
+        if {![llength $failing]} {
+            break
+        }
+        # A change that keeps its net within the slew aim stays, since
+        # the aim is the layout's limit; the macros then keep what the
+        # repair in this round gives them.
+        foreach name $failing {
+            set inst [$::block findInst $name]
+            lassign [dict get $changes $name] old new
+            $inst swapMaster [[ord::get_db] findMaster $old]
+            set output [expr {[string match ICG* $old] ? "GCLK" : "Y"}]
+            if {[output_net_slew $inst $output] > $::clock_slew_aim} {
+                $inst swapMaster [[ord::get_db] findMaster $new]
+                dict set result $name "kept for slew"
+            } else {
+                dict set result $name undone
+            }
+        }
+    }
+    set final [macro_state]
+    set undone 0
+    set channel [open $::clock_change_record a]
+    dict for {name change} $changes {
+        set verdict [expr {[dict exists $result $name] ? [dict get $result $name] : "kept"}]
+        if {$verdict eq "undone"} {
+            incr undone
+        }
+        set macros [expr {[dict exists $behind $name] ? [dict get $behind $name] : {}}]
+        if {![llength $macros]} {
+            puts $channel [format "%-6s %-36s %-22s %-22s %-14s %s" $round $name {*}$change $verdict "no macro behind it"]
+        }
+        foreach macro $macros {
+            puts $channel [format "%-6s %-36s %-22s %-22s %-14s %-48s %s -> %s -> %s" $round $name {*}$change $verdict \
+                [string map {\\ {}} $macro] \
+                [join [lmap value [dict get $before $macro] {format %.1f $value}] " / "] \
+                [join [lmap value [dict get $trial $macro] {format %.1f $value}] " / "] \
+                [join [lmap value [dict get $final $macro] {format %.1f $value}] " / "]]
+        }
+    }
+    close $channel
+    puts "eco: round $round, [dict size $changes] clock cells resized, $undone undone for the macros behind them"
+    return [expr {[dict size $changes] - $undone}]
+}
+
+# Leakage recovery -----------------------------------------------------
+
+# Leakage of each cell at TT, pW: the mean of its states in the
+# library, which gives no figure for the cell as a whole. Each state
+# stands once for each supply pin, with VSS at 0, so VDD's are taken.
+proc tt_leakage_table {} {
+    set table [dict create]
+    foreach vt $::vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set file [lindex [lsort [glob -nocomplain \
+                $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib*]] 0]
+            if {$file eq ""} {
+                fail "no $group ${vt}VT TT library in $::platform_dir"
+            }
+            set channel [open $file rb]
+            set data [read $channel]
+            close $channel
+            if {[string match *.gz $file]} {
+                set data [zlib gunzip $data]
+            }
+            foreach {start} [regexp -all -indices -inline {\n  cell \(} $data] {
+                set begin [lindex $start 0]
+                set end [string first "\n  cell (" $data [expr {$begin + 1}]]
+                set cell [string range $data $begin [expr {$end < 0 ? "end" : $end}]]
+                if {![regexp {cell \((\S+)\)} $cell -> name]} {
+                    continue
+                }
+                set values [regexp -all -inline \
+                    {leakage_power \(\) \{[^\}]*value : ([0-9.eE+-]+);[^\}]*related_pg_pin : VDD;} $cell]
+                set sum 0.0
+                set count 0
+                foreach {match value} $values {
+                    set sum [expr {$sum + $value}]
+                    incr count
+                }
+                if {$count} {
+                    dict set table $name [expr {$sum / $count}]
+                }
+            }
+        }
+    }
+    return $table
+}
+
+# total leakage of the standard cells at TT, uW
+proc tt_leakage {table} {
+    set total 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[dict exists $table $name]} {
+            set total [expr {$total + [dict get $table $name]}]
+        }
+    }
+    return [expr {$total * 1e-6}]
+}
+
+# SLVT cells whose paths keep the margin take their LVT twin again. The
+# flavours share footprint and pins, so no wire changes. Cells are
+# swapped in batches, those with the most slack first; a swapped cell
+# on a path that then ends under the setup margin at SS, or under the
+# hold floor at SS or FF, takes SLVT back.
+proc recover_leakage {setup_margin hold_floor} {
+    set candidates {}
+    foreach cell [get_cells *] {
+        set inst [db_inst [get_full_name $cell]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] || [[ord::get_db] findMaster $twin] eq "NULL"
+                || [regexp {^(ICG|HB|TAPCELL|FILLER|DECAP)} $master]
+                || [regexp {^(clkbuf|macro_clock|hold|spare_)} $name]} {
+            continue
+        }
+        set worst 1e9
+        foreach pin [get_pins -of_objects $cell] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+        if {$worst < 1e4 && $worst > $setup_margin + $::leakage_slack_room} {
+            lappend candidates [list $inst $worst $master $twin]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 1 $candidates]
+    set ::leakage_returned 0
+    set ::leakage_limit_misses [limit_misses]
+    set kept 0
+    for {set first 0} {$first < [llength $candidates]} {incr first $::leakage_batch} {
+        incr kept [try_lvt_batch [lrange $candidates $first [expr {$first + $::leakage_batch - 1}]] \
+            $setup_margin $hold_floor]
+    }
+    return [list $kept $::leakage_returned]
+}
+
+proc limit_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# One batch: a swapped cell on a path that ends under a margin takes
+# SLVT back, and a batch that leaves a pin over its slew or load limit
+# is undone and tried again in halves, down to a few cells.
+proc try_lvt_batch {candidates setup_margin hold_floor} {
+    set batch [dict create]
+    foreach candidate $candidates {
+        lassign $candidate inst slack master twin
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        dict set batch [$inst getName] [list $inst $master]
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set paths [concat \
+            [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                 -group_path_count 10000 -endpoint_path_count 1] \
+            [find_timing_paths -path_delay min -corner slow -slack_max $hold_floor \
+                 -group_path_count 10000 -endpoint_path_count 1] \
+            [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
+                 -group_path_count 10000 -endpoint_path_count 1]]
+        set back 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} {
+                    continue
+                }
+                set inst [db_inst [get_full_name $cell]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set key [$inst getName]
+                if {[dict exists $batch $key]} {
+                    lassign [dict get $batch $key] inst master
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    dict unset batch $key
+                    incr back
+                }
+            }
+        }
+        incr ::leakage_returned $back
+        if {$back == 0} {
+            break
+        }
+    }
+    if {[limit_misses] <= $::leakage_limit_misses} {
+        return [dict size $batch]
+    }
+    dict for {name entry} $batch {
+        lassign $entry inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[llength $candidates] <= $::leakage_smallest_batch} {
+        incr ::leakage_returned [dict size $batch]
+        return 0
+    }
+    set half [expr {[llength $candidates] / 2}]
+    return [expr {[try_lvt_batch [lrange $candidates 0 [expr {$half - 1}]] $setup_margin $hold_floor]
+                  + [try_lvt_batch [lrange $candidates $half end] $setup_margin $hold_floor]}]
+}
+
+# After the last repair: the SLVT share and the leakage at TT before
+# and after, as figures of the stage.
+proc leakage_step {} {
+    set table [tt_leakage_table]
+    set share_before [slvt_share]
+    set leakage_before [tt_leakage $table]
+    lassign [recover_leakage $::eco_setup_margin $::eco_hold_floor] kept returned
+    set figures [list slvt_pct_before $share_before leakage_tt_uw_before $leakage_before \
+        leakage_lvt_swaps $kept leakage_slvt_back $returned slvt_pct [slvt_share] leakage_tt_uw [tt_leakage $table]]
+    write_figures eco_leakage [concat $figures [timing_figures]]
+    puts [format "eco: %d SLVT cells back to LVT (%d returned to SLVT), SLVT %.1f -> %.1f %%, leakage at TT %.1f -> %.1f uW" \
+        $kept $returned $share_before [slvt_share] $leakage_before [tt_leakage $table]]
+    return $figures
+}
+
 # Threshold swaps ------------------------------------------------------
 
 set swaps 0
@@ -165,10 +454,11 @@ if {$setup_short || [dict get $before setup_wns_slow] < $eco_swap_margin} {
 set region_short [llength [region_over]]
 if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
     puts "eco: limits, setup, hold and region budgets met, nothing to change"
+    set leakage [leakage_step]
     check_spares {spare_gates spare_flops}
     save_stage 7_eco
     write_final_views
-    set figures [concat [list cells_changed 0 slvt_swaps $swaps slvt_pct [slvt_share]] $before [clock_figures]]
+    set figures [concat [list cells_changed 0 slvt_swaps $swaps] $leakage [limit_figures] [timing_figures] [clock_figures]]
     write_figures eco $figures
     write_timing_reports eco
     check_clock_figures $figures
@@ -198,12 +488,21 @@ proc eco_round {round limits_short setup_short hold_short} {
     # hold are repaired again in the same round.
     set clock_cells 0
     if {$limits_short} {
-        set clock_cells [repair_clock_slews $::eco_clock_slew_aim \
-            [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]]
+        set masters [clock_masters]
+        set state [macro_state]
+        # a larger driver loads the net above it, which the next pass takes
+        for {set pass 0} {$pass < 4} {incr pass} {
+            if {[repair_clock_slews $::eco_clock_slew_aim \
+                    [concat $::clock_buffers $::clock_buffer_largest $::clock_buffer_routed]] == 0} {
+                break
+            }
+        }
+        set clock_cells [check_clock_changes $round $masters $state]
         puts "eco: $clock_cells clock buffers, lead buffers and clock gates one size up for slew"
         repair_limits
     }
     if {$setup_short || $clock_cells} {
+        swap_to_margin "eco: round $round" $::eco_swap_margin
         repair_timing -setup -setup_margin $::eco_setup_margin -skip_vt_swap {*}$::router_setup_args
     }
     if {$hold_short || $clock_cells} {
@@ -268,6 +567,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 }
 set violations [detailed_route_num_drvs]
+set leakage [leakage_step]
 
 check_placement
 check_macros
@@ -282,7 +582,7 @@ write_final_views
 
 extract_routed
 set figures [concat [list router_violations $violations drc_markers $markers cells_changed $changed \
-    slvt_swaps $swaps slvt_pct [slvt_share]] \
+    slvt_swaps $swaps] $leakage \
     [limit_figures] [timing_figures] [clock_figures]]
 write_figures eco $figures
 write_timing_reports eco
