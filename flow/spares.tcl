@@ -358,6 +358,25 @@ proc spare_wiring_misses {inst} {
     return $misses
 }
 
+# Loads of a cluster's tie net outside its spares, which a change of
+# the netlist could have put there.
+proc spare_tie_misses {block cluster} {
+    set net [$block findNet [spare_tie_net_name $cluster]]
+    if {$net eq "NULL"} {
+        return [list "no tie net [spare_tie_net_name $cluster]"]
+    }
+    set misses {}
+    foreach iterm [$net getITerms] {
+        if {![string match ${cluster}_* [[$iterm getInst] getName]]} {
+            lappend misses "[$net getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        lappend misses "[$net getName] reaches a port"
+    }
+    return $misses
+}
+
 proc write_spare_record {} {
     set file [open $::spare_record w]
     puts $file "# $::design spare cells, written by the layout when it places them."

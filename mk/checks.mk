@@ -67,7 +67,7 @@ check-clock_tree: kit
 	python3 scripts/check_clock_tree.py --def $(FINAL_DEF) \
 	    --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 	    --spef-dir $(SIGNOFF_DIR)/parasitics --spef-dir $(SIGNOFF_QUICK_DIR)/parasitics --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
-	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) -- $(CHECK_TIMER_RUN)
+	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) --require-spef -- $(CHECK_TIMER_RUN)
 
 # Both halves of every macro at 0.832 ns at SS on sign-off's parasitics,
 # whichever grade is judged, and the sum of row pair 0's vertical table
@@ -76,10 +76,16 @@ MACRO_HALF_FLOOR_PS ?= 20
 MACRO_HALF_SUMS     ?= u_coefficient_store.g_pair[0].u_vertical.u_ram=66
 MACRO_HALVES_DIR    := $(CHECKS_DIR)/macro_halves
 
+# The extraction must be newer than the layout: the full run's, or the
+# quick run's.
+MACRO_HALVES_SPEF = $(firstword $(foreach dir,$(SIGNOFF_DIR) $(SIGNOFF_QUICK_DIR),\
+                        $(shell test $(dir)/parasitics/SS.spef -nt $(FINAL_DEF) && echo $(dir)/parasitics/SS.spef)))
+
 check-macro_halves: kit
 	@mkdir -p $(MACRO_HALVES_DIR)
+	@test -n "$(MACRO_HALVES_SPEF)" || { echo "macro_halves: FAIL, no SS extraction newer than $(FINAL_DEF)"; exit 1; }
 	@$(LAYOUT_PERIODS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) REPORT_DEF=$(FINAL_DEF) \
-	    REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef REPORT_CORNER=SS REPORT_MODE=func \
+	    REPORT_SPEF=$(MACRO_HALVES_SPEF) REPORT_CORNER=SS REPORT_MODE=func \
 	    REPORT_SDC=constraints/func.sdc REPORT_OUT=$(MACRO_HALVES_DIR)/func_SS_832.txt \
 	    $(CHECK_TIMER_RUN) scripts/report_paths.tcl > $(MACRO_HALVES_DIR)/report.log 2>&1 \
 	    || { echo "macro_halves: FAIL, the path report stopped; see $(MACRO_HALVES_DIR)/report.log"; exit 1; }

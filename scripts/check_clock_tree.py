@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--require-spef", action="store_true",
+                        help="fail where a corner has no extraction newer than the layout")
     parser.add_argument("command", nargs="+")
     args = parser.parse_args()
 
@@ -67,6 +69,9 @@ def main():
     pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)
 
     spefs = {corner: find_spef(args.spef_dir, corner, layout) for corner in CORNERS}
+    missing = [corner for corner, spef in spefs.items() if spef is None]
+    if args.require_spef and missing:
+        raise SystemExit(f"clock_tree: FAIL, no {', '.join(missing)} extraction newer than {layout}")
     cases = []
     for item in args.mode:
         mode, sdc = item.split("=", 1)

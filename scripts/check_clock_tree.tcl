@@ -46,7 +46,13 @@ if {$mode eq "shift"} {
 # Parasitics -----------------------------------------------------------
 
 if {$spef_file ne ""} {
-    read_spef $spef_file
+    # Parasitics of another layout read with warnings for the nets that
+    # differ; any warning fails the check.
+    tee -variable spef_log [list read_spef $spef_file]
+    set spef_warnings [regexp -all -line {^\[?WARNING} $spef_log]
+    if {$spef_warnings > 0} {
+        fail "$spef_warnings warnings when the parasitics were read, so they do not belong to $::env(CHECK_DEF)"
+    }
     set parasitics "extracted ([file tail $spef_file])"
 } else {
     source $platform/setRC.tcl

@@ -327,6 +327,11 @@ foreach name [dict keys $uses] {
         fail "the spare use record lists $name, which $def_file lacks"
     }
 }
+foreach cluster [array names cluster_found] {
+    foreach miss [spare_tie_misses $block $cluster] {
+        fail $miss
+    }
+}
 set planned [lmap point [spare_grid $block] {lindex $point 0}]
 if {[lsort [array names cluster_found]] ne [lsort $planned]} {
     fail "[array size cluster_found] spare clusters, the grid plans [llength $planned]"

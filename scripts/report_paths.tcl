@@ -26,7 +26,13 @@ read_sdc $sdc_file
 if {![file isfile $spef_file]} {
     fail "no parasitics $spef_file"
 }
-read_spef $spef_file
+# Parasitics of another layout read with warnings for the nets that
+# differ; any warning fails the check.
+tee -variable spef_log [list read_spef $spef_file]
+set spef_warnings [regexp -all -line {^\[?WARNING} $spef_log]
+if {$spef_warnings > 0} {
+    fail "$spef_warnings warnings when the parasitics were read, so they do not belong to $::env(REPORT_DEF)"
+}
 
 # Path lines -----------------------------------------------------------
 
