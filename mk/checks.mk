@@ -92,8 +92,9 @@ check-macro_halves: kit
 	python3 scripts/check_macro_halves.py $(MACRO_HALVES_DIR)/func_SS_832.txt --floor $(MACRO_HALF_FLOOR_PS) \
 	    $(addprefix --sum ,$(MACRO_HALF_SUMS))
 
-# Revision C keeps the SLVT share below release 1.4's 28.3 %.
-SLVT_GOAL_PCT ?= 28.3
+# Revision C keeps the SLVT share below release 1.4's 28.26 % (14,998 of
+# 53,066 cells).
+SLVT_GOAL_PCT ?= 28.26
 
 check-slvt:
 	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS)) --goal-pct $(SLVT_GOAL_PCT)
