@@ -307,19 +307,13 @@ if {$kind eq "abstract"} {
                 [list [[$inst getMaster] getName] [microns $x $dbu] [microns $y $dbu] [$inst getOrient]]
         }
     }
-    # After an ECO each line ends with the use of its record, or 'left'.
+    # Each line ends with the use of the record after an ECO, or 'left'.
     set spares {}
     set used_spares 0
-    set pattern {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)$}
-    if {$spare_use_record ne ""} {
-        set pattern {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)\s+([a-z0-9_]+)$}
-    }
+    set pattern {^(spare_\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(R0|MX|MY|R180)\s+([a-z0-9_]+)$}
     foreach line [table_lines $views_dir/spares.txt] {
         if {![regexp $pattern $line -> name cell x y orient use]} {
             fail "spares.txt has a line that is no spare cell: $line"
-        }
-        if {$use eq ""} {
-            set use left
         }
         if {![dict exists $db_spares $name] || [list $cell $x $y $orient] ne [dict get $db_spares $name]} {
             set found [expr {[dict exists $db_spares $name] ? [dict get $db_spares $name] : "no such cell"}]
