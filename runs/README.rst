@@ -72,6 +72,10 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       bench only, working build
 030   tools of the next metal-only ECO   -            -            -           -          -       -
       on release 1.5's files
+031   revision C trials, trial E,        +25.7        0            +17.6/+6.2  91/0       -       8,373
+      quick sign-off at 1.2 GHz
+032   revision C recorded, both grades,  +80.7        0            +17.6/+6.2  91/0       0       8,373
+      working build, PASS                +25.7        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -145,4 +149,7 @@ commit, and the testbench, coverage and mutants on the folded sources
 in both grades. It made no synthesis or layout, so it has no figures
 of its own in the table. Run 030 fed the spare use record, the moved-net
 listing and the proof against a reference netlist with release 1.5's
-files and with bad copies; it also has no figures of its own.
+files and with bad copies; it also has no figures of its own. Run 031
+gives the quick sign-off run of trial E at 1.2 GHz (slack and
+electrical checks alone), whose hold at SS is read from the recorded
+run 032 of the same layout.

@@ -2,35 +2,35 @@ name,figure,value
 chroma_sampler,bench_clipped_pixels,17139
 chroma_sampler,bench_gpixels_per_s,4.07
 chroma_sampler,bench_latency_cycles,12
-chroma_sampler,cell_area_um2,8333.08
+chroma_sampler,cell_area_um2,8373.02
 chroma_sampler,core_area_um2,28224.5
 chroma_sampler,die_area_um2,29787.5
 chroma_sampler,excepted_endpoints,4224
 chroma_sampler,exceptions,16
-chroma_sampler,hold_slack_ns,0.006362
+chroma_sampler,hold_slack_ns,0.006174
 chroma_sampler,max_delays_ns,2.202
 chroma_sampler,period_ns,0.952
-chroma_sampler,power_mw,120.763
-chroma_sampler,setup_slack_ns,0.07047
-chroma_sampler,synth_cells,43934
-chroma_sampler,timed_endpoints,33584
-chroma_sampler,wire_length_um,445972
+chroma_sampler,power_mw,120.756
+chroma_sampler,setup_slack_ns,0.080693
+chroma_sampler,synth_cells,44540
+chroma_sampler,timed_endpoints,33592
+chroma_sampler,wire_length_um,457537
 chroma_sampler_1200,bench_clipped_pixels,17404
 chroma_sampler_1200,bench_gpixels_per_s,4.657
 chroma_sampler_1200,bench_latency_cycles,12
-chroma_sampler_1200,cell_area_um2,8333.08
+chroma_sampler_1200,cell_area_um2,8373.02
 chroma_sampler_1200,core_area_um2,28224.5
 chroma_sampler_1200,die_area_um2,29787.5
 chroma_sampler_1200,excepted_endpoints,4224
 chroma_sampler_1200,exceptions,16
-chroma_sampler_1200,hold_slack_ns,0.006362
+chroma_sampler_1200,hold_slack_ns,0.006174
 chroma_sampler_1200,max_delays_ns,0.832
 chroma_sampler_1200,period_ns,0.832
-chroma_sampler_1200,power_mw,137.291
-chroma_sampler_1200,setup_slack_ns,0.01547
-chroma_sampler_1200,synth_cells,43934
-chroma_sampler_1200,timed_endpoints,33584
-chroma_sampler_1200,wire_length_um,445972
+chroma_sampler_1200,power_mw,137.297
+chroma_sampler_1200,setup_slack_ns,0.025693
+chroma_sampler_1200,synth_cells,44540
+chroma_sampler_1200,timed_endpoints,33592
+chroma_sampler_1200,wire_length_um,457537
 chroma_sampler_eco1,bench_clipped_pixels,17139
 chroma_sampler_eco1,bench_gpixels_per_s,4.07
 chroma_sampler_eco1,bench_latency_cycles,12
