@@ -76,6 +76,8 @@ Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    O
       quick sign-off at 1.2 GHz
 032   revision C recorded, both grades,  +80.7        0            +17.6/+6.2  91/0       0       8,373
       working build, PASS                +25.7        0
+033   release 1.6, both grades, clean    +80.7        0            +17.6/+6.2  91/0       0       8,373
+      checkout, PASS                     +25.7        0
 ====  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
