@@ -560,30 +560,86 @@ registers that capture their read data, which the table counts as the
 macro clock lead. The lead of a macro is the mean clock arrival at its
 own read registers less the arrival at its clock pin, at SS.
 
-The lead is set after the clock tree, in two steps. First each macro's
-clock inverter moves up the tree, one buffer at a time and at most three
-times, with the upper net's driver sized up to BUFx16f where the slew
-aim needs it. A macro still short of its aim after the walk then hangs
-its inverter on one of the two nets above its driver through a buffer
-of its own (BUFx2 to BUFx6f), placed on a free legal site at the tap,
-beside the inverter or halfway between. Every step and every trial
-buffer is timed on both halves of the macro's paths at SS. A choice is
-acceptable when the write half keeps its floor and the read half the
-setup margin of 10 ps, and among acceptable choices the lead nearest the
-aim is taken. Where no choice is acceptable, the one with the most slack
-on the worse half is taken. Before the leads are chosen, the LVT and RVT
-cells of either half under its target take their SLVT twin, so that no
-lead is bought from a write half that a threshold swap would give back.
-The aims and floors are listed below.
+The lead is set after the clock tree, on placement estimates at SS. Every
+step and every trial is judged on both halves of the macro's paths, the
+worst write into the macro and the worst read out of it, and the steps
+run in the order below.
 
-==========================  ========  ===========  ===========
-Macros                      Lead aim  Write floor  Read margin
-==========================  ========  ===========  ===========
-Vertical tables             55 ps     60 ps        10 ps
-Texel and horizontal        40 ps     10 ps        10 ps
-==========================  ========  ===========  ===========
+Before any lead is chosen, the LVT and RVT cells of either half under
+its acceptance (below) take their SLVT twin, so that no lead is bought
+from a write half that a threshold swap would give back.
 
-A vertical table's read half needs about 20 ps of lead from its own
+The sum of a macro's two halves does not depend on the lead. It rises
+with the clock arrival at the macro's read registers less the arrival
+at the register that launches its worst write, so a write register on
+a late branch costs both halves. That register may therefore take its clock from a net
+higher up its own clock chain, one net at a time. It never passes a
+clock gate on its chain, so it stays behind the gates that it had, and
+it never rises above the lowest net that it shares with the macro's
+read registers. It climbs while its clock net stays within 47 ps and
+its own input paths keep 25 ps, and it takes the net that gains the
+write half most, by more than 1 ps. Only the register of the worst
+write is moved for each macro. Trial F, which moved up to four
+registers for each macro, ended row pair 0's table at 66.5 / 27.3 ps
+(write / read) at the estimate and failed the ECO's hold floor (run
+031).
+
+Each macro's clock inverter then moves up the tree, one buffer at a
+time and at most three times, while its lead is short of the aim. The
+driver of the upper net is sized up to BUFx12 and then BUFx16f where
+its slew passes 50 ps, and a step stands only where the macro ranks
+better after it.
+
+A macro that is still not accepted hangs its inverter on a tap net
+through a lead buffer of its own. The taps are the two nets above the
+inverter's driver and every ungated net from the lowest net common to
+the worst write register and the read registers down to those
+registers, so that the lead keeps the clock path that both halves
+share. A net behind a clock gate is never a tap, because it would gate
+the macro's clock. Each tap is first tried with a BUFx3 beside the
+inverter. The three best taps are then tried on free legal sites at the
+tap's driver, halfway to the inverter and beside it, each with BUFx2,
+BUFx3, BUFx4 and BUFx6f. A trial whose tap net or buffer output net
+passes 47 ps at the estimate, the 50 ps aim less 3 ps, is dropped.
+After legalization a lead buffer whose input or output net passes
+50 ps stops the stage.
+
+A choice is accepted when both halves keep 25 ps at the estimate, the
+floor of 20 ps that every half must keep after routing plus an
+allowance of 5 ps for the routed wires. Among accepted choices a
+vertical table prefers one whose write half reaches its aim of 60 ps,
+and then the larger read half. Without such a choice it takes the
+larger of its worse halves. Every other macro takes the lead nearest
+its aim. Where no choice is accepted, the one with the larger worse
+half is taken. The aims, the acceptance and the floor are listed
+below.
+
+=====================  ========  =========  ================  ================
+Macros                 Lead aim  Write aim  Each half at the  Each half after
+                                            estimate          routing
+=====================  ========  =========  ================  ================
+Vertical tables        55 ps     60 ps      25 ps             20 ps
+Texel and horizontal   40 ps     none       25 ps             20 ps
+=====================  ========  =========  ================  ================
+
+The floor after routing, and 66 ps for the sum of row pair 0's two
+halves (release 1.3's figure), are judged at 0.832 ns at SS on
+sign-off's parasitics in both grades by the project's macro halves
+check.
+
+Both halves are held at the estimate because the routed halves move by
+several picoseconds from it. Release 1.4 accepted a read half of 10 ps
+there, and lane 3's table ended at 63.2 / 19.7 ps in run 025, while row
+pair 1's vertical table moved from 30.4 / 37.6 ps at the estimate to
+41.8 / 36.3 ps routed (design review C2). The taps on the ungated
+chains come from row pair 0's table in release 1.4, whose lead buffer
+tapped another branch than the table's registers and lost 17.6 ps of
+common-path pessimism removal over the two halves (design review DR82).
+The allowance was passed once in the trials, when bank 7 lo's read half
+fell from 31.7 ps after the leads to 25.1 ps routed in trial c9 (run
+031). It stays at 5 ps (design review DR99).
+
+A vertical table's read half needs about 30 ps of lead from its own
 path. The worst read of row pair 1 before revision B (run 024) counts
 as follows at 0.832 ns::
 
@@ -593,18 +649,17 @@ These are the half period, the setup uncertainty with the duty-cycle
 allowance (48 + 30 ps), the derated macro clock-to-output, the rotation
 select and the fan-out to eight copies (an AO221x2 of 57.7 ps at 63 ps
 of slew among them), the register setup and the common-path pessimism
-removal, before any clock skew. The read reaches the 10 ps margin with
-about 20 ps of lead.
+removal, before any clock skew. The read reaches the 20 ps floor with
+about 30 ps of lead, and the copies placed beside their select gates
+(section 9.4) shorten the fan-out term.
 
-The write half of a vertical table stays short of its 60 ps floor. The
-lead is chosen at the clock tree on placement estimates, before the
-repair, and there the two halves of row pair 0 sum to about 43 ps, where
-they sum to about 73 ps on the routed layout (run 024). No lead then
-meets both the floor and the read margin, so the rule balances the two
-halves at the estimate, and each gains on the routed layout. The
-routed halves of both tables are read at sign-off (design review DR49).
-Until revision B the lead was measured against the mean of all
-registers, and no write half was timed when a lead was set.
+The 60 ps write aim of a vertical table ranks after the acceptance of
+both halves, so a table reaches it only where the sum of its halves
+carries it (design review DR49). Until revision B the lead was measured
+against the mean of all registers, and no write half was timed when a
+lead was set. In release 1.4 a choice was accepted with the write half
+at its floor and the read half at 10 ps, the taps were only the two
+nets above the inverter's driver, and no write register moved.
 
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
