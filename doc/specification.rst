@@ -1061,6 +1061,33 @@ in the south half, beside their lanes. The west edge gives each of its
 corners. The pin order for both edges is written by the project.
 
 
+9.4 Read copies of the vertical tables
+--------------------------------------
+
+Each rotation select of a vertical table drives eight held copies of
+its tap, one for each read register that the filter takes it from. The
+placer spreads these copies along the filter, away from their select
+gate. The wire belongs after the copies, because the read half of the
+table's path has half a period less the duty-cycle allowance and the
+setup uncertainty (78 ps at 0.832 ns), while the copies' own loads have
+a whole period. In release 1.4 the block's worst path was row pair 0's
+read through an AO221x2 select whose eight copies lay over 53 um, and
+that select took 60.8 ps at 70 ps of output slew (run 027).
+
+After legal placement, every held copy of a vertical table that lies
+farther than 15 um (Manhattan) from the gate that drives its D is
+placed on that gate's location, and the placement is legalized again.
+The step moves only the copies. The layout of record, trial E of run
+031, moved 105 of them.
+
+The plan's alternative, a buffer on each select net whose loads span
+more than 15 um, was built in the trials up to D and is not used. Trial
+D ended row pair 0's table at 35.2 / 19.7 ps (write / read, sum
+54.9 ps) and trial E, with the copies beside their gates and no select
+buffer, at 63.7 / 23.2 ps (sum 86.9 ps), both at 0.832 ns at SS on
+sign-off's parasitics (run 031).
+
+
 ==============
 10 Power grid
 ==============
