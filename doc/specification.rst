@@ -1303,10 +1303,11 @@ trunk east along the middle band, with branches north and south into the
 bank channels and the east region, and is balanced to every flip-flop.
 Every macro clock pin, behind its wrapper inverter, is then hung higher
 on the tree, or through a lead buffer of its own, so that it leads its
-own read registers by about 40 ps, 55 ps at the vertical tables
-(section 6.3). ``clk_fill`` drives only the FIFO write side, the
-fill-side flush logic and its synchronizers at the west end. The request
-and result port registers are not gated (section 6.2).
+own read registers by about 40 ps, 55 ps at the vertical tables, and
+the register of each macro's worst write may take its clock higher up
+its own chain (section 6.3). ``clk_fill`` drives only the FIFO write
+side, the fill-side flush logic and its synchronizers at the west end.
+The request and result port registers are not gated (section 6.2).
 
 Synthesis merges the wrappers' inverters, so the flow gives each macro
 an inverter of its own beside its clock pin. Each takes the smallest LVT
@@ -1319,22 +1320,134 @@ inverter loads the net above it and moves the lead. Where an inverter's
 input is over the slew aim, the ECO sizes up the lead buffer that feeds
 it.
 
+
+11.1 Slew aims
+--------------
+
 The tree is built to a slew aim of 50 ps at SS at every sink, under the
 limit of 60 ps. Routed wires add about 5 ps to most tree nets and up to
-14 ps to the first net of a wide gated tree, so every tree net is then
-held to 40 ps at the placement estimate, its driver sized up where it
-is over, before the leads are set. The slew repair of the tree stage
-and of the ECO sizes tree buffers, lead buffers and clock gates
-(ICGx1 to ICGx5). A clock cell that the repair resizes moves the
+14 ps to the first net of a wide gated tree, and sign-off's extraction
+read release 1.4's worst tree pin 7.3 ps over the flow's own (51.7
+against 44.4 ps at SS). Every tree net is therefore held to 40 ps at
+the placement estimate before the leads are set, its driver sized up
+where it is over, and to 42.5 ps on the routed layout in the ECO, which
+is the 50 ps aim less that gap, rounded down. The aims of each step are
+listed below, all at SS.
+
+=====================================  =======  ============================
+Step                                   Aim      Slew read on
+=====================================  =======  ============================
+Tree builder, every sink               50 ps    placement estimate
+Every tree net, before the leads       40 ps    placement estimate
+Lead and write register trials         47 ps    placement estimate
+Lead buffer nets, after legalization   50 ps    placement estimate
+ECO, every tree net                    42.5 ps  the flow's routed extraction
+Clock tree check, every pin            50 ps    sign-off's parasitics
+Limit, every pin, corner and mode      60 ps    sign-off's parasitics
+=====================================  =======  ============================
+
+The lead and write register trials keep only 3 ps under the 50 ps aim,
+and not the tree's own 40 ps, because a tap held to 40 ps found no lead
+for row pair 0's vertical table (trial c5, run 031). No step repairs
+the tree to 40 ps again after the leads, so a net that a lead or a
+moved write register loads to 47 ps at the estimate reaches routing
+that way, and the ECO's repair takes it on the routed layout (design
+review DR95).
+
+The slew repair of the tree stage and of the ECO sizes tree buffers,
+lead buffers and clock gates (ICGx1 to ICGx5), and the ECO may also
+take BUFx24 on a routed net. In each ECO round the repair runs up to
+four passes, because a larger driver loads the net above it, which the
+next pass takes. A clock cell that the repair resizes moves the
 arrivals of its branch, so an ECO round that resizes one repairs setup
-and hold again in the same round (design review DR75).
+and hold again in the same round (design review DR75), after the
+macros behind it are judged (section 11.3). A tree pin that the ECO
+leaves over 42.5 ps is reported and does not stop the stage.
 
 Clock slew must stay within 60 ps at every pin of both trees (buffers,
 clock gates, wrapper inverters and clock pins), at every corner and in
 both modes. Slew is largest at the slow corner, so the tree is built to
-meet the limit there. The project's clock slew script reads the slew at
-every such pin of the final layout, at every corner and mode, and fails
-where one is over.
+meet the limit there. The project's clock tree check reads the slew at
+every such pin of the final layout, at every corner and mode, on
+sign-off's parasitics. It fails where a pin is over 60 ps, or over the
+50 ps aim at SS. It also fails where a corner has no extraction newer
+than the layout, and where any warning is given when the parasitics
+are read, because such warnings show that the parasitics belong to
+another layout (design review DR90 and DR91).
+
+
+11.2 Far loads of gated branch nets
+-----------------------------------
+
+A branch net of a gated tree whose loads lie far from its driver reads
+well over its placement estimate once routed, and a larger driver does
+not mend a wire that long. Release 1.4's worst tree pin, 51.7 ps at SS
+on sign-off's parasitics, was the input of a leaf buffer on such a net,
+behind a BUFx24 (design review C1).
+
+After the tree is held to 40 ps, the far loads of such nets take a
+driver of their own. A net is split when its driver is a tree buffer
+behind a clock gate, the driver of the net above is a tree buffer too,
+and every load is a tree buffer. Its loads that lie farther than 30 um
+(Manhattan) from its driver move to a sibling of that driver, of the
+same cell, on the net above. The sibling is placed halfway from that
+net's driver to the far loads' centroid, so the far loads keep their
+number of stages and the long wire is cut in two. A net whose loads
+all lie far keeps them, since its driver would be left without a load.
+The tree's slews are then repaired to 40 ps again. The layout of record
+split two nets (trial E, run 031).
+
+The first net of a gated tree, which the root buffer behind the clock
+gate drives, is never split, because the net above it is the gate's
+output. That is the kind of net that C1 named. The split also has no
+fanout bound and gives all far loads to one sibling at their centroid,
+so loads on opposite sides of the driver average to a place near it and
+their span is not cut. Wider splits were tried and left. Trial c1,
+which split every tree net over 30 ps, made 50 splits and raised the
+skew from 34.5 to 67.7 ps with a tree pin at 56.2 ps. In trial c2,
+which split the first nets of gated trees too, a sibling on a clock
+gate's output reached 71.4 ps (run 031). The fix of C1, a bounded span
+and fanout on each first net with buffers at the centroids of its
+leaves, is therefore built only in part (design review DR89).
+
+
+11.3 Clock cells changed after the leads
+----------------------------------------
+
+The leads are set on placement estimates, and every later change of a
+clock cell behind a macro moves the macro's halves. In release 1.4's
+trials the ECO's clock cell rounds took setup from 15.6 to 8.6 to
+0.2 ps and hold at FF from 7.5 to 3.7 ps with nothing to restore them
+(design review C3).
+
+In each ECO round, after the tree's slew repair, every clock cell whose
+size changed is matched to the macros behind it. A cell is behind a
+macro when it drives a net on the clock chain of the macro's clock pin,
+of the register of its worst write or of one of its read registers.
+All 22 macros are then timed again, both halves at SS and the hold of
+the macro pins at FF. A change after which a macro behind it has a half
+under 20 ps, or hold under 5 ps, and more than 0.5 ps worse than before
+the round, is undone, unless the undo would leave its net over the
+50 ps aim, in which case it is kept for slew. The macros are timed
+again after the undos, up to four times. Every change is written to
+``reports/clock_cell_changes.txt`` of the layout with its round, cell,
+sizes and verdict (kept, undone or kept for slew), and for each macro
+behind it the write, read and hold slack before the round, with the
+change and as kept. The setup and hold repair of the round follow.
+
+The check leaves the gaps below open.
+
+* Its hold leg times the macro pins' half-cycle paths, which keep 318
+  to 383 ps at FF (trial c9, run 031), so it cannot fail. Register hold
+  below a changed cell is repaired in the same round and held by the
+  ECO's hold floor of 6 ps (design review DR92).
+* A cell is found behind a macro only through the macro's clock pin,
+  its worst write register and its read registers, so a resize on the
+  branch of another of its write registers is not judged (design review
+  DR93).
+* An undo is judged against the 50 ps aim and not the ECO's 42.5 ps, a
+  change that one round undid can come back in the next, and no lead is
+  set again where a change fails (design review DR94).
 
 
 ==============
