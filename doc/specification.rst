@@ -1487,6 +1487,9 @@ quarter. Sign-off judges the cosited 8K workload only.
 13 Budgets
 ===========
 
+13.1 Size
+---------
+
 The first synthesis at LANES = 2 counted 30,036 cells with 4,085 um2 of
 standard cells (first synthesis run record). That is below the threshold
 of about 37,000 in the sizing rule of section 1, so the block is built at
@@ -1512,10 +1515,106 @@ cells. Tree, repair and hold buffers add about 5,000 instances in layout,
 which brings the block to about 60,000. These figures are estimates until
 the synthesis at LANES = 4.
 
-SLVT cells are held to at most 32 % of all cells and LVT is unrestricted.
-The multipliers of the vertical passes are the densest logic and the main
-user of the SLVT share.
 
+13.2 Timing repair margins
+--------------------------
+
+Setup is repaired at SS and hold at SS and FF, each to a margin over
+its bar, because every later step takes back part of what the one
+before it gave. The margins of each step are listed below.
+
+=====================================  =======  =================  =================
+Step                                   Setup    Hold               Swaps to SLVT
+=====================================  =======  =================  =================
+Repair after the clock tree            0 ps     8 ps               paths under 0 ps
+Repair on global routes                15 ps    8 ps               paths under 15 ps
+ECO rounds, routed extraction          23 ps    8 ps, floor 6 ps   paths under 25 ps
+Region recovery in the ECO             20 ps    none               none
+Leakage recovery after the ECO         23 ps    floor 6 ps         none
+=====================================  =======  =================  =================
+
+After the clock tree the repair aims at zero, because its own sizing
+grew the area with the margin that it was given and took the middle
+band and the east over their budgets at 1.2 GHz. The repair on global
+routes then gives 15 ps (10 ps up to release 1.5), so that the routed
+paths start the ECO near its margin. The region recovery keeps 20 ps at
+the output of every cell that it sizes down (section 9.2).
+
+The ECO's setup margin is the revision's goal of 20 ps at SS at
+0.832 ns plus the gap between the flow's reading and sign-off's. In
+trial D the flow read the worst macro read half at 22.3 ps and the path
+report on sign-off's parasitics at 19.7 ps (run 031), so::
+
+    20 + (22.3 - 19.7) = 22.6 ps, taken as 23 ps
+
+Release 1.4's ECO repaired to 0 ps, and its clock cell rounds took
+setup from 15.6 to 0.2 ps with nothing to restore it (design review
+C3). Hold is repaired to 8 ps and must stand at 6 ps or more at SS and
+FF after the ECO, so that a metal-only change after release cannot take
+the last picoseconds of the shift paths.
+
+Before the first ECO round and in every round that repairs setup, the
+LVT and RVT cells of paths under 25 ps at SS take their SLVT twin
+(12 ps up to release 1.5). The swaps reach 2 ps past the repair's
+margin, so that the repair sizes and buffers only what the flavour
+alone cannot give, and the leakage recovery of section 13.3 takes back
+what the paths do not need.
+
+
+13.3 Threshold voltages and leakage recovery
+--------------------------------------------
+
+SLVT cells are held to at most 32 % of all cells and LVT is
+unrestricted. An SLVT cell is about a fifth faster than its LVT twin at
+SS and has the same footprint and pins, so a swap changes no wire and
+no area. The multipliers of the vertical passes are the densest logic
+and the main user of the share. Revision C keeps the share below
+release 1.4's 28.3 %, and the project's SLVT check fails at or above
+it. The flavours are used as listed below.
+
+==================================  ====================================================
+Cells                               Flavour
+==================================  ====================================================
+Spare cells                         LVT (section 16)
+Macro clock inverters               LVT, INVx11 (section 11)
+Buffers of the placement repair     LVT or SLVT, no RVT buffer or inverter
+Hold repair                         RVT delay cells allowed
+Cells on paths under a margin       LVT or RVT to SLVT by the flow's swaps before each
+                                    repair, under a cap of 30 % (section 13.2)
+Cells of the macro halves           LVT or RVT to SLVT before the leads (section 6.3)
+The router's repairs                every cell keeps its flavour
+After the last ECO round            SLVT back to LVT where the paths keep their margins
+==================================  ====================================================
+
+The swaps run ahead of each repair and aim past its margin, so they
+leave many cells in SLVT that the final paths do not need. After the
+last ECO round the leakage recovery gives those back. Its candidates
+are the SLVT cells with an LVT twin, other than tree cells, macro clock
+cells, clock gates, delay and hold cells and spares, whose worst pin
+keeps more than 28 ps of setup slack at SS, the ECO's margin of 23 ps
+plus 5 ps. They take their LVT twin in batches of 1,500, the most slack
+first. After each batch, every cell of the batch on a path that now
+ends under 23 ps of setup at SS, or under the hold floor of 6 ps at SS
+or FF, takes SLVT back, and the paths are timed again, up to eight
+times. A batch that adds a pin over its slew or load limit is undone
+whole and tried again in halves, down to 12 cells.
+
+The leakage at TT that the recovery records is the sum over the
+standard cells of each cell's mean over its leakage states in the TT
+libraries. The libraries give each state once for ``VDD`` with its
+value and once for ``VSS`` with 0, so only the ``VDD`` entries are
+averaged, and the figure is written in uW (design review DR97). The
+ECO's figures hold the share and the leakage before and after the
+recovery, and the number of cells swapped and taken back. Trial E took
+the share from 26 % to 13.3 % (run 031).
+
+The recovery takes back only the batch's cells that lie on a path under
+a margin. A swapped cell that only loads a net of such a path, through
+a side input, is not found, and no last check over every endpoint
+follows the batches. On trial c9's finished layout the recovery left
+three endpoints under 20 ps worse than before, the worst from 19.3 to
+18.4 ps (design review DR96). The final layout was not compared
+endpoint by endpoint.
 
 ==========================
 14 Speed grade of 1.2 GHz
