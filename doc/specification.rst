@@ -1745,9 +1745,10 @@ registers' mean, so its read half keeps 31.3 ps and its write half
 the lead was measured against the mean of all registers, from which the
 table's own registers lie far, and the write half was not timed. From
 revision B each lead is measured on the macro's own read registers and
-judged on both halves, with a write floor of 60 ps at the vertical
-tables and 10 ps at the other macros (section 6.3).
-The stage registers were not moved and no register was duplicated,
+judged on both halves. Revision B kept a write floor of 60 ps at the
+vertical tables and 10 ps at the other macros, and from revision C a
+lead is accepted only with 25 ps on both halves at the estimate
+(section 6.3). The stage registers were not moved and no register was duplicated,
 since the classes met without it.
 
 The results at SS at 0.832 ns on sign-off's parasitics are listed below
@@ -2047,7 +2048,11 @@ later stage the flow compares the layout with the record and with the
 grid, and fails on any difference. It checks the count, the cell type
 with its threshold flavour, the location and orientation, FIRM and
 dont_touch, every input on its cluster's tie net, every output open but
-the TIELO's, and no other pin on a tie net.
+the TIELO's, and no other pin on a tie net. The floorplan check and the
+views judge the final layout by the same rules. A spare that the use
+record leaves out must be wired exactly as placed, and a tie net that
+reaches a pin outside its cluster's spares, or a port, fails both
+(design review DR98).
 
 A metal-only ECO writes a second record, of the spares that it uses.
 Each line holds the instance, its use (one word of lower-case letters,
@@ -2146,8 +2151,9 @@ cells, and no spare use record is set, so every check expects all 528
 spares on their ties. A spare use record applies only to the layout of
 a metal-only ECO. Release 1.5 used 19 spares for the mask and left 509
 (section 17), and its ``spares.txt`` names each spare's use or
-``left``. Revision C places the grid of sections 16.1 and 16.2 again
-with every spare unused.
+``left``. Revision C's layout places the grid of sections 16.1 and
+16.2 again, 528 spares in 36 clusters and 8 channel sets, and every
+spare in it is unused and on its ties.
 
 
 
