@@ -1486,7 +1486,9 @@ the ECO netlist to the folded RTL, the +20 ps setup goal against run
 025's path classes and macro halves, the +60 ps goal at 0.952 ns, the
 leakage swaps against hold and the middle band's room for select
 buffers, and found them sound. Three faults were shown, and the plan
-now carries each fix. None is built or run yet.
+carries each fix. The layout of revision C builds the fixes of C2 and
+C3 and part of C1's. Run 031 records its trials and run 032 the
+recorded sign-off of the layout of record, and the rows name them.
 
 .. list-table::
    :header-rows: 1
@@ -1508,15 +1510,18 @@ now carries each fix. None is built or run yet.
        nets (DR75). Moving the vertical tables' lead taps higher on the
        tree makes more such inputs.
      - medium
-     - Open. The first net of each gated tree gets a bound on its span
-       and fanout, and where one root cannot meet the aim, a level of
-       two or more buffers at the centroids of their leaves. After
-       routing the flow holds every tree net to 50 ps less its measured
-       gap to sign-off, and the project's clock tree check holds every
-       tree pin to 50 ps at SS on sign-off's parasitics.
-     - to come: the clock tree check on sign-off's parasitics of
-       revision C's final layout in both grades, and the flow's tree
-       report before and after routing
+     - Built in part. A branch net of a gated tree below its root
+       gives its loads beyond 30 um to a sibling driver halfway to
+       their centroid, and the ECO holds every tree net to 42.5 ps, the
+       50 ps aim less release 1.4's gap of 7.3 ps, in up to four passes
+       a round (specification 11.1 and 11.2). The first nets of gated
+       trees are not split and the split has no fanout bound, so the
+       plan's fix is not built on the net that this case names (DR89).
+       The clock tree check fails on any pin over 50 ps at SS on
+       sign-off's parasitics, on a corner without a fresh extraction
+       and on any warning when the parasitics are read (DR90, DR91).
+     - the clock tree check on sign-off's parasitics of the final
+       layout in both grades, run 032; trials c1, c2 and E, run 031
    * - C2
      - The lead code accepts a choice with the write half at its floor
        and the read half at 10 ps, judged on placement estimates. Lane
@@ -1528,13 +1533,15 @@ now carries each fix. None is built or run yet.
        60 ps floor would undo every upsize of row pair 0's lead buffer,
        whose write half stays under 60 ps by design.
      - medium
-     - Open. For all 22 macros a lead is accepted only where each half
-       keeps 20 ps plus a routing allowance, about 25 ps at the
-       estimate. The 60 ps write aim of the vertical tables ranks after
-       that, and the DR81 re-check judges against 20 ps.
-     - to come: both halves of every macro on sign-off's parasitics at
-       0.832 ns (``make paths``), against 20 ps each and 66 ps for the
-       sum of row pair 0's vertical table
+     - Fixed. For all 22 macros a lead is accepted only where each
+       half keeps 25 ps at the estimate, the floor of 20 ps plus an
+       allowance of 5 ps. The 60 ps write aim of the vertical tables
+       ranks after that, and the re-check after a clock cell change
+       judges against 20 ps (specification 6.3 and 11.3). The allowance
+       was passed once in the trials (DR99).
+     - the macro halves check on sign-off's parasitics at 0.832 ns,
+       against 20 ps on every half and 66 ps on row pair 0's sum, run
+       032; trial E, run 031
    * - C3
      - The plan timed the halves again only after a lead buffer was
        resized. The post-route slew repair also resizes tree buffers
@@ -1545,12 +1552,254 @@ now carries each fix. None is built or run yet.
        repair of the same round restores setup only to its margin of
        0 ps.
      - medium
-     - Open. After any clock cell change on a macro's clock path or on
-       the branches of its registers, both halves are timed again
-       against 20 ps at SS and hold at FF against 5 ps, and the change
-       is undone, or the lead set again, where either fails. The
-       post-route repair's setup margin is the goal plus the measured
-       gap between the flow's and sign-off's readings.
-     - to come: the flow's record of every clock cell change after the
-       leads, with the halves before and after, and sign-off's slack in
-       both grades
+     - Fixed, with the gaps of DR92 to DR94. After each ECO round's
+       slew repair, every resized clock cell on the clock chain of a
+       macro, of its worst write register or of its read registers has
+       all 22 macros timed again, and it is undone where a half behind
+       it ends under 20 ps at SS, or the macro pins' hold under 5 ps at
+       FF, and worse than before, unless the undo would leave its net
+       over 50 ps. Every change goes into
+       ``reports/clock_cell_changes.txt`` with the halves before, with
+       the change and as kept. The ECO's setup margin is 23 ps, the
+       goal of 20 ps plus the 2.6 ps by which the path report on
+       sign-off's parasitics read trial D's worst macro read half below
+       the flow (specification 11.3 and 13.2).
+     - ``reports/clock_cell_changes.txt`` of the final layout and
+       sign-off's slack in both grades, run 032
+
+The revision as built, its placement, clock tree, lead and ECO code,
+settings, make rules and own checks, was then read by a second
+reviewer with no part in it. The reviewer worked cases with the
+router's timer on copies of trial c9's placed, clock tree, finished and
+final layouts and on trial c4's final layout and extraction. DR88 to
+DR99 are its findings. DR90, DR91, DR97 and DR98 were fixed before the
+recorded run, and DR99 in the comments of the settings. The others stay
+open, each with its reason, and the layout of record carries none of
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR88
+     - The lead code screens each tap once, with a BUFx3 beside the
+       inverter, and drops a tap whose nets pass 47 ps there, so no
+       other site or size is tried on it. Rerun on trial c9's placed
+       layout, row pair 0 reached the lead buffers at a lead of
+       67.3 ps, write 61.0 ps and read 4.8 ps, and four of its six taps
+       were dropped in screening: ``clknet_3_1__f_clk_core`` at 47.3 ps
+       and three others at 61.1 to 61.6 ps. The two taps kept sit lower
+       and can only cut the lead, so pair 0 left the tree at 66.7 /
+       4.3 ps and routed at 73.4 / 3.9 ps, the design's worst path.
+       Screened at three sites with BUFx3 and BUFx6f, pair 0 took a
+       BUFx6f on ``clknet_leaf_0_clk_core`` and 51.1 / 23.3 ps after
+       legalization. The walk also stops at the lead aim while the read
+       half is at 4.8 ps, and a later lead buffer on a shared net moves
+       leads already set without judging them again (pair 0's write
+       half rose from 61.0 to 66.7 ps after pair 1's buffer).
+     - high
+     - Open. The fix, screening at every site at the largest size, a
+       walk that goes on while no choice is accepted and a second
+       judgement of every macro after the last lead buffer, would
+       change the layout of record, in which row pair 0's table keeps
+       63.7 / 23.2 ps at 0.832 ns on sign-off's parasitics (trial E,
+       run 031).
+     - row pair 0's halves on sign-off's parasitics, trial E in run 031
+       and the macro halves check in run 032
+   * - DR89
+     - The far-load split skips a net unless the driver of the net
+       above is a tree buffer, so the first net of a gated tree, whose
+       parent is the clock gate's output, is never split, and that is
+       the net of C1. On trial c9's tree 26 of the 91 gated first nets
+       span more than 30 um and none was split, the widest
+       ``clknet_0__008850_`` (74.6 um) and ``clknet_0__008789_``
+       (62.3 um, 39.4 ps at the estimate). Routed in the flow,
+       ``clknet_0__008823_`` reads 43.4 ps, over the ECO's 42.5 ps and
+       about 50.7 ps with the 7.3 ps gap to sign-off. The split also
+       has no fanout bound and gives all far loads to one sibling at
+       their centroid, so loads 40 um east and 40 um west of a driver
+       average to its own spot and the span is not cut.
+     - high
+     - Open. A split of the first nets was tried in trial c2, where a
+       sibling on a clock gate's output reached 71.4 ps, and the split
+       by groups of loads with a fanout bound is not built
+       (specification 11.2). The target of C1 is judged on the final
+       layout by the clock tree check, which holds every pin to 50 ps
+       at SS.
+     - trial c2, run 031; the clock tree check, run 032
+   * - DR90
+     - The macro halves check asked only that the SS extraction be
+       newer than the final DEF, and the path report read whatever
+       extraction it was given, with name mismatches as warnings.
+       Trial c9's final DEF timed with trial c4's SS extraction exited
+       0 with 1,001 STA-1647 and 1,001 STA-1654 warnings and 8,930
+       loads not joined to their drivers by resistors, and gave
+       ``macro_halves: pass, worst half 20.2 ps``, where c9's own
+       extraction gives a failure with ``g_pair[0] read 3.9 ps``. The
+       clock tree check read its extraction the same way.
+     - high
+     - Fixed in 5cf5a95. The path report and the clock tree check fail
+       on any warning when the parasitics are read. The final DEF of
+       the layout of record with trial c4's SS extraction gave
+       ``report_paths func SS: FAIL, 2085 warnings when the parasitics
+       were read, so they do not belong to build/layout/final.def``,
+       and with its own quick sign-off extraction it exited 0. The
+       extraction is still matched to the layout by its time and not
+       by a hash of the DEF.
+     - run 031 (probes)
+   * - DR91
+     - The clock tree check fell back to placement estimates where no
+       extraction newer than the layout was found, and could still
+       pass. On trial c9's final DEF with an empty extraction folder it
+       printed ``clock_tree: pass, worst clock slew 48.2 ps (func SS)``
+       with parasitics estimated from placement, while the flow's
+       routed extraction of the same layout reads 50.5 ps at
+       ``clknet_leaf_11_clk_core``, the input of row pair 0's macro
+       clock inverter.
+     - high
+     - Fixed in 5cf5a95. ``make check-clock_tree`` asks for an
+       extraction newer than the layout at every corner. With an empty
+       extraction folder it gave ``clock_tree: FAIL, no SS, TT, FF
+       extraction newer than build/layout/final.def``.
+     - run 031 (probe)
+   * - DR92
+     - The hold leg of the clock cell check times the macros'
+       half-cycle paths, which keep 318.5 to 383.2 ps of hold slack at
+       FF in trial c9's record of clock cell changes (362.4 ps on trial
+       c4's path report), so its 5 ps floor never acts. The case of C3
+       is register hold on the resized branches, which it cannot see.
+       In trial c9, round 1 kept 6 of its 9 clock resizes and ended at
+       -5.5 ps of hold at FF, from 3.6 ps before the round.
+     - medium
+     - Open. Register hold below a changed cell is repaired in the same
+       round and held by the ECO's hold floor of 6 ps at SS and FF,
+       under which the ECO stops, as the settings and specification
+       11.3 state. A hold check of the registers below each change,
+       with an undo on a miss, is not built.
+     - the ECO's hold floor and sign-off's hold at SS and FF in both
+       grades, run 032
+   * - DR93
+     - The cells behind a macro are found only through its clock pin,
+       its worst write register and its read registers. In trial c9's
+       round 2, ``clkbuf_leaf_31_clk_core`` (BUFx16f to BUFx24) was
+       recorded with no macro behind it, though it clocks the address
+       gates of banks 2, 6 and 7, whose registers drive ``addr_in`` of
+       those six macros, and after the ECO bank 7 hi's worst write
+       register sits behind it. A larger input pin on a resized cell
+       also slows its siblings on the net above, and that is not
+       charged to the cell.
+     - medium
+     - Open. The set behind a macro from every startpoint of its input
+       paths, with the failure charged to every changed cell on the
+       failing macro's chains, is not built. Every macro's halves are
+       judged after routing by the macro halves check.
+     - the macro halves check and ``reports/clock_cell_changes.txt``,
+       run 032
+   * - DR94
+     - A change is kept when its undo would leave the net over 50 ps,
+       not the ECO's 42.5 ps, so an undo can leave a net between 42.5
+       and 50 ps, about 50 to 57 ps at sign-off. In trial c9,
+       ``clkbuf_leaf_11`` was undone in round 1 (pair 0's read from
+       13.5 to 7.9 ps), went over 50 ps after the reroute and was kept
+       for slew in round 2 with pair 0's read from 3.5 to -1.7 ps.
+       ``macro_clock_lead_buffer_2`` was resized and undone in all
+       three rounds, at the cost of three reroutes, and ends at
+       43.4 ps, as does ``clkbuf_0__008823_``, while the ECO only
+       prints the tree miss. No code sets a lead again.
+     - medium
+     - Open. The undo against the ECO's own aim, a memory of the
+       changes that a round undid, a new lead where a change fails and
+       a failing ECO on a tree pin over its aim are not built. The
+       clock tree check on sign-off's parasitics fails on any pin over
+       50 ps at SS.
+     - the clock tree check and ``reports/clock_cell_changes.txt``,
+       run 032
+   * - DR95
+     - The lead, walk and write register trials accept 47 ps at the
+       estimate, while the tree's own aim before routing is 40 ps,
+       because routed nets read 5 to 14 ps higher, and no step repairs
+       the tree to 40 ps after the leads. In trial c9,
+       ``clknet_leaf_11_clk_core``, row pair 0's inverter net after the
+       walk, read 41.6 ps at the estimate and 50.5 ps routed behind a
+       BUFx24, the largest size, so the ECO cannot mend it.
+       ``clknet_leaf_20`` and ``macro_clock_lead_2`` read 44.2 and
+       40.9 ps at the estimate and 43.4 ps routed. The write register
+       moves put flops on five gated first nets under the same limit,
+       and the settings gave legalization as the reason for the 3 ps of
+       room, where the gap that matters is routing.
+     - medium
+     - Open. The comment of the setting in cad41e2 gives routing as the
+       reason and the ECO's repair as what takes the routed nets, and
+       notes that a tap held to 40 ps found no lead for row pair 0
+       (trial c5). The trials keep 47 ps, and the clock tree check
+       holds the routed result to 50 ps at SS.
+     - trial c5, run 031; the clock tree check, run 032
+   * - DR96
+     - The leakage recovery returns to SLVT only the batch cells that
+       are points of a failing path, so a swapped cell that only loads
+       a net of that path, through a side input, is never found. Run
+       with 20 and 6 ps on trial c9's finished layout with routed
+       extraction, it swapped 7,525 cells, took SLVT from 23.9 to
+       9.9 %, and left three endpoints worse:
+       ``g_pair[1].u_vertical_filter.sum[91]`` from 19.3 to 18.4 ps,
+       ``sum[93]`` from 15.6 to 15.5 ps and
+       ``g_lane[1].u_horizontal_filter.sum[34]`` from at least 20 to
+       19.9 ps. The loop of eight passes ends without a last check, and
+       one path per endpoint hides the second paths of endpoints
+       already under the margin.
+     - medium
+     - Open. A comparison of the endpoint slacks before and after each
+       batch, and a last check after the loop, are not built. On the
+       layout of record the flow reads +23.0 ps of setup at SS after
+       the recovery, so no endpoint ends under the ECO's margin there,
+       but no endpoint was compared with its slack before the
+       recovery.
+     - trial E, run 031; sign-off's setup in both grades, run 032
+   * - DR97
+     - The TT leakage figure averaged every ``leakage_power`` group,
+       and the ASAP7 TT libraries list each state twice, once for
+       ``VDD`` with its value and once for ``VSS`` with 0 (529 of 1,058
+       groups in SEQ_LVT_TT and 3,826 of 7,652 in AO_SLVT_TT are 0).
+       For INVx1_ASAP7_75t_SL the code took 2,551.8 pW where the mean
+       of the states is 5,103.6 pW, so trial c9's 0.134 to 0.085 mW was
+       about half the true figure, and the record wrote 0.1 mW before
+       and after.
+     - low
+     - Fixed in aa7d95a. Only the ``VDD`` entries are averaged, and the
+       figure is written in uW (specification 13.3).
+     - the ECO's leakage figures of the final layout, run 032
+   * - DR98
+     - The spare wiring test of the floorplan check and the views
+       looked only at the pins of spares. A copy of trial c9's final
+       DEF with ``_056207_/B`` moved from ``_000249_`` onto
+       ``spare_b1_01_tie_low``, which uses cluster b1_01's TIELO as a
+       constant without a use record, passed the floorplan check.
+     - low
+     - Fixed in 5cf5a95. The floorplan check and the views fail where
+       a tie net reaches a pin outside its cluster's spares, or a port
+       (specification 16.5). The same copy gave ``FAIL:
+       spare_b1_01_tie_low reaches _056207_/B``, and the unedited DEF
+       passes.
+     - run 031 (probe)
+   * - DR99
+     - Four settings did not say what they do. ``macro_write_floor``
+       (10 ps) has no effect on the ranking and enters only the half
+       swaps. The setup margin on global routes went from 10 to 15 ps
+       without a reason. The comment of ``macro_hold_floor`` describes
+       the check of DR92, which cannot fail. The 5 ps routing allowance
+       is smaller than a shift seen in trial c9, where bank 7 lo's read
+       half went from 31.7 ps after the leads to 25.1 ps routed before
+       any ECO change (-6.6 ps), and to 20.3 ps after the ECO.
+     - low
+     - Fixed in cad41e2 for the comments. The other macros' write floor
+       only names their entry, the margin on global routes starts the
+       ECO near its own, and the hold floor's comment says that the
+       registers below a changed cell are held by the ECO's hold floor.
+       The allowance stays at 5 ps, since the half that passed it still
+       ended over the 20 ps floor.
+     - the settings; the macro halves check, run 032
