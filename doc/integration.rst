@@ -15,13 +15,12 @@ the ECO's cells added, and it is signed off in two speed grades,
 cells in the base layers, signed off in both grades (run 026). Release
 1.5 is release 1.4 with metal-only ECO 2, which adds a clip flag mask
 set by a new configuration packet and changes only the metal and via
-layers. The sources now carry release 1.5's function with the mask
-folded in (run 029), and revision C (release 1.6), a new layout of that
-function, is in progress. Until it is laid out the committed views are
-release 1.5's. Section 0 lists what changes for the texture unit in releases
-1.5, 1.4 and 1.3. Every other figure below comes from run 017 of
+layers. Release 1.6, revision C, is a new layout of release 1.5's
+function, with the mask folded into the sources (run 029) and built by
+synthesis. Section 0 lists what changes for the texture unit in releases
+1.6, 1.5, 1.4 and 1.3. Every other figure below comes from run 017 of
 release 1.2 unless another source is named, and ECO 1 moves none of
-them by more than the changes listed in section 0.3. Ports and behaviour are given in the
+them by more than the changes listed in section 0.4. Ports and behaviour are given in the
 Chroma sampler interface, and the implementation in the Chroma sampler
 specification.
 
@@ -30,7 +29,45 @@ specification.
 0 Release changes
 ===================
 
-0.1 Release 1.5
+0.1 Release 1.6
+---------------
+
+Release 1.6 is revision C, a new layout of release 1.5's function. ECO
+2's clip flag mask and its copy are part of the sources and are built
+by synthesis as ordinary registers, which are clocked, gated and
+stitched like any other, so the spare cells that release 1.5 wired for
+them are free again. The layout is built at the 1.2 GHz constraints and
+judged in both grades. It mends row pair 0's vertical table, the clock
+tree and the macro clock leads inside the block (Chroma sampler
+specification, sections 6.3, 9.4 and 11). The changes that the texture
+unit sees are listed below. Timing, power and drop of release 1.6 are
+given in the release notes.
+
+======================  =========================================================================
+Item                    Release 1.6
+======================  =========================================================================
+Ports, pins, timing     unchanged from release 1.5: the same ports, pin order and locations,
+budgets, function       port budgets, latency of 12 cycles, clip control packet and result
+                        bit 31, so the texture unit changes nothing of its own
+Outline, macros, bumps  unchanged: the outline of section 2.1, the macro placement of section 3
+                        and the bump plan of section 7.1
+Scan chains             stitched anew on the new layout, with the mask and its copy as
+                        ordinary ``clk_core`` scan flops (section 6.3); the order and polarity
+                        are in ``views/scan_chains.txt``, which a test program must take from
+                        this release
+Spare cells             all 528 placed again, each on its cluster's tie and unused;
+                        ``views/spares.txt`` marks every one ``left`` (section 0.5)
+Views                   every view rebuilt from the revision C layout, in ``views/`` and
+                        ``views/1200/`` (section 1)
+======================  =========================================================================
+
+The port budgets are counted as before, from the mean clock arrival at
+the block's registers (section 4.3). The tree of release 1.6 is new, so
+the mean arrival is its own, and the SDC and Liberty views of each grade
+carry it.
+
+
+0.2 Release 1.5
 ---------------
 
 Release 1.5 is release 1.4 with metal-only ECO 2, made from release
@@ -59,7 +96,7 @@ Scan chains             the two new registers lengthen two ``clk_core`` chains b
                         order and polarity are in ``views/scan_chains.txt``, which a test
                         program must take from this release
 Spare cells             19 of the 528 spares used (17 gates and 2 flip-flops) and 509 left
-                        (section 0.4)
+                        (section 0.5)
 Views                   every view rebuilt from the ECO layout, in ``views/`` and
                         ``views/1200/``, which were ``views/eco2/`` and ``views/eco2/1200/``
                         at the release commit
@@ -71,14 +108,13 @@ clip control packet sent to release 1.4 or an earlier release has no
 effect, and bit 31 there keeps the unmasked flag. The packet is a store
 bubble, as every configuration packet is.
 
-From revision C the mask and its copy are synthesized from the sources
+From release 1.6 the mask and its copy are synthesized from the sources
 as ordinary registers instead of being wired from spare cells. The
 interface stays that of release 1.5, so the clip control packet and bit
-31 keep their meaning and timing. Revision C will stitch its own scan
-chains and leave every spare unused.
+31 keep their meaning and timing (section 0.1).
 
 
-0.2 Release 1.4
+0.3 Release 1.4
 ---------------
 
 Release 1.4 keeps the ports, pins, pin order, outline, macro placement,
@@ -100,7 +136,7 @@ Scan chains             stitched anew on the new layout, 16 chains of 457 to 580
                         from this release
 Spare cells             528 LVT spares in 44 clusters over the middle band, the east region
                         and the channel ends, for later metal-only changes; the list is in
-                        ``spares.txt`` (section 0.4)
+                        ``spares.txt`` (section 0.5)
 Supply straps           M8 and M9 pairs at 1.111 um in place of 1.11 um, under the same bump
                         pads and with the same 150 ``VDD`` and 180 ``VSS`` feed points
                         (section 7.1); the LEF shows the new straps
@@ -113,7 +149,7 @@ the block's registers (section 4.3). The layout flow now reads port
 hold at FF as sign-off does, which changes no budget.
 
 
-0.3 Release 1.3
+0.4 Release 1.3
 ---------------
 
 The changes that the texture unit saw in release 1.3 are listed below
@@ -152,11 +188,12 @@ rest of the matrix instead of being added to a routed layout, and bit 31
 keeps its meaning and timing.
 
 
-0.4 Spare cells and later changes
+0.5 Spare cells and later changes
 ---------------------------------
 
 The spares let a later change of function or timing be made in the
-metal and via layers alone, on release 1.4's base layers. A cluster
+metal and via layers alone, on the base layers of release 1.4 or
+release 1.6, which place the same grid. A cluster
 holds two SDFHx1 flip-flops, two NAND2x1, two NOR2x1, an AOI22xp5, an
 OAI22xp5, an XOR2xp5, two INVx2, a BUFx4f, a TIELOx1 and a TIEHIx1, all
 LVT, with every input on the cluster's TIELO and every output open. The
@@ -188,8 +225,8 @@ left 509 (Chroma sampler specification, section 17). A later change on
 release 1.5's layout takes its spares from those that its
 ``spares.txt`` marks ``left``, and there the cluster beside the S8
 payload register (``spare_e3_03``) has no NAND2, NOR2, INV or AOI22
-left. The sources use no spare, and revision C places the spares again
-with all 528 unused.
+left. Release 1.6 places the spares again with all 528 unused, so a
+later change on its layout may take any of them, by the same rules.
 
 
 ===========
