@@ -16,10 +16,76 @@ each grade.
 
 
 ====================
-1 Release 1.5
+1 Release 1.6
 ====================
 
+Release 1.6 is revision C, a new layout of release 1.5's function with
+ECO 2's clip flag mask folded into the sources. It mends row pair 0's
+vertical table, the worst clock tree pin and the check of the macro
+clock leads after the ECO, and recovers leakage from the SLVT cells
+that the paths do not need. Ports, pins, pin order, outline, macro
+placement, bump plan, pipeline, latency and function are those of
+release 1.5, and one layout, built at the 1.2 GHz constraints, is
+judged at 1.05 GHz and at 1.2 GHz.
+
 1.1 Changes
+-----------
+
+The changes are listed below. Specification sections 6.3, 9.4, 11 and
+13 derive them, run 029 records the fold and run 031 the trial
+layouts.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Sources              ECO 2's RTL, model and testbench patches applied to ``rtl/``,
+                     ``model/`` and ``tb/``, and the vector files written by the patched
+                     model; they equal release 1.5's patched copies and the locked bench
+                     and vectors (run 029). ECO 2's patches, stage, configurations and
+                     the proof against release 1.4 are gone from the head
+Clip flag mask       ``clip_mask`` and ``clip_mask_s11`` synthesized as ordinary
+                     registers on the ungated ``clk_core``, loading through their own
+                     enables, and stitched into the chains
+Spare cells          the grid of release 1.4 placed again, 528 cells, all unused
+Read copies          every held copy of a vertical table farther than 15 um from its
+                     select gate placed beside it, in place of the plan's select buffers
+Clock tree           far loads of a gated tree's branch nets below the root on sibling
+                     drivers of their own; the ECO holds every tree net to 42.5 ps, in
+                     up to four passes a round (DR53, C1 in part)
+Macro clock lead     the register of each macro's worst write may move up its clock
+                     chain; lead taps on the ungated chains of the write and read
+                     registers; a lead accepted only with 25 ps on both halves at the
+                     estimate, and the vertical tables' 60 ps write aim ranked after it
+                     (DR49, DR82, C2)
+ECO                  every clock cell change behind a macro judged on all 22 macros and
+                     undone where a half drops under 20 ps, with its record in
+                     ``reports/clock_cell_changes.txt`` (DR81, C3); setup margin 23 ps
+                     (0 ps before) and threshold swaps to 25 ps (12 ps) before each round
+Repair on global     setup margin 15 ps (10 ps before)
+routes
+Leakage recovery     SLVT cells whose paths keep the margins take their LVT twin after
+                     the last ECO round; the share and the leakage at TT are recorded
+                     before and after
+Own checks           the clock tree check holds every pin to 50 ps at SS, needs a fresh
+                     extraction of every corner and fails on a warning when reading it;
+                     the new macro halves check holds every half to 20 ps and row pair
+                     0's sum to 66 ps at 0.832 ns; the SLVT check fails at or above
+                     28.3 %; the floorplan check and the views fail on a tie net that
+                     reaches outside its cluster (DR90, DR91, DR98)
+Sign-off goals       setup at SS at least +60 ps (1.05 GHz) and +20 ps (1.2 GHz), hold at
+                     FF at least +5 ps in both modes
+Scan                 16 chains stitched anew (``views/scan_chains.txt``)
+Views                every view of both grades rebuilt in ``views/`` and ``views/1200/``
+Documents            specification 6.3, 9.4, 11, 13, 14.3, 16.5, 16.9 and 17.4,
+                     integration notes 0, design review 11 (C1 to C3 and DR88 to DR99)
+===================  =====================================================================
+
+
+====================
+2 Release 1.5
+====================
+
+2.1 Changes
 -----------
 
 The changes are listed below. Specification sections 16.9 and 17 derive
@@ -58,10 +124,10 @@ Sign-off             ``signoff/chroma_sampler_eco2.toml`` and
 Views                every view of both grades from the ECO layout, in ``views/eco2`` and
                      ``views/eco2/1200``
 Documents            interface 2.2, 3.2, 4 and 9, specification 1, 8, 16 and 17,
-                     integration notes 0.1, 0.4 and 6.3
+                     integration notes 0.2, 0.5 and 6.3
 ===================  =====================================================================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of release 1.5 (run 027) are listed below against those of
@@ -102,7 +168,7 @@ true. Result bit 31's worst setup at SS on sign-off's parasitics fell
 from 234.1 to 186.7 ps, since its reset path now passes the lane's two
 new gates, and its worst hold at FF rose from 29.2 to 49.8 ps.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 still hold.
@@ -123,7 +189,7 @@ The items below are open. The known limits of release 1.4 still hold.
 
 
 ====================
-2 Release 1.4
+3 Release 1.4
 ====================
 
 Release 1.4 is revision B: a new layout of release 1.3's function, with
@@ -134,7 +200,7 @@ layers alone. It also fixes the layout findings that releases 1.2 and
 plan, pipeline, latency and function are those of release 1.3, and one
 layout signs off at 1.05 GHz and at 1.2 GHz.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6, 9, 10, 11 and
@@ -175,7 +241,7 @@ Views                every view of both grades rebuilt in ``views/`` and
                      ``views/1200/``, with the spare list
 ===================  =====================================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.4 is commit 53f68aa. It is signed off by ``make signoff
@@ -213,7 +279,7 @@ vertical table. The worst hold path at FF is a shift path; the request
 and fill port paths keep more than the 5.1 ps of release 1.3. The
 spares add about 0.3 uW of leakage at TT.
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.3 below still hold where they concern the
@@ -243,10 +309,10 @@ allowance). In addition:
 
 
 ====================
-3 Release 1.3
+4 Release 1.3
 ====================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below. Specification section 15 derives them and
@@ -283,7 +349,7 @@ Documents            interface 3.2, specification 15, integration notes, design 
                      (E1 to E4 and the review of the ECO), run records 019 to 021
 ===================  =====================================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
@@ -319,7 +385,7 @@ The worst setup into the channel registers at 0.832 ns moved by at most
 1.2 ps in any lane, and the clip registers keep +51.6 ps or more at SS.
 Hold at FF rose 0.3 ps with the incremental route.
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
@@ -343,10 +409,10 @@ The limits of release 1.2 below still hold. In addition:
 
 
 ====================
-4 Release 1.2
+5 Release 1.2
 ====================
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -377,7 +443,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -418,7 +484,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -444,11 +510,11 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 4.2).
+  commit lacks or predates (section 5.2).
 
 
 ====================
-5 Release 1.1
+6 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -458,7 +524,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -485,7 +551,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -516,7 +582,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -543,7 +609,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-6 Release 1.0
+7 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -553,7 +619,7 @@ of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
 rebuilds and signs it off again.
 
-6.1 Release contents
+7.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -582,7 +648,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -611,7 +677,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-6.3 Known limits
+7.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.
