@@ -108,10 +108,17 @@ them.
 
 Release 1.4 is commit 53f68aa, signed off in both grades from a clean
 checkout (run 026, [runs/026-release.rst](runs/026-release.rst)), with
-run 025's figures, and is rebuilt from that commit or with `BASE=1` at
-4ca04ff. Its RTL, model, testbench and vectors are release 1.3's patched
-copies, folded into the sources in run 023
-([runs/023-fold.rst](runs/023-fold.rst)).
+run 025's figures. `git checkout 53f68aa`, then `make signoff
+RELEASE=1` and `make signoff RELEASE=1 GRADE=1200` in a clean checkout,
+rebuild it, as does `BASE=1` at 4ca04ff. Its RTL, model, testbench and
+vectors are release 1.3's patched copies, folded into the sources in
+run 023 ([runs/023-fold.rst](runs/023-fold.rst)). Against today's lock
+its configuration at 4ca04ff, where release 1.4's sources stand
+unchanged, gives `FAIL  lock  2 of 3 items passed` on the testbench,
+clip.vec and config.vec (run 029); the lock check was not run at
+53f68aa itself. A whole sign-off of release 1.4 therefore ends in
+SIGNOFF FAIL on the lock check today, and its figures stand as runs 025
+and 026 recorded them.
 The layout, built at the 1.2 GHz constraints, places 36 clusters of 14
 LVT spare cells on a 20 um grid over the middle band and the east, and
 a set of three at the die-edge end of each texel channel, with every
@@ -239,7 +246,8 @@ signoff/chroma_sampler.toml --only lock` at a5a092f fails:
 `6 of 8 locked files are missing or changed: signoff/chroma_sampler_1200.limits.toml, tb/chroma_sampler_tb.sv, tests/cases/basic.vec, tests/cases/clip.vec, tests/cases/config.vec and 1 more`
 (run 023). A whole sign-off of release 1.1 therefore ends in
 SIGNOFF FAIL on the lock check today, and its figures stand as run 013
-recorded them.
+recorded them. The lock check was not run at f023eaa, and release
+1.0's figures stand as run 009 recorded them.
 
 The job of the block is done by these results: sign-off passes on the
 rebanked store of sixteen `fakeram_256x64` with no `fakeram_256x128`
