@@ -41,7 +41,9 @@ as an ECO on a routed release and then folded into the sources. The
 clip flag of release 1.3 in result bit 31 (section 5) was made as an ECO
 of every layer (section 15) and folded in run 023. The clip flag mask of
 release 1.5 (section 5) was made as a metal-only ECO on release 1.4
-(section 17) and folded in run 029.
+(section 17) and folded in run 029. The layout that this document
+describes is revision C's (release 1.6), a new layout of that function
+(runs 031 and 032).
 
 The pipeline never stalls. Every stage advances every cycle, and a stage
 without a pixel request is a bubble. Fill writes into the texel store use
@@ -655,7 +657,24 @@ about 30 ps of lead, and the copies placed beside their select gates
 
 The 60 ps write aim of a vertical table ranks after the acceptance of
 both halves, so a table reaches it only where the sum of its halves
-carries it (design review DR49). Until revision B the lead was measured
+carries it (design review DR49). The halves of release 1.6 at 0.832 ns
+at SS on sign-off's parasitics are listed below for the macros that
+keep the least (run 032).
+
+======================================  ==========  ==========  ===============
+Macro                                   Write half  Read half   Release 1.4
+======================================  ==========  ==========  ===============
+Row pair 0, vertical table              63.7 ps     23.2 ps     18.0 / 13.6 ps
+Row pair 1, vertical table              37.7 ps     23.3 ps     41.8 / 36.3 ps
+Lane 1, horizontal table                68.7 ps     23.1 ps     87.7 / 46.6 ps
+Lane 2, horizontal table                42.2 ps     22.7 ps     73.1 / 29.7 ps
+Lane 3, horizontal table                47.1 ps     39.4 ps     63.2 / 19.7 ps
+Texel bank 7, lo                        35.3 ps     62.3 ps     57.0 / 67.6 ps
+======================================  ==========  ==========  ===============
+
+Every half keeps at least 22.7 ps, and row pair 0's halves sum to
+86.9 ps. Row pair 0's write half passes the 60 ps aim, and row pair 1's
+stays at 37.7 ps. Until revision B the lead was measured
 against the mean of all registers, and no write half was timed when a
 lead was set. In release 1.4 a choice was accepted with the write half
 at its floor and the read half at 10 ps, the taps were only the two
@@ -1375,6 +1394,13 @@ than the layout, and where any warning is given when the parasitics
 are read, because such warnings show that the parasitics belong to
 another layout (design review DR90 and DR91).
 
+On release 1.6's layout the flow reads its worst tree pin after the
+ECO at 44.5 ps (``clkbuf_2_1__f__008789_/A``), over the ECO's aim of
+42.5 ps, and the clock tree check reads 44.9 ps there on sign-off's
+parasitics, the worst pin of the layout (runs 031 and 032). The skew of
+``clk_core`` at SS is 67.8 ps, against 38.1 ps in release 1.5, and
+the port registers stay within 14.1 ps of the mean (run 032).
+
 
 11.2 Far loads of gated branch nets
 -----------------------------------
@@ -1433,7 +1459,10 @@ again after the undos, up to four times. Every change is written to
 ``reports/clock_cell_changes.txt`` of the layout with its round, cell,
 sizes and verdict (kept, undone or kept for slew), and for each macro
 behind it the write, read and hold slack before the round, with the
-change and as kept. The setup and hold repair of the round follow.
+change and as kept. The setup and hold repair of the round follow. In
+release 1.6 the ECO resized eight clock cells behind macros in its
+first round, none of them took a half under 20 ps, and all were kept
+(run 032).
 
 The check leaves the gaps below open.
 
@@ -1569,8 +1598,8 @@ unrestricted. An SLVT cell is about a fifth faster than its LVT twin at
 SS and has the same footprint and pins, so a swap changes no wire and
 no area. The multipliers of the vertical passes are the densest logic
 and the main user of the share. Revision C keeps the share below
-release 1.4's 28.3 %, and the project's SLVT check fails at or above
-it. The flavours are used as listed below.
+release 1.4's 28.26 % (14,998 of 53,066 cells), and the project's SLVT
+check fails at or above it. The flavours are used as listed below.
 
 ==================================  ====================================================
 Cells                               Flavour
@@ -1605,16 +1634,32 @@ libraries. The libraries give each state once for ``VDD`` with its
 value and once for ``VSS`` with 0, so only the ``VDD`` entries are
 averaged, and the figure is written in uW (design review DR97). The
 ECO's figures hold the share and the leakage before and after the
-recovery, and the number of cells swapped and taken back. Trial E took
-the share from 26 % to 13.3 % (run 031).
+recovery, and the number of cells swapped and taken back. Those of
+the layout of record are listed below (trial E, run 031).
+
+=============================================  ==========  ==========
+Figure                                         Before      After
+=============================================  ==========  ==========
+SLVT share, flow's count                       27.6 %      13.3 %
+Standard cells' leakage at TT, flow's sum      293.8 uW    185.8 uW
+Cells kept in LVT                                          7,800
+Cells taken back to SLVT                                   7,215
+=============================================  ==========  ==========
+
+On the final netlist the SLVT check reads 13.27 % of 54,303 cells, and
+sign-off's leakage at TT, which counts the macros, is 2.96 mW against
+release 1.5's 3.05 mW (run 032).
 
 The recovery takes back only the batch's cells that lie on a path under
 a margin. A swapped cell that only loads a net of such a path, through
 a side input, is not found, and no last check over every endpoint
 follows the batches. On trial c9's finished layout the recovery left
 three endpoints under 20 ps worse than before, the worst from 19.3 to
-18.4 ps (design review DR96). The final layout was not compared
-endpoint by endpoint.
+18.4 ps (design review DR96). On the layout of record the flow reads
++23.0 ps of setup at SS after the recovery, against +23.8 ps before it
+(run 031), so no endpoint ends under the margin in its reading, but the
+endpoints were not compared one by one with their slack before the
+recovery.
 
 ==========================
 14 Speed grade of 1.2 GHz
@@ -2153,7 +2198,9 @@ a metal-only ECO. Release 1.5 used 19 spares for the mask and left 509
 (section 17), and its ``spares.txt`` names each spare's use or
 ``left``. Revision C's layout places the grid of sections 16.1 and
 16.2 again, 528 spares in 36 clusters and 8 channel sets, and every
-spare in it is unused and on its ties.
+spare in it is unused and on its ties. Its ``spares.txt`` lists all 528
+as ``left``, and the reach is 19.5 um in the band and 20.4 um in the
+east (run 032).
 
 
 
@@ -2267,11 +2314,12 @@ testbench and vector files now equal release 1.5's patched copies (run
 sign-off's equivalence compares the final netlist with the folded RTL.
 The patches, the ECO stage, its configurations and the proof against
 release 1.4 are gone, and release 1.5 is rebuilt from its own commit.
-``views/`` and ``views/1200/`` hold release 1.5's views until revision
-C is laid out. The spare use record, the listing of moved nets and the
+Release 1.5's views were in ``views/eco2/`` and ``views/eco2/1200/`` at
+that commit, and ``views/`` and ``views/1200/`` now hold release 1.6's.
+The spare use record, the listing of moved nets and the
 proof of a netlist against a reference netlist stay for the next
 metal-only ECO (section 16.5).
 
 Row pair 0's vertical table keeps 31.6 ps for its two halves at
-0.832 ns in release 1.5 (design review DR82), and its fix waits for the
-layout of revision C.
+0.832 ns in release 1.5 (design review DR82). Revision C's layout gives
+it 63.7 / 23.2 ps, 86.9 ps summed (sections 6.3 and 9.4, run 032).
