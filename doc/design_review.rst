@@ -715,9 +715,14 @@ stay open and are listed as such.
        (row pair 0) and 41.8 / 36.3 ps (row pair 1), write / read,
        against 34.7 / 31.3 ps for row pair 0 in release 1.3, so row
        pair 0 lost on both halves with the new placement. Open for the
-       60 ps floor.
+       60 ps floor. In revision C the 60 ps is an aim that ranks after
+       20 ps on both halves (C2). Row pair 0 passes it at 63.7 / 23.2 ps,
+       and row pair 1 keeps 37.7 / 23.3 ps, so the finding is closed for
+       the floor of both halves and stays open for row pair 1's write
+       aim.
      - run 024 (clock tree stage); run 025 (``make paths``, macro
-       halves); open
+       halves); run 032 (macro halves check); open for row pair 1's
+       write aim
    * - DR50
      - The threshold swaps take every LVT or RVT driver of a path under
        the margin and the endpoint's cell, so a clock-gating check's ICG
@@ -772,10 +777,12 @@ stay open and are listed as such.
        open: on sign-off's parasitics the worst tree pin at SS reads
        51.7 ps, at ``clkbuf_leaf_0__008837_/A``, behind a BUFx24 that is
        already the largest size, where the flow reads 44.4 ps; the
-       60 ps limit holds at every corner.
+       60 ps limit holds at every corner. Closed in revision C: the
+       clock tree check holds every pin to 50 ps at SS on sign-off's
+       parasitics, and the worst pin reads 44.9 ps (C1).
      - run 017 (clock tree check); run 024 (22 inverters set back);
-       run 025 (clock tree check on sign-off's parasitics); open for
-       the 50 ps aim
+       run 025 (clock tree check on sign-off's parasitics); run 032
+       (clock tree check, 44.9 ps)
    * - DR54
      - Lead buffer code: when the tap is two nets up, only the first
        driver is removed if its net keeps nothing else, so a chain could
@@ -1273,8 +1280,11 @@ The layout work of revision B showed two more faults, listed below.
      - The ECO reports a tree pin left over its aim. On the release
        layout the flow reads 44.4 ps, within it. A re-check of the
        leads after a lead buffer is resized is open; the sign-off
-       slack of the macro halves covers the result.
-     - run 025 (sign-off slack); open for the re-check
+       slack of the macro halves covers the result. Fixed in revision
+       C: every clock cell change behind a macro is judged on all 22
+       macros and undone where a half drops under 20 ps (C3).
+     - run 025 (sign-off slack); run 032
+       (``reports/clock_cell_changes.txt``)
 
 =======================================
 10 Review of metal-only ECO 2
@@ -1397,9 +1407,14 @@ layout change. It needs a new layout and stays open.
        35.7 to 44.1 ps, the two changes should give back about 17 ps
        and about 20 ps (estimates, no trial layout). A place for the
        write enable register beside ``we_in`` is the lever left for the
-       60 ps write floor (DR49).
+       60 ps write floor (DR49). Fixed in revision C with the taps and
+       with the held copies placed beside their select gates, which
+       gave more than the select buffers did in the trials
+       (specification 9.4). Row pair 0 keeps 63.7 / 23.2 ps, 86.9 ps
+       summed.
      - run 027 (path reports of releases 1.3 and 1.4 on sign-off's SS
-       parasitics, ``runs/027/vertical_table``); open
+       parasitics, ``runs/027/vertical_table``); run 031 (trials D and
+       E); run 032 (macro halves check)
 
 The ECO as built, its stage script, make rules, patches, sign-off
 configurations, record handling and documents, was then read by a
@@ -1520,8 +1535,12 @@ recorded sign-off of the layout of record, and the rows name them.
        The clock tree check fails on any pin over 50 ps at SS on
        sign-off's parasitics, on a corner without a fresh extraction
        and on any warning when the parasitics are read (DR90, DR91).
+       The worst tree pin of the final layout reads 44.9 ps at SS on
+       sign-off's parasitics, so the target holds, and the probe on
+       release 1.4's layout fails at 51.7 ps.
      - the clock tree check on sign-off's parasitics of the final
-       layout in both grades, run 032; trials c1, c2 and E, run 031
+       layout in both grades, run 032; trials c1, c2 and E and the
+       probe, run 031
    * - C2
      - The lead code accepts a choice with the write half at its floor
        and the read half at 10 ps, judged on placement estimates. Lane
@@ -1538,10 +1557,13 @@ recorded sign-off of the layout of record, and the rows name them.
        allowance of 5 ps. The 60 ps write aim of the vertical tables
        ranks after that, and the re-check after a clock cell change
        judges against 20 ps (specification 6.3 and 11.3). The allowance
-       was passed once in the trials (DR99).
+       was passed once in the trials (DR99). Every half of the final
+       layout keeps 22.7 ps or more (lane 2's read), and row pair 0's
+       halves sum to 86.9 ps. On release 1.4's path report the check
+       fails with 4 misses.
      - the macro halves check on sign-off's parasitics at 0.832 ns,
        against 20 ps on every half and 66 ps on row pair 0's sum, run
-       032; trial E, run 031
+       032; trial E and the probe, run 031
    * - C3
      - The plan timed the halves again only after a lead buffer was
        resized. The post-route slew repair also resizes tree buffers
@@ -1563,9 +1585,15 @@ recorded sign-off of the layout of record, and the rows name them.
        the change and as kept. The ECO's setup margin is 23 ps, the
        goal of 20 ps plus the 2.6 ps by which the path report on
        sign-off's parasitics read trial D's worst macro read half below
-       the flow (specification 11.3 and 13.2).
-     - ``reports/clock_cell_changes.txt`` of the final layout and
-       sign-off's slack in both grades, run 032
+       the flow (specification 11.3 and 13.2). In the final layout the
+       ECO resized eight clock cells in its first round, five of them
+       behind 13 macros, none took a half under 20 ps, and all were
+       kept. Sign-off reads
+       +25.7 ps of setup at SS at 1.2 GHz, +80.7 ps at 1.05 GHz and
+       +6.2 ps of hold at FF.
+     - ``reports/clock_cell_changes.txt`` of the final layout
+       (``runs/032/clock_cell_changes.txt``) and sign-off's slack in
+       both grades, run 032
 
 The revision as built, its placement, clock tree, lead and ECO code,
 settings, make rules and own checks, was then read by a second
@@ -1607,8 +1635,7 @@ their fixes.
        walk that goes on while no choice is accepted and a second
        judgement of every macro after the last lead buffer, would
        change the layout of record, in which row pair 0's table keeps
-       63.7 / 23.2 ps at 0.832 ns on sign-off's parasitics (trial E,
-       run 031).
+       63.7 / 23.2 ps at 0.832 ns on sign-off's parasitics.
      - row pair 0's halves on sign-off's parasitics, trial E in run 031
        and the macro halves check in run 032
    * - DR89
@@ -1630,7 +1657,7 @@ their fixes.
        by groups of loads with a fanout bound is not built
        (specification 11.2). The target of C1 is judged on the final
        layout by the clock tree check, which holds every pin to 50 ps
-       at SS.
+       at SS and reads 44.9 ps there.
      - trial c2, run 031; the clock tree check, run 032
    * - DR90
      - The macro halves check asked only that the SS extraction be
@@ -1680,7 +1707,9 @@ their fixes.
        round and held by the ECO's hold floor of 6 ps at SS and FF,
        under which the ECO stops, as the settings and specification
        11.3 state. A hold check of the registers below each change,
-       with an undo on a miss, is not built.
+       with an undo on a miss, is not built. In the final layout the
+       record's hold column keeps over 300 ps, and sign-off's hold at
+       FF is +6.2 ps.
      - the ECO's hold floor and sign-off's hold at SS and FF in both
        grades, run 032
    * - DR93
@@ -1716,7 +1745,9 @@ their fixes.
        changes that a round undid, a new lead where a change fails and
        a failing ECO on a tree pin over its aim are not built. The
        clock tree check on sign-off's parasitics fails on any pin over
-       50 ps at SS.
+       50 ps at SS. In the final layout no change was undone, and the
+       flow's worst tree pin, 44.5 ps, stays over the ECO's aim, where
+       the check reads 44.9 ps.
      - the clock tree check and ``reports/clock_cell_changes.txt``,
        run 032
    * - DR95
@@ -1737,7 +1768,8 @@ their fixes.
        reason and the ECO's repair as what takes the routed nets, and
        notes that a tap held to 40 ps found no lead for row pair 0
        (trial c5). The trials keep 47 ps, and the clock tree check
-       holds the routed result to 50 ps at SS.
+       holds the routed result to 50 ps at SS, where the final layout
+       reads 44.9 ps.
      - trial c5, run 031; the clock tree check, run 032
    * - DR96
      - The leakage recovery returns to SLVT only the batch cells that
@@ -1756,9 +1788,10 @@ their fixes.
      - Open. A comparison of the endpoint slacks before and after each
        batch, and a last check after the loop, are not built. On the
        layout of record the flow reads +23.0 ps of setup at SS after
-       the recovery, so no endpoint ends under the ECO's margin there,
-       but no endpoint was compared with its slack before the
-       recovery.
+       the recovery, against +23.8 ps before it, so no endpoint ends
+       under the ECO's margin there, but no endpoint was compared with
+       its slack before the recovery. Sign-off reads +25.7 ps at SS at
+       1.2 GHz.
      - trial E, run 031; sign-off's setup in both grades, run 032
    * - DR97
      - The TT leakage figure averaged every ``leakage_power`` group,
@@ -1771,8 +1804,10 @@ their fixes.
        and after.
      - low
      - Fixed in aa7d95a. Only the ``VDD`` entries are averaged, and the
-       figure is written in uW (specification 13.3).
-     - the ECO's leakage figures of the final layout, run 032
+       figure is written in uW (specification 13.3). On the layout of
+       record the standard cells' leakage at TT fell from 293.8 to
+       185.8 uW in the recovery.
+     - the ECO's leakage figures of the layout of record, run 031
    * - DR98
      - The spare wiring test of the floorplan check and the views
        looked only at the pins of spares. A copy of trial c9's final
@@ -1801,5 +1836,6 @@ their fixes.
        ECO near its own, and the hold floor's comment says that the
        registers below a changed cell are held by the ECO's hold floor.
        The allowance stays at 5 ps, since the half that passed it still
-       ended over the 20 ps floor.
+       ended over the 20 ps floor, and every half of the final layout
+       keeps 22.7 ps or more.
      - the settings; the macro halves check, run 032

@@ -1460,9 +1460,10 @@ again after the undos, up to four times. Every change is written to
 sizes and verdict (kept, undone or kept for slew), and for each macro
 behind it the write, read and hold slack before the round, with the
 change and as kept. The setup and hold repair of the round follow. In
-release 1.6 the ECO resized eight clock cells behind macros in its
-first round, none of them took a half under 20 ps, and all were kept
-(run 032).
+release 1.6 the ECO resized eight clock cells in its first round, five
+of them behind 13 macros. None took a half under 20 ps, the lowest
+being row pair 0's read at 26.0 ps in the flow's reading, so all were
+kept (run 032).
 
 The check leaves the gaps below open.
 
