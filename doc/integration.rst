@@ -58,13 +58,20 @@ Scan chains             stitched anew on the new layout, with the mask and its c
 Spare cells             all 528 placed again, each on its cluster's tie and unused;
                         ``views/spares.txt`` marks every one ``left`` (section 0.5)
 Views                   every view rebuilt from the revision C layout, in ``views/`` and
-                        ``views/1200/`` (section 1)
+                        ``views/1200/`` (commit 2662d31), and held equal to a rebuild by
+                        sign-off in run 032 (section 1)
 ======================  =========================================================================
 
 The port budgets are counted as before, from the mean clock arrival at
 the block's registers (section 4.3). The tree of release 1.6 is new, so
-the mean arrival is its own, and the SDC and Liberty views of each grade
-carry it.
+the mean arrival is its own, 316.6 ps after the ``clk_core`` pin at SS
+against 287.3 ps in release 1.5, and 137.9 ps after the ``clk_fill``
+pin. The registers of the tag unit, the L2 and the return path that
+face the ports must be clocked at these means, so a texture unit that
+clocks them for release 1.5 must move them 29.3 ps later on
+``clk_core``. The SDC and Liberty views of each grade carry the new
+means. The port registers lie within 14.1 ps of the mean of
+``clk_core`` at SS (run 032).
 
 
 0.2 Release 1.5
@@ -240,11 +247,11 @@ repository, and the sign-off configuration of each grade holds the
 committed copies equal to a rebuild. The Liberty and SDC views are
 written for each grade, into ``views/`` for 1.05 GHz and into
 ``views/1200/`` for 1.2 GHz. The other views serve both grades, because
-the layout is the same. The committed views are release 1.5's (the ECO
-layout of run 027), which were in ``views/eco2/`` and
-``views/eco2/1200/`` at the release commit, and they stay until
-revision C is laid out. The views of releases 1.4 and 1.3 are rebuilt
-from their commits.
+the layout is the same. The committed views are release 1.6's, from the
+revision C layout of run 032 (commit 2662d31), and sign-off's rebuilt
+check held them equal to a rebuild in both grades. Release 1.5's views
+were in ``views/eco2/`` and ``views/eco2/1200/`` at its commit 4ca04ff,
+and the views of releases 1.4 and 1.3 are rebuilt from their commits.
 
 ===============  ================================================  =====================================================  =========
 View             Files                                             Content                                                Kept
@@ -490,7 +497,8 @@ Because the budgets are counted from the mean arrival, the block's
 insertion delay is part of the texture unit's clock tree. The registers
 of the tag unit, the L2 and the return path that face these ports must be
 clocked at the block's mean arrival (310.6 ps after the ``clk_core`` pin
-and 140.5 ps after the ``clk_fill`` pin at SS, in both grades). A
+and 140.5 ps after the ``clk_fill`` pin at SS in both grades in run
+017, and 316.6 and 137.9 ps in release 1.6). A
 difference in one direction shortens the budget, and in the other it is
 taken from hold. The minimum delay of 0 means that an input must not
 change before the mean arrival, and the request and fill inputs have the
@@ -698,13 +706,29 @@ Chain    Clock     Length, 1.4  Polarity, 1.4  Length, 1.5  Polarity, 1.5
 
 The chains hold 7,567 flip-flops in release 1.5.
 
+Release 1.6 stitches its chains anew on its own layout, with the same
+7,567 flip-flops. The clip flag mask is now an ordinary scan flop of
+chain 8 and its copy one of chain 7, and the spare flip-flops are in no
+chain. The chains of release 1.6 (the committed ``scan_chains.txt``)
+are listed below.
+
+===================================  ========  ======  ========
+Chains                               Clock     Length  Polarity
+===================================  ========  ======  ========
+0                                    clk_fill  572     true
+1                                    clk_fill  580     true
+2, 5, 12                             clk_core  457     inverted
+3, 4, 6, 7, 10, 11, 13, 14, 15       clk_core  458     true
+8, 9                                 clk_core  461     inverted
+===================================  ========  ======  ========
+
 The order of every flip-flop in each chain, from ``scan_in``, and its
 polarity are in ``scan_chains.txt``. The limit is 800 flip-flops per
 chain. Both clocks shift at 100 MHz, and the project's scan shift
 simulation shifted every chain of the netlist at that rate, with the
 length and polarity of each (run 017 for release 1.2, runs 020 and 021
 for release 1.3). For release 1.5 it ran on the ECO netlist at the new
-lengths (run 027). Revision C will stitch its chains anew.
+lengths (run 027), and for release 1.6 on its own netlist (run 032).
 
 While ``scan_en`` is 1 every macro's chip enable is held low, so the
 shift itself cannot read or write the store or the tables. The chip
