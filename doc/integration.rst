@@ -49,9 +49,8 @@ Item                    Release 1.6
 Ports, pins, timing     unchanged from release 1.5: the same ports, pin order and locations,
 budgets, function       port budgets, latency of 12 cycles, clip control packet and result
                         bit 31
-Clock insertion         the mean arrival from which the budgets count is 316.6 ps after the
-                        ``clk_core`` pin at SS (release 1.5: 287.3 ps) and 137.9 ps after
-                        the ``clk_fill`` pin, from the new tree
+Clock insertion         the new tree's mean arrival, from which the budgets count, lies later
+                        on ``clk_core`` than release 1.5's (below)
 Outline, macros, bumps  unchanged: the outline of section 2.1, the macro placement of section 3
                         and the bump plan of section 7.1
 Scan chains             stitched anew on the new layout, with the mask and its copy as
