@@ -2,6 +2,17 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.6 is revision C, a new layout of release 1.5's function with
+ECO 2's clip flag mask folded into the sources. Its ports, pins, pin
+order, outline, macro placement, bump plan, pipeline, latency and
+function are those of release 1.5. Run 032 recorded the layout in both
+grades with ``SIGNOFF PASS chroma_sampler: 29 passed`` and ``SIGNOFF
+PASS chroma_sampler_1200: 29 passed``, its goals 8 of 8 and the own
+checks 8 of 8 in each grade. Whether release 1.6 is signed off is
+decided by the release run of commit 1f563b2 from a clean checkout,
+run 033, which these notes do not yet record. Until it passes, release
+1.5 stays the signed-off release.
+
 Release 1.5 is release 1.4 with metal-only ECO 2, a mask for the clip
 flag of result bit 31. Packet target 5, reserved up to release 1.4,
 becomes the clip control packet, whose bit 5 holds bit 31 of every lane
@@ -79,6 +90,136 @@ Views                every view of both grades rebuilt in ``views/`` and ``views
 Documents            specification 6.3, 9.4, 11, 13, 14.3, 16.5, 16.9 and 17.4,
                      integration notes 0, design review 11 (C1 to C3 and DR88 to DR99)
 ===================  =====================================================================
+
+
+1.2 Sign-off and figures
+------------------------
+
+Run 032 recorded the layout of record, trial E of run 031 (final DEF
+md5 54b32a31...). ``make signoff RECORD=1 GRADE=1200 THREADS=7
+ROUTE_THREADS=7`` ran in the working build of commit 2662d31, and the
+1.05 GHz configuration ran with ``--record`` on a copy of that build's
+layout, synthesis, kit and views in a second clone of the same commit,
+followed by ``make checks`` there. Both gave SIGNOFF PASS with 29
+checks passed (frozen, antenna, levels, faults and record not
+applicable), the goals passed 8 of 8 and the own checks 8 of 8 in each
+grade, and the committed views equalled the rebuild. Commit 1f563b2
+records the run and is the release candidate. Its release run, ``make
+signoff RELEASE=1 THREADS=7 ROUTE_THREADS=7`` and the same with
+``GRADE=1200`` in a clean checkout (run 033), is not recorded here.
+The figures are listed below against those of run 027 for release 1.5.
+
+==================================  ==================  ==================  ==================  ==================
+Figure                              Release 1.5,        Release 1.6,        Release 1.5,        Release 1.6,
+                                    1.05 GHz            1.05 GHz            1.2 GHz             1.2 GHz
+==================================  ==================  ==================  ==================  ==================
+Setup slack at SS, func             +70.5 ps            +80.7 ps            +15.5 ps            +25.7 ps
+Hold slack at SS and FF             +10.3 ps, +6.4 ps   +17.6 ps, +6.2 ps   +10.3 ps, +6.4 ps   +17.6 ps, +6.2 ps
+Setup slack at SS, shift            +431 ps             +391 ps             +311 ps             +271 ps
+Static IR drop, VDD / VSS           0.73 % / 0.78 %     0.70 % / 0.77 %     0.84 % / 0.88 %     0.79 % / 0.88 %
+Power at TT, workload               120.8 mW            120.8 mW            137.3 mW            137.3 mW
+Leakage at TT, macros included      3.05 mW             2.96 mW             3.05 mW             2.96 mW
+Cell area, cells                    8,333.1 um2,        8,373.0 um2,        same layout         same layout
+                                    53,066              54,303
+Regions (channels, middle, east)    24.7 / 69.9 / 69.3  24.9 / 69.9 / 69.9  same layout         same layout
+SLVT share                          28.26 %             13.27 %             same layout         same layout
+Worst clock slew at SS, every pin   51.7 ps             44.9 ps             same layout         same layout
+Port registers from the mean        18.3 ps             14.1 ps             same layout         same layout
+clk_core skew, mean arrival at SS   38.1 ps, 287.3 ps   67.8 ps, 316.6 ps   same layout         same layout
+Spare cells used, left              19, 509             none, 528           same layout         same layout
+Spare reach, band / east            18.9 / 21.5 um      19.5 / 20.4 um      same layout         same layout
+Scan chains                         457 to 580 flops,   457 to 580 flops,   same layout         same layout
+                                    7,567 in all        7,567, new order
+DRC, LVS                            no judged marker,   no judged marker,   no judged marker,   no judged marker,
+                                    pass                pass                pass                pass
+Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.657 Gpixel/s      4.657 Gpixel/s
+Latency, request to result          12 cycles           12 cycles           12 cycles           12 cycles
+==================================  ==================  ==================  ==================  ==================
+
+The worst path of the path report at 0.832 ns on sign-off's parasitics
+is now lane 2's horizontal table read at 22.7 ps, where sign-off reads
++25.7 ps, and in release 1.5 it was row pair 0's vertical table read. The cell area grew by 39.9 um2 (0.5 %) and the
+cell count by 1,237, with the repair at higher margins than in release
+1.5 (15 ps on global routes and 23 ps in the ECO, against 10 and 0 ps).
+The growth was not broken down further. The middle band and the east
+stand at 69.9 % of their 70 % budget after the ECO's size-down. Power
+is unchanged within 0.1 mW, since the macros draw 95.1 of the 120.8 mW
+at 1.05 GHz. In the leakage step the standard cells' leakage at TT,
+summed by the flow from the libraries, fell from 293.8 to 185.8 uW and
+the SLVT share from 27.6 to 13.3 % (run 031). The mean arrival of
+``clk_core`` moved 29.3 ps later, which the texture unit sees at the
+ports (integration notes 0.1). The setup slack
+of the shift mode fell by 40 ps in both grades and keeps more than
+270 ps.
+
+1.3 Goals of revision C
+-----------------------
+
+The goals of the revision are listed below with their outcome, the
+figures of release 1.6 from run 032.
+
+=================================  ===================  ==============  ==============  ====================
+Goal                               Target               Release 1.5     Release 1.6     Outcome
+=================================  ===================  ==============  ==============  ====================
+Setup at SS at 0.832 ns            at least +20 ps      +15.5 ps        +25.7 ps        met
+Setup at SS at 0.952 ns            at least +60 ps      +70.5 ps        +80.7 ps        met
+Hold at FF, both modes             at least +5 ps       +6.4 ps         +6.2 ps         met
+Worst macro half at 0.832 ns       at least 20 ps       13.6 ps         22.7 ps         met
+Row pair 0's halves summed         at least 66 ps       31.6 ps         86.9 ps         met (DR82)
+Worst tree pin at SS               within 50 ps         51.7 ps         44.9 ps         met (DR53)
+SLVT share                         below 28.26 %        28.26 %         13.27 %         met
+Vertical tables' write halves      60 ps, ranked after  18.0, 41.8 ps   63.7, 37.7 ps   row pair 0 met,
+(row pair 0, row pair 1)           the floor                                            row pair 1 not (DR49)
+Clock cells after the leads        judged on the        not judged      8 changes, 0    met (DR81)
+                                   macros behind them                   undone
+Release bars (SIGNOFF PASS, drop   as release 1.5,      met (run 028)   run 033         open until run 033
+within 1.0 %, chains within 800,   with ``RELEASE=1``
+regions, spare reach 22 um)
+=================================  ===================  ==============  ==============  ====================
+
+Row pair 0's halves rose from 18.0 / 13.6 ps to 63.7 / 23.2 ps with the
+lead taps on the ungated chains and the held copies beside their
+select gates (specification 6.3 and 9.4). Row pair 1's halves went
+from 41.8 / 36.3 ps to 37.7 / 23.3 ps and stay over the floor. The
+figures of the table that the release bars judge (drop, chains,
+regions and reach) are within the bars in run 032, which ran without
+them.
+
+1.4 Open items
+--------------
+
+The items below are open. The known limits of release 1.4 that concern
+the method (typical-only macro views, no current density, the model
+writer's dropped exceptions, the untestable 16-cycle reset hazard, the
+reset-pin edge counts and the estimated tree part of the duty-cycle
+allowance) still hold, as do release 1.5's items on the clip flag
+mask's bench cases.
+
+- The release run of 1f563b2 (run 033) is not recorded here, so
+  release 1.6 is not yet signed off and release 1.5 stays the
+  signed-off release.
+- The far-load split does not reach the first nets of gated trees and
+  has no fanout bound, so the fix of C1 is built only in part (DR89).
+  The flow's worst tree pin after the ECO reads 44.5 ps, over its own
+  aim of 42.5 ps, and the ECO does not stop on it (DR94).
+- The lead screening drops taps at one site and size, and the lead and
+  write register trials accept 47 ps at the estimate (DR88, DR95).
+- The clock cell check cannot fail on hold, finds the cells behind a
+  macro only through its worst write register, and judges an undo
+  against 50 ps (DR92 to DR94).
+- The leakage recovery does not find side loads of a failing path and
+  ends without a last check over every endpoint (DR96).
+- Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim
+  (DR49).
+- The routing allowance of 5 ps was passed once in the trials (DR99).
+- The extraction that the own checks read is matched to the layout by
+  its time, not by its content (DR90).
+- The 1.05 GHz configuration was recorded in a second clone on a copy
+  of the build's files, not through ``make signoff`` in the working
+  build, and no drop breakdown by level was made (run 032).
+- The channel sets hold no flip-flop, so a new register in a texel
+  channel stays an ECO of every layer, and the channels' spare reach is
+  30.1 um.
 
 
 ====================
