@@ -16,24 +16,76 @@ withdrawn the 256x128 macro: the store is rebanked onto sixteen
 From release 1.4 the base layers hold 528 spare cells for later
 metal-only changes. Release 1.5 used 19 of them for a clip flag mask
 that a clip control packet sets, and the sources now carry the mask as
-ordinary logic.
+ordinary logic. Release 1.6 is a new layout of that function, with
+every spare unused again.
 
 ![Routed layout, 244 x 122 um: texel store in two macro rows on the west, the filters and matrices in the middle band and the east region](doc/layout.png)
 
 ## Status
 
-ECO 2 is folded into the sources: the RTL, model, testbench and vectors
-carry release 1.5's clip flag mask and equal release 1.5's patched
-copies file for file (run 029, [runs/029-fold.rst](runs/029-fold.rst)).
-Revision C (release 1.6), a new layout of release 1.5's function that
-also takes the layout findings DR49, DR53, DR81 and DR82, is in
-progress, so the head is not signed off. **The signed-off release is
-1.5, commit 4ca04ff.** The figures in this README are release 1.5's,
-recorded in run 027 ([runs/027-eco2.rst](runs/027-eco2.rst)) in the
-working build of commit f2dc759 and repeated by its release run 028
-from a clean checkout of 4ca04ff, unless another run is named.
-`views/` and `views/1200/` hold release 1.5's views until revision C
-is laid out.
+Revision C (release 1.6), a new layout of release 1.5's function with
+ECO 2 folded into the sources, is laid out and recorded. Run 032
+([runs/032-revision-c-record.rst](runs/032-revision-c-record.rst))
+gave SIGNOFF PASS in both grades on the layout of record, trial E of
+run 031 ([runs/031-revision-c.rst](runs/031-revision-c.rst)), in the
+working build of commit 2662d31, and commit 1f563b2 records it and is
+the release candidate. Whether release 1.6 is signed off is decided by
+the release run of 1f563b2 from a clean checkout (run 033), which is
+not recorded yet. **Until it passes, the signed-off release is 1.5,
+commit 4ca04ff.** The figures in this README are release 1.6's from run
+032 unless another run is named. `views/` and `views/1200/` hold
+release 1.6's views (commit 2662d31).
+
+## Release 1.6
+
+Release 1.6 (release candidate commit 1f563b2) is revision C. Its RTL,
+model, testbench
+and vectors are release 1.5's patched copies, folded into the sources
+in run 029 ([runs/029-fold.rst](runs/029-fold.rst)), so synthesis
+builds the clip flag mask and its copy as ordinary registers and all
+528 spares are placed again unused. Ports, pins, pin order, outline,
+macro placement, bump plan, latency and function are release 1.5's.
+The layout mends row pair 0's vertical table, whose halves rise from
+18.0 / 13.6 ps to 63.7 / 23.2 ps at 0.832 ns: the held copies of the
+vertical tables stand beside their select gates, the register of each
+macro's worst write may take its clock higher up its chain, and the
+lead taps lie on the ungated chains of the write and read registers,
+with a lead accepted only with 25 ps on both halves at the estimate.
+Far loads of gated branch nets get drivers of their own, the ECO holds
+the tree to 42.5 ps, judges every clock cell change on the macros
+behind it and repairs to 23 ps, and a leakage recovery gives the SLVT
+cells that the paths do not need back to LVT (specification sections
+6.3, 9.4, 11 and 13).
+
+| Figure | Release 1.5 at 1.05 GHz | Release 1.6 at 1.05 GHz | Release 1.5 at 1.2 GHz | Release 1.6 at 1.2 GHz |
+|---|---|---|---|---|
+| Setup slack at SS | +70.5 ps | +80.7 ps | +15.5 ps | +25.7 ps |
+| Hold slack at SS and FF | +10.3 ps, +6.4 ps | +17.6 ps, +6.2 ps | +10.3 ps, +6.4 ps | +17.6 ps, +6.2 ps |
+| Static drop, VDD / VSS | 0.73 % / 0.78 % | 0.70 % / 0.77 % | 0.84 % / 0.88 % | 0.79 % / 0.88 % |
+| Power at TT, workload | 120.8 mW | 120.8 mW | 137.3 mW | 137.3 mW |
+| Leakage at TT, macros included | 3.05 mW | 2.96 mW | same layout | same layout |
+| Cells, cell area | 53,066, 8,333.1 um2 | 54,303, 8,373.0 um2 | same layout | same layout |
+| SLVT share | 28.26 % | 13.27 % | same layout | same layout |
+| Worst macro half at 0.832 ns, row pair 0's sum | 13.6 ps, 31.6 ps | 22.7 ps, 86.9 ps | same layout | same layout |
+| Worst clock slew at SS, every tree pin | 51.7 ps | 44.9 ps | same layout | same layout |
+| Spare cells used | 19 of 528 | none of 528 | same layout | same layout |
+| Scan chains | 457 to 580 flops | 457 to 580 flops, new order | same layout | same layout |
+| Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
+
+**Recorded, not yet released.** In the working build of 2662d31,
+`make signoff RECORD=1 GRADE=1200 THREADS=7 ROUTE_THREADS=7` gave
+`SIGNOFF PASS chroma_sampler_1200: 29 passed`, and the 1.05 GHz
+configuration, run with `--record` on a copy of that build in a second
+clone of the same commit, gave `SIGNOFF PASS chroma_sampler: 29
+passed` (frozen, antenna, levels, faults and record not applicable).
+The goals passed 8 of 8 and the own checks 8 of 8 in each grade, and
+the committed views equalled the rebuild (run 032).
+
+`git checkout 1f563b2`, then `make signoff RELEASE=1 THREADS=7
+ROUTE_THREADS=7` and `make signoff RELEASE=1 THREADS=7 ROUTE_THREADS=7
+GRADE=1200` in a clean checkout, rebuild release 1.6 and judge it with
+the release bars. That is the release run 033. Its sources equal the
+locked testbench and vectors, and the lock check passed in run 032.
 
 ## Release 1.5
 
@@ -260,67 +312,68 @@ give the same rates and latency in the testbench (runs 023 and 029).
 ## Targets and results
 
 The targets of the specification are given below with the results of
-release 1.5's layout in both grades (run 027, recorded in the working
-build of commit f2dc759, and repeated by run 028 at 4ca04ff). Release
-1.4's results are the same except where a row says otherwise. The head
-has no layout of its own that has been signed off.
+release 1.6's layout in both grades, from run 032 in the working build
+of commit 2662d31, recorded by commit 1f563b2, unless another run is
+named. Release 1.6 is not signed off until its release run (run 033)
+passes.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns) and 1.2 GHz (0.832 ns), 30 ps uncertainty | +70.5 ps and +15.5 ps | sign-off slack |
-| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz) on top | within the figures above | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns) and 1.2 GHz (0.832 ns), 30 ps uncertainty | +80.7 ps and +25.7 ps (goals +60 ps and +20 ps) | sign-off slack, goals |
+| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz) on top; each half at least 20 ps and row pair 0's sum at least 66 ps at 0.832 ns | every half 22.7 ps or more (lane 2's read), row pair 0 63.7 / 23.2 ps, 86.9 ps summed | make checks (macro_halves) |
 | Fill clock | 800 MHz (1.25 ns), 35 ps uncertainty | met | sign-off slack |
-| Scan shift, both clocks | 100 MHz | +431 ps (1.05 GHz) and +311 ps (1.2 GHz) of setup at SS | sign-off slack, shift mode |
-| Hold at SS and FF | 8 ps uncertainty | +10.3 ps (SS), +6.4 ps (FF), both grades | sign-off slack |
-| Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival | sign-off sdc, slack |
-| Port registers from the mean arrival | 5 % of the core period (47.6 ps, 41.6 ps) | 18.3 ps | make checks (clock_tree) |
-| Clock slew | 60 ps | 30.3 ps (TT, register pins), 51.7 ps (SS, every tree pin) | sign-off clocks, make checks |
+| Scan shift, both clocks | 100 MHz | +391 ps (1.05 GHz) and +271 ps (1.2 GHz) of setup at SS | sign-off slack, shift mode |
+| Hold at SS and FF | 8 ps uncertainty; at least +5 ps at FF in both modes (goal) | +17.6 ps (SS), +6.2 ps (FF), both grades | sign-off slack, goals |
+| Port budgets | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps | met at the mean clock arrival (316.6 ps on `clk_core` at SS) | sign-off sdc, slack; make checks (clock_tree) |
+| Port registers from the mean arrival | 5 % of the core period (47.6 ps, 41.6 ps) | 14.1 ps | make checks (clock_tree) |
+| Clock slew | 60 ps at every corner; 50 ps at SS at every tree pin (goal) | 44.9 ps (SS, every tree pin) | make checks (clock_tree) |
 | Latency, request to result | constant, at most 16 cycles | 12 cycles on every result | testbench, all runs |
 | Sustained cosited 8K rate | at least 2.03 Gpixel/s | 4.07 and 4.657 Gpixel/s (4 lanes) | testbench workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | sign-off macros, make checks |
-| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580; chains 6 and 8 hold the two used spare flip-flops (458 and 461) | make checks (scan_shift, floorplan) |
-| Starting utilization | 46 % | 46.2 % | floorplan, make checks |
+| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580, 7,567 flops | make checks (scan_shift, floorplan) |
+| Starting utilization | 46 % | within 46 % +- 2 points | floorplan, make checks |
 | Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | sign-off placement, goals |
-| Region density, final layout | channels 25 %, middle band and east 70 %, spares counted | 24.7 %, 69.9 %, 69.3 % | make checks (utilisation) |
-| Spare cells | clusters within about 20 um of the band's and the east's registers | 44 clusters and sets, 528 cells, 19 used by ECO 2 and 509 left; reach over those left 18.9 um (band), 21.5 um (east), 30.1 um (channels) | make checks (floorplan) |
+| Region density, final layout | channels 25 %, middle band and east 70 %, spares counted | 24.9 %, 69.9 %, 69.9 % | make checks (utilisation) |
+| Spare cells | clusters within about 20 um of the band's and the east's registers | 44 clusters and sets, 528 cells, none used; reach 19.5 um (band), 20.4 um (east), 30.1 um (channels) | make checks (floorplan) |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off routing |
-| Metal-only change | no cell of the base layers added, removed, moved or resized; nets rerouted bounded | 0, 0, 0, 0; 43 nets rerouted (goal 50) | sign-off frozen, goals |
-| SLVT share | at most 32 % of cells | 28.3 % | make checks (slvt) |
-| Static IR drop per rail | 2 % | 0.73 % / 0.78 % at 1.05 GHz, 0.84 % / 0.88 % at 1.2 GHz | sign-off ir, power |
+| SLVT share | at most 32 % of cells; below release 1.4's 28.26 % (goal) | 13.27 % | make checks (slvt) |
+| Static IR drop per rail | 2 % | 0.70 % / 0.77 % at 1.05 GHz, 0.79 % / 0.88 % at 1.2 GHz | sign-off ir, power |
 | Block's own share of the drop | 1.0 % per rail | 0.88 % (worst rail, 1.2 GHz) | sign-off goals |
 | DRC, LVS | no marker beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (patched RTL, and the folded sources in run 029) | sign-off coverage, mutants |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (folded sources, run 029) | sign-off coverage, mutants |
 | Result bit 31 | clip flag, same word as its pixel, masked by the clip control packet from release 1.5 | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; the mask set and cleared next to a pixel, beside offsets packets, with every enable pattern and across a core reset | testbench |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR87, E1 to E4, B1 to B5 and M1 to M3; DR82 open) and bit-exact reference model. The specification's body describes the clip flag mask from the folded RTL, and its section 17 records how release 1.5 was built.
-- Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, with the record of used spares taken by the spare check, the chain trace, the views and their read-back, the floorplan check and the four-state reset check; signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
-- At release 1.5, ECO 2's patched bench on the patched RTL and on the ECO netlists in both grades, coverage 100 % and every drawn mutant caught; the proof against release 1.4 outside bit 31 of each lane, seen to fail on a copy with bit 30 changed.
-- The fold of ECO 2 (commits 17dd9ad and 40b2e90): `rtl`, `tb`, `model` and `tests/cases` equal the copies that `make eco2-sources` patches at 4ca04ff, the testbench and the four vector files equal the locked ones, and release 1.5's views are in `views/` and `views/1200/` (run 029).
+- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3 and C1 to C3, with the open ones listed below) and bit-exact reference model. The specification's body describes revision C as built, and its sections 15 and 17 record how releases 1.3 and 1.5 were built.
+- Revision C's layout, built at the 1.2 GHz constraints and recorded in both grades with SIGNOFF PASS, goals 8 of 8 and own checks 8 of 8 (run 032): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it with its record (DR81, C3), setup +25.7 ps at 0.832 ns and +80.7 ps at 0.952 ns, hold +6.2 ps at FF, SLVT 13.27 %.
+- The own checks read only the parasitics of their own layout and fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031); the leakage figure takes the libraries' VDD entries (DR97).
+- The fold of ECO 2 (commits 17dd9ad and 40b2e90): `rtl`, `tb`, `model` and `tests/cases` equal the copies that `make eco2-sources` patches at 4ca04ff, and the testbench and the four vector files equal the locked ones (run 029).
+- Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
 - RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023) and release 1.5's clip flag mask at 17dd9ad (run 029).
 - Testbench of 12 runs written from the interface, release 1.5's patched bench, in the sources and locked; on the folded RTL it passes at both periods, with coverage 100 % and every drawn mutant caught at 1.05 GHz (run 029).
-- Revision B's layout with spare cells, built at the 1.2 GHz constraints, signed off in both grades with the release bars and the block's drop goal of 1.0 % from a clean checkout of 53f68aa (run 026), recorded in run 025.
-- Findings closed in revision B: the region recovery takes strictly narrower cells (DR51), the macro clock inverters are fixed before the tree (DR53, the inverters' part), the lead buffer code (DR54), the M8 and M9 drift (DR33), the 2 x 2 cuts on the macros' M4 bars (DR31), the `VDD` drop within the 0.95 % aim (0.84 %), and the flow's port hold reading (DR74); hold at FF keeps 6.4 ps.
-- Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, listed with release 1.5's uses in `views/spares.txt`.
-- Hand-off views of release 1.5 in `views/` and `views/1200/`. `tb/pending`, the one list of open items, is empty.
+- Revision B's layout with spare cells, signed off in both grades from a clean checkout of 53f68aa (run 026), recorded in run 025.
+- Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, all 528 listed as `left` in `views/spares.txt`.
+- Hand-off views of release 1.6 in `views/` and `views/1200/` (commit 2662d31). `tb/pending`, the one list of open items, is empty.
 
 Open or weak:
 
-- Revision C (release 1.6) is in progress, and the head is not signed off. Of the folded sources only the testbench, coverage and mutants have run (run 029); no synthesis, layout, equivalence or gate simulation of the folded RTL is recorded, and findings C1 to C3 of the review of revision C are open.
-- The committed views are release 1.5's, from the ECO 2 layout; a layout of the folded sources gets views of its own only with revision C.
-- The rules kept for the next metal-only ECO (the spare use record, `make net-changes`, `make equiv-reference`) have not been run on the folded tree; their probes on bad inputs are left to a later run.
+- Release 1.6 is not signed off until the release run of 1f563b2 from a clean checkout (run 033) passes; until then release 1.5 stays the signed-off release.
+- C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
+- The lead screening tries each tap at one site and size, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95).
+- The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
+- The leakage recovery does not find the side loads of a failing path, and no endpoint was compared with its slack before the recovery (DR96).
+- Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim of DR49, which ranks after the 20 ps floor.
+- The routing allowance of 5 ps was passed once in the trials and stays (DR99); the own checks match an extraction to the layout by its time, not its content (DR90).
+- The skew of `clk_core` at SS rose from 38.1 to 67.8 ps, and its mean arrival from 287.3 to 316.6 ps, which the texture unit must follow (integration notes 0.1). The cell area grew by 39.9 um2 with the higher repair margins, not broken down further, and the middle band and the east stand at 69.9 % of 70 %.
+- Run 032 ran the 1.05 GHz configuration in a second clone on a copy of the build's files, not through `make signoff` in the working build, and made no drop breakdown by level.
+- The rules kept for the next metal-only ECO (the spare use record, `make net-changes`, `make equiv-reference`) were fed release 1.5's files and bad copies in run 030, not revision C's layout.
 - `make equiv-frozen` still proves against the RTL of 6d9dfe0, which has no clip flag mask, and was not run after the fold.
-- Row pair 0's vertical table keeps 31.6 ps for its two halves at 0.832 ns, against 66 ps in release 1.3: the lead buffer taps another branch of the tree than the table's registers (17.6 ps of pessimism removal lost) and the held copies of each select spread over 83 um (19.8 ps); the fix needs a new layout (DR82).
-- The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only, and where the mask acts inside the pipeline is not seen at the ports, so in release 1.5 it rests on the equivalence of the ECO netlist with the patched RTL.
-- The worst clock tree pin reads 51.7 ps at SS on sign-off's parasitics, behind a BUFx24 at its largest size, 1.7 ps over the flow's 50 ps aim; the 60 ps limit holds at every corner (DR53).
-- The write halves of the vertical tables keep 18.0 ps (row pair 0) and 41.8 ps (row pair 1) at 0.832 ns, below the plan's 60 ps; row pair 0's halves sum to 31.6 ps, less than release 1.3's 66 ps, and its read half keeps 13.6 ps on the path report (DR49).
-- Setup at 1.2 GHz is +15.5 ps, 2.6 ps below release 1.3's, and hold at SS +10.3 ps, 4.7 ps below.
-- The east region's spare reach is 21.5 um against the plan's "about 20 um" (the check's limit is 22 um); the channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer.
-- A lead buffer that the ECO sizes up moves its macro's lead, which is not checked again; sign-off's slack covers the result (DR81).
-- The releases rebuilt from their commits fail the lock check against today's lock: 1.5 on the testbench, clip.vec and config.vec (run 029), and 1.3 and 1.2 on the testbench and four vector files, 1.1 on six files (run 023). Their figures stand as their release runs recorded them.
+- The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only.
+- The channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer.
+- The releases rebuilt from their commits fail the lock check against today's lock: 1.5 and 1.4's configuration at 4ca04ff on the testbench, clip.vec and config.vec (run 029), 1.3 and 1.2 on the testbench and four vector files, and 1.1 on six files (run 023). Their figures stand as their release runs recorded them.
 - A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded.
 - The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns; the 17-cycle minimum rests on the count of specification section 7.3.
 - The tree's part of the duty-cycle allowance is an estimate, since the kit has no skewed corner.
@@ -338,12 +391,11 @@ SDC of each mode as the layout holds it, macro placement, pin order,
 scan chain order and the spare cell list. `make views-commit` copies the
 small text views into [views/](views) and [views/1200/](views/1200),
 where they are committed; GDS, netlist and SPEF are built only. The
-committed views are release 1.5's, which were in `views/eco2/` and
-`views/eco2/1200/` at 4ca04ff, and they stay until revision C is laid
-out. Their `spares.txt` names each spare's use in ECO 2, or `left`.
-Release 1.4's views are those of commit 53f68aa, and release 1.3's
-those of f32b6d2. The [integration notes](doc/integration.rst)
-describe them.
+committed views are release 1.6's, from the revision C layout (commit
+2662d31), and their `spares.txt` lists every spare as `left`. Release
+1.5's views are those of `views/eco2/` and `views/eco2/1200/` at
+4ca04ff, release 1.4's those of commit 53f68aa, and release 1.3's those
+of f32b6d2. The [integration notes](doc/integration.rst) describe them.
 
 ## Building and checking
 
@@ -363,11 +415,12 @@ failed`.
 | `make views` | hand-off views: GDS, LEF, Liberty and SDC of both modes, netlist, SPEF, macro placement, pin and scan orders |
 | `make views-commit` | copies the small text views into `views/` |
 | `make signoff` | rebuilds what changed and the views, runs the sign-off command on the configuration of the grade, then `make checks`; `RECORD=1` records the figures, `RELEASE=1` applies the release bars; `GRADE=1200` judges the 1.2 GHz grade on the same layout |
+| `make signoff-quick` | sign-off's slack and electrical checks alone, for trial layouts; the path report and the own checks can read its parasitics |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
 | `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of commit 6d9dfe0, the fold of ECO 1, which has the clip flag and no mask |
 | `make equiv-reference`, `make net-changes`, `make lane-paths` | for a later metal-only ECO: the proof of its netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, the nets whose wires it changed, by cause, from `NET_CHANGES_ECO` and `NET_CHANGES_EDITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics; the ECO names its record of used spares in `SPARE_USE_RECORD` |
-| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, utilization, withdrawn macro, scan shift, four-state reset, and the floorplan and scan targets with the spare clusters on the final layout |
+| `make checks` | the project's own checks: clock tree slew and skew, SLVT share, both halves of every macro, utilization, withdrawn macro, scan shift, four-state reset, and the floorplan and scan targets with the spare clusters on the final layout |
 | `make spare-picture` | the final layout with the spare clusters framed |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors it writes into `tests/cases` |
 
@@ -384,5 +437,5 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 contain, their sign-off and their known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
