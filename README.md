@@ -39,9 +39,8 @@ release 1.6's views (commit 2662d31).
 ## Release 1.6
 
 Release 1.6 (release candidate commit 1f563b2) is revision C. Its RTL,
-model, testbench
-and vectors are release 1.5's patched copies, folded into the sources
-in run 029 ([runs/029-fold.rst](runs/029-fold.rst)), so synthesis
+model, testbench and vectors are release 1.5's patched copies, folded
+into the sources in run 029 ([runs/029-fold.rst](runs/029-fold.rst)), so synthesis
 builds the clip flag mask and its copy as ordinary registers and all
 528 spares are placed again unused. Ports, pins, pin order, outline,
 macro placement, bump plan, latency and function are release 1.5's.
