@@ -1351,7 +1351,7 @@ against 44.4 ps at SS). Every tree net is therefore held to 40 ps at
 the placement estimate before the leads are set, its driver sized up
 where it is over, and to 42.5 ps on the routed layout in the ECO, which
 is the 50 ps aim less that gap, rounded down. The aims of each step are
-listed below, all at SS.
+listed below, at SS but for the limit.
 
 =====================================  =======  ============================
 Step                                   Aim      Slew read on
