@@ -1588,9 +1588,8 @@ recorded sign-off of the layout of record, and the rows name them.
        the flow (specification 11.3 and 13.2). In the final layout the
        ECO resized eight clock cells in its first round, five of them
        behind 13 macros, none took a half under 20 ps, and all were
-       kept. Sign-off reads
-       +25.7 ps of setup at SS at 1.2 GHz, +80.7 ps at 1.05 GHz and
-       +6.2 ps of hold at FF.
+       kept. Sign-off reads +25.7 ps of setup at SS at 1.2 GHz,
+       +80.7 ps at 1.05 GHz and +6.2 ps of hold at FF.
      - ``reports/clock_cell_changes.txt`` of the final layout
        (``runs/032/clock_cell_changes.txt``) and sign-off's slack in
        both grades, run 032
