@@ -24,21 +24,22 @@ every spare unused again.
 ## Status
 
 Revision C (release 1.6), a new layout of release 1.5's function with
-ECO 2 folded into the sources, is laid out and recorded. Run 032
+ECO 2 folded into the sources, is laid out, recorded and signed off. Run 032
 ([runs/032-revision-c-record.rst](runs/032-revision-c-record.rst))
 gave SIGNOFF PASS in both grades on the layout of record, trial E of
 run 031 ([runs/031-revision-c.rst](runs/031-revision-c.rst)), in the
-working build of commit 2662d31, and commit 1f563b2 records it and is
-the release candidate. Whether release 1.6 is signed off is decided by
-the release run of 1f563b2 from a clean checkout (run 033), which is
-not recorded yet. **Until it passes, the signed-off release is 1.5,
-commit 4ca04ff.** The figures in this README are release 1.6's from run
-032 unless another run is named. `views/` and `views/1200/` hold
-release 1.6's views (commit 2662d31).
+working build of commit 2662d31, and commit 1f563b2 records it. The
+release run of 1f563b2 from clean checkouts rebuilt the same layout and
+gave SIGNOFF PASS in both grades with the release bars (run 033,
+[runs/033-release.rst](runs/033-release.rst)). **The signed-off
+release is 1.6, commit 1f563b2.** The figures in this README are
+release 1.6's from run 032, repeated by run 033, unless another run is
+named. `views/` and `views/1200/` hold release 1.6's views (commit
+2662d31).
 
 ## Release 1.6
 
-Release 1.6 (release candidate commit 1f563b2) is revision C. Its RTL,
+Release 1.6 (commit 1f563b2) is revision C. Its RTL,
 model, testbench and vectors are release 1.5's patched copies, folded
 into the sources in run 029 ([runs/029-fold.rst](runs/029-fold.rst)), so synthesis
 builds the clip flag mask and its copy as ordinary registers and all
@@ -71,20 +72,27 @@ cells that the paths do not need back to LVT (specification sections
 | Scan chains | 457 to 580 flops | 457 to 580 flops, new order | same layout | same layout |
 | Sustained cosited 8K rate, latency | 4.07 Gpixel/s, 12 cycles | 4.07 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles | 4.657 Gpixel/s, 12 cycles |
 
-**Recorded, not yet released.** In the working build of 2662d31,
+**Signed off in both grades.** In the working build of 2662d31,
 `make signoff RECORD=1 GRADE=1200 THREADS=7 ROUTE_THREADS=7` gave
 `SIGNOFF PASS chroma_sampler_1200: 29 passed`, and the 1.05 GHz
 configuration, run with `--record` on a copy of that build in a second
 clone of the same commit, gave `SIGNOFF PASS chroma_sampler: 29
 passed` (frozen, antenna, levels, faults and record not applicable).
 The goals passed 8 of 8 and the own checks 8 of 8 in each grade, and
-the committed views equalled the rebuild (run 032).
+the committed views equalled the rebuild (run 032). In two fresh
+clones of 1f563b2 with empty build and home folders, `make signoff
+RELEASE=1 THREADS=7 ROUTE_THREADS=7` gave `SIGNOFF PASS chroma_sampler:
+30 passed` and `make signoff RELEASE=1 GRADE=1200 THREADS=7
+ROUTE_THREADS=7` gave `SIGNOFF PASS chroma_sampler_1200: 30 passed`
+(frozen, antenna, levels and faults not applicable), each with the
+record of run 032 (18 of 18), the views rebuilt equal, goals 8 of 8 and
+the own checks 8 of 8, and both final DEFs with run 032's md5
+(54b32a31...). CI passed on a fresh clone of 1f563b2 (run 033).
 
 `git checkout 1f563b2`, then `make signoff RELEASE=1 THREADS=7
 ROUTE_THREADS=7` and `make signoff RELEASE=1 THREADS=7 ROUTE_THREADS=7
-GRADE=1200` in a clean checkout, rebuild release 1.6 and judge it with
-the release bars. That is the release run 033. Its sources equal the
-locked testbench and vectors, and the lock check passed in run 032.
+GRADE=1200` in a clean checkout, rebuild release 1.6. Its sources equal
+the locked testbench and vectors, so it passes today's lock check.
 
 ## Release 1.5
 
@@ -312,9 +320,9 @@ give the same rates and latency in the testbench (runs 023 and 029).
 
 The targets of the specification are given below with the results of
 release 1.6's layout in both grades, from run 032 in the working build
-of commit 2662d31, recorded by commit 1f563b2, unless another run is
-named. Release 1.6 is not signed off until its release run (run 033)
-passes.
+of commit 2662d31, recorded by commit 1f563b2 and repeated by the
+release run 033 from clean checkouts of 1f563b2, unless another run is
+named.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -347,7 +355,7 @@ passes.
 Closed:
 
 - Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3 and C1 to C3, with the open ones listed below) and bit-exact reference model. The specification's body describes revision C as built, and its sections 15 and 17 record how releases 1.3 and 1.5 were built.
-- Revision C's layout, built at the 1.2 GHz constraints and recorded in both grades with SIGNOFF PASS, goals 8 of 8 and own checks 8 of 8 (run 032): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it with its record (DR81, C3), setup +25.7 ps at 0.832 ns and +80.7 ps at 0.952 ns, hold +6.2 ps at FF, SLVT 13.27 %.
+- Revision C's layout (release 1.6, commit 1f563b2), built at the 1.2 GHz constraints, recorded in both grades (run 032) and signed off with the release bars from clean checkouts, SIGNOFF PASS with 30 passed, goals 8 of 8 and own checks 8 of 8 in each grade (run 033): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it with its record (DR81, C3), setup +25.7 ps at 0.832 ns and +80.7 ps at 0.952 ns, hold +6.2 ps at FF, SLVT 13.27 %.
 - The own checks read only the parasitics of their own layout and fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031); the leakage figure takes the libraries' VDD entries (DR97).
 - The fold of ECO 2 (commits 17dd9ad and 40b2e90): `rtl`, `tb`, `model` and `tests/cases` equal the copies that `make eco2-sources` patches at 4ca04ff, and the testbench and the four vector files equal the locked ones (run 029).
 - Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
@@ -359,7 +367,6 @@ Closed:
 
 Open or weak:
 
-- Release 1.6 is not signed off until the release run of 1f563b2 from a clean checkout (run 033) passes; until then release 1.5 stays the signed-off release.
 - C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
 - The lead screening tries each tap at one site and size, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95).
 - The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
@@ -372,7 +379,7 @@ Open or weak:
 - `make equiv-frozen` still proves against the RTL of 6d9dfe0, which has no clip flag mask, and was not run after the fold.
 - The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only.
 - The channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer.
-- The releases rebuilt from their commits fail the lock check against today's lock: 1.5 and 1.4's configuration at 4ca04ff on the testbench, clip.vec and config.vec (run 029), 1.3 and 1.2 on the testbench and four vector files, and 1.1 on six files (run 023). Their figures stand as their release runs recorded them.
+- The older releases rebuilt from their commits fail the lock check against today's lock: 1.5 and 1.4's configuration at 4ca04ff on the testbench, clip.vec and config.vec (run 029), 1.3 and 1.2 on the testbench and four vector files, and 1.1 on six files (run 023). Their figures stand as their release runs recorded them.
 - A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded.
 - The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns; the 17-cycle minimum rests on the count of specification section 7.3.
 - The tree's part of the duty-cycle allowance is an estimate, since the kit has no skewed corner.
