@@ -5,13 +5,11 @@ Chroma sampler release notes
 Release 1.6 is revision C, a new layout of release 1.5's function with
 ECO 2's clip flag mask folded into the sources. Its ports, pins, pin
 order, outline, macro placement, bump plan, pipeline, latency and
-function are those of release 1.5. Run 032 recorded the layout in both
-grades with ``SIGNOFF PASS chroma_sampler: 29 passed`` and ``SIGNOFF
-PASS chroma_sampler_1200: 29 passed``, its goals 8 of 8 and the own
-checks 8 of 8 in each grade. Whether release 1.6 is signed off is
-decided by the release run of commit 1f563b2 from a clean checkout,
-run 033, which these notes do not yet record. Until it passes, release
-1.5 stays the signed-off release.
+function are those of release 1.5. Release 1.6 is commit 1f563b2. It
+signs off in both grades: run 032 recorded the layout, and in run 033
+clean checkouts gave ``SIGNOFF PASS chroma_sampler: 30 passed`` and
+``SIGNOFF PASS chroma_sampler_1200: 30 passed``, with the own checks 8
+of 8 in each grade.
 
 Release 1.5 is release 1.4 with metal-only ECO 2, a mask for the clip
 flag of result bit 31. Packet target 5, reserved up to release 1.4,
@@ -104,10 +102,15 @@ followed by ``make checks`` there. Both gave SIGNOFF PASS with 29
 checks passed (frozen, antenna, levels, faults and record not
 applicable), the goals passed 8 of 8 and the own checks 8 of 8 in each
 grade, and the committed views equalled the rebuild. Commit 1f563b2
-records the run and is the release candidate. Its release run, ``make
-signoff RELEASE=1 THREADS=7 ROUTE_THREADS=7`` and the same with
-``GRADE=1200`` in a clean checkout (run 033), is not recorded here.
-The figures are listed below against those of run 027 for release 1.5.
+records the run and is release 1.6. It is signed off by ``make signoff
+RELEASE=1 THREADS=7 ROUTE_THREADS=7`` and the same with ``GRADE=1200``
+in a clean checkout with empty build and home folders: run 033 gave
+SIGNOFF PASS with 30 checks passed in each grade (frozen, antenna,
+levels and faults not applicable), with the record of run 032 (18 of
+18), every view rebuilt equal, the goals 8 of 8 and the own checks 8 of
+8 in each, and both final DEFs rebuilt with run 032's md5. Later
+commits change documents only. The figures are listed below against
+those of run 027 for release 1.5.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.5,        Release 1.6,        Release 1.5,        Release 1.6,
@@ -172,7 +175,7 @@ Vertical tables' write halves      60 ps, ranked after  18.0, 41.8 ps   63.7, 37
 (row pair 0, row pair 1)           the floor                                            row pair 1 not (DR49)
 Clock cells after the leads        judged on the        not judged      8 changes, 0    met (DR81)
                                    macros behind them                   undone
-Release bars (SIGNOFF PASS, drop   as release 1.5,      met (run 028)   run 033         open until run 033
+Release bars (SIGNOFF PASS, drop   as release 1.5,      met (run 028)   met (run 033)   met
 within 1.0 %, chains within 800,   with ``RELEASE=1``
 regions, spare reach 22 um)
 =================================  ===================  ==============  ==============  ====================
@@ -182,8 +185,8 @@ lead taps on the ungated chains and the held copies beside their
 select gates (specification 6.3 and 9.4). Row pair 1's halves went
 from 41.8 / 36.3 ps to 37.7 / 23.3 ps and stay over the floor. The
 figures of the table that the release bars judge (drop, chains,
-regions and reach) are within the bars in run 032, which ran without
-them.
+regions and reach) are within the bars, and run 033 judged them with
+the bars from clean checkouts.
 
 1.4 Open items
 --------------
@@ -195,9 +198,6 @@ reset-pin edge counts and the estimated tree part of the duty-cycle
 allowance) still hold, as do release 1.5's items on the clip flag
 mask's bench cases.
 
-- The release run of 1f563b2 (run 033) is not recorded here, so
-  release 1.6 is not yet signed off and release 1.5 stays the
-  signed-off release.
 - The far-load split does not reach the first nets of gated trees and
   has no fanout bound, so the fix of C1 is built only in part (DR89).
   The flow's worst tree pin after the ECO reads 44.5 ps, over its own
