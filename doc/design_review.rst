@@ -1503,7 +1503,8 @@ leakage swaps against hold and the middle band's room for select
 buffers, and found them sound. Three faults were shown, and the plan
 carries each fix. The layout of revision C builds the fixes of C2 and
 C3 and part of C1's. Run 031 records its trials and run 032 the
-recorded sign-off of the layout of record, and the rows name them.
+recorded sign-off of the layout of record, which run 033 repeated from
+clean checkouts, and the rows name them.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ Release 1.6 is revision C, a new layout of release 1.5's function. ECO
 by synthesis as ordinary registers, which are clocked, gated and
 stitched like any other, so the spare cells that release 1.5 wired for
 them are free again. The layout is built at the 1.2 GHz constraints and
-judged in both grades. It mends row pair 0's vertical table, the clock
+signed off in both grades (commit 1f563b2, run 033). It mends row pair 0's vertical table, the clock
 tree and the macro clock leads inside the block (Chroma sampler
 specification, sections 6.3, 9.4 and 11). The changes that the texture
 unit sees are listed below. Timing, power and drop of release 1.6 are

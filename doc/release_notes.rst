@@ -109,7 +109,7 @@ SIGNOFF PASS with 30 checks passed in each grade (frozen, antenna,
 levels and faults not applicable), with the record of run 032 (18 of
 18), every view rebuilt equal, the goals 8 of 8 and the own checks 8 of
 8 in each, and both final DEFs rebuilt with run 032's md5. Later
-commits change documents only. The figures are listed below against
+commits change documents and records only. The figures are listed below against
 those of run 027 for release 1.5.
 
 ==================================  ==================  ==================  ==================  ==================
