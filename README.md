@@ -24,8 +24,8 @@ every spare unused again.
 ## Status
 
 Revision C (release 1.6), a new layout of release 1.5's function with
-ECO 2 folded into the sources, is laid out, recorded and signed off. Run 032
-([runs/032-revision-c-record.rst](runs/032-revision-c-record.rst))
+ECO 2 folded into the sources, is laid out, recorded and signed off.
+Run 032 ([runs/032-revision-c-record.rst](runs/032-revision-c-record.rst))
 gave SIGNOFF PASS in both grades on the layout of record, trial E of
 run 031 ([runs/031-revision-c.rst](runs/031-revision-c.rst)), in the
 working build of commit 2662d31, and commit 1f563b2 records it. The
