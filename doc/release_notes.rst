@@ -2,6 +2,15 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.6 is revision C, a new layout of release 1.5's function with
+ECO 2's clip flag mask folded into the sources. Its ports, pins, pin
+order, outline, macro placement, bump plan, pipeline, latency and
+function are those of release 1.5. Release 1.6 is commit 1f563b2. It
+signs off in both grades: run 032 recorded the layout, and in run 033
+clean checkouts gave ``SIGNOFF PASS chroma_sampler: 30 passed`` and
+``SIGNOFF PASS chroma_sampler_1200: 30 passed``, with the own checks 8
+of 8 in each grade.
+
 Release 1.5 is release 1.4 with metal-only ECO 2, a mask for the clip
 flag of result bit 31. Packet target 5, reserved up to release 1.4,
 becomes the clip control packet, whose bit 5 holds bit 31 of every lane
@@ -16,10 +25,208 @@ each grade.
 
 
 ====================
-1 Release 1.5
+1 Release 1.6
 ====================
 
+Release 1.6 is revision C, a new layout of release 1.5's function with
+ECO 2's clip flag mask folded into the sources. It mends row pair 0's
+vertical table, the worst clock tree pin and the check of the macro
+clock leads after the ECO, and recovers leakage from the SLVT cells
+that the paths do not need. Ports, pins, pin order, outline, macro
+placement, bump plan, pipeline, latency and function are those of
+release 1.5, and one layout, built at the 1.2 GHz constraints, is
+judged at 1.05 GHz and at 1.2 GHz.
+
 1.1 Changes
+-----------
+
+The changes are listed below. Specification sections 6.3, 9.4, 11 and
+13 derive them, run 029 records the fold and run 031 the trial
+layouts.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Sources              ECO 2's RTL, model and testbench patches applied to ``rtl/``,
+                     ``model/`` and ``tb/``, and the vector files written by the patched
+                     model; they equal release 1.5's patched copies and the locked bench
+                     and vectors (run 029). ECO 2's patches, stage, configurations and
+                     the proof against release 1.4 are gone from the head
+Clip flag mask       ``clip_mask`` and ``clip_mask_s11`` synthesized as ordinary
+                     registers on the ungated ``clk_core``, loading through their own
+                     enables, and stitched into the chains
+Spare cells          the grid of release 1.4 placed again, 528 cells, all unused
+Read copies          every held copy of a vertical table farther than 15 um from its
+                     select gate placed beside it, in place of the plan's select buffers
+Clock tree           far loads of a gated tree's branch nets below the root on sibling
+                     drivers of their own; the ECO holds every tree net to 42.5 ps, in
+                     up to four passes a round (DR53, C1 in part)
+Macro clock lead     the register of each macro's worst write may move up its clock
+                     chain; lead taps on the ungated chains of the write and read
+                     registers; a lead accepted only with 25 ps on both halves at the
+                     estimate, and the vertical tables' 60 ps write aim ranked after it
+                     (DR49, DR82, C2)
+ECO                  every clock cell change behind a macro judged on all 22 macros and
+                     undone where a half drops under 20 ps, with its record in
+                     ``reports/clock_cell_changes.txt`` (DR81, C3); setup margin 23 ps
+                     (0 ps before) and threshold swaps to 25 ps (12 ps) before each round
+Repair on global     setup margin 15 ps (10 ps before)
+routes
+Leakage recovery     SLVT cells whose paths keep the margins take their LVT twin after
+                     the last ECO round; the share and the leakage at TT are recorded
+                     before and after
+Own checks           the clock tree check holds every pin to 50 ps at SS, needs a fresh
+                     extraction of every corner and fails on a warning when reading it;
+                     the new macro halves check holds every half to 20 ps and row pair
+                     0's sum to 66 ps at 0.832 ns; the SLVT check fails at or above
+                     28.3 %; the floorplan check and the views fail on a tie net that
+                     reaches outside its cluster (DR90, DR91, DR98)
+Sign-off goals       setup at SS at least +60 ps (1.05 GHz) and +20 ps (1.2 GHz), hold at
+                     FF at least +5 ps in both modes
+Scan                 16 chains stitched anew (``views/scan_chains.txt``)
+Views                every view of both grades rebuilt in ``views/`` and ``views/1200/``
+Documents            specification 6.3, 9.4, 11, 13, 14.3, 16.5, 16.9 and 17.4,
+                     integration notes 0, design review 11 (C1 to C3 and DR88 to DR99)
+===================  =====================================================================
+
+
+1.2 Sign-off and figures
+------------------------
+
+Run 032 recorded the layout of record, trial E of run 031 (final DEF
+md5 54b32a31...). ``make signoff RECORD=1 GRADE=1200 THREADS=7
+ROUTE_THREADS=7`` ran in the working build of commit 2662d31, and the
+1.05 GHz configuration ran with ``--record`` on a copy of that build's
+layout, synthesis, kit and views in a second clone of the same commit,
+followed by ``make checks`` there. Both gave SIGNOFF PASS with 29
+checks passed (frozen, antenna, levels, faults and record not
+applicable), the goals passed 8 of 8 and the own checks 8 of 8 in each
+grade, and the committed views equalled the rebuild. Commit 1f563b2
+records the run and is release 1.6. It is signed off by ``make signoff
+RELEASE=1 THREADS=7 ROUTE_THREADS=7`` and the same with ``GRADE=1200``
+in a clean checkout with empty build and home folders: run 033 gave
+SIGNOFF PASS with 30 checks passed in each grade (frozen, antenna,
+levels and faults not applicable), with the record of run 032 (18 of
+18), every view rebuilt equal, the goals 8 of 8 and the own checks 8 of
+8 in each, and both final DEFs rebuilt with run 032's md5. Later
+commits change documents and records only. The figures are listed below against
+those of run 027 for release 1.5.
+
+==================================  ==================  ==================  ==================  ==================
+Figure                              Release 1.5,        Release 1.6,        Release 1.5,        Release 1.6,
+                                    1.05 GHz            1.05 GHz            1.2 GHz             1.2 GHz
+==================================  ==================  ==================  ==================  ==================
+Setup slack at SS, func             +70.5 ps            +80.7 ps            +15.5 ps            +25.7 ps
+Hold slack at SS and FF             +10.3 ps, +6.4 ps   +17.6 ps, +6.2 ps   +10.3 ps, +6.4 ps   +17.6 ps, +6.2 ps
+Setup slack at SS, shift            +431 ps             +391 ps             +311 ps             +271 ps
+Static IR drop, VDD / VSS           0.73 % / 0.78 %     0.70 % / 0.77 %     0.84 % / 0.88 %     0.79 % / 0.88 %
+Power at TT, workload               120.8 mW            120.8 mW            137.3 mW            137.3 mW
+Leakage at TT, macros included      3.05 mW             2.96 mW             3.05 mW             2.96 mW
+Cell area, cells                    8,333.1 um2,        8,373.0 um2,        same layout         same layout
+                                    53,066              54,303
+Regions (channels, middle, east)    24.7 / 69.9 / 69.3  24.9 / 69.9 / 69.9  same layout         same layout
+SLVT share                          28.26 %             13.27 %             same layout         same layout
+Worst clock slew at SS, every pin   51.7 ps             44.9 ps             same layout         same layout
+Port registers from the mean        18.3 ps             14.1 ps             same layout         same layout
+clk_core skew, mean arrival at SS   38.1 ps, 287.3 ps   67.8 ps, 316.6 ps   same layout         same layout
+Spare cells used, left              19, 509             none, 528           same layout         same layout
+Spare reach, band / east            18.9 / 21.5 um      19.5 / 20.4 um      same layout         same layout
+Scan chains                         457 to 580 flops,   457 to 580 flops,   same layout         same layout
+                                    7,567 in all        7,567, new order
+DRC, LVS                            no judged marker,   no judged marker,   no judged marker,   no judged marker,
+                                    pass                pass                pass                pass
+Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.657 Gpixel/s      4.657 Gpixel/s
+Latency, request to result          12 cycles           12 cycles           12 cycles           12 cycles
+==================================  ==================  ==================  ==================  ==================
+
+The worst path of the path report at 0.832 ns on sign-off's parasitics
+is now lane 2's horizontal table read at 22.7 ps, where sign-off reads
++25.7 ps, and in release 1.5 it was row pair 0's vertical table read. The cell area grew by 39.9 um2 (0.5 %) and the
+cell count by 1,237, with the repair at higher margins than in release
+1.5 (15 ps on global routes and 23 ps in the ECO, against 10 and 0 ps).
+The growth was not broken down further. The middle band and the east
+stand at 69.9 % of their 70 % budget after the ECO's size-down. Power
+is unchanged within 0.1 mW, since the macros draw 95.1 of the 120.8 mW
+at 1.05 GHz. In the leakage step the standard cells' leakage at TT,
+summed by the flow from the libraries, fell from 293.8 to 185.8 uW and
+the SLVT share from 27.6 to 13.3 % (run 031). The mean arrival of
+``clk_core`` moved 29.3 ps later, which the texture unit sees at the
+ports (integration notes 0.1). The setup slack
+of the shift mode fell by 40 ps in both grades and keeps more than
+270 ps.
+
+1.3 Goals of revision C
+-----------------------
+
+The goals of the revision are listed below with their outcome, the
+figures of release 1.6 from run 032.
+
+=================================  ===================  ==============  ==============  ====================
+Goal                               Target               Release 1.5     Release 1.6     Outcome
+=================================  ===================  ==============  ==============  ====================
+Setup at SS at 0.832 ns            at least +20 ps      +15.5 ps        +25.7 ps        met
+Setup at SS at 0.952 ns            at least +60 ps      +70.5 ps        +80.7 ps        met
+Hold at FF, both modes             at least +5 ps       +6.4 ps         +6.2 ps         met
+Worst macro half at 0.832 ns       at least 20 ps       13.6 ps         22.7 ps         met
+Row pair 0's halves summed         at least 66 ps       31.6 ps         86.9 ps         met (DR82)
+Worst tree pin at SS               within 50 ps         51.7 ps         44.9 ps         met (DR53)
+SLVT share                         below 28.26 %        28.26 %         13.27 %         met
+Vertical tables' write halves      60 ps, ranked after  18.0, 41.8 ps   63.7, 37.7 ps   row pair 0 met,
+(row pair 0, row pair 1)           the floor                                            row pair 1 not (DR49)
+Clock cells after the leads        judged on the        not judged      8 changes, 0    met (DR81)
+                                   macros behind them                   undone
+Release bars (SIGNOFF PASS, drop   as release 1.5,      met (run 028)   met (run 033)   met
+within 1.0 %, chains within 800,   with ``RELEASE=1``
+regions, spare reach 22 um)
+=================================  ===================  ==============  ==============  ====================
+
+Row pair 0's halves rose from 18.0 / 13.6 ps to 63.7 / 23.2 ps with the
+lead taps on the ungated chains and the held copies beside their
+select gates (specification 6.3 and 9.4). Row pair 1's halves went
+from 41.8 / 36.3 ps to 37.7 / 23.3 ps and stay over the floor. The
+figures of the table that the release bars judge (drop, chains,
+regions and reach) are within the bars, and run 033 judged them with
+the bars from clean checkouts.
+
+1.4 Open items
+--------------
+
+The items below are open. The known limits of release 1.4 that concern
+the method (typical-only macro views, no current density, the model
+writer's dropped exceptions, the untestable 16-cycle reset hazard, the
+reset-pin edge counts and the estimated tree part of the duty-cycle
+allowance) still hold, as do release 1.5's items on the clip flag
+mask's bench cases.
+
+- The far-load split does not reach the first nets of gated trees and
+  has no fanout bound, so the fix of C1 is built only in part (DR89).
+  The flow's worst tree pin after the ECO reads 44.5 ps, over its own
+  aim of 42.5 ps, and the ECO does not stop on it (DR94).
+- The lead screening drops taps at one site and size, and the lead and
+  write register trials accept 47 ps at the estimate (DR88, DR95).
+- The clock cell check cannot fail on hold, finds the cells behind a
+  macro only through its worst write register, and judges an undo
+  against 50 ps (DR92 to DR94).
+- The leakage recovery does not find side loads of a failing path and
+  ends without a last check over every endpoint (DR96).
+- Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim
+  (DR49).
+- The routing allowance of 5 ps was passed once in the trials (DR99).
+- The extraction that the own checks read is matched to the layout by
+  its time, not by its content (DR90).
+- The 1.05 GHz configuration was recorded in a second clone on a copy
+  of the build's files, not through ``make signoff`` in the working
+  build, and no drop breakdown by level was made (run 032).
+- The channel sets hold no flip-flop, so a new register in a texel
+  channel stays an ECO of every layer, and the channels' spare reach is
+  30.1 um.
+
+
+====================
+2 Release 1.5
+====================
+
+2.1 Changes
 -----------
 
 The changes are listed below. Specification sections 16.9 and 17 derive
@@ -58,10 +265,10 @@ Sign-off             ``signoff/chroma_sampler_eco2.toml`` and
 Views                every view of both grades from the ECO layout, in ``views/eco2`` and
                      ``views/eco2/1200``
 Documents            interface 2.2, 3.2, 4 and 9, specification 1, 8, 16 and 17,
-                     integration notes 0.1, 0.4 and 6.3
+                     integration notes 0.2, 0.5 and 6.3
 ===================  =====================================================================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of release 1.5 (run 027) are listed below against those of
@@ -102,7 +309,7 @@ true. Result bit 31's worst setup at SS on sign-off's parasitics fell
 from 234.1 to 186.7 ps, since its reset path now passes the lane's two
 new gates, and its worst hold at FF rose from 29.2 to 49.8 ps.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 still hold.
@@ -123,7 +330,7 @@ The items below are open. The known limits of release 1.4 still hold.
 
 
 ====================
-2 Release 1.4
+3 Release 1.4
 ====================
 
 Release 1.4 is revision B: a new layout of release 1.3's function, with
@@ -134,7 +341,7 @@ layers alone. It also fixes the layout findings that releases 1.2 and
 plan, pipeline, latency and function are those of release 1.3, and one
 layout signs off at 1.05 GHz and at 1.2 GHz.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6, 9, 10, 11 and
@@ -175,7 +382,7 @@ Views                every view of both grades rebuilt in ``views/`` and
                      ``views/1200/``, with the spare list
 ===================  =====================================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.4 is commit 53f68aa. It is signed off by ``make signoff
@@ -213,7 +420,7 @@ vertical table. The worst hold path at FF is a shift path; the request
 and fill port paths keep more than the 5.1 ps of release 1.3. The
 spares add about 0.3 uW of leakage at TT.
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.3 below still hold where they concern the
@@ -243,10 +450,10 @@ allowance). In addition:
 
 
 ====================
-3 Release 1.3
+4 Release 1.3
 ====================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below. Specification section 15 derives them and
@@ -283,7 +490,7 @@ Documents            interface 3.2, specification 15, integration notes, design 
                      (E1 to E4 and the review of the ECO), run records 019 to 021
 ===================  =====================================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
@@ -319,7 +526,7 @@ The worst setup into the channel registers at 0.832 ns moved by at most
 1.2 ps in any lane, and the clip registers keep +51.6 ps or more at SS.
 Hold at FF rose 0.3 ps with the incremental route.
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
@@ -343,10 +550,10 @@ The limits of release 1.2 below still hold. In addition:
 
 
 ====================
-4 Release 1.2
+5 Release 1.2
 ====================
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -377,7 +584,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -418,7 +625,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -444,11 +651,11 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 4.2).
+  commit lacks or predates (section 5.2).
 
 
 ====================
-5 Release 1.1
+6 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -458,7 +665,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -485,7 +692,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -516,7 +723,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -543,7 +750,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-6 Release 1.0
+7 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -553,7 +760,7 @@ of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
 rebuilds and signs it off again.
 
-6.1 Release contents
+7.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -582,7 +789,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -611,7 +818,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-6.3 Known limits
+7.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.

@@ -41,7 +41,9 @@ as an ECO on a routed release and then folded into the sources. The
 clip flag of release 1.3 in result bit 31 (section 5) was made as an ECO
 of every layer (section 15) and folded in run 023. The clip flag mask of
 release 1.5 (section 5) was made as a metal-only ECO on release 1.4
-(section 17) and folded in run 029.
+(section 17) and folded in run 029. The layout that this document
+describes is revision C's (release 1.6), a new layout of that function
+(runs 031 and 032).
 
 The pipeline never stalls. Every stage advances every cycle, and a stage
 without a pixel request is a bubble. Fill writes into the texel store use
@@ -560,30 +562,86 @@ registers that capture their read data, which the table counts as the
 macro clock lead. The lead of a macro is the mean clock arrival at its
 own read registers less the arrival at its clock pin, at SS.
 
-The lead is set after the clock tree, in two steps. First each macro's
-clock inverter moves up the tree, one buffer at a time and at most three
-times, with the upper net's driver sized up to BUFx16f where the slew
-aim needs it. A macro still short of its aim after the walk then hangs
-its inverter on one of the two nets above its driver through a buffer
-of its own (BUFx2 to BUFx6f), placed on a free legal site at the tap,
-beside the inverter or halfway between. Every step and every trial
-buffer is timed on both halves of the macro's paths at SS. A choice is
-acceptable when the write half keeps its floor and the read half the
-setup margin of 10 ps, and among acceptable choices the lead nearest the
-aim is taken. Where no choice is acceptable, the one with the most slack
-on the worse half is taken. Before the leads are chosen, the LVT and RVT
-cells of either half under its target take their SLVT twin, so that no
-lead is bought from a write half that a threshold swap would give back.
-The aims and floors are listed below.
+The lead is set after the clock tree, on placement estimates at SS. Every
+step and every trial is judged on both halves of the macro's paths, the
+worst write into the macro and the worst read out of it, and the steps
+run in the order below.
 
-==========================  ========  ===========  ===========
-Macros                      Lead aim  Write floor  Read margin
-==========================  ========  ===========  ===========
-Vertical tables             55 ps     60 ps        10 ps
-Texel and horizontal        40 ps     10 ps        10 ps
-==========================  ========  ===========  ===========
+Before any lead is chosen, the LVT and RVT cells of either half under
+its acceptance (below) take their SLVT twin, so that no lead is bought
+from a write half that a threshold swap would give back.
 
-A vertical table's read half needs about 20 ps of lead from its own
+The sum of a macro's two halves does not depend on the lead. It rises
+with the clock arrival at the macro's read registers less the arrival
+at the register that launches its worst write, so a write register on
+a late branch costs both halves. That register may therefore take its clock from a net
+higher up its own clock chain, one net at a time. It never passes a
+clock gate on its chain, so it stays behind the gates that it had, and
+it never rises above the lowest net that it shares with the macro's
+read registers. It climbs while its clock net stays within 47 ps and
+its own input paths keep 25 ps, and it takes the net that gains the
+write half most, by more than 1 ps. Only the register of the worst
+write is moved for each macro. Trial F, which moved up to four
+registers for each macro, ended row pair 0's table at 66.5 / 27.3 ps
+(write / read) at the estimate and failed the ECO's hold floor (run
+031).
+
+Each macro's clock inverter then moves up the tree, one buffer at a
+time and at most three times, while its lead is short of the aim. The
+driver of the upper net is sized up to BUFx12 and then BUFx16f where
+its slew passes 50 ps, and a step stands only where the macro ranks
+better after it.
+
+A macro that is still not accepted hangs its inverter on a tap net
+through a lead buffer of its own. The taps are the two nets above the
+inverter's driver and every ungated net from the lowest net common to
+the worst write register and the read registers down to those
+registers, so that the lead keeps the clock path that both halves
+share. A net behind a clock gate is never a tap, because it would gate
+the macro's clock. Each tap is first tried with a BUFx3 beside the
+inverter. The three best taps are then tried on free legal sites at the
+tap's driver, halfway to the inverter and beside it, each with BUFx2,
+BUFx3, BUFx4 and BUFx6f. A trial whose tap net or buffer output net
+passes 47 ps at the estimate, the 50 ps aim less 3 ps, is dropped.
+After legalization a lead buffer whose input or output net passes
+50 ps stops the stage.
+
+A choice is accepted when both halves keep 25 ps at the estimate, the
+floor of 20 ps that every half must keep after routing plus an
+allowance of 5 ps for the routed wires. Among accepted choices a
+vertical table prefers one whose write half reaches its aim of 60 ps,
+and then the larger read half. Without such a choice it takes the
+larger of its worse halves. Every other macro takes the lead nearest
+its aim. Where no choice is accepted, the one with the larger worse
+half is taken. The aims, the acceptance and the floor are listed
+below.
+
+=====================  ========  =========  ================  ================
+Macros                 Lead aim  Write aim  Each half at the  Each half after
+                                            estimate          routing
+=====================  ========  =========  ================  ================
+Vertical tables        55 ps     60 ps      25 ps             20 ps
+Texel and horizontal   40 ps     none       25 ps             20 ps
+=====================  ========  =========  ================  ================
+
+The floor after routing, and 66 ps for the sum of row pair 0's two
+halves (release 1.3's figure), are judged at 0.832 ns at SS on
+sign-off's parasitics in both grades by the project's macro halves
+check.
+
+Both halves are held at the estimate because the routed halves move by
+several picoseconds from it. Release 1.4 accepted a read half of 10 ps
+there, and lane 3's table ended at 63.2 / 19.7 ps in run 025, while row
+pair 1's vertical table moved from 30.4 / 37.6 ps at the estimate to
+41.8 / 36.3 ps routed (design review C2). The taps on the ungated
+chains come from row pair 0's table in release 1.4, whose lead buffer
+tapped another branch than the table's registers and lost 17.6 ps of
+common-path pessimism removal over the two halves (design review DR82).
+The allowance was passed once in the trials, when bank 7 lo's read half
+fell from 31.7 ps after the leads to 25.1 ps routed in trial c9 (run
+031). It stays at 5 ps (design review DR99).
+
+A vertical table's read half needs about 30 ps of lead from its own
 path. The worst read of row pair 1 before revision B (run 024) counts
 as follows at 0.832 ns::
 
@@ -593,18 +651,34 @@ These are the half period, the setup uncertainty with the duty-cycle
 allowance (48 + 30 ps), the derated macro clock-to-output, the rotation
 select and the fan-out to eight copies (an AO221x2 of 57.7 ps at 63 ps
 of slew among them), the register setup and the common-path pessimism
-removal, before any clock skew. The read reaches the 10 ps margin with
-about 20 ps of lead.
+removal, before any clock skew. The read reaches the 20 ps floor with
+about 30 ps of lead, and the copies placed beside their select gates
+(section 9.4) shorten the fan-out term.
 
-The write half of a vertical table stays short of its 60 ps floor. The
-lead is chosen at the clock tree on placement estimates, before the
-repair, and there the two halves of row pair 0 sum to about 43 ps, where
-they sum to about 73 ps on the routed layout (run 024). No lead then
-meets both the floor and the read margin, so the rule balances the two
-halves at the estimate, and each gains on the routed layout. The
-routed halves of both tables are read at sign-off (design review DR49).
-Until revision B the lead was measured against the mean of all
-registers, and no write half was timed when a lead was set.
+The 60 ps write aim of a vertical table ranks after the acceptance of
+both halves, so a table reaches it only where the sum of its halves
+carries it (design review DR49). The halves of release 1.6 at 0.832 ns
+at SS on sign-off's parasitics are listed below for the macros that
+keep the least (run 032).
+
+======================================  ==========  ==========  ===============
+Macro                                   Write half  Read half   Release 1.4
+======================================  ==========  ==========  ===============
+Row pair 0, vertical table              63.7 ps     23.2 ps     18.0 / 13.6 ps
+Row pair 1, vertical table              37.7 ps     23.3 ps     41.8 / 36.3 ps
+Lane 1, horizontal table                68.7 ps     23.1 ps     87.7 / 46.6 ps
+Lane 2, horizontal table                42.2 ps     22.7 ps     73.1 / 29.7 ps
+Lane 3, horizontal table                47.1 ps     39.4 ps     63.2 / 19.7 ps
+Texel bank 7, lo                        35.3 ps     62.3 ps     57.0 / 67.6 ps
+======================================  ==========  ==========  ===============
+
+Every half keeps at least 22.7 ps, and row pair 0's halves sum to
+86.9 ps. Row pair 0's write half passes the 60 ps aim, and row pair 1's
+stays at 37.7 ps. Until revision B the lead was measured
+against the mean of all registers, and no write half was timed when a
+lead was set. In release 1.4 a choice was accepted with the write half
+at its floor and the read half at 10 ps, the taps were only the two
+nets above the inverter's driver, and no write register moved.
 
 Hold at the macro pins is checked against the falling edge half a period
 before the launching rising edge, and at the read-data registers against
@@ -1006,6 +1080,33 @@ in the south half, beside their lanes. The west edge gives each of its
 corners. The pin order for both edges is written by the project.
 
 
+9.4 Read copies of the vertical tables
+--------------------------------------
+
+Each rotation select of a vertical table drives eight held copies of
+its tap, one for each read register that the filter takes it from. The
+placer spreads these copies along the filter, away from their select
+gate. The wire belongs after the copies, because the read half of the
+table's path has half a period less the duty-cycle allowance and the
+setup uncertainty (78 ps at 0.832 ns), while the copies' own loads have
+a whole period. In release 1.4 the block's worst path was row pair 0's
+read through an AO221x2 select whose eight copies lay over 53 um, and
+that select took 60.8 ps at 70 ps of output slew (run 027).
+
+After legal placement, every held copy of a vertical table that lies
+farther than 15 um (Manhattan) from the gate that drives its D is
+placed on that gate's location, and the placement is legalized again.
+The step moves only the copies. The layout of record, trial E of run
+031, moved 105 of them.
+
+The plan's alternative, a buffer on each select net whose loads span
+more than 15 um, was built in the trials up to D and is not used. Trial
+D ended row pair 0's table at 35.2 / 19.7 ps (write / read, sum
+54.9 ps) and trial E, with the copies beside their gates and no select
+buffer, at 63.7 / 23.2 ps (sum 86.9 ps), both at 0.832 ns at SS on
+sign-off's parasitics (run 031).
+
+
 ==============
 10 Power grid
 ==============
@@ -1221,10 +1322,11 @@ trunk east along the middle band, with branches north and south into the
 bank channels and the east region, and is balanced to every flip-flop.
 Every macro clock pin, behind its wrapper inverter, is then hung higher
 on the tree, or through a lead buffer of its own, so that it leads its
-own read registers by about 40 ps, 55 ps at the vertical tables
-(section 6.3). ``clk_fill`` drives only the FIFO write side, the
-fill-side flush logic and its synchronizers at the west end. The request
-and result port registers are not gated (section 6.2).
+own read registers by about 40 ps, 55 ps at the vertical tables, and
+the register of each macro's worst write may take its clock higher up
+its own chain (section 6.3). ``clk_fill`` drives only the FIFO write
+side, the fill-side flush logic and its synchronizers at the west end.
+The request and result port registers are not gated (section 6.2).
 
 Synthesis merges the wrappers' inverters, so the flow gives each macro
 an inverter of its own beside its clock pin. Each takes the smallest LVT
@@ -1237,22 +1339,145 @@ inverter loads the net above it and moves the lead. Where an inverter's
 input is over the slew aim, the ECO sizes up the lead buffer that feeds
 it.
 
+
+11.1 Slew aims
+--------------
+
 The tree is built to a slew aim of 50 ps at SS at every sink, under the
 limit of 60 ps. Routed wires add about 5 ps to most tree nets and up to
-14 ps to the first net of a wide gated tree, so every tree net is then
-held to 40 ps at the placement estimate, its driver sized up where it
-is over, before the leads are set. The slew repair of the tree stage
-and of the ECO sizes tree buffers, lead buffers and clock gates
-(ICGx1 to ICGx5). A clock cell that the repair resizes moves the
+14 ps to the first net of a wide gated tree, and sign-off's extraction
+read release 1.4's worst tree pin 7.3 ps over the flow's own (51.7
+against 44.4 ps at SS). Every tree net is therefore held to 40 ps at
+the placement estimate before the leads are set, its driver sized up
+where it is over, and to 42.5 ps on the routed layout in the ECO, which
+is the 50 ps aim less that gap, rounded down. The aims of each step are
+listed below, at SS but for the limit.
+
+=====================================  =======  ============================
+Step                                   Aim      Slew read on
+=====================================  =======  ============================
+Tree builder, every sink               50 ps    placement estimate
+Every tree net, before the leads       40 ps    placement estimate
+Lead and write register trials         47 ps    placement estimate
+Lead buffer nets, after legalization   50 ps    placement estimate
+ECO, every tree net                    42.5 ps  the flow's routed extraction
+Clock tree check, every pin            50 ps    sign-off's parasitics
+Limit, every pin, corner and mode      60 ps    sign-off's parasitics
+=====================================  =======  ============================
+
+The lead and write register trials keep only 3 ps under the 50 ps aim,
+and not the tree's own 40 ps, because a tap held to 40 ps found no lead
+for row pair 0's vertical table (trial c5, run 031). No step repairs
+the tree to 40 ps again after the leads, so a net that a lead or a
+moved write register loads to 47 ps at the estimate reaches routing
+that way, and the ECO's repair takes it on the routed layout (design
+review DR95).
+
+The slew repair of the tree stage and of the ECO sizes tree buffers,
+lead buffers and clock gates (ICGx1 to ICGx5), and the ECO may also
+take BUFx24 on a routed net. In each ECO round the repair runs up to
+four passes, because a larger driver loads the net above it, which the
+next pass takes. A clock cell that the repair resizes moves the
 arrivals of its branch, so an ECO round that resizes one repairs setup
-and hold again in the same round (design review DR75).
+and hold again in the same round (design review DR75), after the
+macros behind it are judged (section 11.3). A tree pin that the ECO
+leaves over 42.5 ps is reported and does not stop the stage.
 
 Clock slew must stay within 60 ps at every pin of both trees (buffers,
 clock gates, wrapper inverters and clock pins), at every corner and in
 both modes. Slew is largest at the slow corner, so the tree is built to
-meet the limit there. The project's clock slew script reads the slew at
-every such pin of the final layout, at every corner and mode, and fails
-where one is over.
+meet the limit there. The project's clock tree check reads the slew at
+every such pin of the final layout, at every corner and mode, on
+sign-off's parasitics. It fails where a pin is over 60 ps, or over the
+50 ps aim at SS. It also fails where a corner has no extraction newer
+than the layout, and where any warning is given when the parasitics
+are read, because such warnings show that the parasitics belong to
+another layout (design review DR90 and DR91).
+
+On release 1.6's layout the flow reads its worst tree pin after the
+ECO at 44.5 ps (``clkbuf_2_1__f__008789_/A``), over the ECO's aim of
+42.5 ps, and the clock tree check reads 44.9 ps there on sign-off's
+parasitics, the worst pin of the layout (runs 031 and 032). The skew of
+``clk_core`` at SS is 67.8 ps, against 38.1 ps in release 1.5, and
+the port registers stay within 14.1 ps of the mean (run 032).
+
+
+11.2 Far loads of gated branch nets
+-----------------------------------
+
+A branch net of a gated tree whose loads lie far from its driver reads
+well over its placement estimate once routed, and a larger driver does
+not mend a wire that long. Release 1.4's worst tree pin, 51.7 ps at SS
+on sign-off's parasitics, was the input of a leaf buffer on such a net,
+behind a BUFx24 (design review C1).
+
+After the tree is held to 40 ps, the far loads of such nets take a
+driver of their own. A net is split when its driver is a tree buffer
+behind a clock gate, the driver of the net above is a tree buffer too,
+and every load is a tree buffer. Its loads that lie farther than 30 um
+(Manhattan) from its driver move to a sibling of that driver, of the
+same cell, on the net above. The sibling is placed halfway from that
+net's driver to the far loads' centroid, so the far loads keep their
+number of stages and the long wire is cut in two. A net whose loads
+all lie far keeps them, since its driver would be left without a load.
+The tree's slews are then repaired to 40 ps again. The layout of record
+split two nets (trial E, run 031).
+
+The first net of a gated tree, which the root buffer behind the clock
+gate drives, is never split, because the net above it is the gate's
+output. That is the kind of net that C1 named. The split also has no
+fanout bound and gives all far loads to one sibling at their centroid,
+so loads on opposite sides of the driver average to a place near it and
+their span is not cut. Wider splits were tried and left. Trial c1,
+which split every tree net over 30 ps, made 50 splits and raised the
+skew from 34.5 to 67.7 ps with a tree pin at 56.2 ps. In trial c2,
+which split the first nets of gated trees too, a sibling on a clock
+gate's output reached 71.4 ps (run 031). The fix of C1, a bounded span
+and fanout on each first net with buffers at the centroids of its
+leaves, is therefore built only in part (design review DR89).
+
+
+11.3 Clock cells changed after the leads
+----------------------------------------
+
+The leads are set on placement estimates, and every later change of a
+clock cell behind a macro moves the macro's halves. In release 1.4's
+trials the ECO's clock cell rounds took setup from 15.6 to 8.6 to
+0.2 ps and hold at FF from 7.5 to 3.7 ps with nothing to restore them
+(design review C3).
+
+In each ECO round, after the tree's slew repair, every clock cell whose
+size changed is matched to the macros behind it. A cell is behind a
+macro when it drives a net on the clock chain of the macro's clock pin,
+of the register of its worst write or of one of its read registers.
+All 22 macros are then timed again, both halves at SS and the hold of
+the macro pins at FF. A change after which a macro behind it has a half
+under 20 ps, or hold under 5 ps, and more than 0.5 ps worse than before
+the round, is undone, unless the undo would leave its net over the
+50 ps aim, in which case it is kept for slew. The macros are timed
+again after the undos, up to four times. Every change is written to
+``reports/clock_cell_changes.txt`` of the layout with its round, cell,
+sizes and verdict (kept, undone or kept for slew), and for each macro
+behind it the write, read and hold slack before the round, with the
+change and as kept. The setup and hold repair of the round follow. In
+release 1.6 the ECO resized eight clock cells in its first round, five
+of them behind 13 macros. None took a half under 20 ps, the lowest
+being row pair 0's read at 26.0 ps in the flow's reading, so all were
+kept (run 032).
+
+The check leaves the gaps below open.
+
+* Its hold leg times the macro pins' half-cycle paths, which keep 318
+  to 383 ps at FF (trial c9, run 031), so it cannot fail. Register hold
+  below a changed cell is repaired in the same round and held by the
+  ECO's hold floor of 6 ps (design review DR92).
+* A cell is found behind a macro only through the macro's clock pin,
+  its worst write register and its read registers, so a resize on the
+  branch of another of its write registers is not judged (design review
+  DR93).
+* An undo is judged against the 50 ps aim and not the ECO's 42.5 ps, a
+  change that one round undid can come back in the next, and no lead is
+  set again where a change fails (design review DR94).
 
 
 ==============
@@ -1292,6 +1517,9 @@ quarter. Sign-off judges the cosited 8K workload only.
 13 Budgets
 ===========
 
+13.1 Size
+---------
+
 The first synthesis at LANES = 2 counted 30,036 cells with 4,085 um2 of
 standard cells (first synthesis run record). That is below the threshold
 of about 37,000 in the sizing rule of section 1, so the block is built at
@@ -1317,10 +1545,122 @@ cells. Tree, repair and hold buffers add about 5,000 instances in layout,
 which brings the block to about 60,000. These figures are estimates until
 the synthesis at LANES = 4.
 
-SLVT cells are held to at most 32 % of all cells and LVT is unrestricted.
-The multipliers of the vertical passes are the densest logic and the main
-user of the SLVT share.
 
+13.2 Timing repair margins
+--------------------------
+
+Setup is repaired at SS and hold at SS and FF, each to a margin over
+its bar, because every later step takes back part of what the one
+before it gave. The margins of each step are listed below.
+
+=====================================  =======  =================  =================
+Step                                   Setup    Hold               Swaps to SLVT
+=====================================  =======  =================  =================
+Repair after the clock tree            0 ps     8 ps               paths under 0 ps
+Repair on global routes                15 ps    8 ps               paths under 15 ps
+ECO rounds, routed extraction          23 ps    8 ps, floor 6 ps   paths under 25 ps
+Region recovery in the ECO             20 ps    none               none
+Leakage recovery after the ECO         23 ps    floor 6 ps         none
+=====================================  =======  =================  =================
+
+After the clock tree the repair aims at zero, because its own sizing
+grew the area with the margin that it was given and took the middle
+band and the east over their budgets at 1.2 GHz. The repair on global
+routes then gives 15 ps (10 ps up to release 1.5), so that the routed
+paths start the ECO near its margin. The region recovery keeps 20 ps at
+the output of every cell that it sizes down (section 9.2).
+
+The ECO's setup margin is the revision's goal of 20 ps at SS at
+0.832 ns plus the gap between the flow's reading and sign-off's. In
+trial D the flow read the worst macro read half at 22.3 ps and the path
+report on sign-off's parasitics at 19.7 ps (run 031), so::
+
+    20 + (22.3 - 19.7) = 22.6 ps, taken as 23 ps
+
+Release 1.4's ECO repaired to 0 ps, and its clock cell rounds took
+setup from 15.6 to 0.2 ps with nothing to restore it (design review
+C3). Hold is repaired to 8 ps and must stand at 6 ps or more at SS and
+FF after the ECO, so that a metal-only change after release cannot take
+the last picoseconds of the shift paths.
+
+Before the first ECO round and in every round that repairs setup, the
+LVT and RVT cells of paths under 25 ps at SS take their SLVT twin
+(12 ps up to release 1.5). The swaps reach 2 ps past the repair's
+margin, so that the repair sizes and buffers only what the flavour
+alone cannot give, and the leakage recovery of section 13.3 takes back
+what the paths do not need.
+
+
+13.3 Threshold voltages and leakage recovery
+--------------------------------------------
+
+SLVT cells are held to at most 32 % of all cells and LVT is
+unrestricted. An SLVT cell is about a fifth faster than its LVT twin at
+SS and has the same footprint and pins, so a swap changes no wire and
+no area. The multipliers of the vertical passes are the densest logic
+and the main user of the share. Revision C keeps the share below
+release 1.4's 28.26 % (14,998 of 53,066 cells), and the project's SLVT
+check fails at or above it. The flavours are used as listed below.
+
+==================================  ====================================================
+Cells                               Flavour
+==================================  ====================================================
+Spare cells                         LVT (section 16)
+Macro clock inverters               LVT, INVx11 (section 11)
+Buffers of the placement repair     LVT or SLVT, no RVT buffer or inverter
+Hold repair                         RVT delay cells allowed
+Cells on paths under a margin       LVT or RVT to SLVT by the flow's swaps before each
+                                    repair, under a cap of 30 % (section 13.2)
+Cells of the macro halves           LVT or RVT to SLVT before the leads (section 6.3)
+The router's repairs                every cell keeps its flavour
+After the last ECO round            SLVT back to LVT where the paths keep their margins
+==================================  ====================================================
+
+The swaps run ahead of each repair and aim past its margin, so they
+leave many cells in SLVT that the final paths do not need. After the
+last ECO round the leakage recovery gives those back. Its candidates
+are the SLVT cells with an LVT twin, other than tree cells, macro clock
+cells, clock gates, delay and hold cells and spares, whose worst pin
+keeps more than 28 ps of setup slack at SS, the ECO's margin of 23 ps
+plus 5 ps. They take their LVT twin in batches of 1,500, the most slack
+first. After each batch, every cell of the batch on a path that now
+ends under 23 ps of setup at SS, or under the hold floor of 6 ps at SS
+or FF, takes SLVT back, and the paths are timed again, up to eight
+times. A batch that adds a pin over its slew or load limit is undone
+whole and tried again in halves, down to 12 cells.
+
+The leakage at TT that the recovery records is the sum over the
+standard cells of each cell's mean over its leakage states in the TT
+libraries. The libraries give each state once for ``VDD`` with its
+value and once for ``VSS`` with 0, so only the ``VDD`` entries are
+averaged, and the figure is written in uW (design review DR97). The
+ECO's figures hold the share and the leakage before and after the
+recovery, and the number of cells swapped and taken back. Those of
+the layout of record are listed below (trial E, run 031).
+
+=============================================  ==========  ==========
+Figure                                         Before      After
+=============================================  ==========  ==========
+SLVT share, flow's count                       27.6 %      13.3 %
+Standard cells' leakage at TT, flow's sum      293.8 uW    185.8 uW
+Cells kept in LVT                                          7,800
+Cells taken back to SLVT                                   7,215
+=============================================  ==========  ==========
+
+On the final netlist the SLVT check reads 13.27 % of 54,303 cells, and
+sign-off's leakage at TT, which counts the macros, is 2.96 mW against
+release 1.5's 3.05 mW (run 032).
+
+The recovery takes back only the batch's cells that lie on a path under
+a margin. A swapped cell that only loads a net of such a path, through
+a side input, is not found, and no last check over every endpoint
+follows the batches. On trial c9's finished layout the recovery left
+three endpoints under 20 ps worse than before, the worst from 19.3 to
+18.4 ps (design review DR96). On the layout of record the flow reads
++23.0 ps of setup at SS after the recovery, against +23.8 ps before it
+(run 031), so no endpoint ends under the margin in its reading, but the
+endpoints were not compared one by one with their slack before the
+recovery.
 
 ==========================
 14 Speed grade of 1.2 GHz
@@ -1451,9 +1791,10 @@ registers' mean, so its read half keeps 31.3 ps and its write half
 the lead was measured against the mean of all registers, from which the
 table's own registers lie far, and the write half was not timed. From
 revision B each lead is measured on the macro's own read registers and
-judged on both halves, with a write floor of 60 ps at the vertical
-tables and 10 ps at the other macros (section 6.3).
-The stage registers were not moved and no register was duplicated,
+judged on both halves. Revision B kept a write floor of 60 ps at the
+vertical tables and 10 ps at the other macros, and from revision C a
+lead is accepted only with 25 ps on both halves at the estimate
+(section 6.3). The stage registers were not moved and no register was duplicated,
 since the classes met without it.
 
 The results at SS at 0.832 ns on sign-off's parasitics are listed below
@@ -1753,7 +2094,11 @@ later stage the flow compares the layout with the record and with the
 grid, and fails on any difference. It checks the count, the cell type
 with its threshold flavour, the location and orientation, FIRM and
 dont_touch, every input on its cluster's tie net, every output open but
-the TIELO's, and no other pin on a tie net.
+the TIELO's, and no other pin on a tie net. The floorplan check and the
+views judge the final layout by the same rules. A spare that the use
+record leaves out must be wired exactly as placed, and a tie net that
+reaches a pin outside its cluster's spares, or a port, fails both
+(design review DR98).
 
 A metal-only ECO writes a second record, of the spares that it uses.
 Each line holds the instance, its use (one word of lower-case letters,
@@ -1852,8 +2197,11 @@ cells, and no spare use record is set, so every check expects all 528
 spares on their ties. A spare use record applies only to the layout of
 a metal-only ECO. Release 1.5 used 19 spares for the mask and left 509
 (section 17), and its ``spares.txt`` names each spare's use or
-``left``. Revision C places the grid of sections 16.1 and 16.2 again
-with every spare unused.
+``left``. Revision C's layout places the grid of sections 16.1 and
+16.2 again, 528 spares in 36 clusters and 8 channel sets, and every
+spare in it is unused and on its ties. Its ``spares.txt`` lists all 528
+as ``left``, and the reach is 19.5 um in the band and 20.4 um in the
+east (run 032).
 
 
 
@@ -1967,11 +2315,12 @@ testbench and vector files now equal release 1.5's patched copies (run
 sign-off's equivalence compares the final netlist with the folded RTL.
 The patches, the ECO stage, its configurations and the proof against
 release 1.4 are gone, and release 1.5 is rebuilt from its own commit.
-``views/`` and ``views/1200/`` hold release 1.5's views until revision
-C is laid out. The spare use record, the listing of moved nets and the
+Release 1.5's views were in ``views/eco2/`` and ``views/eco2/1200/`` at
+that commit, and ``views/`` and ``views/1200/`` now hold release 1.6's.
+The spare use record, the listing of moved nets and the
 proof of a netlist against a reference netlist stay for the next
 metal-only ECO (section 16.5).
 
 Row pair 0's vertical table keeps 31.6 ps for its two halves at
-0.832 ns in release 1.5 (design review DR82), and its fix waits for the
-layout of revision C.
+0.832 ns in release 1.5 (design review DR82). Revision C's layout gives
+it 63.7 / 23.2 ps, 86.9 ps summed (sections 6.3 and 9.4, run 032).
