@@ -109,8 +109,9 @@ path report, 22.7 ps, is lane 2's read.
 3 Clock cell changes after the leads
 ====================================
 
-The ECO resized eight clock cells behind macros in its first round, and
-none of them took a half under 20 ps, so all were kept
+The ECO resized eight clock cells in its first round. Five of them have
+macros behind them (13 macro entries in all), and three have none; no
+change took a half under 20 ps, so all were kept
 (``runs/032/clock_cell_changes.txt``). For example::
 
     1  clkbuf_leaf_2_clk_core  BUFx16f -> BUFx24  kept  u_coefficient_store.g_pair[0].u_vertical.u_ram
