@@ -51,8 +51,8 @@ vertical tables stand beside their select gates, the register of each
 macro's worst write may take its clock higher up its chain, and the
 lead taps lie on the ungated chains of the write and read registers,
 with a lead accepted only with 25 ps on both halves at the estimate.
-Far loads of gated branch nets get drivers of their own, the ECO holds
-the tree to 42.5 ps, judges every clock cell change on the macros
+Far loads of gated branch nets get drivers of their own, the ECO sizes
+tree nets over 42.5 ps up (its own worst pin stays at 44.5 ps), judges every clock cell change on the macros
 behind it and repairs to 23 ps, and a leakage recovery gives the SLVT
 cells that the paths do not need back to LVT (specification sections
 6.3, 9.4, 11 and 13).
