@@ -148,7 +148,11 @@ steps after the sign-off (place, equiv, early, floorplan and
 simulation) and the model's tests were not run in this run. The kept
 ECO rules (the spare use record, ``make net-changes`` and ``make
 equiv-reference``) were not run on the folded tree, and their probes
-on bad inputs are left to a later run. ``make equiv-frozen`` was not
-run. It still proves a netlist against the RTL of 6d9dfe0, the fold of
-ECO 1, which has no clip flag mask, so against the folded RTL it would
-differ on a clip control packet.
+on bad inputs are left to a later run (run 030).
+
+After this record was written, ``make equiv-frozen`` was moved from the
+RTL of 6d9dfe0, the fold of ECO 1, which has no clip flag mask, to that
+of 17dd9ad, the fold of ECO 2 (commit 25ec474). On the synthesis of
+the folded RTL in the working build it gave::
+
+    equiv: build/synth/chroma_sampler.v against the RTL of build/frozen/17dd9ad/design.json: equivalent (exit 0)

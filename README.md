@@ -359,7 +359,7 @@ Closed:
 - The own checks read only the parasitics of their own layout and fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031); the leakage figure takes the libraries' VDD entries (DR97).
 - The fold of ECO 2 (commits 17dd9ad and 40b2e90): `rtl`, `tb`, `model` and `tests/cases` equal the copies that `make eco2-sources` patches at 4ca04ff, and the testbench and the four vector files equal the locked ones (run 029).
 - Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
-- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023) and release 1.5's clip flag mask at 17dd9ad (run 029).
+- RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023) and release 1.5's clip flag mask at 17dd9ad (run 029); `make equiv-frozen` proves the synthesized netlist against the RTL of 17dd9ad (equivalent, run 029).
 - Testbench of 12 runs written from the interface, release 1.5's patched bench, in the sources and locked; on the folded RTL it passes at both periods, with coverage 100 % and every drawn mutant caught at 1.05 GHz (run 029).
 - Revision B's layout with spare cells, signed off in both grades from a clean checkout of 53f68aa (run 026), recorded in run 025.
 - Spare cells: 36 clusters and 8 channel sets, checked after every stage and on the placed and final layouts, all 528 listed as `left` in `views/spares.txt`.
@@ -376,7 +376,6 @@ Open or weak:
 - The skew of `clk_core` at SS rose from 38.1 to 67.8 ps, and its mean arrival from 287.3 to 316.6 ps, which the texture unit must follow (integration notes 0.1). The cell area grew by 39.9 um2 with the higher repair margins, not broken down further, and the middle band and the east stand at 69.9 % of 70 %.
 - Run 032 ran the 1.05 GHz configuration in a second clone on a copy of the build's files, not through `make signoff` in the working build, and made no drop breakdown by level.
 - The rules kept for the next metal-only ECO (the spare use record, `make net-changes`, `make equiv-reference`) were fed release 1.5's files and bad copies in run 030, not revision C's layout.
-- `make equiv-frozen` still proves against the RTL of 6d9dfe0, which has no clip flag mask, and was not run after the fold.
 - The clip flag mask has no bench run of its own; its cases sit in the config and reset_core runs and in the vectors, since sign-off takes at most 12 runs. A clip control packet in flight when the core reset starts is covered by random traffic only.
 - The channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer.
 - The older releases rebuilt from their commits fail the lock check against today's lock: 1.5 and 1.4's configuration at 4ca04ff on the testbench, clip.vec and config.vec (run 029), 1.3 and 1.2 on the testbench and four vector files, and 1.1 on six files (run 023). Their figures stand as their release runs recorded them.
@@ -424,7 +423,7 @@ failed`.
 | `make signoff-quick` | sign-off's slack and electrical checks alone, for trial layouts; the path report and the own checks can read its parasitics |
 | `make paths` | the worst paths of each class from sign-off's parasitics, for the run records |
 | `make ir-layers`, `make ir-report` | the static drop by routing and via level at the worst pins (router's analysis), and by macro and region with a drop map of each rail (sign-off's drop files) |
-| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of commit 6d9dfe0, the fold of ECO 1, which has the clip flag and no mask |
+| `make equiv-frozen` | proves the synthesized netlist equal to the RTL and to the RTL of commit 17dd9ad, the fold of ECO 2 (equivalent on the folded RTL's synthesis, run 029) |
 | `make equiv-reference`, `make net-changes`, `make lane-paths` | for a later metal-only ECO: the proof of its netlist against `REFERENCE_NETLIST` at `scan_en` 0 outside the bits in `ECO_CHANGED_BITS`, the nets whose wires it changed, by cause, from `NET_CHANGES_ECO` and `NET_CHANGES_EDITS`, and the worst S10 and S11 paths of each lane at SS and FF on sign-off's parasitics; the ECO names its record of used spares in `SPARE_USE_RECORD` |
 | `make checks` | the project's own checks: clock tree slew and skew, SLVT share, both halves of every macro, utilization, withdrawn macro, scan shift, four-state reset, and the floorplan and scan targets with the spare clusters on the final layout |
 | `make spare-picture` | the final layout with the spare clusters framed |
