@@ -1492,11 +1492,11 @@ DR83 to DR87 are its findings, all fixed before the recorded run.
 
 The plan of revision C folds ECO 2 into the sources and takes the
 layout findings DR49, DR53, DR81 and DR82 into a new layout of release
-1.5's function. It was reviewed by a reviewer who had no part in it and
-read the requirements, the plan and, for facts, the specification, this
-review, the run records of releases 1.4 and 1.5, the lead code, the
-layout settings, the make files and the sign-off configurations. The
-reviewer worked the fold and the lock, the chain of equivalences from
+1.5's function. An independent review of the plan read the
+requirements, the plan and, for facts, the specification, this review,
+the run records of releases 1.4 and 1.5, the lead code, the layout
+settings, the make files and the sign-off configurations. The review
+worked the fold and the lock, the chain of equivalences from
 the ECO netlist to the folded RTL, the +20 ps setup goal against run
 025's path classes and macro halves, the +60 ps goal at 0.952 ns, the
 leakage swaps against hold and the middle band's room for select
@@ -1595,9 +1595,9 @@ clean checkouts, and the rows name them.
        (``runs/032/clock_cell_changes.txt``) and sign-off's slack in
        both grades, run 032
 
-The revision as built, its placement, clock tree, lead and ECO code,
-settings, make rules and own checks, was then read by a second
-reviewer with no part in it. The reviewer worked cases with the
+An independent review of the revision as built then read its
+placement, clock tree, lead and ECO code, settings, make rules and own
+checks, but not its documents. The review worked cases with the
 router's timer on copies of trial c9's placed, clock tree, finished and
 final layouts and on trial c4's final layout and extraction. DR88 to
 DR99 are its findings. DR90, DR91, DR97 and DR98 were fixed before the
@@ -1751,8 +1751,9 @@ their fixes.
      - the clock tree check and ``reports/clock_cell_changes.txt``,
        run 032
    * - DR95
-     - The lead, walk and write register trials accept 47 ps at the
-       estimate, while the tree's own aim before routing is 40 ps,
+     - The lead and write register trials accept 47 ps at the estimate
+       (the walk 50 ps, and 47 ps in trial c9), while the tree's own aim
+       before routing is 40 ps,
        because routed nets read 5 to 14 ps higher, and no step repairs
        the tree to 40 ps after the leads. In trial c9,
        ``clknet_leaf_11_clk_core``, row pair 0's inverter net after the

@@ -34,8 +34,8 @@ specification.
 
 Release 1.6 is revision C, a new layout of release 1.5's function. ECO
 2's clip flag mask and its copy are part of the sources and are built
-by synthesis as ordinary registers, which are clocked, gated and
-stitched like any other, so the spare cells that release 1.5 wired for
+by synthesis as ordinary registers on an ungated ``clk_core`` leaf
+and stitched like any other, so the spare cells that release 1.5 wired for
 them are free again. The layout is built at the 1.2 GHz constraints and
 signed off in both grades (commit 1f563b2, run 033). It mends row pair 0's vertical table, the clock
 tree and the macro clock leads inside the block (Chroma sampler

@@ -53,21 +53,24 @@ Sources              ECO 2's RTL, model and testbench patches applied to ``rtl/`
                      and vectors (run 029). ECO 2's patches, stage, configurations and
                      the proof against release 1.4 are gone from the head
 Clip flag mask       ``clip_mask`` and ``clip_mask_s11`` synthesized as ordinary
-                     registers on the ungated ``clk_core``, loading through their own
-                     enables, and stitched into the chains
+                     registers on the ungated ``clk_core``, the mask loading through
+                     its own enable and its copy at every edge, and stitched into the
+                     chains
 Spare cells          the grid of release 1.4 placed again, 528 cells, all unused
 Read copies          every held copy of a vertical table farther than 15 um from its
                      select gate placed beside it, in place of the plan's select buffers
 Clock tree           far loads of a gated tree's branch nets below the root on sibling
-                     drivers of their own; the ECO holds every tree net to 42.5 ps, in
+                     drivers of their own; the ECO sizes tree nets over 42.5 ps up, in
                      up to four passes a round (DR53, C1 in part)
 Macro clock lead     the register of each macro's worst write may move up its clock
                      chain; lead taps on the ungated chains of the write and read
                      registers; a lead accepted only with 25 ps on both halves at the
                      estimate, and the vertical tables' 60 ps write aim ranked after it
                      (DR49, DR82, C2)
-ECO                  every clock cell change behind a macro judged on all 22 macros and
-                     undone where a half drops under 20 ps, with its record in
+ECO                  every clock cell change judged on the macros behind it and undone
+                     where a half drops under 20 ps and 0.5 ps below its figure before
+                     the change, or the macro pins' hold under 5 ps at FF, unless the
+                     undo would leave its net over 50 ps; with its record in
                      ``reports/clock_cell_changes.txt`` (DR81, C3); setup margin 23 ps
                      (0 ps before) and threshold swaps to 25 ps (12 ps) before each round
 Repair on global     setup margin 15 ps (10 ps before)
@@ -79,7 +82,7 @@ Own checks           the clock tree check holds every pin to 50 ps at SS, needs 
                      extraction of every corner and fails on a warning when reading it;
                      the new macro halves check holds every half to 20 ps and row pair
                      0's sum to 66 ps at 0.832 ns; the SLVT check fails at or above
-                     28.3 %; the floorplan check and the views fail on a tie net that
+                     28.26 %; the floorplan check and the views fail on a tie net that
                      reaches outside its cluster (DR90, DR91, DR98)
 Sign-off goals       setup at SS at least +60 ps (1.05 GHz) and +20 ps (1.2 GHz), hold at
                      FF at least +5 ps in both modes
@@ -202,8 +205,10 @@ mask's bench cases.
   has no fanout bound, so the fix of C1 is built only in part (DR89).
   The flow's worst tree pin after the ECO reads 44.5 ps, over its own
   aim of 42.5 ps, and the ECO does not stop on it (DR94).
-- The lead screening drops taps at one site and size, and the lead and
-  write register trials accept 47 ps at the estimate (DR88, DR95).
+- The lead screening drops taps at one site and size, leads already set
+  are not judged again after a later lead buffer, the walk stops at its
+  aim while a half is under the floor, and the lead and write register
+  trials accept 47 ps at the estimate (DR88, DR95).
 - The clock cell check cannot fail on hold, finds the cells behind a
   macro only through its worst write register, and judges an undo
   against 50 ps (DR92 to DR94).
@@ -212,6 +217,14 @@ mask's bench cases.
 - Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim
   (DR49).
 - The routing allowance of 5 ps was passed once in the trials (DR99).
+- The rules kept for the next metal-only ECO (the spare use record,
+  ``make net-changes`` and ``make equiv-reference``) were fed release
+  1.5's files and bad copies in run 030, not revision C's layout.
+- The older releases rebuilt from their commits fail the lock check
+  against today's lock (README, releases 1.5 to 1.0).
+- A draw of mutants at another seed than the configured one leaves one
+  survivor, a staged line written during the flush after a reset, which
+  the interface leaves free.
 - The extraction that the own checks read is matched to the layout by
   its time, not by its content (DR90).
 - The 1.05 GHz configuration was recorded in a second clone on a copy

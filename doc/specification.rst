@@ -567,9 +567,11 @@ step and every trial is judged on both halves of the macro's paths, the
 worst write into the macro and the worst read out of it, and the steps
 run in the order below.
 
-Before any lead is chosen, the LVT and RVT cells of either half under
-its acceptance (below) take their SLVT twin, so that no lead is bought
-from a write half that a threshold swap would give back.
+Before any lead is chosen, the LVT and RVT cells of a read half under
+its acceptance of 25 ps (below), and of a write half under the larger
+of that and its write floor (60 ps at the vertical tables), take their
+SLVT twin, so that no lead is bought from a half that a threshold swap
+would give back.
 
 The sum of a macro's two halves does not depend on the lead. It rises
 with the clock arrival at the macro's read registers less the arrival
@@ -638,8 +640,8 @@ chains come from row pair 0's table in release 1.4, whose lead buffer
 tapped another branch than the table's registers and lost 17.6 ps of
 common-path pessimism removal over the two halves (design review DR82).
 The allowance was passed once in the trials, when bank 7 lo's read half
-fell from 31.7 ps after the leads to 25.1 ps routed in trial c9 (run
-031). It stays at 5 ps (design review DR99).
+fell from 31.7 ps after the leads to 25.1 ps routed in trial c9. It
+stays at 5 ps (design review DR99).
 
 A vertical table's read half needs about 30 ps of lead from its own
 path. The worst read of row pair 1 before revision B (run 024) counts
@@ -1095,9 +1097,9 @@ that select took 60.8 ps at 70 ps of output slew (run 027).
 
 After legal placement, every held copy of a vertical table that lies
 farther than 15 um (Manhattan) from the gate that drives its D is
-placed on that gate's location, and the placement is legalized again.
-The step moves only the copies. The layout of record, trial E of run
-031, moved 105 of them.
+placed on that gate's location, and the placement is legalized and
+improved again, which can also move the cells around them. The layout
+of record, trial E of run 031, moved 105 copies.
 
 The plan's alternative, a buffer on each select net whose loads span
 more than 15 um, was built in the trials up to D and is not used. Trial
@@ -1421,7 +1423,8 @@ net's driver to the far loads' centroid, so the far loads keep their
 number of stages and the long wire is cut in two. A net whose loads
 all lie far keeps them, since its driver would be left without a load.
 The tree's slews are then repaired to 40 ps again. The layout of record
-split two nets (trial E, run 031).
+split six nets, all on the second level of their gated trees (trial E,
+run 031).
 
 The first net of a gated tree, which the root buffer behind the clock
 gate drives, is never split, because the net above it is the gate's
@@ -1468,7 +1471,7 @@ kept (run 032).
 The check leaves the gaps below open.
 
 * Its hold leg times the macro pins' half-cycle paths, which keep 318
-  to 383 ps at FF (trial c9, run 031), so it cannot fail. Register hold
+  to 383 ps at FF (trial c9, design review DR92), so it cannot fail. Register hold
   below a changed cell is repaired in the same round and held by the
   ECO's hold floor of 6 ps (design review DR92).
 * A cell is found behind a macro only through the macro's clock pin,

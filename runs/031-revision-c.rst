@@ -85,7 +85,7 @@ C      D with c9's clock stage and the held        row pair 0's lead fell to 54 
        copies beside their select gates            the select buffers stayed; +5.0 ps after the ECO
 E      D with the held copies beside their select  quick sign-off +25.7 ps setup, +6.2 ps hold; every half
        gates, no select buffers, ECO margin        at 22.7 ps or more, row pair 0 63.7 / 23.2 (sum 86.9);
-       23 ps                                       tree 44.9 ps; SLVT 26.2 to 13.3 %
+       23 ps                                       tree 44.9 ps; SLVT 27.6 to 13.3 %
 F      E with four write registers a macro         row pair 0 66.5 / 27.3 ps at the estimate; the ECO left
                                                    hold under its 6 ps floor; stopped
 =====  ==========================================  ==========================================================
@@ -122,6 +122,11 @@ Routed                          +20.2 ps    +2.2 ps     49.3 ps     -
 ECO, after its third round      +23.8 ps    +8.0 ps     44.5 ps     27.6 %
 ECO, after the leakage step     +23.0 ps    +8.0 ps     44.5 ps     13.3 %
 ==============================  ==========  ==========  ==========  ==========
+
+The clock tree stage gave the far loads of six branch nets of gated
+trees, all on the second level below their roots, drivers of their own
+(``clkbuf_split_0`` to ``clkbuf_split_5``), and placed 105 held copies of
+the vertical tables beside their select gates at placement.
 
 The leakage step kept 7,800 of the SLVT cells that it tried in LVT and
 gave 7,215 back to SLVT. The standard cells' leakage at TT, summed from

@@ -18,7 +18,11 @@ of ``runs/signoff.csv`` come from the second clone::
     SIGNOFF PASS chroma_sampler: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The record check has nothing to compare in a run that writes the
-record. The goals passed 8 of 8 in each grade, revision C's among them::
+record. The committed views equalled the rebuild in each grade::
+
+    PASS  rebuilt      13 of 13 items passed
+
+The goals passed 8 of 8 in each grade, revision C's among them::
 
     setup_slack_func_SS_ns  0.025693 (at least 0.02)     1.2 GHz
     setup_slack_func_SS_ns  0.080693 (at least 0.06)     1.05 GHz
@@ -73,8 +77,9 @@ Workload, latency                   4.07 Gpixel/s,    4.07 Gpixel/s,    4.657 Gp
 The cell area grew by 39.9 um2 (0.5 %) and the cell count by 1,237.
 The repair ran at higher margins than in release 1.4 (15 ps on global
 routes and 23 ps in the ECO, against 10 and 0 ps), and the growth was
-not broken down further. The middle band and the east stand at their
-budget of 70 % after the ECO's size-down, as in release 1.4. Power is unchanged within 0.1 mW,
+not broken down further. The middle band and the east stand at 69.9 %
+of their budget of 70 % after the ECO's size-down (release 1.4: 69.9
+and 69.3 %). Power is unchanged within 0.1 mW,
 since the macros draw 95.1 of the 120.8 mW. Sign-off's leakage at TT
 counts the macros, and the standard cells' share, summed from the
 libraries' state tables by the flow, fell from 293.8 to 185.8 uW in the

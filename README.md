@@ -356,7 +356,7 @@ Closed:
 
 - Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3 and C1 to C3, with the open ones listed below) and bit-exact reference model. The specification's body describes revision C as built, and its sections 15 and 17 record how releases 1.3 and 1.5 were built.
 - Revision C's layout (release 1.6, commit 1f563b2), built at the 1.2 GHz constraints, recorded in both grades (run 032) and signed off with the release bars from clean checkouts, SIGNOFF PASS with 30 passed, goals 8 of 8 and own checks 8 of 8 in each grade (run 033): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it with its record (DR81, C3), setup +25.7 ps at 0.832 ns and +80.7 ps at 0.952 ns, hold +6.2 ps at FF, SLVT 13.27 %.
-- The own checks read only the parasitics of their own layout and fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031); the leakage figure takes the libraries' VDD entries (DR97).
+- The own checks fail on parasitics read with a warning, which those of another netlist give, and on a missing extraction, and the floorplan check and the views fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031); an extraction is still matched to its layout by time, not content (open, DR90). The leakage figure takes the libraries' VDD entries (DR97).
 - The fold of ECO 2 (commits 17dd9ad and 40b2e90): `rtl`, `tb`, `model` and `tests/cases` equal the copies that `make eco2-sources` patches at 4ca04ff, and the testbench and the four vector files equal the locked ones (run 029).
 - Metal-only ECO 2 (release 1.5): the clip flag mask from 19 spare cells on the rebuilt release 1.4 database, signed off in both grades (runs 027 and 028) with the frozen base layers, no cell added, removed, moved or resized, and 43 nets rerouted.
 - RTL at four lanes, frozen at commit 01a02c7, with release 1.3's clip flag folded in at 6d9dfe0 (run 023) and release 1.5's clip flag mask at 17dd9ad (run 029); `make equiv-frozen` proves the synthesized netlist against the RTL of 17dd9ad (equivalent, run 029).
@@ -368,7 +368,7 @@ Closed:
 Open or weak:
 
 - C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
-- The lead screening tries each tap at one site and size, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95).
+- The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95).
 - The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
 - The leakage recovery does not find the side loads of a failing path, and no endpoint was compared with its slack before the recovery (DR96).
 - Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim of DR49, which ranks after the 20 ps floor.
