@@ -1597,7 +1597,9 @@ clean checkouts, and the rows name them.
 
 An independent review of the revision as built then read its
 placement, clock tree, lead and ECO code, settings, make rules and own
-checks, but not its documents. The review worked cases with the
+checks, but not its documents; a separate review of the documents
+against the records and the code found 17 faults of fact or wording,
+which commit 770ed22 corrected. The review worked cases with the
 router's timer on copies of trial c9's placed, clock tree, finished and
 final layouts and on trial c4's final layout and extraction. DR88 to
 DR99 are its findings. DR90, DR91, DR97 and DR98 were fixed before the
