@@ -51,6 +51,9 @@
       "tb/chroma_sampler_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "SAMPLER_LEVEL": "chroma_sampler"
+    },
     "data": [
       "tests/cases/basic.vec",
       "tests/cases/config.vec",

@@ -11,8 +11,15 @@ module chroma_sampler_tb;
   // Constants
   // ----------------------------------------------------------------------
 
-  localparam int          LANES        = 4;
-  localparam int          REQUEST_BITS = 192;
+  // The design file's bench define SAMPLER_LEVEL names the top module of
+  // the level, and the bench does not build without it.
+`define SAMPLER_LEVEL_TEXT(level) `"level`"
+
+  localparam string       LEVEL        = `SAMPLER_LEVEL_TEXT(`SAMPLER_LEVEL);
+  localparam int          LANES        = LEVEL == "chroma_sampler"       ? 4 :
+                                         LEVEL == "chroma_sampler_2lane" ? 2 : 0;
+  localparam int          ROW_PAIRS    = LANES / 2;
+  localparam int          REQUEST_BITS = 96 * ROW_PAIRS;
   localparam int          RESULT_BITS  = 32 * LANES;
   localparam int          LATENCY      = 12;
   localparam int          RING         = 64;
@@ -63,6 +70,14 @@ module chroma_sampler_tb;
   localparam logic [1:0] MAKE_RANDOM = 2'd1;
   localparam logic [1:0] MAKE_BLOCK  = 2'd2;
 
+  // lane enables, lumas and horizontal phases of one request
+  typedef logic [LANES-1:0]    lanes_t;
+  typedef logic [10*LANES-1:0] lumas_t;
+  typedef logic [6*LANES-1:0]  phases_t;
+
+  // row pair 0 at four lanes, lane 0 at two
+  localparam lanes_t FIRST_HALF = lanes_t'((1 << (LANES / 2)) - 1);
+
   // A queued request slot; random pixels and block reads are built when
   // the slot is issued, from the model state of that moment.
   typedef struct packed {
@@ -73,7 +88,7 @@ module chroma_sampler_tb;
     logic [2:0]              offset;
     logic                    constant;
     logic                    flag_check;
-    logic [3:0]              flags;
+    lanes_t                  flags;
     logic                    after_reset;
   } item_t;
 
@@ -97,7 +112,7 @@ module chroma_sampler_tb;
   logic [15:0]             scan_in    = '0;
   logic [15:0]             scan_out;
 
-  chroma_sampler dut (
+  `SAMPLER_LEVEL dut (
     .clk_core   (clk_core),
     .clk_fill   (clk_fill),
     .rst_core_n (rst_core_n),
@@ -442,9 +457,9 @@ module chroma_sampler_tb;
     logic [RESULT_BITS-1:0] result = '0;
     int                     row    = int'(request[29:24]);
     int                     column = int'(request[36:30]);
-    int                     filtered [2][2][4];
+    int                     filtered [ROW_PAIRS][2][4];
     hidden_flags = 0;
-    for (int pair = 0; pair < 2; pair++) begin
+    for (int pair = 0; pair < ROW_PAIRS; pair++) begin
       logic [31:0] vertical_taps = vtable[{vset, request[96*pair+37 +: 6]}];
       for (int component = 0; component < 2; component++)
         for (int k = 0; k < 4; k++) begin
@@ -500,8 +515,11 @@ module chroma_sampler_tb;
   // Request words
   // ----------------------------------------------------------------------
 
+  // Random words and lumas are drawn at the four-lane width and cut to the
+  // level's. The simulator folds such a concatenation into fewer draws, so
+  // a loop would change every seed's four-lane stimulus.
   function automatic logic [REQUEST_BITS-1:0] random_word();
-    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    return REQUEST_BITS'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
   endfunction
 
   function automatic logic [127:0] random_fill_word();
@@ -529,17 +547,17 @@ module chroma_sampler_tb;
     return item;
   endfunction
 
-  // Lanes 0 and 1 are row pair 0 in [95:0], lanes 2 and 3 row pair 1 in
-  // [191:96]; the window comes from row pair 0 alone.
-  function automatic item_t pixel(logic [3:0] enable, logic [39:0] luma, int row, int column,
-                                  int vphase_0, int vphase_1, logic [23:0] hphase);
+  // Lanes 0 and 1 are row pair 0 in [95:0], and at four lanes lanes 2 and
+  // 3 are row pair 1 in [191:96]; the window comes from row pair 0 alone.
+  function automatic item_t pixel(lanes_t enable, lumas_t luma, int row, int column,
+                                  int vphase_0, int vphase_1, phases_t hphase);
     item_t item = bubble();
-    item.valid         = 1'b1;
-    item.data[1:0]     = 2'd1;
-    item.data[29:24]   = row[5:0];
-    item.data[36:30]   = column[6:0];
-    item.data[42:37]   = vphase_0[5:0];
-    item.data[138:133] = vphase_1[5:0];
+    item.valid       = 1'b1;
+    item.data[1:0]   = 2'd1;
+    item.data[29:24] = row[5:0];
+    item.data[36:30] = column[6:0];
+    for (int pair = 0; pair < ROW_PAIRS; pair++)
+      item.data[96*pair+37 +: 6] = pair == 0 ? vphase_0[5:0] : vphase_1[5:0];
     for (int lane = 0; lane < LANES; lane++) begin
       int base = 96 * (lane / 2);
       int side = lane % 2;
@@ -550,8 +568,8 @@ module chroma_sampler_tb;
     return item;
   endfunction
 
-  function automatic logic [39:0] random_lumas();
-    return {10'($urandom), 10'($urandom), 10'($urandom), 10'($urandom)};
+  function automatic lumas_t random_lumas();
+    return lumas_t'({10'($urandom), 10'($urandom), 10'($urandom), 10'($urandom)});
   endfunction
 
   function automatic item_t packet(int target);
@@ -1101,17 +1119,17 @@ module chroma_sampler_tb;
     return 1'b0;
   endfunction
 
-  // mostly whole quads, then split pairs, single lanes and no lane at all
+  // mostly whole requests, then one half, any lanes and no lane at all
   function automatic item_t random_pixel(int row, int column);
-    int         choice = $urandom_range(0, 99);
-    logic [3:0] enable = 4'hf;
+    int     choice = $urandom_range(0, 99);
+    lanes_t enable = '1;
     if (choice >= 70 && choice < 80)
-      enable = $urandom_range(0, 1) == 1 ? 4'h3 : 4'hc;
+      enable = $urandom_range(0, 1) == 1 ? FIRST_HALF : ~FIRST_HALF;
     else if (choice >= 80 && choice < 96)
-      enable = 4'($urandom);
+      enable = lanes_t'($urandom);
     else if (choice >= 96)
-      enable = 4'h0;
-    return pixel(enable, random_lumas(), row, column, $urandom_range(0, 63), $urandom_range(0, 63), 24'($urandom));
+      enable = '0;
+    return pixel(enable, random_lumas(), row, column, $urandom_range(0, 63), $urandom_range(0, 63), phases_t'($urandom));
   endfunction
 
   function automatic item_t random_packet();
@@ -1173,13 +1191,14 @@ module chroma_sampler_tb;
     return bubble();
   endfunction
 
-  // A window inside one block, read with taps that weigh every texel
+  // A window inside one block, read with taps that weigh every texel. The
+  // lanes take the first LANES of the four-lane lumas and phases.
   function automatic item_t block_pixel(int block, int column_offset);
     logic [9:0] value = 10'($urandom_range(300, 700));
     logic [5:0] probe = 6'(PROBE_PHASE);
-    return pixel(4'hf, {~value, value + 10'd40, ~value - 10'd40, value}, (block >> 4) * 4,
+    return pixel('1, lumas_t'({~value, value + 10'd40, ~value - 10'd40, value}), (block >> 4) * 4,
                  (block & 15) * 8 + column_offset, PROBE_PHASE, $urandom_range(0, 63),
-                 {6'($urandom), probe, 6'($urandom), probe});
+                 phases_t'({6'($urandom), probe, 6'($urandom), probe}));
   endfunction
 
   function automatic item_t stream_item(int sample);
@@ -1188,9 +1207,10 @@ module chroma_sampler_tb;
     return block_pixel(stream_block, $urandom_range(0, 4));
   endfunction
 
-  // Cosited 8K raster over the store window: the quad at luma column x and
-  // rows y, y+1 (x and y even) reads the window at chroma row y/2-1 and
-  // column x/2-1, with vertical phases 0 and 32 and horizontal ones 0 and 32.
+  // Cosited 8K raster over the store window: the request at luma column x
+  // (even) and row y reads the window at chroma row y/2-1 and column x/2-1,
+  // with vertical phase 0 on even rows and 32 on odd ones, and horizontal
+  // phases 0 and 32. At four lanes y is even and row pair 1 takes row y+1.
   function automatic item_t workload_item(int sample);
     int    row;
     int    column;
@@ -1204,12 +1224,12 @@ module chroma_sampler_tb;
       fail($sformatf("raster reached row %0d column %0d before its line was written", row, column));
       return bubble();
     end
-    item = pixel(4'hf, random_lumas(), row, column, 0, 32, {6'd32, 6'd0, 6'd32, 6'd0});
+    item = pixel('1, random_lumas(), row, column, 32 * (workload_y & 1), 32, phases_t'({6'd32, 6'd0, 6'd32, 6'd0}));
     workload_requests++;
     workload_x += 2;
     if (workload_x == 256) begin
       workload_x = 0;
-      workload_y += 2;
+      workload_y += ROW_PAIRS;
     end
     return item;
   endfunction
@@ -1217,7 +1237,7 @@ module chroma_sampler_tb;
   function automatic item_t startup_item(int sample, bit accepted);
     if (accepted)
       return bubble();
-    return pixel(4'hf, random_lumas(), $urandom_range(0, 63), $urandom_range(0, 127), 0, 0, '0);
+    return pixel('1, random_lumas(), $urandom_range(0, 63), $urandom_range(0, 127), 0, 0, '0);
   endfunction
 
   // The sources are separate if statements on purpose: the simulator
@@ -1293,13 +1313,14 @@ module chroma_sampler_tb;
       FILL_FLOOD:
         if (fill_path_quiet && fill_queue.size() < 2)
           send_line(new_line(pick_line_block()));
-      // The raster moves down one chroma row every 128 requests, so it uses
-      // up a band of 16 lines every 512: one line per 32 requests.
+      // The raster moves down one chroma row every 256 / ROW_PAIRS requests,
+      // so it uses up a band of 16 lines every 1024 / ROW_PAIRS: one line per
+      // 32 requests at four lanes and per 64 at two.
       FILL_WORKLOAD:
         if (fill_path_quiet && fill_queue.size() == 0 && workload_requests >= workload_next_line) begin
           send_line(new_line(workload_line_block));
           workload_line_block = (workload_line_block + 1) & 255;
-          workload_next_line += 32;
+          workload_next_line += 64 / ROW_PAIRS;
         end
       default: ;
     endcase
@@ -1981,7 +2002,7 @@ module chroma_sampler_tb;
       wait_c1(ids[0]);
       slot = bubble();
       if (trial == 0)
-        slot = pixel(4'h0, random_lumas(), 4, 8, 0, 0, '0);
+        slot = pixel('0, random_lumas(), 4, 8, 0, 0, '0);
       push(slot);
       cycles(24);
       push(bubble());
@@ -2077,8 +2098,8 @@ module chroma_sampler_tb;
       if (phase == PROBE_PHASE)
         phase = 0;
       block = pick_known_block();
-      same  = pixel(4'hf, {10'd620, 10'd480, 10'd600, 10'd500}, (block >> 4) * 4, (block & 15) * 8 + $urandom_range(0, 4),
-                    phase, phase, {4{phase}});
+      same  = pixel('1, lumas_t'({10'd620, 10'd480, 10'd600, 10'd500}), (block >> 4) * 4, (block & 15) * 8 + $urandom_range(0, 4),
+                    phase, phase, {LANES{phase}});
       push(same);
       push(table_packet(1'b0, vset, phase, random_taps(1'b0)));
       push(same);
@@ -2134,7 +2155,7 @@ module chroma_sampler_tb;
     wait_requests();
     wait_fills();
     for (int i = 0; i < 12; i++) begin
-      slot          = pixel(4'($urandom), random_lumas(), 8, 64 + $urandom_range(0, 4), 0, 0, '0);
+      slot          = pixel(lanes_t'($urandom), random_lumas(), 8, 64 + $urandom_range(0, 4), 0, 0, '0);
       slot.constant = 1'b1;
       push(slot);
     end
@@ -2145,14 +2166,14 @@ module chroma_sampler_tb;
     // slot before the pixel. One channel carries luma and the other two
     // a constant inside the bounds, both from the matrix rows.
     for (int trial = 0; trial < 12; trial++) begin
-      int          channel  = trial % 3;
-      int          top      = $urandom_range(1, 500);
-      int          bottom   = trial < 9 ? $urandom_range(1, top) : top + $urandom_range(1, 400);
-      int          shift    = $urandom_range(0, 1021 - (bottom > top ? bottom : top));
-      int          points [4];
-      logic [3:0]  enable   = trial % 3 == 1 ? 4'($urandom) : 4'hf;
-      logic [3:0]  expected;
-      logic [39:0] lumas;
+      int     channel  = trial % 3;
+      int     top      = $urandom_range(1, 500);
+      int     bottom   = trial < 9 ? $urandom_range(1, top) : top + $urandom_range(1, 400);
+      int     shift    = $urandom_range(0, 1021 - (bottom > top ? bottom : top));
+      int     points [4];
+      lanes_t enable   = trial % 3 == 1 ? lanes_t'($urandom) : '1;
+      lanes_t expected;
+      lumas_t lumas;
       points[0] = bottom - 1;
       points[1] = bottom;
       points[2] = top;
@@ -2200,9 +2221,9 @@ module chroma_sampler_tb;
   endtask
 
   // lumas on and next to the bounds, or only past them
-  function automatic logic [39:0] bound_lumas(int shift, int low, int high, bit outside);
-    int          points [4];
-    logic [39:0] lumas;
+  function automatic lumas_t bound_lumas(int shift, int low, int high, bit outside);
+    int     points [4];
+    lumas_t lumas;
     points[0] = low - 1;
     points[1] = low;
     points[2] = high;
@@ -2214,10 +2235,10 @@ module chroma_sampler_tb;
 
   // The expected flags come from the bounds and the intended mask, and
   // record_pixel holds the model to them.
-  function automatic item_t mask_pixel(logic [3:0] enable, logic [39:0] lumas, int shift, int low, int high, bit mask);
+  function automatic item_t mask_pixel(lanes_t enable, lumas_t lumas, int shift, int low, int high, bit mask);
     int    block = pick_known_block();
     item_t item  = pixel(enable, lumas, (block >> 4) * 4, (block & 15) * 8 + $urandom_range(0, 4),
-                         $urandom_range(0, 63), $urandom_range(0, 63), 24'($urandom));
+                         $urandom_range(0, 63), $urandom_range(0, 63), phases_t'($urandom));
     item.flag_check = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       int value = int'(lumas[10*lane +: 10]) - shift;
@@ -2233,19 +2254,19 @@ module chroma_sampler_tb;
     background = BACKGROUND_IDLE;
     luma_matrix(0, low, high);
     for (int i = 0; i < 16; i++)
-      push(mask_pixel(4'($urandom) | 4'(1 << (i % 4)), bound_lumas(0, low, high, i % 2 == 0), 0, low, high, 1'b0));
+      push(mask_pixel(lanes_t'($urandom) | lanes_t'(1 << (i % LANES)), bound_lumas(0, low, high, i % 2 == 0), 0, low, high, 1'b0));
     wait_requests();
     cycles(LATENCY + 2);
   endtask
 
   task automatic clip_mask_cases();
-    int          low   = $urandom_range(1, 400);
-    int          high  = $urandom_range(600, 1000);
-    int          shift = 0;
-    bit          mask  = 1'b0;
-    logic [3:0]  enable;
-    logic [39:0] lumas;
-    item_t       slot;
+    int     low   = $urandom_range(1, 400);
+    int     high  = $urandom_range(600, 1000);
+    int     shift = 0;
+    bit     mask  = 1'b0;
+    lanes_t enable;
+    lumas_t lumas;
+    item_t  slot;
     background = BACKGROUND_IDLE;
     cycles(LATENCY + 2);
     luma_matrix(shift, low, high);
@@ -2253,7 +2274,7 @@ module chroma_sampler_tb;
 
     // set and cleared in the slots next to a pixel
     for (int trial = 0; trial < long_trials; trial++) begin
-      enable = trial % 2 == 0 ? 4'hf : 4'($urandom);
+      enable = trial % 2 == 0 ? '1 : lanes_t'($urandom);
       lumas  = bound_lumas(shift, low, high, trial % 3 == 0);
       push(mask_pixel(enable, lumas, shift, low, high, 1'b0));
       push(clip_packet(1'b1));
@@ -2270,7 +2291,7 @@ module chroma_sampler_tb;
     for (int trial = 0; trial < 4; trial++) begin
       push(clip_packet(trial[0]));
       push(clip_packet(trial[1]));
-      push(mask_pixel(4'hf, bound_lumas(shift, low, high, 1'b1), shift, low, high, trial[1]));
+      push(mask_pixel('1, bound_lumas(shift, low, high, 1'b1), shift, low, high, trial[1]));
     end
     mask = 1'b1;
 
@@ -2281,7 +2302,7 @@ module chroma_sampler_tb;
       int next_low  = $urandom_range(1, 400);
       int next_high = $urandom_range(600, 1000);
       lumas = bound_lumas(shift, next_low, next_high, 1'b0);
-      push(mask_pixel(4'hf, lumas, shift, low, high, mask));
+      push(mask_pixel('1, lumas, shift, low, high, mask));
       mask = !mask;
       low  = next_low;
       high = next_high;
@@ -2292,7 +2313,7 @@ module chroma_sampler_tb;
         push(offsets_packet(shift, $urandom_range(0, 1023), low, high));
         push(clip_packet(mask));
       end
-      push(mask_pixel(4'hf, lumas, shift, low, high, mask));
+      push(mask_pixel('1, lumas, shift, low, high, mask));
     end
 
     // clamp low above clamp high: every channel clips
@@ -2303,25 +2324,25 @@ module chroma_sampler_tb;
       for (int i = 0; i < 4; i++) begin
         mask = i % 2 == trial % 2;
         push(clip_packet(mask));
-        push(mask_pixel(4'($urandom), random_lumas(), shift, inverted_low, inverted_high, mask));
-        push(mask_pixel(4'hf, random_lumas(), shift, inverted_low, inverted_high, mask));
+        push(mask_pixel(lanes_t'($urandom), random_lumas(), shift, inverted_low, inverted_high, mask));
+        push(mask_pixel('1, random_lumas(), shift, inverted_low, inverted_high, mask));
       end
     end
     push(offsets_packet(shift, $urandom_range(0, 1023), low, high));
 
     // disabled lanes with the mask set and cleared
-    for (int pattern = 0; pattern < 16; pattern++) begin
+    for (int pattern = 0; pattern < (1 << LANES); pattern++) begin
       lumas = bound_lumas(shift, low, high, 1'b1);
       push(clip_packet(1'b1));
-      push(mask_pixel(4'(pattern), lumas, shift, low, high, 1'b1));
+      push(mask_pixel(lanes_t'(pattern), lumas, shift, low, high, 1'b1));
       push(clip_packet(1'b0));
-      push(mask_pixel(4'(pattern), lumas, shift, low, high, 1'b0));
+      push(mask_pixel(lanes_t'(pattern), lumas, shift, low, high, 1'b0));
     end
 
     // Packets of targets 0 to 4 whose bit 5 is the inverse of the mask:
     // vset bit 0, phase bit 0, matrix row bit 0 and luma offset bit 0. A
-    // packet of another kind and a clip control packet in row pair 1 of a
-    // siting packet carry target 5 with the inverse as well.
+    // packet of another kind and, at four lanes, a clip control packet in
+    // row pair 1 of a siting packet carry target 5 with the inverse as well.
     for (int trial = 0; trial < 4; trial++) begin
       bit inverse = trial % 2 == 0;
       int phase   = 2 * $urandom_range(0, 31) + int'(inverse);
@@ -2337,27 +2358,28 @@ module chroma_sampler_tb;
       push(matrix_packet(2 + int'(inverse), inverse ? $urandom_range(0, 8191) : 2048, 0, 0, 0));
       push(offsets_packet(shift, $urandom_range(0, 1023), low, high));
       slot = siting_packet($urandom_range(0, 3), $urandom_range(0, 3));
-      slot.data[101:96] = {inverse, 3'd5, 2'd2};
+      for (int pair = 1; pair < ROW_PAIRS; pair++)
+        slot.data[96*pair +: 6] = {inverse, 3'd5, 2'd2};
       push(slot);
       slot = bubble();
       slot.valid     = 1'b1;
       slot.data[5:0] = {inverse, 3'd5, trial < 2 ? 2'd0 : 2'd3};
       push(slot);
       for (int i = 0; i < 4; i++)
-        push(mask_pixel(4'($urandom), bound_lumas(shift, low, high, 1'b0), shift, low, high, mask));
+        push(mask_pixel(lanes_t'($urandom), bound_lumas(shift, low, high, 1'b0), shift, low, high, mask));
     end
 
     // A pixel request whose bits [5:0] read as a clip control packet
     lumas = bound_lumas(shift, low, high, 1'b1);
     lumas[1:0] = {!mask, 1'b1};
-    push(mask_pixel(4'b1101, lumas, shift, low, high, mask));
+    push(mask_pixel(lanes_t'(4'b1101), lumas, shift, low, high, mask));
 
-    // clip control packets with random bits [191:6]
+    // clip control packets with random bits above bit 5
     for (int i = 0; i < 24; i++) begin
       slot = packet(5);
       mask = slot.data[5];
       push(slot);
-      push(mask_pixel(4'($urandom), bound_lumas(shift, low, high, i % 3 == 0), shift, low, high, mask));
+      push(mask_pixel(lanes_t'($urandom), bound_lumas(shift, low, high, i % 3 == 0), shift, low, high, mask));
     end
     push(clip_packet(1'b0));
     wait_requests();
@@ -2385,8 +2407,8 @@ module chroma_sampler_tb;
     for (int i = 0; i < 16; i++) begin
       int         block      = pick_known_block();
       logic [5:0] horizontal = 6'(40 + i % 2);
-      push(pixel(4'hf, {10'd500, 10'd520, 10'd540, 10'd560}, (block >> 4) * 4, (block & 15) * 8 + i % 5,
-                 42 + i % 2, 43 - i % 2, {horizontal, 6'(41 - i % 2), horizontal, horizontal}));
+      push(pixel('1, lumas_t'({10'd500, 10'd520, 10'd540, 10'd560}), (block >> 4) * 4, (block & 15) * 8 + i % 5,
+                 42 + i % 2, 43 - i % 2, phases_t'({horizontal, 6'(41 - i % 2), horizontal, horizontal})));
     end
     wait_requests();
     cycles(30);
@@ -2399,13 +2421,13 @@ module chroma_sampler_tb;
   // the second trial the mask is set before the reset as well, and clip
   // control packets that set it again take R1, R2 or both.
   task automatic flags_after_core_reset();
-    int          block = pick_line_block();
-    int          id    = new_line(block);
-    int          edge_before;
-    int          points [4];
-    item_t       first;
-    logic [39:0] lumas;
-    logic [3:0]  expected;
+    int     block = pick_line_block();
+    int     id    = new_line(block);
+    int     edge_before;
+    int     points [4];
+    item_t  first;
+    lumas_t lumas;
+    lanes_t expected;
     points[0] = 63;
     points[1] = 64;
     points[2] = 940;
@@ -2416,7 +2438,7 @@ module chroma_sampler_tb;
         line_data[id][i][32*t +: 32] = {10'd512, 6'($urandom), 10'd512, 6'($urandom)};
     send_line(id);
     wait_fills();
-    for (int trial = 0; trial < LANES; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         lumas[10*lane +: 10] = 10'(points[(lane + trial) % 4]);
         expected[lane]       = points[(lane + trial) % 4] == 63 || points[(lane + trial) % 4] == 941;
@@ -2437,8 +2459,8 @@ module chroma_sampler_tb;
       resets_rise(1'b1, 1'b0);
       if (edge_before != core_rise_edge - 2)
         fail("clamp packet meant for R1 of the core reset is sampled at another edge");
-      first = pixel(4'hf, lumas, (block >> 4) * 4, (block & 15) * 8 + $urandom_range(0, 4),
-                    $urandom_range(0, 63), $urandom_range(0, 63), 24'($urandom));
+      first = pixel('1, lumas, (block >> 4) * 4, (block & 15) * 8 + $urandom_range(0, 4),
+                    $urandom_range(0, 63), $urandom_range(0, 63), phases_t'($urandom));
       first.flag_check  = 1'b1;
       first.flags       = expected;
       first.after_reset = 1'b1;
