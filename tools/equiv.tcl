@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 lassign $argv synth equiv design_json platform kit netlist stages out wall threads
-set top chroma_sampler
 
 proc fail {message} {
     puts stderr "equiv: $message"
@@ -48,6 +47,7 @@ foreach lib [lsort [glob [real $kit]/*.lib]] {
 # Files of a design description are taken relative to its folder, so
 # that a frozen copy extracted elsewhere is proved against its own RTL.
 set design [read_file $design_json]
+if {![regexp {"top"\s*:\s*"([^"]+)"} $design -> top]} { fail "$design_json names no top" }
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> body]} { fail "$design_json has no list of files" }
 set root [file dirname $design_json]
 set sources [lmap file [regexp -all -inline {[^\s",]+} $body] { real [file join $root $file] }]

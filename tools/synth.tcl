@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 lassign $argv design_json platform kit sdc out threads
-set top chroma_sampler
 file mkdir $out
 
 # Libraries ------------------------------------------------------------
@@ -60,11 +59,21 @@ set channel [open $design_json r]
 set design [read $channel]
 close $channel
 
+if {![regexp {"top"\s*:\s*"([^"]+)"} $design -> top]} {
+    error "no \"top\" in the design description"
+}
 set sources [json_list $design files]
 if {![llength $sources]} { error "$design_json lists no RTL files" }
 set includes {}
 foreach dir [json_list $design inc] { lappend includes -include $dir }
 read_rtl -top $top {*}$includes {*}$sources
+
+# With SYNTH_UNITS set, the units stay modules of their own, for a
+# report of area by unit; that netlist is not laid out.
+set by_unit [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""}]
+if {$by_unit} {
+    set_keep_hierarchy -all
+}
 
 # Registers pair by name with the RTL, and none is joined, dropped or
 # inverted, so that the netlist can be proved register by register.
@@ -82,7 +91,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Every clock gate is the cell inside clock_gate. Keep each one, also a
 # gate whose enable synthesis can prove constant.
-set icg_cells [get_cells -hierarchical *.u_icg]
+set icg_cells [get_cells -hierarchical [expr {$by_unit ? "u_icg" : "*.u_icg"}]]
 if {![llength $icg_cells]} { error "no clock gate instances found" }
 set_dont_touch $icg_cells
 
@@ -93,6 +102,10 @@ set_dont_touch $icg_cells
 set_layout_estimate -figures {derate 0.05}
 
 synthesize -effort high -stages $out/stages
+
+if {$by_unit} {
+    report_cell_usage > $out/units.txt
+}
 
 write_netlist $out/$top.v
 write_register_record -flat $out/registers.tsv
