@@ -4,7 +4,12 @@
 
 module chroma_sampler
   import chroma_sampler_pkg::*;
-(
+#(
+  parameter  int LANES        = 4,
+  localparam int ROW_PAIRS    = LANES / 2,
+  localparam int REQUEST_BITS = PAIR_BITS * ROW_PAIRS,
+  localparam int RESULT_BITS  = 32 * LANES
+) (
   input  logic                          clk_core,
   input  logic                          clk_fill,
   input  logic                          rst_core_n,
@@ -96,7 +101,9 @@ module chroma_sampler
   logic                             line_ready;
   logic                             core_flush;
 
-  request_decoder u_request_decoder (
+  request_decoder #(
+    .LANES (LANES)
+  ) u_request_decoder (
     .clk                (clk_core),
     .rst                (rst_core),
     .scan_en            (scan_en),
@@ -229,7 +236,9 @@ module chroma_sampler
   logic [ROW_PAIRS-1:0][3:0][1:0][ROW_BANKS-1:0][TAP_BITS-1:0] vertical_taps;
   tap_digits_t [LANES-1:0][TAPS-1:0]                            horizontal_taps;
 
-  coefficient_store u_coefficient_store (
+  coefficient_store #(
+    .LANES (LANES)
+  ) u_coefficient_store (
     .clk                      (clk_core),
     .rst                      (rst_core),
     .scan_en                  (scan_en),

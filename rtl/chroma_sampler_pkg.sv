@@ -8,11 +8,7 @@ package chroma_sampler_pkg;
   // Sizes
   // ------------------------------------------------------------------
 
-  localparam int LANES           = 4;
-  localparam int ROW_PAIRS       = LANES / 2;
   localparam int PAIR_BITS       = 96;
-  localparam int REQUEST_BITS    = PAIR_BITS * ROW_PAIRS;
-  localparam int RESULT_BITS     = 32 * LANES;
   localparam int SCAN_CHAINS     = 16;
 
   localparam int TEXEL_BITS      = 10;
@@ -51,8 +47,7 @@ package chroma_sampler_pkg;
   localparam logic [2:0] TARGET_CLIP       = 3'd5;
 
   // Request bits carried down the pipeline, kept at their positions in each row pair
-  typedef logic [59:2]                  pair_fields_t;
-  typedef pair_fields_t [ROW_PAIRS-1:0] payload_t;
+  typedef logic [59:2] pair_fields_t;
 
   // Texel: Cb in the low half, Cr in the high half
   typedef logic [1:0][TEXEL_BITS-1:0] texel_t;

@@ -4,7 +4,10 @@
 
 module coefficient_store
   import chroma_sampler_pkg::*;
-(
+#(
+  parameter  int LANES     = 4,
+  localparam int ROW_PAIRS = LANES / 2
+) (
   input  logic                                               clk,
   input  logic                                               rst,
   input  logic                                               scan_en,

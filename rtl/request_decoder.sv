@@ -4,7 +4,11 @@
 
 module request_decoder
   import chroma_sampler_pkg::*;
-(
+#(
+  parameter  int LANES        = 4,
+  localparam int ROW_PAIRS    = LANES / 2,
+  localparam int REQUEST_BITS = PAIR_BITS * ROW_PAIRS
+) (
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         scan_en,
@@ -37,6 +41,8 @@ module request_decoder
   output logic [LANES-1:0][7:0]        horizontal_address,
   output logic [LANES-1:0][9:0]        luma
 );
+
+  typedef pair_fields_t [ROW_PAIRS-1:0] payload_t;
 
   payload_t                  payload [0:8];
   logic [8:1]                stage_clk;
