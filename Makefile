@@ -2,18 +2,49 @@
 # Makefile  build, layout and checks of the chroma sampler
 # ----------------------------------------------------------------------
 
-TOP      := chroma_sampler
-BUILD    := build
 THREADS  ?= 4
+
+# Levels ---------------------------------------------------------------
+
+# LEVEL picks the design: the four-lane block (default) or the two-lane
+# derivative. Each level has its own design file, layout settings,
+# floorplan and build folder, so that one checkout builds both.
+LEVELS := chroma_sampler chroma_sampler_2lane
+LEVEL  ?= chroma_sampler
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+TOP := $(LEVEL)
+
+level_build.chroma_sampler             := build
+level_build.chroma_sampler_2lane       := build/2lane
+level_design.chroma_sampler            := design.json
+level_design.chroma_sampler_2lane      := designs/chroma_sampler_2lane.json
+level_settings.chroma_sampler          := flow/settings.tcl
+level_settings.chroma_sampler_2lane    := flow/2lane/settings.tcl
+level_floorplan.chroma_sampler         := flow/floorplan.tcl
+level_floorplan.chroma_sampler_2lane   := flow/2lane/floorplan.tcl
+level_grades.chroma_sampler            := 1050 1200
+level_grades.chroma_sampler_2lane      := 1050
+level_layout_grade.chroma_sampler      := 1200
+level_layout_grade.chroma_sampler_2lane := 1050
+
+BUILD    := $(level_build.$(LEVEL))
+DESIGN   ?= $(level_design.$(LEVEL))
+export LAYOUT_SETTINGS := $(level_settings.$(LEVEL))
+FLOORPLAN_SCRIPT := $(level_floorplan.$(LEVEL))
 
 # Speed grades ---------------------------------------------------------
 
 # GRADE picks the configuration that sign-off, the views, the paths and
-# the own checks judge: 1050 (1.05 GHz) or 1200. One layout serves both,
-# built at the constraints of LAYOUT_GRADE, the faster grade.
-GRADES       := 1050 1200
+# the own checks judge: 1050 (1.05 GHz) or 1200. One layout of the
+# four-lane block serves both, built at the constraints of LAYOUT_GRADE,
+# the faster grade. The two-lane derivative has the 1050 grade alone.
+GRADES       := $(level_grades.$(LEVEL))
 GRADE        ?= 1050
-LAYOUT_GRADE ?= 1200
+LAYOUT_GRADE ?= $(level_layout_grade.$(LEVEL))
 
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES))

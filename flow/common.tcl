@@ -2,7 +2,12 @@
 # common.tcl  libraries, constraints and checks of every stage
 # ----------------------------------------------------------------------
 
-source flow/settings.tcl
+# the level's layout settings; the four-lane block's by default
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 source flow/scan_trace.tcl
 
 proc fail {message} {

@@ -2,7 +2,12 @@
 # ir_analysis.tcl  static drop of each supply, fed at the bumps
 # ----------------------------------------------------------------------
 
-source flow/settings.tcl
+# the level's layout settings; the four-lane block's by default
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 proc fail {message} {
     puts "FAIL: ir_analysis: $message"

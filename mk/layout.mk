@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 LAYOUT_DIR    := $(BUILD)/layout
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
+LAYOUT_COMMON := $(LAYOUT_SETTINGS) flow/common.tcl constraints/func.sdc
 SCAN_SCRIPTS  := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
 FIGURES       := flow/figures.tcl flow/scan_trace.tcl
 SPARES        := flow/spares.tcl
@@ -32,8 +32,8 @@ finish:    $(LAYOUT_DIR)/6_finish.odb
 eco:       $(LAYOUT_DIR)/7_eco.odb
 layout:    eco
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYOUT_COMMON)
-	$(call run_stage,flow/floorplan.tcl,floorplan,$@)
+$(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPT) $(LAYOUT_COMMON)
+	$(call run_stage,$(FLOORPLAN_SCRIPT),floorplan,$@)
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/pdn.tcl,pdn,$@)

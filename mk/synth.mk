@@ -2,7 +2,6 @@
 # synth.mk  run-time kit, synthesis and equivalence
 # ----------------------------------------------------------------------
 
-DESIGN       ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_DIR      := $(BUILD)/kit
 SYNTH_DIR    := $(BUILD)/synth

@@ -2,7 +2,12 @@
 # check_views.tcl  read back the hand-off views of the block
 # ----------------------------------------------------------------------
 
-source flow/settings.tcl
+# the level's layout settings; the four-lane block's by default
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 set views_dir [setting VIEWS_DIR    build/views]
 set session   [setting VIEW_SESSION abstract]
 
