@@ -5,13 +5,30 @@ Chroma sampler interface
 The chroma sampler takes one request per core cycle from the tag unit and
 returns one result slot per request, a constant 12 core cycles later. A
 request is either a pixel request, which reads a 4x4 chroma window from
-the texel store, filters it for the two row pairs of a luma quad and
-converts up to four pixels to RGB, or a configuration packet, which writes
+the texel store, filters it for the row pairs that the request carries and
+converts up to LANES pixels to RGB, or a configuration packet, which writes
 the kernel tables, the siting, the matrix, the offsets and clamp or, from
 release 1.5, the clip flag mask. The request port has no backpressure.
 The texel store is written by line fills from the texture L2 on
-``clk_fill``, which is asynchronous to ``clk_core``. Everything below is given for LANES = 4, the only value that
-is built.
+``clk_fill``, which is asynchronous to ``clk_core``.
+
+The block is built at the two levels listed below. They differ only in
+the number of lanes (LANES), and so in the width of the request and result
+words, the number of row pairs in a request and the number of coefficient
+tables. Everything else in this document holds at both levels. Where the
+levels differ, each section gives both.
+
+========================  =====  =========  ========  ========  ====================
+Level (top module)        LANES  Row pairs  req_data  res_data  Clock grades
+========================  =====  =========  ========  ========  ====================
+``chroma_sampler``        4      2          192       128       1.05 GHz and 1.2 GHz
+``chroma_sampler_2lane``  2      1          96        64        1.05 GHz
+========================  =====  =========  ========  ========  ====================
+
+The two-lane level is added after release 1.6 and has the function of release
+1.6, the clip flag and its mask included. Notes on earlier releases concern
+the four-lane level alone. At four lanes a request carries a whole luma
+quad, and at two lanes one row pair, two pixels on one luma row.
 
 
 =======
@@ -20,7 +37,9 @@ is built.
 
 The block has the ports listed below. Inputs are sampled and outputs are
 launched at the rising edge of the clock given. ``fill_ready``,
-``res_valid`` and ``res_data`` are driven straight from registers.
+``res_valid`` and ``res_data`` are driven straight from registers. A
+width in parentheses is that of the two-lane level, and the 1.2 GHz grade
+exists at four lanes only.
 
 ============  ===  =====  ==========  ==================================================
 Port          Dir  Width  Clock       Description
@@ -31,12 +50,14 @@ rst_core_n    in   1      async       core domain reset, active low
 rst_fill_n    in   1      async       fill domain reset, active low
 req_valid     in   1      clk_core    request valid, 0 is a bubble
 req_data      in   192    clk_core    request word (section 2)
+                   (96)
 fill_valid    in   1      clk_fill    fill beat valid
 fill_addr     in   11     clk_fill    fill word address {row[5:0], word[4:0]}
 fill_data     in   128    clk_fill    fill word of four P010 CbCr texels (section 6.1)
 fill_ready    out  1      clk_fill    fill beat can be accepted
 res_valid     out  1      clk_core    result valid
 res_data      out  128    clk_core    result word (section 3)
+                   (64)
 scan_en       in   1      static      scan shift enable
 scan_in       in   16     both        scan chain inputs (section 8)
 scan_out      out  16     both        scan chain outputs (section 8)
@@ -72,12 +93,12 @@ and reserved bits of every kind are ignored.
 2.1 Pixel request
 -----------------
 
-A pixel request carries the four pixels of a luma quad, which share one
-4x4 chroma window. Row pair 0 (lanes 0 and 1) is luma row y and row pair 1
-(lanes 2 and 3) is luma row y+1. Lanes 0 and 2 are luma column x and lanes
-1 and 3 column x+1. This order is a convention of the tag unit, and the
-block filters each lane as it is given. Each row pair has its own vertical
-phase and each lane its own horizontal phase.
+At four lanes a pixel request carries the four pixels of a luma quad,
+which share one 4x4 chroma window. Row pair 0 (lanes 0 and 1) is luma row
+y and row pair 1 (lanes 2 and 3) is luma row y+1. Lanes 0 and 2 are luma
+column x and lanes 1 and 3 column x+1. This order is a convention of the
+tag unit, and the block filters each lane as it is given. Each row pair
+has its own vertical phase and each lane its own horizontal phase.
 
 Bits [95:0] hold row pair 0 and bits [191:96] row pair 1 in the same
 layout, shifted by 96. The kind, the window row and the window column are
@@ -110,6 +131,16 @@ Bits       Width  Field                Description
 [191:151]  41     reserved             ignored
 =========  =====  ===================  ========================================
 
+At two lanes a pixel request carries row pair 0 alone, lanes 0 and 1 at
+luma columns x and x+1 of one luma row. ``req_data[95:0]`` has exactly
+the layout of bits [95:0] above, and the fields from bit 96 up do not
+exist. The tag unit sends a luma quad as two requests, one for each luma
+row, each with the quad's window row and column and its own vertical
+phase and lanes. For cosited 8K surfaces at even x and y, for example,
+both requests give the window at row y/2-1 and column x/2-1 and the
+horizontal phases 0 and 32, with vertical phase 0 for luma row y and 32
+for luma row y+1. Each request is answered in its own slot.
+
 A pixel request with no lane enabled is still a pixel request. It reads
 the store, does not carry a fill write and gives a result slot with
 ``res_valid`` = 1 and all lanes invalid.
@@ -119,9 +150,10 @@ the store, does not carry a fill write and gives a result slot with
 -------------------------
 
 A configuration packet has kind 2 and a target in bits [4:2]. It is held
-in ``req_data[95:0]``, and ``req_data[191:96]`` is ignored. The fields of
-each target are given below. Coefficients and offsets are two's complement
-where they are marked signed.
+in ``req_data[95:0]`` at both levels, and at four lanes
+``req_data[191:96]`` is ignored. The fields of each target are given
+below. Coefficients and offsets are two's complement where they are
+marked signed.
 
 ======  ==================  =======  =====  =========================================
 Target  Packet              Bits     Width  Field
@@ -153,10 +185,13 @@ A table entry is addressed by {kernel set, phase}, bits [12:5] of the
 packet, and holds four taps. Taps are signed 8-bit values with 6 fraction
 bits, so 64 is 1.0 and the range is -2.0 to +1.984. Tap j is bits
 [13+8j +: 8] of the packet. A vertical table packet writes the same entry
-into the tables of both row pairs, and a horizontal table packet into the
-tables of all four lanes, so the copies stay identical. The siting, the
-matrix, the offsets and the clamp are common to all lanes. Matrix
-coefficients have 11 fraction bits (2048 = 1.0).
+into the table of every row pair, and a horizontal table packet into the
+table of every lane, so the copies stay identical. At four lanes these
+are the vertical tables of both row pairs and the horizontal tables of all
+four lanes, and at two lanes the one vertical table and the horizontal
+tables of lanes 0 and 1. The siting, the matrix, the offsets and the clamp
+are common to all lanes. Matrix coefficients have 11 fraction bits
+(2048 = 1.0).
 
 The clip control packet (target 5) exists from release 1.5. Its bits
 [95:6] are ignored. Up to release 1.4 target 5 is reserved, so a clip
@@ -182,8 +217,9 @@ traffic pattern, and results leave in request order. A pixel request gives
 3.2 Result word
 ---------------
 
-Each lane l, 0 to 3, occupies ``res_data[32l+31:32l]`` with the fields
-below.
+Each lane l, 0 to LANES-1, occupies ``res_data[32l+31:32l]`` with the
+fields below. At two lanes ``res_data`` holds lanes 0 and 1 alone, with
+the same fields at the same positions as in the four-lane word.
 
 =======  =====  ===============================================
 Bits     Width  Field
@@ -197,7 +233,7 @@ Bits     Width  Field
 
 A lane that is not enabled reads all 0, bits 30 and 31 included. Lane
 positions are kept, so a pixel sent in lane 3 always returns in bits
-[127:96].
+[127:96], and one sent in lane 1 in bits [63:32] at both levels.
 
 From release 1.3 bit 31 of an enabled lane is 1 when the clamp limited at
 least one of R, G and B of the pixel, that is when v < clamp low or
@@ -216,9 +252,10 @@ Bit 31 of an enabled lane is then::
 
 With the mask at 0, bit 31 is as in releases 1.3 and 1.4. With the mask
 at 1, bit 31 of every enabled lane reads 0, and bits 0 to 30 do not
-change. A lane that is not enabled and a slot without a pixel request
-read all 0 whatever the mask. Section 4 gives the mask's timing against
-requests. Up to release 1.4 the flag has no mask.
+change. At two lanes these are ``res_data`` bits 31 and 63, and at four
+lanes bits 31, 63, 95 and 127. A lane that is not enabled and a slot
+without a pixel request read all 0 whatever the mask. Section 4 gives the
+mask's timing against requests. Up to release 1.4 the flag has no mask.
 
 
 ========================
@@ -256,18 +293,19 @@ clip mask             1      0            5 clip control  S9
 ====================  =====  ===========  ==============  =====
 
 The reset matrix is BT.2020 limited range at 10 bits. The coefficient
-tables are held in macros and are not reset. They are listed below.
+tables are held in macros and are not reset. They are listed below with
+the levels that have them, six tables at four lanes and three at two.
 
-======================  ==========  ===============  ==============  =====
-Table                   Entries     Entry            Packet          Stage
-======================  ==========  ===============  ==============  =====
-vertical, row pair 0    256         4 taps, 32 bit   1               S4
-vertical, row pair 1    256         4 taps, 32 bit   1               S4
-horizontal, lane 0      256         4 taps, 32 bit   2               S6
-horizontal, lane 1      256         4 taps, 32 bit   2               S6
-horizontal, lane 2      256         4 taps, 32 bit   2               S6
-horizontal, lane 3      256         4 taps, 32 bit   2               S6
-======================  ==========  ===============  ==============  =====
+======================  ==========  ===============  ==============  =====  ============
+Table                   Entries     Entry            Packet          Stage  Levels
+======================  ==========  ===============  ==============  =====  ============
+vertical, row pair 0    256         4 taps, 32 bit   1               S4     both
+vertical, row pair 1    256         4 taps, 32 bit   1               S4     four lanes
+horizontal, lane 0      256         4 taps, 32 bit   2               S6     both
+horizontal, lane 1      256         4 taps, 32 bit   2               S6     both
+horizontal, lane 2      256         4 taps, 32 bit   2               S6     four lanes
+horizontal, lane 3      256         4 taps, 32 bit   2               S6     four lanes
+======================  ==========  ===============  ==============  =====  ============
 
 A table packet sampled at edge n writes its entry into every copy on the
 falling edge of ``clk_core`` between n+3 and n+4 (vertical) or between
@@ -298,8 +336,8 @@ a to b.
 The window of a pixel request at row r and column c holds 16 texels.
 Texel T[j][k], for j and k in 0 to 3, is the texel at row (r+j) mod 64 and
 column (c+k) mod 128, and it has a Cb and a Cr value of 10 bits. Row pair
-p is 0 or 1, lane l is 0 to 3, and lane l belongs to row pair p = l / 2
-(rounded down). The taps are taken from the tables as::
+p is 0 to LANES/2-1, lane l is 0 to LANES-1, and lane l belongs to row
+pair p = l / 2 (rounded down). The taps are taken from the tables as::
 
     vt_p[j] = tap j of row pair p vertical table entry {vset, vertical phase p}
     ht_l[k] = tap k of lane l horizontal table entry {hset, horizontal phase l}
@@ -327,6 +365,12 @@ offset[ch]::
 With taps (0, 64, 0, 0) in both passes a lane returns T[1][1] unchanged,
 so constant chroma passes through at phase 0. With the reset matrix,
 luma 940 and chroma 512 give R = G = B = 1023, and luma 64 gives 0.
+
+At two lanes only p = 0 and l = 0, 1 exist. Lanes 0 and 1 of a four-lane
+result depend only on bits [95:0] of the request and on the state, and
+packets are taken from bits [95:0] at both levels. For the same requests
+cut to bits [95:0] and the same fills, the two-lane level therefore
+returns exactly bits [63:0] of the four-lane level's results.
 
 
 ====================================
@@ -609,24 +653,28 @@ below.
        taps. A read sampled before the packet gets the old taps. A write
        and a read cannot be in one slot.
    * - Both row pairs of a quad
-     - Both row pairs filter the one window of the request, at the window
-       row and column of row pair 0, read in one cycle. Each row pair
-       reads its own vertical table at its own vertical phase. A vertical
-       table packet writes both tables in one cycle, so row pairs with the
-       same phase get the same taps. A row pair with neither lane enabled
-       still reads the window, and its lanes return 0.
+     - At four lanes both row pairs filter the one window of the request,
+       at the window row and column of row pair 0, read in one cycle. Each
+       row pair reads its own vertical table at its own vertical phase. A
+       vertical table packet writes both tables in one cycle, so row pairs
+       with the same phase get the same taps. A row pair with neither lane
+       enabled still reads the window, and its lanes return 0. At two
+       lanes the two row pairs of a quad are two requests (section 2.1),
+       which read the window in their own cycles and see the state that
+       each was sampled under.
    * - Lanes with different phases
-     - Each lane reads its own horizontal table, so the four lanes can use
-       four different horizontal phases in one request, and the two row
-       pairs two different vertical phases. A horizontal table packet
-       writes all four tables in one cycle, so lanes with the same phase
-       get the same taps.
-   * - Lanes of a split quad
-     - The tag unit sends a quad whose footprints do not share one window
-       as more than one request. Each request enables only the lanes whose
-       pixels share its window, and every pixel keeps its lane. Each
-       request is answered in its own slot, 12 cycles after it, in order,
-       with the other lanes all 0.
+     - Each lane reads its own horizontal table, so the lanes of one
+       request can all use different horizontal phases, and at four lanes
+       the two row pairs two different vertical phases. A horizontal table
+       packet writes the table of every lane in one cycle, so lanes with
+       the same phase get the same taps.
+   * - Lanes of a split quad or pair
+     - The tag unit sends a quad (at four lanes) or a row pair (at two
+       lanes) whose footprints do not share one window as more than one
+       request. Each request enables only the lanes whose pixels share its
+       window, and every pixel keeps its lane. Each request is answered in
+       its own slot, 12 cycles after it, in order, with the other lanes all
+       0.
    * - Pixel request with no lane enabled
      - It is a pixel request. It reads the store, is not a store bubble,
        and gives ``res_valid`` = 1 with ``res_data`` all 0.

@@ -9,8 +9,10 @@ MODEL_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 .PHONY: vectors model-test
 
+# Four-lane files into tests/cases, two-lane files into tests/cases/2lane
 vectors:
-	$(MODEL_PYTHON) $(MODEL_DIR)/make_vectors.py
+	$(MODEL_PYTHON) $(MODEL_DIR)/make_vectors.py --lanes 4
+	$(MODEL_PYTHON) $(MODEL_DIR)/make_vectors.py --lanes 2
 
 model-test:
 	$(MODEL_PYTHON) -m pytest $(MODEL_DIR) -p no:cacheprovider -q

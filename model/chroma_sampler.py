@@ -5,6 +5,7 @@
 import re
 from collections import deque
 
+LEVELS         = (2, 4)
 LANES          = 4
 ROW_PAIRS      = LANES // 2
 PAIR_BITS      = 96
@@ -36,15 +37,31 @@ def span(high, low):
     return ((1 << (high - low + 1)) - 1) << low
 
 
-# Request bits that every format ignores
-IGNORED_BITS = {
-    "pixel":   span(95, 55) | span(97, 96) | span(132, 120) | span(191, 151),
-    "siting":  span(191, 9),
-    "table":   span(191, 45),
-    "matrix":  span(191, 60),
-    "offsets": span(191, 45),
-    "clip":    span(191, 6),
-}
+def check_lanes(lanes):
+    if lanes not in LEVELS:
+        raise ValueError(f"LANES must be 2 or 4, not {lanes}")
+    return lanes
+
+
+def ignored_bits(lanes=LANES):
+    """Request bits that every format ignores, by format.
+
+    Packets are decoded from row pair 0, so at four lanes the whole of
+    row pair 1 is ignored in a packet.
+    """
+    top = PAIR_BITS * check_lanes(lanes) // 2 - 1
+    pair_one = span(97, 96) | span(132, 120) | span(191, 151) if lanes == 4 else 0
+    return {
+        "pixel":   span(95, 55) | pair_one,
+        "siting":  span(top, 9),
+        "table":   span(top, 45),
+        "matrix":  span(top, 60),
+        "offsets": span(top, 45),
+        "clip":    span(top, 6),
+    }
+
+
+IGNORED_BITS = ignored_bits()
 
 
 class UnknownState(Exception):
@@ -100,14 +117,19 @@ def vertical_phase_low(pair):
 
 # -- Request encoders ---------------------------------------------------
 
-def pixel_request(row, column, vertical_phases, horizontal_phases, lumas, enables=(1,) * LANES):
-    """Pixel quad; per-pair and per-lane fields are given in pair and lane order."""
-    if len(vertical_phases) != ROW_PAIRS or not len(horizontal_phases) == len(lumas) == len(enables) == LANES:
-        raise ValueError(f"a pixel request takes {ROW_PAIRS} vertical phases and {LANES} of every lane field")
+def pixel_request(row, column, vertical_phases, horizontal_phases, lumas, enables=None):
+    """Pixel request of 2 or 4 lanes; per-pair and per-lane fields are given in pair and lane order.
+
+    The lane count is the number of horizontal phases.
+    """
+    lanes = len(horizontal_phases)
+    enables = (1,) * lanes if enables is None else enables
+    if lanes not in LEVELS or len(vertical_phases) != lanes // 2 or not len(lumas) == len(enables) == lanes:
+        raise ValueError("a pixel request takes one vertical phase per row pair and 2 or 4 of every lane field")
     word = KIND_PIXEL | put(row, 24, 6) | put(column, 30, 7)
-    for pair in range(ROW_PAIRS):
+    for pair in range(lanes // 2):
         word |= put(vertical_phases[pair], vertical_phase_low(pair), 6)
-    for lane in range(LANES):
+    for lane in range(lanes):
         word |= (put(enables[lane], enable_bit(lane), 1)
                  | put(lumas[lane], luma_low(lane), 10)
                  | put(horizontal_phases[lane], horizontal_phase_low(lane), 6))
@@ -160,7 +182,7 @@ def texel_word(texels, junk=0):
 # -- Block model ----------------------------------------------------------
 
 class ChromaSampler:
-    """Port-level model: requests and fill beats in, results in request order.
+    """Port-level model of one level: requests and fill beats in, results in request order.
 
     Store words and table entries start unknown (None) and a result that
     depends on one raises UnknownState. A completed fill line lands in the
@@ -169,10 +191,14 @@ class ChromaSampler:
     table packet writes all copies of its kind.
     """
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        self.lanes = check_lanes(lanes)
+        self.row_pairs = lanes // 2
+        self.request_bits = PAIR_BITS * self.row_pairs
+        self.result_bits = 32 * lanes
         self.store = [[None] * WORDS_PER_ROW for _ in range(ROWS)]
-        self.vertical_tables = [[None] * 256 for _ in range(ROW_PAIRS)]
-        self.horizontal_tables = [[None] * 256 for _ in range(LANES)]
+        self.vertical_tables = [[None] * 256 for _ in range(self.row_pairs)]
+        self.horizontal_tables = [[None] * 256 for _ in range(lanes)]
         self.staging = [None] * 8
         self.beats = 0
         self.lines = []
@@ -214,7 +240,9 @@ class ChromaSampler:
     # Request path
 
     def request(self, word):
-        """Return res_data of a pixel quad, or None for a packet or reserved kind."""
+        """Return res_data of a pixel request, or None for a packet or reserved kind."""
+        if not 0 <= word < 1 << self.request_bits:
+            raise ValueError(f"request word {word:x} does not fit the {self.request_bits}-bit port")
         kind = field(word, 0, 2)
         if kind == KIND_PACKET:
             self.configure(word)
@@ -267,15 +295,15 @@ class ChromaSampler:
         return entry
 
     def pixel(self, word):
-        enables = [field(word, enable_bit(lane), 1) for lane in range(LANES)]
+        enables = [field(word, enable_bit(lane), 1) for lane in range(self.lanes)]
         if not any(enables):
             return 0
         row, column = field(word, 24, 6), field(word, 30, 7)
         window = [[self.texel(row + j, column + k) for k in range(4)] for j in range(4)]
 
         # Vertical pass per row pair
-        columns = [None] * ROW_PAIRS
-        for pair in range(ROW_PAIRS):
+        columns = [None] * self.row_pairs
+        for pair in range(self.row_pairs):
             if not enables[2 * pair] and not enables[2 * pair + 1]:
                 continue
             vertical_phase = field(word, vertical_phase_low(pair), 6)
@@ -285,7 +313,7 @@ class ChromaSampler:
 
         # Horizontal pass and matrix per lane
         result = 0
-        for lane in range(LANES):
+        for lane in range(self.lanes):
             if not enables[lane]:
                 continue
             horizontal_phase = field(word, horizontal_phase_low(lane), 6)
@@ -324,17 +352,23 @@ class ChromaSampler:
 
 # -- Vector file replay ---------------------------------------------------
 
-REQUEST_DIGITS = REQUEST_BITS // 4
-RESULT_DIGITS  = RESULT_BITS // 4
+def record_pattern(lanes=LANES):
+    request_digits = PAIR_BITS * check_lanes(lanes) // 8
+    result_digits = 8 * lanes
+    return re.compile(rf"(?:F ([0-7][0-9a-f]{{2}}) ([0-9a-f]{{32}})|W (\d+)"
+                      rf"|R ([0-9a-f]{{{request_digits}}})|E ([0-9a-f]{{{result_digits}}}))",
+                      re.IGNORECASE)
 
-RECORD = re.compile(rf"(?:F ([0-7][0-9a-f]{{2}}) ([0-9a-f]{{32}})|W (\d+)"
-                    rf"|R ([0-9a-f]{{{REQUEST_DIGITS}}})|E ([0-9a-f]{{{RESULT_DIGITS}}}))",
-                    re.IGNORECASE)
 
+def replay(lines, model=None, lanes=LANES):
+    """Run vector records through a model; return (results checked, failure messages).
 
-def replay(lines, model=None):
-    """Run vector records through a model; return (results checked, failure messages)."""
-    model = model or ChromaSampler()
+    Without a model, a new one of the given lane count is used. The record
+    widths are those of the model's level.
+    """
+    model = model or ChromaSampler(lanes)
+    pattern = record_pattern(model.lanes)
+    result_digits = model.result_bits // 4
     pending = deque()
     failures = []
     checked = 0
@@ -342,7 +376,7 @@ def replay(lines, model=None):
         record = text.split("#", 1)[0].strip()
         if not record:
             continue
-        match = RECORD.fullmatch(record)
+        match = pattern.fullmatch(record)
         if not match:
             raise VectorError(f"line {number}: cannot parse '{text.rstrip()}'")
         address, data, cycles, request, expected = match.groups()
@@ -362,7 +396,7 @@ def replay(lines, model=None):
             checked += 1
             if result != int(expected, 16):
                 failures.append(f"line {number}: request at line {request_line} gives "
-                                f"{result:0{RESULT_DIGITS}x}, file expects {expected.lower()}")
+                                f"{result:0{result_digits}x}, file expects {expected.lower()}")
 
     for request_line, _ in pending:
         failures.append(f"line {request_line}: pixel request has no expected result")
