@@ -111,9 +111,15 @@ in a clean checkout with empty build and home folders: run 033 gave
 SIGNOFF PASS with 30 checks passed in each grade (frozen, antenna,
 levels and faults not applicable), with the record of run 032 (18 of
 18), every view rebuilt equal, the goals 8 of 8 and the own checks 8 of
-8 in each, and both final DEFs rebuilt with run 032's md5. Later
-commits change documents and records only. The figures are listed below against
-those of run 027 for release 1.5.
+8 in each, and both final DEFs rebuilt with run 032's md5. CI passed on
+a fresh clone of 1f563b2 (run 033). Later commits change documents and
+records only.
+
+After ``git checkout 1f563b2`` the same two commands in a clean checkout
+rebuild release 1.6. Its sources equal the testbench and vectors of its
+lock, so the lock check passes there.
+
+The figures are listed below against those of run 027 for release 1.5.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.5,        Release 1.6,        Release 1.5,        Release 1.6,
@@ -220,8 +226,12 @@ mask's bench cases.
 - The rules kept for the next metal-only ECO (the spare use record,
   ``make net-changes`` and ``make equiv-reference``) were fed release
   1.5's files and bad copies in run 030, not revision C's layout.
-- The older releases rebuilt from their commits fail the lock check
-  against today's lock (README, releases 1.5 to 1.0).
+- The older releases rebuilt from their commits fail the lock check:
+  release 1.5 and release 1.4's configuration at 4ca04ff on the
+  testbench, clip.vec and config.vec (run 029), releases 1.3 and 1.2 on
+  the testbench and four vector files, and release 1.1 on six files
+  (run 023). Their figures stand as their release runs recorded them
+  (sections 2.2 to 7.2).
 - A draw of mutants at another seed than the configured one leaves one
   survivor, a staged line written during the flush after a reset, which
   the interface leaves free.
@@ -281,11 +291,50 @@ Documents            interface 2.2, 3.2, 4 and 9, specification 1, 8, 16 and 17,
                      integration notes 0.2, 0.5 and 6.3
 ===================  =====================================================================
 
-2.2 Figures
------------
+The ECO wires 19 spare cells, two of them spare flip-flops. The decode
+and the mask register use the spare cluster beside the payload register,
+the copy uses the cluster at the centre of the four lanes' result
+registers, and each lane uses a NAND2 and an inverter of the cluster
+beside its result register. Both new registers are on ungated
+``clk_core`` leaves. The used spares are marked on the layout in the
+record of run 027.
 
-The figures of release 1.5 (run 027) are listed below against those of
-run 025 for release 1.4.
+2.2 Sign-off and figures
+------------------------
+
+Release 1.5 is commit 4ca04ff. At that commit the RTL, testbench, model
+and vector changes are patches in ``eco/eco2/`` that make applies to
+copies in the build, and release 1.4's sources stay as they are. ``make
+signoff`` judges the ECO configurations, which compare the ECO netlist
+with the patched RTL, and ``make check-equiv_base`` proves that netlist
+equal to release 1.4's at every output but bit 31 of each lane, with
+``scan_en`` at 0. The fold removed these from the head (run 029).
+
+In a clean checkout of 4ca04ff with an empty build folder, ``make
+signoff RELEASE=1`` gave ``SIGNOFF PASS chroma_sampler_eco2: 31 passed``
+and ``make signoff RELEASE=1 GRADE=1200`` gave ``SIGNOFF PASS
+chroma_sampler_eco2_1200: 31 passed`` (antenna, levels and faults not
+applicable), with the record of run 027, every view rebuilt equal,
+release 1.4's DEF rebuilt to run 025's md5 and the own checks 8 of 8 in
+each grade (run 028). The same commands after ``git checkout 4ca04ff``
+rebuild release 1.5, and ``BASE=1`` there gives release 1.4, for which
+release 1.5's scripts gave SIGNOFF PASS in both grades (run 028).
+
+The lock set at the fold of ECO 2 holds release 1.5's patched testbench
+and vectors, and release 1.6 passes it. Against it, ``signoff run
+signoff/chroma_sampler_eco2.toml --only lock`` at 4ca04ff gives
+``FAIL  lock  1 of 2 items passed`` with the line below, and release
+1.4's configuration there (``signoff/chroma_sampler.toml``) gives
+``FAIL  lock  2 of 3 items passed`` on the same files (run 029).
+
+::
+
+    fail files: 3 of 8 locked files are missing or changed: tb/chroma_sampler_tb.sv, tests/cases/clip.vec, tests/cases/config.vec
+
+A whole sign-off of release 1.5 from its commit therefore ends in
+SIGNOFF FAIL on the lock check, and its figures stand as runs 027 and
+028 recorded them. The figures of run 027 are listed below against those
+of run 025 for release 1.4.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.4,        Release 1.5,        Release 1.4,        Release 1.5,
@@ -352,7 +401,8 @@ base layers, so that the next change can be made in the metal and via
 layers alone. It also fixes the layout findings that releases 1.2 and
 1.3 left open. Ports, pins, pin order, outline, macro placement, bump
 plan, pipeline, latency and function are those of release 1.3, and one
-layout signs off at 1.05 GHz and at 1.2 GHz.
+layout, built at the 1.2 GHz constraints, signs off at 1.05 GHz and at
+1.2 GHz.
 
 3.1 Changes
 -----------
@@ -395,6 +445,10 @@ Views                every view of both grades rebuilt in ``views/`` and
                      ``views/1200/``, with the spare list
 ===================  =====================================================================
 
+A later metal-only ECO uses the spares by the rules of specification
+section 16.8 and the integration notes. The record of run 025 frames the
+clusters on the layout.
+
 3.2 Sign-off
 ------------
 
@@ -406,8 +460,18 @@ applicable), with the record of run 025, every view rebuilt equal, and
 the own checks passed 7 of 7 in each; the final DEF rebuilt with run
 025's md5 (bfd443ac...). Run 025 recorded the layout in both grades in
 the working build of 15e7825. Later commits change documents and
-records only. The main figures are given below against those
-of release 1.3.
+records only.
+
+After ``git checkout 53f68aa`` the same commands in a clean checkout
+rebuild release 1.4, as does ``BASE=1`` at 4ca04ff. Its RTL, model,
+testbench and vectors are release 1.3's patched copies, folded into the
+sources in run 023. Against the lock set at the fold of ECO 2, release
+1.4's configuration at 4ca04ff, where release 1.4's sources stand
+unchanged, gives ``FAIL  lock  2 of 3 items passed`` on the testbench,
+clip.vec and config.vec (run 029). The lock check was not run at 53f68aa
+itself. A whole sign-off of release 1.4 therefore ends in SIGNOFF FAIL
+on the lock check, and its figures stand as runs 025 and 026 recorded
+them. The main figures are given below against those of release 1.3.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.3,        Release 1.4,        Release 1.3,        Release 1.4,
@@ -428,10 +492,11 @@ Sustained cosited 8K rate           4.07 Gpixel/s       4.07 Gpixel/s       4.65
 Latency, request to result          12 cycles           12 cycles           12 cycles           12 cycles
 ==================================  ==================  ==================  ==================  ==================
 
-The worst setup path of both grades is the read of row pair 0's
-vertical table. The worst hold path at FF is a shift path; the request
-and fill port paths keep more than the 5.1 ps of release 1.3. The
-spares add about 0.3 uW of leakage at TT.
+The worst setup path of both grades is the read of row pair 0's vertical
+table, where the 1.2 GHz grade keeps +15.5 ps against the release bar of
++10 ps. The channel sets' spare reach is 30.1 um. The worst hold path at
+FF is a shift path; the request and fill port paths keep more than the
+5.1 ps of release 1.3. The spares add about 0.3 uW of leakage at TT.
 
 3.3 Known limits
 ----------------
@@ -465,6 +530,12 @@ allowance). In addition:
 ====================
 4 Release 1.3
 ====================
+
+Release 1.3 is release 1.2 with functional ECO 1, the clip flag in
+result bit 31 (interface section 3.2, specification section 15). The
+change is an ECO on the routed release 1.2 database, which make rebuilds
+from release 1.2's unchanged RTL, testbench, constraints and flow and
+checks against run 018's DEF (md5 02364cd0...).
 
 4.1 Changes
 -----------
@@ -507,17 +578,34 @@ Documents            interface 3.2, specification 15, integration notes, design 
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
-RELEASE=1`` and ``make signoff RELEASE=1 GRADE=1200`` in a clean checkout
-with an empty build folder, which build release 1.2, check its DEF
-against run 018's, make the ECO and judge the ECO configurations. Run
-022 gave SIGNOFF PASS with 31 checks passed in each grade (antenna,
-levels and faults not applicable), with the record of run 020, the
-frozen check and the ECO's goals, and the own checks passed 8 of 8 in
-each; both layouts and every view rebuilt byte for byte. Commit
+RELEASE=1`` and ``make signoff RELEASE=1 GRADE=1200`` in a clean
+checkout with an empty build folder, which build release 1.2, check its
+DEF against run 018's, make the ECO and judge the ECO configurations. In
+a fresh clone, run 022 gave ``SIGNOFF PASS chroma_sampler_eco1: 31
+passed`` and ``SIGNOFF PASS chroma_sampler_eco1_1200: 31 passed``
+(antenna, levels and faults not applicable), with the record of run 020,
+the frozen check and the ECO's goals, and the own checks passed 8 of 8
+in each; both layouts and every view rebuilt byte for byte. Commit
 8cd47a6, which adds the recorded figures of run 020, passed the same way
 in run 021; f32b6d2 then made the patched bench check the fill FIFO's
 capacity in both halves of its pointer range (DR73). Later commits
-change documents and records only. The main figures are given below against release 1.2.
+change documents and records only. The same commands after ``git
+checkout f32b6d2`` rebuild release 1.3.
+
+The lock set at the fold of ECO 1 holds release 1.3's patched testbench
+and vectors. Against it, ``signoff run signoff/chroma_sampler.toml
+--only lock`` at f32b6d2 fails with ``FAIL  lock  2 of 3 items passed``
+and the line below, and the ECO configuration gives ``1 of 2 items
+passed`` with the same files (run 023).
+
+::
+
+    fail files: 5 of 8 locked files are missing or changed: tb/chroma_sampler_tb.sv, tests/cases/basic.vec, tests/cases/clip.vec, tests/cases/config.vec, tests/cases/extremes.vec
+
+A whole sign-off of release 1.3 therefore ends in SIGNOFF FAIL on the
+lock check, and its figures stand as run 022 recorded them. The figures
+of run 022 at f32b6d2, which equal those of runs 019 to 021, are given
+below against release 1.2's of run 018.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              Release 1.2,        Release 1.3,        Release 1.2,        Release 1.3,
@@ -537,16 +625,22 @@ Latency, request to result          12 cycles           12 cycles           12 c
 
 The worst setup into the channel registers at 0.832 ns moved by at most
 1.2 ps in any lane, and the clip registers keep +51.6 ps or more at SS.
-Hold at FF rose 0.3 ps with the incremental route.
+Hold at FF rose 0.3 ps with the incremental route. No other cell of
+release 1.2 moved or changed size, and sign-off's frozen check found its
+ports, pins, pin order, outline and placement intact. The added cells
+are marked on the layout in the record of run 019.
 
 4.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
 
-- The plan held a lane's flag in one register; the layout could not
-  meet setup that way (up to -45.7 ps at 0.832 ns), so the flag is held
-  per channel, in 12 registers instead of 4 (specification 15.3).
+- The plan held a lane's flag in one register. The layout could not
+  meet setup that way (up to -45.7 ps at 0.832 ns), because a lane's
+  three channels lie up to 93 um apart along the east edge, so the flag
+  is held per channel, in 12 registers instead of 4, and result bit 31
+  takes their OR in the next stage (specification 15.3). The folded RTL
+  has the same form.
 - No net of release 1.2 equals v > clamp high; the ECO taps each
   channel's pass select instead, which adds one inverter input to each
   of these critical selects (about 1 ps).
@@ -565,6 +659,9 @@ The limits of release 1.2 below still hold. In addition:
 ====================
 5 Release 1.2
 ====================
+
+Release 1.2 adds the 1.2 GHz speed grade. One layout, built at the
+1.2 GHz constraints, serves both grades (run 016).
 
 5.1 Changes
 -----------
@@ -605,11 +702,22 @@ figures of run 017 to ``runs/signoff.csv``. It is signed off by ``make signoff R
 ``make signoff RELEASE=1 GRADE=1200`` in a clean checkout of the release
 commit with an empty build folder (run 018), after both configurations
 recorded their figures with ``--record`` (run 017). Run 018 gave
-SIGNOFF PASS with 30 checks passed in each grade (frozen, antenna, levels
-and faults not applicable), the own checks passed 6 of 6 in each, and the
-layout and views rebuilt byte for byte. Later commits change documents
-and records only. The main figures are given below against release
-1.1.
+``SIGNOFF PASS chroma_sampler: 30 passed`` and ``SIGNOFF PASS
+chroma_sampler_1200: 30 passed`` (frozen, antenna, levels and faults not
+applicable), the own checks passed 6 of 6 in each, and the layout and
+views rebuilt byte for byte. Later commits change documents and records
+only. ``git checkout 9632c0c && make signoff RELEASE=1``, and the same
+with ``GRADE=1200``, in a clean checkout rebuild release 1.2.
+
+At release 1.3, ``make signoff BASE=1`` and ``make signoff BASE=1
+GRADE=1200`` judged the same layout with the release 1.2 configurations
+and gave ``SIGNOFF PASS chroma_sampler: 30 passed`` and ``SIGNOFF PASS
+chroma_sampler_1200: 30 passed``, records 17 of 17 and own checks 6 of
+6, without the release bars (runs 021 and 022). Against the lock set at
+the fold of ECO 1, the lock check at 9632c0c fails on the same five files
+as at f32b6d2 (run 023), so a whole sign-off of release 1.2 ends in
+SIGNOFF FAIL on it, and its figures stand as run 018 recorded them. The
+main figures are given below against release 1.1.
 
 ==================================  ==================  ==================  ==================
 Figure                              Release 1.1         Release 1.2,        Release 1.2,
@@ -664,7 +772,7 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 5.2).
+  commit lacks or predates (section 6.2).
 
 
 ====================
@@ -718,9 +826,17 @@ below against release 1.0.
 Against the lock of release 1.2, ``signoff run --only lock`` in a clean
 checkout of a5a092f fails: 2 of the 7 locked files are missing or
 changed there, the 1.2 GHz grade's limits (added later) and the
-testbench (17-cycle core reset). Its rebuild command therefore ends in
-SIGNOFF FAIL on that check today; release 1.1's figures stand as run 013
-recorded them.
+testbench (17-cycle core reset). Against the lock set at the fold of
+ECO 1, which also holds release 1.3's patched testbench and vectors, the
+same check at a5a092f fails with the line below (run 023).
+
+::
+
+    6 of 8 locked files are missing or changed: signoff/chroma_sampler_1200.limits.toml, tb/chroma_sampler_tb.sv, tests/cases/basic.vec, tests/cases/clip.vec, tests/cases/config.vec and 1 more
+
+``git checkout a5a092f && make signoff RELEASE=1`` in a clean checkout
+rebuilds release 1.1, and its sign-off ends in SIGNOFF FAIL on the lock
+check. Release 1.1's figures stand as run 013 recorded them.
 
 ==================================  =====================  ==================  ==================
 Figure                              Target                 Release 1.0         Release 1.1
@@ -771,7 +887,7 @@ unit. It is the four-lane block closed flat on ASAP7 at 1.05 GHz, on the
 memory release without the 256x128 macro, with the duty-cycle allowance
 of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
-rebuilds and signs it off again.
+rebuilds it (section 7.2).
 
 7.1 Release contents
 --------------------
@@ -813,7 +929,10 @@ lines are recorded in the run records as run 009. Its layout is the same
 as that of run 007, the recorded sign-off of the closure work, and its
 power feed points are those of run 008. Run 009, on commit f023eaa, gave
 SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and faults
-not applicable), and the project's own checks passed 6 of 6.
+not applicable), and the project's own checks passed 6 of 6. ``git
+checkout f023eaa && make signoff RELEASE=1`` in a clean checkout rebuilds
+release 1.0. No later lock was checked at f023eaa, and release 1.0's
+figures stand as run 009 recorded them.
 
 The main figures of runs 007 and 008 are given below.
 

@@ -7,78 +7,98 @@ Runs
 ####
 
 Each run that decided something has a record in this folder. The table
-below gives the figures of every run: the stage that the run reached,
-setup WNS and TNS at SS, the worst hold slack (SS and FF), global route
-overflow, DRC count after detailed routing, and standard-cell area. Runs
-001 to 003 give the router's own figures. Runs 004 and later give the
-sign-off command's figures, from its own extraction.
+below gives the figures of every run: the level that it built, the stage
+that it reached, setup WNS and TNS at SS, the worst hold slack (SS and
+FF), global route overflow, DRC count after detailed routing, and
+standard-cell area. Runs 001 to 003 give the router's own figures. Runs
+004 to 033 give the sign-off command's figures, from its own extraction.
 
-====  =================================  ===========  ===========  ==========  =========  ======  ==============
-Run   Stage reached                      WNS, ps      TNS, ps      Hold, ps    Overflow   DRC     Area, um2
-====  =================================  ===========  ===========  ==========  =========  ======  ==============
-001   synthesis, two lanes               (estimate)   -            -           -          -       4,085
-002   placement, two lanes               -2.0         -2.0         -           0          -       4,175 (synth)
-003   GDS, four lanes                    +41.4        0            +8.7/+5.1   0          0       8,177
-004   sign-off, run 003 layout           +49.9        0            +0.9        -          176     8,242
-005   sign-off, empty macro cells        +39.6        0            +12.4/+2.4  0          0       8,185
-006   sign-off, clean checkout, PASS     +39.6        0            +12.4/+2.4  0          0       8,185
-007   sign-off, duty-cycle allowance,    +31.8        0            +16.9/+5.5  10/0       0       8,213
-      clean checkout, PASS
-008   power and IR, centred feed points  -            -            -           -          -       8,213
-009   release 1.0, clean checkout, PASS  +31.8        0            +16.9/+5.5  10/0       0       8,213
-010   release bars after clean-up, PASS  +31.8        0            +16.9/+5.5  10/0       0       8,213
-011   grid breakdown and trials, grid    +57.3        0            +9.1/+6.7   7/0        0       8,218
-      of release 1.1, working build
-012   sign-off, grid of release 1.1,     +57.3        0            +9.1/+6.7   7/0        0       8,218
-      clean checkout, PASS
-013   release 1.1, clean checkout, PASS  +57.3        0            +9.1/+6.7   7/0        0       8,218
-014   1.2 GHz grade on release 1.1,      -43.9        -12,140      +9.1/+6.7   7/0        0       8,218
-      timing, power and drop only
-015   both grades, clean checkout:       +57.3        0            +9.1/+6.7   7/0        0       8,218
-      1.05 GHz PASS, 1.2 GHz OPEN        -43.9        -12,140
-016   layout at 1.2 GHz, timing, power   +78.8        0            +15.0/+4.8  92/0       0       8,319
-      and drop, working build            +18.1        0
-017   recorded runs of both grades,      +77.8        0            +15.0/+4.8  92/0       0       8,319
-      clean checkouts, PASS              +18.1        0
-018   release 1.2, both grades, clean    +77.8        0            +15.0/+4.8  92/0       0       8,319
-      checkout, PASS                     +18.1        0
-019   functional ECO 1 on release 1.2,   +77.8        0            +15.0/+5.1  -          0       8,325
-      layout, logic and timing, working  +18.1        0
-      build
-020   recorded runs of both ECO          +77.8        0            +15.0/+5.1  -          0       8,325
-      configurations, working build,     +18.1        0
-      PASS
-021   release 1.3, both grades, clean    +77.8        0            +15.0/+5.1  -          0       8,325
-      checkout, PASS                     +18.1        0
-022   release 1.3 with the repeated      +77.8        0            +15.0/+5.1  -          0       8,325
-      capacity check, both grades,       +18.1        0
-      clean checkout, PASS
-023   ECO 1 folded into the sources,     -            -            -           47/0       -       6,870 (synth)
-      bench and placement, working
-      build
-024   revision B layouts t1 to t7,       +13.3        0            +7.1/+7.4   88/0       0       8,331
-      candidate t5, flow's figures,
-      working build
-025   revision B recorded, both          +70.5        0            +10.3/+6.4  88/0       0       8,333
-      grades, working build, PASS        +15.5        0
-026   release 1.4, both grades, clean    +70.5        0            +10.3/+6.4  88/0       0       8,333
-      checkout, PASS                     +15.5        0
-027   metal-only ECO 2 on release 1.4,   +70.5        0            +10.3/+6.4  -          0       8,333
-      recorded, both grades, working     +15.5        0
-      build, PASS
-028   release 1.5, both grades, clean    +70.5        0            +10.3/+6.4  -          0       8,333
-      checkout, PASS                     +15.5        0
-029   ECO 2 folded into the sources,     -            -            -           -          -       -
-      bench only, working build
-030   tools of the next metal-only ECO   -            -            -           -          -       -
-      on release 1.5's files
-031   revision C trials, trial E,        +25.7        0            +17.6/+6.2  91/0       -       8,373
-      quick sign-off at 1.2 GHz
-032   revision C recorded, both grades,  +80.7        0            +17.6/+6.2  91/0       0       8,373
-      working build, PASS                +25.7        0
-033   release 1.6, both grades, clean    +80.7        0            +17.6/+6.2  91/0       0       8,373
-      checkout, PASS                     +25.7        0
-====  =================================  ===========  ===========  ==========  =========  ======  ==============
+The level is ``chroma_sampler``, the four-lane block, for runs 003 to
+033, both levels for runs 034 and 035, and ``chroma_sampler_2lane``, the
+two-lane derivative, for runs 036 and 037. Runs 001 and 002 synthesized
+and placed the first RTL of ``chroma_sampler`` at LANES = 2, before run
+001's count set the lane count to four. They predate the derivative
+level, its own outline and its floorplan, so their figures are not the
+derivative's.
+
+====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
+Run   Level                 Stage reached                      WNS, ps      TNS, ps      Hold, ps    Overflow   DRC     Area, um2
+====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
+001   chroma_sampler at     synthesis, two lanes               (estimate)   -            -           -          -       4,085
+      LANES = 2, early
+      plan
+002   chroma_sampler at     placement, two lanes               -2.0         -2.0         -           0          -       4,175 (synth)
+      LANES = 2, early
+      plan
+003   chroma_sampler        GDS, four lanes                    +41.4        0            +8.7/+5.1   0          0       8,177
+004   chroma_sampler        sign-off, run 003 layout           +49.9        0            +0.9        -          176     8,242
+005   chroma_sampler        sign-off, empty macro cells        +39.6        0            +12.4/+2.4  0          0       8,185
+006   chroma_sampler        sign-off, clean checkout, PASS     +39.6        0            +12.4/+2.4  0          0       8,185
+007   chroma_sampler        sign-off, duty-cycle allowance,    +31.8        0            +16.9/+5.5  10/0       0       8,213
+                            clean checkout, PASS
+008   chroma_sampler        power and IR, centred feed points  -            -            -           -          -       8,213
+009   chroma_sampler        release 1.0, clean checkout, PASS  +31.8        0            +16.9/+5.5  10/0       0       8,213
+010   chroma_sampler        release bars after clean-up, PASS  +31.8        0            +16.9/+5.5  10/0       0       8,213
+011   chroma_sampler        grid breakdown and trials, grid    +57.3        0            +9.1/+6.7   7/0        0       8,218
+                            of release 1.1, working build
+012   chroma_sampler        sign-off, grid of release 1.1,     +57.3        0            +9.1/+6.7   7/0        0       8,218
+                            clean checkout, PASS
+013   chroma_sampler        release 1.1, clean checkout, PASS  +57.3        0            +9.1/+6.7   7/0        0       8,218
+014   chroma_sampler        1.2 GHz grade on release 1.1,      -43.9        -12,140      +9.1/+6.7   7/0        0       8,218
+                            timing, power and drop only
+015   chroma_sampler        both grades, clean checkout:       +57.3        0            +9.1/+6.7   7/0        0       8,218
+                            1.05 GHz PASS, 1.2 GHz OPEN        -43.9        -12,140
+016   chroma_sampler        layout at 1.2 GHz, timing, power   +78.8        0            +15.0/+4.8  92/0       0       8,319
+                            and drop, working build            +18.1        0
+017   chroma_sampler        recorded runs of both grades,      +77.8        0            +15.0/+4.8  92/0       0       8,319
+                            clean checkouts, PASS              +18.1        0
+018   chroma_sampler        release 1.2, both grades, clean    +77.8        0            +15.0/+4.8  92/0       0       8,319
+                            checkout, PASS                     +18.1        0
+019   chroma_sampler        functional ECO 1 on release 1.2,   +77.8        0            +15.0/+5.1  -          0       8,325
+                            layout, logic and timing, working  +18.1        0
+                            build
+020   chroma_sampler        recorded runs of both ECO          +77.8        0            +15.0/+5.1  -          0       8,325
+                            configurations, working build,     +18.1        0
+                            PASS
+021   chroma_sampler        release 1.3, both grades, clean    +77.8        0            +15.0/+5.1  -          0       8,325
+                            checkout, PASS                     +18.1        0
+022   chroma_sampler        release 1.3 with the repeated      +77.8        0            +15.0/+5.1  -          0       8,325
+                            capacity check, both grades,       +18.1        0
+                            clean checkout, PASS
+023   chroma_sampler        ECO 1 folded into the sources,     -            -            -           47/0       -       6,870 (synth)
+                            bench and placement, working
+                            build
+024   chroma_sampler        revision B layouts t1 to t7,       +13.3        0            +7.1/+7.4   88/0       0       8,331
+                            candidate t5, flow's figures,
+                            working build
+025   chroma_sampler        revision B recorded, both          +70.5        0            +10.3/+6.4  88/0       0       8,333
+                            grades, working build, PASS        +15.5        0
+026   chroma_sampler        release 1.4, both grades, clean    +70.5        0            +10.3/+6.4  88/0       0       8,333
+                            checkout, PASS                     +15.5        0
+027   chroma_sampler        metal-only ECO 2 on release 1.4,   +70.5        0            +10.3/+6.4  -          0       8,333
+                            recorded, both grades, working     +15.5        0
+                            build, PASS
+028   chroma_sampler        release 1.5, both grades, clean    +70.5        0            +10.3/+6.4  -          0       8,333
+                            checkout, PASS                     +15.5        0
+029   chroma_sampler        ECO 2 folded into the sources,     -            -            -           -          -       -
+                            bench only, working build
+030   chroma_sampler        tools of the next metal-only ECO   -            -            -           -          -       -
+                            on release 1.5's files
+031   chroma_sampler        revision C trials, trial E,        +25.7        0            +17.6/+6.2  91/0       -       8,373
+                            quick sign-off at 1.2 GHz
+032   chroma_sampler        revision C recorded, both grades,  +80.7        0            +17.6/+6.2  91/0       0       8,373
+                            working build, PASS                +25.7        0
+033   chroma_sampler        release 1.6, both grades, clean    +80.7        0            +17.6/+6.2  91/0       0       8,373
+                            checkout, PASS                     +25.7        0
+034   both                  bench of both levels on release    -            -            -           -          -       -
+                            1.6's RTL
+035   both                  RTL by level, first synthesis,     -            -            -           -          -       -
+                            two lanes
+036   chroma_sampler_2lane  floorplan and placement, two       -            -            -           -          -       -
+                            lanes
+037   chroma_sampler_2lane  first full pass and sign-off, two  -            -            -           -          -       -
+                            lanes
+====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
 the macro pins, counted in the windows that the deck sampled. Hold in run
@@ -155,3 +175,11 @@ files and with bad copies; it also has no figures of its own. Run 031
 gives the quick sign-off run of trial E at 1.2 GHz (slack and
 electrical checks alone), whose hold at SS is read from the recorded
 run 032 of the same layout.
+
+Run 034 ran the testbench, generalized to both levels, on release 1.6's
+RTL and at two lanes. Run 035 covers the RTL by level, with the
+four-lane netlist and layout against release 1.6 and the proof against
+the RTL of 17dd9ad, and the derivative's first synthesis, its unit
+areas, its outline and its region budgets. Run 036 holds the
+derivative's floorplan and placement trials, and run 037 its first full
+pass and sign-off run.
