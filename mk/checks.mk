@@ -69,11 +69,16 @@ check-clock_tree: kit
 	    --spef-dir $(SIGNOFF_DIR)/parasitics --spef-dir $(SIGNOFF_QUICK_DIR)/parasitics --platform $(PLATFORM_DIR) --kit $(KIT_DIR) \
 	    --out $(CHECKS_DIR)/clock_tree --jobs $(THREADS) --require-spef -- $(CHECK_TIMER_RUN)
 
-# Both halves of every macro at 0.832 ns at SS on sign-off's parasitics,
-# whichever grade is judged, and the sum of row pair 0's vertical table
-# at release 1.3's figure at least.
+# Both halves of every macro at the layout's period (0.832 ns for the
+# four-lane block, whichever grade is judged; 0.952 ns for the
+# derivative) at SS on sign-off's parasitics, and for the four-lane
+# block the sum of row pair 0's vertical table at release 1.3's figure
+# at least.
 MACRO_HALF_FLOOR_PS ?= 20
-MACRO_HALF_SUMS     ?= u_coefficient_store.g_pair[0].u_vertical.u_ram=66
+level_half_sums.chroma_sampler       := u_coefficient_store.g_pair[0].u_vertical.u_ram=66
+level_half_sums.chroma_sampler_2lane :=
+MACRO_HALF_SUMS     ?= $(level_half_sums.$(LEVEL))
+MACRO_HALF_PERIOD   := $(core_period_ps.$(LAYOUT_GRADE))
 MACRO_HALVES_DIR    := $(CHECKS_DIR)/macro_halves
 
 # The extraction must be newer than the layout: the full run's, or the
@@ -86,15 +91,18 @@ check-macro_halves: kit
 	@test -n "$(MACRO_HALVES_SPEF)" || { echo "macro_halves: FAIL, no SS extraction newer than $(FINAL_DEF)"; exit 1; }
 	@$(LAYOUT_PERIODS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) REPORT_DEF=$(FINAL_DEF) \
 	    REPORT_SPEF=$(MACRO_HALVES_SPEF) REPORT_CORNER=SS REPORT_MODE=func \
-	    REPORT_SDC=constraints/func.sdc REPORT_OUT=$(MACRO_HALVES_DIR)/func_SS_832.txt \
+	    REPORT_SDC=constraints/func.sdc REPORT_OUT=$(MACRO_HALVES_DIR)/func_SS_$(MACRO_HALF_PERIOD).txt \
 	    $(CHECK_TIMER_RUN) scripts/report_paths.tcl > $(MACRO_HALVES_DIR)/report.log 2>&1 \
 	    || { echo "macro_halves: FAIL, the path report stopped; see $(MACRO_HALVES_DIR)/report.log"; exit 1; }
-	python3 scripts/check_macro_halves.py $(MACRO_HALVES_DIR)/func_SS_832.txt --floor $(MACRO_HALF_FLOOR_PS) \
+	python3 scripts/check_macro_halves.py $(MACRO_HALVES_DIR)/func_SS_$(MACRO_HALF_PERIOD).txt --floor $(MACRO_HALF_FLOOR_PS) \
 	    $(addprefix --sum ,$(MACRO_HALF_SUMS))
 
-# Revision C keeps the SLVT share below release 1.4's 28.26 % (14,998 of
-# 53,066 cells).
-SLVT_GOAL_PCT ?= 28.26
+# Revision C keeps the four-lane block's SLVT share below release 1.4's
+# 28.26 % (14,998 of 53,066 cells); the derivative is held to the
+# specification's 32 %.
+level_slvt_goal.chroma_sampler       := 28.26
+level_slvt_goal.chroma_sampler_2lane := 32
+SLVT_GOAL_PCT ?= $(level_slvt_goal.$(LEVEL))
 
 check-slvt:
 	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS)) --goal-pct $(SLVT_GOAL_PCT)

@@ -6,8 +6,13 @@ CI_CONFIG       := signoff/$(TOP).toml
 GRADE_CONFIG    := signoff/$(TOP)_1200.toml
 PLACED_DEF      ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
-CI_SIGNOFF_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS        := model signoff grade place equiv early floorplan simulation
+# The derivative runs its lock, design and bench; coverage and mutants
+# of its bench come with its sign-off.
+level_ci_only.chroma_sampler       := lock,design,bench,coverage,mutants
+level_ci_only.chroma_sampler_2lane := lock,design,bench
+CI_SIGNOFF_ONLY := $(level_ci_only.$(LEVEL))
+CI_STEPS        := model signoff grade place equiv early floorplan simulation frozen \
+                   2lane-signoff 2lane-place 2lane-equiv 2lane-early 2lane-floorplan 2lane-simulation
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -53,6 +58,16 @@ ci-simulation:
 	test -f $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory check-scan_shift check-reset_four_state \
 	    FINAL_NETLIST=$(PLACED_NETLIST) CHECKS_DIR=$(BUILD)/checks/placed
+
+# The four-lane RTL at head must keep the function of 17dd9ad: its
+# synthesized netlist is proved against the RTL at head and then against
+# the RTL of that commit.
+ci-frozen:
+	$(MAKE) --no-print-directory equiv-frozen
+
+# The derivative's steps are the same steps at its level.
+ci-2lane-%:
+	$(MAKE) --no-print-directory LEVEL=chroma_sampler_2lane ci-$*
 
 # Summary --------------------------------------------------------------
 
