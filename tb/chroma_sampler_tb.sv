@@ -2164,7 +2164,12 @@ module chroma_sampler_tb;
 
     // Clamp bounds on and next to every lane's value, each written in the
     // slot before the pixel. One channel carries luma and the other two
-    // a constant inside the bounds, both from the matrix rows.
+    // a constant inside the bounds, both from the matrix rows. A random
+    // clip control packet earlier in the run may have left the mask set,
+    // which would hide the flags that these trials check, so it is
+    // cleared first where the model holds it set.
+    if (clip_mask)
+      push(clip_packet(1'b0));
     for (int trial = 0; trial < 12; trial++) begin
       int     channel  = trial % 3;
       int     top      = $urandom_range(1, 500);
