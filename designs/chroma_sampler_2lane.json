@@ -52,6 +52,9 @@
       "tb/chroma_sampler_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "SAMPLER_LEVEL": "chroma_sampler_2lane"
+    },
     "data": [
       "tests/cases/2lane/basic.vec",
       "tests/cases/2lane/config.vec",
