@@ -125,6 +125,8 @@ proc texel_channels {block} {
 # Boxes of the floorplan's regions, from the placed texel macros: the
 # bank channels, the middle band between the macro rows west of the
 # store's east edge, and the east region beyond it, in database units.
+# A level whose regions name a west strip sets its store back from the
+# west edge and splits the east between its lanes.
 proc floorplan_regions {block} {
     set core [$block getCoreArea]
     set store_east [$core xMin]
@@ -142,10 +144,62 @@ proc floorplan_regions {block} {
             set south_high [expr {max($south_high, [$box yMax])}]
         }
     }
+    if {"west_strip" in $::region_names} {
+        return [split_regions $block $store_east $north_low $south_high]
+    }
     return [list \
         channels    [texel_channels $block] \
         middle_band [list [list [$core xMin] $south_high $store_east $north_low]] \
         east        [list [list $store_east [$core yMin] [$core xMax] [$core yMax]]]]
+}
+
+# Regions of a store set back from the west edge: the full-height west
+# strip, the channels, the middle band between the store's edges, and
+# the east cut between the lanes at the row edge that leaves as much
+# row area north as south, since the tables take more of the north.
+proc split_regions {block store_east north_low south_high} {
+    set core [$block getCoreArea]
+    set store_west [$core xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::texel_master} {
+            set store_west [expr {min($store_west, [[$inst getBBox] xMin])}]
+        }
+    }
+
+    set east_rows {}
+    set total 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], $store_east)}]
+        if {$width > 0} {
+            lappend east_rows [list [$box yMin] [$box yMax] $width]
+            set total [expr {$total + double($width) * ([$box yMax] - [$box yMin])}]
+        }
+    }
+    array set by_height {}
+    foreach row $east_rows {
+        lassign $row low high width
+        lappend by_height($low) [list $high $width]
+    }
+    set boundary [$core yMin]
+    set below 0.0
+    foreach low [lsort -integer [array names by_height]] {
+        if {$below >= $total / 2.0} {
+            break
+        }
+        foreach piece $by_height($low) {
+            lassign $piece high width
+            set below [expr {$below + double($width) * ($high - $low)}]
+            set boundary $high
+        }
+    }
+
+    return [list \
+        west_strip  [list [list [$core xMin] [$core yMin] $store_west [$core yMax]]] \
+        channels    [texel_channels $block] \
+        middle_band [list [list $store_west $south_high $store_east $north_low]] \
+        north_east  [list [list $store_east $boundary [$core xMax] [$core yMax]]] \
+        south_east  [list [list $store_east [$core yMin] [$core xMax] $boundary]]]
 }
 
 # Role of a macro from its instance name: the lo or hi half of a texel

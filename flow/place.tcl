@@ -19,9 +19,10 @@ source flow/scan_swap.tcl
 
 # Global placement -----------------------------------------------------
 
-# The channels are held to their budget while cells are spread. The
-# limits go before legalisation, which would take them as hard walls
-# and push the channel registers out.
+# The channels, and the regions that the settings name, are held to
+# their budget while cells are spread. The limits go before
+# legalisation, which would take them as hard walls and push the
+# channel registers out.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set channel_limits {}
 foreach box [texel_channels [ord::get_db_block]] {
@@ -30,6 +31,38 @@ foreach box [texel_channels [ord::get_db_block]] {
         -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
                       [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
         -max_density $channel_max_density]
+}
+foreach {region limit} $region_limits {
+    foreach box [dict get [floorplan_regions [ord::get_db_block]] $region] {
+        lassign $box x1 y1 x2 y2
+        lappend channel_limits [create_blockage \
+            -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+                          [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
+            -max_density $limit]
+    }
+}
+
+# Registers of the units that the settings name are held to their
+# bank's channel while cells are spread, in a region of their own, since
+# their reads or writes pull them out of it. The regions go with the
+# limits.
+set channel_groups {}
+if {[llength $channel_units] > 0} {
+    set bank 0
+    foreach box [texel_channels [ord::get_db_block]] {
+        set region [odb::dbRegion_create [ord::get_db_block] channel_$bank]
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region channel_$bank]
+        set pattern "\\.([join $channel_units |])\\.g_bank\\\[$bank\\\]\\."
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+                $group addInst $inst
+            }
+        }
+        puts "channel $bank: [llength [$group getInsts]] registers held to the channel"
+        lappend channel_groups $group $region
+        incr bank
+    }
 }
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -49,6 +82,10 @@ buffer_ports
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 foreach blockage $channel_limits {
     odb::dbBlockage_destroy $blockage
+}
+foreach {group region} $channel_groups {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
 }
 
 # Repair and legal placement -------------------------------------------

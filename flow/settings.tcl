@@ -201,6 +201,10 @@ set scan_column_width   10.0
 # crowd.
 set place_density       0.66
 set channel_max_density 30
+# units whose bank registers are held to their channel while placed
+set channel_units       {}
+# regions held to a density, percent, while placed
+set region_limits       {}
 set place_seed          1
 set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
 
@@ -208,6 +212,7 @@ set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
 # placed area at the 46 % start. The channels hold only their banks'
 # registers. The middle band and the east share the rest, 68 % on
 # average, and may differ by 2 points either way.
+set region_names                  {channels middle_band east}
 set planned_density(channels)     25
 set planned_density(middle_band)  70
 set planned_density(east)         70
@@ -222,6 +227,11 @@ set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_hor
 # width, and the rows below: the band's two rows stand 16.8 um apart,
 # the east's five 23.5 um on 18.4 um columns.
 set spare_grid_step         20.0
+#                           region       letter
+set spare_regions {
+                            middle_band  b
+                            east         e
+}
 set spare_rows(middle_band) 2
 set spare_rows(east)        5
 # um, Manhattan, from a register of the band or the east to the centre

@@ -7,9 +7,10 @@ set spare_record $layout_dir/spares.txt
 # Grid -----------------------------------------------------------------
 
 # Clusters as {name x y}, the grid point in database units. A name
-# gives the region (b for the middle band, e for the east, c for the
-# channels), the row from the south and the column from the west, such
-# as spare_b1_03; a channel's set is row 1 and its bank's column.
+# gives the region (its letter in the settings, such as b for the
+# middle band, and c for the channels), the row from the south and the
+# column from the west, such as spare_b1_03; a channel's set is row 1
+# and its bank's column.
 # A point on a macro or its halo moves to the nearest edge outside
 # them, so that its cluster is not split around the macro.
 proc spare_grid {block} {
@@ -25,7 +26,7 @@ proc spare_grid {block} {
         }
     }
     set grid {}
-    foreach {region letter} {middle_band b east e} {
+    foreach {region letter} $::spare_regions {
         lassign [lindex [dict get [floorplan_regions $block] $region] 0] x1 y1 x2 y2
         set columns [expr {max(1, round(($x2 - $x1) / $step))}]
         set rows    $::spare_rows($region)
@@ -109,6 +110,13 @@ proc spare_members {cluster table} {
         }
     }
     return $members
+}
+
+# cluster of a spare's name, with the letters of the grid's regions
+# and of the channel sets
+proc spare_cluster_pattern {} {
+    set letters [join [concat [dict values $::spare_regions] c] {}]
+    return "^(spare_\[$letters\]\[0-9\]+_\[0-9\]+)_"
 }
 
 proc spare_tie_net_name {cluster} {
@@ -338,7 +346,7 @@ proc spare_lines {block} {
 # tie cell's output, on its cluster's tie net, and every other output
 # open. The pins that are not, as pin=net.
 proc spare_wiring_misses {inst} {
-    if {![regexp {^(spare_[bec][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+    if {![regexp [spare_cluster_pattern] [$inst getName] -> cluster]} {
         return [list "[$inst getName] belongs to no cluster"]
     }
     set tie [spare_tie_net_name $cluster]

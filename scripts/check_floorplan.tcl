@@ -131,6 +131,15 @@ foreach channel [texel_channels $block] {
 if {$misses == $before} {
     pass [format "8 bank channels %.1f um wide" $channel_width]
 }
+if {"west_strip" in $region_names} {
+    lassign [lindex [dict get [floorplan_regions $block] west_strip] 0] x1 y1 x2 y2
+    set setback [um [expr {$x2 - $x1}]]
+    if {abs($setback - $store_setback) > $site_width} {
+        fail [format "store set back %.3f um from the core's west edge, planned %.1f" $setback $store_setback]
+    } else {
+        pass [format "store set back %.2f um for the west strip" $setback]
+    }
+}
 
 # Pins -----------------------------------------------------------------
 
@@ -293,7 +302,7 @@ array set cluster_cells {}
 array set left_box {}
 set left_flops {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_[bec][0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+    if {![regexp [spare_cluster_pattern] [$inst getName] -> cluster]} {
         continue
     }
     lappend spare_names [$inst getName]
@@ -337,7 +346,7 @@ if {[lsort [array names cluster_found]] ne [lsort $planned]} {
     fail "[array size cluster_found] spare clusters, the grid plans [llength $planned]"
 }
 array set kind_sizes {}
-foreach {kind letters} {cluster {b e} channel_set c} {
+foreach {kind letters} [list cluster [dict values $spare_regions] channel_set c] {
     set clusters [lsearch -all -inline -regexp [array names cluster_cells] "^spare_\[[join $letters {}]\]"]
     set sizes [lsort -unique [lmap cluster $clusters {set cluster_cells($cluster)}]]
     set kind_sizes($kind) [list [llength $clusters] [join $sizes /]]
@@ -371,10 +380,24 @@ proc inside_boxes {x y boxes} {
     return 0
 }
 
+# regions of the spare grid, each with the name the figures give it
+set grid_regions [dict keys $spare_regions]
+set region_words {middle_band band east east west_strip {west strip} north_east north-east south_east south-east}
+
+proc region_list {values} {
+    set words [lmap region $::grid_regions value $values {
+        format "%.1f um in the %s" $value [dict get $::region_words $region]
+    }]
+    if {[llength $words] < 2} {
+        return [join $words]
+    }
+    return "[join [lrange $words 0 end-1] {, }] and [lindex $words end]"
+}
+
 set regions [floorplan_regions $block]
 array set reach {}
 array set farthest {}
-foreach region {middle_band east channels} {
+foreach region [concat $grid_regions channels] {
     set reach($region) 0.0
     set farthest($region) ""
     set flop_reach($region) 0.0
@@ -387,7 +410,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    foreach region {middle_band east channels} {
+    foreach region [concat $grid_regions channels] {
         if {![inside_boxes $x $y [dict get $regions $region]]} {
             continue
         }
@@ -418,22 +441,22 @@ foreach inst [$block getInsts] {
         break
     }
 }
-foreach region {middle_band east channels} {
+foreach region [concat $grid_regions channels] {
     set reach($region) [expr {$reach($region) / $dbu}]
     puts [format "spares: reach %-11s %6.1f um, farthest register %s" $region $reach($region) \
         [string map {\\ {}} $farthest($region)]]
 }
-foreach region {middle_band east} {
+foreach region $grid_regions {
     if {$reach($region) > $spare_reach_limit} {
         fail [format "a register of the %s lies %.1f um from the nearest spare cluster, over %.1f um" \
             [string map {_ " "} $region] $reach($region) $spare_reach_limit]
     }
 }
-set spare_figure [format "%d spare clusters of %s cells and %d channel sets of %s, reach %.1f um in the band\
-    and %.1f um in the east (limit %.1f), %.1f um in the channels with their sets" {*}$kind_sizes(cluster) \
-    {*}$kind_sizes(channel_set) $reach(middle_band) $reach(east) $spare_reach_limit $reach(channels)]
+set spare_figure [format "%d spare clusters of %s cells and %d channel sets of %s, reach %s (limit %.1f),\
+    %.1f um in the channels with their sets" {*}$kind_sizes(cluster) {*}$kind_sizes(channel_set) \
+    [region_list [lmap region $grid_regions {set reach($region)}]] $spare_reach_limit $reach(channels)]
 if {$spare_use_record ne ""} {
-    foreach region {middle_band east} {
+    foreach region $grid_regions {
         set flop_reach($region) [expr {$flop_reach($region) / $dbu}]
         puts [format "spares: flip-flop reach %-11s %6.1f um, farthest register %s" $region $flop_reach($region) \
             [string map {\\ {}} $flop_farthest($region)]]
@@ -444,8 +467,8 @@ if {$spare_use_record ne ""} {
         [dict size $uses] $left_cells $used_flops [expr {$used_flops + [llength $left_flops]}] \
         [array size left_box] [array size cluster_found]]
     set spare_figure [format "%s; the reach counts the %d spares left of %d, and a flip-flop left lies within\
-        %.1f um in the band and %.1f um in the east" $spare_figure $left_cells [llength $spare_names] \
-        $flop_reach(middle_band) $flop_reach(east)]
+        %s" $spare_figure $left_cells [llength $spare_names] \
+        [region_list [lmap region $grid_regions {set flop_reach($region)}]]]
 }
 if {$misses == $before} {
     pass $spare_figure

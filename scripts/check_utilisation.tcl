@@ -89,13 +89,13 @@ foreach {stage def_file} $layouts {
     set density {}
     set channel [open $layout_dir/reports/region_density.txt]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^(channels|middle_band|east)\s+\S+\s+\S+\s+([0-9.]+)%} $line -> region value]} {
+        if {[regexp "^([join $region_names |])\\s+\\S+\\s+\\S+\\s+(\[0-9.\]+)%" $line -> region value]} {
             dict set density $region $value
         }
     }
     close $channel
-    if {[dict size $density] != 3} {
-        fail "the $stage region table gives [dict size $density] of 3 regions"
+    if {[dict size $density] != [llength $region_names]} {
+        fail "the $stage region table gives [dict size $density] of [llength $region_names] regions"
     }
     dict for {region value} $density {
         if {$value > $planned_density($region)} {

@@ -132,16 +132,17 @@ set setup_paths [find_timing_paths -path_delay max -group_path_count $limit -end
 if {![llength $setup_paths]} {
     fail "no setup path"
 }
+# units at the top, or below the derivative's wrapper
 set stages {
-    S1_decode      {^u_request_decoder}
-    S2_store       {^u_texel_store}
-    S3_gather      {^u_gather_crossbar}
-    S4_coefficient {^u_coefficient_store}
+    S1_decode      {^(\w+\.)?u_request_decoder}
+    S2_store       {^(\w+\.)?u_texel_store}
+    S3_gather      {^(\w+\.)?u_gather_crossbar}
+    S4_coefficient {^(\w+\.)?u_coefficient_store}
     S5_S6_vertical {u_vertical_filter}
     S7_S8_lanes    {horizontal_filter}
     S9_S10_matrix  {color_matrix}
-    fill           {^u_fill_(fifo|stager)}
-    config         {^u_config_registers}
+    fill           {^(\w+\.)?u_fill_(fifo|stager)}
+    config         {^(\w+\.)?u_config_registers}
     outputs        {^res_|^fill_ready|^scan_out}
 }
 lappend lines {*}[worst_by_group setup $setup_paths $stages]

@@ -15,7 +15,8 @@ import sys
 import zlib
 
 TEXEL_MASTER = "fakeram_256x64"
-BANK_HALF = re.compile(r"^u_texel_store\.g_bank\[([0-7])\]\.u_(lo|hi)\.u_ram$")
+# instance names, below the top or below a wrapper of it
+BANK_HALF = re.compile(r"^(?:\S+\.)?u_texel_store\.g_bank\[([0-7])\]\.u_(lo|hi)\.u_ram$")
 CROSSBAR_PREFIX = "u_gather_crossbar."
 REGION_ORDER = ["core", "channels", "middle_band", "column_selects", "east", "macros", "off_macros"]
 # a gcell is named after the first of these that holds it
@@ -267,7 +268,7 @@ def find_regions(layout, sizes):
     halves = {}
     crossbar = []
     for name, master, x, y, orient in layout["components"]:
-        if name.startswith(CROSSBAR_PREFIX):
+        if "." + CROSSBAR_PREFIX in "." + name:
             crossbar.append((x, y))
         if not master.startswith("fakeram"):
             continue
@@ -291,10 +292,11 @@ def find_regions(layout, sizes):
         channels.append((west[2], west[1], east[0], west[3]))
 
     middle = (core[1] + core[3]) / 2
+    store_west = min(box[0] for box in halves.values())
     store_east = max(box[2] for box in halves.values())
     north_low = min(box[1] for box in halves.values() if box[1] > middle)
     south_high = max(box[3] for box in halves.values() if box[1] <= middle)
-    band = (core[0], south_high, store_east, north_low)
+    band = (store_west, south_high, store_east, north_low)
 
     # The column selects are the crossbar registers in the band. The few
     # placed elsewhere are left out of the box.

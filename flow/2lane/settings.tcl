@@ -1,0 +1,428 @@
+# ----------------------------------------------------------------------
+# settings.tcl  layout settings of the two-lane sampler, by stage
+# ----------------------------------------------------------------------
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design, kit and folders ----------------------------------------------
+
+set design        chroma_sampler_2lane
+set platform_dir  [setting PLATFORM_DIR   $::env(FLOW_HOME)/platforms/asap7]
+set netlist       [setting LAYOUT_NETLIST build/2lane/synth/chroma_sampler_2lane.v]
+set synth_area    [setting LAYOUT_AREA    build/2lane/synth/area.txt]
+set func_sdc      [setting LAYOUT_SDC     constraints/func.sdc]
+set kit_dir       [setting KIT_DIR        build/2lane/kit]
+set layout_dir    [setting LAYOUT_DIR     build/2lane/layout]
+set threads       [setting THREADS        4]
+set route_threads [setting ROUTE_THREADS  8]
+
+# commands and options of the router's own, from the tool settings
+set router_setup     [setting ROUTER_SETUP     {}]
+set router_hold_args [setting ROUTER_HOLD_ARGS {}]
+set router_setup_args [setting ROUTER_SETUP_ARGS {}]
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours   {R L SL}
+set texel_master  fakeram_256x64
+set coeff_master  fakeram7_256x32
+set macro_masters [list $texel_master $coeff_master]
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# delay cells, for hold repair alone
+set hold_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Floorplan ------------------------------------------------------------
+
+# The first synthesis (4,235.8 um2) sets the outline by the row rule:
+# 380 rows give 46.0 % on a 2:1 die. um, west to east by south to
+# north.
+set die_width              213.84
+set die_height             106.92
+set width_over_height      2.0
+set core_rows              380
+set core_margin            2.16
+set row_height             0.270
+
+# utilisation = standard-cell area / (core area - macro area), in
+# percent; a netlist outside the tolerance stops the floorplan
+set target_utilisation     0.46
+set utilisation_tolerance  2.0
+set site_width             0.054
+set macro_halo             1.0
+set macro_count            19
+# macro pins sit on M4 tracks of this pitch
+set macro_track_step       0.048
+# Each channel holds its bank's registers and its staging word in 4 um
+# of rows between the halos.
+set channel_width          6.0
+# The fill FIFO, its read mux and the request decode take a full-height
+# strip of rows west of the store. um from the core's west edge.
+set store_setback          12.0
+# Macros that stand back to back keep this gap: their M1 to M4
+# obstructions count as wide metal, which needs 0.072 um of spacing.
+set macro_gap              0.108
+set store_rows             {north south}
+set pairs_per_row          4
+
+# Pin edges face the channel of each pair. The vertical table faces a
+# channel of its own at the store's east end, and the lane tables face
+# their lanes' logic, lane 0's back to back with the vertical table.
+set macro_orientation(lo)       MY
+set macro_orientation(hi)       R0
+set macro_orientation(vertical) R0
+set macro_orientation(lane0)    MY
+set macro_orientation(lane1)    MY
+
+# Pins -----------------------------------------------------------------
+
+# M6 crosses the macros, which block M1 to M4 at the west edge
+set pin_layer           M6
+set pin_edge_keepout    3.0
+set clock_pin_reach     5.0
+
+# Tap cells ------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# Power grid -----------------------------------------------------------
+
+set supply_power        VDD
+set supply_ground       VSS
+# The bump plan of the integration notes puts VDD and VSS pads on a
+# 50 um checkerboard centred on the die, so each rail's pads repeat
+# every 50 um. M8 and M9 carry no signals and take straps just under the
+# 0.5 um at which their spacing rises to 0.5 um, alternating VDD and
+# VSS. The pair pitch of 1.111 um puts 45 pairs in 49.995 um, and the
+# offsets put a strap of each rail within 0.01 um of every pad row and
+# column of its rail on this die. M5 to M7 keep the four-lane straps.
+#                       layer width  spacing pitch  offset
+set grid_straps {
+                        M5    0.120  0.072   2.700  1.200
+                        M6    0.288  0.096   5.400  1.500
+                        M7    0.544  0.160   2.700  1.350
+                        M8    0.496  0.059   1.111  0.194
+                        M9    0.496  0.059   1.111  0.882
+}
+# The VSS pads stand in one row at mid-height, so the texel rows take a
+# VSS strap on M6 between each pair. The coefficient macros draw the
+# densest current, some 20 um east of the last VDD pad column: they take
+# a VDD strap on M7 between each pair. The last core M6 strap of VDD
+# lies 3.9 um below the top VDD rail, so one VDD strap on M6 at
+# y = 102.98 um feeds the top rows from M7. Each line gives a lattice as
+# above and the band, in um, that holds the centres of its straps.
+#                       layer width  pitch  offset net  from     to
+set band_straps {
+                        M6    0.288  5.400  4.200  VSS    2.16   44.16
+                        M6    0.288  5.400  4.200  VSS   62.74  104.74
+                        M7    0.288  2.700  3.052  VDD  170.00  198.00
+                        M6    0.288  5.400  3.620  VDD  102.50  103.50
+}
+set supply_pin_layer    M9
+# supply at the power corner (TT), for the drop analysis
+set supply_volts        0.70
+# The DRC deck wants more cut spacing above M6 than the technology LEF
+# states (0.045 um on V6), and the sign-off command's notes on grids
+# above M6 give 0.114 um for V8, so the cuts above M6 take these pitches.
+set cut_pitch(M6_M7)    0.078
+set cut_pitch(M7_M8)    0.078
+set cut_pitch(M8_M9)    0.114
+# Vias from the M5 straps to the macros' M4 bars: 2 x 2 V4 cuts at the
+# deck's 0.034 um spacing, with M4 enclosing them by 0.011 um along the
+# bar and M5 by 0.011 um along the strap. um.
+set bar_via {
+                        name             VIA45_BAR_2x2
+                        rows             2
+                        columns          2
+                        cut              {0.024 0.024}
+                        spacing          {0.034 0.034}
+                        bottom_enclosure {0.011 0.000}
+                        top_enclosure    {0.019 0.011}
+}
+
+# Extraction -----------------------------------------------------------
+
+# ohm per cut, from the platform's RC settings. The technology LEF gives
+# the cuts none, and sign-off extracts with these.
+set via_resistance {
+                        V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8
+                        V6  8.2  V7  8.2  V8  6.3  V9  6.3
+}
+
+# Routing layers -------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+# Share of each layer's tracks that global routing holds back for the
+# detailed router. M2 to M4 carry the pin access and the grid's via
+# stacks; M5 to M7 cross the macros with the straps as their only
+# obstacles.
+set routing_adjustment {
+                        M2-M4  0.25
+                        M5-M7  0.15
+}
+
+# Scan -----------------------------------------------------------------
+
+set scan_swap {
+                        DFFHQNx1_ASAP7_75t_R   SDFHx1_ASAP7_75t_R
+                        DFFHQNx2_ASAP7_75t_R   SDFHx2_ASAP7_75t_R
+                        DFFHQNx3_ASAP7_75t_R   SDFHx3_ASAP7_75t_R
+                        DFFHQNx1_ASAP7_75t_L   SDFHx1_ASAP7_75t_L
+                        DFFHQNx2_ASAP7_75t_L   SDFHx2_ASAP7_75t_L
+                        DFFHQNx3_ASAP7_75t_L   SDFHx3_ASAP7_75t_L
+                        DFFHQNx1_ASAP7_75t_SL  SDFHx1_ASAP7_75t_SL
+                        DFFHQNx2_ASAP7_75t_SL  SDFHx2_ASAP7_75t_SL
+                        DFFHQNx3_ASAP7_75t_SL  SDFHx3_ASAP7_75t_SL
+}
+set scan_chains         16
+set scan_max_length     800
+set scan_fill_chains    2
+set scan_enable_port    scan_en
+set scan_fill_clock     clk_fill
+set scan_core_clock     clk_core
+set scan_clocks         [list $scan_core_clock $scan_fill_clock]
+set scan_async_ports    {rst_core_n rst_fill_n}
+set scan_column_width   10.0
+
+# Placement ------------------------------------------------------------
+
+# The scan netlist fills the rows outside the channels to about 0.63 on
+# average; 0.68 leaves the placer room to spread where the filters
+# crowd.
+set place_density       0.68
+# The channels hold their staging words as well as their banks'
+# registers, about two thirds of their rows, and the placer's repair
+# may size those up.
+set channel_max_density 70
+# Each bank's registers and staging word are held to its channel while
+# placed; the staging word drives the macros' write pins directly.
+set channel_units       {u_texel_store u_fill_stager}
+# The lanes' logic and the FIFO crowd the east and the strip, which
+# hold their own edges' ports, while the band between the macro rows
+# stays sparse. These limits, percent, move the vertical pass and the
+# pipeline's stages into the band while cells are spread.
+#                       region       limit
+set region_limits {
+                        west_strip   68
+                        north_east   67
+                        south_east   67
+}
+set place_seed          1
+set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
+
+# Density budget of each region at the final layout, percent of its
+# rows, spares included, from the unit areas of the first synthesis
+# and the fifth that the layout adds. The north-east and south-east
+# are cut at equal rows.
+set region_names                  {west_strip channels middle_band north_east south_east}
+set planned_density(west_strip)   70
+set planned_density(channels)     70
+set planned_density(middle_band)  70
+set planned_density(north_east)   70
+set planned_density(south_east)   70
+
+# units whose worst path into each register group is reported
+set data_path_units     {u_texel_store|u_gather_crossbar|u_vertical_filter|u_horizontal_filter|u_color_matrix}
+
+# Spare cells ----------------------------------------------------------
+
+# Clusters of LVT spares, on a grid over the west strip, the middle
+# band and the east. Each region takes as many columns as the step fits
+# into its width, and the rows below: one column of five in the strip,
+# one row along the band, three rows in each half of the east.
+set spare_grid_step         20.0
+#                           region       letter
+set spare_regions {
+                            west_strip   w
+                            middle_band  b
+                            north_east   n
+                            south_east   s
+}
+set spare_rows(west_strip)  5
+set spare_rows(middle_band) 1
+set spare_rows(north_east)  3
+set spare_rows(south_east)  3
+# um, Manhattan, from a register of the strip, the band or the east to
+# the centre of the nearest cluster. The far corner of a band cell lies
+# 19.2 um from its grid point, and a cluster's cells pack within about
+# 1 um of that point.
+set spare_reach_limit       22.0
+# Every input of a cluster is tied to its TIELO. The gates are placed
+# after legalisation, the flip-flops only after the clock tree.
+#                           master                  count  kind
+set spare_gates {
+                            NAND2x1_ASAP7_75t_L     2      nand2
+                            NOR2x1_ASAP7_75t_L      2      nor2
+                            AOI22xp5_ASAP7_75t_L    1      aoi22
+                            OAI22xp5_ASAP7_75t_L    1      oai22
+                            XOR2xp5_ASAP7_75t_L     1      xor2
+                            INVx2_ASAP7_75t_L       2      inv
+                            BUFx4f_ASAP7_75t_L      1      buf
+                            TIELOx1_ASAP7_75t_L     1      tielo
+                            TIEHIx1_ASAP7_75t_L     1      tiehi
+}
+set spare_flops {
+                            SDFHx1_ASAP7_75t_L      2      sdfh
+}
+# A texel channel holds its bank's registers, 42 um along the macro
+# edge, and its die-edge end lies some 50 um from the band's clusters.
+# Each channel takes a small set there, in the room that its budget
+# leaves, and no flip-flop.
+set spare_channel_gates {
+                            INVx2_ASAP7_75t_L       1      inv
+                            BUFx4f_ASAP7_75t_L      1      buf
+                            TIELOx1_ASAP7_75t_L     1      tielo
+}
+# um inside the die-edge end of a channel for its set
+set spare_channel_inset     1.5
+# Record of the spares that a metal-only ECO has used, one line each:
+# instance, use and every pin as pin=net. Without it no spare is used.
+set spare_use_record        [setting SPARE_USE_RECORD ""]
+
+# Clock tree -----------------------------------------------------------
+
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+# the next size, for clock nets that the ECO finds over the slew aim,
+# and one more that only the ECO takes on a routed net
+set clock_buffer_largest BUFx16f_ASAP7_75t_L
+set clock_buffer_routed  BUFx24_ASAP7_75t_L
+set macro_clock_inverter INVx4_ASAP7_75t_L
+# Inverter sizes of the library. Each macro's inverter takes the
+# smallest one whose output slew at SS, for an input at the slew aim,
+# is within this many ps at the macro pin (25 fF there gives INVx11).
+set inverter_sizes       {1 2 3 4 5 6 8 11 13}
+set macro_clock_inverter_slew 45
+# ps; the sign-off bar of 60 ps is at TT. The tree is built to it at SS
+# with room for what routed wires add.
+set clock_max_slew       60
+set clock_slew_aim       50
+# aim of the tree nets before routing, at the placement estimate
+set clock_slew_tree_aim  40
+# um from its driver beyond which a load of a gated tree's branch net
+# takes a driver of its own. The routed wires of such nets read up to
+# 14 ps over the estimate, and sign-off's extraction about 7 ps over the
+# flow's.
+set clock_tree_split_reach 30.0
+set clock_max_skew       40
+# ps from the clock's mean arrival at the slow corner: 5 % of the core
+# period, 47 ps at 952 ps
+set port_register_window [expr {int(floor(0.05 * [setting CORE_PERIOD_PS 952]))}]
+# ps by which every macro's clock pin leads the mean arrival of its own
+# read registers at the slow corner, the part of it that the tree
+# builds as skew (none here, so the tree balances the macro pins with
+# the registers), and the most buffers that a macro's inverter may then
+# move up
+set macro_clock_lead     40
+# The vertical tables' reads add a rotation select and a fan-out to
+# eight copies of each tap, so they aim 15 ps further. A macro short of
+# its aim after the walk may take one of these buffers on a net above.
+set macro_clock_lead_vertical 55
+# ps of setup slack at SS that each half of every macro keeps after
+# routing, and the allowance over it that a lead is chosen with at the
+# placement estimate, since routed halves move by several ps (one read
+# half moved 6.6 ps in a trial). The write floor of the vertical tables
+# is an aim that ranks after both; the other macros' write floor only
+# names their entry.
+set macro_half_floor           20
+set macro_half_allowance       5
+set macro_write_floor          10
+set macro_write_floor_vertical 60
+# ps under the slew aim that a lead trial or a write register trial
+# keeps at the estimate. Routed nets read 5 to 14 ps over it, which the
+# ECO's slew repair takes; in the four-lane block a tap held to the
+# tree's own aim of 40 ps found no lead for a vertical table.
+set lead_slew_room             3
+# write registers of a macro, worst first, that may move up their
+# clock chains; in the four-lane block more than one took a vertical
+# table's write half far past what its lead could share with the read
+# half
+set write_register_turns       1
+# ps of hold slack at FF at the macro pins after a clock cell change;
+# the registers below a changed cell are repaired for hold in the same
+# round and held to the ECO's hold floor
+set macro_hold_floor           5
+# um from its select gate beyond which a held copy of a vertical
+# table's read data is placed beside the gate
+set select_reach               15.0
+set macro_lead_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set macro_clock_skew     0
+set macro_clock_steps    3
+
+# Timing repair --------------------------------------------------------
+
+# ps; hold is held at SS and FF, setup at SS. About 1,800 shift paths
+# end within 10 ps of their hold bar at FF, so hold is repaired with
+# room for the routed wires, which the routed database then checks.
+# Setup on global routes is repaired to 15 ps, so that the routed paths
+# start the ECO near its margin.
+set setup_margin         15
+set hold_margin          8
+# After the clock tree the repair aims at zero, and the swaps and the
+# repair on global routes give the margin. The repair's own sizing of
+# every cell grew the area with the margin it was given and took the
+# four-lane block's band and east over their budgets.
+set cts_setup_margin     0
+
+# Cells on paths under the setup margin take SLVT before the repair
+# sizes or buffers them, so that the grade's timing costs the regions
+# no area. The SLVT share stays under this cap, percent of cells; the
+# limit is 32 %.
+set swap_rounds          4
+set slvt_cap             30
+
+# Finishing ------------------------------------------------------------
+
+# each VT's own fillers, so that a gap takes the implant of its
+# neighbours
+set fill_cells {
+                        FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+}
+
+# ECO ------------------------------------------------------------------
+
+# ps on extracted wires, with the cut resistances of sign-off's own
+# extraction. The setup margin is the goal of 20 ps at SS plus the
+# 2.6 ps by which the path report on sign-off's parasitics read a trial
+# four-lane layout's worst macro read half below the flow (19.7 against
+# 22.3 ps). Hold is repaired to the margin and must then stand at the
+# floor or above at SS and FF; a metal-only change after release must
+# not be able to take the last few picoseconds of the shift paths.
+set eco_setup_margin     23
+set eco_hold_margin      8
+set eco_hold_floor       6
+set eco_rounds           3
+# Sign-off's extraction read the four-lane block's worst clock tree pin
+# 7.3 ps over the flow's own (51.7 against 44.4 ps at SS), so the ECO
+# holds every tree net to the 50 ps aim less that gap.
+set eco_clock_slew_aim   42.5
+# LVT and RVT cells on paths under this margin at SS take SLVT, ps,
+# before each round of the ECO; the leakage recovery takes back those
+# that the paths do not need.
+set eco_swap_margin      25
+# SLVT cells whose pins keep this much setup slack over the margin are
+# tried in LVT after the last repair, in batches of this many cells
+set leakage_slack_room     5
+set leakage_batch          1500
+set leakage_smallest_batch 12
+# A region over its budget less this room, in points, gives area back
+# from cells whose output keeps this setup slack, ps
+set region_recovery_room   0.1
+set region_recovery_margin 20
+
+# Trials ---------------------------------------------------------------
+
+# A trial layout or drop analysis may read settings of its own after
+# these, from the file that LAYOUT_TRIAL names; builds of record leave
+# it unset.
+if {[setting LAYOUT_TRIAL {}] ne ""} {
+    source $::env(LAYOUT_TRIAL)
+}
