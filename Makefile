@@ -30,11 +30,19 @@ level_grades.chroma_sampler            := 1050 1200
 level_grades.chroma_sampler_2lane      := 1050
 level_layout_grade.chroma_sampler      := 1200
 level_layout_grade.chroma_sampler_2lane := 1050
+# The derivative's first pass ends at finishing; its ECO and hand-off
+# views belong to its closure.
+level_layout_end.chroma_sampler        := eco
+level_layout_end.chroma_sampler_2lane  := finish
+level_views.chroma_sampler             := views
+level_views.chroma_sampler_2lane       :=
 
 BUILD    := $(level_build.$(LEVEL))
 DESIGN   ?= $(level_design.$(LEVEL))
 export LAYOUT_SETTINGS := $(level_settings.$(LEVEL))
 FLOORPLAN_SCRIPT := $(level_floorplan.$(LEVEL))
+LAYOUT_END       := $(level_layout_end.$(LEVEL))
+LEVEL_VIEWS      := $(level_views.$(LEVEL))
 
 # Speed grades ---------------------------------------------------------
 

@@ -24,7 +24,7 @@ CHECKS            := clock_tree slvt macro_halves utilisation withdrawn_macro sc
 # bars.
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
-signoff: layout views
+signoff: layout $(LEVEL_VIEWS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

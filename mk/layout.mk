@@ -30,7 +30,7 @@ cts:       $(LAYOUT_DIR)/4_cts.odb
 route:     $(LAYOUT_DIR)/5_route.odb
 finish:    $(LAYOUT_DIR)/6_finish.odb
 eco:       $(LAYOUT_DIR)/7_eco.odb
-layout:    eco
+layout:    $(LAYOUT_END)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPT) $(LAYOUT_COMMON)
 	$(call run_stage,$(FLOORPLAN_SCRIPT),floorplan,$@)
@@ -81,7 +81,10 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_finish.odb flow/eco.tcl scripts/stream_
 	grep -E '^(eco|figure)' $(LAYOUT_DIR)/eco.log
 	$(call final_views,$@)
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb
+# the last stage of the level's layout writes them
+LAYOUT_END_DB := $(LAYOUT_DIR)/$(if $(filter eco,$(LAYOUT_END)),7_eco,6_finish).odb
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_END_DB)
 
 # Checks ---------------------------------------------------------------
 
