@@ -1842,3 +1842,87 @@ their fixes.
        ended over the 20 ps floor, and every half of the final layout
        keeps 22.7 ps or more.
      - the settings; the macro halves check, run 032
+
+
+=========================================
+12 Review of the two-lane derivative
+=========================================
+
+The plan of the derivative ``chroma_sampler_2lane`` (specification
+section 18) was reviewed before its RTL by a reviewer who had no part in
+it and read the requirements and the plan. The reviewer recomputed the
+macro area, the core and die, the store width, the pins of each edge,
+the macro fit on both edges, the workload's 2.035 Gpixel/s and the fill
+supply, the chain lengths, the macro power and the west-to-east
+transport, and found those sound. The four findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The middle band has about 165.8 x 16.4 = 2,720 um2 of rows, and
+       most of the four-lane band's contents do not shrink with LANES:
+       the fill FIFO (about 1,100 flip-flops), the eight staging words
+       (1,024 flip-flops), the column selects and the decode. From the
+       four-lane band's placed cells less one vertical pass the band
+       comes to about 90 %, and the levers of the first plan, applied
+       one at a time, left it at 77 to 94 %.
+     - high
+     - Three changes from the start: each bank's staging word in its
+       bank's channel beside the macros' write-data pins, the FIFO, its
+       read mux and the request decode in a full-height west strip with
+       the store set back, and channels of about 6 um. The set-back,
+       the channel width and the vertical pass's share of the band are
+       derived from the unit areas of the first synthesis with every
+       region at most 70 % (specification section 18.4).
+     - run 035 (unit areas and budgets); the utilization script's region
+       densities on the placed layout (run 036) and the final layout
+       (run 037)
+   * - L2
+     - Two coefficient macros (the vertical table and lane 0's) sit on
+       the north edge and one on the south, so with the lanes split at
+       the centre line lane 0's horizontal pass and matrix get about
+       1,320 um2 of rows against lane 1's 1,770 um2, and the north-east
+       stands near 92 % while the south-east is at 69 %.
+     - medium
+     - The north-east and south-east are budgeted as regions of their
+       own, the boundary between the lanes is drawn at equal rows, and
+       lane 0's table abuts the vertical table so that the free columns
+       of the north-east are contiguous.
+     - the region densities of the north-east and south-east in the
+       utilization script, runs 036 and 037
+   * - L3
+     - The units are edited to take LANES from their top while the
+       bench is unlocked. An edit that keeps the function but renames a
+       generate label, or a shared floorplan script changed for the new
+       level, moves the four-lane DEF. A real change at LANES = 4 that
+       lands with a bench edit would be caught only by the vectors that
+       the bench replays.
+     - medium
+     - CI proves head's four-lane RTL equal to the RTL of 17dd9ad with
+       the equivalence checker. The generalized bench landed before any
+       unit was edited and gave the locked bench's 12 run transcripts,
+       coverage and mutant verdicts on release 1.6's RTL. The unit edit
+       keeps every instance and generate name at LANES = 4, and the
+       derivative's floorplan and settings are files of its own.
+     - run 034 (both benches on release 1.6's RTL); run 035 (four-lane
+       netlist and layout against release 1.6, the proof against
+       17dd9ad and its failure on a changed copy); CI step ``frozen``
+   * - L4
+     - The size check bounds the synthesized cells at 1.5 times the
+       locked cell setting, so 70,000 allows 105,000 cells, 3.5 times
+       the two-lane estimate.
+     - low
+     - None. The setting is a ceiling at twice the level's estimate of
+       about 35,000 instances, as 100,000 is for the four-lane block,
+       because synthesis settings alone move the count by half. The
+       first synthesis is held to the size budget of the specification
+       instead, and a count far from it is a finding of its own.
+     - run 035 (26,419 cells and 4,235.8 um2 against about 30,000 cells
+       and 4,200 um2)

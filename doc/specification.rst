@@ -7,9 +7,11 @@ GPU texture unit. Each core cycle it takes one request for a luma quad,
 reads a 4x4 chroma window from its texel store, filters Cb and Cr with
 four-tap polyphase kernels for both row pairs of the quad and converts each
 of the four pixels to RGB with a programmable matrix. It is implemented
-flat on ASAP7 as the single level ``chroma_sampler``. What is seen at its
+flat on ASAP7 as the level ``chroma_sampler``. What is seen at its
 ports is given in the Chroma sampler interface, and this document gives
-the implementation.
+the implementation. A second level, the two-lane derivative
+``chroma_sampler_2lane``, builds the same units at LANES = 2 on an
+outline of its own (section 18).
 
 
 =================
@@ -50,7 +52,7 @@ without a pixel request is a bubble. Fill writes into the texel store use
 store bubbles and table writes into the coefficient store use the slot of
 their own packet, so neither store needs a second port.
 
-LANES is a package parameter and may be 2 or 4. At 2 a request is one row
+LANES is a parameter of the top, 4 by default, and may be 2 or 4. At 2 a request is one row
 pair on one luma row. At 4 it is the whole luma quad, two row pairs sharing
 one window, each with its own vertical phase, vertical pass and vertical
 coefficient macro, and four horizontal lanes, each with its own horizontal
@@ -59,8 +61,9 @@ pixel on one row never fits a 4-column window. The first synthesis is
 counted at LANES = 2, and 4 is taken if that count falls below about
 37,000 instances, where four lanes come nearer the planned 50,000. The
 count came in well below that (section 13), so LANES = 4 is the value
-that is built. The RTL loops over ROW_PAIRS = LANES / 2 row pairs and
-LANES lanes.
+of ``chroma_sampler``. The RTL loops over ROW_PAIRS = LANES / 2 row
+pairs and LANES lanes. The derivative ``chroma_sampler_2lane`` builds
+the units at LANES = 2 for SoCs that drive 8K60 panels (section 18).
 
 
 ========
@@ -2327,3 +2330,235 @@ metal-only ECO (section 16.5).
 Row pair 0's vertical table keeps 31.6 ps for its two halves at
 0.832 ns in release 1.5 (design review DR82). Revision C's layout gives
 it 63.7 / 23.2 ps, 86.9 ps summed (sections 6.3 and 9.4, run 032).
+
+
+=================================
+18 Two-lane derivative
+=================================
+
+The derivative ``chroma_sampler_2lane`` is a second level of the project
+for SoCs that drive 8K60 panels. It builds the same units at LANES = 2,
+takes one row pair (two pixels) per cycle, and carries release 1.6's
+function, the clip flag in result bit 31 and its mask included. It has
+19 macros on its own 2:1 outline and one speed grade, 1.05 GHz. The
+four-lane block keeps its name, RTL, outline, grades and configurations.
+Sections 1 to 17 describe the four-lane block, and this section gives
+what differs at two lanes. The ports and words at both levels are given
+in the Chroma sampler interface.
+
+18.1 Level and ports
+--------------------
+
+The top module ``chroma_sampler_2lane`` instantiates ``chroma_sampler``
+with LANES = 2 as ``u_sampler``, so every instance of the derivative's
+netlist carries that prefix. ``chroma_sampler``, the request decoder and
+the coefficient store take LANES as a parameter, 4 by default, and every
+other unit follows from their port widths. At LANES = 4 no instance or
+generate name changed, and the four-lane netlist and layout rebuilt
+release 1.6's byte for byte (run 035). ``make`` picks the level with
+``LEVEL=chroma_sampler_2lane``. Each level has its own design file,
+sign-off configuration, layout settings, floorplan script and build
+folder (``build`` and ``build/2lane``).
+
+The ports of the derivative are listed below.
+
+==============  ===  =====  ==========  ==========================================
+Port            Dir  Width  Clock       Edge
+==============  ===  =====  ==========  ==========================================
+clk_core        in   1      -           west, middle
+clk_fill        in   1      -           west, middle
+rst_core_n      in   1      async       west
+rst_fill_n      in   1      async       west
+req_valid       in   1      clk_core    west, north half
+req_data        in   96     clk_core    west, north half
+fill_valid      in   1      clk_fill    west, south half
+fill_addr       in   11     clk_fill    west, south half
+fill_data       in   128    clk_fill    west, south half
+fill_ready      out  1      clk_fill    west, south half
+res_valid       out  1      clk_core    east
+res_data        out  64     clk_core    east
+scan_en         in   1      static      west
+scan_in         in   16     both        west, at the height of each chain
+scan_out        out  16     both        east, at the height of each chain
+==============  ===  =====  ==========  ==========================================
+
+18.2 Pipeline and memories
+--------------------------
+
+The pipeline of section 3 is unchanged, 12 stages from request to
+result, with one vertical pass and two horizontal passes and matrices.
+The texel store, the fill FIFO, the stager and the crossbar are those of
+the four-lane block. The coefficient store holds one vertical table (row
+pair 0) and the horizontal tables of lanes 0 and 1::
+
+    16 x 16.72 x 42.0 + 3 x 8.36 x 42.0 = 11,235.8 + 1,053.4 = 12,289.2 um2
+
+That is 19 macros against the limit of 24. The throughput of section 12
+halves::
+
+    2 pixels x 31/32 / 0.952 ns = 2.035 Gpixel/s
+
+which stands 0.25 % above the 2.03 Gpixel/s that the workload must
+show, so the testbench counts pixels over exactly the steady-state
+window, with the one bubble in 32 that the tag unit leaves. The fill
+supply of 263 M words/s covers the 8K60 demand of 124 M words/s as at
+four lanes.
+
+18.3 Size
+---------
+
+The first synthesis of the derivative at 0.952 ns at SS counted 26,419
+cells with 4,235.8 um2 of standard cells, 5,877 flip-flops, 70 clock
+gates and 2.0 % SLVT cells, against the plan's estimate of about 30,000
+cells and 4,200 um2 (run 035). The layout adds about a fifth, which
+gives about 32,000 to 35,000 instances. The locked cell setting of
+70,000 is a ceiling at twice the estimate, and the first synthesis is
+held to this size budget instead (design review L4). The area of each
+unit, from a synthesis that kept the modules (4,309.0 um2 in all), is
+given below with the region that holds it.
+
+====================================  ========  ==========================
+Unit                                  Area um2  Region
+====================================  ========  ==========================
+Fill FIFO and read mux                433.3     west strip
+Request decoder                       201.3     west strip
+Bank registers (texel store)          253.7     channels
+Staging words (stager)                350.9     channels
+Crossbar                              375.6     middle band
+Configuration registers               131.6     middle band
+Vertical pass                         912.0     middle band (880), east (32)
+Vertical table registers              116.7     middle band
+Horizontal passes                     459.6     north-east and south-east
+Matrices                              998.9     north-east and south-east
+Horizontal table registers            69.5      north-east and south-east
+====================================  ========  ==========================
+
+18.4 Outline and regions
+------------------------
+
+The die follows from the first synthesis by the row rule of section
+9.1. At 46 % the core must hold::
+
+    4,235.8 / 0.46 + 12,289.2 = 9,208.3 + 12,289.2 = 21,497.5 um2
+
+The row count nearest 46 % is 380, which gives::
+
+    core  = 209.52 x 102.60 um = 21,496.8 um2
+    die   = 213.84 x 106.92 um = 22,863.8 um2 (west to east x north to south)
+    utilization = 4,235.8 / (21,496.8 - 12,289.2) = 46.0 %
+
+The outline is a setting of the derivative's floorplan (380 rows), and
+the floorplan stops where the netlist's utilization leaves 46 % +- 2
+points.
+
+Most of what the four-lane middle band holds does not shrink with
+LANES: the fill FIFO, the eight staging words, the column selects and
+the decode (design review L1). The derivative therefore has five
+regions. The store is set back from the west edge, so that a
+full-height west strip holds the FIFO, its read mux and the request
+decode. Each bank's staging word drives its macros' write-data pins,
+so it is placed in its bank's channel beside the bank registers, in
+channels of 6 um. The middle band holds the crossbar, the configuration
+registers and the vertical pass. The east is split between the lanes
+at equal rows (design review L2): two coefficient macros stand on the
+north edge and one on the south, so the boundary lies at y = 47.79 um,
+5.67 um below the die's centre, and lane 0's table stands back to back
+with the vertical table so that the north-east's free columns are
+contiguous.
+
+The budgets are derived from the unit areas, raised by a fifth for
+the scan flip-flops, the tree, the repair and the hold cells, with the
+spares counted. The last 32 um2 of the vertical pass, its final sums,
+are budgeted in the east, because the whole pass would put the band at
+71.4 %. A west strip of 10 um would plan 81.6 %, so the store is set
+back by 12 um.
+
+==============  =========  ==================================  ===========  =======  ======
+Region          Rows, um2  Contents                            Planned um2  Planned  Budget
+==============  =========  ==================================  ===========  =======  ======
+West strip      1,146.9    FIFO, read mux, decode, 5 clusters  772.6        67.4 %   70 %
+Channels (8)    1,324.5    bank registers, staging words,      727.3        54.9 %   70 %
+                           8 channel sets
+Middle band     2,600.3    crossbar, configuration, vertical   1,818.3      69.9 %   70 %
+                           pass, 8 clusters
+North-east      1,376.0    lane 0 pass and matrix, 6 clusters  945.4        68.7 %   70 %
+South-east      1,380.8    lane 1 pass and matrix, 6 clusters  947.4        68.6 %   70 %
+All             7,828.5                                        5,211.0      66.6 %
+==============  =========  ==================================  ===========  =======  ======
+
+The placer holds each bank's registers and staging word to its channel
+in a placement group while cells are spread, because their reads and
+writes pull them into the band, and it holds the west strip to 68 %
+and each half of the east to 67 % while spreading, which moves the
+vertical pass into the band. The project's utilization script reports
+each region on the placed and the final layout and fails where one is
+over its budget.
+
+18.5 Floorplan, clocks, scan and power
+--------------------------------------
+
+The store keeps the four-lane arrangement: two rows of eight macros,
+the lo and hi macro of each bank turned MY and R0 so that their pin
+edges face the bank's channel, flush with the north and south edges,
+with 18.58 um of middle band between the rows. The vertical table
+stands on the north edge at the east end of the store, its pins facing
+west into a 6 um channel of its own, with lane 0's table back to back
+east of it. Lane 1's table stands on the south edge against the store,
+its pins facing the south-east.
+
+On the west edge the fill port lies south of the middle and the
+request port, ``clk_core``, ``rst_core_n`` and ``scan_en`` north of
+it. On the east edge ``res_valid`` and lane 0 (``res_data[31:0]``)
+lie north, and lane 1 (``res_data[63:32]``) south. Each ``scan_in``
+and ``scan_out`` sits at the height of its chain. Pins are on M6 as in
+the four-lane block.
+
+The clock structure is the four-lane block's (section 11): ``clk_core``
+enters at the middle of the west edge and runs a trunk east along the
+band, the macros take inverted clocks with their leads, and
+``clk_fill`` serves only the FIFO's write side at the west end. The
+5,877 flip-flops form 16 chains, 2 on ``clk_fill`` and 14 on
+``clk_core``. The grid keeps the four-lane pitch rules, with the M8 and
+M9 strap offsets derived again so that a strap of each rail lies on
+every pad row and column of the 50 um bump checkerboard on this die.
+The feed points in the sign-off configuration are written from the
+derivative's own DEF. Power at the workload is estimated at about
+80 mW of macros and 15 mW of logic, so the drop is expected near the
+four-lane block's. Spare clusters follow section 16's rules on the
+west strip, the band and both halves of the east: 25 clusters and 8
+channel sets, all unused.
+
+18.6 Targets and goals
+----------------------
+
+The targets are the block specification's, unchanged, in the
+derivative's locked limits. As for the four-lane block, the project's
+configuration and own checks hold the goals below.
+
+==========================================  ====================================
+Goal                                        Value
+==========================================  ====================================
+Setup at SS, 0.952 ns                       at least +20 ps
+Hold at FF, both modes                      at least +5 ps
+Block's own static drop                     1.0 % per rail
+Every macro half, 0.952 ns at SS            at least 20 ps
+Every clock tree pin at SS                  at most 50 ps
+SLVT share                                  below 32 % of cells
+Region density                              70 % of each region's rows
+==========================================  ====================================
+
+The outline joins the derivative's locked limits once its first pass
+is done.
+
+18.7 Verification
+-----------------
+
+One testbench serves both levels, the level picked by the bench define
+``SAMPLER_LEVEL`` of each design file. The model writes the two-lane
+vectors into ``tests/cases/2lane``. The sign-off configuration of the
+derivative runs every check, with coverage and mutants of its own
+bench runs. CI runs the derivative's lock, design and bench checks,
+its flow through placement, the proof of that netlist against its RTL,
+the early sign-off on its placed DEF, the floorplan and scan check and
+the scan shift and reset simulations on the placed netlist, and proves
+the four-lane RTL at head against that of 17dd9ad.
