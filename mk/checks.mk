@@ -75,6 +75,10 @@ check-clock_tree: kit
 # block the sum of row pair 0's vertical table at release 1.3's figure
 # at least.
 MACRO_HALF_FLOOR_PS ?= 20
+level_macros.chroma_sampler          := 22
+level_macros.chroma_sampler_2lane    := 19
+level_result_bits.chroma_sampler       := 128
+level_result_bits.chroma_sampler_2lane := 64
 level_half_sums.chroma_sampler       := u_coefficient_store.g_pair[0].u_vertical.u_ram=66
 level_half_sums.chroma_sampler_2lane :=
 MACRO_HALF_SUMS     ?= $(level_half_sums.$(LEVEL))
@@ -95,6 +99,7 @@ check-macro_halves: kit
 	    $(CHECK_TIMER_RUN) scripts/report_paths.tcl > $(MACRO_HALVES_DIR)/report.log 2>&1 \
 	    || { echo "macro_halves: FAIL, the path report stopped; see $(MACRO_HALVES_DIR)/report.log"; exit 1; }
 	python3 scripts/check_macro_halves.py $(MACRO_HALVES_DIR)/func_SS_$(MACRO_HALF_PERIOD).txt --floor $(MACRO_HALF_FLOOR_PS) \
+	    --macros $(level_macros.$(LEVEL)) \
 	    $(addprefix --sum ,$(MACRO_HALF_SUMS))
 
 # Revision C keeps the four-lane block's SLVT share below release 1.4's
@@ -105,7 +110,7 @@ level_slvt_goal.chroma_sampler_2lane := 32
 SLVT_GOAL_PCT ?= $(level_slvt_goal.$(LEVEL))
 
 check-slvt:
-	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(addprefix --macro ,$(KIT_MACROS)) --goal-pct $(SLVT_GOAL_PCT)
+	python3 scripts/check_slvt.py $(FINAL_NETLIST) --top $(TOP) $(addprefix --macro ,$(KIT_MACROS)) --goal-pct $(SLVT_GOAL_PCT)
 
 check-utilisation: kit
 	CHECK_SYNTH_AREA=$(SYNTH_DIR)/area.txt CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_FINAL_DEF=$(FINAL_DEF) \
@@ -116,7 +121,7 @@ check-withdrawn_macro:
 	tclsh scripts/kit_macros.tcl check $(FINAL_NETLIST) $(FINAL_DEF)
 
 check-scan_shift: $(CELL_MODELS) kit
-	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --top $(TOP) --chains $(SCAN_CHAINS) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/scan_shift '$(SIM_NETLIST_RUN)'
 
 # The netlist's registers that must also be known after reset: those
@@ -127,6 +132,7 @@ RESET_REGISTER_ARGS = $(addprefix --register ,$(RESET_REGISTERS)) \
 
 check-reset_four_state: $(CELL_MODELS) kit
 	python3 scripts/reset_four_state.py --design $(CHECK_DESIGN) --netlist $(FINAL_NETLIST) \
+	    --result-bits $(level_result_bits.$(LEVEL)) \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/reset_four_state $(RESET_REGISTER_ARGS) \
 	    --rtl-command '$(SIM_RTL_RUN)' --netlist-command '$(SIM_NETLIST_RUN)'
 

@@ -7,7 +7,6 @@ import argparse
 import re
 import sys
 
-MACRO_COUNT = 22
 LINE = re.compile(r"^macro halves\s+(\S+)\s+(\S+)\s+(\S+)$")
 
 
@@ -20,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("paths", help="path report of the functional mode at SS")
     parser.add_argument("--floor", type=float, required=True, help="ps on each half")
+    parser.add_argument("--macros", type=int, required=True, help="macros that the report must hold")
     parser.add_argument("--sum", action="append", default=[], metavar="MACRO=PS",
                         help="least sum of both halves of one macro")
     args = parser.parse_args()
@@ -39,8 +39,8 @@ def main():
         if write == "-" or read == "-":
             fail(f"{macro} has no timed {'write' if write == '-' else 'read'} half")
         halves[macro] = (float(write), float(read))
-    if len(halves) != MACRO_COUNT:
-        fail(f"{len(halves)} macros in the report, expected {MACRO_COUNT}")
+    if len(halves) != args.macros:
+        fail(f"{len(halves)} macros in the report, expected {args.macros}")
 
     misses = []
     for macro, (write, read) in sorted(halves.items()):

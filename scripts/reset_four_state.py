@@ -90,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--result-bits", type=int, required=True, help="width of res_data")
     parser.add_argument("--models", required=True, help="file list of the cell models")
     parser.add_argument("--macro", action="append", default=[], help="macro model")
     parser.add_argument("--out", required=True)
@@ -104,7 +105,10 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     models = pathlib.Path(args.models).read_text().split()
-    rtl = json.loads(pathlib.Path(args.design).read_text())["files"]
+    design = json.loads(pathlib.Path(args.design).read_text())
+    rtl = design["files"]
+    level = out / "level.sv"
+    level.write_text(f"`define SAMPLER_LEVEL {design['top']}\n`define SAMPLER_RESULT_BITS {args.result_bits}\n")
     netlist = pathlib.Path(args.netlist)
 
     # Registers are named in the netlist alone, so the RTL run reads none.
@@ -117,10 +121,10 @@ def main():
     # The RTL instantiates the kit's clock gate and the macros, so both
     # runs take the cell and macro models.
     empty = registers_module(out / "registers_rtl.sv", {})
-    runs = {"rtl": (args.rtl_command, models + args.macro + rtl + [empty, TESTBENCH])}
+    runs = {"rtl": (args.rtl_command, models + args.macro + rtl + [empty, level, TESTBENCH])}
     if netlist.is_file() and not misses:
         listed = registers_module(out / "registers_netlist.sv", pins)
-        runs["netlist"] = (args.netlist_command, models + args.macro + [netlist, listed, TESTBENCH])
+        runs["netlist"] = (args.netlist_command, models + args.macro + [netlist, listed, level, TESTBENCH])
 
     results = {name: simulate(name, command, files, out, args.timeout) for name, (command, files) in runs.items()}
     errors = [result for result in results.values() if isinstance(result, str)] + misses

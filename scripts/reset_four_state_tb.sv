@@ -16,9 +16,9 @@ module reset_four_state_tb;
   logic         rst_fill_n = 0;
   wire          fill_ready;
   wire          res_valid;
-  wire  [127:0] res_data;
+  wire  [`SAMPLER_RESULT_BITS-1:0] res_data;
 
-  chroma_sampler dut (
+  `SAMPLER_LEVEL dut (
     .clk_core   (clk_core),
     .clk_fill   (clk_fill),
     .rst_core_n (rst_core_n),

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--models", required=True, help="file list of the cell models")
     parser.add_argument("--macro", action="append", default=[], help="macro model")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top", required=True, help="top module of the netlist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("command", help="simulator command with {top} and {files}")
@@ -71,7 +72,9 @@ def main():
         "endpackage\n")
 
     models = pathlib.Path(args.models).read_text().split()
-    files = models + args.macro + [str(netlist), str(package), str(TESTBENCH)]
+    level = out / "level.sv"
+    level.write_text(f"`define SAMPLER_LEVEL {args.top}\n")
+    files = models + args.macro + [str(netlist), str(package), str(level), str(TESTBENCH)]
     command = args.command.format(top="scan_shift_tb", files=" ".join(files)) + f" +seed={args.seed}"
     try:
         run = subprocess.run(command, shell=True, capture_output=True, text=True, timeout=args.timeout)

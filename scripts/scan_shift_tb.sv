@@ -15,7 +15,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in  = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  chroma_sampler dut (
+  `SAMPLER_LEVEL dut (
     .clk_core   (clk_core),
     .clk_fill   (clk_fill),
     .rst_core_n (1'b1),
