@@ -11,7 +11,11 @@ below gives the figures of every run: the level that it built, the stage
 that it reached, setup WNS and TNS at SS, the worst hold slack (SS and
 FF), global route overflow, DRC count after detailed routing, and
 standard-cell area. Runs 001 to 003 give the router's own figures. Runs
-004 to 033 give the sign-off command's figures, from its own extraction.
+004 to 033 and 037 give the sign-off command's figures, from its own
+extraction. Run 035 gives synthesis's slack with ideal clocks, and run
+036 the placement report's, with the region cells' area. Overflow is
+given as tracks over the derated capacity and edges short of their
+real tracks, where a run gives both.
 
 The level is ``chroma_sampler``, the four-lane block, for runs 003 to
 033, both levels for runs 034 and 035, and ``chroma_sampler_2lane``, the
@@ -92,12 +96,12 @@ Run   Level                 Stage reached                      WNS, ps      TNS,
                             checkout, PASS                     +25.7        0
 034   both                  bench of both levels on release    -            -            -           -          -       -
                             1.6's RTL
-035   both                  RTL by level, first synthesis,     -            -            -           -          -       -
-                            two lanes
-036   chroma_sampler_2lane  floorplan and placement, two       -            -            -           -          -       -
-                            lanes
-037   chroma_sampler_2lane  first full pass and sign-off, two  -            -            -           -          -       -
-                            lanes
+035   both                  RTL by level, first synthesis,     -34.1        -            -           -          -       4,236 (synth)
+                            two lanes; four-lane layout equal
+036   chroma_sampler_2lane  floorplan and placement, two       -19.2        -91.8        -           66/0       -       5,198
+                            lanes, trial t9
+037   chroma_sampler_2lane  first full pass, sign-off FAIL,    +42.5        0            +13.2/+2.7  91/0       0       5,348
+                            27 passed
 ====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at

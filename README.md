@@ -34,47 +34,57 @@ constant latency at 4.07 and 4.657 Gpixel/s against the 2.03 that 8K60
 needs, as the folded sources do in the testbench (runs 023 and 029).
 
 **The two-lane derivative is at its first full pass and is not signed
-off.** Its figures are not final, and its closure, hand-off views and
-release 1.7 come later. Run 035 records head's four-lane netlist and
-layout against release 1.6.
+off.** Its whole sign-off ran on the finished layout and gave SIGNOFF
+FAIL with 27 checks passed, the goals of hold at FF and of the block's
+drop and the record missed, and the own checks 6 of 8, with the clock
+tree pin and the region budgets of the final layout missed (run 037).
+Each miss stands in `tb/pending` with its figure. Its closure, ECO,
+hand-off views and release 1.7 come later. At head the four-lane RTL is
+proved equal to that of 17dd9ad, and the four-lane layout rebuilds
+release 1.6's final DEF byte for byte (run 035).
 
 ## Targets and results
 
 The targets of the specification are given below with release 1.6's
-results and the derivative's first pass.
+results and the derivative's first pass. The two-lane figures are
+those of run 037 at commit 93cb3cc, from its sign-off and own checks on
+the finished layout, unless another run is named.
 
 | Target | Specification | Four-lane, release 1.6 | Two-lane, first pass | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), and 1.2 GHz (0.832 ns) for the four-lane block, 30 ps uncertainty | +80.7 ps and +25.7 ps (goals +60 ps and +20 ps) | (run 037) | sign-off slack, goals |
-| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz); each half at least 20 ps, row pair 0's sum at least 66 ps at 0.832 ns | every half 22.7 ps or more (lane 2's read), row pair 0 63.7 / 23.2 ps, 86.9 ps summed | (run 037) | make checks (macro_halves) |
-| Fill clock; scan shift, both clocks | 800 MHz (1.25 ns), 35 ps uncertainty; 100 MHz | met; +391 ps (1.05 GHz) and +271 ps (1.2 GHz) | (run 037) | sign-off slack, both modes |
-| Hold at SS and FF | 8 ps uncertainty; at least +5 ps at FF in both modes (goal) | +17.6 ps (SS), +6.2 ps (FF), both grades | (run 037) | sign-off slack, goals |
-| Port budgets; port registers from the mean arrival | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps; 5 % of the core period (47.6 ps, 41.6 ps) | met at the mean clock arrival (316.6 ps on `clk_core` at SS); 14.1 ps | (run 037) | sign-off sdc, slack; make checks (clock_tree) |
-| Clock slew | 60 ps at every corner; 50 ps at SS at every tree pin (goal) | 44.9 ps (SS, every tree pin) | (run 037) | make checks (clock_tree) |
-| Latency, request to result; sustained cosited 8K rate | constant, at most 16 cycles; at least 2.03 Gpixel/s | 12 cycles on every result; 4.07 and 4.657 Gpixel/s | (run 037) | testbench, all runs and the workload run |
-| Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | (run 037) | sign-off macros, make checks |
-| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580, 7,567 flops | (run 037) | make checks (scan_shift, floorplan) |
-| Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | 213.84 x 106.92 um (run 035) | sign-off placement, goals |
-| Starting utilization; region density, final layout | 46 %; four-lane: channels 25 %, middle band and east 70 %, spares counted; two-lane: the budgets of run 035 | within 46 % +- 2 points; 24.9 %, 69.9 %, 69.9 % | (run 037) | floorplan, make checks (utilisation) |
-| Spare cells | clusters within about 20 um of the band's and the east's registers | 528 cells, none used; reach 19.5 um (band), 20.4 um (east), 30.1 um (channels) | (run 037) | make checks (floorplan) |
-| Routing layers; DRC, LVS | signals M1 to M7, M8 and M9 power; no marker beyond a stock block's | met; 0 judged markers, LVS clean | (run 037) | sign-off routing, drc, lvs |
-| SLVT share | at most 32 % of cells; below release 1.4's 28.26 % (goal) | 13.27 % | (run 037) | make checks (slvt) |
-| Static IR drop per rail; block's own share | 2 %; 1.0 % per rail (goal) | 0.70 % / 0.77 % (1.05 GHz), 0.79 % / 0.88 % (1.2 GHz) | (run 037) | sign-off ir, power, goals |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (folded sources, run 029) | (run 037) | sign-off coverage, mutants |
-| Result bit 31 | clip flag, masked by the clip control packet | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; the mask set and cleared next to a pixel, beside offsets packets, with every enable pattern and across a core reset | (run 037) | testbench |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), and 1.2 GHz (0.832 ns) for the four-lane block, 30 ps uncertainty | +80.7 ps and +25.7 ps (goals +60 ps and +20 ps) | +42.5 ps at 1.05 GHz (goal +20 ps) | sign-off slack, goals |
+| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz); each half at least 20 ps, row pair 0's sum at least 66 ps at 0.832 ns | every half 22.7 ps or more (lane 2's read), row pair 0 63.7 / 23.2 ps, 86.9 ps summed | every half 41.0 ps or more at 0.952 ns | make checks (macro_halves) |
+| Fill clock; scan shift, both clocks | 800 MHz (1.25 ns), 35 ps uncertainty; 100 MHz | met; +391 ps (1.05 GHz) and +271 ps (1.2 GHz) | met; +410 ps | sign-off slack, both modes |
+| Hold at SS and FF | 8 ps uncertainty; at least +5 ps at FF in both modes (goal) | +17.6 ps (SS), +6.2 ps (FF), both grades | +13.2 ps (SS), **+2.7 ps (FF), under the goal** | sign-off slack, goals |
+| Port budgets; port registers from the mean arrival | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps; 5 % of the core period (47.6 ps, 41.6 ps) | met at the mean clock arrival (316.6 ps on `clk_core` at SS); 14.1 ps | met (295.1 ps at SS); 18.7 ps | sign-off sdc, slack; make checks (clock_tree) |
+| Clock slew | 60 ps at every corner; 50 ps at SS at every tree pin (goal) | 44.9 ps (SS, every tree pin) | **50.9 ps, over the 50 ps aim** | make checks (clock_tree) |
+| Latency, request to result; sustained cosited 8K rate | constant, at most 16 cycles; at least 2.03 Gpixel/s | 12 cycles on every result; 4.07 and 4.657 Gpixel/s | 12 cycles; 2.035 Gpixel/s | testbench, all runs and the workload run |
+| Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | 19 (16 x 256x64, 3 x 256x32), no 256x128 | sign-off macros, make checks |
+| Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580, 7,567 flops | 16 chains of 337 to 580, 5,877 flops | make checks (scan_shift, floorplan) |
+| Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | 213.84 x 106.92 um, 380 rows by the row rule (run 035) | sign-off placement, goals |
+| Starting utilization; region density, final layout | 46 %; four-lane: channels 25 %, middle band and east 70 %, spares counted; two-lane: the budgets of run 035 | within 46 % +- 2 points; 24.9 %, 69.9 %, 69.9 % | 46.0 %; placed all within 70 %, **final west strip 73.2 %, band 71.7 %, north-east 70.8 % over**, channels 66.1 %, south-east 67.3 % | floorplan, make checks (utilisation) |
+| Spare cells | clusters within about 20 um of the band's and the east's registers | 528 cells, none used; reach 19.5 um (band), 20.4 um (east), 30.1 um (channels) | 25 clusters and 8 sets, none used; reach 15.1 to 19.3 um, 30.2 um (channels) | make checks (floorplan) |
+| Routing layers; DRC, LVS | signals M1 to M7, M8 and M9 power; no marker beyond a stock block's | met; 0 judged markers, LVS clean | met; 0 judged markers, LVS clean | sign-off routing, drc, lvs |
+| SLVT share | at most 32 % of cells; below release 1.4's 28.26 % (goal) | 13.27 % | 17.79 % (goal below 32 %) | make checks (slvt) |
+| Static IR drop per rail; block's own share | 2 %; 1.0 % per rail (goal) | 0.70 % / 0.77 % (1.05 GHz), 0.79 % / 0.88 % (1.2 GHz) | **1.33 % / 1.31 %, over the 1.0 % share** | sign-off ir, power, goals |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (folded sources, run 029) | 100 %; 29 of 30, 20 of 20 (run 034) | sign-off coverage, mutants |
+| Result bit 31 | clip flag, masked by the clip control packet | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; the mask set and cleared next to a pixel, beside offsets packets, with every enable pattern and across a core reset | the same cases at two lanes (run 034) | testbench |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3 and C1 to C3, open ones below) and bit-exact reference model. The specification describes revision C as built, and its sections 15 and 17 record how releases 1.3 and 1.5 were built.
+- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3 and L1 to L4, open ones below) and bit-exact reference model. The specification describes revision C as built, its sections 15 and 17 record how releases 1.3 and 1.5 were built, and section 18 gives the two-lane derivative. The interface gives both levels.
+- Levels: the units take LANES from their top, `chroma_sampler_2lane` builds them at 2, and at 4 the synthesized netlist and the final layout equal release 1.6's byte for byte (run 035). One testbench serves both levels; on release 1.6's RTL it printed the locked bench's 12 transcripts, coverage and mutant verdicts (run 034). The model writes the four-lane vectors unchanged and the two-lane ones into `tests/cases/2lane`.
+- The derivative's first synthesis (26,419 cells, 4,235.8 um2), outline of 380 rows by the row rule, region budgets from its unit areas (run 035), placement with every region within budget at WNS -19.2 ps (run 036), and its first full pass through finishing, GDS, the whole sign-off and the own checks (run 037).
 - Release 1.6, signed off in both grades with the release bars, goals 8 of 8 and own checks 8 of 8 (run 033): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it (DR81, C3), SLVT 13.27 %, all 528 spares placed again, checked after every stage and listed as `left` in `views/spares.txt`. At release 1.6 `tb/pending`, the one list of open items, is empty.
 - The own checks fail on parasitics read with a warning and on a missing extraction, and the floorplan check and the views fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031). The leakage figure takes the libraries' VDD entries (DR97).
 - Four-lane RTL frozen at 01a02c7, with ECO 1 folded in at 6d9dfe0 (run 023) and ECO 2 at 17dd9ad and 40b2e90 (run 029); `make equiv-frozen` proves the synthesized netlist against the RTL of 17dd9ad (equivalent, run 029), and CI now runs it. The testbench of 12 runs, written from the interface, passes on the folded RTL at both periods, with coverage 100 % and every drawn mutant caught at 1.05 GHz (run 029).
 
 Open or weak:
 
-- The two-lane derivative is not signed off, and run 037 is its first full pass.
+- The two-lane derivative is not signed off. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
+- At two lanes one drawn mutant survives (29 of 30, the bar is 26), a stuck bit in the matrix bias of channel 2 (run 034). The four-lane config.vec, which is locked, never reads lanes 1 and 3 alone after a table rewrite, a gap found while writing the two-lane vectors. The bench comparison on release 1.6's RTL compared the 12 transcripts, not the ports cycle by cycle.
 - C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
 - The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95). The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
 - The leakage recovery does not find the side loads of a failing path, and no endpoint was compared with its slack before the recovery (DR96).
