@@ -177,7 +177,28 @@ every region at or under 70 % (west strip 69.9, band 66.5, north-east
 today's flow. The outline stays at 380 rows, as the row rule gives.
 
 
-5 Open
+5 Open findings of the flow on this layout
+==========================================
+
+The tree was built by release 1.6's clock code, whose open findings
+were met here as follows.
+
+==========  =====================================================================
+Finding     On the derivative's layout
+==========  =====================================================================
+DR88, DR95  no lead buffer was set; 12 write registers took their clock higher
+            up their chains (23 moves), and every macro half ended at 41.0 ps
+            or more at 0.952 ns, so no lead trial decided a half near the floor
+DR89        4 far-load groups of gated trees were split, none on a tree's first
+            net, with no fanout bound
+DR92 to 94  the clock cell check runs in the ECO alone; in the ECO trial of
+            section 4 round 1 resized 11 clock cells and undid none, round 2
+            resized 4, and the worst tree pin of the final layout is 50.9 ps
+DR96        the ECO trial's leakage recovery took setup from +25.1 to +10.0 ps
+==========  =====================================================================
+
+
+6 Open
 ======
 
 * Region budgets on the final layout (west strip 73.2 %, band 71.7 %,
@@ -192,8 +213,7 @@ today's flow. The outline stays at 380 rows, as the row rule gives.
 * No recorded run.
 * One drawn mutant survives at two lanes (run 034).
 * The ECO's leakage recovery spends 15 ps of setup here (DR96), and
-  the flow's open findings DR88, DR89 and DR92 to DR95 stand for the
-  derivative too: its tree was built with the leads and clock cell
-  checks of release 1.6, whose limits they describe.
+  the fixes of DR88, DR89 and DR92 to DR95 belong to the closure
+  (section 5).
 * Not run: the hand-off views, the drop breakdown by level, the path
   report by class on sign-off's parasitics.
