@@ -11,8 +11,9 @@ PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
 level_ci_only.chroma_sampler       := lock,design,bench,coverage,mutants
 level_ci_only.chroma_sampler_2lane := lock,design,bench
 CI_SIGNOFF_ONLY := $(level_ci_only.$(LEVEL))
+CI_2LANE_STEPS  := signoff place equiv early floorplan simulation
 CI_STEPS        := model signoff grade place equiv early floorplan simulation frozen \
-                   2lane-signoff 2lane-place 2lane-equiv 2lane-early 2lane-floorplan 2lane-simulation
+                   $(addprefix 2lane-,$(CI_2LANE_STEPS))
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -65,9 +66,11 @@ ci-simulation:
 ci-frozen:
 	$(MAKE) --no-print-directory equiv-frozen
 
-# The derivative's steps are the same steps at its level.
-ci-2lane-%:
-	$(MAKE) --no-print-directory LEVEL=chroma_sampler_2lane ci-$*
+# The derivative's steps are the same steps at its level. They are
+# named one by one, because make looks for no pattern rule of a phony
+# target, and such a step would pass with nothing run.
+$(addprefix ci-2lane-,$(CI_2LANE_STEPS)):
+	$(MAKE) --no-print-directory LEVEL=chroma_sampler_2lane $(patsubst ci-2lane-%,ci-%,$@)
 
 # Summary --------------------------------------------------------------
 
