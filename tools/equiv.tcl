@@ -46,11 +46,21 @@ foreach lib [lsort [glob [real $kit]/*.lib]] {
 
 # Files of a design description are taken relative to its folder, so
 # that a frozen copy extracted elsewhere is proved against its own RTL.
+# A level's description under designs/ names them from the project's
+# root, as the sign-off command reads it, so a file that its folder
+# does not hold is taken from the working folder.
 set design [read_file $design_json]
 if {![regexp {"top"\s*:\s*"([^"]+)"} $design -> top]} { fail "$design_json names no top" }
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> body]} { fail "$design_json has no list of files" }
 set root [file dirname $design_json]
-set sources [lmap file [regexp -all -inline {[^\s",]+} $body] { real [file join $root $file] }]
+set sources {}
+foreach file [regexp -all -inline {[^\s",]+} $body] {
+    set beside [file join $root $file]
+    if {![file exists $beside] && [file exists $file]} {
+        set beside $file
+    }
+    lappend sources [real $beside]
+}
 if {![llength $sources]} { fail "$design_json lists no RTL files" }
 
 set text [read_file $netlist]
