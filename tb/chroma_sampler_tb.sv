@@ -2211,6 +2211,27 @@ module chroma_sampler_tb;
     cycles(100);
 
     clip_mask_cases();
+    rounding_point();
+  endtask
+
+  // Every matrix row takes luma at weight 2, so luma 512 lies exactly on
+  // the half step of the channel's sum and 511 lies two units of 2^-11
+  // below it. A channel bias that is low by up to one step, or high by 2
+  // to 2049 units, moves one of them to the next output value.
+  task automatic rounding_point();
+    push(offsets_packet(0, 512, 0, 1023));
+    for (int row = 0; row < 3; row++)
+      push(matrix_packet(row, 2, 0, 0, 100 + 300 * row));
+    for (int i = 0; i < 8; i++) begin
+      int     block = pick_known_block();
+      lumas_t lumas;
+      for (int lane = 0; lane < LANES; lane++)
+        lumas[10*lane +: 10] = 10'(511 + (lane + i) % 2);
+      push(pixel('1, lumas, (block >> 4) * 4, (block & 15) * 8 + $urandom_range(0, 4),
+                 $urandom_range(0, 63), $urandom_range(0, 63), phases_t'($urandom)));
+    end
+    wait_requests();
+    cycles(LATENCY + 2);
   endtask
 
   // ----------------------------------------------------------------------
