@@ -92,4 +92,52 @@ which is 2 x (6,000 - 188) / (6,000 x 0.952 ns) = 2.0350 Gpixel/s
 against the goal of 2.03, 0.009 % under 31/32 because 6,000 is not a
 multiple of 32.
 
-SURVIVOR
+3 A surviving mutant at two lanes
+=================================
+
+One mutant of the configured draw survived at two lanes::
+
+    survivor 0 (all): rtl/chroma_sampler_pkg.sv:119: u_sampler.u_config_registers.g_channel[0].coefficient_next[29] stuck at 1 in 'bias + (longint'(coefficients[i][k].negative) << (2 * k))', in the logic of u_sampler.u_config_registers.g_channel[2].bias
+
+Bit 29 of the coefficient word is the negative flag of digit 2 of the
+Cb weight. The three channels share that net, and the mutant sits on
+channel 2's (B) bias alone. When a matrix packet writes row 2 with a
+Cb weight whose bit 5 is 0, channel 2's bias comes out 16 units of
+2^-11 too high, so B moves by one only where its sum lands in the top
+16 of the 2,048 positions below a rounding point, about one pixel in
+128. At four lanes the random config and vector runs hit such a pixel
+by chance (a scratch copy of the RTL with the stuck bit failed 6
+checks there); at two lanes, with half the results, none did. The
+mutant is not in the four-lane draw.
+
+The config run now ends with pixels on and beside a rounding point of
+every channel (6e80e38): the luma offset at 0, every matrix row with
+a luma weight of 2 and output offsets of 100, 400 and 700, and eight
+pixels with all lanes on and lumas alternating 511 and 512, so that 512
+lies exactly on the half step and 511 two units below it. A channel
+bias that is low by 1 to 2,048 units or high by 2 to 2,049 units moves
+one of them. The bench's own model checks the results as for every
+pixel. On sign-off's mutated netlist of survivor 0 the run with the
+new check gives BENCH FAIL with 8 errors, the 8 new pixels (B reads
+701 where the model gives 700 for luma 511), and the old bench passes;
+on the real RTL both pass.
+
+The checks before and after the change are given below.
+
+=========================  ========================  ========================
+Check                      Two lanes, before/after   Four lanes, before/after
+=========================  ========================  ========================
+design, bench              pass / pass               pass / pass
+coverage                   100 % / 100 %             100 % / 100 %
+mutants, all               29 of 30 / 30 of 30       30 of 30 / 30 of 30
+mutants, control           20 of 20 / 20 of 20       20 of 20 / 20 of 20
+workload                   2.035 Gpixel/s, 12        4.07 Gpixel/s, 12
+=========================  ========================  ========================
+
+In the 12 transcripts of each level only the summary line of the
+config run changed, by the 8 added pixel requests and their results
+(four lanes: 1,968 to 1,976 pixel requests, 6,378 to 6,410 pixels). The
+1.2 GHz configuration's design and bench checks pass at 4.657 Gpixel/s.
+The four-lane transcripts therefore equal the locked bench's up to
+e057792 and differ in that one line from 6e80e38 on. Run 037's
+sign-off ran before the change and reads 29 of 30.

@@ -211,7 +211,8 @@ DR96        the ECO trial's leakage recovery took setup from +25.1 to +10.0 ps
 * Static drop 1.33 % against the block's share of 1.0 %, at the top
   rows of the core, not yet analysed by level.
 * No recorded run.
-* One drawn mutant survives at two lanes (run 034).
+* The one drawn mutant that survived at two lanes in this run is
+  caught since 6e80e38 (run 034).
 * The ECO's leakage recovery spends 15 ps of setup here (DR96), and
   the fixes of DR88, DR89 and DR92 to DR95 belong to the closure
   (section 5).
