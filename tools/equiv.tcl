@@ -47,19 +47,21 @@ foreach lib [lsort [glob [real $kit]/*.lib]] {
 # Files of a design description are taken relative to its folder, so
 # that a frozen copy extracted elsewhere is proved against its own RTL.
 # A level's description under designs/ names them from the project's
-# root, as the sign-off command reads it, so a file that its folder
-# does not hold is taken from the working folder.
+# root, as the sign-off command reads it. The root is chosen once, by
+# the first file, so that a copy that lacks a file fails instead of
+# reading the file of the working folder.
 set design [read_file $design_json]
 if {![regexp {"top"\s*:\s*"([^"]+)"} $design -> top]} { fail "$design_json names no top" }
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> body]} { fail "$design_json has no list of files" }
+set files [regexp -all -inline {[^\s",]+} $body]
 set root [file dirname $design_json]
+if {[llength $files] && ![file exists [file join $root [lindex $files 0]]]} {
+    set root .
+}
 set sources {}
-foreach file [regexp -all -inline {[^\s",]+} $body] {
-    set beside [file join $root $file]
-    if {![file exists $beside] && [file exists $file]} {
-        set beside $file
-    }
-    lappend sources [real $beside]
+foreach file $files {
+    if {![file exists [file join $root $file]]} { fail "$design_json: no $file under $root" }
+    lappend sources [real [file join $root $file]]
 }
 if {![llength $sources]} { fail "$design_json lists no RTL files" }
 
