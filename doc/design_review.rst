@@ -1882,8 +1882,9 @@ transport, and found those sound. The four findings are listed below.
        derived from the unit areas of the first synthesis with every
        region at most 70 % (specification section 18.4).
      - run 035 (unit areas and budgets); the utilization script's region
-       densities on the placed layout (run 036) and the final layout
-       (run 037)
+       densities on the placed layout (run 036, every region within
+       its budget) and the final layout (run 037: west strip 73.2 %,
+       band 71.7 %, over their budgets; open until the closure)
    * - L2
      - Two coefficient macros (the vertical table and lane 0's) sit on
        the north edge and one on the south, so with the lanes split at
@@ -1896,7 +1897,9 @@ transport, and found those sound. The four findings are listed below.
        lane 0's table abuts the vertical table so that the free columns
        of the north-east are contiguous.
      - the region densities of the north-east and south-east in the
-       utilization script, runs 036 and 037
+       utilization script: 66.9 and 65.7 % placed (run 036), 70.8 and
+       67.3 % final (run 037), the north-east over its budget; open
+       until the closure
    * - L3
      - The units are edited to take LANES from their top while the
        bench is unlocked. An edit that keeps the function but renames a

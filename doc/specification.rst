@@ -2409,9 +2409,13 @@ four lanes.
 
 The first synthesis of the derivative at 0.952 ns at SS counted 26,419
 cells with 4,235.8 um2 of standard cells, 5,877 flip-flops, 70 clock
-gates and 2.0 % SLVT cells, against the plan's estimate of about 30,000
-cells and 4,200 um2 (run 035). The layout adds about a fifth, which
-gives about 32,000 to 35,000 instances. The locked cell setting of
+gates and 2.0 % SLVT cells, against an estimate of about 30,000 cells,
+4,200 um2 and 6,200 flip-flops from the count of run 001 at LANES = 2
+(run 035). The layout adds about a fifth by the four-lane block's
+figures, which gives about 32,000 to 35,000 instances. The first full
+pass ended at 33,408 cells and 5,347.8 um2, 1.26 times the synthesized
+area, and 1.29 times with the tap cells that the regions count
+(run 037). The locked cell setting of
 70,000 is a ceiling at twice the estimate, and the first synthesis is
 held to this size budget instead (design review L4). The area of each
 unit, from a synthesis that kept the modules (4,309.0 um2 in all), is
@@ -2486,6 +2490,14 @@ South-east      1,380.8    lane 1 pass and matrix, 6 clusters  947.4        68.6
 All             7,828.5                                        5,211.0      66.6 %
 ==============  =========  ==================================  ===========  =======  ======
 
+The first full pass met every budget on the placed layout and missed
+three on the final one (west strip 73.2 %, band 71.7 %, north-east
+70.8 %, run 037), because the layout grew by 1.29 times, not by the
+fifth that the budgets assume. Most of the west strip's growth is one
+hold cell on the shift path of each of the FIFO's 1,152 fill
+flip-flops. The budgets stand, and the area comes back in the
+derivative's closure.
+
 The placer holds each bank's registers and staging word to its channel
 in a placement group while cells are spread, because their reads and
 writes pull them into the band, and it holds the west strip to 68 %
@@ -2523,8 +2535,11 @@ M9 strap offsets derived again so that a strap of each rail lies on
 every pad row and column of the 50 um bump checkerboard on this die.
 The feed points in the sign-off configuration are written from the
 derivative's own DEF. Power at the workload is estimated at about
-80 mW of macros and 15 mW of logic, so the drop is expected near the
-four-lane block's. Spare clusters follow section 16's rules on the
+80 mW of macros and 15 mW of logic (estimate), so the drop was
+expected near the four-lane block's 0.78 %. The first full pass read
+99.1 mW, 83.2 mW of it in the macros, and a drop of 1.33 % (VDD) and
+1.31 % (VSS) at the top rows of the core, over the block's share of
+1.0 % (run 037), which the closure takes up. Spare clusters follow section 16's rules on the
 west strip, the band and both halves of the east: 25 clusters and 8
 channel sets, all unused.
 
@@ -2547,8 +2562,10 @@ SLVT share                                  below 32 % of cells
 Region density                              70 % of each region's rows
 ==========================================  ====================================
 
-The outline joins the derivative's locked limits once its first pass
-is done.
+The outline, 213.84 x 106.92 um (22,863.8 um2), is a setting of the
+derivative's floorplan. It is to join the derivative's locked limits
+as a die area goal after the first pass, and until then no limit holds
+it.
 
 18.7 Verification
 -----------------
@@ -2557,7 +2574,8 @@ One testbench serves both levels, the level picked by the bench define
 ``SAMPLER_LEVEL`` of each design file. The model writes the two-lane
 vectors into ``tests/cases/2lane``. The sign-off configuration of the
 derivative runs every check, with coverage and mutants of its own
-bench runs. CI runs the derivative's lock, design and bench checks,
+bench runs. CI runs the derivative's lock, design, bench, coverage and
+mutant checks,
 its flow through placement, the proof of that netlist against its RTL,
 the early sign-off on its placed DEF, the floorplan and scan check and
 the scan shift and reset simulations on the placed netlist, and proves

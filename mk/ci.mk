@@ -6,10 +6,8 @@ CI_CONFIG       := signoff/$(TOP).toml
 GRADE_CONFIG    := signoff/$(TOP)_1200.toml
 PLACED_DEF      ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
-# The derivative runs its lock, design and bench; coverage and mutants
-# of its bench come with its sign-off.
 level_ci_only.chroma_sampler       := lock,design,bench,coverage,mutants
-level_ci_only.chroma_sampler_2lane := lock,design,bench
+level_ci_only.chroma_sampler_2lane := lock,design,bench,coverage,mutants
 CI_SIGNOFF_ONLY := $(level_ci_only.$(LEVEL))
 CI_2LANE_STEPS  := signoff place equiv early floorplan simulation
 CI_STEPS        := model signoff grade place equiv early floorplan simulation frozen \

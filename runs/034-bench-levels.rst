@@ -107,7 +107,7 @@ Cb weight whose bit 5 is 0, channel 2's bias comes out 16 units of
 16 of the 2,048 positions below a rounding point, about one pixel in
 128. At four lanes the random config and vector runs hit such a pixel
 by chance (a scratch copy of the RTL with the stuck bit failed 6
-checks there); at two lanes, with half the results, none did. The
+checks in the config run and 1 in the config vectors run); at two lanes, with half the results, none did. The
 mutant is not in the four-lane draw.
 
 The config run now ends with pixels on and beside a rounding point of

@@ -60,11 +60,11 @@ lane 0's ``luma_centered`` register among the suspects.
 
 ``make synth LEVEL=chroma_sampler_2lane`` ran at 0.952 ns at SS, with
 the settings of the four-lane block. Its figures are compared with the
-plan's estimate below.
+estimate of specification section 18.3 below.
 
-==========================  ================  ===============================
-Figure                      First synthesis   Plan (architecture, section 17)
-==========================  ================  ===============================
+==========================  ================  =============================
+Figure                      First synthesis   Estimate (specification 18.3)
+==========================  ================  =============================
 Standard cells              26,419            about 30,000
 Standard-cell area          4,235.8 um2       about 4,200 um2
 Flip-flops                  5,877             about 6,200
@@ -74,7 +74,7 @@ Macros                      19, 12,289.2 um2  19, 12,289.2 um2
 clk_core, ideal clocks      -34.1 ps
 clk_fill, ideal clocks      +309.3 ps
 Outputs                     +448.9 ps
-==========================  ================  ===============================
+==========================  ================  =============================
 
 The count is 12 % under the estimate and the area on it. The estimate
 came from run 001 (30,036 cells, 4,085 um2), on the RTL before the
@@ -130,7 +130,7 @@ utilization leaves 46 % +- 2 points.
 
 The regions follow from the unit areas, raised by a fifth for what
 layout adds, with the spares counted (specification section 18.4).
-With the plan's set-back of about 10 um the west strip would hold
+With a set-back of 10 um the west strip would hold
 947 um2 of rows and plan 81.6 %; 70 % needs 1,104 um2 or more, so the
 store is set back 12 um. Channels of 5.5 um would plan the channels at
 61.8 % but shorten the band, which then plans 70.2 %, so they stay at

@@ -62,22 +62,24 @@ the grouped registers up and at 60 % a group no longer fits (t5a).
 Trial t9 is the one with every region within its budget and is what
 the settings hold.
 
-The worst class at t9 is the vertical pass's sums at -19.2 ps, where
-the held coefficient copies fan out through three repair buffers
-(235 ps) before the carry-save chain. The other classes are the
-vertical carries (+10.6 ps), the horizontal sums (+15.8 ps), the matrix
-sums (+37.8 ps), the texel read data (+121.6 ps) and the bank addresses
-(+187 ps). Every class is within the bar of -48 ps at placement, so no
-RTL change was made.
+Two classes fail at t9, by the placement report of the record's
+DEF: the vertical pass's sums at -19.2 ps, where the held coefficient
+copies fan out through three repair buffers (238.5 ps) before the
+carry-save chain, and the horizontal passes' centred outputs at
+-6.4 ps. The other classes of the data path are the horizontal sums
+(+5.1 ps), the vertical carries (+6.4 ps), the horizontal carries
+(+23.6 ps), the matrix sums (+47.2 ps), the texel read data
+(+121.6 ps) and the bank addresses (+250.1 ps). Every class is within
+the bar of -48 ps at placement, so no RTL change was made.
 
 
 2 Placed layout of record
 =========================
 
 The record pass (``make layout LEVEL=chroma_sampler_2lane THREADS=8
-ROUTE_THREADS=8``, commit 93cb3cc) placed the layout of t9 again; its
-``3_place.def`` (md5 6874fcd7...) equals that of the trial's three
-earlier passes at 4 threads. Its regions
+ROUTE_THREADS=8``, at commit b815cf1, whose flow inputs 93cb3cc keeps)
+placed the layout of t9 again; its ``3_place.def`` (md5 6874fcd7...)
+equals that of the three earlier passes of the trial's settings. Its regions
 before the spare gates are given below.
 
 ===========  =========  =========  =======  ======

@@ -10,8 +10,11 @@ The derivative's layout of run 036 was taken through the clock tree
 with the macro leads, routing and finishing, streamed to GDS, and
 judged by the whole sign-off and the project's own checks with
 ``make signoff LEVEL=chroma_sampler_2lane THREADS=8 ROUTE_THREADS=8``
-at commit 93cb3cc (the layout built in a work tree of that commit, the
-sign-off in the working build). The first pass ends at finishing: the
+at commit 93cb3cc, in the working build. The layout was built in a work
+tree of b815cf1, whose flow inputs 93cb3cc keeps; 93cb3cc adds the feed
+points written from that layout's DEF. The own checks were run again
+on the same layout and extraction with the level-aware checks of
+3590bc4 (section 3). The first pass ends at finishing: the
 ECO and the hand-off views belong to the derivative's closure. The
 run gave SIGNOFF FAIL with 27 checks passed, and the misses below are
 listed in ``tb/pending``.
@@ -30,8 +33,8 @@ SS and FF for hold, the router's extraction).
 Stage                    Setup ps  TNS ps    Hold    Hold    Overflow  DRC     Area um2
                                              SS ps   FF ps
 =======================  ========  ========  ======  ======  ========  ======  =========
-Placement                -19.2     -91.8     -       -       66        -       5,198.1
-Clock tree               +16.8     0         +18.1   +8.0    -         -       -
+Placement                -19.2     -91.8     -       -       66        -       5,224.2
+Clock tree               +16.8     0         +18.1   +8.0    -         -       5,336.4
 Global route, first      -16.4     -72.3     +12.0   -2.8    59        -       5,336.4
 Global route, repaired   +24.8     0         +14.6   +1.4    91        -       5,347.8
 Finishing                +34.3     0         +13.8   +3.6    -         0       5,347.8
@@ -42,8 +45,8 @@ with no edge short of its real tracks; the detailed router ended with
 no violation. The clock tree put 2,156 hold cells in, most on scan
 shift paths from a flip-flop's QN to the next one's SI. The final
 layout holds 33,408 cells and 5,347.8 um2 of standard cells, 1.26
-times the first synthesis (5,482.2 um2 and 1.29 times with the tap and
-spare cells that the regions count). ``clk_core`` reaches its 4,725 registers
+times the first synthesis (5,482.2 um2 and 1.29 times with the tap
+cells that the regions count). ``clk_core`` reaches its 4,725 registers
 with 78.9 ps of skew around a mean latency of 298.0 ps at SS, and
 ``clk_fill`` its 1,152 with 12.6 ps. The finishing stage counts one
 pin over its slew limit, a macro clock inverter's input at 50.4 ps.
@@ -103,7 +106,13 @@ closure.
 3 Own checks
 ============
 
-``make checks LEVEL=chroma_sampler_2lane`` gave 6 passed and 2 failed::
+In the ``make signoff`` run at 93cb3cc the own checks gave 2 passed
+and 6 failed. Four of them did not yet take the level: the SLVT check
+looked for the module ``chroma_sampler``, the macro halves check
+counted 22 macros, and the scan shift and reset runs instantiated the
+four-lane top. Each now takes the level's top, macro count or result
+width from make (3590bc4), and ``make checks LEVEL=chroma_sampler_2lane``
+on the same layout and extraction gave 6 passed and 2 failed::
 
     clock_tree: FAIL, worst clock slew 50.9 ps (func SS), port registers within 18.7 ps of the mean (func SS), clk_core skew 78.4 ps and latency 295.1 ps at SS, clk_fill skew 11.6 ps and latency 137.7 ps at SS; 4 of 6 cases pass, parasitics extracted
     slvt: pass, 17.79 % SLVT of 33408 standard cells (limit 32 %, goal below 32.0 %)
@@ -114,15 +123,20 @@ closure.
     reset_four_state: pass, res_valid, res_data and fill_ready known from the fourth fill edge of the reset; rtl 0 unknown in 45 samples, netlist 0 unknown in 45 samples
     floorplan: pass, build/2lane/layout/final.def meets the floorplan and scan targets; 25 spare clusters of 14 cells and 8 channel sets of 3, reach 15.1 um in the west strip, 18.7 um in the band, 19.3 um in the north-east and 17.0 um in the south-east (limit 22.0)
 
-The first run of the own checks at this level failed on four checks
-that did not yet take the level: the SLVT check looked for the module
-``chroma_sampler``, the macro halves check counted 22 macros, and the
-scan shift and reset runs instantiated the four-lane top. Each now
-takes the level's top, macro count or result width from make. Those
-first failures are the bad input that each was seen to fail on, and
-the four-lane block's SLVT, scan shift and reset runs give the same
-results as before on release 1.6's netlist (13.27 %, 16 chains of 457
-to 580, 0 unknown).
+Each changed check was seen to fail on a wrong level setting at two
+lanes: the macro halves check with 20 macros ("19 macros in the
+report, expected 20"), the SLVT check with the top ``chroma_sampler``
+("has no module chroma_sampler"), the scan shift run with that top
+(the simulator exited with 1), and the reset run with a result width
+of 128 bits, which the check now compares with the netlist's port
+(``res_data of build/2lane/layout/final.v is not 128 bits wide``,
+added after a first try at 128 bits passed, since the simulator fills
+a wider wire). On release 1.6's files the four-lane SLVT, scan shift
+and reset checks give the same results as before (13.27 %, 16 chains
+of 457 to 580, 0 unknown), and the macro halves check on run 032's
+path report gives 22.7 ps and 86.9 ps as before. The four-lane path
+report itself, whose patterns now take the ``u_sampler.`` prefix, was
+not run again on a four-lane layout.
 
 The regions of the final layout are given below.
 

@@ -94,8 +94,8 @@ Run   Level                 Stage reached                      WNS, ps      TNS,
                             working build, PASS                +25.7        0
 033   chroma_sampler        release 1.6, both grades, clean    +80.7        0            +17.6/+6.2  91/0       0       8,373
                             checkout, PASS                     +25.7        0
-034   both                  bench of both levels on release    -            -            -           -          -       -
-                            1.6's RTL
+034   both                  bench of both levels: four lanes   -            -            -           -          -       -
+                            on 1.6's RTL, two on the new top
 035   both                  RTL by level, first synthesis,     -34.1        -            -           -          -       4,236 (synth)
                             two lanes; four-lane layout equal
 036   chroma_sampler_2lane  floorplan and placement, two       -19.2        -91.8        -           66/0       -       5,198

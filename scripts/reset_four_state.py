@@ -118,6 +118,12 @@ def main():
     if args.spare_use_record and not names:
         misses.append(f"{args.spare_use_record} lists no used flip-flop")
 
+    # A result word narrower than the port would leave bits unjudged.
+    if netlist.is_file():
+        port = re.search(r"\boutput\s+\[(\d+):0\]\s+res_data\b", netlist.read_text())
+        if not port or int(port.group(1)) + 1 != args.result_bits:
+            misses.append(f"res_data of {netlist} is not {args.result_bits} bits wide")
+
     # The RTL instantiates the kit's clock gate and the macros, so both
     # runs take the cell and macro models.
     empty = registers_module(out / "registers_rtl.sv", {})

@@ -34,10 +34,13 @@ constant latency at 4.07 and 4.657 Gpixel/s against the 2.03 that 8K60
 needs, as the folded sources do in the testbench (runs 023 and 029).
 
 **The two-lane derivative is at its first full pass and is not signed
-off.** Its whole sign-off ran on the finished layout and gave SIGNOFF
-FAIL with 27 checks passed, the goals of hold at FF and of the block's
-drop and the record missed, and the own checks 6 of 8, with the clock
-tree pin and the region budgets of the final layout missed (run 037).
+off.** Its whole sign-off ran on the finished layout at commit 93cb3cc
+and gave SIGNOFF FAIL with 27 checks passed, the goals of hold at FF
+and of the block's drop and the record missed. Its own checks in that
+run passed 2 of 8, four of them not yet taking the level; run again on
+the same layout and extraction with the level-aware checks of commit
+3590bc4 they pass 6 of 8, with the clock tree pin and the region
+budgets of the final layout missed (run 037).
 Each miss stands in `tb/pending` with its figure. Its closure, ECO,
 hand-off views and release 1.7 come later. At head the four-lane RTL is
 proved equal to that of 17dd9ad, and the four-lane layout rebuilds
@@ -47,8 +50,8 @@ release 1.6's final DEF byte for byte (run 035).
 
 The targets of the specification are given below with release 1.6's
 results and the derivative's first pass. The two-lane figures are
-those of run 037 at commit 93cb3cc, from its sign-off and own checks on
-the finished layout, unless another run is named.
+those of run 037, from its sign-off at commit 93cb3cc and its own
+checks at 3590bc4 on the finished layout, unless another run is named.
 
 | Target | Specification | Four-lane, release 1.6 | Two-lane, first pass | Source |
 |---|---|---|---|---|
@@ -74,7 +77,7 @@ the finished layout, unless another run is named.
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3 and L1 to L4, open ones below) and bit-exact reference model. The specification describes revision C as built, its sections 15 and 17 record how releases 1.3 and 1.5 were built, and section 18 gives the two-lane derivative. The interface gives both levels.
+- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3 and L1 to L4, open ones below, L1 and L2 among them) and bit-exact reference model. The specification describes revision C as built, its sections 15 and 17 record how releases 1.3 and 1.5 were built, and section 18 gives the two-lane derivative. The interface gives both levels.
 - The one mutant that survived at two lanes, a stuck bit in channel 2's matrix bias, is caught by a rounding point check of the config run (run 034).
 - Levels: the units take LANES from their top, `chroma_sampler_2lane` builds them at 2, and at 4 the synthesized netlist and the final layout equal release 1.6's byte for byte (run 035). One testbench serves both levels; on release 1.6's RTL it printed the locked bench's 12 transcripts, coverage and mutant verdicts (run 034). The model writes the four-lane vectors unchanged and the two-lane ones into `tests/cases/2lane`.
 - The derivative's first synthesis (26,419 cells, 4,235.8 um2), outline of 380 rows by the row rule, region budgets from its unit areas (run 035), placement with every region within budget at WNS -19.2 ps (run 036), and its first full pass through finishing, GDS, the whole sign-off and the own checks (run 037).
@@ -84,7 +87,7 @@ Closed:
 
 Open or weak:
 
-- The two-lane derivative is not signed off. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
+- The two-lane derivative is not signed off, and its outline (213.84 x 106.92 um) is a floorplan setting that no locked limit holds yet. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %, so design review L1 and L2 stay open), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
 - The four-lane config.vec, which is locked, never reads lanes 1 and 3 alone after a table rewrite, a gap found while writing the two-lane vectors. The bench comparison on release 1.6's RTL compared the 12 transcripts, not the ports cycle by cycle.
 - C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
 - The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95). The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
@@ -109,8 +112,8 @@ placed netlist to the RTL, the early sign-off on the placed DEF, the
 floorplan and scan target check, the scan shift and four-state reset
 simulations on the placed netlist, and the step `frozen` (`make
 equiv-frozen`). For the derivative it runs the sign-off command's lock,
-design and testbench, and the same steps from placement on. The run ends with one line `N passed,
-M failed`. `LEVEL=chroma_sampler_2lane` builds the derivative into
+design, testbench, coverage and mutants, and the same steps from
+placement on. The run ends with one line `N passed, M failed`. `LEVEL=chroma_sampler_2lane` builds the derivative into
 `build/2lane/` (default `chroma_sampler`, into `build/`), and `GRADE=1200`
 is a grade of the four-lane block only.
 
