@@ -2539,7 +2539,9 @@ derivative's own DEF. Power at the workload is estimated at about
 expected near the four-lane block's 0.78 %. The first full pass read
 99.1 mW, 83.2 mW of it in the macros, and a drop of 1.33 % (VDD) and
 1.31 % (VSS) at the top rows of the core, over the block's share of
-1.0 % (run 037), which the closure takes up. Spare clusters follow section 16's rules on the
+1.0 % (run 037), which the closure takes up. On this die the
+checkerboard leaves 6 ``VDD`` pads in two rows and 4 ``VSS`` pads in one
+row at mid-height, 51 um from the top rows. Spare clusters follow section 16's rules on the
 west strip, the band and both halves of the east: 25 clusters and 8
 channel sets, all unused.
 

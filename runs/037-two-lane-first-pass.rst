@@ -94,8 +94,15 @@ The worst drop of each rail lies at the top rows of the core: VDD at
 ``macro_clock_inverter_0`` (196.7, 104.5 um) and VSS at
 ``macro_clock_inverter_6`` (72.2, 104.8 um). The grid keeps the
 four-lane rules, the M6 ``VDD`` strap near the north edge of
-specification section 10.3 included, and the cause of the drop at
-these rows was not analysed, since no breakdown by level was run. The
+specification section 10.3 included. ``make ir-report
+LEVEL=chroma_sampler_2lane`` on sign-off's drop files shows the cause in
+the bump plan: the 50 um checkerboard on a die 106.92 um tall gives
+``VDD`` 6 pads in two rows (y = 28.46 and 78.46 um) and ``VSS`` 4 pads in
+one row (y = 53.46 um), which feed 23.6 and 35.4 mA each on average.
+The top rows lie 26 um from the nearer ``VDD`` row and 51 um from the
+``VSS`` row, and the worst macro of each rail is a north macro (lane
+0's table at 9.04 mV on ``VDD``, bank 3 hi at 7.63 mV on ``VSS``). The
+breakdown by routing level (``make ir-layers``) was not run. The
 hold misses at FF are the goal's (+5 ps), not
 sign-off's bar: the ECO, which repairs hold to 8 ps and holds a floor
 of 6 ps, did not run in the first pass. The record check fails because
@@ -223,12 +230,13 @@ DR96        the ECO trial's leakage recovery took setup from +25.1 to +10.0 ps
   tree pin at 50.9 ps against the 50 ps aim: the ECO's hold and slew
   repair, which did not run.
 * Static drop 1.33 % against the block's share of 1.0 %, at the top
-  rows of the core, not yet analysed by level.
+  rows of the core, which the bump plan serves with one ``VSS`` pad row
+  at mid-height and two ``VDD`` rows, 10 pads in all.
 * No recorded run.
 * The one drawn mutant that survived at two lanes in this run is
   caught since 6e80e38 (run 034).
 * The ECO's leakage recovery spends 15 ps of setup here (DR96), and
   the fixes of DR88, DR89 and DR92 to DR95 belong to the closure
   (section 5).
-* Not run: the hand-off views, the drop breakdown by level, the path
-  report by class on sign-off's parasitics.
+* Not run: the hand-off views, the drop breakdown by routing level,
+  the path report by class on sign-off's parasitics.

@@ -87,7 +87,7 @@ Closed:
 
 Open or weak:
 
-- The two-lane derivative is not signed off, and its outline (213.84 x 106.92 um) is a floorplan setting that no locked limit holds yet. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %, so design review L1 and L2 stay open), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
+- The two-lane derivative is not signed off, and its outline (213.84 x 106.92 um) is a floorplan setting that no locked limit holds yet. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %, with 10 bumps on this die, the VSS ones in a single row), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %, so design review L1 and L2 stay open), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
 - The four-lane config.vec, which is locked, never reads lanes 1 and 3 alone after a table rewrite, a gap found while writing the two-lane vectors. The bench comparison on release 1.6's RTL compared the 12 transcripts, not the ports cycle by cycle.
 - C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
 - The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95). The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
