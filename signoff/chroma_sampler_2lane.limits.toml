@@ -88,3 +88,9 @@ min = 2.03
 figure = "bench_latency_cycles"
 max = 16
 
+
+# outline of the derivative, 213.84 x 106.92 um at 46 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22700
+max = 22900
