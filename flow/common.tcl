@@ -458,8 +458,30 @@ proc repair_clock_slews {aim tree_sizes} {
 # delay as two of the smallest buffers in less area.
 proc repair_hold {margin} {
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $margin {*}$::router_hold_args
+    if {[info exists ::scan_input_hold_margin] && $::scan_input_hold_margin < $margin} {
+        # The other ends take the full margin first, with the scan
+        # inputs out of the hold checks, and the scan inputs then take
+        # their own margin.
+        set scan_inputs [scan_input_pins]
+        set_false_path -hold -to $scan_inputs
+        repair_timing -hold -hold_margin $margin {*}$::router_hold_args
+        unset_path_exceptions -hold -to $scan_inputs
+        repair_timing -hold -hold_margin $::scan_input_hold_margin {*}$::router_hold_args
+    } else {
+        repair_timing -hold -hold_margin $margin {*}$::router_hold_args
+    }
     set_dont_use $::hold_cells
+}
+
+# SI pins of the chains' flip-flops, whose paths are the shift links
+proc scan_input_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_scan_flop $inst]} {
+            lappend pins [get_pins [$inst getName]/SI]
+        }
+    }
+    return $pins
 }
 
 # Parasitics of the routed wires, with the cut resistances set first.

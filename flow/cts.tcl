@@ -756,6 +756,12 @@ check_spares spare_gates
 puts "spare flip-flops: [create_spares spare_flops] in [llength [spare_grid $block]] clusters"
 write_spare_record
 
+# Scan chains by clock leaf ----------------------------------------------
+
+if {[info exists scan_reorder_by_leaf] && $scan_reorder_by_leaf} {
+    source flow/scan_reorder.tcl
+}
+
 # Timing repair --------------------------------------------------------
 
 # The failing paths take SLVT first, and the repair then changes only

@@ -65,7 +65,13 @@ if {[llength $channel_units] > 0} {
     }
 }
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# A level may bound what the timing-driven passes keep of their own
+# buffering and sizing (place_keep_resize, an overflow share).
+set placement_options {}
+if {[info exists place_keep_resize]} {
+    lappend placement_options -keep_resize_below_overflow $place_keep_resize
+}
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$placement_options
 
 # Scan stitching -------------------------------------------------------
 
@@ -79,7 +85,7 @@ source flow/scan_stitch.tcl
 buffer_ports
 
 # chains and port buffers placed
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed {*}$placement_options
 foreach blockage $channel_limits {
     odb::dbBlockage_destroy $blockage
 }

@@ -46,7 +46,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl $(SCAN_SCRIPTS
 
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(FIGURES) $(SPARES) $(MACROS) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(FIGURES) $(SPARES) $(MACROS) $(LAYOUT_COMMON)
 	$(call run_stage,flow/cts.tcl,cts,$@)
 	grep -E '^(macro clock|figure|spare)' $(LAYOUT_DIR)/cts.log
 
