@@ -35,7 +35,9 @@ level_layout_grade.chroma_sampler_2lane := 1050
 level_layout_end.chroma_sampler        := eco
 level_layout_end.chroma_sampler_2lane  := finish
 level_views.chroma_sampler             := views
-level_views.chroma_sampler_2lane       :=
+level_views.chroma_sampler_2lane       := views
+level_view_folder.chroma_sampler       := views
+level_view_folder.chroma_sampler_2lane := views/2lane
 
 BUILD    := $(level_build.$(LEVEL))
 DESIGN   ?= $(level_design.$(LEVEL))
@@ -43,6 +45,7 @@ export LAYOUT_SETTINGS := $(level_settings.$(LEVEL))
 FLOORPLAN_SCRIPT := $(level_floorplan.$(LEVEL))
 LAYOUT_END       := $(level_layout_end.$(LEVEL))
 LEVEL_VIEWS      := $(level_views.$(LEVEL))
+VIEW_FOLDER      := $(level_view_folder.$(LEVEL))
 
 # Speed grades ---------------------------------------------------------
 

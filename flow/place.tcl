@@ -32,12 +32,16 @@ foreach box [texel_channels [ord::get_db_block]] {
                       [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
         -max_density $channel_max_density]
 }
+
+# A region's limit may leave the east end of its boxes free, um
+# (region_limit_east_gap).
 foreach {region limit} $region_limits {
+    set gap [expr {[info exists region_limit_east_gap($region)] ? round($region_limit_east_gap($region) * $dbu) : 0}]
     foreach box [dict get [floorplan_regions [ord::get_db_block]] $region] {
         lassign $box x1 y1 x2 y2
         lappend channel_limits [create_blockage \
             -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-                          [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
+                          [expr {double($x2 - $gap) / $dbu}] [expr {double($y2) / $dbu}]] \
             -max_density $limit]
     }
 }

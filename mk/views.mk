@@ -8,12 +8,12 @@ VIEW_LAYOUT_DIR := $(LAYOUT_DIR)
 FINISHED        := $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.gds
 VIEWS_BASE      := $(BUILD)/views
 VIEWS_DIR       := $(VIEWS_BASE)$(GRADE_FOLDER)
-COMMITTED_DIR   := views$(GRADE_FOLDER)
+COMMITTED_DIR   := $(VIEW_FOLDER)$(GRADE_FOLDER)
 VIEW_CORNERS    := ss tt ff
 VIEW_MODES      := func shift
 VIEWS_ENV        = LAYOUT_DIR=$(VIEW_LAYOUT_DIR) KIT_DIR=$(KIT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
                    SPARE_USE_RECORD=$(SPARE_USE_RECORD)
-VIEWS_SCRIPTS   := flow/views.tcl flow/view_sessions.tcl flow/settings.tcl flow/common.tcl flow/scan_trace.tcl \
+VIEWS_SCRIPTS   := flow/views.tcl flow/view_sessions.tcl $(LAYOUT_SETTINGS) flow/common.tcl flow/scan_trace.tcl \
                    flow/spares.tcl scripts/check_views.tcl
 ABSTRACT_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(TOP).lef macros.txt pins.txt scan_chains.txt spares.txt)
 MODE_SDC        := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)

@@ -158,3 +158,25 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Hand-off views -------------------------------------------------------
+
+# make views LEVEL=chroma_sampler_2lane builds them into build/2lane/views,
+# and make views-commit copies the small text views into views/2lane.
+# GDS, netlist and parasitics are not committed.
+[[rebuilt]]
+committed = "views/2lane/*.lef"
+built     = "build/2lane/views/*.lef"
+
+# macro placement, spares, pin order and scan chains
+[[rebuilt]]
+committed = "views/2lane/*.txt"
+built     = "build/2lane/views/*.txt"
+
+[[rebuilt]]
+committed = "views/2lane/*.lib"
+built     = "build/2lane/views/*.lib"
+
+[[rebuilt]]
+committed = "views/2lane/*.sdc"
+built     = "build/2lane/views/*.sdc"

@@ -188,6 +188,11 @@ set scan_core_clock     clk_core
 set scan_clocks         [list $scan_core_clock $scan_fill_clock]
 set scan_async_ports    {rst_core_n rst_fill_n}
 set scan_column_width   10.0
+# Once the tree is built, each chain is walked again leaf by leaf. In
+# the first pass the links between two leaves read down to -20.8 ps of
+# hold slack at FF before repair, and those inside one leaf 10.4 ps or
+# more, so the chains as stitched by location took 2,156 hold cells.
+set scan_reorder_by_leaf 1
 
 # Placement ------------------------------------------------------------
 
@@ -202,16 +207,25 @@ set channel_max_density 70
 # Each bank's registers and staging word are held to its channel while
 # placed; the staging word drives the macros' write pins directly.
 set channel_units       {u_texel_store u_fill_stager}
-# The lanes' logic and the FIFO crowd the east and the strip, which
-# hold their own edges' ports, while the band between the macro rows
-# stays sparse. These limits, percent, move the vertical pass and the
-# pipeline's stages into the band while cells are spread.
+# The timing-driven passes keep none of their own buffering and sizing.
+# Kept, they added 351 um2 (8.7 %) on paths that mostly ended with
+# slack, while the SLVT swaps and the repair of the failing paths after
+# the tree take far less.
+set place_keep_resize   0
+# These limits, percent, share the cells between the band and the
+# regions around it while they are spread. Unbounded, the band is
+# placed at 69.6 % and grows past its budget with the repairs, while
+# the east keeps room. One limit box over the whole band stopped the
+# placer's timing repair, which then found no buffer to use; a box that
+# leaves the band's east 15 um free, beside the east region, does not.
 #                       region       limit
 set region_limits {
                         west_strip   68
+                        middle_band  73
                         north_east   67
                         south_east   67
 }
+set region_limit_east_gap(middle_band) 15
 set place_seed          1
 set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
 
@@ -364,6 +378,12 @@ set macro_clock_steps    3
 # start the ECO near its margin.
 set setup_margin         15
 set hold_margin          8
+# The SI pins, whose paths are the shift links, are repaired to the goal
+# of 5 ps at FF plus 0.7 ps, the largest drift from the flow's extracted
+# reading to sign-off's of a link inside one leaf within 15 ps of its
+# bar, and 0.8 ps for the rerouting of the ECO's touched nets. The
+# flow's margin of 8 ps took far more cells than the links needed.
+set scan_input_hold_margin 6.5
 # After the clock tree the repair aims at zero, and the swaps and the
 # repair on global routes give the margin. The repair's own sizing of
 # every cell grew the area with the margin it was given and took the
