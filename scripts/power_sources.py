@@ -28,16 +28,19 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="um between the bumps of one rail")
     parser.add_argument("--pad", type=float, default=16.0, help="um across a bump pad")
+    parser.add_argument("--phase-x", type=float, default=0.0, help="um that the array lies east of its place centred on the die")
+    parser.add_argument("--phase-y", type=float, default=0.0, help="um that the array lies north of its place centred on the die")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = [int(v) / units for v in re.search(r"^DIEAREA\s*\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)", text, re.M).groups()]
-    centre_x = (die[0] + die[2]) / 2
-    centre_y = (die[1] + die[3]) / 2
+    centre_x = (die[0] + die[2]) / 2 + args.phase_x
+    centre_y = (die[1] + die[3]) / 2 + args.phase_y
 
-    # VDD and VSS bumps alternate on a checkerboard centred on the die,
-    # each rail at the given pitch in both directions.
+    # VDD and VSS bumps alternate on a checkerboard, centred on the die
+    # unless a phase moves it, each rail at the given pitch in both
+    # directions.
     half = args.pitch / 2
     offsets = {"VDD": (0.0, half), "VSS": (half, 0.0)}
     for net, (dx, dy) in offsets.items():
