@@ -154,9 +154,16 @@ $(PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/report_paths.tcl scripts/corner_layout.
 	    $(CHECK_TIMER_RUN) scripts/report_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 \
 	    || { tail -5 $(PATHS_DIR)/$*.log; rm -f $@; exit 1; }
 
-# Bump feed points of the sign-off configuration, from the final layout
+# Bump feed points of the sign-off configuration, from the final layout.
+# The four-lane block's bump array is centred on its die; the
+# derivative's is moved east and north by its phase, in um, so that its
+# die holds eight columns and four rows of pads.
+level_bump_phase.chroma_sampler       := 0 0
+level_bump_phase.chroma_sampler_2lane := -10.92 14.54
+BUMP_PHASE ?= $(level_bump_phase.$(LEVEL))
+
 power-sources:
-	python3 scripts/power_sources.py $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) --phase-x $(word 1,$(BUMP_PHASE)) --phase-y $(word 2,$(BUMP_PHASE))
 
 # Drop analysis --------------------------------------------------------
 
