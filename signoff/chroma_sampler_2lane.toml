@@ -70,65 +70,99 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # Power ----------------------------------------------------------------
 
-# The bump checkerboard of the four-lane block, VDD and VSS alternating
-# every 25 um, each rail every 50 um. The feed points are written from
-# the derivative's own DEF by scripts/power_sources.py.
+# The derivative's bump plan: 16 um pads, 50 um apart for each rail,
+# the rails 25 um apart in x and y, with the array 10.92 um west and
+# 14.54 um north of its place centred on the die. VDD pads stand at
+# x = 46, 96, 146 and 196 um and y = 43 and 93 um, VSS pads at x = 21,
+# 71, 121 and 171 um and y = 18 and 68 um. scripts/power_sources.py
+# writes the feed points from the derivative's DEF (make power-sources
+# LEVEL=chroma_sampler_2lane).
 [power]
 workload = "test=workload,seed=2"
 corner   = "TT"
 sources.VDD = [
-    ["M9", 49.148, 28.460], ["M9", 49.148, 78.460], ["M9", 50.259, 28.460],
-    ["M9", 50.259, 78.460], ["M9", 51.370, 28.460], ["M9", 51.370, 78.460],
-    ["M9", 52.481, 28.460], ["M9", 52.481, 78.460], ["M9", 53.592, 28.460],
-    ["M9", 53.592, 78.460], ["M9", 54.703, 28.460], ["M9", 54.703, 78.460],
-    ["M9", 55.814, 28.460], ["M9", 55.814, 78.460], ["M9", 56.925, 28.460],
-    ["M9", 56.925, 78.460], ["M9", 58.036, 28.460], ["M9", 58.036, 78.460],
-    ["M9", 59.147, 28.460], ["M9", 59.147, 78.460], ["M9", 60.258, 28.460],
-    ["M9", 60.258, 78.460], ["M9", 61.369, 28.460], ["M9", 61.369, 78.460],
-    ["M9", 62.480, 28.460], ["M9", 62.480, 78.460], ["M9", 63.591, 28.460],
-    ["M9", 63.591, 78.460], ["M9", 64.702, 28.460], ["M9", 64.702, 78.460],
-    ["M9", 99.143, 28.460], ["M9", 99.143, 78.460], ["M9", 100.254, 28.460],
-    ["M9", 100.254, 78.460], ["M9", 101.365, 28.460], ["M9", 101.365, 78.460],
-    ["M9", 102.476, 28.460], ["M9", 102.476, 78.460], ["M9", 103.587, 28.460],
-    ["M9", 103.587, 78.460], ["M9", 104.698, 28.460], ["M9", 104.698, 78.460],
-    ["M9", 105.809, 28.460], ["M9", 105.809, 78.460], ["M9", 106.920, 28.460],
-    ["M9", 106.920, 78.460], ["M9", 108.031, 28.460], ["M9", 108.031, 78.460],
-    ["M9", 109.142, 28.460], ["M9", 109.142, 78.460], ["M9", 110.253, 28.460],
-    ["M9", 110.253, 78.460], ["M9", 111.364, 28.460], ["M9", 111.364, 78.460],
-    ["M9", 112.475, 28.460], ["M9", 112.475, 78.460], ["M9", 113.586, 28.460],
-    ["M9", 113.586, 78.460], ["M9", 114.697, 28.460], ["M9", 114.697, 78.460],
-    ["M9", 149.138, 28.460], ["M9", 149.138, 78.460], ["M9", 150.249, 28.460],
-    ["M9", 150.249, 78.460], ["M9", 151.360, 28.460], ["M9", 151.360, 78.460],
-    ["M9", 152.471, 28.460], ["M9", 152.471, 78.460], ["M9", 153.582, 28.460],
-    ["M9", 153.582, 78.460], ["M9", 154.693, 28.460], ["M9", 154.693, 78.460],
-    ["M9", 155.804, 28.460], ["M9", 155.804, 78.460], ["M9", 156.915, 28.460],
-    ["M9", 156.915, 78.460], ["M9", 158.026, 28.460], ["M9", 158.026, 78.460],
-    ["M9", 159.137, 28.460], ["M9", 159.137, 78.460], ["M9", 160.248, 28.460],
-    ["M9", 160.248, 78.460], ["M9", 161.359, 28.460], ["M9", 161.359, 78.460],
-    ["M9", 162.470, 28.460], ["M9", 162.470, 78.460], ["M9", 163.581, 28.460],
-    ["M9", 163.581, 78.460], ["M9", 164.692, 28.460], ["M9", 164.692, 78.460],
+    ["M9", 38.229, 43.000], ["M9", 38.229, 93.000], ["M9", 39.340, 43.000],
+    ["M9", 39.340, 93.000], ["M9", 40.451, 43.000], ["M9", 40.451, 93.000],
+    ["M9", 41.562, 43.000], ["M9", 41.562, 93.000], ["M9", 42.673, 43.000],
+    ["M9", 42.673, 93.000], ["M9", 43.784, 43.000], ["M9", 43.784, 93.000],
+    ["M9", 44.895, 43.000], ["M9", 44.895, 93.000], ["M9", 46.006, 43.000],
+    ["M9", 46.006, 93.000], ["M9", 47.117, 43.000], ["M9", 47.117, 93.000],
+    ["M9", 48.228, 43.000], ["M9", 48.228, 93.000], ["M9", 49.339, 43.000],
+    ["M9", 49.339, 93.000], ["M9", 50.450, 43.000], ["M9", 50.450, 93.000],
+    ["M9", 51.561, 43.000], ["M9", 51.561, 93.000], ["M9", 52.672, 43.000],
+    ["M9", 52.672, 93.000], ["M9", 53.783, 43.000], ["M9", 53.783, 93.000],
+    ["M9", 88.224, 43.000], ["M9", 88.224, 93.000], ["M9", 89.335, 43.000],
+    ["M9", 89.335, 93.000], ["M9", 90.446, 43.000], ["M9", 90.446, 93.000],
+    ["M9", 91.557, 43.000], ["M9", 91.557, 93.000], ["M9", 92.668, 43.000],
+    ["M9", 92.668, 93.000], ["M9", 93.779, 43.000], ["M9", 93.779, 93.000],
+    ["M9", 94.890, 43.000], ["M9", 94.890, 93.000], ["M9", 96.001, 43.000],
+    ["M9", 96.001, 93.000], ["M9", 97.112, 43.000], ["M9", 97.112, 93.000],
+    ["M9", 98.223, 43.000], ["M9", 98.223, 93.000], ["M9", 99.334, 43.000],
+    ["M9", 99.334, 93.000], ["M9", 100.445, 43.000], ["M9", 100.445, 93.000],
+    ["M9", 101.556, 43.000], ["M9", 101.556, 93.000], ["M9", 102.667, 43.000],
+    ["M9", 102.667, 93.000], ["M9", 103.778, 43.000], ["M9", 103.778, 93.000],
+    ["M9", 138.219, 43.000], ["M9", 138.219, 93.000], ["M9", 139.330, 43.000],
+    ["M9", 139.330, 93.000], ["M9", 140.441, 43.000], ["M9", 140.441, 93.000],
+    ["M9", 141.552, 43.000], ["M9", 141.552, 93.000], ["M9", 142.663, 43.000],
+    ["M9", 142.663, 93.000], ["M9", 143.774, 43.000], ["M9", 143.774, 93.000],
+    ["M9", 144.885, 43.000], ["M9", 144.885, 93.000], ["M9", 145.996, 43.000],
+    ["M9", 145.996, 93.000], ["M9", 147.107, 43.000], ["M9", 147.107, 93.000],
+    ["M9", 148.218, 43.000], ["M9", 148.218, 93.000], ["M9", 149.329, 43.000],
+    ["M9", 149.329, 93.000], ["M9", 150.440, 43.000], ["M9", 150.440, 93.000],
+    ["M9", 151.551, 43.000], ["M9", 151.551, 93.000], ["M9", 152.662, 43.000],
+    ["M9", 152.662, 93.000], ["M9", 153.773, 43.000], ["M9", 153.773, 93.000],
+    ["M9", 188.214, 43.000], ["M9", 188.214, 93.000], ["M9", 189.325, 43.000],
+    ["M9", 189.325, 93.000], ["M9", 190.436, 43.000], ["M9", 190.436, 93.000],
+    ["M9", 191.547, 43.000], ["M9", 191.547, 93.000], ["M9", 192.658, 43.000],
+    ["M9", 192.658, 93.000], ["M9", 193.769, 43.000], ["M9", 193.769, 93.000],
+    ["M9", 194.880, 43.000], ["M9", 194.880, 93.000], ["M9", 195.991, 43.000],
+    ["M9", 195.991, 93.000], ["M9", 197.102, 43.000], ["M9", 197.102, 93.000],
+    ["M9", 198.213, 43.000], ["M9", 198.213, 93.000], ["M9", 199.324, 43.000],
+    ["M9", 199.324, 93.000], ["M9", 200.435, 43.000], ["M9", 200.435, 93.000],
+    ["M9", 201.546, 43.000], ["M9", 201.546, 93.000], ["M9", 202.657, 43.000],
+    ["M9", 202.657, 93.000], ["M9", 203.768, 43.000], ["M9", 203.768, 93.000],
 ]
 sources.VSS = [
-    ["M9", 24.151, 53.460], ["M9", 25.262, 53.460], ["M9", 26.373, 53.460],
-    ["M9", 27.484, 53.460], ["M9", 28.595, 53.460], ["M9", 29.706, 53.460],
-    ["M9", 30.817, 53.460], ["M9", 31.928, 53.460], ["M9", 33.039, 53.460],
-    ["M9", 34.150, 53.460], ["M9", 35.261, 53.460], ["M9", 36.372, 53.460],
-    ["M9", 37.483, 53.460], ["M9", 38.594, 53.460], ["M9", 39.705, 53.460],
-    ["M9", 74.146, 53.460], ["M9", 75.257, 53.460], ["M9", 76.368, 53.460],
-    ["M9", 77.479, 53.460], ["M9", 78.590, 53.460], ["M9", 79.701, 53.460],
-    ["M9", 80.812, 53.460], ["M9", 81.923, 53.460], ["M9", 83.034, 53.460],
-    ["M9", 84.145, 53.460], ["M9", 85.256, 53.460], ["M9", 86.367, 53.460],
-    ["M9", 87.478, 53.460], ["M9", 88.589, 53.460], ["M9", 89.700, 53.460],
-    ["M9", 124.141, 53.460], ["M9", 125.252, 53.460], ["M9", 126.363, 53.460],
-    ["M9", 127.474, 53.460], ["M9", 128.585, 53.460], ["M9", 129.696, 53.460],
-    ["M9", 130.807, 53.460], ["M9", 131.918, 53.460], ["M9", 133.029, 53.460],
-    ["M9", 134.140, 53.460], ["M9", 135.251, 53.460], ["M9", 136.362, 53.460],
-    ["M9", 137.473, 53.460], ["M9", 138.584, 53.460], ["M9", 139.695, 53.460],
-    ["M9", 174.136, 53.460], ["M9", 175.247, 53.460], ["M9", 176.358, 53.460],
-    ["M9", 177.469, 53.460], ["M9", 178.580, 53.460], ["M9", 179.691, 53.460],
-    ["M9", 180.802, 53.460], ["M9", 181.913, 53.460], ["M9", 183.024, 53.460],
-    ["M9", 184.135, 53.460], ["M9", 185.246, 53.460], ["M9", 186.357, 53.460],
-    ["M9", 187.468, 53.460], ["M9", 188.579, 53.460], ["M9", 189.690, 53.460],
+    ["M9", 13.232, 18.000], ["M9", 13.232, 68.000], ["M9", 14.343, 18.000],
+    ["M9", 14.343, 68.000], ["M9", 15.454, 18.000], ["M9", 15.454, 68.000],
+    ["M9", 16.565, 18.000], ["M9", 16.565, 68.000], ["M9", 17.676, 18.000],
+    ["M9", 17.676, 68.000], ["M9", 18.787, 18.000], ["M9", 18.787, 68.000],
+    ["M9", 19.898, 18.000], ["M9", 19.898, 68.000], ["M9", 21.009, 18.000],
+    ["M9", 21.009, 68.000], ["M9", 22.120, 18.000], ["M9", 22.120, 68.000],
+    ["M9", 23.231, 18.000], ["M9", 23.231, 68.000], ["M9", 24.342, 18.000],
+    ["M9", 24.342, 68.000], ["M9", 25.453, 18.000], ["M9", 25.453, 68.000],
+    ["M9", 26.564, 18.000], ["M9", 26.564, 68.000], ["M9", 27.675, 18.000],
+    ["M9", 27.675, 68.000], ["M9", 28.786, 18.000], ["M9", 28.786, 68.000],
+    ["M9", 63.227, 18.000], ["M9", 63.227, 68.000], ["M9", 64.338, 18.000],
+    ["M9", 64.338, 68.000], ["M9", 65.449, 18.000], ["M9", 65.449, 68.000],
+    ["M9", 66.560, 18.000], ["M9", 66.560, 68.000], ["M9", 67.671, 18.000],
+    ["M9", 67.671, 68.000], ["M9", 68.782, 18.000], ["M9", 68.782, 68.000],
+    ["M9", 69.893, 18.000], ["M9", 69.893, 68.000], ["M9", 71.004, 18.000],
+    ["M9", 71.004, 68.000], ["M9", 72.115, 18.000], ["M9", 72.115, 68.000],
+    ["M9", 73.226, 18.000], ["M9", 73.226, 68.000], ["M9", 74.337, 18.000],
+    ["M9", 74.337, 68.000], ["M9", 75.448, 18.000], ["M9", 75.448, 68.000],
+    ["M9", 76.559, 18.000], ["M9", 76.559, 68.000], ["M9", 77.670, 18.000],
+    ["M9", 77.670, 68.000], ["M9", 78.781, 18.000], ["M9", 78.781, 68.000],
+    ["M9", 113.222, 18.000], ["M9", 113.222, 68.000], ["M9", 114.333, 18.000],
+    ["M9", 114.333, 68.000], ["M9", 115.444, 18.000], ["M9", 115.444, 68.000],
+    ["M9", 116.555, 18.000], ["M9", 116.555, 68.000], ["M9", 117.666, 18.000],
+    ["M9", 117.666, 68.000], ["M9", 118.777, 18.000], ["M9", 118.777, 68.000],
+    ["M9", 119.888, 18.000], ["M9", 119.888, 68.000], ["M9", 120.999, 18.000],
+    ["M9", 120.999, 68.000], ["M9", 122.110, 18.000], ["M9", 122.110, 68.000],
+    ["M9", 123.221, 18.000], ["M9", 123.221, 68.000], ["M9", 124.332, 18.000],
+    ["M9", 124.332, 68.000], ["M9", 125.443, 18.000], ["M9", 125.443, 68.000],
+    ["M9", 126.554, 18.000], ["M9", 126.554, 68.000], ["M9", 127.665, 18.000],
+    ["M9", 127.665, 68.000], ["M9", 128.776, 18.000], ["M9", 128.776, 68.000],
+    ["M9", 163.217, 18.000], ["M9", 163.217, 68.000], ["M9", 164.328, 18.000],
+    ["M9", 164.328, 68.000], ["M9", 165.439, 18.000], ["M9", 165.439, 68.000],
+    ["M9", 166.550, 18.000], ["M9", 166.550, 68.000], ["M9", 167.661, 18.000],
+    ["M9", 167.661, 68.000], ["M9", 168.772, 18.000], ["M9", 168.772, 68.000],
+    ["M9", 169.883, 18.000], ["M9", 169.883, 68.000], ["M9", 170.994, 18.000],
+    ["M9", 170.994, 68.000], ["M9", 172.105, 18.000], ["M9", 172.105, 68.000],
+    ["M9", 173.216, 18.000], ["M9", 173.216, 68.000], ["M9", 174.327, 18.000],
+    ["M9", 174.327, 68.000], ["M9", 175.438, 18.000], ["M9", 175.438, 68.000],
+    ["M9", 176.549, 18.000], ["M9", 176.549, 68.000], ["M9", 177.660, 18.000],
+    ["M9", 177.660, 68.000], ["M9", 178.771, 18.000], ["M9", 178.771, 68.000],
 ]
 
 # The block keeps 1.0 % of the specification's 2 % drop per rail and

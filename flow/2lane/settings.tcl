@@ -93,26 +93,31 @@ set tap_distance        25
 
 set supply_power        VDD
 set supply_ground       VSS
-# The bump plan of the integration notes puts VDD and VSS pads on a
-# 50 um checkerboard centred on the die, so each rail's pads repeat
-# every 50 um. M8 and M9 carry no signals and take straps just under the
-# 0.5 um at which their spacing rises to 0.5 um, alternating VDD and
-# VSS. The pair pitch of 1.111 um puts 45 pairs in 49.995 um, and the
-# offsets put a strap of each rail within 0.01 um of every pad row and
-# column of its rail on this die. M5 to M7 keep the four-lane straps.
+# The bump plan of the integration notes sets its phase for this die:
+# 16 um pads in eight columns at x = 21 + 25 k um and four rows at
+# y = 18 + 25 k um, VDD where both indices are odd and VSS where both
+# are even, so each rail has four columns and two rows 50 um apart and
+# VDD takes the east column and the top row. M8 and M9 carry no signals
+# and take straps just under the 0.5 um at which their spacing rises to
+# 0.5 um, alternating VDD and VSS. The pair pitch of 1.111 um puts 45
+# pairs in 49.995 um, and the offsets put a strap of each rail within
+# 0.009 um of every pad row and column of its rail. M5 to M7 keep the
+# four-lane straps.
 #                       layer width  spacing pitch  offset
 set grid_straps {
                         M5    0.120  0.072   2.700  1.200
                         M6    0.288  0.096   5.400  1.500
                         M7    0.544  0.160   2.700  1.350
-                        M8    0.496  0.059   1.111  0.194
-                        M9    0.496  0.059   1.111  0.882
+                        M8    0.496  0.059   1.111  0.290
+                        M9    0.496  0.059   1.111  1.073
 }
-# The VSS pads stand in one row at mid-height, so the texel rows take a
-# VSS strap on M6 between each pair. The coefficient macros draw the
-# densest current, some 20 um east of the last VDD pad column: they take
-# a VDD strap on M7 between each pair. The last core M6 strap of VDD
-# lies 3.9 um below the top VDD rail, so one VDD strap on M6 at
+# The bands below were drawn for the centred bump plan of the first
+# pass and are kept with the plan above, so M6 and M7 stay as routed.
+# The texel rows take a VSS strap on M6 between each pair, which still
+# keeps about 0.9 mV off the VSS drop at the top rows. The coefficient
+# macros take a VDD strap on M7 between each pair; as VSS straps they
+# would lower the worst drop by only 0.11 mV. The last core M6 strap of
+# VDD lies 3.9 um below the top VDD rail, so one VDD strap on M6 at
 # y = 102.98 um feeds the top rows from M7. Each line gives a lattice as
 # above and the band, in um, that holds the centres of its straps.
 #                       layer width  pitch  offset net  from     to
