@@ -867,3 +867,50 @@ estimates.
   1.72 and 1.15 mW at 1.2 GHz. The Liberty figure may already hold part
   of the stated power, so the sum errs on the high side. The total power,
   the drop on both rails and the resistance per pad follow from it.
+
+
+================================
+9 Two-lane derivative: bump plan
+================================
+
+The two-lane derivative ``chroma_sampler_2lane`` has a die of
+213.84 x 106.92 um and a bump plan of its own, which the texture unit
+must provide. The pads are those of the four-lane block, 16 um wide
+and 50 um apart for each rail, with the rails 25 um apart in x and y,
+and the array is placed for this die: eight columns at x = 21 + 25 k um
+and four rows at y = 18 + 25 k um, with ``VDD`` where both indices are
+odd and ``VSS`` where both are even. The pad centres are listed below
+(die coordinates).
+
+=====  ======================  ==========  ====  ===========
+Rail   Columns, x um           Rows, y um  Pads  Feed points
+=====  ======================  ==========  ====  ===========
+VDD    46, 96, 146, 196        43, 93      8     120
+VSS    21, 71, 121, 171        18, 68      8     120
+=====  ======================  ==========  ====  ===========
+
+The supply pins are M9 straps 0.496 um wide that run north to south,
+188 of each rail at a pair pitch of 1.111 um, with ``VSS`` centred at
+x = 3.233 + 1.111 k um and ``VDD`` at x = 3.788 + 1.111 k um. Each pad
+feeds the 15 straps of its rail whose centres it covers, at the pad's
+centre row, and each pad row and column has an M8 and an M9 strap of
+its own rail within 0.009 um of its centre. The four-lane checkerboard
+centred on this die would leave ``VDD`` 6 pads in two rows and
+``VSS`` 4 pads in one row at mid-height.
+
+The block's drop from these pads is listed below beside that of the
+centred checkerboard (sign-off's analysis at 99.1 mW, estimate, with
+the chosen plan's grid drawn again on the first pass's placement).
+
+=====  =========================  =========================  ==================  ==============
+Rail   Centred checkerboard       This plan                  Most loaded pad     Left to the top
+=====  =========================  =========================  ==================  ==============
+VDD    1.33 %, 9.33 mV            0.85 %, 5.95 mV            24.2 mA (46, 43)    1.0 %, 7 mV
+VSS    1.31 %, 9.15 mV            0.87 %, 6.06 mV            24.3 mA (171, 68)   1.0 %, 7 mV
+=====  =========================  =========================  ==================  ==============
+
+The texture unit must keep its own static drop up to the pads within
+1.0 % (7 mV) on each rail, which allows about 0.29 ohm from its supply
+to the most loaded pad of either rail. The mean current is 17.7 mA per
+pad on both rails. These figures will be given again from the
+derivative's own layout of release 1.7.

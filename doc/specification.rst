@@ -1169,7 +1169,8 @@ and y = 36.02 and 86.02 um, and the 12 ``VSS`` pads at x = 47.04 + 50 k
 and y = 11.02, 61.02 and 111.02 um. Each pad feeds the M9 straps of its
 rail whose centre lies under it, at the pad's centre row, each point
 over a square of the strap's width. The bump plan is the texture unit's
-and stays as it is.
+and stays as it is. The two-lane derivative has a bump plan of its own
+(section 18.8).
 
 10.3 Straps
 -----------
@@ -2530,18 +2531,11 @@ enters at the middle of the west edge and runs a trunk east along the
 band, the macros take inverted clocks with their leads, and
 ``clk_fill`` serves only the FIFO's write side at the west end. The
 5,877 flip-flops form 16 chains, 2 on ``clk_fill`` and 14 on
-``clk_core``. The grid keeps the four-lane pitch rules, with the M8 and
-M9 strap offsets derived again so that a strap of each rail lies on
-every pad row and column of the 50 um bump checkerboard on this die.
-The feed points in the sign-off configuration are written from the
-derivative's own DEF. Power at the workload is estimated at about
-80 mW of macros and 15 mW of logic (estimate), so the drop was
-expected near the four-lane block's 0.78 %. The first full pass read
-99.1 mW, 83.2 mW of it in the macros, and a drop of 1.33 % (VDD) and
-1.31 % (VSS) at the top rows of the core, over the block's share of
-1.0 % (run 037), which the closure takes up. On this die the
-checkerboard leaves 6 ``VDD`` pads in two rows and 4 ``VSS`` pads in one
-row at mid-height, 51 um from the top rows. Spare clusters follow section 16's rules on the
+``clk_core``. The grid keeps the four-lane pitch rules and is fed from
+a bump plan of the derivative's own (section 18.8). Power at the
+workload was estimated at about 80 mW of macros and 15 mW of logic,
+and the first full pass read 99.1 mW, 83.2 mW of it in the macros
+(estimate, run 037). Spare clusters follow section 16's rules on the
 west strip, the band and both halves of the east: 25 clusters and 8
 channel sets, all unused.
 
@@ -2582,3 +2576,59 @@ its flow through placement, the proof of that netlist against its RTL,
 the early sign-off on its placed DEF, the floorplan and scan check and
 the scan shift and reset simulations on the placed netlist, and proves
 the four-lane RTL at head against that of 17dd9ad.
+
+
+18.8 Bump plan and drop
+-----------------------
+
+The derivative is placed in the texture unit of another SoC, whose
+bump plan is set with the block's outline. It keeps the four-lane
+block's 16 um pads, 50 um apart for each rail, with the rails 25 um
+apart in x and y, and sets the array's phase for its own die. Eight
+columns and four rows of pads fit with every pad centre 8 um or more
+inside the die. ``VDD`` takes the odd columns and rows, counted from
+the south-west, and ``VSS`` the even ones, so each rail has four
+columns and two rows, and ``VDD`` has the east column and the top row,
+beside the coefficient macros and the top rows of the core. The pad
+centres are listed below.
+
+=====  ======================  ==========  ====  ===========
+Rail   Columns, x um           Rows, y um  Pads  Feed points
+=====  ======================  ==========  ====  ===========
+VDD    46, 96, 146, 196        43, 93      8     120
+VSS    21, 71, 121, 171        18, 68      8     120
+=====  ======================  ==========  ====  ===========
+
+The array lies 10.92 um west and 14.54 um north of its place centred
+on the die, and ``make power-sources`` takes that phase from the
+level's setting. The 8 um margins allow the east ``VDD`` column between
+x = 183 and 205.84 um and the top ``VDD`` row between y = 83 and
+98.92 um. Within them the rails trade their far corners, the
+south-west for ``VDD`` (the west strip and bank 4's lo macro) and the
+north-east for ``VSS`` (the coefficient macros and the east region),
+and the phase was chosen from sign-off's drop analysis so that both
+rails read about the same drop (run 040). The M8 and M9 strap offsets
+(0.290 and 1.073 um) put a strap of each rail within 0.009 um of every
+pad row and column of its rail. The bands of section 10.3, as drawn for
+the derivative (``VSS`` straps on M6 over both texel rows, ``VDD``
+straps on M7 over the coefficient macros at x = 170 to 198 um and one
+``VDD`` strap on M6 at y = 102.98 um), stay as they are.
+
+The drop of both plans is listed below (sign-off's analysis at 99.1 mW,
+estimate). The chosen plan's figures are those of its grid drawn again
+on the first pass's placement.
+
+=====  =========================  =========================  =======================================
+Rail   Centred checkerboard       Chosen plan                Worst pin, chosen plan
+=====  =========================  =========================  =======================================
+VDD    1.33 %, 9.33 mV, 6 pads    0.85 %, 5.95 mV, 8 pads    u_texel_store.g_bank[4].u_lo.u_ram
+VSS    1.31 %, 9.15 mV, 4 pads    0.87 %, 6.06 mV, 8 pads    clkbuf_leaf_5__07027_ (x 197, y 90 um)
+=====  =========================  =========================  =======================================
+
+The pads carry 17.7 mA on average, where the centred checkerboard's
+carried 23.6 mA (``VDD``) and 35.4 mA (``VSS``). The most loaded pads
+carry 24.2 mA (``VDD``, x = 46, y = 43 um) and 24.3 mA (``VSS``,
+x = 171, y = 68 um), so the texture unit's 1.0 % allows about
+0.29 ohm from its supply to each pad. M8 and M9 still take 58 to 65 %
+of the drop at the worst pins and M7 about 15 % (the router's
+breakdown by level).
