@@ -159,7 +159,7 @@ $(PATHS_DIR)/%.txt: $(FINAL_DEF) scripts/report_paths.tcl scripts/corner_layout.
 # derivative's is moved east and north by its phase, in um, so that its
 # die holds eight columns and four rows of pads.
 level_bump_phase.chroma_sampler       := 0 0
-level_bump_phase.chroma_sampler_2lane := -10.92 14.54
+level_bump_phase.chroma_sampler_2lane := -10.92 14.445
 BUMP_PHASE ?= $(level_bump_phase.$(LEVEL))
 
 power-sources:

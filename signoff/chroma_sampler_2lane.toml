@@ -72,97 +72,97 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # The derivative's bump plan: 16 um pads, 50 um apart for each rail,
 # the rails 25 um apart in x and y, with the array 10.92 um west and
-# 14.54 um north of its place centred on the die. VDD pads stand at
-# x = 46, 96, 146 and 196 um and y = 43 and 93 um, VSS pads at x = 21,
-# 71, 121 and 171 um and y = 18 and 68 um. scripts/power_sources.py
-# writes the feed points from the derivative's DEF (make power-sources
-# LEVEL=chroma_sampler_2lane).
+# 14.445 um north of its place centred on the die. VDD pads stand at
+# x = 46, 96, 146 and 196 um and y = 42.905 and 92.905 um, VSS pads at
+# x = 21, 71, 121 and 171 um and y = 17.905 and 67.905 um.
+# scripts/power_sources.py writes the feed points from the derivative's
+# DEF (make power-sources LEVEL=chroma_sampler_2lane).
 [power]
 workload = "test=workload,seed=2"
 corner   = "TT"
 sources.VDD = [
-    ["M9", 38.229, 43.000], ["M9", 38.229, 93.000], ["M9", 39.340, 43.000],
-    ["M9", 39.340, 93.000], ["M9", 40.451, 43.000], ["M9", 40.451, 93.000],
-    ["M9", 41.562, 43.000], ["M9", 41.562, 93.000], ["M9", 42.673, 43.000],
-    ["M9", 42.673, 93.000], ["M9", 43.784, 43.000], ["M9", 43.784, 93.000],
-    ["M9", 44.895, 43.000], ["M9", 44.895, 93.000], ["M9", 46.006, 43.000],
-    ["M9", 46.006, 93.000], ["M9", 47.117, 43.000], ["M9", 47.117, 93.000],
-    ["M9", 48.228, 43.000], ["M9", 48.228, 93.000], ["M9", 49.339, 43.000],
-    ["M9", 49.339, 93.000], ["M9", 50.450, 43.000], ["M9", 50.450, 93.000],
-    ["M9", 51.561, 43.000], ["M9", 51.561, 93.000], ["M9", 52.672, 43.000],
-    ["M9", 52.672, 93.000], ["M9", 53.783, 43.000], ["M9", 53.783, 93.000],
-    ["M9", 88.224, 43.000], ["M9", 88.224, 93.000], ["M9", 89.335, 43.000],
-    ["M9", 89.335, 93.000], ["M9", 90.446, 43.000], ["M9", 90.446, 93.000],
-    ["M9", 91.557, 43.000], ["M9", 91.557, 93.000], ["M9", 92.668, 43.000],
-    ["M9", 92.668, 93.000], ["M9", 93.779, 43.000], ["M9", 93.779, 93.000],
-    ["M9", 94.890, 43.000], ["M9", 94.890, 93.000], ["M9", 96.001, 43.000],
-    ["M9", 96.001, 93.000], ["M9", 97.112, 43.000], ["M9", 97.112, 93.000],
-    ["M9", 98.223, 43.000], ["M9", 98.223, 93.000], ["M9", 99.334, 43.000],
-    ["M9", 99.334, 93.000], ["M9", 100.445, 43.000], ["M9", 100.445, 93.000],
-    ["M9", 101.556, 43.000], ["M9", 101.556, 93.000], ["M9", 102.667, 43.000],
-    ["M9", 102.667, 93.000], ["M9", 103.778, 43.000], ["M9", 103.778, 93.000],
-    ["M9", 138.219, 43.000], ["M9", 138.219, 93.000], ["M9", 139.330, 43.000],
-    ["M9", 139.330, 93.000], ["M9", 140.441, 43.000], ["M9", 140.441, 93.000],
-    ["M9", 141.552, 43.000], ["M9", 141.552, 93.000], ["M9", 142.663, 43.000],
-    ["M9", 142.663, 93.000], ["M9", 143.774, 43.000], ["M9", 143.774, 93.000],
-    ["M9", 144.885, 43.000], ["M9", 144.885, 93.000], ["M9", 145.996, 43.000],
-    ["M9", 145.996, 93.000], ["M9", 147.107, 43.000], ["M9", 147.107, 93.000],
-    ["M9", 148.218, 43.000], ["M9", 148.218, 93.000], ["M9", 149.329, 43.000],
-    ["M9", 149.329, 93.000], ["M9", 150.440, 43.000], ["M9", 150.440, 93.000],
-    ["M9", 151.551, 43.000], ["M9", 151.551, 93.000], ["M9", 152.662, 43.000],
-    ["M9", 152.662, 93.000], ["M9", 153.773, 43.000], ["M9", 153.773, 93.000],
-    ["M9", 188.214, 43.000], ["M9", 188.214, 93.000], ["M9", 189.325, 43.000],
-    ["M9", 189.325, 93.000], ["M9", 190.436, 43.000], ["M9", 190.436, 93.000],
-    ["M9", 191.547, 43.000], ["M9", 191.547, 93.000], ["M9", 192.658, 43.000],
-    ["M9", 192.658, 93.000], ["M9", 193.769, 43.000], ["M9", 193.769, 93.000],
-    ["M9", 194.880, 43.000], ["M9", 194.880, 93.000], ["M9", 195.991, 43.000],
-    ["M9", 195.991, 93.000], ["M9", 197.102, 43.000], ["M9", 197.102, 93.000],
-    ["M9", 198.213, 43.000], ["M9", 198.213, 93.000], ["M9", 199.324, 43.000],
-    ["M9", 199.324, 93.000], ["M9", 200.435, 43.000], ["M9", 200.435, 93.000],
-    ["M9", 201.546, 43.000], ["M9", 201.546, 93.000], ["M9", 202.657, 43.000],
-    ["M9", 202.657, 93.000], ["M9", 203.768, 43.000], ["M9", 203.768, 93.000],
+    ["M9", 38.229, 42.905], ["M9", 38.229, 92.905], ["M9", 39.340, 42.905],
+    ["M9", 39.340, 92.905], ["M9", 40.451, 42.905], ["M9", 40.451, 92.905],
+    ["M9", 41.562, 42.905], ["M9", 41.562, 92.905], ["M9", 42.673, 42.905],
+    ["M9", 42.673, 92.905], ["M9", 43.784, 42.905], ["M9", 43.784, 92.905],
+    ["M9", 44.895, 42.905], ["M9", 44.895, 92.905], ["M9", 46.006, 42.905],
+    ["M9", 46.006, 92.905], ["M9", 47.117, 42.905], ["M9", 47.117, 92.905],
+    ["M9", 48.228, 42.905], ["M9", 48.228, 92.905], ["M9", 49.339, 42.905],
+    ["M9", 49.339, 92.905], ["M9", 50.450, 42.905], ["M9", 50.450, 92.905],
+    ["M9", 51.561, 42.905], ["M9", 51.561, 92.905], ["M9", 52.672, 42.905],
+    ["M9", 52.672, 92.905], ["M9", 53.783, 42.905], ["M9", 53.783, 92.905],
+    ["M9", 88.224, 42.905], ["M9", 88.224, 92.905], ["M9", 89.335, 42.905],
+    ["M9", 89.335, 92.905], ["M9", 90.446, 42.905], ["M9", 90.446, 92.905],
+    ["M9", 91.557, 42.905], ["M9", 91.557, 92.905], ["M9", 92.668, 42.905],
+    ["M9", 92.668, 92.905], ["M9", 93.779, 42.905], ["M9", 93.779, 92.905],
+    ["M9", 94.890, 42.905], ["M9", 94.890, 92.905], ["M9", 96.001, 42.905],
+    ["M9", 96.001, 92.905], ["M9", 97.112, 42.905], ["M9", 97.112, 92.905],
+    ["M9", 98.223, 42.905], ["M9", 98.223, 92.905], ["M9", 99.334, 42.905],
+    ["M9", 99.334, 92.905], ["M9", 100.445, 42.905], ["M9", 100.445, 92.905],
+    ["M9", 101.556, 42.905], ["M9", 101.556, 92.905], ["M9", 102.667, 42.905],
+    ["M9", 102.667, 92.905], ["M9", 103.778, 42.905], ["M9", 103.778, 92.905],
+    ["M9", 138.219, 42.905], ["M9", 138.219, 92.905], ["M9", 139.330, 42.905],
+    ["M9", 139.330, 92.905], ["M9", 140.441, 42.905], ["M9", 140.441, 92.905],
+    ["M9", 141.552, 42.905], ["M9", 141.552, 92.905], ["M9", 142.663, 42.905],
+    ["M9", 142.663, 92.905], ["M9", 143.774, 42.905], ["M9", 143.774, 92.905],
+    ["M9", 144.885, 42.905], ["M9", 144.885, 92.905], ["M9", 145.996, 42.905],
+    ["M9", 145.996, 92.905], ["M9", 147.107, 42.905], ["M9", 147.107, 92.905],
+    ["M9", 148.218, 42.905], ["M9", 148.218, 92.905], ["M9", 149.329, 42.905],
+    ["M9", 149.329, 92.905], ["M9", 150.440, 42.905], ["M9", 150.440, 92.905],
+    ["M9", 151.551, 42.905], ["M9", 151.551, 92.905], ["M9", 152.662, 42.905],
+    ["M9", 152.662, 92.905], ["M9", 153.773, 42.905], ["M9", 153.773, 92.905],
+    ["M9", 188.214, 42.905], ["M9", 188.214, 92.905], ["M9", 189.325, 42.905],
+    ["M9", 189.325, 92.905], ["M9", 190.436, 42.905], ["M9", 190.436, 92.905],
+    ["M9", 191.547, 42.905], ["M9", 191.547, 92.905], ["M9", 192.658, 42.905],
+    ["M9", 192.658, 92.905], ["M9", 193.769, 42.905], ["M9", 193.769, 92.905],
+    ["M9", 194.880, 42.905], ["M9", 194.880, 92.905], ["M9", 195.991, 42.905],
+    ["M9", 195.991, 92.905], ["M9", 197.102, 42.905], ["M9", 197.102, 92.905],
+    ["M9", 198.213, 42.905], ["M9", 198.213, 92.905], ["M9", 199.324, 42.905],
+    ["M9", 199.324, 92.905], ["M9", 200.435, 42.905], ["M9", 200.435, 92.905],
+    ["M9", 201.546, 42.905], ["M9", 201.546, 92.905], ["M9", 202.657, 42.905],
+    ["M9", 202.657, 92.905], ["M9", 203.768, 42.905], ["M9", 203.768, 92.905],
 ]
 sources.VSS = [
-    ["M9", 13.232, 18.000], ["M9", 13.232, 68.000], ["M9", 14.343, 18.000],
-    ["M9", 14.343, 68.000], ["M9", 15.454, 18.000], ["M9", 15.454, 68.000],
-    ["M9", 16.565, 18.000], ["M9", 16.565, 68.000], ["M9", 17.676, 18.000],
-    ["M9", 17.676, 68.000], ["M9", 18.787, 18.000], ["M9", 18.787, 68.000],
-    ["M9", 19.898, 18.000], ["M9", 19.898, 68.000], ["M9", 21.009, 18.000],
-    ["M9", 21.009, 68.000], ["M9", 22.120, 18.000], ["M9", 22.120, 68.000],
-    ["M9", 23.231, 18.000], ["M9", 23.231, 68.000], ["M9", 24.342, 18.000],
-    ["M9", 24.342, 68.000], ["M9", 25.453, 18.000], ["M9", 25.453, 68.000],
-    ["M9", 26.564, 18.000], ["M9", 26.564, 68.000], ["M9", 27.675, 18.000],
-    ["M9", 27.675, 68.000], ["M9", 28.786, 18.000], ["M9", 28.786, 68.000],
-    ["M9", 63.227, 18.000], ["M9", 63.227, 68.000], ["M9", 64.338, 18.000],
-    ["M9", 64.338, 68.000], ["M9", 65.449, 18.000], ["M9", 65.449, 68.000],
-    ["M9", 66.560, 18.000], ["M9", 66.560, 68.000], ["M9", 67.671, 18.000],
-    ["M9", 67.671, 68.000], ["M9", 68.782, 18.000], ["M9", 68.782, 68.000],
-    ["M9", 69.893, 18.000], ["M9", 69.893, 68.000], ["M9", 71.004, 18.000],
-    ["M9", 71.004, 68.000], ["M9", 72.115, 18.000], ["M9", 72.115, 68.000],
-    ["M9", 73.226, 18.000], ["M9", 73.226, 68.000], ["M9", 74.337, 18.000],
-    ["M9", 74.337, 68.000], ["M9", 75.448, 18.000], ["M9", 75.448, 68.000],
-    ["M9", 76.559, 18.000], ["M9", 76.559, 68.000], ["M9", 77.670, 18.000],
-    ["M9", 77.670, 68.000], ["M9", 78.781, 18.000], ["M9", 78.781, 68.000],
-    ["M9", 113.222, 18.000], ["M9", 113.222, 68.000], ["M9", 114.333, 18.000],
-    ["M9", 114.333, 68.000], ["M9", 115.444, 18.000], ["M9", 115.444, 68.000],
-    ["M9", 116.555, 18.000], ["M9", 116.555, 68.000], ["M9", 117.666, 18.000],
-    ["M9", 117.666, 68.000], ["M9", 118.777, 18.000], ["M9", 118.777, 68.000],
-    ["M9", 119.888, 18.000], ["M9", 119.888, 68.000], ["M9", 120.999, 18.000],
-    ["M9", 120.999, 68.000], ["M9", 122.110, 18.000], ["M9", 122.110, 68.000],
-    ["M9", 123.221, 18.000], ["M9", 123.221, 68.000], ["M9", 124.332, 18.000],
-    ["M9", 124.332, 68.000], ["M9", 125.443, 18.000], ["M9", 125.443, 68.000],
-    ["M9", 126.554, 18.000], ["M9", 126.554, 68.000], ["M9", 127.665, 18.000],
-    ["M9", 127.665, 68.000], ["M9", 128.776, 18.000], ["M9", 128.776, 68.000],
-    ["M9", 163.217, 18.000], ["M9", 163.217, 68.000], ["M9", 164.328, 18.000],
-    ["M9", 164.328, 68.000], ["M9", 165.439, 18.000], ["M9", 165.439, 68.000],
-    ["M9", 166.550, 18.000], ["M9", 166.550, 68.000], ["M9", 167.661, 18.000],
-    ["M9", 167.661, 68.000], ["M9", 168.772, 18.000], ["M9", 168.772, 68.000],
-    ["M9", 169.883, 18.000], ["M9", 169.883, 68.000], ["M9", 170.994, 18.000],
-    ["M9", 170.994, 68.000], ["M9", 172.105, 18.000], ["M9", 172.105, 68.000],
-    ["M9", 173.216, 18.000], ["M9", 173.216, 68.000], ["M9", 174.327, 18.000],
-    ["M9", 174.327, 68.000], ["M9", 175.438, 18.000], ["M9", 175.438, 68.000],
-    ["M9", 176.549, 18.000], ["M9", 176.549, 68.000], ["M9", 177.660, 18.000],
-    ["M9", 177.660, 68.000], ["M9", 178.771, 18.000], ["M9", 178.771, 68.000],
+    ["M9", 13.232, 17.905], ["M9", 13.232, 67.905], ["M9", 14.343, 17.905],
+    ["M9", 14.343, 67.905], ["M9", 15.454, 17.905], ["M9", 15.454, 67.905],
+    ["M9", 16.565, 17.905], ["M9", 16.565, 67.905], ["M9", 17.676, 17.905],
+    ["M9", 17.676, 67.905], ["M9", 18.787, 17.905], ["M9", 18.787, 67.905],
+    ["M9", 19.898, 17.905], ["M9", 19.898, 67.905], ["M9", 21.009, 17.905],
+    ["M9", 21.009, 67.905], ["M9", 22.120, 17.905], ["M9", 22.120, 67.905],
+    ["M9", 23.231, 17.905], ["M9", 23.231, 67.905], ["M9", 24.342, 17.905],
+    ["M9", 24.342, 67.905], ["M9", 25.453, 17.905], ["M9", 25.453, 67.905],
+    ["M9", 26.564, 17.905], ["M9", 26.564, 67.905], ["M9", 27.675, 17.905],
+    ["M9", 27.675, 67.905], ["M9", 28.786, 17.905], ["M9", 28.786, 67.905],
+    ["M9", 63.227, 17.905], ["M9", 63.227, 67.905], ["M9", 64.338, 17.905],
+    ["M9", 64.338, 67.905], ["M9", 65.449, 17.905], ["M9", 65.449, 67.905],
+    ["M9", 66.560, 17.905], ["M9", 66.560, 67.905], ["M9", 67.671, 17.905],
+    ["M9", 67.671, 67.905], ["M9", 68.782, 17.905], ["M9", 68.782, 67.905],
+    ["M9", 69.893, 17.905], ["M9", 69.893, 67.905], ["M9", 71.004, 17.905],
+    ["M9", 71.004, 67.905], ["M9", 72.115, 17.905], ["M9", 72.115, 67.905],
+    ["M9", 73.226, 17.905], ["M9", 73.226, 67.905], ["M9", 74.337, 17.905],
+    ["M9", 74.337, 67.905], ["M9", 75.448, 17.905], ["M9", 75.448, 67.905],
+    ["M9", 76.559, 17.905], ["M9", 76.559, 67.905], ["M9", 77.670, 17.905],
+    ["M9", 77.670, 67.905], ["M9", 78.781, 17.905], ["M9", 78.781, 67.905],
+    ["M9", 113.222, 17.905], ["M9", 113.222, 67.905], ["M9", 114.333, 17.905],
+    ["M9", 114.333, 67.905], ["M9", 115.444, 17.905], ["M9", 115.444, 67.905],
+    ["M9", 116.555, 17.905], ["M9", 116.555, 67.905], ["M9", 117.666, 17.905],
+    ["M9", 117.666, 67.905], ["M9", 118.777, 17.905], ["M9", 118.777, 67.905],
+    ["M9", 119.888, 17.905], ["M9", 119.888, 67.905], ["M9", 120.999, 17.905],
+    ["M9", 120.999, 67.905], ["M9", 122.110, 17.905], ["M9", 122.110, 67.905],
+    ["M9", 123.221, 17.905], ["M9", 123.221, 67.905], ["M9", 124.332, 17.905],
+    ["M9", 124.332, 67.905], ["M9", 125.443, 17.905], ["M9", 125.443, 67.905],
+    ["M9", 126.554, 17.905], ["M9", 126.554, 67.905], ["M9", 127.665, 17.905],
+    ["M9", 127.665, 67.905], ["M9", 128.776, 17.905], ["M9", 128.776, 67.905],
+    ["M9", 163.217, 17.905], ["M9", 163.217, 67.905], ["M9", 164.328, 17.905],
+    ["M9", 164.328, 67.905], ["M9", 165.439, 17.905], ["M9", 165.439, 67.905],
+    ["M9", 166.550, 17.905], ["M9", 166.550, 67.905], ["M9", 167.661, 17.905],
+    ["M9", 167.661, 67.905], ["M9", 168.772, 17.905], ["M9", 168.772, 67.905],
+    ["M9", 169.883, 17.905], ["M9", 169.883, 67.905], ["M9", 170.994, 17.905],
+    ["M9", 170.994, 67.905], ["M9", 172.105, 17.905], ["M9", 172.105, 67.905],
+    ["M9", 173.216, 17.905], ["M9", 173.216, 67.905], ["M9", 174.327, 17.905],
+    ["M9", 174.327, 67.905], ["M9", 175.438, 17.905], ["M9", 175.438, 67.905],
+    ["M9", 176.549, 17.905], ["M9", 176.549, 67.905], ["M9", 177.660, 17.905],
+    ["M9", 177.660, 67.905], ["M9", 178.771, 17.905], ["M9", 178.771, 67.905],
 ]
 
 # The block keeps 1.0 % of the specification's 2 % drop per rail and

@@ -95,20 +95,23 @@ set supply_power        VDD
 set supply_ground       VSS
 # The bump plan of the integration notes sets its phase for this die:
 # 16 um pads in eight columns at x = 21 + 25 k um and four rows at
-# y = 18 + 25 k um, VDD where both indices are odd and VSS where both
-# are even, so each rail has four columns and two rows 50 um apart and
-# VDD takes the east column and the top row. M8 and M9 carry no signals
-# and take straps just under the 0.5 um at which their spacing rises to
-# 0.5 um, alternating VDD and VSS. The pair pitch of 1.111 um puts 45
-# pairs in 49.995 um, and the offsets put a strap of each rail within
-# 0.009 um of every pad row and column of its rail. M5 to M7 keep the
-# four-lane straps.
+# y = 17.905 + 25 k um, VDD where both indices are odd and VSS where
+# both are even, so each rail has four columns and two rows 50 um apart
+# and VDD takes the east column and the top row. M8 and M9 carry no
+# signals and take straps just under the 0.5 um at which their spacing
+# rises to 0.5 um, alternating VDD and VSS. The pair pitch of 1.111 um
+# puts 45 pairs in 49.995 um, and the offsets put a strap of each rail
+# within 0.009 um of every pad row and column of its rail. The rows lie
+# off the whole micrometre so that M8 keeps the first pass's offset,
+# because the grid extends each M7 strap to the last M8 strap of its
+# rail and a new M8 offset would move the M7 strap ends, which the
+# signal routing sees. M5 to M7 keep the four-lane straps.
 #                       layer width  spacing pitch  offset
 set grid_straps {
                         M5    0.120  0.072   2.700  1.200
                         M6    0.288  0.096   5.400  1.500
                         M7    0.544  0.160   2.700  1.350
-                        M8    0.496  0.059   1.111  0.290
+                        M8    0.496  0.059   1.111  0.194
                         M9    0.496  0.059   1.111  1.073
 }
 # The bands below were drawn for the centred bump plan of the first
