@@ -12,7 +12,7 @@ checkerboard centred on its die, and sign-off read a static drop of
 1.0 % per rail. This run sets the phase of the bump array for the
 derivative's die, chooses it from sign-off's drop analysis on grids
 drawn again on run 037's final layout (``IR_GRID=1``), and writes the
-grid settings and feed points of the chosen plan (25dbcaf). The
+grid settings and feed points of the chosen plan. The
 layout itself was not run again: the work tree of 349484c held a copy
 of run 037's build. Pad size and pitch stay as they are: 16 um pads,
 50 um apart for each rail, with the rails 25 um apart in x and y.
@@ -126,6 +126,7 @@ D      -5.00, +15.00    not run                        7.86 / 6.60
 E      -8.92, +14.54    0.90 / 0.82 % (6.33 / 5.73)    7.09 / 6.95
 F      -10.92, +13.54   0.82 / 0.88 % (5.76 / 6.17)    6.61 / 7.44
 H      -10.92, +14.54   0.85 / 0.87 % (5.95 / 6.06)    6.82 / 7.25
+H2     -10.92, +14.445  0.84 / 0.87 % (5.88 / 6.08)    6.80 / 7.26
 =====  ===============  =============================  ===============
 
 Trial A centres the eight-by-four array on the die. It leaves ``VSS``
@@ -148,6 +149,16 @@ F's columns and E's rows, near that point, and keeps whole-micrometre
 pads. Its worst pins are ``u_texel_store.g_bank[4].u_lo.u_ram`` (22.6,
 23.3 um) on ``VDD`` and ``clkbuf_leaf_5__07027_`` (196.6, 89.6 um) on
 ``VSS``, the two far corners.
+
+Trial H needs a new M8 offset (0.290 um), and the grid stage of its
+settings, run on run 037's floorplan, moved both ends of every M7
+strap by 0.096 um, because the grid extends each M7 strap to the last
+M8 strap of its rail. Trial H2 keeps H's columns and puts the rows
+0.095 um further south, at y = 17.905 + 25 k um, where M8 keeps the
+first pass's offset of 0.194 um. Every special wire and via of H2's
+grid on M7 and below then equals run 037's, and only M8, V8 and M9
+change, so the signal routing sees no change. The drop moves by less
+than 0.1 mV.
 
 The bands were drawn for the centred plan. Each was changed at trial
 E's phase in the router's analysis, and the M7 band also at trial H's
@@ -177,14 +188,14 @@ cross the signal routing. The bands therefore stay as they are.
 4 Chosen plan
 =============
 
-Trial H is the plan. Its pads are listed below.
+Trial H2 is the plan. Its pads are listed below.
 
-=====  ======================  ==========  ====  ===========  ===============
-Rail   Columns, x um           Rows, y um  Pads  Feed points  Largest offset
-=====  ======================  ==========  ====  ===========  ===============
-VDD    46, 96, 146, 196        43, 93      8     120          0.009 um
-VSS    21, 71, 121, 171        18, 68      8     120          0.009 um
-=====  ======================  ==========  ====  ===========  ===============
+=====  ======================  ==============  ====  ===========  ===============
+Rail   Columns, x um           Rows, y um      Pads  Feed points  Largest offset
+=====  ======================  ==============  ====  ===========  ===============
+VDD    46, 96, 146, 196        42.905, 92.905  8     120          0.009 um
+VSS    21, 71, 121, 171        17.905, 67.905  8     120          0.009 um
+=====  ======================  ==============  ====  ===========  ===============
 
 The largest offset is the distance from a pad row or column to the
 nearest strap of its rail on M8 or M9. The figures of both plans are
@@ -192,39 +203,39 @@ compared below (sign-off's analysis unless the router is named, 99.1 mW
 at TT, estimate).
 
 =================================  ==============================  ==============================
-Figure                             Centred (run 037)               Chosen (trial H)
+Figure                             Centred (run 037)               Chosen (trial H2)
 =================================  ==============================  ==============================
-Drop, VDD                          1.33 %, 9.33 mV                 0.85 %, 5.95 mV
+Drop, VDD                          1.33 %, 9.33 mV                 0.84 %, 5.88 mV
 Worst VDD pin                      macro_clock_inverter_0          u_texel_store.g_bank[4].u_lo
                                    (196.7, 104.5 um)               (22.6, 23.3 um)
-Drop, VSS                          1.31 %, 9.15 mV                 0.87 %, 6.06 mV
+Drop, VSS                          1.31 %, 9.15 mV                 0.87 %, 6.08 mV
 Worst VSS pin                      macro_clock_inverter_6          clkbuf_leaf_5__07027_
                                    (72.2, 104.8 um)                (196.6, 89.6 um)
-Worst macro, VDD / VSS             9.04 / 7.63 mV                  5.95 / 5.24 mV
-Mean drop over powered pins        5.63 / 5.30 mV                  2.90 / 2.69 mV
+Worst macro, VDD / VSS             9.04 / 7.63 mV                  5.88 / 5.26 mV
+Mean drop over powered pins        5.63 / 5.30 mV                  2.88 / 2.70 mV
 Pads, VDD / VSS                    6 / 4                           8 / 8
 Mean current per pad, VDD / VSS    23.6 / 35.4 mA                  17.7 / 17.7 mA
-Most loaded pad, VDD               26.9 mA at (156.92, 78.46)      24.2 mA at (46, 43)
-Most loaded pad, VSS               36.3 mA at (131.92, 53.46)      24.3 mA at (171, 68)
-Largest M8 / M9 current, VDD       1.55 / 1.43 mA                  1.12 / 0.96 mA
-Largest M8 / M9 current, VSS       2.07 / 1.45 mA                  1.37 / 1.19 mA
-Router, worst VDD / VSS            9.49 / 10.64 mV                 6.82 / 7.25 mV
+Most loaded pad, VDD               26.9 mA at (156.92, 78.46)      24.2 mA at (46, 42.905)
+Most loaded pad, VSS               36.3 mA at (131.92, 53.46)      24.4 mA at (171, 67.905)
+Largest M8 / M9 current, VDD       1.55 / 1.43 mA                  1.10 / 1.13 mA
+Largest M8 / M9 current, VSS       2.07 / 1.45 mA                  1.36 / 1.17 mA
+Router, worst VDD / VSS            9.49 / 10.64 mV                 6.80 / 7.26 mV
 =================================  ==============================  ==============================
 
 The current that each pad of the chosen plan feeds is listed below in
 mA (``runs/040/drop_chosen.txt``).
 
-=====  ==========  ==============================================
-Rail   Row         Pads (x um: mA)
-=====  ==========  ==============================================
-VDD    y = 93 um   46: 18.19, 96: 15.63, 146: 15.08, 196: 12.56
-VDD    y = 43 um   46: 24.16, 96: 21.28, 146: 20.33, 196: 14.29
-VSS    y = 68 um   21: 14.66, 71: 19.29, 121: 20.17, 171: 24.34
-VSS    y = 18 um   21: 11.40, 71: 15.96, 121: 16.42, 171: 19.29
-=====  ==========  ==============================================
+=====  ==============  ==============================================
+Rail   Row             Pads (x um: mA)
+=====  ==============  ==============================================
+VDD    y = 92.905 um   46: 18.20, 96: 15.65, 146: 15.10, 196: 12.58
+VDD    y = 42.905 um   46: 24.16, 96: 21.27, 146: 20.33, 196: 14.24
+VSS    y = 67.905 um   21: 14.67, 71: 19.30, 121: 20.18, 171: 24.35
+VSS    y = 17.905 um   21: 11.39, 71: 15.95, 121: 16.40, 171: 19.28
+=====  ==============  ==============================================
 
 The south-western ``VDD`` pad and the north-eastern ``VSS`` pad carry
-the most, as the far corners of section 2 predict. At 24.3 mA the
+the most, as the far corners of section 2 predict. At 24.4 mA the
 texture unit's 1.0 % (7 mV) allows 0.29 ohm from its supply to each pad
 of either rail. The maps are ``runs/040/drop_chosen_VDD.png`` and
 ``drop_chosen_VSS.png`` beside the centred plan's
@@ -237,22 +248,22 @@ database, ``runs/040/layers_chosen.txt``) is summarized below in mV.
 ========  =========  =========  =========  =========
 Levels    VDD macro  VDD logic  VSS macro  VSS logic
 ========  =========  =========  =========  =========
-M1 to V3  0.01       0.63       0.00       0.97
-M4, V4    0.16       0.13       0.42       0.17
+M1 to V3  0.02       0.62       0.00       0.98
+M4, V4    0.17       0.13       0.42       0.17
 M5, V5    0.56       0.38       0.45       0.26
 M6, V6    0.29       0.20       0.29       0.33
-M7, V7    1.10       1.16       1.14       1.06
-M8, V8    1.75       1.34       1.33       1.65
-M9        2.65       2.77       2.71       2.55
-Drop      6.78       6.82       6.67       7.25
+M7, V7    1.10       1.14       1.14       1.07
+M8, V8    1.75       1.33       1.34       1.65
+M9        2.64       2.76       2.73       2.56
+Drop      6.76       6.80       6.69       7.26
 ========  =========  =========  =========  =========
 
 M8 and M9 still take 58 to 65 % of the drop and M7 about 15 %, now
 alike on both rails. Their straps already take 45 % of each layer for
 each rail, so the pad pitch sets what is left, and M7 is the next
 lever if the share is missed on a later layout. The router reads
-7.25 mV (1.04 %) at the worst ``VSS`` pin where sign-off reads
-6.06 mV, so its figures compare grids and do not judge the goal.
+7.26 mV (1.04 %) at the worst ``VSS`` pin where sign-off reads
+6.08 mV, so its figures compare grids and do not judge the goal.
 
 
 5 Settings
@@ -263,20 +274,25 @@ The settings of the chosen plan are listed below.
 ======================================  ==========================  ==========================
 Setting                                 Centred (run 037)           Chosen
 ======================================  ==========================  ==========================
-``grid_straps`` M8 offset               0.194 um                    0.290 um
+``grid_straps`` M8 offset               0.194 um                    0.194 um
 ``grid_straps`` M9 offset               0.882 um                    1.073 um
 ``band_straps``                         as drawn                    unchanged
-``level_bump_phase`` (mk/checks.mk)     (centred)                   -10.92 14.54
+``level_bump_phase`` (mk/checks.mk)     (centred)                   -10.92 14.445
 Feed points, VDD / VSS                  90 / 60                     120 / 120
 ======================================  ==========================  ==========================
 
-M8 and M9 carry no signals, so the offsets change no signal route. The
-feed points in ``signoff/chroma_sampler_2lane.toml`` lie on the new
-grid's M9 straps and on none of run 037's, so the configuration judges
-only a layout with the new grid. The derivative's next layout draws it
-at its grid stage, and ``make power-sources LEVEL=chroma_sampler_2lane``
-on its final DEF must give the same points again. The four-lane
-block's settings and ``flow/pdn*.tcl`` were not changed.
+M8 and M9 carry no signals, and with M8's offset kept no shape on M7
+or below changes, so the plan asks nothing of the signal routing. The
+grid stage of the new settings, run on a copy of run 037's floorplan,
+drew the same special wiring as run 037's grid stage on every layer
+below M8 and the same M5 to M9 straps and vias as trial H2's DEF, and
+passed its connection check. The feed points in
+``signoff/chroma_sampler_2lane.toml`` lie on the new grid's M9 straps
+and on none of run 037's, so the configuration judges only a layout
+with the new grid. The derivative's next layout draws it at its grid
+stage, and ``make power-sources LEVEL=chroma_sampler_2lane`` on its
+final DEF must give the same points again. The four-lane block's
+settings and ``flow/pdn*.tcl`` were not changed.
 
 
 6 Commands
@@ -289,7 +305,7 @@ The commands of the run were::
     LAYOUT_SETTINGS=TRIAL/settings.tcl IR_GRID=1 IR_DB=build/2lane/layout/final.odb \
         IR_OUT=TRIAL/write IR_WRITE_DEF=TRIAL/grid.def KIT_DIR=build/2lane/kit \
         ROUTER flow/ir_analysis.tcl
-    python3 scripts/power_sources.py TRIAL/grid.def --phase-x -10.92 --phase-y 14.54
+    python3 scripts/power_sources.py TRIAL/grid.def --phase-x -10.92 --phase-y 14.445
     signoff run TRIAL/trial.toml --only ir --out TRIAL/signoff -j 2
     make ir-report LEVEL=chroma_sampler_2lane IR_FILES=TRIAL/signoff/ir \
         IR_POWER=TRIAL/signoff/power/instances.tsv FINAL_DEF=TRIAL/grid.def IR_DIR=TRIAL/ir
@@ -311,9 +327,10 @@ router's quick analyses of section 3 ran the same script with
   must be judged again with the whole sign-off.
 * The new grid was not checked by DRC or LVS. Its last ``VDD`` M9
   strap, centred at x = 211.545 um, reaches 0.113 um past the core's
-  east edge, inside the die.
+  east edge, inside the die, where run 037's reached 0.078 um short of
+  it.
 * The band judgement rests on one sign-off variant (the M7 band on
-  ``VSS`` at trial H); the M6 bands were judged in the router's
-  analysis alone.
+  ``VSS`` at trial H, whose rows lie 0.095 um north of H2's); the M6
+  bands were judged in the router's analysis alone.
 * The trials' power tables differ from run 037's in the last digits of
   a few instances (99.06 mW in both).
