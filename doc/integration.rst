@@ -877,17 +877,18 @@ The two-lane derivative ``chroma_sampler_2lane`` has a die of
 213.84 x 106.92 um and a bump plan of its own, which the texture unit
 must provide. The pads are those of the four-lane block, 16 um wide
 and 50 um apart for each rail, with the rails 25 um apart in x and y,
-and the array is placed for this die: eight columns at x = 21 + 25 k um
-and four rows at y = 18 + 25 k um, with ``VDD`` where both indices are
-odd and ``VSS`` where both are even. The pad centres are listed below
-(die coordinates).
+and the array is placed for this die: eight columns at
+x = 21 + 25 k um and four rows at y = 17.905 + 25 k um, with ``VDD``
+where both indices are odd and ``VSS`` where both are even, counted
+from the south-west. The pad centres are listed below (die
+coordinates).
 
-=====  ======================  ==========  ====  ===========
-Rail   Columns, x um           Rows, y um  Pads  Feed points
-=====  ======================  ==========  ====  ===========
-VDD    46, 96, 146, 196        43, 93      8     120
-VSS    21, 71, 121, 171        18, 68      8     120
-=====  ======================  ==========  ====  ===========
+=====  ======================  ==============  ====  ===========
+Rail   Columns, x um           Rows, y um      Pads  Feed points
+=====  ======================  ==============  ====  ===========
+VDD    46, 96, 146, 196        42.905, 92.905  8     120
+VSS    21, 71, 121, 171        17.905, 67.905  8     120
+=====  ======================  ==============  ====  ===========
 
 The supply pins are M9 straps 0.496 um wide that run north to south,
 188 of each rail at a pair pitch of 1.111 um, with ``VSS`` centred at
@@ -902,12 +903,12 @@ The block's drop from these pads is listed below beside that of the
 centred checkerboard (sign-off's analysis at 99.1 mW, estimate, with
 the chosen plan's grid drawn again on the first pass's placement).
 
-=====  =========================  =========================  ==================  ==============
-Rail   Centred checkerboard       This plan                  Most loaded pad     Left to the top
-=====  =========================  =========================  ==================  ==============
-VDD    1.33 %, 9.33 mV            0.85 %, 5.95 mV            24.2 mA (46, 43)    1.0 %, 7 mV
-VSS    1.31 %, 9.15 mV            0.87 %, 6.06 mV            24.3 mA (171, 68)   1.0 %, 7 mV
-=====  =========================  =========================  ==================  ==============
+=====  =========================  =========================  ======================  ==============
+Rail   Centred checkerboard       This plan                  Most loaded pad         Left to the top
+=====  =========================  =========================  ======================  ==============
+VDD    1.33 %, 9.33 mV            0.84 %, 5.88 mV            24.2 mA (46, 42.905)    1.0 %, 7 mV
+VSS    1.31 %, 9.15 mV            0.87 %, 6.08 mV            24.4 mA (171, 67.905)   1.0 %, 7 mV
+=====  =========================  =========================  ======================  ==============
 
 The texture unit must keep its own static drop up to the pads within
 1.0 % (7 mV) on each rail, which allows about 0.29 ohm from its supply

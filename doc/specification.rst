@@ -2592,14 +2592,14 @@ columns and two rows, and ``VDD`` has the east column and the top row,
 beside the coefficient macros and the top rows of the core. The pad
 centres are listed below.
 
-=====  ======================  ==========  ====  ===========
-Rail   Columns, x um           Rows, y um  Pads  Feed points
-=====  ======================  ==========  ====  ===========
-VDD    46, 96, 146, 196        43, 93      8     120
-VSS    21, 71, 121, 171        18, 68      8     120
-=====  ======================  ==========  ====  ===========
+=====  ======================  ==============  ====  ===========
+Rail   Columns, x um           Rows, y um      Pads  Feed points
+=====  ======================  ==============  ====  ===========
+VDD    46, 96, 146, 196        42.905, 92.905  8     120
+VSS    21, 71, 121, 171        17.905, 67.905  8     120
+=====  ======================  ==============  ====  ===========
 
-The array lies 10.92 um west and 14.54 um north of its place centred
+The array lies 10.92 um west and 14.445 um north of its place centred
 on the die, and ``make power-sources`` takes that phase from the
 level's setting. The 8 um margins allow the east ``VDD`` column between
 x = 183 and 205.84 um and the top ``VDD`` row between y = 83 and
@@ -2607,28 +2607,32 @@ x = 183 and 205.84 um and the top ``VDD`` row between y = 83 and
 south-west for ``VDD`` (the west strip and bank 4's lo macro) and the
 north-east for ``VSS`` (the coefficient macros and the east region),
 and the phase was chosen from sign-off's drop analysis so that both
-rails read about the same drop (run 040). The M8 and M9 strap offsets
-(0.290 and 1.073 um) put a strap of each rail within 0.009 um of every
-pad row and column of its rail. The bands of section 10.3, as drawn for
-the derivative (``VSS`` straps on M6 over both texel rows, ``VDD``
-straps on M7 over the coefficient macros at x = 170 to 198 um and one
-``VDD`` strap on M6 at y = 102.98 um), stay as they are.
+rails read about the same drop (run 040). The M9 strap offset of
+1.073 um and the first pass's M8 offset of 0.194 um put a strap of each
+rail within 0.009 um of every pad row and column of its rail. The rows
+lie 0.095 um off the whole micrometre so that M8 keeps its offset,
+because the grid extends each M7 strap to the last M8 strap of its
+rail, and so no shape on M7 or below changes with the plan. The bands
+of section 10.3 as drawn for the derivative (``VSS`` straps on M6 over
+both texel rows, ``VDD`` straps on M7 over the coefficient macros at
+x = 170 to 198 um and one ``VDD`` strap on M6 at y = 102.98 um) stay
+as they are.
 
 The drop of both plans is listed below (sign-off's analysis at 99.1 mW,
 estimate). The chosen plan's figures are those of its grid drawn again
 on the first pass's placement.
 
-=====  =========================  =========================  =======================================
+=====  =========================  =========================  ===================================================
 Rail   Centred checkerboard       Chosen plan                Worst pin, chosen plan
-=====  =========================  =========================  =======================================
-VDD    1.33 %, 9.33 mV, 6 pads    0.85 %, 5.95 mV, 8 pads    u_texel_store.g_bank[4].u_lo.u_ram
-VSS    1.31 %, 9.15 mV, 4 pads    0.87 %, 6.06 mV, 8 pads    clkbuf_leaf_5__07027_ (x 197, y 90 um)
-=====  =========================  =========================  =======================================
+=====  =========================  =========================  ===================================================
+VDD    1.33 %, 9.33 mV, 6 pads    0.84 %, 5.88 mV, 8 pads    u_texel_store.g_bank[4].u_lo.u_ram (x 23, y 23 um)
+VSS    1.31 %, 9.15 mV, 4 pads    0.87 %, 6.08 mV, 8 pads    clkbuf_leaf_5__07027_ (x 197, y 90 um)
+=====  =========================  =========================  ===================================================
 
 The pads carry 17.7 mA on average, where the centred checkerboard's
 carried 23.6 mA (``VDD``) and 35.4 mA (``VSS``). The most loaded pads
-carry 24.2 mA (``VDD``, x = 46, y = 43 um) and 24.3 mA (``VSS``,
-x = 171, y = 68 um), so the texture unit's 1.0 % allows about
+carry 24.2 mA (``VDD``, x = 46, y = 42.905 um) and 24.4 mA (``VSS``,
+x = 171, y = 67.905 um), so the texture unit's 1.0 % allows about
 0.29 ohm from its supply to each pad. M8 and M9 still take 58 to 65 %
 of the drop at the worst pins and M7 about 15 % (the router's
 breakdown by level).
