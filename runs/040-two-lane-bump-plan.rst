@@ -92,8 +92,9 @@ y = 83 and 98.92 um (phase y from 4.54 to 20.46 um).
 Within those bounds the two rails trade their far corners. The corner
 farthest from the ``VDD`` pads is the south-west, over the west strip
 and bank 4's lo macro, and the corner farthest from the ``VSS`` pads is
-the north-east, over the coefficient macros and the east region. A phase to the east and north helps ``VSS`` and hurts ``VDD``
-in both directions. ``scripts/power_sources.py`` takes the phase as
+the north-east, over the coefficient macros and the east region. A
+phase to the east and north helps ``VSS`` and hurts ``VDD`` in both
+directions. ``scripts/power_sources.py`` takes the phase as
 ``--phase-x`` and ``--phase-y`` (0 by default, which writes the
 centred points byte for byte: the same output as before on the
 four-lane final DEF, release 1.6's 54b32a31, and on run 037's DEF),
