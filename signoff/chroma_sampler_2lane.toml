@@ -70,65 +70,99 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # Power ----------------------------------------------------------------
 
-# The bump checkerboard of the four-lane block, VDD and VSS alternating
-# every 25 um, each rail every 50 um. The feed points are written from
-# the derivative's own DEF by scripts/power_sources.py.
+# The derivative's bump plan: 16 um pads, 50 um apart for each rail,
+# the rails 25 um apart in x and y, with the array 10.92 um west and
+# 14.445 um north of its place centred on the die. VDD pads stand at
+# x = 46, 96, 146 and 196 um and y = 42.905 and 92.905 um, VSS pads at
+# x = 21, 71, 121 and 171 um and y = 17.905 and 67.905 um.
+# scripts/power_sources.py writes the feed points from the derivative's
+# DEF (make power-sources LEVEL=chroma_sampler_2lane).
 [power]
 workload = "test=workload,seed=2"
 corner   = "TT"
 sources.VDD = [
-    ["M9", 49.148, 28.460], ["M9", 49.148, 78.460], ["M9", 50.259, 28.460],
-    ["M9", 50.259, 78.460], ["M9", 51.370, 28.460], ["M9", 51.370, 78.460],
-    ["M9", 52.481, 28.460], ["M9", 52.481, 78.460], ["M9", 53.592, 28.460],
-    ["M9", 53.592, 78.460], ["M9", 54.703, 28.460], ["M9", 54.703, 78.460],
-    ["M9", 55.814, 28.460], ["M9", 55.814, 78.460], ["M9", 56.925, 28.460],
-    ["M9", 56.925, 78.460], ["M9", 58.036, 28.460], ["M9", 58.036, 78.460],
-    ["M9", 59.147, 28.460], ["M9", 59.147, 78.460], ["M9", 60.258, 28.460],
-    ["M9", 60.258, 78.460], ["M9", 61.369, 28.460], ["M9", 61.369, 78.460],
-    ["M9", 62.480, 28.460], ["M9", 62.480, 78.460], ["M9", 63.591, 28.460],
-    ["M9", 63.591, 78.460], ["M9", 64.702, 28.460], ["M9", 64.702, 78.460],
-    ["M9", 99.143, 28.460], ["M9", 99.143, 78.460], ["M9", 100.254, 28.460],
-    ["M9", 100.254, 78.460], ["M9", 101.365, 28.460], ["M9", 101.365, 78.460],
-    ["M9", 102.476, 28.460], ["M9", 102.476, 78.460], ["M9", 103.587, 28.460],
-    ["M9", 103.587, 78.460], ["M9", 104.698, 28.460], ["M9", 104.698, 78.460],
-    ["M9", 105.809, 28.460], ["M9", 105.809, 78.460], ["M9", 106.920, 28.460],
-    ["M9", 106.920, 78.460], ["M9", 108.031, 28.460], ["M9", 108.031, 78.460],
-    ["M9", 109.142, 28.460], ["M9", 109.142, 78.460], ["M9", 110.253, 28.460],
-    ["M9", 110.253, 78.460], ["M9", 111.364, 28.460], ["M9", 111.364, 78.460],
-    ["M9", 112.475, 28.460], ["M9", 112.475, 78.460], ["M9", 113.586, 28.460],
-    ["M9", 113.586, 78.460], ["M9", 114.697, 28.460], ["M9", 114.697, 78.460],
-    ["M9", 149.138, 28.460], ["M9", 149.138, 78.460], ["M9", 150.249, 28.460],
-    ["M9", 150.249, 78.460], ["M9", 151.360, 28.460], ["M9", 151.360, 78.460],
-    ["M9", 152.471, 28.460], ["M9", 152.471, 78.460], ["M9", 153.582, 28.460],
-    ["M9", 153.582, 78.460], ["M9", 154.693, 28.460], ["M9", 154.693, 78.460],
-    ["M9", 155.804, 28.460], ["M9", 155.804, 78.460], ["M9", 156.915, 28.460],
-    ["M9", 156.915, 78.460], ["M9", 158.026, 28.460], ["M9", 158.026, 78.460],
-    ["M9", 159.137, 28.460], ["M9", 159.137, 78.460], ["M9", 160.248, 28.460],
-    ["M9", 160.248, 78.460], ["M9", 161.359, 28.460], ["M9", 161.359, 78.460],
-    ["M9", 162.470, 28.460], ["M9", 162.470, 78.460], ["M9", 163.581, 28.460],
-    ["M9", 163.581, 78.460], ["M9", 164.692, 28.460], ["M9", 164.692, 78.460],
+    ["M9", 38.229, 42.905], ["M9", 38.229, 92.905], ["M9", 39.340, 42.905],
+    ["M9", 39.340, 92.905], ["M9", 40.451, 42.905], ["M9", 40.451, 92.905],
+    ["M9", 41.562, 42.905], ["M9", 41.562, 92.905], ["M9", 42.673, 42.905],
+    ["M9", 42.673, 92.905], ["M9", 43.784, 42.905], ["M9", 43.784, 92.905],
+    ["M9", 44.895, 42.905], ["M9", 44.895, 92.905], ["M9", 46.006, 42.905],
+    ["M9", 46.006, 92.905], ["M9", 47.117, 42.905], ["M9", 47.117, 92.905],
+    ["M9", 48.228, 42.905], ["M9", 48.228, 92.905], ["M9", 49.339, 42.905],
+    ["M9", 49.339, 92.905], ["M9", 50.450, 42.905], ["M9", 50.450, 92.905],
+    ["M9", 51.561, 42.905], ["M9", 51.561, 92.905], ["M9", 52.672, 42.905],
+    ["M9", 52.672, 92.905], ["M9", 53.783, 42.905], ["M9", 53.783, 92.905],
+    ["M9", 88.224, 42.905], ["M9", 88.224, 92.905], ["M9", 89.335, 42.905],
+    ["M9", 89.335, 92.905], ["M9", 90.446, 42.905], ["M9", 90.446, 92.905],
+    ["M9", 91.557, 42.905], ["M9", 91.557, 92.905], ["M9", 92.668, 42.905],
+    ["M9", 92.668, 92.905], ["M9", 93.779, 42.905], ["M9", 93.779, 92.905],
+    ["M9", 94.890, 42.905], ["M9", 94.890, 92.905], ["M9", 96.001, 42.905],
+    ["M9", 96.001, 92.905], ["M9", 97.112, 42.905], ["M9", 97.112, 92.905],
+    ["M9", 98.223, 42.905], ["M9", 98.223, 92.905], ["M9", 99.334, 42.905],
+    ["M9", 99.334, 92.905], ["M9", 100.445, 42.905], ["M9", 100.445, 92.905],
+    ["M9", 101.556, 42.905], ["M9", 101.556, 92.905], ["M9", 102.667, 42.905],
+    ["M9", 102.667, 92.905], ["M9", 103.778, 42.905], ["M9", 103.778, 92.905],
+    ["M9", 138.219, 42.905], ["M9", 138.219, 92.905], ["M9", 139.330, 42.905],
+    ["M9", 139.330, 92.905], ["M9", 140.441, 42.905], ["M9", 140.441, 92.905],
+    ["M9", 141.552, 42.905], ["M9", 141.552, 92.905], ["M9", 142.663, 42.905],
+    ["M9", 142.663, 92.905], ["M9", 143.774, 42.905], ["M9", 143.774, 92.905],
+    ["M9", 144.885, 42.905], ["M9", 144.885, 92.905], ["M9", 145.996, 42.905],
+    ["M9", 145.996, 92.905], ["M9", 147.107, 42.905], ["M9", 147.107, 92.905],
+    ["M9", 148.218, 42.905], ["M9", 148.218, 92.905], ["M9", 149.329, 42.905],
+    ["M9", 149.329, 92.905], ["M9", 150.440, 42.905], ["M9", 150.440, 92.905],
+    ["M9", 151.551, 42.905], ["M9", 151.551, 92.905], ["M9", 152.662, 42.905],
+    ["M9", 152.662, 92.905], ["M9", 153.773, 42.905], ["M9", 153.773, 92.905],
+    ["M9", 188.214, 42.905], ["M9", 188.214, 92.905], ["M9", 189.325, 42.905],
+    ["M9", 189.325, 92.905], ["M9", 190.436, 42.905], ["M9", 190.436, 92.905],
+    ["M9", 191.547, 42.905], ["M9", 191.547, 92.905], ["M9", 192.658, 42.905],
+    ["M9", 192.658, 92.905], ["M9", 193.769, 42.905], ["M9", 193.769, 92.905],
+    ["M9", 194.880, 42.905], ["M9", 194.880, 92.905], ["M9", 195.991, 42.905],
+    ["M9", 195.991, 92.905], ["M9", 197.102, 42.905], ["M9", 197.102, 92.905],
+    ["M9", 198.213, 42.905], ["M9", 198.213, 92.905], ["M9", 199.324, 42.905],
+    ["M9", 199.324, 92.905], ["M9", 200.435, 42.905], ["M9", 200.435, 92.905],
+    ["M9", 201.546, 42.905], ["M9", 201.546, 92.905], ["M9", 202.657, 42.905],
+    ["M9", 202.657, 92.905], ["M9", 203.768, 42.905], ["M9", 203.768, 92.905],
 ]
 sources.VSS = [
-    ["M9", 24.151, 53.460], ["M9", 25.262, 53.460], ["M9", 26.373, 53.460],
-    ["M9", 27.484, 53.460], ["M9", 28.595, 53.460], ["M9", 29.706, 53.460],
-    ["M9", 30.817, 53.460], ["M9", 31.928, 53.460], ["M9", 33.039, 53.460],
-    ["M9", 34.150, 53.460], ["M9", 35.261, 53.460], ["M9", 36.372, 53.460],
-    ["M9", 37.483, 53.460], ["M9", 38.594, 53.460], ["M9", 39.705, 53.460],
-    ["M9", 74.146, 53.460], ["M9", 75.257, 53.460], ["M9", 76.368, 53.460],
-    ["M9", 77.479, 53.460], ["M9", 78.590, 53.460], ["M9", 79.701, 53.460],
-    ["M9", 80.812, 53.460], ["M9", 81.923, 53.460], ["M9", 83.034, 53.460],
-    ["M9", 84.145, 53.460], ["M9", 85.256, 53.460], ["M9", 86.367, 53.460],
-    ["M9", 87.478, 53.460], ["M9", 88.589, 53.460], ["M9", 89.700, 53.460],
-    ["M9", 124.141, 53.460], ["M9", 125.252, 53.460], ["M9", 126.363, 53.460],
-    ["M9", 127.474, 53.460], ["M9", 128.585, 53.460], ["M9", 129.696, 53.460],
-    ["M9", 130.807, 53.460], ["M9", 131.918, 53.460], ["M9", 133.029, 53.460],
-    ["M9", 134.140, 53.460], ["M9", 135.251, 53.460], ["M9", 136.362, 53.460],
-    ["M9", 137.473, 53.460], ["M9", 138.584, 53.460], ["M9", 139.695, 53.460],
-    ["M9", 174.136, 53.460], ["M9", 175.247, 53.460], ["M9", 176.358, 53.460],
-    ["M9", 177.469, 53.460], ["M9", 178.580, 53.460], ["M9", 179.691, 53.460],
-    ["M9", 180.802, 53.460], ["M9", 181.913, 53.460], ["M9", 183.024, 53.460],
-    ["M9", 184.135, 53.460], ["M9", 185.246, 53.460], ["M9", 186.357, 53.460],
-    ["M9", 187.468, 53.460], ["M9", 188.579, 53.460], ["M9", 189.690, 53.460],
+    ["M9", 13.232, 17.905], ["M9", 13.232, 67.905], ["M9", 14.343, 17.905],
+    ["M9", 14.343, 67.905], ["M9", 15.454, 17.905], ["M9", 15.454, 67.905],
+    ["M9", 16.565, 17.905], ["M9", 16.565, 67.905], ["M9", 17.676, 17.905],
+    ["M9", 17.676, 67.905], ["M9", 18.787, 17.905], ["M9", 18.787, 67.905],
+    ["M9", 19.898, 17.905], ["M9", 19.898, 67.905], ["M9", 21.009, 17.905],
+    ["M9", 21.009, 67.905], ["M9", 22.120, 17.905], ["M9", 22.120, 67.905],
+    ["M9", 23.231, 17.905], ["M9", 23.231, 67.905], ["M9", 24.342, 17.905],
+    ["M9", 24.342, 67.905], ["M9", 25.453, 17.905], ["M9", 25.453, 67.905],
+    ["M9", 26.564, 17.905], ["M9", 26.564, 67.905], ["M9", 27.675, 17.905],
+    ["M9", 27.675, 67.905], ["M9", 28.786, 17.905], ["M9", 28.786, 67.905],
+    ["M9", 63.227, 17.905], ["M9", 63.227, 67.905], ["M9", 64.338, 17.905],
+    ["M9", 64.338, 67.905], ["M9", 65.449, 17.905], ["M9", 65.449, 67.905],
+    ["M9", 66.560, 17.905], ["M9", 66.560, 67.905], ["M9", 67.671, 17.905],
+    ["M9", 67.671, 67.905], ["M9", 68.782, 17.905], ["M9", 68.782, 67.905],
+    ["M9", 69.893, 17.905], ["M9", 69.893, 67.905], ["M9", 71.004, 17.905],
+    ["M9", 71.004, 67.905], ["M9", 72.115, 17.905], ["M9", 72.115, 67.905],
+    ["M9", 73.226, 17.905], ["M9", 73.226, 67.905], ["M9", 74.337, 17.905],
+    ["M9", 74.337, 67.905], ["M9", 75.448, 17.905], ["M9", 75.448, 67.905],
+    ["M9", 76.559, 17.905], ["M9", 76.559, 67.905], ["M9", 77.670, 17.905],
+    ["M9", 77.670, 67.905], ["M9", 78.781, 17.905], ["M9", 78.781, 67.905],
+    ["M9", 113.222, 17.905], ["M9", 113.222, 67.905], ["M9", 114.333, 17.905],
+    ["M9", 114.333, 67.905], ["M9", 115.444, 17.905], ["M9", 115.444, 67.905],
+    ["M9", 116.555, 17.905], ["M9", 116.555, 67.905], ["M9", 117.666, 17.905],
+    ["M9", 117.666, 67.905], ["M9", 118.777, 17.905], ["M9", 118.777, 67.905],
+    ["M9", 119.888, 17.905], ["M9", 119.888, 67.905], ["M9", 120.999, 17.905],
+    ["M9", 120.999, 67.905], ["M9", 122.110, 17.905], ["M9", 122.110, 67.905],
+    ["M9", 123.221, 17.905], ["M9", 123.221, 67.905], ["M9", 124.332, 17.905],
+    ["M9", 124.332, 67.905], ["M9", 125.443, 17.905], ["M9", 125.443, 67.905],
+    ["M9", 126.554, 17.905], ["M9", 126.554, 67.905], ["M9", 127.665, 17.905],
+    ["M9", 127.665, 67.905], ["M9", 128.776, 17.905], ["M9", 128.776, 67.905],
+    ["M9", 163.217, 17.905], ["M9", 163.217, 67.905], ["M9", 164.328, 17.905],
+    ["M9", 164.328, 67.905], ["M9", 165.439, 17.905], ["M9", 165.439, 67.905],
+    ["M9", 166.550, 17.905], ["M9", 166.550, 67.905], ["M9", 167.661, 17.905],
+    ["M9", 167.661, 67.905], ["M9", 168.772, 17.905], ["M9", 168.772, 67.905],
+    ["M9", 169.883, 17.905], ["M9", 169.883, 67.905], ["M9", 170.994, 17.905],
+    ["M9", 170.994, 67.905], ["M9", 172.105, 17.905], ["M9", 172.105, 67.905],
+    ["M9", 173.216, 17.905], ["M9", 173.216, 67.905], ["M9", 174.327, 17.905],
+    ["M9", 174.327, 67.905], ["M9", 175.438, 17.905], ["M9", 175.438, 67.905],
+    ["M9", 176.549, 17.905], ["M9", 176.549, 67.905], ["M9", 177.660, 17.905],
+    ["M9", 177.660, 67.905], ["M9", 178.771, 17.905], ["M9", 178.771, 67.905],
 ]
 
 # The block keeps 1.0 % of the specification's 2 % drop per rail and
