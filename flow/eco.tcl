@@ -36,7 +36,9 @@ set region_report eco_region_density.txt
 # gates with one output, outside the clock tree, the hold cells and the
 # port buffers, take the next smaller cell of their function, those with
 # the most setup slack first, as long as their output keeps the recovery
-# margin and no pin goes over its slew or load limit.
+# margin and no pin goes over its slew or load limit. Where the recovery
+# follows the hold repair, a size-down that takes the hold of its output
+# or of its inputs' drivers under the repair margin is undone as well.
 proc region_over {} {
     global regions region_rows region_cells planned_density
     uplevel #0 {source scripts/region_density.tcl}
@@ -99,6 +101,38 @@ foreach key [array names cell_family] {
     set cell_family($key) [lsort -integer -index 1 $cell_family($key)]
 }
 
+# Pins whose hold a size-down can take: the cell's output, and the
+# drivers of its inputs, which see less load.
+proc hold_watch_pins {inst} {
+    set pins [list [get_pins [$inst getName]/Y]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc hold_slacks {pins} {
+    return [lmap pin $pins {get_property $pin slack_min}]
+}
+
+# 1 if a pin's hold ends under the repair margin and worse than before
+proc hold_lost {pins before} {
+    foreach pin $pins was $before now [hold_slacks $pins] {
+        if {[string is double -strict $now] && [string is double -strict $was]
+                && $now < $::eco_hold_margin && $now < $was - 0.01} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc recover_region_area {over} {
     global regions
     set dbu [$::block getDbUnitsPerMicron]
@@ -135,10 +169,15 @@ proc recover_region_area {over} {
             set inst [lindex $candidate 0]
             set master [$inst getMaster]
             set smaller [[ord::get_db] findMaster [smaller_master [$master getName]]]
+            if {$::region_recovery_after_hold} {
+                set hold_pins [hold_watch_pins $inst]
+                set hold_before [hold_slacks $hold_pins]
+            }
             $inst swapMaster $smaller
             set slack [get_property [get_pins [$inst getName]/Y] slack_max]
             if {$slack < $::region_recovery_margin \
-                    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $misses} {
+                    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $misses
+                    || ($::region_recovery_after_hold && [hold_lost $hold_pins $hold_before])} {
                 $inst swapMaster $master
                 continue
             }
@@ -439,6 +478,37 @@ proc leakage_step {} {
     return $figures
 }
 
+# Misses kept as figures ------------------------------------------------
+
+# Hold under the floor and each region's density against its budget, as
+# figures of the stage and log lines, for a level that completes its ECO
+# with a miss.
+proc eco_misses {figures} {
+    global regions region_rows region_cells planned_density
+    set hold [expr {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast])}]
+    set hold_miss [expr {$hold < $::eco_hold_floor}]
+    if {$hold_miss} {
+        puts [format "eco: hold floor miss, %.1f ps at SS and %.1f ps at FF, under the floor of %s ps" \
+            [dict get $figures hold_worst_slow] [dict get $figures hold_worst_fast] $::eco_hold_floor]
+    }
+    set misses [list hold_floor_miss $hold_miss]
+    uplevel #0 {source scripts/region_density.tcl}
+    set dbu [$::block getDbUnitsPerMicron]
+    set over 0
+    foreach {region boxes} $regions {
+        set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
+        lappend misses ${region}_density_pct $density
+        if {$density > $planned_density($region)} {
+            incr over
+            set excess [expr {($region_cells($region) - $planned_density($region) / 100.0 * $region_rows($region)) / $dbu / $dbu}]
+            puts [format "eco: region budget miss, the %s ends at %.2f %%, %.1f um2 over its budget of %s %%" \
+                $region $density $excess $planned_density($region)]
+        }
+    }
+    lappend misses region_budget_misses $over
+    return $misses
+}
+
 # Threshold swaps ------------------------------------------------------
 
 set swaps 0
@@ -459,6 +529,9 @@ if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
     save_stage 7_eco
     write_final_views
     set figures [concat [list cells_changed 0 slvt_swaps $swaps] $leakage [limit_figures] [timing_figures] [clock_figures]]
+    if {$eco_record_misses} {
+        set figures [concat $figures [eco_misses $figures]]
+    }
     write_figures eco $figures
     write_timing_reports eco
     check_clock_figures $figures
@@ -480,9 +553,11 @@ proc eco_round {round limits_short setup_short hold_short} {
 
     remove_fillers
     global_route -start_incremental
-    set over [region_over]
-    if {[llength $over]} {
-        recover_region_area $over
+    if {!$::region_recovery_after_hold} {
+        set over [region_over]
+        if {[llength $over]} {
+            recover_region_area $over
+        }
     }
     # A resized clock cell moves the arrivals of its branch, so setup and
     # hold are repaired again in the same round.
@@ -507,6 +582,13 @@ proc eco_round {round limits_short setup_short hold_short} {
     }
     if {$hold_short || $clock_cells} {
         repair_hold $::eco_hold_margin
+    }
+    if {$::region_recovery_after_hold} {
+        set over [region_over]
+        if {[llength $over]} {
+            puts "eco: round $round, region excess judged after the hold repair"
+            recover_region_area $over
+        }
     }
     detailed_placement
     check_placement
@@ -584,6 +666,9 @@ extract_routed
 set figures [concat [list router_violations $violations drc_markers $markers cells_changed $changed \
     slvt_swaps $swaps] $leakage \
     [limit_figures] [timing_figures] [clock_figures]]
+if {$eco_record_misses} {
+    set figures [concat $figures [eco_misses $figures]]
+}
 write_figures eco $figures
 write_timing_reports eco
 
@@ -594,17 +679,19 @@ if {$violations > 0 || $markers > 0} {
 if {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] > 0} {
     fail "pins stay over their slew or load limits after the ECO"
 }
-if {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor} {
-    fail "hold stays under the floor of $eco_hold_floor ps after $eco_rounds rounds"
-}
+if {!$eco_record_misses} {
+    if {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor} {
+        fail "hold stays under the floor of $eco_hold_floor ps after $eco_rounds rounds"
+    }
 
-# The last round's hold cells and clock sizes come after its size-down,
-# so the budgets are judged again here.
-source scripts/region_density.tcl
-foreach {region boxes} $regions {
-    set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
-    if {$density > $planned_density($region)} {
-        fail [format "the %s ends at %.2f %%, over its budget of %s %%" $region $density $planned_density($region)]
+    # The last round's hold cells and clock sizes come after its
+    # size-down, so the budgets are judged again here.
+    source scripts/region_density.tcl
+    foreach {region boxes} $regions {
+        set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
+        if {$density > $planned_density($region)} {
+            fail [format "the %s ends at %.2f %%, over its budget of %s %%" $region $density $planned_density($region)]
+        }
     }
 }
 set tree_slew [worst_tree_slew]

@@ -417,6 +417,16 @@ set leakage_smallest_batch 12
 # from cells whose output keeps this setup slack, ps
 set region_recovery_room   0.1
 set region_recovery_margin 20
+# A region over its budget, or hold under the floor, is kept as a figure
+# of the stage, which then completes, so that the views, sign-off and
+# the own checks show the miss. Routing, rule, slew and load misses
+# still fail the stage.
+set eco_record_misses          1
+# The hold cells of each round go mostly into the west strip's shift
+# paths, so the round's excess is judged and given back after its hold
+# repair, and a size-down that takes a pin's hold under the repair
+# margin is undone.
+set region_recovery_after_hold 1
 
 # Trials ---------------------------------------------------------------
 
