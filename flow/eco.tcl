@@ -394,11 +394,126 @@ proc recover_leakage {setup_margin hold_floor} {
     set ::leakage_returned 0
     set ::leakage_limit_misses [limit_misses]
     set kept 0
+    if {$::leakage_endpoint_check} {
+        set ::leakage_under [endpoints_under $setup_margin $hold_floor]
+        set ::leakage_batches_undone 0
+    }
     for {set first 0} {$first < [llength $candidates]} {incr first $::leakage_batch} {
-        incr kept [try_lvt_batch [lrange $candidates $first [expr {$first + $::leakage_batch - 1}]] \
-            $setup_margin $hold_floor]
+        set batch [lrange $candidates $first [expr {$first + $::leakage_batch - 1}]]
+        if {$::leakage_endpoint_check} {
+            incr kept [try_lvt_batch_endpoints $batch $setup_margin $hold_floor]
+        } else {
+            incr kept [try_lvt_batch $batch $setup_margin $hold_floor]
+        }
+    }
+    # a cell given back in a pass may be kept when its batch is retried
+    if {$::leakage_endpoint_check} {
+        set ::leakage_returned [expr {[llength $candidates] - $kept}]
     }
     return [list $kept $::leakage_returned]
+}
+
+# Endpoints under a goal, setup at SS under the setup margin and hold at
+# SS and FF under the floor, as check/corner/pin -> {slack path}.
+proc endpoints_under {setup_margin hold_floor} {
+    set under [dict create]
+    foreach {delay corner goal} [list max slow $setup_margin min slow $hold_floor min fast $hold_floor] {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $goal \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set key $delay/$corner/[get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $under $key] || $slack < [lindex [dict get $under $key] 0]} {
+                dict set under $key [list $slack $path]
+            }
+        }
+    }
+    return $under
+}
+
+# Paths of the endpoints that a change took under their goal, or made
+# worse where they were under it already.
+proc endpoints_lost {before after} {
+    set lost {}
+    dict for {key entry} $after {
+        lassign $entry slack path
+        if {![dict exists $before $key] || $slack < [lindex [dict get $before $key] 0] - 0.01} {
+            lappend lost $path
+        }
+    }
+    return $lost
+}
+
+# Batch cells on a path or loading one of its nets through a side input
+proc batch_cells_on {paths batch} {
+    set found [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set iterm [db_iterm [get_property $point pin]]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set insts [expr {$net eq "NULL" ? [list [$iterm getInst]] : [lmap load [$net getITerms] {$load getInst}]}]
+            foreach inst $insts {
+                if {[dict exists $batch [$inst getName]]} {
+                    dict set found [$inst getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# One batch judged on every endpoint: the cells on the paths of the
+# endpoints that it loses, and those that load their nets, take SLVT
+# back. A batch that still loses an endpoint, or leaves a pin over its
+# slew or load limit, is undone and tried again in halves, down to a few
+# cells.
+proc try_lvt_batch_endpoints {candidates setup_margin hold_floor} {
+    set batch [dict create]
+    foreach candidate $candidates {
+        lassign $candidate inst slack master twin
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        dict set batch [$inst getName] [list $inst $master]
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set after [endpoints_under $setup_margin $hold_floor]
+        set lost [endpoints_lost $::leakage_under $after]
+        if {![llength $lost]} {
+            break
+        }
+        set back 0
+        foreach name [batch_cells_on $lost $batch] {
+            lassign [dict get $batch $name] inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict unset batch $name
+            incr back
+        }
+        incr ::leakage_returned $back
+        if {$back == 0} {
+            break
+        }
+    }
+    if {[llength $lost]} {
+        set after [endpoints_under $setup_margin $hold_floor]
+        set lost [endpoints_lost $::leakage_under $after]
+    }
+    if {![llength $lost] && [limit_misses] <= $::leakage_limit_misses} {
+        set ::leakage_under $after
+        return [dict size $batch]
+    }
+    dict for {name entry} $batch {
+        lassign $entry inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    incr ::leakage_batches_undone
+    if {[llength $candidates] <= $::leakage_smallest_batch} {
+        incr ::leakage_returned [dict size $batch]
+        return 0
+    }
+    set half [expr {[llength $candidates] / 2}]
+    return [expr {[try_lvt_batch_endpoints [lrange $candidates 0 [expr {$half - 1}]] $setup_margin $hold_floor]
+                  + [try_lvt_batch_endpoints [lrange $candidates $half end] $setup_margin $hold_floor]}]
 }
 
 proc limit_misses {} {
@@ -469,9 +584,22 @@ proc leakage_step {} {
     set table [tt_leakage_table]
     set share_before [slvt_share]
     set leakage_before [tt_leakage $table]
+    if {$::leakage_endpoint_check} {
+        set timing_before [timing_figures]
+    }
     lassign [recover_leakage $::eco_setup_margin $::eco_hold_floor] kept returned
     set figures [list slvt_pct_before $share_before leakage_tt_uw_before $leakage_before \
         leakage_lvt_swaps $kept leakage_slvt_back $returned slvt_pct [slvt_share] leakage_tt_uw [tt_leakage $table]]
+    if {$::leakage_endpoint_check} {
+        foreach name {setup_wns_slow hold_worst_slow hold_worst_fast} {
+            lappend figures ${name}_before_recovery [dict get $timing_before $name]
+        }
+        lappend figures leakage_batches_undone $::leakage_batches_undone
+        puts [format "eco: leakage recovery, setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at SS, %.1f -> %.1f ps at FF, %d batches undone" \
+            [dict get $timing_before setup_wns_slow] [worst_slack -max -corner slow] \
+            [dict get $timing_before hold_worst_slow] [worst_slack -min -corner slow] \
+            [dict get $timing_before hold_worst_fast] [worst_slack -min -corner fast] $::leakage_batches_undone]
+    }
     write_figures eco_leakage [concat $figures [timing_figures]]
     puts [format "eco: %d SLVT cells back to LVT (%d returned to SLVT), SLVT %.1f -> %.1f %%, leakage at TT %.1f -> %.1f uW" \
         $kept $returned $share_before [slvt_share] $leakage_before [tt_leakage $table]]

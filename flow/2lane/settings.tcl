@@ -427,6 +427,11 @@ set eco_record_misses          1
 # repair, and a size-down that takes a pin's hold under the repair
 # margin is undone.
 set region_recovery_after_hold 1
+# Each batch of the leakage recovery is judged on every endpoint's setup
+# at SS and hold at SS and FF against its slack before the batch, since
+# the failing paths alone miss the side loads (setup fell from 25.1 to
+# 10.0 ps in a trial).
+set leakage_endpoint_check     1
 
 # Trials ---------------------------------------------------------------
 
