@@ -414,9 +414,13 @@ set leakage_slack_room     5
 set leakage_batch          1500
 set leakage_smallest_batch 12
 # A region over its budget less this room, in points, gives area back
-# from cells whose output keeps this setup slack, ps
+# from cells whose output keeps this setup slack, ps. No setup repair
+# follows the recovery once it comes after the hold repair, and in a
+# trial with 20 ps the routed paths through its cells ended 17 ps under
+# the estimate that it judged them at (+3.1 ps at SS), so the margin is
+# the ECO's setup margin plus that drift.
 set region_recovery_room   0.1
-set region_recovery_margin 20
+set region_recovery_margin 40
 # A region over its budget, or hold under the floor, is kept as a figure
 # of the stage, which then completes, so that the views, sign-off and
 # the own checks show the miss. Routing, rule, slew and load misses
