@@ -629,7 +629,7 @@ proc eco_misses {figures} {
         if {$density > $planned_density($region)} {
             incr over
             set excess [expr {($region_cells($region) - $planned_density($region) / 100.0 * $region_rows($region)) / $dbu / $dbu}]
-            puts [format "eco: region budget miss, the %s ends at %.2f %%, %.1f um2 over its budget of %s %%" \
+            puts [format "eco: region budget miss, %s at %.2f %%, %.1f um2 over its budget of %s %%" \
                 $region $density $excess $planned_density($region)]
         }
     }
