@@ -38,7 +38,10 @@ set region_report eco_region_density.txt
 # the most setup slack first, as long as their output keeps the recovery
 # margin and no pin goes over its slew or load limit. Where the recovery
 # follows the hold repair, a size-down that takes the hold of its output
-# or of its inputs' drivers under the repair margin is undone as well.
+# or of its inputs' drivers under the repair margin is undone as well,
+# and so is one that costs its output more than a step of setup slack:
+# such a cell drives a long net, whose routed delay moves far from the
+# estimate once the net is routed again.
 proc region_over {} {
     global regions region_rows region_cells planned_density
     uplevel #0 {source scripts/region_density.tcl}
@@ -172,12 +175,14 @@ proc recover_region_area {over} {
             if {$::region_recovery_after_hold} {
                 set hold_pins [hold_watch_pins $inst]
                 set hold_before [hold_slacks $hold_pins]
+                set setup_before [get_property [get_pins [$inst getName]/Y] slack_max]
             }
             $inst swapMaster $smaller
             set slack [get_property [get_pins [$inst getName]/Y] slack_max]
             if {$slack < $::region_recovery_margin \
                     || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $misses
-                    || ($::region_recovery_after_hold && [hold_lost $hold_pins $hold_before])} {
+                    || ($::region_recovery_after_hold && ([hold_lost $hold_pins $hold_before]
+                                                          || $setup_before - $slack > $::region_recovery_step))} {
                 $inst swapMaster $master
                 continue
             }

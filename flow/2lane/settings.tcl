@@ -421,6 +421,10 @@ set leakage_smallest_batch 12
 # the ECO's setup margin plus that drift.
 set region_recovery_room   0.1
 set region_recovery_margin 40
+# ps of setup slack that one size-down may cost its output after the
+# hold repair. AO221x2 to x1 on a 19 fF net cost 64 ps there, and such
+# cells took the routed paths of a trial ECO 20 ps under the estimate.
+set region_recovery_step   10
 # A region over its budget, or hold under the floor, is kept as a figure
 # of the stage, which then completes, so that the views, sign-off and
 # the own checks show the miss. Routing, rule, slew and load misses
