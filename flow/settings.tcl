@@ -403,13 +403,14 @@ set leakage_smallest_batch 12
 # from cells whose output keeps this setup slack, ps
 set region_recovery_room   0.1
 set region_recovery_margin 20
-# The four-lane ECO meets its budgets and floor, so a miss still fails
-# the stage, its area is given back before each round's repairs and its
-# leakage swaps are judged on the failing paths alone, as in release
-# 1.6's final layout.
+# The four-lane ECO meets its budgets, floor and tree aim, so a miss
+# still fails the stage, its area is given back before each round's
+# repairs and its leakage swaps are judged on the failing paths alone,
+# as in release 1.6's final layout.
 set eco_record_misses          0
 set region_recovery_after_hold 0
 set leakage_endpoint_check     0
+set eco_record_tree_misses     0
 
 # Trials ---------------------------------------------------------------
 

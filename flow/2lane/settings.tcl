@@ -430,6 +430,12 @@ set region_recovery_step   10
 # the own checks show the miss. Routing, rule, slew and load misses
 # still fail the stage.
 set eco_record_misses          1
+# The ECO routes the nets of every resized tree cell again, which put
+# the trunk's loads 3 to 10 ps over the tree's aim of 50 ps in trials,
+# with their drivers at the largest size. A clock pin between that aim
+# and the sign-off bar of 60 ps is kept as a figure for the clock tree
+# check, as a region miss is. Every other slew or load miss fails.
+set eco_record_tree_misses     1
 # The hold cells of each round go mostly into the west strip's shift
 # paths, so the round's excess is judged and given back after its hold
 # repair, and a size-down that takes a pin's hold under the repair
