@@ -811,6 +811,22 @@ set figures [concat [list router_violations $violations drc_markers $markers cel
 if {$eco_record_misses} {
     set figures [concat $figures [eco_misses $figures]]
 }
+
+# Where the only misses are clock pins between the tree's aim and the
+# sign-off bar, the level may keep them as a figure, which the clock
+# tree check then fails on.
+set limit_misses [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses]}]
+set tree_misses_only 0
+if {$limit_misses > 0 && $eco_record_tree_misses && [electrical_misses] == 0} {
+    set tree_misses_only 1
+    set worst $scan_core_clock
+    if {[dict get $figures ${scan_fill_clock}_slew_max] > [dict get $figures ${scan_core_clock}_slew_max]} {
+        set worst $scan_fill_clock
+    }
+    puts [format "eco: clock tree miss, %d clock pins over the tree's aim of %s ps, the worst %.1f ps at %s" \
+        $limit_misses $clock_slew_aim [dict get $figures ${worst}_slew_max] [dict get $figures ${worst}_slew_pin]]
+    lappend figures tree_aim_misses $limit_misses
+}
 write_figures eco $figures
 write_timing_reports eco
 
@@ -818,19 +834,7 @@ if {$violations > 0 || $markers > 0} {
     fail "the ECO leaves $violations routing violations and $markers rule markers,\
         see $reports/eco_drc.rpt and $reports/eco_check_drc.rpt"
 }
-# Where the only misses are clock pins between the tree's aim and the
-# sign-off bar, the level may keep them as a figure, which the clock
-# tree check then fails on.
-set limit_misses [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses]}]
-if {$limit_misses > 0 && $eco_record_tree_misses && [electrical_misses] == 0} {
-    set worst $scan_core_clock
-    if {[dict get $figures ${scan_fill_clock}_slew_max] > [dict get $figures ${scan_core_clock}_slew_max]} {
-        set worst $scan_fill_clock
-    }
-    puts [format "eco: clock tree miss, %d clock pins over the tree's aim of %s ps, the worst %.1f ps at %s" \
-        $limit_misses $clock_slew_aim [dict get $figures ${worst}_slew_max] [dict get $figures ${worst}_slew_pin]]
-    write_figures eco [concat $figures [list tree_aim_misses $limit_misses]]
-} elseif {$limit_misses > 0} {
+if {$limit_misses > 0 && !$tree_misses_only} {
     fail "pins stay over their slew or load limits after the ECO"
 }
 if {!$eco_record_misses} {
