@@ -430,9 +430,10 @@ set region_recovery_step   10
 # the own checks show the miss. Routing, rule, slew and load misses
 # still fail the stage.
 set eco_record_misses          1
-# The ECO routes the nets of every resized tree cell again, which put
-# the trunk's loads 3 to 10 ps over the tree's aim of 50 ps in trials,
-# with their drivers at the largest size. A clock pin between that aim
+# The ECO routes the nets of every resized tree cell again. In trials
+# that took a trunk net about 10 ps over its finishing route, with its
+# driver at the largest size, and stopped four of six runs on one clock
+# pin at 50.6 to 53.2 ps. A clock pin between the tree's aim of 50 ps
 # and the sign-off bar of 60 ps is kept as a figure for the clock tree
 # check, as a region miss is. Every other slew or load miss fails.
 set eco_record_tree_misses     1
