@@ -1659,8 +1659,16 @@ their fixes.
        by groups of loads with a fanout bound is not built
        (specification 11.2). The target of C1 is judged on the final
        layout by the clock tree check, which holds every pin to 50 ps
-       at SS and reads 44.9 ps there.
-     - trial c2, run 031; the clock tree check, run 032
+       at SS and reads 44.9 ps there. The derivative needs the fix. On
+       its ECO layout the first net of row pair 0's product gate tree,
+       ``clknet_0__07019_``, has loads 56.6 um west and 67.4 um east of
+       a BUFx24 root and reads 47.6 ps in the flow, and the trunk nets
+       ``clknet_1_0__f_clk_core`` and ``clknet_0_clk_core`` read 51.9
+       and 45.6 ps behind BUFx24 drivers, where the ECO has no larger
+       size. The split belongs to the clock tree stage and is not built
+       for either level.
+     - trial c2, run 031; the clock tree check, run 032; the
+       derivative's ECO runs
    * - DR90
      - The macro halves check asked only that the SS extraction be
        newer than the final DEF, and the path report read whatever
@@ -1707,13 +1715,20 @@ their fixes.
      - medium
      - Open. Register hold below a changed cell is repaired in the same
        round and held by the ECO's hold floor of 6 ps at SS and FF,
-       under which the ECO stops, as the settings and specification
-       11.3 state. A hold check of the registers below each change,
-       with an undo on a miss, is not built. In the final layout the
-       record's hold column keeps over 300 ps, and sign-off's hold at
-       FF is +6.2 ps.
+       under which the four-lane ECO stops, as the settings and
+       specification 11.3 state. The derivative's ECO keeps a miss of
+       the floor as a figure and completes (L5). A hold check of the
+       registers below each change, with an undo on a miss, is not
+       built. In the final layout the record's hold column keeps over
+       300 ps, and sign-off's hold at FF is +6.2 ps. The leg was seen
+       to act once on a bad input: with a macro hold floor of 1,000 ps
+       the derivative's ECO undid 11 of 20 resizes behind macros and
+       kept two for slew. At 5 ps the derivative's macro pins keep
+       391 ps or more at FF, so the leg does not act there, and its ECO
+       ends with +7.7 ps of hold at FF in the flow.
      - the ECO's hold floor and sign-off's hold at SS and FF in both
-       grades, run 032
+       grades, run 032; the derivative's ECO trial with
+       ``tests/cases/2lane/eco_macro_hold_floor.tcl``
    * - DR93
      - The cells behind a macro are found only through its clock pin,
        its worst write register and its read registers. In trial c9's
@@ -1728,7 +1743,13 @@ their fixes.
      - Open. The set behind a macro from every startpoint of its input
        paths, with the failure charged to every changed cell on the
        failing macro's chains, is not built. Every macro's halves are
-       judged after routing by the macro halves check.
+       judged after routing by the macro halves check. The derivative's
+       macros do not need it, since the halves behind its changed cells
+       keep at least 87.6 ps on the write side and 36.3 ps on the read
+       side. The input load that is not charged shows on its trunk:
+       ``clkbuf_1_0__f_clk_core`` went from BUFx12 to BUFx24 in round
+       1 and took ``clknet_0_clk_core`` from 37.2 to 40.7 ps on the
+       routes of finishing.
      - the macro halves check and ``reports/clock_cell_changes.txt``,
        run 032
    * - DR94
@@ -1749,7 +1770,12 @@ their fixes.
        clock tree check on sign-off's parasitics fails on any pin over
        50 ps at SS. In the final layout no change was undone, and the
        flow's worst tree pin, 44.5 ps, stays over the ECO's aim, where
-       the check reads 44.9 ps.
+       the check reads 44.9 ps. On the derivative no change was undone
+       at the normal floors, so the undo against 50 ps did not arise.
+       Its worst tree pin ends at 51.9 ps behind a BUFx24, which no
+       undo or new lead can mend, and its ECO keeps a clock pin between
+       50 and 60 ps as a figure for the clock tree check, instead of
+       failing.
      - the clock tree check and ``reports/clock_cell_changes.txt``,
        run 032
    * - DR95
@@ -1788,14 +1814,25 @@ their fixes.
        one path per endpoint hides the second paths of endpoints
        already under the margin.
      - medium
-     - Open. A comparison of the endpoint slacks before and after each
-       batch, and a last check after the loop, are not built. On the
-       layout of record the flow reads +23.0 ps of setup at SS after
-       the recovery, against +23.8 ps before it, so no endpoint ends
-       under the ECO's margin there, but no endpoint was compared with
-       its slack before the recovery. Sign-off reads +25.7 ps at SS at
-       1.2 GHz.
-     - trial E, run 031; sign-off's setup in both grades, run 032
+     - Fixed for the derivative in b9ceb7a, open for the four-lane
+       block, whose layout of record keeps the earlier check. Each
+       batch is judged on every endpoint under the setup margin at SS
+       or under the hold floor at SS and FF, against its slack before
+       the batch. The cells on the path of an endpoint that the batch
+       takes under its goal, or makes worse there, and the cells that
+       load that path's nets take SLVT back, and a batch that still
+       loses an endpoint is undone and tried again in halves down to
+       12 cells. On the derivative's finished layout the earlier check
+       took setup from 34.3 to 23.6 ps and the FF hold endpoint under
+       the floor from 3.6 to 3.5 ps, and the endpoint check took setup
+       to 23.0 ps with that hold unchanged. In the derivative's ECO it
+       took setup from 28.2 to 23.3 ps, the SLVT share from 17.7 to
+       4.3 % and the leakage at TT from 125.0 to 60.6 uW. On the
+       four-lane layout of record the flow reads +23.0 ps of setup at
+       SS after the recovery, against +23.8 ps before it, and sign-off
+       reads +25.7 ps at SS at 1.2 GHz.
+     - trial E, run 031; sign-off's setup in both grades, run 032; the
+       derivative's ECO runs
    * - DR97
      - The TT leakage figure averaged every ``leakage_power`` group,
        and the ASAP7 TT libraries list each state twice, once for
