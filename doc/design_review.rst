@@ -1722,7 +1722,7 @@ their fixes.
        built. In the final layout the record's hold column keeps over
        300 ps, and sign-off's hold at FF is +6.2 ps. The leg was seen
        to act once on a bad input: with a macro hold floor of 1,000 ps
-       the derivative's ECO undid 11 of 20 resizes behind macros and
+       the derivative's ECO undid 11 of its 20 clock cell resizes and
        kept two for slew. At 5 ps the derivative's macro pins keep
        391 ps or more at FF, so the leg does not act there, and its ECO
        ends with +7.7 ps of hold at FF in the flow.
