@@ -196,11 +196,11 @@ figure, stopped on ``clkbuf_1_0__f_clk_core/A`` at 52.5 ps and
 ``clkbuf_2_1__f_clk_core/A`` at 53.2 ps.
 
 The trial file ``tests/cases/2lane/eco_hold_floor_over.tcl`` sets the
-hold floor to 12 ps, over the repair margin of 8 ps. At commit 719714c
+hold floor to 12 ps, over the repair margin of 8 ps. At commit 171be6d
 the ECO kept the miss and completed through the GDS and the picture::
 
     eco: hold floor miss, 21.7 ps at SS and 7.8 ps at FF, under the floor of 12 ps
-    wrote build/2lane/trial-floor/final.gds: 176 cell layouts, macros fakeram_256x64, fakeram7_256x32 as empty cells
+    wrote build/2lane/trial-floor/final.gds: 181 cell layouts, macros fakeram_256x64, fakeram7_256x32 as empty cells
     wrote build/2lane/trial-floor/layout.png
 
 The trial file ``tests/cases/2lane/eco_macro_hold_floor.tcl`` raises
