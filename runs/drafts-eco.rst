@@ -49,11 +49,13 @@ listed.
 Each round now gives region area back after its own hold repair, so
 the hold cells of the round are counted. No setup repair follows the
 recovery there. With the recovery's margin of 20 ps, run 1 ended at
-+3.1 ps of setup at SS, and the worst path held six cells that the
-recovery had sized down (``_50001_`` from AO221x2 to AO221x1 on a
-19.4 fF net costs that path 64 ps). The derivative's recovery therefore
-keeps 40 ps at each output, skips a size-down that costs its output more
-than 10 ps, and undoes one that takes the hold of its output, or of the
++3.1 ps of setup at SS, its worst path through ``_39870_``, sized from
+INVx4 to INVx1 and driving 23.3 fF at 254 ps of slew. With 40 ps, run 2
+ended at +20.9 ps, and its worst path held six cells that the recovery
+had sized down (``_50001_`` from AO221x2 to AO221x1 on a 19.4 fF net
+costs that path 64 ps). The derivative's recovery therefore keeps 40 ps
+at each output, skips a size-down that costs its output more than
+10 ps, and undoes one that takes the hold of its output, or of the
 drivers of its inputs, under the 8 ps repair margin.
 
 The leakage recovery judges each batch of SLVT to LVT swaps on every
@@ -66,10 +68,10 @@ to 12 cells.
 
 Four of the first six runs, the trials included, stopped on one clock
 pin at 50.6 to 53.2 ps, over the tree's own aim of 50 ps, which the
-flow sets on the clock paths. The derivative now keeps such a pin as a figure
-(``tree_aim_misses``) where no pin is over the sign-off bar of 60 ps
-and no other pin misses a limit, and the clock tree check on sign-off's
-parasitics is the check that fails on it.
+flow sets on the clock paths. The derivative now keeps such a pin as a
+figure (``tree_aim_misses``) where no pin is over the sign-off bar of
+60 ps and no other pin misses a limit, and the clock tree check on
+sign-off's parasitics is the check that fails on it.
 
 
 2 Runs
@@ -149,17 +151,14 @@ The leakage step alone was run twice on the finished layout, with the
 earlier check of the failing paths and with the endpoint check, and it
 ran in every ECO run. Its figures are given below.
 
-=================================  =======  =======  ======  ======  ======  =========
-Case                               Setup    Hold FF  Swaps   Batches SLVT %  TT uW
-                                   ps       ps               undone
-=================================  =======  =======  ======  ======  ======  =========
-Finishing, failing paths alone     34.3 to  3.6 to   4,834   -       17.8 to 129.3 to
-                                   23.6     3.5                      3.3     57.2
-Finishing, every endpoint          34.3 to  3.6 to   4,876   12      17.8 to 129.3 to
-                                   23.0     3.6                      3.2     56.6
-ECO run 5, every endpoint          28.2 to  7.8 to   4,510   0       17.7 to 125.0 to
-                                   23.3     7.7                      4.3     60.6
-=================================  =======  =======  ======  ======  ======  =========
+================================  ============  ==========  =====  =======  ===========  ===============
+Case                              Setup ps      Hold FF ps  Swaps  Batches  SLVT %       Leakage TT uW
+                                                                   undone
+================================  ============  ==========  =====  =======  ===========  ===============
+Finishing, failing paths alone    34.3 to 23.6  3.6 to 3.5  4,834  -        17.8 to 3.3  129.3 to 57.2
+Finishing, every endpoint         34.3 to 23.0  3.6 to 3.6  4,876  12       17.8 to 3.2  129.3 to 56.6
+ECO run 5, every endpoint         28.2 to 23.3  7.8 to 7.7  4,510  0        17.7 to 4.3  125.0 to 60.6
+================================  ============  ==========  =====  =======  ===========  ===============
 
 On the finished layout the earlier check made the FF hold endpoint that
 was already under the floor worse (3.6 to 3.5 ps), which the endpoint
@@ -227,14 +226,14 @@ The review's open clock findings were read against run 5's final
 layout, in which four tree nets stay over the ECO's aim of 42.5 ps,
 each driven by a BUFx24, the largest size.
 
-==============================  ===========  ======  ==========================
-Net                             Pin ps at SS  Loads   Farthest load from driver
-==============================  ===========  ======  ==========================
-``clknet_1_0__f_clk_core``      51.9         4       57.8 um
-``clknet_0__07019_``            47.6         4       66.9 um
-``clknet_0_clk_core``           45.6         1       82.1 um
-``clknet_leaf_8_clk_core``      42.5         6       34.3 um
-==============================  ===========  ======  ==========================
+==========================  ============  =====  ==========================
+Net                         Pin ps at SS  Loads  Farthest load from driver
+==========================  ============  =====  ==========================
+``clknet_1_0__f_clk_core``  51.9          4      57.8 um
+``clknet_0__07019_``        47.6          4      66.9 um
+``clknet_0_clk_core``       45.6          1      82.1 um
+``clknet_leaf_8_clk_core``  42.5          6      34.3 um
+==========================  ============  =====  ==========================
 
 The worst pin comes from the ECO itself. With the routes of finishing,
 ``clkbuf_0_clk_core`` and ``clkbuf_1_0__f_clk_core`` at BUFx24 give the
