@@ -78,7 +78,11 @@ sign-off's parasitics is the check that fails on it.
 ======
 
 The runs on the finished layout are listed below, with the 037 trial of
-the earlier code for comparison. The densities are those of the west
+the earlier code for comparison. The row of the four-lane switches is
+the ECO of 349484c, and this branch's ECO with every switch at its
+four-lane value, on the same layout: both wrote the same ``final.def``
+(md5 1819723c...) and ``final.v``, and they give run 037's trial to the
+tenth of a ps. The densities are those of the west
 strip, the middle band and the north-east, against budgets of 70 %.
 
 ======================  =======  =====  =====  =====  =====  ==================  ===============================
@@ -87,6 +91,8 @@ Run                     Commit   Setup  Hold   Hold   Tree   Strip / band / NE  
 ======================  =======  =====  =====  =====  =====  ==================  ===============================
 Finishing (run 037)     -        +34.3  +13.8  +3.6   50.4   73.2 / 71.7 / 70.8  -
 ECO trial (run 037)     -        +10.0  +14.3  +5.7   -      39.7, 32.4, 3.9     stopped on the hold floor
+                                                             um2 over
+Four-lane switches      349484c  +10.0  +14.3  +5.7   48.1   39.7, 32.4, 3.9     stopped on the hold floor
                                                              um2 over
 1                       b9ceb7a  +3.1   +17.8  +7.7   49.3   73.4 / 71.1 / 70.3  completed
 2                       473e93a  +20.9  +17.0  +7.2   48.3   73.4 / 71.2 / 70.3  completed
@@ -251,9 +257,11 @@ and 391.3 ps of hold at FF, and no change was undone.
 6 Not run or open
 =================
 
-* The four-lane block was not built again. Its final DEF is held to
-  release 1.6's by the settings at 0 alone, and ``make layout`` at the
-  four-lane level must still show md5 54b32a31.
+* The four-lane block was not built again. With the four-lane values
+  of the switches, this branch's ECO and that of 349484c wrote the same
+  final DEF on the derivative's finished layout, which shows the code
+  path kept, but ``make layout`` at the four-lane level must still show
+  md5 54b32a31.
 * Sign-off, the clock tree check, the macro halves check and the other
   own checks were not run on the ECO's layout. With the flow's gap of
   about 7 ps, the clock tree check is expected to fail at about 59 ps.
