@@ -1827,8 +1827,11 @@ their fixes.
        the floor from 3.6 to 3.5 ps, and the endpoint check took setup
        to 23.0 ps with that hold unchanged. In the derivative's ECO it
        took setup from 28.2 to 23.3 ps, the SLVT share from 17.7 to
-       4.3 % and the leakage at TT from 125.0 to 60.6 uW. On the
-       four-lane layout of record the flow reads +23.0 ps of setup at
+       4.3 % and the leakage at TT from 125.0 to 60.6 uW. Run 037's
+       figure of +25.1 to +10.0 ps for the recovery was the drift of
+       its last ECO round from the estimate to the routed layout: run
+       again, that trial reads +10.0 ps before the recovery as well.
+       On the four-lane layout of record the flow reads +23.0 ps of setup at
        SS after the recovery, against +23.8 ps before it, and sign-off
        reads +25.7 ps at SS at 1.2 GHz.
      - trial E, run 031; sign-off's setup in both grades, run 032; the

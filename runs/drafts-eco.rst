@@ -168,7 +168,14 @@ ECO run 5, every endpoint         28.2 to 23.3  7.8 to 7.7  4,510  0        17.7
 
 On the finished layout the earlier check made the FF hold endpoint that
 was already under the floor worse (3.6 to 3.5 ps), which the endpoint
-check does not allow. In run 5 the recovery saved 64.4 uW of the
+check does not allow. The 15 ps that run 037 charged to the leakage
+recovery in its ECO trial (+25.1 to +10.0 ps) were not the recovery's.
+Run again with the four-lane switches, that trial reads +10.0 ps in
+round 3's own figures, after its routing and before the recovery, and
++10.0 ps after it. The +25.1 ps is the estimate that round 3 printed
+after its threshold swaps, before its setup and hold repair and the
+routing, so the loss is the drift from the estimate to the routed
+layout, which section 1 meets in the region recovery as well. In run 5 the recovery saved 64.4 uW of the
 standard cells' leakage at TT (52 %) and left setup 0.3 ps over the
 ECO's margin. The step takes about 15 s.
 

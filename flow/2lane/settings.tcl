@@ -444,8 +444,9 @@ set eco_record_tree_misses     1
 set region_recovery_after_hold 1
 # Each batch of the leakage recovery is judged on every endpoint's setup
 # at SS and hold at SS and FF against its slack before the batch, since
-# the failing paths alone miss the side loads (setup fell from 25.1 to
-# 10.0 ps in a trial).
+# the failing paths alone miss the side loads. On the finished layout
+# they let the hold at FF that was already under the floor fall from
+# 3.6 to 3.5 ps.
 set leakage_endpoint_check     1
 
 # Trials ---------------------------------------------------------------
