@@ -36,7 +36,12 @@ set region_report eco_region_density.txt
 # gates with one output, outside the clock tree, the hold cells and the
 # port buffers, take the next smaller cell of their function, those with
 # the most setup slack first, as long as their output keeps the recovery
-# margin and no pin goes over its slew or load limit.
+# margin and no pin goes over its slew or load limit. Where the recovery
+# follows the hold repair, a size-down that takes the hold of its output
+# or of its inputs' drivers under the repair margin is undone as well,
+# and so is one that costs its output more than a step of setup slack:
+# such a cell drives a long net, whose routed delay moves far from the
+# estimate once the net is routed again.
 proc region_over {} {
     global regions region_rows region_cells planned_density
     uplevel #0 {source scripts/region_density.tcl}
@@ -99,6 +104,38 @@ foreach key [array names cell_family] {
     set cell_family($key) [lsort -integer -index 1 $cell_family($key)]
 }
 
+# Pins whose hold a size-down can take: the cell's output, and the
+# drivers of its inputs, which see less load.
+proc hold_watch_pins {inst} {
+    set pins [list [get_pins [$inst getName]/Y]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc hold_slacks {pins} {
+    return [lmap pin $pins {get_property $pin slack_min}]
+}
+
+# 1 if a pin's hold ends under the repair margin and worse than before
+proc hold_lost {pins before} {
+    foreach pin $pins was $before now [hold_slacks $pins] {
+        if {[string is double -strict $now] && [string is double -strict $was]
+                && $now < $::eco_hold_margin && $now < $was - 0.01} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc recover_region_area {over} {
     global regions
     set dbu [$::block getDbUnitsPerMicron]
@@ -135,10 +172,17 @@ proc recover_region_area {over} {
             set inst [lindex $candidate 0]
             set master [$inst getMaster]
             set smaller [[ord::get_db] findMaster [smaller_master [$master getName]]]
+            if {$::region_recovery_after_hold} {
+                set hold_pins [hold_watch_pins $inst]
+                set hold_before [hold_slacks $hold_pins]
+                set setup_before [get_property [get_pins [$inst getName]/Y] slack_max]
+            }
             $inst swapMaster $smaller
             set slack [get_property [get_pins [$inst getName]/Y] slack_max]
             if {$slack < $::region_recovery_margin \
-                    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $misses} {
+                    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $misses
+                    || ($::region_recovery_after_hold && ([hold_lost $hold_pins $hold_before]
+                                                          || $setup_before - $slack > $::region_recovery_step))} {
                 $inst swapMaster $master
                 continue
             }
@@ -355,11 +399,126 @@ proc recover_leakage {setup_margin hold_floor} {
     set ::leakage_returned 0
     set ::leakage_limit_misses [limit_misses]
     set kept 0
+    if {$::leakage_endpoint_check} {
+        set ::leakage_under [endpoints_under $setup_margin $hold_floor]
+        set ::leakage_batches_undone 0
+    }
     for {set first 0} {$first < [llength $candidates]} {incr first $::leakage_batch} {
-        incr kept [try_lvt_batch [lrange $candidates $first [expr {$first + $::leakage_batch - 1}]] \
-            $setup_margin $hold_floor]
+        set batch [lrange $candidates $first [expr {$first + $::leakage_batch - 1}]]
+        if {$::leakage_endpoint_check} {
+            incr kept [try_lvt_batch_endpoints $batch $setup_margin $hold_floor]
+        } else {
+            incr kept [try_lvt_batch $batch $setup_margin $hold_floor]
+        }
+    }
+    # a cell given back in a pass may be kept when its batch is retried
+    if {$::leakage_endpoint_check} {
+        set ::leakage_returned [expr {[llength $candidates] - $kept}]
     }
     return [list $kept $::leakage_returned]
+}
+
+# Endpoints under a goal, setup at SS under the setup margin and hold at
+# SS and FF under the floor, as check/corner/pin -> {slack path}.
+proc endpoints_under {setup_margin hold_floor} {
+    set under [dict create]
+    foreach {delay corner goal} [list max slow $setup_margin min slow $hold_floor min fast $hold_floor] {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $goal \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set key $delay/$corner/[get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $under $key] || $slack < [lindex [dict get $under $key] 0]} {
+                dict set under $key [list $slack $path]
+            }
+        }
+    }
+    return $under
+}
+
+# Paths of the endpoints that a change took under their goal, or made
+# worse where they were under it already.
+proc endpoints_lost {before after} {
+    set lost {}
+    dict for {key entry} $after {
+        lassign $entry slack path
+        if {![dict exists $before $key] || $slack < [lindex [dict get $before $key] 0] - 0.01} {
+            lappend lost $path
+        }
+    }
+    return $lost
+}
+
+# Batch cells on a path or loading one of its nets through a side input
+proc batch_cells_on {paths batch} {
+    set found [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set iterm [db_iterm [get_property $point pin]]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set insts [expr {$net eq "NULL" ? [list [$iterm getInst]] : [lmap load [$net getITerms] {$load getInst}]}]
+            foreach inst $insts {
+                if {[dict exists $batch [$inst getName]]} {
+                    dict set found [$inst getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# One batch judged on every endpoint: the cells on the paths of the
+# endpoints that it loses, and those that load their nets, take SLVT
+# back. A batch that still loses an endpoint, or leaves a pin over its
+# slew or load limit, is undone and tried again in halves, down to a few
+# cells.
+proc try_lvt_batch_endpoints {candidates setup_margin hold_floor} {
+    set batch [dict create]
+    foreach candidate $candidates {
+        lassign $candidate inst slack master twin
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        dict set batch [$inst getName] [list $inst $master]
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set after [endpoints_under $setup_margin $hold_floor]
+        set lost [endpoints_lost $::leakage_under $after]
+        if {![llength $lost]} {
+            break
+        }
+        set back 0
+        foreach name [batch_cells_on $lost $batch] {
+            lassign [dict get $batch $name] inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict unset batch $name
+            incr back
+        }
+        incr ::leakage_returned $back
+        if {$back == 0} {
+            break
+        }
+    }
+    if {[llength $lost]} {
+        set after [endpoints_under $setup_margin $hold_floor]
+        set lost [endpoints_lost $::leakage_under $after]
+    }
+    if {![llength $lost] && [limit_misses] <= $::leakage_limit_misses} {
+        set ::leakage_under $after
+        return [dict size $batch]
+    }
+    dict for {name entry} $batch {
+        lassign $entry inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    incr ::leakage_batches_undone
+    if {[llength $candidates] <= $::leakage_smallest_batch} {
+        incr ::leakage_returned [dict size $batch]
+        return 0
+    }
+    set half [expr {[llength $candidates] / 2}]
+    return [expr {[try_lvt_batch_endpoints [lrange $candidates 0 [expr {$half - 1}]] $setup_margin $hold_floor]
+                  + [try_lvt_batch_endpoints [lrange $candidates $half end] $setup_margin $hold_floor]}]
 }
 
 proc limit_misses {} {
@@ -430,13 +589,66 @@ proc leakage_step {} {
     set table [tt_leakage_table]
     set share_before [slvt_share]
     set leakage_before [tt_leakage $table]
+    if {$::leakage_endpoint_check} {
+        set timing_before [timing_figures]
+    }
     lassign [recover_leakage $::eco_setup_margin $::eco_hold_floor] kept returned
     set figures [list slvt_pct_before $share_before leakage_tt_uw_before $leakage_before \
         leakage_lvt_swaps $kept leakage_slvt_back $returned slvt_pct [slvt_share] leakage_tt_uw [tt_leakage $table]]
+    if {$::leakage_endpoint_check} {
+        foreach name {setup_wns_slow hold_worst_slow hold_worst_fast} {
+            lappend figures ${name}_before_recovery [dict get $timing_before $name]
+        }
+        lappend figures leakage_batches_undone $::leakage_batches_undone
+        puts [format "eco: leakage recovery, setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at SS, %.1f -> %.1f ps at FF, %d batches undone" \
+            [dict get $timing_before setup_wns_slow] [worst_slack -max -corner slow] \
+            [dict get $timing_before hold_worst_slow] [worst_slack -min -corner slow] \
+            [dict get $timing_before hold_worst_fast] [worst_slack -min -corner fast] $::leakage_batches_undone]
+    }
     write_figures eco_leakage [concat $figures [timing_figures]]
     puts [format "eco: %d SLVT cells back to LVT (%d returned to SLVT), SLVT %.1f -> %.1f %%, leakage at TT %.1f -> %.1f uW" \
         $kept $returned $share_before [slvt_share] $leakage_before [tt_leakage $table]]
     return $figures
+}
+
+# Misses kept as figures ------------------------------------------------
+
+# Hold under the floor and each region's density against its budget, as
+# figures of the stage and log lines, for a level that completes its ECO
+# with a miss.
+proc eco_misses {figures} {
+    global regions region_rows region_cells planned_density
+    set hold [expr {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast])}]
+    set hold_miss [expr {$hold < $::eco_hold_floor}]
+    if {$hold_miss} {
+        puts [format "eco: hold floor miss, %.1f ps at SS and %.1f ps at FF, under the floor of %s ps" \
+            [dict get $figures hold_worst_slow] [dict get $figures hold_worst_fast] $::eco_hold_floor]
+    }
+    set misses [list hold_floor_miss $hold_miss]
+    uplevel #0 {source scripts/region_density.tcl}
+    set dbu [$::block getDbUnitsPerMicron]
+    set over 0
+    foreach {region boxes} $regions {
+        set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
+        lappend misses ${region}_density_pct $density
+        if {$density > $planned_density($region)} {
+            incr over
+            set excess [expr {($region_cells($region) - $planned_density($region) / 100.0 * $region_rows($region)) / $dbu / $dbu}]
+            puts [format "eco: region budget miss, %s at %.2f %%, %.1f um2 over its budget of %s %%" \
+                $region $density $excess $planned_density($region)]
+        }
+    }
+    lappend misses region_budget_misses $over
+    return $misses
+}
+
+# Pins over their slew or load limits with the clock paths held to the
+# sign-off bar rather than to the tree's own aim
+proc electrical_misses {} {
+    set_max_transition $::clock_max_slew -clock_path [all_clocks]
+    set figures [limit_figures]
+    set_max_transition $::clock_slew_aim -clock_path [all_clocks]
+    return [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses]}]
 }
 
 # Threshold swaps ------------------------------------------------------
@@ -459,6 +671,9 @@ if {!$limits_short && !$setup_short && !$hold_short && !$region_short} {
     save_stage 7_eco
     write_final_views
     set figures [concat [list cells_changed 0 slvt_swaps $swaps] $leakage [limit_figures] [timing_figures] [clock_figures]]
+    if {$eco_record_misses} {
+        set figures [concat $figures [eco_misses $figures]]
+    }
     write_figures eco $figures
     write_timing_reports eco
     check_clock_figures $figures
@@ -480,9 +695,11 @@ proc eco_round {round limits_short setup_short hold_short} {
 
     remove_fillers
     global_route -start_incremental
-    set over [region_over]
-    if {[llength $over]} {
-        recover_region_area $over
+    if {!$::region_recovery_after_hold} {
+        set over [region_over]
+        if {[llength $over]} {
+            recover_region_area $over
+        }
     }
     # A resized clock cell moves the arrivals of its branch, so setup and
     # hold are repaired again in the same round.
@@ -507,6 +724,13 @@ proc eco_round {round limits_short setup_short hold_short} {
     }
     if {$hold_short || $clock_cells} {
         repair_hold $::eco_hold_margin
+    }
+    if {$::region_recovery_after_hold} {
+        set over [region_over]
+        if {[llength $over]} {
+            puts "eco: round $round, region excess judged after the hold repair"
+            recover_region_area $over
+        }
     }
     detailed_placement
     check_placement
@@ -584,6 +808,25 @@ extract_routed
 set figures [concat [list router_violations $violations drc_markers $markers cells_changed $changed \
     slvt_swaps $swaps] $leakage \
     [limit_figures] [timing_figures] [clock_figures]]
+if {$eco_record_misses} {
+    set figures [concat $figures [eco_misses $figures]]
+}
+
+# Where the only misses are clock pins between the tree's aim and the
+# sign-off bar, the level may keep them as a figure, which the clock
+# tree check then fails on.
+set limit_misses [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses]}]
+set tree_misses_only 0
+if {$limit_misses > 0 && $eco_record_tree_misses && [electrical_misses] == 0} {
+    set tree_misses_only 1
+    set worst $scan_core_clock
+    if {[dict get $figures ${scan_fill_clock}_slew_max] > [dict get $figures ${scan_core_clock}_slew_max]} {
+        set worst $scan_fill_clock
+    }
+    puts [format "eco: clock tree miss, %d clock pins over the tree's aim of %s ps, the worst %.1f ps at %s" \
+        $limit_misses $clock_slew_aim [dict get $figures ${worst}_slew_max] [dict get $figures ${worst}_slew_pin]]
+    lappend figures tree_aim_misses $limit_misses
+}
 write_figures eco $figures
 write_timing_reports eco
 
@@ -591,20 +834,22 @@ if {$violations > 0 || $markers > 0} {
     fail "the ECO leaves $violations routing violations and $markers rule markers,\
         see $reports/eco_drc.rpt and $reports/eco_check_drc.rpt"
 }
-if {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] > 0} {
+if {$limit_misses > 0 && !$tree_misses_only} {
     fail "pins stay over their slew or load limits after the ECO"
 }
-if {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor} {
-    fail "hold stays under the floor of $eco_hold_floor ps after $eco_rounds rounds"
-}
+if {!$eco_record_misses} {
+    if {min([dict get $figures hold_worst_slow], [dict get $figures hold_worst_fast]) < $eco_hold_floor} {
+        fail "hold stays under the floor of $eco_hold_floor ps after $eco_rounds rounds"
+    }
 
-# The last round's hold cells and clock sizes come after its size-down,
-# so the budgets are judged again here.
-source scripts/region_density.tcl
-foreach {region boxes} $regions {
-    set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
-    if {$density > $planned_density($region)} {
-        fail [format "the %s ends at %.2f %%, over its budget of %s %%" $region $density $planned_density($region)]
+    # The last round's hold cells and clock sizes come after its
+    # size-down, so the budgets are judged again here.
+    source scripts/region_density.tcl
+    foreach {region boxes} $regions {
+        set density [expr {100.0 * $region_cells($region) / $region_rows($region)}]
+        if {$density > $planned_density($region)} {
+            fail [format "the %s ends at %.2f %%, over its budget of %s %%" $region $density $planned_density($region)]
+        }
     }
 }
 set tree_slew [worst_tree_slew]

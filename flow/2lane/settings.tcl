@@ -442,9 +442,40 @@ set leakage_slack_room     5
 set leakage_batch          1500
 set leakage_smallest_batch 12
 # A region over its budget less this room, in points, gives area back
-# from cells whose output keeps this setup slack, ps
+# from cells whose output keeps this setup slack, ps. No setup repair
+# follows the recovery once it comes after the hold repair, and in a
+# trial with 20 ps the routed paths through its cells ended 17 ps under
+# the estimate that it judged them at (+3.1 ps at SS), so the margin is
+# the ECO's setup margin plus that drift.
 set region_recovery_room   0.1
-set region_recovery_margin 20
+set region_recovery_margin 40
+# ps of setup slack that one size-down may cost its output after the
+# hold repair. AO221x2 to x1 on a 19 fF net cost 64 ps there, and such
+# cells took the routed paths of a trial ECO 20 ps under the estimate.
+set region_recovery_step   10
+# A region over its budget, or hold under the floor, is kept as a figure
+# of the stage, which then completes, so that the views, sign-off and
+# the own checks show the miss. Routing, rule, slew and load misses
+# still fail the stage.
+set eco_record_misses          1
+# The ECO routes the nets of every resized tree cell again. In trials
+# that took a trunk net about 10 ps over its finishing route, with its
+# driver at the largest size, and stopped four of six runs on one clock
+# pin at 50.6 to 53.2 ps. A clock pin between the tree's aim of 50 ps
+# and the sign-off bar of 60 ps is kept as a figure for the clock tree
+# check, as a region miss is. Every other slew or load miss fails.
+set eco_record_tree_misses     1
+# The hold cells of each round go mostly into the west strip's shift
+# paths, so the round's excess is judged and given back after its hold
+# repair, and a size-down that takes a pin's hold under the repair
+# margin is undone.
+set region_recovery_after_hold 1
+# Each batch of the leakage recovery is judged on every endpoint's setup
+# at SS and hold at SS and FF against its slack before the batch, since
+# the failing paths alone miss the side loads. On the finished layout
+# they let the hold at FF that was already under the floor fall from
+# 3.6 to 3.5 ps.
+set leakage_endpoint_check     1
 
 # Trials ---------------------------------------------------------------
 
