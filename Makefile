@@ -31,8 +31,8 @@ level_grades.chroma_sampler_2lane      := 1050
 level_layout_grade.chroma_sampler      := 1200
 level_layout_grade.chroma_sampler_2lane := 1050
 # The derivative's layout ends with its ECO, which keeps a region or
-# hold floor miss as a figure and completes. Its hand-off views are not
-# yet listed.
+# hold floor miss as a figure and completes. Each level's hand-off
+# views go to a folder of its own.
 level_layout_end.chroma_sampler        := eco
 level_layout_end.chroma_sampler_2lane  := eco
 level_views.chroma_sampler             := views

@@ -1728,7 +1728,7 @@ their fixes.
        ends with +7.7 ps of hold at FF in the flow.
      - the ECO's hold floor and sign-off's hold at SS and FF in both
        grades, run 032; the derivative's ECO trial with
-       ``tests/cases/2lane/eco_macro_hold_floor.tcl``
+       ``flow/2lane/trials/eco_macro_hold_floor.tcl``
    * - DR93
      - The cells behind a macro are found only through its clock pin,
        its worst write register and its read registers. In trial c9's

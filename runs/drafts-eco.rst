@@ -183,7 +183,7 @@ ECO's margin. The step takes about 15 s.
 4 Forced misses
 ===============
 
-The trial file ``tests/cases/2lane/eco_region_over.tcl`` sets the
+The trial file ``flow/2lane/trials/eco_region_over.tcl`` sets the
 channels' budget to 50 %, far under their 66 %. With it the ECO at
 commit d00159d completed through ``final.def``, ``final.gds`` and
 ``layout.png``::
@@ -195,7 +195,7 @@ commit d00159d completed through ``final.def``, ``final.gds`` and
 The utilisation check, run by make on that DEF with the same trial file
 (``make check-utilisation LEVEL=chroma_sampler_2lane
 FINAL_DEF=build/2lane/trial-region/final.def
-LAYOUT_TRIAL=tests/cases/2lane/eco_region_over.tcl``), failed::
+LAYOUT_TRIAL=flow/2lane/trials/eco_region_over.tcl``), failed::
 
     utilisation: FAIL, placed channels at 62.9 %, budget 50 %; final west_strip at 73.5 %, budget 70 %; final channels at 66.1 %, budget 50 %; final middle_band at 71.5 %, budget 70 %; final north_east at 70.5 %, budget 70 %; utilisation placed 55.3 % (5090 of 9208 um2; west_strip 65.7 %, channels 62.9 %, middle_band 69.6 %, north_east 66.9 %, south_east 65.7 %); final 58.0 % (5343 of 9208 um2; west_strip 73.5 %, channels 66.1 %, middle_band 71.5 %, north_east 70.5 %, south_east 67.3 %), starting 46.0 %
 
@@ -207,7 +207,7 @@ Two earlier runs of the same trial, before the tree pins were kept as a
 figure, stopped on ``clkbuf_1_0__f_clk_core/A`` at 52.5 ps and
 ``clkbuf_2_1__f_clk_core/A`` at 53.2 ps.
 
-The trial file ``tests/cases/2lane/eco_hold_floor_over.tcl`` sets the
+The trial file ``flow/2lane/trials/eco_hold_floor_over.tcl`` sets the
 hold floor to 12 ps, over the repair margin of 8 ps. At commit 171be6d
 the ECO kept the miss and completed through the GDS and the picture::
 
@@ -215,7 +215,7 @@ the ECO kept the miss and completed through the GDS and the picture::
     wrote build/2lane/trial-floor/final.gds: 181 cell layouts, macros fakeram_256x64, fakeram7_256x32 as empty cells
     wrote build/2lane/trial-floor/layout.png
 
-The trial file ``tests/cases/2lane/eco_macro_hold_floor.tcl`` raises
+The trial file ``flow/2lane/trials/eco_macro_hold_floor.tcl`` raises
 the macro hold floor of the clock cell check to 1,000 ps, over every
 macro's hold at FF (391 to 428 ps). At commit c60112b the check undid 4 of 11
 resizes in round 1, 4 of 6 in round 2 and 3 of 3 in round 3, and kept
