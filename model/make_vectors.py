@@ -17,6 +17,7 @@ their own folder and their header names the --lanes option.
 """
 
 import argparse
+import copy
 import random
 import sys
 from fractions import Fraction
@@ -866,6 +867,147 @@ def matrix_digit_cases(vectors):
                     vectors.pixel(**term_pixel(vectors, term, bound))
 
 
+# -- lanes.vec ------------------------------------------------------------
+
+FILLED_LINES = range(64)
+FILLED_ROWS  = 16
+
+
+def lane_read(vectors, target, pattern, phase):
+    """Pixel in which the enabled lanes of pattern read entry phase of the target's copies.
+
+    For the vertical target the enabled lanes' row pairs read the entry,
+    and for the horizontal target the enabled lanes do. Every other phase
+    is random, and the window lies in the rows that the file fills.
+    """
+    rng = vectors.rng
+    enables = tuple(pattern >> lane & 1 for lane in range(vectors.lanes))
+    vertical = [rng.randrange(64) for _ in range(vectors.row_pairs)]
+    horizontal = [rng.randrange(64) for _ in range(vectors.lanes)]
+    for lane in range(vectors.lanes):
+        if not enables[lane]:
+            continue
+        if target == TARGET_VERTICAL:
+            vertical[lane // 2] = phase
+        else:
+            horizontal[lane] = phase
+    lumas = tuple(rng.randrange(1024) for _ in range(vectors.lanes))
+    word = pixel_request(rng.randrange(FILLED_ROWS - 3), rng.randrange(128), tuple(vertical), tuple(horizontal),
+                         lumas, enables)
+    return word | vectors.junk("pixel")
+
+
+def lane_words(model, word, packets):
+    """Result word of every lane after the packets, on a copy of the model."""
+    trial = copy.deepcopy(model)
+    for packet_word in packets:
+        trial.request(packet_word)
+    result = trial.request(word)
+    return [result >> (32 * lane) & 0xFFFFFFFF for lane in range(model.lanes)]
+
+
+def visible_taps(vectors, target, kernel_set, phase, word, earlier, before):
+    """Taps for the entry that change the result of every enabled lane of the pixel.
+
+    The packets in earlier are applied first, and every enabled lane's word
+    must then differ from each list of lane words in before. None if no
+    draw does so.
+    """
+    rng = vectors.rng
+    enabled = [lane for lane in range(vectors.lanes) if field(word, enable_bit(lane), 1)]
+    for _ in range(200):
+        taps = random_taps(rng)
+        packet_word = table_packet(target, kernel_set, phase, taps) | vectors.junk("table")
+        after = lane_words(vectors.model, word, earlier + [packet_word])
+        if all(after[lane] != words[lane] for lane in enabled for words in before):
+            return packet_word
+    return None
+
+
+def lane_case(vectors, target, pattern):
+    """Read, rewrite and read again, for one enable pattern and one table kind.
+
+    The read after each rewrite follows it in the next slot, and every
+    enabled lane's result differs from its result before the rewrite. Two
+    rewrites back to back are then read, of which the second holds, and a
+    write of the same phase in another set leaves the result as it was.
+    """
+    rng = vectors.rng
+    model = vectors.model
+    for _ in range(100):
+        kernel_set, phase = rng.randrange(4), rng.randrange(64)
+        other_sets = [rng.randrange(4), rng.randrange(4)]
+        vertical_set, horizontal_set = (kernel_set, other_sets[0]) if target == TARGET_VERTICAL else \
+                                       (other_sets[0], kernel_set)
+        siting = siting_packet(vertical_set, horizontal_set) | vectors.junk("siting")
+        word = lane_read(vectors, target, pattern, phase)
+        if not pattern:
+            first = table_packet(target, kernel_set, phase, random_taps(rng)) | vectors.junk("table")
+            second = [table_packet(target, kernel_set, phase, random_taps(rng)) | vectors.junk("table")
+                      for _ in range(2)]
+            break
+        start = lane_words(model, word, [siting])
+        first = visible_taps(vectors, target, kernel_set, phase, word, [siting], [start])
+        if first is None:
+            continue
+        after_first = lane_words(model, word, [siting, first])
+        held = table_packet(target, kernel_set, phase, random_taps(rng)) | vectors.junk("table")
+        after_held = lane_words(model, word, [siting, first, held])
+        last = visible_taps(vectors, target, kernel_set, phase, word, [siting, first, held],
+                            [after_first, after_held])
+        if last is not None:
+            second = [held, last]
+            break
+    else:
+        raise RuntimeError(f"no taps change every enabled lane of pattern {pattern:b}")
+
+    vectors.send(siting)
+    vectors.send(word)
+    vectors.send(first)
+    vectors.send(word)
+    for packet_word in second:
+        vectors.send(packet_word)
+    vectors.send(word)
+    other_set = (kernel_set + 1 + rng.randrange(3)) % 4
+    vectors.send(table_packet(target, other_set, phase, random_taps(rng)) | vectors.junk("table"))
+    vectors.send(word)
+
+
+def lanes_alone(seed, lanes=LANES):
+    vectors = VectorFile(seed, filler=True, lanes=lanes)
+    rng = vectors.rng
+
+    # The file writes every table entry, register and store word that it
+    # reads, so it can follow another file in one run.
+    vectors.comment("kernel sets: Catmull-Rom cosited, Catmull-Rom centered, B-spline, bilinear")
+    vectors.load_tables(standard_sets())
+
+    vectors.comment(f"random fill of store rows 0 to {FILLED_ROWS - 1}")
+    addresses = list(FILLED_LINES)
+    rng.shuffle(addresses)
+    for line_address in addresses:
+        vectors.line(line_address, random_word(rng))
+
+    vectors.comment("BT.2020 matrix, offsets 64 and 512, full clamp, clip flag mask clear")
+    for row, coefficients in enumerate(BT2020_MATRIX):
+        vectors.send(matrix_packet(row, coefficients, 0) | vectors.junk("matrix"))
+    vectors.send(offsets_packet(64, 512, 0, 1023) | vectors.junk("offsets"))
+    vectors.send(clip_packet(0) | vectors.junk("clip"))
+
+    # Each lane and row pair has a table copy of its own, so every enable
+    # pattern reads its copies alone after a rewrite.
+    patterns = [(target, pattern) for target in (TARGET_VERTICAL, TARGET_HORIZONTAL)
+                for pattern in range(1 << vectors.lanes)]
+    for round_number in range(64 >> vectors.lanes):
+        vectors.comment(f"round {round_number + 1}: every enable pattern reads a table entry, "
+                        "which is rewritten and read again")
+        rng.shuffle(patterns)
+        for target, pattern in patterns:
+            lane_case(vectors, target, pattern)
+
+    return vectors
+
+
 # -- Coverage -------------------------------------------------------------
 
 def coverage(text, lanes=LANES):
@@ -891,6 +1033,49 @@ def coverage(text, lanes=LANES):
     }
 
 
+def alone_after_rewrite(text, lanes=LANES):
+    """Reads of a rewritten table entry by one lane alone, by table kind and lane.
+
+    An entry is rewritten when it is written a second time or later, and
+    every copy of its kind then holds the new taps. A read counts for lane
+    L when L is the only enabled lane and its copy (the row pair's for the
+    vertical tables, the lane's for the horizontal ones) has not been read
+    at that entry by an enabled lane since the write.
+    """
+    writes = {}
+    unread = set()
+    vertical_set = horizontal_set = 0
+    counts = {TARGET_VERTICAL: [0] * lanes, TARGET_HORIZONTAL: [0] * lanes}
+    copies = {TARGET_VERTICAL: lanes // 2, TARGET_HORIZONTAL: lanes}
+    for line in text.splitlines():
+        if not line.startswith("R "):
+            continue
+        word = int(line[2:], 16)
+        kind, target = field(word, 0, 2), field(word, 2, 3)
+        if kind == 2 and target == 0:
+            vertical_set, horizontal_set = field(word, 5, 2), field(word, 7, 2)
+        elif kind == 2 and target in counts:
+            entry = (target, field(word, 5, 8))
+            writes[entry] = writes.get(entry, 0) + 1
+            for copy_index in range(copies[target]):
+                unread.discard(entry + (copy_index,))
+                if writes[entry] > 1:
+                    unread.add(entry + (copy_index,))
+        elif kind == 1:
+            enabled = [lane for lane in range(lanes) if field(word, enable_bit(lane), 1)]
+            reads = {}
+            for lane in enabled:
+                vertical = vertical_set << 6 | field(word, vertical_phase_low(lane // 2), 6)
+                horizontal = horizontal_set << 6 | field(word, horizontal_phase_low(lane), 6)
+                reads[lane] = [(TARGET_VERTICAL, vertical, lane // 2), (TARGET_HORIZONTAL, horizontal, lane)]
+            if len(enabled) == 1:
+                for read in reads[enabled[0]]:
+                    counts[read[0]][enabled[0]] += read in unread
+            for lane_reads in reads.values():
+                unread.difference_update(lane_reads)
+    return counts
+
+
 # -- Main -----------------------------------------------------------------
 
 FILES = [
@@ -898,6 +1083,7 @@ FILES = [
     ("config.vec",   config,   2),
     ("extremes.vec", extremes, 3),
     ("clip.vec",     clip,     4),
+    ("lanes.vec",    lanes_alone, 5),
 ]
 
 
@@ -922,6 +1108,10 @@ def main():
               f"{counts['patterns']:2} enable patterns  {counts['split']:3} split  "
               f"{counts['vertical_split']:3} distinct vertical phases  "
               f"{counts['horizontal_four']:3} distinct horizontal phases")
+        alone = alone_after_rewrite(text, lanes)
+        print(f"{'':8} alone after a rewrite, by lane: vertical "
+              f"{' '.join(str(count) for count in alone[TARGET_VERTICAL])}, horizontal "
+              f"{' '.join(str(count) for count in alone[TARGET_HORIZONTAL])}")
 
 
 if __name__ == "__main__":

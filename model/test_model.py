@@ -909,6 +909,49 @@ def test_clip_vectors_follow_another_file(lanes):
     assert replay(records("clip.vec", lanes), model)[1] == []
 
 
+# -- Lane vectors -----------------------------------------------------------------
+
+def table_write(word):
+    return field(word, 0, 2) == cs.KIND_PACKET and field(word, 2, 3) in (TARGET_VERTICAL, TARGET_HORIZONTAL)
+
+
+@pytest.mark.parametrize("lanes", LEVELS)
+def test_lane_vectors_read_every_copy_alone_after_a_rewrite(lanes):
+    alone = mv.alone_after_rewrite((mv.FOLDERS[lanes] / "lanes.vec").read_text(), lanes)
+    assert min(alone[TARGET_VERTICAL]) >= 8 and min(alone[TARGET_HORIZONTAL]) >= 8
+
+
+@pytest.mark.parametrize("lanes", LEVELS)
+def test_lane_vectors_show_every_rewrite_in_every_enabled_lane(lanes):
+    """A pixel read again after one or two table writes changes in every enabled lane."""
+    entries = results("lanes.vec", lanes)
+    seen = set()
+    for start, (word, result) in enumerate(entries):
+        if result is None:
+            continue
+        writes = 0
+        while start + 1 + writes < len(entries) and table_write(entries[start + 1 + writes][0]):
+            writes += 1
+        if writes not in (1, 2) or start + 1 + writes >= len(entries):
+            continue
+        again, later = entries[start + 1 + writes]
+        if again != word:
+            continue
+        written = entries[start + 1][0]
+        if field(written, 5, 8) != field(entries[start + writes][0], 5, 8):
+            continue
+        enabled = [index for index in range(lanes) if field(word, enable_bit(index), 1)]
+        target = field(written, 2, 3)
+        changed = [result >> 32 * index & LANE_MASK != later >> 32 * index & LANE_MASK for index in enabled]
+        if not enabled or not all(changed):
+            continue
+        seen.add((target, writes, tuple(enabled)))
+    patterns = {tuple(index for index in range(lanes) if pattern >> index & 1) for pattern in range(1, 1 << lanes)}
+    for target in (TARGET_VERTICAL, TARGET_HORIZONTAL):
+        for writes in (1, 2):
+            assert {enabled for kind, count, enabled in seen if (kind, count) == (target, writes)} == patterns
+
+
 # -- Two lanes -----------------------------------------------------------------------
 
 PAIR_WORD   = (1 << 96) - 1
