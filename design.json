@@ -58,7 +58,8 @@
       "tests/cases/basic.vec",
       "tests/cases/config.vec",
       "tests/cases/extremes.vec",
-      "tests/cases/clip.vec"
+      "tests/cases/clip.vec",
+      "tests/cases/lanes.vec"
     ],
     "seconds": 4,
     "plusargs": [
@@ -73,7 +74,7 @@
       "+test=reset_sweep +seed=9",
       "+test=vectors +vectors=tests/cases/basic.vec",
       "+test=vectors +vectors=tests/cases/config.vec +more_vectors=tests/cases/clip.vec",
-      "+test=vectors +vectors=tests/cases/extremes.vec"
+      "+test=vectors +vectors=tests/cases/extremes.vec +more_vectors=tests/cases/lanes.vec"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,8 @@
       "tests/cases/2lane/basic.vec",
       "tests/cases/2lane/config.vec",
       "tests/cases/2lane/extremes.vec",
-      "tests/cases/2lane/clip.vec"
+      "tests/cases/2lane/clip.vec",
+      "tests/cases/2lane/lanes.vec"
     ],
     "seconds": 4,
     "plusargs": [
@@ -74,7 +75,7 @@
       "+test=reset_sweep +seed=9",
       "+test=vectors +vectors=tests/cases/2lane/basic.vec",
       "+test=vectors +vectors=tests/cases/2lane/config.vec +more_vectors=tests/cases/2lane/clip.vec",
-      "+test=vectors +vectors=tests/cases/2lane/extremes.vec"
+      "+test=vectors +vectors=tests/cases/2lane/extremes.vec +more_vectors=tests/cases/2lane/lanes.vec"
     ]
   },
   "spec": "doc/specification.rst",
