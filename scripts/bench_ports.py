@@ -316,7 +316,8 @@ def main():
     runs = sum(len(runs) for runs in records)
     if failed or changed:
         print(f"bench_ports: FAIL, {len(failed)} of {runs} runs without BENCH PASS ({', '.join(failed) or 'none'}), "
-              f"{changed} runs whose port words change beyond inserted ones; see {summary}")
+              f"{changed} of {runs - len(records[0])} compared runs with port words changed beyond inserted ones; "
+              f"see {summary}")
         sys.exit(1)
     print(f"bench_ports: pass, {runs} runs with BENCH PASS, each bench's port words equal to the one before it "
           f"or with words inserted only; see {summary}")
