@@ -18,10 +18,11 @@ given as tracks over the derated capacity and edges short of their
 real tracks, where a run gives both.
 
 The level is ``chroma_sampler``, the four-lane block, for runs 003 to
-033, both levels for runs 034 and 035, and ``chroma_sampler_2lane``, the
-two-lane derivative, for runs 036 and 037. Runs 001 and 002 synthesized
-and placed the first RTL of ``chroma_sampler`` at LANES = 2, before run
-001's count set the lane count to four. They predate the derivative
+033, both levels for runs 034, 035 and 038, and
+``chroma_sampler_2lane``, the two-lane derivative, for runs 036 and 037.
+Runs 001 and 002 synthesized and placed the first RTL of
+``chroma_sampler`` at LANES = 2, before run 001's count set the lane
+count to four. They predate the derivative
 level, its own outline and its floorplan, so their figures are not the
 derivative's.
 
@@ -102,6 +103,8 @@ Run   Level                 Stage reached                      WNS, ps      TNS,
                             lanes, trial t9
 037   chroma_sampler_2lane  first full pass, sign-off FAIL,    +42.5        0            +13.2/+2.7  91/0       0       5,348
                             27 passed
+038   both                  lane vectors and bench ports on    -            -            -           -          -       -
+                            1.6's RTL, bench only
 ====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -187,3 +190,8 @@ the RTL of 17dd9ad, and the derivative's first synthesis, its unit
 areas, its outline and its region budgets. Run 036 holds the
 derivative's floorplan and placement trials, and run 037 its first full
 pass and sign-off run.
+
+Run 038 added the lane vectors of both levels and ran their testbench,
+coverage and mutants, and compared the port traces of the testbench
+versions since release 1.6 on release 1.6's RTL. It made no synthesis
+or layout, so it has no figures of its own in the table.

@@ -79,6 +79,7 @@ Closed:
 
 - Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3 and L1 to L4, open ones below, L1 and L2 among them) and bit-exact reference model. The specification describes revision C as built, its sections 15 and 17 record how releases 1.3 and 1.5 were built, and section 18 gives the two-lane derivative. The interface gives both levels.
 - The one mutant that survived at two lanes, a stuck bit in channel 2's matrix bias, is caught by a rounding point check of the config run (run 034).
+- Table copies read alone: the locked four-lane config.vec never reads lanes 1 and 3 alone after a table rewrite, so `lanes.vec` at each level, played in the extremes run, reads every enable pattern's table copies straight after a rewrite; a stale-table fault that the locked files pass fails it (run 038). On release 1.6's RTL the ports of the locked release 1.6 bench and of the generalized bench are identical at every clock edge in all 12 runs at both grades, and the later bench changes only add requests, results and fill beats (run 038).
 - Levels: the units take LANES from their top, `chroma_sampler_2lane` builds them at 2, and at 4 the synthesized netlist and the final layout equal release 1.6's byte for byte (run 035). One testbench serves both levels; on release 1.6's RTL it printed the locked bench's 12 transcripts, coverage and mutant verdicts (run 034). The model writes the four-lane vectors unchanged and the two-lane ones into `tests/cases/2lane`.
 - The derivative's first synthesis (26,419 cells, 4,235.8 um2), outline of 380 rows by the row rule, region budgets from its unit areas (run 035), placement with every region within budget at WNS -19.2 ps (run 036), and its first full pass through finishing, GDS, the whole sign-off and the own checks (run 037).
 - Release 1.6, signed off in both grades with the release bars, goals 8 of 8 and own checks 8 of 8 (run 033): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it (DR81, C3), SLVT 13.27 %, all 528 spares placed again, checked after every stage and listed as `left` in `views/spares.txt`. At release 1.6 `tb/pending`, the one list of open items, is empty.
@@ -88,7 +89,7 @@ Closed:
 Open or weak:
 
 - The two-lane derivative is not signed off, and its outline (213.84 x 106.92 um) is a floorplan setting that no locked limit holds yet. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %, with 10 bumps on this die, the VSS ones in a single row), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %, so design review L1 and L2 stay open), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
-- The four-lane config.vec, which is locked, never reads lanes 1 and 3 alone after a table rewrite, a gap found while writing the two-lane vectors. The bench comparison on release 1.6's RTL compared the 12 transcripts, not the ports cycle by cycle.
+- The port traces of run 038 come from the simulator of `tools/`, whose random draws differ from those of sign-off's simulator, so the bench versions are shown equal for its draws of the 12 seeds. The two-lane bench versions were not traced.
 - C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
 - The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95). The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
 - The leakage recovery does not find the side loads of a failing path, and no endpoint was compared with its slack before the recovery (DR96).
@@ -127,6 +128,7 @@ is a grade of the four-lane block only.
 | `make equiv-frozen` | proves the four-lane synthesized netlist equal to head's RTL and to the RTL of commit 17dd9ad |
 | `make equiv-reference`, `make net-changes`, `make lane-paths` | for a later metal-only ECO: the proof against `REFERENCE_NETLIST` outside `ECO_CHANGED_BITS` at `scan_en` 0, the nets whose wires it changed, and the worst S10 and S11 paths of each lane; the ECO names its used spares in `SPARE_USE_RECORD` |
 | `make checks`, `make spare-picture` | the project's own checks (clock tree slew and skew, SLVT share, macro halves, utilization, withdrawn macro, scan shift, four-state reset, floorplan and scan targets), and the final layout with the spare clusters framed |
+| `make bench-ports` | the port traces of the testbench versions since release 1.6 on its RTL, each compared with the one before it by clock edge and by the words that each port group moves (`GRADE=1200` for that grade's runs) |
 | `make model-test`, `make vectors` | reference model tests, and the directed vectors, four-lane in `tests/cases/` and two-lane in `tests/cases/2lane/` |
 
 Only a SIGNOFF PASS of the machine's `signoff` command counts as signed
