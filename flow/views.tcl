@@ -93,7 +93,7 @@ if {$kind eq "abstract"} {
             fail "$name has [join [spare_wiring_misses $inst] {, }], though the use record leaves it out"
         }
     }
-    foreach cluster [lsort -unique [lmap entry $spares {regsub {^(spare_[bec][0-9]+_[0-9]+)_.*$} [lindex $entry 0] {\1}}]] {
+    foreach cluster [lsort -unique [lmap entry $spares {regsub {^(spare_[a-z][0-9]+_[0-9]+)_.*$} [lindex $entry 0] {\1}}]] {
         foreach miss [spare_tie_misses $block $cluster] {
             fail $miss
         }

@@ -575,7 +575,7 @@ foreach group $groups {
     if {[string match "*unclocked register/latch pin*" $heading]} {
         set others {}
         foreach pin $pins {
-            if {[regexp {^(spare_[bec][0-9]+_[0-9]+_sdfh_[0-9]+)/CLK$} $pin -> flop] && ![dict exists $spare_use $flop]} {
+            if {[regexp {^(spare_[a-z][0-9]+_[0-9]+_sdfh_[0-9]+)/CLK$} $pin -> flop] && ![dict exists $spare_use $flop]} {
                 incr spare_clocks
             } else {
                 lappend others $pin
@@ -591,7 +591,7 @@ foreach group $groups {
 set spare_flops [expr {[llength [get_cells -quiet -filter {ref_name =~ SDFH* && name =~ spare_*} *]] \
                         - [llength $used_flops]}]
 set unused [expr {$spare_use_record eq "" ? "" : "unused "}]
-set unclocked_used [lsearch -all -inline -regexp [concat {*}$left] {^spare_[bec][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
+set unclocked_used [lsearch -all -inline -regexp [concat {*}$left] {^spare_[a-z][0-9]+_[0-9]+_sdfh_[0-9]+/CLK$}]
 if {[llength $unclocked_used]} {
     puts $text
     fail "[file tail $sdc] leaves the used spare flip-flops' pins {$unclocked_used} without a clock"

@@ -51,7 +51,7 @@ if spares:
             if line.startswith("#") or not line.strip():
                 continue
             name = line.split()[0]
-            match = re.match(r"(spare_[bec]\d+_\d+)_", name)
+            match = re.match(r"(spare_[a-z]\d+_\d+)_", name)
             if not match:
                 fail(f"{spares} lists {name}, which names no cluster")
             listed[name] = match.group(1)
@@ -68,7 +68,7 @@ if used_record:
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) < 3 or not re.match(r"spare_[bec]\d+_\d+_[a-z0-9]+_\d+$", words[0]):
+            if len(words) < 3 or not re.match(r"spare_[a-z]\d+_\d+_[a-z0-9]+_\d+$", words[0]):
                 fail(f"{used_record} has a line that is no used spare: {line.strip()}")
             uses[words[0]] = words[1]
     if not uses:
