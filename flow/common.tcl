@@ -473,15 +473,44 @@ proc repair_hold {margin} {
     set_dont_use $::hold_cells
 }
 
-# SI pins of the chains' flip-flops, whose paths are the shift links
+# SI pins of the chains' flip-flops whose shift link starts at a
+# flip-flop on the same clock leaf net, through buffers or hold cells
+# alone. Links between two leaves carry the leaves' skew, which
+# sign-off's extraction reads several ps apart from the flow's.
 proc scan_input_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_scan_flop $inst]} {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        set start [link_start_flop [[$inst findITerm SI] getNet]]
+        if {$start ne "" && [[$start findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
             lappend pins [get_pins [$inst getName]/SI]
         }
     }
     return $pins
+}
+
+proc link_start_flop {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[is_scan_flop $driver]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
 }
 
 # Parasitics of the routed wires, with the cut resistances set first.

@@ -15,6 +15,12 @@ set block [ord::get_db_block]
 
 # Routed timing --------------------------------------------------------
 
+# A level may hold data pins under a slew limit of its own, under the
+# library's, where sign-off's extraction reads slow nets well over the
+# flow's (eco_data_slew_limit, ps).
+if {[info exists eco_data_slew_limit]} {
+    set_max_transition $eco_data_slew_limit [current_design]
+}
 extract_routed
 
 # Slew or load misses, or a clock tree pin over the ECO's own slew aim.

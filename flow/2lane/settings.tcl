@@ -386,11 +386,11 @@ set macro_clock_steps    3
 # start the ECO near its margin.
 set setup_margin         15
 set hold_margin          8
-# The SI pins, whose paths are the shift links, are repaired to the goal
-# of 5 ps at FF plus 0.7 ps, the largest drift from the flow's extracted
-# reading to sign-off's of a link inside one leaf within 15 ps of its
-# bar, and 0.8 ps for the rerouting of the ECO's touched nets. The
-# flow's margin of 8 ps took far more cells than the links needed.
+# The SI pins of links inside one clock leaf are repaired to the goal
+# of 5 ps at FF plus 0.8 ps, the largest drift from the flow's extracted
+# reading to sign-off's of such a link within 12 ps of its bar, and
+# 0.7 ps for the rerouting of the ECO's touched nets. Links between two
+# leaves drift up to 5.3 ps and keep the margin of the other ends.
 set scan_input_hold_margin 6.5
 # After the clock tree the repair aims at zero, and the swaps and the
 # repair on global routes give the margin. The repair's own sizing of
@@ -422,16 +422,25 @@ set fill_cells {
 # 2.6 ps by which the path report on sign-off's parasitics read a trial
 # four-lane layout's worst macro read half below the flow (19.7 against
 # 22.3 ps). Hold is repaired to the margin and must then stand at the
-# floor or above at SS and FF; a metal-only change after release must
-# not be able to take the last few picoseconds of the shift paths.
+# floor or above at SS and FF. Sign-off reads long clock nets of the
+# gated trees slower than the flow, so captures behind them arrive
+# later: at FF a request decoder register read 8.6 ps of hold in the
+# flow and 3.9 ps at sign-off, and the ends within 10 ps of their bar
+# drift by up to 5.3 ps. The margin is the goal of 5 ps plus that drift
+# and the 1.4 ps that the rerouting of the touched nets took back in the
+# last round. The floor stays under the scan inputs' own margin.
 set eco_setup_margin     23
-set eco_hold_margin      8
+set eco_hold_margin      12
 set eco_hold_floor       6
 set eco_rounds           3
 # Sign-off's extraction read the four-lane block's worst clock tree pin
 # 7.3 ps over the flow's own (51.7 against 44.4 ps at SS), so the ECO
 # holds every tree net to the 50 ps aim less that gap.
 set eco_clock_slew_aim   42.5
+# Sign-off read a hold cell's output 21 ps over the flow (325.3 against
+# 304.2 ps at SS, HB1xp67 on a 13 fF net), over the library's 320 ps,
+# so the ECO holds data pins to 295 ps.
+set eco_data_slew_limit  295
 # LVT and RVT cells on paths under this margin at SS take SLVT, ps,
 # before each round of the ECO; the leakage recovery takes back those
 # that the paths do not need.
