@@ -31,6 +31,22 @@ chroma_sampler_1200,setup_slack_ns,0.025693
 chroma_sampler_1200,synth_cells,44540
 chroma_sampler_1200,timed_endpoints,33592
 chroma_sampler_1200,wire_length_um,457537
+chroma_sampler_2lane,bench_clipped_pixels,8611
+chroma_sampler_2lane,bench_gpixels_per_s,2.035
+chroma_sampler_2lane,bench_latency_cycles,12
+chroma_sampler_2lane,cell_area_um2,5025.61
+chroma_sampler_2lane,core_area_um2,21496.8
+chroma_sampler_2lane,die_area_um2,22863.8
+chroma_sampler_2lane,excepted_endpoints,4224
+chroma_sampler_2lane,exceptions,16
+chroma_sampler_2lane,hold_slack_ns,0.009047
+chroma_sampler_2lane,max_delays_ns,2.202
+chroma_sampler_2lane,period_ns,0.952
+chroma_sampler_2lane,power_mw,99.383
+chroma_sampler_2lane,setup_slack_ns,0.027325
+chroma_sampler_2lane,synth_cells,26419
+chroma_sampler_2lane,timed_endpoints,26413
+chroma_sampler_2lane,wire_length_um,302890
 chroma_sampler_eco1,bench_clipped_pixels,17139
 chroma_sampler_eco1,bench_gpixels_per_s,4.07
 chroma_sampler_eco1,bench_latency_cycles,12
