@@ -319,17 +319,50 @@ router's quick analyses of section 3 ran the same script with
 ``IR_SOURCES`` in place of ``IR_WRITE_DEF``.
 
 
-7 Not checked
+7 On the closed layout
+======================
+
+The derivative's closed layout (run 039, commit a017057) drew the grid
+of these settings at its grid stage, and ``make power-sources
+LEVEL=chroma_sampler_2lane`` on its final DEF gave the configuration's
+120 points of each rail again, point for point. Its whole sign-off
+passed with the drop goal, DRC and LVS, and ``make ir-report`` and
+``make ir-layers LEVEL=chroma_sampler_2lane THREADS=2`` on it gave the
+figures below (``runs/040/drop_closed.txt``,
+``runs/040/layers_closed.txt``), beside the trial's and the centred
+plan's.
+
+=================================  ===============  ===============  ==========================
+Figure                             Centred          Trial H2         Closed layout (run 039)
+                                   (run 037)        (run 037 grid)
+=================================  ===============  ===============  ==========================
+Drop, VDD                          1.33 %, 9.33 mV  0.84 %, 5.88 mV  0.89 %, 6.22 mV
+Drop, VSS                          1.31 %, 9.15 mV  0.87 %, 6.08 mV  0.89 %, 6.21 mV
+Worst VDD pin                      macro clock      texel bank 4 lo  ``clkbuf_leaf_7_clk_core``
+                                   inverter 0                        (35.2, 26.2 um)
+Worst VSS pin                      macro clock      clock leaf       ``macro_clock_inverter_6``
+                                   inverter 6       (196.6, 89.6)    (72.0, 104.8 um)
+Mean over powered pins, VDD / VSS  5.63 / 5.30 mV   2.88 / 2.70 mV   2.83 / 2.74 mV
+Most loaded pad, VDD / VSS         26.9 / 36.3 mA   24.2 / 24.4 mA   24.1 / 24.4 mA
+Router, worst VDD / VSS            9.49 / 10.64 mV  6.80 / 7.26 mV   7.52 / 7.55 mV
+M8 and M9 share of the router's    53 to 65 %       58 to 65 %       37 to 62 %
+drop
+=================================  ===============  ===============  ==========================
+
+The closed layout draws 99.4 mW at the workload (TT), 142.0 mA a rail,
+and the drop of both rails lies within the block's 1.0 %. M7 takes 11
+to 16 % of the router's drop at the worst pins and M9 29 to 41 %.
+
+
+8 Not checked
 =============
 
-* Every figure is on run 037's placement with the grid drawn again,
-  not on a layout of its own, and rests on the estimated macro power.
-  The derivative's next layout, with its own placement, tree and ECO,
-  must be judged again with the whole sign-off.
-* The new grid was not checked by DRC or LVS. Its last ``VDD`` M9
-  strap, centred at x = 211.545 um, reaches 0.113 um past the core's
-  east edge, inside the die, where run 037's reached 0.078 um short of
-  it.
+* The phase was chosen on run 037's placement with the grid drawn
+  again; the closed layout's own figures are those of section 7, on
+  the estimated macro power.
+* The last ``VDD`` M9 strap, centred at x = 211.545 um, reaches 0.113
+  um past the core's east edge, inside the die, where run 037's reached
+  0.078 um short of it. The closed layout's DRC passed with it.
 * The band judgement rests on one sign-off variant (the M7 band on
   ``VSS`` at trial H, whose rows lie 0.095 um north of H2's); the M6
   bands were judged in the router's analysis alone.

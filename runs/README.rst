@@ -11,7 +11,7 @@ below gives the figures of every run: the level that it built, the stage
 that it reached, setup WNS and TNS at SS, the worst hold slack (SS and
 FF), global route overflow, DRC count after detailed routing, and
 standard-cell area. Runs 001 to 003 give the router's own figures. Runs
-004 to 033 and 037 give the sign-off command's figures, from its own
+004 to 033, 037 and 039 give the sign-off command's figures, from its own
 extraction. Run 035 gives synthesis's slack with ideal clocks, and run
 036 the placement report's, with the region cells' area. Overflow is
 given as tracks over the derated capacity and edges short of their
@@ -19,7 +19,8 @@ real tracks, where a run gives both.
 
 The level is ``chroma_sampler``, the four-lane block, for runs 003 to
 033, both levels for runs 034, 035 and 038, and
-``chroma_sampler_2lane``, the two-lane derivative, for runs 036 and 037.
+``chroma_sampler_2lane``, the two-lane derivative, for runs 036, 037,
+039 and 040.
 Runs 001 and 002 synthesized and placed the first RTL of
 ``chroma_sampler`` at LANES = 2, before run 001's count set the lane
 count to four. They predate the derivative
@@ -105,6 +106,10 @@ Run   Level                 Stage reached                      WNS, ps      TNS,
                             27 passed
 038   both                  lane vectors and bench ports on    -            -            -           -          -       -
                             1.6's RTL, bench only
+039   chroma_sampler_2lane  closure: area, hold and ECO,       +27.3        0            +20.5/+9.0  39/0       0       5,026
+                            recorded, PASS
+040   chroma_sampler_2lane  bump plan, drop on trial grids     -            -            -           -          -       -
+                            of run 037's layout
 ====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -195,3 +200,11 @@ Run 038 added the lane vectors of both levels and ran their testbench,
 coverage and mutants, and compared the port traces of the testbench
 versions since release 1.6 on release 1.6's RTL. It made no synthesis
 or layout, so it has no figures of its own in the table.
+
+Run 039 took the derivative's area back at its causes (chains
+regrouped by clock leaf, the placer keeping none of its own repair, a
+limit on the middle band), made the ECO its last stage and recorded the
+closed layout with SIGNOFF PASS. Run 040 chose the derivative's bump
+plan from sign-off's drop analysis on trial grids of run 037's layout;
+the drop of the closed layout is in run 039 and in run 040's last
+section.
