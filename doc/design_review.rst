@@ -1659,16 +1659,18 @@ their fixes.
        by groups of loads with a fanout bound is not built
        (specification 11.2). The target of C1 is judged on the final
        layout by the clock tree check, which holds every pin to 50 ps
-       at SS and reads 44.9 ps there. The derivative needs the fix. On
-       its ECO layout the first net of row pair 0's product gate tree,
-       ``clknet_0__07019_``, has loads 56.6 um west and 67.4 um east of
-       a BUFx24 root and reads 47.6 ps in the flow, and the trunk nets
-       ``clknet_1_0__f_clk_core`` and ``clknet_0_clk_core`` read 51.9
-       and 45.6 ps behind BUFx24 drivers, where the ECO has no larger
-       size. The split belongs to the clock tree stage and is not built
-       for either level.
-     - trial c2, run 031; the clock tree check, run 032; the
-       derivative's ECO runs
+       at SS and reads 44.9 ps there. On the derivative's layout of
+       record (run 039) the worst tree pin is
+       ``clkbuf_2_0__f__07033_/A`` at 48.7 ps at SS on sign-off's
+       parasitics, on ``clknet_0__07033_``, the first net of the request
+       decoder's stage 2 gated tree, whose BUFx24 root stands between
+       loads about 62 um west and 59 um east of it. That is the case of
+       this finding, and the flow reads 47.6 ps on the same net, over
+       the ECO's 42.5 ps. The layout of record needs no split, with
+       1.3 ps to spare. The split belongs to the clock tree stage and
+       is still not built for either level.
+     - trial c2, run 031; the clock tree check, run 032 and, on the
+       derivative's layout of record, run 039
    * - DR90
      - The macro halves check asked only that the SS extraction be
        newer than the final DEF, and the path report read whatever
@@ -1722,13 +1724,16 @@ their fixes.
        built. In the final layout the record's hold column keeps over
        300 ps, and sign-off's hold at FF is +6.2 ps. The leg was seen
        to act once on a bad input: with a macro hold floor of 1,000 ps
-       the derivative's ECO undid 11 of its 20 clock cell resizes and
-       kept two for slew. At 5 ps the derivative's macro pins keep
-       391 ps or more at FF, so the leg does not act there, and its ECO
-       ends with +7.7 ps of hold at FF in the flow.
+       the derivative's ECO on run 037's finished layout undid 11 of its
+       20 clock cell resizes and kept two for slew (run 039). On the
+       derivative's layout of record the macros behind its resized clock
+       cells keep 393.6 ps or more of hold at FF in the flow, so the leg
+       does not act there. Its ECO ends with +9.1 ps of hold at FF
+       in the flow, and sign-off reads +9.0 ps in both modes (run 039).
      - the ECO's hold floor and sign-off's hold at SS and FF in both
        grades, run 032; the derivative's ECO trial with
-       ``flow/2lane/trials/eco_macro_hold_floor.tcl``
+       ``flow/2lane/trials/eco_macro_hold_floor.tcl`` and sign-off's
+       hold at FF of its layout of record, run 039
    * - DR93
      - The cells behind a macro are found only through its clock pin,
        its worst write register and its read registers. In trial c9's
@@ -1744,14 +1749,17 @@ their fixes.
        paths, with the failure charged to every changed cell on the
        failing macro's chains, is not built. Every macro's halves are
        judged after routing by the macro halves check. The derivative's
-       macros do not need it, since the halves behind its changed cells
-       keep at least 87.6 ps on the write side and 36.3 ps on the read
-       side. The input load that is not charged shows on its trunk:
-       ``clkbuf_1_0__f_clk_core`` went from BUFx12 to BUFx24 in round
-       1 and took ``clknet_0_clk_core`` from 37.2 to 40.7 ps on the
-       routes of finishing.
+       layout of record (run 039) does not need it. There the halves
+       behind its changed cells keep at least 93.5 ps on the write side
+       and 22.6 ps on the read side in the flow. The least is the
+       vertical table's read half, which fell from 31.8 to 22.6 ps when
+       its capture gate went from ICGx1 to ICGx2, and which the macro
+       halves check reads at 23.4 ps on sign-off's parasitics, over the
+       20 ps floor. Two gated roots, ``clkbuf_0__07033_`` and
+       ``clkbuf_0__07030_``, went from BUFx16f to BUFx24 and were
+       recorded with no macro behind them.
      - the macro halves check and ``reports/clock_cell_changes.txt``,
-       run 032
+       run 032 and, for the derivative, run 039
    * - DR94
      - A change is kept when its undo would leave the net over 50 ps,
        not the ECO's 42.5 ps, so an undo can leave a net between 42.5
@@ -1770,14 +1778,16 @@ their fixes.
        clock tree check on sign-off's parasitics fails on any pin over
        50 ps at SS. In the final layout no change was undone, and the
        flow's worst tree pin, 44.5 ps, stays over the ECO's aim, where
-       the check reads 44.9 ps. On the derivative no change was undone
-       at the normal floors, so the undo against 50 ps did not arise.
-       Its worst tree pin ends at 51.9 ps behind a BUFx24, which no
-       undo or new lead can mend, and its ECO keeps a clock pin between
-       50 and 60 ps as a figure for the clock tree check, instead of
-       failing.
+       the check reads 44.9 ps. On the derivative's layout of record no
+       change was undone, so the undo against 50 ps did not arise, and
+       the flow's worst tree pin ends at 47.6 ps behind a BUFx24, over
+       the ECO's aim, where the clock tree check reads 48.7 ps (run 039,
+       DR89). In the ECO trials on run 037's layout a trunk net read
+       51.9 ps behind a BUFx24, which no undo or new lead can mend, so
+       the derivative's ECO keeps a clock pin between 50 and 60 ps as a
+       figure for the clock tree check, instead of failing.
      - the clock tree check and ``reports/clock_cell_changes.txt``,
-       run 032
+       run 032 and, for the derivative, run 039
    * - DR95
      - The lead and write register trials accept 47 ps at the estimate
        (the walk 50 ps, and 47 ps in trial c9), while the tree's own aim
@@ -1822,12 +1832,15 @@ their fixes.
        takes under its goal, or makes worse there, and the cells that
        load that path's nets take SLVT back, and a batch that still
        loses an endpoint is undone and tried again in halves down to
-       12 cells. On the derivative's finished layout the earlier check
-       took setup from 34.3 to 23.6 ps and the FF hold endpoint under
-       the floor from 3.6 to 3.5 ps, and the endpoint check took setup
-       to 23.0 ps with that hold unchanged. In the derivative's ECO it
-       took setup from 28.2 to 23.3 ps, the SLVT share from 17.7 to
-       4.3 % and the leakage at TT from 125.0 to 60.6 uW. Run 037's
+       12 cells. On run 037's finished layout the earlier check took
+       setup from 34.3 to 23.6 ps and the FF hold endpoint under the
+       floor from 3.6 to 3.5 ps, and the endpoint check took setup to
+       23.0 ps with that hold unchanged. In the ECO of the derivative's
+       layout of record (run 039) it took setup at SS from 26.1 to
+       23.1 ps and hold at FF from 9.0 to 9.1 ps in the flow, the SLVT
+       share from
+       10.5 to 5.7 % and the leakage at TT from 98.6 to 78.8 uW, with
+       no batch undone. Run 037's
        figure of +25.1 to +10.0 ps for the recovery was the drift of
        its last ECO round from the estimate to the routed layout: run
        again, that trial reads +10.0 ps before the recovery as well.
@@ -1835,7 +1848,7 @@ their fixes.
        SS after the recovery, against +23.8 ps before it, and sign-off
        reads +25.7 ps at SS at 1.2 GHz.
      - trial E, run 031; sign-off's setup in both grades, run 032; the
-       derivative's ECO runs
+       derivative's ECO runs and its layout of record, run 039
    * - DR97
      - The TT leakage figure averaged every ``leakage_power`` group,
        and the ASAP7 TT libraries list each state twice, once for
@@ -1924,7 +1937,11 @@ transport, and found those sound. The four findings are listed below.
      - run 035 (unit areas and budgets); the utilization script's region
        densities on the placed layout (run 036, every region within
        its budget) and the final layout (run 037: west strip 73.2 %,
-       band 71.7 %, over their budgets; open until the closure)
+       band 71.7 %, over their budgets). Closed by the closure (L6): on
+       the final layout of run 039 the west strip stands at 69.0 %, the
+       channels at 63.1 %, the band at 65.3 %, the north-east at
+       67.7 %, the south-east at 65.5 % and all rows at 65.9 %, every
+       region within its budget of 70 %
    * - L2
      - Two coefficient macros (the vertical table and lane 0's) sit on
        the north edge and one on the south, so with the lanes split at
@@ -1938,8 +1955,9 @@ transport, and found those sound. The four findings are listed below.
        of the north-east are contiguous.
      - the region densities of the north-east and south-east in the
        utilization script: 66.9 and 65.7 % placed (run 036), 70.8 and
-       67.3 % final (run 037), the north-east over its budget; open
-       until the closure
+       67.3 % final (run 037), the north-east over its budget. Closed:
+       64.6 and 64.1 % placed and 67.7 and 65.5 % final in run 039,
+       both within the 70 % budget (the other regions in L1)
    * - L3
      - The units are edited to take LANES from their top while the
        bench is unlocked. An edit that keeps the function but renames a
@@ -1969,3 +1987,128 @@ transport, and found those sound. The four findings are listed below.
        instead, and a count far from it is a finding of its own.
      - run 035 (26,419 cells and 4,235.8 um2 against about 30,000 cells
        and 4,200 um2)
+
+
+=========================================
+13 Review of the derivative's closure
+=========================================
+
+The plan of the derivative's closure on its 380-row outline and of
+release 1.7 (specification section 18.9) was reviewed by a reviewer who
+had no part in it and read the requirements, the plan and, for facts,
+run records 035 to 037, specification sections 10 and 18, the
+derivative's sign-off configuration, the pending list, the make files,
+the ECO script and the derivative's settings. The reviewer checked the
+macro count and area, the 380-row die at 46.0 % inside the die area
+goal, the 16 chains within their domains, the workload's
+2.035 Gpixel/s, setup, the macro halves, the SLVT share and the locked
+clocks and port budgets, and found those sound. Three faults were
+shown, and the plan carries each fix. Run 039 records the closure and
+run 040 the bump plan, and each row gives the fix as built with the
+figures of the layout of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L5
+     - The ECO fails its stage when a region ends over its budget or
+       hold stays under its 6 ps floor, and the make rule then deletes
+       the ECO database. Run 037's ECO trial ended that way, with the
+       west strip, the band and the north-east 39.7, 32.4 and 3.9 um2
+       over. Once the ECO is the derivative's last stage, a region still
+       over after three attempts leaves a clean checkout with no final
+       DEF, GDS, views or sign-off report, so release 1.7 could not be
+       built. Each round also gives area back before its 8 ps hold
+       repair fills the strip again.
+     - high
+     - Fixed. For the derivative the ECO keeps a region miss, a hold
+       floor miss or a clock pin between 50 and 60 ps as a figure of the
+       stage and a log line, saves its database with the final DEF,
+       netlist and chain files, and make goes on to the GDS and the
+       picture. Routing, rule, slew and load misses still fail the
+       stage. Each round's region excess is judged after its own hold
+       repair, and a size-down keeps 40 ps of setup at its output and
+       may cost it at most 10 ps. Each behaviour is a setting whose
+       four-lane value keeps release 1.6's code path (run 039, section
+       3). On the layout of record the ECO kept no miss.
+     - run 039: with ``flow/2lane/trials/eco_region_over.tcl`` (the
+       channels' budget at 50 %) the ECO on run 037's finished layout
+       completed through ``final.def``, ``final.gds`` and
+       ``layout.png`` with the miss as a figure, and the utilization
+       check failed on that DEF; with ``eco_hold_floor_over.tcl``
+       (floor 12 ps) it kept the floor miss and completed. The plan's
+       case, a build from a clean checkout through the views with a
+       region forced over its budget, was not run.
+   * - L6
+     - ``clk_fill`` reaches its 1,152 flip-flops with 12.6 ps of skew,
+       yet every one took a hold cell on its shift link (51.6 of the
+       west strip's 67.7 um2 of hold cells). The plan took the cells to
+       come from the flow's hold margin of 8 ps over sign-off's bar, so
+       a chain ordered by clock arrival would gain at most the skew and
+       the repair would put the cells back. Counted as growth the fault
+       stays: outside the channels the final layout holds 4,606.7 um2
+       on 6,504.0 um2 of rows (70.8 %), so at least 54 um2 must leave
+       the strip, the band and the east whatever their boundaries, and
+       the die area goal admits 379 or 380 rows only.
+     - high
+     - Fixed, with a fix that differs from the plan's. The data of run
+       039 showed that the cells come from leaf crossings, not from the
+       margin. Timed before hold repair, no link inside one leaf read
+       under 10.4 ps in the first pass, the FIFO's links inside one
+       leaf read 14.0 ps or more and those across two of its leaves
+       from 0.5 ps, and the chains as stitched by location crossed a
+       leaf boundary at 3,939 of their 5,861 links. The chains are
+       therefore regrouped by clock leaf after the tree
+       (``scan_reorder_by_leaf``), which cut the crossings to 950 and
+       the hold cells after the tree from 2,156 to 510 in the trials.
+       The scan inputs' own margin of 6.5 ps is applied to links inside
+       one leaf only, since links across two leaves drift by up to
+       5.3 ps from the flow to sign-off, and a first layout that gave
+       every scan input that margin read 5.7 ps at FF at sign-off on a
+       link across two leaves. The placer
+       keeps none of its own repair (``place_keep_resize`` at 0), where
+       the plan would have recovered it on paths with slack, and the
+       band takes a placement limit of 73 % less its east 15 um. Net
+       area back is 322.2 um2 (5,482.2 to 5,160.0 um2), six times the
+       54 um2 needed, and the hold cells fell from 2,468 (150.4 um2) to
+       1,316 (80.2 um2) with the ECO's repair to 12 ps (specification
+       18.9).
+     - run 039: the scan link slack by leaf and margin before and
+       after the regrouping (section 1), the trials' regions and hold
+       cells and the layout of record's regions by stage (section 2),
+       and sign-off's hold at FF, +9.0 ps in both modes against the
+       +5 ps goal
+   * - L7
+     - The centred checkerboard loses both edge columns on a 213.84 um
+       die, so ``VDD`` keeps three pad columns near x = 57, 107 and
+       157 um, six pads at 23.6 mA each, and its worst pin (196.7,
+       104.5 um) lies 40 um east of the last column. With the plan's
+       example rows (``VDD`` near 16 and 66 um) that pin moves from 26.0
+       to 38.5 um from a ``VDD`` row, so the 1.33 % that the goal judges
+       rises while ``VSS`` improves. Wider M8 and M9 straps give little,
+       since they already take 45 % of each layer for each rail.
+     - high
+     - Fixed as planned (run 040). The array keeps the pad size and both
+       pitches and lies 10.92 um west and 14.445 um north of its centred
+       place, with four columns and two rows for each rail, eight pads
+       each. ``VDD`` has the east column and the top row (x = 46 to
+       196 um, y = 42.905 and 92.905 um) and ``VSS`` the others (x = 21
+       to 171 um, y = 17.905 and 67.905 um). The phase was chosen from
+       sign-off's drop on trial grids of run 037's placement so that both
+       rails read about the same (trial H2, 0.84 / 0.87 % against the
+       centred plan's 1.33 / 1.31 %). M8 keeps its offset, so no shape
+       on M7 or below changes. The specification (18.8) and the
+       integration notes (9.5) give the plan with the centred plan's
+       drop beside it.
+     - sign-off's drop per rail on the layout of record against the
+       1.0 % goal, 0.89 % (6.22 mV) on ``VDD`` at
+       ``clkbuf_leaf_7_clk_core`` in the south-west and 0.89 % (6.21 mV)
+       on ``VSS`` at ``macro_clock_inverter_6`` on the north edge, run
+       039; the drop by pad and by routing level of both plans on
+       their trial grids and of the closed layout, run 040

@@ -20,9 +20,11 @@ function, with the mask folded into the sources (run 029) and built by
 synthesis. Section 0 lists what changes for the texture unit in releases
 1.6, 1.5, 1.4 and 1.3. Every other figure below comes from run 017 of
 release 1.2 unless another source is named, and ECO 1 moves none of
-them by more than the changes listed in section 0.4. Ports and behaviour are given in the
-Chroma sampler interface, and the implementation in the Chroma sampler
-specification.
+them by more than the changes listed in section 0.4. Release 1.7
+keeps release 1.6's four-lane block and adds the two-lane derivative
+``chroma_sampler_2lane``, whose notes are in section 9. Ports and
+behaviour are given in the Chroma sampler interface, and the
+implementation in the Chroma sampler specification.
 
 
 ===================
@@ -869,12 +871,207 @@ estimates.
   the drop on both rails and the resistance per pad follow from it.
 
 
-================================
-9 Two-lane derivative: bump plan
-================================
+=======================
+9 Two-lane derivative
+=======================
 
-The two-lane derivative ``chroma_sampler_2lane`` has a die of
-213.84 x 106.92 um and a bump plan of its own, which the texture unit
+The two-lane derivative ``chroma_sampler_2lane`` is a second hard block
+of release 1.7, for texture units that need one row pair (two pixels)
+per cycle. It carries release 1.6's function at two lanes, the clip
+flag and its mask included, with 19 macros on an outline of its own,
+closed flat on ASAP7 in one speed grade, 1.05 GHz. Its ports and words
+are given in the Chroma sampler interface, and its implementation in
+the Chroma sampler specification, section 18. The figures of this
+section come from run 039, the derivative's layout of record and its
+recorded sign-off with the project's own checks, unless another source
+is named. The drop and current of each pad come from run 040.
+Sections 1 to 8 describe the four-lane block. Their rules for the
+texture unit hold for the derivative as well where this section refers
+to them, and its figures are those given here.
+
+
+9.1 Outline, layers and pins
+----------------------------
+
+The die is 213.84 x 106.92 um (22,863.8 um2), twice as wide east to
+west as it is tall, with a core of 209.52 x 102.60 um (380 rows) inside
+a margin of 2.16 um. The outline is a setting of the derivative's
+floorplan and stands as a die area goal in its locked limits. Signals
+are routed on M2 to M7 (run 039 has no signal wire on M1, M8 or M9),
+and M8 and M9 carry power only. Every signal pin is on M6. The LEF
+closes M1 to M9 over the whole outline, so the texture unit routes
+nothing over the block and connects to it only at the pins and at the
+M9 supply straps (section 9.5).
+
+The block has 340 signal pins, 259 on the west edge and 81 on the east
+edge, grouped as listed below, each group in order from south to north
+(``views/2lane/pins.txt``). The y range is that of the pin centres,
+which lie 0.035 um inside the edge. The scan pins sit between the data
+pins along each edge, each at the height of its chain, and
+``scan_in[i]`` lies within 1.41 um of the height of ``scan_out[i]``.
+
+=====  =====================================  =====  =====  ===================
+Edge   Ports, south to north                  Pins   Layer  y, um
+=====  =====================================  =====  =====  ===================
+West   fill_data[127] to fill_data[0]         128    M6     3.152 to 48.016
+West   fill_addr[10] to fill_addr[0]          11     M6     48.336 to 51.856
+West   fill_ready                             1      M6     52.240
+West   fill_valid                             1      M6     52.560
+West   rst_fill_n                             1      M6     52.944
+West   clk_fill                               1      M6     53.264
+West   clk_core                               1      M6     53.712
+West   rst_core_n                             1      M6     54.224
+West   req_valid                              1      M6     54.736
+West   req_data[0] to req_data[95]            96     M6     55.248 to 103.184
+West   scan_en                                1      M6     103.696
+West   scan_in[15:0], between the above       16     M6     6.544 to 100.368
+East   res_data[63] to res_data[32], lane 1   32     M6     3.792 to 52.688
+East   res_valid                              1      M6     54.288
+East   res_data[0] to res_data[31], lane 0    32     M6     55.824 to 103.248
+East   scan_out[15:0], between the above      16     M6     6.160 to 100.880
+=====  =====================================  =====  =====  ===================
+
+From south to north the scan pins come in the order of chains 2 to 6,
+1, 7, 0 and 8 to 15 on both edges, so the two ``clk_fill`` chains (0
+and 1) stand beside the fill port. The location of every pin is in
+``pins.txt``.
+
+
+9.2 Macro placement
+-------------------
+
+The 19 macros are placed as listed below, the north row and then the
+south row, each from west to east (``views/2lane/macros.txt``). The
+location is the lower-left corner of the macro in die coordinates. The
+store is set back 12 um from the core's west edge, where a full-height
+strip holds the fill FIFO and the request decode. Each bank's lo and hi
+macros face the channel between them, the vertical table stands back
+to back with lane 0's table at the east end of the north row, and lane
+1's table stands at the east end of the south row.
+
+==========================================================  ===============  =======  ======  ===========
+Instance                                                    Master           x, um    y, um   Orientation
+==========================================================  ===============  =======  ======  ===========
+u_sampler.u_texel_store.g_bank[0].u_lo.u_ram                fakeram_256x64   14.202   62.736  MY
+u_sampler.u_texel_store.g_bank[0].u_hi.u_ram                fakeram_256x64   36.936   62.736  R0
+u_sampler.u_texel_store.g_bank[1].u_lo.u_ram                fakeram_256x64   53.784   62.736  MY
+u_sampler.u_texel_store.g_bank[1].u_hi.u_ram                fakeram_256x64   76.518   62.736  R0
+u_sampler.u_texel_store.g_bank[2].u_lo.u_ram                fakeram_256x64   93.366   62.736  MY
+u_sampler.u_texel_store.g_bank[2].u_hi.u_ram                fakeram_256x64   116.100  62.736  R0
+u_sampler.u_texel_store.g_bank[3].u_lo.u_ram                fakeram_256x64   132.948  62.736  MY
+u_sampler.u_texel_store.g_bank[3].u_hi.u_ram                fakeram_256x64   155.682  62.736  R0
+u_sampler.u_coefficient_store.g_pair[0].u_vertical.u_ram    fakeram7_256x32  178.416  62.736  R0
+u_sampler.u_coefficient_store.g_lane[0].u_horizontal.u_ram  fakeram7_256x32  186.894  62.736  MY
+u_sampler.u_texel_store.g_bank[4].u_lo.u_ram                fakeram_256x64   14.202   2.160   MY
+u_sampler.u_texel_store.g_bank[4].u_hi.u_ram                fakeram_256x64   36.936   2.160   R0
+u_sampler.u_texel_store.g_bank[5].u_lo.u_ram                fakeram_256x64   53.784   2.160   MY
+u_sampler.u_texel_store.g_bank[5].u_hi.u_ram                fakeram_256x64   76.518   2.160   R0
+u_sampler.u_texel_store.g_bank[6].u_lo.u_ram                fakeram_256x64   93.366   2.160   MY
+u_sampler.u_texel_store.g_bank[6].u_hi.u_ram                fakeram_256x64   116.100  2.160   R0
+u_sampler.u_texel_store.g_bank[7].u_lo.u_ram                fakeram_256x64   132.948  2.160   MY
+u_sampler.u_texel_store.g_bank[7].u_hi.u_ram                fakeram_256x64   155.682  2.160   R0
+u_sampler.u_coefficient_store.g_lane[1].u_horizontal.u_ram  fakeram7_256x32  172.530  2.160   MY
+==========================================================  ===============  =======  ======  ===========
+
+The macros measure as in section 3 (16.72 x 42.0 um and 8.36 x 42.0 um),
+12,289.2 um2 in all.
+
+
+9.3 Clocks and port timing
+--------------------------
+
+The clocks, uncertainties and duty-cycle allowance are those of the
+four-lane block's 1.05 GHz grade (section 4.1): ``clk_core`` at
+0.952 ns with an allowance of 53 ps, ``clk_fill`` at 1.25 ns, and both
+at 10 ns in scan shift. The clock at the ``clk_core`` pin must keep its
+duty cycle within 45 to 55 %. Both clocks enter at the middle of the
+west edge. The insertion delay from each clock pin to the register
+clock pins is listed below. The means are sign-off's, and the ranges
+and skews come from the project's clock tree check on sign-off's
+parasitics.
+
+========  ======  ========  ==============  ========
+Clock     Corner  Mean, ps  Range, ps       Skew, ps
+========  ======  ========  ==============  ========
+clk_core  SS      287.7     237.9 to 302.6  64.7
+clk_core  TT      211.0     177.7 to 224.1  46.4
+clk_core  FF      167.6     143.0 to 179.3  36.3
+clk_fill  SS      136.9     130.5 to 142.3  11.8
+clk_fill  TT      98.1      -               -
+clk_fill  FF      76.5      -               -
+========  ======  ========  ==============  ========
+
+``clk_core`` reaches its 4,725 registers and ``clk_fill`` its 1,152. A
+rising edge at the ``clk_core`` pin reaches the 19 macro clock pins
+after 228.5 to 269.1 ps at SS, ahead of the registers, as in the
+four-lane block (section 4.2). The worst clock slew is 28.4 ps at TT at
+sign-off and 48.7 ps at SS in the clock tree check (at
+``clkbuf_2_0__f__07033_/A``), against sign-off's 60 ps and the
+project's 50 ps.
+
+The port budgets are those of the four-lane block at 1.05 GHz, unchanged
+(section 4.3): requests 430 ps in, results 380 ps out, fills 625 ps in
+and ``fill_ready`` 560 ps out, each counted from the mean clock arrival
+at the block's port registers with a minimum delay of 0, and the scan
+ports and every port in shift mode 40 % of the period. The inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The
+registers of the tag unit, the L2 and the return path that face the
+ports must therefore be clocked at the derivative's own means, 287.7 ps
+after the ``clk_core`` pin and 136.9 ps after the ``clk_fill`` pin at
+SS, which differ from the four-lane block's (section 4.3). The port
+registers must lie within 5 % of the period from the mean of their
+clock (47.6 ps for ``clk_core`` and 62.5 ps for ``clk_fill``), and
+they lie within the figures below at sign-off.
+
+========  ==============  ====================  ====================  ====================
+Clock     Port registers  SS                    TT                    FF
+========  ==============  ====================  ====================  ====================
+clk_core  141             15.0 ps               13.1 ps               11.8 ps
+clk_fill  1,125           6.3 ps                4.9 ps                4.2 ps
+========  ==============  ====================  ====================  ====================
+
+The worst slacks at sign-off, with extracted parasitics and 5 % OCV, are
+listed below. A figure whose worst path touches a macro is an estimate
+(section 8).
+
+=====  ======  ===================  ==========
+Mode   Corner  Setup                Hold
+=====  ======  ===================  ==========
+func   SS      +27.3 ps, estimate   +20.5 ps
+func   TT      +53.5 ps, estimate   +14.6 ps
+func   FF      +69.4 ps, estimate   +9.0 ps
+shift  SS      +450.8 ps            +20.5 ps
+shift  TT      +609.2 ps            +14.6 ps
+shift  FF      +697.4 ps            +9.0 ps
+=====  ======  ===================  ==========
+
+Every worst functional setup path is a read of the vertical table, from
+the macro to its read-data register. In shift mode the worst setup path
+at SS runs from the fill FIFO to a clock gate of the stager. The worst hold
+path at SS is the request input ``req_data[15]`` to its port register,
+and at TT and FF a scan shift link in the vertical pass. The worst
+macro half keeps 23.4 ps at SS (the vertical table's), against the
+project's floor of 20 ps.
+
+
+9.4 Operation, resets and modes
+-------------------------------
+
+The tag unit and the L2 keep the duties of section 5.1 at two lanes:
+one store bubble in every 32 core cycles, one row pair on one luma row
+in lanes 0 and 1 of each request, a pair whose footprints do not share
+one window sent as two requests, and fills by the line rule. A request
+sampled at rising edge n of ``clk_core`` is answered at edge n+12. The
+bench of run 039 measured 12 cycles on every result and a sustained
+2.035 Gpixel/s on the cosited 8K workload, against 2.03 Gpixel/s. The
+resets, their minimum lengths at 1.05 GHz and the modes are those of
+sections 6.1 and 6.2.
+
+
+9.5 Bump plan and drop
+----------------------
+
+The derivative has a bump plan of its own, which the texture unit
 must provide. The pads are those of the four-lane block, 16 um wide
 and 50 um apart for each rail, with the rails 25 um apart in x and y,
 and the array is placed for this die: eight columns at
@@ -895,23 +1092,200 @@ The supply pins are M9 straps 0.496 um wide that run north to south,
 x = 3.233 + 1.111 k um and ``VDD`` at x = 3.788 + 1.111 k um. Each pad
 feeds the 15 straps of its rail whose centres it covers, at the pad's
 centre row, and each pad row and column has an M8 and an M9 strap of
-its own rail within 0.009 um of its centre. The four-lane checkerboard
-centred on this die would leave ``VDD`` 6 pads in two rows and
-``VSS`` 4 pads in one row at mid-height.
+its own rail within 0.009 um of its centre. These are the feed points
+of the derivative's sign-off configuration, taken as ideal supplies. A
+top that feeds the block in another way must repeat the analysis with
+its own feed points.
 
-The block's drop from these pads is listed below beside that of the
-centred checkerboard (sign-off's analysis at 99.1 mW, estimate, with
-the chosen plan's grid drawn again on the first pass's placement).
+The limit of the specification is a static drop of 2 % of 0.7 V,
+14 mV, per rail, shared between the block and the texture unit. The
+block keeps its own drop, from the feed points to its cells, within
+1.0 % per rail and leaves 1.0 % (7 mV) to the texture unit, as the
+four-lane block does (section 7.3). The block's drop on the layout of
+record is listed below.
 
-=====  =========================  =========================  ======================  ==============
-Rail   Centred checkerboard       This plan                  Most loaded pad         Left to the top
-=====  =========================  =========================  ======================  ==============
-VDD    1.33 %, 9.33 mV            0.84 %, 5.88 mV            24.2 mA (46, 42.905)    1.0 %, 7 mV
-VSS    1.31 %, 9.15 mV            0.87 %, 6.08 mV            24.4 mA (171, 67.905)   1.0 %, 7 mV
-=====  =========================  =========================  ======================  ==============
+====  ================  ================  ============================================
+Rail  Block             Left to the top   Worst at
+====  ================  ================  ============================================
+VDD   0.89 %, 6.22 mV   1.11 %, 7.78 mV   ``clkbuf_leaf_7_clk_core`` (35.2, 26.2 um)
+VSS   0.89 %, 6.21 mV   1.11 %, 7.79 mV   ``macro_clock_inverter_6`` (72.0, 104.8 um)
+====  ================  ================  ============================================
 
-The texture unit must keep its own static drop up to the pads within
-1.0 % (7 mV) on each rail, which allows about 0.29 ohm from its supply
-to the most loaded pad of either rail. The mean current is 17.7 mA per
-pad on both rails. These figures will be given again from the
-derivative's own layout of release 1.7.
+The plan was chosen against the four-lane checkerboard centred on this
+die, which would leave ``VDD`` 6 pads in two rows and ``VSS`` 4 pads in
+one row at mid-height. The drop of both is listed below from run 040,
+sign-off's analysis on trial grids drawn again on the first pass's
+placement (run 037) at 99.1 mW, so these are trial figures and not
+those of the layout of record.
+
+=====  =========================  =========================  ========================
+Rail   Centred checkerboard       This plan, trial grid      Most loaded pad, trial
+=====  =========================  =========================  ========================
+VDD    1.33 %, 9.33 mV            0.84 %, 5.88 mV            24.2 mA (46, 42.905)
+VSS    1.31 %, 9.15 mV            0.87 %, 6.08 mV            24.4 mA (171, 67.905)
+=====  =========================  =========================  ========================
+
+The current that each pad feeds on the layout of record is listed
+below in mA, from the current files of run 039's drop analysis (run
+040, section 7). Each rail carries 142.0 mA, 17.75 mA per pad on
+average.
+
+=====  ==============  ==============================================
+Rail   Row             Pads (x um: mA)
+=====  ==============  ==============================================
+VDD    y = 92.905 um   46: 18.19, 96: 15.79, 146: 15.12, 196: 12.73
+VDD    y = 42.905 um   46: 24.09, 96: 21.65, 146: 20.29, 196: 14.12
+VSS    y = 67.905 um   21: 14.52, 71: 19.41, 121: 20.42, 171: 24.36
+VSS    y = 17.905 um   21: 11.45, 71: 16.06, 121: 16.50, 171: 19.24
+=====  ==============  ==============================================
+
+The south-western ``VDD`` pad and the north-eastern ``VSS`` pad carry
+the most, and at 24.4 mA the texture unit's 1.0 % (7 mV) allows about
+0.29 ohm from its supply to each pad of either rail. All drop figures
+rest on the estimated macro power (section 8).
+
+
+9.6 Power
+---------
+
+The power of run 039 is listed below. It was measured at TT on the
+activity of the sustained cosited 8K workload in the functional mode,
+at 0.952 ns and at the 0.70 V supply of the drop analysis.
+
+==============  ======  ====================
+Part            mW      Note
+==============  ======  ====================
+Macros          83.2    estimate (section 8)
+Combinational   6.7
+Sequential      5.9
+Clock           3.6
+Total           99.4    estimate (section 8)
+==============  ======  ====================
+
+At 0.70 V the block draws 142.0 mA. Leakage is 2.5 mW of the total.
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+
+9.7 Scan
+--------
+
+The block has 16 chains with 5,877 flip-flops in all. Chain i runs from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge and
+never crosses a clock domain. Chains 0 and 1 shift on ``clk_fill`` and
+hold the fill FIFO's ``clk_fill`` registers, and the other 14 shift on
+``clk_core``. After the
+clock tree each chain is walked again leaf by leaf of its clock, so the
+order inside a chain follows the tree's leaves and not the placement
+(Chroma sampler specification, section 18.9). The chains of the layout
+of record are listed below. Polarity tells whether a bit shifted in
+leaves at ``scan_out`` as sent (true) or inverted.
+
+=================================  ========  ======  ========
+Chains                             Clock     Length  Polarity
+=================================  ========  ======  ========
+0                                  clk_fill  572     true
+1                                  clk_fill  580     true
+2 to 9, 11, 12, 13, 15             clk_core  337     inverted
+10                                 clk_core  338     true
+14                                 clk_core  343     inverted
+=================================  ========  ======  ========
+
+The first and last flip-flop of each chain are listed below, the first
+beside ``scan_in``.
+
+=====  ===========================================================  ==============================================================
+Chain  First flip-flop                                              Last flip-flop
+=====  ===========================================================  ==============================================================
+0      ``u_sampler.u_fill_fifo.g_entry[4].held[132]$_DFF_P_``       ``u_sampler.u_fill_fifo.g_entry[7].held[90]$_DFF_P_``
+1      ``u_sampler.u_fill_fifo.g_entry[6].held[48]$_DFF_P_``        ``u_sampler.u_fill_fifo.g_entry[7].held[13]$_DFF_P_``
+2      ``u_sampler.u_request_decoder.g_stage[2].held[44]$_DFF_P_``  ``u_sampler.g_lane[1].u_color_matrix.result[31]$_DFF_P_``
+3      ``u_sampler.u_fill_stager.g_bank[4].held[34]$_DFF_P_``       ``u_sampler.g_lane[1].u_color_matrix.sum[51]$_DFF_P_``
+4      ``u_sampler.u_fill_stager.g_bank[4].held[112]$_DFF_P_``      ``u_sampler.g_lane[1].u_color_matrix.result[21]$_DFF_P_``
+5      ``u_sampler.u_request_decoder.g_stage[2].held[48]$_DFF_P_``  ``u_sampler.g_lane[1].u_color_matrix.result[14]$_DFF_P_``
+6      ``u_sampler.g_pair[0].u_vertical_filter.carry[49]$_DFF_P_``  ``u_sampler.g_lane[1].u_color_matrix.result[5]$_DFF_P_``
+7      ``u_sampler.g_pair[0].u_vertical_filter.sum[65]$_DFF_P_``    ``u_sampler.u_config_registers.g_channel[2].coefficient[39]$_DFF_P_``
+8      ``u_sampler.g_pair[0].u_vertical_filter.carry[52]$_DFF_P_``  ``u_sampler.g_lane[0].u_color_matrix.clip_flag[1]$_DFF_P_``
+9      ``u_sampler.g_pair[0].u_vertical_filter.sum[69]$_DFF_P_``    ``u_sampler.g_lane[0].u_color_matrix.result[3]$_DFF_P_``
+10     ``u_sampler.g_pair[0].u_vertical_filter.carry[55]$_DFF_P_``  ``u_sampler.g_lane[0].u_color_matrix.channel[21]$_DFF_P_``
+11     ``u_sampler.u_request_decoder.payload[0][34]$_DFF_P_``       ``u_sampler.g_lane[0].u_color_matrix.result[6]$_DFF_P_``
+12     ``u_sampler.u_request_decoder.payload[0][28]$_DFF_P_``       ``u_sampler.g_lane[0].u_color_matrix.result[10]$_DFF_P_``
+13     ``u_sampler.u_request_decoder.payload[0][49]$_DFF_P_``       ``u_sampler.g_lane[0].u_color_matrix.result[18]$_DFF_P_``
+14     ``u_sampler.u_fill_fifo.u_request_sync.capture$_DFF_P_``     ``u_sampler.g_lane[0].u_color_matrix.channel[24]$_DFF_P_``
+15     ``u_sampler.u_request_decoder.payload[0][30]$_DFF_P_``       ``u_sampler.u_request_decoder.enable_stage[13]$_DFF_P_``
+=====  ===========================================================  ==============================================================
+
+The order of every flip-flop in each chain, from ``scan_in``, and its
+state are in ``views/2lane/scan_chains.txt``, which a test program must
+take from release 1.7. The limit is 800 flip-flops per chain. Both
+clocks shift at 100 MHz with ``scan_en`` at 1, and the project's scan
+shift simulation shifted every chain of the final netlist at that rate
+with the length and polarity of each (run 039). As in the four-lane
+block, the macros' chip enables are held low during shift, the store
+and the tables are unknown after it, and both resets must be applied
+after shift (section 6.3).
+
+
+9.8 Spare cells
+---------------
+
+The layout holds 374 LVT spare cells, all unused, for a later
+metal-only change: 25 clusters of 14 cells as in section 0.5 and 8
+channel sets of 3 (one INVx2, one BUFx4f and one TIELOx1 at the
+die-edge end of each texel channel). Every input is on its cluster's
+or set's TIELO and every output is open. ``views/2lane/spares.txt``
+marks every one ``left``. The clusters stand on a grid of 20 um, as
+listed below with the reach of the floorplan check, the Manhattan
+distance from a register to the centre of the nearest cluster.
+
+=============  ========  ======================================  =========
+Region         Clusters  Names                                   Reach, um
+=============  ========  ======================================  =========
+West strip     5         ``spare_w1_01`` to ``spare_w5_01``      15.6
+Middle band    8         ``spare_b1_01`` to ``spare_b1_08``      18.9
+North-east     6         ``spare_n1_01`` to ``spare_n3_02``      18.9
+South-east     6         ``spare_s1_01`` to ``spare_s3_02``      17.7
+Channels       8 sets    ``spare_c1_01`` to ``spare_c1_08``      29.9
+=============  ========  ======================================  =========
+
+The limit of the reach is 22 um, and the channels with their sets are
+reported beside it without a limit. A later change that uses a spare
+flip-flop follows the rules of section 0.5. The west strip holds the
+``clk_fill`` write side of the fill FIFO beside ``clk_core`` registers,
+so the nearest leaf or chain there is not always of the right domain.
+
+
+9.9 Hand-off
+------------
+
+The views of the derivative are listed below. ``make views
+LEVEL=chroma_sampler_2lane`` builds every one of them from the final
+layout into ``build/2lane/views`` and reads each back, and ``make
+views-commit LEVEL=chroma_sampler_2lane`` copies the small text views
+into ``views/2lane/``. The derivative's sign-off configuration holds the
+committed copies equal to a rebuild, and in run 039 all 13 were equal.
+
+===============  =========================================================  =====================================================  =========
+View             Files                                                      Content                                                Kept
+===============  =========================================================  =====================================================  =========
+GDS              ``chroma_sampler_2lane.gds``                               merged layout, macros as empty cells of their masters  built
+LEF              ``chroma_sampler_2lane.lef``                               abstract with signal pins, M9 supply straps and        committed
+                                                                            obstructions on every layer
+Liberty          ``chroma_sampler_2lane_{func,shift}_{ss,tt,ff}.lib``       timing model of each mode at each corner               committed
+Netlist          ``chroma_sampler_2lane.v``                                 routed Verilog netlist, macros as instances            built
+SPEF             ``chroma_sampler_2lane_{ss,tt,ff}.spef``                   parasitics of the routed block                         built
+SDC              ``chroma_sampler_2lane_{func,shift}.sdc``                  constraints of each mode as the final layout holds     committed
+                                                                            them, port budgets included
+Macro placement  ``macros.txt``                                             instance, master, location and orientation of all 19   committed
+Pin order        ``pins.txt``                                               pin, edge, layer and location of all 340 signal pins   committed
+Scan chains      ``scan_chains.txt``                                        clock, length and polarity of each of the 16 chains,   committed
+                                                                            and every flip-flop in shift order
+Spare cells      ``spares.txt``                                             instance, cell, location, orientation and use of       committed
+                                                                            every spare cell, ``left`` for an unused one
+===============  =========================================================  =====================================================  =========
+
+The GDS, netlist and SPEF stay in the build and are not committed. The
+Liberty models are written as for the four-lane block (section 1), so
+they carry neither the bounds of the crossings between ``clk_core`` and
+``clk_fill`` nor their hold false paths, and every macro arc inside
+them is an estimate.

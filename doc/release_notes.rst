@@ -2,6 +2,16 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.7 contains two levels. The four-lane block ``chroma_sampler``
+is release 1.6 unchanged in function, ports, pins, pin order, outline,
+macro placement, bump plan, timing and views, and its final DEF
+rebuilt with every shared flow change of release 1.7 equals release
+1.6's (md5 54b32a31...). The two-lane derivative
+``chroma_sampler_2lane`` is new: release 1.6's function at two lanes,
+one row pair per cycle, with 19 macros on a die of 213.84 x 106.92 um,
+at 1.05 GHz, with a bump plan of its own. Run 039 recorded its layout
+of record, which signs off with every goal and own check met.
+
 Release 1.6 is revision C, a new layout of release 1.5's function with
 ECO 2's clip flag mask folded into the sources. Its ports, pins, pin
 order, outline, macro placement, bump plan, pipeline, latency and
@@ -25,7 +35,175 @@ each grade.
 
 
 ====================
-1 Release 1.6
+1 Release 1.7
+====================
+
+Release 1.7 adds the two-lane derivative ``chroma_sampler_2lane`` as a
+second level of the project, built from the same units at LANES = 2,
+and keeps the four-lane block of release 1.6. Make picks the level with
+``LEVEL=chroma_sampler_2lane`` (default ``chroma_sampler``), and each
+level builds into its own folders. Specification section 18 derives the
+derivative, integration notes section 9 give what the texture unit must
+provide for it, and design review sections 12 and 13 hold the findings
+of its plan and closure.
+
+1.1 Changes
+-----------
+
+The changes are listed below. Runs 034 and 035 record the bench and
+RTL by level and the derivative's first synthesis and outline, runs 036
+and 037 its placement and first full pass, run 038 the lane vectors
+and the bench's ports, run 039 its closure and run 040 its bump plan.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Four-lane block      function, ports, pins, outline, macro placement, bump plan, both
+                     grades, configurations and views of release 1.6; the final DEF
+                     rebuilt with release 1.7's shared flow changes has md5 54b32a31...
+RTL                  ``chroma_sampler``, the request decoder and the coefficient store
+                     take LANES from their top, 4 by default, with every instance and
+                     generate name kept at 4; CI proves head's four-lane RTL equal to
+                     that of 17dd9ad; ``chroma_sampler_2lane`` instantiates it at 2
+Testbench, vectors   one testbench for both levels, picked by a bench define in each
+                     design file (run 034); ``lanes.vec`` at each level reads every
+                     table copy alone after a rewrite (run 038); the two-lane vectors in
+                     ``tests/cases/2lane``; the locked files unchanged
+Derivative outline   380 rows, die 213.84 x 106.92 um (22,863.8 um2) at 46.0 %, held by a
+                     die area goal in the locked limits; five regions (west strip,
+                     channels, middle band, north-east, south-east), each at most 70 %
+Derivative layout    chains regrouped by clock leaf after the tree; scan inputs of links
+                     inside one leaf repaired to 6.5 ps; the placer keeps none of its own
+                     repair; the band held to 73 % less its east 15 um while placed
+ECO                  the derivative's last stage, repairing hold to 12 ps with a floor of
+                     6 ps and data slew to 295 ps; a region, hold floor or clock pin
+                     miss is kept as a figure and the stage completes (L5); region
+                     recovery after each round's hold repair; leakage batches judged on
+                     every endpoint (DR96); each behind a setting whose four-lane value
+                     keeps release 1.6's code path
+Bump plan            the derivative's own array, eight pads per rail (run 040); ``make
+                     power-sources`` takes the array's phase from a level setting, 0 for
+                     the four-lane block, whose feed points are unchanged
+Sign-off             ``signoff/chroma_sampler_2lane.toml`` with its locked limits; goals
+                     of drop within 1.0 %, setup at SS at least +20 ps and hold at FF at
+                     least +5 ps in both modes
+Own checks           the SLVT, macro halves, scan shift and reset checks take the level's
+                     top, macro count and result width; the utilization check, the
+                     floorplan check and the views take the derivative's regions and
+                     spare clusters
+Views                the derivative's views in ``views/2lane/`` (integration notes 9.9)
+Documents            specification 18, integration notes 9, design review 12 and 13
+                     (L1 to L7, DR89 and DR92 to DR96 for the derivative), interface at
+                     both levels
+===================  =====================================================================
+
+
+1.2 Sign-off and figures
+------------------------
+
+Run 039 built the derivative's layout of record with ``make layout
+LEVEL=chroma_sampler_2lane`` from the files of commit a017057, and
+``make signoff LEVEL=chroma_sampler_2lane RECORD=1`` on it, with the
+views of commit 7117a05 committed, gave ``SIGNOFF PASS
+chroma_sampler_2lane: 29 passed`` (frozen, antenna, levels, faults and
+record not applicable), with the goals 8 of 8 and the own checks 8 of
+8, and the committed views equalled the rebuild in all 13 files.
+
+.. release runs: to be filled
+
+The derivative's figures are listed below against those of its first
+full pass (run 037). A figure whose worst path touches a macro, the
+power and the drop rest on the macros' typical views and estimated
+power.
+
+==================================  =========================  =========================
+Figure                              First pass (run 037)       Release 1.7 (run 039)
+==================================  =========================  =========================
+Setup slack at SS, func             +42.5 ps                   +27.3 ps
+Hold slack at SS and FF             +13.2 ps, +2.7 ps          +20.5 ps, +9.0 ps
+Setup slack at SS, shift            +409.6 ps                  +450.8 ps
+Static IR drop, VDD / VSS           1.33 % / 1.31 %            0.89 % / 0.89 %
+Power at TT, workload               99.1 mW                    99.4 mW
+Leakage at TT, macros included      2.53 mW                    2.51 mW
+Cell area, cells                    5,347.8 um2, 33,408        5,025.6 um2, 30,184
+Regions (strip, channels, band,     73.2 / 66.1 / 71.7 /       69.0 / 63.1 / 65.3 /
+north-east, south-east), final      70.8 / 67.3 %              67.7 / 65.5 %
+SLVT share                          17.79 %                    5.72 %
+Worst clock slew at SS, every pin   50.9 ps                    48.7 ps
+Worst macro half at SS              41.0 ps                    23.4 ps
+Port registers from the mean        18.7 ps                    15.0 ps
+clk_core skew, mean arrival at SS   78.4 ps, 295.1 ps          64.7 ps, 287.7 ps
+Spare cells used, left              none, 374                  none, 374
+Scan chains                         337 to 580 flops,          337 to 580 flops,
+                                    5,877 in all               5,877, regrouped by leaf
+DRC, LVS                            no judged marker, pass     no judged marker, pass
+Sustained cosited 8K rate           2.035 Gpixel/s             2.035 Gpixel/s
+Latency, request to result          12 cycles                  12 cycles
+==================================  =========================  =========================
+
+The area came back at its causes (specification 18.9): the chains
+regrouped by clock leaf and the placer's repair left out gave back
+322.2 um2 of the first pass's 5,482.2 um2 that the regions count, and
+the hold cells fell from 2,468 to 1,316. The drop fell with the
+derivative's own bump plan, eight pads per rail in place of six and
+four. Setup at SS fell by 15.2 ps and stays 7.3 ps over its goal. Its
+worst path is a read of the vertical table, whose read half keeps
+23.4 ps, the least of all macro halves.
+
+
+1.3 Goals of the derivative
+---------------------------
+
+The derivative's goals are listed below with their outcome, the
+figures of run 039.
+
+=================================  ===================  ==============  ==============  ========
+Goal                               Target               Run 037         Run 039         Outcome
+=================================  ===================  ==============  ==============  ========
+Setup at SS at 0.952 ns            at least +20 ps      +42.5 ps        +27.3 ps        met
+Hold at FF, both modes             at least +5 ps       +2.7 ps         +9.0 ps         met
+Block's static drop, each rail     at most 1.0 %        1.33 %          0.89 %          met
+Every macro half at SS             at least 20 ps       41.0 ps         23.4 ps         met
+Every clock tree pin at SS         at most 50 ps        50.9 ps         48.7 ps         met
+SLVT share                         below 32 %           17.79 %         5.72 %          met
+Region density, final layout       at most 70 %         73.2 %          69.0 %          met
+Die area                           22,700 to 22,900     22,863.8 um2    22,863.8 um2    met
+                                   um2
+Sustained cosited 8K rate          at least 2.03        2.035           2.035           met
+                                   Gpixel/s             Gpixel/s        Gpixel/s
+=================================  ===================  ==============  ==============  ========
+
+
+1.4 Open items
+--------------
+
+The open items of release 1.6 (section 2.4) stand for the four-lane
+block. The items below concern the derivative.
+
+- The far-load split of the gated trees' first nets is not built for
+  either level (DR89). The derivative's worst tree pin lies on such a
+  net, the first net of the request decoder's stage 2 tree, at 48.7 ps,
+  1.3 ps under the 50 ps goal.
+- The ECO's hold margin of 12 ps rests on the drift of one layout, and
+  the clock nets of the gated trees that sign-off reads slower than the
+  flow were not mended at their cause (run 039).
+- The region recovery's margin of 40 ps and step of 10 ps rest on three
+  runs on run 037's layout, and the recovery did not act on the layout
+  of record.
+- The placement reads WNS -118.5 ps at SS, since its passes keep no
+  repair, and timing closes from the clock tree stage on. One limit box
+  over the whole middle band stops the placer's timing repair, and its
+  cause inside the placer was not found, so the band's limit leaves its
+  east 15 um free.
+- The plan's test of L5, a build from a clean checkout through the
+  views with a region forced over its budget, was not run. The forced
+  misses ran on run 037's finished layout in the working build.
+- DR88 and DR92 to DR95 stay open for both levels, and DR96 for the
+  four-lane block.
+
+
+====================
+2 Release 1.6
 ====================
 
 Release 1.6 is revision C, a new layout of release 1.5's function with
@@ -37,7 +215,7 @@ placement, bump plan, pipeline, latency and function are those of
 release 1.5, and one layout, built at the 1.2 GHz constraints, is
 judged at 1.05 GHz and at 1.2 GHz.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6.3, 9.4, 11 and
@@ -93,7 +271,7 @@ Documents            specification 6.3, 9.4, 11, 13, 14.3, 16.5, 16.9 and 17.4,
 ===================  =====================================================================
 
 
-1.2 Sign-off and figures
+2.2 Sign-off and figures
 ------------------------
 
 Run 032 recorded the layout of record, trial E of run 031 (final DEF
@@ -164,7 +342,7 @@ ports (integration notes 0.1). The setup slack
 of the shift mode fell by 40 ps in both grades and keeps more than
 270 ps.
 
-1.3 Goals of revision C
+2.3 Goals of revision C
 -----------------------
 
 The goals of the revision are listed below with their outcome, the
@@ -197,7 +375,7 @@ figures of the table that the release bars judge (drop, chains,
 regions and reach) are within the bars, and run 033 judged them with
 the bars from clean checkouts.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 that concern
@@ -231,7 +409,7 @@ mask's bench cases.
   testbench, clip.vec and config.vec (run 029), releases 1.3 and 1.2 on
   the testbench and four vector files, and release 1.1 on six files
   (run 023). Their figures stand as their release runs recorded them
-  (sections 2.2 to 7.2).
+  (sections 3.2 to 8.2).
 - A draw of mutants at another seed than the configured one leaves one
   survivor, a staged line written during the flush after a reset, which
   the interface leaves free.
@@ -246,10 +424,10 @@ mask's bench cases.
 
 
 ====================
-2 Release 1.5
+3 Release 1.5
 ====================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Specification sections 16.9 and 17 derive
@@ -299,7 +477,7 @@ beside its result register. Both new registers are on ungated
 ``clk_core`` leaves. The used spares are marked on the layout in the
 record of run 027.
 
-2.2 Sign-off and figures
+3.2 Sign-off and figures
 ------------------------
 
 Release 1.5 is commit 4ca04ff. At that commit the RTL, testbench, model
@@ -371,7 +549,7 @@ true. Result bit 31's worst setup at SS on sign-off's parasitics fell
 from 234.1 to 186.7 ps, since its reset path now passes the lane's two
 new gates, and its worst hold at FF rose from 29.2 to 49.8 ps.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 still hold.
@@ -392,7 +570,7 @@ The items below are open. The known limits of release 1.4 still hold.
 
 
 ====================
-3 Release 1.4
+4 Release 1.4
 ====================
 
 Release 1.4 is revision B: a new layout of release 1.3's function, with
@@ -404,7 +582,7 @@ plan, pipeline, latency and function are those of release 1.3, and one
 layout, built at the 1.2 GHz constraints, signs off at 1.05 GHz and at
 1.2 GHz.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6, 9, 10, 11 and
@@ -449,7 +627,7 @@ A later metal-only ECO uses the spares by the rules of specification
 section 16.8 and the integration notes. The record of run 025 frames the
 clusters on the layout.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.4 is commit 53f68aa. It is signed off by ``make signoff
@@ -498,7 +676,7 @@ table, where the 1.2 GHz grade keeps +15.5 ps against the release bar of
 FF is a shift path; the request and fill port paths keep more than the
 5.1 ps of release 1.3. The spares add about 0.3 uW of leakage at TT.
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.3 below still hold where they concern the
@@ -528,7 +706,7 @@ allowance). In addition:
 
 
 ====================
-4 Release 1.3
+5 Release 1.3
 ====================
 
 Release 1.3 is release 1.2 with functional ECO 1, the clip flag in
@@ -537,7 +715,7 @@ change is an ECO on the routed release 1.2 database, which make rebuilds
 from release 1.2's unchanged RTL, testbench, constraints and flow and
 checks against run 018's DEF (md5 02364cd0...).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below. Specification section 15 derives them and
@@ -574,7 +752,7 @@ Documents            interface 3.2, specification 15, integration notes, design 
                      (E1 to E4 and the review of the ECO), run records 019 to 021
 ===================  =====================================================================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
@@ -630,7 +808,7 @@ release 1.2 moved or changed size, and sign-off's frozen check found its
 ports, pins, pin order, outline and placement intact. The added cells
 are marked on the layout in the record of run 019.
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
@@ -657,13 +835,13 @@ The limits of release 1.2 below still hold. In addition:
 
 
 ====================
-5 Release 1.2
+6 Release 1.2
 ====================
 
 Release 1.2 adds the 1.2 GHz speed grade. One layout, built at the
 1.2 GHz constraints, serves both grades (run 016).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -694,7 +872,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -746,7 +924,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -772,11 +950,11 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 6.2).
+  commit lacks or predates (section 7.2).
 
 
 ====================
-6 Release 1.1
+7 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -786,7 +964,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -813,7 +991,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -852,7 +1030,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-6.3 Known limits
+7.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -879,7 +1057,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-7 Release 1.0
+8 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -887,9 +1065,9 @@ unit. It is the four-lane block closed flat on ASAP7 at 1.05 GHz, on the
 memory release without the 256x128 macro, with the duty-cycle allowance
 of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
-rebuilds it (section 7.2).
+rebuilds it (section 8.2).
 
-7.1 Release contents
+8.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -918,7 +1096,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -950,7 +1128,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-7.3 Known limits
+8.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.

@@ -2496,14 +2496,16 @@ three on the final one (west strip 73.2 %, band 71.7 %, north-east
 70.8 %, run 037), because the layout grew by 1.29 times, not by the
 fifth that the budgets assume. Most of the west strip's growth is one
 hold cell on the shift path of each of the FIFO's 1,152 fill
-flip-flops. The budgets stand, and the area comes back in the
-derivative's closure.
+flip-flops. The budgets stand, and the closure met them on the final
+layout (section 18.9).
 
 The placer holds each bank's registers and staging word to its channel
 in a placement group while cells are spread, because their reads and
 writes pull them into the band, and it holds the west strip to 68 %
 and each half of the east to 67 % while spreading, which moves the
-vertical pass into the band. The project's utilization script reports
+vertical pass into the band. From the closure it also holds the band,
+less its east 15 um, to 73 % (section 18.9). The project's utilization
+script reports
 each region on the placed and the final layout and fails where one is
 over its budget.
 
@@ -2531,11 +2533,13 @@ enters at the middle of the west edge and runs a trunk east along the
 band, the macros take inverted clocks with their leads, and
 ``clk_fill`` serves only the FIFO's write side at the west end. The
 5,877 flip-flops form 16 chains, 2 on ``clk_fill`` and 14 on
-``clk_core``. The grid keeps the four-lane pitch rules and is fed from
-a bump plan of the derivative's own (section 18.8). Power at the
-workload was estimated at about 80 mW of macros and 15 mW of logic,
-and the first full pass read 99.1 mW, 83.2 mW of it in the macros
-(estimate, run 037). Spare clusters follow section 16's rules on the
+``clk_core``, regrouped by clock leaf after the tree (section 18.9).
+The grid keeps the four-lane pitch rules and is fed from a bump plan of
+the derivative's own (section 18.8). Power at the workload was
+estimated at about 80 mW of macros and 15 mW of logic, the first full
+pass read 99.1 mW, 83.2 mW of it in the macros (estimate, run 037), and
+the layout of record reads 99.4 mW, 83.2 mW of it in the macros
+(estimate, run 039). Spare clusters follow section 16's rules on the
 west strip, the band and both halves of the east: 25 clusters and 8
 channel sets, all unused.
 
@@ -2559,9 +2563,9 @@ Region density                              70 % of each region's rows
 ==========================================  ====================================
 
 The outline, 213.84 x 106.92 um (22,863.8 um2), is a setting of the
-derivative's floorplan. It is to join the derivative's locked limits
-as a die area goal after the first pass, and until then no limit holds
-it.
+derivative's floorplan. Since the first pass the derivative's locked
+limits hold it as a die area goal of 22,700 to 22,900 um2, which admits
+379 or 380 rows.
 
 18.7 Verification
 -----------------
@@ -2636,3 +2640,112 @@ x = 171, y = 67.905 um), so the texture unit's 1.0 % allows about
 0.29 ohm from its supply to each pad. M8 and M9 still take 58 to 65 %
 of the drop at the worst pins and M7 about 15 % (the router's
 breakdown by level).
+
+The layout of record draws this grid at its own grid stage, and
+sign-off reads 0.89 % (6.22 mV) on ``VDD`` at ``clkbuf_leaf_7_clk_core``
+and 0.89 % (6.21 mV) on ``VSS`` at ``macro_clock_inverter_6`` there, at
+99.4 mW (estimate, run 039), within the block's share of 1.0 %. The
+most loaded pads carry 24.1 mA (``VDD``) and 24.4 mA (``VSS``) there
+(run 040).
+
+18.9 Closure
+------------
+
+The first full pass missed four of the derivative's goals (run 037):
+the region budgets of the final layout, hold at FF, the worst clock
+tree pin and the drop. The closure took each at its cause on the
+380-row outline (run 039, and run 040 for the drop), and its layout of
+record signs off with every goal of section 18.6 met.
+
+The hold cells came from leaf crossings rather than from the repair
+margin. Before hold repair no scan link inside one clock leaf read
+under 8.8 ps of hold slack, in the first pass or in trial pc of run
+039, while links across two leaves read down to -20.8 ps. The chains
+as stitched by location crossed a leaf boundary at 3,939 of their 5,861
+links between flip-flops, because the tree's leaf clusters and the
+stitcher's 10 um columns do not line up. After the clock tree each chain is therefore
+walked again leaf by leaf (``scan_reorder_by_leaf``). A chain keeps its
+flip-flops, its domain, its ends and its synchronizer pairs, and its
+leaves follow the mean place of their flip-flops in the chain as
+stitched. In trial pc the crossings fell to 950. The timing-driven
+placement keeps none of its own buffering and sizing
+(``place_keep_resize`` at 0), which had added 351 um2, much of it on
+paths that ended with slack. The placement then reads WNS -118.5 ps at
+SS on its estimate, and timing closes from the clock tree stage on.
+The placer holds the middle band, less its east 15 um, to 73 % while
+spreading, because a limit over the whole band stopped its timing
+repair.
+
+The hold repair margins are derived below. The goal is +5 ps at FF in
+both modes, and the margins of the scan inputs and of the ECO add to it
+the drift measured from the flow's reading to sign-off's on the same
+ends.
+
+=============================  ======  =================================================
+Margin                         Value   Derivation
+=============================  ======  =================================================
+Flow, scan inputs of links     6.5 ps  5 ps, 0.8 ps of drift of such links within 12 ps
+inside one leaf                        of their bar, 0.7 ps for the rerouting of the
+                                       ECO's touched nets
+Flow, every other end          8 ps    as in the first pass, and for the scan inputs of
+                                       links across two leaves, which drift by up to
+                                       5.3 ps
+ECO repair                     12 ps   5 ps, 5.3 ps of drift of the ends within 10 ps of
+                                       their bar behind the gated trees of the request
+                                       decoder and the crossbar, 1.4 ps that the last
+                                       round's rerouting took back
+ECO floor                      6 ps    under the scan inputs' margin
+ECO data slew limit            295 ps  sign-off read a hold cell's output 21.1 ps over
+                                       the flow (325.3 against 304.2 ps at SS), over the
+                                       library's 320 ps
+=============================  ======  =================================================
+
+A first layout that gave every scan input 6.5 ps read 3.9 ps of hold
+at FF at sign-off on a functional end and 5.7 ps on a link across two
+leaves, so the lower margin stays with links inside one leaf.
+
+The ECO is the derivative's last stage. A region over its budget, hold
+under the floor or a clock pin between 50 and 60 ps is kept as a
+figure of the stage, which then completes through the final DEF, GDS
+and picture, so that a clean checkout always reaches sign-off, where
+the utilization check, the clock tree check and the hold goals judge
+the layout (design review L5). Routing, rule, slew and load misses
+still fail the stage.
+Each round gives region area back after its own hold repair, and a
+size-down keeps 40 ps of setup slack at its output and may cost it at
+most 10 ps. The leakage recovery judges each batch on every endpoint
+(design review DR96). On the layout of record the ECO kept no miss, and
+its region recovery changed nothing.
+
+The region densities of the final layout are listed below against
+their budgets, in percent of each region's rows.
+
+==============  =========  ======  ==================  ======  =====
+Region          Rows, um2  Budget  First pass, final   Placed  Final
+==============  =========  ======  ==================  ======  =====
+West strip      1,146.9    70 %    73.2 %              64.3 %  69.0 %
+Channels (8)    1,324.5    70 %    66.1 %              60.4 %  63.1 %
+Middle band     2,600.3    70 %    71.7 %              62.8 %  65.3 %
+North-east      1,376.0    70 %    70.8 %              64.6 %  67.7 %
+South-east      1,380.8    70 %    67.3 %              64.1 %  65.5 %
+All             7,828.5            70.0 %              63.2 %  65.9 %
+==============  =========  ======  ==================  ======  =====
+
+The cells that the regions count fell from 5,482.2 to 5,160.0 um2, of
+which the hold cells from 2,468 (150.4 um2) to 1,316 (80.2 um2). The
+results against the goals are listed below (sign-off's figures, and the
+project's clock tree and macro halves checks on sign-off's parasitics).
+
+==========================  ==================  =================  =================
+Figure                      Goal                First pass         Closure
+==========================  ==================  =================  =================
+Setup at SS, func           at least +20 ps     +42.5 ps           +27.3 ps
+Hold at FF, both modes      at least +5 ps      +2.7 ps            +9.0 ps
+Worst clock tree pin, SS    at most 50 ps       50.9 ps            48.7 ps
+Worst macro half, SS        at least 20 ps      41.0 ps            23.4 ps
+Drop, VDD / VSS             at most 1.0 %       1.33 / 1.31 %      0.89 / 0.89 %
+SLVT share                  below 32 %          17.79 %            5.72 %
+Worst region, final         at most 70 %        73.2 %             69.0 %
+Cells, standard-cell area                       33,408, 5,347.8    30,184, 5,025.6
+                                                um2                um2
+==========================  ==================  =================  =================

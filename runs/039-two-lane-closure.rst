@@ -111,8 +111,9 @@ Attempt 1 regroups each chain by clock leaf once the tree is built
 keeps its flip-flops, its domain, its ends and its synchronizer pairs,
 and is walked leaf by leaf, the leaves in the order of their
 flip-flops' mean place in the chain as stitched. The crossings fall
-from 3,932 to 950, the links under 8 ps before repair from about 1,900
-to 238, and the hold cells after the tree from 2,156 to 510. Its area
+from 3,939 to 955 and the hold cells after the tree from 2,156 to 510
+(trial c0), and the links between flip-flops under 8 ps before repair
+from 1,874 to 233 (trial pc, section 1). Its area
 comes back in the strip, as the plan expected of the hold cells, but
 the band stays over.
 
