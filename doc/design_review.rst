@@ -2042,9 +2042,10 @@ figures of the layout of record.
        completed through ``final.def``, ``final.gds`` and
        ``layout.png`` with the miss as a figure, and the utilization
        check failed on that DEF; with ``eco_hold_floor_over.tcl``
-       (floor 12 ps) it kept the floor miss and completed. The plan's
-       case, a build from a clean checkout through the views with a
-       region forced over its budget, was not run.
+       (floor 12 ps) it kept the floor miss and completed. Run 041: a
+       clean checkout of 8f75357 with the same trial file completed
+       through the views with the channels 173.0 um2 over, and the
+       utilization check failed on it.
    * - L6
      - ``clk_fill`` reaches its 1,152 flip-flops with 12.6 ps of skew,
        yet every one took a hold cell on its shift link (51.6 of the
@@ -2065,8 +2066,9 @@ figures of the layout of record.
        from 0.5 ps, and the chains as stitched by location crossed a
        leaf boundary at 3,939 of their 5,861 links. The chains are
        therefore regrouped by clock leaf after the tree
-       (``scan_reorder_by_leaf``), which cut the crossings to 950 and
-       the hold cells after the tree from 2,156 to 510 in the trials.
+       (``scan_reorder_by_leaf``), which cut the crossings to 955 and
+       the hold cells after the tree from 2,156 to 510 (trial c0 of
+       run 039).
        The scan inputs' own margin of 6.5 ps is applied to links inside
        one leaf only, since links across two leaves drift by up to
        5.3 ps from the flow to sign-off, and a first layout that gave

@@ -995,7 +995,7 @@ Clock     Corner  Mean, ps  Range, ps       Skew, ps
 ========  ======  ========  ==============  ========
 clk_core  SS      287.7     237.9 to 302.6  64.7
 clk_core  TT      211.0     177.7 to 224.1  46.4
-clk_core  FF      167.6     143.0 to 179.3  36.3
+clk_core  FF      167.6     143.1 to 179.3  36.2
 clk_fill  SS      136.9     130.5 to 142.3  11.8
 clk_fill  TT      98.1      -               -
 clk_fill  FF      76.5      -               -

@@ -6,7 +6,7 @@ Release 1.7 contains two levels. The four-lane block ``chroma_sampler``
 is release 1.6 unchanged in function, ports, pins, pin order, outline,
 macro placement, bump plan, timing and views, and its final DEF
 rebuilt with every shared flow change of release 1.7 equals release
-1.6's (md5 54b32a31...). The two-lane derivative
+1.6's (md5 54b32a31..., run 041). The two-lane derivative
 ``chroma_sampler_2lane`` is new: release 1.6's function at two lanes,
 one row pair per cycle, with 19 macros on a die of 213.84 x 106.92 um,
 at 1.05 GHz, with a bump plan of its own. Run 039 recorded its layout
@@ -109,7 +109,18 @@ chroma_sampler_2lane: 29 passed`` (frozen, antenna, levels, faults and
 record not applicable), with the goals 8 of 8 and the own checks 8 of
 8, and the committed views equalled the rebuild in all 13 files.
 
-.. release runs: to be filled
+Release 1.7 is commit 8f75357. In run 041 three fresh clones of it,
+each with empty build and home folders, ran the release bars and gave::
+
+    SIGNOFF PASS chroma_sampler_2lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS chroma_sampler: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS chroma_sampler_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+each with lock 3 of 3, rebuilt 13 of 13, goals 8 of 8, record 18 of 18
+and the own checks 8 of 8. The derivative's final DEF equals run 039's
+(md5 16e97305...) and both four-lane final DEFs equal release 1.6's
+(md5 54b32a31...). The commits after 8f75357 change documents and run
+records alone.
 
 The derivative's figures are listed below against those of its first
 full pass (run 037). A figure whose worst path touches a macro, the
@@ -195,9 +206,9 @@ block. The items below concern the derivative.
   over the whole middle band stops the placer's timing repair, and its
   cause inside the placer was not found, so the band's limit leaves its
   east 15 um free.
-- The plan's test of L5, a build from a clean checkout through the
-  views with a region forced over its budget, was not run. The forced
-  misses ran on run 037's finished layout in the working build.
+- The forced hold floor and clock cell misses ran on run 037's
+  finished layout in the working build; the forced region miss also ran
+  from a clean checkout through the views (run 041).
 - DR88 and DR92 to DR95 stay open for both levels, and DR96 for the
   four-lane block.
 

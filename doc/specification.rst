@@ -2700,9 +2700,9 @@ ECO data slew limit            295 ps  sign-off read a hold cell's output 21.1 p
                                        library's 320 ps
 =============================  ======  =================================================
 
-A first layout that gave every scan input 6.5 ps read 3.9 ps of hold
-at FF at sign-off on a functional end and 5.7 ps on a link across two
-leaves, so the lower margin stays with links inside one leaf.
+A first layout that gave every scan input 6.5 ps read 5.7 ps of hold
+at FF at sign-off on a link across two leaves, where the flow read
+7.3 ps, so the lower margin stays with links inside one leaf.
 
 The ECO is the derivative's last stage. A region over its budget, hold
 under the floor or a clock pin between 50 and 60 ps is kept as a

@@ -41,10 +41,11 @@ Links                      Count  With cells  <6   <8   <10  <15  <20    >=20
 =========================  =====  ==========  ===  ===  ===  ===  =====  ====
 
 The columns count the links under each slack, and the 16 links from a
-scan input port are left out. Every link with hold cells reads well
-over the flow's margin of 8 ps: the cells were put in by the repair
-after the clock tree, where the links that needed one had 0 to 8 ps,
-and the smallest delay cell adds about 10 ps. The same links,
+scan input port are left out. All but 3 of the 2,046 links with hold
+cells read over the flow's margin of 8 ps (6.35, 6.89 and 7.85 ps), and
+27 under 10 ps: the cells were put in by the repair after the clock
+tree, where the links that needed one had 0 to 8 ps, and the smallest
+delay cell adds about 10 ps. The same links,
 timed by the flow on the clock tree stage's placement estimate with the
 hold cells taken out, show the cause. The table counts the links under
 each slack, as stitched in the first pass and as regrouped by leaf in
@@ -79,8 +80,8 @@ Extracted, every link within 12 ps              501    +0.37   +1.29   +3.29
 Placement estimate, one leaf, within 15 ps      108    +0.31   +1.70   +6.26
 ==============================================  =====  ======  ======  =====
 
-On the closed layout the links inside one leaf within 12 ps of their
-bar drift by 0.78 ps at most, and those across two leaves by up to
+On the first closed layout of section 4 (commit b625c1c), the links
+inside one leaf within 12 ps of their bar drift by 0.78 ps at most, and those across two leaves by up to
 5.28 ps, all of the largest at the request decoder's stage registers
 behind their clock gate (section 4).
 
@@ -143,10 +144,10 @@ the 0.8 ps of drift of such links and 0.7 ps for the rerouting of the
 ECO's touched nets (``scan_input_hold_margin``); links across two
 leaves keep the full margin, since their drift reaches 5.3 ps. The
 repair takes the other ends first with these SI pins out of the hold
-checks, and then the SI pins alone. A first layout that gave every SI
-pin the lower margin read 3.9 ps of hold at FF at sign-off on a
-functional end and 5.7 ps on a cross-leaf link, so the margin was kept
-to links inside one leaf.
+checks, and then the SI pins alone. The first closed layout gave
+every SI pin the lower margin, and sign-off read 5.7 ps at FF on a link
+across two leaves of the request decoder, where the flow had read
+7.3 ps, so the margin was kept to links inside one leaf.
 
 The layout of record has every region within budget at every stage,
 as below (percent of rows, with the cells' area in um2).
@@ -173,8 +174,8 @@ kept repair (278.1 um2 less at placement, of which the repair after
 the tree spent 16.6 um2 again). The ECO's region recovery found no
 region over its budget and changed nothing. The placement reads
 WNS -118.5 ps and TNS -8,943 ps at SS, since its passes keep no repair,
-and the global route before repair -8.9 ps; every later stage meets
-setup.
+and the first global route before repair +7.9 ps; every later stage
+meets setup.
 
 
 3 ECO as the last stage
@@ -310,7 +311,8 @@ Workload, latency                        2.035 Gpixel/s, 12    2.035 Gpixel/s, 1
 
 The drop comes with the bump plan of run 040, whose feed points
 ``make power-sources LEVEL=chroma_sampler_2lane`` writes from this
-layout's DEF as the configuration holds them (120 points a rail). The
+layout's DEF as the configuration holds them (120 points a rail,
+``runs/040/power_sources_closed.txt``). The
 macro halves check gives row pair 0's vertical table 23.4 ps, over the
 20 ps floor; the first closed layout of section 4 had it at 20.2 ps.
 The views of ``views/2lane`` were built by ``make views-commit

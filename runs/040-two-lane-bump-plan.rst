@@ -325,7 +325,8 @@ router's quick analyses of section 3 ran the same script with
 The derivative's closed layout (run 039, commit a017057) drew the grid
 of these settings at its grid stage, and ``make power-sources
 LEVEL=chroma_sampler_2lane`` on its final DEF gave the configuration's
-120 points of each rail again, point for point. Its whole sign-off
+120 points of each rail again, point for point
+(``runs/040/power_sources_closed.txt``). Its whole sign-off
 passed with the drop goal, DRC and LVS, and ``make ir-report`` and
 ``make ir-layers LEVEL=chroma_sampler_2lane THREADS=2`` on it gave the
 figures below (``runs/040/drop_closed.txt``,
@@ -345,7 +346,7 @@ Worst VSS pin                      macro clock      clock leaf       ``macro_clo
 Mean over powered pins, VDD / VSS  5.63 / 5.30 mV   2.88 / 2.70 mV   2.83 / 2.74 mV
 Most loaded pad, VDD / VSS         26.9 / 36.3 mA   24.2 / 24.4 mA   24.1 / 24.4 mA
 Router, worst VDD / VSS            9.49 / 10.64 mV  6.80 / 7.26 mV   7.52 / 7.55 mV
-M8 and M9 share of the router's    53 to 65 %       58 to 65 %       37 to 62 %
+M8 and M9 share of the router's    53 to 65 %       58 to 65 %       39 to 65 %
 drop
 =================================  ===============  ===============  ==========================
 

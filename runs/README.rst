@@ -11,14 +11,14 @@ below gives the figures of every run: the level that it built, the stage
 that it reached, setup WNS and TNS at SS, the worst hold slack (SS and
 FF), global route overflow, DRC count after detailed routing, and
 standard-cell area. Runs 001 to 003 give the router's own figures. Runs
-004 to 033, 037 and 039 give the sign-off command's figures, from its own
+004 to 033, 037, 039 and 041 give the sign-off command's figures, from its own
 extraction. Run 035 gives synthesis's slack with ideal clocks, and run
 036 the placement report's, with the region cells' area. Overflow is
 given as tracks over the derated capacity and edges short of their
 real tracks, where a run gives both.
 
 The level is ``chroma_sampler``, the four-lane block, for runs 003 to
-033, both levels for runs 034, 035 and 038, and
+033, both levels for runs 034, 035, 038 and 041, and
 ``chroma_sampler_2lane``, the two-lane derivative, for runs 036, 037,
 039 and 040.
 Runs 001 and 002 synthesized and placed the first RTL of
@@ -110,6 +110,9 @@ Run   Level                 Stage reached                      WNS, ps      TNS,
                             recorded, PASS
 040   chroma_sampler_2lane  bump plan, drop on trial grids     -            -            -           -          -       -
                             of run 037's layout
+041   both                  release 1.7, clean checkouts,      +27.3        0            +20.5/+9.0  39/0       0       5,026
+                            three configurations, PASS         +80.7        0            +17.6/+6.2  91/0       0       8,373
+                                                               +25.7        0
 ====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -208,3 +211,10 @@ closed layout with SIGNOFF PASS. Run 040 chose the derivative's bump
 plan from sign-off's drop analysis on trial grids of run 037's layout;
 the drop of the closed layout is in run 039 and in run 040's last
 section.
+
+Run 041 is the release run of release 1.7: three clean checkouts of
+8f75357 signed off the derivative and the four-lane block in both
+grades with the release bars, with the derivative's figures of run 039
+and the four-lane figures of run 032 (first row the derivative, then
+the four-lane grades). It also holds the derivative's clean-checkout
+build with a region forced over its budget.

@@ -21,84 +21,93 @@ peak) per cycle with 19 macros on its own 213.84 x 106.92 um outline, at
 
 ## Status
 
-**The signed-off release is 1.6, commit 1f563b2, of the four-lane
-block.** Run 032 ([runs/032-revision-c-record.rst](runs/032-revision-c-record.rst))
-recorded its layout in both grades in the working build of commit 2662d31,
-and the release run 033 ([runs/033-release.rst](runs/033-release.rst))
-rebuilt it from clean checkouts of 1f563b2 with SIGNOFF PASS in both
-grades and the release bars. The four-lane figures below are release
-1.6's from run 032 at 2662d31, repeated by run 033 at 1f563b2, unless
-another run is named. With them the hand-off condition holds: sign-off
-passes on the rebanked store, and the cosited 8K workload keeps the
-constant latency at 4.07 and 4.657 Gpixel/s against the 2.03 that 8K60
-needs, as the folded sources do in the testbench (runs 023 and 029).
+**Release 1.7, commit 8f75357, contains both levels: the four-lane
+block `chroma_sampler` at 1.05 and 1.2 GHz and the two-lane derivative
+`chroma_sampler_2lane` at 1.05 GHz.** In run 041
+([runs/041-release.rst](runs/041-release.rst)) three clean checkouts of
+8f75357 ran the release bars and gave SIGNOFF PASS chroma_sampler_2lane:
+30 passed, SIGNOFF PASS chroma_sampler: 30 passed and SIGNOFF PASS
+chroma_sampler_1200: 30 passed, each with goals 8 of 8, record 18 of 18
+and own checks 8 of 8. The commits after 8f75357 change documents and
+run records alone, and the figures below come from the runs that each
+names.
 
-**The two-lane derivative is at its first full pass and is not signed
-off.** Its whole sign-off ran on the finished layout at commit 93cb3cc
-and gave SIGNOFF FAIL with 27 checks passed, the goals of hold at FF
-and of the block's drop and the record missed. Its own checks in that
-run passed 2 of 8, four of them not yet taking the level; run again on
-the same layout and extraction with the level-aware checks of commit
-3590bc4 they pass 6 of 8, with the clock tree pin and the region
-budgets of the final layout missed (run 037).
-Each miss stands in `tb/pending` with its figure. Its closure, ECO,
-hand-off views and release 1.7 come later. At head the four-lane RTL is
-proved equal to that of 17dd9ad, and the four-lane layout rebuilds
-release 1.6's final DEF byte for byte (run 035).
+The four-lane block is release 1.6's layout: its RTL is proved equal to
+that of 17dd9ad in CI, and with release 1.7's shared flow code its final
+DEF is release 1.6's byte for byte (md5 54b32a31, built again twice in a
+build folder of its own and in both four-lane release runs, run 041), so
+its figures below are
+release 1.6's from run 032 at 2662d31, repeated by run 033 at 1f563b2.
+The derivative was closed in run 039
+([runs/039-two-lane-closure.rst](runs/039-two-lane-closure.rst)) on its
+380-row outline, which the locked limits hold as a die area goal: the
+scan chains regrouped by clock leaf and the placer keeping none of its
+own repair took 322 um2 of area back, so every region ends within its
+70 % budget, and the ECO, now its last stage, repairs hold to the drift
+that sign-off reads behind the gated clock trees. Its bump plan of
+eight pads a rail, phased for its own die, takes the block's drop to
+0.89 % on both rails (run 040,
+[runs/040-two-lane-bump-plan.rst](runs/040-two-lane-bump-plan.rst)).
+`make signoff LEVEL=chroma_sampler_2lane RECORD=1` on that layout, built
+from the files of a017057, at commit 7117a05 with its views committed,
+gave SIGNOFF PASS
+chroma_sampler_2lane: 29 passed, goals 8 of 8 and own checks 8 of 8.
+The two-lane figures below are run 039's. Both levels keep the constant
+latency of 12 cycles on the cosited 8K workload, at 4.07 and 4.657
+Gpixel/s for four lanes and 2.035 Gpixel/s for two, against the 2.03
+that 8K60 needs.
 
 ## Targets and results
 
-The targets of the specification are given below with release 1.6's
-results and the derivative's first pass. The two-lane figures are
-those of run 037, from its sign-off at commit 93cb3cc and its own
-checks at 3590bc4 on the finished layout, unless another run is named.
+The targets of the specification are given below with both levels'
+results.
 
-| Target | Specification | Four-lane, release 1.6 | Two-lane, first pass | Source |
+| Target | Specification | Four-lane, release 1.6 layout (run 032) | Two-lane (run 039) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), and 1.2 GHz (0.832 ns) for the four-lane block, 30 ps uncertainty | +80.7 ps and +25.7 ps (goals +60 ps and +20 ps) | +42.5 ps at 1.05 GHz (goal +20 ps) | sign-off slack, goals |
-| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz); each half at least 20 ps, row pair 0's sum at least 66 ps at 0.832 ns | every half 22.7 ps or more (lane 2's read), row pair 0 63.7 / 23.2 ps, 86.9 ps summed | every half 41.0 ps or more at 0.952 ns | make checks (macro_halves) |
-| Fill clock; scan shift, both clocks | 800 MHz (1.25 ns), 35 ps uncertainty; 100 MHz | met; +391 ps (1.05 GHz) and +271 ps (1.2 GHz) | met; +410 ps | sign-off slack, both modes |
-| Hold at SS and FF | 8 ps uncertainty; at least +5 ps at FF in both modes (goal) | +17.6 ps (SS), +6.2 ps (FF), both grades | +13.2 ps (SS), **+2.7 ps (FF), under the goal** | sign-off slack, goals |
-| Port budgets; port registers from the mean arrival | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps; 5 % of the core period (47.6 ps, 41.6 ps) | met at the mean clock arrival (316.6 ps on `clk_core` at SS); 14.1 ps | met (295.1 ps at SS); 18.7 ps | sign-off sdc, slack; make checks (clock_tree) |
-| Clock slew | 60 ps at every corner; 50 ps at SS at every tree pin (goal) | 44.9 ps (SS, every tree pin) | **50.9 ps, over the 50 ps aim** | make checks (clock_tree) |
+| Core clock, setup at SS 0.63 V 100 C with 5 % OCV | 1.05 GHz (0.952 ns), and 1.2 GHz (0.832 ns) for the four-lane block, 30 ps uncertainty | +80.7 ps and +25.7 ps (goals +60 ps and +20 ps) | +27.3 ps at 1.05 GHz (goal +20 ps) | sign-off slack, goals |
+| Half-cycle macro paths | duty-cycle allowance 53 ps (1.05 GHz) and 48 ps (1.2 GHz); each half at least 20 ps, row pair 0's sum at least 66 ps at 0.832 ns | every half 22.7 ps or more (lane 2's read), row pair 0 63.7 / 23.2 ps, 86.9 ps summed | every half 23.4 ps or more (row pair 0's vertical table) at 0.952 ns | make checks (macro_halves) |
+| Fill clock; scan shift, both clocks | 800 MHz (1.25 ns), 35 ps uncertainty; 100 MHz | met; +391 ps (1.05 GHz) and +271 ps (1.2 GHz) | met; +450.8 ps | sign-off slack, both modes |
+| Hold at SS and FF | 8 ps uncertainty; at least +5 ps at FF in both modes (goal) | +17.6 ps (SS), +6.2 ps (FF), both grades | +20.5 ps (SS), +9.0 ps (FF), both modes | sign-off slack, goals |
+| Port budgets; port registers from the mean arrival | request 430 ps, result 380 ps, fill 625 ps, ready 560 ps; 5 % of the core period (47.6 ps, 41.6 ps) | met at the mean clock arrival (316.6 ps on `clk_core` at SS); 14.1 ps | met (287.7 ps at SS); 15.0 ps | sign-off sdc, slack; make checks (clock_tree) |
+| Clock slew | 60 ps at every corner; 50 ps at SS at every tree pin (goal) | 44.9 ps (SS, every tree pin) | 48.7 ps (SS, every tree pin) | make checks (clock_tree) |
 | Latency, request to result; sustained cosited 8K rate | constant, at most 16 cycles; at least 2.03 Gpixel/s | 12 cycles on every result; 4.07 and 4.657 Gpixel/s | 12 cycles; 2.035 Gpixel/s | testbench, all runs and the workload run |
 | Macros | at most 24, none of 256x128 | 22 (16 x 256x64, 6 x 256x32), no 256x128 | 19 (16 x 256x64, 3 x 256x32), no 256x128 | sign-off macros, make checks |
 | Scan | 16 chains of at most 800 flops | 16 chains of 457 to 580, 7,567 flops | 16 chains of 337 to 580, 5,877 flops | make checks (scan_shift, floorplan) |
-| Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | 213.84 x 106.92 um, 380 rows by the row rule (run 035) | sign-off placement, goals |
-| Starting utilization; region density, final layout | 46 %; four-lane: channels 25 %, middle band and east 70 %, spares counted; two-lane: the budgets of run 035 | within 46 % +- 2 points; 24.9 %, 69.9 %, 69.9 % | 46.0 %; placed all within 70 %, **final west strip 73.2 %, band 71.7 %, north-east 70.8 % over**, channels 66.1 %, south-east 67.3 % | floorplan, make checks (utilisation) |
-| Spare cells | clusters within about 20 um of the band's and the east's registers | 528 cells, none used; reach 19.5 um (band), 20.4 um (east), 30.1 um (channels) | 25 clusters and 8 sets, none used; reach 15.1 to 19.3 um, 30.2 um (channels) | make checks (floorplan) |
+| Outline | 2:1, fixed at RTL freeze | 244.08 x 122.04 um, 29,787.5 um2 (goal 29,600 to 29,800) | 213.84 x 106.92 um, 22,863.8 um2 (goal 22,700 to 22,900) | sign-off placement, goals |
+| Starting utilization; region density, final layout | 46 %; four-lane: channels 25 %, middle band and east 70 %; two-lane: every region 70 %; spares counted | within 46 % +- 2 points; 24.9 %, 69.9 %, 69.9 % | 46.0 %; west strip 69.0 %, channels 63.1 %, band 65.3 %, north-east 67.7 %, south-east 65.5 % | floorplan, make checks (utilisation) |
+| Spare cells | clusters within about 20 um of the band's and the east's registers | 528 cells, none used; reach 19.5 um (band), 20.4 um (east), 30.1 um (channels) | 374 cells in 25 clusters and 8 sets, none used; reach 15.6 to 18.9 um | make checks (floorplan) |
 | Routing layers; DRC, LVS | signals M1 to M7, M8 and M9 power; no marker beyond a stock block's | met; 0 judged markers, LVS clean | met; 0 judged markers, LVS clean | sign-off routing, drc, lvs |
-| SLVT share | at most 32 % of cells; below release 1.4's 28.26 % (goal) | 13.27 % | 17.79 % (goal below 32 %) | make checks (slvt) |
-| Static IR drop per rail; block's own share | 2 %; 1.0 % per rail (goal) | 0.70 % / 0.77 % (1.05 GHz), 0.79 % / 0.88 % (1.2 GHz) | **1.33 % / 1.31 %, over the 1.0 % share** | sign-off ir, power, goals |
-| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (folded sources, run 029) | 100 %; 30 of 30, 20 of 20 (run 034; 29 of 30 in run 037, before the rounding point check) | sign-off coverage, mutants |
+| SLVT share | at most 32 % of cells; below release 1.4's 28.26 % (goal) | 13.27 % | 5.72 % (goal below 32 %) | make checks (slvt) |
+| Static IR drop per rail; block's own share | 2 %; 1.0 % per rail (goal) | 0.70 % / 0.77 % (1.05 GHz), 0.79 % / 0.88 % (1.2 GHz) | 0.89 % / 0.89 %, with the derivative's own bump plan (run 040) | sign-off ir, power, goals |
+| Power at the workload (TT) | none | 120.8 mW (1.05 GHz), 137.3 mW (1.2 GHz) | 99.4 mW, 83.2 mW of it macros | sign-off power |
+| Coverage, mutants | 90 %; 85 % and 70 % caught | 100 % lines and branches; 30 of 30, 20 of 20 (run 038) | 100 %; 30 of 30, 20 of 20 (run 038) | sign-off coverage, mutants |
 | Result bit 31 | clip flag, masked by the clip control packet | every lane and channel at each bound and one off it, packets, disabled lanes, clamp low above clamp high, reset; the mask set and cleared next to a pixel, beside offsets packets, with every enable pattern and across a core reset | the same cases at two lanes (run 034) | testbench |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3 and L1 to L4, open ones below, L1 and L2 among them) and bit-exact reference model. The specification describes revision C as built, its sections 15 and 17 record how releases 1.3 and 1.5 were built, and section 18 gives the two-lane derivative. The interface gives both levels.
+- Release 1.7 with both levels, signed off from clean checkouts of 8f75357 with the release bars (run 041). The derivative's closure (run 039): every region within its 70 % budget on the final layout (design review L1 and L2), the ECO as its last stage, which keeps a region, hold floor or tree pin miss as a figure and completes (L5: forced misses on run 037's layout in run 039, and a clean checkout with a region forced over its budget completing through the views, with the utilization check failing, in run 041), hold at FF +9.0 ps, the worst tree pin 48.7 ps, the leakage recovery judging every endpoint (DR96), and the bump plan with the drop at 0.89 % on both rails (L7, run 040). Its hand-off views are committed in [views/2lane/](views/2lane) and compared by sign-off's rebuilt check.
+- Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3 and L1 to L7, open ones below) and bit-exact reference model. The specification describes revision C as built, its sections 15 and 17 record how releases 1.3 and 1.5 were built, and section 18 gives the two-lane derivative. The interface gives both levels.
 - The one mutant that survived at two lanes, a stuck bit in channel 2's matrix bias, is caught by a rounding point check of the config run (run 034).
 - Table copies read alone: the locked four-lane config.vec never reads lanes 1 and 3 alone after a table rewrite, so `lanes.vec` at each level, played in the extremes run, reads every enable pattern's table copies straight after a rewrite; a stale-table fault that the locked files pass fails it (run 038). On release 1.6's RTL the ports of the locked release 1.6 bench and of the generalized bench are identical at every clock edge in all 12 runs at both grades, and the later bench changes only add requests, results and fill beats (run 038).
-- Levels: the units take LANES from their top, `chroma_sampler_2lane` builds them at 2, and at 4 the synthesized netlist and the final layout equal release 1.6's byte for byte (run 035). One testbench serves both levels; on release 1.6's RTL it printed the locked bench's 12 transcripts, coverage and mutant verdicts (run 034). The model writes the four-lane vectors unchanged and the two-lane ones into `tests/cases/2lane`.
-- The derivative's first synthesis (26,419 cells, 4,235.8 um2), outline of 380 rows by the row rule, region budgets from its unit areas (run 035), placement with every region within budget at WNS -19.2 ps (run 036), and its first full pass through finishing, GDS, the whole sign-off and the own checks (run 037).
-- Release 1.6, signed off in both grades with the release bars, goals 8 of 8 and own checks 8 of 8 (run 033): row pair 0's vertical table at 63.7 / 23.2 ps (DR82), every macro half at 22.7 ps or more (C2), every tree pin within 50 ps at SS (DR53), every clock cell change after the leads judged on the macros behind it (DR81, C3), SLVT 13.27 %, all 528 spares placed again, checked after every stage and listed as `left` in `views/spares.txt`. At release 1.6 `tb/pending`, the one list of open items, is empty.
-- The own checks fail on parasitics read with a warning and on a missing extraction, and the floorplan check and the views fail on a tie net outside its cluster, each seen to fail on a bad input (DR90, DR91, DR98, run 031). The leakage figure takes the libraries' VDD entries (DR97).
-- Four-lane RTL frozen at 01a02c7, with ECO 1 folded in at 6d9dfe0 (run 023) and ECO 2 at 17dd9ad and 40b2e90 (run 029); `make equiv-frozen` proves the synthesized netlist against the RTL of 17dd9ad (equivalent, run 029), and CI now runs it. The testbench of 12 runs, written from the interface, passes on the folded RTL at both periods, with coverage 100 % and every drawn mutant caught at 1.05 GHz (run 029).
+- Levels: the units take LANES from their top, `chroma_sampler_2lane` builds them at 2, and at 4 the synthesized netlist and the final layout equal release 1.6's byte for byte (runs 035 and 041). One testbench serves both levels.
+- Release 1.6, signed off in both grades with the release bars, goals 8 of 8 and own checks 8 of 8 (run 033), is the four-lane layout of release 1.7. `tb/pending`, the one list of open items, is empty.
+- Four-lane RTL frozen at 01a02c7, with ECO 1 folded in at 6d9dfe0 (run 023) and ECO 2 at 17dd9ad and 40b2e90 (run 029); `make equiv-frozen` proves the synthesized netlist against the RTL of 17dd9ad, and CI runs it.
 
 Open or weak:
 
-- The two-lane derivative is not signed off, and its outline (213.84 x 106.92 um) is a floorplan setting that no locked limit holds yet. Its first pass misses hold at FF (+2.7 ps against the +5 ps goal), the block's share of the drop (1.33 % against 1.0 %, with 10 bumps on this die, the VSS ones in a single row), the tree pin aim (50.9 ps against 50 ps) and the region budgets of the final layout (west strip 73.2 %, band 71.7 %, north-east 70.8 %, so design review L1 and L2 stay open), and has no recorded run (run 037, `tb/pending`). The final layout holds 70.0 % of all rows on average, so the budgets need area back, most of it the west strip's shift-path hold cells; a 383-row trial met them, but the row rule gives 380. Its ECO ran once and stopped on its 6 ps hold floor at 5.7 ps, with the leakage recovery taking setup from +25.1 to +10.0 ps (DR96).
+- The derivative's placement reads WNS -118.5 ps at SS, since its passes keep none of their repair; timing closes from the clock tree stage on (run 039). One placement limit box over its whole middle band stops the placer's timing repair, so the limit leaves the band's east 15 um free; the cause inside the placer was not found.
+- The derivative's ECO repairs hold to 12 ps because sign-off reads the long clock nets of gated trees slower than the flow (up to 5.3 ps at hold ends); the nets were not mended at their cause, and the margin rests on one layout. Row pair 0's vertical table keeps 23.4 ps of its read half, 3.4 ps over the floor, and the worst tree pin 48.7 ps, 1.3 ps under the aim (run 039).
+- The L6 fix as built differs from the plan's: the chains are regrouped by clock leaf after the tree, since the links before repair show the hold cells come from leaf crossings, and the scan inputs' lower margin covers links inside one leaf only (run 039).
+- C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the four-lane ECO reads 44.5 ps, over the ECO's own 42.5 ps aim.
+- The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95). The clock cell check finds the cells behind a macro only through its worst write register (DR92 to DR94).
 - The port traces of run 038 come from the simulator of `tools/`, whose random draws differ from those of sign-off's simulator, so the bench versions are shown equal for its draws of the 12 seeds. The two-lane bench versions were not traced.
-- C1 is built only in part: the far-load split does not reach the first nets of gated trees and has no fanout bound (DR89). The flow's worst tree pin after the ECO reads 44.5 ps, over the ECO's own 42.5 ps aim, and the ECO does not stop on it (DR94).
-- The lead screening tries each tap at one site and size, leads already set are not judged again after a later lead buffer, the walk stops at its aim while a half is under the floor, and the lead and write register trials accept 47 ps at the estimate (DR88, DR95). The clock cell check cannot fail on hold, finds the cells behind a macro only through its worst write register, and tests an undo against 50 ps (DR92 to DR94).
-- The leakage recovery does not find the side loads of a failing path, and no endpoint was compared with its slack before the recovery (DR96).
-- Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim of DR49, which ranks after the 20 ps floor.
+- Row pair 1's vertical write half keeps 37.7 ps, under the 60 ps aim of DR49, which ranks after the 20 ps floor (four-lane).
 - The routing allowance of 5 ps was passed once in the trials and stays (DR99). The own checks match an extraction to the layout by its time, not its content (DR90).
-- The skew of `clk_core` at SS rose from 38.1 to 67.8 ps and its mean arrival from 287.3 to 316.6 ps, which the texture unit must follow (integration notes 0.1). The cell area grew by 39.9 um2 with the higher repair margins, not broken down further, and the middle band and the east stand at 69.9 % of 70 %.
-- Run 032 ran the 1.05 GHz configuration in a second clone on a copy of the build's files, not through `make signoff` in the working build, and made no drop breakdown by level.
-- The channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer. The rules kept for the next metal-only ECO (the spare use record, `make net-changes`, `make equiv-reference`) were fed release 1.5's files and bad copies in run 030, not revision C's layout.
-- The clip flag mask has no bench run of its own, since sign-off takes at most 12 runs; its cases sit in the config and reset_core runs and in the vectors. A clip control packet in flight when the core reset starts is covered by random traffic only. A draw of mutants at another seed than the configured one leaves one survivor, a staged line written during the flush after a reset, which the interface leaves free to be written or discarded.
+- The skew of `clk_core` at SS rose from 38.1 to 67.8 ps and its mean arrival from 287.3 to 316.6 ps in release 1.6, which the texture unit must follow (integration notes 0.1).
+- The channel sets hold no flip-flop, so a new register in a texel channel stays an ECO of every layer. The rules kept for the next metal-only ECO were fed release 1.5's files and bad copies in run 030, not revision C's layout or the derivative's.
+- The clip flag mask has no bench run of its own, since sign-off takes at most 12 runs; its cases sit in the config and reset_core runs and in the vectors. A clip control packet in flight when the core reset starts is covered by random traffic only.
 - The testbench cannot show the hazard of a 16-cycle core reset at 0.832 ns, and the 17-cycle minimum rests on the count of specification section 7.3. Reset-pin edge counts can slip by one edge for a pin that is not driven from a register of its domain (interface 7.1), which the zero-delay testbench cannot show.
 - The macros' timing views are typical only, so every path into or out of a macro is an estimate (10 % derate), and so are power and IR drop, which rest on the stated macro powers. The tree's part of the duty-cycle allowance is an estimate, since the kit has no skewed corner.
 - The timing models leave out the crossing bounds and hold false paths between the two clocks, which the model writer drops. No current density is judged on the grid, because the kit gives no limit.
@@ -140,11 +149,11 @@ step each runs. Every result is rebuilt from the committed files.
 
 `make views` builds from the final layout, and reads back, the GDS, LEF,
 routed netlist, SPEF, Liberty and SDC of both modes, macro placement, pin,
-scan chain and spare lists. The small text views of release 1.6 (commit
+scan chain and spare lists. The small text views of the four-lane block (release 1.6's layout, commit
 2662d31, every spare `left`) are committed in [views/](views) and
-[views/1200/](views/1200). Releases 1.5 (`views/eco2/`), 1.4 and 1.3 keep
-theirs at 4ca04ff, 53f68aa and f32b6d2, and the derivative's go to
-`views/2lane/` at its release. The [integration notes](doc/integration.rst)
+[views/1200/](views/1200), and the derivative's (run 039, every spare
+`left`) in [views/2lane/](views/2lane). Releases 1.5 (`views/eco2/`), 1.4
+and 1.3 keep theirs at 4ca04ff, 53f68aa and f32b6d2. The [integration notes](doc/integration.rst)
 describe them.
 
 ## Documents
@@ -153,5 +162,5 @@ describe them.
 - [doc/interface.rst](doc/interface.rst): ports, request and result words, registers, resets and ordering, to verify from
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the texture-unit integrator
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0 to 1.6 contain, their sign-off, rebuild, lock check and known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0 to 1.7 contain, their sign-off, rebuild, lock check and known limits
 - [runs/README.rst](runs/README.rst): the table of runs and their records
