@@ -27,9 +27,9 @@ level_settings.chroma_sampler_2lane    := flow/2lane/settings.tcl
 level_floorplan.chroma_sampler         := flow/floorplan.tcl
 level_floorplan.chroma_sampler_2lane   := flow/2lane/floorplan.tcl
 level_grades.chroma_sampler            := 1050 1200
-level_grades.chroma_sampler_2lane      := 1050
+level_grades.chroma_sampler_2lane      := 1050 1200
 level_layout_grade.chroma_sampler      := 1200
-level_layout_grade.chroma_sampler_2lane := 1050
+level_layout_grade.chroma_sampler_2lane := 1200
 # The derivative's layout ends with its ECO, which keeps a region or
 # hold floor miss as a figure and completes. Each level's hand-off
 # views go to a folder of its own.
@@ -51,9 +51,9 @@ VIEW_FOLDER      := $(level_view_folder.$(LEVEL))
 # Speed grades ---------------------------------------------------------
 
 # GRADE picks the configuration that sign-off, the views, the paths and
-# the own checks judge: 1050 (1.05 GHz) or 1200. One layout of the
-# four-lane block serves both, built at the constraints of LAYOUT_GRADE,
-# the faster grade. The two-lane derivative has the 1050 grade alone.
+# the own checks judge: 1050 (1.05 GHz) or 1200. One layout of each
+# level serves both, built at the constraints of LAYOUT_GRADE, the
+# faster grade.
 GRADES       := $(level_grades.$(LEVEL))
 GRADE        ?= 1050
 LAYOUT_GRADE ?= $(level_layout_grade.$(LEVEL))
@@ -71,7 +71,8 @@ reset_bound_ps.1050 := 1250
 reset_bound_ps.1200 := 832
 # duty-cycle allowance of the paths between the edges of clk_core,
 # specification section 6.3: 5 % of the period plus the tree's part,
-# 52.2 ps at 952 ps; the 1.2 GHz grade keeps 48 ps over its 46.2 ps
+# 52.2 ps at 952 ps; the 1.2 GHz grade keeps 48 ps over its 46.2 ps.
+# The derivative's tree part is smaller, so both levels take these.
 duty_allowance_ps.1050 := 53
 duty_allowance_ps.1200 := 48
 grade_name.1050     := $(TOP)

@@ -9,7 +9,7 @@ PLACED_NETLIST  ?= $(BUILD)/layout/3_place.v
 level_ci_only.chroma_sampler       := lock,design,bench,coverage,mutants
 level_ci_only.chroma_sampler_2lane := lock,design,bench,coverage,mutants
 CI_SIGNOFF_ONLY := $(level_ci_only.$(LEVEL))
-CI_2LANE_STEPS  := signoff place equiv early floorplan simulation
+CI_2LANE_STEPS  := signoff grade place equiv early floorplan simulation
 CI_STEPS        := model signoff grade place equiv early floorplan simulation frozen \
                    $(addprefix 2lane-,$(CI_2LANE_STEPS))
 
