@@ -20,10 +20,16 @@ proc leaf_net {inst} {
 }
 
 # Net between a chain's head and its first SI, and the pin that the
-# last QN drives towards scan_out, through the port buffers.
+# last QN drives towards scan_out, through the port buffers. The pin
+# stays below the first net that also feeds logic: a slew buffer there
+# may serve the flip-flop's function as well as the chain, and moving
+# it took the fill FIFO's synchronized flush away from its logic in a
+# trial.
 proc chain_tail_sink {chain last} {
     set net [[port_net "scan_out\[$chain\]"] getNet]
     set qn_net [[$last findITerm QN] getNet]
+    set sink ""
+    set shared 0
     while {$net ne $qn_net} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -34,8 +40,20 @@ proc chain_tail_sink {chain last} {
         if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
             fail "scan_out\[$chain\] is not reached from [$last getName] through buffers"
         }
-        set sink [$driver findITerm A]
-        set net [$sink getNet]
+        set pin [$driver findITerm A]
+        if {!$shared} {
+            set sink $pin
+        }
+        set net [$pin getNet]
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 1} {
+            set shared 1
+        }
     }
     return $sink
 }
