@@ -330,10 +330,18 @@ proc slvt_share {} {
     return [expr {100.0 * $slvt / $cells}]
 }
 
+# the slow corner's option, where both corners are read
+proc slow_corner {} {
+    if {[info exists ::port_corners]} {
+        return {-corner slow}
+    }
+    return {}
+}
+
 proc swap_failing_paths {margin cap} {
     set swapped 0
     lassign [slvt_counts] slvt cells
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    set paths [find_timing_paths -path_delay max {*}[slow_corner] -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $margin]
     foreach path $paths {
         # the cells that drive the path, and the register at its end,
@@ -380,7 +388,7 @@ proc swap_to_margin {stage margin} {
         set count [swap_failing_paths $margin $::slvt_cap]
         incr swaps $count
         puts [format "%s: swap round %d, %d cells to SLVT, setup %.1f ps at SS, SLVT %.1f %%" \
-            $stage $round $count [worst_slack -max -corner slow] [slvt_share]]
+            $stage $round $count [worst_slack -max {*}[slow_corner]] [slvt_share]]
         if {$count == 0} {
             break
         }

@@ -223,6 +223,65 @@ proc macro_aim {macro} {
     return [list $::macro_clock_lead $::macro_write_floor]
 }
 
+# Drivers of macro inputs
+#
+# Cell masters of one family and threshold voltage that the repairs may
+# use, smallest first.
+proc drive_strengths {master} {
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
+        return {}
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${family}x\\d\\S*_ASAP7_75t_${vt}\$" $name]} {
+                continue
+            }
+            set cell [get_lib_cells -quiet */$name]
+            if {$cell eq "" || [get_property [lindex $cell 0] dont_use]} {
+                continue
+            }
+            lappend sizes [list [expr {[$candidate getWidth] * [$candidate getHeight]}] $name]
+        }
+    }
+    return [lmap size [lsort -real -index 0 $sizes] {lindex $size 1}]
+}
+
+# Every driver of an input pin of the named masters takes the next
+# drive strength of its cell until the slew at the pin is within the
+# limit, ps, or its cell has no larger size.
+proc size_macro_drivers {masters limit} {
+    set block [ord::get_db_block]
+    set sized {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "" || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            while {[get_property $pin slew_max] > $limit} {
+                set sizes [drive_strengths [[$driver getMaster] getName]]
+                set at [lsearch -exact $sizes [[$driver getMaster] getName]]
+                if {$at < 0 || $at + 1 >= [llength $sizes]} {
+                    break
+                }
+                $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+                dict set sized [$driver getName] 1
+            }
+        }
+    }
+    return [dict size $sized]
+}
+
 # Choice of lead
 #
 # A choice is accepted when both halves keep the floor plus the routing

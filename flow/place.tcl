@@ -13,6 +13,17 @@ open_stage 2_pdn slow
 set_dont_use [concat $dont_use $placement_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A level may time its macros at placement with the clock lead that the
+# tree gives them later, so that the repairs see each half as it will
+# be and not the read halves short by the lead.
+if {[info exists place_macro_lead] && $place_macro_lead} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set_clock_latency [expr {-[lindex [macro_aim [$inst getName]] 0]}] [get_pins "[$inst getName]/clk"]
+        }
+    }
+}
+
 # Scan swap ------------------------------------------------------------
 
 source flow/scan_swap.tcl
@@ -102,6 +113,12 @@ foreach {group region} $channel_groups {
 
 estimate_parasitics -placement
 repair_limits
+
+# A level may size the drivers of its macros' inputs for slew.
+if {[info exists macro_driver_slew]} {
+    lassign $macro_driver_slew masters limit
+    puts "macro drivers: [size_macro_drivers $masters $limit] sized for ${limit} ps at the macro pins"
+}
 detailed_placement
 improve_placement
 
@@ -133,6 +150,14 @@ dict for {macro pins} [find_macro_paths] {
             incr moved_copies
         }
     }
+}
+# A level may repair the placed setup once the copies stand where they
+# read: the failing paths take SLVT, and the repair then changes their
+# cells alone.
+if {[info exists place_setup_margin]} {
+    estimate_parasitics -placement
+    swap_to_margin place $place_setup_margin
+    repair_timing -setup -setup_margin $place_setup_margin -skip_vt_swap {*}$router_setup_args
 }
 detailed_placement
 improve_placement
