@@ -282,28 +282,51 @@ foreach inst [$block getInsts] {
     }
     set parent [[$inst findITerm A] getNet]
     set parent_driver [net_driver $parent]
-    if {!$branch_net || ![llength $far] || !$near || $parent_driver eq ""
-            || ![string match clkbuf_* [$parent_driver getName]]} {
+    if {!$branch_net || ![llength $far] || !$near || $parent_driver eq ""} {
         continue
     }
-    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-    set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-    lassign [$parent_driver getLocation] parent_x parent_y
-    set sibling [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$splits"]
-    set branch [odb::dbNet_create $block "clknet_split_$splits"]
-    $branch setSigType CLOCK
-    [$sibling findITerm A] connect $parent
-    [$sibling findITerm Y] connect $branch
-    foreach load $far {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $branch
+    # A gated tree's first net, whose driver hangs on the clock gate,
+    # is split only where the level asks for it. Its far loads east and
+    # west of the driver then go to siblings of their own beside the
+    # driver, so that the clock gate's net stays short.
+    set first_net [string match ICG* [[$parent_driver getMaster] getName]]
+    if {$first_net && !([info exists clock_tree_split_first_nets] && $clock_tree_split_first_nets)} {
+        continue
     }
-    $sibling setLocation [expr {round(($parent_x + $far_x) / 2.0)}] [expr {round(($parent_y + $far_y) / 2.0)}]
-    $sibling setPlacementStatus PLACED
-    puts [format "clock tree: %s gives %d of its loads, %.1f um away, to clkbuf_split_%d" [$inst getName] \
-        [llength $far] [expr {(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / double($dbu)}] $splits]
-    incr splits
+    if {!$first_net && ![string match clkbuf_* [$parent_driver getName]]} {
+        continue
+    }
+    set groups [dict create all $far]
+    if {$first_net} {
+        set groups [dict create]
+        foreach load $far {
+            dict lappend groups [expr {[lindex $load 1] >= $driver_x ? "east" : "west"}] $load
+        }
+    }
+    lassign [$parent_driver getLocation] parent_x parent_y
+    dict for {side loads} $groups {
+        set far_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+        set sibling [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$splits"]
+        set branch [odb::dbNet_create $block "clknet_split_$splits"]
+        $branch setSigType CLOCK
+        [$sibling findITerm A] connect $parent
+        [$sibling findITerm Y] connect $branch
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        if {$first_net} {
+            $sibling setLocation $driver_x $driver_y
+        } else {
+            $sibling setLocation [expr {round(($parent_x + $far_x) / 2.0)}] [expr {round(($parent_y + $far_y) / 2.0)}]
+        }
+        $sibling setPlacementStatus PLACED
+        puts [format "clock tree: %s gives %d of its loads, %.1f um away, to clkbuf_split_%d" [$inst getName] \
+            [llength $loads] [expr {(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / double($dbu)}] $splits]
+        incr splits
+    }
 }
 if {$splits} {
     detailed_placement
@@ -392,6 +415,19 @@ proc input_slack {register} {
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
+# database names of the registers that launch a macro's writes
+proc write_registers {macro} {
+    lassign [dict get $::macro_paths $macro] clock inputs outputs readers
+    set writers {}
+    foreach path [find_timing_paths -path_delay max -corner slow -to $inputs -group_path_count 10000 -endpoint_path_count 1] {
+        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$start ne "" && [set inst [db_inst [get_full_name $start]]] ne "NULL"} {
+            lappend writers [$inst getName]
+        }
+    }
+    return $writers
+}
+
 set accept [expr {$macro_half_floor + $macro_half_allowance}]
 set write_moves 0
 dict for {macro pins} $macro_paths {
@@ -419,12 +455,26 @@ dict for {macro pins} $macro_paths {
                 break
             }
         }
+        # Where the level asks for it, the macro's other write registers
+        # on the same clock net move with it, since one alone leaves the
+        # write half to its neighbours.
+        set group [list $iterm]
+        if {[info exists write_register_groups] && $write_register_groups} {
+            set writers [write_registers $macro]
+            foreach other [$home getITerms] {
+                if {$other ne $iterm && [$other isInputSignal] && [[$other getInst] getName] in $writers} {
+                    lappend group $other
+                }
+            }
+        }
         set write [write_slack $macro]
         set start $write
         set best $home
         foreach net $upper {
-            $iterm disconnect
-            $iterm connect $net
+            foreach member $group {
+                $member disconnect
+                $member connect $net
+            }
             estimate_parasitics -placement
             if {[net_slew $net] > $clock_slew_aim - $lead_slew_room || [input_slack $register] < $accept} {
                 break
@@ -435,16 +485,19 @@ dict for {macro pins} $macro_paths {
                 set best $net
             }
         }
-        $iterm disconnect
-        $iterm connect $best
+        foreach member $group {
+            $member disconnect
+            $member connect $best
+        }
         estimate_parasitics -placement
         if {$best eq $home} {
             break
         }
         remove_unloaded $home
         incr write_moves
-        puts [format "macro clock lead: %s takes its clock from %s for %s, write %.1f to %.1f ps" \
-            [string map {\\ {}} $name] [$best getName] [string map {\\ {}} $macro] $start $write]
+        puts [format "macro clock lead: %s takes its clock from %s for %s, write %.1f to %.1f ps%s" \
+            [string map {\\ {}} $name] [$best getName] [string map {\\ {}} $macro] $start $write \
+            [expr {[llength $group] > 1 ? ", with [expr {[llength $group] - 1}] more bits" : ""}]]
     }
 }
 puts "macro clock lead: $write_moves write registers moved up their clock chains"
@@ -537,13 +590,24 @@ foreach blockage [$block getBlockages] {
 }
 
 # the free site nearest a spot for a cell of the given width, as
-# {x y orientation}, from the rows within a few row heights
+# {x y orientation}, from the rows within a few row heights, or within
+# more where a full channel leaves none there
 proc free_site {x y width} {
+    foreach reach {6 40} {
+        set best [free_site_within $x $y $width $reach]
+        if {$best ne ""} {
+            return [lrange $best 0 2]
+        }
+    }
+    fail "no free site near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+}
+
+proc free_site_within {x y width reach} {
     set best ""
     foreach row [$::block getRows] {
         set box [$row getBBox]
         set distance_y [expr {abs([$box yMin] - $y)}]
-        if {$distance_y > 6 * $::row_step || ($best ne "" && $distance_y >= [lindex $best 3])} {
+        if {$distance_y > $reach * $::row_step || ($best ne "" && $distance_y >= [lindex $best 3])} {
             continue
         }
         set site  [[$row getSite] getWidth]
@@ -578,10 +642,7 @@ proc free_site {x y width} {
             }
         }
     }
-    if {$best eq ""} {
-        fail "no free site near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
-    }
-    return [lrange $best 0 2]
+    return $best
 }
 
 # Tap nets of a lead buffer: the two nets above the inverter's driver,
@@ -593,7 +654,8 @@ proc lead_taps {macro inverter} {
     lassign [dict get $::macro_paths $macro] clock inputs outputs readers
     set taps [dict create]
     set driver [net_driver [[$inverter findITerm A] getNet]]
-    for {set level 0} {$level < 2} {incr level} {
+    set levels [expr {[info exists ::lead_tap_levels] ? $::lead_tap_levels : 2}]
+    for {set level 0} {$level < $levels} {incr level} {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
@@ -664,10 +726,21 @@ foreach inverter $inverters {
 
     # every tap beside the inverter at a middle size first, then every
     # site and size on the three best taps
+    # A level may also screen each tap with the largest buffer beside
+    # the tap and halfway to the inverter, which keeps a far tap's nets
+    # short.
     set screened {}
     foreach upper $taps {
         set location [[net_driver $upper] getLocation]
         set trial [lead_trial $macro $buffer $branch $upper $location $inverter 1.0 [lindex $macro_lead_buffers 1]]
+        if {[info exists lead_screen_near_tap] && $lead_screen_near_tap} {
+            foreach share {0.0 0.5} {
+                set near [lead_trial $macro $buffer $branch $upper $location $inverter $share [lindex $macro_lead_buffers end]]
+                if {$near ne "" && ($trial eq "" || [lead_better [lindex $near 3] [lindex $trial 3] $macro])} {
+                    set trial $near
+                }
+            }
+        }
         if {$trial ne ""} {
             lappend screened [list $upper $location [lead_rank [lindex $trial 3] $macro]]
         }
@@ -711,6 +784,60 @@ foreach inverter $inverters {
     estimate_parasitics -placement
     puts [format "macro clock lead: %s from %s to %s by %s on %s" [string map {\\ {}} $pin] \
         [lead_line $macro $judged] [lead_line $macro $trial] $size [$upper getName]]
+    incr lead_buffers
+
+    # Where the level asks for it, a vertical table whose halves are
+    # still short may take a second lead buffer in front of the first,
+    # on a net higher up: a far tap's wire is then shared by two
+    # buffers, which one alone could not drive within the slew aim.
+    if {![info exists lead_chain_vertical] || !$lead_chain_vertical || [macro_role $macro] ne "vertical"
+            || [lindex [lead_rank $trial $macro] 0] == 0} {
+        continue
+    }
+    set first $buffer
+    set first_net $upper
+    set judged $trial
+    set uppers [lrange [clock_chain [$first findITerm A]] 1 end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_lead_buffers 0]] \
+        "macro_clock_lead_buffer_$lead_buffers"]
+    set branch [odb::dbNet_create $block "macro_clock_lead_$lead_buffers"]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $branch
+    set best ""
+    foreach upper $uppers {
+        set driver [net_driver $upper]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        foreach share {0.0 0.5 1.0} {
+            foreach size $macro_lead_buffers {
+                set chained [lead_trial $macro $buffer $branch $upper [$driver getLocation] $first $share $size]
+                if {$chained ne "" && ($best eq "" || [lead_better [lindex $chained 3] [lindex $best 3] $macro])} {
+                    set best $chained
+                }
+            }
+        }
+    }
+    if {$best eq "" || ![lead_better [lindex $best 3] $judged $macro]} {
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect $first_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch
+        estimate_parasitics -placement
+        continue
+    }
+    lassign $best upper site size chained
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    $buffer setOrient [lindex $site 2]
+    $buffer setLocation {*}[lrange $site 0 1]
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    take_rows [$buffer getBBox]
+    estimate_parasitics -placement
+    puts [format "macro clock lead: %s from %s to %s by a second buffer %s on %s" [string map {\\ {}} $pin] \
+        [lead_line $macro $judged] [lead_line $macro $chained] $size [$upper getName]]
     incr lead_buffers
 }
 puts "macro clock lead: $lead_buffers lead buffers"

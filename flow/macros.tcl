@@ -292,6 +292,12 @@ proc size_macro_drivers {masters limit} {
 proc lead_rank {judged macro} {
     lassign $judged lead write read
     lassign [macro_aim $macro] aim floor
+    # A level may count the gain that a vertical table's read half takes
+    # from the setup repairs after the tree, which its write half,
+    # launched from registers beside the macro, does not share.
+    if {[macro_role $macro] eq "vertical" && [info exists ::macro_read_gain_vertical]} {
+        set read [expr {$read + $::macro_read_gain_vertical}]
+    }
     set accept [expr {$::macro_half_floor + $::macro_half_allowance}]
     if {$write < $accept || $read < $accept} {
         return [list 2 [expr {-min($write, $read)}]]
