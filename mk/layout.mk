@@ -8,7 +8,11 @@ SCAN_SCRIPTS  := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
 FIGURES       := flow/figures.tcl flow/scan_trace.tcl
 SPARES        := flow/spares.tcl
 MACROS        := flow/macros.tcl
-ROUTE_THREADS ?= 8
+# Detailed routing threads, pinned per level so that a layout repeats:
+# the derivative's layouts at the 1.2 GHz constraints were judged at 4.
+level_route_threads.chroma_sampler       := 8
+level_route_threads.chroma_sampler_2lane := 4
+ROUTE_THREADS ?= $(level_route_threads.$(LEVEL))
 LAYOUT_ENV     = $(LAYOUT_PERIODS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(BUILD)/synth/$(TOP).v LAYOUT_AREA=$(BUILD)/synth/area.txt LAYOUT_TRIAL=$(LAYOUT_TRIAL) KIT_DIR=$(BUILD)/kit THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
                  ROUTER_SETUP='$(PNR_SETUP)' ROUTER_HOLD_ARGS='$(PNR_HOLD_ARGS)' ROUTER_SETUP_ARGS='$(PNR_SETUP_ARGS)'
 

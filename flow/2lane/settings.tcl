@@ -114,21 +114,31 @@ set grid_straps {
                         M8    0.496  0.059   1.111  0.194
                         M9    0.496  0.059   1.111  1.073
 }
-# The bands below were drawn for the centred bump plan of the first
-# pass and are kept with the plan above, so M6 and M7 stay as routed.
-# The texel rows take a VSS strap on M6 between each pair, which still
-# keeps about 0.9 mV off the VSS drop at the top rows. The coefficient
-# macros take a VDD strap on M7 between each pair; as VSS straps they
-# would lower the worst drop by only 0.11 mV. The last core M6 strap of
-# VDD lies 3.9 um below the top VDD rail, so one VDD strap on M6 at
-# y = 102.98 um feeds the top rows from M7. Each line gives a lattice as
-# above and the band, in um, that holds the centres of its straps.
+# The bands below were first drawn for the centred bump plan and kept
+# with the plan above. At the 1.2 GHz grade's power the drop of both
+# rails reached 1.01 %, with the worst VDD pin in the south-west corner
+# farthest from its pads and the worst VSS pin at the north-east
+# coefficient macros. The south texel row's M6 band therefore serves VDD
+# and the coefficient band's M7 straps serve VSS, each in its old place,
+# and VDD takes M7 straps over the west strip and the western texel
+# macros. Clock cells at the row ends of the first two channels and of
+# the east lay 1 to 2 um from their rail's nearest M5 strap, so their
+# current ran along the M1 and M2 rails; one M5 strap a rail is added
+# there. The north texel row keeps its VSS straps on M6, and one VDD
+# strap on M6 at y = 102.98 um feeds the top rows from M7. Each line
+# gives a lattice as above and the band, in um, that holds the centres
+# of its straps.
 #                       layer width  pitch  offset net  from     to
 set band_straps {
-                        M6    0.288  5.400  4.200  VSS    2.16   44.16
+                        M6    0.288  5.400  4.200  VDD    2.16   44.16
                         M6    0.288  5.400  4.200  VSS   62.74  104.74
-                        M7    0.288  2.700  3.052  VDD  170.00  198.00
+                        M7    0.288  2.700  3.052  VSS  170.00  198.00
                         M6    0.288  5.400  3.620  VDD  102.50  103.50
+                        M5    0.120  2.700  2.646  VDD   34.00   35.00
+                        M5    0.120  2.700  2.646  VDD   72.00   72.60
+                        M5    0.120  2.700  2.190  VSS   71.70   72.00
+                        M5    0.120  2.700  2.646  VSS  196.00  197.00
+                        M7    0.288  2.700  3.052  VDD    2.16   70.00
 }
 set supply_pin_layer    M9
 # supply at the power corner (TT), for the drop analysis
@@ -215,27 +225,42 @@ set channel_max_density 70
 # Each bank's registers and staging word are held to its channel while
 # placed; the staging word drives the macros' write pins directly.
 set channel_units       {u_texel_store u_fill_stager}
-# The timing-driven passes keep none of their own buffering and sizing.
-# Kept, they added 351 um2 (8.7 %) on paths that mostly ended with
-# slack, while the SLVT swaps and the repair of the failing paths after
-# the tree take far less.
-set place_keep_resize   0
+# The timing-driven passes keep the buffering and sizing of their later
+# repair, at overflow 0.18, which adds about 190 um2 (4.7 %).
+set place_keep_resize   0.2
 # These limits, percent, share the cells between the band and the
 # regions around it while they are spread. Unbounded, the band is
 # placed at 69.6 % and grows past its budget with the repairs, while
-# the east keeps room. One limit box over the whole band stopped the
-# placer's timing repair, which then found no buffer to use; a box that
-# leaves the band's east 15 um free, beside the east region, does not.
+# the east keeps room. The placer's repair takes a buffer only where one
+# fits on rows outside every placement blockage, these partial ones
+# included, so limits over every row leave it none (no buffer found).
+# The band's limit therefore leaves its east 15 um free, beside the east
+# region. The west strip grows by about 4 points after placement (hold
+# cells of the fill FIFO's shift links, the fill clock's tree) and the
+# north-east by about 3 (the vertical table's lead and read copies), so
+# both are held lower than the others.
 #                       region       limit
 set region_limits {
-                        west_strip   68
+                        west_strip   66
                         middle_band  73
-                        north_east   67
+                        north_east   66
                         south_east   67
 }
 set region_limit_east_gap(middle_band) 15
 set place_seed          1
-set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
+# The placer's repair took CKINVDCx16, an RVT clock inverter of
+# 0.44 um2, as a data inverter 515 times (225 um2).
+set placement_dont_use  {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R CKINVDC*}
+# The macros are timed here with the lead that the tree gives them
+# later, so that the repairs see each read half at its own length.
+set place_macro_lead    1
+# The coefficient macros' inputs are held to 60 ps of slew. An INVx1 on
+# 15 to 20 fF of a vertical table's write data took 88 to 108 ps of its
+# write half, which the lead could then not share with the read half.
+set macro_driver_slew   {fakeram7_256x32 60}
+# The placed design is repaired to 0 ps at SS, with SLVT first and then
+# the cells of the failing paths alone.
+set place_setup_margin  0
 
 # Density budget of each region at the final layout, percent of its
 # rows, spares included, from the unit areas of the first synthesis
@@ -332,6 +357,9 @@ set clock_slew_tree_aim  40
 # 14 ps over the estimate, and sign-off's extraction about 7 ps over the
 # flow's.
 set clock_tree_split_reach 30.0
+# A gated tree's first net is split too, its far loads east and west of
+# the driver on siblings beside it (DR89).
+set clock_tree_split_first_nets 1
 set clock_max_skew       40
 # ps from the clock's mean arrival at the slow corner: 5 % of the core
 # period, 47 ps at 952 ps
@@ -366,6 +394,10 @@ set lead_slew_room             3
 # table's write half far past what its lead could share with the read
 # half
 set write_register_turns       1
+# The macro's other write registers on the same clock net move with the
+# worst one: a vertical table's 32 data registers sit on one gated leaf,
+# and one of them alone leaves the write half to its neighbours.
+set write_register_groups      1
 # ps of hold slack at FF at the macro pins after a clock cell change;
 # the registers below a changed cell are repaired for hold in the same
 # round and held to the ECO's hold floor
@@ -373,7 +405,19 @@ set macro_hold_floor           5
 # um from its select gate beyond which a held copy of a vertical
 # table's read data is placed beside the gate
 set select_reach               15.0
-set macro_lead_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The vertical table stands at the store's east end, 40 um or more from
+# the tree's level-two drivers, so its lead may tap three nets above its
+# inverter, with a buffer of up to BUFx12f beside the tap or halfway.
+set macro_lead_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set lead_tap_levels      3
+set lead_screen_near_tap 1
+# A vertical table still short after its lead may take a second lead
+# buffer in front of the first, on a net higher up.
+set lead_chain_vertical  1
+# ps that the vertical table's read half gains in the setup repairs after
+# the tree (34 and 41 ps in trials l1 and g1, the write half 8 and 6 ps),
+# so that the lead balances the halves as they end.
+set macro_read_gain_vertical 35
 set macro_clock_skew     0
 set macro_clock_steps    3
 
@@ -422,13 +466,14 @@ set fill_cells {
 # 2.6 ps by which the path report on sign-off's parasitics read a trial
 # four-lane layout's worst macro read half below the flow (19.7 against
 # 22.3 ps). Hold is repaired to the margin and must then stand at the
-# floor or above at SS and FF. Sign-off reads long clock nets of the
-# gated trees slower than the flow, so captures behind them arrive
-# later: at FF a request decoder register read 8.6 ps of hold in the
-# flow and 3.9 ps at sign-off, and the ends within 10 ps of their bar
-# drift by up to 5.3 ps. The margin is the goal of 5 ps plus that drift
-# and the 1.4 ps that the rerouting of the touched nets took back in the
-# last round. The floor stays under the scan inputs' own margin.
+# floor or above at SS and FF. The margin is the goal of 5 ps plus the
+# drift of the ends within 10 ps of their bar from the flow's extraction
+# to sign-off's, and the 1.4 ps that the rerouting of the touched nets
+# took back in the last round. The drift was 5.3 ps on run 039's first
+# closed layout and 0.9 and 4.1 ps on two layouts of the 1.2 GHz grade,
+# where a gather crossbar scan link read 2.6 ps faster at sign-off and
+# its capture, behind a gated tree's first net, 1.5 ps later. The floor
+# stays under the scan inputs' own margin.
 set eco_setup_margin     23
 set eco_hold_margin      12
 set eco_hold_floor       6
