@@ -34,19 +34,35 @@ chroma_sampler_1200,wire_length_um,457537
 chroma_sampler_2lane,bench_clipped_pixels,8611
 chroma_sampler_2lane,bench_gpixels_per_s,2.035
 chroma_sampler_2lane,bench_latency_cycles,12
-chroma_sampler_2lane,cell_area_um2,5025.61
+chroma_sampler_2lane,cell_area_um2,5148.11
 chroma_sampler_2lane,core_area_um2,21496.8
 chroma_sampler_2lane,die_area_um2,22863.8
 chroma_sampler_2lane,excepted_endpoints,4224
 chroma_sampler_2lane,exceptions,16
-chroma_sampler_2lane,hold_slack_ns,0.009047
+chroma_sampler_2lane,hold_slack_ns,0.00878
 chroma_sampler_2lane,max_delays_ns,2.202
 chroma_sampler_2lane,period_ns,0.952
-chroma_sampler_2lane,power_mw,99.383
-chroma_sampler_2lane,setup_slack_ns,0.027325
-chroma_sampler_2lane,synth_cells,26419
+chroma_sampler_2lane,power_mw,99.7367
+chroma_sampler_2lane,setup_slack_ns,0.058714
+chroma_sampler_2lane,synth_cells,26449
 chroma_sampler_2lane,timed_endpoints,26413
-chroma_sampler_2lane,wire_length_um,302890
+chroma_sampler_2lane,wire_length_um,312965
+chroma_sampler_2lane_1200,bench_clipped_pixels,8698
+chroma_sampler_2lane_1200,bench_gpixels_per_s,2.329
+chroma_sampler_2lane_1200,bench_latency_cycles,12
+chroma_sampler_2lane_1200,cell_area_um2,5148.11
+chroma_sampler_2lane_1200,core_area_um2,21496.8
+chroma_sampler_2lane_1200,die_area_um2,22863.8
+chroma_sampler_2lane_1200,excepted_endpoints,4224
+chroma_sampler_2lane_1200,exceptions,16
+chroma_sampler_2lane_1200,hold_slack_ns,0.00878
+chroma_sampler_2lane_1200,max_delays_ns,0.832
+chroma_sampler_2lane_1200,period_ns,0.832
+chroma_sampler_2lane_1200,power_mw,113.463
+chroma_sampler_2lane_1200,setup_slack_ns,0.003714
+chroma_sampler_2lane_1200,synth_cells,26449
+chroma_sampler_2lane_1200,timed_endpoints,26413
+chroma_sampler_2lane_1200,wire_length_um,312965
 chroma_sampler_eco1,bench_clipped_pixels,17139
 chroma_sampler_eco1,bench_gpixels_per_s,4.07
 chroma_sampler_eco1,bench_latency_cycles,12
