@@ -1654,23 +1654,39 @@ their fixes.
        their centroid, so loads 40 um east and 40 um west of a driver
        average to its own spot and the span is not cut.
      - high
-     - Open. A split of the first nets was tried in trial c2, where a
-       sibling on a clock gate's output reached 71.4 ps, and the split
-       by groups of loads with a fanout bound is not built
-       (specification 11.2). The target of C1 is judged on the final
-       layout by the clock tree check, which holds every pin to 50 ps
-       at SS and reads 44.9 ps there. On the derivative's layout of
-       record (run 039) the worst tree pin is
-       ``clkbuf_2_0__f__07033_/A`` at 48.7 ps at SS on sign-off's
-       parasitics, on ``clknet_0__07033_``, the first net of the request
-       decoder's stage 2 gated tree, whose BUFx24 root stands between
-       loads about 62 um west and 59 um east of it. That is the case of
-       this finding, and the flow reads 47.6 ps on the same net, over
-       the ECO's 42.5 ps. The layout of record needs no split, with
-       1.3 ps to spare. The split belongs to the clock tree stage and
-       is still not built for either level.
+     - Built for the derivative in d0e1ead, open for the four-lane
+       block. A split of the first nets was tried in trial c2, where a
+       sibling on a clock gate's output reached 71.4 ps. The target of
+       C1 is judged on the final layout by the clock tree check, which
+       holds every pin to 50 ps at SS and reads 44.9 ps on the
+       four-lane layout of record. On release 1.7's derivative (run
+       039) the worst tree pin was ``clkbuf_2_0__f__07033_/A`` at
+       48.7 ps at SS on sign-off's parasitics, on the first net of the
+       request decoder's stage 2 gated tree, whose BUFx24 root stood
+       between loads about 62 um west and 59 um east of it. The
+       derivative now splits a gated tree's first net as well
+       (``clock_tree_split_first_nets``): its far loads east of the
+       driver and those west of it go to two siblings beside the
+       driver, so the clock gate's net stays short. The split still
+       has no fanout bound. On the derivative's layout of record it
+       gave drivers of their own to 37 load groups of 23 first nets,
+       and the flow's worst tree pin is 44.9 ps at
+       ``macro_clock_inverter_13/A``, on no first net. The clock tree
+       check reads its worst pin at 45.3 ps on sign-off's parasitics
+       in both recorded runs. A drift remains behind the split
+       nets: on trial l1 the ends within 10 ps of their bar at FF
+       moved by +0.51 ps at the median and +4.08 ps at most from the
+       flow to sign-off, the most on a gather crossbar scan link whose
+       capture sign-off reads 1.5 ps later through
+       ``clknet_0__07024_``, a first net that the split left whole in
+       that trial and splits in two on the layout of record. On the
+       layout of record the 42 ends within 10 ps drift by +0.63 ps at
+       most, and the ECO's hold margin stays 12 ps for the larger
+       drifts of run 039 and trial l1. The four-lane layout of record
+       keeps the unsplit first nets, since the split would move it.
      - trial c2, run 031; the clock tree check, run 032 and, on the
-       derivative's layout of record, run 039
+       derivative's layout of record, run 039; the split and the drift
+       on trials g1 and l1 and the layout of record, run 043
    * - DR90
      - The macro halves check asked only that the SS extraction be
        newer than the final DEF, and the path report read whatever
@@ -2114,3 +2130,132 @@ figures of the layout of record.
        on ``VSS`` at ``macro_clock_inverter_6`` on the north edge, run
        039; the drop by pad and by routing level of both plans on
        their trial grids and of the closed layout, run 040
+
+
+=========================================
+14 Review of the two-lane speed grade
+=========================================
+
+The plan of the derivative's 1.2 GHz grade, one layout signed off with
+the 1.05 GHz grade, and of release 1.8 (specification section 18.10)
+was reviewed by a reviewer who had no part in it and read only the
+requirements and the plan. The reviewer recomputed the 0.833 ns limit
+against the 0.832 ns design period, the workload's 2.329 Gpixel/s and
+the latency, the fill supply at the faster core clock, the reset
+minimums in both grades, the full-cycle loss of 120 ps, the port
+budgets at 0.832 ns, the region density of run 039, the die of 380
+rows, the scaled macro power, the power and drop estimate, and hold on
+the half-cycle and full-cycle paths, and found those sound. The area
+headroom at 0.832 ns and the CI time could not be judged from the
+plan's figures. The one fault shown is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The plan of the four-lane grade held the duty-cycle allowance
+       at a flat 48 ps until the tree's distortion was measured, while the derivative's grade counts 5 ps less
+       allowance at 0.832 ns than at 0.952 ns. Read with the flat
+       figure, each half loses the whole 60 ps of its half period, so
+       row pair 0's vertical-table read half goes from 23.4 ps to
+       -36.6 ps rather than about -32 ps, and the lead must move about
+       57 ps. A grade's constraints with 43 ps would let a half that
+       signs off at +20 ps stand at +15 ps against 48 ps. The tree's
+       part of the allowance was estimated on the four-lane tree.
+     - medium
+     - Fixed. The loss of 55 ps is derived from the allowance of
+       specification 6.3, 5 % of the period plus the tree's part (53 ps
+       at 0.952 ns, 48 ps at 0.832 ns), and the flat figure is stated as
+       replaced since release 1.2. The tree's part was estimated again
+       on the derivative's tree, 3.9 ps against 4.6 ps, and the grade's
+       constraints keep the larger allowance of 48 ps (specification
+       18.10).
+     - the grade's constraints (commit 55d1dbb); run 042: every macro
+       half of release 1.7's layout lost exactly 55.0 ps at 0.832 ns on
+       sign-off's parasitics, and row pair 0's read half read -31.6 ps
+
+The closure of the grade (run 043) found three faults of the flow,
+listed below. The grade's setup goal at SS and the macro halves floor
+stay missed after three attempts, at the vertical table's read half
+(specification 18.10), and are not a finding of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L8
+     - The placer's timing repair finds no buffer when the placement
+       limits cover every row. In trial p1 (repair kept, the band's
+       limit box reaching the east region) the repair of the
+       timing-driven passes added 0.000 um2 and the port buffering then
+       stopped with RSZ-0022, no buffers found. A gap of one site
+       (0.054 um, trial p6) fails the same way, and a band box at 76 %
+       (p3) too. Without any placement, the limits alone (channels at
+       70 %, the west strip, the whole band, the north-east and the
+       south-east) stop the port buffering, and it works without the
+       channel limits, with the band's box 0.5 um short of the east or
+       with the strip's box 0.3 um short of its top. The repair takes a
+       buffer only where one fits on rows outside every placement
+       blockage, partial ones included. Run 039 had worked round the
+       same failure by letting the placer keep none of its repair.
+     - medium
+     - Fixed in the derivative's settings (62bc49c). The band's limit
+       box keeps the east 15 um free that run 039 had found to work,
+       now for this reason, so some rows stay outside every limit, and
+       the placer keeps the repair of its later passes
+       (``place_keep_resize`` 0.2). The settings state the rule beside
+       the limits. No step of the flow checks that a row stays free,
+       so a change of the limits must keep one.
+     - run 043: trials p1, p3, p6 and p7 and the limit probes without
+       placement; the layout of record placed with the repair kept,
+       WNS -7.3 ps at SS against release 1.7's -118.5 ps
+   * - L9
+     - With its later repair kept, the placer added 296.7 um2 in trial
+       b2 against trial t1, of which 225.3 um2 were 515 CKINVDCx16, an
+       RVT clock inverter of 0.44 um2, used as data inverters. The
+       placement's don't-use list barred RVT buffers and inverters by
+       the names ``BUF*`` and ``INV*`` only, and the clock inverters'
+       names escape both patterns.
+     - medium
+     - Fixed in 62bc49c. ``CKINVDC*`` joins the placement's don't-use
+       list. Trial g1 barred ``CKINVDC*`` and also took the channels'
+       placement limit from 76 % back to 70 %. With both changes the
+       kept repair added 189 um2 (4.68 %) instead of 335 um2 (8.29 %,
+       trial c1), and all rows were placed at 64.7 % instead of
+       67.2 %. The layout of record's placement added 186 um2
+       (4.60 %).
+     - run 043: the cell counts of trials b2 and t1 at placement and
+       the regions of trials c1 and g1; the layout of record's final
+       regions, every one within 70 %
+   * - L10
+     - The scan chain regrouping by clock leaf moved a slew buffer at
+       the tail of chain 1 (``load_slew23690`` on
+       ``u_flush_sync.q``) that also fed the fill FIFO's flush logic.
+       The control registers then took the acknowledge instead of the
+       synchronized flush. In trial t1 the clock tree stage's netlist
+       and the final netlist were not equivalent to the RTL (fill FIFO
+       ``fill_ack``, ``fill_cleared``, ``fill_ready``,
+       ``fill_request``, ``fill_stop``), and the layout of run 042 built
+       without a trial file failed the grade's workload (``fill_ready``
+       never rose after reset). CI proves only the placement's netlist,
+       which was equivalent.
+     - high
+     - Fixed in ae713b5. The regrouping keeps a chain's tail pin below
+       the first net that also feeds logic. Run again, trial t1's clock
+       tree stage proved equivalent, with 688 hold buffers against 690
+       and WNS -56.5 ps against -57.6 ps at that stage.
+     - run 043: trial t1's clock tree stage, not equivalent with the
+       old script and equivalent when run again with the fixed one;
+       sign-off's equivalence check of the layout of record, passed in
+       both recorded runs of run 043

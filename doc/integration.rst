@@ -22,7 +22,9 @@ synthesis. Section 0 lists what changes for the texture unit in releases
 release 1.2 unless another source is named, and ECO 1 moves none of
 them by more than the changes listed in section 0.4. Release 1.7
 keeps release 1.6's four-lane block and adds the two-lane derivative
-``chroma_sampler_2lane``, whose notes are in section 9. Ports and
+``chroma_sampler_2lane``, whose notes are in section 9. Release 1.8
+keeps the four-lane block of release 1.6 and gives the derivative a new
+layout for a second grade, 1.2 GHz (section 9.10). Ports and
 behaviour are given in the Chroma sampler interface, and the
 implementation in the Chroma sampler specification.
 
@@ -879,12 +881,15 @@ The two-lane derivative ``chroma_sampler_2lane`` is a second hard block
 of release 1.7, for texture units that need one row pair (two pixels)
 per cycle. It carries release 1.6's function at two lanes, the clip
 flag and its mask included, with 19 macros on an outline of its own,
-closed flat on ASAP7 in one speed grade, 1.05 GHz. Its ports and words
-are given in the Chroma sampler interface, and its implementation in
-the Chroma sampler specification, section 18. The figures of this
-section come from run 039, the derivative's layout of record and its
-recorded sign-off with the project's own checks, unless another source
-is named. The drop and current of each pad come from run 040.
+closed flat on ASAP7. Release 1.7 has one speed grade, 1.05 GHz.
+Release 1.8 has a new layout of the same function, built at the
+1.2 GHz constraints and judged at 1.05 GHz and 1.2 GHz, whose changes
+are given in section 9.10. Its ports and words are given in the Chroma
+sampler interface, and its implementation in the Chroma sampler
+specification, section 18. The figures of sections 9.1 to 9.9 come
+from run 039, release 1.7's layout of record and its recorded sign-off
+with the project's own checks, unless another source is named. The drop
+and current of each pad there come from run 040.
 Sections 1 to 8 describe the four-lane block. Their rules for the
 texture unit hold for the derivative as well where this section refers
 to them, and its figures are those given here.
@@ -1289,3 +1294,207 @@ Liberty models are written as for the four-lane block (section 1), so
 they carry neither the bounds of the crossings between ``clk_core`` and
 ``clk_fill`` nor their hold false paths, and every macro arc inside
 them is an estimate.
+
+
+9.10 Speed grade of 1.2 GHz (release 1.8)
+-----------------------------------------
+
+Release 1.8 replaces the derivative's layout with a new one built at
+the 1.2 GHz constraints and judged in two grades, 1.05 GHz
+(``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns), as the four-lane
+block is (Chroma sampler specification, section 18.10). The outline,
+layers, pins, pin order, macro placement and bump plan are those of
+sections 9.1, 9.2 and 9.5, and the new layout's ``pins.txt`` and
+``macros.txt`` equal release 1.7's. The figures below come from
+sign-off's recorded runs of both configurations on the layout of
+record, with the project's own checks (run 043). The 1.05 GHz
+configuration signs off with 29 groups passed. The 1.2 GHz
+configuration passes 28 groups and fails only the goals, at setup at
+SS (+3.7 ps against +20 ps). In both runs the macro halves check, which
+reads the layout at 0.832 ns, fails at the vertical table's read half
+(Chroma sampler release notes, section 1.3).
+
+The constraints of each grade are listed below. The port budgets in
+picoseconds, the uncertainties, ``clk_fill`` and scan shift are the
+same in both.
+
+=========================  ================================  ================================
+Item                       1.05 GHz                          1.2 GHz
+=========================  ================================  ================================
+clk_core, func             0.952 ns                          0.832 ns
+Duty-cycle allowance       53 ps                             48 ps
+Shortest half at the pin   476 - 47.6 = 428.4 ps             416 - 41.6 = 374.4 ps
+clk_fill, func             1.25 ns                           1.25 ns
+Both clocks, shift         10 ns                             10 ns
+rst_fill_n bound           1.25 ns                           0.832 ns
+Scan ports, func           40 % of 0.952 ns, 380.8 ps        40 % of 0.832 ns, 332.8 ps
+Port registers, clk_core   within 47.6 ps of the mean        within 41.6 ps of the mean
+Constraints, models        ``views/2lane/``                  ``views/2lane/1200/``
+=========================  ================================  ================================
+
+Each grade's folder holds its own SDC of both modes and Liberty models
+of both modes at three corners. The LEF, macro placement, pin order,
+scan chains and spare list are shared and stand in ``views/2lane/``.
+``make views-commit LEVEL=chroma_sampler_2lane`` and the same with
+``GRADE=1200`` write both folders from the layout of record, and each
+configuration holds its folder equal to a rebuild. Sign-off's
+rebuilt check passed 13 of 13 items in both recorded runs (run 043).
+
+The tree is the same in both grades. Sign-off's mean arrivals are
+listed below, with the skew at SS of the project's clock tree check on
+sign-off's parasitics.
+
+========  ======  ========  ========
+Clock     Corner  Mean, ps  Skew, ps
+========  ======  ========  ========
+clk_core  SS      290.5     52.5
+clk_core  TT      213.7     -
+clk_core  FF      170.1     -
+clk_fill  SS      135.8     12.3
+clk_fill  TT      97.6      -
+clk_fill  FF      76.0      -
+========  ======  ========  ========
+
+The flow reads ``clk_core`` from 259.4 to 312.0 ps at SS and
+``clk_fill`` from 130.6 to 142.9 ps, and the 19 macro clock pins from
+201.3 to 265.3 ps, ahead of the registers. The registers of the tag
+unit, the L2 and the return path that face the ports must be clocked at
+these means, 290.5 ps after the ``clk_core`` pin and 135.8 ps after the
+``clk_fill`` pin at SS, which is 2.8 ps later and 1.1 ps earlier than
+release 1.7's. The worst clock slew is 45.3 ps at SS in the clock tree
+check, against the project's 50 ps. The port registers lie within
+the figures below of their clock's mean at sign-off.
+
+========  ==============  =======  =======  =======
+Clock     Port registers  SS       TT       FF
+========  ==============  =======  =======  =======
+clk_core  140             18.1 ps  17.4 ps  18.2 ps
+clk_fill  1,125           6.7 ps   5.2 ps   4.5 ps
+========  ==============  =======  =======  =======
+
+The worst slacks at sign-off are listed below for both grades. A figure
+whose worst path touches a macro is an estimate (section 8).
+
+=====  ======  ===================  ==============  ===================  ==============
+Mode   Corner  Setup, 1.05 GHz      Hold, 1.05 GHz  Setup, 1.2 GHz       Hold, 1.2 GHz
+=====  ======  ===================  ==============  ===================  ==============
+func   SS      +58.7 ps, estimate   +20.0 ps        +3.7 ps, estimate    +20.0 ps
+func   TT      +77.4 ps, estimate   +15.0 ps        +22.4 ps, estimate   +15.0 ps
+func   FF      +89.4 ps, estimate   +8.8 ps         +34.4 ps, estimate   +8.8 ps
+shift  SS      +393.9 ps            +20.0 ps        +273.9 ps            +20.0 ps
+shift  TT      +572.0 ps            +15.0 ps        +452.0 ps            +15.0 ps
+shift  FF      +662.7 ps            +8.8 ps         +542.7 ps            +8.8 ps
+=====  ======  ===================  ==============  ===================  ==============
+
+At each corner the functional setup at 1.05 GHz is 55.0 ps above that at
+1.2 GHz, the loss of a half-cycle macro path, and the shift setup
+120.0 ps above it. Hold is the same in both grades.
+
+At 1.2 GHz every worst functional setup path is a read of the vertical
+table, from the macro to its read-data register (``rd_out[13]`` to
+``held[93]``), and in shift mode it runs from the fill FIFO to the
+stager. The worst hold path at SS is the request input ``req_data[13]``
+to its port register, and at FF a scan shift link in the vertical pass.
+The worst slacks at the ports at 1.2 GHz are listed below.
+
+==================================  ==============
+Ports and check                     1.2 GHz
+==================================  ==============
+res_data, setup at SS               +265.2 ps
+req_data, hold at SS                +20.0 ps
+scan_out, hold at FF                +36.0 ps
+==================================  ==============
+
+The power at TT on the activity of the sustained cosited 8K workload,
+at each grade's period and 0.70 V, is listed below.
+
+==============  ==============  =============  ====================
+Part            1.05 GHz, mW    1.2 GHz, mW    Note
+==============  ==============  =============  ====================
+Macros          83.2            94.9           estimate (section 8)
+Combinational   6.9             7.8
+Sequential      5.9             6.6
+Clock           3.7             4.2
+Total           99.7            113.5          estimate (section 8)
+==============  ==============  =============  ====================
+
+The block draws 142.5 mA per rail at 1.05 GHz and 162.1 mA at 1.2 GHz,
+and leakage is 2.5 mW of the total in both. The block keeps its own drop within 1.0 % per rail in each
+grade and leaves 1.0 % (7 mV) to the texture unit, as in section 9.5.
+The block's drop is listed below, from sign-off's drop analysis of
+each configuration (run 043).
+
+====  ================  ================  ================  ==================================================
+Rail  Block, 1.05 GHz   Block, 1.2 GHz    Left to the top,  Worst at, 1.2 GHz
+                                          1.2 GHz
+====  ================  ================  ================  ==================================================
+VDD   0.79 %, 5.52 mV   0.89 %, 6.25 mV   1.11 %, 7.75 mV   ``rebuffer2419`` (10.0, 4.6 um), south-west
+VSS   0.81 %, 5.70 mV   0.92 %, 6.47 mV   1.08 %, 7.53 mV   ``clkbuf_leaf_5__07020_`` (201.0, 102.1 um)
+====  ================  ================  ================  ==================================================
+
+The current that each pad feeds at 1.2 GHz is listed below in mA, from
+the current files of sign-off's drop analysis (run 043). Each rail
+carries 162.1 mA, 20.26 mA per pad on average.
+
+=====  ==============  ==============================================
+Rail   Row             Pads (x um: mA)
+=====  ==============  ==============================================
+VDD    y = 92.905 um   46: 20.56, 96: 17.48, 146: 17.22, 196: 14.69
+VDD    y = 42.905 um   46: 28.29, 96: 24.28, 146: 23.72, 196: 15.84
+VSS    y = 67.905 um   21: 16.68, 71: 22.44, 121: 23.36, 171: 28.94
+VSS    y = 17.905 um   21: 12.87, 71: 17.95, 121: 18.28, 171: 21.57
+=====  ==============  ==============================================
+
+At an equal split, 7 mV over the most loaded pad gives what the texture
+unit may spend from its supply to each pad, as listed below. A texture
+unit that runs both grades must meet the 1.2 GHz figures. All figures
+rest on the estimated macro power (section 8).
+
+=================================  ==============  ==============
+Figure                             1.05 GHz        1.2 GHz
+=================================  ==============  ==============
+Most loaded VDD pad (46, 42.905)   24.89 mA        28.29 mA
+Most loaded VSS pad (171, 67.905)  25.45 mA        28.94 mA
+Resistance per VDD pad             0.28 ohm        0.25 ohm
+Resistance per VSS pad             0.27 ohm        0.24 ohm
+=================================  ==============  ==============
+
+The chains are stitched and regrouped by clock leaf anew on the new
+layout, 16 chains with 5,877 flip-flops as before, and a test program
+must take the order and polarity from release 1.8's
+``views/2lane/scan_chains.txt``. They are listed below.
+
+=================================  ========  ======  ========
+Chains                             Clock     Length  Polarity
+=================================  ========  ======  ========
+0                                  clk_fill  572     true
+1                                  clk_fill  580     true
+2 to 11, 13                        clk_core  337     inverted
+12                                 clk_core  338     true
+14                                 clk_core  339     inverted
+15                                 clk_core  341     inverted
+=================================  ========  ======  ========
+
+Scan shift runs at 100 MHz in both grades, as in section 9.7. The
+project's scan shift simulation of the final netlist shifted 12,955
+bits out at 100 MHz in both recorded runs, every bit with its chain's
+length and polarity (run 043). The new layout places the 374 LVT spare
+cells again in the 25 clusters and 8 channel sets of section 9.8, every
+one on its tie and unused, so a later metal-only change may take any
+of them by the rules of section 0.5. Their reach in the floorplan check
+of the recorded runs is listed below against release 1.7's.
+
+=============  ===========  ===========
+Region         Release 1.7  Release 1.8
+               reach, um    reach, um
+=============  ===========  ===========
+West strip     15.6         16.2
+Middle band    18.9         18.9
+North-east     18.9         17.7
+South-east     17.7         17.0
+Channels       29.9         29.9
+=============  ===========  ===========
+
+The limit of the reach is 22 um, and the channels with their sets are
+reported beside it without a limit, as before. Both derivative release
+runs repeated both checks with the same figures (run 044).

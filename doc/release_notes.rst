@@ -2,6 +2,22 @@
 Chroma sampler release notes
 ##############################
 
+Release 1.8 contains two levels, each judged in two speed grades,
+1.05 GHz (``clk_core`` at 0.952 ns) and 1.2 GHz (0.832 ns). The
+four-lane block ``chroma_sampler`` is release 1.6's layout unchanged
+(final DEF md5 54b32a31...) in both grades. The two-lane derivative
+``chroma_sampler_2lane`` has a new layout, built at the 1.2 GHz
+constraints (run 043, final DEF md5 544dd0cc...), which serves both of
+its grades. The derivative's 1.2 GHz grade is not signed off: after
+three attempts it misses the project's setup goal at SS (+3.7 ps
+against +20 ps) and the macro halves floor (the vertical table's read
+half at -0.5 ps against 20 ps), and both stay listed with these
+figures. Its recorded run passes every other group of sign-off, and
+the grade meets its hold, drop and region goals (run 043). The release run
+(run 044) gave SIGNOFF PASS for the four-lane block in both grades and
+for the derivative at 1.05 GHz, and SIGNOFF FAIL, on the listed goal,
+for the derivative at 1.2 GHz.
+
 Release 1.7 contains two levels. The four-lane block ``chroma_sampler``
 is release 1.6 unchanged in function, ports, pins, pin order, outline,
 macro placement, bump plan, timing and views, and its final DEF
@@ -35,7 +51,197 @@ each grade.
 
 
 ====================
-1 Release 1.7
+1 Release 1.8
+====================
+
+Release 1.8 closes the two-lane derivative at 1.2 GHz as a second speed
+grade, for SoCs that clock their texture units from the GPU clock at
+1.2 GHz in their top bin, and keeps the four-lane block of release 1.6
+in both grades. Make picks the grade with ``GRADE=1200`` beside
+``LEVEL=chroma_sampler_2lane``. Specification section 18.10 derives the
+grade, integration notes section 9.10 give what the texture unit must
+provide for it, and design review section 14 holds the findings of its
+plan and closure. Release 1.8 is commit e5a34c9.
+
+1.1 Changes
+-----------
+
+The changes are listed below. Run 042 records release 1.7's layout at
+the grade's constraints and the grid change, and run 043 the closure
+and the layout of record.
+
+===================  =====================================================================
+Item                 Change
+===================  =====================================================================
+Four-lane block      release 1.6's layout, views, grades and configurations unchanged;
+                     each shared flow change of release 1.8 is a setting that the
+                     four-lane block leaves unset, and its final DEF stays 54b32a31...
+Derivative grade     ``signoff/chroma_sampler_2lane_1200.toml`` with its locked limits
+                     (``clk_core`` at most 0.833 ns, stated macro power 1.72 and
+                     1.15 mW), ``designs/chroma_sampler_2lane_1200.json`` at 0.832 ns,
+                     duty-cycle allowance 48 ps and ``rst_fill_n`` bound 0.832 ns; CI
+                     runs the grade's lock, design and bench
+Derivative layout    a new layout built at the 1.2 GHz constraints from synthesis on,
+                     with the outline, pins, macro placement, bump plan and RTL of
+                     release 1.7; final DEF md5 544dd0ccf7fb3b0e4f36b311e4b1eb49
+Placement            the placer keeps the repair of its later passes, the band's limit
+                     box leaving its east 15 um free (L8); RVT clock inverters barred
+                     (L9); coefficient macro inputs held to 60 ps of slew; macros timed
+                     with their lead and the placed setup repaired to 0 ps; the west
+                     strip and the north-east held to 66 % while placed
+Clock tree           gated first nets split east and west of their driver (DR89);
+                     the vertical table's lead with write register groups, three tap
+                     levels, near-tap screening, BUFx8 and BUFx12f, a second lead
+                     buffer and 35 ps of read gain counted
+Scan                 the regrouping by clock leaf keeps a chain's tail pin below the
+                     first net that also feeds logic (L10, ae713b5)
+Power grid           the south texel row's M6 band on ``VDD``, the coefficient band's
+                     M7 straps on ``VSS``, M7 ``VDD`` straps over the west and M5
+                     straps at three channel ends (run 042, trial 2)
+Routing              detailed routing pinned at 4 threads for the derivative, so that
+                     its layout repeats (two builds gave the same final DEF)
+Views                the derivative's constraints and models of each grade in
+                     ``views/2lane/`` and ``views/2lane/1200/`` (integration notes 9.10)
+Documents            specification 18.10, integration notes 9.10, design review 14 (G1,
+                     L8 to L10) and DR89
+===================  =====================================================================
+
+
+1.2 Sign-off and figures
+------------------------
+
+Run 043 recorded the derivative's layout of record with ``make signoff
+LEVEL=chroma_sampler_2lane RECORD=1`` and the same with ``GRADE=1200``,
+with the views of commit 144fa45 committed, and gave::
+
+    SIGNOFF PASS chroma_sampler_2lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF FAIL chroma_sampler_2lane_1200 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+
+The goals passed 8 of 8 at 1.05 GHz and 7 of 8 at 1.2 GHz, where the
+one failure read ``fail setup_slack_func_SS_ns: 0.003714 (at least
+0.02)``. The own checks passed 7 of 8 in each run, the macro halves
+check failing at the vertical table's read half (-0.5 ps at 0.832 ns),
+and the committed views equalled the rebuild in all 13 files in both.
+In run 044 fresh clones of release 1.8, each with empty build and home
+folders, ran the release bars and gave::
+
+    SIGNOFF PASS chroma_sampler_2lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL chroma_sampler_2lane_1200 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS chroma_sampler: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS chroma_sampler_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with lock 3 of 3, rebuilt 13 of 13 and record 18 of 18 in each, goals
+8 of 8 in all but the derivative at 1.2 GHz (7 of 8), and the own
+checks 8 of 8 for the four-lane block and 7 of 8 for the derivative.
+Both derivative final DEFs equal the layout of record's and both
+four-lane final DEFs release 1.6's (md5 54b32a31...).
+
+The derivative's figures are listed below against release 1.7's. Both
+columns of release 1.8 come from the recorded runs of run 043 on the one
+layout, so the area, regions, placement and spares are the same in
+both. A figure whose
+worst path touches a macro, the power and the drop rest on the macros'
+typical views and estimated power.
+
+==================================  =====================  =====================  =====================
+Figure                              Release 1.7 (run 039)  Release 1.8, 1.05 GHz  Release 1.8, 1.2 GHz
+                                                           (run 043)              (run 043)
+==================================  =====================  =====================  =====================
+Setup slack at SS, func             +27.3 ps               +58.7 ps               +3.7 ps
+Hold slack at SS and FF             +20.5 ps, +9.0 ps      +20.0 ps, +8.8 ps      +20.0 ps, +8.8 ps
+Setup slack at SS, shift            +450.8 ps              +393.9 ps              +273.9 ps
+Worst macro half at SS              23.4 ps                -0.5 ps at 0.832 ns    -0.5 ps
+Static IR drop, VDD / VSS           0.89 % / 0.89 %        0.79 % / 0.81 %        0.89 % / 0.92 %
+Power at TT, workload               99.4 mW                99.74 mW               113.46 mW
+Worst clock slew at SS, every pin   48.7 ps                45.3 ps                45.3 ps
+clk_core skew, mean arrival at SS   64.7 ps, 287.7 ps      52.5 ps, 290.5 ps      52.5 ps, 290.5 ps
+Port registers from the mean        15.0 ps                18.2 ps                18.2 ps
+Cell area, cells                    5,025.6 um2, 30,184    5,148.1 um2, 31,799    5,148.1 um2, 31,799
+SLVT share                          5.72 %                 14.26 %                14.26 %
+Regions (strip, channels, band,     69.0 / 63.1 / 65.3 /   69.4 / 63.4 / 66.9 /   69.4 / 63.4 / 66.9 /
+north-east, south-east), final      67.7 / 65.5 %          70.0 / 68.4 %          70.0 / 68.4 %
+Placed WNS at SS                    -118.5 ps              -7.3 ps                -7.3 ps
+Spare cells used, left              none, 374              none, 374              none, 374
+Sustained cosited 8K rate           2.035 Gpixel/s         2.035 Gpixel/s         2.329 Gpixel/s
+Latency, request to result          12 cycles              12 cycles              12 cycles
+==================================  =====================  =====================  =====================
+
+The macro halves check reads the layout at 0.832 ns in both
+configurations, so its figure is the same in both columns. The
+layout's setup at 0.832 ns rests on the vertical table's read half.
+Its two halves sum to about 45 to 70 ps after the ECO, and their balance is set at the clock tree stage
+on estimates that the later repairs and clock cell resizes move by 20
+to 50 ps (specification 18.10).
+
+
+1.3 Goals of the derivative
+---------------------------
+
+The derivative's goals are listed below with their outcome in each
+grade. The region density and the die area are those of the one layout
+(run 043).
+
+=================================  ===================  ==============  ==============  ==========
+Goal                               Target               1.05 GHz        1.2 GHz         Outcome at
+                                                        (run 043)       (run 043)       1.2 GHz
+=================================  ===================  ==============  ==============  ==========
+Setup at SS                        at least +20 ps      +58.7 ps        +3.7 ps         missed
+Hold at FF, both modes             at least +5 ps       +8.8 ps         +8.8 ps         met
+Block's static drop, each rail     at most 1.0 %        0.81 %          0.92 %          met
+Every macro half at SS             at least 20 ps       -0.5 ps at      -0.5 ps         missed
+                                                        0.832 ns
+Every clock tree pin at SS         at most 50 ps        45.3 ps         45.3 ps         met
+SLVT share                         below 32 %           14.26 %         14.26 %         met
+Region density, final layout       at most 70 %         70.0 %          70.0 %          met
+Die area                           22,700 to 22,900     22,863.8 um2    22,863.8 um2    met
+                                   um2
+Sustained cosited 8K rate          at least 2.03        2.035           2.329           met
+                                   Gpixel/s             Gpixel/s        Gpixel/s
+=================================  ===================  ==============  ==============  ==========
+
+At 1.05 GHz sign-off's goals passed 8 of 8. The macro halves check
+reads the layout at 0.832 ns in both runs, so the 1.05 GHz column
+repeats the 1.2 GHz figure.
+
+The setup goal and the macro halves floor at 1.2 GHz stay listed with
+their figures and cause after three attempts (run 043): the placement's
+repair at its causes (trials c and g), the write register groups with
+higher lead taps and near-tap screening (trials k and l), and the lead's
+balance with the read gain and a second lead buffer (trials m and n).
+The best setup figure of any trial, +21.8 ps at sign-off in trial l1,
+came with the west strip at 70.7 % and 8 ps of ECO hold margin, under
+which sign-off read +5.2 ps of hold at FF, so that layout missed a
+region budget and the drift that the margin must cover.
+
+
+1.4 Open items
+--------------
+
+The open items of release 1.7 (section 2.4) stand unless named below.
+
+- The derivative's 1.2 GHz grade is not signed off (section 1.3). The
+  lead is not set again after the last setup repair and the ECO's clock
+  cell resizes, which move the vertical table's halves by 20 to 50 ps
+  (DR94).
+- The placement now repairs its own timing (WNS -7.3 ps at SS), and the
+  cause of the placer's failed repair under limits over every row is
+  known (L8). No step checks that the limits leave a row free.
+- The ECO's hold margin of 12 ps rests on the drift of three layouts,
+  up to 5.3 ps (run 039's first closed layout), 4.08 ps on trial l1.
+  The layout of record drifts by +0.63 ps at most over 42 ends,
+  measured in the functional mode at 0.832 ns alone (run 043).
+- The split of the gated trees' first nets has no fanout bound and is
+  built for the derivative only (DR89).
+- The north-east ends at 70.0 % on the final layout, at its budget.
+- The macro halves check reads the layout at 0.832 ns and fails in the
+  recorded runs of both derivative configurations (run 043), so the
+  1.05 GHz grade passes 7 of the 8 own checks, where release 1.7 passed
+  8 of 8. The release runs gave the same checks for both configurations
+  (7 passed, 1 failed, run 044).
+
+
+====================
+2 Release 1.7
 ====================
 
 Release 1.7 adds the two-lane derivative ``chroma_sampler_2lane`` as a
@@ -47,7 +253,7 @@ derivative, integration notes section 9 give what the texture unit must
 provide for it, and design review sections 12 and 13 hold the findings
 of its plan and closure.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below. Runs 034 and 035 record the bench and
@@ -98,7 +304,7 @@ Documents            specification 18, integration notes 9, design review 12 and
 ===================  =====================================================================
 
 
-1.2 Sign-off and figures
+2.2 Sign-off and figures
 ------------------------
 
 Run 039 built the derivative's layout of record with ``make layout
@@ -162,7 +368,7 @@ worst path is a read of the vertical table, whose read half keeps
 23.4 ps, the least of all macro halves.
 
 
-1.3 Goals of the derivative
+2.3 Goals of the derivative
 ---------------------------
 
 The derivative's goals are listed below with their outcome, the
@@ -185,10 +391,10 @@ Sustained cosited 8K rate          at least 2.03        2.035           2.035   
 =================================  ===================  ==============  ==============  ========
 
 
-1.4 Open items
+2.4 Open items
 --------------
 
-The open items of release 1.6 (section 2.4) stand for the four-lane
+The open items of release 1.6 (section 3.4) stand for the four-lane
 block. The items below concern the derivative.
 
 - The far-load split of the gated trees' first nets is not built for
@@ -214,7 +420,7 @@ block. The items below concern the derivative.
 
 
 ====================
-2 Release 1.6
+3 Release 1.6
 ====================
 
 Release 1.6 is revision C, a new layout of release 1.5's function with
@@ -226,7 +432,7 @@ placement, bump plan, pipeline, latency and function are those of
 release 1.5, and one layout, built at the 1.2 GHz constraints, is
 judged at 1.05 GHz and at 1.2 GHz.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6.3, 9.4, 11 and
@@ -282,7 +488,7 @@ Documents            specification 6.3, 9.4, 11, 13, 14.3, 16.5, 16.9 and 17.4,
 ===================  =====================================================================
 
 
-2.2 Sign-off and figures
+3.2 Sign-off and figures
 ------------------------
 
 Run 032 recorded the layout of record, trial E of run 031 (final DEF
@@ -353,7 +559,7 @@ ports (integration notes 0.1). The setup slack
 of the shift mode fell by 40 ps in both grades and keeps more than
 270 ps.
 
-2.3 Goals of revision C
+3.3 Goals of revision C
 -----------------------
 
 The goals of the revision are listed below with their outcome, the
@@ -386,7 +592,7 @@ figures of the table that the release bars judge (drop, chains,
 regions and reach) are within the bars, and run 033 judged them with
 the bars from clean checkouts.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 that concern
@@ -420,7 +626,7 @@ mask's bench cases.
   testbench, clip.vec and config.vec (run 029), releases 1.3 and 1.2 on
   the testbench and four vector files, and release 1.1 on six files
   (run 023). Their figures stand as their release runs recorded them
-  (sections 3.2 to 8.2).
+  (sections 4.2 to 9.2).
 - A draw of mutants at another seed than the configured one leaves one
   survivor, a staged line written during the flush after a reset, which
   the interface leaves free.
@@ -435,10 +641,10 @@ mask's bench cases.
 
 
 ====================
-3 Release 1.5
+4 Release 1.5
 ====================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below. Specification sections 16.9 and 17 derive
@@ -488,7 +694,7 @@ beside its result register. Both new registers are on ungated
 ``clk_core`` leaves. The used spares are marked on the layout in the
 record of run 027.
 
-3.2 Sign-off and figures
+4.2 Sign-off and figures
 ------------------------
 
 Release 1.5 is commit 4ca04ff. At that commit the RTL, testbench, model
@@ -560,7 +766,7 @@ true. Result bit 31's worst setup at SS on sign-off's parasitics fell
 from 234.1 to 186.7 ps, since its reset path now passes the lane's two
 new gates, and its worst hold at FF rose from 29.2 to 49.8 ps.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items below are open. The known limits of release 1.4 still hold.
@@ -581,7 +787,7 @@ The items below are open. The known limits of release 1.4 still hold.
 
 
 ====================
-4 Release 1.4
+5 Release 1.4
 ====================
 
 Release 1.4 is revision B: a new layout of release 1.3's function, with
@@ -593,7 +799,7 @@ plan, pipeline, latency and function are those of release 1.3, and one
 layout, built at the 1.2 GHz constraints, signs off at 1.05 GHz and at
 1.2 GHz.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below. Specification sections 6, 9, 10, 11 and
@@ -638,7 +844,7 @@ A later metal-only ECO uses the spares by the rules of specification
 section 16.8 and the integration notes. The record of run 025 frames the
 clusters on the layout.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.4 is commit 53f68aa. It is signed off by ``make signoff
@@ -687,7 +893,7 @@ table, where the 1.2 GHz grade keeps +15.5 ps against the release bar of
 FF is a shift path; the request and fill port paths keep more than the
 5.1 ps of release 1.3. The spares add about 0.3 uW of leakage at TT.
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.3 below still hold where they concern the
@@ -717,7 +923,7 @@ allowance). In addition:
 
 
 ====================
-5 Release 1.3
+6 Release 1.3
 ====================
 
 Release 1.3 is release 1.2 with functional ECO 1, the clip flag in
@@ -726,7 +932,7 @@ change is an ECO on the routed release 1.2 database, which make rebuilds
 from release 1.2's unchanged RTL, testbench, constraints and flow and
 checks against run 018's DEF (md5 02364cd0...).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below. Specification section 15 derives them and
@@ -763,7 +969,7 @@ Documents            interface 3.2, specification 15, integration notes, design 
                      (E1 to E4 and the review of the ECO), run records 019 to 021
 ===================  =====================================================================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.3 is commit f32b6d2. It is signed off by ``make signoff
@@ -819,7 +1025,7 @@ release 1.2 moved or changed size, and sign-off's frozen check found its
 ports, pins, pin order, outline and placement intact. The added cells
 are marked on the layout in the record of run 019.
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits of release 1.2 below still hold. In addition:
@@ -846,13 +1052,13 @@ The limits of release 1.2 below still hold. In addition:
 
 
 ====================
-6 Release 1.2
+7 Release 1.2
 ====================
 
 Release 1.2 adds the 1.2 GHz speed grade. One layout, built at the
 1.2 GHz constraints, serves both grades (run 016).
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are listed below. Run 016 records the trial layouts and the
@@ -883,7 +1089,7 @@ Documents            specification sections 6.3, 10, 11 and 14, integration note
                      review (DR49 to DR62), run records 016 to 018
 ===================  =====================================================================
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.2 is commit 9632c0c, the commit that adds the recorded
@@ -935,7 +1141,7 @@ at the same north-edge clock inverter, and 0.79 % on ``VSS``, 0.09
 points below, with the new M6 straps. Both are lower than at 1.2 GHz
 with the power.
 
-6.3 Known limits
+7.3 Known limits
 ----------------
 
 The limits of release 1.1 below still hold, but for the macro clock
@@ -961,11 +1167,11 @@ leads, which now aim at 40 and 55 ps. In addition:
 - Release 1.1's rebuild command (``git checkout a5a092f && make signoff
   RELEASE=1``) now ends in a failed lock check, because today's lock
   holds the 1.2 GHz grade's limits and the changed testbench, which that
-  commit lacks or predates (section 7.2).
+  commit lacks or predates (section 8.2).
 
 
 ====================
-7 Release 1.1
+8 Release 1.1
 ====================
 
 Release 1.1 keeps the block's own static IR drop within 1.0 % of the
@@ -975,7 +1181,7 @@ on ``VDD`` and 0.56 % on ``VSS``. The RTL, outline, macro placement, pins
 and bump plan are those of release 1.0. After release 1.1 the core reset
 minimum became 17 core cycles, since 16 cover 1.05 GHz but not 1.2 GHz.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes are listed below. Run 011 records the breakdown of the
@@ -1002,7 +1208,7 @@ Documents            specification sections 6.3, 10 and 11, integration notes, d
                      review (DR30 onwards)
 ===================  =====================================================================
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Release 1.1 is commit a5a092f. It is signed off by ``make signoff
@@ -1041,7 +1247,7 @@ Sustained cosited 8K rate           2.03 Gpixel/s          4.07 Gpixel/s       4
 Latency, request to result          constant, at most 16   12 cycles           12 cycles
 ==================================  =====================  ==================  ==================
 
-7.3 Known limits
+8.3 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for hold at FF, which
@@ -1068,7 +1274,7 @@ at 68.5 % and 69.1 %. In addition:
 
 
 ====================
-8 Release 1.0
+9 Release 1.0
 ====================
 
 Release 1.0 is the first hand-off of ``chroma_sampler`` to the texture
@@ -1076,9 +1282,9 @@ unit. It is the four-lane block closed flat on ASAP7 at 1.05 GHz, on the
 memory release without the 256x128 macro, with the duty-cycle allowance
 of the half-cycle macro paths and the outline fixed at RTL freeze. It is
 commit f023eaa, and ``make signoff RELEASE=1`` in a clean checkout of it
-rebuilds it (section 8.2).
+rebuilds it (section 9.2).
 
-8.1 Release contents
+9.1 Release contents
 --------------------
 
 The release holds the items below.
@@ -1107,7 +1313,7 @@ layout of release 1.1; the outline, pins and macro placement are the same
 as in release 1.0.
 
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The release is signed off by ``make signoff RELEASE=1`` in a clean
@@ -1139,7 +1345,7 @@ Die                                 29,600 to 29,800 um2   29,787.5 um2
 ==================================  =====================  ==================
 
 
-8.3 Known limits
+9.3 Known limits
 ----------------
 
 The limits below are known at release, each with its reason.

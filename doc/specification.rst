@@ -2749,3 +2749,184 @@ Worst region, final         at most 70 %        73.2 %             69.0 %
 Cells, standard-cell area                       33,408, 5,347.8    30,184, 5,025.6
                                                 um2                um2
 ==========================  ==================  =================  =================
+
+18.10 Speed grade of 1.2 GHz
+----------------------------
+
+The SoCs that take the derivative clock their texture units from the
+GPU clock, which runs at 1.2 GHz in their top bin, so the derivative is
+closed at 1.2 GHz as the four-lane block was (section 14). A speed bin
+is the same silicon sorted at test, and one layout of the derivative,
+built at the 1.2 GHz constraints, is judged in both grades. The
+1.05 GHz grade keeps every goal of section 18.6. The 1.2 GHz grade
+differs from it only in the functional period of ``clk_core``, at most
+0.833 ns in its locked limits, and in the stated macro power, scaled
+with the clock. The fill clock, scan shift, uncertainties, port budgets,
+cell ceiling, layers, SLVT cap, drop limit and die area goal are
+unchanged, because the outline and the bump plan belong to the same
+die. The files and values of each grade are listed below.
+
+====================  ======================================  ===========================================
+Item                  1.05 GHz                                1.2 GHz
+====================  ======================================  ===========================================
+Configuration         signoff/chroma_sampler_2lane.toml       signoff/chroma_sampler_2lane_1200.toml
+Locked limits         signoff/chroma_sampler_2lane            signoff/chroma_sampler_2lane_1200
+                      .limits.toml                            .limits.toml
+Design file           designs/chroma_sampler_2lane.json       designs/chroma_sampler_2lane_1200.json
+clk_core              0.952 ns                                0.832 ns
+rst_fill_n bound      1.25 ns                                 0.832 ns
+Duty-cycle allowance  53 ps                                   48 ps
+Stated macro power    1.5 and 1.0 mW                          1.72 and 1.15 mW
+Views                 views/2lane/                            views/2lane/1200/
+make                  ``LEVEL=chroma_sampler_2lane``          ``LEVEL=chroma_sampler_2lane GRADE=1200``
+====================  ======================================  ===========================================
+
+The grade runs at 0.832 ns for the testbench's whole-picosecond half
+period (section 14.1). Its workload measures 2 x (31/32) / 0.832 =
+2.329 Gpixel/s with a latency of 12 cycles, and the reset minimums are
+those of the four-lane grade, 17 core cycles and 16 fill cycles
+(section 7.3). Release 1.7's derivative layout, built at 1.05 GHz,
+stays buildable from 8f75357 with its views.
+
+At 0.832 ns every full-cycle path loses 120 ps. Each half-cycle macro
+path loses 55 ps, since its half period falls by 60 ps and the
+duty-cycle allowance of section 6.3 by 5 ps, from 53 to 48 ps, because
+the source's part is 5 % of the period. The tree's part was derived on
+the four-lane tree (4.6 ps). On the derivative's tree it is 3.9 ps, so
+the derivative's own allowance would be 41.6 + 3.9 = 45.5 ps, and the
+grade's constraints keep the larger 48 ps (design review G1).
+
+Release 1.7's layout read at the grade's constraints on sign-off's
+parasitics gave -85.4 ps of setup at SS, with 902 of 13,134 endpoints
+failing, and 1.01 % of drop on both rails at 113.07 mW (run 042). The
+classes are listed below, as worst setup slack at SS from the router's
+timer on sign-off's parasitics.
+
+=====================================  ===============  ===============
+Class at SS                            At 0.952 ns      At 0.832 ns
+=====================================  ===============  ===============
+Vertical pass, S5 and S6               +34.5 ps         -85.5 ps
+Matrices, S9 and S10                   +36.9 ps         -83.1 ps
+Lanes, S7 and S8                       +40.5 ps         -79.5 ps
+Fill side, stager clock gate enables   +75.7 ps         -44.3 ps
+Coefficient reads (out of macro)       +23.4 ps         -31.6 ps
+Gather crossbar                        +144.4 ps        +24.4 ps
+Texel store, into the macros           +89.1 ps         +34.1 ps
+Request decode and port                +189.0 ps        +69.0 ps
+=====================================  ===============  ===============
+
+Every half lost exactly 55.0 ps. Row pair 0's vertical table read
+-31.6 ps and the lane tables -11.4 and -10.5 ps, and the vertical
+table's write half kept +72.0 ps. The fill side's four failing ends
+are full-cycle paths from the fill FIFO's read pointer to the stager's
+clock gates, which the estimate above had not counted.
+
+The grade was closed on a new layout built at 0.832 ns from synthesis
+on, with the outline, macro placement, pins, bump plan, region budgets
+and RTL unchanged (run 043). Synthesis at the grade gave 26,449 cells
+and 4,259.4 um2, 46.3 % of the rows outside the macros. The levers are
+listed below in the order in which the flow applies them.
+
+=======================================  ==================================  ==================================
+Lever                                    Cause                               Effect on the layout of record
+=======================================  ==================================  ==================================
+Grid: the south texel row's M6 band on   drop at channel row ends and in     0.89 / 0.92 % on VDD / VSS at
+VDD, the coefficient band's M7 on VSS,   the south-west corner at the        113.46 mW, from 1.01 %
+M7 VDD over the west, M5 straps at       grade's power (run 042)
+three channel ends
+The placer keeps the repair of its       the repair takes a buffer only on   placed WNS -7.3 ps at SS, within
+later passes (``place_keep_resize``      rows outside every placement        5 % of the period (41.6 ps)
+0.2), the band's limit box leaving its   blockage, and limits over every
+east 15 um free                          row leave none (design review L8)
+RVT clock inverters barred from          the repair took CKINVDCx16 as a     the kept repair adds 4.6 % of
+placement                                data inverter 515 times, 225 um2    area, against 8.3 % in trial c1
+                                         (design review L9)
+Coefficient macro inputs held to 60 ps   an INVx1 on 20.1 fF of a vertical   the tables' write data driven at
+of slew, macros timed at placement       table's write data took 108.7 ps    60 ps or less, each read half
+with their lead, placed setup repaired   of its write half                   repaired at its own length
+to 0 ps
+West strip and north-east limits at      both grow by 3 to 4 points after    final 69.4 and 70.0 %
+66 % while placed                        placement
+Gated first nets split east and west     sign-off reads the captures behind  no tree pin over 44.9 ps in the
+of their driver                          them later than the flow (DR89)     flow
+Vertical table's lead: write register    the read half left the tree short   read half -1.1 ps and write half
+groups, three tap levels, near-tap       of its floor in every attempt       +68.3 ps in the flow at the ECO's
+screening, BUFx8 and BUFx12f, a second                                       end
+lead buffer, 35 ps of read gain counted
+=======================================  ==================================  ==================================
+
+The vertical table's read half limits the grade. Its two halves sum to
+about 45 to 70 ps after the ECO, and the lead divides that sum at the
+clock tree stage on estimates that the later setup repairs and the
+ECO's clock cell resizes move by 20 to 50 ps. The read gain counted at
+the tree is taken from two trials. In trial l1 the read half went from
+-14.1 ps at the tree to +20.3 ps at the ECO's end (34.4 ps), and in
+trial g1 from -44.6 ps at the tree to -3.5 ps at the ECO's end
+(41.1 ps). On the layout of record the tree set 17.0 / -18.4 ps
+(write / read) at the estimate, which ended at 68.3 / -1.1 ps in the
+flow (``runs/043/vertical_halves_record.txt``). In trial l1, with one
+lead buffer, the halves ended at 23.3 / 20.3 ps
+(``runs/043/vertical_halves_l1.txt``) and sign-off read +21.8 ps
+of setup at SS, but that layout ended with the west strip at 70.7 %
+and an ECO hold margin of 8 ps, under which sign-off read +5.2 ps of
+hold at FF. A balance
+that holds needs the lead set again after the last repair, which the
+flow does not do (design review DR94).
+
+The ECO's hold margin stays 12 ps. The drift of the ends within 10 ps
+of their bar, from the flow's reading to sign-off's at FF, was measured
+on three layouts and then on the layout of record (run 043), as
+listed below.
+
+======================================  ====  ======  =======
+Layout                                  Ends  Median  Most
+======================================  ====  ======  =======
+Release 1.7 (1.05 GHz parasitics)       30    +0.21   +0.77
+Trial g1                                40    +0.33   +0.87
+Trial l1                                150   +0.51   +4.08
+Layout of record (0.832 ns)             42    +0.33   +0.63
+======================================  ====  ======  =======
+
+The most on trial l1 is a scan link into the gather crossbar
+(``window[141]``), whose data sign-off reads 2.6 ps faster and whose
+capture 1.5 ps later, through the first net of its gated
+tree, which that trial left unsplit. The margin is the goal
+of 5 ps, the 5.3 ps of run 039 and the 1.4 ps of the last round's
+rerouting.
+
+The results against the goals are listed below. Release 1.7's figures
+at 0.952 ns are those of run 039. The layout of record's figures come
+from sign-off's recorded runs of both configurations with the project's
+own checks (run 043), and the flow's where noted.
+
+==========================  ===============  =================  ==================  =========
+Figure                      Goal             Release 1.7        Layout of record    Outcome
+                                             (runs 039, 042)    (run 043)
+==========================  ===============  =================  ==================  =========
+Setup at SS, 0.832 ns       at least +20 ps  -85.4 ps           +3.7 ps             missed
+Setup at SS, 0.952 ns       at least +20 ps  +27.3 ps           +58.7 ps            met
+Hold at FF, both modes      at least +5 ps   +9.0 ps            +8.8 ps             met
+Worst macro half, 0.832 ns  at least 20 ps   -31.6 ps           -0.5 ps             missed
+Worst clock tree pin, SS    at most 50 ps    48.7 ps            45.3 ps (flow       met
+                                                                44.9 ps)
+Drop, VDD / VSS, 1.2 GHz    at most 1.0 %    1.01 / 1.01 %      0.89 / 0.92 %       met
+Drop, VDD / VSS, 1.05 GHz   at most 1.0 %    0.89 / 0.89 %      0.79 / 0.81 %       met
+SLVT share                  below 32 %       5.72 %             14.26 %             met
+Worst region, final         at most 70 %     69.0 %             70.0 % (north-      met
+                                                                east)
+Placed WNS at SS            within 41.6 ps   -118.5 ps          -7.3 ps             met
+Cells, standard-cell area                    30,184,            31,799,
+                                             5,025.6 um2        5,148.1 um2
+==========================  ===============  =================  ==================  =========
+
+The worst macro half is the vertical table's read half, which is
+sign-off's worst setup path at SS. The macro halves check reads the
+layout at 0.832 ns, so it fails in the recorded runs of both
+configurations, while the 1.05 GHz configuration passes all 8 of
+sign-off's goals. Setup at SS at 0.832 ns and the macro halves floor
+stay listed with these figures after three attempts
+(run 043): the placement's repair at its causes, the write register
+groups with higher lead taps and near-tap screening, and the lead's
+balance with the read gain and a second lead buffer. Every other goal
+of the grade is met on the layout of record, whose final DEF has md5
+544dd0ccf7fb3b0e4f36b311e4b1eb49 from two builds at four threads.
