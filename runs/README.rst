@@ -11,8 +11,8 @@ below gives the figures of every run: the level that it built, the stage
 that it reached, setup WNS and TNS at SS, the worst hold slack (SS and
 FF), global route overflow, DRC count after detailed routing, and
 standard-cell area. Runs 001 to 003 give the router's own figures. Runs
-004 to 033, 037, 039 and 041 give the sign-off command's figures, from its own
-extraction. Run 035 gives synthesis's slack with ideal clocks, and run
+004 to 033, 037, 039, 041 and 042 to 044 give the sign-off command's
+figures, from its own extraction. Run 035 gives synthesis's slack with ideal clocks, and run
 036 the placement report's, with the region cells' area. Overflow is
 given as tracks over the derated capacity and edges short of their
 real tracks, where a run gives both.
@@ -20,7 +20,8 @@ real tracks, where a run gives both.
 The level is ``chroma_sampler``, the four-lane block, for runs 003 to
 033, both levels for runs 034, 035, 038 and 041, and
 ``chroma_sampler_2lane``, the two-lane derivative, for runs 036, 037,
-039 and 040.
+039, 040, 042 and 043. Runs 043 and 044 give the derivative at 0.952 ns
+on the first line and at 0.832 ns on the second.
 Runs 001 and 002 synthesized and placed the first RTL of
 ``chroma_sampler`` at LANES = 2, before run 001's count set the lane
 count to four. They predate the derivative
@@ -113,6 +114,15 @@ Run   Level                 Stage reached                      WNS, ps      TNS,
 041   both                  release 1.7, clean checkouts,      +27.3        0            +20.5/+9.0  39/0       0       5,026
                             three configurations, PASS         +80.7        0            +17.6/+6.2  91/0       0       8,373
                                                                +25.7        0
+042   chroma_sampler_2lane  release 1.7's layout at the 1.2    -85.4        -35,040      +20.5/+9.0  -          -       5,026
+                            GHz grade, drop and grid trials
+043   chroma_sampler_2lane  layout at the 1.2 GHz              +58.7        0            +20.0/+8.8  84/0       0       5,148
+                            constraints, recorded; PASS at     +3.7         0
+                            1.05 GHz, goal missed at 1.2 GHz
+044   both                  release 1.8, clean checkouts,      +58.7        0            +20.0/+8.8  84/0       0       5,148
+                            four configurations, PASS but      +3.7         0
+                            the derivative at 1.2 GHz (goal    +80.7        0            +17.6/+6.2  91/0       0       8,373
+                            missed)                            +25.7        0
 ====  ====================  =================================  ===========  ===========  ==========  =========  ======  ==============
 
 Run 004's DRC count is the sign-off deck's markers in two M4 rules at
@@ -218,3 +228,13 @@ grades with the release bars, with the derivative's figures of run 039
 and the four-lane figures of run 032 (first row the derivative, then
 the four-lane grades). It also holds the derivative's clean-checkout
 build with a region forced over its budget.
+
+Run 042 timed release 1.7's derivative layout at the 1.2 GHz grade's
+constraints on sign-off's parasitics, by class at both grades, and its
+drop at the grade's power, and chose the grid change on trial layouts
+(hold is that of release 1.7's layout, unchanged by the period). Run 043
+laid the derivative out again at the 1.2 GHz constraints and recorded
+it in both configurations: SIGNOFF PASS at 1.05 GHz, and at 1.2 GHz a
+setup of +3.7 ps at SS against the goal of +20 ps, listed with the
+vertical table's read half in ``tb/pending``. Run 044 is the release
+run of release 1.8 from four clean checkouts of e5a34c9.
