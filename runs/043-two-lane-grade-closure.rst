@@ -421,5 +421,13 @@ the same md5.
 * No step of the flow checks that the placement limits leave a row
   free for the placer's repair.
 * The north-east ends at 70.0 %, at its budget.
+* Each trial ran the whole layout, since a trial takes about ten
+  minutes; the trials were judged from their placement and tree
+  figures and their ends, and their global routes' overflow is in their
+  logs but not in the table above.
+* A size-only tuning of the vertical table's lead buffers in the ECO,
+  on trial m5's finished layout, found no size that raised the worse
+  half, and five ECO rounds instead of three changed no figure; neither
+  is in the flow.
 * Figures of power and drop are estimates, since the macros have only
   the stated power.
