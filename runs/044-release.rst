@@ -74,6 +74,7 @@ with its views, from its commit.
 
 * No release run judged the four-lane block's DEF against a build with
   other thread counts; the flow pins them per level.
-* The CI run of the release commit was not repeated after the document
-  commits; CI passed on a clean clone of 62bc49c (16 passed, 0 failed,
-  13.8 minutes), whose flow, settings and tests equal e5a34c9's.
+* CI was not run on e5a34c9 itself. It passed on clean clones of
+  62bc49c (16 passed, 0 failed, 13.8 minutes), whose flow, settings and
+  tests equal e5a34c9's, and of 52b9428, the documents of release 1.8
+  (16 passed, 0 failed, 13.0 minutes).

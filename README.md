@@ -104,7 +104,7 @@ Closed:
 - Release 1.8 with both levels (run 044). The derivative's layout at the 1.2 GHz constraints (run 043), signed off at 1.05 GHz with goals 8 of 8: placement within 1 % of the period at SS with the placer keeping its repair, whose failure under limit boxes over every row was traced to its rule that a buffer must fit outside every placement blockage (design review L8), and whose area came mostly from RVT clock inverters used as data inverters, now barred (L9); every region within 70 % on the final layout; hold +8.8 ps at FF in both modes and grades; the worst tree pin 45.3 ps; SLVT 14.26 %; the drop at 0.79 % and 0.81 % (1.05 GHz) and 0.89 % and 0.92 % (1.2 GHz) with the grid change of run 042; views of both grades in [views/2lane/](views/2lane) and [views/2lane/1200/](views/2lane/1200), compared by sign-off's rebuilt check in each configuration, with every spare `left`.
 - A fault of the scan chain regrouping that made one trial's netlist not equivalent (a slew buffer shared by a chain's tail and the fill FIFO's flush logic was moved) is fixed (L10, commit ae713b5); the record layout proves equivalent at sign-off.
 - The first nets of gated trees are split on the derivative (DR89 there); the ECO's hold margin was set again from the flow-to-sign-off drift, 0.63 ps on the layout of record and 4.08 ps on a trial layout, so it stays 12 ps.
-- The grade's configuration, design file and bench: 12 runs pass with coverage and mutants, 2.329 Gpixel/s at a constant 12 cycles, resets at their minimums in the grade's clock grid; CI runs the grade's lock, design and bench (16 steps, 13.8 minutes on a clean clone of 62bc49c).
+- The grade's configuration, design file and bench: 12 runs pass with coverage and mutants, 2.329 Gpixel/s at a constant 12 cycles, resets at their minimums in the grade's clock grid; CI runs the grade's lock, design and bench (16 steps passed, 13.8 minutes on a clean clone of 62bc49c and 13.0 minutes on one of 52b9428).
 - Specification, interface, design review (DR1 to DR99, E1 to E4, B1 to B5, M1 to M3, C1 to C3, L1 to L10 and G1, open ones below) and bit-exact reference model. Specification section 18.10 gives the derivative's 1.2 GHz grade.
 - Table copies read alone (run 038), levels with the four-lane layout rebuilt byte for byte (runs 035, 041, 043, 044), release 1.6 as the four-lane layout, and the four-lane RTL frozen, with `make equiv-frozen` proving it against 17dd9ad in CI.
 
