@@ -881,7 +881,7 @@ The two-lane derivative ``chroma_sampler_2lane`` is a second hard block
 of release 1.7, for texture units that need one row pair (two pixels)
 per cycle. It carries release 1.6's function at two lanes, the clip
 flag and its mask included, with 19 macros on an outline of its own,
-closed flat on ASAP7. Release 1.7 has one speed grade, 1.05 GHz.
+closed flat on ASAP7. Release 1.7 was signed off at 1.05 GHz.
 Release 1.8 has a new layout of the same function, built at the
 1.2 GHz constraints and judged at 1.05 GHz and 1.2 GHz, whose changes
 are given in section 9.10. Its ports and words are given in the Chroma

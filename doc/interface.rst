@@ -22,7 +22,7 @@ levels differ, each section gives both.
 Level (top module)        LANES  Row pairs  req_data  res_data  Clock grades
 ========================  =====  =========  ========  ========  ====================
 ``chroma_sampler``        4      2          192       128       1.05 GHz and 1.2 GHz
-``chroma_sampler_2lane``  2      1          96        64        1.05 GHz
+``chroma_sampler_2lane``  2      1          96        64        1.05 GHz and 1.2 GHz
 ========================  =====  =========  ========  ========  ====================
 
 The two-lane level is added after release 1.6 and has the function of release
@@ -38,8 +38,7 @@ quad, and at two lanes one row pair, two pixels on one luma row.
 The block has the ports listed below. Inputs are sampled and outputs are
 launched at the rising edge of the clock given. ``fill_ready``,
 ``res_valid`` and ``res_data`` are driven straight from registers. A
-width in parentheses is that of the two-lane level, and the 1.2 GHz grade
-exists at four lanes only.
+width in parentheses is that of the two-lane level.
 
 ============  ===  =====  ==========  ==================================================
 Port          Dir  Width  Clock       Description
@@ -63,9 +62,12 @@ scan_in       in   16     both        scan chain inputs (section 8)
 scan_out      out  16     both        scan chain outputs (section 8)
 ============  ===  =====  ==========  ==================================================
 
-The two clocks have no phase relation. In simulation their rising edges
-must never coincide, and a reset pin must never change at a clock edge,
-because the edge counts in sections 6 and 7 assume both.
+The two clocks have no phase relation. Both clocks run continuously, at
+the periods of section 8, while either domain is out of reset, and the
+edge counts and bounds of sections 6 and 7 are given for those periods.
+In simulation their rising edges must never coincide, and a reset pin
+must never change at a clock edge, because the edge counts in sections 6
+and 7 assume both.
 
 
 ==============
@@ -459,7 +461,8 @@ store bubble at or after the later of n+9 and its own B3 (or B4).
 ``fill_ready`` is 0 while the FIFO is full, while either domain is in
 reset and until the flush that follows a reset is done (section 7.4). A
 full FIFO is seen by the fill side through a synchronizer, so
-``fill_ready`` may stay 0 for a few fill cycles after words have left it.
+``fill_ready`` may stay 0 until the 3rd fill edge after the core edge at
+which a word leaves a full FIFO (the 4th in silicon).
 
 
 ========
@@ -546,9 +549,8 @@ fill side clears its beat count, so the first beat that transfers after
 domain and must restart at a line boundary. The effects on the fill port
 and on lines are given in section 7.4.
 
-When both pins are asserted, each has the effects of its own reset. The
-fill port bounds of section 7.4 then count from the earlier fall and the
-later rise.
+When both pins are asserted, each has the effects of its own reset, and
+the fill port bounds are those of section 7.4.
 
 
 7.4 Fill port during a reset
@@ -582,6 +584,11 @@ whichever domain it belongs to.
   rises and are dropped, and the next line is written whole.
 * After a fill reset the beats before the restart are discarded with their
   line, and the first line after ``fill_ready`` rises is written normally.
+
+A reset that starts before ``fill_ready`` has risen after an earlier one
+joins it, and the bounds count from the first fall and the last rise.
+``fill_ready`` may still rise at the 1st or 2nd fill edge after the later
+fall, and is 0 at the 4th, as after any fall.
 
 Once ``fill_ready`` has risen the FIFO and stager are empty, and the
 visibility bound of section 6.4 holds for the first line.

@@ -2341,11 +2341,12 @@ The derivative ``chroma_sampler_2lane`` is a second level of the project
 for SoCs that drive 8K60 panels. It builds the same units at LANES = 2,
 takes one row pair (two pixels) per cycle, and carries release 1.6's
 function, the clip flag in result bit 31 and its mask included. It has
-19 macros on its own 2:1 outline and one speed grade, 1.05 GHz. The
-four-lane block keeps its name, RTL, outline, grades and configurations.
-Sections 1 to 17 describe the four-lane block, and this section gives
-what differs at two lanes. The ports and words at both levels are given
-in the Chroma sampler interface.
+19 macros on its own 2:1 outline and two speed grades, 1.05 GHz and
+1.2 GHz (section 18.10). The four-lane block keeps its name, RTL,
+outline, grades and configurations. Sections 1 to 17 describe the
+four-lane block, and this section gives what differs at two lanes. The
+ports and words at both levels are given in the Chroma sampler
+interface.
 
 18.1 Level and ports
 --------------------
